@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it,
+working concrete cases through it. R1 to R12 are the findings of that review. S1
+to S6 are the cases of a second review of the formats, the reset behaviour and
+the configuration crossing. Every fix below is in the specification and the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Eight streams finish 16-PRB code blocks together. A drain that clears
+       its buffer in a second pass frees the last-granted buffer after the
+       engine needs it, and the shared ingress stalls every stream.
+     - serious
+     - A written flag per word, cleared in one cycle when a code block takes
+       the buffer. The first add takes 0 as the old value and the drain sends
+       unwritten words as zeros. The budget counts a two-cycle handoff per
+       grant.
+     - test=threshold (16 PRBs with 11 data symbols, 19 PRBs with 9),
+       test=workload, test=random (seeds 1 and 2) for back-to-back code blocks
+       on one stream
+   * - R2
+     - K = 2 with RVs 0 and 2. Without descrambling, one circular position
+       carries different scrambling bits in the two repetitions and the
+       combined LLRs cancel.
+     - serious
+     - A seed register per stream, sampled at acceptance, and a descrambler
+       after the demapper that restarts at every actual repetition.
+     - test=random (seeds 1 and 2), every code block against the model
+   * - R3
+     - S = 4, L = 6, K = 4, RVs {0, 2, 3, 1}, slot 0 symbol 12 invalid.
+       Skipping the dropped piece when counting RVs gives 0, 2, 3, 1, 0 instead
+       of 0, 2, 1, 0, 2.
+     - serious
+     - The RV index counts dropped pieces.
+     - test=segment, with these inputs and k0 of 0, 2,000, 1,040, 0, 2,000 at
+       Zc = 80, Ncb = 4,000
+   * - R4
+     - The installed SRAM model ORs a write into the old word, so +5 followed
+       by a write of +8 reads +13.
+     - serious
+     - The project's own model with overwrite semantics, used in every
+       simulation and named as the macro model for sign-off.
+     - every run, test=random (seeds 1 and 2)
+   * - R5
+     - S = 13, L = 14, K = 16 spans 17 slots. With a TDD period of 5 slots, a
+       16-row table indexed by slot modulo 16 gives relative slot 16 the wrong
+       row.
+     - serious
+     - Programmable pattern period of 1 to 16 slots, row (start row + r) mod
+       period. Periods above 16 slots are not served.
+     - test=segment, with this case
+   * - R6
+     - Zc = 80, F = 700, Ncb = 600 passed the check and hung an engine. A
+       malformed descriptor's beats were segmented as the next descriptor's.
+     - serious
+     - Full range checks and a start flag in the ingress tag. Each start flag
+       takes the stream's next descriptor, and a malformed descriptor's beats
+       are discarded up to the next start flag.
+     - test=errors
+   * - R7
+     - A reset of one domain alone left the core's copy of the configuration
+       different from the APB registers.
+     - serious
+     - The APB side resends every register after an APB reset. The core
+       requests the same after a core reset and keeps desc_ready low until its
+       mirror is complete.
+     - test=core_reset, test=apb_reset (mid-traffic, non-reset configuration,
+       descriptor in the first cycle after the reset)
+   * - R8
+     - L = 1 gave a code block of 4,000 zero LLRs. S = 13, L = 2, K = 1 drops
+       both pieces and gave no output, flag or count.
+     - serious
+     - L = 1 is malformed. A descriptor whose pieces are all dropped is counted
+       as empty and its sequence number skipped.
+     - test=errors (L = 1), test=segment (all pieces dropped), each followed by
+       a normal descriptor
+   * - R9
+     - With every third M6 track reserved, only minimum-width wires fit between
+       reserved tracks, so no M6 strap or supply pin fits.
+     - serious
+     - The reserve is 28 contiguous tracks in every 84 (5.376 um). Straps and
+       supply pins use the other 56.
+     - floorplan check, global route of the partition flow
+   * - R10
+     - 6 or 7 engines cannot take one beat per cycle over all streams, and two
+       rows of NUM_ENGINES/2 has no meaning for 7.
+     - serious
+     - The workload offers one beat per engine every eight cycles. Rows of 4
+       and 3 for 7 engines, 3 and 3 for 6, with the north pins over the middle
+       partition on M7 where the column count is odd.
+     - test=workload at the chosen NUM_ENGINES, floorplan check
+   * - R11
+     - All 139 macro pins lie on a 42 um edge, so a shared channel brings 278
+       nets out of a 42 um slot.
+     - minor
+     - Channels sized at 8 um from the M3 and M5 tracks.
+     - floorplan check (pin edge faces its channel), global route of the
+       partition flow
+   * - R12
+     - The top's units need 6,000 to 8,000 flops, more than the 5,000 first
+       estimated.
+     - minor
+     - Estimate corrected to 9,000 to 12,000 flops, of which the slices' beat
+       FIFOs hold 4,096. The first synthesis gives the count, and the spine's
+       density after placement is recorded.
+     - first synthesis of the top, floorplan check of the spine
+   * - S1
+     - Two pattern copies cannot protect the code blocks in flight when a third
+       pattern is committed, because the commit overwrites a bank that running
+       descriptors still read.
+     - serious
+     - Each descriptor carries its bank bit. A commit waits until no descriptor
+       uses the inactive bank, and CORE_STATUS[1] shows it waiting.
+     - test=pattern_commit
+   * - S2
+     - One stream with small code blocks stalls its engine, fills its slice and
+       holds the shared ingress, so every stream stalls.
+     - serious
+     - Credit flags re_stream_ready per stream. A source that follows them
+       never blocks the ingress.
+     - test=smallblocks
+   * - S3
+     - A mismatched beat discarded in the middle of an actual repetition leaves
+       the engine waiting for REs that never come.
+     - serious
+     - The slice pads the repetition with zero REs, the segmenter sends an
+       abort, the sequence number is skipped and the stream discards up to the
+       next start flag.
+     - test=errors
+   * - S4
+     - After a core reset, REs still in the source pair with descriptors sent
+       after the reset.
+     - serious
+     - Start beats with no descriptor are discarded and counted as orphans, and
+       the source drops its old REs after a core reset.
+     - test=core_reset
+   * - S5
+     - A core reset shorter than a pclk period resets the core side of the
+       crossing while the APB side waits, and the dropped acknowledge reads as
+       a completion.
+     - serious
+     - Neither side raises a phase while the other's synchronized signal is
+       unfinished. The APB side watches the core reset and ends a pending read
+       with pslverr.
+     - test=core_reset
+   * - S6
+     - An APB write completes before the core has the value, so a descriptor
+       sent right after it uses the old one.
+     - serious
+     - pready only after the core acknowledges the write.
+     - test=config_write
