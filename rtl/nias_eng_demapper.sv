@@ -1,0 +1,276 @@
+// Noise weighting and max-log demapping of one equalized resource element per cycle.
+module nias_eng_demapper (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               eq_valid,
+  input  logic               eq_bank,
+  input  logic [1:0]         eq_modulation,
+  input  logic signed [20:0] eq_a,
+  input  logic signed [20:0] eq_b,
+  input  logic [19:0]        eq_c,
+
+  input  logic [1:0][7:0]    weight_mult,
+  input  logic [1:0][4:0]    weight_shift,
+  input  logic [1:0]         weight_valid,
+
+  output logic               llr_valid,
+  output logic [1:0]         llr_modulation,
+  output logic [47:0]        llr
+);
+
+  function automatic logic [7:0] saturate_magnitude(logic [26:0] value);
+    return (value > 27'd127) ? 8'd127 : 8'(value);
+  endfunction
+
+  function automatic logic [7:0] saturate_signed(logic signed [28:0] value);
+    logic [7:0] result;
+    if (value > 29'sd127) begin
+      result = 8'd127;
+    end else if (value < -29'sd127) begin
+      result = 8'h81;
+    end else begin
+      result = value[7:0];
+    end
+    return result;
+  endfunction
+
+  // MAGNITUDES
+  logic        magnitude_valid;
+  logic        magnitude_bank;
+  logic [1:0]  magnitude_modulation;
+  logic        magnitude_a_negative;
+  logic        magnitude_b_negative;
+  logic [19:0] magnitude_a;
+  logic [19:0] magnitude_b;
+  logic [19:0] magnitude_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= eq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    magnitude_bank       <= eq_bank;
+    magnitude_modulation <= eq_modulation;
+    magnitude_a_negative <= eq_a[20];
+    magnitude_b_negative <= eq_b[20];
+    magnitude_a          <= 20'(eq_a[20] ? -eq_a : eq_a);
+    magnitude_b          <= 20'(eq_b[20] ? -eq_b : eq_b);
+    magnitude_c          <= eq_c;
+  end
+
+  // WEIGHT PARTIAL PRODUCTS
+  logic [7:0]  mult;
+  logic        part_valid;
+  logic [1:0]  part_modulation;
+  logic        part_a_negative;
+  logic        part_b_negative;
+  logic [4:0]  part_shift;
+  logic [23:0] part_a_low;
+  logic [23:0] part_a_high;
+  logic [23:0] part_b_low;
+  logic [23:0] part_b_high;
+  logic [23:0] part_c_low;
+  logic [23:0] part_c_high;
+
+  assign mult = weight_mult[magnitude_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= magnitude_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_modulation <= magnitude_modulation;
+    part_a_negative <= magnitude_a_negative;
+    part_b_negative <= magnitude_b_negative;
+    part_shift      <= weight_shift[magnitude_bank];
+    part_a_low      <= magnitude_a * mult[3:0];
+    part_a_high     <= magnitude_a * mult[7:4];
+    part_b_low      <= magnitude_b * mult[3:0];
+    part_b_high     <= magnitude_b * mult[7:4];
+    part_c_low      <= magnitude_c * mult[3:0];
+    part_c_high     <= magnitude_c * mult[7:4];
+  end
+
+  // WEIGHTED PRODUCTS
+  logic        weighted_valid;
+  logic [1:0]  weighted_modulation;
+  logic        weighted_a_negative;
+  logic        weighted_b_negative;
+  logic [4:0]  weighted_shift;
+  logic [26:0] weighted_a;
+  logic [26:0] weighted_b;
+  logic [26:0] weighted_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weighted_valid <= 1'b0;
+    end else begin
+      weighted_valid <= part_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weighted_modulation <= part_modulation;
+    weighted_a_negative <= part_a_negative;
+    weighted_b_negative <= part_b_negative;
+    weighted_shift      <= part_shift;
+    weighted_a          <= 27'(part_a_low) + (27'(part_a_high) << 4);
+    weighted_b          <= 27'(part_b_low) + (27'(part_b_high) << 4);
+    weighted_c          <= 27'(part_c_low) + (27'(part_c_high) << 4);
+  end
+
+  // SHIFT
+  logic        shifted_valid;
+  logic [1:0]  shifted_modulation;
+  logic        shifted_a_negative;
+  logic        shifted_b_negative;
+  logic [26:0] shifted_a;
+  logic [26:0] shifted_b;
+  logic [26:0] shifted_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shifted_valid <= 1'b0;
+    end else begin
+      shifted_valid <= weighted_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shifted_modulation <= weighted_modulation;
+    shifted_a_negative <= weighted_a_negative;
+    shifted_b_negative <= weighted_b_negative;
+    shifted_a          <= weighted_a >> weighted_shift;
+    shifted_b          <= weighted_b >> weighted_shift;
+    shifted_c          <= weighted_c >> weighted_shift;
+  end
+
+  // THRESHOLD
+  // T is cw times 81 for 16QAM and 79 for 64QAM, over 128.
+  logic        qam64;
+  logic [33:0] scaled_c;
+  logic        threshold_valid;
+  logic [1:0]  threshold_modulation;
+  logic [26:0] threshold_t;
+  logic [26:0] threshold_a;
+  logic [26:0] threshold_b;
+  logic [7:0]  threshold_l0;
+  logic [7:0]  threshold_l1;
+
+  assign qam64    = shifted_modulation[1];
+  assign scaled_c = (34'(shifted_c) << 6) + (34'(shifted_c) << 4) + (qam64 ? -34'(shifted_c) : 34'(shifted_c));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold_valid <= 1'b0;
+    end else begin
+      threshold_valid <= shifted_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_modulation <= shifted_modulation;
+    threshold_t          <= 27'(scaled_c >> 7);
+    threshold_a          <= shifted_a;
+    threshold_b          <= shifted_b;
+    threshold_l0         <= shifted_a_negative ? -saturate_magnitude(shifted_a) : saturate_magnitude(shifted_a);
+    threshold_l1         <= shifted_b_negative ? -saturate_magnitude(shifted_b) : saturate_magnitude(shifted_b);
+  end
+
+  // DISTANCES
+  logic               distance_valid;
+  logic [1:0]         distance_modulation;
+  logic signed [27:0] distance_t2;
+  logic signed [27:0] distance_t3;
+  logic [25:0]        distance_u;
+  logic [7:0]         distance_l0;
+  logic [7:0]         distance_l1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      distance_valid <= 1'b0;
+    end else begin
+      distance_valid <= threshold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    distance_modulation <= threshold_modulation;
+    distance_t2         <= $signed({1'b0, threshold_t}) - $signed({1'b0, threshold_a});
+    distance_t3         <= $signed({1'b0, threshold_t}) - $signed({1'b0, threshold_b});
+    distance_u          <= threshold_t[26:1];
+    distance_l0         <= threshold_l0;
+    distance_l1         <= threshold_l1;
+  end
+
+  // OUTER BITS
+  // U - |t| is formed as U - t or U + t by the sign of t, to avoid a
+  // separate absolute value stage.
+  logic signed [28:0] outer_u;
+  logic               outer_valid;
+  logic [1:0]         outer_modulation;
+  logic signed [28:0] outer_l4;
+  logic signed [28:0] outer_l5;
+  logic [7:0]         outer_l0;
+  logic [7:0]         outer_l1;
+  logic [7:0]         outer_l2;
+  logic [7:0]         outer_l3;
+
+  assign outer_u = $signed({3'b000, distance_u});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outer_valid <= 1'b0;
+    end else begin
+      outer_valid <= distance_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outer_modulation <= distance_modulation;
+    outer_l4         <= distance_t2[27] ? outer_u + 29'(distance_t2) : outer_u - 29'(distance_t2);
+    outer_l5         <= distance_t3[27] ? outer_u + 29'(distance_t3) : outer_u - 29'(distance_t3);
+    outer_l0         <= distance_l0;
+    outer_l1         <= distance_l1;
+    outer_l2         <= saturate_signed(29'(distance_t2));
+    outer_l3         <= saturate_signed(29'(distance_t3));
+  end
+
+  // LANES
+  logic [7:0] lane4;
+  logic [7:0] lane5;
+  logic [7:0] lane2;
+  logic [7:0] lane3;
+
+  assign lane4 = outer_modulation[1] ? saturate_signed(outer_l4) : 8'd0;
+  assign lane5 = outer_modulation[1] ? saturate_signed(outer_l5) : 8'd0;
+  assign lane2 = (outer_modulation != 2'd0) ? outer_l2 : 8'd0;
+  assign lane3 = (outer_modulation != 2'd0) ? outer_l3 : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+    end else begin
+      llr_valid <= outer_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    llr_modulation <= outer_modulation;
+    llr            <= {lane5, lane4, lane3, lane2, outer_l1, outer_l0};
+  end
+
+  // CHECKS
+  weight_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    magnitude_valid |-> weight_valid[magnitude_bank]);
+
+endmodule
