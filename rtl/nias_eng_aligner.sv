@@ -1,0 +1,116 @@
+// Stream aligner: walks the circular buffer and packs one bit stream into soft-buffer words.
+module nias_eng_aligner (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        active,
+  input  logic        load,
+  input  logic [11:0] start_pos,
+  input  logic        prime,
+  input  logic [11:0] ncb_m1,
+  input  logic [11:0] filler_start_m1,
+  input  logic        filler_on,
+  input  logic [11:0] filler_end,
+  input  logic [11:0] wrap_pos,
+  input  logic        advance,
+  input  logic [7:0]  llr,
+  input  logic        last,
+  output logic        emit,
+  output logic        slot_valid,
+  output logic [8:0]  slot_addr,
+  output logic [63:0] slot_data,
+  output logic [7:0]  slot_mask,
+  input  logic        slot_take
+);
+
+  logic [11:0]     pos;
+  logic [11:0]     pos_after;
+  logic [11:0]     pos_following;
+  logic [7:0][7:0] pack_data;
+  logic [7:0]      pack_mask;
+  logic [7:0][7:0] merged_data;
+  logic [7:0]      merged_mask;
+  logic [7:0]      lane_select;
+  logic            leaves_word;
+  logic            lane_taken;
+  logic            step;
+
+  // NEXT POSITION
+  function automatic logic [11:0] next_position(input logic [11:0] p);
+    if (p == ncb_m1) begin
+      return wrap_pos;
+    end else if (filler_on && (p == filler_start_m1)) begin
+      return filler_end;
+    end else begin
+      return p + 12'd1;
+    end
+  endfunction
+
+  assign pos_following = next_position(pos_after);
+
+  // WORD BOUNDARY
+  assign lane_select = 8'd1 << pos[2:0];
+  assign leaves_word = (pos_after[11:3] != pos[11:3]);
+  assign lane_taken  = (pos_after[2:0] == pos[2:0]) || pack_mask[pos_after[2:0]];
+  assign emit        = active && (last || leaves_word || lane_taken);
+  assign step        = advance && active;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      merged_data[lane] = lane_select[lane] ? llr : pack_data[lane];
+    end
+    merged_mask = pack_mask | lane_select;
+  end
+
+  // POSITION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pos       <= '0;
+      pos_after <= '0;
+    end else if (load) begin
+      pos <= start_pos;
+    end else if (prime) begin
+      pos_after <= next_position(pos);
+    end else if (step) begin
+      pos       <= pos_after;
+      pos_after <= pos_following;
+    end
+  end
+
+  // PACKING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_data <= '0;
+      pack_mask <= '0;
+    end else if (load) begin
+      pack_mask <= '0;
+    end else if (step) begin
+      if (emit) begin
+        pack_mask <= '0;
+      end else begin
+        pack_data <= merged_data;
+        pack_mask <= merged_mask;
+      end
+    end
+  end
+
+  // OUTPUT SLOT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_addr  <= '0;
+      slot_data  <= '0;
+      slot_mask  <= '0;
+    end else if (step && emit) begin
+      slot_valid <= 1'b1;
+      slot_addr  <= pos[11:3];
+      slot_data  <= merged_data;
+      slot_mask  <= merged_mask;
+    end else if (slot_take) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (step && emit) |-> (!slot_valid || slot_take));
+
+endmodule

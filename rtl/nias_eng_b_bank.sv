@@ -1,0 +1,169 @@
+// Read-add-write pipeline of one soft-buffer bank with forwarding of in-flight writes.
+module nias_eng_b_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        can_issue,
+  input  logic        issue,
+  input  logic [7:0]  issue_row,
+  input  logic [63:0] issue_data,
+  input  logic [7:0]  issue_mask,
+  output logic        mem_ce,
+  output logic        mem_we,
+  output logic [7:0]  mem_row,
+  output logic [63:0] mem_wdata,
+  input  logic [63:0] mem_rdata,
+  output logic        flag_set,
+  output logic [7:0]  flag_row,
+  input  logic        flag_written,
+  output logic        busy
+);
+
+  // READ STAGE (data from the macro)
+  logic            read_valid;
+  logic [7:0]      read_row;
+  logic [63:0]     read_data;
+  logic [7:0]      read_mask;
+
+  // ADD STAGE
+  logic            add_valid;
+  logic [7:0]      add_row;
+  logic [7:0][7:0] add_data;
+  logic [7:0]      add_mask;
+  logic [7:0][7:0] add_memory;
+  logic            add_written;
+  logic            add_from_write;
+  logic            add_from_post;
+  logic [7:0][7:0] add_old;
+  logic [7:0][7:0] add_sum;
+
+  // WRITE STAGE
+  logic            write_valid;
+  logic [7:0]      write_row;
+  logic [63:0]     write_data;
+
+  // POST-WRITE STAGE
+  logic            post_valid;
+  logic [7:0]      post_row;
+  logic [63:0]     post_data;
+
+  // A read in cycle t writes in t+3, so a read is refused while a write is on the port.
+  assign can_issue = !write_valid;
+
+  assign mem_ce    = issue || write_valid;
+  assign mem_we    = write_valid;
+  assign mem_row   = write_valid ? write_row : issue_row;
+  assign mem_wdata = write_data;
+
+  assign flag_set  = read_valid;
+  assign flag_row  = read_row;
+
+  assign busy = read_valid || add_valid || write_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_row   <= '0;
+      read_data  <= '0;
+      read_mask  <= '0;
+    end else begin
+      read_valid <= issue;
+      if (issue) begin
+        read_row  <= issue_row;
+        read_data <= issue_data;
+        read_mask <= issue_mask;
+      end
+    end
+  end
+
+  // FORWARD SELECT
+  // The row compare is made one stage early against the words that will be in the
+  // write and post-write stages when this word adds.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid      <= 1'b0;
+      add_row        <= '0;
+      add_data       <= '0;
+      add_mask       <= '0;
+      add_memory     <= '0;
+      add_written    <= 1'b0;
+      add_from_write <= 1'b0;
+      add_from_post  <= 1'b0;
+    end else begin
+      add_valid <= read_valid;
+      if (read_valid) begin
+        add_row        <= read_row;
+        add_data       <= read_data;
+        add_mask       <= read_mask;
+        add_memory     <= mem_rdata;
+        add_written    <= flag_written;
+        add_from_write <= add_valid && (add_row == read_row);
+        add_from_post  <= write_valid && (write_row == read_row);
+      end
+    end
+  end
+
+  // SATURATING ADD
+  always_comb begin
+    if (add_from_write) begin
+      add_old = write_data;
+    end else if (add_from_post) begin
+      add_old = post_data;
+    end else if (add_written) begin
+      add_old = add_memory;
+    end else begin
+      add_old = '0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      add_sum[lane] = add_mask[lane] ? saturate(add_old[lane], add_data[lane]) : add_old[lane];
+    end
+  end
+
+  function automatic logic [7:0] saturate(input logic [7:0] a, input logic [7:0] b);
+    logic signed [8:0] total;
+    total = $signed({a[7], a}) + $signed({b[7], b});
+    if (total > 9'sd127) begin
+      return 8'sd127;
+    end else if (total < -9'sd127) begin
+      return -8'sd127;
+    end else begin
+      return total[7:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_row   <= '0;
+      write_data  <= '0;
+      post_valid  <= 1'b0;
+      post_row    <= '0;
+      post_data   <= '0;
+    end else begin
+      write_valid <= add_valid;
+      if (add_valid) begin
+        write_row  <= add_row;
+        write_data <= add_sum;
+      end
+      post_valid <= write_valid;
+      if (write_valid) begin
+        post_row  <= write_row;
+        post_data <= write_data;
+      end
+    end
+  end
+
+  // WRITE-BACK AND FORWARDING CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    issue |-> !write_valid);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (add_valid && write_valid && (write_row == add_row)) |-> (add_old == write_data));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (add_valid && post_valid && (post_row == add_row) && !(write_valid && (write_row == add_row)))
+      |-> (add_old == post_data));
+
+endmodule

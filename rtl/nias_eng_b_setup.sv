@@ -1,0 +1,113 @@
+// Start position of each bit stream of a repetition, by an iterative remainder.
+module nias_eng_b_setup (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            start,
+  input  logic [12:0]     data_res,
+  input  logic [11:0]     k0,
+  input  logic [11:0]     ncb,
+  input  logic [11:0]     filler_start,
+  input  logic [9:0]      filler_count,
+  output logic            done,
+  output logic [5:0][11:0] start_pos
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DIVIDE,
+    WALK
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  bit_index;
+  logic [2:0]  stream;
+  logic        phase;
+  logic [11:0] nnf;
+  logic [11:0] remainder;
+  logic [12:0] shifted;
+  logic [11:0] index;
+  logic [12:0] sum;
+  logic [11:0] filler_end_rank;
+  logic [11:0] rank_k0;
+
+  // RANK OF k0 AMONG NON-FILLER POSITIONS
+  assign filler_end_rank = filler_start + 12'(filler_count);
+
+  always_comb begin
+    if (k0 < filler_start) begin
+      rank_k0 = k0;
+    end else if (k0 < filler_end_rank) begin
+      rank_k0 = filler_start;
+    end else begin
+      rank_k0 = k0 - 12'(filler_count);
+    end
+  end
+
+  assign shifted = {remainder, data_res[bit_index]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state     <= IDLE;
+      bit_index <= '0;
+      stream    <= '0;
+      phase     <= 1'b0;
+      nnf       <= '0;
+      remainder <= '0;
+      index     <= '0;
+      sum       <= '0;
+      done      <= 1'b0;
+      start_pos <= '0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state     <= DIVIDE;
+            nnf       <= ncb - 12'(filler_count);
+            remainder <= '0;
+            bit_index <= 4'd12;
+            index     <= rank_k0;
+          end
+        end
+
+        // data_res mod nnf, one bit per cycle
+        DIVIDE: begin
+          if (shifted >= {1'b0, nnf}) begin
+            remainder <= 12'(shifted - {1'b0, nnf});
+          end else begin
+            remainder <= shifted[11:0];
+          end
+          if (bit_index == 4'd0) begin
+            state  <= WALK;
+            stream <= '0;
+            phase  <= 1'b0;
+          end else begin
+            bit_index <= bit_index - 4'd1;
+          end
+        end
+
+        // index of stream i+1 is index of stream i plus data_res, modulo nnf
+        WALK: begin
+          if (!phase) begin
+            start_pos[stream] <= (index < filler_start) ? index : index + 12'(filler_count);
+            sum               <= {1'b0, index} + {1'b0, remainder};
+            phase             <= 1'b1;
+            if (stream == 3'd5) begin
+              state <= IDLE;
+              done  <= 1'b1;
+            end
+          end else begin
+            index  <= (sum >= {1'b0, nnf}) ? 12'(sum - {1'b0, nnf}) : sum[11:0];
+            stream <= stream + 3'd1;
+            phase  <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

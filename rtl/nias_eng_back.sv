@@ -1,0 +1,402 @@
+// Engine back end: de-interleave, align, combine into the soft buffers and drain.
+module nias_eng_back (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        fe_job_valid,
+  output logic                        fe_job_ready,
+  input  logic [nias_pkg::JOB_W-1:0]  fe_job,
+  input  logic                        fe_llr_valid,
+  input  logic [47:0]                 fe_llr,
+  output logic                        be_credit,
+  output logic                        llr_valid,
+  input  logic                        llr_ready,
+  output logic [127:0]                llr_data,
+  output logic [12:0]                 llr_info
+);
+
+  import nias_pkg::*;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_CLAIM,
+    S_SETUP,
+    S_LOAD,
+    S_PRIME,
+    S_RUN,
+    S_FLUSH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    B_FREE,
+    B_ACTIVE,
+    B_FULL,
+    B_DRAIN
+  } buffer_state_t;
+
+  typedef struct packed {
+    logic [1:0]       kind;
+    logic [1:0]       modulation;
+    logic [12:0]      data_res;
+    logic [11:0]      k0;
+    logic [11:0]      ncb;
+    logic [11:0]      filler_start;
+    logic [9:0]       filler_count;
+    logic [SEQ_W-1:0] seq;
+  } job_fields_t;
+
+  state_t           state;
+  job_fields_t      job;
+  // The front alone uses the scrambling, weighting and PRB fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  job_t             job_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0]      to_pop;
+
+  // BUFFER BOOKKEEPING
+  buffer_state_t [1:0]          buffer_state;
+  logic [1:0][8:0]              buffer_beats;
+  logic [1:0][SEQ_W-1:0]        buffer_seq;
+  logic                         older_full;
+  logic                         active_valid;
+  logic                         active_buf;
+  logic                         drain_buf;
+  logic                         clear_valid;
+  logic                         clear_buf;
+  logic                         claim;
+  logic                         claim_buf;
+  logic                         hand_over;
+  logic                         drain_start;
+  logic                         drain_pick;
+  logic                         drain_busy;
+  logic                         drain_done;
+
+  // REPETITION CONSTANTS
+  logic [5:0]       stream_active;
+  logic [11:0]      ncb_m1;
+  logic [11:0]      filler_start_m1;
+  logic             filler_on;
+  logic [11:0]      filler_end;
+  logic [11:0]      wrap_pos;
+
+  // DATA PATH
+  logic             setup_start;
+  logic             setup_done;
+  logic [5:0][11:0] start_pos;
+  logic             pop;
+  logic             stream_valid;
+  logic             stream_last;
+  logic [5:0][7:0]  stream_llr;
+  logic             advance;
+  logic             stall;
+  logic             pipe_empty;
+  logic [5:0]       emit;
+  logic [5:0]       slot_valid;
+  logic [5:0][8:0]  slot_addr;
+  logic [5:0][63:0] slot_data;
+  logic [5:0][7:0]  slot_mask;
+  logic [5:0]       slot_take;
+  logic             combiner_busy;
+  logic [1:0]       comb_ce;
+  logic [1:0]       comb_we;
+  logic [1:0][7:0]  comb_row;
+  logic [1:0][63:0] comb_wdata;
+  logic [1:0][63:0] comb_rdata;
+  logic [1:0]       flag_set;
+  logic [1:0][7:0]  flag_row;
+  logic [1:0]       flag_written;
+  logic             drain_ce;
+  logic [7:0]       drain_row;
+  logic [1:0][63:0] drain_rdata;
+  logic [1:0]       drain_flags;
+
+  assign job_in       = job_t'(fe_job);
+  assign fe_job_ready = (state == S_IDLE);
+
+  // JOB SEQUENCE
+  assign claim_buf   = (buffer_state[0] == B_FREE) ? 1'b0 : 1'b1;
+  assign claim       = (state == S_CLAIM) && !active_valid &&
+                       ((buffer_state[0] == B_FREE) || (buffer_state[1] == B_FREE));
+  assign hand_over   = (state == S_FLUSH) && pipe_empty;
+  assign setup_start = claim || (fe_job_valid && fe_job_ready && (job_in.kind == JOB_REP) &&
+                                 !job_in.first && active_valid);
+  assign clear_valid = claim;
+  assign clear_buf   = claim_buf;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state  <= S_IDLE;
+      job    <= '0;
+      to_pop <= '0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (fe_job_valid) begin
+            job.kind         <= job_in.kind;
+            job.modulation   <= job_in.modulation;
+            job.data_res     <= job_in.data_res;
+            job.k0           <= job_in.k0;
+            job.ncb          <= job_in.ncb;
+            job.filler_start <= job_in.filler_start;
+            job.filler_count <= job_in.filler_count;
+            job.seq          <= job_in.seq;
+            if (job_in.kind == JOB_REP) begin
+              state <= (job_in.first || !active_valid) ? S_CLAIM : S_SETUP;
+            end else if ((job_in.kind == JOB_END) || (job_in.kind == JOB_ABORT)) begin
+              state <= S_FLUSH;
+            end
+          end
+        end
+
+        // A first repetition that finds a code block still open drops that block.
+        S_CLAIM: begin
+          if (claim) begin
+            state <= S_SETUP;
+          end
+        end
+
+        S_SETUP: begin
+          to_pop <= job.data_res;
+          if (setup_done) begin
+            state <= S_LOAD;
+          end
+        end
+
+        S_LOAD: begin
+          state <= S_PRIME;
+        end
+
+        S_PRIME: begin
+          state <= S_RUN;
+        end
+
+        S_RUN: begin
+          if (pop) begin
+            to_pop <= to_pop - 13'd1;
+          end
+          if ((to_pop == '0) && !stream_valid) begin
+            state <= S_IDLE;
+          end
+        end
+
+        S_FLUSH: begin
+          if (pipe_empty) begin
+            state <= S_IDLE;
+          end
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // BUFFER STATES
+  always_comb begin
+    if ((buffer_state[0] == B_FULL) && (buffer_state[1] == B_FULL)) begin
+      drain_pick = older_full;
+    end else begin
+      drain_pick = (buffer_state[1] == B_FULL);
+    end
+  end
+
+  assign drain_start = !drain_busy && (buffer_state[0] != B_DRAIN) && (buffer_state[1] != B_DRAIN) &&
+                       ((buffer_state[0] == B_FULL) || (buffer_state[1] == B_FULL));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_state <= {B_FREE, B_FREE};
+      buffer_beats <= '0;
+      buffer_seq   <= '0;
+      older_full   <= 1'b0;
+      active_valid <= 1'b0;
+      active_buf   <= 1'b0;
+      drain_buf    <= 1'b0;
+    end else begin
+      if (claim) begin
+        buffer_state[claim_buf] <= B_ACTIVE;
+        active_buf              <= claim_buf;
+        active_valid            <= 1'b1;
+      end
+      if ((state == S_CLAIM) && active_valid && pipe_empty) begin
+        buffer_state[active_buf] <= B_FREE;
+        active_valid             <= 1'b0;
+      end
+      if ((state == S_SETUP) && active_valid) begin
+        buffer_beats[active_buf] <= 9'((13'(job.ncb) + 13'd15) >> 4);
+      end
+      if (hand_over && active_valid) begin
+        active_valid <= 1'b0;
+        if (job.kind == JOB_END) begin
+          buffer_state[active_buf] <= B_FULL;
+          buffer_seq[active_buf]   <= job.seq;
+          older_full               <= (buffer_state[!active_buf] == B_FULL) ? !active_buf : active_buf;
+        end else begin
+          buffer_state[active_buf] <= B_FREE;
+        end
+      end
+      if (drain_start) begin
+        buffer_state[drain_pick] <= B_DRAIN;
+        drain_buf                <= drain_pick;
+      end
+      if (drain_done) begin
+        buffer_state[drain_buf] <= B_FREE;
+      end
+    end
+  end
+
+  // REPETITION SETUP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_active   <= '0;
+      ncb_m1          <= '0;
+      filler_start_m1 <= '0;
+      filler_on       <= 1'b0;
+      filler_end      <= '0;
+      wrap_pos        <= '0;
+    end else if (state == S_SETUP) begin
+      case (job.modulation)
+        MOD_QPSK:  stream_active <= 6'b000011;
+        MOD_16QAM: stream_active <= 6'b001111;
+        default:   stream_active <= 6'b111111;
+      endcase
+      ncb_m1          <= job.ncb - 12'd1;
+      filler_start_m1 <= job.filler_start - 12'd1;
+      filler_on       <= (job.filler_count != '0);
+      filler_end      <= job.filler_start + 12'(job.filler_count);
+      wrap_pos        <= (job.filler_start == '0) ? 12'(job.filler_count) : 12'd0;
+    end
+  end
+
+  nias_eng_b_setup u_setup (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (setup_start),
+    .data_res     (setup_start && (state == S_IDLE) ? job_in.data_res : job.data_res),
+    .k0           (setup_start && (state == S_IDLE) ? job_in.k0 : job.k0),
+    .ncb          (setup_start && (state == S_IDLE) ? job_in.ncb : job.ncb),
+    .filler_start (setup_start && (state == S_IDLE) ? job_in.filler_start : job.filler_start),
+    .filler_count (setup_start && (state == S_IDLE) ? job_in.filler_count : job.filler_count),
+    .done         (setup_done),
+    .start_pos    (start_pos)
+  );
+
+  // DE-INTERLEAVER
+  nias_eng_deinterleaver u_deinterleaver (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (fe_llr_valid),
+    .in_llr     (fe_llr),
+    .pop_enable ((state == S_RUN) && (to_pop != '0)),
+    .pop_last   (to_pop == 13'd1),
+    .advance    (advance),
+    .pop        (pop),
+    .credit     (be_credit),
+    .out_valid  (stream_valid),
+    .out_last   (stream_last),
+    .out_llr    (stream_llr)
+  );
+
+  // ALIGNERS
+  assign stall   = |(emit & slot_valid & ~slot_take);
+  assign advance = stream_valid && (state == S_RUN) && !stall;
+
+  for (genvar i = 0; i < 6; i++) begin : g_aligner
+    nias_eng_aligner u_aligner (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .active          (stream_active[i]),
+      .load            (state == S_LOAD),
+      .start_pos       (start_pos[i]),
+      .prime           (state == S_PRIME),
+      .ncb_m1          (ncb_m1),
+      .filler_start_m1 (filler_start_m1),
+      .filler_on       (filler_on),
+      .filler_end      (filler_end),
+      .wrap_pos        (wrap_pos),
+      .advance         (advance),
+      .llr             (stream_llr[i]),
+      .last            (stream_last),
+      .emit            (emit[i]),
+      .slot_valid      (slot_valid[i]),
+      .slot_addr       (slot_addr[i]),
+      .slot_data       (slot_data[i]),
+      .slot_mask       (slot_mask[i]),
+      .slot_take       (slot_take[i])
+    );
+  end
+
+  // COMBINER
+  nias_eng_combiner u_combiner (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .slot_push    ({6{advance}} & emit),
+    .slot_valid   (slot_valid),
+    .slot_addr    (slot_addr),
+    .slot_data    (slot_data),
+    .slot_mask    (slot_mask),
+    .slot_take    (slot_take),
+    .mem_ce       (comb_ce),
+    .mem_we       (comb_we),
+    .mem_row      (comb_row),
+    .mem_wdata    (comb_wdata),
+    .mem_rdata    (comb_rdata),
+    .flag_set     (flag_set),
+    .flag_row     (flag_row),
+    .flag_written (flag_written),
+    .busy         (combiner_busy)
+  );
+
+  assign pipe_empty = !stream_valid && !(|slot_valid) && !combiner_busy;
+
+  // SOFT BUFFERS
+  nias_eng_softbuf u_softbuf (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .active_valid (active_valid),
+    .active_buf   (active_buf),
+    .drain_buf    (drain_buf),
+    .clear_valid  (clear_valid),
+    .clear_buf    (clear_buf),
+    .comb_ce      (comb_ce),
+    .comb_we      (comb_we),
+    .comb_row     (comb_row),
+    .comb_wdata   (comb_wdata),
+    .comb_rdata   (comb_rdata),
+    .flag_set     (flag_set),
+    .flag_row     (flag_row),
+    .flag_written (flag_written),
+    .drain_ce     (drain_ce),
+    .drain_row    (drain_row),
+    .drain_rdata  (drain_rdata),
+    .drain_flags  (drain_flags)
+  );
+
+  // DRAIN
+  nias_eng_drain u_drain (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (drain_start),
+    .beats     (buffer_beats[drain_pick]),
+    .seq       (buffer_seq[drain_pick]),
+    .busy      (drain_busy),
+    .done      (drain_done),
+    .mem_ce    (drain_ce),
+    .mem_row   (drain_row),
+    .mem_flags (drain_flags),
+    .mem_rdata (drain_rdata),
+    .llr_valid (llr_valid),
+    .llr_ready (llr_ready),
+    .llr_data  (llr_data),
+    .llr_info  (llr_info)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    drain_done |-> (buffer_state[drain_buf] == B_DRAIN));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (|comb_ce) |-> active_valid);
+
+endmodule

@@ -1,0 +1,71 @@
+// Input queue of demapped LLRs and split of each entry into its bit streams.
+module nias_eng_deinterleaver (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [47:0]          in_llr,
+  input  logic                 pop_enable,
+  input  logic                 pop_last,
+  input  logic                 advance,
+  output logic                 pop,
+  output logic                 credit,
+  output logic                 out_valid,
+  output logic                 out_last,
+  output logic [5:0][7:0]      out_llr
+);
+
+  import nias_pkg::*;
+
+  localparam int PTR_W = $clog2(BE_FIFO_DEPTH);
+
+  logic [47:0]      entries [BE_FIFO_DEPTH];
+  logic [PTR_W:0]   write_ptr;
+  logic [PTR_W:0]   read_ptr;
+  logic             empty;
+
+  assign empty = (write_ptr == read_ptr);
+  assign pop   = !empty && pop_enable && (!out_valid || advance);
+
+  // FIFO STORAGE
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      entries[write_ptr[PTR_W-1:0]] <= in_llr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      credit    <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      credit <= pop;
+    end
+  end
+
+  // STREAM REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+      out_llr   <= '0;
+    end else if (pop) begin
+      out_valid <= 1'b1;
+      out_last  <= pop_last;
+      out_llr   <= entries[read_ptr[PTR_W-1:0]];
+    end else if (advance) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // The front spends a credit per entry, so a push never meets a full queue.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid |-> (write_ptr - read_ptr) < (PTR_W + 1)'(BE_FIFO_DEPTH));
+
+endmodule
