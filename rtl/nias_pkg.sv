@@ -4,7 +4,7 @@ package nias_pkg;
   // SIZES
   localparam int ENGINE_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS    = 10;
-  localparam int BEAT_FIFO_DEPTH    = 2;
+  localparam int BEAT_FIFO_DEPTH    = 3;
   localparam int DESC_QUEUE_DEPTH   = 2;
   localparam int BE_FIFO_DEPTH      = 32;
   localparam int SEQ_W              = 11;
