@@ -433,7 +433,7 @@ class CompletedBlock:
 
 
 class NiasModel:
-    def __init__(self, num_engines=8, strict=True):
+    def __init__(self, num_engines, strict=True):
         self.num_engines = num_engines
         self.strict = strict
         self.phase = 0

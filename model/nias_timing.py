@@ -1,12 +1,12 @@
 from collections import deque
 
 # Rough clk cycle figures of the block and the testbench, for sizing the cases only.
-APB_CROSSING_CYCLES = 90
-APB_LOCAL_CYCLES = 30
-RESEND_CYCLES = 29 * 60
+APB_CROSSING_CYCLES = 70
+APB_LOCAL_CYCLES = 20
+RESEND_CYCLES = 2100
 PIPELINE_CYCLES = 40
 HANDOFF_CYCLES = 2
-BEAT_FIFO_DEPTH = 4
+BEAT_FIFO_DEPTH = 3
 DESC_QUEUE_DEPTH = 2
 START_GAP = 8
 SOURCE_SPACING = 8
@@ -46,7 +46,7 @@ def estimate_cycles(case):
     arbiter_busy_until = 0
     arbiter_pointer = 0
     draining = None
-    resend_until = 0
+    resend_until = RESEND_CYCLES
     time = 0
     index = 0
     measuring = False
@@ -164,7 +164,7 @@ def estimate_cycles(case):
                 desc_queue.append((index, stream))
             else:
                 stream = (payload >> 256) & 7
-                if source_mode == 0:
+                if source_mode == 0 or stream >= model.num_engines:
                     global_beats.append((index, stream))
                 else:
                     stream_beats[stream].append((index, stream))

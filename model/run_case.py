@@ -5,6 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gen_cases import NUM_ENGINES
 from nias_model import NiasModel
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -16,7 +17,7 @@ def read_hex(path):
                 if line.strip() and not line.startswith("//")]
 
 
-def replay(folder, num_engines=8):
+def replay(folder, num_engines=NUM_ENGINES):
     """Runs the model on a case's stimulus alone; returns a list of differences."""
     stim = read_hex(os.path.join(folder, "stim.hex"))
     expect = read_hex(os.path.join(folder, "expect.hex"))

@@ -147,7 +147,7 @@ class RoundTripTest(unittest.TestCase):
     def test_noiseless_qpsk(self):
         rng = random.Random(3)
         transmitter = Transmitter(rng)
-        model = NiasModel()
+        model = NiasModel(6)
         model.apb_write(0x040 + 4 * 2, 0x2345)
         desc = Descriptor(stream=2, start=2, length=6, count=3, rv_seq=(0, 3, 2, 1), modulation=0,
                           prb=6, ncb=1200, zc=40, filler=120)
@@ -189,7 +189,7 @@ class ErrorRulesTest(unittest.TestCase):
                           ncb=200, zc=4, filler=0)
 
     def test_mismatch_aborts_and_skips_seq(self):
-        model = NiasModel(strict=False)
+        model = NiasModel(6, strict=False)
         first = self.beats(model, self.small(1))
         tag, data = first[4]
         first[4] = (tag ^ (1 << 11), data)
@@ -202,7 +202,7 @@ class ErrorRulesTest(unittest.TestCase):
         self.assertEqual(model.flags, 0b10010)
 
     def test_early_start_and_orphan(self):
-        model = NiasModel(strict=False)
+        model = NiasModel(6, strict=False)
         first = self.beats(model, self.small(2))
         second = self.beats(model, self.small(2))
         orphan = Transmitter(random.Random(1)).junk_beats(self.small(3))
@@ -222,6 +222,18 @@ class ErrorRulesTest(unittest.TestCase):
         model.sync()
         self.assertEqual(model.counters["mismatch"], 2)
         self.assertEqual(model.counters["orphan"], 0)
+
+    def test_descriptor_beyond_engines(self):
+        model = NiasModel(6, strict=False)
+        self.assertIsNone(model.descriptor(self.small(6).pack()))
+        first = self.beats(model, self.small(4, count=1))
+        for tag, data in first:
+            model.beat(tag, data)
+        model.beat(*Transmitter(random.Random(4)).junk_beats(self.small(7))[1])
+        model.sync()
+        self.assertEqual([(b.stream, b.entry.seq) for b in model.completed], [(4, 0)])
+        self.assertEqual((model.counters["malformed"], model.counters["mismatch"]), (1, 1))
+        self.assertEqual([len(s.queue) for s in model.streams], [0] * 6)
 
 
 if __name__ == "__main__":
