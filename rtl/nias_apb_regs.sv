@@ -354,13 +354,13 @@ module nias_apb_regs
   // x_req rises only after the synchronized x_ack was low in the start and launch cycles.
   // The launch-cycle part relies on clk being several times faster than pclk: an answer
   // to a request that an APB reset dropped must be over before the next launch.
-  assert property (@(posedge pclk) disable iff (!presetn_sync)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
     x_req && !$past(x_req) |-> !$past(ack_sync, 2) && !$past(ack_sync, 1));
-  assert property (@(posedge pclk) disable iff (!presetn_sync)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
     xfer_state != X_IDLE && $past(xfer_state != X_IDLE) |-> $stable({x_write, x_word, x_wdata}));
-  assert property (@(posedge pclk) disable iff (!presetn_sync)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
     seq_active |-> !pready);
-  assert property (@(posedge pclk) disable iff (!presetn_sync)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
     pready |-> psel && penable);
 
 endmodule

@@ -110,7 +110,7 @@ module nias_eng_aligner (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (step && emit) |-> (!slot_valid || slot_take));
 
 endmodule

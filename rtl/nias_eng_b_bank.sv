@@ -153,16 +153,16 @@ module nias_eng_b_bank (
   end
 
   // WRITE-BACK AND FORWARDING CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> !write_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (add_valid && write_valid && (write_row == add_row)) |-> (add_old == write_data));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (add_valid && post_valid && (post_row == add_row) && !(write_valid && (write_row == add_row)))
       |-> (add_old == post_data));
 

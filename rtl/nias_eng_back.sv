@@ -393,10 +393,10 @@ module nias_eng_back (
     .llr_info  (llr_info)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_done |-> (buffer_state[drain_buf] == B_DRAIN));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (|comb_ce) |-> active_valid);
 
 endmodule

@@ -150,7 +150,7 @@ module nias_eng_combiner (
   assign busy = (|bank_busy) || (|hold_valid);
 
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0(pick[b]));
   end
 

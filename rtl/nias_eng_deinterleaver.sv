@@ -65,7 +65,7 @@ module nias_eng_deinterleaver (
   end
 
   // The front spends a credit per entry, so a push never meets a full queue.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> (write_ptr - read_ptr) < (PTR_W + 1)'(BE_FIFO_DEPTH));
 
 endmodule

@@ -270,7 +270,7 @@ module nias_eng_demapper (
   end
 
   // CHECKS
-  weight_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  weight_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     magnitude_valid |-> weight_valid[magnitude_bank]);
 
 endmodule

@@ -116,7 +116,7 @@ module nias_eng_descrambler (
   end
 
   // CHECKS
-  start_between : assert property (@(posedge clk) disable iff (!rst_n)
+  start_between : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rep_start && llr_valid));
 
 endmodule

@@ -125,10 +125,10 @@ module nias_eng_drain (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (arrive_valid && llr_valid && !llr_ready) |-> !skid_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (llr_valid && !llr_ready) |=> (llr_valid && $stable(llr_data) && $stable(llr_info)));
 
 endmodule

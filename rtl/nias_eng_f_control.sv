@@ -175,13 +175,13 @@ module nias_eng_f_control
   end
 
   // CHECKS
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDIT_W'(BE_FIFO_DEPTH));
-  data_present : assert property (@(posedge clk) disable iff (!rst_n)
+  data_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     data_start |-> job_data_res != '0);
-  inflight_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  inflight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     inflight != 6'h3F);
-  pending_repetition : assert property (@(posedge clk) disable iff (!rst_n)
+  pending_repetition : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dmrs_complete |-> rep_valid);
 
 endmodule

@@ -242,7 +242,7 @@ module nias_eng_front (
   // CHECKS
   weight_before_data : assert property (@(posedge clk)
     WEIGHT_DEPTH >= ESTIMATE_LATENCY);
-  single_port : assert property (@(posedge clk) disable iff (!rst_n)
+  single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
 endmodule

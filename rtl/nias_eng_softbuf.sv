@@ -90,7 +90,7 @@ module nias_eng_softbuf (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_valid && (|flag_set)));
 
 endmodule
