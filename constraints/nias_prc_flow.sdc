@@ -1,0 +1,12 @@
+# CLOCKS
+set core_period 1000
+set apb_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+# MODE
+# Synthesis and layout leave scan enable free and time it as a port, so that
+# shift paths get their hold repair; the sign-off modes fix it by case analysis.
+source [file join [file dirname [info script]] nias_prc.sdc]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $core_period}] [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]

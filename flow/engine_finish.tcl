@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] engine_corners.tcl]
+set out $::env(OUT)
+
+read_db $::env(ROUTED)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# FILL
+# Plain fillers only, in each threshold voltage's own implant: decap cells
+# placed after routing can break spacing to the wires above them.
+filler_placement [list FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*]
+global_connect
+
+# FINAL CHECKS
+check_placement -verbose
+detailed_route -check_only -output_drc $out/6_final_drc.rpt
+set channel [open $out/6_final_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "router violations: $router_violations"
+puts "wiring faults: [check_wiring]"
+puts "antenna violations: [check_antennas]"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+
+# REPORTS
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

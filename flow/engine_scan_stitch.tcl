@@ -1,0 +1,78 @@
+# SCAN STITCH
+# The scan flops are split by height into equal horizontal bands, one a
+# chain, the lowest band first; each chain runs west to east, from its
+# scan_in pin at the west end of the south edge to scan_out at the east.
+proc by_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+proc by_y {a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set scan_flops [lsort -command by_y $scan_flops]
+set flop_count [llength $scan_flops]
+set chain_file [open $out/scan_chains.txt w]
+puts $chain_file "# chain flops scan_in scan_out; every flop inverts, so the chain inverts when its length is odd"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set members [lsort -command by_x [lrange $scan_flops $first $last]]
+
+  set in_port [$block findBTerm "${scan_in_port}\[$chain\]"]
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "${scan_in_port}\[$chain\]"]
+    $in_port connect $previous
+  }
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN]]
+  }
+
+  # The RTL ties each scan output low; the tie cell goes once the chain's
+  # last flop drives the port.
+  set out_port [$block findBTerm "${scan_out_port}\[$chain\]"]
+  set tied [$out_port getNet]
+  if {$tied ne "NULL"} {
+    $out_port disconnect
+    set readers 0
+    set drivers {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers == 0 && [llength [$tied getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  $out_port connect $previous
+  puts $chain_file "$chain [llength $members] ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\]"
+  foreach inst $members {
+    puts $chain_file "  [$inst getName]"
+  }
+}
+close $chain_file
+puts "scan stitch: $flop_count flops in $scan_chains chains"
