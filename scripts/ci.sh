@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends with the count.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# MODEL AND CASES
+step model_units python3 model/test_model.py
+step model_cases python3 model/gen_cases.py --check
+
+# SIGN-OFF ON THE SOURCES
+step signoff_prc_sources signoff run signoff/nias_prc.toml --only lock,design,bench,mutants --out "$out/prc_sources"
+step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,design --out "$out/engine_sources"
+
+# PARTITION THROUGH PLACEMENT
+step engine_place make engine-place
+step engine_floorplan_check make engine-check
+step engine_floorplan_check_fails make engine-check-fails
+step engine_stage_report make stage-report
+step engine_equivalence make engine-equiv
+
+# EARLY SIGN-OFF OF BOTH LEVELS
+step signoff_engine_early signoff run signoff/nias_engine.toml --early build/engine/3_place.def --out "$out/engine_early"
+step prc_synth make prc-synth
+step signoff_prc_early signoff run signoff/nias_prc.toml --early build/prc/synth/nias_prc.v --out "$out/prc_early"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
