@@ -1,0 +1,1212 @@
+module nias_prc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import nias_pkg::*;
+
+  // SIZES
+  // Ports are sized for eight engines, the most the design allows. With fewer engines the
+  // design drives the low bits of re_stream_ready and the bench never offers a beat of a
+  // stream without a flag while it follows the flags.
+  localparam int NUM_STREAMS       = 8;
+  localparam int SCAN_WIDTH        = NUM_STREAMS * ENGINE_SCAN_CHAINS + TOP_SCAN_CHAINS;
+  localparam int MAX_STIM          = 131072;
+  localparam int MAX_EXPECT        = 131072;
+  localparam int MAX_DESC          = 16384;
+  localparam int MAX_STREAM_DESC   = 8192;
+  localparam int NO_EDGE           = 32'h4000_0000;
+
+  // The core ports are low from the eighth clk edge after rst_n falls at the latest, because
+  // the reset passes a synchronizer and spine register stages. The same bound covers the
+  // first reset of each domain, which starts from unknown state.
+  localparam int RESET_QUIET_EDGES = 8;
+
+  localparam int INIT_RESET_CYCLES = 100;
+  localparam int STALL_LIMIT       = 20000;
+  localparam int END_DRAIN_LIMIT   = 20000;
+  localparam int END_QUIET_CYCLES  = 32;
+  localparam int APB_LIMIT         = 4000;
+  localparam int MAX_PRINTED       = 20;
+  localparam real PCLK_PERIOD      = 10.0;
+  localparam real PCLK_OFFSET      = 3.37;
+
+  // EVENT KINDS
+  localparam logic [7:0] EV_APB_WRITE  = 8'h01;
+  localparam logic [7:0] EV_APB_READ   = 8'h02;
+  localparam logic [7:0] EV_DESC       = 8'h03;
+  localparam logic [7:0] EV_BEAT       = 8'h04;
+  localparam logic [7:0] EV_SYNC       = 8'h05;
+  localparam logic [7:0] EV_WAIT       = 8'h06;
+  localparam logic [7:0] EV_CORE_RESET = 8'h07;
+  localparam logic [7:0] EV_APB_RESET  = 8'h08;
+  localparam logic [7:0] EV_DRAIN      = 8'h09;
+  localparam logic [7:0] EV_END        = 8'h0A;
+  localparam logic [7:0] EV_LLR_READY  = 8'h0B;
+  localparam logic [7:0] EV_SOURCE     = 8'h0C;
+  localparam logic [7:0] EV_MEASURE    = 8'h0D;
+
+  // DUT PORTS
+  logic                  clk;
+  logic                  rst_n;
+  logic                  re_valid;
+  logic                  re_ready;
+  logic [255:0]          re_data;
+  logic [31:0]           re_tag;
+  logic [NUM_STREAMS-1:0] re_stream_ready;
+  logic                  desc_valid;
+  logic                  desc_ready;
+  logic [63:0]           desc_data;
+  logic                  llr_valid;
+  logic                  llr_ready;
+  logic [127:0]          llr_data;
+  logic [15:0]           llr_tag;
+  logic                  pclk;
+  logic                  presetn;
+  logic [11:0]           paddr;
+  logic                  psel;
+  logic                  penable;
+  logic                  pwrite;
+  logic [31:0]           pwdata;
+  logic [31:0]           prdata;
+  logic                  pready;
+  logic                  pslverr;
+  logic                  scan_en;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  nias_prc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .re_valid        (re_valid),
+    .re_ready        (re_ready),
+    .re_data         (re_data),
+    .re_tag          (re_tag),
+    .re_stream_ready (re_stream_ready),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_data       (desc_data),
+    .llr_valid       (llr_valid),
+    .llr_ready       (llr_ready),
+    .llr_data        (llr_data),
+    .llr_tag         (llr_tag),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .paddr           (paddr),
+    .psel            (psel),
+    .penable         (penable),
+    .pwrite          (pwrite),
+    .pwdata          (pwdata),
+    .prdata          (prdata),
+    .pready          (pready),
+    .pslverr         (pslverr),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // CASE FILES
+  logic [31:0]  meta      [0:1];
+  logic [327:0] stim      [0:MAX_STIM-1];
+  logic [151:0] exp_line  [0:MAX_EXPECT-1];
+  int           exp_next  [0:MAX_EXPECT-1];
+  int           stim_count;
+  int           expect_count;
+  string        test_name;
+  string        case_path;
+  int           seed;
+  real          period_ns;
+  int           watchdog_cycles;
+  bit           verbose;
+
+  // RUN STATE
+  int    cycle;
+  int    pclk_cycle;
+  int    error_count;
+  string first_error;
+  bit    finished;
+  event  never_event;
+
+  // DESCRIPTOR SOURCE
+  int desc_event     [0:MAX_DESC-1];      // stim index of each queued descriptor
+  int desc_accepted  [0:MAX_DESC-1];      // edge of acceptance, -1 before
+  int desc_tail;
+  int desc_head;
+  int stream_desc    [NUM_STREAMS][0:MAX_STREAM_DESC-1];
+  int stream_desc_count [NUM_STREAMS];
+  int stream_taken   [NUM_STREAMS];       // descriptors claimed by start beats
+
+  // BEAT SOURCE
+  int beat_event     [0:MAX_STIM-1];
+  int beat_claim     [0:MAX_STIM-1];      // descriptors of its stream listed before the beat
+  int beat_next      [0:MAX_STIM-1];      // next beat of the same stream
+  bit beat_done      [0:MAX_STIM-1];
+  int beat_total;
+  int beat_head;
+  int beats_pending;
+  int stream_head    [NUM_STREAMS];
+  int stream_tail    [NUM_STREAMS];
+  int stream_allowed [NUM_STREAMS];       // first edge at which the stream may be offered again
+  int offered_beat;                       // -1 when re_valid is low
+  int source_mode;
+  int round_robin;
+
+  // LLR SINK AND CHECKER
+  int llr_mode;
+  int unsigned lfsr;
+  int exp_pointer    [NUM_STREAMS];
+  int exp_beat_index [NUM_STREAMS];
+  int mismatch_count [NUM_STREAMS];
+  int cur_phase;
+  int llr_open_stream;                    // stream of the code block in progress, -1 between blocks
+  int core_reset_count;
+  int beats_received;
+  int lines_dropped;
+
+  // RESET TRACKING
+  bit core_low;
+  int core_fall_edge;
+  int core_rise_edge;
+  int first_core_fall;
+  bit phase_switch_pending;
+  int phase_switch_edge;
+  int phase_switch_target;
+  bit apb_low;
+  int apb_fall_edge;
+  int apb_rise_edge;
+  int first_apb_fall;
+
+  // PROTOCOL HISTORY
+  bit           prev_desc_fire;
+  bit           prev_desc_valid;
+  bit           prev_desc_ready;
+  logic [63:0]  prev_desc_data;
+  bit           prev_re_valid;
+  bit           prev_re_ready;
+  logic [255:0] prev_re_data;
+  logic [31:0]  prev_re_tag;
+  bit           prev_llr_valid;
+  bit           prev_llr_ready;
+  logic [127:0] prev_llr_data;
+  logic [15:0]  prev_llr_tag;
+
+  // MEASURED WINDOW
+  bit measure_open;
+  bit measure_used;
+  int measure_cycles;
+  int measure_stalls;
+  int measure_beats;
+  int measure_res    [NUM_STREAMS];
+  int stream_prb     [NUM_STREAMS];
+  int wait_empty     [NUM_STREAMS];       // cycles with no beat queued
+  int wait_start     [NUM_STREAMS];       // start beat held by the start-beat rule
+  int wait_credit    [NUM_STREAMS];       // re_stream_ready low
+  int wait_port      [NUM_STREAMS];       // another stream had the port
+
+  // APB MASTER HANDSHAKE
+  event        apb_start;
+  bit          apb_done;
+  bit          apb_timed_out;
+  bit          apb_write_flag;
+  logic [11:0] apb_address;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_error;
+
+  // INTERPRETER
+  typedef enum int {
+    ST_RUN,
+    ST_APB,
+    ST_SYNC,
+    ST_WAIT,
+    ST_CORE_RESET,
+    ST_APB_RESET,
+    ST_DRAIN,
+    ST_END_SYNC,
+    ST_END_DRAIN,
+    ST_END_QUIET
+  } state_t;
+
+  state_t state;
+  int     event_index;
+  int     wait_until;
+  int     sync_cycles;
+  int     last_progress;
+
+  // REPORTING
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= MAX_PRINTED) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void print_measure();
+    real rate;
+    if (!measure_used) begin
+      return;
+    end
+    $display("MEASURE window_cycles %0d stall_cycles %0d beats %0d", measure_cycles, measure_stalls, measure_beats);
+    if (test_name == "workload") begin
+      $display("FIGURE ingress_stall_cycles %0d", measure_stalls);
+      $display("FIGURE ingress_beats %0d", measure_beats);
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      rate = (measure_cycles > 0) ? real'(measure_res[s]) / real'(measure_cycles) : 0.0;
+      $display("MEASURE stream %0d res %0d rate %0.4f waits: empty %0d start %0d credit %0d port %0d",
+               s, measure_res[s], rate, wait_empty[s], wait_start[s], wait_credit[s], wait_port[s]);
+      if (test_name == "smallblocks") begin
+        $display("FIGURE re_rate_stream%0d %0.4f", s, rate);
+      end
+    end
+  endfunction
+
+  task automatic finish_run();
+    finished = 1;
+    print_measure();
+    $display("LLR beats received %0d, expect lines %0d, dropped at core resets %0d", beats_received, expect_count, lines_dropped);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+      $error("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+
+    // nothing runs after the end of the run
+    @(never_event);
+  endtask
+
+  task automatic abort_run(string message);
+    report_error(message);
+    finish_run();
+  endtask
+
+  // CASE LOADING
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 0;
+    end
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  function automatic void link_expect_lines();
+    int last [NUM_STREAMS];
+    int s;
+    for (int i = 0; i < NUM_STREAMS; i++) begin
+      last[i] = -1;
+      exp_pointer[i] = -1;
+      exp_beat_index[i] = -1;
+      mismatch_count[i] = 0;
+    end
+    for (int i = 0; i < expect_count; i++) begin
+      exp_next[i] = -1;
+      s = int'(exp_line[i][130:128]);
+      if (last[s] < 0) begin
+        exp_pointer[s] = i;
+      end else begin
+        exp_next[last[s]] = i;
+      end
+      last[s] = i;
+    end
+  endfunction
+
+  function automatic int line_phase(int index);
+    return int'(exp_line[index][151:144]);
+  endfunction
+
+  // SOURCE QUEUES
+
+  function automatic void queue_descriptor(int index);
+    int s;
+    if (desc_tail >= MAX_DESC) begin
+      report_error("descriptor list full");
+      return;
+    end
+    s = int'(stim[index][2:0]);
+    if (stream_desc_count[s] >= MAX_STREAM_DESC) begin
+      report_error("per-stream descriptor list full");
+      return;
+    end
+    desc_event[desc_tail] = index;
+    desc_accepted[desc_tail] = -1;
+    stream_desc[s][stream_desc_count[s]] = desc_tail;
+    stream_desc_count[s]++;
+    desc_tail++;
+  endfunction
+
+  function automatic void queue_beat(int index);
+    int s;
+    s = int'(stim[index][258:256]);
+    beat_event[beat_total] = index;
+    beat_claim[beat_total] = stream_desc_count[s];
+    beat_next[beat_total] = -1;
+    beat_done[beat_total] = 0;
+    if (stream_head[s] < 0) begin
+      stream_head[s] = beat_total;
+    end else begin
+      beat_next[stream_tail[s]] = beat_total;
+    end
+    stream_tail[s] = beat_total;
+    beat_total++;
+    beats_pending++;
+  endfunction
+
+  function automatic void drop_source();
+    for (int b = beat_head; b < beat_total; b++) begin
+      beat_done[b] = 1;
+    end
+    beat_head = beat_total;
+    beats_pending = 0;
+    offered_beat = -1;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      stream_head[s] = -1;
+      stream_tail[s] = -1;
+      stream_taken[s] = stream_desc_count[s];
+      stream_allowed[s] = 0;
+    end
+    desc_head = desc_tail;
+    re_valid = 0;
+    desc_valid = 0;
+  endfunction
+
+  function automatic int pending_items();
+    return (desc_tail - desc_head) + beats_pending;
+  endfunction
+
+  // Start-beat rule: a start beat claims its stream's next descriptor listed before it and
+  // waits until that descriptor was accepted 8 or more edges before the beat is sampled.
+  // With no such descriptor the start is an orphan and goes out at once.
+  function automatic bit beat_eligible(int beat, int sample_edge);
+    int index;
+    int s;
+    int descriptor;
+    index = beat_event[beat];
+    if (!stim[index][273]) begin
+      return 1;
+    end
+    s = int'(stim[index][258:256]);
+    if (stream_taken[s] >= beat_claim[beat]) begin
+      return 1;
+    end
+    descriptor = stream_desc[s][stream_taken[s]];
+    if (desc_accepted[descriptor] < 0) begin
+      return 0;
+    end
+    return sample_edge >= desc_accepted[descriptor] + 8;
+  endfunction
+
+  function automatic void beat_accepted(int beat);
+    int index;
+    int s;
+    int descriptor;
+    int prb;
+    int lanes;
+    index = beat_event[beat];
+    s = int'(stim[index][258:256]);
+    if (stim[index][273] && stream_taken[s] < beat_claim[beat]) begin
+      descriptor = stream_desc[s][stream_taken[s]];
+      stream_prb[s] = int'(stim[desc_event[descriptor]][34:29]);
+      stream_taken[s]++;
+    end
+    beat_done[beat] = 1;
+    beats_pending--;
+    stream_head[s] = beat_next[beat];
+    if (stream_head[s] < 0) begin
+      stream_tail[s] = -1;
+    end
+    while (beat_head < beat_total && beat_done[beat_head]) begin
+      beat_head++;
+    end
+    stream_allowed[s] = cycle + 8;
+    if (measure_open) begin
+      prb = stream_prb[s];
+      lanes = 8;
+      if (prb > 0) begin
+        lanes = 12 * prb - 8 * int'(stim[index][272:267]);
+        lanes = (lanes > 8) ? 8 : ((lanes < 0) ? 0 : lanes);
+      end
+      measure_res[s] += lanes;
+    end
+  endfunction
+
+  // LLR CHECKER
+
+  function automatic void switch_phase(int target);
+    int p;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      p = exp_pointer[s];
+      while (p >= 0 && line_phase(p) < target) begin
+        lines_dropped++;
+        p = exp_next[p];
+      end
+      exp_pointer[s] = p;
+      exp_beat_index[s] = -1;
+    end
+    cur_phase = target;
+    llr_open_stream = -1;
+  endfunction
+
+  function automatic void check_llr_beat(logic [127:0] data, logic [15:0] tag);
+    int s;
+    int p;
+    int beat;
+    logic [151:0] line;
+    logic [15:0] expected_tag;
+    logic [127:0] expected_data;
+    string lanes;
+    if ($isunknown(tag[2:0])) begin
+      report_error($sformatf("LLR beat with unknown stream, tag %h", tag));
+      return;
+    end
+    s = int'(tag[2:0]);
+    beats_received++;
+
+    // whole code blocks, never interleaved
+    if (llr_open_stream >= 0 && s != llr_open_stream) begin
+      report_error($sformatf("LLR beat of stream %0d inside a code block of stream %0d", s, llr_open_stream));
+    end
+    llr_open_stream = tag[4] ? -1 : s;
+
+    p = exp_pointer[s];
+    if (p < 0 || line_phase(p) != cur_phase) begin
+      report_error($sformatf("LLR beat with no expect line left: stream %0d seq %0d first %0d last %0d data %h",
+                             s, tag[15:5], tag[3], tag[4], data));
+      return;
+    end
+    line = exp_line[p];
+    expected_tag = line[143:128];
+    expected_data = line[127:0];
+    beat = expected_tag[3] ? 0 : exp_beat_index[s] + 1;
+    exp_beat_index[s] = beat;
+    exp_pointer[s] = exp_next[p];
+    if (tag !== expected_tag || data !== expected_data) begin
+      mismatch_count[s]++;
+      lanes = "";
+      for (int n = 0; n < 16; n++) begin
+        if (data[8*n +: 8] !== expected_data[8*n +: 8]) begin
+          lanes = {lanes, $sformatf(" lane %0d got %0d expected %0d;", n, $signed(data[8*n +: 8]), $signed(expected_data[8*n +: 8]))};
+        end
+      end
+      if (mismatch_count[s] <= 3) begin
+        $display("LLR mismatch stream %0d seq %0d beat %0d (expect line %0d): tag got %h expected %h;%s",
+                 s, expected_tag[15:5], beat, p, tag, expected_tag, lanes);
+      end
+      report_error($sformatf("LLR mismatch stream %0d seq %0d beat %0d", s, expected_tag[15:5], beat));
+    end
+  endfunction
+
+  function automatic bit phase_drained();
+    if (phase_switch_pending || cur_phase != core_reset_count) begin
+      return 0;
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (exp_pointer[s] >= 0 && line_phase(exp_pointer[s]) <= cur_phase) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_missing();
+    int p;
+    int left;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      p = exp_pointer[s];
+      left = 0;
+      while (p >= 0 && line_phase(p) <= cur_phase) begin
+        left++;
+        p = exp_next[p];
+      end
+      if (left > 0) begin
+        p = exp_pointer[s];
+        report_error($sformatf("stream %0d: %0d expect lines missing, next seq %0d beat %0d (expect line %0d)",
+                               s, left, exp_line[p][143:133],
+                               exp_line[p][131] ? 0 : exp_beat_index[s] + 1, p));
+      end
+    end
+  endfunction
+
+  // EDGE SAMPLING (values before the edge's updates)
+
+  task automatic sample_clk_edge();
+    bit quiet;
+    bit zone;
+    bit desc_fire;
+    bit re_fire;
+    bit llr_fire;
+    bit awake;
+
+    // reset tracking
+    if (rst_n === 1'b0) begin
+      if (!core_low) begin
+        core_low = 1;
+        core_fall_edge = cycle;
+        core_rise_edge = NO_EDGE;
+        if (first_core_fall < 0) begin
+          first_core_fall = cycle;
+        end
+        phase_switch_pending = 1;
+        phase_switch_edge = cycle + RESET_QUIET_EDGES;
+        phase_switch_target = core_reset_count;
+      end
+    end else if (core_low) begin
+      core_low = 0;
+      core_rise_edge = cycle;
+    end
+    quiet = core_fall_edge >= 0 && cycle >= core_fall_edge + RESET_QUIET_EDGES && cycle <= core_rise_edge + 2;
+    zone = core_fall_edge >= 0 && cycle >= core_fall_edge && cycle <= core_rise_edge + 3;
+
+    // control outputs known
+    if (first_core_fall >= 0 && cycle >= first_core_fall + RESET_QUIET_EDGES) begin
+      if ($isunknown({re_ready, desc_ready, llr_valid, re_stream_ready})) begin
+        report_error($sformatf("unknown control output: re_ready %b desc_ready %b llr_valid %b re_stream_ready %b",
+                               re_ready, desc_ready, llr_valid, re_stream_ready));
+      end
+      if ($isunknown(scan_out)) begin
+        report_error("unknown scan_out");
+      end
+      if (llr_valid === 1'b1 && $isunknown({llr_data, llr_tag})) begin
+        report_error($sformatf("unknown LLR data or tag while llr_valid: tag %h", llr_tag));
+      end
+    end
+
+    // no port accepts in reset
+    if (quiet && (re_ready !== 1'b0 || desc_ready !== 1'b0 || llr_valid !== 1'b0 || re_stream_ready !== '0)) begin
+      report_error($sformatf("port active in core reset: re_ready %b desc_ready %b llr_valid %b re_stream_ready %b",
+                             re_ready, desc_ready, llr_valid, re_stream_ready));
+    end
+
+    // desc_ready low for one cycle after each accepted descriptor
+    if (prev_desc_fire && desc_ready !== 1'b0) begin
+      report_error($sformatf("desc_ready %b in the cycle after an accepted descriptor", desc_ready));
+    end
+
+    // valid held and data stable until ready
+    if (!zone && first_core_fall >= 0 && cycle > first_core_fall + RESET_QUIET_EDGES) begin
+      if (prev_desc_valid && !prev_desc_ready && (desc_valid !== 1'b1 || desc_data !== prev_desc_data)) begin
+        report_error("descriptor port: valid or data changed before ready");
+      end
+      if (prev_re_valid && !prev_re_ready && (re_valid !== 1'b1 || re_data !== prev_re_data || re_tag !== prev_re_tag)) begin
+        report_error("ingress port: valid or data changed before ready");
+      end
+      if (prev_llr_valid && !prev_llr_ready && (llr_valid !== 1'b1 || llr_data !== prev_llr_data || llr_tag !== prev_llr_tag)) begin
+        report_error($sformatf("LLR port: valid or data changed before ready (tag before %h, now valid %b tag %h)",
+                               prev_llr_tag, llr_valid, llr_tag));
+      end
+    end
+
+    // no output is judged before the first reset has acted
+    awake = first_core_fall >= 0 && cycle >= first_core_fall + RESET_QUIET_EDGES;
+    desc_fire = awake && desc_valid && desc_ready === 1'b1;
+    re_fire = awake && re_valid && re_ready === 1'b1;
+    llr_fire = awake && llr_valid === 1'b1 && llr_ready;
+
+    // phase change after a core reset
+    if (phase_switch_pending && cycle >= phase_switch_edge) begin
+      phase_switch_pending = 0;
+      switch_phase(phase_switch_target);
+    end
+
+    // measured window
+    if (measure_open) begin
+      measure_cycles++;
+      if (re_valid && re_ready !== 1'b1) begin
+        measure_stalls++;
+
+        // a source that follows re_stream_ready is never blocked outside reset and reload
+        if (source_mode != 0) begin
+          report_error($sformatf("ingress blocked in the measured window: re_ready %b, tag %h", re_ready, re_tag));
+        end
+      end
+      if (re_fire) begin
+        measure_beats++;
+      end
+    end
+
+    // transfers
+    if (verbose && (desc_fire || re_fire || llr_fire)) begin
+      $display("cycle %0d fire: desc %0d %h re %0d %h llr %0d %h", cycle, desc_fire, desc_data, re_fire, re_tag, llr_fire, llr_tag);
+    end
+    if (desc_fire) begin
+      desc_accepted[desc_head] = cycle;
+      desc_head++;
+      last_progress = cycle;
+    end
+    if (re_fire) begin
+      beat_accepted(offered_beat);
+      offered_beat = -1;
+      last_progress = cycle;
+    end
+    if (llr_fire) begin
+      check_llr_beat(llr_data, llr_tag);
+    end
+
+    prev_desc_fire = desc_fire;
+    prev_desc_valid = desc_valid;
+    prev_desc_ready = desc_ready === 1'b1;
+    prev_desc_data = desc_data;
+    prev_re_valid = re_valid;
+    prev_re_ready = re_ready === 1'b1;
+    prev_re_data = re_data;
+    prev_re_tag = re_tag;
+    prev_llr_valid = llr_valid === 1'b1;
+    prev_llr_ready = llr_ready;
+    prev_llr_data = llr_data;
+    prev_llr_tag = llr_tag;
+  endtask
+
+  // DRIVERS (between edges)
+
+  task automatic drive_outputs();
+    int index;
+    int b;
+    int s;
+
+    // descriptors in list order
+    if (desc_head < desc_tail) begin
+      desc_valid = 1;
+      desc_data = stim[desc_event[desc_head]][63:0];
+    end else begin
+      desc_valid = 0;
+    end
+
+    // beats
+    if (offered_beat < 0) begin
+      if (source_mode == 0) begin
+        if (beat_head < beat_total && beat_eligible(beat_head, cycle + 1)) begin
+          offered_beat = beat_head;
+        end
+      end else begin
+        for (int i = 0; i < NUM_STREAMS; i++) begin
+          s = (round_robin + i) % NUM_STREAMS;
+          b = stream_head[s];
+          if (b >= 0 && re_stream_ready[s] === 1'b1 && cycle + 1 >= stream_allowed[s] && beat_eligible(b, cycle + 1)) begin
+            offered_beat = b;
+            round_robin = (s + 1) % NUM_STREAMS;
+            break;
+          end
+        end
+      end
+    end
+
+    // reasons a stream waits in the measured window
+    if (measure_open && source_mode != 0) begin
+      for (int i = 0; i < NUM_STREAMS; i++) begin
+        b = stream_head[i];
+        if (b < 0) begin
+          wait_empty[i]++;
+        end else if (offered_beat != b && cycle + 1 >= stream_allowed[i]) begin
+          if (!beat_eligible(b, cycle + 1)) begin
+            wait_start[i]++;
+          end else if (re_stream_ready[i] !== 1'b1) begin
+            wait_credit[i]++;
+          end else begin
+            wait_port[i]++;
+          end
+        end
+      end
+    end
+
+    if (offered_beat >= 0) begin
+      index = beat_event[offered_beat];
+      re_valid = 1;
+      re_data = stim[index][255:0];
+      re_tag = stim[index][287:256];
+    end else begin
+      re_valid = 0;
+    end
+
+    // LLR sink
+    lfsr = lfsr ^ (lfsr << 13);
+    lfsr = lfsr ^ (lfsr >> 17);
+    lfsr = lfsr ^ (lfsr << 5);
+    case (llr_mode)
+      0: llr_ready = 1;
+      1: llr_ready = lfsr[7];
+      default: llr_ready = 0;
+    endcase
+  endtask
+
+  // EVENT INTERPRETER
+
+  function automatic logic [7:0] event_kind(int index);
+    return stim[index][327:320];
+  endfunction
+
+  function automatic int event_arg(int index);
+    return int'(stim[index][319:288]);
+  endfunction
+
+  task automatic check_apb_result();
+    logic [327:0] entry;
+    logic [31:0]  expected;
+    logic [31:0]  mask;
+    logic         expected_error;
+    entry = stim[event_index];
+    if (apb_timed_out) begin
+      abort_run($sformatf("APB %s at 0x%03h: no pready within %0d pclk cycles",
+                          apb_write_flag ? "write" : "read", apb_address, APB_LIMIT));
+    end
+    if (apb_write_flag) begin
+      expected_error = entry[32];
+      if (apb_error !== expected_error) begin
+        report_error($sformatf("APB write 0x%03h data %h: pslverr %b expected %b", apb_address, apb_wdata, apb_error, expected_error));
+      end
+    end else begin
+      expected = entry[31:0];
+      mask = entry[63:32];
+      expected_error = entry[64];
+      if (((apb_rdata ^ expected) & mask) !== 32'h0 || apb_error !== expected_error) begin
+        report_error($sformatf("APB read 0x%03h: prdata %h pslverr %b, expected %h mask %h pslverr %b",
+                               apb_address, apb_rdata, apb_error, expected, mask, expected_error));
+      end
+    end
+  endtask
+
+  task automatic start_apb(bit write);
+    logic [327:0] entry;
+    entry = stim[event_index];
+    apb_write_flag = write;
+    apb_address = entry[299:288];
+    apb_wdata = entry[31:0];
+    apb_done = 0;
+    -> apb_start;
+    state = ST_APB;
+  endtask
+
+  task automatic interpret();
+    logic [7:0] kind;
+    int arg;
+    forever begin
+      case (state)
+        ST_RUN: begin
+          if (event_index >= stim_count) begin
+            abort_run("stimulus ended without END");
+          end
+          kind = event_kind(event_index);
+          arg = event_arg(event_index);
+          if (verbose) begin
+            $display("cycle %0d event %0d kind %0h arg %0d", cycle, event_index, kind, arg);
+          end
+          case (kind)
+            EV_APB_WRITE: begin
+              start_apb(1);
+              return;
+            end
+            EV_APB_READ: begin
+              start_apb(0);
+              return;
+            end
+            EV_DESC: begin
+              queue_descriptor(event_index);
+              event_index++;
+            end
+            EV_BEAT: begin
+              queue_beat(event_index);
+              event_index++;
+            end
+            EV_SYNC: begin
+              sync_cycles = arg;
+              last_progress = cycle;
+              state = ST_SYNC;
+            end
+            EV_WAIT: begin
+              wait_until = cycle + arg;
+              state = ST_WAIT;
+            end
+            EV_CORE_RESET: begin
+              rst_n = 0;
+              core_reset_count++;
+              drop_source();
+              wait_until = cycle + arg;
+              state = ST_CORE_RESET;
+              return;
+            end
+            EV_APB_RESET: begin
+              presetn = 0;
+              wait_until = cycle + int'($ceil(real'(arg) * PCLK_PERIOD / period_ns));
+              state = ST_APB_RESET;
+              return;
+            end
+            EV_DRAIN: begin
+              wait_until = cycle + arg;
+              state = ST_DRAIN;
+            end
+            EV_END: begin
+              last_progress = cycle;
+              state = ST_END_SYNC;
+            end
+            EV_LLR_READY: begin
+              llr_mode = arg;
+              event_index++;
+            end
+            EV_SOURCE: begin
+              source_mode = arg;
+              event_index++;
+            end
+            EV_MEASURE: begin
+              measure_open = arg[0];
+              if (arg[0]) begin
+                measure_used = 1;
+              end
+              event_index++;
+            end
+            default: begin
+              abort_run($sformatf("event %0d: unknown kind %0h", event_index, kind));
+            end
+          endcase
+        end
+
+        ST_APB: begin
+          if (!apb_done) begin
+            return;
+          end
+          check_apb_result();
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_SYNC: begin
+          if (pending_items() > 0) begin
+            if (cycle - last_progress > STALL_LIMIT) begin
+              abort_run($sformatf("SYNC (event %0d): no transfer for %0d cycles, %0d descriptors and %0d beats unsent",
+                                  event_index, STALL_LIMIT, desc_tail - desc_head, beats_pending));
+            end
+            return;
+          end
+          wait_until = cycle + sync_cycles;
+          state = ST_WAIT;
+        end
+
+        ST_WAIT: begin
+          if (cycle < wait_until) begin
+            return;
+          end
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_CORE_RESET: begin
+          if (cycle < wait_until) begin
+            return;
+          end
+          rst_n = 1;
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_APB_RESET: begin
+          if (cycle < wait_until) begin
+            return;
+          end
+          presetn = 1;
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_DRAIN: begin
+          if (!phase_drained()) begin
+            if (cycle >= wait_until) begin
+              report_missing();
+              abort_run($sformatf("DRAIN (event %0d): expect lines missing after %0d cycles", event_index, event_arg(event_index)));
+            end
+            return;
+          end
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_END_SYNC: begin
+          if (pending_items() > 0) begin
+            if (cycle - last_progress > STALL_LIMIT) begin
+              abort_run($sformatf("END: %0d descriptors and %0d beats never accepted", desc_tail - desc_head, beats_pending));
+            end
+            return;
+          end
+          wait_until = cycle + END_DRAIN_LIMIT;
+          state = ST_END_DRAIN;
+        end
+
+        ST_END_DRAIN: begin
+          if (!phase_drained()) begin
+            if (cycle >= wait_until) begin
+              report_missing();
+              abort_run("END: expect lines missing");
+            end
+            return;
+          end
+          wait_until = cycle + END_QUIET_CYCLES;
+          state = ST_END_QUIET;
+        end
+
+        ST_END_QUIET: begin
+          if (cycle < wait_until) begin
+            return;
+          end
+          if (llr_valid !== 1'b0) begin
+            report_error($sformatf("END: LLR output pending beyond the expect lines (valid %b tag %h)", llr_valid, llr_tag));
+          end
+          finish_run();
+        end
+
+        default: begin
+          abort_run("interpreter in an unknown state");
+        end
+      endcase
+    end
+  endtask
+
+  // CLOCKS
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #(PCLK_OFFSET);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // APB MASTER
+
+  initial begin
+    int count;
+    forever begin
+      @(apb_start);
+      psel = 1;
+      penable = 0;
+      pwrite = apb_write_flag;
+      paddr = apb_address;
+      pwdata = apb_write_flag ? apb_wdata : 32'h0;
+      @(posedge pclk);
+      penable <= 1;
+      count = 0;
+      do begin
+        @(posedge pclk);
+        count++;
+      end while (pready !== 1'b1 && count < APB_LIMIT);
+      apb_timed_out = pready !== 1'b1;
+      apb_rdata = prdata;
+      apb_error = pslverr;
+      psel <= 0;
+      penable <= 0;
+      apb_done = 1;
+    end
+  end
+
+  // APB MONITOR
+
+  always @(posedge pclk) begin
+    bit quiet;
+    pclk_cycle++;
+    if (presetn === 1'b0) begin
+      if (!apb_low) begin
+        apb_low = 1;
+        apb_fall_edge = pclk_cycle;
+        apb_rise_edge = NO_EDGE;
+        if (first_apb_fall < 0) begin
+          first_apb_fall = pclk_cycle;
+        end
+      end
+    end else if (apb_low) begin
+      apb_low = 0;
+      apb_rise_edge = pclk_cycle;
+    end
+    // pready low while presetn is low, after the first reset from the first edge
+    quiet = apb_fall_edge >= 0 && pclk_cycle <= apb_rise_edge + 2 &&
+            pclk_cycle >= apb_fall_edge + ((apb_fall_edge == first_apb_fall) ? RESET_QUIET_EDGES : 0);
+    if (!finished && quiet && pready !== 1'b0) begin
+      report_error($sformatf("pready %b in APB reset", pready));
+    end
+    if (!finished && first_apb_fall >= 0 && pclk_cycle >= first_apb_fall + RESET_QUIET_EDGES) begin
+      if ($isunknown(pready)) begin
+        report_error("unknown pready");
+      end
+      if (psel && penable && pready === 1'b1) begin
+        if ($isunknown(pslverr)) begin
+          report_error($sformatf("unknown pslverr at 0x%03h", paddr));
+        end
+        if (!pwrite && $isunknown(prdata)) begin
+          report_error($sformatf("unknown prdata at 0x%03h: %h", paddr, prdata));
+        end
+      end
+    end
+  end
+
+  // MAIN
+
+  initial begin
+    string stim_path;
+    string expect_path;
+    string meta_path;
+    string case_root;
+
+    // idle ports, both resets asserted
+    rst_n = 0;
+    presetn = 0;
+    re_valid = 0;
+    re_data = '0;
+    re_tag = '0;
+    desc_valid = 0;
+    desc_data = '0;
+    llr_ready = 1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+
+    cycle = 0;
+    pclk_cycle = 0;
+    error_count = 0;
+    finished = 0;
+    desc_head = 0;
+    desc_tail = 0;
+    beat_total = 0;
+    beat_head = 0;
+    beats_pending = 0;
+    offered_beat = -1;
+    source_mode = 0;
+    round_robin = 0;
+    llr_mode = 0;
+    cur_phase = 0;
+    llr_open_stream = -1;
+    core_reset_count = 0;
+    beats_received = 0;
+    lines_dropped = 0;
+    core_low = 0;
+    core_fall_edge = -1;
+    core_rise_edge = NO_EDGE;
+    first_core_fall = -1;
+    phase_switch_pending = 0;
+    apb_low = 0;
+    apb_fall_edge = -1;
+    apb_rise_edge = NO_EDGE;
+    first_apb_fall = -1;
+    prev_desc_fire = 0;
+    prev_desc_valid = 0;
+    prev_re_valid = 0;
+    prev_llr_valid = 0;
+    prev_desc_ready = 0;
+    prev_re_ready = 0;
+    prev_llr_ready = 0;
+    measure_open = 0;
+    measure_used = 0;
+    measure_cycles = 0;
+    measure_stalls = 0;
+    measure_beats = 0;
+    apb_done = 0;
+    state = ST_RUN;
+    event_index = 0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      stream_desc_count[s] = 0;
+      stream_taken[s] = 0;
+      stream_head[s] = -1;
+      stream_tail[s] = -1;
+      stream_allowed[s] = 0;
+      measure_res[s] = 0;
+      stream_prb[s] = 0;
+      wait_empty[s] = 0;
+      wait_start[s] = 0;
+      wait_credit[s] = 0;
+      wait_port[s] = 0;
+    end
+
+    // plusargs
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 200000;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    lfsr = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      abort_run("no +test= plusarg");
+    end
+    if (test_name == "random") begin
+      if (!$test$plusargs("seed=")) begin
+        abort_run("+test=random needs +seed=N");
+      end
+      case_path = $sformatf("%s/random_%0d", case_root, seed);
+    end else begin
+      case_path = {case_root, "/", test_name};
+    end
+
+    // case files
+    meta_path = {case_path, "/meta.hex"};
+    stim_path = {case_path, "/stim.hex"};
+    expect_path = {case_path, "/expect.hex"};
+    if (!file_exists(meta_path) || !file_exists(stim_path) || !file_exists(expect_path)) begin
+      abort_run($sformatf("case %s: meta.hex, stim.hex or expect.hex missing", case_path));
+    end
+    $readmemh(meta_path, meta);
+    stim_count = int'(meta[0]);
+    expect_count = int'(meta[1]);
+    if ($isunknown(meta[0]) || $isunknown(meta[1]) || stim_count < 1 || stim_count > MAX_STIM || expect_count < 0 || expect_count > MAX_EXPECT) begin
+      abort_run($sformatf("case %s: bad meta.hex (%h %h)", case_path, meta[0], meta[1]));
+    end
+    $readmemh(stim_path, stim);
+    if (expect_count > 0) begin
+      $readmemh(expect_path, exp_line);
+    end
+    if ($isunknown(stim[stim_count - 1]) || (expect_count > 0 && $isunknown(exp_line[expect_count - 1]))) begin
+      abort_run($sformatf("case %s: fewer lines than meta.hex gives", case_path));
+    end
+    link_expect_lines();
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    $display("case %s: %0d events, %0d expect lines, clk %0.3f ns", case_path, stim_count, expect_count, period_ns);
+
+    // initial reset of both domains, released between edges
+    repeat (INIT_RESET_CYCLES) begin
+      @(posedge clk);
+      cycle++;
+      sample_clk_edge();
+    end
+    #(period_ns * 0.25);
+    presetn = 1;
+    rst_n = 1;
+
+    // one step per clk cycle: sample at the edge, then act a quarter period later
+    forever begin
+      interpret();
+      drive_outputs();
+      @(posedge clk);
+      cycle++;
+      sample_clk_edge();
+      if (cycle > watchdog_cycles) begin
+        abort_run($sformatf("watchdog: %0d cycles at event %0d", watchdog_cycles, event_index));
+      end
+      #(period_ns * 0.25);
+    end
+  end
+
+endmodule
