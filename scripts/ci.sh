@@ -30,7 +30,10 @@ step model_units python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
 
 # SIGN-OFF ON THE SOURCES
-step signoff_prc_sources signoff run signoff/nias_prc.toml --only lock,design,bench,mutants --out "$out/prc_sources"
+# The bench and its mutants take the longest, so they run beside the flow.
+signoff run signoff/nias_prc.toml --only lock,design,bench,mutants -j 6 --out "$out/prc_sources" \
+  > "$out/signoff_prc_sources.log" 2>&1 &
+sources_pid=$!
 step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,design --out "$out/engine_sources"
 
 # PARTITION THROUGH PLACEMENT
@@ -44,6 +47,9 @@ step engine_equivalence make engine-equiv
 step signoff_engine_early signoff run signoff/nias_engine.toml --early build/engine/3_place.def --out "$out/engine_early"
 step prc_synth make prc-synth
 step signoff_prc_early signoff run signoff/nias_prc.toml --early build/prc/synth/nias_prc.v --out "$out/prc_early"
+
+step signoff_prc_sources wait "$sources_pid"
+cat "$out/signoff_prc_sources.log"
 
 echo
 if [ "$failed" -gt 0 ]; then
