@@ -35,17 +35,17 @@ module nias_eng_aligner (
   logic            step;
 
   // NEXT POSITION
-  function automatic logic [11:0] next_position(input logic [11:0] p);
-    if (p == ncb_m1) begin
-      return wrap_pos;
-    end else if (filler_on && (p == filler_start_m1)) begin
-      return filler_end;
+  // A load sets both registers to the start, so that the prime step takes
+  // the same successor logic as a normal step.
+  always_comb begin
+    if (pos_after == ncb_m1) begin
+      pos_following = wrap_pos;
+    end else if (filler_on && (pos_after == filler_start_m1)) begin
+      pos_following = filler_end;
     end else begin
-      return p + 12'd1;
+      pos_following = pos_after + 12'd1;
     end
-  endfunction
-
-  assign pos_following = next_position(pos_after);
+  end
 
   // WORD BOUNDARY
   assign lane_select = 8'd1 << pos[2:0];
@@ -67,9 +67,10 @@ module nias_eng_aligner (
       pos       <= '0;
       pos_after <= '0;
     end else if (load) begin
-      pos <= start_pos;
+      pos       <= start_pos;
+      pos_after <= start_pos;
     end else if (prime) begin
-      pos_after <= next_position(pos);
+      pos_after <= pos_following;
     end else if (step) begin
       pos       <= pos_after;
       pos_after <= pos_following;

@@ -30,9 +30,11 @@ module nias_eng_b_bank (
   logic [7:0][7:0] add_data;
   logic [7:0]      add_mask;
   logic [7:0][7:0] add_memory;
-  logic            add_written;
-  logic            add_from_write;
-  logic            add_from_post;
+  logic [7:0]      add_from_write;   // one copy per lane
+  logic [7:0]      add_from_post;
+  logic [7:0]      add_from_memory;
+  logic            forward_write;
+  logic            forward_post;
   logic [7:0][7:0] add_old;
   logic [7:0][7:0] add_sum;
 
@@ -77,43 +79,42 @@ module nias_eng_b_bank (
 
   // FORWARD SELECT
   // The row compare is made one stage early against the words that will be in the
-  // write and post-write stages when this word adds.
+  // write and post-write stages when this word adds. The source priority is
+  // resolved here too, and each select is kept once per lane, so that the
+  // add stage sees a flat select of low fan-out in the write-back loop.
+  assign forward_write = add_valid && (add_row == read_row);
+  assign forward_post  = write_valid && (write_row == read_row);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      add_valid      <= 1'b0;
-      add_row        <= '0;
-      add_data       <= '0;
-      add_mask       <= '0;
-      add_memory     <= '0;
-      add_written    <= 1'b0;
-      add_from_write <= 1'b0;
-      add_from_post  <= 1'b0;
+      add_valid       <= 1'b0;
+      add_row         <= '0;
+      add_data        <= '0;
+      add_mask        <= '0;
+      add_memory      <= '0;
+      add_from_write  <= '0;
+      add_from_post   <= '0;
+      add_from_memory <= '0;
     end else begin
       add_valid <= read_valid;
       if (read_valid) begin
-        add_row        <= read_row;
-        add_data       <= read_data;
-        add_mask       <= read_mask;
-        add_memory     <= mem_rdata;
-        add_written    <= flag_written;
-        add_from_write <= add_valid && (add_row == read_row);
-        add_from_post  <= write_valid && (write_row == read_row);
+        add_row         <= read_row;
+        add_data        <= read_data;
+        add_mask        <= read_mask;
+        add_memory      <= mem_rdata;
+        add_from_write  <= {8{forward_write}};
+        add_from_post   <= {8{!forward_write && forward_post}};
+        add_from_memory <= {8{!forward_write && !forward_post && flag_written}};
       end
     end
   end
 
   // SATURATING ADD
   always_comb begin
-    if (add_from_write) begin
-      add_old = write_data;
-    end else if (add_from_post) begin
-      add_old = post_data;
-    end else if (add_written) begin
-      add_old = add_memory;
-    end else begin
-      add_old = '0;
-    end
     for (int lane = 0; lane < 8; lane++) begin
+      add_old[lane] = ({8{add_from_write[lane]}} & write_data[8*lane+:8]) |
+                      ({8{add_from_post[lane]}} & post_data[8*lane+:8]) |
+                      ({8{add_from_memory[lane]}} & add_memory[lane]);
       add_sum[lane] = add_mask[lane] ? saturate(add_old[lane], add_data[lane]) : add_old[lane];
     end
   end

@@ -14,6 +14,7 @@ module nias_eng_b_setup (
 
   typedef enum logic [1:0] {
     IDLE,
+    PREPARE,
     DIVIDE,
     WALK
   } state_t;
@@ -28,22 +29,50 @@ module nias_eng_b_setup (
   logic [11:0] index;
   logic [12:0] sum;
   logic [11:0] filler_end_rank;
+  logic [15:0] dividend;
   logic [11:0] rank_k0;
 
-  // RANK OF k0 AMONG NON-FILLER POSITIONS
-  assign filler_end_rank = filler_start + 12'(filler_count);
+  // JOB FIELDS
+  // The fields are held from the start cycle on, so that the job select in
+  // front of this unit ends at these registers.
+  logic [12:0] held_data_res;
+  logic [11:0] held_k0;
+  logic [11:0] held_ncb;
+  logic [11:0] held_filler_start;
+  logic [9:0]  held_filler_count;
 
-  always_comb begin
-    if (k0 < filler_start) begin
-      rank_k0 = k0;
-    end else if (k0 < filler_end_rank) begin
-      rank_k0 = filler_start;
-    end else begin
-      rank_k0 = k0 - 12'(filler_count);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_data_res     <= '0;
+      held_k0           <= '0;
+      held_ncb          <= '0;
+      held_filler_start <= '0;
+      held_filler_count <= '0;
+    end else if (start && (state == IDLE)) begin
+      held_data_res     <= data_res;
+      held_k0           <= k0;
+      held_ncb          <= ncb;
+      held_filler_start <= filler_start;
+      held_filler_count <= filler_count;
     end
   end
 
-  assign shifted = {remainder, data_res[bit_index]};
+  // RANK OF k0 AMONG NON-FILLER POSITIONS
+  assign filler_end_rank = held_filler_start + 12'(held_filler_count);
+
+  always_comb begin
+    if (held_k0 < held_filler_start) begin
+      rank_k0 = held_k0;
+    end else if (held_k0 < filler_end_rank) begin
+      rank_k0 = held_filler_start;
+    end else begin
+      rank_k0 = held_k0 - 12'(held_filler_count);
+    end
+  end
+
+  // Padded to the reach of bit_index, which never passes 12.
+  assign dividend = {3'b000, held_data_res};
+  assign shifted  = {remainder, dividend[bit_index]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,12 +91,16 @@ module nias_eng_b_setup (
       case (state)
         IDLE: begin
           if (start) begin
-            state     <= DIVIDE;
-            nnf       <= ncb - 12'(filler_count);
-            remainder <= '0;
-            bit_index <= 4'd12;
-            index     <= rank_k0;
+            state <= PREPARE;
           end
+        end
+
+        PREPARE: begin
+          state     <= DIVIDE;
+          nnf       <= held_ncb - 12'(held_filler_count);
+          remainder <= '0;
+          bit_index <= 4'd12;
+          index     <= rank_k0;
         end
 
         // data_res mod nnf, one bit per cycle
@@ -89,7 +122,7 @@ module nias_eng_b_setup (
         // index of stream i+1 is index of stream i plus data_res, modulo nnf
         WALK: begin
           if (!phase) begin
-            start_pos[stream] <= (index < filler_start) ? index : index + 12'(filler_count);
+            start_pos[stream] <= (index < held_filler_start) ? index : index + 12'(held_filler_count);
             sum               <= {1'b0, index} + {1'b0, remainder};
             phase             <= 1'b1;
             if (stream == 3'd5) begin

@@ -59,6 +59,7 @@ module nias_eng_back (
   logic [1:0][SEQ_W-1:0]        buffer_seq;
   logic                         older_full;
   logic                         active_valid;
+  logic [1:0]                   active_owner;      // active_valid per buffer, for the macro selects
   logic                         active_buf;
   logic                         drain_buf;
   logic                         clear_valid;
@@ -110,6 +111,22 @@ module nias_eng_back (
   logic [1:0][63:0] drain_rdata;
   logic [1:0]       drain_flags;
 
+  // LOCAL RESET
+  // The port reset is registered once and then once per unit, because it
+  // arrives with half a period left and would else drive every synchronous
+  // reset of the back end. The units see it two cycles late; their handshake
+  // outputs are registers that are low in reset, so no transfer is lost.
+  logic        reset_root;
+  logic [11:0] reset_unit;
+  logic        reset_control;
+
+  always_ff @(posedge clk) begin
+    reset_root <= rst_n;
+    reset_unit <= {12{reset_root}};
+  end
+
+  assign reset_control = reset_unit[0];
+
   assign job_in       = job_t'(fe_job);
   assign fe_job_ready = (state == S_IDLE);
 
@@ -124,7 +141,7 @@ module nias_eng_back (
   assign clear_buf   = claim_buf;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_control) begin
       state  <= S_IDLE;
       job    <= '0;
       to_pop <= '0;
@@ -205,12 +222,13 @@ module nias_eng_back (
                        ((buffer_state[0] == B_FULL) || (buffer_state[1] == B_FULL));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_control) begin
       buffer_state <= {B_FREE, B_FREE};
       buffer_beats <= '0;
       buffer_seq   <= '0;
       older_full   <= 1'b0;
       active_valid <= 1'b0;
+      active_owner <= '0;
       active_buf   <= 1'b0;
       drain_buf    <= 1'b0;
     end else begin
@@ -218,16 +236,19 @@ module nias_eng_back (
         buffer_state[claim_buf] <= B_ACTIVE;
         active_buf              <= claim_buf;
         active_valid            <= 1'b1;
+        active_owner            <= claim_buf ? 2'b10 : 2'b01;
       end
       if ((state == S_CLAIM) && active_valid && pipe_empty) begin
         buffer_state[active_buf] <= B_FREE;
         active_valid             <= 1'b0;
+        active_owner             <= '0;
       end
       if ((state == S_SETUP) && active_valid) begin
         buffer_beats[active_buf] <= 9'((13'(job.ncb) + 13'd15) >> 4);
       end
       if (hand_over && active_valid) begin
         active_valid <= 1'b0;
+        active_owner <= '0;
         if (job.kind == JOB_END) begin
           buffer_state[active_buf] <= B_FULL;
           buffer_seq[active_buf]   <= job.seq;
@@ -248,7 +269,7 @@ module nias_eng_back (
 
   // REPETITION SETUP
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_control) begin
       stream_active   <= '0;
       ncb_m1          <= '0;
       filler_start_m1 <= '0;
@@ -271,7 +292,7 @@ module nias_eng_back (
 
   nias_eng_b_setup u_setup (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_unit[1]),
     .start        (setup_start),
     .data_res     (setup_start && (state == S_IDLE) ? job_in.data_res : job.data_res),
     .k0           (setup_start && (state == S_IDLE) ? job_in.k0 : job.k0),
@@ -285,7 +306,7 @@ module nias_eng_back (
   // DE-INTERLEAVER
   nias_eng_deinterleaver u_deinterleaver (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_unit[2]),
     .in_valid   (fe_llr_valid),
     .in_llr     (fe_llr),
     .pop_enable ((state == S_RUN) && (to_pop != '0)),
@@ -299,17 +320,32 @@ module nias_eng_back (
   );
 
   // ALIGNERS
+  // The load and prime steps are registered copies of the S_LOAD and S_PRIME
+  // states, one per aligner, to keep the state decode off the position logic.
+  logic [5:0] aligner_load;
+  logic [5:0] aligner_prime;
+
+  always_ff @(posedge clk) begin
+    if (!reset_control) begin
+      aligner_load  <= '0;
+      aligner_prime <= '0;
+    end else begin
+      aligner_load  <= {6{(state == S_SETUP) && setup_done}};
+      aligner_prime <= aligner_load;
+    end
+  end
+
   assign stall   = |(emit & slot_valid & ~slot_take);
   assign advance = stream_valid && (state == S_RUN) && !stall;
 
   for (genvar i = 0; i < 6; i++) begin : g_aligner
     nias_eng_aligner u_aligner (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_unit[3 + i]),
       .active          (stream_active[i]),
-      .load            (state == S_LOAD),
+      .load            (aligner_load[i]),
       .start_pos       (start_pos[i]),
-      .prime           (state == S_PRIME),
+      .prime           (aligner_prime[i]),
       .ncb_m1          (ncb_m1),
       .filler_start_m1 (filler_start_m1),
       .filler_on       (filler_on),
@@ -330,7 +366,7 @@ module nias_eng_back (
   // COMBINER
   nias_eng_combiner u_combiner (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_unit[9]),
     .slot_push    ({6{advance}} & emit),
     .slot_valid   (slot_valid),
     .slot_addr    (slot_addr),
@@ -353,9 +389,9 @@ module nias_eng_back (
   // SOFT BUFFERS
   nias_eng_softbuf u_softbuf (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_unit[10]),
     .scan_en      (scan_en),
-    .active_valid (active_valid),
+    .active_owner (active_owner),
     .active_buf   (active_buf),
     .drain_buf    (drain_buf),
     .clear_valid  (clear_valid),
@@ -377,7 +413,7 @@ module nias_eng_back (
   // DRAIN
   nias_eng_drain u_drain (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_unit[11]),
     .start     (drain_start),
     .beats     (buffer_beats[drain_pick]),
     .seq       (buffer_seq[drain_pick]),
@@ -393,10 +429,16 @@ module nias_eng_back (
     .llr_info  (llr_info)
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
     drain_done |-> (buffer_state[drain_buf] == B_DRAIN));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
     (|comb_ce) |-> active_valid);
+
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+    (aligner_load[0] == (state == S_LOAD)) && (aligner_prime[0] == (state == S_PRIME)));
+
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+    active_owner == {active_valid && active_buf, active_valid && !active_buf});
 
 endmodule

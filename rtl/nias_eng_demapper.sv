@@ -36,8 +36,11 @@ module nias_eng_demapper (
   endfunction
 
   // MAGNITUDES
+  // The weight of the bank is taken here, one stage ahead of its multiply,
+  // so that the bank select does not sit in front of the multipliers.
   logic        magnitude_valid;
-  logic        magnitude_bank;
+  logic [7:0]  magnitude_mult;
+  logic [4:0]  magnitude_shift;
   logic [1:0]  magnitude_modulation;
   logic        magnitude_a_negative;
   logic        magnitude_b_negative;
@@ -54,7 +57,8 @@ module nias_eng_demapper (
   end
 
   always_ff @(posedge clk) begin
-    magnitude_bank       <= eq_bank;
+    magnitude_mult       <= weight_mult[eq_bank];
+    magnitude_shift      <= weight_shift[eq_bank];
     magnitude_modulation <= eq_modulation;
     magnitude_a_negative <= eq_a[20];
     magnitude_b_negative <= eq_b[20];
@@ -63,21 +67,49 @@ module nias_eng_demapper (
     magnitude_c          <= eq_c;
   end
 
-  // WEIGHT PARTIAL PRODUCTS
-  logic [7:0]  mult;
-  logic        part_valid;
-  logic [1:0]  part_modulation;
-  logic        part_a_negative;
-  logic        part_b_negative;
-  logic [4:0]  part_shift;
-  logic [23:0] part_a_low;
-  logic [23:0] part_a_high;
-  logic [23:0] part_b_low;
-  logic [23:0] part_b_high;
-  logic [23:0] part_c_low;
-  logic [23:0] part_c_high;
+  // WEIGHT PRODUCTS IN CARRY-SAVE FORM
+  // The eight rows of |x| wm are reduced to a sum and a carry word here and
+  // added in the next stage, so that no stage holds a multiplier and a
+  // carry chain. The words are 27 bits, modulo 2^27, as the product is.
+  function automatic logic [1:0][26:0] compress(
+    input logic [26:0] a,
+    input logic [26:0] b,
+    input logic [26:0] c,
+    input logic [26:0] d
+  );
+    logic [26:0] sum_first;
+    logic [26:0] carry_first;
+    logic [26:0] sum_second;
+    logic [26:0] carry_second;
+    sum_first    = a ^ b ^ c;
+    carry_first  = ((a & b) | (a & c) | (b & c)) << 1;
+    sum_second   = sum_first ^ carry_first ^ d;
+    carry_second = ((sum_first & carry_first) | (sum_first & d) | (carry_first & d)) << 1;
+    return {carry_second, sum_second};
+  endfunction
 
-  assign mult = weight_mult[magnitude_bank];
+  function automatic logic [1:0][26:0] weight_product(
+    input logic [19:0] value,
+    input logic [7:0]  weight
+  );
+    logic [7:0][26:0] rows;
+    logic [3:0][26:0] level1;
+    for (int j = 0; j < 8; j++) begin
+      rows[j] = weight[j] ? (27'(value) << j) : 27'd0;
+    end
+    {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2], rows[3]);
+    {level1[3], level1[2]} = compress(rows[4], rows[5], rows[6], rows[7]);
+    return compress(level1[0], level1[1], level1[2], level1[3]);
+  endfunction
+
+  logic             part_valid;
+  logic [1:0]       part_modulation;
+  logic             part_a_negative;
+  logic             part_b_negative;
+  logic [4:0]       part_shift;
+  logic [1:0][26:0] part_a;
+  logic [1:0][26:0] part_b;
+  logic [1:0][26:0] part_c;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,13 +123,10 @@ module nias_eng_demapper (
     part_modulation <= magnitude_modulation;
     part_a_negative <= magnitude_a_negative;
     part_b_negative <= magnitude_b_negative;
-    part_shift      <= weight_shift[magnitude_bank];
-    part_a_low      <= magnitude_a * mult[3:0];
-    part_a_high     <= magnitude_a * mult[7:4];
-    part_b_low      <= magnitude_b * mult[3:0];
-    part_b_high     <= magnitude_b * mult[7:4];
-    part_c_low      <= magnitude_c * mult[3:0];
-    part_c_high     <= magnitude_c * mult[7:4];
+    part_shift      <= magnitude_shift;
+    part_a          <= weight_product(magnitude_a, magnitude_mult);
+    part_b          <= weight_product(magnitude_b, magnitude_mult);
+    part_c          <= weight_product(magnitude_c, magnitude_mult);
   end
 
   // WEIGHTED PRODUCTS
@@ -123,9 +152,9 @@ module nias_eng_demapper (
     weighted_a_negative <= part_a_negative;
     weighted_b_negative <= part_b_negative;
     weighted_shift      <= part_shift;
-    weighted_a          <= 27'(part_a_low) + (27'(part_a_high) << 4);
-    weighted_b          <= 27'(part_b_low) + (27'(part_b_high) << 4);
-    weighted_c          <= 27'(part_c_low) + (27'(part_c_high) << 4);
+    weighted_a          <= part_a[0] + part_a[1];
+    weighted_b          <= part_b[0] + part_b[1];
+    weighted_c          <= part_c[0] + part_c[1];
   end
 
   // SHIFT
@@ -271,6 +300,6 @@ module nias_eng_demapper (
 
   // CHECKS
   weight_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    magnitude_valid |-> weight_valid[magnitude_bank]);
+    eq_valid |-> weight_valid[eq_bank]);
 
 endmodule

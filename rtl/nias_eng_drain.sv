@@ -20,12 +20,14 @@ module nias_eng_drain (
   import nias_pkg::*;
 
   logic             running;
-  logic [8:0]       beat_count;
+  logic [8:0]       rows_left;
   logic [8:0]       row;
+  logic [7:0]       address;           // copy of row for the memories and flags
   logic [SEQ_W-1:0] block_seq;
   logic             issue;
   logic             issue_last;
-  logic [1:0]       occupancy;
+  logic [1:0]       held;
+  logic             room;
   logic             pop;
 
   // ARRIVAL STAGE
@@ -41,27 +43,35 @@ module nias_eng_drain (
   logic [127:0]     skid_data;
   logic [12:0]      skid_info;
 
+  // A read is issued while fewer than two words would be held after this
+  // cycle's pop. The count of held words comes from registers alone, so
+  // that llr_ready meets only the last gates before the issue.
   assign pop        = llr_valid && llr_ready;
-  assign occupancy  = 2'(llr_valid) + 2'(skid_valid) + 2'(arrive_valid) - 2'(pop);
-  assign issue      = running && (row != beat_count) && (occupancy < 2'd2);
-  assign issue_last = (row == beat_count - 9'd1);
+  assign held       = 2'(llr_valid) + 2'(skid_valid) + 2'(arrive_valid);
+  assign room       = (held < 2'd2) || ((held == 2'd2) && pop);
+  assign issue      = running && (rows_left != '0) && room;
+  assign issue_last = (rows_left == 9'd1);
   assign mem_ce     = issue;
-  assign mem_row    = row[7:0];
+  assign mem_row    = address;
   assign busy       = running || arrive_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running    <= 1'b0;
-      beat_count <= '0;
+      rows_left  <= '0;
       row        <= '0;
+      address    <= '0;
       block_seq  <= '0;
     end else if (start) begin
       running    <= 1'b1;
-      beat_count <= beats;
+      rows_left  <= beats;
       row        <= '0;
+      address    <= '0;
       block_seq  <= seq;
     end else if (issue) begin
-      row <= row + 9'd1;
+      row       <= row + 9'd1;
+      address   <= 8'(row + 9'd1);
+      rows_left <= rows_left - 9'd1;
       if (issue_last) begin
         running <= 1'b0;
       end
@@ -127,6 +137,9 @@ module nias_eng_drain (
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (arrive_valid && llr_valid && !llr_ready) |-> !skid_valid);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    address == row[7:0]);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (llr_valid && !llr_ready) |=> (llr_valid && $stable(llr_data) && $stable(llr_info)));

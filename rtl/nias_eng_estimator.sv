@@ -100,8 +100,21 @@ module nias_eng_estimator (
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
 
+  // Pilots arrive in order, so the pilot at subcarrier 2 is the one after
+  // subcarrier 0. A flag from the previous pilot replaces the compare
+  // ahead of the sum.
+  logic after_origin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_origin <= 1'b0;
+    end else if (pilot) begin
+      after_origin <= (subcarrier == 9'd0);
+    end
+  end
+
   assign s_event   = (pilot & (subcarrier != 9'd0)) | flush;
-  assign edge_left = (subcarrier == 9'd2);
+  assign edge_left = after_origin;
   assign left_i    = edge_left ? in_i : older_i;
   assign left_q    = edge_left ? in_q : older_q;
   assign right_i   = flush ? older_i : in_i;
@@ -380,5 +393,9 @@ module nias_eng_estimator (
       end
     end
   end
+
+  // CHECKS
+  left_edge : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s_event |-> (edge_left == (subcarrier == 9'd2)));
 
 endmodule

@@ -48,18 +48,27 @@ module nias_eng_f_queue2 #(
   end
 
   // DATA
+  // An entry that is free, or being freed, follows the input whether or not
+  // a word is pushed, and its valid flag decides. This keeps the input valid
+  // off the enables of the data registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data  <= '0;
       tail_data <= '0;
     end else begin
-      if (head_load) begin
-        out_data <= head_from_tail ? tail_data : in_data;
+      if (head_from_tail) begin
+        out_data <= tail_data;
+      end else if (!head_valid || out_pop) begin
+        out_data <= in_data;
       end
-      if (tail_load) begin
+      if (!tail_keep) begin
         tail_data <= in_data;
       end
     end
   end
+
+  // CHECKS
+  tail_free_on_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    tail_load |-> !tail_keep);
 
 endmodule

@@ -24,9 +24,22 @@ module nias_eng_front (
   // weight, and from a data element there to its weight multiply. The data
   // path must be at least as deep, so that data never waits for the weight.
   localparam int ESTIMATE_LATENCY = 10;
-  localparam int READ_STAGES      = 6;
+  localparam int READ_STAGES      = 5;
   localparam int DELAY_STAGES     = ESTIMATE_LATENCY - READ_STAGES;
   localparam int WEIGHT_DEPTH     = DELAY_STAGES + READ_STAGES;
+
+  // LOCAL RESET
+  // The port reset is registered once and then once per unit, because it
+  // arrives with half a period left and would else drive every synchronous
+  // reset of the front. The units see it two cycles late; their handshake
+  // outputs are registers that are low in reset, so no transfer is lost.
+  logic       reset_root;
+  logic [5:0] reset_unit;
+
+  always_ff @(posedge clk) begin
+    reset_root <= rst_n;
+    reset_unit <= {6{reset_root}};
+  end
 
   // INPUT
   logic        head_job_valid;
@@ -43,7 +56,7 @@ module nias_eng_front (
 
   nias_eng_input u_input (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_unit[0]),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_data       (job_data),
@@ -92,7 +105,7 @@ module nias_eng_front (
 
   nias_eng_f_control u_control (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_unit[1]),
     .job_valid           (head_job_valid),
     .job_kind            (head_job.kind),
     .job_modulation      (head_job.modulation),
@@ -129,7 +142,7 @@ module nias_eng_front (
 
   nias_eng_estimator u_estimator (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_unit[2]),
     .dmrs_valid   (accepted_dmrs_valid),
     .re_in        (accepted_re),
     .subcarrier   (accepted_subcarrier),
@@ -183,7 +196,7 @@ module nias_eng_front (
     .DELAY_STAGES (DELAY_STAGES)
   ) u_equalizer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_unit[3]),
     .data_valid    (accepted_data_valid),
     .re_in         (accepted_re),
     .subcarrier    (accepted_subcarrier),
@@ -209,7 +222,7 @@ module nias_eng_front (
 
   nias_eng_demapper u_demapper (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_unit[4]),
     .eq_valid       (eq_valid),
     .eq_bank        (eq_bank),
     .eq_modulation  (eq_modulation),
@@ -229,7 +242,7 @@ module nias_eng_front (
 
   nias_eng_descrambler u_descrambler (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_unit[5]),
     .rep_start      (rep_start),
     .c_init         (head_job.c_init),
     .llr_valid      (dm_valid),
@@ -242,7 +255,7 @@ module nias_eng_front (
   // CHECKS
   weight_before_data : assert property (@(posedge clk)
     WEIGHT_DEPTH >= ESTIMATE_LATENCY);
-  single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  single_port : assert property (@(posedge clk) disable iff (reset_unit[2] !== 1'b1)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
 endmodule

@@ -3,7 +3,7 @@ module nias_eng_softbuf (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             active_valid,
+  input  logic [1:0]       active_owner,
   input  logic             active_buf,
   input  logic             drain_buf,
   input  logic             clear_valid,
@@ -30,19 +30,20 @@ module nias_eng_softbuf (
   logic [3:0][63:0]       macro_rdata;
 
   // PORT SELECT
+  // Write data goes to both buffers ungated, because the drain side never
+  // writes. This keeps the owner select off the 256 data inputs.
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (active_valid && (active_buf == buffer[0])) begin
-          macro_ce[2*buffer+bank]    = comb_ce[bank];
-          macro_we[2*buffer+bank]    = comb_we[bank];
-          macro_row[2*buffer+bank]   = comb_row[bank];
-          macro_wdata[2*buffer+bank] = comb_wdata[bank];
+        macro_wdata[2*buffer+bank] = comb_wdata[bank];
+        if (active_owner[buffer]) begin
+          macro_ce[2*buffer+bank]  = comb_ce[bank];
+          macro_we[2*buffer+bank]  = comb_we[bank];
+          macro_row[2*buffer+bank] = comb_row[bank];
         end else begin
-          macro_ce[2*buffer+bank]    = drain_ce && (drain_buf == buffer[0]);
-          macro_we[2*buffer+bank]    = 1'b0;
-          macro_row[2*buffer+bank]   = drain_row;
-          macro_wdata[2*buffer+bank] = '0;
+          macro_ce[2*buffer+bank]  = drain_ce && (drain_buf == buffer[0]);
+          macro_we[2*buffer+bank]  = 1'b0;
+          macro_row[2*buffer+bank] = drain_row;
         end
       end
     end
