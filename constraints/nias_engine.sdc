@@ -36,19 +36,13 @@ set_load $port_load [all_outputs]
 set half_period [expr {0.5 * $clock_period}]
 set outside [at_mean_arrival clk]
 
-# JOB INTERFACE
-set job_inputs [get_ports {job_valid job_data[*]}]
-set_input_delay {*}$outside -max $half_period $job_inputs
-set_input_delay {*}$outside -min 0 $job_inputs
-set_output_delay {*}$outside -max $half_period [get_ports job_ready]
-set_output_delay {*}$outside -min 0 [get_ports job_ready]
-
-# RE INTERFACE
-set re_inputs [get_ports {re_valid re_data[*]}]
-set_input_delay {*}$outside -max $half_period $re_inputs
-set_input_delay {*}$outside -min 0 $re_inputs
-set_output_delay {*}$outside -max $half_period [get_ports re_ready]
-set_output_delay {*}$outside -min 0 [get_ports re_ready]
+# BEAT AND JOB INTERFACE
+set beat_inputs [get_ports {beat_valid beat_info[*] beat_data[*] job_valid job_info[*] block_valid block_data[*]}]
+set_input_delay {*}$outside -max $half_period $beat_inputs
+set_input_delay {*}$outside -min 0 $beat_inputs
+set credit_outputs [get_ports {beat_credit job_credit}]
+set_output_delay {*}$outside -max $half_period $credit_outputs
+set_output_delay {*}$outside -min 0 $credit_outputs
 
 # LLR INTERFACE
 set llr_outputs [get_ports {llr_valid llr_data[*] llr_info[*]}]

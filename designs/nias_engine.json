@@ -2,6 +2,7 @@
   "top": "nias_engine",
   "files": [
     "rtl/nias_pkg.sv",
+    "rtl/nias_desc_pkg.sv",
     "rtl/nias_eng_aligner.sv",
     "rtl/nias_eng_b_bank.sv",
     "rtl/nias_eng_b_setup.sv",
@@ -19,7 +20,9 @@
     "rtl/nias_eng_input.sv",
     "rtl/nias_eng_softbuf.sv",
     "rtl/nias_engine.sv",
-    "rtl/nias_sram_256x64.sv"
+    "rtl/nias_sram_256x64.sv",
+    "rtl/nias_slice.sv",
+    "rtl/nias_clock_gate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,12 +41,10 @@
     "top": "nias_prc_tb",
     "files": [
       "rtl/nias_apb_pkg.sv",
-      "rtl/nias_desc_pkg.sv",
       "rtl/nias_apb_regs.sv",
       "rtl/nias_cfg_banks.sv",
       "rtl/nias_cfg_core.sv",
       "rtl/nias_cfg_status.sv",
-      "rtl/nias_clock_gate.sv",
       "rtl/nias_desc_check.sv",
       "rtl/nias_desc_intake.sv",
       "rtl/nias_desc_k0.sv",
@@ -58,9 +59,7 @@
       "rtl/nias_reset_sync.sv",
       "rtl/nias_seg_advance.sv",
       "rtl/nias_seg_core.sv",
-      "rtl/nias_seg_job.sv",
       "rtl/nias_seg_planner.sv",
-      "rtl/nias_slice.sv",
       "rtl/nias_sync2.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x64.sv",

@@ -40,7 +40,6 @@
     "rtl/nias_reset_sync.sv",
     "rtl/nias_seg_advance.sv",
     "rtl/nias_seg_core.sv",
-    "rtl/nias_seg_job.sv",
     "rtl/nias_seg_planner.sv",
     "rtl/nias_slice.sv",
     "rtl/nias_sram_256x64.sv",

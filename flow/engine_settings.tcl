@@ -35,7 +35,7 @@ set macro_halo_y 2.16
 # LLR pins at its east end and the clock in the middle.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set west_pins {job_valid job_ready job_data[*] re_valid re_ready re_data[*] rst_n scan_en scan_in[*]}
+set west_pins {beat_valid beat_info[*] beat_data[*] job_valid job_info[*] block_valid block_data[*] beat_credit job_credit rst_n scan_en scan_in[*]}
 set east_pins {llr_valid llr_ready llr_data[*] llr_info[*] scan_out[*]}
 set clock_pins {clk}
 set pin_group_share 0.42

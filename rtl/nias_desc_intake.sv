@@ -66,19 +66,22 @@ module nias_desc_intake
   logic [3:0]        period_m1;
   logic [12:0]       zc_times_8;
   logic [12:0]       zc_times_50;
+  logic [7:0]        symbols;
   logic [7:0]        last_index;
   logic [10:0]       seq [NUM_ENGINES];
-  job_static_t       job;
-  logic [8:0]        prb12;
+  block_t            block;
   logic [5:0]        beats_m1;
   logic              malformed;
   logic              check_malformed;
+  logic              k0_done;
+  logic [2:0][11:0]  k0;
+  logic              k0_ready;
 
-  logic [8:0]        prb12_next;
+  logic [8:0]        prb12;
   logic [8:0]        prb12_plus7;
 
-  assign prb12_next  = ({3'd0, desc.prb} << 3) + ({3'd0, desc.prb} << 2);
-  assign prb12_plus7 = prb12_next + 9'd7;
+  assign prb12       = ({3'd0, desc.prb} << 3) + ({3'd0, desc.prb} << 2);
+  assign prb12_plus7 = prb12 + 9'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,8 +98,12 @@ module nias_desc_intake
       for (int s = 0; s < NUM_ENGINES; s++) begin
         seq[s] <= '0;
       end
-    end else if (step_check && stream_ok) begin
-      seq[desc.stream] <= seq[desc.stream] + 11'd1;
+    end else begin
+      for (int s = 0; s < NUM_ENGINES; s++) begin
+        if (step_check && desc.stream == 3'(s)) begin
+          seq[s] <= seq[s] + 11'd1;
+        end
+      end
     end
   end
 
@@ -108,19 +115,22 @@ module nias_desc_intake
       period_m1            <= bank_period_m1[bank_active];
       zc_times_8           <= {6'd0, desc.zc} << 3;
       zc_times_50          <= ({6'd0, desc.zc} << 5) + ({6'd0, desc.zc} << 4) + ({6'd0, desc.zc} << 1);
-      last_index           <= 8'(({4'd0, desc.k_minus_1} + 8'd1) * desc.length) - 8'd1;
-      prb12                <= prb12_next;
+      symbols              <= 8'({4'd0, desc.k_minus_1} * desc.length) + {4'd0, desc.length};
       beats_m1             <= 6'(prb12_plus7 >> 3) - 6'd1;
-      job.prb              <= desc.prb;
-      job.modulation       <= desc.modulation;
-      job.ncb              <= desc.ncb;
-      job.filler_start     <= 12'(({5'd0, desc.zc} << 3) - {2'd0, desc.f});
-      job.filler_count     <= desc.f;
-      job.c_init           <= cfg_seed[desc.stream];
-      job.noise_floor      <= cfg_noise_floor;
-      job.llr_shift        <= cfg_llr_shift;
-      job.seq              <= stream_ok ? seq[desc.stream] : 11'd0;
-      job.k0               <= '0;
+      block.prb            <= desc.prb;
+      block.res_per_symbol <= prb12;
+      block.modulation     <= desc.modulation;
+      block.ncb            <= desc.ncb;
+      block.filler_start   <= 12'(({5'd0, desc.zc} << 3) - {2'd0, desc.f});
+      block.filler_count   <= desc.f;
+      block.rv_seq         <= desc.rv_seq;
+      block.c_init         <= cfg_seed[desc.stream];
+      block.noise_floor    <= cfg_noise_floor;
+      block.llr_shift      <= cfg_llr_shift;
+      block.seq            <= stream_ok ? seq[desc.stream] : 11'd0;
+    end
+    if (k0_done) begin
+      block.k0 <= k0;
     end
   end
 
@@ -136,7 +146,8 @@ module nias_desc_intake
 
   always_ff @(posedge clk) begin
     if (step_decide) begin
-      malformed <= check_malformed;
+      malformed  <= check_malformed;
+      last_index <= symbols - 8'd1;
     end
   end
 
@@ -157,10 +168,6 @@ module nias_desc_intake
   end
 
   // K0
-  logic             k0_done;
-  logic [2:0][11:0] k0;
-  logic             k0_ready;
-
   nias_desc_k0 u_k0 (
     .clk   (clk),
     .rst_n (rst_n),
@@ -172,26 +179,23 @@ module nias_desc_intake
   );
 
   // PLANS OF SYMBOLS 0 TO 3
+  // The four requests start the cycle after the derived fields are registered, so the
+  // pattern lookup selects from registers alone. The last index is registered one cycle
+  // later still, which is early enough because symbol 0 is never the last one (K L >= 2).
   logic        plan_issue;
   logic [1:0]  plan_count;
   position_t   position;
   position_t   position_next;
-  position_t   request_position;
-  logic [3:0]  request_period_m1;
   logic        planner_valid;
   logic [1:0]  planner_tag;
   plan_t       planner_plan;
   plan_t [3:0] plans;
   logic [3:0]  plans_ready;
-  position_t   position_last;
-
-  assign request_position  = step_check ? position_t'({8'd0, 4'd0, desc.row, desc.start_symbol}) : position;
-  assign request_period_m1 = step_check ? bank_period_m1[bank_active] : period_m1;
 
   nias_seg_advance u_advance (
-    .position  (request_position),
+    .position  (position),
     .length    (desc.length),
-    .period_m1 (request_period_m1),
+    .period_m1 (period_m1),
     .next      (position_next)
   );
 
@@ -201,7 +205,7 @@ module nias_desc_intake
       plan_count <= 2'd0;
     end else if (step_check) begin
       plan_issue <= 1'b1;
-      plan_count <= 2'd1;
+      plan_count <= 2'd0;
     end else if (plan_issue) begin
       plan_count <= plan_count + 2'd1;
       if (plan_count == 2'd3) begin
@@ -210,12 +214,12 @@ module nias_desc_intake
     end
   end
 
+  // After the last request the register holds the position of symbol 4.
   always_ff @(posedge clk) begin
-    if (step_check || plan_issue) begin
+    if (step_check) begin
+      position <= position_t'({8'd0, 4'd0, desc.row, desc.start_symbol});
+    end else if (plan_issue) begin
       position <= position_next;
-    end
-    if (plan_issue && plan_count == 2'd3) begin
-      position_last <= position;
     end
   end
 
@@ -224,12 +228,12 @@ module nias_desc_intake
   ) u_planner (
     .clk              (clk),
     .rst_n            (rst_n),
-    .request_valid    (step_check || plan_issue),
-    .request_tag      (step_check ? 2'd0 : plan_count),
-    .request_bank     (step_check ? bank_active : bank),
-    .request_position (request_position),
+    .request_valid    (plan_issue),
+    .request_tag      (plan_count),
+    .request_bank     (bank),
+    .request_position (position),
     .request_length   (desc.length),
-    .request_last     (!step_check && request_position.index == last_index),
+    .request_last     (plan_count != 2'd0 && position.index == last_index),
     .bank_rows        (bank_rows),
     .result_valid     (planner_valid),
     .result_tag       (planner_tag),
@@ -269,26 +273,22 @@ module nias_desc_intake
   // PUSH
   logic complete;
 
-  assign complete = waiting && (k0_ready || k0_done) && (plans_ready == 4'hf) && !step_decide;
-  assign finished = complete && (!stream_ok || queue_space[desc.stream]);
-
+  assign complete    = waiting && k0_ready && (plans_ready == 4'hf) && !step_decide;
+  assign finished    = complete && (!stream_ok || queue_space[desc.stream]);
   assign push_valid  = finished && stream_ok;
   assign push_stream = desc.stream;
 
   always_comb begin
-    push_entry                  = '0;
-    push_entry.active.malformed = malformed;
-    push_entry.active.bank      = bank;
-    push_entry.active.length    = desc.length;
-    push_entry.active.rv_seq    = desc.rv_seq;
-    push_entry.active.last_index = last_index;
-    push_entry.active.beats_m1  = beats_m1;
-    push_entry.active.half_last = desc.prb[0];
-    push_entry.active.prb12     = prb12;
-    push_entry.active.job       = job;
-    push_entry.active.job.k0    = k0;
-    push_entry.plans            = plans;
-    push_entry.position         = position_last;
+    push_entry                      = '0;
+    push_entry.segment.malformed    = malformed;
+    push_entry.segment.bank         = bank;
+    push_entry.segment.length       = desc.length;
+    push_entry.segment.last_index   = last_index;
+    push_entry.segment.beats_m1     = beats_m1;
+    push_entry.segment.half_last    = desc.prb[0];
+    push_entry.block                = block;
+    push_entry.plans                = plans;
+    push_entry.position             = position;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Spine types for descriptor queue entries, symbol plans and segmenter context.
+// Spine types: descriptor queue entries, symbol plans, segmenter context and engine beat records.
 package nias_desc_pkg;
 
   // SPINE SIZES
@@ -10,7 +10,6 @@ package nias_desc_pkg;
     logic [3:0] length;       // piece length, valid on the first symbol of a piece
     logic       keep;         // valid symbol of a piece that is not dropped
     logic       piece_first;  // first symbol of a piece
-    logic       valid;        // pattern bit clear
     logic [3:0] row;
     logic [3:0] symbol;
   } plan_t;
@@ -23,45 +22,70 @@ package nias_desc_pkg;
     logic [3:0] symbol;
   } position_t;
 
-  // JOB FIELDS FIXED PER DESCRIPTOR
+  // CODE BLOCK FIELDS, SENT TO THE ENGINE WHEN A DESCRIPTOR STARTS
   typedef struct packed {
     logic [5:0]        prb;
+    logic [8:0]        res_per_symbol;  // 12 PRBs
     logic [1:0]        modulation;
     logic [11:0]       ncb;
     logic [11:0]       filler_start;
     logic [9:0]        filler_count;
     logic [2:0][11:0]  k0;            // RV 1 to 3
+    logic [7:0]        rv_seq;
     logic [30:0]       c_init;
     logic [15:0]       noise_floor;
     logic [4:0]        llr_shift;
     logic [10:0]       seq;
-  } job_static_t;
+  } block_t;
 
-  // ACTIVE DESCRIPTOR
+  localparam int BLOCK_W = $bits(block_t);
+
+  // JOB EVENTS OF ONE BEAT
+  typedef struct packed {
+    logic              abort_block;   // close the code block in progress
+    logic              rep;           // a kept piece starts
+    logic              finish;        // the code block is complete
+    logic              first;         // first kept piece of the code block
+    logic [1:0]        piece;         // piece number modulo 4
+    logic [3:0]        data_symbols;  // piece length minus the DMRS symbol
+  } job_info_t;
+
+  localparam int JOB_INFO_W = $bits(job_info_t);
+
+  // BEAT CLASS
+  typedef struct packed {
+    logic              res;           // carries REs
+    logic              half;          // four REs only
+  } beat_info_t;
+
+  localparam int BEAT_INFO_W = $bits(beat_info_t);
+
+  // SEGMENTATION FIELDS OF A DESCRIPTOR
   typedef struct packed {
     logic              malformed;
     logic              bank;
     logic [3:0]        length;
-    logic [7:0]        rv_seq;
     logic [7:0]        last_index;    // K L - 1
     logic [5:0]        beats_m1;      // beats per symbol minus one
     logic              half_last;     // last beat of a symbol carries four REs
-    logic [8:0]        prb12;         // 12 PRBs
-    job_static_t       job;
+  } segment_t;
+
+  // ACTIVE DESCRIPTOR, AS THE RUNNING PLANNER NEEDS IT
+  typedef struct packed {
+    logic              bank;
+    logic [3:0]        length;
+    logic [7:0]        last_index;
   } active_t;
 
   // QUEUE ENTRY
   typedef struct packed {
-    active_t           active;
+    segment_t          segment;
+    block_t            block;
     plan_t [3:0]       plans;         // symbols 0 to 3
-    position_t         position;      // position of symbol 3
+    position_t         position;      // position of symbol 4
   } entry_t;
 
   // SEGMENTER CONTEXT
-  localparam logic [1:0] STATE_IDLE    = 2'd0;
-  localparam logic [1:0] STATE_ACTIVE  = 2'd1;
-  localparam logic [1:0] STATE_DISCARD = 2'd2;
-
   typedef struct packed {
     logic [1:0]        state;
     logic [5:0]        index;         // expected beat index

@@ -7,6 +7,7 @@ module nias_desc_queue
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   push_valid,
   input  logic [2:0]             push_stream,
@@ -21,56 +22,63 @@ module nias_desc_queue
   output active_t                active [NUM_ENGINES]
 );
 
-  entry_t     second [NUM_ENGINES];
-  logic [1:0] count [NUM_ENGINES];
-
+  // Two slots per stream with read and write pointers. A take moves only the read
+  // pointer, and each slot has its own clock gate, opened only by a push into it.
   for (genvar s = 0; s < NUM_ENGINES; s++) begin : g_stream
-    logic push;
-    logic take;
+    entry_t     slot [2];
+    logic [1:0] count;
+    logic       read_pointer;
+    logic       write_pointer;
+    logic       push;
+    logic       take;
 
     assign push          = push_valid && push_stream == 3'(s);
-    assign take          = take_valid && take_stream == 3'(s) && count[s] != 2'd0;
-    assign space[s]      = 32'(count[s]) != DESC_QUEUE_DEPTH;
-    assign head_valid[s] = count[s] != 2'd0;
+    assign take          = take_valid && take_stream == 3'(s) && count != 2'd0;
+    assign space[s]      = 32'(count) != DESC_QUEUE_DEPTH;
+    assign head_valid[s] = count != 2'd0;
+    assign head[s]       = slot[read_pointer];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[s] <= 2'd0;
+        count         <= 2'd0;
+        read_pointer  <= 1'b0;
+        write_pointer <= 1'b0;
       end else begin
-        count[s] <= count[s] + {1'b0, push} - {1'b0, take};
+        count <= count + {1'b0, push} - {1'b0, take};
+        if (push) begin
+          write_pointer <= !write_pointer;
+        end
+        if (take) begin
+          read_pointer <= !read_pointer;
+        end
       end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      logic gated_clk;
+
+      nias_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_pointer == 1'(k)),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+      );
+
+      entry_t value;
+
+      always_ff @(posedge gated_clk) begin
+        value <= push_entry;
+      end
+
+      assign slot[k] = value;
     end
 
     always_ff @(posedge clk) begin
       if (take) begin
-        active[s] <= head[s].active;
+        active[s].bank       <= head[s].segment.bank;
+        active[s].length     <= head[s].segment.length;
+        active[s].last_index <= head[s].segment.last_index;
       end
-    end
-
-    // Entries shift towards the head on a take; a push lands behind the remaining one.
-    always_ff @(posedge clk) begin
-      case ({push, take})
-        2'b10: begin
-          if (count[s] == 2'd0) begin
-            head[s] <= push_entry;
-          end else begin
-            second[s] <= push_entry;
-          end
-        end
-        2'b01: begin
-          head[s] <= second[s];
-        end
-        2'b11: begin
-          if (count[s] == 2'd1) begin
-            head[s] <= push_entry;
-          end else begin
-            head[s]   <= second[s];
-            second[s] <= push_entry;
-          end
-        end
-        default: begin
-        end
-      endcase
     end
   end
 

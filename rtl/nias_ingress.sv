@@ -7,6 +7,7 @@ module nias_ingress
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        open,
 
   input  logic                        re_valid,
@@ -31,65 +32,84 @@ module nias_ingress
   localparam int CREDIT_W = 4;
 
   // INPUT FIFO OF TWO BEATS
-  logic [1:0]         entry_valid;
-  re_tag_t            entry_tag [2];
-  logic [255:0]       entry_data [2];
-  logic [1:0]         entry_bad;
+  // Two slots with read and write pointers. A beat is written into its slot behind a clock
+  // gate and never moves, so the issue decision drives no data multiplexer.
+  logic [1:0]         slot_valid;
+  re_tag_t            slot_tag [2];
+  logic [255:0]       slot_data [2];
+  logic [1:0]         slot_bad;
+  logic               write_pointer;
+  logic               read_pointer;
   logic               accept;
   logic               issue;
   logic [1:0]         occupancy;
+  re_tag_t            head_tag;
+  logic               head_valid;
+  logic               head_bad;
   logic [2:0]         head_stream;
   logic               head_start;
+  logic [2:0]         second_stream;
+  logic               second_valid;
+  logic               second_bad;
 
-  assign accept      = re_valid && re_ready;
-  assign occupancy   = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-  assign head_stream = entry_tag[0].stream;
-  assign head_start  = entry_tag[0].start;
+  assign accept       = re_valid && re_ready;
+  assign occupancy    = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+  assign head_tag     = slot_tag[read_pointer];
+  assign head_valid   = slot_valid[read_pointer];
+  assign head_bad     = slot_bad[read_pointer];
+  assign head_stream  = head_tag.stream;
+  assign head_start   = head_tag.start;
+  assign second_stream = slot_tag[!read_pointer].stream;
+  assign second_valid = slot_valid[!read_pointer];
+  assign second_bad   = slot_bad[!read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      re_ready    <= 1'b0;
+      slot_valid    <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      re_ready      <= 1'b0;
     end else begin
       re_ready <= open && ({1'b0, occupancy} + {2'd0, accept} - {2'd0, issue} <= 3'd1);
-      case ({accept, issue})
-        2'b10: begin
-          if (entry_valid[0]) begin
-            entry_valid[1] <= 1'b1;
-          end else begin
-            entry_valid[0] <= 1'b1;
-          end
+      for (int k = 0; k < 2; k++) begin
+        if (accept && write_pointer == 1'(k)) begin
+          slot_valid[k] <= 1'b1;
+        end else if (issue && read_pointer == 1'(k)) begin
+          slot_valid[k] <= 1'b0;
         end
-        2'b01: begin
-          entry_valid <= {1'b0, entry_valid[1]};
-        end
-        2'b11: begin
-          entry_valid <= {1'b0, 1'b1};
-          if (entry_valid[1]) begin
-            entry_valid <= 2'b11;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
+      if (accept) begin
+        write_pointer <= !write_pointer;
+      end
+      if (issue) begin
+        read_pointer <= !read_pointer;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && (!entry_valid[0] || (issue && !entry_valid[1]))) begin
-      entry_tag[0]  <= re_tag_t'(re_tag);
-      entry_data[0] <= re_data;
-      entry_bad[0]  <= 32'(re_tag[2:0]) >= NUM_ENGINES;
-    end else if (issue) begin
-      entry_tag[0]  <= entry_tag[1];
-      entry_data[0] <= entry_data[1];
-      entry_bad[0]  <= entry_bad[1];
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic gated_clk;
+
+    nias_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == 1'(k)),
+      .test_enable (scan_en),
+      .gclk        (gated_clk)
+    );
+
+    re_tag_t      tag;
+    logic [255:0] data;
+    logic         bad;
+
+    always_ff @(posedge gated_clk) begin
+      tag  <= re_tag_t'(re_tag);
+      data <= re_data;
+      bad  <= 32'(re_tag[2:0]) >= NUM_ENGINES;
     end
-    if (accept && entry_valid[0] && !(issue && !entry_valid[1])) begin
-      entry_tag[1]  <= re_tag_t'(re_tag);
-      entry_data[1] <= re_data;
-      entry_bad[1]  <= 32'(re_tag[2:0]) >= NUM_ENGINES;
-    end
+
+    assign slot_tag[k]  = tag;
+    assign slot_data[k] = data;
+    assign slot_bad[k]  = bad;
   end
 
   // CREDITS
@@ -101,9 +121,9 @@ module nias_ingress
   logic                head_ok;
 
   assign need    = head_start ? 2'd2 : 2'd1;
-  assign head_ok = entry_bad[0]
+  assign head_ok = head_bad
                 || (beat_credit[head_stream] != '0 && job_credit[head_stream] >= {2'd0, need});
-  assign issue   = entry_valid[0] && head_ok;
+  assign issue   = head_valid && head_ok;
 
   for (genvar s = 0; s < NUM_ENGINES; s++) begin : g_credit
     logic                  issue_here;
@@ -115,7 +135,7 @@ module nias_ingress
     logic signed [5:0]     job_free;
     logic                  arriving;
 
-    assign issue_here   = issue && !entry_bad[0] && head_stream == 3'(s);
+    assign issue_here   = issue && !head_bad && head_stream == 3'(s);
     assign give_here    = give_valid && give_stream == 3'(s);
 
     assign beat_next = $signed({2'd0, beat_credit[s]})
@@ -128,8 +148,8 @@ module nias_ingress
                      + $signed({4'd0, give_here ? give_jobs : 2'd0});
 
     // Beats of this stream still waiting in the input FIFO after this cycle
-    assign waiting = {1'b0, entry_valid[0] && !issue && !entry_bad[0] && entry_tag[0].stream == 3'(s)}
-                   + {1'b0, entry_valid[1] && !entry_bad[1] && entry_tag[1].stream == 3'(s)};
+    assign waiting = {1'b0, head_valid && !issue && !head_bad && head_stream == 3'(s)}
+                   + {1'b0, second_valid && !second_bad && second_stream == 3'(s)};
     assign beat_free = beat_next - $signed({4'd0, waiting});
     assign job_free  = job_next - $signed({3'd0, waiting, 1'b0});
     assign arriving  = accept && re_tag[2:0] == 3'(s);
@@ -148,19 +168,12 @@ module nias_ingress
     end
   end
 
-  // ISSUE REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    issue_bad  <= entry_bad[0];
-    issue_tag  <= entry_tag[0];
-    issue_data <= entry_data[0];
-  end
+  // ISSUE
+  // The head of the input FIFO is a register, so the segmenter's first stage loads
+  // straight from it.
+  assign issue_valid = issue;
+  assign issue_bad   = head_bad;
+  assign issue_tag   = head_tag;
+  assign issue_data  = slot_data[read_pointer];
 
 endmodule

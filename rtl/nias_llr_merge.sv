@@ -7,6 +7,7 @@ module nias_llr_merge
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          up_valid,
   input  logic [127:0]                  up_data,
@@ -70,41 +71,70 @@ module nias_llr_merge
   assign occupancy_next = {1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, in_valid} - {1'b0, out_fire};
   assign room           = occupancy_next <= 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_fire || !out_valid) begin
-      if (skid_valid) begin
-        out_valid  <= 1'b1;
-        skid_valid <= in_valid;
-      end else begin
-        out_valid <= in_valid;
-      end
+  // Copies of skid_valid drive the output multiplexer, a quarter of the word each.
+  logic       skid_next;
+  logic [3:0] skid_select;
+
+  always_comb begin
+    skid_next = skid_valid;
+    if (out_fire || !out_valid) begin
+      skid_next = skid_valid && in_valid;
     end else if (in_valid) begin
-      skid_valid <= 1'b1;
+      skid_next = 1'b1;
     end
   end
 
-  // The skid register takes every arriving beat, and out_ready only selects whether the
-  // output register loads, so the ready input drives one enable and no data multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
+    end else begin
+      skid_valid  <= skid_next;
+      skid_select <= {4{skid_next}};
+      if (out_fire || !out_valid) begin
+        out_valid <= skid_valid || in_valid;
+      end
+    end
+  end
+
+  // The skid register takes every arriving beat, and out_ready only opens the clock gate
+  // of the output register, so the ready input drives one gate and no data multiplexer.
   logic         load;
   logic [127:0] next_data;
   llr_tag_t     next_tag;
+  logic         skid_clk;
+  logic         out_clk;
 
   assign load      = out_ready || !out_valid;
-  assign next_data = skid_valid ? skid_data : in_data;
-  assign next_tag  = skid_valid ? skid_tag : in_tag;
+  assign next_tag = skid_select[0] ? skid_tag : in_tag;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      skid_data <= in_data;
-      skid_tag  <= in_tag;
-    end
-    if (load) begin
-      out_data <= next_data;
-      out_tag  <= next_tag;
-    end
+  for (genvar k = 0; k < 4; k++) begin : g_select
+    assign next_data[32 * k +: 32] = skid_select[k] ? skid_data[32 * k +: 32] : in_data[32 * k +: 32];
+  end
+
+  nias_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  nias_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+    skid_tag  <= in_tag;
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data <= next_data;
+    out_tag  <= next_tag;
   end
 
   // WESTERN BLOCKS PASSED

@@ -3,7 +3,7 @@ module nias_prc
   import nias_pkg::*;
   import nias_desc_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -43,7 +43,7 @@ module nias_prc
 
   localparam int NUM_COLUMNS = (NUM_ENGINES + 1) / 2;
   localparam int NUM_TAPS    = (NUM_COLUMNS + 1) / 2;
-  localparam int BUS_W       = 3 + 1 + 1 + 1 + 1 + 11 + 1 + JOB_W + 13 + 256;
+  localparam int BUS_W       = 1 + BEAT_INFO_W + 1 + JOB_INFO_W + 1 + BLOCK_W + 256;
 
   // RESETS
   logic                   core_reset_n;
@@ -191,6 +191,7 @@ module nias_prc
   ) u_desc_queue (
     .clk         (clk),
     .rst_n       (spine_rst_n),
+    .scan_en     (scan_en),
     .push_valid  (push_valid),
     .push_stream (push_stream),
     .push_entry  (push_entry),
@@ -219,6 +220,7 @@ module nias_prc
   ) u_ingress (
     .clk             (clk),
     .rst_n           (spine_rst_n),
+    .scan_en         (scan_en),
     .open            (mirror_complete),
     .re_valid        (re_valid),
     .re_ready        (re_ready),
@@ -238,20 +240,15 @@ module nias_prc
   );
 
   // SEGMENTER
-  logic         seg_valid;
-  logic [2:0]   seg_stream;
-  logic         seg_beat;
-  logic         seg_res;
-  logic         seg_half;
-  logic         seg_abort;
-  logic [10:0]  seg_abort_seq;
-  logic         seg_rep;
-  logic         seg_end;
-  logic         seg_rep_first;
-  logic [1:0]   seg_piece;
-  logic [3:0]   seg_length;
-  active_t      seg_active;
-  logic [255:0] seg_data;
+  logic [NUM_ENGINES-1:0] bus_valid [NUM_TAPS];    // one-hot engine
+  logic [BUS_W-1:0]       bus_payload [NUM_TAPS];
+  logic                   seg_enter;
+  beat_info_t             seg_beat_info;
+  logic                   seg_job_valid;
+  job_info_t              seg_job_info;
+  logic                   seg_take;
+  block_t                 seg_block;
+  logic [255:0]           seg_data;
 
   nias_seg_core #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -273,19 +270,13 @@ module nias_prc
     .give_stream        (give_stream),
     .give_beat          (give_beat),
     .give_jobs          (give_jobs),
-    .out_valid          (seg_valid),
-    .out_stream         (seg_stream),
-    .out_beat           (seg_beat),
-    .out_res            (seg_res),
-    .out_half           (seg_half),
-    .out_abort          (seg_abort),
-    .out_abort_seq      (seg_abort_seq),
-    .out_rep            (seg_rep),
-    .out_end            (seg_end),
-    .out_rep_first      (seg_rep_first),
-    .out_piece          (seg_piece),
-    .out_length         (seg_length),
-    .out_active         (seg_active),
+    .out_engine         (bus_valid[0]),
+    .out_enter          (seg_enter),
+    .out_beat_info      (seg_beat_info),
+    .out_job_valid      (seg_job_valid),
+    .out_job            (seg_job_info),
+    .out_take           (seg_take),
+    .out_block          (seg_block),
     .out_data           (seg_data),
     .bank_release       (bank_release),
     .bank_release_index (bank_release_index),
@@ -296,56 +287,14 @@ module nias_prc
   );
 
   // BEAT BUS
-  logic                           bus_valid [NUM_TAPS];
-  logic [BUS_W-1:0]               bus_payload [NUM_TAPS];
-  logic [2:0]                     job_stream;
-  logic                           job_beat;
-  logic                           job_res;
-  logic                           job_half;
-  logic                           job_abort;
-  logic [10:0]                    job_abort_seq;
-  logic                           job_valid_bus;
-  job_t                           job_record;
-  logic [12:0]                    job_rep_total;
-  logic [255:0]                   job_data_bus;
-
-  nias_seg_job u_seg_job (
-    .clk           (clk),
-    .rst_n         (spine_rst_n),
-    .in_valid      (seg_valid),
-    .in_stream     (seg_stream),
-    .in_beat       (seg_beat),
-    .in_res        (seg_res),
-    .in_half       (seg_half),
-    .in_abort      (seg_abort),
-    .in_abort_seq  (seg_abort_seq),
-    .in_rep        (seg_rep),
-    .in_end        (seg_end),
-    .in_rep_first  (seg_rep_first),
-    .in_piece      (seg_piece),
-    .in_length     (seg_length),
-    .in_active     (seg_active),
-    .in_data       (seg_data),
-    .bus_valid     (bus_valid[0]),
-    .bus_stream    (job_stream),
-    .bus_beat      (job_beat),
-    .bus_res       (job_res),
-    .bus_half      (job_half),
-    .bus_abort     (job_abort),
-    .bus_abort_seq (job_abort_seq),
-    .bus_job_valid (job_valid_bus),
-    .bus_job       (job_record),
-    .bus_rep_total (job_rep_total),
-    .bus_data      (job_data_bus)
-  );
-
-  assign bus_payload[0] = {job_stream, job_beat, job_res, job_half, job_abort, job_abort_seq,
-                           job_valid_bus, job_record, job_rep_total, job_data_bus};
+  assign bus_payload[0] = {seg_enter, seg_beat_info, seg_job_valid, seg_job_info, seg_take,
+                           seg_block, seg_data};
 
   // A register stage every two partition columns
   for (genvar k = 1; k < NUM_TAPS; k++) begin : g_bus
     nias_ingress_stage #(
-      .WIDTH (BUS_W)
+      .VALID_W (NUM_ENGINES),
+      .WIDTH   (BUS_W)
     ) u_stage (
       .clk         (clk),
       .rst_n       (column_rst_n[2 * k - 1]),
@@ -375,21 +324,21 @@ module nias_prc
 
   assign {job_return, beat_return} = return_chain[1] | return_local[0];
 
-  // SLICES AND ENGINES
+  // ENGINES
   logic [NUM_ENGINES-1:0]         engine_llr_valid;
   logic [NUM_ENGINES-1:0][127:0]  engine_llr_data;
   logic [NUM_ENGINES-1:0][12:0]   engine_llr_info;
   logic [NUM_ENGINES-1:0]         engine_llr_ready;
-  logic [NUM_ENGINES-1:0]         slice_beat_return;
-  logic [NUM_ENGINES-1:0]         slice_job_return;
+  logic [NUM_ENGINES-1:0]         engine_beat_credit;
+  logic [NUM_ENGINES-1:0]         engine_job_credit;
 
   for (genvar k = 0; k < NUM_TAPS; k++) begin : g_tap
     always_comb begin
       return_local[k] = '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (e / 4 == k) begin
-          return_local[k][e]               = slice_beat_return[e];
-          return_local[k][NUM_ENGINES + e] = slice_job_return[e];
+          return_local[k][e]               = engine_beat_credit[e];
+          return_local[k][NUM_ENGINES + e] = engine_job_credit[e];
         end
       end
     end
@@ -399,66 +348,36 @@ module nias_prc
     localparam int TAP    = e / 4;
     localparam int COLUMN = e / 2;
 
-    logic [2:0]             tap_stream;
-    logic                   tap_beat;
-    logic                   tap_res;
-    logic                   tap_half;
-    logic                   tap_abort;
-    logic [10:0]            tap_abort_seq;
+    logic                   tap_enter;
+    beat_info_t             tap_beat_info;
     logic                   tap_job_valid;
-    job_t                   tap_job;
-    logic [12:0]            tap_rep_total;
+    job_info_t              tap_job_info;
+    logic                   tap_take;
+    block_t                 tap_block;
     logic [255:0]           tap_data;
-    logic                   job_valid;
-    logic                   job_ready;
-    logic [JOB_W-1:0]       job_data;
-    logic                   re_valid_engine;
-    logic                   re_ready_engine;
-    logic [31:0]            re_data_engine;
 
-    assign {tap_stream, tap_beat, tap_res, tap_half, tap_abort, tap_abort_seq,
-            tap_job_valid, tap_job, tap_rep_total, tap_data} = bus_payload[TAP];
-
-    nias_slice u_slice (
-      .clk          (clk),
-      .rst_n        (column_rst_n[COLUMN]),
-      .scan_en      (scan_en),
-      .in_valid     (bus_valid[TAP] && tap_stream == 3'(e)),
-      .in_beat      (tap_beat),
-      .in_res       (tap_res),
-      .in_half      (tap_half),
-      .in_abort     (tap_abort),
-      .in_abort_seq (tap_abort_seq),
-      .in_job_valid (tap_job_valid),
-      .in_job       (tap_job),
-      .in_rep_total (tap_rep_total),
-      .in_data      (tap_data),
-      .beat_return  (slice_beat_return[e]),
-      .job_return   (slice_job_return[e]),
-      .job_valid    (job_valid),
-      .job_ready    (job_ready),
-      .job_data     (job_data),
-      .re_valid     (re_valid_engine),
-      .re_ready     (re_ready_engine),
-      .re_data      (re_data_engine)
-    );
+    assign {tap_enter, tap_beat_info, tap_job_valid, tap_job_info, tap_take,
+            tap_block, tap_data} = bus_payload[TAP];
 
     nias_engine u_engine (
-      .clk       (clk),
-      .rst_n     (column_rst_n[COLUMN]),
-      .job_valid (job_valid),
-      .job_ready (job_ready),
-      .job_data  (job_data),
-      .re_valid  (re_valid_engine),
-      .re_ready  (re_ready_engine),
-      .re_data   (re_data_engine),
-      .llr_valid (engine_llr_valid[e]),
-      .llr_ready (engine_llr_ready[e]),
-      .llr_data  (engine_llr_data[e]),
-      .llr_info  (engine_llr_info[e]),
-      .scan_en   (scan_en),
-      .scan_in   (scan_in[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
-      .scan_out  (scan_out[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS])
+      .clk         (clk),
+      .rst_n       (column_rst_n[COLUMN]),
+      .beat_valid  (bus_valid[TAP][e] && tap_enter),
+      .beat_info   (tap_beat_info),
+      .beat_data   (tap_data),
+      .job_valid   (bus_valid[TAP][e] && tap_job_valid),
+      .job_info    (tap_job_info),
+      .block_valid (bus_valid[TAP][e] && tap_take),
+      .block_data  (tap_block),
+      .beat_credit (engine_beat_credit[e]),
+      .job_credit  (engine_job_credit[e]),
+      .llr_valid   (engine_llr_valid[e]),
+      .llr_ready   (engine_llr_ready[e]),
+      .llr_data    (engine_llr_data[e]),
+      .llr_info    (engine_llr_info[e]),
+      .scan_en     (scan_en),
+      .scan_in     (scan_in[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+      .scan_out    (scan_out[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS])
     );
   end
 
@@ -502,6 +421,7 @@ module nias_prc
     ) u_merge (
       .clk         (clk),
       .rst_n       (column_rst_n[c]),
+      .scan_en     (scan_en),
       .up_valid    (chain_valid[c]),
       .up_data     (chain_data[c]),
       .up_tag      (chain_tag[c]),

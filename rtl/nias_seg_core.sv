@@ -31,20 +31,14 @@ module nias_seg_core
   output logic                     give_beat,
   output logic [1:0]               give_jobs,
 
-  // Classified beats
-  output logic                     out_valid,       // beat or job for a slice
-  output logic [2:0]               out_stream,
-  output logic                     out_beat,        // beat takes a slice FIFO entry
-  output logic                     out_res,         // beat carries REs
-  output logic                     out_half,        // four REs only
-  output logic                     out_abort,
-  output logic [10:0]              out_abort_seq,
-  output logic                     out_rep,
-  output logic                     out_end,
-  output logic                     out_rep_first,
-  output logic [1:0]               out_piece,
-  output logic [3:0]               out_length,
-  output active_t                  out_active,
+  // Classified beats, first stage of the beat bus
+  output logic [NUM_ENGINES-1:0]   out_engine,      // one-hot, zero when idle
+  output logic                     out_enter,       // beat takes a slice FIFO entry
+  output beat_info_t               out_beat_info,
+  output logic                     out_job_valid,
+  output job_info_t                out_job,
+  output logic                     out_take,        // a descriptor starts
+  output block_t                   out_block,
   output logic [255:0]             out_data,
 
   // Bank use and error events
@@ -55,6 +49,11 @@ module nias_seg_core
   output logic                     ev_empty,
   output logic                     ev_aborted
 );
+
+  // STREAM STATES
+  localparam logic [1:0] STATE_IDLE    = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE  = 2'd1;
+  localparam logic [1:0] STATE_DISCARD = 2'd2;
 
   // STREAM STATE
   context_t    context_array [NUM_ENGINES];
@@ -70,6 +69,9 @@ module nias_seg_core
   /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0] s1_data;
   context_t     s1_context;
+  logic [NUM_ENGINES-1:0] s1_select;  // one-hot stream of the beat
+  logic [NUM_ENGINES-1:0] s1_select_block;
+  logic [NUM_ENGINES-1:0] s1_select_plan;
 
   // STAGE S1 RESULT
   context_t     context_next;
@@ -91,6 +93,11 @@ module nias_seg_core
     s1_bad  <= issue_bad;
     s1_tag  <= issue_tag;
     s1_data <= issue_data;
+    for (int s = 0; s < NUM_ENGINES; s++) begin
+      s1_select[s]       <= issue_tag.stream == 3'(s);
+      s1_select_block[s] <= issue_tag.stream == 3'(s);
+      s1_select_plan[s]  <= issue_tag.stream == 3'(s);
+    end
     if (s1_write && s1_tag.stream == issue_tag.stream) begin
       s1_context <= context_next;
     end else begin
@@ -107,11 +114,33 @@ module nias_seg_core
   logic        start;
 
   assign stream_ok = s1_valid && !s1_bad;
-  assign h         = head[s1_tag.stream];
-  assign h_valid   = head_valid[s1_tag.stream];
-  assign a         = active[s1_tag.stream];
+  assign h_valid   = (head_valid & s1_select) != '0;
   assign c         = s1_context;
   assign start     = s1_tag.start;
+
+  // Registered one-hot copies of the stream drive the wide selections: the code block
+  // fields, the rest of the queue head, and the running planner state.
+  block_t    h_block;
+  position_t position;
+
+  always_comb begin
+    h        = '0;
+    h_block  = '0;
+    a        = '0;
+    position = '0;
+    for (int s = 0; s < NUM_ENGINES; s++) begin
+      if (s1_select[s]) begin
+        h = entry_t'(h | head[s]);
+      end
+      if (s1_select_block[s]) begin
+        h_block = block_t'(h_block | head[s].block);
+      end
+      if (s1_select_plan[s]) begin
+        a        = active_t'(a | active[s]);
+        position = position_t'(position | request_next[s]);
+      end
+    end
+  end
 
   // Base context: the queue head on a start beat, else the running context
   plan_t       base_current;
@@ -128,11 +157,11 @@ module nias_seg_core
       base_current  = h.plans[0];
       base_next     = h.plans[1];
       base_index    = 6'd0;
-      base_beats_m1 = h.active.beats_m1;
-      base_half     = h.active.half_last;
+      base_beats_m1 = h.segment.beats_m1;
+      base_half     = h.segment.half_last;
       base_piece    = 2'd0;
       base_rep_sent = 1'b0;
-      base_ok       = h_valid && !h.active.malformed;
+      base_ok       = h_valid && !h.segment.malformed;
     end else begin
       base_current  = c.current;
       base_next     = c.next;
@@ -179,11 +208,11 @@ module nias_seg_core
   logic [1:0] new_state;
 
   assign request      = match && symbol_end && !descriptor_end;
-  assign request_slot = request_next[s1_tag.stream].index[0];
+  assign request_slot = position.index[0];
 
   always_comb begin
     if (start) begin
-      if (!h_valid || h.active.malformed || !match) begin
+      if (!h_valid || h.segment.malformed || !match) begin
         new_state = STATE_DISCARD;
       end else if (descriptor_end) begin
         new_state = STATE_IDLE;
@@ -237,21 +266,13 @@ module nias_seg_core
   end
 
   // PLANNER
-  position_t start_next;
   position_t running_next;
   logic      planner_valid;
   logic [5:0] planner_tag;
   plan_t     planner_plan;
 
-  nias_seg_advance u_start_advance (
-    .position  (h.position),
-    .length    (h.active.length),
-    .period_m1 (bank_period_m1[h.active.bank]),
-    .next      (start_next)
-  );
-
   nias_seg_advance u_running_advance (
-    .position  (request_next[s1_tag.stream]),
+    .position  (position),
     .length    (a.length),
     .period_m1 (bank_period_m1[a.bank]),
     .next      (running_next)
@@ -262,12 +283,12 @@ module nias_seg_core
   ) u_planner (
     .clk              (clk),
     .rst_n            (rst_n),
-    .request_valid    (stream_ok && request && request_next[s1_tag.stream].index <= a.last_index),
+    .request_valid    (stream_ok && request && position.index <= a.last_index),
     .request_tag      ({s1_tag.stream, request_slot, generation[s1_tag.stream]}),
     .request_bank     (a.bank),
-    .request_position (request_next[s1_tag.stream]),
+    .request_position (position),
     .request_length   (a.length),
-    .request_last     (request_next[s1_tag.stream].index == a.last_index),
+    .request_last     (position.index == a.last_index),
     .bank_rows        (bank_rows),
     .result_valid     (planner_valid),
     .result_tag       (planner_tag),
@@ -292,7 +313,7 @@ module nias_seg_core
     if (stream_ok && take) begin
       ahead[s1_tag.stream][0] <= h.plans[2];
       ahead[s1_tag.stream][1] <= h.plans[3];
-      request_next[s1_tag.stream] <= start_next;
+      request_next[s1_tag.stream] <= h.position;
     end else if (stream_ok && request) begin
       request_next[s1_tag.stream] <= running_next;
     end
@@ -324,28 +345,30 @@ module nias_seg_core
   end
 
   // OUTPUT REGISTER
+  // A take is sent even when its beat is discarded, so the engine always holds the
+  // code block fields of its current descriptor.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_engine <= '0;
     end else begin
-      out_valid <= stream_ok && (enter || rep || end_job);
+      out_engine <= (stream_ok && (enter || rep || end_job || take)) ? s1_select : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_stream    <= s1_tag.stream;
-    out_beat      <= enter;
-    out_res       <= forward;
-    out_half      <= symbol_end && base_half;
-    out_abort     <= abort_old;
-    out_abort_seq <= a.job.seq;
-    out_rep       <= rep;
-    out_end       <= end_job;
-    out_rep_first <= !base_rep_sent;
-    out_piece     <= base_piece;
-    out_length    <= base_current.length;
-    out_active    <= start ? h.active : a;
-    out_data      <= s1_data;
+    out_enter            <= enter;
+    out_beat_info.res    <= forward;
+    out_beat_info.half   <= symbol_end && base_half;
+    out_job_valid        <= abort_old || rep || end_job;
+    out_job.abort_block  <= abort_old;
+    out_job.rep          <= rep;
+    out_job.finish       <= end_job;
+    out_job.first        <= rep && !base_rep_sent;
+    out_job.piece        <= base_piece;
+    out_job.data_symbols <= base_current.length - 4'd1;
+    out_take             <= take;
+    out_block            <= h_block;
+    out_data             <= s1_data;
   end
 
   // BANK RELEASES
@@ -358,7 +381,7 @@ module nias_seg_core
   logic       send;
 
   assign release_old = stream_ok && old_active && (start || !match || descriptor_end);
-  assign release_new = stream_ok && take && !h.active.malformed && (!match || descriptor_end);
+  assign release_new = stream_ok && take && !h.segment.malformed && (!match || descriptor_end);
   assign send        = pending[0] != 3'd0 || pending[1] != 3'd0;
   assign send_bank   = pending[0] == 3'd0;
 
@@ -371,7 +394,7 @@ module nias_seg_core
       for (int b = 0; b < 2; b++) begin
         pending[b] <= pending[b]
                     + {2'd0, release_old && a.bank == 1'(b)}
-                    + {2'd0, release_new && h.active.bank == 1'(b)}
+                    + {2'd0, release_new && h.segment.bank == 1'(b)}
                     - {2'd0, send && send_bank == 1'(b)};
       end
       bank_release <= send;
@@ -393,7 +416,7 @@ module nias_seg_core
       ev_mismatch <= (s1_valid && s1_bad)
                   || (stream_ok && !start && c.state != STATE_DISCARD && !match)
                   || (stream_ok && start && old_active)
-                  || (stream_ok && start && h_valid && !h.active.malformed && !match);
+                  || (stream_ok && start && h_valid && !h.segment.malformed && !match);
       ev_orphan   <= stream_ok && start && !h_valid;
       ev_empty    <= stream_ok && match && descriptor_end && !base_rep_sent;
       ev_aborted  <= stream_ok && abort_old;

@@ -123,7 +123,6 @@ module nias_seg_planner
     result_tag              <= s2_tag;
     result_plan.symbol      <= s2_symbol;
     result_plan.row         <= s2_row;
-    result_plan.valid       <= s2_symbol_valid;
     result_plan.piece_first <= s2_piece_first;
     result_plan.keep        <= s2_symbol_valid && !(s2_piece_first && run_length == 4'd1);
     result_plan.length      <= run_length;

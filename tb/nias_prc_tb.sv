@@ -9,7 +9,7 @@ module nias_prc_tb;
   // Ports are sized for eight engines, the most the design allows. With fewer engines the
   // design drives the low bits of re_stream_ready and the bench never offers a beat of a
   // stream without a flag while it follows the flags.
-  localparam int NUM_STREAMS       = 8;
+  localparam int NUM_STREAMS       = 6;
   localparam int SCAN_WIDTH        = NUM_STREAMS * ENGINE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int MAX_STIM          = 131072;
   localparam int MAX_EXPECT        = 131072;
