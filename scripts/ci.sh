@@ -29,6 +29,10 @@ step() {
 step model_units python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
 
+# YIELD-APPROVED LIBRARIES
+# Every later step, sign-off of the sources included, times with these.
+step libraries make libs
+
 # SIGN-OFF ON THE SOURCES
 # The bench and its mutants take the longest, so they run beside the flow.
 signoff run signoff/nias_prc.toml --only lock,design,bench,mutants -j 6 --out "$out/prc_sources" \
