@@ -351,16 +351,17 @@ module nias_apb_regs
   end
 
   // CHECKS
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // x_req rises only after the synchronized x_ack was low in the start and launch cycles.
   // The launch-cycle part relies on clk being several times faster than pclk: an answer
   // to a request that an APB reset dropped must be over before the next launch.
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
     x_req && !$past(x_req) |-> !$past(ack_sync, 2) && !$past(ack_sync, 1));
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
     xfer_state != X_IDLE && $past(xfer_state != X_IDLE) |-> $stable({x_write, x_word, x_wdata}));
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
     seq_active |-> !pready);
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1)
+  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
     pready |-> psel && penable);
 
 endmodule

@@ -116,17 +116,18 @@ module nias_cfg_banks (
 
   // CHECKS
   for (genvar b = 0; b < 2; b++) begin : g_check
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
     // no release of a bank that nobody holds, no counter wrap
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
       bank_release && bank_release_index == 1'(b) && !(bank_take && bank_take_index == 1'(b))
       |-> use_count[b] != '0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
       bank_take && bank_take_index == 1'(b) && !(bank_release && bank_release_index == 1'(b))
       |-> use_count[b] != '1);
   end
 
   // a descriptor never takes the bank that a commit overwrites in the same cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     commit_fire |-> !(bank_take && bank_take_index == inactive));
 
 endmodule

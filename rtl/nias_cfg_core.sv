@@ -217,10 +217,11 @@ module nias_cfg_core
     endcase
   end
 
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // HANDSHAKE CHECKS
-  assert property (@(posedge clk) x_ack && !$past(x_ack) |-> $past(req_sync));
-  assert property (@(posedge clk) !x_ack && $past(x_ack) |-> !$past(req_sync));
-  assert property (@(posedge clk) x_ack && $past(x_ack) |-> answer_data == $past(answer_data) && x_err == $past(x_err));
-  assert property (@(posedge clk) !x_reload && $past(x_reload) |-> x_ack && !$past(x_ack));
+  assert property (@(posedge clk) disable iff ($realtime < 200ns) x_ack && !$past(x_ack) |-> $past(req_sync));
+  assert property (@(posedge clk) disable iff ($realtime < 200ns) !x_ack && $past(x_ack) |-> !$past(req_sync));
+  assert property (@(posedge clk) disable iff ($realtime < 200ns) x_ack && $past(x_ack) |-> answer_data == $past(answer_data) && x_err == $past(x_err));
+  assert property (@(posedge clk) disable iff ($realtime < 200ns) !x_reload && $past(x_reload) |-> x_ack && !$past(x_ack));
 
 endmodule

@@ -111,7 +111,8 @@ module nias_eng_aligner (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (step && emit) |-> (!slot_valid || slot_take));
 
 endmodule

@@ -153,17 +153,18 @@ module nias_eng_b_bank (
     end
   end
 
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // WRITE-BACK AND FORWARDING CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     issue |-> !write_valid);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (add_valid && write_valid && (write_row == add_row)) |-> (add_old == write_data));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (add_valid && post_valid && (post_row == add_row) && !(write_valid && (write_row == add_row)))
       |-> (add_old == post_data));
 

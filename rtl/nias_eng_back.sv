@@ -429,16 +429,17 @@ module nias_eng_back (
     .llr_info  (llr_info)
   );
 
-  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1 || $realtime < 200ns)
     drain_done |-> (buffer_state[drain_buf] == B_DRAIN));
 
-  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1 || $realtime < 200ns)
     (|comb_ce) |-> active_valid);
 
-  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1 || $realtime < 200ns)
     (aligner_load[0] == (state == S_LOAD)) && (aligner_prime[0] == (state == S_PRIME)));
 
-  assert property (@(posedge clk) disable iff (reset_control !== 1'b1)
+  assert property (@(posedge clk) disable iff (reset_control !== 1'b1 || $realtime < 200ns)
     active_owner == {active_valid && active_buf, active_valid && !active_buf});
 
 endmodule

@@ -150,7 +150,8 @@ module nias_eng_combiner (
   assign busy = (|bank_busy) || (|hold_valid);
 
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
       $onehot0(pick[b]));
   end
 

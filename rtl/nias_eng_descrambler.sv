@@ -116,7 +116,8 @@ module nias_eng_descrambler (
   end
 
   // CHECKS
-  start_between : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  start_between : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     !(rep_start && llr_valid));
 
 endmodule

@@ -135,13 +135,14 @@ module nias_eng_drain (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (arrive_valid && llr_valid && !llr_ready) |-> !skid_valid);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     address == row[7:0]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (llr_valid && !llr_ready) |=> (llr_valid && $stable(llr_data) && $stable(llr_info)));
 
 endmodule

@@ -68,7 +68,8 @@ module nias_eng_f_queue2 #(
   end
 
   // CHECKS
-  tail_free_on_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  tail_free_on_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     tail_load |-> !tail_keep);
 
 endmodule

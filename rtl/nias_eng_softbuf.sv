@@ -91,7 +91,8 @@ module nias_eng_softbuf (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     !(clear_valid && (|flag_set)));
 
 endmodule
