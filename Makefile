@@ -16,6 +16,8 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make engine-place  partition through detailed placement"
 	@echo "make top           top level through placement"
+	@echo "make checks       own checks: scan shift, flat timing, partition boundary, IR shares"
+	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 
 ci:
 	bash scripts/ci.sh
@@ -27,3 +29,5 @@ model-check:
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module nias_prc $(PRC_RTL) tb/models/*.sv
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module nias_engine $(ENGINE_RTL) tb/models/*.sv
+include flow/backend.mk
+include flow/checks.mk

@@ -1,0 +1,214 @@
+include tools/checks.mk
+CHECKS_DIR := build/checks
+PYTHON ?= python3
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_LEFS := $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(CHECK_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_KIT)/lef/fakeram_256x64.lef
+CHECK_MACRO_LIB := $(CHECK_KIT)/lib/NLDM/fakeram_256x64.lib
+CHECK_LIBS_DIR ?= build/libs
+# The partition's final abstract where it exists, else the early one
+CHECK_PARTITION_LEF ?= $(firstword $(wildcard build/engine/views/nias_engine.lef) build/top/abstract/nias_engine.lef)
+CHECK_PARTITION_LIB ?= $(firstword $(wildcard build/engine/views/nias_engine_SS.lib) build/top/abstract/nias_engine.lib)
+
+.PHONY: checks checks-fails scan-check scan-check-fails flat-check flat-check-fails boundary-check \
+  boundary-check-fails ir-check ir-check-fails
+
+# NETLISTS AND LAYOUTS
+# Each level's final netlist where it exists, else its placed one.
+ENGINE_CHECK_STAGE ?= $(if $(wildcard build/engine/6_final.v),6_final,3_place)
+TOP_CHECK_STAGE ?= $(if $(wildcard build/top/6_final.v),6_final,3_place)
+ENGINE_CHECK_NETLIST ?= build/engine/$(ENGINE_CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= build/top/$(TOP_CHECK_STAGE).v
+ENGINE_CHAINS ?= build/engine/scan_chains.txt
+TOP_CHAINS ?= build/top/scan_chains.txt
+# Sign-off's own folder of each level, or the one that the back end's
+# make target names
+signoff_dir = $(or $(patsubst %/report.json,%,$(firstword $(wildcard $(addsuffix /report.json,$(1))))),$(firstword $(1)))
+ENGINE_SIGNOFF_DIR ?= $(call signoff_dir,build/signoff/nias_engine build/signoff/engine_full)
+TOP_SIGNOFF_DIR ?= $(call signoff_dir,build/signoff/nias_prc build/signoff/top_full)
+
+checks:
+	@failed=""; \
+	for check in scan-check flat-check boundary-check ir-check; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+checks-fails: scan-check-fails flat-check-fails boundary-check-fails ir-check-fails
+
+# SCAN SHIFT
+# A bench is written for each netlist, shifts a pattern through every chain
+# with scan enable high, and compares what leaves each chain.
+SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+ENGINE_SCAN_BENCH := --top nias_engine --chains $(ENGINE_CHAINS) --clock clk
+TOP_SCAN_BENCH := --top nias_prc --netlist $(TOP_CHECK_NETLIST) --netlist $(ENGINE_CHECK_NETLIST) --chains $(TOP_CHAINS) \
+  --partition nias_engine --partition-chains $(ENGINE_CHAINS) --clock clk --clock pclk
+
+# $(call scan_run,NAME,BENCH_OPTIONS): one shell command, true when the check passes
+scan_run = { $(PYTHON) scripts/scan_shift_check.py bench --out $(CHECKS_DIR)/$(1) $(addprefix --model ,$(SCAN_MODELS)) $(2) \
+  && { $(call scan_simulate,$(CHECKS_DIR)/$(1)/files.f,$(CHECKS_DIR)/$(1)/sim.log); \
+       $(PYTHON) scripts/scan_shift_check.py judge --log $(CHECKS_DIR)/$(1)/sim.log --status $$?; }; }
+
+scan-check:
+	@echo "scan shift: $(ENGINE_CHECK_NETLIST) and $(TOP_CHECK_NETLIST)"
+	@status=0; \
+	$(call scan_run,scan_engine,$(ENGINE_SCAN_BENCH) --netlist $(ENGINE_CHECK_NETLIST)) || status=1; \
+	$(call scan_run,scan_top,$(TOP_SCAN_BENCH)) || status=1; \
+	exit $$status
+
+# The check must fail on the partition's netlist with two scan inputs
+# swapped in one chain, and with one scan input cut.
+scan-check-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@for kind in swap cut; do \
+	  $(PYTHON) scripts/scan_shift_check.py damage --netlist $(ENGINE_CHECK_NETLIST) --chains $(ENGINE_CHAINS) \
+	    --chain 2 --kind $$kind --out $(CHECKS_DIR)/bad/nias_engine_$$kind.v || exit 1; \
+	  if $(call scan_run,bad/scan_$$kind,$(ENGINE_SCAN_BENCH) --netlist $(CHECKS_DIR)/bad/nias_engine_$$kind.v); then \
+	    echo "the scan check passed a netlist with a $$kind in a chain"; exit 1; \
+	  fi; \
+	done; \
+	echo "scan check failed on both damaged netlists, as it must"
+
+# FLAT TIMING
+# Parasitics of each level: sign-off's extraction, else the flow's, else an
+# estimate from the placed layout. Placed netlists have ideal clocks.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+ifneq ($(wildcard $(ENGINE_SIGNOFF_DIR)/parasitics/SS.spef),)
+ENGINE_FLAT_NETLIST := $(ENGINE_SIGNOFF_DIR)/layout/final.v
+engine_flat_spef = $(ENGINE_SIGNOFF_DIR)/parasitics/$(1).spef
+ENGINE_PARASITICS := extracted
+else ifneq ($(wildcard build/engine/6_final.spef),)
+ENGINE_FLAT_NETLIST := build/engine/6_final.v
+engine_flat_spef = build/engine/6_final.spef
+ENGINE_PARASITICS := flow-extracted
+else
+ENGINE_FLAT_NETLIST := build/engine/3_place.v
+engine_flat_spef = $(FLAT_DIR)/nias_engine_estimate.spef
+ENGINE_PARASITICS := estimate
+endif
+ifneq ($(wildcard $(TOP_SIGNOFF_DIR)/parasitics/SS.spef),)
+TOP_FLAT_NETLIST := $(TOP_SIGNOFF_DIR)/layout/final.v
+top_flat_spef = $(TOP_SIGNOFF_DIR)/parasitics/$(1).spef
+TOP_PARASITICS := extracted
+else ifneq ($(wildcard build/top/6_final.spef),)
+TOP_FLAT_NETLIST := build/top/6_final.v
+top_flat_spef = build/top/6_final.spef
+TOP_PARASITICS := flow-extracted
+else
+TOP_FLAT_NETLIST := build/top/3_place.v
+top_flat_spef = $(FLAT_DIR)/nias_prc_estimate.spef
+TOP_PARASITICS := estimate
+endif
+FLAT_CLOCK_TREE := $(if $(filter estimate,$(ENGINE_PARASITICS) $(TOP_PARASITICS)),0,1)
+FLAT_INPUTS := $(ENGINE_FLAT_NETLIST) $(TOP_FLAT_NETLIST) $(call engine_flat_spef,SS) $(call top_flat_spef,SS)
+
+$(FLAT_DIR)/nias_engine_estimate.spef: build/engine/3_place.def scripts/estimate_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call estimate_session,scripts/estimate_spef.tcl,$(FLAT_DIR)/nias_engine_estimate.log,\
+	  LEFS="$(CHECK_LEFS)" LIBS="$$(cat $(CHECK_LIBS_DIR)/SS.list) $(CHECK_MACRO_LIB)" DEF=$< SPEF=$@)
+$(FLAT_DIR)/nias_prc_estimate.spef: build/top/3_place.def scripts/estimate_spef.tcl
+	@mkdir -p $(dir $@)
+	$(call estimate_session,scripts/estimate_spef.tcl,$(FLAT_DIR)/nias_prc_estimate.log,\
+	  LEFS="$(CHECK_LEFS) $(CHECK_PARTITION_LEF)" \
+	  LIBS="$$(cat $(CHECK_LIBS_DIR)/SS.list) $(CHECK_MACRO_LIB) $(CHECK_PARTITION_LIB)" DEF=$< SPEF=$@)
+
+# $(call flat_environment,MODE,CORNER,SDC,RESULT)
+flat_environment = CORNER=$(2) MODE=$(1) SDC=$(3) RESULT=$(4) LIBS_DIR=$(CHECK_LIBS_DIR) \
+  TOP=nias_prc TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(call top_flat_spef,$(2)) \
+  PARTITION=nias_engine PARTITION_NETLIST=$(ENGINE_FLAT_NETLIST) PARTITION_SPEF=$(call engine_flat_spef,$(2)) \
+  PARASITICS="top $(TOP_PARASITICS), partition $(ENGINE_PARASITICS)" CLOCK_TREE=$(FLAT_CLOCK_TREE)
+
+flat-check: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*_*.txt
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call timing_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$${mode}_$$corner.log,\
+	    $(call flat_environment,$$mode,$$corner,constraints/nias_prc_$$mode.sdc,$(FLAT_DIR)/$${mode}_$$corner.txt)) \
+	    || echo "FAIL flat $$mode $$corner: the session stopped, see $(FLAT_DIR)/$${mode}_$$corner.log"; \
+	  cat $(FLAT_DIR)/$${mode}_$$corner.txt 2>/dev/null; \
+	done; done | tee $(FLAT_DIR)/summary.txt
+	@grep -q PASS $(FLAT_DIR)/summary.txt && ! grep -q FAIL $(FLAT_DIR)/summary.txt \
+	  && echo "FLAT TIMING PASS" || { echo "FLAT TIMING FAIL"; exit 1; }
+
+# With the core period cut in half the functional setup check must fail at
+# the fast corner.
+flat-check-fails: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/bad
+	sed 's/^set core_period 1000$$/set core_period 500/' constraints/nias_prc_func.sdc > $(FLAT_DIR)/bad/nias_prc_func.sdc
+	cp constraints/nias_prc.sdc $(FLAT_DIR)/bad/nias_prc.sdc
+	grep -q '^set core_period 500$$' $(FLAT_DIR)/bad/nias_prc_func.sdc
+	$(call timing_session,scripts/flat_timing.tcl,$(FLAT_DIR)/bad/func_FF.log,\
+	  $(call flat_environment,func,FF,$(FLAT_DIR)/bad/nias_prc_func.sdc,$(FLAT_DIR)/bad/func_FF.txt))
+	@cat $(FLAT_DIR)/bad/func_FF.txt
+	@grep -q '^FAIL flat setup func FF' $(FLAT_DIR)/bad/func_FF.txt \
+	  && echo "flat timing failed setup at half the period, as it must" \
+	  || { echo "flat timing passed setup at half the period"; exit 1; }
+
+# PARTITION BOUNDARY
+# Clock arrival at the boundary in flat sessions of the functional mode, then
+# utilization and M6 bands of the partition and channel widths of the top.
+BOUNDARY_DIR := $(CHECKS_DIR)/boundary
+BOUNDARY_ENGINE_DEF ?= build/engine/6_final.def
+BOUNDARY_TOP_DEF ?= build/top/6_final.def
+BOUNDARY_LAYOUT := --partition-settings flow/engine_settings.tcl --top-settings flow/top_settings.tcl \
+  --partition-lef $(CHECK_PARTITION_LEF) $(addprefix --lef ,$(CHECK_CELL_LEFS))
+
+boundary-check: $(FLAT_INPUTS)
+	@mkdir -p $(BOUNDARY_DIR)
+	@rm -f $(BOUNDARY_DIR)/clock_*.txt
+	@for corner in $(FLAT_CORNERS); do \
+	  $(call timing_session,scripts/boundary_check.tcl,$(BOUNDARY_DIR)/clock_$$corner.log,\
+	    $(call flat_environment,func,$$corner,constraints/nias_prc_func.sdc,$(BOUNDARY_DIR)/flat_$$corner.txt) \
+	    CLOCK=clk SCAN_ENABLE=scan_en BOUNDARY_RESULT=$(BOUNDARY_DIR)/clock_$$corner.txt) \
+	    || echo "the boundary session at $$corner stopped, see $(BOUNDARY_DIR)/clock_$$corner.log"; \
+	done
+	$(PYTHON) scripts/boundary_check.py --partition-def $(BOUNDARY_ENGINE_DEF) --top-def $(BOUNDARY_TOP_DEF) \
+	  $(BOUNDARY_LAYOUT) $(foreach corner,$(FLAT_CORNERS),--clock-result $(BOUNDARY_DIR)/clock_$(corner).txt)
+
+# The check must fail on the top's layout with its second partition moved
+# 5 um east, which widens the channel before it to about 17 um, and on the
+# partition's routed layout with one M6 wire moved into the first band.
+BOUNDARY_BAD_TOP = $(firstword $(wildcard $(BOUNDARY_TOP_DEF)) build/top/3_place.def)
+BOUNDARY_BAD_PARTITION = $(firstword $(wildcard $(BOUNDARY_ENGINE_DEF)) build/engine/3_place.def)
+boundary-check-fails:
+	@mkdir -p $(BOUNDARY_DIR)/bad
+	awk '/ nias_engine \+ (FIXED|PLACED) \(/ { count++; if (count == 2) $$7 += 5000 } { print }' \
+	  $(BOUNDARY_BAD_TOP) > $(BOUNDARY_DIR)/bad/top.def
+	sed -E '0,/(NEW|ROUTED) M6 \( ([0-9]+) [0-9]+ \)/s//\1 M6 ( \2 912 )/' $(BOUNDARY_BAD_PARTITION) \
+	  > $(BOUNDARY_DIR)/bad/partition.def
+	@if $(PYTHON) scripts/boundary_check.py --partition-def $(BOUNDARY_DIR)/bad/partition.def \
+	  --top-def $(BOUNDARY_DIR)/bad/top.def $(BOUNDARY_LAYOUT) > $(BOUNDARY_DIR)/bad/check.txt; then \
+	  echo "the boundary check passed"; exit 1; fi
+	@grep "^FAIL" $(BOUNDARY_DIR)/bad/check.txt
+	@grep -q "^FAIL channel .* gap " $(BOUNDARY_DIR)/bad/check.txt \
+	  && grep -q "^FAIL M6 band wires" $(BOUNDARY_DIR)/bad/check.txt \
+	  && echo "boundary check failed on a channel over 12 um and a wire in a band, as it must" \
+	  || { echo "the boundary check missed the widened channel or the wire in a band"; exit 1; }
+
+# IR-DROP SHARES
+# Each level's static drop from its whole sign-off run, against its share
+# of the 3% limit.
+IR_LEVELS = --level nias_engine $(1)/nias_engine.json signoff/nias_engine.limits.toml \
+  --level nias_prc $(1)/nias_prc.json signoff/nias_prc.limits.toml
+
+ir-check:
+	$(PYTHON) scripts/ir_share_check.py --level nias_engine $(ENGINE_SIGNOFF_DIR)/report.json signoff/nias_engine.limits.toml \
+	  --level nias_prc $(TOP_SIGNOFF_DIR)/report.json signoff/nias_prc.limits.toml
+
+# Reports written here stand for whole runs: the check must pass 0.6% and
+# 1.5%, and fail a partition at 1.4% and a level with no report.
+ir-check-fails:
+	@mkdir -p $(CHECKS_DIR)/ir/good $(CHECKS_DIR)/ir/bad
+	@for case in good/nias_engine:0.6 good/nias_prc:1.5 bad/nias_engine:1.4; do \
+	  printf '{"early": false, "not_run": [], "checks": {"ir": {"status": "pass"}}, "figures": {"ir_drop_pct": %s}}\n' \
+	    $${case#*:} > $(CHECKS_DIR)/ir/$${case%:*}.json; \
+	done
+	@rm -f $(CHECKS_DIR)/ir/bad/nias_prc.json
+	$(PYTHON) scripts/ir_share_check.py $(call IR_LEVELS,$(CHECKS_DIR)/ir/good)
+	@if $(PYTHON) scripts/ir_share_check.py $(call IR_LEVELS,$(CHECKS_DIR)/ir/bad); then \
+	  echo "the IR share check passed a partition over its share"; exit 1; fi
+	@echo "IR share check failed on a partition over its share and a missing report, as it must"
