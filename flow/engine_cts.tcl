@@ -8,6 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# PORT BUFFERS
+# Every input port drives a buffer of its own, so that no port meets logic
+# directly; clock and constant inputs are left out.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well before
 # the registers around them; their clock pins leave the net here and join
@@ -19,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-      lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      lappend macro_clock_pins $iterm
       $iterm disconnect
     }
   }
@@ -28,7 +34,8 @@ puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # CLOCK TREE
 # Tree wires are estimated on M5, where the router puts the trunks; the
-# platform's average over all layers makes the tree twice as deep.
+# platform's clock wire value has about three times M5's resistance and
+# gives a deeper, later tree.
 set_wire_rc -clock -layer M5
 set clock_buffers [list BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
@@ -56,8 +63,7 @@ foreach inst [$block getInsts] {
 }
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
-foreach entry $macro_clock_pins {
-  lassign $entry iterm original
+foreach iterm $macro_clock_pins {
   lassign [pin_center $iterm] x y
   set best ""
   set best_distance 0
@@ -102,9 +108,7 @@ repair_design
 
 # Hold keeps 10 ps in hand, which flat timing at the top takes from paths
 # inside the partition; the macro inputs' own hold is in their Liberty.
-set setup_margin 10
-set hold_margin 10
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin 10 -hold_margin 10
 
 detailed_placement
 check_placement -verbose
@@ -121,7 +125,7 @@ report_clock_skew -hold
 report_clock_latency
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "name == clk"] {
   puts "macro clock pin [get_full_name $pin]"
-  report_arrival -scene SS $pin
+  report_arrival -scene [lindex $corners 0] $pin
 }
 report_checks -path_delay max -from [lindex [get_cells -filter "ref_name == $macro_master"] 0] -format full_clock_expanded -fields {capacitance slew fanout}
 report_worst_slack -max

@@ -28,14 +28,23 @@ check_power_grid -net VSS
 
 # OUTPUTS
 # The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# router's patches. The netlist leaves out fill and tap cells.
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog $out/6_final.v
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $out/6_final.v
 write_sdc $out/6_final.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # REPORTS
 report_clock_skew

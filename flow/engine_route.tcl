@@ -8,11 +8,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # The reserved M6 bands are routing obstructions in the database, so the
-# router sees their lost capacity without an adjustment of its own.
+# router sees their lost capacity without an adjustment of its own. A route
+# with overflow goes on, and the detailed router's count judges it.
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion -verbose
 

@@ -15,54 +15,52 @@ set corner [lindex $corners 0]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name nias_engine_$corner -cell_name nias_engine $views/nias_engine_$corner.lib
 
-if {![info exists ::env(ABSTRACT)]} {
-  return
-}
-
-# ABSTRACT
-# The reserved M6 bands are obstructions in the database; they come out of
-# the abstract so that the top level's buses can use them.
-set band_boxes {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq $band_layer} {
-    lappend band_boxes [list [$box yMin] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
+if {[info exists ::env(ABSTRACT)]} {
+  # ABSTRACT
+  # The reserved M6 bands are obstructions in the database; they come out of
+  # the abstract so that the top level's buses can use them.
+  set band_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $band_layer} {
+      lappend band_boxes [list [$box yMin] [$box yMax]]
+      odb::dbObstruction_destroy $obstruction
+    }
   }
-}
-puts "[llength $band_boxes] $band_layer bands opened"
-write_abstract_lef -bloat_factor 1 $views/nias_engine.lef
+  puts "[llength $band_boxes] $band_layer bands opened"
+  write_abstract_lef $views/nias_engine.lef
 
-# Every M6 shape of the abstract must lie outside the bands.
-set channel [open $views/nias_engine.lef]
-set layer ""
-set inside_bands 0
-set m6_shapes 0
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*(PIN|OBS|END)\b} $line]} {
-    set layer ""
-  } elseif {$layer eq $band_layer && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-    incr m6_shapes
-    set low [expr {round(min($y1, $y2) * $dbu)}]
-    set high [expr {round(max($y1, $y2) * $dbu)}]
-    foreach band $band_boxes {
-      lassign $band band_low band_high
-      if {$low < $band_high && $high > $band_low} {
-        incr inside_bands
+  # Every M6 shape of the abstract must lie outside the bands.
+  set channel [open $views/nias_engine.lef]
+  set layer ""
+  set inside_bands 0
+  set m6_shapes 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*(PIN|OBS|END)\b} $line]} {
+      set layer ""
+    } elseif {$layer eq $band_layer && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      incr m6_shapes
+      set low [expr {round(min($y1, $y2) * $dbu)}]
+      set high [expr {round(max($y1, $y2) * $dbu)}]
+      foreach band $band_boxes {
+        lassign $band band_low band_high
+        if {$low < $band_high && $high > $band_low} {
+          incr inside_bands
+        }
       }
     }
   }
-}
-close $channel
-puts "abstract: $m6_shapes $band_layer shapes, $inside_bands inside a band"
-if {$inside_bands > 0} {
-  error "the abstract covers a reserved $band_layer band"
+  close $channel
+  puts "abstract: $m6_shapes $band_layer shapes, $inside_bands inside a band"
+  if {$inside_bands > 0} {
+    error "the abstract covers a reserved $band_layer band"
+  }
 }
