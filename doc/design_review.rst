@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by readers who had no part in it,
 working concrete cases through it. R1 to R12 are the findings of that review. S1
 to S6 are the cases of a second review of the formats, the reset behaviour and
-the configuration crossing. Every fix below is in the specification and the
-interface document.
+the configuration crossing. C1 is the change of architecture that the first
+synthesis forced. The change is reviewed in the same way as the plan, and the
+findings of that review follow C1 in the table. Every fix below is in the
+specification and the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +112,11 @@ interface document.
      - The top's units need 6,000 to 8,000 flops, more than the 5,000 first
        estimated.
      - minor
-     - Estimate corrected to 9,000 to 12,000 flops, of which the slices' beat
-       FIFOs hold 4,096. The first synthesis gives the count, and the spine's
-       density after placement is recorded.
-     - first synthesis of the top, floorplan check of the spine
+     - The first synthesis gave the count: 19,866 flops with six engines and
+       24,964 with eight, far above the estimate, which led to C1. After C1
+       the top holds 9,075 flops with six engines.
+     - first synthesis of the top, synthesis after the slice moved, floorplan
+       check of the spine
    * - S1
      - Two pattern copies cannot protect the code blocks in flight when a third
        pattern is committed, because the commit overwrites a bank that running
@@ -123,8 +126,8 @@ interface document.
        uses the inactive bank, and CORE_STATUS[1] shows it waiting.
      - test=pattern_commit
    * - S2
-     - One stream with small code blocks stalls its engine, fills its slice and
-       holds the shared ingress, so every stream stalls.
+     - One stream with small code blocks stalls its engine, fills its beat FIFO
+       and holds the shared ingress, so every stream stalls.
      - serious
      - Credit flags re_stream_ready per stream. A source that follows them
        never blocks the ingress.
@@ -159,3 +162,20 @@ interface document.
      - serious
      - pready only after the core acknowledges the write.
      - test=config_write
+   * - C1
+     - With the crossbar slices at the top, the top's own logic is 54,600 to
+       71,500 cells at synthesis (six to eight engines) against 28,000 planned
+       and 42,000 allowed. The placement with eight engines held it in the
+       12 um channels only by spreading it over the whole die, with buffer
+       chains of up to 600 ps and a placed WNS of -388 ps.
+     - serious
+     - The slice (beat FIFO, serializer, zero padding, job FIFO) moves into the
+       partition at its input pins. The boundary carries beats, job fields and
+       code block fields in and beat and job credits out, every input into a
+       flop and every output from a flop. The descriptor queues are trimmed to
+       what the segmenter reads. ``NUM_ENGINES`` is 6, the count nearest the
+       planned size, and the planned size is corrected to the measured one.
+       The beat FIFO holds three beats for the longer credit loop.
+     - synthesis after the slice moved (top 24,930 cells with six engines,
+       engine 41,900), top placement with six engines (not yet run), every
+       testbench run (test=workload with 0 stall cycles and 8,550 beats)

@@ -14,8 +14,9 @@ follow from the engine arithmetic in the Nias-PRC specification.
 Ports
 =====
 
-``NUM_ENGINES`` is 8 unless set otherwise (6 to 8 allowed). Every input is
-captured in a flop after little logic, and every output comes from a flop.
+``NUM_ENGINES`` is 6 unless set otherwise (6 to 8 allowed), so streams 0 to 5
+are served. Every input is captured in a flop after little logic, and every
+output comes from a flop.
 
 ===================  ===  ====================  =========================================
 Port                 Dir  Width                 Notes
@@ -52,7 +53,8 @@ Port                 Dir  Width                 Notes
 ===================  ===  ====================  =========================================
 
 Chain k of engine e is scan bit 6e + k. The top's ten chains follow, nine on
-``clk`` and the last on ``pclk``.
+``clk`` and the last on ``pclk``, so the scan ports are 46 bits wide with six
+engines.
 
 Timing budgets at the ports in the functional mode:
 
@@ -117,7 +119,9 @@ stream is only counted and flagged.
 * during a core reset and until the configuration mirror is complete after it,
 * while the APB side resends the configuration after an APB reset, from the
   resend's first message to its last,
-* for one cycle after each accepted descriptor,
+* from the cycle after each accepted descriptor until the descriptor is in its
+  stream's queue, which takes 9 cycles, so at most one descriptor is accepted
+  in 10 cycles,
 * while the input register holds a descriptor that cannot move on because its
   stream already has 2 waiting descriptors.
 
@@ -156,9 +160,10 @@ beat. Every beat up to the stream's next start flag is discarded.
 
 Rules for the source:
 
-* A start beat is offered no earlier than 8 ``clk`` cycles after the descriptor
-  it belongs to was accepted: acceptance in cycle c allows the start beat from
-  cycle c + 8 on.
+* A start beat is accepted no earlier than 8 ``clk`` cycles after the
+  descriptor it belongs to: a descriptor accepted in cycle c allows the start
+  beat's handshake from cycle c + 8 on. A source that offers the start beat
+  only from c + 8 meets the rule.
 * The descriptors of one stream are served in the order of acceptance. Each
   start flag takes the stream's next waiting descriptor.
 * Beats of different streams may interleave in any order.
@@ -168,12 +173,16 @@ Rules for the source:
 ``re_stream_ready[s]``, registered high in a cycle, means that a beat of stream s
 offered in that cycle will be taken without blocking the ingress. This holds for
 every beat of stream s offered while the flag is high, in consecutive cycles too.
-A source that offers each stream only while its flag is high sees ``re_ready`` low
-only during a core reset and until the mirror is complete after it, and during
-the resend after an APB reset. A source that
-ignores the flags may block the ingress behind a stream whose slice is full,
-which is legal but slow. Beats whose stream is at or above NUM_ENGINES have no
-flag and are accepted at the full rate.
+The flag counts the free entries of engine s's beat FIFO (3 beats) and job
+record FIFO (4 records), and the credits that the engine returns reach it 10 to
+12 cycles after the beat was taken.
+
+A source that offers each stream only while its flag is high sees ``re_ready``
+low only during a core reset and until the mirror is complete after it, and
+during the resend after an APB reset. A source that ignores the flags may block
+the ingress behind a stream whose engine FIFO is full, which is legal but slow.
+Beats whose stream is at or above NUM_ENGINES have no flag and are accepted at
+the full rate.
 
 Invalid symbols, dropped one-symbol pieces, the beats of malformed descriptors and
 every discarded beat below are accepted at the full beat rate and never reach an
@@ -397,25 +406,41 @@ accept either.
    * - Start flag with no waiting descriptor
      - Orphan start. The beat is discarded and counted, and the stream discards
        up to its next start flag.
-   * - Start beat less than 8 cycles after its descriptor's acceptance
-     - Order free: either normal, or an orphan start.
+   * - Start beat accepted less than 8 cycles after its descriptor
+     - Order free: either normal, or an orphan start. It is an orphan when the
+       ingress passes it on at once, and normal when the ingress holds it
+       until the descriptor is in its queue.
    * - APB write to a configuration register while the APB side sees a core
        reset
      - Completes at once with pslverr = 0. The reload carries the value.
    * - APB access to a core register while the APB side sees a core reset
      - Completes at once with pslverr = 1 and prdata = 0, without effect.
    * - Core register access pending when a core reset starts
-     - Completes with pslverr = 1, or normally if the core answered first
+     - Completes with pslverr = 1 as soon as the APB side sees the core reset
+       or the reload request, or normally if the core's answer arrived first
        (order free).
-   * - Core register access in the first cycle after rst_n rises
-     - Order free: completes with pslverr = 1 while the APB side still sees the
-       reset, or waits for the reload and completes normally.
-   * - Configuration register access in the first cycle after rst_n rises
-     - A read returns the register at once. A write completes at once or after
-       the reload, and in both cases the core ends with the written value.
+   * - Core register access in the first cycle after rst_n rises, after a
+       core reset of at least two pclk periods
+     - Completes at once with pslverr = 1 and prdata = 0, without effect. The
+       APB side samples rst_n through two pclk flops, so it still sees the
+       reset at the first two pclk edges after rst_n rises. If a resend was
+       running when the reset came, the access first waits for that resend to
+       end, then completes with pslverr = 1 if the APB side still sees the
+       reset, or else waits for the reload and completes normally.
+   * - Core register access that starts once the APB side no longer sees the
+       core reset
+     - The reload request is up, so the access waits (pready low) behind the
+       resend and then completes normally.
+   * - Configuration register access in the first cycle after rst_n rises,
+       after a core reset of at least two pclk periods
+     - Completes at once, pslverr = 0. A write updates the APB register, and
+       the reload that follows carries the value to the core.
    * - Core reset too short for the APB side to see
-     - A full core reset. The reload follows, and accesses wait behind it. A
-       core register access pending at that moment completes normally.
+     - A full core reset. The reload follows, and accesses that start once the
+       APB side sees the reload request wait behind it. A core register access
+       that was already waiting for the crossing completes with pslverr = 1
+       when the reload request shows, or normally if the core's answer arrived
+       first (order free).
    * - APB access while presetn is low
      - Not accepted (pready low).
    * - APB access in the first cycle after presetn rises

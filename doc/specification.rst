@@ -9,12 +9,14 @@ every actual repetition into one circular buffer per code block, which it hands
 to the LDPC decoder. The chip carries two such blocks.
 
 The design has two levels. The top, ``nias_prc``, holds the shared logic in a
-spine between two rows of engines: descriptor intake, the configuration mirror,
-the segmenter, the ingress bus with one slice per engine, the LLR output merge
-and the APB registers. Each engine, ``nias_engine``, is a hardened partition
-placed ``NUM_ENGINES`` times (8 planned, 6 to 8 allowed) from one master with no
-parameter override. It estimates the channel, equalizes, demaps, descrambles,
-de-interleaves and combines, then drains its soft buffer.
+spine between two rows of engines: descriptor intake and queues, the
+configuration mirror, the RE ingress with its per-stream credits, the
+segmenter, the beat bus, the LLR merge chain and the APB registers. Each engine,
+``nias_engine``, is a hardened partition placed ``NUM_ENGINES`` times from one
+master with no parameter override. ``NUM_ENGINES`` is 6 by default, and 6 to 8
+are allowed. An engine takes its stream's beats and job fields at its input
+pins into its own slice, then estimates the channel, equalizes, demaps,
+descrambles, de-interleaves and combines, and drains its soft buffer.
 
 Ports, formats, registers and the outcomes seen at the ports are given in the
 Nias-PRC interface document. This document gives the inside of the design and
@@ -23,26 +25,32 @@ the arithmetic from which the reference model and the testbench are checked.
 Data flow
 =========
 
-Stream ``s`` is a fixed path through the design: its descriptors, its REs, its
-slice, engine ``s`` and its LLR output. Streams meet only in the shared units of
-the spine, which are built for one beat per cycle.
+Stream ``s`` is a fixed path through the design: its descriptors, its REs,
+engine ``s`` and its LLR output. Streams meet only in the shared units of the
+spine, which are built for one beat per cycle.
 
-#. The scheduler writes a descriptor for stream ``s``. The descriptor unit checks
-   it, samples the stream's scrambling seed, the noise floor, the LLR shift and
-   the active pattern bank, gives it the stream's next sequence number and puts
-   it in the stream's queue.
+#. The scheduler writes a descriptor for stream ``s``. The descriptor intake
+   checks it, samples the stream's scrambling seed, the noise floor, the LLR
+   shift and the active pattern bank, computes k0 for RV 1 to 3 and the plans
+   of the first four symbols, gives it the stream's next sequence number and
+   puts it in the stream's queue.
 #. The RE source sends every symbol of the descriptor's nominal repetitions as
-   beats of eight REs, the first beat marked with the start flag. The start
-   beat takes the stream's next descriptor from its queue.
-#. The segmenter classifies each beat as DMRS, data or discard and emits job
-   records. Discarded beats are accepted at the full beat rate and go no further.
-#. The beat runs east along the ingress bus to the slice of its stream, which
-   serializes it to one RE per cycle for the engine, behind the job record of
-   its actual repetition.
+   beats of eight REs, the first beat marked with the start flag. The ingress
+   takes a beat of stream ``s`` only against the stream's beat and job credits.
+   The start beat takes the stream's next descriptor from its queue.
+#. The segmenter classifies each beat as DMRS, data or discard and derives the
+   job fields of the beat. Discarded beats are accepted at the full beat rate
+   and go no further.
+#. The beat bus carries the beat, its job fields and, on a start beat, the
+   descriptor's code block fields east along the spine to engine ``s``.
+#. The engine's slice holds the beat in its beat FIFO, builds the job record
+   from the job and code block fields, and serializes the beat to one RE per
+   cycle behind its record. It returns a beat credit for every beat it pops and
+   a job credit for every record the front end takes.
 #. The engine turns each actual repetition into LLRs and adds them into the
    soft buffer of the code block. At the end record it hands the buffer to its
    drain.
-#. The drain sends the code block as beats of 16 LLRs into the output merge,
+#. The drain sends the code block as beats of 16 LLRs into the merge chain,
    which grants whole code blocks round robin over the engines.
 
 Segmentation
@@ -75,7 +83,8 @@ above 16 slots are not served.
 
 The segmenter keeps one context per stream (the descriptor in progress, the
 expected tag, the piece counter and the state of the current piece) and handles
-one beat per cycle. It emits these job records to the stream's slice:
+one beat per cycle. It derives the following job records, which the engine's
+slice assembles from the job and code block fields:
 
 * ``JOB_REP`` with the first beat of every kept piece. Its ``first`` bit is set on
   the first kept piece of the code block.
@@ -99,13 +108,15 @@ graph 2 with K = 10 Zc:
 * The filler bits occupy circular positions fs to fs + F - 1, with
   fs = 8 Zc - F (K' - 2 Zc with K' = K - F).
 
-The segmenter computes k0 and fs for every ``JOB_REP`` it emits.
+The descriptor intake computes fs and the k0 of RV 1 to 3 once per descriptor
+(k0 of RV 0 is 0). The slice picks the k0 of each ``JOB_REP`` by the RV of its
+piece.
 
 Job record
 ----------
 
-The record type ``job_t`` is 133 bits (``JOB_W``). Fields from the most
-significant bit:
+The slice hands the front end one record of type ``job_t`` per job, 133 bits
+(``JOB_W``). Fields from the most significant bit:
 
 =======  ============  =====  =============================================
 Bits     Field         Width  Content
@@ -131,37 +142,75 @@ Spine units
 =================  =====================================================================================
 Unit               Work and pipeline
 =================  =====================================================================================
-Descriptor intake  Input register (``desc_ready`` is a flop), range check, sampling of
-                   the configuration, sequence number, per-stream queue of 2 waiting
-                   descriptors (``DESC_QUEUE_DEPTH``).
+Descriptor intake  Input register (``desc_ready`` is a flop), configuration sampling, range
+                   check, sequence number, an iterative divider for k0 of RV 1 to 3 and the
+                   plans of symbols 0 to 3. One descriptor at a time, 9 cycles from its
+                   handshake to its queue.
+Descriptor queues  Per stream, 2 waiting descriptors (``DESC_QUEUE_DEPTH``) in clock-gated
+                   slots with read and write pointers. A start beat moves only the read
+                   pointer.
 Mirror             ``nias_cfg_core``: mirror of the APB registers, two pattern banks with
                    use counters, event counters and error flags, core side of the crossing.
-Ingress stage      Input register with ``re_ready`` as a flop and a skid register, so the
-                   stage takes one beat per cycle while the spine moves.
-Segmenter          Per-stream context, tag compare and classification, job records.
-                   Pipelined, with the context of a stream forwarded when it has beats
-                   in consecutive cycles.
-Ingress bus        Beat, class and stream run east along the spine, with a register stage
-                   every two partition columns.
-Slice              One per stream, beside its engine's pins: beat FIFO of 2 beats (``BEAT_FIFO_DEPTH``),
-                   serializer to one RE per cycle, job record path to the engine, zero
-                   padding of an aborted piece, and the credit flag ``re_stream_ready[s]``.
-LLR merge          A register per engine and a chain of pipelined merge stages running east
-                   to the output register. Whole code blocks, round robin, handoff of at
-                   most two cycles.
+Ingress            Input FIFO of two beats with ``re_ready`` as a flop, per-stream beat and
+                   job credits, and the credit flags ``re_stream_ready``.
+Segmenter          Per-stream context, tag compare and classification, job fields, a
+                   symbol planner that runs two symbols ahead. One stage with the context
+                   of a stream forwarded when it has beats in consecutive cycles, then the
+                   output register that starts the beat bus.
+Beat bus           Beat, beat class, job fields and code block fields with a one-hot engine
+                   valid, east along the spine, with a register stage every two partition
+                   columns. Credit pulses return west through the same stages.
+LLR merge chain    A stage per partition column, running east to the output register, and
+                   the round-robin arbiter. Whole code blocks, handoff of at most two cycles.
 APB registers      ``nias_apb_regs`` on ``pclk``: the registers, the APB side of the
                    crossing and the resend.
-Reset stages       ``nias_sync2`` for each reset in its own domain, then register stages
-                   along the spine to each engine's ``rst_n``.
+Reset stages       ``nias_sync2`` for each reset in its own domain, then a register stage per
+                   partition column to each engine's ``rst_n``.
 =================  =====================================================================================
 
-The credit flag of stream ``s`` is a registered function of the beats of that
-stream that have been accepted but not yet left its slice FIFO. The threshold
-allows for the beats that can still be accepted while the flag falls, so a source
-that offers a stream only while its flag is high never blocks the shared ingress.
-A source that ignores the flags may block the ingress behind a full slice
-(head-of-line), which is legal but slow. Without the flags, one stream with small
-code blocks (which stall its engine) would stop every stream.
+Descriptor timing
+-----------------
+
+A descriptor accepted in cycle c (the cycle whose closing edge sees
+``desc_valid`` and ``desc_ready`` high) is sampled in c+1, its k0 divider runs
+from c+2 and gives k0 in c+8, and its four symbol plans are ready in c+9. It is
+pushed into its stream's queue in c+9 and is at the head from c+10, provided the
+queue has room. ``desc_ready`` opens again in c+10 at the earliest.
+
+A start beat accepted in cycle b (edge with ``re_valid`` and ``re_ready`` high)
+reaches the segmenter's stage in b+2 at the earliest, where it looks for the
+head of its stream's queue. The start beat of a descriptor accepted in cycle c
+must therefore be accepted in c+8 or later. At exactly c+8 the rule holds with
+no cycle to spare. A start beat accepted earlier may find no descriptor and is
+then an orphan. The same margin holds when the descriptor waited in the intake
+for room in its queue, because its stream's earlier start beats free that room
+and reach the segmenter at least one cycle each ahead of its own.
+
+Credits
+-------
+
+The ingress keeps, per stream, the free entries of the engine's beat FIFO
+(``BEAT_FIFO_DEPTH`` = 3) and of its job FIFO (``JOB_FIFO_DEPTH`` = 4). A beat
+issued to the segmenter takes one beat credit and one job credit, or two job
+credits when it is a start beat (an abort and a ``JOB_REP``). A beat whose tag
+stream is at or above ``NUM_ENGINES`` needs no credit. The segmenter gives back
+what the beat did not use once it has classified it, and the engine returns a beat
+credit for each beat that leaves its FIFO and a job credit for each record that
+its front end takes.
+
+``re_stream_ready[s]`` is registered high when stream s has at least one free
+beat and two free job credits after the beats already waiting in the input FIFO,
+or two and four when a beat of the stream arrives in that cycle. A source that
+offers a stream only while its flag is high therefore never blocks the shared
+ingress. A source that ignores the flags may block the ingress behind a stream
+whose FIFO is full (head-of-line), which is legal but slow. Without the flags,
+one stream with small code blocks (which stall its engine) would stop every
+stream.
+
+A beat credit goes round a loop of 10 to 12 cycles (issue, segmenter, output
+register, bus stage, slice, pop, credit flop, return stage, credit count), and
+the workload source offers each stream one beat in eight cycles, so the FIFO
+needs three beat entries to keep its engine at full rate. Two fell short of it.
 
 Configuration crossing
 ----------------------
@@ -188,8 +237,13 @@ returns read data and an error bit.
   descriptor sees a half-updated mirror.
 * Software accesses wait (``pready`` low) behind a resend.
 * The APB side watches ``rst_n`` through its own ``nias_sync2`` on ``pclk`` and
-  ends a pending access to a core register with ``pslverr`` when it sees the
-  core reset.
+  the reload request through another. An access that waits for the crossing
+  ends at once when either shows: a core register with ``pslverr``, a
+  configuration write without. The crossing transfer it started finishes in
+  the background. An access that finds the reload request already up when it
+  starts waits behind the resend instead.
+* While the core is in reset it answers a new request at once with the error
+  bit set and executes nothing.
 
 Pattern banks
 -------------
@@ -210,13 +264,120 @@ is committed, which is why the commit waits for the bank's users. A core reset
 makes both banks all valid with period 1 and bank 0 active. The reload then
 commits the pending copy, which makes bank 1 active.
 
+
 Engine
 ======
 
-The engine has a front end that takes one RE per cycle and a back end that
-combines. Every input goes to a flop after at most a little logic and every
-output comes from a flop, so each side of the partition boundary has half a
-period.
+The engine has three parts: the slice at its input pins, a front end that takes
+one RE per cycle, and a back end that combines and drains. Every input goes to a
+flop after at most a little logic and every output comes from a flop, so each
+side of the partition boundary has half a period. The engine registers its
+``rst_n`` twice more inside, once at the root and once per unit.
+
+Partition boundary
+------------------
+
+The slice's input side is the partition boundary. Three groups of fields come
+in, each with its own valid, and two credit pulses go out. The beat data go
+straight into their FIFO entry behind a clock gate, so they too meet a flop at
+the pin.
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Content
+=================  ===  =====  ==================================================
+``beat_valid``     in   1      the beat takes a beat FIFO entry
+``beat_info``      in   2      beat class, below
+``beat_data``      in   256    the eight REs, lanes as on ``re_data``
+``job_valid``      in   1      the beat carries job events
+``job_info``       in   10     job events of the beat, below
+``block_valid``    in   1      a descriptor starts, ``block_data`` is its fields
+``block_data``     in   158    code block fields, below
+``beat_credit``    out  1      one beat left the beat FIFO
+``job_credit``     out  1      the front end took one job record
+``llr_valid``      out  1      drain output
+``llr_ready``      in   1
+``llr_data``       out  128    16 LLRs, as on the top's ``llr_data``
+``llr_info``       out  13     [0] first beat, [1] last beat, [12:2] seq
+``scan_en``        in   1
+``scan_in``        in   6
+``scan_out``       out  6
+=================  ===  =====  ==================================================
+
+The valids of one beat arrive in the same cycle. An abort always comes with a
+beat entry, so that the slice pads the piece in order. A ``JOB_END`` may come
+without one when the descriptor's last symbol is discarded. The code block
+fields come with every start beat that finds a descriptor, a malformed one
+included, so the slice always holds the fields of its current descriptor.
+
+``beat_info`` (``beat_info_t``):
+
+====  =====  ===================================================================
+Bit   Field  Meaning
+====  =====  ===================================================================
+1     res    the beat carries REs of a kept piece (else it only carries an abort)
+0     half   only lanes 0 to 3 carry REs (last beat of a symbol with P odd)
+====  =====  ===================================================================
+
+``job_info`` (``job_info_t``):
+
+=====  ============  ==========================================================
+Bits   Field         Meaning
+=====  ============  ==========================================================
+9      abort_block   close the code block in progress (``JOB_ABORT``)
+8      rep           a kept piece starts with this beat (``JOB_REP``)
+7      finish        the code block is complete (``JOB_END``)
+6      first         first kept piece of the code block
+5:4    piece         piece number m mod 4, which selects the RV
+3:0    data_symbols  piece length minus the DMRS symbol
+=====  ============  ==========================================================
+
+``block_data`` (``block_t``):
+
+=======  ==============  ==================================================
+Bits     Field           Meaning
+=======  ==============  ==================================================
+157:152  prb             P
+151:143  res_per_symbol  12 P
+142:141  modulation      0 QPSK, 1 16QAM, 2 64QAM
+140:129  ncb             Ncb
+128:117  filler_start    fs
+116:107  filler_count    F
+106:71   k0              k0 of RV 3 in 106:95, RV 2 in 94:83, RV 1 in 82:71
+70:63    rv_seq          the descriptor's RV sequence
+62:32    c_init          scrambling seed sampled at acceptance
+31:16    noise_floor     sampled at acceptance
+15:11    llr_shift       sampled at acceptance
+10:0     seq             sequence number
+=======  ==============  ==================================================
+
+The slice forms ``data_res`` of each record as ``data_symbols`` times 12 P, and
+its ``k0`` as entry ``rv_seq[2 piece + 1 : 2 piece]`` of (0, k0 of RV 1 to 3).
+An abort that arrives together with a new descriptor's fields carries the
+sequence number of the descriptor it closes.
+
+
+Slice
+-----
+
+===============  ==================================================================
+Unit             Work and pipeline
+===============  ==================================================================
+Input registers  Beat class, job fields and valids, one cycle. The beat data go
+                 straight into the FIFO entry named by the write pointer, and the
+                 code block fields into their register, each behind a clock gate.
+Beat FIFO        ``BEAT_FIFO_DEPTH`` = 3 entries of 256 bits, one-hot read pointer,
+                 with the beat's class, abort and REP flags and the RE count of its
+                 piece beside each entry.
+Serializer       One RE per cycle to the front end, lanes 0 to 7 (0 to 3 on a half
+                 beat), the lane selected by registered one-hot selects. On an
+                 abort it first pads the piece in progress with zero REs to its
+                 full length of 12 P (1 + data_symbols).
+Job FIFO         ``JOB_FIFO_DEPTH`` = 4 records of ``job_t``, built from the job and
+                 code block fields. An abort record goes ahead of a record that
+                 arrives with it.
+Credits          ``beat_credit`` for each popped beat, ``job_credit`` for each
+                 record taken by the front end, both from flops.
+===============  ==================================================================
 
 Front end
 ---------
@@ -242,19 +403,38 @@ Descrambler        Gold sequence, Qm bits per RE, restarted at each piece.
 
 DMRS REs never stall. A data RE is admitted only while the back end has a credit.
 The back end has ``BE_FIFO_DEPTH`` = 32 entries of one RE's six LLRs and returns
-a credit for each entry it pops. The data path from the RE input to the weight
-multiply is at least as deep as the estimator's latency from the last DMRS RE to
-a valid noise weight, so the first data RE of a piece never waits for it.
+a credit for each entry it pops.
 
 The descrambler must have its sequence ready on the first data RE, which may come
 12 cycles after the piece starts. The state of x2 at n = 1600 is a linear function
 of c_init over GF(2), so the engine forms it with a fixed XOR network instead of
 stepping 1,600 times. The state of x1 at n = 1600 is a constant.
 
-The front end passes to the back end, in order, the job records (``JOB_REP``
-before its first LLR) with a valid and ready handshake, and one RE's LLRs on
-``fe_llr[47:0]`` (LLR i in bits 8i+7:8i, lanes from Qm up zero) with a valid and
-no ready. The back end returns ``be_credit`` pulses.
+The front end passes to the back end the job records with a valid and ready
+handshake, and one RE's LLRs on ``fe_llr[47:0]`` (LLR i in bits 8i+7:8i, lanes
+from Qm up zero) with a valid and no ready. The back end returns ``be_credit``
+pulses. The two paths keep strict stream order. A record leaves the front end
+only when every LLR of the previous piece has left it, so the back end sees a
+``JOB_REP`` before the first LLR of its piece and a ``JOB_END`` or ``JOB_ABORT``
+after the last LLR of the code block. While a record waits for the pipeline to
+empty, the next piece's DMRS symbol is already taken in, so the wait costs no
+cycle as long as that symbol (12 P REs) outlasts the pipeline.
+
+Latencies of the front end, from an RE in its input register:
+
+=========================================  =====================
+Path                                       Cycles
+=========================================  =====================
+Data RE to its LLRs on ``fe_llr``          about 18
+Last DMRS RE to a valid noise weight       10 to 12
+Data RE to its weight multiply             at least the above
+=========================================  =====================
+
+The weight latency sets the depth of the data path in front of the weight
+multiply (a delay line in the equalizer), so the first data RE of a piece never
+waits for its weight, and these figures move together when the estimator is
+re-pipelined. The first data RE of a piece can follow its last DMRS RE in the
+next cycle.
 
 Back end
 --------
@@ -301,18 +481,27 @@ second access in the window never takes the macro's stale data. The first add of
 a code block into a word takes 0 as the old value of all eight lanes and writes
 the whole word, so lanes outside the mask read 0 later.
 
-Saturating addition is not associative, so the order of adds into one position
-is part of the arithmetic. The combiner applies words in this order:
+Saturating addition is not associative, and positions repeat within a piece
+when E exceeds Nnf, so the order of adds into one position is part of the
+design's behaviour. The combiner applies words in this order:
 
 * every word of a piece before any word of the next piece,
-* within a piece, by the data RE at which the aligner emits the word, then by
-  stream index. A word that the LLR of data RE j cannot join (its position lies
-  in another word, or its lane is taken) is emitted at j, and the last word of
-  a piece at nd.
+* within a piece, by the data RE index j at which the aligner emits the word,
+  then by stream index. A word that the LLR of data RE j cannot join (its
+  position lies in another word, or its lane is taken) is emitted at j, before
+  that LLR opens the next word. The words still open at the end of the piece
+  are emitted at j = nd in stream order.
 
-This order depends only on the job records, not on stalls, so the model can
-reproduce it.
+The combiner keeps this order within each bank. Words of different addresses
+never interact, so the order between banks does not matter. The order depends
+only on the job records, not on stalls.
 
+The reference model applies the adds of a piece in rate-matched bit order, which
+differs from the rule above only where one position takes adds of opposite sign
+that saturate. The generator of the test cases refuses any case whose combined
+values depend on that order, so every case holds for any order of adds within a
+piece. The rule itself is checked only by the back end's own unit testbench,
+which is not part of the repository (see Known weaknesses).
 Engine arithmetic
 =================
 
@@ -419,6 +608,7 @@ Written flags        flops   512 per buffer, cleared in one cycle.
 A soft buffer holds 4,096 LLRs. With base graph 2 and Zc up to 80 the circular
 buffer holds at most 50 x 80 = 4,000 LLRs, so one code block fits a buffer.
 
+
 Throughput budget
 =================
 
@@ -426,8 +616,11 @@ A code block spans N REs when it has N data REs in one actual repetition
 (E = N Qm). Each engine must take one RE per cycle, without bubbles between
 repetitions, when a code block spans 2,048 REs or more.
 
-* Ingress. Eight engines at one RE per cycle need 8 REs, one beat, per cycle.
-  With 6 or 7 engines the same bus carries 6 or 7 beats in 8.
+* Ingress. Six engines at one RE per cycle need 6 REs per cycle, which is 6
+  beats in 8 on a bus that carries one beat per cycle (7 in 8 with 7 engines,
+  every cycle with 8).
+* Slice. A beat feeds its engine for 8 cycles, and a beat credit returns within
+  10 to 12 cycles, so three FIFO entries keep the engine fed (see Credits).
 * Front end. One RE per cycle. Between pieces the estimate banks swap and the
   job queue holds the next record, so a piece starts in the cycle after the
   previous one ends.
@@ -437,8 +630,9 @@ repetitions, when a code block spans 2,048 REs or more.
   between the two banks as a stream advances, so each bank sees about 0.75
   accesses per cycle against its limit of one.
 * Drain. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
-  block at a time with a handoff of at most two cycles, so a finished buffer is
-  free at most 8 x 258 = 2,064 cycles after its code block ends.
+  block at a time with a handoff of at most two cycles, so with six engines a
+  finished buffer is free at most 6 x 258 = 1,548 cycles after its code block
+  ends (2,064 with eight).
 * A code block that spans 2,048 REs needs at least 14 PRBs (at most 13 data
   symbols), so a repetition lasts at least 2,048 + 168 = 2,216 cycles with its
   DMRS symbol. The other buffer is free before the engine needs it. Smaller code
@@ -447,11 +641,12 @@ repetitions, when a code block spans 2,048 REs or more.
 
 The testbench run test=workload measures this. In its window the source offers
 one beat per engine every eight cycles, rotating over the streams and only while
-each stream's credit is high, at 64QAM with every code block spanning at least
-2,048 REs, and ``llr_ready`` stays high. It prints ``FIGURE ingress_stall_cycles``
-(cycles with ``re_valid`` high and ``re_ready`` low) and ``FIGURE ingress_beats``.
-The goals are 0 stalls and at least 8,192 beats. The run test=threshold repeats
-it near the limit (16 PRBs with 11 data symbols, and 19 PRBs with 9).
+each stream's credit flag is high, at 64QAM with every code block spanning at
+least 2,048 REs, and ``llr_ready`` stays high. It prints ``FIGURE
+ingress_stall_cycles`` (cycles with ``re_valid`` high and ``re_ready`` low) and
+``FIGURE ingress_beats``. The goals are 0 stalls and at least 8,192 beats. The
+run test=threshold repeats it near the limit (16 PRBs with 11 data symbols, and
+19 PRBs with 9).
 
 Clocks and resets
 =================
@@ -467,10 +662,10 @@ scan shift  10 ns   on both clocks
 Each reset pin (``rst_n``, ``presetn``, active low) is asynchronous and passes a
 ``nias_sync2`` in its own domain, which samples the raw level. Every other flop
 has a synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
-The core reset reaches each engine's ``rst_n`` through the register stages along
-the spine. The engine treats its ``rst_n`` as synchronous. A reset pulse that
-covers a full period of its clock is always seen. A shorter one is either a full
-reset or none.
+The core reset reaches each engine's ``rst_n`` through one register stage per
+partition column along the spine. The engine treats its ``rst_n`` as
+synchronous. A reset pulse that covers a full period of its clock is always
+seen. A shorter one is either a full reset or none.
 
 ===========  ========================================================================
 Reset alone  Effect
@@ -493,11 +688,15 @@ APB reset    Returns the APB registers to their reset values and holds ``pready`
 
 No port accepts a transfer while the logic behind it is in reset. In the first
 cycle after a core reset the descriptor and RE ports are still closed, because
-they open only with the complete mirror. An APB access to a configuration
-register is served by the APB side, and one to a core register either ends with
-``pslverr`` or waits for the reload. In the first cycle after an APB reset an APB
-access waits behind the resend, and the core's ports stay open until the resend
-begins. The interface document lists every such outcome.
+they open only with the complete mirror. The APB side sees ``rst_n`` through two
+``pclk`` flops, so after a core reset of at least two ``pclk`` periods it still
+sees the core in reset at the first two ``pclk`` edges after ``rst_n`` rises. An
+access that starts then is served at once: a configuration register by the APB
+side, a core register with ``pslverr``. An access that starts later finds the
+reload request and waits behind the resend, then completes normally. In the
+first cycle after an APB reset an APB access waits behind the resend, and the
+core's ports stay open until the resend begins. The interface document lists
+every such outcome.
 
 Test
 ====
@@ -506,23 +705,26 @@ Every flop is a scan flop except the first stage of each synchronizer. No chain
 ends on a synchronizer's first stage. Each chain stays in one clock domain, so no
 lockup latch is needed.
 
-===============  ======  ========================================================================================
+===============  ======  ========================================================
 Level            Chains  Notes
-===============  ======  ========================================================================================
-``nias_engine``  6       about 830 flops each (estimate, 5,000 flops)
-``nias_prc``     10      nine on ``clk``, about 1,100 flops each at 10,000 flops, and one on ``pclk`` (estimates)
-===============  ======  ========================================================================================
+===============  ======  ========================================================
+``nias_engine``  6       about 1,700 flops each (10,091 flops after the slice
+                         moved into the partition)
+``nias_prc``     10      nine on ``clk`` and one on ``pclk``, about 900 flops
+                         each (9,075 flops with six engines)
+===============  ======  ========================================================
 
-``scan_in`` and ``scan_out`` have NUM_ENGINES x 6 + 10 bits (58 with 8 engines).
-Chain k of engine e is bit 6e + k. The top's chains follow, the ``pclk`` chain
-last. The RTL ties the outputs low, and stitching after the first placement
+``scan_in`` and ``scan_out`` have NUM_ENGINES x 6 + 10 bits (46 with six
+engines). Chain k of engine e is bit 6e + k. The top's chains follow, the
+``pclk`` chain last. The RTL ties the outputs low, and stitching after placement
 connects them. In shift mode both clocks run at 10 ns.
 
 Clock gates use the wrapper ``nias_clock_gate`` around the kit's integrated clock
 gate, with ``scan_en`` on its test enable so that every gated flop shifts. We gate
-register groups that load together and hold otherwise, such as the slices' beat
-FIFO entries, the descriptor queue entries and the configuration registers and
-mirror. Pipeline registers of the data path run free.
+register groups that load together and hold otherwise: the entries of the
+engine's beat and job FIFOs, its code block register, the ingress FIFO slots,
+the descriptor queue slots and the configuration registers and mirror. Pipeline
+registers of the data path run free.
 
 Libraries
 =========
@@ -549,42 +751,52 @@ Partition
 ---------
 
 The partition is a landscape rectangle of 1.5:1 at 53% utilization, counting
-standard cells, taps and macros over the core area. Its size follows from the
-estimate:
+standard cells, taps and macros over the core area. The floorplan script sizes
+the core from the synthesized netlist, with every flop counted as its scan
+flop, so the real figure follows each synthesis. The first placement, of the
+engine without the slice, gave:
 
-================  ===========  =======================================
-Item              Area (um2)   Basis
-================  ===========  =======================================
-Standard cells    3,120        26,000 cells (24,000 planned plus scan
-                               and repair) of about 0.12 um2, estimate
-Macros            4,213        6 x 16.72 x 42.0 um
-Core at 53%       13,840       (3,120 + 4,213) / 0.53
-Outline at 1.5:1  144 x 96 um  estimate
-================  ===========  =======================================
+===================  ===================  ===========================================
+Item                 Size                 Basis
+===================  ===================  ===========================================
+Standard cells       35,500 cells         first synthesis, 37,800 after placement
+Macros               4,213 um2            6 x 16.72 x 42.0 um
+Core                 165.24 x 110.16 um   53% at synthesis, 54.2% after placement
+Outline              169.56 x 114.48 um   core plus a 2.16 um margin on each side
+Core, slice inside   about 175 x 117 um   the synthesis after the slice moved
+                                          (41,900 cells), scaled, estimate
+===================  ===================  ===========================================
 
-The first synthesis sets the real figure. The height is then rounded to a
-multiple of 8.64 um, which both the 0.27 um row and the 0.064 um M6 pitch divide,
-so that the mirrored row keeps its M6 shapes and reserve bands on the top's
-tracks.
+The height is a multiple of 2.16 um, which both the 0.27 um row and the M4 pitch
+divide, so that the macros' M4 pins and the rows keep to their grids. At the top
+the partition origins sit on 0.432 um in x and on the M6 pitch in y, and the
+mirrored row is shifted by what its height leaves over, so every partition
+keeps its M5 and M6 tracks and reserve bands on the top's.
 
 Signal pins sit on the long edge that faces the spine (south in the master's
-frame), on M5 at 0.192 um (every fourth track):
+frame), on M5 and M4. The boundary groups are placed within the west and east
+42% of the edge, the clock at its middle:
 
-==========================  ====  ==================================================
-Group (west to east)        Pins  Ports
-==========================  ====  ==================================================
-RE input and job, west end  169   ``job_valid``, ``job_ready``, ``job_data[132:0]``,
-                                  ``re_valid``, ``re_ready``, ``re_data[31:0]``
-Clock, reset, scan, middle  15    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[5:0]``,
-                                  ``scan_out[5:0]``
-LLR output, east end        143   ``llr_valid``, ``llr_ready``, ``llr_data[127:0]``,
-                                  ``llr_info[12:0]``
-Total on the spine edge     327
-Other three edges           0     supply pins on M6 over the area
-==========================  ====  ==================================================
+=====================  ====  ===================================================
+Group (west to east)   Pins  Ports
+=====================  ====  ===================================================
+Beats and jobs,        439   ``beat_valid``, ``beat_info[1:0]``,
+west end                     ``beat_data[255:0]``, ``job_valid``,
+                             ``job_info[9:0]``, ``block_valid``,
+                             ``block_data[157:0]``, ``beat_credit``,
+                             ``job_credit``, ``rst_n``, ``scan_en``,
+                             ``scan_in[5:0]``
+Clock, middle          1     ``clk``
+LLR output, east end   149   ``llr_valid``, ``llr_ready``, ``llr_data[127:0]``,
+                             ``llr_info[12:0]``, ``scan_out[5:0]``
+Total on the spine     589
+edge
+Other three edges      0     supply pins on M6 over the area
+=====================  ====  ===================================================
 
-The two large groups take about 32 and 27 um of the 144 um edge, which leaves
-room to spread them under their units.
+The west group takes about 71 um of the edge, 0.16 um a pin, which is every
+third M5 track. It lies under the slice, which sits at the west end next to the
+front end. The east group lies under the drain.
 
 The six macros form one row along the opposite long edge, flush with it, in
 facing pairs (one of each pair mirrored) whose pin edges share a channel. All 139
@@ -593,8 +805,8 @@ pins of a macro lie on its 42 um edge, so each channel brings 278 nets out of a
 1/0.036 + 1/0.048 = 48.6 tracks per um, so 278 nets need 5.7 um at full use. With
 about 70% of those tracks usable next to the M5 straps and the via stacks to the
 M4 pins, each channel is 8 um wide. A pair then takes 2 x 16.72 + 8 = 41.4 um and
-the row 3 x 41.4 um plus two gaps of about 6 um, 137 um, leaving 3.5 um at each
-end. The estimate banks sit at the west end near the estimator and equalizer, the
+the row 3 x 41.4 um plus two gaps of about 6 um, 137 um of the 165 um edge.
+The estimate banks sit at the west end near the estimator and equalizer, the
 LLR banks at the east end near the combiner and drain. M1 to M4 are blocked over
 the macros. Standard cells stay out of the pin channels.
 
@@ -607,74 +819,79 @@ space. The other 56 tracks (3.584 um) take the M6 straps and supply pins. A
 0.288 um strap with its wide-wire spacing blocks 7 tracks, so a VDD and VSS pair
 leaves 42 tracks of the period for signals.
 
+
 Top
 ---
 
-Partitions form two rows: four and four with 8 engines, four and three with 7,
-three and three with 6. The north row is placed as drawn with its pin edge
+Partitions form two rows: three and three with 6 engines, four and three with
+7, four and four with 8. The north row is placed as drawn with its pin edge
 facing south, the south row is mirrored about the x axis so that its pin edge
-faces north. The spine runs between the rows. Every top channel is at most 12 um
-wide: the spine, the gaps between partitions in a row and the margins to the die
-edge.
+faces north. The spine runs between the rows. Engines 2c and 2c+1 share column
+c, counted from the west, because the beat bus taps, the reset stages and the
+merge stage of column c serve exactly those two. Every top channel is at most
+12 um wide: the spine, the gaps between partitions in a row and the margins to
+the die edge.
 
 ::
 
-    +--------------------------------------------------------------+
-    |  north pins (descriptor, APB, clock, reset, scan)            |
-    |  +--------+  +--------+  ||  +--------+  +--------+          |
-    |  | eng 0  |  | eng 1  |  ||  | eng 2  |  | eng 3  |          |
-    |  +--pins--+  +--pins--+  ||  +--pins--+  +--pins--+          |
-    W  ===== spine: ingress bus east ====> slices ==> LLR merge == E
-    |  +--pins--+  +--pins--+      +--pins--+  +--pins--+          |
-    |  | eng 4  |  | eng 5  |      | eng 6  |  | eng 7  |          |
-    |  +--------+  +--------+      +--------+  +--------+          |
-    +--------------------------------------------------------------+
+    +-------------------------------------------------------------+
+    |        north pins (descriptor, APB, clock, reset, scan)     |
+    |   +----------+   +----------+   +----------+                |
+    |   | column 0 |   | column 1 |   | column 2 |                |
+    |   +--pins----+   +--pins----+   +--pins----+                |
+    W ==== spine: ingress, segmenter, beat bus east ==> merge ==== E
+    |   +--pins----+   +--pins----+   +--pins----+                |
+    |   | column 0 |   | column 1 |   | column 2 |                |
+    |   +----------+   +----------+   +----------+                |
+    +-------------------------------------------------------------+
 
-=======================  ============  ===============================
-Item                     Size          Basis
-=======================  ============  ===============================
-Spine, gaps              12 um         channel limit
+=======================  ====================  ======================================
+Item                     Size                  Basis
+=======================  ====================  ======================================
+Spine, gaps              12 um                 channel limit (first top placement
+                                               12.000 and 11.880 um)
 Margins to the die edge  6 um
-Die, 8 or 7 engines      624 x 216 um  6 + 4 x 144 + 3 x 12 + 6 by
-                                       6 + 2 x 96 + 12 + 6, estimate
-Die, 6 engines           468 x 216 um  estimate
-Channel area, 8 engines  24,190 um2    die less 8 partitions, estimate
-=======================  ============  ===============================
+Die, 6 engines           about 545 x 253 um    6 + 3 x 169.56 + 2 x 12 + 6 by
+                                               6 + 2 x 114.48 + 12 + 6, estimate
+                                               from the first top placement
+Die, 8 engines           726.2 x 253.0 um      first top placement
+Channel area, 6 engines  about 21,300 um2      die less six partition outlines,
+                                               estimate
+=======================  ====================  ======================================
 
-Top pins, with 8 engines:
+With the partition sized for the synthesis after the slice moved, the die grows
+to about 575 x 266 um (estimate). The top placement with six engines and the
+new partition sets the figure.
+
+Top pins, with 6 engines:
 
 ========  ====  ==============================================================
 Die edge  Pins  Ports
 ========  ====  ==============================================================
-West      298   ``re_valid``, ``re_ready``, ``re_data``, ``re_tag``,
+West      292   ``re_valid``, ``re_ready``, ``re_data``, ``re_tag``,
                 ``re_stream_ready``
 East      146   ``llr_valid``, ``llr_ready``, ``llr_data``, ``llr_tag``
-North     268   descriptor (66), APB (83), ``clk`` and ``rst_n``, ``scan_en``,
-                ``scan_in`` and ``scan_out`` (117)
+North     244   descriptor (66), APB (83), ``clk`` and ``rst_n``, ``scan_en``,
+                ``scan_in`` and ``scan_out`` (92)
 South     0
 ========  ====  ==============================================================
 
-The west and east pins are on M4 and M6, centred on the spine. At two tracks each
-the ingress pins take about 20 um of the west edge and jog into the spine in the
-west margin. The north pins are on M5 and M7 near the centre. They reach the
-spine down the middle channel, or over the middle partition on M7 where the
-column count is odd (6 engines).
+The west and east pins are on M4 and M6, centred on the spine. The north pins
+are on M5 and M7 near the centre. With three columns they reach the spine over
+the middle partition on M7.
 
-The ingress beat bus runs east along the spine with a register stage every two
-partition columns, and each slice sits beside its engine's west pin group. The
-output merge is a chain of pipelined stages running east beside the engines'
-east pin groups. The descriptor intake, segmenter, mirror and APB unit sit near
-the centre, where the north pins come down.
+The ingress and the segmenter belong at the west end of the spine, near the
+ingress pins and ahead of the beat bus, which runs east from the segmenter's
+output register with a register stage every two partition columns. The
+descriptor intake, queues and mirror lie between the north pins and the
+segmenter. The output merge is a chain of pipelined stages running east beside
+the engines' east pin groups. The APB unit sits where the north pins come down.
 
-The top's own logic is larger than first planned. The slices' beat FIFOs hold
-8 x 2 x 256 = 4,096 flops, and the job records in the slices, the descriptor
-queues, the merge and bus stages, the segmenter contexts, the mirror and the APB
-registers add several thousand more. We expect 9,000 to 12,000 flops and 20,000
-to 25,000 cells (estimate). At about 5,000 um2 this is a fifth of the channel
-area but two thirds of the spine's 7,300 um2. Each slice sits in the spine beside
-its engine (the two slices of a column take about a quarter of its spine area),
-and the central units go into the middle gap channels. The spine's density after
-the first top placement is the figure to watch.
+With the slices at the top, the top's own logic (54,600 to 71,500 cells) held
+its timing only spread over the whole die, so the slices moved into the
+partitions. What stays is 24,930 cells and 9,075 flops with six engines, about
+3,900 um2 before the scan swap, which is about a fifth of the channel area. The
+spine's density after the top placement with six engines is the figure to watch.
 
 Top signals use M1 to M7. Buses that cross a partition use its reserved M6
 bands or M7. M8 and M9 carry power only.
@@ -683,18 +900,21 @@ Power
 -----
 
 Each partition has M1 rails, M5 and M6 straps, and supply pins on M6 in the open
-part of each reserve period. The top adds M7 connections and M8 and M9 straps
-over the whole die, fed at bump points on M9. Each macro is taken at 3 mW.
+part of each reserve period. The top adds rails in the channels, M7 straps that
+land on the partitions' M6 supply pins, and M8 and M9 straps over the whole die,
+fed at bump points on M9. Each macro is taken at 3 mW.
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add: 1.0% inside a partition from its supply pins, and 2.0% at the top from
 the bumps to the partition pins and the spine's rails.
 
-We plan bumps on a 40 um grid, VDD and VSS in a checkerboard, so each rail has a
-bump for every 3,200 um2. The reason is the top's 2.0% share at this power
-density. With 48 macros at 3 mW and the logic, the die draws about 220 mW, about
-1.6 W/mm2 (estimate), so each bump carries about 7 to 8 mA. A standard 150 um
-C4 array would give the die only a few bumps per rail, each feeding some
+We plan bumps on a 40 um grid (16 um pads), VDD and VSS in a checkerboard, so
+each rail has a bump for every 3,200 um2. Under each row and column of bumps
+runs an M8 and M9 strap pair, and a second pair runs halfway between. The reason
+is the top's 2.0% share at this power density. The partition's power analysis at
+its first routed layout gave 52 mW, so six engines and the spine draw about
+0.33 W, some 2.4 W/mm2 (estimate), and each bump carries about 13 mA. A standard
+150 um C4 array would give the die only a few bumps per rail, each feeding some
 45,000 um2 through the thin M9, and the drop along M8 and M9 grows with the area
 that each bump feeds. The IR check of sign-off, with the bumps as the supply
 sources, confirms the figure.
@@ -702,31 +922,66 @@ sources, confirms the figure.
 Clocking
 --------
 
-``clk`` enters at the north edge near the centre, runs down the middle channel to
-the spine (over the middle partition on M7 with 6 engines) and is distributed
-along the spine by a balanced trunk to each
-partition's clock pin and to the top's own sinks. The top's sinks are balanced to
-the partitions' internal insertion delay as their timing model gives it, so that
+``clk`` enters at the north edge near the centre, runs down to the spine (over
+the middle partition on M7 with 6 engines) and is distributed along the spine by
+a balanced trunk to each partition's clock pin and to the top's own sinks. The
+top's sinks are balanced to the partitions' internal insertion delay as their
+timing model gives it (about 170 ps at the first routed partition), so that
 paths between the spine and an engine see little skew. Inside a partition the
-macros' clock pins join the register tree. ``pclk`` has a small tree of its own in
-the APB unit near the centre.
+macros' clock pins join the register tree. ``pclk`` has a small tree of its own
+in the APB unit.
 
 Estimates
 =========
 
-===============  =================================  ==========  ===============
-Level            Cells                              Macros      Area
-===============  =================================  ==========  ===============
-``nias_engine``  24,000 planned, about 5,000 flops  6           13,840 um2 core
-                 with the written flags
-``nias_prc``     14,000 planned for its own logic,  8           134,800 um2 die
-                 20,000 to 25,000 expected          partitions
-All, 8 engines   206,000 planned                    48
-===============  =================================  ==========  ===============
+The size is counted as placed standard cells without taps, fill or decap, each
+partition copy counted. Cells are from synthesis at the slow corner with the
+yield-approved library, placed counts use the engine's growth from synthesis to
+placement (1.065).
 
-Every figure in this table is an estimate. The size is counted as placed standard
-cells without taps, fill or decap, each partition copy counted. At the first
-synthesis we count the cells, project the placed count with the growth measured
-at placement, and set ``NUM_ENGINES`` within 6 to 8 to come nearest 206,000. If
-the count is still off with that setting, the planned size is corrected. Nothing
-is added or cut to reach it.
+=============================  ================  ===============  ===============
+Level                          Planned           First synthesis  After the slice
+                                                                  moved
+=============================  ================  ===============  ===============
+``nias_engine``                24,000            35,500           41,900
+``nias_prc`` own, 6 engines    14,000            57,200           24,930
+``nias_prc`` own, 8 engines    14,000            71,500           28,650
+All, 6 engines, synthesized    --                270,200          276,200
+All, 6 engines, placed         206,000 (8        287,700          about 294,000
+(projected)                    engines)
+=============================  ================  ===============  ===============
+
+With the descriptor queues trimmed and the slices still at the top, the top's
+own logic came to 54,600 cells with six engines. The first synthesis showed that
+even six engines, the fewest allowed, exceed the planned 206,000 cells. We set
+``NUM_ENGINES`` to 6, the count nearest the plan, and correct the planned size
+to the measured one, 276,200 cells at synthesis and about 294,000 placed
+(projected) with six engines. Nothing was added or cut to reach a size. With six
+engines the top's own logic meets its locked size (28,000 cells, 42,000 allowed
+at synthesis). The engine's flops sit mostly in the back-end FIFO (1,599), the
+slice (1,654), the written flags (1,024), the combiner and the front end's
+arithmetic.
+
+
+Known weaknesses
+================
+
+* The combine order (see Combine loop) is covered only by the back end's own
+  unit testbench, which is not part of the repository. The top-level cases are
+  generated so that their results hold for any order of adds within a piece,
+  so no top-level run, mutant or gate-level run would see a combiner that
+  breaks the rule.
+* The start beat of a descriptor accepted in cycle c may be accepted from c+8
+  on, with no cycle to spare. Any stage added to the descriptor intake, or taken
+  out of the ingress, breaks the source rule of the interface document.
+* The descriptor intake handles one descriptor at a time, so ``desc_ready``
+  opens at most once in 10 cycles, and a descriptor whose stream queue is full
+  holds back the descriptors of every stream.
+* The floorplan script places engines 0 to 2 in the north row and 3 to 5 in the
+  south row, while the beat bus taps, reset stages and merge chain of the RTL
+  expect engines 2c and 2c+1 in column c. Until the two agree, the paths of
+  engines 1, 2, 3 and 4 to their spine registers cross a column.
+* The partition size, die size and placed total after the slice moved are
+  estimates scaled from the first placement. No top placement with six engines
+  has been run yet.
+
