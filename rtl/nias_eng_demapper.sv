@@ -19,6 +19,30 @@ module nias_eng_demapper (
   output logic [47:0]        llr
 );
 
+  // Sums are written as parallel-prefix adders, because synthesis builds
+  // plain additions as slow carry chains. Operands are zero-extended to 48
+  // bits and the unused upper bits fall away.
+  function automatic logic [47:0] add_prefix(
+    input logic [47:0] a,
+    input logic [47:0] b,
+    input logic        carry_in
+  );
+    logic [47:0] half_sum;
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    half_sum         = a ^ b;
+    generate_bits    = a & b;
+    propagate_bits   = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int i = 47; i >= distance; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   function automatic logic [7:0] saturate_magnitude(logic [26:0] value);
     return (value > 27'd127) ? 8'd127 : 8'(value);
   endfunction
@@ -37,9 +61,12 @@ module nias_eng_demapper (
 
   // MAGNITUDES
   // The weight of the bank is taken here, one stage ahead of its multiply,
-  // so that the bank select does not sit in front of the multipliers.
+  // so that the bank select does not sit in front of the multipliers. Each
+  // product has its own copy of the weight to limit the fan-out.
   logic        magnitude_valid;
-  logic [7:0]  magnitude_mult;
+  logic [7:0]  magnitude_mult_a;
+  logic [7:0]  magnitude_mult_b;
+  logic [7:0]  magnitude_mult_c;
   logic [4:0]  magnitude_shift;
   logic [1:0]  magnitude_modulation;
   logic        magnitude_a_negative;
@@ -57,7 +84,9 @@ module nias_eng_demapper (
   end
 
   always_ff @(posedge clk) begin
-    magnitude_mult       <= weight_mult[eq_bank];
+    magnitude_mult_a     <= weight_mult[eq_bank];
+    magnitude_mult_b     <= weight_mult[eq_bank];
+    magnitude_mult_c     <= weight_mult[eq_bank];
     magnitude_shift      <= weight_shift[eq_bank];
     magnitude_modulation <= eq_modulation;
     magnitude_a_negative <= eq_a[20];
@@ -124,9 +153,9 @@ module nias_eng_demapper (
     part_a_negative <= magnitude_a_negative;
     part_b_negative <= magnitude_b_negative;
     part_shift      <= magnitude_shift;
-    part_a          <= weight_product(magnitude_a, magnitude_mult);
-    part_b          <= weight_product(magnitude_b, magnitude_mult);
-    part_c          <= weight_product(magnitude_c, magnitude_mult);
+    part_a          <= weight_product(magnitude_a, magnitude_mult_a);
+    part_b          <= weight_product(magnitude_b, magnitude_mult_b);
+    part_c          <= weight_product(magnitude_c, magnitude_mult_c);
   end
 
   // WEIGHTED PRODUCTS
@@ -152,9 +181,9 @@ module nias_eng_demapper (
     weighted_a_negative <= part_a_negative;
     weighted_b_negative <= part_b_negative;
     weighted_shift      <= part_shift;
-    weighted_a          <= part_a[0] + part_a[1];
-    weighted_b          <= part_b[0] + part_b[1];
-    weighted_c          <= part_c[0] + part_c[1];
+    weighted_a          <= 27'(add_prefix(48'(part_a[0]), 48'(part_a[1]), 1'b0));
+    weighted_b          <= 27'(add_prefix(48'(part_b[0]), 48'(part_b[1]), 1'b0));
+    weighted_c          <= 27'(add_prefix(48'(part_c[0]), 48'(part_c[1]), 1'b0));
   end
 
   // SHIFT
@@ -184,9 +213,13 @@ module nias_eng_demapper (
   end
 
   // THRESHOLD
-  // T is cw times 81 for 16QAM and 79 for 64QAM, over 128.
+  // T is cw times 81 for 16QAM and 79 for 64QAM, over 128, as 64 cw + 16 cw
+  // plus or minus cw. The three terms go to two rows and one adder, and
+  // -cw is ~cw with a carry in.
   logic        qam64;
-  logic [33:0] scaled_c;
+  logic [47:0] scaled_sum;
+  logic [47:0] scaled_carry;
+  logic [26:0] scaled_c;
   logic        threshold_valid;
   logic [1:0]  threshold_modulation;
   logic [26:0] threshold_t;
@@ -196,7 +229,11 @@ module nias_eng_demapper (
   logic [7:0]  threshold_l1;
 
   assign qam64    = shifted_modulation[1];
-  assign scaled_c = (34'(shifted_c) << 6) + (34'(shifted_c) << 4) + (qam64 ? -34'(shifted_c) : 34'(shifted_c));
+  assign scaled_sum   = 48'(34'(shifted_c) << 6) ^ 48'(34'(shifted_c) << 4) ^ 48'(34'(shifted_c) ^ {34{qam64}});
+  assign scaled_carry = 48'(34'(((34'(shifted_c) << 6) & (34'(shifted_c) << 4))
+                               | ((34'(shifted_c) << 6) & (34'(shifted_c) ^ {34{qam64}}))
+                               | ((34'(shifted_c) << 4) & (34'(shifted_c) ^ {34{qam64}}))) << 1);
+  assign scaled_c     = 27'(add_prefix(scaled_sum, scaled_carry, qam64) >> 7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +245,7 @@ module nias_eng_demapper (
 
   always_ff @(posedge clk) begin
     threshold_modulation <= shifted_modulation;
-    threshold_t          <= 27'(scaled_c >> 7);
+    threshold_t          <= scaled_c;
     threshold_a          <= shifted_a;
     threshold_b          <= shifted_b;
     threshold_l0         <= shifted_a_negative ? -saturate_magnitude(shifted_a) : saturate_magnitude(shifted_a);
@@ -299,7 +336,8 @@ module nias_eng_demapper (
   end
 
   // CHECKS
-  weight_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  weight_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     eq_valid |-> weight_valid[eq_bank]);
 
 endmodule

@@ -41,6 +41,7 @@ module nias_eng_f_control
   logic                rep_sent;
   logic                data_active;
   logic [12:0]         data_left;
+  logic                data_last;
   logic [1:0]          data_modulation;
   logic                bank;
   logic [CREDIT_W-1:0] credits;
@@ -50,6 +51,8 @@ module nias_eng_f_control
   logic                head_rep;
   logic                admit_dmrs;
   logic                admit_data;
+  logic                dmrs_end;
+  logic                data_end;
   logic                symbol_end;
   logic                dmrs_done;
   logic                data_start;
@@ -64,10 +67,12 @@ module nias_eng_f_control
   assign head_rep     = job_valid & (job_kind == JOB_REP);
   assign admit_dmrs   = rep_valid & ~data_active & ~dmrs_complete & re_valid;
   assign admit_data   = data_active & credit_avail & re_valid;
-  assign symbol_end   = (subcarrier == (data_active ? data_last_subcarrier : dmrs_last_subcarrier));
-  assign dmrs_done    = admit_dmrs & symbol_end;
+  assign dmrs_end     = (subcarrier == dmrs_last_subcarrier);
+  assign data_end     = (subcarrier == data_last_subcarrier);
+  assign symbol_end   = data_active ? data_end : dmrs_end;
+  assign dmrs_done    = admit_dmrs & dmrs_end;
   assign data_start   = head_rep & rep_sent & ~data_active & (dmrs_complete | dmrs_done);
-  assign data_done    = admit_data & (data_left == 13'd1);
+  assign data_done    = admit_data & data_last;
   assign record_taken = record_valid & record_ready;
   assign re_pop       = admit_dmrs | admit_data;
   assign job_pop      = data_start | (record_taken & ~head_rep);
@@ -87,6 +92,25 @@ module nias_eng_f_control
     end
   end
 
+  // DATA COUNT
+  // While no data is active the count follows the head job, so that it
+  // holds the right value when the data starts, and a count of one is
+  // known a cycle ahead. The count then needs no select by data_start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_left       <= '0;
+      data_last       <= 1'b0;
+      data_modulation <= '0;
+    end else if (!data_active) begin
+      data_left       <= job_data_res;
+      data_last       <= (job_data_res == 13'd1);
+      data_modulation <= job_modulation;
+    end else if (credit_avail & re_valid) begin
+      data_left       <= data_left - 13'd1;
+      data_last       <= (data_left == 13'd2);
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,8 +118,6 @@ module nias_eng_f_control
       dmrs_complete   <= 1'b0;
       rep_sent        <= 1'b0;
       data_active     <= 1'b0;
-      data_left       <= '0;
-      data_modulation <= '0;
       bank            <= 1'b0;
     end else begin
       if (re_pop) begin
@@ -112,14 +134,10 @@ module nias_eng_f_control
         rep_sent <= 1'b1;
       end
       if (data_start) begin
-        data_active     <= 1'b1;
-        data_left       <= job_data_res;
-        data_modulation <= job_modulation;
+        data_active <= 1'b1;
       end else if (data_done) begin
         data_active <= 1'b0;
         bank        <= ~bank;
-      end else if (admit_data) begin
-        data_left <= data_left - 13'd1;
       end
     end
   end
@@ -175,13 +193,16 @@ module nias_eng_f_control
   end
 
   // CHECKS
-  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     credits <= CREDIT_W'(BE_FIFO_DEPTH));
-  data_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  data_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     data_start |-> job_data_res != '0);
-  inflight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  inflight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     inflight != 6'h3F);
-  pending_repetition : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  data_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    data_active |-> (data_last == (data_left == 13'd1)));
+  pending_repetition : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     dmrs_complete |-> rep_valid);
 
 endmodule

@@ -23,7 +23,7 @@ module nias_eng_front (
   // Cycles from the last DMRS element in the accepted register to a usable
   // weight, and from a data element there to its weight multiply. The data
   // path must be at least as deep, so that data never waits for the weight.
-  localparam int ESTIMATE_LATENCY = 10;
+  localparam int ESTIMATE_LATENCY = 12;
   localparam int READ_STAGES      = 5;
   localparam int DELAY_STAGES     = ESTIMATE_LATENCY - READ_STAGES;
   localparam int WEIGHT_DEPTH     = DELAY_STAGES + READ_STAGES;
@@ -253,9 +253,10 @@ module nias_eng_front (
   );
 
   // CHECKS
+  // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   weight_before_data : assert property (@(posedge clk)
     WEIGHT_DEPTH >= ESTIMATE_LATENCY);
-  single_port : assert property (@(posedge clk) disable iff (reset_unit[2] !== 1'b1)
+  single_port : assert property (@(posedge clk) disable iff (reset_unit[2] !== 1'b1 || $realtime < 200ns)
     !(wr_en && rd_en && wr_bank == rd_bank));
 
 endmodule
