@@ -179,3 +179,82 @@ specification and the interface document.
      - synthesis after the slice moved (top 24,930 cells with six engines,
        engine 41,900), top placement with six engines (not yet run), every
        testbench run (test=workload with 0 stall cycles and 8,550 beats)
+   * - C1-1
+     - The partition core of the first placement (165 x 110 um) holds the
+       engine of 35,500 cells at 53%. The engine of 41,900 cells with the
+       slice needs combinational cells of NAND2 size to fit it.
+     - serious
+     - The partition flow sizes the core from the synthesized netlist after
+       the scan swap, so the outline grows with the engine. The
+       specification gives the first figure as an estimate.
+     - partition floorplan and its check (utilization against 53%)
+   * - C1-2
+     - A start beat taken fewer than 8 cycles after its descriptor finds an
+       empty queue, is discarded as an orphan, and the descriptor takes the
+       next start beat, so the stream runs one descriptor late.
+     - minor
+     - The 8-cycle spacing is an obligation of the source, stated in the
+       interface document; after a core reset re_ready and desc_ready stay
+       low until the mirror is complete, so no start beat can overtake a
+       descriptor there. The rule has no slack in the RTL, which the
+       specification lists as a weakness.
+     - test=errors (orphan start), test=core_reset
+   * - C1-3
+     - With one re_ready for all streams, a stream without credit stalls the
+       others.
+     - already handled
+     - re_stream_ready is a registered port per stream, and a source that
+       follows it never sees re_ready low outside reset and reload.
+     - test=smallblocks (five large streams at 0.997 RE per cycle beside a
+       small one), test=workload
+   * - C1-4
+     - A core reset shorter than the skew between the ingress credit
+       counters and the slices lets a slice still draining its FIFO return
+       credits to counters that have already left reset; a counter reaches 6
+       against a 3-beat FIFO and a later stall overruns it.
+     - serious
+     - The core reset is stretched to at least 16 cycles before it leaves
+       the spine, longer than that skew.
+     - test=core_reset (a 3-cycle reset in mid-traffic); a stall right after
+       such a reset is not yet in the bench
+   * - C1-5
+     - The top's own logic may still not fit the spine at six engines, and no
+       placement after the change shows the -388 ps gone.
+     - open
+     - Taken through placement and routing with six engines.
+     - top placement with six engines (runs/)
+   * - C1-6
+     - If the abort travels on the job channel with a latency different from
+       the beats, the next code block's start beat can be serialized into the
+       aborted repetition.
+     - minor
+     - Job fields and beats travel on the same bus stages to the partition,
+       and the slice pads only the repetition whose record it holds.
+     - test=errors (mismatch and early start, next code block checked)
+   * - C1-7
+     - M4 is horizontal in the kit, so only M5 serves the spine-facing edge,
+       and a column pitch off the 0.048 um grid puts pins off track.
+     - minor
+     - Partition signal pins are on M5; the top places partitions on track.
+     - partition floorplan check, top floorplan check
+   * - C1-8
+     - The placed size of the top grows by port buffers, repeaters and hold
+       buffers, and the planned total and macro count are not corrected.
+     - minor
+     - The specification corrects the planned size to the measured one
+       (six engines, 36 macros).
+     - stage report of every level
+   * - C1-9
+     - A valid flag behind a closed clock gate would keep its value through a
+       synchronous core reset.
+     - held
+     - Only the data words of the descriptor and ingress slots are gated;
+       valid flags and pointers run on the free clock.
+     - test=core_reset
+   * - C1-10
+     - block_valid has no credit, so nothing bounds the code-block records
+       a partition must hold.
+     - minor
+     - A code-block record goes with a start beat, which needs two job
+       credits, so job credits bound the records in flight.
+     - test=random (seeds 1 and 2), test=errors
