@@ -308,13 +308,36 @@ def main():
         while net is not None:
             next_flops = readers.get(net, [])
             if not next_flops:
-                buffers = [owner for owner, pin in nets.get(net, []) if pin == "A" and owner in components
-                           and re.match(r"(BUF|HB)", components[owner]["master"])]
-                if len(buffers) == 1:
-                    net = pin_net.get((buffers[0], "Y"))
+                # Repair may put buffers or an inverter pair between two flops,
+                # and the inverter may also serve functional logic; follow every
+                # such cell a few levels deep to the one net that feeds an SI.
+                reached = set()
+                frontier = [net]
+                for _ in range(4):
+                    following = []
+                    for candidate in frontier:
+                        for owner, pin in nets.get(candidate, []):
+                            if pin == "A" and owner in components \
+                                    and re.match(r"(BUF|HB|INV)", components[owner]["master"]):
+                                output = pin_net.get((owner, "Y"))
+                                if output is None:
+                                    continue
+                                if readers.get(output):
+                                    reached.add(output)
+                                else:
+                                    following.append(output)
+                    frontier = following
+                if len(reached) == 1:
+                    net = reached.pop()
                     continue
             if len(next_flops) != 1:
-                if ("PIN", f"{settings['scan_out_port']}[{chain}]") not in [tuple(m) for m in nets.get(net, [])]:
+                out_pin = ("PIN", f"{settings['scan_out_port']}[{chain}]")
+                ends = [net]
+                for _ in range(4):
+                    ends += [pin_net.get((owner, "Y")) for end in ends for owner, pin in nets.get(end, [])
+                             if pin == "A" and owner in components
+                             and re.match(r"(BUF|HB)", components[owner]["master"])]
+                if not any(out_pin in [tuple(m) for m in nets.get(end, [])] for end in ends if end):
                     broken.append(f"chain {chain} ends after {length} flops on {net}")
                 break
             flop = next_flops[0]
