@@ -6,7 +6,7 @@ include flow/flow.mk
 include flow/top.mk
 include tools/sim.mk
 
-.PHONY: help ci model-check lint
+.PHONY: help ci model-check lint signoff handoff
 
 help:
 	@echo "make ci            every CI step (model, sources, partition through placement, equivalence, early sign-off)"
@@ -16,6 +16,8 @@ help:
 	@echo "make synth         synthesis of both levels"
 	@echo "make engine-place  partition through detailed placement"
 	@echo "make top           top level through placement"
+	@echo "make signoff      every level from the sources to GDS, sign-off of each level and the own checks"
+	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, IR shares"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 
@@ -31,3 +33,25 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module nias_engine $(ENGINE_RTL) tb/models/*.sv
 include flow/backend.mk
 include flow/checks.mk
+
+# FULL BUILD AND SIGN-OFF
+# The partition is signed off first, since the top's levels check reads its run.
+signoff:
+	$(MAKE) engine-backend
+	-$(MAKE) engine-signoff
+	$(MAKE) top-gds
+	-$(MAKE) top-signoff
+	$(MAKE) checks
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+handoff: engine-backend top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/nias_prc $(HANDOFF)/nias_engine $(HANDOFF)/sdc
+	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(HANDOFF)/nias_prc/
+	-cp $(TOP_DIR)/6_final.spef $(HANDOFF)/nias_prc/
+	cp $(ENGINE)/6_final.gds $(ENGINE)/6_final.v $(ENGINE)/6_final.spef $(HANDOFF)/nias_engine/
+	cp $(ENGINE)/views/nias_engine.lef $(ENGINE)/views/nias_engine_*.lib $(HANDOFF)/nias_engine/
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cat $(ENGINE)/stage_*.txt $(TOP_DIR)/stage_*.txt > $(HANDOFF)/stage_report.txt
+	ls -R $(HANDOFF)
