@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-      lappend macro_clock_pins $iterm
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
@@ -44,30 +44,61 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 # Each macro gets a strong buffer of its own beside its clock pin. One
 # buffer with a single light load is faster than a level of the register
 # tree, so it is fed from two levels above the nearest leaf buffer, and the
-# macro is clocked with the registers around it.
+# macro is clocked with the registers around it. Only nets reached from the
+# macro's own clock net through tree buffers count, never a gated branch.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set leaf_buffers [[$iterm getInst] getName] [$iterm getInst]
+proc buffered_nets {root} {
+  set found [list $root]
+  for {set next 0} {$next < [llength $found]} {incr next} {
+    foreach iterm [[lindex $found $next] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+          lappend found $output
+        }
+      }
     }
   }
+  return $found
 }
+proc leaf_buffers {root} {
+  set found {}
+  foreach net [buffered_nets $root] {
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend found $driver
+    }
+  }
+  return $found
+}
+proc input_net {buffer} {
+  [$buffer findITerm A] getNet
+}
+
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
-foreach iterm $macro_clock_pins {
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "clock net $root_name of [[$iterm getInst] getName] is gone after the tree"
+  }
   lassign [pin_center $iterm] x y
   set best ""
   set best_distance 0
-  dict for {name buffer} $leaf_buffers {
+  foreach buffer [leaf_buffers $root] {
     lassign [$buffer getLocation] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -75,10 +106,14 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set parent [[$best findITerm A] getNet]
+  if {$best eq ""} {
+    error "no leaf buffer under $root_name for [[$iterm getInst] getName]"
+  }
+  set parent [input_net $best]
   foreach iterm_above [$parent getITerms] {
-    if {[$iterm_above isOutputSignal]} {
-      set parent [[[$iterm_above getInst] findITerm A] getNet]
+    set driver [$iterm_above getInst]
+    if {[$iterm_above isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      set parent [input_net $driver]
     }
   }
   set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$index"]

@@ -26,8 +26,10 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
-# Only cells on failing paths change; the routes of the nets they touch
-# are redone and every other wire stays.
+# Setup repair changes only the cells of failing paths. Hold repair also
+# pads ends that meet hold by less than the tool's allowance for coupling,
+# since sign-off reads hold about 5 ps tighter than this extraction. The
+# routes of the touched nets are redone and every other wire stays.
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin 5 -few_cells
