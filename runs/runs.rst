@@ -1,16 +1,19 @@
 Runs
 ====
 
-Every layout run that decided something, newest last. Slack is at SS in ns-scaled ps with
-the run's own parasitics (placement estimate unless the stage says otherwise). Hold is
-at FF. Area is the core's standard cells, taps and macros.
+Every layout run that decided something, oldest first. Setup slack is at SS and hold at
+FF, from the run's own parasitics (placement estimate unless the stage is sign-off).
+Area is the core's utilization by standard cells, taps and macros.
 
-=====  ===========  ==================  =========  ========  =========  =========  ========  =====  =========
-Run    Level        Stage reached       Record     WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area
-=====  ===========  ==================  =========  ========  =========  =========  ========  =====  =========
-r01    both         synthesis           r01        est. 0    --         --         --        --     --
-e1     nias_engine  detailed placement  r02        -57.4     -528       --         0.100     --     54.2%
-e3     nias_engine  detailed placement  r02        -27.9     -136       --         0.099     --     54.2%
-e4     nias_engine  detailed placement  r02        -71.2     -417       --         0.099     --     54.2%
-t1     nias_prc     detailed placement  r03        -388      -1,132 k   --         --        --     --
-=====  ===========  ==================  =========  ========  =========  =========  ========  =====  =========
+=====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
+Run    Level        Stage reached       Record  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Util
+=====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
+r01    both         synthesis           r01     est. 0    --         --         --        --     --
+e1     nias_engine  detailed placement  r02     -57.4     -528       --         0.100     --     54.2%
+e3     nias_engine  detailed placement  r02     -27.9     -136       --         0.099     --     54.2%
+e4     nias_engine  detailed placement  r02     -71.2     -417       --         0.099     --     54.2%
+t1     nias_prc     detailed placement  r03     -388      -1.13e6    --         --        --     --
+b1     nias_engine  sign-off            r04     +33.8     0          +9.5       1 edge    0      55%
+b2     nias_engine  sign-off (timing)   r04     +48.4     0          +5.0       1 edge    0      55%
+b3     nias_engine  sign-off            r04     +55.3     0          +10.9      6 edges   0      56%
+=====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
