@@ -92,7 +92,8 @@
       "+test=apb_reset",
       "+test=pattern_commit",
       "+test=smallblocks",
-      "+test=config_write"
+      "+test=config_write",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,8 +118,13 @@ class Case:
     def source(self, mode):
         self.add(SOURCE, mode)
 
-    def measure(self, on):
-        self.add(MEASURE, int(on))
+    def measure(self, on, full_rate=()):
+        """Opens or closes the measured window.
+
+        Streams in full_rate must never wait for their credit flag in the window.
+        """
+        mask = sum(1 << stream for stream in full_rate)
+        self.add(MEASURE, int(on) | (mask << 8))
 
     # TRAFFIC
     def config(self, noise_floor, llr_shift):
@@ -261,9 +266,9 @@ def check_span(case, streams, minimum=2048):
                     case.name, block.stream, job.data_res))
 
 
-def measured_tail(case, window=WINDOW_CYCLES):
+def measured_tail(case, full_rate, window=WINDOW_CYCLES):
     case.wait(WARMUP_CYCLES)
-    case.measure(1)
+    case.measure(1, full_rate)
     case.wait(window)
     case.measure(0)
     case.sync()
@@ -307,7 +312,7 @@ def case_workload():
         per_stream.append(items)
     check_stream_beats(case, per_stream)
     case.merge(per_stream)
-    measured_tail(case)
+    measured_tail(case, range(NUM_ENGINES))
     check_span(case, range(NUM_ENGINES))
     return case
 
@@ -343,7 +348,7 @@ def case_threshold():
         per_stream.append(items)
     check_stream_beats(case, per_stream)
     case.merge(per_stream)
-    measured_tail(case)
+    measured_tail(case, range(NUM_ENGINES))
     check_span(case, range(NUM_ENGINES))
     return case
 
@@ -627,7 +632,7 @@ def case_core_reset():
     # reset and the reload request, because in between its outcome depends on the phase.
     case.wait(100)
     case.apb_read(REG_CNT_MISMATCH)
-    case.apb_read(REG_CORE_STATUS, 0x3)
+    case.apb_read(REG_CORE_STATUS)
     case.merge([first[1:]] + background(case, (0, 2), 2, prb=4, length=6, count=1))
     case.sync()
     case.drain()
@@ -693,7 +698,7 @@ def case_pattern_commit():
 
     # second commit: waits for A, which still uses the bank it would overwrite
     case.pattern(p2)
-    case.apb_read(REG_CORE_STATUS, 0x3)
+    case.apb_read(REG_CORE_STATUS)
     c1 = Descriptor(stream=2, row=1, start=9, length=5, count=4, rv_seq=(1, 0, 3, 2),
                     modulation=0, prb=5, ncb=1000, zc=20, filler=40)
     items_c1, _ = case.prepare(c1, sigma=60.0)
@@ -701,14 +706,14 @@ def case_pattern_commit():
     case.sync()
 
     # A is done, so P2 is active
-    case.apb_read(REG_CORE_STATUS, 0x3)
+    case.apb_read(REG_CORE_STATUS)
     c2 = Descriptor(stream=3, row=1, start=9, length=5, count=4, rv_seq=(1, 0, 3, 2),
                     modulation=0, prb=5, ncb=1000, zc=20, filler=40)
     items_c2, _ = case.prepare(c2, sigma=60.0)
     case.merge([items_c2])
     case.sync()
     case.drain()
-    case.apb_read(REG_CORE_STATUS, 0x3)
+    case.apb_read(REG_CORE_STATUS)
     case.counters()
     case.end()
     return case
@@ -756,7 +761,7 @@ def case_smallblocks():
         case.list_items([descs[round_index] for descs in large_descs
                          if round_index < len(descs)])
     case.merge(per_stream + [small])
-    measured_tail(case, window)
+    measured_tail(case, range(small_stream), window)
     check_span(case, range(small_stream))
     return case
 
@@ -796,6 +801,225 @@ def case_config_write():
     return case
 
 
+CONFIG_REGISTERS = ([REG_CONFIG, REG_PATTERN_PERIOD] + [REG_SEED + 4 * s for s in range(8)]
+                    + [REG_PATTERN + 4 * r for r in range(16)])
+CORE_REGISTERS = (REG_CNT_MALFORMED, REG_CNT_MISMATCH, REG_CNT_EMPTY, REG_CNT_ORPHAN,
+                  REG_CNT_ABORTED, REG_ERROR_FLAGS, REG_CORE_STATUS)
+ALL_REGISTERS = [REG_ID, REG_COMMIT] + CONFIG_REGISTERS + list(CORE_REGISTERS)
+
+# Offsets that decode to nothing: gaps, one past each array, unaligned, and aliases of
+# mapped offsets through the upper address bits.
+UNMAPPED_OFFSETS = (0x010, 0x03C, 0x060, 0x0C0, 0x0FC, 0x114, 0x118, 0x11C, 0x128, 0x1FC,
+                    0x006, 0x105, 0x247, 0x204, 0x324, 0xE04)
+
+
+def register_sweep(case):
+    rng = case.rng
+    for address in ALL_REGISTERS:
+        case.apb_read(address)
+
+    # every field bit set, then a different value in each register
+    for values in ([0xFFFFFFFF] * len(CONFIG_REGISTERS),
+                   [rng.getrandbits(32) for _ in CONFIG_REGISTERS]):
+        for address, value in zip(CONFIG_REGISTERS, values):
+            case.apb_write(address, value)
+        for address in CONFIG_REGISTERS:
+            case.apb_read(address)
+
+    # read-only registers and unmapped offsets ignore writes
+    for address in (REG_ID,) + CORE_REGISTERS:
+        case.apb_write(address, 0xFFFFFFFF)
+    case.apb_write(REG_COMMIT, 0xFFFFFFFE)
+    for address in UNMAPPED_OFFSETS:
+        case.apb_write(address, 0xFFFFFFFF)
+        case.apb_read(address)
+    for address in ALL_REGISTERS:
+        case.apb_read(address)
+
+    # back to the reset pattern, so that no commit changes the active one
+    case.apb_write(REG_PATTERN_PERIOD, 0)
+    for row in range(16):
+        case.apb_write(REG_PATTERN + 4 * row, 0)
+
+
+def short_block(rng, stream, length=14, count=1, start=0):
+    zc = rng.choice((4, 6, 8, 10))
+    return Descriptor(stream=stream, row=0, start=start, length=length, count=count,
+                      rv_seq=[rng.randint(0, 3) for _ in range(4)],
+                      modulation=rng.randint(0, 2), prb=1,
+                      ncb=rng.randint(8 * zc + 1, 50 * zc), zc=zc,
+                      filler=rng.choice((0, rng.randint(1, 8 * zc))))
+
+
+def planner_races(case, stream):
+    """Start beats that meet a planner request of the stream within its latency.
+
+    A descriptor of one PRB has two beats per symbol, so the beat after the start beat
+    ends symbol 0 and asks for a plan in the next cycle. An early start right after a
+    symbol's last beat takes the next descriptor while the old descriptor's plan is in
+    flight, and that plan must be dropped. Both pairs reach the segmenter in consecutive
+    cycles only with the stream's credits full, hence the settling SYNC before each.
+    """
+    rng = case.rng
+    case.sync()
+    items, _ = case.prepare(short_block(rng, stream), sigma=40.0)
+    case.list_items(items)
+
+    cut_symbol = 1 + stream
+    early, _ = case.prepare(short_block(rng, stream), sigma=40.0)
+    late, _ = case.prepare(short_block(rng, stream, length=7, count=2, start=3), sigma=40.0)
+    per_symbol = 2
+    settled = 1 + cut_symbol * per_symbol
+    case.list_items(early[:settled])
+    case.list_items(late[:1])
+    case.sync()
+    case.list_items(early[settled:settled + per_symbol])
+    case.list_items(late[1:])
+
+
+def small_block(rng, stream, ncb):
+    return Descriptor(stream=stream, row=0, start=rng.randint(0, 10), length=4, count=1,
+                      rv_seq=[rng.randint(0, 3) for _ in range(4)],
+                      modulation=rng.randint(0, 2), prb=2, ncb=ncb, zc=8,
+                      filler=rng.choice((0, rng.randint(1, 64))))
+
+
+def resets_in_full_states(case):
+    rng = case.rng
+
+    # Every engine holds finished code blocks behind a stopped output, with grants
+    # outstanding on the output chain.
+    case.source(1)
+    case.llr_ready(2)
+    per_stream = []
+    for stream in range(NUM_ENGINES):
+        items = []
+        for ncb in rng.sample((90, 150, 230, 310, 390), 2):
+            block_items, _ = case.prepare(small_block(rng, stream, ncb), sigma=40.0)
+            items.extend(block_items)
+        per_stream.append(items)
+    case.merge(per_stream)
+    case.wait(2000)
+    case.core_reset(20)
+    case.llr_ready(0)
+    case.wait(100)
+    case.counters()
+    case.apb_read(REG_CORE_STATUS)
+
+    # A source that ignores the flags fills the input FIFO behind a full engine.
+    case.source(0)
+    items, _ = case.prepare(Descriptor(stream=2, row=0, start=0, length=6, count=1,
+                                       rv_seq=(0, 2, 3, 1), modulation=1, prb=40, ncb=3000,
+                                       zc=80, filler=0), sigma=40.0)
+    case.list_items(items)
+    case.wait(300)
+    case.core_reset(5)
+    case.wait(100)
+    case.counters()
+    case.apb_read(REG_CORE_STATUS)
+
+
+def commit_behind_bank_one(case):
+    """A commit that must wait for a descriptor holding bank 1.
+
+    The reload after a core reset leaves bank 1 active. A descriptor takes it, a first
+    commit fills bank 0 at once, and a second commit must then wait until that descriptor
+    is done, because it would overwrite the rows that the descriptor still plans with.
+    """
+    rng = case.rng
+    case.source(1)
+    desc = Descriptor(stream=1, row=0, start=2, length=14, count=4,
+                      rv_seq=(0, 2, 3, 1), modulation=1, prb=2, ncb=1200, zc=40, filler=24)
+    items, _ = case.prepare(desc, sigma=40.0)
+    quarter = len(items) // 4
+    case.list_items(items[:quarter])
+    case.sync()
+    case.pattern([0x0000, 0x3000])
+    case.pattern([0x0F0F, 0x00F0])
+    case.apb_read(REG_CORE_STATUS)
+    case.list_items(items[quarter:])
+    case.sync()
+    case.apb_read(REG_CORE_STATUS)
+
+    # back to every symbol valid
+    case.pattern([0x0000])
+    case.apb_read(REG_CORE_STATUS)
+    case.sync(rng.randint(20, 60))
+
+
+def case_corners():
+    case = Case("corners", 111)
+    rng = case.rng
+    case.llr_ready(0)
+    register_sweep(case)
+    case.config(24, 9)
+    random_seeds(case)
+
+    # CORE RESETS
+    resets_in_full_states(case)
+
+    # PATTERN BANKS
+    commit_behind_bank_one(case)
+
+    # PLANNER RACES
+    case.source(0)
+    for stream in range(NUM_ENGINES):
+        planner_races(case, stream)
+    case.sync()
+    case.counters()
+
+    # OUTPUT HELD BACK
+    # With llr_ready low, engine 5 takes the output first. Engine 2 then finishes and gets
+    # the one grant that may wait behind it, and engine 0, finishing last, must wait for
+    # both to end.
+    case.source(1)
+    case.llr_ready(2)
+    for stream in (5, 2, 0):
+        items, _ = case.prepare(small_block(rng, stream, rng.randint(65, 400)), sigma=40.0)
+        case.merge([items])
+        case.sync(600)
+    case.llr_ready(0)
+    case.sync(1500)
+
+    # Three code blocks per engine of different lengths. The second waits full while the
+    # first cannot drain, and the third's first repetition waits for a buffer meanwhile.
+    case.llr_ready(2)
+    per_stream = []
+    for stream in range(NUM_ENGINES):
+        items = []
+        for ncb in rng.sample((90, 150, 230, 310, 390), 3):
+            block_items, _ = case.prepare(small_block(rng, stream, ncb), sigma=40.0)
+            items.extend(block_items)
+        per_stream.append(items)
+    case.merge(per_stream)
+    case.wait(2500)
+    case.llr_ready(0)
+    case.sync(1500)
+
+    # CONSECUTIVE BEATS UNDER THE FLAGS
+    # The source offers a stream in every cycle its flag is high: one stream alone, then
+    # two, then all of them with large repetitions.
+    case.source(2)
+    case.llr_ready(1)
+    for streams, prbs in (((3,), (4, 9)), ((1, 4), (2, 12)), (range(NUM_ENGINES), (20, 40))):
+        per_stream = []
+        for stream in streams:
+            desc = Descriptor(stream=stream, row=0, start=rng.randint(0, 6), length=8, count=1,
+                              rv_seq=[rng.randint(0, 3) for _ in range(4)],
+                              modulation=rng.randint(0, 2), prb=rng.randint(*prbs),
+                              ncb=rng.randint(1000, 4000), zc=80,
+                              filler=rng.choice((0, rng.randint(1, 640))))
+            items, _ = case.prepare(desc, sigma=40.0)
+            per_stream.append(items)
+        case.merge(per_stream)
+        case.sync()
+    case.drain()
+    case.counters()
+    case.apb_read(REG_CORE_STATUS)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "threshold": case_threshold,
@@ -808,6 +1032,7 @@ CASES = {
     "pattern_commit": case_pattern_commit,
     "smallblocks": case_smallblocks,
     "config_write": case_config_write,
+    "corners": case_corners,
 }
 
 

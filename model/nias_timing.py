@@ -205,6 +205,6 @@ def estimate_cycles(case):
         elif kind == 0x0C:
             source_mode = arg
         elif kind == 0x0D:
-            measuring = bool(arg)
+            measuring = bool(arg & 1)
     case.window_beats = window_beats
     return time

@@ -22,6 +22,14 @@ module nias_prc_tb;
   // first reset of each domain, which starts from unknown state.
   localparam int RESET_QUIET_EDGES = 8;
 
+  // A descriptor enters its stream's queue 9 cycles after acceptance, and desc_ready stays
+  // low until then.
+  localparam int DESC_SPACING      = 10;
+
+  // A source change waits this long before re_ready is held to the credit flags, so that
+  // beats offered under the old rules have left the input FIFO.
+  localparam int SOURCE_SETTLE     = 64;
+
   localparam int INIT_RESET_CYCLES = 100;
   localparam int STALL_LIMIT       = 20000;
   localparam int END_DRAIN_LIMIT   = 20000;
@@ -148,7 +156,7 @@ module nias_prc_tb;
   int stream_tail    [NUM_STREAMS];
   int stream_allowed [NUM_STREAMS];       // first edge at which the stream may be offered again
   int offered_beat;                       // -1 when re_valid is low
-  int source_mode;
+  int source_mode;                        // 0 list order, 1 flags and 8-cycle spacing, 2 flags only
   int round_robin;
 
   // LLR SINK AND CHECKER
@@ -159,6 +167,7 @@ module nias_prc_tb;
   int mismatch_count [NUM_STREAMS];
   int cur_phase;
   int llr_open_stream;                    // stream of the code block in progress, -1 between blocks
+  bit llr_streaming;                      // llr_ready high since the block's first beat
   int core_reset_count;
   int beats_received;
   int lines_dropped;
@@ -178,6 +187,10 @@ module nias_prc_tb;
 
   // PROTOCOL HISTORY
   bit           prev_desc_fire;
+  int           last_desc_fire;
+  bit           flags_trusted;            // no reset, reload, resend or source change pending
+  bit           apb_resend_pending;
+  int           trust_from;
   bit           prev_desc_valid;
   bit           prev_desc_ready;
   logic [63:0]  prev_desc_data;
@@ -192,6 +205,7 @@ module nias_prc_tb;
 
   // MEASURED WINDOW
   bit measure_open;
+  bit [NUM_STREAMS-1:0] full_rate;        // streams whose flag must never hold the source back
   bit measure_used;
   int measure_cycles;
   int measure_stalls;
@@ -333,14 +347,18 @@ module nias_prc_tb;
       return;
     end
     s = int'(stim[index][2:0]);
-    if (stream_desc_count[s] >= MAX_STREAM_DESC) begin
-      report_error("per-stream descriptor list full");
-      return;
-    end
     desc_event[desc_tail] = index;
     desc_accepted[desc_tail] = -1;
-    stream_desc[s][stream_desc_count[s]] = desc_tail;
-    stream_desc_count[s]++;
+
+    // a descriptor beyond the engines is never claimed by a start beat
+    if (s < NUM_STREAMS) begin
+      if (stream_desc_count[s] >= MAX_STREAM_DESC) begin
+        report_error("per-stream descriptor list full");
+        return;
+      end
+      stream_desc[s][stream_desc_count[s]] = desc_tail;
+      stream_desc_count[s]++;
+    end
     desc_tail++;
   endfunction
 
@@ -348,15 +366,21 @@ module nias_prc_tb;
     int s;
     s = int'(stim[index][258:256]);
     beat_event[beat_total] = index;
-    beat_claim[beat_total] = stream_desc_count[s];
+    beat_claim[beat_total] = 0;
     beat_next[beat_total] = -1;
     beat_done[beat_total] = 0;
-    if (stream_head[s] < 0) begin
-      stream_head[s] = beat_total;
-    end else begin
-      beat_next[stream_tail[s]] = beat_total;
+
+    // A beat beyond the engines has no flag and no stream queue, so it goes out in list
+    // order only.
+    if (s < NUM_STREAMS) begin
+      beat_claim[beat_total] = stream_desc_count[s];
+      if (stream_head[s] < 0) begin
+        stream_head[s] = beat_total;
+      end else begin
+        beat_next[stream_tail[s]] = beat_total;
+      end
+      stream_tail[s] = beat_total;
     end
-    stream_tail[s] = beat_total;
     beat_total++;
     beats_pending++;
   endfunction
@@ -395,7 +419,7 @@ module nias_prc_tb;
       return 1;
     end
     s = int'(stim[index][258:256]);
-    if (stream_taken[s] >= beat_claim[beat]) begin
+    if (s >= NUM_STREAMS || stream_taken[s] >= beat_claim[beat]) begin
       return 1;
     end
     descriptor = stream_desc[s][stream_taken[s]];
@@ -413,21 +437,24 @@ module nias_prc_tb;
     int lanes;
     index = beat_event[beat];
     s = int'(stim[index][258:256]);
+    beat_done[beat] = 1;
+    beats_pending--;
+    while (beat_head < beat_total && beat_done[beat_head]) begin
+      beat_head++;
+    end
+    if (s >= NUM_STREAMS) begin
+      return;
+    end
     if (stim[index][273] && stream_taken[s] < beat_claim[beat]) begin
       descriptor = stream_desc[s][stream_taken[s]];
       stream_prb[s] = int'(stim[desc_event[descriptor]][34:29]);
       stream_taken[s]++;
     end
-    beat_done[beat] = 1;
-    beats_pending--;
     stream_head[s] = beat_next[beat];
     if (stream_head[s] < 0) begin
       stream_tail[s] = -1;
     end
-    while (beat_head < beat_total && beat_done[beat_head]) begin
-      beat_head++;
-    end
-    stream_allowed[s] = cycle + 8;
+    stream_allowed[s] = cycle + ((source_mode == 1) ? 8 : 1);
     if (measure_open) begin
       prb = stream_prb[s];
       lanes = 8;
@@ -476,6 +503,7 @@ module nias_prc_tb;
       report_error($sformatf("LLR beat of stream %0d inside a code block of stream %0d", s, llr_open_stream));
     end
     llr_open_stream = tag[4] ? -1 : s;
+    llr_streaming = !tag[4] && (tag[3] || llr_streaming);
 
     p = exp_pointer[s];
     if (p < 0 || line_phase(p) != cur_phase) begin
@@ -559,6 +587,7 @@ module nias_prc_tb;
         phase_switch_edge = cycle + RESET_QUIET_EDGES;
         phase_switch_target = core_reset_count;
       end
+      flags_trusted = 0;
     end else if (core_low) begin
       core_low = 0;
       core_rise_edge = cycle;
@@ -589,6 +618,16 @@ module nias_prc_tb;
     // desc_ready low for one cycle after each accepted descriptor
     if (prev_desc_fire && desc_ready !== 1'b0) begin
       report_error($sformatf("desc_ready %b in the cycle after an accepted descriptor", desc_ready));
+    end
+
+    // The ingress is trusted to follow its flags again once re_ready is seen high with no
+    // reset, reload or resend pending.
+    if (apb_low) begin
+      flags_trusted = 0;
+    end
+    if (!flags_trusted && !core_low && !apb_low && !apb_resend_pending && cycle >= trust_from &&
+        cycle > core_rise_edge + 2 && re_ready === 1'b1) begin
+      flags_trusted = 1;
     end
 
     // valid held and data stable until ready
@@ -622,15 +661,21 @@ module nias_prc_tb;
       measure_cycles++;
       if (re_valid && re_ready !== 1'b1) begin
         measure_stalls++;
-
-        // a source that follows re_stream_ready is never blocked outside reset and reload
-        if (source_mode != 0) begin
-          report_error($sformatf("ingress blocked in the measured window: re_ready %b, tag %h", re_ready, re_tag));
-        end
       end
       if (re_fire) begin
         measure_beats++;
       end
+    end
+
+    // a source that follows re_stream_ready is never blocked outside reset, reload and resend
+    if (source_mode != 0 && (flags_trusted || measure_open) && re_valid && re_ready !== 1'b1) begin
+      report_error($sformatf("ingress blocked for a source that follows re_stream_ready: re_ready %b, tag %h",
+                             re_ready, re_tag));
+    end
+
+    // at most one descriptor in DESC_SPACING cycles
+    if (desc_fire && last_desc_fire >= 0 && cycle - last_desc_fire < DESC_SPACING) begin
+      report_error($sformatf("descriptor accepted %0d cycles after the previous one", cycle - last_desc_fire));
     end
 
     // transfers
@@ -638,6 +683,7 @@ module nias_prc_tb;
       $display("cycle %0d fire: desc %0d %h re %0d %h llr %0d %h", cycle, desc_fire, desc_data, re_fire, re_tag, llr_fire, llr_tag);
     end
     if (desc_fire) begin
+      last_desc_fire = cycle;
       desc_accepted[desc_head] = cycle;
       desc_head++;
       last_progress = cycle;
@@ -646,6 +692,15 @@ module nias_prc_tb;
       beat_accepted(offered_beat);
       offered_beat = -1;
       last_progress = cycle;
+    end
+
+    // A buffer drains one beat per cycle, so a code block leaves without gaps while
+    // llr_ready stays high.
+    if (!llr_ready || core_low || phase_switch_pending) begin
+      llr_streaming = 0;
+    end else if (llr_streaming && awake && !llr_fire) begin
+      report_error($sformatf("gap inside a code block of stream %0d with llr_ready high", llr_open_stream));
+      llr_streaming = 0;
     end
     if (llr_fire) begin
       check_llr_beat(llr_data, llr_tag);
@@ -710,6 +765,11 @@ module nias_prc_tb;
             wait_start[i]++;
           end else if (re_stream_ready[i] !== 1'b1) begin
             wait_credit[i]++;
+
+            // an engine fed one RE per cycle with code blocks of 2,048 REs or more keeps up
+            if (full_rate[i] && wait_credit[i] == 1) begin
+              report_error($sformatf("stream %0d held back by its credit flag in the measured window", i));
+            end
           end else begin
             wait_port[i]++;
           end
@@ -852,12 +912,15 @@ module nias_prc_tb;
             end
             EV_SOURCE: begin
               source_mode = arg;
+              flags_trusted = 0;
+              trust_from = cycle + SOURCE_SETTLE;
               event_index++;
             end
             EV_MEASURE: begin
               measure_open = arg[0];
               if (arg[0]) begin
                 measure_used = 1;
+                full_rate = arg[8 +: NUM_STREAMS];
               end
               event_index++;
             end
@@ -871,6 +934,7 @@ module nias_prc_tb;
           if (!apb_done) begin
             return;
           end
+          apb_resend_pending = 0;
           check_apb_result();
           event_index++;
           state = ST_RUN;
@@ -910,6 +974,7 @@ module nias_prc_tb;
             return;
           end
           presetn = 1;
+          apb_resend_pending = 1;
           event_index++;
           state = ST_RUN;
         end
@@ -1107,6 +1172,10 @@ module nias_prc_tb;
     apb_rise_edge = NO_EDGE;
     first_apb_fall = -1;
     prev_desc_fire = 0;
+    last_desc_fire = -1;
+    flags_trusted = 0;
+    apb_resend_pending = 1;
+    trust_from = 0;
     prev_desc_valid = 0;
     prev_re_valid = 0;
     prev_llr_valid = 0;
@@ -1115,6 +1184,8 @@ module nias_prc_tb;
     prev_llr_ready = 0;
     measure_open = 0;
     measure_used = 0;
+    full_rate = '0;
+    llr_streaming = 0;
     measure_cycles = 0;
     measure_stalls = 0;
     measure_beats = 0;
