@@ -1,0 +1,22 @@
+name,figure,value
+nias_engine,bench_cycles,17121
+nias_engine,bench_ingress_beats,8550
+nias_engine,bench_ingress_stall_cycles,0
+nias_engine,bench_re_rate_stream0,0.9981
+nias_engine,bench_re_rate_stream1,0.9974
+nias_engine,bench_re_rate_stream2,0.9974
+nias_engine,bench_re_rate_stream3,0.9974
+nias_engine,bench_re_rate_stream4,0.9981
+nias_engine,bench_re_rate_stream5,0.4113
+nias_engine,cell_area_um2,7107.98
+nias_engine,core_area_um2,20407.3
+nias_engine,die_area_um2,21685.7
+nias_engine,excepted_endpoints,0
+nias_engine,exceptions,2
+nias_engine,hold_slack_ns,0.006131
+nias_engine,period_ns,1
+nias_engine,power_mw,54.9782
+nias_engine,setup_slack_ns,0.03867
+nias_engine,synth_cells,42813
+nias_engine,timed_endpoints,43322
+nias_engine,wire_length_um,278160
