@@ -16,5 +16,5 @@ t1     nias_prc     detailed placement  r03     -388      -1.13e6    --         
 b1     nias_engine  sign-off            r04     +33.8     0          +9.5       1 edge    0      55%
 b2     nias_engine  sign-off (timing)   r04     +48.4     0          +5.0       1 edge    0      55%
 b3     nias_engine  sign-off            r04     +55.3     0          +10.9      6 edges   0      56%
-b4     nias_engine  sign-off PASS       r05     +38.7     0          +6.1       6 edges   0      55.7%
+b4     nias_engine  sign-off PASS       r05     +38.7     0          +6.1       20 edges  0      55.7%
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
