@@ -763,8 +763,9 @@ Standard cells       35,500 cells         first synthesis, 37,800 after placemen
 Macros               4,213 um2            6 x 16.72 x 42.0 um
 Core                 165.24 x 110.16 um   53% at synthesis, 54.2% after placement
 Outline              169.56 x 114.48 um   core plus a 2.16 um margin on each side
-Core, slice inside   about 175 x 117 um   the synthesis after the slice moved
-                                          (41,900 cells), scaled, estimate
+Core, slice inside   174.96 x 116.64 um   run b4: 42,800 cells at synthesis,
+                                          55.7% after routing
+Outline, slice       179.28 x 120.96 um   run b4, the abstract at the top
 ===================  ===================  ===========================================
 
 The height is a multiple of 2.16 um, which both the 0.27 um row and the M4 pitch
@@ -859,9 +860,9 @@ Channel area, 6 engines  about 21,300 um2      die less six partition outlines,
                                                estimate
 =======================  ====================  ======================================
 
-With the partition sized for the synthesis after the slice moved, the die grows
-to about 575 x 266 um (estimate). The top placement with six engines and the
-new partition sets the figure.
+With the partition sized for the synthesis after the slice moved, the die of the
+six-engine top (run t4) is 573.264 x 266.220 um, with the spine and the gaps at
+12 um and 6 um margins.
 
 Top pins, with 6 engines:
 
