@@ -8,11 +8,28 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# CLOCK TREE
+# The placed partition has no tree yet, so its clock pin would carry every
+# register's load and no insertion delay. A tree built in this session
+# alone gives the view both; the database is not written back.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -no_inverters -max_skew 25 -max_slew 50
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+
 # TIMING VIEW
-# Placed cells with estimated wires and an ideal clock: an early view.
+# Placed cells with estimated wires and a built tree: an early view. Each
+# corner is written in a session of its own, from constraints without the
+# ports' driving cell, which the view would count into every arc.
+set corner $::env(CORNER)
 estimate_parasitics -placement
-write_timing_model -library_name ${partition_master}_slow -cell_name $partition_master \
-  $out/$partition_master.lib
+write_timing_model -library_name ${partition_master}_$corner -cell_name $partition_master \
+  $out/${partition_master}_$corner.lib
+if {![info exists ::env(ABSTRACT)]} {
+  exit
+}
 
 # RESERVED BANDS
 # The partition keeps its router out of the bands with routing blockages;

@@ -48,6 +48,14 @@ puts [format "pins: west %d over %.1f-%.1f, east %d over %.1f-%.1f, north %d ove
   [llength $west] $west_low $west_high [llength $east] $east_low $east_high \
   [llength $north] $north_low $north_high]
 
+# The clock enters at the centre of the north edge, on M5, where the trunk
+# down the middle column to the spine begins.
+set clock_port clk
+set north [lsearch -all -inline -exact -not $north $clock_port]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] $die_top] \
+  -force_to_die_boundary
+
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $west_low $west_high]
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $east_low $east_high]
 set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" $north_low $north_high]
