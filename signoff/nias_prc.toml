@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/prc/synth/nias_prc.v"
-def = "build/prc/6_final.def"
-gds = "build/prc/6_final.gds"
+def = "build/top/eco/6_final.def"
+gds = "build/top/eco/6_final.gds"
 
 # Every corner times the yield-approved cells only.
 [[corner]]
@@ -83,3 +83,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "shift-only data: in func mode scan_en holds the first flop of every chain on its functional input, and the SDC takes the scan ports out of this mode"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["re_tag[18]", "re_tag[19]", "re_tag[20]", "re_tag[21]", "re_tag[22]", "re_tag[23]", "re_tag[24]", "re_tag[25]", "re_tag[26]", "re_tag[27]", "re_tag[28]", "re_tag[29]", "re_tag[30]", "re_tag[31]"]
+reason = "reserved bits of the ingress tag, which the interface document says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[31]"]
+reason = "no register has a bit 31 (the widest, the seeds, have 31 bits)"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB slave tracks the phase from psel and its own completion; only an assertion reads penable"
+
+# POWER
+# Feed points at the bumps of the top grid's 40 um checkerboard, as
+# flow/top_grid.tcl writes them to build/top/bumps.toml.
+[power]
+sources.VDD = [["M9", 42.632, 53.110], ["M9", 42.632, 133.110], ["M9", 42.632, 213.110], ["M9", 82.632, 13.110], ["M9", 82.632, 93.110], ["M9", 82.632, 173.110], ["M9", 82.632, 253.110], ["M9", 122.632, 53.110], ["M9", 122.632, 133.110], ["M9", 122.632, 213.110], ["M9", 162.632, 13.110], ["M9", 162.632, 93.110], ["M9", 162.632, 173.110], ["M9", 162.632, 253.110], ["M9", 202.632, 53.110], ["M9", 202.632, 133.110], ["M9", 202.632, 213.110], ["M9", 242.632, 13.110], ["M9", 242.632, 93.110], ["M9", 242.632, 173.110], ["M9", 242.632, 253.110], ["M9", 282.632, 53.110], ["M9", 282.632, 133.110], ["M9", 282.632, 213.110], ["M9", 322.632, 13.110], ["M9", 322.632, 93.110], ["M9", 322.632, 173.110], ["M9", 322.632, 253.110], ["M9", 362.632, 53.110], ["M9", 362.632, 133.110], ["M9", 362.632, 213.110], ["M9", 402.632, 13.110], ["M9", 402.632, 93.110], ["M9", 402.632, 173.110], ["M9", 402.632, 253.110], ["M9", 442.632, 53.110], ["M9", 442.632, 133.110], ["M9", 442.632, 213.110], ["M9", 482.632, 13.110], ["M9", 482.632, 93.110], ["M9", 482.632, 173.110], ["M9", 482.632, 253.110], ["M9", 522.632, 53.110], ["M9", 522.632, 133.110], ["M9", 522.632, 213.110]]
+sources.VSS = [["M9", 50.632, 13.110], ["M9", 50.632, 93.110], ["M9", 50.632, 173.110], ["M9", 50.632, 253.110], ["M9", 90.632, 53.110], ["M9", 90.632, 133.110], ["M9", 90.632, 213.110], ["M9", 130.632, 13.110], ["M9", 130.632, 93.110], ["M9", 130.632, 173.110], ["M9", 130.632, 253.110], ["M9", 170.632, 53.110], ["M9", 170.632, 133.110], ["M9", 170.632, 213.110], ["M9", 210.632, 13.110], ["M9", 210.632, 93.110], ["M9", 210.632, 173.110], ["M9", 210.632, 253.110], ["M9", 250.632, 53.110], ["M9", 250.632, 133.110], ["M9", 250.632, 213.110], ["M9", 290.632, 13.110], ["M9", 290.632, 93.110], ["M9", 290.632, 173.110], ["M9", 290.632, 253.110], ["M9", 330.632, 53.110], ["M9", 330.632, 133.110], ["M9", 330.632, 213.110], ["M9", 370.632, 13.110], ["M9", 370.632, 93.110], ["M9", 370.632, 173.110], ["M9", 370.632, 253.110], ["M9", 410.632, 53.110], ["M9", 410.632, 133.110], ["M9", 410.632, 213.110], ["M9", 450.632, 13.110], ["M9", 450.632, 93.110], ["M9", 450.632, 173.110], ["M9", 450.632, 253.110], ["M9", 490.632, 53.110], ["M9", 490.632, 133.110], ["M9", 490.632, 213.110], ["M9", 530.632, 13.110], ["M9", 530.632, 93.110], ["M9", 530.632, 173.110], ["M9", 530.632, 253.110]]
