@@ -13,7 +13,7 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 ![nias_prc after routing: six partitions in two rows, the spine between them (run t4)](runs/images/t4_top_final.png)
 
 The design is **not signed off**. The table below gives what has been measured and
-where; signoff/pending and tb/pending list every open item with its figure.
+where; signoff/pending lists every open item with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
