@@ -17,4 +17,6 @@ b1     nias_engine  sign-off            r04     +33.8     0          +9.5       
 b2     nias_engine  sign-off (timing)   r04     +48.4     0          +5.0       1 edge    0      55%
 b3     nias_engine  sign-off            r04     +55.3     0          +10.9      6 edges   0      56%
 b4     nias_engine  sign-off PASS       r05     +38.7     0          +6.1       20 edges  0      55.7%
+t4     nias_prc     sign-off (partial)  r06     -19       --         +10        0         39     --
+t5     nias_prc     routed, ECO e2      r06     +16       0          +12        0         44     --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
