@@ -17,18 +17,26 @@ where; signoff/pending lists every open item with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition: setup slack +55.3 ps at sign-off; top: routed, not yet signed off | b3, t4 |
-| Hold at the fast corner, 8 ps uncertainty | slack >= 0 | partition +10.9 ps at FF | b3 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | 0 stall cycles, 8,550 beats, 0.997 to 0.998 RE per cycle on every stream | bench, test=workload |
-| Engines | 6 to 8 | 6 (the count nearest the planned size) | r01 |
-| Size | 206,000 placed cells planned | 6 x 47,788 + 49,169 = 335,897 placed cells; the plan is corrected, nothing added or cut | b3, t4 |
-| Partition outline | 1.5:1 at 53% | 1.5:1, 53% at the floorplan, 56% after routing | b3 |
-| Top channels | <= 12 um | 12.0 um spine, gaps and margins within it | t4 |
-| Layers | partition M1-M6 with one M6 track in three reserved; top to M7; M8, M9 power | partition in 23 bands of 28 of every 84 M6 tracks, none used; top check passed | b3, t4 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.43%; top not run | b3 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.8% (partition), 1.6 to 11.8% (top) | stage report |
-| Testbench | coverage 90% lines and branches; mutants 26 of 30 and 14 of 20 | coverage 98.1% / 97.1% (before the slice move); mutants 23 of 30 | CI |
-| Routing and decks | no DRC marker; LVS clean | partition 0 markers, DRC and LVS pass; top 22 to 39 router markers at partition pins | b3, t4 |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks); `nias_prc`: not signed off, routing and DRC open, gatesim and mutants of the top not run | b4, t5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +38.7 ps; top +16 ps after the ECO (each at sign-off, the top timed with the partition's view) | b4, t5 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.1 ps at FF; top met at every corner (+12 ps at FF in shift) | b4, t5 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | 0 stall cycles, 8,550 beats, 0.997 to 0.998 RE per cycle on every stream | test=workload |
+| Engines | 6 to 8 | 6, the count nearest the planned size | r01 |
+| Size | 206,000 placed cells planned | 6 x 47,508 + 50,765 = 335,813 placed cells; the plan is corrected to the measured size, nothing added or cut | b4, t5 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), 53% at the floorplan, 55.7% after routing | b4 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um | t5 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used; top check passed | b4, t5 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.47%; top 1.58% (VDD), 1.49% (VSS); estimates on the SRAM's stated 3 mW | b4, t5 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.8% (partition), 1.6 to 13.9% (top) | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 98.8% / 98.0%; mutants 28 of 30 and 20 of 20 at the partition, 25 of 30 and 20 of 20 at the top (open) | b4, CI |
+| Routing and decks | no marker; LVS clean | partition 0 markers, DRC and LVS pass; top 48 M5 end-of-line markers at the partition's pin edge, LVS pass, DRC open | b4, t5 |
+
+The partition's figures come from the layout built from commit 7dd83ce's RTL (the
+last RTL change) with the flow of commit dfc4136; the top's from the same RTL with the
+flow of commit 31943b2. runs/runs.rst lists every run.
+
+The RTL is frozen at commit 7dd83ce. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Layout of the repository
 
