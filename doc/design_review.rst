@@ -177,8 +177,8 @@ specification and the interface document.
        planned size, and the planned size is corrected to the measured one.
        The beat FIFO holds three beats for the longer credit loop.
      - synthesis after the slice moved (top 24,930 cells with six engines,
-       engine 41,900), top placement with six engines (not yet run), every
-       testbench run (test=workload with 0 stall cycles and 8,550 beats)
+       engine 41,900), top placement and routing with six engines (run t5),
+       every testbench run (test=workload with 0 stall cycles and 8,550 beats)
    * - C1-1
      - The partition core of the first placement (165 x 110 um) holds the
        engine of 35,500 cells at 53%. The engine of 41,900 cells with the
@@ -220,9 +220,11 @@ specification and the interface document.
    * - C1-5
      - The top's own logic may still not fit the spine at six engines, and no
        placement after the change shows the -388 ps gone.
-     - open
-     - Taken through placement and routing with six engines.
-     - top placement with six engines (runs/)
+     - held
+     - Taken through placement and routing with six engines: the top's own
+       logic fits the spine and channels with no global-route overflow, and
+       setup is +16 ps at SS at sign-off after the ECO stage.
+     - runs t5 and e2 (runs/)
    * - C1-6
      - If the abort travels on the job channel with a latency different from
        the beats, the next code block's start beat can be serialized into the

@@ -978,11 +978,17 @@ Known weaknesses
 * The descriptor intake handles one descriptor at a time, so ``desc_ready``
   opens at most once in 10 cycles, and a descriptor whose stream queue is full
   holds back the descriptors of every stream.
-* The floorplan script places engines 0 to 2 in the north row and 3 to 5 in the
-  south row, while the beat bus taps, reset stages and merge chain of the RTL
-  expect engines 2c and 2c+1 in column c. Until the two agree, the paths of
-  engines 1, 2, 3 and 4 to their spine registers cross a column.
-* The partition size, die size and placed total after the slice moved are
-  estimates scaled from the first placement. No top placement with six engines
-  has been run yet.
-
+* The APB slave does not read ``penable``. It takes the access phase from
+  ``psel`` and its own completion, which serves a master that returns to idle
+  between transfers, as the testbench does. Back-to-back transfers with
+  ``psel`` held high are not tested.
+* The engine's six scan chains hold about 1,770 flops each after the slice
+  moved into the partition, against about 1,000 planned, because the chain
+  count is fixed by the partition's ports. Shifting takes about 17.7 us at
+  10 ns.
+* A core reset followed at once by a stall of an engine is not in the bench. The
+  reset stretch that covers the credit skew is checked only by reasoning and by
+  the 3-cycle reset of test=core_reset.
+* The bench misses the default draw of mutants by one (25 of 30). The five
+  survivors change nothing seen at the ports; the sign-off configuration's list
+  of open items names them.
