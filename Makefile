@@ -39,17 +39,17 @@ include flow/checks.mk
 signoff:
 	$(MAKE) engine-backend
 	-$(MAKE) engine-signoff
-	$(MAKE) top-gds
+	$(MAKE) top-eco
 	-$(MAKE) top-signoff
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
-handoff: engine-backend top-gds
+handoff: engine-backend top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/nias_prc $(HANDOFF)/nias_engine $(HANDOFF)/sdc
-	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(HANDOFF)/nias_prc/
-	-cp $(TOP_DIR)/6_final.spef $(HANDOFF)/nias_prc/
+	cp $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_DIR)/6_final.v $(HANDOFF)/nias_prc/
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/nias_prc/
 	cp $(ENGINE)/6_final.gds $(ENGINE)/6_final.v $(ENGINE)/6_final.spef $(HANDOFF)/nias_engine/
 	cp $(ENGINE)/views/nias_engine.lef $(ENGINE)/views/nias_engine_*.lib $(HANDOFF)/nias_engine/
 	cp constraints/*.sdc $(HANDOFF)/sdc/

@@ -203,8 +203,6 @@ define top_signoff_config
 	  -e 's#^gds = "build/engine/6_final.gds"#gds = "$(if $(TOP_PARTITION_GDS),$(TOP_PARTITION_GDS),build/engine/6_final.gds)"#' \
 	  -e 's#^lib = { slow = .*#lib = { slow = "$(TOP_PARTITION_LIB)", typical = "$(TOP_PARTITION_LIB_TT)", fast = "$(TOP_PARTITION_LIB_FF)" }#' \
 	  signoff/nias_prc.toml > $(1)/nias_prc.toml.new
-	printf '\n[power]\n' >> $(1)/nias_prc.toml.new
-	cat $(TOP_DIR)/bumps.toml >> $(1)/nias_prc.toml.new
 	mv $(1)/nias_prc.toml.new $(1)/nias_prc.toml
 endef
 
@@ -212,8 +210,9 @@ $(TOP_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call top_signoff_config,$(TOP_DIR))
 $(TOP_ECO_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call top_signoff_config,$(TOP_ECO_DIR))
-top-signoff: $(TOP_DIR)/nias_prc.toml $(TOP_DIR)/6_final.gds
-	signoff run $< --out build/signoff/prc_full -j $(THREADS)
+# The committed configuration names the ECO stage's layout, which is the final one.
+top-signoff: $(TOP_ECO_DIR)/6_final.gds
+	signoff run signoff/nias_prc.toml --out build/signoff/nias_prc -j $(THREADS)
 top-signoff-timing: $(TOP_DIR)/nias_prc.toml $(TOP_DIR)/6_final.odb
 	signoff run $< --only slack,electrical --out build/signoff/prc_timing -j $(THREADS)
 top-eco-signoff-timing: $(TOP_ECO_DIR)/nias_prc.toml $(TOP_ECO_DIR)/6_final.odb
