@@ -35,6 +35,13 @@ The partition's figures come from the layout built from commit 7dd83ce's RTL (th
 last RTL change) with the flow of commit dfc4136; the top's from the same RTL with the
 flow of commit 31943b2. runs/runs.rst lists every run.
 
+The project's own checks (`make checks`, run r07) pass a scan shift through every
+chain of both levels (46 chains, 72,477 flops at the top), flat timing across the
+hierarchy on the top's ECO layout (setup +16 ps at SS, hold +10 ps at FF, both modes)
+and the boundary check; the IR share check holds the partition at 0.475% of its 1.0%
+and counts the top as not run, because its whole sign-off run ended before it wrote a
+report.
+
 The RTL is frozen at commit 7dd83ce. A later RTL change needs a reason from a report,
 a review or a failing test.
 
