@@ -1,5 +1,6 @@
 # Views for the partition's back-end stages, with one timing corner for
 # each name in CORNERS; every corner reads the yield-approved cells only.
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 source [file join [file dirname [info script]] engine_settings.tcl]
 
 proc read_list {path} {

@@ -1,6 +1,7 @@
 # Views for the top's back-end stages: one timing corner for each name in
 # CORNERS, each with the yield-approved cells, the macro and that corner's
 # partition view.
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 source [file join [file dirname [info script]] top_settings.tcl]
 
 proc read_list {path} {

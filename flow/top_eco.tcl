@@ -18,7 +18,7 @@ remove_fillers
 # Each round routes its changed nets and is taken back if it loses.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+routed_timing_repair -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -output_drc $out/6_eco_route_drc.rpt]
 
@@ -33,7 +33,7 @@ set channel [open $out/6_final_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "router violations: $router_violations"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 # OUTPUTS
 write_db $out/6_final.odb

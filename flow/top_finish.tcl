@@ -23,7 +23,7 @@ set channel [open $out/6_final_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "router violations: $router_violations"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 puts "antenna violations: [check_antennas]"
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -43,7 +43,7 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
 detailed_route -output_drc $out/5_2_route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -hold_margin 5 \
+routed_timing_repair -hold_margin 5 \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -output_drc $out/5_2_route_drc.rpt]
 global_connect
