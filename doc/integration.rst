@@ -10,9 +10,10 @@ formats and registers are given in the Nias-PRC interface document, and its
 inside, floorplan and clocking in the Nias-PRC specification. These notes give
 what the chip team needs to place and connect the block.
 
-Nothing in these notes is signed off yet. Figures marked as estimates rest on the
-first placements, on scaled areas or on a typical-only SRAM model, and will be
-replaced by the figures of the signed-off layout.
+The partition ``nias_engine`` is signed off (run b4); the top is not (its open items
+are in the sign-off configuration's list). Figures marked as estimates rest on the
+first placements, on scaled areas or on the SRAM's stated power, and will be replaced
+by the figures of the signed-off top.
 
 Hand-off
 ========
@@ -136,9 +137,7 @@ Floorplan, layers and pins
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Die, six engines  about 545 x 253 um (estimate from the first top placement),
-                  about 575 x 266 um with the partition sized for the current RTL
-                  (estimate)
+Die, six engines  573.264 x 266.220 um (run t5)
 Partitions        two rows of three, the south row mirrored, spine between them
 Top routing       M1 to M7, over the partitions only in their reserved M6 bands and
                   on M7
@@ -170,7 +169,9 @@ static drop at its power density (about 0.33 W over some 0.14 mm2, estimate).
 
 The static drop limit of 3% per rail is shared: 2.0% at the top from the bumps
 to the partitions' supply pins and the spine's rails, and 1.0% inside each
-partition. The partition's first routed layout showed 0.46% (not signed off).
+partition. The signed-off partition shows 0.47% (run b4) and the routed top
+1.58% on VDD and 1.49% on VSS (run e2, read from a sign-off run that was ended
+before it wrote its report).
 The chip's own drop from the package to the bumps is outside these shares. The
 IR analysis takes 3 mW per SRAM macro.
 
