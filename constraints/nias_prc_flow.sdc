@@ -10,3 +10,12 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 source [file join [file dirname [info script]] nias_prc.sdc]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $core_period}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# Scan enable changes only while both clocks run at the shift period, and
+# then stays put for a whole shift period before the next edge. The flow
+# gives it that period to reach every flop in either domain, since at the
+# core period its tree to 72,000 scan flops costs thousands of repair cells
+# on paths that neither sign-off mode times. The scan shift bench asserts
+# the rule at every clock edge.
+set shift_period 10000
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] $shift_period

@@ -719,6 +719,13 @@ engines). Chain k of engine e is bit 6e + k. The top's chains follow, the
 ``pclk`` chain last. The RTL ties the outputs low, and stitching after placement
 connects them. In shift mode both clocks run at 10 ns.
 
+``scan_en`` changes only while both clocks run at the shift period, and at
+least 10 ns before the next edge of either clock. The layout's constraints give
+its tree that whole period to reach every flop (a maximum delay from the port),
+because at the core period the tree to about 72,000 scan flops took thousands
+of repair cells on paths that neither sign-off mode times. The scan shift
+bench asserts the rule at every clock edge.
+
 Clock gates use the wrapper ``nias_clock_gate`` around the kit's integrated clock
 gate, with ``scan_en`` on its test enable so that every gated flop shifts. We gate
 register groups that load together and hold otherwise: the entries of the

@@ -59,7 +59,8 @@ scan-check:
 	exit $$status
 
 # The check must fail on the partition's netlist with two scan inputs
-# swapped in one chain, and with one scan input cut.
+# swapped in one chain, with one scan input cut, and on a bench whose scan
+# enable rises only half a shift period before the first edge.
 scan-check-fails:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@for kind in swap cut; do \
@@ -69,7 +70,10 @@ scan-check-fails:
 	    echo "the scan check passed a netlist with a $$kind in a chain"; exit 1; \
 	  fi; \
 	done; \
-	echo "scan check failed on both damaged netlists, as it must"
+	if $(call scan_run,bad/scan_late_enable,$(ENGINE_SCAN_BENCH) --netlist $(ENGINE_CHECK_NETLIST) --enable-lead 5); then \
+	  echo "the scan check passed a scan enable that settled too late"; exit 1; \
+	fi; \
+	echo "scan check failed on both damaged netlists and on the late scan enable, as it must"
 
 # FLAT TIMING
 # Parasitics of each level: sign-off's extraction, else the flow's, else an

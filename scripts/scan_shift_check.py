@@ -146,7 +146,8 @@ def chain_pattern(index, bits):
     return body[:len(body) // 2] + marker + body[len(body) // 2:]
 
 
-def write_bench(top, ports, chains, clocks, scan_enable, scan_in, scan_out, pattern_bits, out_dir):
+def write_bench(top, ports, chains, clocks, scan_enable, scan_in, scan_out, pattern_bits, out_dir,
+                enable_lead_ns=SHIFT_PERIOD_NS):
     width = ports[scan_in][1]
     longest = max(chain["length"] for chain in chains.values())
     cycles = longest + pattern_bits
@@ -170,7 +171,7 @@ def write_bench(top, ports, chains, clocks, scan_enable, scan_in, scan_out, patt
     lines.append("  // DESIGN")
     for clock in clocks:
         lines.append(f"  logic {clock} = 1'b0;")
-    lines.append(f"  logic {scan_enable} = 1'b1;")
+    lines.append(f"  logic {scan_enable} = 1'b0;")
     lines.append(f"  logic [{width - 1}:0] {scan_in} = '0;")
     lines.append(f"  wire [{width - 1}:0] {scan_out};")
     connections = []
@@ -186,9 +187,25 @@ def write_bench(top, ports, chains, clocks, scan_enable, scan_in, scan_out, patt
     lines.append("  );")
     lines.append("")
     lines.append("  // SHIFT CLOCK")
+    lines.append("  // Scan enable rises first, and the clocks start once it has settled.")
     half = SHIFT_PERIOD_NS / 2
+    lines.append(f"  initial #1 {scan_enable} = 1'b1;")
     for clock in clocks:
-        lines.append(f"  always #{half} {clock} = !{clock};")
+        lines.append(f"  initial begin")
+        lines.append(f"    #{1 + enable_lead_ns - half};")
+        lines.append(f"    forever #{half} {clock} = !{clock};")
+        lines.append(f"  end")
+    lines.append("")
+    lines.append("  // SCAN ENABLE RULE")
+    lines.append("  // The layout's constraints give scan enable a whole shift period to")
+    lines.append("  // reach its flops, so it must not change closer than that to an edge.")
+    lines.append("  realtime enable_changed = 0.0;")
+    lines.append(f"  always @({scan_enable}) enable_changed = $realtime;")
+    for clock in clocks:
+        lines.append(f"  always @(posedge {clock}) begin")
+        lines.append(f"    assert ($realtime - enable_changed >= {SHIFT_PERIOD_NS}) else")
+        lines.append(f"      $error(\"SCAN SHIFT FAIL: scan enable changed %0.1f ns before an edge of {clock}\", $realtime - enable_changed);")
+        lines.append("  end")
     lines.append("")
     lines.append("  // SHIFT AND COMPARE")
     lines.append("  // Bit c of a pattern is driven before edge c + 1 and leaves the")
@@ -309,7 +326,7 @@ def bench(args):
         print(f"SCAN SHIFT FAIL: no model for {len(missing)} cells, such as {' '.join(missing[:5])}")
         return 1
     tb, cycles = write_bench(args.top, ports, chains, args.clock, args.scan_enable, args.scan_in, args.scan_out,
-                             args.pattern_bits, args.out)
+                             args.pattern_bits, args.out, args.enable_lead)
     with open(os.path.join(args.out, "files.f"), "w") as listing:
         for path in [kit_copy, wrappers] + args.model + args.netlist + [tb]:
             listing.write(os.path.abspath(path) + "\n")
@@ -327,8 +344,10 @@ def judge(args):
         if line.startswith(("PASS chain", "FAIL chain", "FIGURE")):
             print(line)
     verdict = [line for line in lines if "SCAN SHIFT PASS" in line or "SCAN SHIFT FAIL" in line]
-    if args.status != 0 or not verdict or "SCAN SHIFT PASS" not in verdict[-1]:
-        reason = verdict[-1].strip() if verdict else f"the simulation ended with status {args.status} and no verdict"
+    failures = [line for line in verdict if "SCAN SHIFT FAIL" in line]
+    if args.status != 0 or not verdict or failures or "SCAN SHIFT PASS" not in verdict[-1]:
+        reason = (failures or verdict)[0].strip() if verdict else \
+            f"the simulation ended with status {args.status} and no verdict"
         print(f"SCAN SHIFT FAIL: {reason.split('SCAN SHIFT FAIL:')[-1].strip()} ({args.log})")
         return 1
     print(verdict[-1][verdict[-1].index("SCAN SHIFT PASS"):])
@@ -382,6 +401,8 @@ def main():
     make.add_argument("--scan-in", default="scan_in")
     make.add_argument("--scan-out", default="scan_out")
     make.add_argument("--pattern-bits", type=int, default=40)
+    make.add_argument("--enable-lead", type=float, default=SHIFT_PERIOD_NS,
+                      help="ns from the rise of scan enable to the first clock edge")
     make.add_argument("--out", required=True)
     verdict = commands.add_parser("judge", help="read the simulation log")
     verdict.add_argument("--log", required=True)
