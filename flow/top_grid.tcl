@@ -97,7 +97,7 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_spacing \
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_spacing \
   -pitch $strap_pitch -offset [format %.3f $m9_offset]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
