@@ -55,6 +55,21 @@ def main():
             sys.exit(f"{path} has dbu {partition_layout.dbu}, the DEF {layout.dbu}")
         if not partition_layout.has_cell(name):
             sys.exit(f"{path} holds no cell {name}")
+        # Via cells that both levels hold would get every shape twice: the
+        # top's copy is emptied once it is seen to match the partition's.
+        for shared in partition_layout.each_cell():
+            name_shared = shared.name
+            if name_shared == name or name_shared in from_layout or not layout.has_cell(name_shared):
+                continue
+            own = layout.cell(name_shared)
+            for layer_index in layout.layer_indexes():
+                info = layout.get_info(layer_index)
+                other = partition_layout.find_layer(info)
+                mine = db.Region(own.begin_shapes_rec(layer_index))
+                theirs = db.Region() if other is None else db.Region(shared.begin_shapes_rec(other))
+                if not (mine ^ theirs).is_empty():
+                    sys.exit(f"cell {name_shared} differs between the top and {path} on layer {info}")
+            own.clear()
         read_options = db.LoadLayoutOptions()
         read_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
         layout.read(path, read_options)
