@@ -24,7 +24,8 @@ View                          Level       Content
 GDS                           top         the block with its placed partitions and
                                           their macros merged in
 Abstract (LEF)                partition   outline, pins on the spine edge, M1 to M5
-                                          closed, M6 closed outside the reserve bands
+                                          closed, M6 closed outside the reserve bands;
+                                          a pin's own wire is part of the pin
 Timing views (Liberty)        partition   SS, TT and FF, from the routed layout with
                                           extracted parasitics
 Netlists (Verilog)            both        after the last ECO, with the scan chains
@@ -188,6 +189,8 @@ Chains            six per engine, bit 6e + k for chain k of engine e, then the t
 Length            about 1,700 flops per engine chain and 900 per top chain (estimate)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
+Scan enable       changes only while both clocks run at 10 ns, and at least
+                  10 ns before the next edge of either clock
 Clock gates       test enable tied to ``scan_en``, so every gated flop shifts
 SRAMs             chip enable held low while ``scan_en`` is high
 ================  ===================================================================

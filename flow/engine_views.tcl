@@ -34,17 +34,21 @@ if {[info exists ::env(ABSTRACT)]} {
     }
   }
   puts "[llength $band_boxes] $band_layer bands opened"
-  write_abstract_lef $views/nias_engine.lef
+  write_abstract_lef $views/nias_engine_merged.lef
+
+  # An abstract without merged shapes tells which obstructions cover only a
+  # pin's own wire; those are taken out of the merged one after this session.
+  write_abstract_lef -bloat_factor 0 $views/nias_engine_exact.lef
 
   # Every M6 shape of the abstract must lie outside the bands.
-  set channel [open $views/nias_engine.lef]
+  set channel [open $views/nias_engine_merged.lef]
   set layer ""
   set inside_bands 0
   set m6_shapes 0
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
       set layer $name
-    } elseif {[regexp {^\s*(PIN|OBS|END)\b} $line]} {
+    } elseif {[regexp {^\s*(PIN|OBS|END)\y} $line]} {
       set layer ""
     } elseif {$layer eq $band_layer && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
       incr m6_shapes

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Take each signal pin's own wire out of a block abstract's obstructions.
+
+The abstract writer merges every shape of a layer, the pins' own wires too,
+into obstructions. Where a pin stands alone, that leaves an obstruction
+exactly over the pin, or over a stub of its wire just past the pin's end,
+and a router at the next level sees the corners of a foreign shape at the
+end of each wire that reaches the pin (end-of-line keep-out). An
+obstruction is taken out, and added to the pin, only where it covers
+nothing but the pin and the metal that touches the pin on the same layer
+in an unmerged abstract of the same block; in a layout without shorts,
+that metal is the pin's own net.
+"""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+SCALE = 10000
+
+
+def box(words):
+    x1, y1, x2, y2 = (round(float(word) * SCALE) for word in words)
+    return db.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def read_abstract(lines):
+    """(signal pins {name: [(layer, box, line)]}, obstructions [(layer, box, line)])"""
+    pins = {}
+    obstructions = []
+    section = None
+    name = layer = use = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if not words:
+            continue
+        if line.startswith("  PIN "):
+            section, name, use = "pin", words[1], "SIGNAL"
+            pins[name] = []
+        elif line.startswith("  OBS"):
+            section = "obstruction"
+        elif line.startswith("  END"):
+            section = None
+        elif words[0] == "USE" and section == "pin":
+            use = words[1]
+            if use in ("POWER", "GROUND"):
+                del pins[name]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and section is not None:
+            if len(words) != 6 or words[5] != ";":
+                sys.exit(f"abstract line {index + 1} not understood: {line.strip()}")
+            shape = (layer, box(words[1:5]), index)
+            if section == "obstruction":
+                obstructions.append(shape)
+            elif use not in ("POWER", "GROUND"):
+                pins[name].append(shape)
+    return pins, obstructions
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--merged", required=True, help="abstract as written, with merged obstructions")
+    parser.add_argument("--exact", required=True, help="abstract of the same block without merging")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.merged) as channel:
+        lines = channel.read().split("\n")
+    pins, obstructions = read_abstract(lines)
+    with open(arguments.exact) as channel:
+        _, exact_shapes = read_abstract(channel.read().split("\n"))
+    pin_layers = {layer for shapes in pins.values() for layer, _, _ in shapes}
+    exact = {layer: db.Region() for layer in pin_layers}
+    for layer, shape, _ in exact_shapes:
+        if layer in exact:
+            exact[layer].insert(shape)
+
+    removed = set()
+    added = {}
+    for name, shapes in pins.items():
+        for layer, pin, pin_line in shapes:
+            own = db.Region(pin)
+            while True:
+                grown = (own + exact[layer].interacting(own)).merged()
+                if grown.area() == own.area():
+                    break
+                own = grown
+            for obstruction_layer, obstruction, line in obstructions:
+                if obstruction_layer != layer or line in removed:
+                    continue
+                piece = db.Region(obstruction)
+                if not piece.interacting(db.Region(pin)).is_empty() and (piece - own).is_empty():
+                    removed.add(line)
+                    if not pin.contains(obstruction.p1) or not pin.contains(obstruction.p2):
+                        added.setdefault(pin_line, []).append(obstruction)
+
+    for line in sorted(removed):
+        lines[line] = None
+    for pin_line, boxes in added.items():
+        indent = re.match(r"\s*", lines[pin_line]).group(0)
+        for extra in boxes:
+            lines[pin_line] += "\n" + indent + "RECT  {:.4f} {:.4f} {:.4f} {:.4f} ;".format(
+                extra.left / SCALE, extra.bottom / SCALE, extra.right / SCALE, extra.top / SCALE)
+    with open(arguments.out, "w") as channel:
+        channel.write("\n".join(line for line in lines if line is not None))
+    print(f"abstract pins: {len(removed)} obstructions of pins' own wires removed, "
+          f"{sum(len(boxes) for boxes in added.values())} of them added to their pins")
+
+
+if __name__ == "__main__":
+    main()
