@@ -638,13 +638,40 @@ def case_core_reset():
     case.drain()
     case.counters()
 
-    # phase 2 and 3: a 3-cycle reset lands while the reload is in progress
+    # phase 2 and 3: a 3-cycle reset lands while the reload is in progress, and the LLR
+    # output is held from the end of that reset until both engines have finished
     case.core_reset(40)
     case.wait(300)
     case.core_reset(3)
+    case.llr_ready(2)
     per_stream = background(case, (3, 4), 2, prb=4, length=6, count=1)
     case.merge(per_stream)
     case.apb_read(REG_SEED + 4 * 3)
+    case.sync(1500)
+    case.llr_ready(1)
+    case.sync()
+    case.drain()
+    case.counters()
+
+    # phase 4 and 5: a 3-cycle reset while every slice still drains its beat FIFO, then a
+    # held LLR output. Each engine fills both buffers, and its third code block stalls it
+    # with the FIFO full, so a credit left over from before the reset would overrun the
+    # FIFO. The core register reads wait for the reloads. The new traffic is listed only
+    # once the reset has reached the ports, because a transfer that takes place before
+    # that is lost with the rest.
+    case.core_reset(20)
+    case.wait(100)
+    case.apb_read(REG_CORE_STATUS)
+    case.merge(background(case, range(NUM_ENGINES), 2, prb=10, length=14, count=2))
+    case.wait(700)
+    case.core_reset(3)
+    case.llr_ready(2)
+    case.wait(10)
+    case.merge(background(case, range(NUM_ENGINES), 3, prb=4, length=6, count=1))
+    case.wait(100)
+    case.apb_read(REG_CORE_STATUS)
+    case.wait(2000)
+    case.llr_ready(1)
     case.sync()
     case.drain()
     case.counters()
@@ -796,9 +823,48 @@ def case_config_write():
     case.apb_read(REG_COMMIT)
     case.apb_read(UNMAPPED)
     case.apb_write(UNMAPPED + 4, 0xFFFFFFFF)
+    back_to_back(case)
     case.counters()
     case.end()
     return case
+
+
+def back_to_back(case):
+    """Accesses listed one after another, which the testbench issues back to back.
+
+    Each access after the first has its setup phase in the pclk cycle after the previous
+    one completes, with psel held high. The run mixes local registers, configuration
+    writes that wait for the crossing, core registers and unmapped offsets, so that every
+    kind of completion is followed at once by every other kind.
+    """
+    rng = case.rng
+    seed = rng.getrandbits(31)
+    config = rng.getrandbits(16) | (rng.randint(8, 11) << 16)
+    case.apb_write(REG_SEED + 4 * 6, seed)
+    for access in (
+            ("read", REG_SEED + 4 * 6),
+            ("read", REG_ID),
+            ("write", REG_CONFIG, config),
+            ("read", REG_CONFIG),
+            ("read", REG_CNT_MISMATCH),
+            ("read", REG_CORE_STATUS),
+            ("read", UNMAPPED),
+            ("read", REG_ID),
+            ("write", REG_ERROR_FLAGS, 0x1F),
+            ("read", REG_ERROR_FLAGS),
+            ("write", UNMAPPED + 4, 0xFFFFFFFF),
+            ("write", REG_SEED + 4 * 7, seed ^ 0x7FFFFFFF),
+            ("write", REG_COMMIT, 0),
+            ("read", REG_SEED + 4 * 7),
+            ("read", REG_PATTERN_PERIOD),
+            ("write", REG_ID, 0),
+            ("read", REG_COMMIT),
+            ("read", REG_CORE_STATUS),
+            ("read", REG_SEED + 4 * 6)):
+        if access[0] == "read":
+            case.apb_read(access[1])
+        else:
+            case.apb_write(access[1], access[2])
 
 
 CONFIG_REGISTERS = ([REG_CONFIG, REG_PATTERN_PERIOD] + [REG_SEED + 4 * s for s in range(8)]
@@ -1013,6 +1079,24 @@ def case_corners():
             per_stream.append(items)
         case.merge(per_stream)
         case.sync()
+
+    # FLAGS AFTER A SOURCE THAT IGNORED THEM
+    # Streams 4 and 0 overrun their engines under a source that ignores the flags, so their
+    # beats wait in the input FIFO. The source then follows the flags, and once those beats
+    # have moved on, a beat offered under a high flag must never wait. Stream 4 keeps
+    # enough beats for the whole check, and the other streams join after a while.
+    case.llr_ready(0)
+    case.source(0)
+    per_stream = []
+    for stream in (4, 0):
+        items, _ = case.prepare(large_block(rng, stream, 20, 1), sigma=40.0)
+        per_stream.append(items)
+    case.merge(per_stream)
+    case.wait(300)
+    case.source(2)
+    case.wait(100)
+    case.merge(background(case, (1, 2, 3, 5), 1, prb=8, length=7, count=2))
+    case.sync()
     case.drain()
     case.counters()
     case.apb_read(REG_CORE_STATUS)

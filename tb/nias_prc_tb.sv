@@ -226,6 +226,9 @@ module nias_prc_tb;
   logic [31:0] apb_wdata;
   logic [31:0] apb_rdata;
   logic        apb_error;
+  int          chain_requested;          // accesses the master started back to back
+  int          chain_seen;               // setup phases seen right after a completion
+  bit          apb_completed;
 
   // INTERPRETER
   typedef enum int {
@@ -283,6 +286,11 @@ module nias_prc_tb;
     finished = 1;
     print_measure();
     $display("LLR beats received %0d, expect lines %0d, dropped at core resets %0d", beats_received, expect_count, lines_dropped);
+    // An access started within half a pclk cycle of a completion also counts at the pins.
+    $display("APB accesses back to back %0d", chain_seen);
+    if (chain_seen < chain_requested) begin
+      report_error($sformatf("%0d APB accesses started back to back, %0d seen so at the pins", chain_requested, chain_seen));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1054,16 +1062,29 @@ module nias_prc_tb;
   end
 
   // APB MASTER
+  // An access that directly follows another in the stimulus goes back to back: psel stays
+  // high, and its setup phase is the pclk cycle right after the completing edge.
+
+  function automatic bit apb_next(int index);
+    return index < stim_count && (event_kind(index) == EV_APB_WRITE || event_kind(index) == EV_APB_READ);
+  endfunction
 
   initial begin
     int count;
+    int next;
+    bit next_write;
+    bit in_setup;
+    in_setup = 0;
     forever begin
       @(apb_start);
-      psel = 1;
-      penable = 0;
-      pwrite = apb_write_flag;
-      paddr = apb_address;
-      pwdata = apb_write_flag ? apb_wdata : 32'h0;
+      if (!in_setup) begin
+        psel = 1;
+        penable = 0;
+        pwrite = apb_write_flag;
+        paddr = apb_address;
+        pwdata = apb_write_flag ? apb_wdata : 32'h0;
+      end
+      in_setup = 0;
       @(posedge pclk);
       penable <= 1;
       count = 0;
@@ -1074,8 +1095,21 @@ module nias_prc_tb;
       apb_timed_out = pready !== 1'b1;
       apb_rdata = prdata;
       apb_error = pslverr;
-      psel <= 0;
-      penable <= 0;
+
+      // setup phase of a chained access, or back to idle
+      next = event_index + 1;
+      if (!apb_timed_out && apb_next(next)) begin
+        next_write = event_kind(next) == EV_APB_WRITE;
+        pwrite <= next_write;
+        paddr <= stim[next][299:288];
+        pwdata <= next_write ? stim[next][31:0] : 32'h0;
+        penable <= 0;
+        in_setup = 1;
+        chain_requested++;
+      end else begin
+        psel <= 0;
+        penable <= 0;
+      end
       apb_done = 1;
     end
   end
@@ -1117,6 +1151,15 @@ module nias_prc_tb;
         end
       end
     end
+  end
+
+  // Back-to-back accesses are counted between edges, where the pins are stable: an access
+  // phase with pready high, then a setup phase in the next pclk cycle.
+  always @(negedge pclk) begin
+    if (apb_completed && psel && !penable) begin
+      chain_seen++;
+    end
+    apb_completed = psel && penable && pready === 1'b1;
   end
 
   // MAIN
@@ -1190,6 +1233,9 @@ module nias_prc_tb;
     measure_stalls = 0;
     measure_beats = 0;
     apb_done = 0;
+    chain_requested = 0;
+    chain_seen = 0;
+    apb_completed = 0;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
