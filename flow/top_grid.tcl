@@ -8,35 +8,15 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 
 # BUMPS
 # Bumps stand on a square grid centred on the die, VDD and VSS in a
-# checkerboard. Under each column and row of bumps runs a VDD and VSS
-# strap pair, each strap under its own net's bumps; a second pair runs
-# halfway between, so M8 and M9 repeat at half the bump pitch.
+# checkerboard. M8 and M9 carry supply alone, so each is a mesh of the widest
+# straps the layer allows, VDD and VSS in turn; every pad covers some straps
+# of its own net.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
-set pair_half [expr {$bump_pad / 4}]
-set strap_pitch [expr {$bump_pitch / 2}]
 set bump_x0 [expr {fmod($die_width / 2, $bump_pitch)}]
 set bump_y0 [expr {fmod($die_height / 2, $bump_pitch)}]
-
-# Strap offsets count from the core's edge to the first strap's centre line.
-proc first_pair {origin low width} {
-  global strap_pitch pair_half
-  set centre $origin
-  while {$centre - $pair_half - $width / 2 < $low} {
-    set centre [expr {$centre + $strap_pitch}]
-  }
-  expr {$centre - $pair_half - $low}
-}
-set m9_offset [first_pair $bump_x0 $core_left $m9_strap_width]
-set m8_offset [first_pair $bump_y0 $core_bottom $m8_strap_width]
-set m9_spacing [expr {2 * $pair_half - $m9_strap_width}]
-set m8_spacing [expr {2 * $pair_half - $m8_strap_width}]
-
-set bump_file [open $out/bumps.txt w]
-puts $bump_file "# net layer x y (um): feed point on the strap under each bump"
-set bumps 0
-set sources {VDD {} VSS {}}
+set bumps {}
 for {set column 0} {$bump_x0 + $column * $bump_pitch <= $die_width - $bump_pad / 2} {incr column} {
   set x [expr {$bump_x0 + $column * $bump_pitch}]
   if {$x < $bump_pad / 2} {
@@ -47,26 +27,27 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch <= $die_width - $bump_pad /
     if {$y < $bump_pad / 2} {
       continue
     }
-    if {($column + $row) % 2 == 0} {
-      set feed [list VDD [expr {$x - $pair_half}] $y]
-    } else {
-      set feed [list VSS [expr {$x + $pair_half}] $y]
-    }
-    lassign $feed net feed_x feed_y
-    puts $bump_file [format "%s M9 %.3f %.3f" $net $feed_x $feed_y]
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $feed_x $feed_y]
-    incr bumps
+    lappend bumps [list [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}] $x $y]
   }
 }
-close $bump_file
 
-# The same points as sign-off's power sources
-set source_file [open $out/bumps.toml w]
-foreach net {VDD VSS} {
-  puts $source_file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+# A VDD strap and a VSS strap stand a quarter pitch either side of each bump
+# column and row; offsets count from the core's edge to the first strap's
+# centre line.
+proc mesh_offset {origin low pitch width} {
+  set centre [expr {$origin - $pitch / 4}]
+  while {$centre - $width / 2 - $pitch >= $low} {
+    set centre [expr {$centre - $pitch}]
+  }
+  while {$centre - $width / 2 < $low} {
+    set centre [expr {$centre + $pitch}]
+  }
+  expr {$centre - $low}
 }
-close $source_file
-puts "$bumps bumps at a $bump_pitch um pitch"
+set m9_offset [mesh_offset $bump_x0 $core_left $upper_strap_pitch $m9_strap_width]
+set m8_offset [mesh_offset $bump_y0 $core_bottom $upper_strap_pitch $m8_strap_width]
+set m9_spacing [expr {$upper_strap_pitch / 2 - $m9_strap_width}]
+set m8_spacing [expr {$upper_strap_pitch / 2 - $m8_strap_width}]
 
 # CHANNELS AND DIE
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
@@ -93,9 +74,9 @@ foreach {low high} $channel_edges {
     -pitch $m7_strap_pitch -offset [format %.3f $first] -number_of_straps 1
 }
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_spacing \
-  -pitch $strap_pitch -offset [format %.3f $m8_offset]
+  -pitch $upper_strap_pitch -offset [format %.3f $m8_offset]
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_spacing \
-  -pitch $strap_pitch -offset [format %.3f $m9_offset]
+  -pitch $upper_strap_pitch -offset [format %.3f $m9_offset]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
@@ -106,3 +87,53 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition_master] -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
+
+# FEED POINTS
+# A pad meets the straps of its net under it over the pad's whole height, so
+# each such M9 strap is fed at points 2 um apart along the pad, not at one
+# point. The same points are sign-off's power sources.
+set m9_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      dict lappend m9_straps $net_name [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+}
+set bump_file [open $out/bumps.txt w]
+puts $bump_file "# net layer x y (um): feed points along the M9 straps under each bump's pad"
+set sources {VDD {} VSS {}}
+foreach bump $bumps {
+  lassign $bump net_name x y
+  set fed 0
+  foreach strap [dict get $m9_straps $net_name] {
+    lassign $strap left right bottom top
+    if {$left < $x - $bump_pad / 2 || $right > $x + $bump_pad / 2} {
+      continue
+    }
+    for {set step [expr {1 - $bump_pad / 2}]} {$step < $bump_pad / 2} {set step [expr {$step + 2}]} {
+      set feed_y [expr {$y + $step}]
+      if {$feed_y < $bottom || $feed_y > $top} {
+        continue
+      }
+      set feed_x [expr {($left + $right) / 2}]
+      puts $bump_file [format "%s M9 %.3f %.3f" $net_name $feed_x $feed_y]
+      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $feed_x $feed_y]
+      incr fed
+    }
+  }
+  if {$fed == 0} {
+    error "the $net_name bump at ($x, $y) covers no M9 strap of its net"
+  }
+}
+close $bump_file
+set source_file [open $out/bumps.toml w]
+foreach net_name {VDD VSS} {
+  puts $source_file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+}
+close $source_file
+puts "[llength $bumps] bumps at a $bump_pitch um pitch, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"

@@ -61,8 +61,9 @@ set rail_width 0.018
 set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m9_strap_width 1.6
+set m8_strap_width 1.5
+set m9_strap_width 1.5
+set upper_strap_pitch 5.0   ;# pairs of 1.5 um straps 1.0 um apart, the wide-metal spacing
 set bump_pitch 40.0
 set bump_pad 16.0
 set m6_m7_cut_pitch 0.078
