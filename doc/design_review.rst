@@ -215,8 +215,8 @@ specification and the interface document.
      - serious
      - The core reset is stretched to at least 16 cycles before it leaves
        the spine, longer than that skew.
-     - test=core_reset (a 3-cycle reset in mid-traffic); a stall right after
-       such a reset is not yet in the bench
+     - test=core_reset (3-cycle resets in mid-traffic and while every slice
+       still empties its beat FIFO, each followed by llr_ready held low)
    * - C1-5
      - The top's own logic may still not fit the spine at six engines, and no
        placement after the change shows the -388 ps gone.

@@ -467,10 +467,13 @@ accept either.
    * - Descriptor or beat offered while the core is in reset
      - Not accepted. One accepted after rst_n falls and before the ports drop
        is lost.
-   * - Descriptor offered in the first cycle after rst_n rises
+   * - Descriptor offered in the first cycle after a core reset of at least
+       eight clk cycles ends
      - Not accepted until the mirror is complete, then accepted with the values
-       of the APB registers.
-   * - Beat offered in the first cycle after rst_n rises
+       of the APB registers. After a shorter reset the ports may still be open
+       in that cycle, and a transfer then is lost with the rest (see above).
+   * - Beat offered in the first cycle after a core reset of at least eight clk
+       cycles ends
      - Not accepted until the mirror is complete. After that the stream rules
        apply, so a start beat without a descriptor is an orphan.
    * - Old REs sent after a core reset

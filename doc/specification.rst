@@ -986,16 +986,29 @@ Known weaknesses
   opens at most once in 10 cycles, and a descriptor whose stream queue is full
   holds back the descriptors of every stream.
 * The APB slave does not read ``penable``. It takes the access phase from
-  ``psel`` and its own completion, which serves a master that returns to idle
-  between transfers, as the testbench does. Back-to-back transfers with
-  ``psel`` held high are not tested.
+  ``psel`` and its own completion. test=config_write runs back-to-back
+  transfers with ``psel`` held high between them, and they pass, but a master
+  that raises ``penable`` late is not tested.
 * The engine's six scan chains hold about 1,770 flops each after the slice
   moved into the partition, against about 1,000 planned, because the chain
   count is fixed by the partition's ports. Shifting takes about 17.7 us at
   10 ns.
-* A core reset followed at once by a stall of an engine is not in the bench. The
-  reset stretch that covers the credit skew is checked only by reasoning and by
-  the 3-cycle reset of test=core_reset.
-* The bench misses the default draw of mutants by one (25 of 30). The five
-  survivors change nothing seen at the ports; the sign-off configuration's list
-  of open items names them.
+* A descriptor or beat offered in the first cycles after a core reset shorter
+  than eight cycles may be accepted and then lost, as the interface document
+  now says; test=core_reset offers its traffic ten cycles after such a reset.
+* The bench's default mutant draw catches 26 of 30 at the top, the least that
+  passes. The four survivors change nothing seen at the ports: an estimate
+  RAM's chip enable stuck on (idle reads only), the LLR arbiter's third grant
+  (the order between streams, which the interface leaves free), the
+  CORE_STATUS default read data (reached only by core writes, whose read data
+  is never used) and an inverted clock at one slice clock gate (the same data
+  half a cycle earlier, invisible without delays).
+* The timing estimate of the case generator (gen_cases.py --cycles) does not
+  settle on the corners case: beats queued under the first source mode are
+  served only while that mode lasts. The cases and their check are not
+  affected.
+* The top's router still reports 42 M5 spacing markers where its wires enter
+  partition pins that the abstract's merged obstructions cover (the writer
+  merges neighbouring pins' wires across the gaps between them). Sign-off's
+  routing check, which reads the same abstract, counts none of them. Only the
+  top's DRC on the merged GDS judges the real metal there.
