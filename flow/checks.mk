@@ -15,11 +15,12 @@ CHECK_PARTITION_LIB ?= $(firstword $(wildcard build/engine/views/nias_engine_SS.
   boundary-check-fails ir-check ir-check-fails
 
 # NETLISTS AND LAYOUTS
-# Each level's final netlist where it exists, else its placed one.
+# Each level's final netlist where it exists (the top's after its ECO), else
+# its placed one.
 ENGINE_CHECK_STAGE ?= $(if $(wildcard build/engine/6_final.v),6_final,3_place)
 TOP_CHECK_STAGE ?= $(if $(wildcard build/top/6_final.v),6_final,3_place)
 ENGINE_CHECK_NETLIST ?= build/engine/$(ENGINE_CHECK_STAGE).v
-TOP_CHECK_NETLIST ?= build/top/$(TOP_CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/top/eco/6_final.v) build/top/$(TOP_CHECK_STAGE).v)
 ENGINE_CHAINS ?= build/engine/scan_chains.txt
 TOP_CHAINS ?= build/top/scan_chains.txt
 # Sign-off's own folder of each level, or the one that the back end's
@@ -157,7 +158,7 @@ flat-check-fails: $(FLAT_INPUTS)
 # utilization and M6 bands of the partition and channel widths of the top.
 BOUNDARY_DIR := $(CHECKS_DIR)/boundary
 BOUNDARY_ENGINE_DEF ?= build/engine/6_final.def
-BOUNDARY_TOP_DEF ?= build/top/6_final.def
+BOUNDARY_TOP_DEF ?= $(firstword $(wildcard build/top/eco/6_final.def) build/top/6_final.def)
 BOUNDARY_LAYOUT := --partition-settings flow/engine_settings.tcl --top-settings flow/top_settings.tcl \
   --partition-lef $(CHECK_PARTITION_LEF) $(addprefix --lef ,$(CHECK_CELL_LEFS))
 

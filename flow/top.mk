@@ -44,7 +44,8 @@ define top_content_sum
 endef
 
 .PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-image top-cts top-route \
-  top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing top-eco-signoff-timing FORCE
+  top-global top-final top-gds top-final-image top-eco top-signoff top-sources-check top-signoff-timing \
+  top-eco-signoff-timing FORCE
 FORCE:
 
 # EARLY ABSTRACT
@@ -210,8 +211,13 @@ $(TOP_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call top_signoff_config,$(TOP_DIR))
 $(TOP_ECO_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
 	$(call top_signoff_config,$(TOP_ECO_DIR))
-# The committed configuration names the ECO stage's layout, which is the final one.
-top-signoff: $(TOP_ECO_DIR)/6_final.gds
+# The committed configuration names the ECO stage's layout, which is the final one,
+# and holds a copy of the grid's feed points, which must match this build's.
+top-sources-check: $(TOP_DIR)/2_floorplan.odb
+	@grep '^sources\.' signoff/nias_prc.toml | diff -q - $(TOP_DIR)/bumps.toml > /dev/null || \
+	  { echo "signoff/nias_prc.toml's [power] sources differ from $(TOP_DIR)/bumps.toml: copy its two lines"; exit 1; }
+	@echo "power sources of the configuration match $(TOP_DIR)/bumps.toml"
+top-signoff: $(TOP_ECO_DIR)/6_final.gds top-sources-check
 	signoff run signoff/nias_prc.toml --out build/signoff/nias_prc -j $(THREADS)
 top-signoff-timing: $(TOP_DIR)/nias_prc.toml $(TOP_DIR)/6_final.odb
 	signoff run $< --only slack,electrical --out build/signoff/prc_timing -j $(THREADS)
