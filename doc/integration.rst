@@ -37,10 +37,8 @@ Stage report                  both        cell counts, threshold-voltage shares 
                                           route
 ============================  ==========  ==============================================
 
-So far the partition has reached a routed layout with its abstract and three
-timing views, from an engine netlist older than the current RTL. The top has
-been placed once, with eight partitions. The views above are built again from
-the final RTL.
+Every view above comes from the frozen RTL: the partition's from run b4, the
+top's from run t6. ``make handoff`` collects them in build/handoff.
 
 Clocks and resets
 =================
@@ -138,7 +136,7 @@ Floorplan, layers and pins
 ================  ================================================================
 Item              Value
 ================  ================================================================
-Die, six engines  573.264 x 266.220 um (run t5)
+Die, six engines  573.264 x 266.220 um (run t6)
 Partitions        two rows of three, the south row mirrored, spine between them
 Top routing       M1 to M7, over the partitions only in their reserved M6 bands and
                   on M7
@@ -163,16 +161,15 @@ Power grid and bumps
 ====================
 
 The block expects the chip's bumps over its area on a 40 um grid, VDD and VSS in
-a checkerboard, with 16 um pads. Under each row and column of bumps the block
-runs an M8 and M9 strap pair, and a second pair halfway between, so its M9
-pads line up with the bumps. The grid comes from the block's share of the
-static drop at its power density (about 0.33 W over some 0.14 mm2, estimate).
+a checkerboard, with 16 um pads. M8 and M9 are each a mesh of 1.5 um straps, VDD
+and VSS in turn on a 5 um pitch, so every pad covers three M9 straps of its net.
+The grid comes from the block's share of the static drop at its power density
+(0.35 W over 0.15 mm2, with each partition at the 55 mW of its own run).
 
 The static drop limit of 3% per rail is shared: 2.0% at the top from the bumps
 to the partitions' supply pins and the spine's rails, and 1.0% inside each
-partition. The signed-off partition shows 0.47% (run b4) and the routed top
-1.58% on VDD and 1.49% on VSS (run e2, read from a sign-off run that was ended
-before it wrote its report).
+partition. The signed-off partition shows 0.47% (run b4). The top's figure is in
+the README, from its last whole sign-off run.
 The chip's own drop from the package to the bumps is outside these shares. The
 IR analysis takes 3 mW per SRAM macro.
 

@@ -917,15 +917,20 @@ drops add: 1.0% inside a partition from its supply pins, and 2.0% at the top fro
 the bumps to the partition pins and the spine's rails.
 
 We plan bumps on a 40 um grid (16 um pads), VDD and VSS in a checkerboard, so
-each rail has a bump for every 3,200 um2. Under each row and column of bumps
-runs an M8 and M9 strap pair, and a second pair runs halfway between. The reason
-is the top's 2.0% share at this power density. The partition's power analysis at
-its first routed layout gave 52 mW, so six engines and the spine draw about
-0.33 W, some 2.4 W/mm2 (estimate), and each bump carries about 13 mA. A standard
-150 um C4 array would give the die only a few bumps per rail, each feeding some
-45,000 um2 through the thin M9, and the drop along M8 and M9 grows with the area
-that each bump feeds. The IR check of sign-off, with the bumps as the supply
-sources, confirms the figure.
+each rail has a bump for every 3,200 um2. M8 and M9 carry supply alone, so each
+is a mesh of 1.5 um straps, VDD and VSS in turn on a 5 um pitch: 1.0 um apart,
+the layers' spacing for wide metal, with 2.0 um their widest strap. Each strap
+covers 30% of its layer for its net, and every 16 um pad covers three straps of
+its net, which the pad feeds along its whole height.
+
+The reason is the top's 2.0% share at this power density. Six partitions of
+55 mW each (run b4) and the spine draw 0.35 W, some 2.3 W/mm2, so each bump
+carries about 11 mA, and M8 and M9 have 0.4 ohm a square in sign-off. A first
+grid of one 1.6 um strap pair under each bump row and column and a second pair
+halfway between, fed at one point a bump, dropped 12.0% on VDD (run t6a). A
+standard 150 um C4 array would give the die only a few bumps per rail, each
+feeding some 45,000 um2 through the thin M9. Sign-off's IR check, with points
+along the straps under each pad as the supply sources, gives the figure.
 
 Clocking
 --------

@@ -20,3 +20,25 @@ nias_engine,setup_slack_ns,0.03867
 nias_engine,synth_cells,42813
 nias_engine,timed_endpoints,43322
 nias_engine,wire_length_um,278160
+nias_prc,bench_cycles,17121
+nias_prc,bench_ingress_beats,8550
+nias_prc,bench_ingress_stall_cycles,0
+nias_prc,bench_re_rate_stream0,0.9981
+nias_prc,bench_re_rate_stream1,0.9974
+nias_prc,bench_re_rate_stream2,0.9974
+nias_prc,bench_re_rate_stream3,0.9974
+nias_prc,bench_re_rate_stream4,0.9981
+nias_prc,bench_re_rate_stream5,0.4113
+nias_prc,cell_area_um2,6676.98
+nias_prc,core_area_um2,151709
+nias_prc,die_area_um2,152614
+nias_prc,excepted_endpoints,340
+nias_prc,exceptions,10
+nias_prc,hold_slack_ns,0.010754
+nias_prc,max_delays_ns,11
+nias_prc,period_ns,1
+nias_prc,power_mw,345.875
+nias_prc,setup_slack_ns,0.039441
+nias_prc,synth_cells,24751
+nias_prc,timed_endpoints,41944
+nias_prc,wire_length_um,635917
