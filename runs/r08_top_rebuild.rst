@@ -101,6 +101,16 @@ Run    VDD drop    VSS drop    Grid
 t6     1.48%       1.57%       1.5 um mesh, three straps of a net per pad
 =====  ==========  ==========  ===========================================
 
+The partition's whole sign-off was then repeated on the layout of b4 with the
+current bench (run b5, ``signoff run signoff/nias_engine.toml --record -j 8``, 30
+minutes): SIGNOFF PASS with 27 checks, the same figures as b4, mutants 28 of 30 and
+20 of 20, gatesim 24 of 24.
+
+The own checks (``make checks``) on t6 and b4 with sign-off's parasitics then passed:
+scan shift through all 46 chains (72,477 flops) of the ECO netlist, flat timing
+(setup +38 ps at SS, hold +6 ps at FF, both modes), the boundary check and the IR
+shares (1.569% of 2.0% at the top, 2.044% of 3% with the partition).
+
 .. image:: images/t6_top_final.png
 
 Layout of t6 after the ECO (supply straps left out of the picture).

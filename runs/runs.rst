@@ -22,4 +22,5 @@ t5     nias_prc     routed, ECO e2      r06     +16       0          +12        
 t6a    nias_prc     sign-off (partial)  r08     +39.9     0          +10.9      0         44     --
 t6b    nias_prc     routed, ECO         r08     +8        0          +13        0         346    --
 t6     nias_prc     sign-off PASS       r08     +39.4     0          +10.8      0         42     --
+b5     nias_engine  sign-off PASS       r08     +38.7     0          +6.1       20 edges  0      55.7%
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
