@@ -49,8 +49,15 @@ handoff: engine-backend top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/nias_prc $(HANDOFF)/nias_engine $(HANDOFF)/sdc
 	cp $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_DIR)/6_final.v $(HANDOFF)/nias_prc/
-	cp $(TOP_DIR)/6_final.spef $(HANDOFF)/nias_prc/
-	cp $(ENGINE)/6_final.gds $(ENGINE)/6_final.v $(ENGINE)/6_final.spef $(HANDOFF)/nias_engine/
+	cp $(ENGINE)/6_final.gds $(ENGINE)/6_final.v $(HANDOFF)/nias_engine/
+	@# Parasitics of each corner from the level's sign-off run, which reads the
+	@# final layout (the top's after its ECO); else the flow's own extraction.
+	for level in nias_prc:$(TOP_DIR) nias_engine:$(ENGINE); do \
+	  name=$${level%%:*}; folder=build/signoff/$$name/parasitics; \
+	  if ls $$folder/*.spef > /dev/null 2>&1; then \
+	    for spef in $$folder/*.spef; do cp $$spef $(HANDOFF)/$$name/$${name}_$$(basename $$spef); done; \
+	  else cp $${level#*:}/6_final.spef $(HANDOFF)/$$name/; fi; \
+	done
 	cp $(ENGINE)/views/nias_engine.lef $(ENGINE)/views/nias_engine_*.lib $(HANDOFF)/nias_engine/
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cat $(ENGINE)/stage_*.txt $(TOP_DIR)/stage_*.txt > $(HANDOFF)/stage_report.txt
