@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Take each signal pin's own wire out of a block abstract's obstructions.
-
-The abstract writer merges every shape of a layer, the pins' own wires too,
-into obstructions. Where a pin stands alone, that leaves an obstruction
-exactly over the pin, or over a stub of its wire just past the pin's end,
-and a router at the next level sees the corners of a foreign shape at the
-end of each wire that reaches the pin (end-of-line keep-out). An
-obstruction is taken out, and added to the pin, only where it covers
-nothing but the pin and the metal that touches the pin on the same layer
-in an unmerged abstract of the same block; in a layout without shorts,
-that metal is the pin's own net.
-"""
 
 import argparse
 import re
@@ -61,7 +49,7 @@ def read_abstract(lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Take each signal pin's own wire out of a block abstract's obstructions.")
     parser.add_argument("--merged", required=True, help="abstract as written, with merged obstructions")
     parser.add_argument("--exact", required=True, help="abstract of the same block without merging")
     parser.add_argument("--out", required=True)
@@ -78,6 +66,14 @@ def main():
         if layer in exact:
             exact[layer].insert(shape)
 
+    # PIN WIRES
+    # The abstract writer merges every shape of a layer, the pins' own wires
+    # too, into obstructions. Over a lone pin, or a stub of its wire past the
+    # pin's end, that leaves the corners of a foreign shape at the end of each
+    # wire that reaches the pin from the next level (end-of-line keep-out). An
+    # obstruction goes, and joins the pin, only where it covers nothing but the
+    # pin and the metal that touches it on the same layer in the unmerged
+    # abstract; without shorts, that metal is the pin's own net.
     removed = set()
     added = {}
     for name, shapes in pins.items():
