@@ -93,7 +93,10 @@ d0ebf82, 52 minutes, excerpt in r08_top_signoff_excerpt.txt) gave SIGNOFF PASS w
 
 Not judged by sign-off here: timing across the hierarchy (the top is timed with the
 partition's Liberty views), which the own flat check covers, and DRC in the other
-1,252 windows.
+1,252 windows. A second draw of windows (``--only drc --seed 2``, 53 minutes) also
+passed with no rule beyond a stock block's, as did a second draw of 47 windows of the
+partition; both draws favour the windows with the most signal wires, so they overlap
+there, and how many windows all draws together cover was not counted.
 
 =====  ==========  ==========  ===========================================
 Run    VDD drop    VSS drop    Grid

@@ -31,7 +31,7 @@ targets against the measured figures; signoff/pending lists what is still open.
 | Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.47%; top 1.48% (VDD), 1.57% (VSS), each partition at its own 55 mW; estimates on the SRAM's stated 3 mW | b4, t6 |
 | Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.8% (partition), 1.6 to 9.0% (top) | stage report |
 | Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.0% / 98.6% (top), 98.8% / 98.0% (partition); mutants 26 of 30 and 20 of 20 at the top, 28 of 30 and 20 of 20 at the partition | t6, b5 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's (the top on 314 of its 1,566 windows, as sign-off draws them), LVS pass | b4, t6 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's (the top on 314 of its 1,566 windows, as sign-off draws them, and again on a second draw), LVS pass | b4, t6 |
 
 The partition's figures come from the layout built from commit 7dd83ce's RTL (the
 last RTL change) with the flow of commit dfc4136, its abstract written again by the
