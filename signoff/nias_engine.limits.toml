@@ -34,3 +34,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"           # outline at 53% utilization, 1.5:1 (measured 21,685.7 at RTL freeze)
+max = 21800

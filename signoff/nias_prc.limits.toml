@@ -70,3 +70,7 @@ max = 0
 [[goal]]
 figure = "bench_ingress_beats"          # FIGURE ingress_beats, workload run
 min = 8192
+
+[[goal]]
+figure = "die_area_um2"           # six partitions in two rows, channels at most 12 um (measured 152,614 at RTL freeze)
+max = 153400
