@@ -328,6 +328,7 @@ def main():
     parser.add_argument("--require", action="append", default=[], metavar="REGION",
                         help="region that the union must cover whole; * is allowed")
     parser.add_argument("--missing", action="store_true", help="list the windows of each required region not yet read")
+    parser.add_argument("--list", metavar="PATH", help="write every draw's windows, one a line, to PATH")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -342,17 +343,25 @@ def main():
 
         union = set()
         grid = None
+        listing = []
         print(f"{'draw':40s} {'status':>6s} {'windows':>8s} {'area um2':>10s} {'die %':>6s} {'new':>5s}")
         for run in args.runs:
             grid, cells, status = read_draw(run, die, def_hash, args.jobs)
             new = len(cells - union)
             union |= cells
+            listing += [(run, cell, grid.box(cell)) for cell in sorted(cells)]
             cells_area = sum(area(grid.box(cell)) for cell in cells)
             print(f"{os.path.basename(os.path.normpath(run)):40s} {status:>6s} {len(cells):8d} {cells_area:10.0f} "
                   f"{100 * cells_area / die_area:6.2f} {new:5d}")
     except (Unreadable, OSError, json.JSONDecodeError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 2
+
+    if args.list:
+        with open(args.list, "w") as list_file:
+            list_file.write("draw\tcolumn\trow\tx0\ty0\tx1\ty1\n")
+            for run, (column, row), box in listing:
+                list_file.write(f"{os.path.basename(os.path.normpath(run))}\t{column}\t{row}\t" + "\t".join(f"{value:.3f}" for value in box) + "\n")
 
     union_area = sum(area(grid.box(cell)) for cell in union)
     print(f"{'union':40s} {'':>6s} {len(union):8d} {union_area:10.0f} {100 * union_area / die_area:6.2f}"
