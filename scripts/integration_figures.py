@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+NAMED_PINS = ("clk", "pclk", "rst_n", "presetn", "scan_en")
+PIN_LAYERS = {"M4": "y", "M5": "x", "M6": "y", "M7": "x"}
+MESH_LAYERS = ("M8", "M9")
+POINT = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+
+
+# DEF
+
+def read_def(path):
+    units = 1000.0
+    die = None
+    tracks = {}
+    pins = []
+    straps = collections.defaultdict(list)
+    section = None
+    net = None
+    pending = ""
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif words[0] == "TRACKS":
+                axis, start, _, count, _, step, _, layer = words[1:9]
+                tracks[(layer, axis.lower())] = (float(start) / units, float(step) / units, int(count))
+            elif words[0] in ("PINS", "SPECIALNETS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section == "PINS":
+                pending += " " + line.strip()
+                if pending.rstrip().endswith(";"):
+                    pins.append(parse_pin(pending, units))
+                    pending = ""
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    net = words[1]
+                match = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+" + POINT + r"\s+" + POINT, line)
+                if match and match.group(1) in MESH_LAYERS:
+                    layer, width, x0, y0, x1, y1 = match.groups()
+                    straps[(net, layer)].append((int(width) / units, int(x0) / units, int(y0) / units,
+                                                 int(x1) / units, int(y1) / units))
+    if die is None:
+        sys.exit(f"integration_figures: {path} has no DIEAREA")
+    return die, tracks, pins, straps
+
+
+def parse_pin(statement, units):
+    name = statement.split()[1]
+    use = re.search(r"\+\s+USE\s+(\S+)", statement)
+    layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
+    place = re.search(r"\+\s+(?:FIXED|PLACED)\s+" + POINT, statement)
+    if not layers or not place:
+        sys.exit(f"integration_figures: pin {name} has no layer or placement")
+    return {"name": name, "use": use.group(1) if use else "SIGNAL", "layer": layers[0],
+            "x": int(place.group(1)) / units, "y": int(place.group(2)) / units}
+
+
+def edge_of(pin, die):
+    gaps = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+    return min(gaps, key=gaps.get)
+
+
+# REPORTS
+
+def report_outline(die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"OUTLINE {width:.3f} x {height:.3f} um, {width * height / 1e6:.4f} mm2, centre ({width / 2:.3f}, {height / 2:.3f})")
+
+
+def report_pins(pins, die):
+    by_edge = collections.defaultdict(list)
+    for pin in pins:
+        if pin["use"] == "SIGNAL":
+            by_edge[edge_of(pin, die)].append(pin)
+    for edge in ("west", "east", "north", "south"):
+        edge_pins = by_edge.get(edge, [])
+        if not edge_pins:
+            print(f"PINS {edge} 0")
+            continue
+        axis = "y" if edge in ("west", "east") else "x"
+        layers = collections.Counter(pin["layer"] for pin in edge_pins)
+        ports = collections.Counter(re.sub(r"\[.*", "", pin["name"]) for pin in edge_pins)
+        centres = [pin[axis] for pin in edge_pins]
+        print(f"PINS {edge} {len(edge_pins)}: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+              + f", centres {axis} {min(centres):.3f} to {max(centres):.3f}")
+        print("    " + ", ".join(f"{port} {count}" for port, count in sorted(ports.items())))
+    for pin in pins:
+        if pin["name"] in NAMED_PINS:
+            print(f"PIN {pin['name']} {pin['layer']} {edge_of(pin, die)} at ({pin['x']:.3f}, {pin['y']:.3f})")
+
+
+def report_tracks(tracks, die):
+    # A copy mirrored across an axis counts that axis's tracks from the far edge.
+    width, height = die[2] - die[0], die[3] - die[1]
+    for layer, axis in PIN_LAYERS.items():
+        if (layer, axis) not in tracks:
+            sys.exit(f"integration_figures: no {axis} tracks of {layer}")
+        start, step, _ = tracks[(layer, axis)]
+        size = width if axis == "x" else height
+        mirrored = round((size - start) % step, 6) % step
+        same, flipped = ("N, FS", "FN, S") if axis == "x" else ("N, FN", "FS, S")
+        print(f"TRACKS {layer} {axis} pitch {step:.3f}: {same} offset {start:.3f}, {flipped} offset {mirrored:.3f}")
+
+
+def report_straps(straps):
+    for (net, layer), shapes in sorted(straps.items()):
+        vertical = all(abs(x0 - x1) < 1e-6 for _, x0, _, x1, _ in shapes)
+        centres = sorted({x0 if vertical else y0 for _, x0, y0, _, _ in shapes})
+        widths = sorted({width for width, *_ in shapes})
+        pitches = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+        span = (min(min(y0, y1) for _, _, y0, _, y1 in shapes), max(max(y0, y1) for _, _, y0, _, y1 in shapes)) if vertical \
+            else (min(min(x0, x1) for _, x0, _, x1, _ in shapes), max(max(x0, x1) for _, x0, _, x1, _ in shapes))
+        print(f"STRAPS {net} {layer} {'vertical' if vertical else 'horizontal'}: {len(centres)} of width "
+              + "/".join(f"{width:.3f}" for width in widths)
+              + f" at {'x' if vertical else 'y'} = {centres[0]:.3f} + k x " + "/".join(f"{pitch:.3f}" for pitch in pitches)
+              + f", from {span[0]:.3f} to {span[1]:.3f}")
+
+
+def report_bumps(path):
+    points = collections.defaultdict(list)
+    with open(path) as bump_file:
+        for line in bump_file:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            points[words[0]].append((float(words[2]), float(words[3])))
+    for net, net_points in sorted(points.items()):
+        # The feed points under one 16 um pad lie within a 16 um square.
+        pads = []
+        for x, y in sorted(net_points):
+            for pad in pads:
+                if abs(pad[0] - x) <= 16 and abs(pad[1] - y) <= 16:
+                    break
+            else:
+                pads.append((x, y))
+        print(f"BUMPS {net}: {len(pads)} pads, {len(net_points)} feed points")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path", help="the top's final DEF")
+    parser.add_argument("--bumps", help="the layout's file of feed points under each bump")
+    args = parser.parse_args()
+    die, tracks, pins, straps = read_def(args.def_path)
+    report_outline(die)
+    report_pins(pins, die)
+    report_tracks(tracks, die)
+    report_straps(straps)
+    if args.bumps:
+        report_bumps(args.bumps)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
