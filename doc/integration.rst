@@ -2,85 +2,148 @@
 Nias-PRC integration notes
 ============================
 
-Nias-PRC is the PUSCH repetition type B segmenter-combiner. The chip carries two
-copies. Each copy is one hard block, ``nias_prc``, built in two levels: a top
-level with the shared spine logic and six placed copies of one hardened
-partition, ``nias_engine``, each with six 256 x 64 SRAM macros. Its ports,
-formats and registers are given in the Nias-PRC interface document, and its
-inside, floorplan and clocking in the Nias-PRC specification. These notes give
-what the chip team needs to place and connect the block.
+Nias-PRC is the PUSCH repetition type B segmenter-combiner. The chip places two
+copies of the hard block ``nias_prc``. Each copy holds the spine logic that
+serves every engine and six placed copies of one hardened partition,
+``nias_engine``, each with six 256 x 64 SRAM macros. Ports, formats and
+registers are given in the Nias-PRC interface document, and the inside,
+floorplan and clocking in the Nias-PRC specification. These notes give what
+chip integration needs to place, connect, clock, reset, test and power the
+block.
 
-The partition ``nias_engine`` is signed off (run b4); the top is not (its open items
-are in the sign-off configuration's list). Figures marked as estimates rest on the
-first placements, on scaled areas or on the SRAM's stated power, and will be replaced
-by the figures of the signed-off top.
+Both levels are signed off with SIGNOFF PASS: ``nias_engine`` in run b4 (27
+checks, repeated with the current testbench as b5) and ``nias_prc`` in run t6 (29
+checks, with the partition's views and GDS of b4). Every figure below names the
+run or session that made it, and estimates are marked (est.). The tables carry
+the figures of these two layouts and are renewed with each new layout.
 
 Hand-off
 ========
 
-============================  ==========  ==============================================
-View                          Level       Content
-============================  ==========  ==============================================
-GDS                           top         the block with its placed partitions and
-                                          their macros merged in
-Abstract (LEF)                partition   outline, pins on the spine edge, M1 to M5
-                                          closed, M6 closed outside the reserve bands;
-                                          a pin's own wire is part of the pin
-Timing views (Liberty)        partition   SS, TT and FF, from the routed layout with
-                                          extracted parasitics
-Netlists (Verilog)            both        after the last ECO, with the scan chains
-                                          stitched, supplies as global nets
-Parasitics (SPEF)             both        extracted from the routed layout
-Constraints (SDC)             both        one file per mode, ``func`` and ``shift``
-Stage report                  both        cell counts, threshold-voltage shares and
-                                          withdrawn cells from synthesis to final
-                                          route
-============================  ==========  ==============================================
+``make handoff`` collects the views in build/handoff, with a manifest that lists
+every file with its role.
 
-Every view above comes from the frozen RTL: the partition's from run b4, the
-top's from run t6. ``make handoff`` collects them in build/handoff.
+=========================  ==========  ==================================================
+View                       Level       Content
+=========================  ==========  ==================================================
+GDS                        top         the block with its placed partitions and their
+                                       macros merged in
+``nias_prc`` abstract      top         outline, signal and supply pins and obstructions
+(LEF)                                  for placing and routing the chip
+Partition abstract (LEF)   partition   outline, pins on the spine edge, M1 to M5 closed,
+                                       M6 closed outside the reserve bands
+Timing views (Liberty)     partition   SS, TT and FF, from the routed layout with
+                                       extracted parasitics
+Netlists (Verilog)         both        after the last ECO, scan chains stitched,
+                                       supplies as global nets
+Parasitics (SPEF)          both        each corner, from the level's sign-off run
+Constraints (SDC)          both        one file per mode, ``func`` and ``shift``
+Stage report               both        cell counts, threshold-voltage shares and
+                                       withdrawn cells from synthesis to final route
+=========================  ==========  ==================================================
 
-Clocks and resets
-=================
+We time the block flat, with the top's netlist and parasitics and each
+partition copy's own. The partition's Liberty views stand in for it where the
+chip times the top alone, as sign-off does, and then leave out the paths inside
+the partition.
 
-=============  =====  =================================================================
-Port           Dir    Use at the boundary
-=============  =====  =================================================================
-``clk``        in     core clock, 1.0 ns, for the RE, descriptor and LLR ports and
-                      every engine. Enters on the north edge near the centre.
-``pclk``       in     APB clock, 10 ns, asynchronous to ``clk``, for the APB ports
-                      only
-``rst_n``      in     core reset, active low, asynchronous at the pin
-``presetn``    in     APB reset, active low, asynchronous at the pin
-=============  =====  =================================================================
+Outline and placement
+=====================
 
-Each port works on its own clock at the boundary. Every interface on ``clk`` is
-sampled and driven by flops on ``clk``, and APB by flops on ``pclk``. No port is
-on a divided clock.
+=========================  ==============================================  ======
+Item                       Value                                           Run
+=========================  ==============================================  ======
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t6
+Rows                       from 0.540 um inside the outline on every side  t6
+Partitions                 six of 179.280 x 120.960 um, two rows of        b4, t6
+                           three, the south row mirrored about x
+Spine                      12.000 um between the rows, y 127.008 to        t6
+                           139.008 um
+Placed cells               52,750 at the top, 47,508 in each partition     t6, b4
+                           (337,798 in all)
+=========================  ==============================================  ======
 
-Both resets may be asserted and released at any time, either alone. Each passes
-a two-flop synchronizer in its own domain, and the APB side also watches
-``rst_n`` through one on ``pclk``. A pulse that covers a full period of its
-clock is always seen. We ask for ``rst_n`` pulses of at least two ``pclk``
-periods (20 ns), so that the APB side sees every core reset, and a core register
-access during it or in the first cycle after it ends with ``pslverr``. After
-``rst_n`` falls, ``re_ready``, ``re_stream_ready``, ``desc_ready`` and
-``llr_valid`` are low by the eighth rising edge of ``clk``. After ``rst_n``
-rises, the descriptor and RE ports stay closed until the APB side has reloaded
-the configuration, 29 crossing transfers of a few ``pclk`` cycles each. The
-interface document gives the outcome of every access near a reset.
+The block was signed off as placed in N. S, FN and FS keep every layer's
+direction, and the bump map below is symmetric about the die centre, so they
+are allowed too. A turn by 90 degrees is not, because the pins on M4 to M7 and
+the M8 and M9 straps would cross the chip's preferred directions.
 
-The partition's clock insertion delay is about 170 ps at its first routed layout
-(estimate). The top balances its own sinks to it, so the block's insertion delay
-at ``clk`` is that of the top trunk plus this figure, and the timing views carry
-it.
+The signal pins sit on the block's own tracks. A copy must be placed so that
+its tracks fall on the chip's, which fixes the origin modulo each pitch. The
+table gives the first track of each pin layer from the placed copy's lower left
+corner. A mirrored copy counts the same tracks from the opposite edge.
+
+=====  ===========  =====  =========  =========  =========
+Layer  Pins         Pitch  N, FN      FS, S      Run
+                    (um)   offset     offset
+=====  ===========  =====  =========  =========  =========
+M4     west, east   0.048  y 0.012    y 0.000    t6
+M6     west, east   0.064  y 0.016    y 0.028    t6
+=====  ===========  =====  =========  =========  =========
+
+=====  ===========  =====  =========  =========  =========
+Layer  Pins         Pitch  N, FS      FN, S      Run
+                    (um)   offset     offset
+=====  ===========  =====  =========  =========  =========
+M5     north        0.048  x 0.012    x 0.036    t6
+M7     north        0.064  x 0.016    x 0.000    t6
+=====  ===========  =====  =========  =========  =========
+
+Halo and keep-outs
+==================
+
+* A placement halo of 0.540 um around the outline. The block's rows end that far
+  inside its edge, and the top keeps the same halo around each partition.
+* No chip routing over the block on any layer. M1 to M7 carry the block's
+  signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
+* Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
+  wide metal. The block's M9 straps come to 0.531 um of its north and south
+  edges and its M8 straps to 2.478 um of its west edge (run t6).
+* Over the block the chip places exactly the bumps of the map below, and no
+  others.
+
+Pins
+====
+
+Every signal pin is on the west, east or north edge (run t6, from the DEF's pin
+placements). Each port works on its own clock at the boundary, every input meets
+a flop after little logic and every output comes from a flop.
+
+========  ====  ===============  ===================  =========================================
+Edge      Pins  Layers           Pin centres along    Ports
+                                 the edge (um)
+========  ====  ===============  ===================  =========================================
+West      296   M4 169, M6 127   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+                                 144.080              ``re_tag``, ``re_stream_ready``
+East      146   M4 82, M6 64     y 128.848 to         ``llr_valid``, ``llr_ready``,
+                                 138.064              ``llr_data``, ``llr_tag``
+North     244   M5 137, M7 107   x 277.308 to         descriptor (66), APB with ``pclk`` and
+                                 295.932              ``presetn`` (83), ``clk``, ``rst_n``,
+                                                      ``scan_en``, ``scan_in`` and
+                                                      ``scan_out`` (95)
+South     0
+========  ====  ===============  ===================  =========================================
+
+=============  =====  ===========  ====
+Pin            Layer  x (um)       Run
+=============  =====  ===========  ====
+``clk``        M5     286.620      t6
+``pclk``       M7     285.904      t6
+``rst_n``      M5     292.092      t6
+``presetn``    M5     289.308      t6
+``scan_en``    M5     281.052      t6
+=============  =====  ===========  ====
+
+The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps).
 
 Port budgets
 ============
 
 The budgets are the specification's locked limits, given as the share of the
 period taken outside the block. Reverse signals take the budget of their
-interface.
+interface. The constraints refer the budgets of the ``clk`` ports to the clock
+at the block's port registers, so the chip's registers at the other end must be
+balanced to the insertion delay that the clock table gives for those registers.
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
@@ -101,13 +164,10 @@ Ports                                                     Dir   Clock        Bud
 Minimum input and output delays are 0. The clock uncertainty is 30 ps for setup
 and 8 ps for hold, with 5% on-chip variation on cells and wires. The reset pins
 feed only synchronizers. Their paths are bounded to one core period and have no
-hold check.
-
-Every input is captured in a flop after little logic, and every output comes
-from a flop, so the budgets hold whatever the neighbour does inside its share.
-We assume every input is driven by a drive-4 buffer (``BUFx4_ASAP7_75t_R``) and
-every output drives 4 fF (a few flop pins and their wire). A neighbour that
-drives more wire than that must buffer it on its own side.
+hold check. We assume every input is driven by a drive-4 buffer
+(``BUFx4_ASAP7_75t_R``) and every output drives 4 fF (a few flop pins and their
+wire). A neighbour that drives more wire than that must buffer it on its own
+side.
 
 Source obligations
 ==================
@@ -130,60 +190,204 @@ that breaks the second is legal but slow.
   sent, and starts again with new descriptors. Old REs sent after the reset are
   discarded and counted as orphans and mismatches.
 
-Floorplan, layers and pins
-==========================
+Layers
+======
 
-================  ================================================================
-Item              Value
-================  ================================================================
-Die, six engines  573.264 x 266.220 um (run t6)
-Partitions        two rows of three, the south row mirrored, spine between them
-Top routing       M1 to M7, over the partitions only in their reserved M6 bands and
-                  on M7
-Power layers      M8 and M9 straps over the whole die, supply pads on M9
-Partition         M1 to M6, 28 of every 84 M6 tracks left open for the top
-================  ================================================================
+========  ============================================  ==============================
+Layer     In the block                                  Left to the chip over it
+========  ============================================  ==============================
+M1, M2    standard-cell rails                           nothing
+M2 to M7  signal and clock wiring (M2 111 mm, M3 108,   nothing
+          M4 133, M5 77, M6 131 and M7 75 mm in run
+          t6), M7 supply straps, pins on M4 to M7
+M8        horizontal supply mesh                        nothing
+M9        vertical supply mesh, the block's supply      the chip's bump pads land on
+          pins                                          its straps
+Pad       not used                                      the chip's bumps
+========  ============================================  ==============================
 
-========  ====  ===============================================================
-Die edge  Pins  Ports
-========  ====  ===============================================================
-West      292   RE ingress, on M4 and M6, centred on the spine
-East      146   LLR output, on M4 and M6, centred on the spine
-North     244   descriptors, APB, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
-                and ``scan_out``, on M5 and M7 near the centre
-South     0
-========  ====  ===============================================================
-
-M8 and M9 carry the block's power grid over its whole area, so chip signals
-route around the block.
+Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
+tracks open for the top's buses (23 bands, none used, run b4). The top routes
+over the partitions only in those bands and on M7.
 
 Power grid and bumps
 ====================
 
-The block expects the chip's bumps over its area on a 40 um grid, VDD and VSS in
-a checkerboard, with 16 um pads. M8 and M9 are each a mesh of 1.5 um straps, VDD
-and VSS in turn on a 5 um pitch, so every pad covers three M9 straps of its net.
-The grid comes from the block's share of the static drop at its power density
-(0.35 W over 0.15 mm2, with each partition at the 55 mW of its own run).
+The block has one supply, VDD and VSS at 0.7 V typical (0.63 V at SS). It
+expects the chip's bumps directly over it. M8 and M9 are each a mesh of 1.5 um
+straps, VDD and VSS in turn, every net on a 5 um pitch, so every 16 um pad
+covers three straps of its net and feeds them along its whole height.
 
-The static drop limit of 3% per rail is shared: 2.0% at the top from the bumps
-to the partitions' supply pins and the spine's rails, and 1.0% inside each
-partition. The signed-off partition shows 0.47% (run b4). The top's figure is in
-the README, from its last whole sign-off run.
-The chip's own drop from the package to the bumps is outside these shares. The
-IR analysis takes 3 mW per SRAM macro.
+=====================  ===================================================  ====
+Item                   Value                                                Run
+=====================  ===================================================  ====
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t6
+                       VDD at x = 5.382 + 5k um (114), VSS at
+                       x = 7.882 + 5k um (113). They are the block's
+                       supply pins.
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t6
+                       (53), VSS at y = 4.360 + 5k um (53)
+M7 straps              0.544 um pairs over each partition column and in     t6
+                       the channels, landing on the partitions' M6 supply
+                       pins
+Bumps                  91 on a 40 um grid centred on the die centre         t6
+                       (286.632, 133.110 um), at x = 46.632 + 40i and
+                       y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
+                       where i + j is odd, so the centre bump is VDD
+                       (45 VDD, 46 VSS), 16 um pads
+Feed points in the IR  every 2 um along the three M9 straps of its net      t6
+analysis               under each pad (1,080 VDD and 1,104 VSS points)
+=====================  ===================================================  ====
+
+Static IR drop
+--------------
+
+The static drop limit is 3% per rail from the chip's supply to every cell. The
+specification shares it between the block's levels, because their drops add:
+1.0% inside a partition from its supply pins, and 2.0% at the top from the bumps
+to the partitions' pins and the spine's rails. The table gives what the block
+takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
+The chip's grid and package from the supply to the bumps must keep to the rest.
+
+=====  ==================  ==================  ==================  ==================
+Rail   Partition (b4)      Top (t6)            Block               Left to the chip
+=====  ==================  ==================  ==================  ==================
+VDD    0.382% (2.68 mV)    1.481% (10.37 mV)   1.864% (13.05 mV)   1.136% (7.95 mV)
+VSS    0.475% (3.32 mV)    1.569% (10.98 mV)   2.044% (14.31 mV)   0.956% (6.69 mV)
+=====  ==================  ==================  ==================  ==================
+
+The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um).
+
+Power
+=====
+
+Power comes from the activity of the testbench's sustained workload
+(test=workload, 17,121 ``clk`` cycles) on the final netlists with extracted
+parasitics. Sign-off measures it at TT. We read SS from the same activity files,
+layouts and parasitics in an OpenROAD session of our own
+(scripts/corner_power.tcl), which gives sign-off's TT figures again within
+0.2%. The SRAM macro has a TT model only, so its SS figure is the TT one (est.).
+Sign-off adds the specification's 3 mW for each SRAM macro to the macro's model,
+and the table shows that share apart.
+
+=======================================  ==============  ==============
+Item (mW)                                TT (sign-off)   SS (session)
+=======================================  ==============  ==============
+Partition cells, one copy                19.98           15.94
+Six SRAM macros, their model             17.00           17.00 (est.)
+Six SRAM macros, 3 mW each               18.00           18.00
+Partition, one copy                      54.98 (b4)      50.93
+Top's own cells                          16.01 (t6)      13.26
+Block, six partitions and the top        345.9 (t6)      318.9
+Chip, two blocks                         691.8           637.7
+=======================================  ==============  ==============
+
+Clocks
+======
+
+=============  ======  =============================================================
+Port           Period  Use
+=============  ======  =============================================================
+``clk``        1.0 ns  core clock for the RE, descriptor and LLR ports and every
+                       engine
+``pclk``       10 ns   APB clock, asynchronous to ``clk``, for the APB ports only
+=============  ======  =============================================================
+
+No port is on a divided clock. In shift mode both clocks run at 10 ns.
+
+``clk`` enters on the north edge near the centre, runs down to the spine and is
+distributed along it by a balanced trunk to each partition's clock pin and to
+the top's own registers. The top's registers are balanced to the partitions'
+registers, so a path between the spine and an engine sees little skew.
+``pclk`` has a small tree of its own in the APB unit.
+
+The insertion delays below run from the clock port to every register's clock
+pin, read flat (the top's netlist with each partition copy's own), with each
+corner's extracted parasitics and the constraints' 5% on-chip variation. The
+minimum is the earliest arrival, the maximum the latest and the mean that of
+the points midway between. They come from an OpenSTA session of our own
+(scripts/clock_insertion.tcl) on the layouts and parasitics of t6 and b4.
+
+=========  ========================  =====================  =====================  =====================
+Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
+                                     min / mean / max       min / mean / max       min / mean / max
+=========  ========================  =====================  =====================  =====================
+``clk``    top (8,490)               345.9 / 393.5 / 447.4  268.7 / 306.6 / 351.1  225.3 / 257.8 / 300.2
+``clk``    partitions (63,438)       322.6 / 368.3 / 421.2  252.8 / 285.0 / 329.6  212.9 / 239.2 / 279.5
+``clk``    partition clock pins (6)  195.5 / 216.6 / 235.5  157.2 / 172.1 / 186.7  136.2 / 147.5 / 159.8
+``pclk``   top (591)                 97.6 / 108.8 / 121.6   71.8 / 80.2 / 90.1     56.8 / 64.7 / 72.8
+=========  ========================  =====================  =====================  =====================
+
+The partitions' sinks include their 36 SRAM clock pins. The top's means agree
+with sign-off's clock arrival figures of each corner (run
+t6) to 0.1 ps. The partition's own tree adds 151.7 ps at SS, 112.9 ps at TT and
+91.7 ps at FF to the arrival at its clock pin, as the project's boundary check
+also finds at SS and FF, and the partition's timing views carry it as a clock
+tree path.
+
+Resets
+======
+
+===========  ==========  ===========  ============================================================
+Port         Active      Minimum low  Basis
+===========  ==========  ===========  ============================================================
+``rst_n``    low, async  20 ns        two ``pclk`` periods, which also cover eight ``clk`` cycles
+``presetn``  low, async  10 ns        one ``pclk`` period
+===========  ==========  ===========  ============================================================
+
+Each reset passes a two-flop synchronizer in its own domain, and the APB side
+also watches ``rst_n`` through one on ``pclk``. A pulse that covers a full period
+of its clock is always seen, and a shorter one is either a full reset or none.
+The minimum low times above are those under which the interface document gives
+every outcome near a reset. The APB side then sees every core reset, a core register access
+in the first ``pclk`` cycle after it ends with ``pslverr``, and the descriptor
+and RE ports are still closed in the first ``clk`` cycle after it. After a
+shorter core reset those ports may be open in that cycle, and a transfer then is
+lost.
+
+Either reset may be asserted and released at any time, alone or with the other.
+
+================  ===============================================================
+Reset alone       Effect
+================  ===============================================================
+Core reset        Clears the spine, every engine, the configuration mirror and
+(``rst_n``)       the counters, and drops descriptors, beats and code blocks in
+                  flight. ``re_ready``, ``re_stream_ready``, ``desc_ready`` and
+                  ``llr_valid`` are low by the eighth rising edge of ``clk``
+                  after ``rst_n`` falls. After it the core requests a reload of
+                  the configuration from the APB side (29 crossing transfers of
+                  a few ``pclk`` cycles each) and keeps the descriptor and RE
+                  ports closed until it is complete. The APB registers keep
+                  their values.
+APB reset         Returns the APB registers to their reset values and holds
+(``presetn``)     ``pready`` low. When it ends, the APB side resends every
+                  register with its reset value. The descriptor and RE ports are
+                  closed during the resend, the LLR port keeps running, and code
+                  blocks in flight finish with the values they took at
+                  acceptance.
+================  ===============================================================
+
+The interface document gives the outcome of every access near a reset.
 
 Scan
 ====
 
+Every flop is a scan flop except the first stage of each synchronizer, and each
+chain stays in one clock domain. The stitched netlists list the chain order.
+
 ================  ===================================================================
 Item              Value
 ================  ===================================================================
-Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]`` with six
-                  engines (NUM_ENGINES x 6 + 10)
-Chains            six per engine, bit 6e + k for chain k of engine e, then the top's
-                  ten: nine on ``clk`` and the last, bit 45, on ``pclk``
-Length            about 1,700 flops per engine chain and 900 per top chain (estimate)
+Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
+Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
+                  are the top's chains on ``clk``, bit 45 its chain on ``pclk``
+Lengths (b4, t6)  engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5),
+                  top chains 943 (bits 36 to 43), 944 (bit 44) and 587 (bit 45),
+                  72,477 scan flops in all
+Inversion         the kit's scan flops have only an inverted output, so a chain
+                  of odd length inverts its data (every chain except bits 6e + 5
+                  and 44)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -192,8 +396,50 @@ Clock gates       test enable tied to ``scan_en``, so every gated flop shifts
 SRAMs             chip enable held low while ``scan_en`` is high
 ================  ===================================================================
 
-Every flop is a scan flop except the first stage of each synchronizer. Each
-chain stays in one clock domain. The kit's scan flops have only an inverted
-output, so each flop of a chain shifts the complement of its predecessor's
-value, and the pattern generator must allow for it. The stitched netlists list
-the chain order.
+A test runs as follows:
+
+* Hold ``rst_n`` and ``presetn`` high and run both clocks at 10 ns.
+* Raise ``scan_en`` at least 10 ns before the next edge of either clock.
+* Shift 1,762 edges on both clocks (the longest chain). Every chain's data
+  come out on ``scan_out`` while the next pattern goes in.
+* Lower ``scan_en`` at least 10 ns before the capture edge. Capture is timed by
+  the ``func`` mode.
+
+The project's scan check shifts a pattern through all 46 chains of the stitched
+netlists with these rules and sees each come out after exactly its chain's
+length.
+
+Sources of the figures
+======================
+
+The layout figures (outline, pins, tracks, straps and bumps) are printed by
+scripts/integration_figures.py from the top's final DEF and the layout's bump
+file. The sign-off figures (status, cells, IR drop, TT power, clock arrival)
+are in each level's sign-off report. The clock table and the SS power come from
+scripts/clock_insertion.tcl and scripts/corner_power.tcl on the sign-off runs'
+netlists, parasitics and activity, and the scan figures from the chain lists of
+each layout and the project's scan check.
+
+Known weaknesses
+================
+
+* The APB slave does not read ``penable`` (run t6). It takes the access phase
+  from ``psel`` and its own completion. Back-to-back transfers with ``psel``
+  held high pass, but a master that raises ``penable`` late is not tested.
+* Each sign-off DRC draw reads a fifth of the 10 um windows. The two draws on
+  each level's signed-off layout read 451 of the top's 1,566 windows (28.8% of
+  the die, 94.5% of the spine, 41% to 93% of each partition's pin edge) and 78
+  of the partition's 234 (33.3%, 61.6% of its pin edge). The rest of the
+  layout has not been read by a DRC deck. Among the unread windows are some of
+  the partition pins where the top's router reports 42 M5 spacing markers that
+  only DRC on the merged GDS can judge.
+* The IR shares of the specification add up to the whole 3%. The chip's grid
+  and package keep to the rest only as long as the measured figures above hold.
+* Power is measured at TT and SS only, and the SRAM has no SS model. The
+  highest power is likely at FF, which is not measured.
+* A descriptor or beat offered in the first cycles after a core reset shorter
+  than eight ``clk`` cycles may be accepted and then lost.
+* The start beat of a descriptor accepted in cycle c may be accepted from c+8
+  on, with no cycle to spare.
+* The engine chains are 1,761 and 1,762 flops long, because the chain count is
+  fixed by the partition's ports. A load takes about 17.6 us at 10 ns.
