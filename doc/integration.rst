@@ -141,9 +141,10 @@ Port budgets
 
 The budgets are the specification's locked limits, given as the share of the
 period taken outside the block. Reverse signals take the budget of their
-interface. The constraints refer the budgets of the ``clk`` ports to the clock
-at the block's port registers, so the chip's registers at the other end must be
-balanced to the insertion delay that the clock table gives for those registers.
+interface. The constraints refer the budgets of the ``clk`` ports to the mean
+clock arrival at the block's registers (the top's mean in the clock table), so
+the chip's registers at the other end must be balanced to that insertion
+delay.
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
