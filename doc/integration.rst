@@ -431,9 +431,11 @@ Known weaknesses
   each level's signed-off layout read 451 of the top's 1,566 windows (28.8% of
   the die, 94.5% of the spine, 41% to 93% of each partition's pin edge) and 78
   of the partition's 234 (33.3%, 61.6% of its pin edge). The rest of the
-  layout has not been read by a DRC deck. Among the unread windows are some of
-  the partition pins where the top's router reports 42 M5 spacing markers that
-  only DRC on the merged GDS can judge.
+  layout has not been read by a DRC deck. The top's router reports 42 M5
+  spacing markers where its wires enter partition pins, which only DRC on the
+  merged GDS can judge. The draws read the windows of 31 of them and found no
+  rule broken there beyond a stock block's, and 11 lie in windows not read
+  yet.
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * Power is measured at TT and SS only, and the SRAM has no SS model. The
