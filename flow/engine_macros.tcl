@@ -15,10 +15,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 if {[llength $estimate_banks] != 2 || [llength $llr_banks] != 4} {
-  puts "Warning: [llength $estimate_banks] estimate banks and [llength $llr_banks] LLR banks by name; pairs are taken in name order"
-  set ordered [concat $estimate_banks $llr_banks]
-  set estimate_banks [lrange $ordered 0 1]
-  set llr_banks [lrange $ordered 2 end]
+  error "[llength $estimate_banks] macros match $estimate_bank_pattern and [llength $llr_banks] do not; the row needs 2 estimate and 4 LLR banks"
 }
 
 # The kit macro has its pins on its west edge: R0 faces west, MY east.
