@@ -44,7 +44,7 @@ define top_content_sum
 endef
 
 .PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-image top-cts top-route \
-  top-global top-final top-gds top-final-image top-eco top-signoff top-sources-check top-signoff-timing \
+  top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing \
   top-eco-signoff-timing FORCE
 FORCE:
 
@@ -195,8 +195,8 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.odb flow/top_merge_gds.py
 top-eco: $(TOP_ECO_DIR)/6_final.gds
 
 # SIGN-OFF
-# A copy of the configuration that names a folder's layout, the bumps as
-# supply sources and the partition views in use.
+# A copy of the configuration that names a folder's layout and the
+# partition views in use.
 # $(call top_signoff_config,LAYOUT_DIR)
 define top_signoff_config
 	sed -e 's#^def = .*#def = "$(1)/6_final.def"#' -e 's#^gds = "build/prc/6_final.gds"#gds = "$(1)/6_final.gds"#' \
@@ -207,18 +207,26 @@ define top_signoff_config
 	mv $(1)/nias_prc.toml.new $(1)/nias_prc.toml
 endef
 
-$(TOP_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
+$(TOP_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/power_sources.toml FORCE
 	$(call top_signoff_config,$(TOP_DIR))
-$(TOP_ECO_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/2_floorplan.odb FORCE
+$(TOP_ECO_DIR)/nias_prc.toml: signoff/nias_prc.toml $(TOP_DIR)/power_sources.toml FORCE
 	$(call top_signoff_config,$(TOP_ECO_DIR))
-# The committed configuration names the ECO stage's layout, which is the final one,
-# and holds a copy of the grid's feed points, which must match this build's.
-top-sources-check: $(TOP_DIR)/2_floorplan.odb
-	@grep '^sources\.' signoff/nias_prc.toml | diff -q - $(TOP_DIR)/bumps.toml > /dev/null || \
-	  { echo "signoff/nias_prc.toml's [power] sources differ from $(TOP_DIR)/bumps.toml: copy its two lines"; exit 1; }
-	@echo "power sources of the configuration match $(TOP_DIR)/bumps.toml"
-top-signoff: $(TOP_ECO_DIR)/6_final.gds top-sources-check
-	signoff run signoff/nias_prc.toml --out build/signoff/nias_prc -j $(THREADS)
+
+# POWER SOURCES
+# The grid script writes the feed points with the floorplan; this table of
+# them is the one copy that the configuration reads.
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_floorplan.odb
+	{ echo "[power]"; cat $(TOP_DIR)/bumps.toml; } > $@.new
+	test "$$(grep -c '^sources\.' $@.new)" -eq 2
+	mv $@.new $@
+
+# The closing run passes SIGNOFF_RECORD=--record, which renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
+top-signoff: $(TOP_ECO_DIR)/6_final.gds $(TOP_DIR)/power_sources.toml
+	@mkdir -p build/signoff
+	signoff run signoff/nias_prc.toml --out build/signoff/nias_prc -j $(THREADS) $(SIGNOFF_RECORD) \
+	  | tee build/signoff/nias_prc.log
+	tail -1 build/signoff/nias_prc.log | grep -q '^SIGNOFF PASS'
 top-signoff-timing: $(TOP_DIR)/nias_prc.toml $(TOP_DIR)/6_final.odb
 	signoff run $< --only slack,electrical --out build/signoff/prc_timing -j $(THREADS)
 top-eco-signoff-timing: $(TOP_ECO_DIR)/nias_prc.toml $(TOP_ECO_DIR)/6_final.odb

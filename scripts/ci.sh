@@ -35,7 +35,10 @@ step libraries make libs
 
 # SIGN-OFF ON THE SOURCES
 # The bench and its mutants take the longest, so they run beside the flow.
-signoff run signoff/nias_prc.toml --only lock,design,bench,mutants -j 6 --out "$out/prc_sources" \
+# The top's feed points come with its floorplan, which CI doesn't build;
+# none of the top's checks here reads them, so an empty file stands in.
+no_feed_points=(-D power_sources=/dev/null)
+signoff run signoff/nias_prc.toml "${no_feed_points[@]}" --only lock,design,bench,mutants -j 6 --out "$out/prc_sources" \
   > "$out/signoff_prc_sources.log" 2>&1 &
 sources_pid=$!
 step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,design --out "$out/engine_sources"
@@ -50,7 +53,7 @@ step engine_equivalence make engine-equiv
 # EARLY SIGN-OFF OF BOTH LEVELS
 step signoff_engine_early signoff run signoff/nias_engine.toml --early build/engine/3_place.def --out "$out/engine_early"
 step prc_synth make prc-synth
-step signoff_prc_early signoff run signoff/nias_prc.toml --early build/prc/synth/nias_prc.v --out "$out/prc_early"
+step signoff_prc_early signoff run signoff/nias_prc.toml "${no_feed_points[@]}" --early build/prc/synth/nias_prc.v --out "$out/prc_early"
 
 step signoff_prc_sources wait "$sources_pid"
 cat "$out/signoff_prc_sources.log"
