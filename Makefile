@@ -35,13 +35,18 @@ include flow/backend.mk
 include flow/checks.mk
 
 # FULL BUILD AND SIGN-OFF
-# The partition is signed off first, since the top's levels check reads its run.
+# The partition is signed off first, since the top's levels check reads its
+# run. Every step runs even after a failure; the target fails unless each
+# level gives SIGNOFF PASS and the own checks pass on these two runs. Each
+# run renews its rows of runs/signoff.csv.
 signoff:
-	$(MAKE) engine-backend
-	-$(MAKE) engine-signoff
-	$(MAKE) top-eco
-	-$(MAKE) top-signoff
-	$(MAKE) checks
+	@failed=""; \
+	for step in engine-backend engine-signoff top-eco top-signoff checks; do \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record \
+	    ENGINE_SIGNOFF_DIR=build/signoff/nias_engine TOP_SIGNOFF_DIR=build/signoff/nias_prc || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "both levels SIGNOFF PASS, own checks pass"
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

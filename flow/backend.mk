@@ -88,7 +88,13 @@ engine-views: $(VIEWS)/nias_engine.lef $(VIEWS)/nias_engine_SS.lib $(VIEWS)/nias
 engine-backend: engine-gds engine-final-image engine-views
 
 # SIGN-OFF
+# The run goes to sign-off's own folder for the level, where the top's
+# levels check and the own checks read it.
+SIGNOFF_RECORD ?=
 engine-signoff: $(ENGINE)/6_final.gds
-	signoff run signoff/nias_engine.toml --out build/signoff/engine_full -j $(THREADS)
+	@mkdir -p build/signoff
+	signoff run signoff/nias_engine.toml --out build/signoff/nias_engine -j $(THREADS) $(SIGNOFF_RECORD) \
+	  | tee build/signoff/nias_engine.log
+	tail -1 build/signoff/nias_engine.log | grep -q '^SIGNOFF PASS'
 engine-signoff-timing: $(ENGINE)/6_final.odb
 	signoff run signoff/nias_engine.toml --only slack,electrical --out build/signoff/engine_timing -j $(THREADS)

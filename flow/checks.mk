@@ -23,11 +23,9 @@ ENGINE_CHECK_NETLIST ?= build/engine/$(ENGINE_CHECK_STAGE).v
 TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/top/eco/6_final.v) build/top/$(TOP_CHECK_STAGE).v)
 ENGINE_CHAINS ?= build/engine/scan_chains.txt
 TOP_CHAINS ?= build/top/scan_chains.txt
-# Sign-off's own folder of each level, or the one that the back end's
-# make target names
-signoff_dir = $(or $(patsubst %/report.json,%,$(firstword $(wildcard $(addsuffix /report.json,$(1))))),$(firstword $(1)))
-ENGINE_SIGNOFF_DIR ?= $(call signoff_dir,build/signoff/nias_engine build/signoff/engine_full)
-TOP_SIGNOFF_DIR ?= $(call signoff_dir,build/signoff/nias_prc build/signoff/top_full)
+# Each level's whole run in sign-off's own folder, where make signoff puts it
+ENGINE_SIGNOFF_DIR ?= build/signoff/nias_engine
+TOP_SIGNOFF_DIR ?= build/signoff/nias_prc
 
 checks:
 	@failed=""; \
