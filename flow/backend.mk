@@ -47,8 +47,20 @@ $(ENGINE)/final.sum: $(ENGINE)/5_3_eco.odb $(BACKEND_COMMON) flow/engine_finish.
 	$(content_sum)
 $(ENGINE)/6_final.odb: $(ENGINE)/final.sum
 	$(call layout,flow/engine_finish.tcl,$(ENGINE)/6_final.log,$(BACKEND_ENV) ROUTED=$(ENGINE)/5_3_eco.odb)
-	$(call backend_report,route,$(ENGINE)/6_final.def)
 engine-final: $(ENGINE)/6_final.odb
+
+# STAGE REPORTS AFTER THE TREE
+# Routing with its repair, the ECO's repair and hold fixing, and the final
+# layout with fill. The routed databases are written out as netlists first.
+$(ENGINE)/stage_detailed_route.txt: $(ENGINE)/5_route.odb scripts/stage_netlist.tcl
+	$(call layout,scripts/stage_netlist.tcl,$(ENGINE)/5_route_netlist.log,DATABASE=$< NETLIST=$(ENGINE)/5_route.v)
+	$(call backend_report,detailed_route,$(ENGINE)/5_route.v)
+$(ENGINE)/stage_eco.txt: $(ENGINE)/5_3_eco.odb scripts/stage_netlist.tcl
+	$(call layout,scripts/stage_netlist.tcl,$(ENGINE)/5_3_eco_netlist.log,DATABASE=$< NETLIST=$(ENGINE)/5_3_eco.v)
+	$(call backend_report,eco,$(ENGINE)/5_3_eco.v)
+$(ENGINE)/stage_final.txt: $(ENGINE)/6_final.odb
+	$(call backend_report,final,$(ENGINE)/6_final.def)
+ENGINE_STAGE_REPORTS := $(ENGINE)/stage_detailed_route.txt $(ENGINE)/stage_eco.txt $(ENGINE)/stage_final.txt
 
 $(ENGINE)/gds.sum: $(ENGINE)/6_final.odb flow/merge_gds.py FORCE
 	$(content_sum)
@@ -85,7 +97,7 @@ $(VIEWS)/nias_engine_FF.lib: $(VIEWS)/views.sum
 	$(call layout,flow/engine_views.tcl,$(VIEWS)/views_FF.log,OUT=$(ENGINE) VIEW_SDC=$(VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=FF)
 engine-views: $(VIEWS)/nias_engine.lef $(VIEWS)/nias_engine_SS.lib $(VIEWS)/nias_engine_TT.lib $(VIEWS)/nias_engine_FF.lib
 
-engine-backend: engine-gds engine-final-image engine-views
+engine-backend: engine-gds engine-final-image engine-views $(ENGINE_STAGE_REPORTS)
 
 # SIGN-OFF
 # The run goes to sign-off's own folder for the level, where the top's

@@ -194,6 +194,16 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.odb flow/top_merge_gds.py
 	$(call top_merge,$(TOP_ECO_DIR)/6_final.def,$@)
 top-eco: $(TOP_ECO_DIR)/6_final.gds
 
+# STAGE REPORTS OF ROUTING AND ECO
+# Routing with its repair from the routed database written out as a
+# netlist, and the ECO's repair and hold fixing from its final netlist.
+$(TOP_DIR)/stage_detailed_route.txt: $(TOP_DIR)/5_route.odb scripts/stage_netlist.tcl
+	$(call layout,scripts/stage_netlist.tcl,$(TOP_DIR)/5_route_netlist.log,DATABASE=$< NETLIST=$(TOP_DIR)/5_route.v)
+	$(PYTHON) scripts/stage_report.py --stage detailed_route --withdrawn $(TOP_WITHDRAWN) $(TOP_DIR)/5_route.v > $@
+$(TOP_ECO_DIR)/stage_eco.txt: $(TOP_ECO_DIR)/6_final.odb
+	$(PYTHON) scripts/stage_report.py --stage eco --withdrawn $(TOP_WITHDRAWN) $(TOP_ECO_DIR)/6_final.v > $@
+top-eco: $(TOP_DIR)/stage_detailed_route.txt $(TOP_ECO_DIR)/stage_eco.txt
+
 # SIGN-OFF
 # A copy of the configuration that names a folder's layout and the
 # partition views in use.
