@@ -18,6 +18,7 @@ help:
 	@echo "make top           top level through placement"
 	@echo "make signoff      every level from the sources to GDS, sign-off of each level and the own checks"
 	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
+	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, IR shares"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 
@@ -40,6 +41,9 @@ include flow/checks.mk
 # level gives SIGNOFF PASS and the own checks pass on these two runs. Each
 # run renews its rows of runs/signoff.csv.
 signoff:
+	@mkdir -p build/signoff
+	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no | grep -q . && echo "with local changes"; } \
+	  | paste -sd' ' > build/signoff/closing_commit.txt
 	@failed=""; \
 	for step in engine-backend engine-signoff top-eco top-signoff checks; do \
 	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record \
@@ -49,21 +53,8 @@ signoff:
 	echo "both levels SIGNOFF PASS, own checks pass"
 
 # HAND-OFF VIEWS
-HANDOFF := build/handoff
-handoff: engine-backend top-eco
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/nias_prc $(HANDOFF)/nias_engine $(HANDOFF)/sdc
-	cp $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_DIR)/6_final.v $(HANDOFF)/nias_prc/
-	cp $(ENGINE)/6_final.gds $(ENGINE)/6_final.v $(HANDOFF)/nias_engine/
-	@# Parasitics of each corner from the level's sign-off run, which reads the
-	@# final layout (the top's after its ECO); else the flow's own extraction.
-	for level in nias_prc:$(TOP_DIR) nias_engine:$(ENGINE); do \
-	  name=$${level%%:*}; folder=build/signoff/$$name/parasitics; \
-	  if ls $$folder/*.spef > /dev/null 2>&1; then \
-	    for spef in $$folder/*.spef; do cp $$spef $(HANDOFF)/$$name/$${name}_$$(basename $$spef); done; \
-	  else cp $${level#*:}/6_final.spef $(HANDOFF)/$$name/; fi; \
-	done
-	cp $(ENGINE)/views/nias_engine.lef $(ENGINE)/views/nias_engine_*.lib $(HANDOFF)/nias_engine/
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cat $(ENGINE)/stage_*.txt $(TOP_DIR)/stage_*.txt > $(HANDOFF)/stage_report.txt
-	ls -R $(HANDOFF)
+# Made from the layouts that the last make signoff built and judged; see
+# flow/handoff.mk. handoff-fails shows each readback failing on a damaged view.
+.PHONY: handoff-fails
+handoff handoff-fails:
+	$(MAKE) --no-print-directory -f flow/handoff.mk $@

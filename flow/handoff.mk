@@ -1,0 +1,194 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := handoff
+PYTHON ?= python3
+include tools/tools.mk
+include tools/checks.mk
+
+# The hand-off packs the layouts that sign-off judged and makes the views
+# from them. It includes no rule of the flow, so it never rebuilds a layout;
+# every copied layout file is checked against the checksums of its run.
+HANDOFF := build/handoff
+WORK := build/handoff_work
+LIBS_DIR := build/libs
+TOP_LAYOUT := build/top/eco
+ENGINE_LAYOUT := build/engine
+TOP_RUN := build/signoff/nias_prc
+ENGINE_RUN := build/signoff/nias_engine
+ENGINE_VIEWS := build/engine/views
+CORNERS := SS TT FF
+MODES := func shift
+TOLERANCE := OPTIMISTIC_PS=2 PESSIMISTIC_PS=30
+
+PRC := $(HANDOFF)/nias_prc
+ENGINE := $(HANDOFF)/nias_engine
+SDC := $(HANDOFF)/sdc
+
+.PHONY: handoff handoff-readback handoff-fails FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+# LAYOUT FILES
+# Sign-off's parasitics of each corner and nothing else: a missing file
+# stops the hand-off.
+$(PRC)/nias_prc.gds: $(TOP_LAYOUT)/6_final.gds
+$(PRC)/nias_prc.v: $(TOP_LAYOUT)/6_final.v
+$(PRC)/nias_prc_scan_chains.txt: build/top/scan_chains.txt
+$(PRC)/nias_prc_feed_points.txt: build/top/bumps.txt
+$(ENGINE)/nias_engine.gds: $(ENGINE_LAYOUT)/6_final.gds
+$(ENGINE)/nias_engine.v: $(ENGINE_LAYOUT)/6_final.v
+$(ENGINE)/nias_engine_scan_chains.txt: $(ENGINE_LAYOUT)/scan_chains.txt
+$(ENGINE)/nias_engine.lef: $(ENGINE_VIEWS)/nias_engine.lef
+$(foreach corner,$(CORNERS),$(eval $(PRC)/nias_prc_$(corner).spef: $(TOP_RUN)/parasitics/$(corner).spef))
+$(foreach corner,$(CORNERS),$(eval $(ENGINE)/nias_engine_$(corner).spef: $(ENGINE_RUN)/parasitics/$(corner).spef))
+$(foreach corner,$(CORNERS),$(eval $(ENGINE)/nias_engine_$(corner).lib: $(ENGINE_VIEWS)/nias_engine_$(corner).lib))
+
+COPIED := $(PRC)/nias_prc.gds $(PRC)/nias_prc.v $(PRC)/nias_prc_scan_chains.txt $(PRC)/nias_prc_feed_points.txt \
+  $(ENGINE)/nias_engine.gds $(ENGINE)/nias_engine.v $(ENGINE)/nias_engine_scan_chains.txt $(ENGINE)/nias_engine.lef \
+  $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).spef $(ENGINE)/nias_engine_$(corner).spef $(ENGINE)/nias_engine_$(corner).lib)
+$(COPIED):
+	@test -s $< || { echo "$<: missing, so $(notdir $@) can't be handed off"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# TOP TIMING MODELS AND ABSTRACT
+# A session for each corner, from the functional constraints without the
+# ports' driving cell; the slow one also writes the abstract.
+TOP_VIEW_SDC := $(WORK)/nias_prc/sdc/nias_prc_func.sdc
+$(TOP_VIEW_SDC): constraints/nias_prc_func.sdc constraints/nias_prc.sdc
+	mkdir -p $(dir $@)
+	sed '/^\s*set_driving_cell/d' constraints/nias_prc_func.sdc > $@
+	sed '/^\s*set_driving_cell/d' constraints/nias_prc.sdc > $(dir $@)nias_prc.sdc
+	! grep -q set_driving_cell $(dir $@)*.sdc
+
+top_session_env = LIBS_DIR=$(LIBS_DIR) PARTITION_LEF=$(ENGINE_VIEWS)/nias_engine.lef \
+  PARTITION_LIB_$(1)=$(ENGINE_VIEWS)/nias_engine_$(1).lib CORNERS=$(1) ROUTED=$(TOP_LAYOUT)/6_final.odb \
+  SPEF=$(TOP_RUN)/parasitics/$(1).spef
+
+# $(call top_views,CORNER,EXTRA_ENVIRONMENT)
+define top_views
+	$(call layout,flow/top_views.tcl,$(WORK)/nias_prc/views_$(1).log,\
+	  OUT=$(WORK)/nias_prc VIEW_SDC=$(TOP_VIEW_SDC) $(call top_session_env,$(1)) $(2))
+	cp $(WORK)/nias_prc/nias_prc_$(1).lib $(WORK)/nias_prc/nias_prc_budgets_$(1).sdc $(PRC)/
+endef
+
+$(PRC)/nias_prc_SS.lib $(PRC)/nias_prc.lef &: $(TOP_VIEW_SDC) $(TOP_LAYOUT)/6_final.odb $(TOP_RUN)/parasitics/SS.spef \
+  flow/top_views.tcl
+	@mkdir -p $(PRC)
+	$(call top_views,SS,ABSTRACT=1)
+	cp $(WORK)/nias_prc/nias_prc.lef $(PRC)/
+$(PRC)/nias_prc_TT.lib: $(TOP_VIEW_SDC) $(TOP_LAYOUT)/6_final.odb $(TOP_RUN)/parasitics/TT.spef flow/top_views.tcl
+	@mkdir -p $(PRC)
+	$(call top_views,TT)
+$(PRC)/nias_prc_FF.lib: $(TOP_VIEW_SDC) $(TOP_LAYOUT)/6_final.odb $(TOP_RUN)/parasitics/FF.spef flow/top_views.tcl
+	@mkdir -p $(PRC)
+	$(call top_views,FF)
+
+# CONSTRAINTS
+# Each mode and level written from a session on the routed layout at the
+# slow corner, with every budget resolved to its reference register, then
+# read back on the same layout, where it must give the same worst slacks.
+engine_session_env = LIBS_DIR=$(LIBS_DIR) CORNERS=SS ROUTED=$(ENGINE_LAYOUT)/6_final.odb \
+  SPEF=$(ENGINE_RUN)/parasitics/SS.spef
+
+# $(call mode_sdc,LEVEL,NAME,MODE,SESSION_ENVIRONMENT)
+define mode_sdc
+$(SDC)/$(2)_$(3).sdc: constraints/$(2)_$(3).sdc $(wildcard constraints/$(2)*.sdc) flow/mode_sdc.tcl
+	@mkdir -p $(SDC) $(WORK)/sdc
+	$$(call layout,flow/mode_sdc.tcl,$(WORK)/sdc/$(2)_$(3).log,LEVEL=$(1) MODE_SDC=$$< \
+	  RESULT=$(WORK)/sdc/$(2)_$(3).timed.txt OUT_SDC=$(WORK)/sdc/$(2)_$(3).sdc $(4))
+	$$(call layout,flow/mode_sdc.tcl,$(WORK)/sdc/$(2)_$(3).readback.log,LEVEL=$(1) MODE_SDC=$(WORK)/sdc/$(2)_$(3).sdc \
+	  RESULT=$(WORK)/sdc/$(2)_$(3).readback.txt $(4))
+	@! grep -nE '^\s*source|/opt/' $(WORK)/sdc/$(2)_$(3).sdc
+	@echo "$(2) $(3): constraints $$$$(cat $(WORK)/sdc/$(2)_$(3).timed.txt), written and read back $$$$(cat $(WORK)/sdc/$(2)_$(3).readback.txt)"
+	cmp -s $(WORK)/sdc/$(2)_$(3).timed.txt $(WORK)/sdc/$(2)_$(3).readback.txt
+	cp $(WORK)/sdc/$(2)_$(3).sdc $$@
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,top,nias_prc,$(mode),$(call top_session_env,SS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,engine,nias_engine,$(mode),$(engine_session_env))))
+
+# STAGE REPORT
+# Every stage of both levels, from synthesis to the final layout; a missing
+# report stops the hand-off.
+STAGE_REPORTS := build/engine/stage_synthesis.txt build/engine/stage_floorplan.txt build/engine/stage_placement.txt \
+  build/engine/stage_cts.txt build/engine/stage_detailed_route.txt build/engine/stage_eco.txt build/engine/stage_final.txt \
+  build/prc/stage_synthesis.txt build/top/stage_floorplan.txt build/top/stage_placement.txt build/top/stage_cts.txt \
+  build/top/stage_detailed_route.txt build/top/stage_final.txt build/top/eco/stage_eco.txt
+$(HANDOFF)/stage_report.txt: $(STAGE_REPORTS)
+	@mkdir -p $(HANDOFF)
+	for report in $^; do echo "# $$report"; cat $$report; echo; done > $@
+	! grep -q '^STAGE FAIL' $@
+	@echo "stage report: $$(grep -c '^STAGE PASS' $@) stages pass"
+
+VIEWS := $(COPIED) $(PRC)/nias_prc.lef $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).lib) \
+  $(foreach level,nias_prc nias_engine,$(foreach mode,$(MODES),$(SDC)/$(level)_$(mode).sdc)) $(HANDOFF)/stage_report.txt
+
+# READBACK
+# The top's timing model of each corner in a netlist of its own, timed
+# against the budgets rewritten for it, and compared port by port with the
+# routed netlist's slacks; the abstract loaded over the routed database.
+READBACK := $(WORK)/readback
+$(READBACK)/nias_prc_wrapper.v: $(PRC)/nias_prc.v scripts/model_wrapper.py
+	@mkdir -p $(READBACK)
+	$(PYTHON) scripts/model_wrapper.py --netlist $< --module nias_prc --top nias_prc_wrapper --out $@
+
+# $(call model_readback,MODEL_LIB,BUDGETS,REFERENCE,RESULT)
+model_readback = $(call timing_session,scripts/model_readback.tcl,$(basename $(4)).log,\
+  MODEL_LIB=$(1) BUDGETS=$(2) REFERENCE=$(3) RESULT=$(4) WRAPPER=$(READBACK)/nias_prc_wrapper.v \
+  WRAPPER_TOP=nias_prc_wrapper $(TOLERANCE))
+
+# $(call abstract_readback,ABSTRACT,RESULT)
+abstract_readback = $(call timing_session,scripts/abstract_readback.tcl,$(basename $(2)).log,\
+  ROUTED=$(TOP_LAYOUT)/6_final.odb ABSTRACT=$(1) MASTER=nias_prc SUPPLY_PIN_LAYER=M9 RESULT=$(2))
+
+handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).lib)
+	@rm -f $(READBACK)/*.txt
+	@for corner in $(CORNERS); do \
+	  $(call model_readback,$(PRC)/nias_prc_$$corner.lib,$(PRC)/nias_prc_budgets_$$corner.sdc,$(WORK)/nias_prc/port_slack_$$corner.txt,$(READBACK)/model_$$corner.txt) \
+	    || echo "FAIL model $$corner: the session stopped, see $(READBACK)/model_$$corner.log" >> $(READBACK)/model_$$corner.txt; \
+	  tail -1 $(READBACK)/model_$$corner.txt; \
+	done
+	@$(call abstract_readback,$(PRC)/nias_prc.lef,$(READBACK)/abstract.txt) \
+	  || echo "FAIL abstract: the session stopped, see $(READBACK)/abstract.log" >> $(READBACK)/abstract.txt
+	@grep '^FAIL' $(READBACK)/abstract.txt | head -20; tail -1 $(READBACK)/abstract.txt
+	@cat $(READBACK)/model_*.txt $(READBACK)/abstract.txt > $(READBACK)/summary.txt
+	@! grep -q '^FAIL' $(READBACK)/summary.txt && [ "$$(grep -c '^PASS' $(READBACK)/summary.txt)" -eq 4 ] \
+	  && echo "HANDOFF READBACK PASS" || { echo "HANDOFF READBACK FAIL"; exit 1; }
+
+# Each comparison must fail once on a damaged view: the fast model read as
+# the slow one, and an abstract with one pin moved 1 um east and no M5
+# obstruction.
+handoff-fails: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(PRC)/nias_prc_FF.lib
+	@mkdir -p $(READBACK)/bad
+	@rm -f $(READBACK)/bad/*.txt
+	@$(call model_readback,$(PRC)/nias_prc_FF.lib,$(PRC)/nias_prc_budgets_SS.sdc,$(WORK)/nias_prc/port_slack_SS.txt,$(READBACK)/bad/model.txt) || true
+	@tail -1 $(READBACK)/bad/model.txt
+	@grep -q '^FAIL model nias_prc_FF.lib' $(READBACK)/bad/model.txt \
+	  || { echo "the model readback passed the fast model in place of the slow one"; exit 1; }
+	awk '/^  PIN llr_ready$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$2 += 1; $$4 += 1; moved = 1 } \
+	  /^  END llr_ready$$/ { pin = 0 } /^  OBS/ { obstructions = 1 } /^  END$$/ { obstructions = 0 } \
+	  obstructions && /LAYER/ { skip = ($$2 == "M5") } !(obstructions && skip) { print }' \
+	  $(PRC)/nias_prc.lef > $(READBACK)/bad/nias_prc.lef
+	@$(call abstract_readback,$(READBACK)/bad/nias_prc.lef,$(READBACK)/bad/abstract.txt) || true
+	@grep '^FAIL' $(READBACK)/bad/abstract.txt
+	@grep -q '^FAIL abstract pin llr_ready' $(READBACK)/bad/abstract.txt \
+	  && grep -q '^FAIL abstract .* on M5 lie outside' $(READBACK)/bad/abstract.txt \
+	  || { echo "the abstract readback missed the moved pin or the missing obstruction"; exit 1; }
+	@echo "both readbacks failed on their damaged views, as they must"
+
+# MANIFEST
+# Each view with its checksum, the commit that made it, the sign-off run
+# that judged its layout, and its corner or mode. A layout file that
+# differs from the one its run judged stops the hand-off here.
+$(HANDOFF)/manifest.txt: $(VIEWS) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --out $@ --root $(HANDOFF) \
+	  --run nias_prc=$(TOP_RUN) --run nias_engine=$(ENGINE_RUN) \
+	  --judged nias_prc/nias_prc.gds=nias_prc:$(TOP_LAYOUT)/6_final.gds \
+	  --judged nias_prc/nias_prc.v=nias_prc:$(TOP_LAYOUT)/6_final.def \
+	  --judged nias_engine/nias_engine.gds=nias_engine:$(ENGINE_LAYOUT)/6_final.gds \
+	  --judged nias_engine/nias_engine.v=nias_engine:$(ENGINE_LAYOUT)/6_final.def \
+	  --judged nias_engine/nias_engine.lef=nias_prc:$(ENGINE_VIEWS)/nias_engine.lef \
+	  $(foreach corner,$(CORNERS),--judged nias_engine/nias_engine_$(corner).lib=nias_prc:$(ENGINE_VIEWS)/nias_engine_$(corner).lib) \
+	  --layout nias_prc=$(TOP_LAYOUT)/6_final.def --layout nias_engine=$(ENGINE_LAYOUT)/6_final.def
+
+handoff: $(VIEWS) handoff-readback $(HANDOFF)/manifest.txt
+	@echo "hand-off views in $(HANDOFF), listed with their checksums in $(HANDOFF)/manifest.txt"

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] top_corners.tcl]
+set out $::env(OUT)
+set corner [lindex $corners 0]
+file mkdir $out
+
+read_db $::env(ROUTED)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING MODEL
+# One corner in this session, from constraints without the ports' driving
+# cell, as for the partition's views.
+write_timing_model -library_name nias_prc_$corner -cell_name nias_prc $out/nias_prc_$corner.lib
+
+# PORT SLACKS
+# Worst setup and hold slack at each port, on the routed netlist with
+# sign-off's parasitics; the model's readback must come to the same.
+set channel [open $out/port_slack_$corner.txt w]
+puts $channel "# port direction setup_ps hold_ps ($corner, netlist and extracted parasitics)"
+foreach port [get_ports *] {
+  puts $channel [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $channel
+
+# BUDGETS FOR THE MODEL
+# The port budgets count from the clock pin of a register near the mean
+# arrival. The model has no such pin, so each budget is rewritten against
+# the clock port with that pin's arrival at this corner: added to an input
+# delay (late for setup, early for hold) and taken from an output delay
+# (early for setup, late for hold). The model's arcs hold the clock tree,
+# and a propagated clock at its pin adds no latency of its own.
+write_sdc -no_timestamp $out/budgets_$corner.resolved.sdc
+set source [open $out/budgets_$corner.resolved.sdc]
+set target [open $out/nias_prc_budgets_$corner.sdc w]
+set rewritten 0
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+      -> direction value before pin after]} {
+    set setup [string match "* -max *" " $before $after "]
+    set late [expr {$direction eq "input" ? $setup : !$setup}]
+    set arrival [get_property [get_pins $pin] [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    puts $target [format "set_%s_delay %.4f %s %s" $direction [expr {$value + $sign * $arrival}] $before $after]
+    incr rewritten
+  } else {
+    puts $target $line
+  }
+}
+close $source
+close $target
+puts "budgets for the model: $rewritten port delays rewritten against the clock ports"
+
+if {![info exists ::env(ABSTRACT)]} {
+  exit
+}
+
+# ABSTRACT
+# Pins, obstructions over every layer that the layout uses, and the supply
+# straps on the top layer as the VDD and VSS pins that the chip's bumps
+# land on. The writer also closes that layer over the whole die, which would
+# bar the chip from its own supply pins, so that layer's obstruction goes.
+set supply_pin_layer M9
+write_abstract_lef $out/nias_prc.full.lef
+set channel [open $out/nias_prc.full.lef]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $out/nias_prc.lef w]
+set in_obstructions 0
+set skipping 0
+set removed 0
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && [lindex $words 0] eq "END"} {
+    set in_obstructions 0
+    set skipping 0
+  } elseif {$in_obstructions && [lindex $words 0] eq "LAYER"} {
+    set skipping [expr {[lindex $words 1] eq $supply_pin_layer}]
+  }
+  if {$skipping} {
+    incr removed
+    continue
+  }
+  puts $channel $line
+}
+close $channel
+file delete $out/nias_prc.full.lef
+if {$removed == 0} {
+  error "the abstract has no $supply_pin_layer obstruction to open"
+}
+puts "abstract: $supply_pin_layer obstruction opened ([expr {$removed - 1}] shapes)"
