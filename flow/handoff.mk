@@ -138,7 +138,7 @@ model_readback = $(call timing_session,scripts/model_readback.tcl,$(basename $(4
 
 # $(call abstract_readback,ABSTRACT,RESULT)
 abstract_readback = $(call timing_session,scripts/abstract_readback.tcl,$(basename $(2)).log,\
-  ROUTED=$(TOP_LAYOUT)/6_final.odb ABSTRACT=$(1) MASTER=nias_prc SUPPLY_PIN_LAYER=M9 RESULT=$(2))
+  ROUTED=$(TOP_LAYOUT)/6_final.odb ABSTRACT=$(1) MASTER=nias_prc SUPPLY_PIN_LAYERS="M8 M9" RESULT=$(2))
 
 handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).lib)
 	@rm -f $(READBACK)/*.txt

@@ -61,10 +61,31 @@ if {![info exists ::env(ABSTRACT)]} {
 
 # ABSTRACT
 # Pins, obstructions over every layer that the layout uses, and the supply
-# straps on the top layer as the VDD and VSS pins that the chip's bumps
-# land on. The writer also closes that layer over the whole die, which would
-# bar the chip from its own supply pins, so that layer's obstruction goes.
-set supply_pin_layer M9
+# straps on M8 and M9 as the VDD and VSS pins that the chip's grid and
+# bumps land on. The straps join the supply pins in this session alone, and
+# the writer's obstructions on those two layers go, since the layers carry
+# supply and nothing else.
+set supply_pin_layers {M8 M9}
+set strap_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+      incr strap_pins
+    }
+  }
+}
+puts "abstract: $strap_pins M8 straps added to the supply pins"
+
 write_abstract_lef $out/nias_prc.full.lef
 set channel [open $out/nias_prc.full.lef]
 set lines [split [read $channel] "\n"]
@@ -81,7 +102,7 @@ foreach line $lines {
     set in_obstructions 0
     set skipping 0
   } elseif {$in_obstructions && [lindex $words 0] eq "LAYER"} {
-    set skipping [expr {[lindex $words 1] eq $supply_pin_layer}]
+    set skipping [expr {[lindex $words 1] in $supply_pin_layers}]
   }
   if {$skipping} {
     incr removed
@@ -92,6 +113,6 @@ foreach line $lines {
 close $channel
 file delete $out/nias_prc.full.lef
 if {$removed == 0} {
-  error "the abstract has no $supply_pin_layer obstruction to open"
+  error "the abstract has no obstruction on $supply_pin_layers to open"
 }
-puts "abstract: $supply_pin_layer obstruction opened ([expr {$removed - 1}] shapes)"
+puts "abstract: obstructions on $supply_pin_layers opened"

@@ -33,8 +33,11 @@ if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
 
 # PINS
 # Every port of the routed database with the same direction, use and
-# shapes, and no other pin.
+# shapes, and no other pin. A supply pin also holds each strap of its net on
+# the supply pin layers, where the chip's grid lands.
+set supply_layers $::env(SUPPLY_PIN_LAYERS)
 set database_pins {}
+set straps 0
 foreach bterm [$block getBTerms] {
   set shapes {}
   foreach bpin [$bterm getBPins] {
@@ -42,7 +45,22 @@ foreach bterm [$block getBTerms] {
       lappend shapes [box_key $box [[$box getTechLayer] getName] $dx $dy]
     }
   }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach swire [[$bterm getNet] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $supply_layers} {
+          continue
+        }
+        lappend shapes [box_key $box [[$box getTechLayer] getName] $dx $dy]
+        incr straps
+      }
+    }
+    set shapes [lsort -unique $shapes]
+  }
   dict set database_pins [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] [lsort $shapes]]
+}
+if {$straps == 0} {
+  fail "no supply strap on $supply_layers in the layout"
 }
 set abstract_pins {}
 set pin_boxes {}
@@ -54,6 +72,9 @@ foreach mterm [$master getMTerms] {
       lappend shapes $key
       lappend pin_boxes $key
     }
+  }
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    set shapes [lsort -unique $shapes]
   }
   dict set abstract_pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [lsort $shapes]]
 }
@@ -77,31 +98,6 @@ dict for {name entry} $abstract_pins {
   if {![dict exists $database_pins $name]} {
     fail "pin $name: not in the layout"
   }
-}
-
-# SUPPLY STRAPS
-# Each strap of a supply net on the pin layer is a shape of that net's pin.
-set supply_layer $::env(SUPPLY_PIN_LAYER)
-set straps 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  set pin_shapes [lindex [dict get $abstract_pins [$net getName]] 2]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_layer} {
-        continue
-      }
-      incr straps
-      if {[lsearch -exact $pin_shapes [box_key $box $supply_layer $dx $dy]] < 0} {
-        fail "[$net getName] strap [box_key $box $supply_layer $dx $dy] is no pin shape"
-      }
-    }
-  }
-}
-if {$straps == 0} {
-  fail "no supply strap on $supply_layer in the layout"
 }
 
 # OBSTRUCTIONS
@@ -223,6 +219,6 @@ dict for {layer count} $uncovered {
 }
 
 set verdict [expr {$failed == 0 ? "PASS" : "FAIL"}]
-puts $result "$verdict abstract [file tail $::env(ABSTRACT)]: $compared_pins pins, $straps supply straps on $supply_layer,\
+puts $result "$verdict abstract [file tail $::env(ABSTRACT)]: $compared_pins pins, $straps supply straps on $supply_layers,\
   $shapes routed and block shapes under $obstruction_count obstructions on [llength [dict keys $obstruction_layers]] layers"
 close $result
