@@ -188,7 +188,8 @@ $(HANDOFF)/manifest.txt: $(VIEWS) scripts/handoff_manifest.py FORCE
 	  --judged nias_engine/nias_engine.v=nias_engine:$(ENGINE_LAYOUT)/6_final.def \
 	  --judged nias_engine/nias_engine.lef=nias_prc:$(ENGINE_VIEWS)/nias_engine.lef \
 	  $(foreach corner,$(CORNERS),--judged nias_engine/nias_engine_$(corner).lib=nias_prc:$(ENGINE_VIEWS)/nias_engine_$(corner).lib) \
-	  --layout nias_prc=$(TOP_LAYOUT)/6_final.def --layout nias_engine=$(ENGINE_LAYOUT)/6_final.def
+	  --layout nias_prc=$(TOP_LAYOUT)/6_final.def --layout nias_engine=$(ENGINE_LAYOUT)/6_final.def \
+	  $(addprefix --copied ,$(patsubst $(HANDOFF)/%,%,$(COPIED)))
 
 handoff: $(VIEWS) handoff-readback $(HANDOFF)/manifest.txt
 	@echo "hand-off views in $(HANDOFF), listed with their checksums in $(HANDOFF)/manifest.txt"

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="LEVEL=sign-off run folder")
     parser.add_argument("--judged", action="append", default=[], help="VIEW=LEVEL:layout file that the run judged")
     parser.add_argument("--layout", action="append", default=[], help="LEVEL=layout DEF that the views come from")
+    parser.add_argument("--copied", action="append", default=[], help="VIEW copied from the build")
     parser.add_argument("--layout-commit", default="build/signoff/closing_commit.txt")
     args = parser.parse_args()
 
@@ -109,15 +110,19 @@ def main():
             corner = CORNER.search(name)
             mode = MODE.search(name)
             condition = corner.group(1) if corner else mode.group(1) if mode else "-"
+            run = runs.get(level, {}).get("folder", "both runs")
+            if kind == "parasitics":
+                made = f"extraction of run {run}"
+            elif view in args.copied or view in sources:
+                made = f"build of commit {layout_commit}"
+            else:
+                made = f"hand-off at commit {this_commit}"
             if view in sources:
                 run_level, source, matches = sources[view]
-                run = runs.get(run_level, {}).get("folder", "none")
-                made = f"layout commit {layout_commit}"
-                judged_by = f"{run} ({'judged this file' if matches else 'NOT the file it judged'}: {source})"
+                judged_run = runs.get(run_level, {}).get("folder", "none")
+                judged_by = f"{judged_run} ({'judged this file' if matches else 'NOT the file it judged'}: {source})"
             else:
-                made = f"hand-off commit {this_commit}"
-                run = runs.get(level, {}).get("folder", "both runs")
-                judged_by = f"{run} (views of its layout)" if level in runs else "both runs"
+                judged_by = f"{run} (from the layout it judged)" if level in runs else "both runs"
             rows.append((view, level, kind, condition, digest(path), made, judged_by))
 
     with open(args.out, "w") as writer:
