@@ -124,9 +124,22 @@ VIEWS := $(COPIED) $(PRC)/nias_prc.lef $(foreach corner,$(CORNERS),$(PRC)/nias_p
 
 # READBACK
 # The top's timing model of each corner in a netlist of its own, timed
-# against the budgets rewritten for it, and compared port by port with the
-# routed netlist's slacks; the abstract loaded over the routed database.
+# against the budgets rewritten for it, and compared port by port with flat
+# timing of both levels' netlists and parasitics under the same budgets; the
+# abstract loaded over the routed database.
 READBACK := $(WORK)/readback
+
+# $(call flat_ports,CORNER)
+define flat_ports
+$(WORK)/nias_prc/flat_port_slack_$(1).txt: $(PRC)/nias_prc_$(1).lib $(PRC)/nias_prc.v $(ENGINE)/nias_engine.v \
+  $(PRC)/nias_prc_$(1).spef $(ENGINE)/nias_engine_$(1).spef scripts/flat_port_slack.tcl
+	$$(call timing_session,scripts/flat_port_slack.tcl,$(WORK)/nias_prc/flat_$(1).log,CORNER=$(1) LIBS_DIR=$(LIBS_DIR) \
+	  TOP=nias_prc PARTITION=nias_engine TOP_NETLIST=$(PRC)/nias_prc.v PARTITION_NETLIST=$(ENGINE)/nias_engine.v \
+	  TOP_SPEF=$(PRC)/nias_prc_$(1).spef PARTITION_SPEF=$(ENGINE)/nias_engine_$(1).spef \
+	  SDC=$(WORK)/nias_prc/budgets_$(1).resolved.sdc RESULT=$$@)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call flat_ports,$(corner))))
+FLAT_PORTS := $(foreach corner,$(CORNERS),$(WORK)/nias_prc/flat_port_slack_$(corner).txt)
 $(READBACK)/nias_prc_wrapper.v: $(PRC)/nias_prc.v scripts/model_wrapper.py
 	@mkdir -p $(READBACK)
 	$(PYTHON) scripts/model_wrapper.py --netlist $< --module nias_prc --top nias_prc_wrapper --out $@
@@ -140,10 +153,10 @@ model_readback = $(call timing_session,scripts/model_readback.tcl,$(basename $(4
 abstract_readback = $(call timing_session,scripts/abstract_readback.tcl,$(basename $(2)).log,\
   ROUTED=$(TOP_LAYOUT)/6_final.odb ABSTRACT=$(1) MASTER=nias_prc SUPPLY_PIN_LAYERS="M8 M9" RESULT=$(2))
 
-handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).lib)
+handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(FLAT_PORTS)
 	@rm -f $(READBACK)/*.txt
 	@for corner in $(CORNERS); do \
-	  $(call model_readback,$(PRC)/nias_prc_$$corner.lib,$(PRC)/nias_prc_budgets_$$corner.sdc,$(WORK)/nias_prc/port_slack_$$corner.txt,$(READBACK)/model_$$corner.txt) \
+	  $(call model_readback,$(PRC)/nias_prc_$$corner.lib,$(PRC)/nias_prc_budgets_$$corner.sdc,$(WORK)/nias_prc/flat_port_slack_$$corner.txt,$(READBACK)/model_$$corner.txt) \
 	    || echo "FAIL model $$corner: the session stopped, see $(READBACK)/model_$$corner.log" >> $(READBACK)/model_$$corner.txt; \
 	  tail -1 $(READBACK)/model_$$corner.txt; \
 	done
@@ -157,10 +170,10 @@ handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(foreach c
 # Each comparison must fail once on a damaged view: the fast model read as
 # the slow one, and an abstract with one pin moved 1 um east and no M5
 # obstruction.
-handoff-fails: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(PRC)/nias_prc_FF.lib
+handoff-fails: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(PRC)/nias_prc_FF.lib $(WORK)/nias_prc/flat_port_slack_SS.txt
 	@mkdir -p $(READBACK)/bad
 	@rm -f $(READBACK)/bad/*.txt
-	@$(call model_readback,$(PRC)/nias_prc_FF.lib,$(PRC)/nias_prc_budgets_SS.sdc,$(WORK)/nias_prc/port_slack_SS.txt,$(READBACK)/bad/model.txt) || true
+	@$(call model_readback,$(PRC)/nias_prc_FF.lib,$(PRC)/nias_prc_budgets_SS.sdc,$(WORK)/nias_prc/flat_port_slack_SS.txt,$(READBACK)/bad/model.txt) || true
 	@tail -1 $(READBACK)/bad/model.txt
 	@grep -q '^FAIL model nias_prc_FF.lib' $(READBACK)/bad/model.txt \
 	  || { echo "the model readback passed the fast model in place of the slow one"; exit 1; }

@@ -16,17 +16,6 @@ report_worst_slack -min
 # cell, as for the partition's views.
 write_timing_model -library_name nias_prc_$corner -cell_name nias_prc $out/nias_prc_$corner.lib
 
-# PORT SLACKS
-# Worst setup and hold slack at each port, on the routed netlist with
-# sign-off's parasitics; the model's readback must come to the same.
-set channel [open $out/port_slack_$corner.txt w]
-puts $channel "# port direction setup_ps hold_ps ($corner, netlist and extracted parasitics)"
-foreach port [get_ports *] {
-  puts $channel [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
-    [get_property $port slack_max] [get_property $port slack_min]]
-}
-close $channel
-
 # BUDGETS FOR THE MODEL
 # The port budgets count from the clock pin of a register near the mean
 # arrival. The model has no such pin, so each budget is rewritten against

@@ -10,7 +10,7 @@ link_design $::env(WRAPPER_TOP)
 read_sdc $::env(BUDGETS)
 
 # PORTS LEFT OUT
-# A clock port's slack in the netlist is that of the registers behind it,
+# A clock port's slack in flat timing is that of the registers behind it,
 # which a model doesn't hold. A port bounded by a maximum delay that ignores
 # clock latency (the asynchronous resets) is timed against a latency that
 # the model's arcs already contain.
@@ -28,7 +28,7 @@ foreach line [split $budgets "\n"] {
   }
 }
 
-# PORT SLACKS AGAINST THE NETLIST'S
+# PORT SLACKS AGAINST FLAT TIMING
 # Beyond the limits, a model that is optimistic fails at once; one that is
 # pessimistic fails past the credit for the clock path that a launching
 # register shares with the budget's reference register, which a model
@@ -46,12 +46,12 @@ foreach line [split [read $reference] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  lassign $line name direction netlist_setup netlist_hold
+  lassign $line name direction flat_setup flat_hold
   if {[dict exists $left_out $name]} {
     puts $result "NOTE model port $name left out: [dict get $left_out $name]"
     continue
   }
-  if {[unconstrained $netlist_setup] && [unconstrained $netlist_hold]} {
+  if {[unconstrained $flat_setup] && [unconstrained $flat_hold]} {
     continue
   }
   set port [get_ports -quiet $name]
@@ -60,25 +60,25 @@ foreach line [split [read $reference] "\n"] {
     incr failed
     continue
   }
-  foreach check {setup hold} property {slack_max slack_min} netlist [list $netlist_setup $netlist_hold] {
+  foreach check {setup hold} property {slack_max slack_min} flat [list $flat_setup $flat_hold] {
     set model [get_property $port $property]
-    set netlist_open [unconstrained $netlist]
+    set flat_open [unconstrained $flat]
     set model_open [unconstrained $model]
-    if {$netlist_open && $model_open} {
+    if {$flat_open && $model_open} {
       continue
     }
     incr compared
-    if {$netlist_open != $model_open} {
-      puts $result "FAIL model $check $name: netlist $netlist, model $model"
+    if {$flat_open != $model_open} {
+      puts $result "FAIL model $check $name: flat $flat, model $model"
       incr failed
       continue
     }
-    set difference [expr {$model - $netlist}]
+    set difference [expr {$model - $flat}]
     if {abs($difference) > abs($worst)} {
       set worst $difference
     }
     if {$difference > $optimistic_limit || $difference < -$pessimistic_limit} {
-      puts $result [format "FAIL model %s %s: netlist %.1f ps, model %.1f ps" $check $name $netlist $model]
+      puts $result [format "FAIL model %s %s: flat %.1f ps, model %.1f ps" $check $name $flat $model]
       incr failed
     }
   }
