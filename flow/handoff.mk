@@ -17,7 +17,6 @@ ENGINE_RUN := build/signoff/nias_engine
 ENGINE_VIEWS := build/engine/views
 CORNERS := SS TT FF
 MODES := func shift
-TOLERANCE := OPTIMISTIC_PS=2 PESSIMISTIC_PS=30
 
 PRC := $(HANDOFF)/nias_prc
 ENGINE := $(HANDOFF)/nias_engine
@@ -144,10 +143,13 @@ $(READBACK)/nias_prc_wrapper.v: $(PRC)/nias_prc.v scripts/model_wrapper.py
 	@mkdir -p $(READBACK)
 	$(PYTHON) scripts/model_wrapper.py --netlist $< --module nias_prc --top nias_prc_wrapper --out $@
 
-# $(call model_readback,MODEL_LIB,BUDGETS,REFERENCE,RESULT)
+# A model may be 2 ps optimistic at most, and pessimistic by no more than
+# the clock credit that flat timing gives and the model can't.
+# $(call model_readback,MODEL_LIB,CORNER,REFERENCE,RESULT)
 model_readback = $(call timing_session,scripts/model_readback.tcl,$(basename $(4)).log,\
-  MODEL_LIB=$(1) BUDGETS=$(2) REFERENCE=$(3) RESULT=$(4) WRAPPER=$(READBACK)/nias_prc_wrapper.v \
-  WRAPPER_TOP=nias_prc_wrapper $(TOLERANCE))
+  MODEL_LIB=$(1) BUDGETS=$(PRC)/nias_prc_budgets_$(2).sdc REFERENCE=$(3) RESULT=$(4) \
+  WRAPPER=$(READBACK)/nias_prc_wrapper.v WRAPPER_TOP=nias_prc_wrapper \
+  OPTIMISTIC_PS=2 PESSIMISTIC_PS=$$(cat $(WORK)/nias_prc/budgets_$(2).spread))
 
 # $(call abstract_readback,ABSTRACT,RESULT)
 abstract_readback = $(call timing_session,scripts/abstract_readback.tcl,$(basename $(2)).log,\
@@ -156,7 +158,7 @@ abstract_readback = $(call timing_session,scripts/abstract_readback.tcl,$(basena
 handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(FLAT_PORTS)
 	@rm -f $(READBACK)/*.txt
 	@for corner in $(CORNERS); do \
-	  $(call model_readback,$(PRC)/nias_prc_$$corner.lib,$(PRC)/nias_prc_budgets_$$corner.sdc,$(WORK)/nias_prc/flat_port_slack_$$corner.txt,$(READBACK)/model_$$corner.txt) \
+	  $(call model_readback,$(PRC)/nias_prc_$$corner.lib,$$corner,$(WORK)/nias_prc/flat_port_slack_$$corner.txt,$(READBACK)/model_$$corner.txt) \
 	    || echo "FAIL model $$corner: the session stopped, see $(READBACK)/model_$$corner.log" >> $(READBACK)/model_$$corner.txt; \
 	  tail -1 $(READBACK)/model_$$corner.txt; \
 	done
@@ -173,7 +175,7 @@ handoff-readback: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(FLAT_PORT
 handoff-fails: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(PRC)/nias_prc_FF.lib $(WORK)/nias_prc/flat_port_slack_SS.txt
 	@mkdir -p $(READBACK)/bad
 	@rm -f $(READBACK)/bad/*.txt
-	@$(call model_readback,$(PRC)/nias_prc_FF.lib,$(PRC)/nias_prc_budgets_SS.sdc,$(WORK)/nias_prc/flat_port_slack_SS.txt,$(READBACK)/bad/model.txt) || true
+	@$(call model_readback,$(PRC)/nias_prc_FF.lib,SS,$(WORK)/nias_prc/flat_port_slack_SS.txt,$(READBACK)/bad/model.txt) || true
 	@tail -1 $(READBACK)/bad/model.txt
 	@grep -q '^FAIL model nias_prc_FF.lib' $(READBACK)/bad/model.txt \
 	  || { echo "the model readback passed the fast model in place of the slow one"; exit 1; }

@@ -27,12 +27,14 @@ write_sdc -no_timestamp $out/budgets_$corner.resolved.sdc
 set source [open $out/budgets_$corner.resolved.sdc]
 set target [open $out/nias_prc_budgets_$corner.sdc w]
 set rewritten 0
+set spread 0.0
 foreach line [split [read $source] "\n"] {
   if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
       -> direction value before pin after]} {
     set setup [string match "* -max *" " $before $after "]
     set late [expr {$direction eq "input" ? $setup : !$setup}]
     set arrival [get_property [get_pins $pin] [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+    set spread [expr {max($spread, [get_property [get_pins $pin] arrival_max_rise] - [get_property [get_pins $pin] arrival_min_rise])}]
     set sign [expr {$direction eq "input" ? 1 : -1}]
     puts $target [format "set_%s_delay %.4f %s %s" $direction [expr {$value + $sign * $arrival}] $before $after]
     incr rewritten
@@ -43,6 +45,13 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 puts "budgets for the model: $rewritten port delays rewritten against the clock ports"
+
+# The flat timing credits a port path with the clock path that its register
+# shares with the reference register, which the model can't; the credit is
+# at most the reference register's spread between late and early arrival.
+set channel [open $out/budgets_$corner.spread w]
+puts $channel [format %.1f $spread]
+close $channel
 
 if {![info exists ::env(ABSTRACT)]} {
   exit

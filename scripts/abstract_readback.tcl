@@ -12,7 +12,7 @@ proc fail {message} {
   incr failed
 }
 
-# $(box) as {layer x1 y1 x2 y2}, moved by an offset
+# a box as {layer x1 y1 x2 y2}, moved by an offset
 proc box_key {box layer dx dy} {
   list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
 }
