@@ -45,7 +45,7 @@ endef
 
 .PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-image top-cts top-route \
   top-global top-final top-gds top-final-image top-eco top-signoff top-sources-check top-signoff-timing \
-  top-eco-signoff-timing FORCE
+  top-eco-signoff-timing top-buffer-classes FORCE
 FORCE:
 
 # EARLY ABSTRACT
@@ -193,6 +193,12 @@ $(TOP_ECO_DIR)/6_final.odb: $(TOP_ECO_DIR)/eco.sum
 $(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.odb flow/top_merge_gds.py
 	$(call top_merge,$(TOP_ECO_DIR)/6_final.def,$@)
 top-eco: $(TOP_ECO_DIR)/6_final.gds
+
+# REPAIR CELLS BY CLASS
+# Counts the ECO layout's cells by the step that placed them, and sorts its
+# hold and slew buffers by the ends they serve.
+top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
+	$(call layout,scripts/buffer_classes.tcl,$(TOP_DIR)/buffer_classes.txt,DB=$<)
 
 # SIGN-OFF
 # A copy of the configuration that names a folder's layout, the bumps as
