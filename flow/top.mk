@@ -124,7 +124,7 @@ TOP_BACKEND_COMMON := flow/top_settings.tcl flow/top_corners.tcl constraints/nia
   $(call top_local,$(TOP_PARTITION_VIEWS))
 
 # CLOCK TREE
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl flow/top_scan_order.tcl FORCE
 	$(call top_content_sum,$(call top_outside,$(TOP_PARTITION_VIEWS)))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/4_cts.log,$(TOP_BACKEND_ENV))

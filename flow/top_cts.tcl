@@ -25,6 +25,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -no_inverters -max_skew 25 -max_slew 50
 global_connect
 detailed_placement
+source [file join [file dirname [info script]] top_scan_order.tcl]
 
 # TIMING REPAIR
 # Port budgets follow the tree once it is built, so the constraints are
