@@ -19,3 +19,12 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 # the rule at every clock edge.
 set shift_period 10000
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] $shift_period
+
+# The scan ports carry data only in shift mode: with scan enable low the
+# first flop of every chain ignores its scan input, which the equivalence
+# proof with scan enable at 0 and the scan ports removed shows. Sign-off
+# times them in shift mode alone, so the flow bounds them by one shift
+# period rather than buying setup on them at the core period. The shift
+# mode's half-period port budgets are the tighter check and stay sign-off's.
+set_max_delay -from [get_ports {scan_in[*]}] $shift_period
+set_max_delay -to [get_ports {scan_out[*]}] $shift_period
