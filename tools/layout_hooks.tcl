@@ -11,3 +11,11 @@ proc routed_timing_repair {args} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Repair buffers nets for the design rules and for timing alone. The layout
+# tool also sharpens the edges of every net into or over a hardened block
+# against its switching neighbours, which no constraint and no sign-off
+# check asks for; at the top that took over 8,000 buffers on global routes.
+proc repair_for_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
