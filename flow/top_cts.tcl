@@ -4,6 +4,7 @@ set out $::env(OUT)
 read_db $out/3_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+repair_for_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
