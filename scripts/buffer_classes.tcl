@@ -165,6 +165,18 @@ proc bus_name {end} {
   return $name
 }
 
+# A chain counts by its partition pin, else its port, else a register.
+proc chain_bus {ends} {
+  foreach kind {partition port register} {
+    foreach end $ends {
+      if {[lindex $end 0] eq $kind} {
+        return [bus_name $end]
+      }
+    }
+  }
+  return logic
+}
+
 # HOLD BUFFERS
 # Every hold buffer counts once, in the class of the worst end it reaches:
 # scan shift paths first, then partition interfaces, ports, clock domain
@@ -174,6 +186,8 @@ array set hold_pair {}
 array set hold_port {}
 set hold_total 0
 set slew_total 0
+set setup_total 0
+array set setup_bus {}
 array set slew_bus {}
 array set slew_class {}
 foreach inst [$block getInsts] {
@@ -217,22 +231,18 @@ foreach inst [$block getInsts] {
     }
     set pair "[lindex $source 0] -> [lsort -unique [lmap sink $sinks {lindex $sink 0}]]"
     incr hold_pair($class,$pair)
+  } elseif {[string match rebuffer* $name] && [is_buffer $inst]} {
+    incr setup_total
+    set source [chain_source $inst]
+    set ends [concat [list $source] [chain_sinks $inst]]
+    set bus [chain_bus $ends]
+    incr setup_bus($bus)
   } elseif {[string match load_slew* $name]} {
     incr slew_total
     set source [chain_source $inst]
     set sinks [chain_sinks $inst]
     set ends [concat [list $source] $sinks]
-    set bus ""
-    foreach kind {partition port register} {
-      foreach end $ends {
-        if {$bus eq "" && [lindex $end 0] eq $kind} {
-          set bus [bus_name $end]
-        }
-      }
-    }
-    if {$bus eq ""} {
-      set bus "logic"
-    }
+    set bus [chain_bus $ends]
     incr slew_bus($bus)
     set kinds [lsort -unique [lmap end $ends {lindex $end 0}]]
     set class [expr {"partition" in $kinds ? "partition" : ("port" in $kinds ? "port" : "top")}]
@@ -282,6 +292,10 @@ foreach key [lsort [array names hold_pair]] {
 }
 puts "hold buffers on port paths by port"
 foreach pair [lsort -integer -decreasing -index 1 [lmap port [array names hold_port] {list $port $hold_port($port)}]] {
+  puts [format "  %-50s %6d" {*}$pair]
+}
+puts "setup buffers $setup_total"
+foreach pair [lrange [lsort -integer -decreasing -index 1 [lmap bus [array names setup_bus] {list $bus $setup_bus($bus)}]] 0 19] {
   puts [format "  %-50s %6d" {*}$pair]
 }
 puts "slew buffers $slew_total"
