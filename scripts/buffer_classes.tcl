@@ -260,7 +260,7 @@ set origins {
 array set origin_count {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+  if {![string match CORE* [$master getType]] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
     continue
   }
   set origin synthesis
