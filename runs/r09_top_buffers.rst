@@ -136,10 +136,12 @@ Open
 ----
 
 - About 3,000 of the hold buffers placed on global routes end at
-  ``u_desc_queue.g_stream[*].g_slot[*].value``, D and SI. These registers hang behind
-  their slot's clock gate on a subtree with 55 ps stages and arrive about 70 ps
-  after the descriptor intake registers that feed them at FF. Balancing the gated
-  branches in the tree is the fix that was not tried.
+  ``u_desc_queue.g_stream[*].g_slot[*].value``, D and SI. The 259 registers of one
+  slot lie spread over the channels from x = 177 to 440 um and y = 0.5 to 232 um,
+  behind one clock gate, so the gated subtree has stages of 45 to 60 ps of wire and
+  arrives about 70 ps after the descriptor intake registers that feed it at FF (46 ps
+  on the tree stage's estimates). Keeping each slot's registers together, or a copy
+  of the gate for each region, is the fix that was not tried.
 - Port hold buffers (658) pay for the zero hold budget of ``re_data`` and
   ``llr_data`` against port registers clocked later or earlier than the mean.
 - The repeater plan for the spine buses and the M6 bands over the partitions were
@@ -149,5 +151,6 @@ Open
   (none on partition pins in t7). The clock tree report's hold skew of -225 ps
   between a partition's clock pin and a top register counts the pin without the
   partition's own insertion delay.
-- Only slack, electrical and clocks were run on t7; DRC, LVS, IR and the other
-  checks were not.
+- Sign-off ran only slack, electrical and clocks on t7. DRC, LVS, IR, routing and
+  the other checks were not run. Of the project's own checks, scan shift, flat
+  timing and the boundary check (41 items) pass; the IR shares were not run.
