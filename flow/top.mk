@@ -45,7 +45,7 @@ endef
 
 .PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-image top-cts top-route \
   top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing \
-  top-eco-signoff-timing FORCE
+  top-eco-signoff-timing top-buffer-classes FORCE
 FORCE:
 
 # EARLY ABSTRACT
@@ -124,7 +124,7 @@ TOP_BACKEND_COMMON := flow/top_settings.tcl flow/top_corners.tcl constraints/nia
   $(call top_local,$(TOP_PARTITION_VIEWS))
 
 # CLOCK TREE
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl flow/top_scan_order.tcl FORCE
 	$(call top_content_sum,$(call top_outside,$(TOP_PARTITION_VIEWS)))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/4_cts.log,$(TOP_BACKEND_ENV))
@@ -203,6 +203,12 @@ $(TOP_DIR)/stage_detailed_route.txt: $(TOP_DIR)/5_route.odb scripts/stage_netlis
 $(TOP_ECO_DIR)/stage_eco.txt: $(TOP_ECO_DIR)/6_final.odb
 	$(PYTHON) scripts/stage_report.py --stage eco --withdrawn $(TOP_WITHDRAWN) $(TOP_ECO_DIR)/6_final.v > $@
 top-eco: $(TOP_DIR)/stage_detailed_route.txt $(TOP_ECO_DIR)/stage_eco.txt
+
+# REPAIR CELLS BY CLASS
+# Counts the ECO layout's cells by the step that placed them, and sorts its
+# hold and slew buffers by the ends they serve.
+top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
+	$(call layout,scripts/buffer_classes.tcl,$(TOP_DIR)/buffer_classes.txt,DB=$<)
 
 # SIGN-OFF
 # A copy of the configuration that names a folder's layout and the

@@ -4,6 +4,7 @@ set out $::env(OUT)
 read_db $out/3_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+repair_for_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -25,6 +26,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -no_inverters -max_skew 25 -max_slew 50
 global_connect
 detailed_placement
+source [file join [file dirname [info script]] top_scan_order.tcl]
 
 # TIMING REPAIR
 # Port budgets follow the tree once it is built, so the constraints are
