@@ -38,6 +38,10 @@ MEASURE = 0x0D
 
 QAM64 = 2
 DRAIN_LIMIT = 40000
+
+# Shortest reset pulses that the interface document allows (clk and pclk periods)
+MIN_CORE_RESET_CYCLES = 8
+MIN_APB_RESET_PERIODS = 1
 UNMAPPED = 0x200
 SETTLE_CYCLES = 50
 
@@ -76,6 +80,7 @@ class Case:
         self.transmitter = Transmitter(self.rng)
         self.events = []
         self.sent = []
+        self.ordered = []
 
     # EVENTS
     def add(self, kind, arg=0, payload=0):
@@ -136,7 +141,7 @@ class Case:
             self.apb_write(REG_PATTERN + 4 * index, row)
         self.apb_write(REG_COMMIT, 1)
 
-    def prepare(self, desc, sigma=0.0, junk_reserved=False):
+    def prepare(self, desc, sigma=0.0, junk_reserved=False, any_order=False, data_sigma=None):
         """Builds a descriptor's REs; returns the items to list (the DESC, then its beats).
 
         The descriptor is accepted by the model only when listed, so no configuration may
@@ -155,12 +160,14 @@ class Case:
             for _ in range(20):
                 record.bits = self.transmitter.code_bits(desc.ncb)
                 symbols = self.transmitter.symbols_for(desc, period, rows, record.c_init,
-                                                       record.bits, sigma)
+                                                       record.bits, sigma, data_sigma)
                 beats = self.transmitter.beats(desc, symbols, junk_reserved)
-                if not wraps(desc, period, rows) or self.order_free(desc, record, beats):
+                if any_order or not wraps(desc, period, rows) or self.order_free(desc, record, beats):
                     break
             else:
                 raise CaseError("%s: no order-free data for %r" % (self.name, desc))
+        if any_order:
+            self.ordered.append(record)
         self.sent.append(record)
         items = [(DESC, record)] + [(BEAT, beat) for beat in beats]
         return items, record
@@ -219,9 +226,11 @@ class Case:
 
     # OUTPUT
     def check(self):
-        if self.model.order_sensitive:
+        ordered = set((r.desc.stream, r.entry.seq) for r in self.ordered)
+        sensitive = [p for p in self.model.order_sensitive if p[:2] not in ordered]
+        if sensitive:
             raise CaseError("%s: combined values depend on the add order at %s" % (
-                self.name, self.model.order_sensitive[:4]))
+                self.name, sensitive[:4]))
         if self.events[-1][0] != END:
             raise CaseError("%s: no END" % self.name)
 
@@ -394,13 +403,55 @@ def case_segment():
                     modulation=0, prb=40, ncb=4000, zc=80, filler=0)
     stream3, r2_record = case.prepare(r2, sigma=0.0)
 
-    case.merge([stream0, stream1, stream2, stream3])
+    # Combine order: every stream of a piece meets the same soft-buffer words in the
+    # same cycles, and strong REs saturate, so the result depends on the order of adds.
+    stream4, stream5, ordered = combine_order_blocks(case)
+
+    case.merge([stream0, stream1, stream2, stream3, stream4, stream5])
     case.sync()
     case.drain()
     case.counters()
     case.end()
     check_growth(case, r2_record.entry, r2_record.bits)
+    check_order(case, ordered)
     return case
+
+
+def combine_order_blocks(case):
+    """Code blocks with E far above Ncb - F, whose values depend on the order of adds.
+
+    With nd a multiple of Ncb - F, or a few positions off it, every bit stream of a
+    piece reaches the same word at almost the same data RE, so one bank reads a word
+    again while its earlier writes are in flight.
+    """
+    per_stream = [[], []]
+    ordered = []
+    for stream, ncb, filler, modulation, rv_seq, count in (
+            (4, 84, 0, 2, (0, 2, 3, 1), 2),
+            (4, 88, 5, 2, (3, 1, 0, 2), 1),
+            (5, 92, 8, 1, (0, 3, 0, 3), 2),
+            (5, 84, 0, 2, (2, 2, 2, 2), 1)):
+        desc = Descriptor(stream=stream, row=0, start=3, length=8, count=count, rv_seq=rv_seq,
+                          modulation=modulation, prb=2, ncb=ncb, zc=10, filler=filler)
+        items, record = case.prepare(desc, sigma=0.0, any_order=True, data_sigma=3000.0)
+        per_stream[stream - 4].extend(items)
+        ordered.append(record)
+    return per_stream[0], per_stream[1], ordered
+
+
+def check_order(case, records):
+    for record in records:
+        blocks = [b for b in case.model.completed if b.entry is record.entry]
+        if len(blocks) != 1:
+            raise CaseError("combine order: code block missing")
+        block = blocks[0].code_block
+        for order, changed in block.order_changes.items():
+            if changed == 0:
+                raise CaseError("combine order: Ncb %d gives the same values in %s" % (
+                    record.desc.ncb, order))
+        if block.revisits == 0:
+            raise CaseError("combine order: Ncb %d never reads a word twice in the window" %
+                            record.desc.ncb)
 
 
 def check_growth(case, entry, bits):
@@ -675,6 +726,26 @@ def case_core_reset():
     case.sync()
     case.drain()
     case.counters()
+
+    # phase 6 and 7: the shortest core reset that the interface allows, first idle, then
+    # in mid-traffic with the LLR output open, and a descriptor, its beats and a
+    # configuration read offered in the first cycle after each
+    case.llr_ready(0)
+    case.core_reset(MIN_CORE_RESET_CYCLES)
+    case.apb_read(REG_CONFIG)
+    case.wait(100)
+    case.apb_read(REG_CORE_STATUS)
+    case.merge(background(case, range(NUM_ENGINES), 2, prb=6, length=7, count=2))
+    case.wait(600)
+    case.core_reset(MIN_CORE_RESET_CYCLES)
+    desc = Descriptor(stream=2, row=2, start=1, length=6, count=2, rv_seq=(0, 2, 3, 1),
+                      modulation=1, prb=6, ncb=1400, zc=40, filler=24)
+    items, _ = case.prepare(desc, sigma=40.0)
+    case.list_items(items)
+    case.apb_read(REG_CONFIG)
+    case.sync()
+    case.drain()
+    case.counters()
     case.end()
     return case
 
@@ -691,6 +762,14 @@ def case_apb_reset():
                      REG_PATTERN + 4):
         case.apb_read(address)
     case.merge(background(case, (4, 5, 0, 1), 1, prb=6, length=7, count=2))
+
+    # the shortest APB reset that the interface allows, in mid-traffic, and an access in
+    # the first cycle after it
+    case.wait(400)
+    case.apb_reset(MIN_APB_RESET_PERIODS)
+    case.apb_read(REG_SEED + 4 * 5)
+    case.apb_write(REG_CONFIG, 30 | (9 << 16))
+    case.apb_read(REG_CONFIG)
     case.sync()
     case.drain()
     case.counters()

@@ -350,23 +350,80 @@ def repetition_llrs(job, dmrs, data):
     return llrs
 
 
+def combine_words(positions, llrs, streams):
+    """Soft-buffer words of one piece in the combiner's order.
+
+    Each bit stream packs its LLRs into words of eight as the aligner does. A word is
+    closed by the first LLR that cannot join it, or by the end of the piece, and the
+    words are ordered by the data RE index of their last LLR, then by stream.
+    """
+    data_res = len(llrs) // streams
+    words = []
+    for stream in range(streams):
+        address = None
+        lanes = {}
+        last = 0
+        for j in range(data_res):
+            e = stream * data_res + j
+            position = positions[e]
+            if address is not None and (position // 8 != address or position % 8 in lanes):
+                words.append((last, stream, address, lanes))
+                address = None
+            if address is None:
+                address = position // 8
+                lanes = {}
+            lanes[position % 8] = llrs[e]
+            last = j
+        if address is not None:
+            words.append((last, stream, address, lanes))
+    words.sort(key=lambda word: (word[0], word[1]))
+    return words
+
+
+def apply_words(soft, words):
+    for _, _, address, lanes in words:
+        for lane, value in lanes.items():
+            position = 8 * address + lane
+            soft[position] = saturate(soft[position] + value)
+
+
 class CodeBlock:
     def __init__(self, entry):
         self.entry = entry
         self.soft = [0] * entry.desc.ncb
         self.order_sensitive = []
+        self.order_changes = {"bit order": 0, "streams reversed": 0}
+        self.revisits = 0
         self.snapshots = []
 
     def combine(self, job, llrs):
         positions = circular_positions(job.k0, job.ncb, job.zc, job.filler, len(llrs))
         soft = self.soft
         before = soft[:]
+        words = combine_words(positions, llrs, job.bits)
+        apply_words(soft, words)
+
+        # Other orders, to show which cases depend on the combiner's
+        bit_order = before[:]
+        for position, value in zip(positions, llrs):
+            bit_order[position] = saturate(bit_order[position] + value)
+        reversed_streams = before[:]
+        apply_words(reversed_streams, sorted(words, key=lambda word: (word[0], -word[1])))
+        self.order_changes["bit order"] += sum(a != b for a, b in zip(soft, bit_order))
+        self.order_changes["streams reversed"] += sum(
+            a != b for a, b in zip(soft, reversed_streams))
+
+        # Words of one address closed by the same data RE issue within a few cycles
+        seen = set()
+        for last, _, address, _ in words:
+            if (last, address) in seen:
+                self.revisits += 1
+            seen.add((last, address))
+
+        # Positions where the order of adds within the piece may change the result
         addends = {}
         for position, value in zip(positions, llrs):
-            soft[position] = saturate(soft[position] + value)
             addends.setdefault(position, []).append(value)
-        # The order of adds into one position within a repetition is left to the engine, so
-        # a result that depends on it must not reach a test case.
         for position, values in addends.items():
             if len(values) < 2:
                 continue

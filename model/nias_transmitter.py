@@ -94,8 +94,12 @@ class Transmitter:
         rng = self.rng
         return (rng.randint(-12000, 12000), rng.randint(-12000, 12000))
 
-    def symbols_for(self, desc, period, rows, c_init, code_bits, sigma=0.0):
-        """Per symbol t: (row, symbol, the 12P REs as (I, Q))."""
+    def symbols_for(self, desc, period, rows, c_init, code_bits, sigma=0.0, data_sigma=None):
+        """Per symbol t: (row, symbol, the 12P REs as (I, Q)).
+
+        data_sigma, when given, is the noise of the data REs alone, which the estimate
+        does not see.
+        """
         plan, pieces = plan_descriptor(desc, period, rows)
         width = 12 * desc.prb
         qm = desc.bits_per_symbol
@@ -120,7 +124,7 @@ class Transmitter:
                 dmrs.append((clip16(value.real), clip16(value.imag)))
             data = []
             for j, x in enumerate(values):
-                value = h[j % width] * x + self.noise(sigma)
+                value = h[j % width] * x + self.noise(sigma if data_sigma is None else data_sigma)
                 data.append((clip16(value.real), clip16(value.imag)))
             piece_res[piece.index] = (dmrs, data)
         symbols = []
