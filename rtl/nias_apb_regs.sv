@@ -299,7 +299,8 @@ module nias_apb_regs
   end
 
   // APB TRANSFERS
-  // Reads and writes of local registers complete with one wait state at most. A write of
+  // A transfer starts in its first access cycle, so every transfer has at least one wait
+  // state, and reads and writes of local registers exactly one. A write of
   // a configuration register (or a commit) completes only after the core has acknowledged
   // it, so the mirror holds the value when pready rises. Core registers are read and
   // written over the crossing. While the core is seen in reset, configuration writes
@@ -310,7 +311,7 @@ module nias_apb_regs
   logic bus_done;
   logic core_read_done;
 
-  assign bus_start  = psel & ~pready & ~bus_wait & ~seq_want;
+  assign bus_start  = psel & penable & ~pready & ~bus_wait & ~seq_want;
   assign needs_xfer = ~core_in_reset & (sel_core | (pwrite & (sel_config_reg | (sel_commit & pwdata[0]))));
   assign bus_abort  = bus_wait & (core_in_reset | reload_sync);
   assign bus_done   = bus_issued & xfer_done;

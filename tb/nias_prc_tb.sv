@@ -229,6 +229,9 @@ module nias_prc_tb;
   int          chain_requested;          // accesses the master started back to back
   int          chain_seen;               // setup phases seen right after a completion
   bit          apb_completed;
+  int          access_cycles;            // access-phase edges of the transfer so far
+  int          wait_states;
+  logic [44:0] access_request;           // paddr, pwrite and pwdata of the access phase
 
   // INTERPRETER
   typedef enum int {
@@ -287,7 +290,7 @@ module nias_prc_tb;
     print_measure();
     $display("LLR beats received %0d, expect lines %0d, dropped at core resets %0d", beats_received, expect_count, lines_dropped);
     // An access started within half a pclk cycle of a completion also counts at the pins.
-    $display("APB accesses back to back %0d", chain_seen);
+    $display("APB accesses back to back %0d, wait states %0d", chain_seen, wait_states);
     if (chain_seen < chain_requested) begin
       report_error($sformatf("%0d APB accesses started back to back, %0d seen so at the pins", chain_requested, chain_seen));
     end
@@ -1142,6 +1145,7 @@ module nias_prc_tb;
       if ($isunknown(pready)) begin
         report_error("unknown pready");
       end
+
       if (psel && penable && pready === 1'b1) begin
         if ($isunknown(pslverr)) begin
           report_error($sformatf("unknown pslverr at 0x%03h", paddr));
@@ -1160,6 +1164,33 @@ module nias_prc_tb;
       chain_seen++;
     end
     apb_completed = psel && penable && pready === 1'b1;
+
+    // Phases, also between edges: pready only in an access phase after at least one
+    // wait state, and the master holds the request until it.
+    if (!finished && presetn === 1'b1 && first_apb_fall >= 0 && pclk_cycle >= first_apb_fall + RESET_QUIET_EDGES) begin
+      if (psel && !penable) begin
+        access_cycles = 0;
+        if (pready !== 1'b0) begin
+          report_error($sformatf("pready %b in a setup phase at 0x%03h", pready, paddr));
+        end
+      end else if (psel && penable) begin
+        if (access_cycles > 0 && {paddr, pwrite, pwdata} !== access_request) begin
+          report_error($sformatf("APB request changed in the access phase at 0x%03h", paddr));
+        end
+        access_request = {paddr, pwrite, pwdata};
+        if (pready === 1'b1) begin
+          if (access_cycles == 0) begin
+            report_error($sformatf("APB transfer at 0x%03h completed without a wait state", paddr));
+          end
+          wait_states += access_cycles;
+          access_cycles = 0;
+        end else begin
+          access_cycles++;
+        end
+      end else if (pready !== 1'b0) begin
+        report_error($sformatf("pready %b with psel low", pready));
+      end
+    end
   end
 
   // MAIN
@@ -1236,6 +1267,9 @@ module nias_prc_tb;
     chain_requested = 0;
     chain_seen = 0;
     apb_completed = 0;
+    access_cycles = 0;
+    wait_states = 0;
+    access_request = '0;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
