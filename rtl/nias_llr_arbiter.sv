@@ -122,4 +122,22 @@ module nias_llr_arbiter #(
     end
   end
 
+  // ARBITRATION CHECKS
+  // At most two code blocks are granted at a time, and the second lies in a column west
+  // of the first. Checks wait 200 ns, so that a random power-up state before the first
+  // reset cannot fire them.
+  function automatic int column_of(input logic [NUM_ENGINES-1:0] onehot);
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (onehot[e]) begin
+        return e / 2;
+      end
+    end
+    return 0;
+  endfunction
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    $countones(grant) <= 2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    ($countones(grant) == 2) |-> ((grant & owner) != '0 && column_of(owner) < column_of(grant & ~owner)));
+
 endmodule
