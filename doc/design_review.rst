@@ -6,8 +6,9 @@ working concrete cases through it. R1 to R12 are the findings of that review. S1
 to S6 are the cases of a second review of the formats, the reset behaviour and
 the configuration crossing. C1 is the change of architecture that the first
 synthesis forced. The change is reviewed in the same way as the plan, and the
-findings of that review follow C1 in the table. Every fix below is in the
-specification and the interface document.
+findings of that review follow C1 in the table. P1 to P4 are the findings of a
+review of the design as frozen at commit 7dd83ce, and each fix was made after
+the freeze. Every fix below is in the specification and the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,51 @@ specification and the interface document.
      - A code-block record goes with a start beat, which needs two job
        credits, so job credits bound the records in flight.
      - test=random (seeds 1 and 2), test=errors
+   * - P1
+     - Every top-level case was generated so that any order of adds into a
+       position gives the same result, so no committed run, mutant or
+       gate-level run would see a combiner that breaks the combine loop's
+       order or takes a stale word instead of a forwarded one.
+     - serious
+     - The model applies each piece's words in the combiner's order. Four
+       code blocks with E far above Ncb - F saturate with opposite signs, and
+       every stream of a piece reads the same word inside the write-back
+       window. The RTL needed no change.
+     - test=segment at RTL and on the synthesized netlists of both levels;
+       the cases made under the bit order or the stream order reversed fail it
+   * - P2
+     - After a core reset shorter than eight cycles a port can still be open
+       when rst_n rises, and a transfer it accepts then is lost.
+       test=core_reset offered its traffic ten cycles after such a reset.
+     - serious
+     - rst_n must stay low for at least eight clk cycles and presetn for one
+       pclk period, a requirement on the chip's reset source. Closing the
+       ports from the pin would put the asynchronous reset into the output
+       paths of re_ready, desc_ready and llr_valid.
+     - test=core_reset (8-cycle resets, idle and in mid-traffic, with a
+       descriptor, its beats and an APB read in the first cycle after, the
+       LLR output open), test=apb_reset (one-period APB reset in mid-traffic,
+       APB accesses in the first cycle after)
+   * - P3
+     - The APB slave ignored penable and started a transfer in its setup
+       phase, which the configuration allowed as an unread input.
+     - minor
+     - A transfer starts in its first access cycle, so every transfer has a
+       wait state. The allowance for penable is gone.
+     - every run (the testbench checks the phases, the wait state and the
+       held request), test=config_write (back-to-back transfers)
+   * - P4
+     - The top's bench caught 26 of 30 drawn mutants, the least that passes.
+       Three survivors could be seen by a better test: an estimate RAM's chip
+       enable stuck on, the LLR arbiter's third grant and an inverted clock at
+       a slice clock gate.
+     - minor
+     - The macro model reports a read of an estimate bank at a word never
+       written, and the clock-gate model an enable that changes while CLK is
+       low. The mutant runs simulate both models. The specification states
+       the arbitration rule, and the arbiter asserts it. The fourth survivor,
+       the CORE_STATUS default read data, reaches only answers that nothing
+       reads.
+     - mutants check: the top catches 28 of 30 and 20 of 20, the partition
+       28 of 30 and 20 of 20. The third grant still survives (see the
+       specification's known weaknesses)

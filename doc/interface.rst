@@ -275,6 +275,12 @@ The interface is APB3 with ``pready`` and ``pslverr``. ``paddr`` is a byte
 address, and registers are 32 bits at word-aligned offsets. Bits outside the
 listed fields read 0 and ignore writes.
 
+The slave starts a transfer in the first cycle of its access phase (``psel``
+and ``penable`` high), so every transfer has at least one wait state. A read of
+an APB register, and any access to an unmapped offset, completes after exactly
+one unless a resend runs. Configuration writes and core registers wait for the
+crossing. ``pready`` is never high outside an access phase.
+
 ========  ==============  ======  ==========  ========================================
 Offset    Name            Access  Reset       Fields
 ========  ==============  ======  ==========  ========================================
@@ -333,7 +339,20 @@ Resets
 
 A reset pulse that covers a full period of its clock is always seen. A shorter
 pulse is either a full reset or none. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset, provided each reset stays low for its minimum time.
+
+===========  =================  ==============================================
+Reset        Minimum low time   Reason
+===========  =================  ==============================================
+``rst_n``    8 ``clk`` cycles   The ports close up to the eighth ``clk`` edge
+                                after ``rst_n`` falls. After a shorter pulse a
+                                port can still be open when ``rst_n`` rises,
+                                and a transfer it accepts then is lost.
+``presetn``  1 ``pclk`` period  The shortest pulse that is always seen.
+===========  =================  ==============================================
+
+The chip's reset source must meet both. A core reset shorter than eight cycles
+is still a full reset, with the outcomes below for the cycles after it.
 
 Core reset
 ----------
@@ -467,15 +486,17 @@ accept either.
    * - Descriptor or beat offered while the core is in reset
      - Not accepted. One accepted after rst_n falls and before the ports drop
        is lost.
-   * - Descriptor offered in the first cycle after a core reset of at least
-       eight clk cycles ends
+   * - Descriptor offered in the first cycle after a core reset ends
      - Not accepted until the mirror is complete, then accepted with the values
-       of the APB registers. After a shorter reset the ports may still be open
-       in that cycle, and a transfer then is lost with the rest (see above).
-   * - Beat offered in the first cycle after a core reset of at least eight clk
-       cycles ends
+       of the APB registers. After a reset shorter than the minimum the ports
+       may still be open in that cycle, and a transfer then is lost with the
+       rest (see above).
+   * - Beat offered in the first cycle after a core reset ends
      - Not accepted until the mirror is complete. After that the stream rules
        apply, so a start beat without a descriptor is an orphan.
+   * - LLR output in the first cycle after a core reset ends
+     - ``llr_valid`` is low. The code blocks in flight at the reset never
+       appear.
    * - Old REs sent after a core reset
      - Start beats are orphans and other beats mismatches, all discarded and
        counted.

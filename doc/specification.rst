@@ -212,6 +212,30 @@ register, bus stage, slice, pop, credit flop, return stage, credit count), and
 the workload source offers each stream one beat in eight cycles, so the FIFO
 needs three beat entries to keep its engine at full rate. Two fell short of it.
 
+LLR arbitration
+---------------
+
+An engine requests the output chain when its drain holds a finished code block,
+and a grant covers that whole code block. The arbiter grants round robin: the
+next grant goes to the first requesting engine after the engine granted last,
+counting from west to east and wrapping to the westmost. An engine whose granted
+block has not passed its merge stage yet is not a candidate.
+
+* With no block outstanding, the next requester is granted at once.
+* With one block outstanding, a second grant is given only when it wraps the
+  round, that is, when no requester lies after the engine granted last and the
+  first requester lies in a column west of it. Its beats queue at its own merge
+  stage behind the outstanding block, so the handoff between the two blocks
+  stays at two cycles or less although the chain runs east.
+* A third block is never granted. A grant eastward waits until no block is
+  outstanding.
+
+Each merge stage counts the blocks granted to engines west of it and lets a
+local block start only when they have all passed, so blocks leave in the order
+of their grants and never mix. The drain budget under Throughput budget rests on
+the two-cycle handoff. ``nias_llr_arbiter`` asserts that at most two blocks are
+granted at a time and that the second lies in a column west of the first.
+
 Configuration crossing
 ----------------------
 
@@ -496,12 +520,19 @@ The combiner keeps this order within each bank. Words of different addresses
 never interact, so the order between banks does not matter. The order depends
 only on the job records, not on stalls.
 
-The reference model applies the adds of a piece in rate-matched bit order, which
-differs from the rule above only where one position takes adds of opposite sign
-that saturate. The generator of the test cases refuses any case whose combined
-values depend on that order, so every case holds for any order of adds within a
-piece. The rule itself is checked only by the back end's own unit testbench,
-which is not part of the repository (see Known weaknesses).
+The reference model packs each bit stream into words as the aligners do and
+applies the words of a piece in this order. The order matters only where one
+position takes adds of opposite sign that saturate. Most test cases avoid such
+positions, so their results hold for any order. test=segment carries four code
+blocks on streams 4 and 5 (Zc = 10, Ncb - F of 83 or 84, nd = 168 in the first
+piece) in which every bit stream of a piece meets the same word at nearly the
+same data RE, so one bank reads a word again while its earlier writes are in
+flight, and noise on the data REs alone makes the repetitions saturate with
+opposite signs. The generator
+requires each of these blocks to give other values under the rate-matched bit
+order and under the stream order reversed, so a combiner that breaks either
+part of the rule fails the run.
+
 Engine arithmetic
 =================
 
@@ -686,7 +717,16 @@ APB reset    Returns the APB registers to their reset values and holds ``pready`
              reset values.
 ===========  ========================================================================
 
-No port accepts a transfer while the logic behind it is in reset. In the first
+No port accepts a transfer while the logic behind it is in reset. The core
+reset reaches every port register by the eighth ``clk`` edge after ``rst_n``
+falls, through the synchronizer, the stretch register and the spine stages.
+We therefore require ``rst_n`` to stay low for at least eight ``clk`` cycles,
+so that every port is closed before it rises. The ports are not closed straight
+from the pin, because that would put the asynchronous reset into the output
+paths of ``re_ready``, ``desc_ready`` and ``llr_valid``, which have budgets.
+``presetn`` needs one ``pclk`` period, the shortest pulse that is always seen.
+``pready`` is reset through the same synchronizer as every APB register, and
+after any reset that is seen an access waits behind the resend. In the first
 cycle after a core reset the descriptor and RE ports are still closed, because
 they open only with the complete mirror. The APB side sees ``rst_n`` through two
 ``pclk`` flops, so after a core reset of at least two ``pclk`` periods it still
@@ -979,35 +1019,31 @@ arithmetic.
 Known weaknesses
 ================
 
-* The combine order (see Combine loop) is covered only by the back end's own
-  unit testbench, which is not part of the repository. The top-level cases are
-  generated so that their results hold for any order of adds within a piece,
-  so no top-level run, mutant or gate-level run would see a combiner that
-  breaks the rule.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare. Any stage added to the descriptor intake, or taken
   out of the ingress, breaks the source rule of the interface document.
 * The descriptor intake handles one descriptor at a time, so ``desc_ready``
   opens at most once in 10 cycles, and a descriptor whose stream queue is full
   holds back the descriptors of every stream.
-* The APB slave does not read ``penable``. It takes the access phase from
-  ``psel`` and its own completion. test=config_write runs back-to-back
-  transfers with ``psel`` held high between them, and they pass, but a master
-  that raises ``penable`` late is not tested.
 * The engine's six scan chains hold about 1,770 flops each after the slice
   moved into the partition, against about 1,000 planned, because the chain
   count is fixed by the partition's ports. Shifting takes about 17.7 us at
   10 ns.
-* A descriptor or beat offered in the first cycles after a core reset shorter
-  than eight cycles may be accepted and then lost, as the interface document
-  now says; test=core_reset offers its traffic ten cycles after such a reset.
-* The bench's default mutant draw catches 26 of 30 at the top, the least that
-  passes. The four survivors change nothing seen at the ports: an estimate
-  RAM's chip enable stuck on (idle reads only), the LLR arbiter's third grant
-  (the order between streams, which the interface leaves free), the
-  CORE_STATUS default read data (reached only by core writes, whose read data
-  is never used) and an inverted clock at one slice clock gate (the same data
-  half a cycle earlier, invisible without delays).
+* A core reset shorter than eight ``clk`` cycles, which the interface document
+  does not allow, is still a full reset, but a descriptor or beat offered in
+  the first cycles after it may be accepted and then lost. test=core_reset
+  keeps two such 3-cycle resets for the credit counters (C1-4) and offers its
+  traffic ten cycles after them.
+* The bench's default mutant draw catches 28 of 30 at the top. The checks in
+  the macro and clock-gate models catch an estimate RAM's chip enable stuck on
+  and an inverted clock at a slice clock gate. The two survivors change nothing
+  seen at the ports. The LLR arbiter's third grant can change only the order of
+  code blocks between streams, which the interface leaves free, and the
+  arbiter's assertion that catches it in RTL simulation (test=corners) is
+  absent from the mutant runs, which simulate the design without its
+  assertions. The CORE_STATUS
+  default read data reaches only the answers to configuration writes, which
+  nothing reads.
 * The timing estimate of the case generator (gen_cases.py --cycles) does not
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
