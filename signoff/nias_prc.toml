@@ -101,11 +101,6 @@ what = "unread_input"
 names = ["pwdata[31]"]
 reason = "no register has a bit 31 (the widest, the seeds, have 31 bits)"
 
-[[allow]]
-what = "unread_input"
-names = ["penable"]
-reason = "the APB slave tracks the phase from psel and its own completion; only an assertion reads penable"
-
 # POWER
 # Feed points every 2 um along the M9 straps under each pad of the top
 # grid's 40 um bump checkerboard. The grid script writes them with the
