@@ -40,6 +40,26 @@ set east_pins {llr_valid llr_ready llr_data[*] llr_info[*] scan_out[*]}
 set clock_pins {clk}
 set pin_group_share 0.42
 
+# PIN ACCESS
+# Pins take every third M5 track. The abstract merges shapes that lie less
+# than two bloat steps of a track pitch apart, so at one step the 0.120 um
+# between the wires of neighbouring pins stays open.
+set pin_pitch_tracks 3
+set abstract_bloat_factor 1
+
+# M4 and M5 routing stays out of a strip along the pin edge, which only each
+# pin's own M5 wire crosses. Its depth is the pin (the M5 area rule of
+# 0.002 um2 over its 0.024 um width), the spacing to a wide shape that every
+# obstruction counts as (0.072 um) and the M5 end-of-line keep-out (0.048 um),
+# rounded up to the M4 pitch. The flow checks the first three against the
+# technology.
+set track_pitch_m4 0.048
+set pin_length 0.084
+set wide_spacing 0.072
+set end_of_line_keepout 0.048
+set pin_strip_depth [expr {$track_pitch_m4 * ceil(($pin_length + $wide_spacing + $end_of_line_keepout) / $track_pitch_m4 - 1e-6)}]
+set pin_access_layers {M4 M5 M6}
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
