@@ -155,7 +155,8 @@ flat-check-fails: $(FLAT_INPUTS)
 
 # PARTITION BOUNDARY
 # Clock arrival at the boundary in flat sessions of the functional mode, then
-# utilization and M6 bands of the partition and channel widths of the top.
+# utilization and M6 bands of the partition, the pin strip of its abstract
+# and channel widths of the top.
 BOUNDARY_DIR := $(CHECKS_DIR)/boundary
 BOUNDARY_ENGINE_DEF ?= build/engine/6_final.def
 BOUNDARY_TOP_DEF ?= $(firstword $(wildcard build/top/eco/6_final.def) build/top/6_final.def)
@@ -174,25 +175,31 @@ boundary-check: $(FLAT_INPUTS)
 	$(PYTHON) scripts/boundary_check.py --partition-def $(BOUNDARY_ENGINE_DEF) --top-def $(BOUNDARY_TOP_DEF) \
 	  $(BOUNDARY_LAYOUT) $(foreach corner,$(FLAT_CORNERS),--clock-result $(BOUNDARY_DIR)/clock_$(corner).txt)
 
-# The check must fail on the top's layout with its second partition moved
-# 5 um east, which widens the channel before it to about 17 um, and on the
-# partition's routed layout with one M6 wire moved into the first band.
+# The check must fail on the top's layout with the second partition of its
+# north row moved 5 um east, which widens the channel before it to about 17 um, on the
+# partition's routed layout with one M6 wire moved into the first band, and
+# on the abstract with an M5 obstruction over its first edge pin.
 BOUNDARY_BAD_TOP = $(firstword $(wildcard $(BOUNDARY_TOP_DEF)) build/top/3_place.def)
 BOUNDARY_BAD_PARTITION = $(firstword $(wildcard $(BOUNDARY_ENGINE_DEF)) build/engine/3_place.def)
 boundary-check-fails:
 	@mkdir -p $(BOUNDARY_DIR)/bad
-	awk '/ nias_engine \+ (FIXED|PLACED) \(/ { count++; if (count == 2) $$7 += 5000 } { print }' \
+	awk '/ nias_engine \+ (FIXED|PLACED) \(.*\) N ;/ { count++; if (count == 2) $$7 += 5000 } { print }' \
 	  $(BOUNDARY_BAD_TOP) > $(BOUNDARY_DIR)/bad/top.def
 	sed -E '0,/(NEW|ROUTED) M6 \( ([0-9]+) [0-9]+ \)/s//\1 M6 ( \2 912 )/' $(BOUNDARY_BAD_PARTITION) \
 	  > $(BOUNDARY_DIR)/bad/partition.def
+	awk '/^  PIN / { pin = 1 } pin && $$1 == "RECT" && $$3 == 0 && !left { left = $$2; right = $$4 } \
+	  /^  OBS/ { print; print "    LAYER M5 ;"; print "      RECT " left " 0 " right " 0.084 ;"; next } { print }' \
+	  $(CHECK_PARTITION_LEF) > $(BOUNDARY_DIR)/bad/partition.lef
 	@if $(PYTHON) scripts/boundary_check.py --partition-def $(BOUNDARY_DIR)/bad/partition.def \
-	  --top-def $(BOUNDARY_DIR)/bad/top.def $(BOUNDARY_LAYOUT) > $(BOUNDARY_DIR)/bad/check.txt; then \
+	  --top-def $(BOUNDARY_DIR)/bad/top.def $(BOUNDARY_LAYOUT) --partition-lef $(BOUNDARY_DIR)/bad/partition.lef \
+	  > $(BOUNDARY_DIR)/bad/check.txt; then \
 	  echo "the boundary check passed"; exit 1; fi
 	@grep "^FAIL" $(BOUNDARY_DIR)/bad/check.txt
 	@grep -q "^FAIL channel .* gap " $(BOUNDARY_DIR)/bad/check.txt \
 	  && grep -q "^FAIL M6 band wires" $(BOUNDARY_DIR)/bad/check.txt \
-	  && echo "boundary check failed on a channel over 12 um and a wire in a band, as it must" \
-	  || { echo "the boundary check missed the widened channel or the wire in a band"; exit 1; }
+	  && grep -q "^FAIL pin strip: 1 of " $(BOUNDARY_DIR)/bad/check.txt \
+	  && echo "boundary check failed on a channel over 12 um, a wire in a band and an obstruction over a pin, as it must" \
+	  || { echo "the boundary check missed the widened channel, the wire in a band or the obstruction over a pin"; exit 1; }
 
 # IR-DROP SHARES
 # Each level's static drop from its whole sign-off run, against its share

@@ -51,6 +51,68 @@ def band_wires(def_path, settings_path):
     return statements, len(bands), inside
 
 
+def read_abstract(path):
+    """Signal pin shapes and obstructions of a block abstract, as
+    (layer, x1, y1, x2, y2) in um, and the block's size."""
+    pins, obstructions = {}, []
+    size = None
+    section = name = layer = None
+    with open(path) as abstract:
+        for number, line in enumerate(abstract, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                section, name = "pin", words[1]
+                pins[name] = []
+            elif words[0] == "OBS":
+                section = "obstruction"
+            elif words[0] == "END" and section == "obstruction":
+                section = None
+            elif words[0] == "USE" and section == "pin" and words[1] in ("POWER", "GROUND"):
+                del pins[name]
+                section = "supply"
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and section in ("pin", "obstruction"):
+                if len(words) != 6 or words[5] != ";":
+                    raise ValueError(f"{path} line {number} not understood: {line.strip()}")
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                shape = (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+                if section == "pin":
+                    pins[name].append(shape)
+                else:
+                    obstructions.append(shape)
+    return size, pins, obstructions
+
+
+def pin_strip(lef_path, settings_path):
+    """Obstructions on the pin access layers in the strip in front of each
+    signal pin on the south edge: the pin's width and the wide-shape spacing
+    on each side, from the edge to the strip's depth."""
+    settings = check_floorplan.tcl_settings(settings_path)
+    depth = float(settings["pin_strip_depth"])
+    side = float(settings["wide_spacing"])
+    layers = settings["pin_access_layers"].split()
+    _, pins, obstructions = read_abstract(lef_path)
+    edge_pins = 0
+    blocked = []
+    for name, shapes in sorted(pins.items()):
+        edge = [shape for shape in shapes if shape[2] == 0.0 and shape[0] in layers]
+        if not edge:
+            continue
+        edge_pins += 1
+        x1 = min(shape[1] for shape in edge) - side
+        x2 = max(shape[3] for shape in edge) + side
+        for layer, left, bottom, right, top in obstructions:
+            if layer in layers and left < x2 and right > x1 and bottom < depth:
+                blocked.append(f"{name} under {layer} {left:g} {bottom:g} {right:g} {top:g}")
+                break
+    return depth, edge_pins, blocked
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True, help="final layout of the partition")
@@ -78,6 +140,20 @@ def main():
                      f"and vias in {bands} bands" + (f", such as {inside[0]}" if inside else ""))
     else:
         problems.append(f"not run, no partition layout {args.partition_def}")
+
+    # PARTITION ABSTRACT: the pin access strip
+    if os.path.exists(args.partition_lef):
+        try:
+            depth, edge_pins, blocked = pin_strip(args.partition_lef, args.partition_settings)
+        except (ValueError, KeyError) as error:
+            problems.append(f"pin strip not judged: {error}")
+        else:
+            passed = edge_pins > 0 and not blocked
+            items.append(f"{'PASS' if passed else 'FAIL'} pin strip: {len(blocked)} of {edge_pins} edge pins "
+                         f"with an obstruction within {depth:g} um of the edge in front of them"
+                         + (f", such as {blocked[0]}" if blocked else ""))
+    else:
+        problems.append(f"not run, no partition abstract {args.partition_lef}")
 
     # TOP LAYOUT: channel widths
     if os.path.exists(args.top_def):
