@@ -782,8 +782,8 @@ mirrored row is shifted by what its height leaves over, so every partition
 keeps its M5 and M6 tracks and reserve bands on the top's.
 
 Signal pins sit on the long edge that faces the spine (south in the master's
-frame), on M5 and M4. The boundary groups are placed within the west and east
-42% of the edge, the clock at its middle:
+frame), on M5. The boundary groups are placed within the west and east 42% of
+the edge, the clock at its middle:
 
 =====================  ====  ===================================================
 Group (west to east)   Pins  Ports
@@ -802,9 +802,28 @@ edge
 Other three edges      0     supply pins on M6 over the area
 =====================  ====  ===================================================
 
-The west group takes about 71 um of the edge, 0.16 um a pin, which is every
-third M5 track. It lies under the slice, which sits at the west end next to the
-front end. The east group lies under the drain.
+Pins take every third M5 track (0.144 um), so the west group needs at least
+439 x 0.144 = 63.2 um of its 75.3 um. It lies under the slice, which sits at the
+west end next to the front end. The east group lies under the drain.
+
+The partition's M4 and M5 routing stays out of a strip 0.24 um deep along the
+pin edge, which only each pin's own M5 wire crosses, straight on the pin's
+track. The depth is the pin itself (0.084 um, the M5 area rule of 0.002 um2
+over its 0.024 um width), the spacing that a wire needs from a wide shape
+(0.072 um, and a router counts every obstruction as wide) and the M5
+end-of-line keep-out (0.048 um), rounded up to the 0.048 um M4 pitch. M5 is
+blocked in the strip wherever no pin lies within 0.072 um; between two
+neighbouring pins a wire could only end there.
+
+The abstract closes M1 to M3 over the whole partition, M4 and M5 behind the
+strip and M6 between the reserved bands. Shapes are merged only where they lie
+less than two track pitches apart (a bloat factor of one), so the 0.120 um
+between the wires of two neighbouring pins stays open, and the wire of each pin
+through the strip joins the pin. No obstruction then lies within 0.24 um of
+the edge in front of any pin (the pin's width and 0.072 um on each side), which
+the boundary check holds. At the default bloat of ten pitches the writer
+merged the pins and their wires into one obstruction over each group, and a
+top wire that reached a pin ran within 0.072 um of it.
 
 The six macros form one row along the opposite long edge, flush with it, in
 facing pairs (one of each pair mirrored) whose pin edges share a channel. All 139
