@@ -40,8 +40,8 @@ foreach value $found limit [list $pin_length $wide_spacing $track_pitch_m4] name
 
 # PIN ACCESS STRIP
 # M4 is blocked along the whole edge. M5 is blocked only where no pin lies
-# within the wide spacing, since a blockage counts as a wide shape; between
-# neighbouring pins nothing but a dead end could use the track.
+# within the wide spacing, because a blockage counts as a wide shape. Between
+# two neighbouring pins an M5 wire could only end in the strip.
 set depth [expr {round($pin_strip_depth * $dbu)}]
 set die_right [$die xMax]
 odb::dbObstruction_create $block [$tech findLayer M4] 0 0 $die_right $depth
