@@ -812,18 +812,17 @@ track. The depth is the pin itself (0.084 um, the M5 area rule of 0.002 um2
 over its 0.024 um width), the spacing that a wire needs from a wide shape
 (0.072 um, and a router counts every obstruction as wide) and the M5
 end-of-line keep-out (0.048 um), rounded up to the 0.048 um M4 pitch. M5 is
-blocked in the strip wherever no pin lies within 0.072 um; between two
-neighbouring pins a wire could only end there.
+blocked in the strip wherever no pin lies within 0.072 um. Between two
+neighbouring pins an M5 wire could only end there.
 
-The abstract closes M1 to M3 over the whole partition, M4 and M5 behind the
-strip and M6 between the reserved bands. Shapes are merged only where they lie
-less than two track pitches apart (a bloat factor of one), so the 0.120 um
-between the wires of two neighbouring pins stays open, and the wire of each pin
-through the strip joins the pin. No obstruction then lies within 0.24 um of
-the edge in front of any pin (the pin's width and 0.072 um on each side), which
-the boundary check holds. At the default bloat of ten pitches the writer
-merged the pins and their wires into one obstruction over each group, and a
-top wire that reached a pin ran within 0.072 um of it.
+The abstract is written with the writer's own merging, which covers the gaps
+between neighbouring wires. In the strip the only metal is the pins' own wires,
+so the views step cuts every obstruction back to the strip's far edge where the
+unmerged abstract shows nothing else there, and each pin takes its own wire
+through the strip. No obstruction then lies within 0.24 um of the edge in front
+of any pin (over the pin's width and 0.072 um on each side), which the boundary
+check holds. Before, one merged obstruction covered each run of pins, and a top
+wire that reached a pin ran within 0.072 um of it.
 
 The six macros form one row along the opposite long edge, flush with it, in
 facing pairs (one of each pair mirrored) whose pin edges share a channel. All 139
@@ -1031,8 +1030,9 @@ Known weaknesses
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
   affected.
-* The top's router still reports 42 M5 spacing markers where its wires enter
-  partition pins that the abstract's merged obstructions cover (the writer
-  merges neighbouring pins' wires across the gaps between them). Sign-off's
-  routing check, which reads the same abstract, counts none of them. Only the
-  top's DRC on the merged GDS judges the real metal there.
+* The partition's abstract leaves gaps between its merged obstructions on M3
+  to M6, and the top's router uses them. In run t6, 23,199 wire segments of
+  the top on M3 to M5 and 14,117 on M6 outside the reserved bands lie more than
+  2.16 um inside a partition. An abstract closed on those layers (run t7)
+  left the top's router with 148 markers after 20 iterations, because the
+  spine then lacks horizontal tracks.

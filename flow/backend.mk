@@ -78,7 +78,7 @@ $(VIEWS)/views.sum: $(ENGINE)/6_final.odb $(VIEW_SDC) $(BACKEND_COMMON) flow/eng
 $(VIEWS)/nias_engine_SS.lib $(VIEWS)/nias_engine.lef &: $(VIEWS)/views.sum flow/abstract_pins.py
 	$(call layout,flow/engine_views.tcl,$(VIEWS)/views_SS.log,OUT=$(ENGINE) VIEW_SDC=$(VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=SS ABSTRACT=1)
 	$(KLAYOUT_PYTHON) flow/abstract_pins.py --merged $(VIEWS)/nias_engine_merged.lef --exact $(VIEWS)/nias_engine_exact.lef \
-	  --out $(VIEWS)/nias_engine.lef
+	  --settings flow/engine_settings.tcl --out $(VIEWS)/nias_engine.lef
 $(VIEWS)/nias_engine_TT.lib: $(VIEWS)/views.sum
 	$(call layout,flow/engine_views.tcl,$(VIEWS)/views_TT.log,OUT=$(ENGINE) VIEW_SDC=$(VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=TT)
 $(VIEWS)/nias_engine_FF.lib: $(VIEWS)/views.sum

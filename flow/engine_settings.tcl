@@ -41,11 +41,9 @@ set clock_pins {clk}
 set pin_group_share 0.42
 
 # PIN ACCESS
-# Pins take every third M5 track. The abstract merges shapes that lie less
-# than two bloat steps of a track pitch apart, so at one step the 0.120 um
-# between the wires of neighbouring pins stays open.
+# Pins take every third M5 track (0.144 um), so a top wire that lands on a
+# pin has a free track on each side for its via and line end.
 set pin_pitch_tracks 3
-set abstract_bloat_factor 1
 
 # M4 and M5 routing stays out of a strip along the pin edge, which only each
 # pin's own M5 wire crosses. Its depth is the pin (the M5 area rule of

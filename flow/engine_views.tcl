@@ -26,7 +26,6 @@ if {[info exists ::env(ABSTRACT)]} {
   # The reserved M6 bands and the pin strip are routing blockages in the
   # database; they come out of the abstract, so that the top level's buses
   # can use the bands and its wires reach the pins.
-  set tech [ord::get_db_tech]
   set strip_top [expr {round($pin_strip_depth * $dbu)}]
   set band_boxes {}
   set strip_blockages 0
@@ -44,38 +43,11 @@ if {[info exists ::env(ABSTRACT)]} {
   set band_boxes [lsort -integer -index 0 $band_boxes]
   puts "[llength $band_boxes] $band_layer bands and $strip_blockages strip blockages opened"
 
-  # The unmerged abstract tells which obstructions cover only a pin's own
-  # wire; those are taken out of the merged one after this session.
-  write_abstract_lef -bloat_factor 0 $views/nias_engine_exact.lef
+  write_abstract_lef $views/nias_engine_merged.lef
 
-  # CLOSED LAYERS
-  # At the small bloat that keeps the pins' wires apart, the writer would
-  # leave gaps between the partition's wires open to the top. M1 to M3 are
-  # closed over the whole block, M4 and M5 behind the pin strip, and M6
-  # between its bands.
-  set die [$block getDieArea]
-  set die_right [$die xMax]
-  set die_top [$die yMax]
-  foreach layer {M1 M2 M3} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $die_right $die_top
-  }
-  foreach layer {M4 M5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] 0 $strip_top $die_right $die_top
-  }
-  set closed_from 0
-  foreach band [concat $band_boxes [list [list $die_top $die_top]]] {
-    lassign $band band_low band_high
-    if {$band_low > $closed_from} {
-      odb::dbObstruction_create $block [$tech findLayer $band_layer] 0 $closed_from $die_right $band_low
-    }
-    set closed_from $band_high
-  }
-  set pin_layer [$tech findLayer $pin_layer_vertical]
-  set pin_gap [expr {$pin_pitch_tracks * [$pin_layer getPitch] - [$pin_layer getWidth]}]
-  if {$pin_gap <= 2 * $abstract_bloat_factor * [$pin_layer getPitch]} {
-    error "the wires of pins every $pin_pitch_tracks tracks merge at a bloat factor of $abstract_bloat_factor"
-  }
-  write_abstract_lef -bloat_factor $abstract_bloat_factor $views/nias_engine_merged.lef
+  # An abstract without merged shapes tells which obstructions cover only
+  # pins' own wires; those are taken out of the merged one after this session.
+  write_abstract_lef -bloat_factor 0 $views/nias_engine_exact.lef
 
   # Every M6 shape of the abstract must lie outside the bands.
   set channel [open $views/nias_engine_merged.lef]
