@@ -40,7 +40,6 @@ if {[info exists ::env(ABSTRACT)]} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  set band_boxes [lsort -integer -index 0 $band_boxes]
   puts "[llength $band_boxes] $band_layer bands and $strip_blockages strip blockages opened"
 
   write_abstract_lef $views/nias_engine_merged.lef
