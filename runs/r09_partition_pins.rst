@@ -109,6 +109,13 @@ results), it fails on the abstract of b4 and passes on that of b6::
   FAIL pin strip: 589 of 589 edge pins with an obstruction within 0.24 um of the edge in front of them, such as beat_credit under M5 27.552 0 49.56 0.084
   PASS pin strip: 0 of 589 edge pins with an obstruction within 0.24 um of the edge in front of them
 
+The whole boundary check on b6 and t8, with sign-off's parasitics of both
+(``make boundary-check`` with ``ENGINE_SIGNOFF_DIR=build/signoff/pins_engine``
+and ``TOP_SIGNOFF_DIR=build/signoff/prc_eco_timing``), passed its 42 items. The
+partitions' insertion lies within 26.0 ps of the top's registers at SS (limit
+50 ps) and the port registers within 40.5 ps of the mean, against 20 ps and
+29 ps in t6.
+
 ``make boundary-check-fails`` also puts an M5 obstruction over the first edge
 pin and sees the item fail (1 of 589). Its damaged top layout moved the second
 partition in the DEF's order, which in t6 is the first of the south row, and no
@@ -128,6 +135,11 @@ Open
   the top's horizontal traffic without them.
 - The top's hold at FF fell from +10.8 ps to +3.9 ps, on paths between the
   descriptor queue's slots in the spine, which t8 placed anew.
-- The flat checks of the boundary (clock insertion and port registers) and the
-  scan, flat timing and IR checks were not run on b6 and t8.
+- Flat timing across the hierarchy (``make flat-check`` with the same
+  parasitics) fails hold at FF by 2.5 ps in both modes, on the top's input
+  ``desc_data[27]`` into ``u_desc_intake.desc[27]``. The input delay refers to
+  a clock arrival of 210.2 ps and the capturing flop's clock comes at 258.0 ps.
+  Setup is +45 ps at SS, and hold at SS +5 ps. In t6 the same check gave hold
+  +6 ps at FF. The path lies in the top, whose repair belongs to its own flow.
+- The scan shift and IR checks were not run on b6 and t8.
 - Sign-off's DRC and LVS were not run on b6 or t8.
