@@ -1034,5 +1034,5 @@ Known weaknesses
   to M6, and the top's router uses them. In run t6, 23,199 wire segments of
   the top on M3 to M5 and 14,117 on M6 outside the reserved bands lie more than
   2.16 um inside a partition. An abstract closed on those layers (run t8a)
-  left the top's router with 148 markers after 20 iterations, because the
-  spine then lacks horizontal tracks.
+  left the top's router with 148 markers after 20 iterations, and its global
+  route put most of the overflow in the spine's horizontal direction.
