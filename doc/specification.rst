@@ -822,8 +822,8 @@ mirrored row is shifted by what its height leaves over, so every partition
 keeps its M5 and M6 tracks and reserve bands on the top's.
 
 Signal pins sit on the long edge that faces the spine (south in the master's
-frame), on M5 and M4. The boundary groups are placed within the west and east
-42% of the edge, the clock at its middle:
+frame), on M5. The boundary groups are placed within the west and east 42% of
+the edge, the clock at its middle:
 
 =====================  ====  ===================================================
 Group (west to east)   Pins  Ports
@@ -842,9 +842,27 @@ edge
 Other three edges      0     supply pins on M6 over the area
 =====================  ====  ===================================================
 
-The west group takes about 71 um of the edge, 0.16 um a pin, which is every
-third M5 track. It lies under the slice, which sits at the west end next to the
-front end. The east group lies under the drain.
+Pins take every third M5 track (0.144 um), so the west group needs at least
+439 x 0.144 = 63.2 um of its 75.3 um. It lies under the slice, which sits at the
+west end next to the front end. The east group lies under the drain.
+
+The partition's M4 and M5 routing stays out of a strip 0.24 um deep along the
+pin edge, which only each pin's own M5 wire crosses, straight on the pin's
+track. The depth is the pin itself (0.084 um, the M5 area rule of 0.002 um2
+over its 0.024 um width), the spacing that a wire needs from a wide shape
+(0.072 um, and a router counts every obstruction as wide) and the M5
+end-of-line keep-out (0.048 um), rounded up to the 0.048 um M4 pitch. M5 is
+blocked in the strip wherever no pin lies within 0.072 um. Between two
+neighbouring pins an M5 wire could only end there.
+
+The abstract is written with the writer's own merging, which covers the gaps
+between neighbouring wires. In the strip the only metal is the pins' own wires,
+so the views step cuts every obstruction back to the strip's far edge where the
+unmerged abstract shows nothing else there, and each pin takes its own wire
+through the strip. No obstruction then lies within 0.24 um of the edge in front
+of any pin (over the pin's width and 0.072 um on each side), which the boundary
+check holds. Before, one merged obstruction covered each run of pins, and a top
+wire that reached a pin ran within 0.072 um of it.
 
 The six macros form one row along the opposite long edge, flush with it, in
 facing pairs (one of each pair mirrored) whose pin edges share a channel. All 139
@@ -1048,8 +1066,9 @@ Known weaknesses
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
   affected.
-* The top's router still reports 42 M5 spacing markers where its wires enter
-  partition pins that the abstract's merged obstructions cover (the writer
-  merges neighbouring pins' wires across the gaps between them). Sign-off's
-  routing check, which reads the same abstract, counts none of them. Only the
-  top's DRC on the merged GDS judges the real metal there.
+* The partition's abstract leaves gaps between its merged obstructions on M3
+  to M6, and the top's router uses them. In run t6, 23,199 wire segments of
+  the top on M3 to M5 and 14,117 on M6 outside the reserved bands lie more than
+  2.16 um inside a partition. An abstract closed on those layers (run t8a)
+  left the top's router with 148 markers after 20 iterations, and its global
+  route put most of the overflow in the spine's horizontal direction.

@@ -23,21 +23,29 @@ write_timing_model -library_name nias_engine_$corner -cell_name nias_engine $vie
 
 if {[info exists ::env(ABSTRACT)]} {
   # ABSTRACT
-  # The reserved M6 bands are obstructions in the database; they come out of
-  # the abstract so that the top level's buses can use them.
+  # The reserved M6 bands and the pin strip are routing blockages in the
+  # database; they come out of the abstract, so that the top level's buses
+  # can use the bands and its wires reach the pins.
+  set strip_top [expr {round($pin_strip_depth * $dbu)}]
   set band_boxes {}
+  set strip_blockages 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $band_layer} {
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq $band_layer} {
       lappend band_boxes [list [$box yMin] [$box yMax]]
+      odb::dbObstruction_destroy $obstruction
+    } elseif {$layer in $pin_access_layers && [$box yMin] == 0 && [$box yMax] == $strip_top} {
+      incr strip_blockages
       odb::dbObstruction_destroy $obstruction
     }
   }
-  puts "[llength $band_boxes] $band_layer bands opened"
+  puts "[llength $band_boxes] $band_layer bands and $strip_blockages strip blockages opened"
+
   write_abstract_lef $views/nias_engine_merged.lef
 
-  # An abstract without merged shapes tells which obstructions cover only a
-  # pin's own wire; those are taken out of the merged one after this session.
+  # An abstract without merged shapes tells which obstructions cover only
+  # pins' own wires; those are taken out of the merged one after this session.
   write_abstract_lef -bloat_factor 0 $views/nias_engine_exact.lef
 
   # Every M6 shape of the abstract must lie outside the bands.
