@@ -56,7 +56,10 @@ def main():
     if missing:
         sys.exit("no layout for: " + " ".join(sorted(missing)[:20]))
 
-    layout.write(args.out)
+    # No write time in the file, so that a rebuild gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {replaced} cells from their layouts, top {top.name}")
 
 

@@ -123,7 +123,10 @@ def main():
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [top.name]:
         sys.exit("more than one top cell: " + " ".join(tops))
-    layout.write(args.out)
+    # No write time in the file, so that a rebuild gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {filled} cells from the kit, partitions {' '.join(partitions) or 'none'}, top {top.name}")
 
 
