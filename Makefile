@@ -6,7 +6,7 @@ include flow/flow.mk
 include flow/top.mk
 include tools/sim.mk
 
-.PHONY: help ci model-check lint signoff handoff
+.PHONY: help ci model-check lint signoff handoff release
 
 help:
 	@echo "make ci            every CI step (model, sources, partition through placement, equivalence, early sign-off)"
@@ -17,6 +17,7 @@ help:
 	@echo "make engine-place  partition through detailed placement"
 	@echo "make top           top level through placement"
 	@echo "make signoff      every level from the sources to GDS, sign-off of each level and the own checks"
+	@echo "make release      the release bars at each level, on the layouts of the last make signoff"
 	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, IR shares"
@@ -51,6 +52,19 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "both levels SIGNOFF PASS, own checks pass"
+
+# RELEASE
+# The release bars at each level, each run in a folder of its own, on the
+# layouts that the last make signoff built. The partition goes first, since
+# the top's levels check reads its whole run.
+RELEASE_THREADS ?= $(THREADS)
+release:
+	signoff run signoff/nias_engine.toml --release --out build/signoff/release_nias_engine -j $(RELEASE_THREADS) \
+	  | tee build/signoff/release_nias_engine.log
+	tail -1 build/signoff/release_nias_engine.log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/nias_prc.toml --release --out build/signoff/release_nias_prc -j $(RELEASE_THREADS) \
+	  | tee build/signoff/release_nias_prc.log
+	tail -1 build/signoff/release_nias_prc.log | grep -q '^SIGNOFF PASS'
 
 # HAND-OFF VIEWS
 # Made from the layouts that the last make signoff built and judged; see
