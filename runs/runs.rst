@@ -23,4 +23,10 @@ t6a    nias_prc     sign-off (partial)  r08     +39.9     0          +10.9      
 t6b    nias_prc     routed, ECO         r08     +8        0          +13        0         346    --
 t6     nias_prc     sign-off PASS       r08     +39.4     0          +10.8      0         42     --
 b5     nias_engine  sign-off PASS       r08     +38.7     0          +6.1       20 edges  0      55.7%
+t7     nias_prc     sign-off (timing)   r09     +102.5    0          +11.0      0         42     --
+b6     nias_engine  sign-off (layout)   r10     +55.2     0          +10.6      --        0      55.8%
+t8a    nias_prc     routing stopped     r10     --        --         --         1,773     148    --
+t8     nias_prc     sign-off (timing)   r10     +45.1     0          +3.9       0         0      --
+t9     nias_prc     sign-off (partial)  r11     +100.4    0          +5.5       0         0      --
+t10    nias_prc     sign-off (timing)   r11     +98.3     0          +10.0      0         0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
