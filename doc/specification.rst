@@ -1072,3 +1072,20 @@ Known weaknesses
   2.16 um inside a partition. An abstract closed on those layers (run t8a)
   left the top's router with 148 markers after 20 iterations, and its global
   route put most of the overflow in the spine's horizontal direction.
+* About 3,000 of the top's 4,800 hold buffers end at the descriptor queue's
+  slot registers. Each slot's 259 registers are spread over the channels behind
+  one clock gate, whose branch arrives about 70 ps late at FF (run t7). Keeping
+  a slot's registers together, or a gate per region, is untried.
+* The beat and block buses of the spine have no planned repeaters or layer
+  assignment, and the reserved M6 bands over the partitions carry no top bus;
+  the buses keep about 460 slew and 1,500 setup buffers (run t7).
+* The top's layout repairs the hold of the core clock's data inputs against a
+  reference 15 ps before the top's mean clock arrival, because timed flat the
+  mean includes the partitions' registers (run t10). The two references differ
+  by the partitions' insertion, which the flat check judges and sign-off does
+  not.
+* The testbench's twelve runs take about 90 s together in Verilator, over the
+  40 s that sign-off asks for; sign-off notes it and runs them.
+* Sign-off's DRC reads a fifth of the die's windows in each draw, favouring the
+  dense ones, so DRC has judged only the windows that the draws together have
+  read (run record r12).

@@ -1,5 +1,5 @@
 name,figure,value
-nias_engine,bench_cycles,17121
+nias_engine,bench_cycles,17191
 nias_engine,bench_ingress_beats,8550
 nias_engine,bench_ingress_stall_cycles,0
 nias_engine,bench_re_rate_stream0,0.9981
@@ -8,19 +8,19 @@ nias_engine,bench_re_rate_stream2,0.9974
 nias_engine,bench_re_rate_stream3,0.9974
 nias_engine,bench_re_rate_stream4,0.9981
 nias_engine,bench_re_rate_stream5,0.4113
-nias_engine,cell_area_um2,7107.98
+nias_engine,cell_area_um2,7119.75
 nias_engine,core_area_um2,20407.3
 nias_engine,die_area_um2,21685.7
 nias_engine,excepted_endpoints,0
 nias_engine,exceptions,2
-nias_engine,hold_slack_ns,0.006131
+nias_engine,hold_slack_ns,0.010564
 nias_engine,period_ns,1
-nias_engine,power_mw,54.9782
-nias_engine,setup_slack_ns,0.03867
+nias_engine,power_mw,54.6353
+nias_engine,setup_slack_ns,0.055196
 nias_engine,synth_cells,42813
 nias_engine,timed_endpoints,43322
-nias_engine,wire_length_um,278160
-nias_prc,bench_cycles,17121
+nias_engine,wire_length_um,280679
+nias_prc,bench_cycles,17191
 nias_prc,bench_ingress_beats,8550
 nias_prc,bench_ingress_stall_cycles,0
 nias_prc,bench_re_rate_stream0,0.9981
@@ -29,16 +29,16 @@ nias_prc,bench_re_rate_stream2,0.9974
 nias_prc,bench_re_rate_stream3,0.9974
 nias_prc,bench_re_rate_stream4,0.9981
 nias_prc,bench_re_rate_stream5,0.4113
-nias_prc,cell_area_um2,6676.98
+nias_prc,cell_area_um2,5506.46
 nias_prc,core_area_um2,151709
 nias_prc,die_area_um2,152614
 nias_prc,excepted_endpoints,340
 nias_prc,exceptions,10
-nias_prc,hold_slack_ns,0.010754
+nias_prc,hold_slack_ns,0.010022
 nias_prc,max_delays_ns,11
 nias_prc,period_ns,1
-nias_prc,power_mw,345.875
-nias_prc,setup_slack_ns,0.039441
-nias_prc,synth_cells,24751
+nias_prc,power_mw,342.702
+nias_prc,setup_slack_ns,0.098258
+nias_prc,synth_cells,24800
 nias_prc,timed_endpoints,41944
-nias_prc,wire_length_um,635917
+nias_prc,wire_length_um,659770
