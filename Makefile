@@ -43,7 +43,7 @@ include flow/checks.mk
 # run renews its rows of runs/signoff.csv.
 signoff:
 	@mkdir -p build/signoff
-	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no | grep -q . && echo "with local changes"; } \
+	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no -- . ":(exclude)runs/signoff.csv" | grep -q . && echo "with local changes"; } \
 	  | paste -sd' ' > build/signoff/closing_commit.txt
 	@failed=""; \
 	for step in engine-backend engine-signoff top-eco top-signoff checks; do \

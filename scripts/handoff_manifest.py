@@ -23,8 +23,10 @@ def digest(path):
 
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True, check=True)
-    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
-                             check=True)
+    # make signoff rewrites runs/signoff.csv with the run's figures, which
+    # changes no view.
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                              ":(exclude)runs/signoff.csv"], capture_output=True, text=True, check=True)
     return head.stdout.strip() + ("+local-changes" if changes.stdout.strip() else "")
 
 
