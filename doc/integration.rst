@@ -20,32 +20,77 @@ the figures of these two layouts and are renewed with each new layout.
 Hand-off
 ========
 
-``make handoff`` collects the views in build/handoff, with a manifest that lists
-every file with its role.
+``make handoff`` builds the views from the layouts and sign-off runs of both
+levels. It never rebuilds a layout, and every layout file behind a view must
+match the checksum that its sign-off run recorded.
 
-=========================  ==========  ==================================================
-View                       Level       Content
-=========================  ==========  ==================================================
-GDS                        top         the block with its placed partitions and their
-                                       macros merged in
-``nias_prc`` abstract      top         outline, signal and supply pins and obstructions
-(LEF)                                  for placing and routing the chip
-Partition abstract (LEF)   partition   outline, pins on the spine edge, M1 to M5 closed,
-                                       M6 closed outside the reserve bands
-Timing views (Liberty)     partition   SS, TT and FF, from the routed layout with
-                                       extracted parasitics
-Netlists (Verilog)         both        after the last ECO, scan chains stitched,
-                                       supplies as global nets
-Parasitics (SPEF)          both        each corner, from the level's sign-off run
-Constraints (SDC)          both        one file per mode, ``func`` and ``shift``
-Stage report               both        cell counts, threshold-voltage shares and
-                                       withdrawn cells from synthesis to final route
-=========================  ==========  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Files (in build/handoff)
+     - Level
+     - Content
+   * - ``nias_prc/nias_prc.gds``
+     - top
+     - The block with its placed partitions and their macros merged in.
+   * - ``nias_prc/nias_prc.lef``
+     - top
+     - Outline, signal pins, VDD and VSS pins on every M8 and M9 strap,
+       obstructions on M1 to M7.
+   * - ``nias_prc/nias_prc_{SS,TT,FF}.lib``
+     - top
+     - Timing models from the routed layout with sign-off's parasitics, the
+       clock tree inside the arcs.
+   * - ``nias_prc/nias_prc_budgets_{SS,TT,FF}.sdc``
+     - top
+     - The port budgets for the models, each rewritten against its clock port
+       with the corner's arrival at the budget's reference register.
+   * - ``nias_prc/nias_prc_feed_points.txt``
+     - top
+     - The feed points of the IR analysis under each bump.
+   * - ``nias_engine/nias_engine.gds``, ``.lef``, ``_{SS,TT,FF}.lib``
+     - partition
+     - Layout, abstract and timing models of the partition, as the top was
+       built and signed off with them.
+   * - ``*/*.v``
+     - both
+     - Netlists after the last ECO, scan chains stitched, supplies as global
+       nets.
+   * - ``*/*_{SS,TT,FF}.spef``
+     - both
+     - Sign-off's parasitics of each corner.
+   * - ``*/*_scan_chains.txt``
+     - both
+     - The flops of every chain in shift order.
+   * - ``sdc/{nias_prc,nias_engine}_{func,shift}.sdc``
+     - both
+     - One file for each level and mode, written from a timing session on the
+       routed layout at SS with every budget resolved to its reference
+       register. Each stands alone and sources nothing.
+   * - ``stage_report.txt``
+     - both
+     - Cell counts, threshold-voltage shares and withdrawn cells from synthesis
+       to the final layout.
+   * - ``manifest.txt``
+     - both
+     - Every view with its commit, sign-off run, corner or mode and checksum.
+
+Every top view is read back before the manifest is written. Each timing model
+is timed in a wrapper against its budgets and compared port by port with flat
+timing of both levels' netlists and parasitics under the same budgets. A model
+may be at most 2 ps optimistic, and pessimistic by no more than the clock
+spread of the budget's reference register, a credit that only flat timing can
+give. The abstract is loaded over the routed database: every port must have
+the same direction, use and shapes, every supply pin must hold the straps of
+its net on M8 and M9, and every routed shape must lie under an obstruction or
+a pin of its layer. Each constraint file is read back on the layout it was
+written from and must give the same worst slacks. ``make handoff-fails`` sees
+the model and abstract comparisons fail once on a damaged view.
 
 We time the block flat, with the top's netlist and parasitics and each
-partition copy's own. The partition's Liberty views stand in for it where the
-chip times the top alone, as sign-off does, and then leave out the paths inside
-the partition.
+partition copy's own. The top's timing models stand in for the block where the
+chip is timed without it, and then leave out the paths inside the block.
 
 Outline and placement
 =====================
@@ -169,6 +214,10 @@ hold check. We assume every input is driven by a drive-4 buffer
 (``BUFx4_ASAP7_75t_R``) and every output drives 4 fF (a few flop pins and their
 wire). A neighbour that drives more wire than that must buffer it on its own
 side.
+
+The APB slave starts a transfer in the first cycle of its access phase
+(``psel`` and ``penable`` high), so every transfer has at least one wait state
+and the master must wait for ``pready``.
 
 Source obligations
 ==================
@@ -330,22 +379,31 @@ tree path.
 Resets
 ======
 
-===========  ==========  ===========  ============================================================
-Port         Active      Minimum low  Basis
-===========  ==========  ===========  ============================================================
-``rst_n``    low, async  20 ns        two ``pclk`` periods, which also cover eight ``clk`` cycles
-``presetn``  low, async  10 ns        one ``pclk`` period
-===========  ==========  ===========  ============================================================
+===========  ==========  ===========
+Port         Active      Minimum low
+===========  ==========  ===========
+``rst_n``    low, async  8 ns
+``presetn``  low, async  10 ns
+===========  ==========  ===========
 
 Each reset passes a two-flop synchronizer in its own domain, and the APB side
-also watches ``rst_n`` through one on ``pclk``. A pulse that covers a full period
-of its clock is always seen, and a shorter one is either a full reset or none.
-The minimum low times above are those under which the interface document gives
-every outcome near a reset. The APB side then sees every core reset, a core register access
-in the first ``pclk`` cycle after it ends with ``pslverr``, and the descriptor
-and RE ports are still closed in the first ``clk`` cycle after it. After a
-shorter core reset those ports may be open in that cycle, and a transfer then is
-lost.
+also watches ``rst_n`` through one on ``pclk``. A pulse that covers a full
+period of its clock is always seen, and a shorter one is either a full reset or
+none.
+
+``rst_n`` must stay low for at least eight ``clk`` cycles (8 ns). The core's
+ports close up to the eighth rising edge of ``clk`` after ``rst_n`` falls, so
+after a shorter pulse a port can still be open when ``rst_n`` rises, and a
+transfer it accepts then is lost. ``presetn`` must stay low for at least one
+``pclk`` period (10 ns), the shortest pulse that is always seen. These are the
+minimum times of the interface document.
+
+The interface asks no longer ``rst_n`` pulse for the APB side. A core reset
+of at least two ``pclk`` periods (20 ns) is still seen there at the first two
+``pclk`` edges after ``rst_n`` rises, and a core register access that starts
+then ends at once with ``pslverr``. A shorter core reset may pass unseen by
+the APB side. It is still a full core reset, and APB accesses that start once
+the reload request is seen wait behind the reload.
 
 Either reset may be asserted and released at any time, alone or with the other.
 
@@ -424,9 +482,6 @@ each layout and the project's scan check.
 Known weaknesses
 ================
 
-* The APB slave does not read ``penable`` (run t6). It takes the access phase
-  from ``psel`` and its own completion. Back-to-back transfers with ``psel``
-  held high pass, but a master that raises ``penable`` late is not tested.
 * Each sign-off DRC draw reads a fifth of the 10 um windows. The two draws on
   each level's signed-off layout read 451 of the top's 1,566 windows (28.8% of
   the die, 94.5% of the spine, 41% to 93% of each partition's pin edge) and 78
