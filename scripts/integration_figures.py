@@ -7,6 +7,9 @@ import sys
 NAMED_PINS = ("clk", "pclk", "rst_n", "presetn", "scan_en")
 PIN_LAYERS = {"M4": "y", "M5": "x", "M6": "y", "M7": "x"}
 MESH_LAYERS = ("M8", "M9")
+PARTITION_MASTER = "nias_engine"
+PARTITION_MARGIN = 2.16
+BAND_LAYER = "M6"
 POINT = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
 
 
@@ -70,6 +73,108 @@ def parse_pin(statement, units):
 def edge_of(pin, die):
     gaps = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
     return min(gaps, key=gaps.get)
+
+
+# TOP WIRES OVER THE PARTITIONS
+# The partition's abstract is the writer's merged one, and the top's router
+# may use the gaps between its obstructions. A top wire counts when it
+# reaches past the partition's core margin, and on the band layer when it
+# also lies outside every reserved band.
+
+def read_partition(path):
+    units = 1000.0
+    size = None
+    bands = []
+    section = None
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                size = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+            elif words[0] in ("BLOCKAGES", "COMPONENTS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                if section == "BLOCKAGES":
+                    break
+                section = None
+            elif section == "BLOCKAGES":
+                match = re.search(r"LAYER\s+(\S+)\s+RECT\s+" + POINT + r"\s+" + POINT, line)
+                if match and match.group(1) == BAND_LAYER:
+                    bands.append((int(match.group(3)) / units, int(match.group(5)) / units))
+    if size is None or not bands:
+        sys.exit(f"integration_figures: {path} has no DIEAREA or no {BAND_LAYER} band")
+    return size, bands
+
+
+def placed_partitions(path, size, bands):
+    # Each copy as its outline and its bands in the top's frame.
+    width, height = size
+    units = 1000.0
+    copies = []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words and words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            match = re.search(r"^\s*-\s+(\S+)\s+" + PARTITION_MASTER + r"\s+\+\s+(?:FIXED|PLACED)\s+" + POINT
+                              + r"\s+(\S+)", line)
+            if match:
+                x, y = int(match.group(2)) / units, int(match.group(3)) / units
+                flipped = match.group(4) in ("FS", "S")
+                placed = [(y + height - high, y + height - low) if flipped else (y + low, y + high)
+                          for low, high in bands]
+                copies.append({"name": match.group(1), "box": (x, y, x + width, y + height), "bands": placed})
+            elif line.startswith("END COMPONENTS"):
+                break
+    return copies, units
+
+
+def wires_inside(path, copies, units):
+    counts = collections.Counter()
+    nets = collections.defaultdict(set)
+    inner = [(copy, (copy["box"][0] + PARTITION_MARGIN, copy["box"][1] + PARTITION_MARGIN,
+                     copy["box"][2] - PARTITION_MARGIN, copy["box"][3] - PARTITION_MARGIN)) for copy in copies]
+    section = False
+    net = None
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS"):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                net = words[1]
+                continue
+            match = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)", line)
+            if not match:
+                continue
+            layer = match.group(1)
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", match.group(2).split("RECT")[0])
+            previous = None
+            for x, y in points:
+                current = (float(x) / units if x != "*" else previous[0], float(y) / units if y != "*" else previous[1])
+                if previous is not None:
+                    low_x, high_x = sorted((previous[0], current[0]))
+                    low_y, high_y = sorted((previous[1], current[1]))
+                    for copy, box in inner:
+                        if high_x > box[0] and low_x < box[2] and high_y > box[1] and low_y < box[3]:
+                            in_band = any(low_y >= low and high_y <= high for low, high in copy["bands"])
+                            kind = layer + (" in the bands" if in_band else " outside the bands") \
+                                if layer == BAND_LAYER else layer
+                            counts[kind] += 1
+                            nets[kind].add(net)
+                            break
+                previous = current
+    return counts, nets
 
 
 # REPORTS
@@ -148,10 +253,22 @@ def report_bumps(path):
         print(f"BUMPS {net}: {len(pads)} pads, {len(net_points)} feed points")
 
 
+def report_wires_inside(def_path, partition_def):
+    size, bands = read_partition(partition_def)
+    copies, units = placed_partitions(def_path, size, bands)
+    if not copies:
+        sys.exit(f"integration_figures: no {PARTITION_MASTER} placed in {def_path}")
+    counts, nets = wires_inside(def_path, copies, units)
+    print(f"INSIDE {len(copies)} partitions, {len(bands)} {BAND_LAYER} bands each, margin {PARTITION_MARGIN:.2f} um")
+    for kind in sorted(counts):
+        print(f"INSIDE {kind}: {counts[kind]} segments of {len(nets[kind])} nets")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path", help="the top's final DEF")
     parser.add_argument("--bumps", help="the layout's file of feed points under each bump")
+    parser.add_argument("--partition-def", help="the partition's final DEF, to count the top's wires over it")
     args = parser.parse_args()
     die, tracks, pins, straps = read_def(args.def_path)
     report_outline(die)
@@ -160,6 +277,8 @@ def main():
     report_straps(straps)
     if args.bumps:
         report_bumps(args.bumps)
+    if args.partition_def:
+        report_wires_inside(args.def_path, args.partition_def)
     return 0
 
 
