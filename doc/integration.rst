@@ -11,11 +11,12 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Both levels are signed off with SIGNOFF PASS: ``nias_engine`` in run b4 (27
-checks, repeated with the current testbench as b5) and ``nias_prc`` in run t6 (29
-checks, with the partition's views and GDS of b4). Every figure below names the
-run or session that made it, and estimates are marked (est.). The tables carry
-the figures of these two layouts and are renewed with each new layout.
+Both levels are signed off with SIGNOFF PASS in the closing build of commit
+6386f98: ``nias_engine`` in run b7 (27 checks, a layout identical to that of
+run b6) and ``nias_prc`` in run t11 (29 checks, with the partition's views and
+GDS of b7). Every figure below names the run or session that made it, and
+estimates are marked (est.). The tables carry the figures of these two layouts
+and are renewed with each new layout.
 
 Hand-off
 ========
@@ -98,14 +99,14 @@ Outline and placement
 =========================  ==============================================  ======
 Item                       Value                                           Run
 =========================  ==============================================  ======
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t6
-Rows                       from 0.540 um inside the outline on every side  t6
-Partitions                 six of 179.280 x 120.960 um, two rows of        b4, t6
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t11
+Rows                       from 0.540 um inside the outline on every side  t11
+Partitions                 six of 179.280 x 120.960 um, two rows of        b7, t11
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t6
+Spine                      12.000 um between the rows, y 127.008 to        t11
                            139.008 um
-Placed cells               52,750 at the top, 47,508 in each partition     t6, b4
-                           (337,798 in all)
+Placed cells               35,866 at the top, 47,795 in each partition     t11, b7
+                           (322,636 in all)
 =========================  ==============================================  ======
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -122,16 +123,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t6
-M6     west, east   0.064  y 0.016    y 0.028    t6
+M4     west, east   0.048  y 0.012    y 0.000    t11
+M6     west, east   0.064  y 0.016    y 0.028    t11
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t6
-M7     north        0.064  x 0.016    x 0.000    t6
+M5     north        0.048  x 0.012    x 0.036    t11
+M7     north        0.064  x 0.016    x 0.000    t11
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -143,14 +144,14 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t6).
+  edges and its M8 straps to 2.478 um of its west edge (run t11).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
 Pins
 ====
 
-Every signal pin is on the west, east or north edge (run t6, from the DEF's pin
+Every signal pin is on the west, east or north edge (run t11, from the DEF's pin
 placements). Each port works on its own clock at the boundary, every input meets
 a flop after little logic and every output comes from a flop.
 
@@ -158,11 +159,11 @@ a flop after little logic and every output comes from a flop.
 Edge      Pins  Layers           Pin centres along    Ports
                                  the edge (um)
 ========  ====  ===============  ===================  =========================================
-West      296   M4 169, M6 127   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
-                                 144.080              ``re_tag``, ``re_stream_ready``
-East      146   M4 82, M6 64     y 128.848 to         ``llr_valid``, ``llr_ready``,
-                                 138.064              ``llr_data``, ``llr_tag``
-North     244   M5 137, M7 107   x 277.308 to         descriptor (66), APB with ``pclk`` and
+West      296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+                                 144.348              ``re_tag``, ``re_stream_ready``
+East      146   M4 86, M6 60     y 128.592 to         ``llr_valid``, ``llr_ready``,
+                                 137.724              ``llr_data``, ``llr_tag``
+North     244   M5 138, M7 106   x 277.308 to         descriptor (66), APB with ``pclk`` and
                                  295.932              ``presetn`` (83), ``clk``, ``rst_n``,
                                                       ``scan_en``, ``scan_in`` and
                                                       ``scan_out`` (95)
@@ -172,14 +173,15 @@ South     0
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     286.620      t6
-``pclk``       M7     285.904      t6
-``rst_n``      M5     292.092      t6
-``presetn``    M5     289.308      t6
-``scan_en``    M5     281.052      t6
+``clk``        M5     286.620      t11
+``pclk``       M7     282.960      t11
+``rst_n``      M7     292.048      t11
+``presetn``    M7     289.104      t11
+``scan_en``    M7     281.680      t11
 =============  =====  ===========  ====
 
-The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps).
+The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
+hand-off abstract also gives every M8 strap as a pin of its net.
 
 Port budgets
 ============
@@ -247,9 +249,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 111 mm, M3 108,   nothing
-          M4 133, M5 77, M6 131 and M7 75 mm in run
-          t6), M7 supply straps, pins on M4 to M7
+M2 to M7  signal and clock wiring (M2 110 mm, M3 105,   nothing
+          M4 137, M5 80, M6 141 and M7 88 mm in run
+          t11), M7 supply straps, pins on M4 to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
           pins                                          its straps
@@ -257,8 +259,14 @@ Pad       not used                                      the chip's bumps
 ========  ============================================  ==============================
 
 Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
-tracks open for the top's buses (23 bands, none used, run b4). The top routes
-over the partitions only in those bands and on M7.
+tracks open for the top's buses (23 bands). Its pins sit on the spine edge on
+every third M5 track (0.144 um), behind a strip 0.24 um deep that its own M4
+and M5 routing keeps out of, so the top's wire reaches each pin on the pin's
+own track. The partition's abstract is the writer's merged one, open in the
+bands and cut back in the strip, and the top's router also uses the gaps
+between its obstructions. In run t11 the top's wires reach past a partition's
+2.16 um margin with 543 segments on M3, 2,081 on M4, 3,941 on M5 and 5,369 on
+M6 outside the bands, besides 4,645 on M6 in the bands and 8,537 on M7.
 
 Power grid and bumps
 ====================
@@ -271,21 +279,21 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t6
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t11
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t6
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t11
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t6
+M7 straps              0.544 um pairs over each partition column and in     t11
                        the channels, landing on the partitions' M6 supply
                        pins
-Bumps                  91 on a 40 um grid centred on the die centre         t6
+Bumps                  91 on a 40 um grid centred on the die centre         t11
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t6
+Feed points in the IR  every 2 um along the three M9 straps of its net      t11
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -300,10 +308,10 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b4)      Top (t6)            Block               Left to the chip
+Rail   Partition (b7)      Top (t11)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.382% (2.68 mV)    1.481% (10.37 mV)   1.864% (13.05 mV)   1.136% (7.95 mV)
-VSS    0.475% (3.32 mV)    1.569% (10.98 mV)   2.044% (14.31 mV)   0.956% (6.69 mV)
+VDD    0.560% (3.92 mV)    1.472% (10.30 mV)   2.032% (14.22 mV)   0.968% (6.78 mV)
+VSS    0.587% (4.11 mV)    1.559% (10.91 mV)   2.146% (15.02 mV)   0.854% (5.98 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
@@ -313,24 +321,24 @@ Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,121 ``clk`` cycles) on the final netlists with extracted
+(test=workload, 17,191 ``clk`` cycles in runs b7 and t11) on the final netlists with extracted
 parasitics. Sign-off measures it at TT. We read SS from the same activity files,
 layouts and parasitics in an OpenROAD session of our own
-(scripts/corner_power.tcl), which gives sign-off's TT figures again within
-0.2%. The SRAM macro has a TT model only, so its SS figure is the TT one (est.).
+(scripts/corner_power.tcl), which gives sign-off's TT figures of both levels
+again within 0.1%. The SRAM macro has a TT model only, so its SS figure is the TT one (est.).
 Sign-off adds the specification's 3 mW for each SRAM macro to the macro's model,
 and the table shows that share apart.
 
 =======================================  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)
 =======================================  ==============  ==============
-Partition cells, one copy                19.98           15.94
+Partition cells, one copy                19.64           15.62
 Six SRAM macros, their model             17.00           17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00
-Partition, one copy                      54.98 (b4)      50.93
-Top's own cells                          16.01 (t6)      13.26
-Block, six partitions and the top        345.9 (t6)      318.9
-Chip, two blocks                         691.8           637.7
+Partition, one copy                      54.64 (b7)      50.62
+Top's own cells                          14.89 (t11)     12.03
+Block, six partitions and the top        342.7 (t11)     315.7
+Chip, two blocks                         685.4           631.5
 =======================================  ==============  ==============
 
 Clocks
@@ -357,24 +365,23 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(scripts/clock_insertion.tcl) on the layouts and parasitics of t6 and b4.
+(scripts/clock_insertion.tcl) on the layouts and parasitics of t11 and b7.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,490)               345.9 / 393.5 / 447.4  268.7 / 306.6 / 351.1  225.3 / 257.8 / 300.2
-``clk``    partitions (63,438)       322.6 / 368.3 / 421.2  252.8 / 285.0 / 329.6  212.9 / 239.2 / 279.5
-``clk``    partition clock pins (6)  195.5 / 216.6 / 235.5  157.2 / 172.1 / 186.7  136.2 / 147.5 / 159.8
-``pclk``   top (591)                 97.6 / 108.8 / 121.6   71.8 / 80.2 / 90.1     56.8 / 64.7 / 72.8
+``clk``    top (8,490)               314.3 / 356.2 / 406.2  238.8 / 272.8 / 316.1  194.8 / 226.2 / 268.1
+``clk``    partitions (63,438)       291.3 / 339.7 / 391.6  230.5 / 262.9 / 305.4  191.7 / 221.0 / 258.3
+``clk``    partition clock pins (6)  161.3 / 181.6 / 202.4  130.3 / 145.3 / 161.1  113.0 / 125.2 / 138.0
+``pclk``   top (591)                 123.2 / 137.0 / 151.2  92.3 / 103.0 / 113.8   74.2 / 84.2 / 94.5
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The top's means agree
-with sign-off's clock arrival figures of each corner (run
-t6) to 0.1 ps. The partition's own tree adds 151.7 ps at SS, 112.9 ps at TT and
-91.7 ps at FF to the arrival at its clock pin, as the project's boundary check
-also finds at SS and FF, and the partition's timing views carry it as a clock
-tree path.
+with sign-off's clock arrival figures of each corner (run t11) to 0.1 ps. The
+partition's own tree adds 158.1 ps at SS, 117.6 ps at TT and 95.8 ps at FF to
+the arrival at its clock pin, and the partition's timing views carry it as a
+clock tree path.
 
 Resets
 ======
@@ -433,7 +440,10 @@ Scan
 ====
 
 Every flop is a scan flop except the first stage of each synchronizer, and each
-chain stays in one clock domain. The stitched netlists list the chain order.
+chain stays in one clock domain. The chain files of the hand-off give every
+chain's flops in shift order. The top's chains are ordered by clock leaf after
+its clock tree is built, so their order, and possibly their lengths, can change
+with each top layout.
 
 ================  ===================================================================
 Item              Value
@@ -441,9 +451,9 @@ Item              Value
 Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
-Lengths (b4, t6)  engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5),
-                  top chains 943 (bits 36 to 43), 944 (bit 44) and 587 (bit 45),
-                  72,477 scan flops in all
+Lengths           engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5) in
+                  run b7, top chains 943 (bits 36 to 43), 944 (bit 44) and 587
+                  (bit 45) in run t11, 72,477 scan flops in all
 Inversion         the kit's scan flops have only an inverted output, so a chain
                   of odd length inverts its data (every chain except bits 6e + 5
                   and 44)
@@ -473,24 +483,42 @@ Sources of the figures
 
 The layout figures (outline, pins, tracks, straps and bumps) are printed by
 scripts/integration_figures.py from the top's final DEF and the layout's bump
-file. The sign-off figures (status, cells, IR drop, TT power, clock arrival)
-are in each level's sign-off report. The clock table and the SS power come from
-scripts/clock_insertion.tcl and scripts/corner_power.tcl on the sign-off runs'
-netlists, parasitics and activity, and the scan figures from the chain lists of
-each layout and the project's scan check.
+file, and with the partition's final DEF the same script counts the top's wires
+past each partition's margin. The sign-off figures (status, cells, IR drop, TT
+power, clock arrival, DRC windows) are in each level's sign-off report. The
+clock table and the SS power come from scripts/clock_insertion.tcl and
+scripts/corner_power.tcl on the sign-off runs' netlists, parasitics and
+activity, and the scan figures from the chain files of each layout and the
+project's scan check. All were read from the closing build of commit 6386f98,
+whose runs are b7 and t11.
 
 Known weaknesses
 ================
 
-* Each sign-off DRC draw reads a fifth of the 10 um windows. The two draws on
-  each level's signed-off layout read 451 of the top's 1,566 windows (28.8% of
-  the die, 94.5% of the spine, 41% to 93% of each partition's pin edge) and 78
-  of the partition's 234 (33.3%, 61.6% of its pin edge). The rest of the
-  layout has not been read by a DRC deck. The top's router reports 42 M5
-  spacing markers where its wires enter partition pins, which only DRC on the
-  merged GDS can judge. The draws read the windows of 31 of them and found no
-  rule broken there beyond a stock block's, and 11 lie in windows not read
-  yet.
+* The top's router uses the gaps between the partition abstract's merged
+  obstructions on M3 to M6 (see Layers). Sign-off's routing check reads the
+  same abstract and counts none of this, so only DRC on the merged GDS judges
+  those wires against the partition's metal. An abstract closed on those
+  layers (run t8a) left the top's router with 148 markers after 20
+  iterations.
+* Each sign-off DRC draw reads a fifth of the 10 um windows. The draw of b7
+  read 47 of the partition's 234 windows, and the draw of t11 read 314 of the
+  top's 1,566. The rest of each layout has not been read by a DRC deck in that run,
+  and the closing run's record gives what further draws covered.
+* About 3,000 of the top's hold buffers (run t7) end at the slot registers of
+  the descriptor queue. The registers of one slot lie spread over the channels
+  behind one clock gate, so their clock arrives late against the descriptor
+  intake that feeds them. Keeping each slot's registers together, or a gate
+  for each region, has not been tried.
+* Port hold buffers pay for the zero minimum delay of ``re_data`` and
+  ``llr_data`` against port registers clocked earlier or later than the mean
+  (658 in run t7).
+* Flat timing refers the ``clk`` port budgets to the mean arrival over every
+  register of the flat netlist, the partitions' included, and sign-off to the
+  top's own registers. At FF the two lie about 13 ps apart (run t9), so a port
+  path has less hold in flat timing than sign-off shows. The layout repairs
+  the hold of the core's data inputs against a reference 15 ps before the
+  top's mean to cover it, which gave flat hold of +10 ps at FF in run t10.
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * Power is measured at TT and SS only, and the SRAM has no SS model. The
