@@ -89,6 +89,12 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails`` sees
 the model and abstract comparisons fail once on a damaged view.
 
+The hand-off of the closing build holds 29 views from runs b7 and t11, and its
+read-back passed. Each of the three models was compared on 1,148 port slacks,
+none optimistic by more than 2 ps, the largest difference being 34.2 ps
+pessimistic at SS. The abstract gave 688 pins with 333 supply straps on M8 and
+M9, every routed shape under one of its obstructions or pins.
+
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
 chip is timed without it, and then leave out the paths inside the block.
@@ -191,7 +197,9 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay.
+delay. In the hand-off constraints of run t11 the reference registers
+chosen at SS are ``u_cfg_core.u_banks.bank_rows[267]`` for ``clk`` and
+``u_apb_regs.u_reload_sync.stage1`` for ``pclk``.
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
@@ -518,7 +526,8 @@ Known weaknesses
   top's own registers. At FF the two lie about 13 ps apart (run t9), so a port
   path has less hold in flat timing than sign-off shows. The layout repairs
   the hold of the core's data inputs against a reference 15 ps before the
-  top's mean to cover it, which gave flat hold of +10 ps at FF in run t10.
+  top's mean to cover it. Flat hold at FF is +10 ps on runs b7 and t11, the
+  same as sign-off's.
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * Power is measured at TT and SS only, and the SRAM has no SS model. The
