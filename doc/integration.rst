@@ -511,8 +511,8 @@ Known weaknesses
   iterations.
 * Each sign-off DRC draw reads a fifth of the 10 um windows. The draw of b7
   read 47 of the partition's 234 windows, and the draw of t11 read 314 of the
-  top's 1,566. The rest of each layout has not been read by a DRC deck in that run,
-  and the closing run's record gives what further draws covered.
+  top's 1,566. The rest of each layout was not read by a DRC deck in those
+  runs. The closing run's record gives what further draws covered.
 * About 3,000 of the top's hold buffers (run t7) end at the slot registers of
   the descriptor queue. The registers of one slot lie spread over the channels
   behind one clock gate, so their clock arrives late against the descriptor
