@@ -14,7 +14,9 @@ block.
 Both levels are signed off with SIGNOFF PASS in the closing build of commit
 6386f98: ``nias_engine`` in run b7 (27 checks, a layout identical to that of
 run b6) and ``nias_prc`` in run t11 (29 checks, with the partition's views and
-GDS of b7). Every figure below names the run or session that made it, and
+GDS of b7). The release bars (``signoff run --release``) passed at both levels
+on the same layouts, with 29 and 30 checks, and release 1.0 is that commit.
+Every figure below names the run or session that made it, and
 estimates are marked (est.). The tables carry the figures of these two layouts
 and are renewed with each new layout.
 

@@ -29,4 +29,6 @@ t8a    nias_prc     routing stopped     r10     --        --         --         
 t8     nias_prc     sign-off (timing)   r10     +45.1     0          +3.9       0         0      --
 t9     nias_prc     sign-off (partial)  r11     +100.4    0          +5.5       0         0      --
 t10    nias_prc     sign-off (timing)   r11     +98.3     0          +10.0      0         0      --
+b7     nias_engine  sign-off PASS       r12     +55.2     0          +10.6      --        0      55.8%
+t11    nias_prc     sign-off PASS       r12     +98.3     0          +10.0      0         0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====

@@ -10,48 +10,63 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing and its ECO: six partitions in two rows, the spine between them (run t6)](runs/images/t6_top_final.png)
+![nias_prc after routing and its ECO: six partitions in two rows, the spine between them (run t11)](runs/images/t11_top_final.png)
 
-Both levels give **SIGNOFF PASS**: `nias_engine` in runs b4 and b5 (27 checks; b5
-repeats b4's sign-off with the current bench) and `nias_prc` in run t6 (29 checks,
-with the partition's views and GDS of b4). The table gives the
-targets against the measured figures; signoff/pending lists what is still open.
+Release 1.0 is commit 6386f98. From a clean checkout of it, `make signoff` rebuilt
+both levels to GDS and gave **SIGNOFF PASS** at both, `nias_engine` in run b7 (27
+checks) and `nias_prc` in run t11 (29 checks), and every own check passed. `signoff run
+--release` passed at each level, and `make handoff` built the hand-off views from those
+layouts (runs/r12_closing_release.rst). The table gives the targets against the
+figures of that run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks); `nias_prc`: SIGNOFF PASS (29 checks) | b5, t6 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +38.7 ps; top +39.4 ps (timed with the partition's view) | b4, t6 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.1 ps at FF; top +10.8 ps at FF, +28.0 ps at SS | b4, t6 |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks), release PASS; `nias_prc`: SIGNOFF PASS (29 checks), release PASS | b7, t11 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +98.3 ps (timed with the partition's views); flat across the hierarchy +55 ps | b7, t11 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +10.0 ps at FF, +26.6 ps at SS; flat +10 ps at FF | b7, t11 |
 | Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | 0 stall cycles, 8,550 beats, 0.997 to 0.998 RE per cycle on every stream | test=workload |
 | Engines | 6 to 8 | 6, the count nearest the planned size | r01 |
-| Size | 206,000 placed cells planned | 6 x 47,508 + 52,750 = 337,798 placed cells; the plan is corrected to the measured size, nothing added or cut | b4, t6 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), 53% at the floorplan, 55.7% after routing | b4 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um | t6 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used; top signals on M2 to M7 | b4, t6 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.47%; top 1.48% (VDD), 1.57% (VSS), each partition at its own 55 mW; estimates on the SRAM's stated 3 mW | b4, t6 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.8% (partition), 1.6 to 9.0% (top) | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.0% / 98.6% (top), 98.8% / 98.0% (partition); mutants 26 of 30 and 20 of 20 at the top, 28 of 30 and 20 of 20 at the partition | t6, b5 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's (the top on 314 of its 1,566 windows, as sign-off draws them, and again on a second draw), LVS pass | b4, t6 |
+| Size | 206,000 placed cells planned | 6 x 47,795 + 35,866 = 322,636 placed cells; the plan is corrected to the measured size, nothing added or cut | b7, t11 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b7 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t11 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used; top signals on M2 to M7 (see the weaknesses) | b7, t11 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.587%; top 1.472% (VDD), 1.559% (VSS), each partition at its own 54.6 mW; 2.146% in all; estimates on the SRAM's stated 3 mW | b7, t11 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.0% (partition), 2.1 to 7.6% (top) | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.70% (top), 98.95% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t11, b7 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations in sign-off and in the router's own reports, DRC with no rule beyond a stock block's on the windows read, LVS pass | b7, t11 |
 
-The partition's figures come from the layout built from commit 7dd83ce's RTL (the
-last RTL change) with the flow of commit dfc4136, its abstract written again by the
-flow of commit 1b497b3; the top's from the same RTL with the flow of commit d0ebf82.
-Building the top again from the committed files gave the same DEF and netlist, byte
-for byte (the GDS differs only in its write time). runs/runs.rst lists every run,
-runs/r08_top_rebuild.rst the last top run and runs/r08_top_signoff_excerpt.txt its
-sign-off.
+The own checks (`make checks`, run by `make signoff` on the layouts of b7 and t11 with
+sign-off's parasitics) pass: a scan shift through every chain of both levels (46
+chains, 72,477 flops at the top), with scan enable settled a shift period before each
+clock edge; flat timing across the hierarchy in both modes; the partition boundary
+(insertion at each partition within 25 ps of the top's registers, port registers,
+channels, M6 bands and a clear strip in front of every partition pin); and the IR
+shares.
 
-The project's own checks (`make checks`, on the layouts of b4 and t6 with sign-off's
-parasitics) pass: a scan shift through every chain of both levels (46 chains, 72,477
-flops at the top), with scan enable settled a shift period before each clock edge;
-flat timing across the hierarchy (setup +38 ps at SS, hold +6 ps at FF, both modes);
-the partition boundary (insertion skew at each partition within 20 ps of the top's
-registers, port registers within 29 ps, channels and M6 bands); and the IR shares
-(0.475% of 1.0% in the partition, 1.569% of 2.0% at the top, 2.044% of 3% in all).
-signoff/pending is empty.
+The RTL was frozen at commit 7dd83ce and changed after it for one review: the APB
+slave reads `penable` (commit 32b7359), and the LLR arbiter carries an assertion of
+its arbitration rule (commit 7cb5bf1). A later RTL change needs a reason from a
+report, a review or a failing test.
 
-The RTL is frozen at commit 7dd83ce. A later RTL change needs a reason from a report,
-a review or a failing test.
+## Closed and open
+
+Closed for release 1.0: both levels signed off from one clean build; the partition's
+pins enter cleanly (no marker in the top router's own report, against 42 before); the
+top's repair cells cut at their causes (35,866 cells against 52,750); the combine
+order, the shortest resets and the APB phases tested; the hand-off views built and
+read back. signoff/pending is empty.
+
+Open, and written down with their figures:
+
+- Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
+  The windows that the draws of the release layouts have read together are counted
+  in runs/r12_closing_release.rst; the rest of the die is unchecked by DRC.
+- The top's router uses gaps between the partition abstract's merged obstructions on
+  M3 to M6, so top wires lie inside the partitions outside the reserved M6 bands. A
+  closed abstract overloaded the spine (run t8a). DRC on the merged GDS is the only
+  judge of that metal.
+- The mutant survivors and the rest of the known weaknesses are listed in the
+  specification's "Known weaknesses" section and in the integration notes.
 
 ## Layout of the repository
 
@@ -86,8 +101,9 @@ signs a level off.
 | `make synth`, `make engine-place`, `make engine-backend`, `make top` | synthesis, partition placement, partition back end to GDS and views, top through placement |
 | `make top-eco` | the top from placement through clock tree, routing, fill and its ECO to GDS |
 | `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, IR shares) and each one on a damaged input |
-| `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/handoff |
+| `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks; fails unless both levels give SIGNOFF PASS and every own check passes, and renews runs/signoff.csv |
+| `make release` | the release bars at each level, on the layouts of the last `make signoff` |
+| `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
 when the content of one of its inputs changes.
