@@ -115,3 +115,28 @@ only change in the checkout was runs/signoff.csv, which ``make signoff
 script of commit 90e9ca9, which leaves that file out of its test; the 29
 checksums are the same in both. ASAP7 has one set of RC rules, so the three
 SPEF files of a level are one extraction.
+
+DRC windows
+-----------
+
+Each sign-off draw runs the deck on a fifth of the die's windows of about
+10 um, favouring the dense ones. Further draws (``--only drc --seed N``, each
+in its own folder) ran on the release layouts beside the release runs, and
+``scripts/drc_windows.py`` counted the windows that the draws read together.
+Every draw found no rule beyond a stock block's.
+
+===========  ==============  ===========  =========  ==========================
+Level        Draws (seed)    Windows      Die share  Pin edge read
+===========  ==============  ===========  =========  ==========================
+nias_engine  default, 2, 3   93 of 234    39.7%      11 of 17 windows (67.0%)
+nias_prc     default         314 of 1566  20.1%      15.7 to 79.2% a partition
+===========  ==============  ===========  =========  ==========================
+
+At the top the default draw read 85.0% of the spine (117 of 174 windows) and
+44.6%, 56.9%, 75.4%, 79.2%, 15.7% and 38.5% of the strips in front of the six
+partitions' pins; its release run drew the same windows. A draw of seed 2 at
+the top was started after the release run and had not ended when this record
+was written. From the overlap of two draws on t6 and b4, about 19 more top
+draws and 11 more partition draws would be needed before the union covers the
+spine and every pin edge, at about 30 minutes a top draw on 12 cores. The rest
+of the die has not been judged by DRC.

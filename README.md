@@ -59,8 +59,11 @@ read back. signoff/pending is empty.
 Open, and written down with their figures:
 
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
-  The windows that the draws of the release layouts have read together are counted
-  in runs/r12_closing_release.rst; the rest of the die is unchecked by DRC.
+  On the release layouts the partition's three draws read 39.7% of its die and 11 of
+  the 17 windows along its pin edge, and the top's draw 20.1% of its die, 85.0% of the
+  spine and 15.7 to 79.2% of the strip in front of each partition's pins, with no rule
+  beyond a stock block's (runs/r12_closing_release.rst). The rest of the die is
+  unchecked by DRC.
 - The top's router uses gaps between the partition abstract's merged obstructions on
   M3 to M6, so top wires lie inside the partitions outside the reserved M6 bands. A
   closed abstract overloaded the spine (run t8a). DRC on the merged GDS is the only
