@@ -129,14 +129,14 @@ Every draw found no rule beyond a stock block's.
 Level        Draws (seed)    Windows      Die share  Pin edge read
 ===========  ==============  ===========  =========  ==========================
 nias_engine  default, 2, 3   93 of 234    39.7%      11 of 17 windows (67.0%)
-nias_prc     default         314 of 1566  20.1%      15.7 to 79.2% a partition
+nias_prc     default, 2      450 of 1566  28.7%      34.1 to 85.3% a partition
 ===========  ==============  ===========  =========  ==========================
 
-At the top the default draw read 85.0% of the spine (117 of 174 windows) and
-44.6%, 56.9%, 75.4%, 79.2%, 15.7% and 38.5% of the strips in front of the six
-partitions' pins; its release run drew the same windows. A draw of seed 2 at
-the top was started after the release run and had not ended when this record
-was written. From the overlap of two draws on t6 and b4, about 19 more top
-draws and 11 more partition draws would be needed before the union covers the
-spine and every pin edge, at about 30 minutes a top draw on 12 cores. The rest
+At the top the default draw and the draw of seed 2 (42 minutes at -j 12)
+read 92.8% of the spine together (135 of 174 windows), and 63.1%, 81.5%,
+81.5%, 85.3%, 34.1% and 44.6% of the strips in front of the six partitions'
+pins; the seed-2 draw added 136 windows to the default one's 314. The release
+run drew the default's windows again. From the overlap of two draws on t6 and b4, about 19 more top
+draws and 11 more partition draws were estimated to be needed before the union covers the
+spine and every pin edge, at about 40 minutes a top draw on 12 cores. The rest
 of the die has not been judged by DRC.

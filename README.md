@@ -60,8 +60,8 @@ Open, and written down with their figures:
 
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
   On the release layouts the partition's three draws read 39.7% of its die and 11 of
-  the 17 windows along its pin edge, and the top's draw 20.1% of its die, 85.0% of the
-  spine and 15.7 to 79.2% of the strip in front of each partition's pins, with no rule
+  the 17 windows along its pin edge, and the top's two draws 28.7% of its die, 92.8% of
+  the spine and 34.1 to 85.3% of the strip in front of each partition's pins, with no rule
   beyond a stock block's (runs/r12_closing_release.rst). The rest of the die is
   unchecked by DRC.
 - The top's router uses gaps between the partition abstract's merged obstructions on
