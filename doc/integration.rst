@@ -511,10 +511,11 @@ Known weaknesses
   those wires against the partition's metal. An abstract closed on those
   layers (run t8a) left the top's router with 148 markers after 20
   iterations.
-* Each sign-off DRC draw reads a fifth of the 10 um windows. The draw of b7
-  read 47 of the partition's 234 windows, and the draw of t11 read 314 of the
-  top's 1,566. The rest of each layout was not read by a DRC deck in those
-  runs. The closing run's record gives what further draws covered.
+* Each sign-off DRC draw reads a fifth of the 10 um windows. Three draws of
+  b7 read 93 of the partition's 234 windows (11 of the 17 along its pin edge),
+  and two draws of t11 read 450 of the top's 1,566 (92.8% of the spine, 34.1
+  to 85.3% of the strip in front of each partition's pins), with no rule
+  beyond a stock block's. The rest of each layout was not read by a DRC deck.
 * About 3,000 of the top's hold buffers (run t7) end at the slot registers of
   the descriptor queue. The registers of one slot lie spread over the channels
   behind one clock gate, so their clock arrives late against the descriptor
