@@ -12,7 +12,7 @@ CHECK_PARTITION_LEF ?= $(firstword $(wildcard build/engine/views/nias_engine.lef
 CHECK_PARTITION_LIB ?= $(firstword $(wildcard build/engine/views/nias_engine_SS.lib) build/top/abstract/nias_engine.lib)
 
 .PHONY: checks checks-fails scan-check scan-check-fails flat-check flat-check-fails boundary-check \
-  boundary-check-fails ir-check ir-check-fails
+  boundary-check-fails layer-check layer-check-fails ir-check ir-check-fails
 
 # NETLISTS AND LAYOUTS
 # Each level's final netlist where it exists (the top's after its ECO), else
@@ -29,13 +29,13 @@ TOP_SIGNOFF_DIR ?= build/signoff/nias_prc
 
 checks:
 	@failed=""; \
-	for check in scan-check flat-check boundary-check ir-check; do \
+	for check in scan-check flat-check boundary-check layer-check ir-check; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS"
 
-checks-fails: scan-check-fails flat-check-fails boundary-check-fails ir-check-fails
+checks-fails: scan-check-fails flat-check-fails boundary-check-fails layer-check-fails ir-check-fails
 
 # SCAN SHIFT
 # A bench is written for each netlist, shifts a pattern through every chain
@@ -198,6 +198,55 @@ boundary-check-fails:
 	  && grep -q "^FAIL pin strip: 1 of " $(BOUNDARY_DIR)/bad/check.txt \
 	  && echo "boundary check failed on a channel over 12 um, a wire in a band and an obstruction over a pin, as it must" \
 	  || { echo "the boundary check missed the widened channel, the wire in a band or the obstruction over a pin"; exit 1; }
+
+# LAYER PLAN
+# Top shapes inside each partition's outline on the partition's layers:
+# signal wires on M1 to M5 other than each pin's own wire in the pin strip,
+# and on M6 outside the bands that the partition's layout blocks; supply
+# shapes other than the straps' landings on the partition's M6 supply pins.
+LAYER_DIR := $(CHECKS_DIR)/layer
+LAYER_TOP_DEF ?= $(BOUNDARY_TOP_DEF)
+LAYER_ENGINE_DEF ?= $(BOUNDARY_ENGINE_DEF)
+LAYER_INPUTS = --partition-def $(LAYER_ENGINE_DEF) --partition-lef $(CHECK_PARTITION_LEF) \
+  --tech-lef $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef --settings flow/engine_settings.tcl
+
+layer-check:
+	@mkdir -p $(LAYER_DIR)
+	$(PYTHON) scripts/layer_plan_check.py --top-def $(LAYER_TOP_DEF) $(LAYER_INPUTS) --shapes $(LAYER_DIR)/shapes.txt
+
+# The check must fail on the top's layout with three nets added in the first
+# north partition: an M4 wire in its middle, an M6 wire between its first two
+# bands, and an M5 wire on its first edge pin's net one track east of the
+# pin, inside the strip. It must also fail on a routing line it cannot read.
+layer-check-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk 'function dbu(value) { return int(value * units + 0.5) } \
+	  FNR == NR { if ($$1 == "PIN") name = $$2; if ($$1 == "RECT" && $$3 == 0 && pin == "") { pin = name; left = $$2 }; next } \
+	  $$1 == "UNITS" { units = $$4 } \
+	  / nias_engine \+ (FIXED|PLACED) \(.*\) N ;/ && inst == "" { inst = $$2; x = $$7; y = $$8 } \
+	  /^NETS [0-9]+ ;/ { $$2 += 3 } \
+	  /^END NETS/ { \
+	    printf "    - layer_damage_m4 + USE SIGNAL\n      + ROUTED M4 ( %d %d ) ( %d * ) ;\n", x + dbu(80), y + dbu(60), x + dbu(90); \
+	    printf "    - layer_damage_m6 + USE SIGNAL\n      + ROUTED M6 ( %d %d ) ( %d * ) ;\n", x + dbu(80), y + dbu(3.024), x + dbu(90); \
+	    printf "    - layer_damage_m5 ( %s %s ) + USE SIGNAL\n      + ROUTED M5 ( %d %d ) ( * %d ) ;\n", \
+	      inst, pin, x + dbu(left + 0.060), y - dbu(0.5), y + dbu(0.2) } \
+	  { print }' $(CHECK_PARTITION_LEF) $(LAYER_TOP_DEF) > $(CHECKS_DIR)/bad/layer_top.def
+	@if $(PYTHON) scripts/layer_plan_check.py --top-def $(CHECKS_DIR)/bad/layer_top.def $(LAYER_INPUTS) \
+	  --shapes $(CHECKS_DIR)/bad/layer_shapes.txt > $(CHECKS_DIR)/bad/layer_check.txt; then \
+	  echo "the layer plan check passed"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_DIR)/bad/layer_check.txt
+	@grep " layer_damage_" $(CHECKS_DIR)/bad/layer_shapes.txt
+	@grep -q "^signal M4 segment layer_damage_m4 " $(CHECKS_DIR)/bad/layer_shapes.txt \
+	  && grep -q "^signal M6 segment layer_damage_m6 " $(CHECKS_DIR)/bad/layer_shapes.txt \
+	  && grep -q "^signal M5 segment layer_damage_m5 " $(CHECKS_DIR)/bad/layer_shapes.txt \
+	  || { echo "the layer plan check missed the M4 wire, the M6 wire outside the bands or the M5 wire off its pin's track"; exit 1; }
+	sed '0,/^\( *NEW M[0-9]*\) (/s//\1 OFFTRACK (/' $(LAYER_TOP_DEF) > $(CHECKS_DIR)/bad/layer_unread.def
+	@if $(PYTHON) scripts/layer_plan_check.py --top-def $(CHECKS_DIR)/bad/layer_unread.def $(LAYER_INPUTS) \
+	  > $(CHECKS_DIR)/bad/layer_unread.txt; then echo "the layer plan check passed a line it cannot read"; exit 1; fi
+	@cat $(CHECKS_DIR)/bad/layer_unread.txt
+	@grep -q "^FAIL layer plan: not judged, .* not understood in NETS: .*OFFTRACK" $(CHECKS_DIR)/bad/layer_unread.txt \
+	  && echo "layer plan check failed on an M4 wire, an M6 wire outside the bands, an M5 wire off its pin's track and a line it cannot read, as it must" \
+	  || { echo "the layer plan check did not name the line it cannot read"; exit 1; }
 
 # IR-DROP SHARES
 # Each level's static drop from its whole sign-off run, against its share
