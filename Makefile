@@ -20,7 +20,7 @@ help:
 	@echo "make release      the release bars at each level, on the layouts of the last make signoff"
 	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
-	@echo "make checks       own checks: scan shift, flat timing, partition boundary, IR shares"
+	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 
 ci:

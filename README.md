@@ -54,7 +54,7 @@ Closed for release 1.0: both levels signed off from one clean build; the partiti
 pins enter cleanly (no marker in the top router's own report, against 42 before); the
 top's repair cells cut at their causes (35,866 cells against 52,750); the combine
 order, the shortest resets and the APB phases tested; the hand-off views built and
-read back. signoff/pending is empty.
+read back. signoff/pending was empty at the release.
 
 Open, and written down with their figures:
 
@@ -64,10 +64,13 @@ Open, and written down with their figures:
   the spine and 34.1 to 85.3% of the strip in front of each partition's pins, with no rule
   beyond a stock block's (runs/r12_closing_release.rst). The rest of the die is
   unchecked by DRC.
-- The top's router uses gaps between the partition abstract's merged obstructions on
-  M3 to M6, so top wires lie inside the partitions outside the reserved M6 bands. A
-  closed abstract overloaded the spine (run t8a). DRC on the merged GDS is the only
-  judge of that metal.
+- The top's router uses gaps between the partition abstract's merged obstructions, so
+  top wires lie inside the partitions outside the reserved M6 bands. The layer plan
+  check (`make layer-check`) fails on t11 with 94,950 top shapes of 4,228 nets inside
+  the partitions: 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on
+  M6 outside the bands. No supply shape counts beside the 4,224 allowed landings of the
+  M7 straps on the partitions' M6 supply pins. A closed abstract overloaded the spine
+  (run t8a).
 - The mutant survivors and the rest of the known weaknesses are listed in the
   specification's "Known weaknesses" section and in the integration notes.
 
@@ -103,7 +106,7 @@ signs a level off.
 | `make sim4` | a short four-state simulation in which no control output is unknown after reset |
 | `make synth`, `make engine-place`, `make engine-backend`, `make top` | synthesis, partition placement, partition back end to GDS and views, top through placement |
 | `make top-eco` | the top from placement through clock tree, routing, fill and its ECO to GDS |
-| `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, IR shares) and each one on a damaged input |
+| `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, layer plan, IR shares) and each one on a damaged input |
 | `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks; fails unless both levels give SIGNOFF PASS and every own check passes, and renews runs/signoff.csv |
 | `make release` | the release bars at each level, on the layouts of the last `make signoff` |
 | `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
