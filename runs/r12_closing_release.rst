@@ -41,6 +41,7 @@ hold func FF               +6.1 / +10.8 ps             +10.6 ps        +10.0 ps 
 hold func SS               +20.4 / +28.0 ps            +23.5 ps        +26.6 ps        >= 0
 setup shift SS             +4.56 / +4.12 ns            +4.61 ns        +4.09 ns        >= 0
 port skew SS               11 / 11 ps                  8.0 ps          19.0 ps         50 ps
+port skew, largest corner  --                          10.1 ps (FF)    19.0 ps (SS)    50 ps
 placed cells               47,508 / 52,750             47,795          35,866          --
 SLVT share, final          2.4 / 9.0%                  2.0%            3.7%            32%
 IR drop, worse rail        0.475 / 1.569%              0.587%          1.559%          1.0 / 2.0%
@@ -51,6 +52,14 @@ DRC windows read           47 / 314                    47 of 234       314 of 1,
 DRC rules beyond stock     0 / 0                       0               0               0
 router markers (own)       0 / 42                      0               0               --
 =========================  ==========================  ==============  ==============  ============
+
+The port skew at SS is the SS item of each level's clocks check, 7.98 ps on
+b7 and 18.96 ps on t11. b6's record gives the same 8.0 ps for the same layout.
+The figure that sign-off's report records as ``port_skew_ns`` is the largest
+over the three corners. On b7 that is 10.14 ps at FF (9.27 ps at TT), and on
+t11 it is the SS figure. Every other figure of the b7 and t11 columns agrees
+with the two reports. The SLVT shares are not in them and agree with the stage
+reports.
 
 Cells at every stage, from the stage reports (no withdrawn cell at any stage):
 
