@@ -24,7 +24,7 @@ figures of that run.
 | Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks), release PASS; `nias_prc`: SIGNOFF PASS (29 checks), release PASS | b7, t11 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +98.3 ps (timed with the partition's views); flat across the hierarchy +55 ps | b7, t11 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +10.0 ps at FF, +26.6 ps at SS; flat +10 ps at FF | b7, t11 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | 0 stall cycles, 8,550 beats, 0.997 to 0.998 RE per cycle on every stream | test=workload |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload, all six streams: 0 stall cycles, 8,550 beats; streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979, since its 15 PRBs leave 4 REs in the last beat of each symbol, with no stream held back (the testbench's MEASURE lines, which sign-off does not record). test=smallblocks: streams 0 to 4 at 0.997 to 0.998 RE per cycle (sign-off's record), stream 5, the small-block stream, at 0.41 as designed | b7, t11 (test=workload, test=smallblocks) |
 | Engines | 6 to 8 | 6, the count nearest the planned size | r01 |
 | Size | 206,000 placed cells planned | 6 x 47,795 + 35,866 = 322,636 placed cells; the plan is corrected to the measured size, nothing added or cut | b7, t11 |
 | Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b7 |
