@@ -87,10 +87,12 @@ $(VIEW_SDC): constraints/nias_engine_flow.sdc constraints/nias_engine.sdc
 
 $(VIEWS)/views.sum: $(ENGINE)/6_final.odb $(VIEW_SDC) $(BACKEND_COMMON) flow/engine_views.tcl FORCE
 	$(content_sum)
-$(VIEWS)/nias_engine_SS.lib $(VIEWS)/nias_engine.lef &: $(VIEWS)/views.sum flow/abstract_pins.py
+$(VIEWS)/nias_engine_SS.lib $(VIEWS)/nias_engine.lef &: $(VIEWS)/views.sum flow/abstract_pins.py flow/abstract_cover.py
 	$(call layout,flow/engine_views.tcl,$(VIEWS)/views_SS.log,OUT=$(ENGINE) VIEW_SDC=$(VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=SS ABSTRACT=1)
 	$(KLAYOUT_PYTHON) flow/abstract_pins.py --merged $(VIEWS)/nias_engine_merged.lef --exact $(VIEWS)/nias_engine_exact.lef \
-	  --settings flow/engine_settings.tcl --out $(VIEWS)/nias_engine.lef
+	  --settings flow/engine_settings.tcl --out $(VIEWS)/nias_engine_pins.lef
+	$(PYTHON) flow/abstract_cover.py --abstract $(VIEWS)/nias_engine_pins.lef --bands $(VIEWS)/nias_engine_bands.txt \
+	  --settings flow/engine_settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(VIEWS)/nias_engine.lef
 $(VIEWS)/nias_engine_TT.lib: $(VIEWS)/views.sum
 	$(call layout,flow/engine_views.tcl,$(VIEWS)/views_TT.log,OUT=$(ENGINE) VIEW_SDC=$(VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=TT)
 $(VIEWS)/nias_engine_FF.lib: $(VIEWS)/views.sum

@@ -41,6 +41,11 @@ if {[info exists ::env(ABSTRACT)]} {
     }
   }
   puts "[llength $band_boxes] $band_layer bands and $strip_blockages strip blockages opened"
+  set channel [open $views/nias_engine_bands.txt w]
+  foreach band [lsort -integer -index 0 $band_boxes] {
+    puts $channel [format "%.4f %.4f" {*}[lmap value $band {expr {double($value) / $dbu}}]]
+  }
+  close $channel
 
   write_abstract_lef $views/nias_engine_merged.lef
 

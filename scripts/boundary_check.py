@@ -89,9 +89,12 @@ def read_abstract(path):
 
 
 def pin_strip(lef_path, settings_path):
-    """Obstructions on the pin access layers in the strip in front of each
-    signal pin on the south edge: the pin's width and the wide-shape spacing
-    on each side, from the edge to the strip's depth."""
+    """Obstructions in the strip in front of each signal pin on the south
+    edge, from the edge to the strip's depth, on the pin's layer and the
+    access layers above it: none over the pin's own track, and none wider
+    than the pin within the wide-shape spacing on either side, since a wide
+    shape there would keep the top's wire off the track. The access layers
+    below the pin's are closed by the abstract."""
     settings = check_floorplan.tcl_settings(settings_path)
     depth = float(settings["pin_strip_depth"])
     side = float(settings["wide_spacing"])
@@ -104,10 +107,17 @@ def pin_strip(lef_path, settings_path):
         if not edge:
             continue
         edge_pins += 1
-        x1 = min(shape[1] for shape in edge) - side
-        x2 = max(shape[3] for shape in edge) + side
+        pin_layer = edge[0][0]
+        judged = layers[layers.index(pin_layer):]
+        left_edge = min(shape[1] for shape in edge)
+        right_edge = max(shape[3] for shape in edge)
+        pin_width = right_edge - left_edge
         for layer, left, bottom, right, top in obstructions:
-            if layer in layers and left < x2 and right > x1 and bottom < depth:
+            if layer not in judged or bottom >= depth:
+                continue
+            over_track = left < right_edge and right > left_edge
+            wide_beside = left < right_edge + side and right > left_edge - side and right - left > pin_width + 1e-6
+            if over_track or wide_beside:
                 blocked.append(f"{name} under {layer} {left:g} {bottom:g} {right:g} {top:g}")
                 break
     return depth, edge_pins, blocked
