@@ -43,7 +43,7 @@ define top_content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-image top-cts top-route \
+.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-demand top-image top-cts top-route \
   top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing \
   top-eco-signoff-timing top-buffer-classes FORCE
 FORCE:
@@ -106,6 +106,18 @@ top-check-fails: $(TOP_DIR)/3_place.odb
 	@if $(TOP_CHECK) --def $(TOP_DIR)/bad/3_place.def > $(TOP_DIR)/bad/check.txt; then \
 	  echo "the check passed a south row that faces away from the spine"; exit 1; \
 	else grep FAIL $(TOP_DIR)/bad/check.txt; fi
+
+# SPINE DEMAND AND SUPPLY
+# The wires that cross each column cut of the spine, by bus, beside the
+# tracks of the spine and of the reachable M6 bands there. The bands come
+# from the partition's final DEF.
+TOP_PARTITION_DEF ?= build/engine/6_final.def
+top-demand: $(TOP_DIR)/3_place.odb
+	$(PYTHON) scripts/spine_demand.py --def $(TOP_DIR)/3_place.def --partition-def $(TOP_PARTITION_DEF) \
+	  --partition-lef $(TOP_PARTITION_LEF) $(addprefix --cells-lef ,$(TOP_CELL_LEFS) $(TOP_KIT_LEF)/fakeram_256x64.lef) \
+	  --tech-lef $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef --settings flow/top_settings.tcl \
+	  --out $(TOP_DIR)/spine_demand.tsv > $(TOP_DIR)/spine_demand.txt.new
+	mv $(TOP_DIR)/spine_demand.txt.new $(TOP_DIR)/spine_demand.txt
 
 # PICTURE
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/top_image.tcl
