@@ -36,12 +36,16 @@ set m6_offset 0.016
 
 # PINS
 # Ingress on the west edge and LLR output on the east edge, both centred on
-# the spine; descriptor, APB, clock, reset and scan on the north edge over
-# the middle of the die.
+# the spine. Descriptor, APB, clock, reset and scan enter the north edge over
+# the two channels beside the die's centre, since the partitions' abstract
+# leaves a top wire only M7 to cross them: the descriptor side with the core
+# clock and reset over the west channel, where the descriptor queues stand,
+# and the APB side over the east one. Each scan bus is split between them.
 set west_pins {re_valid re_ready re_data[*] re_tag[*] re_stream_ready[*]}
 set east_pins {llr_valid llr_ready llr_data[*] llr_tag[*]}
-set north_pins {clk rst_n pclk presetn desc_valid desc_ready desc_data[*] paddr[*] psel penable pwrite
-  pwdata[*] prdata[*] pready pslverr scan_en scan_in[*] scan_out[*]}
+set north_west_pins {clk rst_n desc_valid desc_ready desc_data[*]}
+set north_east_pins {pclk presetn paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr scan_en}
+set north_split_pins {scan_in scan_out}
 set side_pin_layers {M4 M6}
 set north_pin_layers {M5 M7}
 set pin_spacing_tracks 2
@@ -49,6 +53,11 @@ set pin_spacing_tracks 2
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Nets whose pins lie farther apart than this go on M6 and M7, which cross
+# the partitions in the bands and have the least resistance.
+set long_net_span 80.0
+set long_net_layers M6-M7
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R

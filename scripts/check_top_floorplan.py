@@ -266,13 +266,9 @@ def main():
     wrong_side = []
     pin_layers = set()
     far = []
-    columns = len(north)
-    if columns % 2 == 0:
-        middle = (north[columns // 2 - 1][3] + width + north[columns // 2][3]) / 2
-        north_reach = (north[columns // 2][3] - north[columns // 2 - 1][3] - width) / 2 + CHANNEL_LIMIT_UM
-    else:
-        middle = north[columns // 2][3] + width / 2
-        north_reach = width / 2
+    # North pins stand over the channels between columns, since the
+    # partitions' abstract leaves a top wire only M7 to cross them.
+    gaps = [(west[3] + width, east[3]) for west, east in zip(north, north[1:])]
     for name, use, layers, position in design["pins"]:
         if use in ("POWER", "GROUND"):
             continue
@@ -301,13 +297,13 @@ def main():
             wrong_side.append("%s on %s" % (name, side))
         elif side in "WE" and not spine_low - CHANNEL_LIMIT_UM <= y <= spine_high + CHANNEL_LIMIT_UM:
             far.append(name)
-        elif side == "N" and abs(x - middle) > north_reach:
+        elif side == "N" and not any(low <= x <= high for low, high in gaps):
             far.append(name)
     report.check("pin sides", not wrong_side,
                  "ingress west, LLR east, the rest north" if not wrong_side else ", ".join(wrong_side[:8]))
-    report.check("pins near spine and middle", not far,
-                 "west and east within %g um of the spine, north within %.1f um of x = %.3f"
-                 % (CHANNEL_LIMIT_UM, north_reach, middle) if not far else ", ".join(far[:8]))
+    report.check("pins near spine and over channels", not far,
+                 "west and east within %g um of the spine, north over the channels %s"
+                 % (CHANNEL_LIMIT_UM, ", ".join("%.3f-%.3f" % gap for gap in gaps)) if not far else ", ".join(far[:8]))
     report.check("pin layers", all(layer_number(l) and layer_number(l) <= TOP_SIGNAL_LAYER for l in pin_layers),
                  "signal pins on %s" % sorted(pin_layers))
 
