@@ -16,6 +16,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # bus crosses it on an open M6 band or on M7. A quarter of M2 and M3 stays
 # for the cells' pins and a tenth or less of the upper layers; with a
 # quarter on every layer the spine overflowed by over 1,400 tracks.
+# LONG NETS
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $long_net_span * $dbu} {
+    lappend long_nets $net
+  }
+}
+puts "[llength $long_nets] nets longer than $long_net_span um on $long_net_layers"
+set_net_routing -layers $long_net_layers [get_nets [lmap net $long_nets {$net getName}]]
+
 set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
