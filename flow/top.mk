@@ -43,7 +43,7 @@ define top_content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-demand top-image top-cts top-route \
+.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-demand top-congestion-image top-image top-cts top-route \
   top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing \
   top-eco-signoff-timing top-buffer-classes FORCE
 FORCE:
@@ -185,6 +185,13 @@ $(TOP_DIR)/gds.sum: $(TOP_DIR)/6_final.odb flow/top_merge_gds.py FORCE
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.sum
 	$(call top_merge,$(TOP_DIR)/6_final.def,$@)
 top-gds: $(TOP_DIR)/6_final.gds
+
+# PICTURE OF THE GLOBAL ROUTE
+# The router's overflowed gcells over the die and its partitions.
+$(TOP_DIR)/5_1_congestion.png: $(TOP_DIR)/5_1_grt.odb scripts/congestion_image.py
+	$(TOP_KLAYOUT_PYTHON) scripts/congestion_image.py --def $(TOP_DIR)/3_place.def --partition-lef $(TOP_PARTITION_LEF) \
+	  --congestion $(TOP_DIR)/5_1_congestion.rpt --out $@
+top-congestion-image: $(TOP_DIR)/5_1_congestion.png
 
 # PICTURE OF THE FINAL LAYOUT
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/top_image.tcl
