@@ -137,6 +137,8 @@ def placed_partitions(path, size, bands):
 def wires_inside(path, copies, units):
     counts = collections.Counter()
     nets = collections.defaultdict(set)
+    by_band = collections.Counter()
+    band_nets = collections.defaultdict(set)
     inner = [(copy, (copy["box"][0] + PARTITION_MARGIN, copy["box"][1] + PARTITION_MARGIN,
                      copy["box"][2] - PARTITION_MARGIN, copy["box"][3] - PARTITION_MARGIN)) for copy in copies]
     section = False
@@ -166,15 +168,24 @@ def wires_inside(path, copies, units):
                     low_x, high_x = sorted((previous[0], current[0]))
                     low_y, high_y = sorted((previous[1], current[1]))
                     for copy, box in inner:
+                        outline = copy["box"]
+                        if layer == BAND_LAYER and high_x > outline[0] and low_x < outline[2] \
+                                and high_y > outline[1] and low_y < outline[3]:
+                            band = next((index for index, (low, high) in enumerate(copy["bands"])
+                                         if low_y >= low and high_y <= high), None)
+                            if band is not None:
+                                by_band[band] += 1
+                                band_nets[band].add(net)
                         if high_x > box[0] and low_x < box[2] and high_y > box[1] and low_y < box[3]:
-                            in_band = any(low_y >= low and high_y <= high for low, high in copy["bands"])
-                            kind = layer + (" in the bands" if in_band else " outside the bands") \
+                            band = next((index for index, (low, high) in enumerate(copy["bands"])
+                                         if low_y >= low and high_y <= high), None)
+                            kind = layer + (" in the bands" if band is not None else " outside the bands") \
                                 if layer == BAND_LAYER else layer
                             counts[kind] += 1
                             nets[kind].add(net)
                             break
                 previous = current
-    return counts, nets
+    return counts, nets, by_band, band_nets
 
 
 # REPORTS
@@ -258,10 +269,15 @@ def report_wires_inside(def_path, partition_def):
     copies, units = placed_partitions(def_path, size, bands)
     if not copies:
         sys.exit(f"integration_figures: no {PARTITION_MASTER} placed in {def_path}")
-    counts, nets = wires_inside(def_path, copies, units)
+    counts, nets, by_band, band_nets = wires_inside(def_path, copies, units)
     print(f"INSIDE {len(copies)} partitions, {len(bands)} {BAND_LAYER} bands each, margin {PARTITION_MARGIN:.2f} um")
     for kind in sorted(counts):
         print(f"INSIDE {kind}: {counts[kind]} segments of {len(nets[kind])} nets")
+    # Bands count over the whole outline, without the margin; band 0 lies at
+    # the pin edge, next to the spine.
+    used = [band for band in range(len(bands)) if by_band[band]]
+    print(f"BANDS {len(used)} of {len(bands)} {BAND_LAYER} bands carry top wires (band 0 at the pin edge): "
+          + ", ".join(f"{band}: {by_band[band]} segments of {len(band_nets[band])} nets" for band in used))
 
 
 def main():
