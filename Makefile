@@ -56,12 +56,16 @@ signoff:
 # RELEASE
 # The release bars at each level, each run in a folder of its own, on the
 # layouts that the last make signoff built. The partition goes first, since
-# the top's levels check reads its whole run.
+# the top's levels check reads its whole run; release-engine may also run as
+# soon as the partition's sign-off has passed.
 RELEASE_THREADS ?= $(THREADS)
-release:
+.PHONY: release-engine release-top
+release: release-engine release-top
+release-engine:
 	signoff run signoff/nias_engine.toml --release --out build/signoff/release_nias_engine -j $(RELEASE_THREADS) \
 	  | tee build/signoff/release_nias_engine.log
 	tail -1 build/signoff/release_nias_engine.log | grep -q '^SIGNOFF PASS'
+release-top:
 	signoff run signoff/nias_prc.toml --release --out build/signoff/release_nias_prc -j $(RELEASE_THREADS) \
 	  | tee build/signoff/release_nias_prc.log
 	tail -1 build/signoff/release_nias_prc.log | grep -q '^SIGNOFF PASS'
