@@ -850,19 +850,37 @@ The partition's M4 and M5 routing stays out of a strip 0.24 um deep along the
 pin edge, which only each pin's own M5 wire crosses, straight on the pin's
 track. The depth is the pin itself (0.084 um, the M5 area rule of 0.002 um2
 over its 0.024 um width), the spacing that a wire needs from a wide shape
-(0.072 um, and a router counts every obstruction as wide) and the M5
+(0.072 um, since the shape beside it may be a wide obstruction) and the M5
 end-of-line keep-out (0.048 um), rounded up to the 0.048 um M4 pitch. M5 is
 blocked in the strip wherever no pin lies within 0.072 um. Between two
 neighbouring pins an M5 wire could only end there.
 
-The abstract is written with the writer's own merging, which covers the gaps
-between neighbouring wires. In the strip the only metal is the pins' own wires,
-so the views step cuts every obstruction back to the strip's far edge where the
-unmerged abstract shows nothing else there, and each pin takes its own wire
-through the strip. No obstruction then lies within 0.24 um of the edge in front
-of any pin (over the pin's width and 0.072 um on each side), which the boundary
-check holds. Before, one merged obstruction covered each run of pins, and a top
-wire that reached a pin ran within 0.072 um of it.
+The partition's abstract is the contract between the levels (see Layer plan
+below). The views step writes it from the routed partition with each pin's own
+wire through the strip, reads the band positions from the layout and writes
+them out, and then replaces every obstruction on M1 to M6 by a cover:
+
+* M1 to M4 are closed by one shape each over the whole outline.
+* M5 is closed by one shape from the strip's far edge (0.24 um) to the far
+  side of the outline. In the strip each pin's own track stays open, and every
+  other M5 track carries a bar of minimum width (0.024 um).
+* M6 is closed by one shape in each gap between the 23 bands, which stay open.
+
+The bars keep the top's wire on the pin's track. M5 asks 0.072 um of space
+from a shape 0.025 um wide or wider and 0.024 um from a narrower one, and the
+kit's technology file spaces obstructions by their own width. A bar is
+0.024 um wide, so the top's 0.024 um wire on the pin's track lies 0.024 um
+from the bar on each neighbouring track at the 0.048 um pitch, which is the
+minimum spacing. A wide cover in the strip would keep that wire off the track.
+
+The boundary check's pin strip item holds the abstract to this on the pin's
+layer and the access layer above it (M5 and M6): no obstruction over a pin's
+own track within 0.24 um of the edge, and none wider than the pin within
+0.072 um on either side. The bars are as wide as a pin and pass. The layers
+below the pin's are closed and not judged.
+
+The partition's own layout does not change with the abstract. Run b7's GDS,
+netlist and timing views stand, and only the abstract is new.
 
 The six macros form one row along the opposite long edge, flush with it, in
 facing pairs (one of each pair mirrored) whose pin edges share a channel. All 139
@@ -885,6 +903,15 @@ space. The other 56 tracks (3.584 um) take the M6 straps and supply pins. A
 0.288 um strap with its wide-wire spacing blocks 7 tracks, so a VDD and VSS pair
 leaves 42 tracks of the period for signals.
 
+Band 0 lies at the pin edge, and the 120.96 um outline holds 23 bands (band 22
+ends at 22 x 5.376 + 1.792 = 120.06 um). The abstract's M6 cover between the
+bands is a wide shape, so the top's wire on a band's edge track would lie
+nearer to it than the 0.072 um that a wide shape asks, and the next track
+clears it. A band beside the cover on both sides therefore offers 26 usable
+tracks. Band 0 has no cover on its spine side and offers 27, so a partition
+offers 27 + 22 x 26 = 599 band tracks to the top. Within 30 um of the spine a
+row offers 157 of them (bands 0 to 5, 27 + 5 x 26), within 60 um 300.
+
 
 Top
 ---
@@ -901,8 +928,8 @@ the die edge.
 ::
 
     +-------------------------------------------------------------+
-    |        north pins (descriptor, APB, clock, reset, scan)     |
-    |   +----------+   +----------+   +----------+                |
+    |     descriptor v              v APB                         |
+    |   +----------+ | +----------+ | +----------+                |
     |   | column 0 |   | column 1 |   | column 2 |                |
     |   +--pins----+   +--pins----+   +--pins----+                |
     W ==== spine: ingress, segmenter, beat bus east ==> merge ==== E
@@ -931,27 +958,54 @@ six-engine top (run t4) is 573.264 x 266.220 um, with the spine and the gaps at
 
 Top pins, with 6 engines:
 
-========  ====  ==============================================================
-Die edge  Pins  Ports
-========  ====  ==============================================================
-West      292   ``re_valid``, ``re_ready``, ``re_data``, ``re_tag``,
-                ``re_stream_ready``
-East      146   ``llr_valid``, ``llr_ready``, ``llr_data``, ``llr_tag``
-North     244   descriptor (66), APB (83), ``clk`` and ``rst_n``, ``scan_en``,
-                ``scan_in`` and ``scan_out`` (92)
-South     0
-========  ====  ==============================================================
+==================  ====  ====================================================
+Die edge            Pins  Ports
+==================  ====  ====================================================
+West                292   ``re_valid``, ``re_ready``, ``re_data``, ``re_tag``,
+                          ``re_stream_ready``
+East                146   ``llr_valid``, ``llr_ready``, ``llr_data``,
+                          ``llr_tag``
+North, over the     114   ``clk``, ``rst_n``, ``desc_valid``, ``desc_ready``,
+west channel              ``desc_data[63:0]``, ``scan_in[22:0]``,
+                          ``scan_out[22:0]``
+North, over the     130   ``pclk``, ``presetn``, ``paddr``, ``psel``,
+east channel              ``penable``, ``pwrite``, ``pwdata``, ``prdata``,
+                          ``pready``, ``pslverr``, ``scan_en``,
+                          ``scan_in[45:23]``, ``scan_out[45:23]``
+South               0
+==================  ====  ====================================================
 
 The west and east pins are on M4 and M6, centred on the spine. The north pins
-are on M5 and M7 near the centre. With three columns they reach the spine over
-the middle partition on M7.
+are on M5 and M7, two tracks apart on each layer, in two groups over the
+channels beside the die's centre: between columns 0 and 1 (x 185.328 to
+196.992 um in run t14) and between columns 1 and 2 (x 376.272 to 387.936 um).
+The partition's abstract leaves a top wire only M7 to run north and south over
+a partition (see Layer plan), and on M7 alone the 244 pins would nearly fill
+the window over the middle partition before any bus leg used it. Split over the two channels, they
+come down to the spine without crossing a partition. The descriptor side goes
+west with the core clock and reset, the APB side east, and each scan bus is
+split between them.
 
-The ingress and the segmenter belong at the west end of the spine, near the
-ingress pins and ahead of the beat bus, which runs east from the segmenter's
-output register with a register stage every two partition columns. The
-descriptor intake, queues and mirror lie between the north pins and the
-segmenter. The output merge is a chain of pipelined stages running east beside
-the engines' east pin groups. The APB unit sits where the north pins come down.
+Each group gets a stretch of the edge centred on its channel, long enough for
+its pins at two tracks of the coarser layer (M7, 2 x 0.064 = 0.128 um) on two
+layers, with a fifth to spare:
+
+==============  ====  ================================  ==============
+Group           Pins  Stretch                           x (um)
+==============  ====  ================================  ==============
+West channel    114   1.2 x 114 x 0.128 / 2 = 8.76 um   186.8 to 195.5
+East channel    130   1.2 x 130 x 0.128 / 2 = 9.98 um   377.1 to 387.1
+==============  ====  ================================  ==============
+
+Both fit their 11.664 um channels. ``clk`` is placed on M5 at the middle of
+the west channel, above its trunk down to the spine. The floorplan check holds
+every north pin over a channel between columns.
+
+The beat bus runs east from the segmenter's output register with a register
+stage every two partition columns, and the output merge is a chain of
+pipelined stages running east beside the engines' east pin groups. The placer
+places the top's units with no regions or bounds. The two unit plans that we
+judged are given under Layer plan, with the reasons they were dropped.
 
 With the slices at the top, the top's own logic (54,600 to 71,500 cells) held
 its timing only spread over the whole die, so the slices moved into the
@@ -959,8 +1013,135 @@ partitions. What stays is 24,930 cells and 9,075 flops with six engines, about
 3,900 um2 before the scan swap, which is about a fifth of the channel area. The
 spine's density after the top placement with six engines is the figure to watch.
 
-Top signals use M1 to M7. Buses that cross a partition use its reserved M6
-bands or M7. M8 and M9 carry power only.
+Layer plan
+----------
+
+The partition's abstract is the contract between the levels. The top is
+routed against it, the hand-off gives the same file, and the layer plan check
+holds the top's routed layout to it. No top metal lies inside a partition
+except in the bands and on M7, apart from each pin's own wire in the strip and
+the via landings of the top's M7 supply straps on the partition's M6 supply
+pins.
+
+========  ====================================  ===================================
+Layer     Closed by the abstract                Top metal inside a partition
+========  ====================================  ===================================
+M1 to M4  the whole outline, one shape a layer  none
+M5        one shape beyond the 0.24 um strip,   each pin's own wire on the pin's
+          and in the strip a bar of minimum     track in the strip
+          width (0.024 um) on every track but
+          the pins'
+M6        between the 23 bands, one shape a     signal wires and vias in the bands
+          gap                                   (26 usable tracks a band, 27 in
+                                                band 0), the straps' via landings
+M7        nothing                               signals and the supply straps
+M8, M9    nothing                               the supply mesh
+========  ====================================  ===================================
+
+The layer plan check (``make layer-check``) reads the top's routed layout, the
+partition's layout for its bands and the abstract for its pins. It counts every
+top signal wire segment, patch and via metal inside a partition's outline on
+M1 to M5, and on M6 outside the bands, apart from each pin's own wire in the
+strip, and every supply shape there apart from the straps' landings. It fails
+on any. On a damaged copy of the top's layout (an M4 wire, an M6 wire off the
+bands, an M5 wire in the strip off the pin's track, and a line it cannot read)
+it fails on each.
+
+=======================  ============  ====
+Top shapes inside a      t11           t14
+partition
+=======================  ============  ====
+M2                       9,441         0
+M3                       19,188        0
+M4                       19,555        0
+M5                       28,412        0
+M6 outside the bands     18,354        0
+Supply, besides the      0             0
+allowed landings
+All                      94,950 of     0
+                         4,228 nets
+=======================  ============  ====
+
+Run t11 is release 1.0's top, routed against the abstract as the writer merged
+it, whose gaps the top's router took. In t11 the check allows 4,224 landings.
+
+The spine's horizontal wiring runs on M2, M4 and M6. ``make top-demand`` gives,
+from the placed top, the logical nets (repeaters collapsed) whose ends span a
+cut across the spine at the quarter points of each column and the middle of
+each channel, by bus, and beside them the track supply.
+
+===================  =======  =====  =====
+Cut                  x (um)   t11    t14
+===================  =======  =====  =====
+Column 0, middle     95.7     486    504
+Channel 0-1          191.2    1,063  1,339
+Column 1, middle     286.6    857    736
+Channel 1-2          382.1    962    1,235
+Column 2, middle     477.6    174    174
+===================  =======  =====  =====
+
+The widest cut is the west channel's in both. In t11 it holds the beat bus
+(588), the descriptor queue heads (161), the LLR chain (150) and the
+descriptor intake (60). In t14, with the descriptor pins over that channel,
+it holds the beat bus (721), the mirror's rows (244), the descriptor pins and
+intake (130) and the LLR chain (150).
+
+Between the rows, inside the halo, the spine has 283 M2, 227 M4 and 171 M6
+tracks. A supply shape (rail, via stack, stack fill or strap landing) takes a
+track where it comes nearer to the track's wire than the layer's spacing. At
+a cut line 641 tracks stay free (243, 227 and 171). A wire through the cut
+also passes the M7 strap pairs within half their 10.8 um pitch, and there the
+via stacks from the rails to the straps and their fill take most M4 and M6
+heights, so 421 tracks stay free within 5.4 um of a cut (243, 152 and 26), and
+420 at the channel cuts. The bands add, in each row, 157 usable tracks within
+30 um of the spine and 300 within 60 um. Near the channel cuts, under the
+strap pairs, 22 to 24 of them remain within 30 um and 44 within 60 um. The
+channel cuts therefore carry more nets than the spine offers near them, and
+the rest cross over the bands of the partitions on either side, going down
+and up on M7.
+
+Top signals use M2 to M7 and the clock M4 to M7. Before global routing, every
+net whose pins span more than 80 um in x is held to M6 and M7, the only layers
+on which a top wire can cross a partition and the two with the least
+resistance. No cell can sit over a partition, so a bus leg over a partition is
+one unbuffered net driven from the spine or a channel. On run t14 these legs
+meet slew and setup at SS in sign-off's electrical and slack checks. M8 and M9
+carry power only.
+
+We judged each candidate at global route with the closed abstract, then took
+the kept ones through detailed routing (run record "Layer plan"):
+
+=====  ====================================  ==================  ============  ===========================
+Run    Plan                                  Global-route        Worst setup   Outcome
+                                             overflow, before    on global
+                                             and after repair    routes (ps)
+=====  ====================================  ==================  ============  ===========================
+t12    release 1.0's flow                    102, 89             -175          3.3% of the die beyond
+                                                                               what detailed routing fills
+t12a   nets over 80 um on M6 and M7          64, 55              -93           kept
+t12b   the same over 40 um                   13, 27              -188          rejected, LLR chain worse
+t12c   nets over 80 um on M4 to M7                               -127          rejected
+t12d   t12a through detailed routing                                           0 markers, flow setup
+                                                                               +17.5 ps, hold +5.8 ps
+t13a   every unit's registers in regions                                       rejected, detailed
+       along the spine                                                         placement failed on 790
+                                                                               instances
+t13    descriptor queues and intake in the   29,874                            rejected, 528% of capacity
+       west channel, bus stage between                                         at the channel's mouth
+       columns 1 and 2, split north pins
+t14    split north pins, no regions, nets    98, 625                           adopted, 0 markers after
+       over 80 um on M6 and M7                                                 routing, fill and the ECO
+=====  ====================================  ==================  ============  ===========================
+
+A region excludes other cells, so the repair buffers of t13a found no room
+there. t14 keeps the placer's own placement. Its global-route overflow after
+repair lies in the spine of the middle column, at the via stacks of the M7
+straps, and detailed routing clears it. Its flow gives setup +5.8 ps and hold
++6.7 ps after routing. Sign-off's slack check gives setup +25.0 ps at SS (t11
++98.3 ps), hold +7.9 ps at FF (t11 +10.0 ps) and +25.9 ps at SS, and setup
++4.14 ns in shift mode. No scripted pre-route of bus bits onto band tracks and
+no capacity adjustment of the spine's global-routing cells were tried, and the
+RTL is unchanged.
 
 Power
 -----
@@ -969,6 +1150,12 @@ Each partition has M1 rails, M5 and M6 straps, and supply pins on M6 in the open
 part of each reserve period. The top adds rails in the channels, M7 straps that
 land on the partitions' M6 supply pins, and M8 and M9 straps over the whole die,
 fed at bump points on M9. Each macro is taken at 3 mW.
+
+The M7 straps are 0.544 um pairs on a 10.8 um pitch. Their via landings on the
+partitions' M6 supply pins are the only top supply metal inside a partition
+below M7. In the spine, the via stacks from the rails up to each strap pair
+take most M4 and M6 tracks within 5.4 um of the pair (see Layer plan). We keep
+the pitch, because a wider one would spend the top's share of the IR drop.
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add: 1.0% inside a partition from its supply pins, and 2.0% at the top from
@@ -993,14 +1180,14 @@ along the straps under each pad as the supply sources, gives the figure.
 Clocking
 --------
 
-``clk`` enters at the north edge near the centre, runs down to the spine (over
-the middle partition on M7 with 6 engines) and is distributed along the spine by
-a balanced trunk to each partition's clock pin and to the top's own sinks. The
-top's sinks are balanced to the partitions' internal insertion delay as their
+``clk`` enters at the north edge on M5 at the middle of the channel between
+columns 0 and 1, runs down that channel to the spine and is distributed along
+the spine by a balanced trunk to each partition's clock pin and to the top's
+own sinks. The top's sinks are balanced to the partitions' internal insertion delay as their
 timing model gives it (about 170 ps at the first routed partition), so that
 paths between the spine and an engine see little skew. Inside a partition the
-macros' clock pins join the register tree. ``pclk`` has a small tree of its own
-in the APB unit.
+macros' clock pins join the register tree. ``pclk`` enters over the channel
+between columns 1 and 2 and has a small tree of its own in the APB unit.
 
 Estimates
 =========
@@ -1066,19 +1253,26 @@ Known weaknesses
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
   affected.
-* The partition's abstract leaves gaps between its merged obstructions on M3
-  to M6, and the top's router uses them. In run t6, 23,199 wire segments of
-  the top on M3 to M5 and 14,117 on M6 outside the reserved bands lie more than
-  2.16 um inside a partition. An abstract closed on those layers (run t8a)
-  left the top's router with 148 markers after 20 iterations, and its global
-  route put most of the overflow in the spine's horizontal direction.
 * About 3,000 of the top's 4,800 hold buffers end at the descriptor queue's
   slot registers. Each slot's 259 registers are spread over the channels behind
   one clock gate, whose branch arrives about 70 ps late at FF (run t7). Keeping
   a slot's registers together, or a gate per region, is untried.
-* The beat and block buses of the spine have no planned repeaters or layer
-  assignment, and the reserved M6 bands over the partitions carry no top bus;
-  the buses keep about 460 slew and 1,500 setup buffers (run t7).
+* The beat and block buses of the spine have no planned repeaters, and in run
+  t7 they kept about 460 slew and 1,500 setup buffers. A leg over a partition
+  cannot be buffered at all, because no cell sits over a partition. On run t14
+  the legs meet slew and setup at SS in sign-off's electrical and slack checks.
+* With the top's wires held to the layer plan, the top's setup slack at SS fell
+  from +98.3 ps (run t11) to +25.0 ps (run t14), and its hold slack at FF from
+  +10.0 to +7.9 ps, in sign-off's slack check.
+* The top's global route overflows in the spine of the middle column, under
+  the via stacks of the M7 straps: 98 tracks before repair and 625 after it in
+  run t14. Detailed routing clears it (no marker after routing, fill and the
+  ECO), so the flow goes on with the congestion that global routing leaves,
+  and global routing alone does not show whether a change routes.
+* The west channel's cut carries 1,339 logical nets in run t14 against 420
+  spine tracks near it. The rest cross over the bands of the partitions on
+  either side, where the M7 strap pairs leave 22 to 24 usable tracks a row
+  within 30 um of the spine near the cut.
 * The top's layout repairs the hold of the core clock's data inputs against a
   reference 15 ps before the top's mean clock arrival, because timed flat the
   mean includes the partitions' registers (run t10). The two references differ
@@ -1086,6 +1280,6 @@ Known weaknesses
   not.
 * The testbench's twelve runs take about 90 s together in Verilator, over the
   40 s that sign-off asks for; sign-off notes it and runs them.
-* Sign-off's DRC reads a fifth of the die's windows in each draw, favouring the
-  dense ones, so DRC has judged only the windows that the draws together have
-  read (run record r12).
+* Sign-off's DRC still reads a sample of the die's windows, a fifth in each
+  draw, favouring the dense ones, so DRC has judged only the windows that the
+  draws together have read (run record "Closing run and release 1.0").
