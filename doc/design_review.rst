@@ -8,7 +8,11 @@ the configuration crossing. C1 is the change of architecture that the first
 synthesis forced. The change is reviewed in the same way as the plan, and the
 findings of that review follow C1 in the table. P1 to P4 are the findings of a
 review of the design as frozen at commit 7dd83ce, and each fix was made after
-the freeze. Every fix below is in the specification and the interface document.
+the freeze. L1 to L5 are the findings of a review of the layer-plan release
+(1.1), which keeps the top's wires to the partition's layer plan. That review
+read release 1.0's layouts (runs b7 and t11) and the plan against the track
+and timing budgets. Every fix below is in the specification, the interface
+document or the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +313,81 @@ the freeze. Every fix below is in the specification and the interface document.
      - mutants check: the top catches 28 of 30 and 20 of 20, the partition
        28 of 30 and 20 of 20. The third grant still survives (see the
        specification's known weaknesses)
+   * - L1
+     - The spine's horizontal demand left out its widest buses. Behind the
+       north pins, the six descriptor queue heads (259 bits each) and the
+       mirror's pattern rows (448 bits) feed the segmenter, and the top's
+       placement had no plan for where they sit. A cut over the west column
+       has about 580 horizontal tracks (est.), which the beat bus and one LLR
+       stage fill before the descriptor side adds 259 to about 2,100 more.
+     - serious
+     - Every bus is counted across each cut from the placed top. The widest
+       cut is the west channel's: 1,063 logical nets in t11, 1,339 in t14
+       (beat bus 721, mirror rows 244, descriptor pins and intake 130, LLR
+       chain 150), more than the spine offers near it, and the rest cross
+       over the bands and M7. Nets longer than 80 um are held to M6 and M7.
+       No unit plan is used, because both that were tried failed: regions
+       for every unit's registers left 790 instances unplaced (t13a), and the
+       descriptor side in the west channel overflowed its mouth at 528% of
+       capacity (t13). The placer's own placement routes within the closed
+       abstract.
+     - demand tables of ``make top-demand`` for t11 and t14; global routes
+       of t12 to t14 and detailed routing of t12d and t14 (run record
+       "Layer plan")
+   * - L2
+     - The spine's and the bands' track supply was overstated. The via
+       stacks from the spine's rails to the M7 straps break its M4 and M6
+       tracks, the M6 cover between the bands is a wide shape that a band's
+       edge tracks must keep 0.072 um from, and the band period is 5.376 um,
+       not 5.4 um.
+     - serious
+     - Supply is counted after the stacks and the band edges: 641 spine
+       tracks free at a cut line and 421 within 5.4 um of it (420 at the
+       channel cuts); 26 usable tracks a band beside the cover and 27 in
+       band 0, 157 a row within 30 um of the spine and 300 within 60 um. The
+       M7 strap pitch stays at 10.8 um, since a wider one spends the top's IR
+       share.
+     - supply table of ``make top-demand`` (t11, t14), with the 26 usable
+       band tracks
+   * - L3
+     - No cell can sit over a partition, so a bus leg over one is a single
+       unbuffered net. 118 um down on M7 and 179 um along M6 and back reach
+       about 5.1 kOhm and 66 fF, near the slow library's 320 ps transition
+       limit before coupling (est.).
+     - serious
+     - Nets longer than 80 um go on M6 and M7, the two layers with the
+       least resistance, driven from the spine and the channels. No bus stage
+       is added, so the credit loop and the descriptor rule are unchanged and
+       the RTL is unchanged.
+     - sign-off's slack and electrical checks on t14 (setup +25.0 ps at SS,
+       slew passed), and the release run
+   * - L4
+     - The 244 north pins at x 277.3 to 295.9 um (t11) stand over the middle
+       north partition and cross it on M5 and M7. A channel of 11.664 um
+       holds about 212 of them at two-track spacing, and on M7 alone the
+       window over the partition is 98% full before any band leg (est.).
+     - serious
+     - The pins are split over the two channels beside the die's centre, on
+       M5 and M7 at two tracks: 114 (descriptor, ``clk``, ``rst_n``, scan
+       bits 22 to 0) over the west channel at x 186.8 to 195.5 um, and 130
+       (APB, ``scan_en``, scan bits 45 to 23) over the east one at x 377.1
+       to 387.1 um. The floorplan check holds north pins to the channels
+       between columns.
+     - floorplan check, global and detailed routing of t14
+   * - L5
+     - The count of top wires inside the partitions had to define its own
+       region, exempt the M7 straps' landings on the partitions' M6 supply
+       pins and allow each pin's own wire in the strip. Otherwise the
+       abstract leaves the router a path that the check then fails, and the
+       check gives neither release 1.0's figure nor zero.
+     - serious
+     - ``make layer-check`` counts every top signal segment, patch and via
+       metal inside a partition's outline on M1 to M5 and on M6 outside the
+       bands, apart from each pin's own wire in the strip, and every supply
+       shape apart from the landings, and fails on any. The abstract closes
+       exactly those layers, with minimum-width bars beside each pin's track
+       in the strip, which the boundary check's pin strip item allows.
+     - ``make layer-check``: fails on t11 with 94,950 shapes of 4,228 nets,
+       passes with 0 on t14; ``make layer-check-fails`` (an M4 wire, an M6
+       wire off the bands, an M5 wire off the pin's track in the strip, an
+       unreadable line)
