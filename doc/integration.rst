@@ -20,6 +20,13 @@ Every figure below names the run or session that made it, and
 estimates are marked (est.). The tables carry the figures of these two layouts
 and are renewed with each new layout.
 
+Release 1.1 keeps the top's wires to the partition's layer plan (see Layers).
+It changes the partition's abstract, the places of the north pins (see Pins)
+and the layers of the top's long nets. The partition's own layout, netlist and
+timing views stay those of b7, and only its abstract is new. The plan was
+adopted on run t14. The release run will renew the top's figures, and until
+then those below are release 1.0's, marked t11.
+
 Hand-off
 ========
 
@@ -55,7 +62,8 @@ match the checksum that its sign-off run recorded.
    * - ``nias_engine/nias_engine.gds``, ``.lef``, ``_{SS,TT,FF}.lib``
      - partition
      - Layout, abstract and timing models of the partition, as the top was
-       built and signed off with them.
+       built and signed off with them. From release 1.1 the abstract is the
+       closed one that the top is routed against (see Layers).
    * - ``*/*.v``
      - both
      - Netlists after the last ECO, scan chains stitched, supplies as global
@@ -159,24 +167,50 @@ Halo and keep-outs
 Pins
 ====
 
-Every signal pin is on the west, east or north edge (run t11, from the DEF's pin
-placements). Each port works on its own clock at the boundary, every input meets
-a flop after little logic and every output comes from a flop.
+Every signal pin is on the west, east or north edge. Each port works on its own
+clock at the boundary, every input meets a flop after little logic and every
+output comes from a flop.
 
-========  ====  ===============  ===================  =========================================
-Edge      Pins  Layers           Pin centres along    Ports
-                                 the edge (um)
-========  ====  ===============  ===================  =========================================
-West      296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
-                                 144.348              ``re_tag``, ``re_stream_ready``
-East      146   M4 86, M6 60     y 128.592 to         ``llr_valid``, ``llr_ready``,
-                                 137.724              ``llr_data``, ``llr_tag``
-North     244   M5 138, M7 106   x 277.308 to         descriptor (66), APB with ``pclk`` and
-                                 295.932              ``presetn`` (83), ``clk``, ``rst_n``,
-                                                      ``scan_en``, ``scan_in`` and
-                                                      ``scan_out`` (95)
-South     0
-========  ====  ===============  ===================  =========================================
+The 244 north pins are split over the two channels beside the die's centre, on
+M5 and M7 two tracks apart. Of the two ways that the design review gives to
+keep them off the middle partition (item L4), this is the split over both
+channels, not a spread along the north edge on M7 with a fan-out in the north
+margin. The descriptor side with the core clock and reset stands over the
+channel between the first and second partition columns (x 185.328 to
+196.992 um), the APB side over the channel between the second and third
+(x 376.272 to 387.936 um), and each scan bus is split between them. In
+release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
+295.932 um, and crossed it on M5 and M7.
+
+The west and east rows below are run t11's, from the DEF's pin placements. The
+north rows give the stretch of the edge that the pin plan allows each group
+(see the specification, section Floorplan, Top), and the release run gives the
+placed positions and the pins on each layer.
+
+==========  ====  ===============  ===================  =========================================
+Edge        Pins  Layers           Pin centres along    Ports
+                                   the edge (um)
+==========  ====  ===============  ===================  =========================================
+West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+                                   144.348 (t11)        ``re_tag``, ``re_stream_ready``
+East        146   M4 86, M6 60     y 128.592 to         ``llr_valid``, ``llr_ready``,
+                                   137.724 (t11)        ``llr_data``, ``llr_tag``
+North,      114   M5, M7           x 186.8 to 195.5     ``clk``, ``rst_n``, ``desc_valid``,
+west                               (stretch)            ``desc_ready``, ``desc_data``,
+channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
+North,      130   M5, M7           x 377.1 to 387.1     ``pclk``, ``presetn``, ``paddr``,
+east                               (stretch)            ``psel``, ``penable``, ``pwrite``,
+channel                                                 ``pwdata``, ``prdata``, ``pready``,
+                                                        ``pslverr``, ``scan_en``,
+                                                        ``scan_in[45:23]``,
+                                                        ``scan_out[45:23]``
+South       0
+==========  ====  ===============  ===================  =========================================
+
+The table gives the places of the clock, reset and scan enable pins in
+release 1.0 (t11), over the middle partition. In release 1.1 ``clk`` is placed
+on M5 at the middle of the west channel, and the release run gives each pin's
+place.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
@@ -269,14 +303,42 @@ Pad       not used                                      the chip's bumps
 ========  ============================================  ==============================
 
 Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
-tracks open for the top's buses (23 bands). Its pins sit on the spine edge on
-every third M5 track (0.144 um), behind a strip 0.24 um deep that its own M4
-and M5 routing keeps out of, so the top's wire reaches each pin on the pin's
-own track. The partition's abstract is the writer's merged one, open in the
-bands and cut back in the strip, and the top's router also uses the gaps
-between its obstructions. In run t11 the top's wires reach past a partition's
-2.16 um margin with 543 segments on M3, 2,081 on M4, 3,941 on M5 and 5,369 on
-M6 outside the bands, besides 4,645 on M6 in the bands and 8,537 on M7.
+tracks open for the top's buses, in 23 bands on a period of 5.376 um with
+band 0 at the pin edge. Its pins sit on the spine edge on every third M5 track
+(0.144 um), behind a strip 0.24 um deep that its own M4 and M5 routing keeps
+out of.
+
+The partition's abstract is the contract between the block's two levels, and
+the hand-off's partition abstract is the same file that the top is routed
+against:
+
+* M1 to M4 are closed by one shape a layer over the whole partition outline.
+* M5 is closed in the same way, apart from the 0.24 um strip along the pin
+  edge. There each pin's own track is open, and every other M5 track is a bar
+  of minimum width (0.024 um), so that the top's wire on the pin's track needs
+  only the minimum spacing.
+* M6 is closed between the 23 bands.
+* M7 over the partitions is the top's, apart from its supply straps.
+
+No top metal lies inside a partition except in the bands and on M7. The only
+other top shapes there are each pin's own wire on its track in the strip and
+the via landings of the top's M7 supply straps on the partitions' M6 supply
+pins. A change of the partition's own metal that stays within its abstract,
+such as a metal-only ECO, therefore meets no top wire.
+
+The top may use all 23 bands of every partition. A band offers 26 usable
+tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. The
+release run gives how much of the top's M6 lies in each band.
+
+The layer plan check (``make layer-check``) counts every top signal segment,
+patch and via metal inside a partition's outline on M1 to M5 and on M6 outside
+the bands, apart from each pin's own wire in the strip, and every top supply
+shape there apart from the straps' landings, and fails on any. Release 1.0's
+top (t11) was routed against the writer's merged abstract, whose gaps the
+top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
+9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
+the bands, and no supply shape beside 4,224 allowed landings. On run t14 it
+counts none.
 
 Power grid and bumps
 ====================
@@ -364,8 +426,10 @@ Port           Period  Use
 
 No port is on a divided clock. In shift mode both clocks run at 10 ns.
 
-``clk`` enters on the north edge near the centre, runs down to the spine and is
-distributed along it by a balanced trunk to each partition's clock pin and to
+``clk`` enters on the north edge, on M5 at the middle of the channel between
+the first and second partition columns (in release 1.0, t11, over the middle
+partition), runs down to the spine and is distributed along it by a balanced
+trunk to each partition's clock pin and to
 the top's own registers. The top's registers are balanced to the partitions'
 registers, so a path between the spine and an engine sees little skew.
 ``pclk`` has a small tree of its own in the APB unit.
@@ -493,8 +557,8 @@ Sources of the figures
 
 The layout figures (outline, pins, tracks, straps and bumps) are printed by
 scripts/integration_figures.py from the top's final DEF and the layout's bump
-file, and with the partition's final DEF the same script counts the top's wires
-past each partition's margin. The sign-off figures (status, cells, IR drop, TT
+file. The layer plan figures come from ``make layer-check`` on the top's routed
+layout with the partition's layout and abstract. The sign-off figures (status, cells, IR drop, TT
 power, clock arrival, DRC windows) are in each level's sign-off report. The
 clock table and the SS power come from scripts/clock_insertion.tcl and
 scripts/corner_power.tcl on the sign-off runs' netlists, parasitics and
@@ -505,12 +569,15 @@ whose runs are b7 and t11.
 Known weaknesses
 ================
 
-* The top's router uses the gaps between the partition abstract's merged
-  obstructions on M3 to M6 (see Layers). Sign-off's routing check reads the
-  same abstract and counts none of this, so only DRC on the merged GDS judges
-  those wires against the partition's metal. An abstract closed on those
-  layers (run t8a) left the top's router with 148 markers after 20
-  iterations.
+* Release 1.0's top (t11) has 94,950 top shapes of 4,228 nets inside the
+  partitions off the layer plan (see Layers). Sign-off's routing check reads
+  the merged abstract of that release and counts none of them, so only DRC on
+  the merged GDS judges those wires against the partition's metal, and a
+  change of the partition's metal in release 1.0 can land on a top wire.
+  Release 1.1 routes the top within the closed abstract.
+* Held to the layer plan, the top has less timing margin. Sign-off's slack
+  check gives setup +25.0 ps at SS on run t14 against +98.3 ps on t11, and
+  hold +7.9 ps at FF against +10.0 ps.
 * Each sign-off DRC draw reads a fifth of the 10 um windows. Three draws of
   b7 read 93 of the partition's 234 windows (11 of the 17 along its pin edge),
   and two draws of t11 read 450 of the top's 1,566 (92.8% of the spine, 34.1
