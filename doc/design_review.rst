@@ -322,18 +322,18 @@ document or the integration notes.
        stage fill before the descriptor side adds 259 to about 2,100 more.
      - serious
      - Every bus is counted across each cut from the placed top. The widest
-       cut is the west channel's: 1,063 logical nets in t11, 1,339 in t14
-       (beat bus 721, mirror rows 244, descriptor pins and intake 130, LLR
-       chain 150), more than the spine offers near it, and the rest cross
-       over the bands and M7. Nets longer than 80 um are held to M6 and M7.
-       No unit plan is used, because both that were tried failed: regions
+       cut is the west channel's, with 1,063 logical nets in t11 and 1,339 in
+       t14 (beat bus 721, mirror rows 244, descriptor pins and intake 130, LLR
+       chain 150). That is more than the spine offers near it, and the rest
+       cross over the bands and M7. Nets longer than 80 um are held to M6 and
+       M7. No unit plan is used, because both that were tried failed. Regions
        for every unit's registers left 790 instances unplaced (t13a), and the
        descriptor side in the west channel overflowed its mouth at 528% of
        capacity (t13). The placer's own placement routes within the closed
        abstract.
-     - demand tables of ``make top-demand`` for t11 and t14; global routes
-       of t12 to t14 and detailed routing of t12d and t14 (run record
-       "Layer plan")
+     - demand tables of ``make top-demand`` for t11 and t14, global routes
+       of t12 to t14, detailed routing of t12d and t14 (run record "Layer
+       plan")
    * - L2
      - The spine's and the bands' track supply was overstated. The via
        stacks from the spine's rails to the M7 straps break its M4 and M6
@@ -341,12 +341,12 @@ document or the integration notes.
        edge tracks must keep 0.072 um from, and the band period is 5.376 um,
        not 5.4 um.
      - serious
-     - Supply is counted after the stacks and the band edges: 641 spine
-       tracks free at a cut line and 421 within 5.4 um of it (420 at the
-       channel cuts); 26 usable tracks a band beside the cover and 27 in
-       band 0, 157 a row within 30 um of the spine and 300 within 60 um. The
-       M7 strap pitch stays at 10.8 um, since a wider one spends the top's IR
-       share.
+     - Supply is counted after the stacks and the band edges. The spine keeps
+       641 tracks free at a cut line and 421 within 5.4 um of it (420 at the
+       channel cuts). A band offers 26 usable tracks beside the cover and
+       band 0 offers 27, so a row offers 157 within 30 um of the spine and
+       300 within 60 um. The M7 strap pitch stays at 10.8 um, since a wider
+       one spends the top's IR share.
      - supply table of ``make top-demand`` (t11, t14), with the 26 usable
        band tracks
    * - L3
@@ -368,10 +368,10 @@ document or the integration notes.
        window over the partition is 98% full before any band leg (est.).
      - serious
      - The pins are split over the two channels beside the die's centre, on
-       M5 and M7 at two tracks: 114 (descriptor, ``clk``, ``rst_n``, scan
-       bits 22 to 0) over the west channel at x 186.8 to 195.5 um, and 130
-       (APB, ``scan_en``, scan bits 45 to 23) over the east one at x 377.1
-       to 387.1 um. The floorplan check holds north pins to the channels
+       M5 and M7 at two tracks. 114 (descriptor, ``clk``, ``rst_n``, scan
+       bits 22 to 0) stand over the west channel at x 186.8 to 195.5 um, and
+       130 (APB, ``scan_en``, scan bits 45 to 23) over the east one at
+       x 377.1 to 387.1 um. The floorplan check holds north pins to the channels
        between columns.
      - floorplan check, global and detailed routing of t14
    * - L5
@@ -387,7 +387,7 @@ document or the integration notes.
        shape apart from the landings, and fails on any. The abstract closes
        exactly those layers, with minimum-width bars beside each pin's track
        in the strip, which the boundary check's pin strip item allows.
-     - ``make layer-check``: fails on t11 with 94,950 shapes of 4,228 nets,
-       passes with 0 on t14; ``make layer-check-fails`` (an M4 wire, an M6
-       wire off the bands, an M5 wire off the pin's track in the strip, an
-       unreadable line)
+     - ``make layer-check``, which fails on t11 with 94,950 shapes of 4,228
+       nets and passes with 0 on t14, and ``make layer-check-fails`` (an M4
+       wire, an M6 wire off the bands, an M5 wire off the pin's track in the
+       strip, an unreadable line)

@@ -874,9 +874,9 @@ from the bar on each neighbouring track at the 0.048 um pitch, which is the
 minimum spacing. A wide cover in the strip would keep that wire off the track.
 
 The boundary check's pin strip item holds the abstract to this on the pin's
-layer and the access layer above it (M5 and M6): no obstruction over a pin's
-own track within 0.24 um of the edge, and none wider than the pin within
-0.072 um on either side. The bars are as wide as a pin and pass. The layers
+layer and the access layer above it (M5 and M6). Within 0.24 um of the edge
+no obstruction may lie over a pin's own track, and none wider than the pin
+within 0.072 um on either side. The bars are as wide as a pin and pass. The layers
 below the pin's are closed and not judged.
 
 The partition's own layout does not change with the abstract. Run b7's GDS,
@@ -977,7 +977,7 @@ South               0
 
 The west and east pins are on M4 and M6, centred on the spine. The north pins
 are on M5 and M7, two tracks apart on each layer, in two groups over the
-channels beside the die's centre: between columns 0 and 1 (x 185.328 to
+channels beside the die's centre, between columns 0 and 1 (x 185.328 to
 196.992 um in run t14) and between columns 1 and 2 (x 376.272 to 387.936 um).
 The partition's abstract leaves a top wire only M7 to run north and south over
 a partition (see Layer plan), and on M7 alone the 244 pins would nearly fill
@@ -1265,8 +1265,8 @@ Known weaknesses
   from +98.3 ps (run t11) to +25.0 ps (run t14), and its hold slack at FF from
   +10.0 to +7.9 ps, in sign-off's slack check.
 * The top's global route overflows in the spine of the middle column, under
-  the via stacks of the M7 straps: 98 tracks before repair and 625 after it in
-  run t14. Detailed routing clears it (no marker after routing, fill and the
+  the via stacks of the M7 straps, by 98 tracks before repair and 625 after it
+  in run t14. Detailed routing clears it (no marker after routing, fill and the
   ECO), so the flow goes on with the congestion that global routing leaves,
   and global routing alone does not show whether a change routes.
 * The west channel's cut carries 1,339 logical nets in run t14 against 420
