@@ -1087,7 +1087,7 @@ it holds the beat bus (721), the mirror's rows (244), the descriptor pins and
 intake (130) and the LLR chain (150).
 
 Between the rows, inside the halo, the spine has 283 M2, 227 M4 and 171 M6
-tracks. A supply shape (rail, via stack, stack fill or strap landing) takes a
+tracks, and the supply table gives the same figures for runs t11 and t14. A supply shape (rail, via stack, stack fill or strap landing) takes a
 track where it comes nearer to the track's wire than the layer's spacing. At
 a cut line 641 tracks stay free (243, 227 and 171). A wire through the cut
 also passes the M7 strap pairs within half their 10.8 um pitch, and there the
