@@ -85,28 +85,40 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
-  # The last flop's output reaches the scan output through the port's
-  # buffer; that buffer's input moves to the new last flop.
+  # The last flop's output reaches the scan output through buffers. Walking
+  # back from the port, the first buffer whose input net feeds anything
+  # else, or comes from the old last flop, moves to the new last flop. A
+  # buffer nearer the flop may also drive functional loads, which must keep
+  # their driver.
   set out_port [$block findBTerm "${scan_out_port}\[$index\]"]
   set old_tail [[[lindex $flops end] findITerm QN] getNet]
-  set tail_loads {}
-  set pending [list [$out_port getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+  set tail_load ""
+  set net [$out_port getNet]
+  while {$tail_load eq ""} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [scan_is_buffer [$iterm getInst]]} {
-        set input [[$iterm getInst] findITerm A]
-        if {[$input getNet] eq $old_tail} {
-          lappend tail_loads $input
-        } else {
-          lappend pending [$input getNet]
-        }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq "" || ![scan_is_buffer $driver]} {
+      error "scan order: chain $index reaches its port from [expr {$driver eq "" ? "no driver" : [$driver getName]}]"
+    }
+    set input [$driver findITerm A]
+    set before [$input getNet]
+    set loads 0
+    foreach iterm [$before getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$before eq $old_tail || $loads > 1 || [llength [$before getBTerms]] > 0} {
+      set tail_load $input
+    }
+    set net $before
   }
-  if {[llength $tail_loads] != 1} {
-    error "scan order: chain $index has [llength $tail_loads] buffers between its last flop and its port"
+  if {[scan_driver_net [$tail_load getNet]] ne $old_tail} {
+    error "scan order: chain $index reaches its port from [[$tail_load getNet] getName], not from its last flop"
   }
 
   # Stitch again: the first flop keeps the net that the port drives, each
@@ -117,7 +129,7 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  [lindex $tail_loads 0] connect $previous
+  $tail_load connect $previous
 
   set leaves [dict size $rank]
   incr scan_leaf_links [expr {$leaves - 1}]
