@@ -16,7 +16,9 @@ WINDOW_UM = 10.0
 VIA_LAYERS = [18, 21, 25, 35, 45, 55, 65, 75, 85]
 BOUNDARY_LAYER = 235
 HALO_UM = 1.0
+BAND_LAYER = "M6"
 MIN_VIA_SHARE = 0.9
+EDGE_UM = 1e-6
 
 
 class Unreadable(Exception):
@@ -26,6 +28,7 @@ class Unreadable(Exception):
 # LAYOUT
 
 def read_def(path):
+    design = None
     die = None
     units = 1000.0
     pins = []
@@ -37,7 +40,9 @@ def read_def(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "UNITS" and "MICRONS" in words:
+            if words[0] == "DESIGN" and len(words) > 1 and design is None:
+                design = words[1]
+            elif words[0] == "UNITS" and "MICRONS" in words:
                 units = float(words[words.index("MICRONS") + 1])
             elif words[0] == "DIEAREA":
                 numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
@@ -63,7 +68,7 @@ def read_def(path):
                         components.append((name.replace("\\", ""), master, float(x) / units, float(y) / units, orient))
     if die is None:
         raise Unreadable(f"{path}: no DIEAREA")
-    return die, pins, components
+    return design, die, pins, components
 
 
 def parse_def_pin(statement, units):
@@ -116,6 +121,39 @@ def read_lef_blocks(path):
     return blocks
 
 
+def read_partition_bands(path):
+    design = None
+    die = None
+    units = 1000.0
+    bands = []
+    section = None
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN" and len(words) > 1 and design is None:
+                design = words[1]
+            elif words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                die = tuple(numbers[:4])
+            elif words[0] == "BLOCKAGES":
+                section = "BLOCKAGES"
+            elif words[0] == "END" and words[1:2] == ["BLOCKAGES"]:
+                break
+            elif section:
+                match = re.search(r"LAYER\s+(\S+)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and match.group(1) == BAND_LAYER:
+                    bands.append(tuple(int(value) / units for value in match.groups()[1:]))
+    if design is None or die is None or not bands:
+        raise Unreadable(f"{path}: no DESIGN, no DIEAREA or no {BAND_LAYER} blockage")
+    size = (die[2] - die[0], die[3] - die[1])
+    bands = [(x0 - die[0], y0 - die[1], x1 - die[0], y1 - die[1]) for x0, y0, x1, y1 in bands]
+    return design, size, bands
+
+
 # REGIONS
 
 def edge_of(box, die):
@@ -140,7 +178,7 @@ def bounding(boxes):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def regions_of(die, pins, components, blocks, depth):
+def regions_of(design, die, pins, components, blocks, partitions, depth):
     regions = {}
 
     # die pins, one region per edge
@@ -148,23 +186,30 @@ def regions_of(die, pins, components, blocks, depth):
     for _, box in pins:
         by_edge.setdefault(edge_of(box, die), []).append(box)
     for edge, boxes in sorted(by_edge.items()):
-        regions[f"die-pins:{edge}"] = deepen(bounding(boxes), edge, depth, die)
+        regions[f"die-pins:{edge}"] = [deepen(bounding(boxes), edge, depth, die)]
 
-    # pin edge of each placed partition
+    # outline and pin edge of each placed partition
     placed = []
     for name, master, x, y, orient in components:
+        if master in partitions:
+            width, height = partitions[master][0]
+            if master in blocks and any(abs(a - b) > 1e-3 for a, b in zip(blocks[master][:2], (width, height))):
+                raise Unreadable(f"{master}: the abstract's size {blocks[master][:2]} differs from the DEF's {(width, height)}")
+        elif master in blocks:
+            width, height = blocks[master][:2]
+        else:
+            continue
+        outline = (x, y, x + width, y + height)
+        placed.append(outline)
         if master not in blocks:
             continue
-        width, height, boxes = blocks[master]
         corners = []
-        for bx0, by0, bx1, by1 in boxes:
+        for bx0, by0, bx1, by1 in blocks[master][2]:
             for px, py in ((bx0, by0), (bx1, by1)):
                 ox, oy = orient_point(px, py, width, height, orient)
                 corners.append((x + ox, y + oy))
         pin_box = (min(c[0] for c in corners), min(c[1] for c in corners), max(c[0] for c in corners), max(c[1] for c in corners))
-        outline = (x, y, x + width, y + height)
-        regions[f"pin-edge:{name}"] = deepen(pin_box, edge_of(pin_box, outline), depth, outline)
-        placed.append(outline)
+        regions[f"pin-edge:{name}"] = [deepen(pin_box, edge_of(pin_box, outline), depth, outline)]
 
     # spine, the channel between the two rows of partitions, across the die
     rows = sorted({outline[1] for outline in placed})
@@ -172,7 +217,42 @@ def regions_of(die, pins, components, blocks, depth):
         south_top = max(outline[3] for outline in placed if outline[1] == rows[0])
         north_bottom = min(outline[1] for outline in placed if outline[1] == rows[1])
         if north_bottom > south_top:
-            regions["spine"] = (die[0], south_top, die[2], north_bottom)
+            regions["spine"] = [(die[0], south_top, die[2], north_bottom)]
+
+    # channels between partition columns, from the south margin to the north one
+    if placed:
+        outer = bounding(placed)
+        columns = []
+        for x0, _, x1, _ in sorted(placed):
+            if columns and x0 < columns[-1][1]:
+                columns[-1][1] = max(columns[-1][1], x1)
+            else:
+                columns.append([x0, x1])
+        channels = [(west[1], outer[1], east[0], outer[3]) for west, east in zip(columns, columns[1:])]
+        if channels:
+            regions["channels"] = channels
+        margins = [(die[0], die[1], die[2], outer[1]), (die[0], outer[3], die[2], die[3]),
+                   (die[0], outer[1], outer[0], outer[3]), (outer[2], outer[1], die[2], outer[3])]
+        regions["margins"] = [box for box in margins if area(box) > 0]
+
+    # reserved M6 bands of each placed partition, or of the level itself
+    # A band region's windows are those that overlap a band, and its area is the bands' own.
+    if design in partitions:
+        _, bands = partitions[design]
+        regions["bands"] = [(die[0] + x0, die[1] + y0, die[0] + x1, die[1] + y1) for x0, y0, x1, y1 in bands]
+    for name, master, x, y, orient in components:
+        if master not in partitions:
+            continue
+        (width, height), bands = partitions[master]
+        placed_bands = []
+        for x0, y0, x1, y1 in bands:
+            corners = [orient_point(px, py, width, height, orient) for px, py in ((x0, y0), (x1, y1))]
+            placed_bands.append((x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+                                 x + max(c[0] for c in corners), y + max(c[1] for c in corners)))
+        regions[f"bands:{name}"] = placed_bands
+    for master in partitions:
+        if master != design and not any(component[1] == master for component in components):
+            raise Unreadable(f"{master}: neither the level's design nor placed in it")
     return regions
 
 
@@ -315,8 +395,25 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def touches(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > EDGE_UM and min(a[3], b[3]) - max(a[1], b[1]) > EDGE_UM
+
+
 def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def cells_of(grid, boxes):
+    return {cell for box in boxes for cell in grid.cells_over(box) if touches(grid.box(cell), box)}
+
+
+def add_rest(regions, grid):
+    # windows in no region
+    taken = set()
+    for boxes in regions.values():
+        taken |= cells_of(grid, boxes)
+    every = [(column, row) for column in range(grid.columns) for row in range(grid.rows)]
+    regions["rest"] = [grid.box(cell) for cell in every if cell not in taken]
 
 
 def main():
@@ -324,6 +421,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off run folders with a drc check of one level")
     parser.add_argument("--def", dest="def_path", required=True, help="the level's final DEF")
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the placed partitions")
+    parser.add_argument("--partition-def", action="append", default=[], metavar="PATH",
+                        help="a partition's final DEF, whose M6 blockages are its reserved bands")
     parser.add_argument("--depth", type=float, default=1.0, help="depth of a pin edge region into its block, um")
     parser.add_argument("--require", action="append", default=[], metavar="REGION",
                         help="region that the union must cover whole; * is allowed")
@@ -333,16 +432,21 @@ def main():
     args = parser.parse_args()
 
     try:
-        die, pins, components = read_def(args.def_path)
+        design, die, pins, components = read_def(args.def_path)
         blocks = {}
         for lef in args.lef:
             blocks.update(read_lef_blocks(lef))
-        regions = regions_of(die, pins, components, blocks, args.depth)
+        partitions = {}
+        for path in args.partition_def:
+            master, size, bands = read_partition_bands(path)
+            partitions[master] = (size, bands)
+        regions = regions_of(design, die, pins, components, blocks, partitions, args.depth)
+        grid = Grid(die)
+        add_rest(regions, grid)
         die_area = area(die)
         def_hash = file_hash(args.def_path)
 
         union = set()
-        grid = None
         listing = []
         print(f"{'draw':40s} {'status':>6s} {'windows':>8s} {'area um2':>10s} {'die %':>6s} {'new':>5s}")
         for run in args.runs:
@@ -373,20 +477,25 @@ def main():
         if not any(fnmatch.fnmatchcase(name, pattern) for name in regions):
             print(f"drc_windows: no region matches {pattern}", file=sys.stderr)
             failed += 1
-    print(f"{'region':32s} {'box um':38s} {'windows':>7s} {'read':>5s} {'covered':>8s}")
-    for name, box in regions.items():
-        cells = [cell for cell in grid.cells_over(box) if overlap(grid.box(cell), box) > 0]
-        covered = sum(overlap(grid.box(cell), box) for cell in cells if cell in union) / area(box)
+
+    # Regions overlap, so their shares of the die do not add up.
+    print(f"{'region':32s} {'bounding box um':38s} {'windows':>7s} {'read':>5s} {'covered':>8s} {'die %':>6s} {'unread die %':>12s}")
+    for name, boxes in regions.items():
+        cells = sorted(cells_of(grid, boxes))
+        region_area = sum(area(box) for box in boxes)
+        read_area = sum(overlap(grid.box(cell), box) for box in boxes for cell in grid.cells_over(box) if cell in union)
+        covered = read_area / region_area if region_area > 0 else 1.0
         required = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.require)
         verdict = ""
         if required:
             verdict = "ok" if covered >= 1 - 1e-9 else "NOT COVERED"
             failed += verdict != "ok"
-        box_text = "(%.3f %.3f) (%.3f %.3f)" % box
+        box_text = "(%.3f %.3f) (%.3f %.3f)" % bounding(boxes) if boxes else "none"
         read = sum(1 for cell in cells if cell in union)
-        print(f"{name:32s} {box_text:38s} {len(cells):7d} {read:5d} {100 * covered:7.1f}% {verdict}")
+        print(f"{name:32s} {box_text:38s} {len(cells):7d} {read:5d} {100 * covered:7.1f}% {100 * region_area / die_area:6.2f} "
+              f"{100 * (region_area - read_area) / die_area:12.2f} {verdict}")
         if required and args.missing and covered < 1 - 1e-9:
-            unread = sorted(cell for cell in cells if cell not in union)
+            unread = [cell for cell in cells if cell not in union]
             print("    not read: " + " ".join(f"{column},{row}" for column, row in unread))
     return 1 if failed else 0
 
