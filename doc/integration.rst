@@ -112,18 +112,18 @@ chip is timed without it, and then leave out the paths inside the block.
 Outline and placement
 =====================
 
-=========================  ==============================================  ======
+=========================  ==============================================  ===========
 Item                       Value                                           Run
-=========================  ==============================================  ======
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t11
-Rows                       from 0.540 um inside the outline on every side  t11
-Partitions                 six of 179.280 x 120.960 um, two rows of        b7, t11
+=========================  ==============================================  ===========
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t16
+Rows                       from 0.540 um inside the outline on every side  t16
+Partitions                 six of 179.280 x 120.960 um, two rows of        b7, b8, t16
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t11
+Spine                      12.000 um between the rows, y 127.008 to        t16
                            139.008 um
-Placed cells               35,866 at the top, 47,795 in each partition     t11, b7
-                           (322,636 in all)
-=========================  ==============================================  ======
+Placed cells               37,098 at the top, 47,795 in each partition     t16, b7, b8
+                           (323,868 in all)
+=========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
 direction, and the bump map below is symmetric about the die centre, so they
@@ -139,16 +139,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t11
-M6     west, east   0.064  y 0.016    y 0.028    t11
+M4     west, east   0.048  y 0.012    y 0.000    t16
+M6     west, east   0.064  y 0.016    y 0.028    t16
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t11
-M7     north        0.064  x 0.016    x 0.000    t11
+M5     north        0.048  x 0.012    x 0.036    t16
+M7     north        0.064  x 0.016    x 0.000    t16
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -160,7 +160,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t11).
+  edges and its M8 straps to 2.478 um of its west edge (run t16).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -182,24 +182,23 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The west and east rows below are run t11's, from the DEF's pin placements. The
-north rows give the stretch of the edge that the pin plan allows each group
-(see the specification, section Floorplan, Top), and the release run gives the
-placed positions and the pins on each layer.
+The rows below are run t16's, from the DEF's pin placements. Each north group
+lies within the stretch of the edge that the pin plan allows it (see the
+specification, section Floorplan, Top).
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
                                    the edge (um)
 ==========  ====  ===============  ===================  =========================================
-West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
-                                   144.348 (t11)        ``re_tag``, ``re_stream_ready``
-East        146   M4 86, M6 60     y 128.592 to         ``llr_valid``, ``llr_ready``,
-                                   137.724 (t11)        ``llr_data``, ``llr_tag``
-North,      114   M5, M7           x 186.8 to 195.5     ``clk``, ``rst_n``, ``desc_valid``,
-west                               (stretch)            ``desc_ready``, ``desc_data``,
+West        296   M4 168, M6 128   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+                                   144.348              ``re_tag``, ``re_stream_ready``
+East        146   M4 85, M6 61     y 128.720 to         ``llr_valid``, ``llr_ready``,
+                                   137.936              ``llr_data``, ``llr_tag``
+North,      114   M5 62, M7 52     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5, M7           x 377.1 to 387.1     ``pclk``, ``presetn``, ``paddr``,
-east                               (stretch)            ``psel``, ``penable``, ``pwrite``,
+North,      130   M5 79, M7 51     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
                                                         ``scan_in[45:23]``,
@@ -207,19 +206,18 @@ channel                                                 ``pwdata``, ``prdata``, 
 South       0
 ==========  ====  ===============  ===================  =========================================
 
-The table gives the places of the clock, reset and scan enable pins in
-release 1.0 (t11), over the middle partition. In release 1.1 ``clk`` is placed
-on M5 at the middle of the west channel, and the release run gives each pin's
-place.
+The table gives the places of the clock, reset and scan enable pins. ``clk``
+is placed on M5 at the middle of the west channel. In release 1.0 (t11) these
+five pins stood over the middle partition, at x 281.680 to 292.048 um.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     286.620      t11
-``pclk``       M7     282.960      t11
-``rst_n``      M7     292.048      t11
-``presetn``    M7     289.104      t11
-``scan_en``    M7     281.680      t11
+``clk``        M5     191.148      t16
+``pclk``       M7     381.520      t16
+``rst_n``      M7     193.744      t16
+``presetn``    M5     377.148      t16
+``scan_en``    M5     378.396      t16
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
