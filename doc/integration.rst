@@ -291,9 +291,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 110 mm, M3 105,   nothing
-          M4 137, M5 80, M6 141 and M7 88 mm in run
-          t11), M7 supply straps, pins on M4 to M7
+M2 to M7  signal and clock wiring (M2 91 mm, M3 119,    nothing
+          M4 112, M5 80, M6 188 and M7 202 mm in run
+          t16), M7 supply straps, pins on M4 to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
           pins                                          its straps
@@ -325,8 +325,27 @@ pins. A change of the partition's own metal that stays within its abstract,
 such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
-tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. The
-release run gives how much of the top's M6 lies in each band.
+tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
+run t16 the top's M6 wires use every band, most of them near the spine. The
+table counts the top's M6 segments in each band over all six partitions, and
+the nets they belong to.
+
+====  ========  =====  ====  ========  ====
+Band  Segments  Nets   Band  Segments  Nets
+====  ========  =====  ====  ========  ====
+0     5,172     1,984  12    348       175
+1     3,281     1,440  13    217       120
+2     3,114     1,281  14    135       76
+3     2,605     1,114  15    73        45
+4     2,363     1,043  16    43        33
+5     1,927     875    17    24        24
+6     1,618     750    18    17        17
+7     1,369     655    19    26        23
+8     1,044     512    20    28        24
+9     988       451    21    41        38
+10    621       333    22    118       87
+11    531       263
+====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
 patch and via metal inside a partition's outline on M1 to M5 and on M6 outside
@@ -335,8 +354,9 @@ shape there apart from the straps' landings, and fails on any. Release 1.0's
 top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
-the bands, and no supply shape beside 4,224 allowed landings. On run t14 it
-counts none.
+the bands, and no supply shape beside 4,224 allowed landings. On run t16 it
+counts none. The shapes that it allows there are 3,627 M5 shapes of the pins'
+own wires in the strip and the 4,224 landings.
 
 Power grid and bumps
 ====================
