@@ -369,21 +369,21 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t11
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t16
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t11
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t16
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t11
+M7 straps              0.544 um pairs over each partition column and in     t16
                        the channels, landing on the partitions' M6 supply
                        pins
-Bumps                  91 on a 40 um grid centred on the die centre         t11
+Bumps                  91 on a 40 um grid centred on the die centre         t16
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t11
+Feed points in the IR  every 2 um along the three M9 straps of its net      t16
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -398,10 +398,10 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b7)      Top (t11)           Block               Left to the chip
+Rail   Partition (b7, b8)  Top (t16)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.560% (3.92 mV)    1.472% (10.30 mV)   2.032% (14.22 mV)   0.968% (6.78 mV)
-VSS    0.587% (4.11 mV)    1.559% (10.91 mV)   2.146% (15.02 mV)   0.854% (5.98 mV)
+VDD    0.560% (3.92 mV)    1.475% (10.33 mV)   2.035% (14.24 mV)   0.965% (6.76 mV)
+VSS    0.587% (4.11 mV)    1.560% (10.92 mV)   2.146% (15.03 mV)   0.854% (5.97 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
@@ -411,7 +411,7 @@ Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b7 and t11) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b8 and t16) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS from the same
 activity files, layouts and parasitics in an OpenROAD session of our own
 (scripts/corner_power.tcl), which gives sign-off's TT figures of both levels
