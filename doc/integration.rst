@@ -425,10 +425,10 @@ Item (mW)                                TT (sign-off)   SS (session)
 Partition cells, one copy                19.64           15.62
 Six SRAM macros, their model             17.00           17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00
-Partition, one copy                      54.64 (b7)      50.62
-Top's own cells                          14.89 (t11)     12.03
-Block, six partitions and the top        342.7 (t11)     315.7
-Chip, two blocks                         685.4           631.5
+Partition, one copy                      54.64 (b7, b8)  50.62
+Top's own cells                          16.14 (t16)     13.32
+Block, six partitions and the top        344.0 (t16)     317.0
+Chip, two blocks                         687.9           634.1
 =======================================  ==============  ==============
 
 Clocks
@@ -457,21 +457,21 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(scripts/clock_insertion.tcl) on the layouts and parasitics of t11 and b7.
+(scripts/clock_insertion.tcl) on the layouts and parasitics of t16 and b8.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,490)               314.3 / 356.2 / 406.2  238.8 / 272.8 / 316.1  194.8 / 226.2 / 268.1
-``clk``    partitions (63,438)       291.3 / 339.7 / 391.6  230.5 / 262.9 / 305.4  191.7 / 221.0 / 258.3
-``clk``    partition clock pins (6)  161.3 / 181.6 / 202.4  130.3 / 145.3 / 161.1  113.0 / 125.2 / 138.0
-``pclk``   top (591)                 123.2 / 137.0 / 151.2  92.3 / 103.0 / 113.8   74.2 / 84.2 / 94.5
+``clk``    top (8,490)               369.1 / 417.7 / 489.9  274.2 / 312.8 / 375.7  219.8 / 254.3 / 311.3
+``clk``    partitions (63,438)       346.3 / 398.0 / 454.0  266.1 / 301.1 / 347.9  217.1 / 247.9 / 289.7
+``clk``    partition clock pins (6)  216.3 / 238.4 / 262.5  165.8 / 182.6 / 202.2  138.3 / 151.7 / 168.5
+``pclk``   top (591)                 87.7 / 97.5 / 108.1   63.3 / 70.5 / 78.2     50.0 / 55.9 / 62.0
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The top's means agree
-with sign-off's clock arrival figures of each corner (run t11) to 0.1 ps. The
-partition's own tree adds 158.1 ps at SS, 117.6 ps at TT and 95.8 ps at FF to
+with sign-off's clock arrival figures of each corner (run t16) to 0.1 ps. The
+partition's own tree adds 159.6 ps at SS, 118.5 ps at TT and 96.2 ps at FF to
 the arrival at its clock pin, and the partition's timing views carry it as a
 clock tree path.
 
@@ -544,8 +544,8 @@ Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
 Lengths           engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5) in
-                  run b7, top chains 943 (bits 36 to 43), 944 (bit 44) and 587
-                  (bit 45) in run t11, 72,477 scan flops in all
+                  runs b7 and b8, top chains 943 (bits 36 to 43), 944 (bit 44)
+                  and 587 (bit 45) in run t16, 72,477 scan flops in all
 Inversion         the kit's scan flops have only an inverted output, so a chain
                   of odd length inverts its data (every chain except bits 6e + 5
                   and 44)
@@ -568,7 +568,7 @@ A test runs as follows:
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b7 and t11 it passes for all 72,477 flops.
+length. On the netlists of b8 and t16 it passes for all 72,477 flops.
 
 Sources of the figures
 ======================
