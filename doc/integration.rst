@@ -11,21 +11,24 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Both levels are signed off with SIGNOFF PASS in the closing build of commit
-6386f98: ``nias_engine`` in run b7 (27 checks, a layout identical to that of
-run b6) and ``nias_prc`` in run t11 (29 checks, with the partition's views and
-GDS of b7). The release bars (``signoff run --release``) passed at both levels
-on the same layouts, with 29 and 30 checks, and release 1.0 is that commit.
-Every figure below names the run or session that made it, and
-estimates are marked (est.). The tables carry the figures of these two layouts
-and are renewed with each new layout.
+Release 1.1 is commit 04212b9. Both levels are signed off with SIGNOFF PASS
+in its build: ``nias_engine`` in run b8 (27 checks) and ``nias_prc`` in run t16
+(28 checks, with the partition's views and GDS of b8), and the project's own
+checks pass on these two layouts. Every figure below names the run or session
+that made it, and estimates are marked (est.). The tables carry the figures of
+these two layouts and are renewed with each new layout.
 
 Release 1.1 keeps the top's wires to the partition's layer plan (see Layers).
 It changes the partition's abstract, the places of the north pins (see Pins)
 and the layers of the top's long nets. The partition's own layout, netlist and
-timing views stay those of b7, and only its abstract is new. The plan was
-adopted on run t14. The release run will renew the top's figures, and until
-then those below are release 1.0's, marked t11.
+timing views stay those of b7, and only its abstract is new, so the
+partition's figures of b8 are those of b7. The plan was adopted on run t14.
+
+Release 1.0 is commit 6386f98. Its closing build signed off ``nias_engine`` in
+run b7 and ``nias_prc`` in run t11, and the release bars
+(``signoff run --release``) passed at both levels on the same layouts. Where a
+figure of release 1.0 shows what release 1.1 changed, it is kept beside the
+new one and marked t11.
 
 Hand-off
 ========
@@ -99,11 +102,12 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails`` sees
 the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of the closing build holds 29 views from runs b7 and t11, and its
+The hand-off of release 1.1 holds 29 views from runs b8 and t16, and its
 read-back passed. Each of the three models was compared on 1,148 port slacks,
-none optimistic by more than 2 ps, the largest difference being 34.2 ps
-pessimistic at SS. The abstract gave 688 pins with 333 supply straps on M8 and
-M9, every routed shape under one of its obstructions or pins.
+none optimistic by more than 2 ps, the largest difference being 16.6 ps
+pessimistic at SS (13.1 ps at TT and 11.0 ps at FF). The abstract gave 688
+pins with 333 supply straps on M8 and M9, every routed shape under one of its
+obstructions or pins.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -231,9 +235,9 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t11 the reference registers
-chosen at SS are ``u_cfg_core.u_banks.bank_rows[267]`` for ``clk`` and
-``u_apb_regs.u_reload_sync.stage1`` for ``pclk``.
+delay. In the hand-off constraints of run t16 the reference registers
+chosen at SS are ``u_desc_queue.g_stream[0].g_slot[1].value[20]`` for ``clk``
+and ``u_apb_regs.noise_floor[4]`` for ``pclk``.
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
