@@ -585,26 +585,24 @@ power, clock arrival, DRC windows) are in each level's sign-off report. The
 clock table and the SS power come from scripts/clock_insertion.tcl and
 scripts/corner_power.tcl on the sign-off runs' netlists, parasitics and
 activity, and the scan figures from the chain files of each layout and the
-project's scan check. All were read from the closing build of commit 6386f98,
-whose runs are b7 and t11.
+project's scan check. The DRC window shares come from scripts/drc_windows.py
+on the top's sign-off run. All were read from the build of commit 04212b9,
+whose runs are b8 and t16. Figures marked b7 or t11 come from the closing build
+of commit 6386f98.
 
 Known weaknesses
 ================
 
-* Release 1.0's top (t11) has 94,950 top shapes of 4,228 nets inside the
-  partitions off the layer plan (see Layers). Sign-off's routing check reads
-  the merged abstract of that release and counts none of them, so only DRC on
-  the merged GDS judges those wires against the partition's metal, and a
-  change of the partition's metal in release 1.0 can land on a top wire.
-  Release 1.1 routes the top within the closed abstract.
 * Held to the layer plan, the top has less timing margin. Sign-off's slack
-  check gives setup +25.0 ps at SS on run t14 against +98.3 ps on t11, and
-  hold +7.9 ps at FF against +10.0 ps.
+  check gives setup +14.0 ps at SS on run t16 against +98.3 ps on t11, and
+  hold +7.6 ps at FF against +10.0 ps.
 * Each sign-off DRC draw reads a fifth of the 10 um windows. Three draws of
-  b7 read 93 of the partition's 234 windows (11 of the 17 along its pin edge),
-  and two draws of t11 read 450 of the top's 1,566 (92.8% of the spine, 34.1
-  to 85.3% of the strip in front of each partition's pins), with no rule
-  beyond a stock block's. The rest of each layout was not read by a DRC deck.
+  b7 read 93 of the partition's 234 windows (11 of the 17 along its pin edge).
+  The sign-off draw of t16 read 314 of the top's 1,566 (80.6% of the spine,
+  15.7 to 70.1% of the strip in front of each partition's pins and 10.8 to
+  17.2% of each partition's M6 bands, where the top's wires cross it). No
+  draw found a rule beyond a stock block's. The rest of each layout was not
+  read by a DRC deck.
 * About 3,000 of the top's hold buffers (run t7) end at the slot registers of
   the descriptor queue. The registers of one slot lie spread over the channels
   behind one clock gate, so their clock arrives late against the descriptor
@@ -615,11 +613,11 @@ Known weaknesses
   (658 in run t7).
 * Flat timing refers the ``clk`` port budgets to the mean arrival over every
   register of the flat netlist, the partitions' included, and sign-off to the
-  top's own registers. At FF the two lie about 13 ps apart (run t9), so a port
-  path has less hold in flat timing than sign-off shows. The layout repairs
+  top's own registers. At FF the two lie 5.7 ps apart on run t16 (about 13 ps
+  on t9), so a port path has less hold in flat timing than sign-off shows. The layout repairs
   the hold of the core's data inputs against a reference 15 ps before the
-  top's mean to cover it. Flat hold at FF is +10 ps on runs b7 and t11, the
-  same as sign-off's.
+  top's mean to cover it. Flat hold at FF is +8 ps on runs b8 and t16,
+  against +7.6 ps in sign-off.
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * Power is measured at TT and SS only, and the SRAM has no SS model. The
