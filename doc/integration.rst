@@ -470,7 +470,7 @@ Clock      Sinks                     SS (ps)                TT (ps)             
 ``clk``    top (8,490)               369.1 / 417.7 / 489.9  274.2 / 312.8 / 375.7  219.8 / 254.3 / 311.3
 ``clk``    partitions (63,438)       346.3 / 398.0 / 454.0  266.1 / 301.1 / 347.9  217.1 / 247.9 / 289.7
 ``clk``    partition clock pins (6)  216.3 / 238.4 / 262.5  165.8 / 182.6 / 202.2  138.3 / 151.7 / 168.5
-``pclk``   top (591)                 87.7 / 97.5 / 108.1   63.3 / 70.5 / 78.2     50.0 / 55.9 / 62.0
+``pclk``   top (591)                 87.7 / 97.5 / 108.1    63.3 / 70.5 / 78.2     50.0 / 55.9 / 62.0
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The top's means agree
