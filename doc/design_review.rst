@@ -323,7 +323,7 @@ document or the integration notes.
      - serious
      - Every bus is counted across each cut from the placed top. The widest
        cut is the west channel's, with 1,063 logical nets in t11 and 1,339 in
-       t14 (beat bus 721, mirror rows 244, descriptor pins and intake 130, LLR
+       t14 and t16 (beat bus 721, mirror rows 244, descriptor pins and intake 130, LLR
        chain 150). That is more than the spine offers near it, and the rest
        cross over the bands and M7. Nets longer than 80 um are held to M6 and
        M7. No unit plan is used, because both that were tried failed. Regions
@@ -331,9 +331,9 @@ document or the integration notes.
        descriptor side in the west channel overflowed its mouth at 528% of
        capacity (t13). The placer's own placement routes within the closed
        abstract.
-     - demand tables of ``make top-demand`` for t11 and t14, global routes
-       of t12 to t14, detailed routing of t12d and t14 (run record "Layer
-       plan")
+     - demand tables of ``make top-demand`` for t11, t14 and t16, global
+       routes of t12 to t16, detailed routing of t12d, t14 and t16 (run record
+       "Layer plan")
    * - L2
      - The spine's and the bands' track supply was overstated. The via
        stacks from the spine's rails to the M7 straps break its M4 and M6
@@ -347,7 +347,7 @@ document or the integration notes.
        band 0 offers 27, so a row offers 157 within 30 um of the spine and
        300 within 60 um. The M7 strap pitch stays at 10.8 um, since a wider
        one spends the top's IR share.
-     - supply table of ``make top-demand`` (t11, t14), with the 26 usable
+     - supply table of ``make top-demand`` (t11, t14, t16), with the 26 usable
        band tracks
    * - L3
      - No cell can sit over a partition, so a bus leg over one is a single
@@ -360,7 +360,8 @@ document or the integration notes.
        is added, so the credit loop and the descriptor rule are unchanged and
        the RTL is unchanged.
      - sign-off's slack and electrical checks on t14 (setup +25.0 ps at SS,
-       slew passed), and the release run
+       slew passed) and on the release run t16 (setup +14.0 ps at SS, slew
+       passed, SIGNOFF PASS)
    * - L4
      - The 244 north pins at x 277.3 to 295.9 um (t11) stand over the middle
        north partition and cross it on M5 and M7. A channel of 11.664 um
@@ -373,7 +374,7 @@ document or the integration notes.
        130 (APB, ``scan_en``, scan bits 45 to 23) over the east one at
        x 377.1 to 387.1 um. The floorplan check holds north pins to the channels
        between columns.
-     - floorplan check, global and detailed routing of t14
+     - floorplan check, global and detailed routing of t14 and t16
    * - L5
      - The count of top wires inside the partitions had to define its own
        region, exempt the M7 straps' landings on the partitions' M6 supply
@@ -388,6 +389,6 @@ document or the integration notes.
        exactly those layers, with minimum-width bars beside each pin's track
        in the strip, which the boundary check's pin strip item allows.
      - ``make layer-check``, which fails on t11 with 94,950 shapes of 4,228
-       nets and passes with 0 on t14, and ``make layer-check-fails`` (an M4
+       nets and passes with 0 on t14 and t16, and ``make layer-check-fails`` (an M4
        wire, an M6 wire off the bands, an M5 wire off the pin's track in the
        strip, an unreadable line)

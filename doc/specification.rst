@@ -978,7 +978,7 @@ South               0
 The west and east pins are on M4 and M6, centred on the spine. The north pins
 are on M5 and M7, two tracks apart on each layer, in two groups over the
 channels beside the die's centre, between columns 0 and 1 (x 185.328 to
-196.992 um in run t14) and between columns 1 and 2 (x 376.272 to 387.936 um).
+196.992 um in runs t14 to t16) and between columns 1 and 2 (x 376.272 to 387.936 um).
 The partition's abstract leaves a top wire only M7 to run north and south over
 a partition (see Layer plan), and on M7 alone the 244 pins would nearly fill
 the window over the middle partition before any bus leg used it. Split over the two channels, they
@@ -1048,7 +1048,7 @@ bands, an M5 wire in the strip off the pin's track, and a line it cannot read)
 it fails on each.
 
 =======================  ============  ====
-Top shapes inside a      t11           t14
+Top shapes inside a      t11           t16
 partition
 =======================  ============  ====
 M2                       9,441         0
@@ -1063,7 +1063,9 @@ All                      94,950 of     0
 =======================  ============  ====
 
 Run t11 is release 1.0's top, routed against the abstract as the writer merged
-it, whose gaps the top's router took. In t11 the check allows 4,224 landings.
+it, whose gaps the top's router took, and t16 is release 1.1's. In both the
+check allows 4,224 landings, and in t16 also 3,627 M5 shapes of the pins' own
+wires in the strip.
 
 The spine's horizontal wiring runs on M2, M4 and M6. ``make top-demand`` gives,
 from the placed top, the logical nets (repeaters collapsed) whose ends span a
@@ -1071,7 +1073,7 @@ cut across the spine at the quarter points of each column and the middle of
 each channel, by bus, and beside them the track supply.
 
 ===================  =======  =====  =====
-Cut                  x (um)   t11    t14
+Cut                  x (um)   t11    t16
 ===================  =======  =====  =====
 Column 0, middle     95.7     486    504
 Channel 0-1          191.2    1,063  1,339
@@ -1082,12 +1084,12 @@ Column 2, middle     477.6    174    174
 
 The widest cut is the west channel's in both. In t11 it holds the beat bus
 (588), the descriptor queue heads (161), the LLR chain (150) and the
-descriptor intake (60). In t14, with the descriptor pins over that channel,
+descriptor intake (60). In t16, as in t14, with the descriptor pins over that channel,
 it holds the beat bus (721), the mirror's rows (244), the descriptor pins and
 intake (130) and the LLR chain (150).
 
 Between the rows, inside the halo, the spine has 283 M2, 227 M4 and 171 M6
-tracks, and the supply table gives the same figures for runs t11 and t14. A supply shape (rail, via stack, stack fill or strap landing) takes a
+tracks, and the supply table gives the same figures for runs t11, t14 and t16. A supply shape (rail, via stack, stack fill or strap landing) takes a
 track where it comes nearer to the track's wire than the layer's spacing. At
 a cut line 641 tracks stay free (243, 227 and 171). A wire through the cut
 also passes the M7 strap pairs within half their 10.8 um pitch, and there the
@@ -1104,7 +1106,7 @@ Top signals use M2 to M7 and the clock M4 to M7. Before global routing, every
 net whose pins span more than 80 um in x is held to M6 and M7, the only layers
 on which a top wire can cross a partition and the two with the least
 resistance. No cell can sit over a partition, so a bus leg over a partition is
-one unbuffered net driven from the spine or a channel. On run t14 these legs
+one unbuffered net driven from the spine or a channel. On run t16 these legs
 meet slew and setup at SS in sign-off's electrical and slack checks. M8 and M9
 carry power only.
 
@@ -1131,15 +1133,19 @@ t13    descriptor queues and intake in the   29,874                            r
        columns 1 and 2, split north pins
 t14    split north pins, no regions, nets    98, 625                           adopted, 0 markers after
        over 80 um on M6 and M7                                                 routing, fill and the ECO
+t16    t14 with the scan order fixed,        125, 467            -191          release 1.1, sign-off
+       release 1.1's build                                                     PASS
 =====  ====================================  ==================  ============  ===========================
 
 A region excludes other cells, so the repair buffers of t13a found no room
 there. t14 keeps the placer's own placement. Its global-route overflow after
 repair lies in the spine of the middle column, at the via stacks of the M7
-straps, and detailed routing clears it. Its flow gives setup +5.8 ps and hold
-+6.7 ps after routing. Sign-off's slack check gives setup +25.0 ps at SS (t11
-+98.3 ps), hold +7.9 ps at FF (t11 +10.0 ps) and +25.9 ps at SS, and setup
-+4.14 ns in shift mode. No scripted pre-route of bus bits onto band tracks and
+straps, and detailed routing clears it. t14's sign-off failed equivalence,
+because the scan reorder after the clock tree moved a buffer that also drove
+functional logic, and t16 is t14's flow with the reorder fixed. t16's flow
+gives setup +10.8 ps and hold +5.3 ps after routing and its ECO. Sign-off's
+slack check gives setup +14.0 ps at SS (t11 +98.3 ps), hold +7.6 ps at FF
+(t11 +10.0 ps) and +25.7 ps at SS, and setup +4.11 ns in shift mode. No scripted pre-route of bus bits onto band tracks and
 no capacity adjustment of the spine's global-routing cells were tried, and the
 RTL is unchanged.
 
@@ -1259,17 +1265,18 @@ Known weaknesses
   a slot's registers together, or a gate per region, is untried.
 * The beat and block buses of the spine have no planned repeaters, and in run
   t7 they kept about 460 slew and 1,500 setup buffers. A leg over a partition
-  cannot be buffered at all, because no cell sits over a partition. On run t14
+  cannot be buffered at all, because no cell sits over a partition. On run t16
   the legs meet slew and setup at SS in sign-off's electrical and slack checks.
 * With the top's wires held to the layer plan, the top's setup slack at SS fell
-  from +98.3 ps (run t11) to +25.0 ps (run t14), and its hold slack at FF from
-  +10.0 to +7.9 ps, in sign-off's slack check.
+  from +98.3 ps (run t11) to +14.0 ps (run t16), and its hold slack at FF from
+  +10.0 to +7.6 ps, in sign-off's slack check. The worst path at SS runs on the
+  block bus from the segmenter to partition 0, a leg over the partitions.
 * The top's global route overflows in the spine of the middle column, under
-  the via stacks of the M7 straps, by 98 tracks before repair and 625 after it
-  in run t14. Detailed routing clears it (no marker after routing, fill and the
+  the via stacks of the M7 straps, with a total congestion of 125 before repair
+  and 467 after it in run t16 (98 and 625 in run t14). Detailed routing clears it (no marker after routing, fill and the
   ECO), so the flow goes on with the congestion that global routing leaves,
   and global routing alone does not show whether a change routes.
-* The west channel's cut carries 1,339 logical nets in run t14 against 420
+* The west channel's cut carries 1,339 logical nets in runs t14 and t16 against 420
   spine tracks near it. The rest cross over the bands of the partitions on
   either side, where the M7 strap pairs leave 22 to 24 usable tracks a row
   within 30 um of the spine near the cut.
