@@ -150,9 +150,12 @@ Results
 Release 1.1's build (run t16, commit 04212b9) is t15 again, byte for byte:
 its top DEF and netlist have t15's checksums. Its partition b8 has b7's DEF,
 netlist, GDS and timing views, and only the abstract differs. The table
-compares it with release 1.0's top t11. The t11 wire lengths come from
-sign-off's routing check on a rebuild of commit 6386f98, whose top DEF has
-t11's 35,866 cells, and its other figures from release 1.0's record.
+compares it with release 1.0's top t11. The t11 wire lengths and its slack
+at TT and FF come from sign-off's routing, slack and clocks checks on a
+rebuild of commit 6386f98 from a clean checkout (t11r), whose top has
+t11's 35,866 cells and the slack that release 1.0 recorded at SS and FF
+(+98.258 and +10.022 ps). The other t11 figures come from release 1.0's
+record.
 
 =================================  ============  ============
 Figure                             t11           t16
@@ -171,10 +174,13 @@ Cells, all                         35,866        37,098
 SLVT share, final                  3.7%          11.0%
 Setup func SS (sign-off)           +98.3 ps      +14.0 ps
 Setup func TT (sign-off)           +202.9 ps     +142.5 ps
+Setup func FF (sign-off)           +253.4 ps     +186.1 ps
 Hold func FF (sign-off)            +10.0 ps      +7.6 ps
+Hold func TT (sign-off)            +16.3 ps      +16.7 ps
 Hold func SS (sign-off)            +26.6 ps      +25.7 ps
 Setup shift SS (sign-off)          +4.09 ns      +4.11 ns
-Port skew, largest corner          19.0 ps       26.7 ps
+Port skew func SS (clk)            19.0 ps       16.8 ps
+Port skew, any mode and corner     19.0 ps       26.7 ps
 Flat setup func SS                 +55 ps        +16 ps
 Flat hold func FF                  +10 ps        +8 ps
 Wire M2                            110,052 um    91,074 um
@@ -194,7 +200,8 @@ top-buffer-classes``), setup, slew and hold repair, long-wire repeaters, the
 clock tree and the port buffers. Flat timing is the own check on both
 levels' netlists and sign-off's parasitics. The limits are those of
 the specification: setup and hold >= 0 with their uncertainty and OCV, port
-skew 50 ps, SLVT 32%, top IR 2.0%.
+skew 50 ps in the functional mode (0.5 ns in shift mode, where t16's
+largest, 26.7 ps at SS, lies), SLVT 32%, top IR 2.0%.
 
 Wire grew by a fifth, almost all of it on M6 and M7, where the long nets now
 run. Setup lost 84 ps at SS. The worst path at SS runs on the block bus from

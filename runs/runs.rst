@@ -31,4 +31,15 @@ t9     nias_prc     sign-off (partial)  r11     +100.4    0          +5.5       
 t10    nias_prc     sign-off (timing)   r11     +98.3     0          +10.0      0         0      --
 b7     nias_engine  sign-off PASS       r12     +55.2     0          +10.6      --        0      55.8%
 t11    nias_prc     sign-off PASS       r12     +98.3     0          +10.0      0         0      --
+t12    nias_prc     global route        r13     -174.8    -4,801     +3.8       89        --     --
+t12a   nias_prc     global route        r13     -93.4     -899       +4.9       55        --     --
+t12b   nias_prc     global route        r13     -187.7    -2,419     +10.1      27        --     --
+t12c   nias_prc     global route        r13     -127.2    -2,215     +0.2       59        --     --
+t12d   nias_prc     routed (flow)       r13     +17.5     0          +5.8       55        0      --
+t13a   nias_prc     placement failed    r13     --        --         --         --        --     --
+t13    nias_prc     global route        r13     --        --         --         29,874    --     --
+t14    nias_prc     sign-off FAIL       r13     +25.0     0          +7.9       625       0      --
+t15    nias_prc     sign-off (partial)  r13     +14.0     0          +7.6       467       0      --
+b8     nias_engine  sign-off PASS       r14     +55.2     0          +10.6      --        0      55.8%
+t16    nias_prc     sign-off PASS       r14     +14.0     0          +7.6       467       0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====

@@ -10,67 +10,86 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing and its ECO: six partitions in two rows, the spine between them (run t11)](runs/images/t11_top_final.png)
+![nias_prc after routing and its ECO: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t16)](runs/images/t16_top_final.png)
 
-Release 1.0 is commit 6386f98. From a clean checkout of it, `make signoff` rebuilt
-both levels to GDS and gave **SIGNOFF PASS** at both, `nias_engine` in run b7 (27
-checks) and `nias_prc` in run t11 (29 checks), and every own check passed. `signoff run
---release` passed at each level, and `make handoff` built the hand-off views from those
-layouts (runs/r12_closing_release.rst). The table gives the targets against the
-figures of that run.
+Release 1.1 is commit 04212b9. From a clean checkout of it, `make signoff` rebuilt
+both levels to GDS and gave **SIGNOFF PASS** at both, `nias_engine` in run b8 (27
+checks) and `nias_prc` in run t16 (28 checks), and every own check passed, the layer
+plan check among them with no top shape off the plan. `make handoff` built the
+hand-off views from those layouts and read them back, and `signoff run --release`
+passed at each level (runs/r14_release_1_1.rst). The table gives the targets against
+the figures of that build.
+
+Release 1.0 is commit 6386f98 (runs b7 and t11, runs/r12_closing_release.rst). Since
+then:
+
+- The partition's abstract is closed. It obstructs M1 to M5 over the whole outline
+  apart from each pin's own track in the pin strip, and M6 apart from the 23 reserved
+  bands. It is the contract between the two levels, and the hand-off's partition
+  abstract is the same file. The partition's layout, netlist, GDS and timing views are
+  b7's, byte for byte.
+- The top is routed within it. Its 244 north pins moved from over the middle north
+  partition to the two channels beside the die's centre, and nets whose pins lie more
+  than 80 um apart are held to M6 and M7 (runs/r13_layer_plan.rst).
+- `make layer-check`, part of `make checks`, counts every top shape inside a partition
+  off the layer plan. It fails on release 1.0's top with 94,950 shapes and passes on
+  t16 with none. `make top-demand` gives the spine's wires across each column cut by
+  bus, with the track supply beside them.
+- The scan reorder after the clock tree no longer moves a buffer that also drives
+  functional logic, which broke equivalence on a trial layout (t14).
+- Two record corrections: the partition's port skew (8.0 ps at SS, 10.1 ps at FF, the
+  largest corner) and the runs behind the throughput figures (below).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks), release PASS; `nias_prc`: SIGNOFF PASS (29 checks), release PASS | b7, t11 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +98.3 ps (timed with the partition's views); flat across the hierarchy +55 ps | b7, t11 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +10.0 ps at FF, +26.6 ps at SS; flat +10 ps at FF | b7, t11 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload, all six streams: 0 stall cycles, 8,550 beats; streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979, since its 15 PRBs leave 4 REs in the last beat of each symbol, with no stream held back (the testbench's MEASURE lines, which sign-off does not record). test=smallblocks: streams 0 to 4 at 0.997 to 0.998 RE per cycle (sign-off's record), stream 5, the small-block stream, at 0.41 as designed | b7, t11 (test=workload, test=smallblocks) |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (28 checks), release PASS (30 checks) | b8, t16 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +14.0 ps (timed with the partition's views); flat across the hierarchy +16 ps | b8, t16 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +7.6 ps at FF, +25.7 ps at SS; flat +8 ps at FF | b8, t16 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload, all six streams: 0 stall cycles, 8,550 beats; streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979, since its 15 PRBs leave 4 REs in the last beat of each symbol, with no stream held back (the testbench's MEASURE lines, which sign-off does not record). test=smallblocks: streams 0 to 4 at 0.997 to 0.998 RE per cycle (sign-off's record), stream 5, the small-block stream, at 0.41 as designed | b8, t16 (test=workload, test=smallblocks) |
 | Engines | 6 to 8 | 6, the count nearest the planned size | r01 |
-| Size | 206,000 placed cells planned | 6 x 47,795 + 35,866 = 322,636 placed cells; the plan is corrected to the measured size, nothing added or cut | b7, t11 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b7 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t11 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used; top signals on M2 to M7 (see the weaknesses) | b7, t11 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.587%; top 1.472% (VDD), 1.559% (VSS), each partition at its own 54.6 mW; 2.146% in all; estimates on the SRAM's stated 3 mW | b7, t11 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.0% (partition), 2.1 to 7.6% (top) | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.70% (top), 98.95% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t11, b7 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations in sign-off and in the router's own reports, DRC with no rule beyond a stock block's on the windows read, LVS pass | b7, t11 |
+| Size | 206,000 placed cells planned | 6 x 47,795 + 37,098 = 323,868 placed cells; the plan is corrected to the measured size, nothing added or cut | b8, t16 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b8 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t16 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used by the partition; top signals on M2 to M7, inside a partition only on M7 and in the bands, all 23 of which carry top wires (5,172 segments in band 0 at the pin edge, 17 to 348 in bands 12 to 22); layer plan check 0 shapes off the plan | b8, t16 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.587%; top 1.475% (VDD), 1.560% (VSS), each partition at its own 54.6 mW; 2.146% in all; estimates on the SRAM's stated 3 mW | b8, t16 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.0% (partition), 2.1 to 11.0% (top) | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.70% (top), 98.95% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t16, b8 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations in sign-off and in the router's own reports, DRC with no rule beyond a stock block's on the windows read, LVS pass | b8, t16 |
 
-The own checks (`make checks`, run by `make signoff` on the layouts of b7 and t11 with
+The own checks (`make checks`, run by `make signoff` on the layouts of b8 and t16 with
 sign-off's parasitics) pass: a scan shift through every chain of both levels (46
 chains, 72,477 flops at the top), with scan enable settled a shift period before each
 clock edge; flat timing across the hierarchy in both modes; the partition boundary
-(insertion at each partition within 25 ps of the top's registers, port registers,
-channels, M6 bands and a clear strip in front of every partition pin); and the IR
-shares.
+(each partition's clock insertion within 27.4 ps of the top's mean at SS, against a
+limit of 50 ps, and its port registers, channels, M6 bands and a clear strip in front
+of every partition pin); the layer plan; and the IR shares.
 
 The RTL was frozen at commit 7dd83ce and changed after it for one review: the APB
 slave reads `penable` (commit 32b7359), and the LLR arbiter carries an assertion of
-its arbitration rule (commit 7cb5bf1). A later RTL change needs a reason from a
-report, a review or a failing test.
+its arbitration rule (commit 7cb5bf1). Release 1.1 changed no RTL, testbench or
+constraint. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Closed and open
 
-Closed for release 1.0: both levels signed off from one clean build; the partition's
-pins enter cleanly (no marker in the top router's own report, against 42 before); the
-top's repair cells cut at their causes (35,866 cells against 52,750); the combine
-order, the shortest resets and the APB phases tested; the hand-off views built and
-read back. signoff/pending was empty at the release.
+Closed for release 1.1: the top's wires keep to the layer plan over the partitions
+(layer plan check 0 shapes, against 94,950 in release 1.0), routed against the
+closed abstract with no marker after routing and after the ECO; both levels signed
+off again from one clean build; the hand-off views built and read back.
+signoff/pending was empty at the release.
 
 Open, and written down with their figures:
 
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
-  On the release layouts the partition's three draws read 39.7% of its die and 11 of
-  the 17 windows along its pin edge, and the top's two draws 28.7% of its die, 92.8% of
-  the spine and 34.1 to 85.3% of the strip in front of each partition's pins, with no rule
-  beyond a stock block's (runs/r12_closing_release.rst). The rest of the die is
-  unchecked by DRC.
-- The top's router uses gaps between the partition abstract's merged obstructions, so
-  top wires lie inside the partitions outside the reserved M6 bands. The layer plan
-  check (`make layer-check`) fails on t11 with 94,950 top shapes of 4,228 nets inside
-  the partitions: 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on
-  M6 outside the bands. No supply shape counts beside the 4,224 allowed landings of the
-  M7 straps on the partitions' M6 supply pins. A closed abstract overloaded the spine
-  (run t8a).
+  runs/r14_release_1_1.rst gives the union of the draws on the release layouts by
+  region. The windows no draw read are unchecked by DRC.
+- Held to the layer plan, the top keeps less timing margin: setup +14.0 ps at SS
+  against +98.3 ps in release 1.0, hold +7.6 ps at FF against +10.0 ps. The worst
+  path is a leg of the block bus over the partitions, where no repeater can stand.
+- The top's global route still overflows in the spine under the M7 strap pairs
+  (total congestion 467 after repair on t16), and only detailed routing shows that the
+  top routes. No unit plan was adopted for the spine: the two tried did not place or
+  route (runs/r13_layer_plan.rst).
 - The mutant survivors and the rest of the known weaknesses are listed in the
   specification's "Known weaknesses" section and in the integration notes.
 
@@ -108,7 +127,8 @@ signs a level off.
 | `make top-eco` | the top from placement through clock tree, routing, fill and its ECO to GDS |
 | `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, layer plan, IR shares) and each one on a damaged input |
 | `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks; fails unless both levels give SIGNOFF PASS and every own check passes, and renews runs/signoff.csv |
-| `make release` | the release bars at each level, on the layouts of the last `make signoff` |
+| `make release` | the release bars at each level, on the layouts of the last `make signoff`; `make release-engine` and `make release-top` run one level each |
+| `make layer-check`, `make top-demand`, `make top-buffer-classes`, `make top-congestion-image` | the layer plan check alone; the spine's demand and supply tables of the placed top; the top's cells by the step that placed them; the global router's overflow over the die |
 | `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
