@@ -14,7 +14,9 @@ block.
 Release 1.1 is commit 04212b9. Both levels are signed off with SIGNOFF PASS
 in its build: ``nias_engine`` in run b8 (27 checks) and ``nias_prc`` in run t16
 (28 checks, with the partition's views and GDS of b8), and the project's own
-checks pass on these two layouts. Every figure below names the run or session
+checks pass on these two layouts. The release bars (``signoff run
+--release``) passed at both levels on the same layouts, with 29 and 30
+checks. Every figure below names the run or session
 that made it, and estimates are marked (est.). The tables carry the figures of
 these two layouts and are renewed with each new layout.
 
