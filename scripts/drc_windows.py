@@ -337,15 +337,22 @@ class Grid:
 def place_window(grid, path, centres):
     if not centres:
         raise Unreadable(f"{path}: no via in the window, so its place is unknown")
-    counts = {}
-    for x, y in centres:
-        cell = grid.cell_at(x, y)
-        counts[cell] = counts.get(cell, 0) + 1
-    cell = max(counts, key=counts.get)
-    x0, y0, x1, y1 = grid.box(cell)
-    inside = sum(1 for x, y in centres if x0 - HALO_UM <= x <= x1 + HALO_UM and y0 - HALO_UM <= y <= y1 + HALO_UM)
-    if inside < MIN_VIA_SHARE * len(centres):
-        raise Unreadable(f"{path}: only {inside} of {len(centres)} vias lie in window {cell}")
+    # A dense row of vias in the window's halo can outnumber those inside it,
+    # so the window is the cell whose box with the halo holds the most vias.
+    candidates = {grid.cell_at(x, y) for x, y in centres}
+
+    def inside(cell):
+        x0, y0, x1, y1 = grid.box(cell)
+        return sum(1 for x, y in centres if x0 - HALO_UM <= x <= x1 + HALO_UM and y0 - HALO_UM <= y <= y1 + HALO_UM)
+
+    held = {cell: inside(cell) for cell in candidates}
+    best = max(held.values())
+    winners = [cell for cell in held if held[cell] == best]
+    if len(winners) > 1:
+        raise Unreadable(f"{path}: windows {sorted(winners)} hold the same {best} vias, so its place is unknown")
+    cell = winners[0]
+    if held[cell] < MIN_VIA_SHARE * len(centres):
+        raise Unreadable(f"{path}: only {held[cell]} of {len(centres)} vias lie in window {cell}")
     return cell
 
 
