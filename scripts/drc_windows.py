@@ -500,7 +500,7 @@ def main():
         box_text = "(%.3f %.3f) (%.3f %.3f)" % bounding(boxes) if boxes else "none"
         read = sum(1 for cell in cells if cell in union)
         print(f"{name:32s} {box_text:38s} {len(cells):7d} {read:5d} {100 * covered:7.1f}% {100 * region_area / die_area:6.2f} "
-              f"{100 * (region_area - read_area) / die_area:12.2f} {verdict}")
+              f"{100 * max(0.0, region_area - read_area) / die_area:12.2f} {verdict}")
         if required and args.missing and covered < 1 - 1e-9:
             unread = [cell for cell in cells if cell not in union]
             print("    not read: " + " ".join(f"{column},{row}" for column, row in unread))
