@@ -598,13 +598,15 @@ Known weaknesses
 * Held to the layer plan, the top has less timing margin. Sign-off's slack
   check gives setup +14.0 ps at SS on run t16 against +98.3 ps on t11, and
   hold +7.6 ps at FF against +10.0 ps.
-* Each sign-off DRC draw reads a fifth of the 10 um windows. Three draws of
-  b7 read 93 of the partition's 234 windows (11 of the 17 along its pin edge).
-  The sign-off draw of t16 read 314 of the top's 1,566 (80.6% of the spine,
-  15.7 to 70.1% of the strip in front of each partition's pins and 10.8 to
-  17.2% of each partition's M6 bands, where the top's wires cross it). No
-  draw found a rule beyond a stock block's. The rest of each layout was not
-  read by a DRC deck.
+* Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
+  dense ones. Eleven draws of b8 read 150 of the partition's 234 windows
+  (64.1% of its die, 15 of the 17 along its pin edge). Eight draws of t16
+  read 926 of the top's 1,566 (59.1% of the die, 97.7% of the spine, 98.8% of
+  the channels, the whole strip in front of the pins of partitions 0 to 3
+  and 63.1 to 64.9% of it at partitions 4 and 5, and 49.5 to 65.9% of each
+  partition's band windows, where the top's wires cross it). No draw found a
+  rule beyond a stock block's. The rest of each layout was not read by a DRC
+  deck (run record "Release 1.1").
 * About 3,000 of the top's hold buffers (run t7) end at the slot registers of
   the descriptor queue. The registers of one slot lie spread over the channels
   behind one clock gate, so their clock arrives late against the descriptor

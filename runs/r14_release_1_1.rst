@@ -143,10 +143,51 @@ DRC windows
 
 Each sign-off draw runs the deck on a fifth of the die's windows of about
 10 um, favouring the dense ones. Further draws (``--only drc --seed N``, each
-in its own folder) ran on the release layouts beside the release runs, and
-``scripts/drc_windows.py`` counted the windows that the draws read together,
-by region. Every draw passed and found no rule beyond a stock block's. The
-release runs drew the default windows again.
+in its own folder) ran on the release layouts beside and after the release
+runs, and ``scripts/drc_windows.py`` counted the windows that the draws read
+together, by region. Every draw passed and found no rule beyond a stock
+block's (16 such rules at the top, 11 in the partition, not judged). The
+release runs drew the default windows again and add none.
 
-At the partition, b8's GDS is b7's, and the default draw with seeds 2 and 3
-read the same 93 of 234 windows as release 1.0's three draws.
+=============  ======================  ===========  =========
+Level          Draws (seed)            Windows      Die share
+=============  ======================  ===========  =========
+nias_engine    default, 2 to 11        150 of 234   64.1%
+nias_prc       default, 2 to 8         926 of 1566  59.1%
+=============  ======================  ===========  =========
+
+At the partition the draws added 47, 30, 16, 19, 8, 6, 10, 6, 3, 3 and 2
+windows in turn. The default draw with seeds 2 and 3 read 93 windows,
+as release 1.0's three draws of the same seeds did on the same GDS. Along the pin edge 15
+of the 17 windows were read (87.6% of the edge strip). The two not read lie
+at x 109.6 to 119.5 um and 149.4 to 159.4 um.
+
+At the top the draws added 314, 133, 112, 103, 80, 69, 55 and 60 windows.
+By region:
+
+==============================  =======  =====  =======  ===========
+Region                          Windows  Read   Covered  Unread, die
+==============================  =======  =====  =======  ===========
+spine                           174      159    97.7%    0.10%
+channels                        108      105    98.8%    0.05%
+margins                         166      84     50.6%    3.27%
+pin strips, partitions 0 to 3   17, 18   all    100%     0
+pin strip, partition 4          17       11     64.9%    0.10%
+pin strip, partition 5          17       11     63.1%    0.10%
+die pins, west and east         3, 1     all    100%     0
+die pins, north                 22       14     60.5%    0.05%
+band windows, partition 0 to 5  247-260  122-   49.5 to  1.65 to
+                                         179    65.9%    2.44% each
+rest                            0        --     --       --
+==============================  =======  =====  =======  ===========
+
+A window belongs to each region that it touches, so the regions overlap.
+Every window over a partition holds part of one of its M6 bands, which lie
+5.376 um apart, so the band windows are the whole of the partitions and
+"rest" is empty. The band windows of the six partitions, 12.6% of the die
+unread between them, are the largest part left. The spine's 15 unread
+windows all lie in the east column (x 405 to 573 um), where the strips in
+front of partitions 4 and 5 also miss six windows each, and the north pins'
+eight at x 247 to 366 um. 40.9% of the die was not read by any draw and is
+unchecked by DRC. The draws favour the dense windows, and the last ones at
+each level added the fewest, so further draws would cover the rest slowly.

@@ -81,8 +81,13 @@ signoff/pending was empty at the release.
 Open, and written down with their figures:
 
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
-  runs/r14_release_1_1.rst gives the union of the draws on the release layouts by
-  region. The windows no draw read are unchecked by DRC.
+  On the release layouts eleven draws of the partition read 150 of its 234 windows
+  (64.1% of its die, 15 of the 17 along its pin edge), and eight draws of the top 926
+  of 1,566 (59.1% of its die, 97.7% of the spine, 98.8% of the channels, 63.1 to 100%
+  of the strip in front of each partition's pins, 49.5 to 65.9% of each partition's
+  band windows), with no rule beyond a stock block's (runs/r14_release_1_1.rst). The
+  rest of each die, 35.9% of the partition's and 40.9% of the top's, is unchecked by
+  DRC.
 - Held to the layer plan, the top keeps less timing margin: setup +14.0 ps at SS
   against +98.3 ps in release 1.0, hold +7.6 ps at FF against +10.0 ps. The worst
   path is a leg of the block bus over the partitions, where no repeater can stand.
