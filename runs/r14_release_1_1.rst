@@ -191,3 +191,6 @@ front of partitions 4 and 5 also miss six windows each, and the north pins'
 eight at x 247 to 366 um. 40.9% of the die was not read by any draw and is
 unchecked by DRC. The draws favour the dense windows, and the last ones at
 each level added the fewest, so further draws would cover the rest slowly.
+runs/r14_drc_windows_excerpt.txt holds the count's output at both levels,
+with the windows not read in each required region ("NOT COVERED" marks a
+region that the draws do not cover whole).
