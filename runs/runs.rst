@@ -40,6 +40,7 @@ t13a   nias_prc     placement failed    r13     --        --         --         
 t13    nias_prc     global route        r13     --        --         --         29,874    --     --
 t14    nias_prc     sign-off FAIL       r13     +25.0     0          +7.9       625       0      --
 t15    nias_prc     sign-off (partial)  r13     +14.0     0          +7.6       467       0      --
+t11r   nias_prc     sign-off (timing)   r13     +98.3     0          +10.0      --        --     --
 b8     nias_engine  sign-off PASS       r14     +55.2     0          +10.6      --        0      55.8%
 t16    nias_prc     sign-off PASS       r14     +14.0     0          +7.6       467       0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
