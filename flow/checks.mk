@@ -271,3 +271,27 @@ ir-check-fails:
 	@if $(PYTHON) scripts/ir_share_check.py $(call IR_LEVELS,$(CHECKS_DIR)/ir/bad); then \
 	  echo "the IR share check passed a partition over its share"; exit 1; fi
 	@echo "IR share check failed on a partition over its share and a missing report, as it must"
+
+# POWER BY CORNER
+# Each level's whole sign-off run gives its layout, parasitics, port loads
+# and workload activity; only the cells' libraries change with the corner.
+# The SRAM macro has a typical model alone, so its figure is that one at
+# every corner. Sign-off's own power check is the typical figure.
+POWER_DIR := build/power
+.PHONY: power-corners
+power-corners:
+	@mkdir -p $(POWER_DIR)
+	@for level in nias_engine:$(ENGINE_SIGNOFF_DIR) nias_prc:$(TOP_SIGNOFF_DIR); do \
+	  name=$${level%%:*}; run=$${level#*:}; \
+	  test -f $$run/activity/activity.tcl || { echo "no sign-off run of $$name in $$run"; exit 1; }; \
+	  for corner in SS TT FF; do \
+	    $(call estimate_session,scripts/corner_power.tcl,$(POWER_DIR)/$${name}_$$corner.log,\
+	      POWER_LIBS="$$(echo $(CHECK_LIBS_DIR)/$$corner/*.lib $$run/power/macro*.lib)" POWER_ODB=$$run/layout/final.odb \
+	      POWER_SPEF=$$run/parasitics/$$corner.spef POWER_PORTS=$$run/power/ports.sdc \
+	      POWER_ACTIVITY=$$run/activity/activity.tcl) || { echo "power session failed: $$name $$corner"; exit 1; }; \
+	    line=$$(grep "^POWER own_cells_mw" $(POWER_DIR)/$${name}_$$corner.log) \
+	      || { echo "no power figure for $$name at $$corner"; exit 1; }; \
+	    echo "$$name $$corner $$line"; \
+	  done; \
+	done | tee $(POWER_DIR)/power_corners.txt
+	@test "$$(grep -c 'POWER own_cells_mw' $(POWER_DIR)/power_corners.txt)" -eq 6
