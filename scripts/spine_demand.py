@@ -998,17 +998,23 @@ class Supply:
         shapes, starts = self.shapes[layer], self.starts[layer]
         first = bisect.bisect_left(starts, cut - reach - self.widest[layer])
         last = bisect.bisect_right(starts, cut + reach)
+        return self.blocked(layer, tracks, [shape for shape in shapes[first:last]
+                                            if shape[2] >= cut - reach and shape[0] <= cut + reach])
+
+    def blocked(self, layer, tracks, shapes):
         half = self.wire(layer) / 2
         taken = set()
-        for x0, y0, x1, y1 in shapes[first:last]:
-            if x1 < cut - reach or x0 > cut + reach:
-                continue
+        for x0, y0, x1, y1 in shapes:
             width = min(x1 - x0, y1 - y0)
             gap = spacing(self.rules[layer], max(width, 2 * half) / self.units, (x1 - x0) / self.units) * self.units
             low = bisect.bisect_right(tracks, y0 - gap - half)
             high = bisect.bisect_left(tracks, y1 + gap + half)
             taken.update(tracks[low:high])
         return taken
+
+    def clear(self, layer, tracks, low, high):
+        shapes = [shape for shape in self.shapes[layer] if shape[2] >= low and shape[0] <= high]
+        return len(tracks) - len(self.blocked(layer, tracks, shapes))
 
 
 def spine_tracks(design, supply, layer, low, high):
@@ -1078,6 +1084,42 @@ def supply_table(supply, copies, cuts, spine, reaches):
     return rows
 
 
+def bus_runs(groups, cuts, supply, spine):
+    # A bus's run reaches from the westmost to the eastmost end of its
+    # logical nets that cross a cut.
+    spans = collections.defaultdict(list)
+    for group in groups:
+        if len(group["xs"]) < 2:
+            continue
+        low, high = min(group["xs"]), max(group["xs"])
+        if any(low < cut < high for cut in cuts):
+            spans[group["bus"]].append((low, high))
+    runs = {}
+    for bus in BUSES:
+        if bus in ("supply", "clock") or not spans[bus]:
+            continue
+        low = min(span[0] for span in spans[bus])
+        high = max(span[1] for span in spans[bus])
+        runs[bus] = {"span": (low, high),
+                     "clear": {layer: supply.clear(layer, spine[layer], low, high) for layer in SPINE_LAYERS}}
+    return runs
+
+
+def stack_heights(supply, spine):
+    # Heights of the spine where supply shapes take M6 tracks, merged when they touch.
+    tracks = spine[BAND_LAYER]
+    taken = sorted(supply.blocked(BAND_LAYER, tracks, [shape for shape in supply.shapes[BAND_LAYER]
+                                                       if shape[3] >= tracks[0] and shape[1] <= tracks[-1]]))
+    pitch = tracks[1] - tracks[0] if len(tracks) > 1 else 0
+    heights = []
+    for y in taken:
+        if heights and y - heights[-1][1] <= pitch:
+            heights[-1][1] = y
+        else:
+            heights.append([y, y])
+    return heights
+
+
 # REPORT
 
 HOW = ("supply", "clock", "scan", "driver", "sinks", "forward", "backward", "other")
@@ -1088,7 +1130,7 @@ def row_text(cells, widths):
 
 
 def report(design, cuts, places, counts, groups, how, crossing, repeaters, repeater_kinds, supply_rows,
-           spine_range, halo, window, per_band, copies, reaches, out):
+           spine_range, halo, window, per_band, copies, reaches, runs, heights, spine_tracks_m6, out):
     units = design["units"]
     lines = []
     tsv = []
@@ -1154,6 +1196,28 @@ def report(design, cuts, places, counts, groups, how, crossing, repeaters, repea
                                                                                           reverse=True))
     lines.append(f"Usable tracks per band: {band_counts}; a band edge inside the outline keeps the wide spacing from "
                  "the partition's M6 cover. Over a channel the bands are those of the partitions either side.")
+    taken = sum(1 for track in spine_tracks_m6 if any(low <= track <= high for low, high in heights))
+    where = ": y " + ", ".join(f"{low / units:.3f}-{high / units:.3f}" for low, high in heights) + " um" \
+        if len(heights) <= 6 else ""
+    lines.append(f"Supply takes {taken} of the spine's {len(spine_tracks_m6)} M6 tracks somewhere along it, "
+                 f"in {len(heights)} groups{where}.")
+    lines.append("")
+
+    # Runs
+    widths = [27, 15, 8] + [9] * (len(SPINE_LAYERS) + 1)
+    lines.append("RUNS  spine tracks that no supply shape takes anywhere along each bus's run, from the westmost to the "
+                 "eastmost end of its nets that cross a cut, beside its widest demand")
+    lines.append(row_text([f"{'bus':<27}", "run x (um)", "widest"] + list(SPINE_LAYERS) + ["spine"], widths))
+    tsv.append("\t".join(["run", "bus", "from", "to", "widest"] + [f"{layer} clear" for layer in SPINE_LAYERS]))
+    for bus, run in runs.items():
+        low, high = run["span"]
+        clear = [run["clear"][layer] for layer in SPINE_LAYERS]
+        lines.append(row_text([f"{bus:<27}", f"{low / units:.0f}-{high / units:.0f}", str(max(counts[bus]))]
+                              + [str(value) for value in clear] + [str(sum(clear))], widths))
+        tsv.append("\t".join(["run", bus, f"{low / units:.3f}", f"{high / units:.3f}", str(max(counts[bus]))]
+                             + [str(value) for value in clear]))
+    lines.append("These are the fewest tracks free along the run, since a wire that stays on one track passes every "
+                 "strap pair of the run.")
     print("\n".join(lines))
     if out:
         with open(out, "w") as handle:
@@ -1228,11 +1292,13 @@ def main():
         spine = {layer: spine_tracks(design, supply, layer, *spine_range) for layer in SPINE_LAYERS}
         per_band = band_tracks(design, supply, copies, bands, size, ratio)
         supply_rows = supply_table(supply, copies, cuts, spine, reaches)
+        runs = bus_runs(groups, cuts, supply, spine)
+        heights = stack_heights(supply, spine)
     except (InputError, OSError) as error:
         sys.exit(f"spine_demand: {error}")
 
     report(design, cuts, places, counts, groups, how, crossing, repeaters, repeater_kinds, supply_rows,
-           spine_range, halo, window, per_band, copies, reaches, args.out)
+           spine_range, halo, window, per_band, copies, reaches, runs, heights, spine[BAND_LAYER], args.out)
     return 0
 
 
