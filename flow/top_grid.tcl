@@ -88,6 +88,80 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $part
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
+# SPINE FEED ROWS
+# pdngen stacks every rail up to each M7 strap above it, and near each strap
+# pair those stacks take most M4 and M6 heights of the spine. In the spine
+# only the rails of a few feed rows keep their stacks; an M3 strap under
+# each M7 strap ties every rail to them. The other M4 and M6 heights then
+# run clear along the whole spine.
+set spine_bottom [expr {round(($spine_low + $partition_halo_y) * $dbu)}]
+set spine_top [expr {round(($spine_high - $partition_halo_y) * $dbu)}]
+set spine_rails {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"
+          && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
+        lappend spine_rails [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set spine_rails [lsort -integer -unique $spine_rails]
+set rail_pairs [expr {[llength $spine_rails] / 2}]
+set feed_heights {}
+for {set row 0} {$row < $spine_feed_rows} {incr row} {
+  set pair [expr {int(($row + 0.5) * $rail_pairs / $spine_feed_rows)}]
+  lappend feed_heights {*}[lrange $spine_rails [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+}
+
+# Stacks above M3 go, and with them their M5 and M6 fill, except on the
+# feed rows; each rail's own via to M3 stays, and the M3 strap covers those.
+set tech [ord::get_db_tech]
+set m3 [$tech findLayer M3]
+set m3_pitch [$m3 getPitch]
+set half_width [expr {round($spine_tie_width * $dbu / 2)}]
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  set low $spine_top
+  set high $spine_bottom
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside [expr {$y > $spine_bottom && $y < $spine_top}]
+      if {[$box isVia]} {
+        set bottom [[[$box getBlockVia] getBottomLayer] getName]
+        set stacked [expr {$bottom in {M3 M4 M5 M6}}]
+        if {$bottom eq "M2" && $inside} {
+          set low [expr {min($low, [$box yMin])}]
+          set high [expr {max($high, [$box yMax])}]
+        }
+      } else {
+        set layer [[$box getTechLayer] getName]
+        set stacked [expr {$layer in {M5 M6} && [$box getWireShapeType] eq "DRCFILL"}]
+        if {$layer eq "M7" && [$box yMin] < $spine_bottom && [$box yMax] > $spine_top} {
+          lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+      if {$stacked && $inside && $y ni $feed_heights} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+
+  # M3 straps stand on the layer's tracks.
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach x $straps {
+    set x [expr {$m3_pitch * round(double($x) / $m3_pitch)}]
+    odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high STRIPE
+  }
+  puts "$net_name: [llength $straps] M3 straps from y [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}] um"
+}
+puts "spine feed rows at y [lmap y $feed_heights {format %.3f [expr {double($y) / $dbu}]}] um; $removed stack shapes removed"
+
 # FEED POINTS
 # A pad meets the straps of its net under it over the pad's whole height, so
 # each such M9 strap is fed at points 2 um apart along the pad, not at one

@@ -78,6 +78,11 @@ set bump_pad 16.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
+# The spine's rails meet the M7 straps on this many rows of rail pairs, and
+# M3 straps under the M7 straps tie the other rails to them.
+set spine_feed_rows 2
+set spine_tie_width 0.378   ;# the widest M3 wire of the layer's width table
+
 # The kit gives M8 and M9 no resistance; these are the extraction rules'.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
