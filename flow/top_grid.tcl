@@ -115,48 +115,85 @@ for {set row 0} {$row < $spine_feed_rows} {incr row} {
   lappend feed_heights {*}[lrange $spine_rails [expr {2 * $pair}] [expr {2 * $pair + 1}]]
 }
 
-# Stacks above M3 go, and with them their M5 and M6 fill, except on the
-# feed rows; each rail's own via to M3 stays, and the M3 strap covers those.
+# Every layer here takes rectangles only, so the vias from the rails to M3,
+# and from M3 to M4 on the feed rows, are replaced by ones whose M3 pad
+# lies within the M3 strap: five cuts on the stacks' cut pitch. A feed row
+# carries the current of several rails, so its single cut from M5 to M6 becomes
+# five as well, inside the stack's M5 and M6 fill.
 set tech [ord::get_db_tech]
 set m3 [$tech findLayer M3]
 set m3_pitch [$m3 getPitch]
-set half_width [expr {round($spine_tie_width * $dbu / 2)}]
+set tie_half [expr {$spine_tie_width / 2}]
+proc spine_via {name layers} {
+  global block tech dbu m6_m7_cut_pitch
+  set via [odb::dbVia_create $block $name]
+  foreach {layer half_x half_y} $layers {
+    set shape [$tech findLayer $layer]
+    set centres [expr {[$shape getType] eq "CUT" ? {-2 -1 0 1 2} : 0}]
+    foreach centre $centres {
+      set x [expr {$centre * $m6_m7_cut_pitch}]
+      odb::dbBox_create $via $shape [expr {round(($x - $half_x) * $dbu)}] [expr {round(-$half_y * $dbu)}] \
+        [expr {round(($x + $half_x) * $dbu)}] [expr {round($half_y * $dbu)}]
+    }
+  }
+  return $via
+}
+set tie_vias [dict create \
+  M2 [spine_via spine_via2 [list M2 0.170 0.009 V2 0.009 0.009 M3 $tie_half 0.014]] \
+  M3 [spine_via spine_via3 [list M3 $tie_half 0.017 V3 0.009 0.012 M4 0.176 0.012]] \
+  M5 [spine_via spine_via5 [list M5 0.168 0.027 V5 0.012 0.016 M6 0.168 0.027]]]
+
+# Stacks above M3 go, and with them their M5 and M6 fill, except on the
+# feed rows.
 set removed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
+  set ties {}
   set low $spine_top
   set high $spine_bottom
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set inside [expr {$y > $spine_bottom && $y < $spine_top}]
+      if {$y <= $spine_bottom || $y >= $spine_top} {
+        continue
+      }
+      set fed [expr {$y in $feed_heights}]
       if {[$box isVia]} {
         set bottom [[[$box getBlockVia] getBottomLayer] getName]
-        set stacked [expr {$bottom in {M3 M4 M5 M6}}]
-        if {$bottom eq "M2" && $inside} {
+        if {$bottom eq "M2" || ($bottom in {M3 M5} && $fed)} {
+          lappend ties $bottom [$box getViaXY]
           set low [expr {min($low, [$box yMin])}]
           set high [expr {max($high, [$box yMax])}]
+          odb::dbSBox_destroy $box
+        } elseif {$bottom in {M3 M4 M5 M6} && !$fed} {
+          odb::dbSBox_destroy $box
+          incr removed
         }
-      } else {
-        set layer [[$box getTechLayer] getName]
-        set stacked [expr {$layer in {M5 M6} && [$box getWireShapeType] eq "DRCFILL"}]
-        if {$layer eq "M7" && [$box yMin] < $spine_bottom && [$box yMax] > $spine_top} {
-          lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-      if {$stacked && $inside && $y ni $feed_heights} {
+      } elseif {[[$box getTechLayer] getName] in {M5 M6} && [$box getWireShapeType] eq "DRCFILL" && !$fed} {
         odb::dbSBox_destroy $box
         incr removed
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"
+          && [$box yMin] < $spine_bottom && [$box yMax] > $spine_top} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
       }
     }
   }
 
   # M3 straps stand on the layer's tracks.
   set swire [odb::dbSWire_create $net ROUTED]
+  set reach [expr {round($tie_half * $dbu)}]
   foreach x $straps {
     set x [expr {$m3_pitch * round(double($x) / $m3_pitch)}]
-    odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high STRIPE
+    odb::dbSBox_create $swire $m3 [expr {$x - $reach}] $low [expr {$x + $reach}] $high STRIPE
+  }
+  foreach {bottom place} $ties {
+    lassign $place x y
+    set x [expr {$m3_pitch * round(double($x) / $m3_pitch)}]
+    odb::dbSBox_create $swire [dict get $tie_vias $bottom] $x $y STRIPE
   }
   puts "$net_name: [llength $straps] M3 straps from y [expr {double($low) / $dbu}] to [expr {double($high) / $dbu}] um"
 }
