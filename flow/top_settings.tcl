@@ -80,7 +80,7 @@ set m8_m9_cut_pitch 0.114
 
 # The spine's rails meet the M7 straps on this many rows of rail pairs, and
 # M3 straps under the M7 straps tie the other rails to them.
-set spine_feed_rows 2
+set spine_feed_rows 4
 set spine_tie_width 0.378   ;# the widest M3 wire of the layer's width table
 
 # The kit gives M8 and M9 no resistance; these are the extraction rules'.
