@@ -1159,9 +1159,14 @@ fed at bump points on M9. Each macro is taken at 3 mW.
 
 The M7 straps are 0.544 um pairs on a 10.8 um pitch. Their via landings on the
 partitions' M6 supply pins are the only top supply metal inside a partition
-below M7. In the spine, the via stacks from the rails up to each strap pair
-take most M4 and M6 tracks within 5.4 um of the pair (see Layer plan). We keep
-the pitch, because a wider one would spend the top's share of the IR drop.
+below M7. We keep the pitch, because a wider one would spend the top's share of
+the IR drop. In the channels a via stack joins every rail to the strap pair
+above it. In the spine, where such stacks took most M4 and M6 tracks within
+5.4 um of each pair, the rails reach the straps only on four feed rows of
+adjacent VDD and VSS rails, and an M3 strap under each M7 strap ties the other
+rails to them. Four rows are the fewest that keep the spine's own drop at
+release 1.1's, and they leave 140 M6 and 212 M4 tracks clear along the whole
+spine (run record "Spine grid").
 
 The static drop limit of 3% per rail is shared between the levels, because their
 drops add: 1.0% inside a partition from its supply pins, and 2.0% at the top from

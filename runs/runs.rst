@@ -43,4 +43,8 @@ t15    nias_prc     sign-off (partial)  r13     +14.0     0          +7.6       
 t11r   nias_prc     sign-off (timing)   r13     +98.3     0          +10.0      --        --     --
 b8     nias_engine  sign-off PASS       r14     +55.2     0          +10.6      --        0      55.8%
 t16    nias_prc     sign-off PASS       r14     +14.0     0          +7.6       467       0      --
+t16r   nias_prc     global route        r15     -190.8    -4,453     -11.1      467       --     --
+t17a   nias_prc     routed, ECO         r15     +46.8     0          +10.4      3         4,160  --
+t17b   nias_prc     routed, ECO         r15     +19.4     0          +10.4      41        0      --
+t17    nias_prc     sign-off (partial)  r15     +22.5     0          +8.1       6         0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
