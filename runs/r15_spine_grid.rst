@@ -60,8 +60,9 @@ Choice of the feed rows
 
 The pattern was chosen by the spine's own drop first. Each candidate grid
 was put on t16's routed layout, and the drop of the top's cells alone was
-solved with sign-off's layer resistances, feed points and t16's instance
-powers from sign-off's power check. This analysis reads 0.582% and 0.767%
+solved by the power-grid analysis in a session outside the flow, with
+sign-off's layer resistances, feed points and t16's instance powers from
+sign-off's power check. This analysis reads 0.582% and 0.767%
 where sign-off's IR check on the same layout reads 0.625% and 0.804%. The
 tracks are those that stay clear along the beat bus's run in each
 candidate's placed layout.
@@ -120,23 +121,36 @@ t16, and the check reads::
   drop/VDD: 1.4739 % (at most 2), 10.3 mV at g_engine[0].u_engine (95.688, 198.688)
   drop/VSS: 1.5597 % (at most 2), 10.9 mV at g_engine[5].u_engine (477.576, 66.944)
 
-The spine's worst cell lies 0.2 to 0.3 points lower than in t16r, since the
+The spine's worst cell lies about 0.23 points lower than in t16r, since the
 M3 straps join the rails between the feed rows and each feed stack has five
-cuts from M5 to M6. With the partition's 0.560% and 0.587%, the block takes 2.034%
-and 2.147% of the 3%, which leaves the chip 0.966% and 0.853%, the
-integration notes' 0.965% and 0.854% to within their rounding. The cells and wire figures come from one placement each, and the
-placer's result changes with any change of the floorplan database: t17b,
-with two rows like t17a, overflowed by 28 and 41, most of it on M2 at
-strap pairs, where t17a had 4 and 3.
+cuts from M5 to M6. With the partition's 0.560% and 0.587%, the block takes
+2.034% and 2.147% of the 3%, which leaves the chip 0.966% and 0.853%, the
+integration notes' 0.965% and 0.854% to within their rounding.
+
+The cells and wire figures come from one placement each, and the placer's
+result changes with any change of the floorplan database. t17b, with two
+rows like t17a, overflowed by 28 and 41, most of it on M2 at strap pairs,
+where t17a had 4 and 3.
 
 t17's remaining overflow, 6 gcells by one track each, lies at the mouth of
 the west channel under the first strap pair of column 1 (x 200.6 um, at the
-feed rows), under one other pair of column 1 (x 244.0 um), and at the south
-partition's pin strip in column 1 (x 287 um, vertical). It is not under
-the strap pairs along the spine any more (``runs/images/t17_congestion.png``).
+feed rows), under one other pair of column 1 (x 244.0 um), and, vertically,
+at x 287 um in column 1, at the south partition's pin strip and in the
+spine. It is no longer spread under the strap pairs along the spine
+(``runs/images/t17_congestion.png``).
 Detailed routing went from 26,201 markers to 11,169, 320 and 0, the routing
 after the repair on extracted wires from 106 to 0, and the ECO's routing
-ended with none.
+ended with none. Sign-off's routing check passed on t17's ECO layout (6 of 6
+items, with the router's checker run afresh over the supply wires too).
+
+The kit's KLayout deck was run outside sign-off on two clips of 12 x 13 um
+across the spine (x 196 to 208 um at the west channel's mouth and x 8 to
+20 um), in t16's and t17's GDS alike. Over the M7 straps, where the new M3
+straps and vias lie, both gave the same rules outside the stock list
+(V8.W.1 and ACTIVE.LUP.1, 11 to 15 and 2 markers, equal in both),
+and the grid's via-array rules of the stock list fell (V6.M7.AUX.2 from
+280 to 56 and 420 to 84). This is no sign-off DRC: the clips cut shapes at
+their edges, and sign-off's windows were not drawn.
 
 Open
 ----
@@ -151,7 +165,16 @@ Open
   repair on global routes removed both (559 buffers removed in that step).
   The port buffers are not protected from that repair. The grid does not
   cause this, and the stage scripts were not changed here.
+- The layer plan check fails on t17 with one shape, where t16 had none::
+
+    M5 via of clknet_leaf_7_clk in g_engine[2].u_engine at 287.712 139.573 287.736 139.627, 0.619 um inside
+
+  The via stands on the partition's own ``clk`` pin, an M5 shape 2.676 um
+  long, but beyond the 0.24 um pin strip that the check allows. Both
+  vertical overflows of t17 lie at x 287 um too, where the clock pins of
+  column 1's partitions face the spine.
 - Sign-off's IR check found no partition run in this worktree, so the
   partitions' power is given as b8's 54.6 mW in a copy of the configuration
   (``power.macro_mw``); without it the partitions draw nothing.
-- No full sign-off was run on t17; only the slack, electrical and IR checks.
+- No full sign-off was run on t17; only the slack, electrical, IR and
+  routing checks, each with ``--only`` and a folder of its own.
