@@ -234,7 +234,7 @@ top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
 # partition views in use.
 # $(call top_signoff_config,LAYOUT_DIR)
 define top_signoff_config
-	sed -e 's#^def = .*#def = "$(1)/6_final.def"#' -e 's#^gds = "build/prc/6_final.gds"#gds = "$(1)/6_final.gds"#' \
+	sed -e 's#^def = .*#def = "$(1)/6_final.def"#' -e 's#^gds = "build/top/eco/6_final.gds"#gds = "$(1)/6_final.gds"#' \
 	  -e 's#^lef = "build/engine/views/nias_engine.lef"#lef = "$(TOP_PARTITION_LEF)"#' \
 	  -e 's#^gds = "build/engine/6_final.gds"#gds = "$(if $(TOP_PARTITION_GDS),$(TOP_PARTITION_GDS),build/engine/6_final.gds)"#' \
 	  -e 's#^lib = { slow = .*#lib = { slow = "$(TOP_PARTITION_LIB)", typical = "$(TOP_PARTITION_LIB_TT)", fast = "$(TOP_PARTITION_LIB_FF)" }#' \
