@@ -1,10 +1,11 @@
-# SCAN ORDER BY CLOCK LEAF
+# SCAN ORDER BY CLOCK TREE
 # The chains were stitched by place before the tree existed, so neighbours in
-# a chain often hang on different leaves, 40 to 50 ps apart at the fast
-# corner, and every such link needs hold cells in shift mode. Once the tree
-# is built, each chain keeps its flops and its path across the die, but the
-# flops of one leaf net follow each other, so that only the links between
-# leaves see skew.
+# a chain often hang on branches that part near the root. Such a link sees the
+# skew of two long branches and their on-chip variation at the fast corner,
+# and needs hold cells in shift mode. Once the tree is built, each chain keeps
+# its flops and ports, but walks them in the tree's own order: the flops of a
+# leaf net follow each other, and the leaves of one branch follow each other,
+# so that most links part only at the last buffers.
 proc scan_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -46,9 +47,103 @@ proc scan_next_flop {net} {
   return ""
 }
 
+# Clock nets from the root down to a net, through buffers and clock gates
+set scan_clock_paths {}
+proc scan_clock_path {net} {
+  global scan_clock_paths
+  set name [$net getName]
+  if {[dict exists $scan_clock_paths $name]} {
+    return [dict get $scan_clock_paths $name]
+  }
+  set path [list $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach pin {A CLK} {
+      set input [[$iterm getInst] findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set path [concat [scan_clock_path [$input getNet]] [list $name]]
+        break
+      }
+    }
+  }
+  dict set scan_clock_paths $name $path
+  return $path
+}
+
+proc scan_location {inst} {
+  return [$inst getLocation]
+}
+
+proc scan_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Entries {clock_path flop} at one depth of the tree: the flops on this net
+# keep their order, and each branch below is taken whole, the nearest first.
+proc scan_tree_order {entries depth} {
+  global scan_position
+  set here {}
+  set branches {}
+  foreach entry $entries {
+    set path [lindex $entry 0]
+    if {[llength $path] <= $depth + 1} {
+      lappend here [lindex $entry 1]
+    } else {
+      dict lappend branches [lindex $path [expr {$depth + 1}]] $entry
+    }
+  }
+  set ordered $here
+  if {[llength $here] > 0} {
+    set scan_position [scan_location [lindex $here end]]
+  }
+  while {[dict size $branches] > 0} {
+    set best ""
+    foreach {branch members} $branches {
+      set x 0.0
+      set y 0.0
+      foreach entry $members {
+        lassign [scan_location [lindex $entry 1]] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+      }
+      set count [llength $members]
+      set distance [scan_distance $scan_position [list [expr {$x / $count}] [expr {$y / $count}]]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    lappend ordered {*}[scan_tree_order [dict get $branches $best] [expr {$depth + 1}]]
+    set branches [dict remove $branches $best]
+  }
+  return $ordered
+}
+
+# Links whose flops' clock paths part above the drivers of their leaf buffers
+proc scan_deep_links {flops} {
+  set count 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    set from_path [scan_clock_path [[$from findITerm CLK] getNet]]
+    set to_path [scan_clock_path [[$to findITerm CLK] getNet]]
+    set common 0
+    while {$common < [llength $from_path] && [lindex $from_path $common] eq [lindex $to_path $common]} {
+      incr common
+    }
+    if {[llength $from_path] - $common > 2 || [llength $to_path] - $common > 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set scan_chain_file [open $out/scan_chains.txt w]
 puts $scan_chain_file "# chain flops scan_in scan_out; every flop inverts, so the chain inverts when its length is odd"
 set scan_leaf_links 0
+set scan_deep_links 0
 foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
   if {![regexp "^${scan_in_port}\\\[(\[0-9\]+)\\\]\$" $port -> index]} {
     continue
@@ -71,19 +166,12 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
     continue
   }
 
-  # Leaves in the order the chain first meets them
-  set rank {}
-  set position 0
-  set keyed {}
-  foreach flop $flops {
-    set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {![dict exists $rank $leaf]} {
-      dict set rank $leaf [dict size $rank]
-    }
-    lappend keyed [list [dict get $rank $leaf] $position $flop]
-    incr position
-  }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  # Tree order, from the first flop on
+  set entries [lmap flop $flops {list [scan_clock_path [[$flop findITerm CLK] getNet]] $flop}]
+  set scan_position [scan_location [lindex $flops 0]]
+  set ordered [scan_tree_order $entries 0]
+  set leaves [llength [lsort -unique [lmap flop $ordered {[[$flop findITerm CLK] getNet] getName}]]]
+  set links [scan_deep_links $ordered]
 
   # The last flop's output reaches the scan output through buffers. Walking
   # back from the port, the first buffer whose input net feeds anything
@@ -131,13 +219,13 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
   }
   $tail_load connect $previous
 
-  set leaves [dict size $rank]
   incr scan_leaf_links [expr {$leaves - 1}]
+  incr scan_deep_links $links
   puts $scan_chain_file "$index [llength $ordered] $port ${scan_out_port}\[$index\]"
   foreach flop $ordered {
     puts $scan_chain_file "  [$flop getName]"
   }
-  puts "scan order: chain $index, [llength $ordered] flops on $leaves leaves"
+  puts "scan order: chain $index, [llength $ordered] flops on $leaves leaves, $links links part above the leaf buffers' drivers"
 }
 close $scan_chain_file
 
@@ -163,4 +251,4 @@ while {$removed} {
     }
   }
 }
-puts "scan order: $scan_leaf_links links between leaves, $scan_buffers_removed idle buffers removed"
+puts "scan order: $scan_leaf_links links between leaves, $scan_deep_links of them part above the leaf buffers' drivers, $scan_buffers_removed idle buffers removed"
