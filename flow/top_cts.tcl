@@ -12,6 +12,150 @@ set dbu [$block getDefUnits]
 # PORT BUFFERS
 # Every switching port meets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK GATE COPIES
+# The registers behind a descriptor queue slot's gate lie spread over the
+# spine, both channels and the margins, so the upper wires of its gated
+# branch run far along the spine, and routing stretched them: in run t16
+# four slots' branches arrived 10 to 30 ps late at FF and took most of the
+# internal hold cells. A gate whose registers spread that far gets a copy
+# for each region that they fill, placed among them. The tree then reaches
+# each copy late and short, and balances its branch with the rest at the
+# latency that it gives every other register, so the mean arrival stays.
+# The regions are cut by the partitions' edges and then into pieces of at
+# most region_length; a region with few registers joins the nearest one.
+set gate_spread [expr {200.0 * $dbu}]
+set region_length [expr {60.0 * $dbu}]
+set region_registers 12
+
+proc region_cuts {edges length} {
+  set cuts [list [lindex $edges 0]]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set pieces [expr {max(1, int(ceil(double($high - $low) / $length)))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+      lappend cuts [expr {$low + ($high - $low) * $piece / $pieces}]
+    }
+  }
+  return $cuts
+}
+
+proc region_index {cuts value} {
+  set index 0
+  foreach cut $cuts {
+    if {$value >= $cut} {
+      incr index
+    }
+  }
+  return $index
+}
+
+proc region_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set die [$block getDieArea]
+set x_edges [list [$die xMin] [$die xMax]]
+set y_edges [list [$die yMin] [$die yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend x_edges [$box xMin] [$box xMax]
+    lappend y_edges [$box yMin] [$box yMax]
+  }
+}
+set x_cuts [region_cuts [lsort -integer -unique $x_edges] $region_length]
+set y_cuts [region_cuts [lsort -integer -unique $y_edges] $region_length]
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= $gate_spread} {
+    continue
+  }
+
+  # Registers by region, the fullest first
+  set regions {}
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend regions "[region_index $x_cuts $x],[region_index $y_cuts $y]" $iterm
+  }
+  set regions [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $regions]]
+  set kept [list [lindex $regions 0]]
+  set few {}
+  foreach members [lrange $regions 1 end] {
+    if {[llength $members] >= $region_registers} {
+      lappend kept $members
+    } else {
+      lappend few $members
+    }
+  }
+  foreach members $few {
+    lassign [region_centre $members] x y
+    set nearest 0
+    set nearest_distance ""
+    set position 0
+    foreach group $kept {
+      lassign [region_centre $group] group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $position
+        set nearest_distance $distance
+      }
+      incr position
+    }
+    lset kept $nearest [concat [lindex $kept $nearest] $members]
+  }
+
+  # The gate keeps the fullest region, each other region gets a copy
+  $gate setLocation {*}[region_centre [lindex $kept 0]]
+  set copy 0
+  foreach members [lrange $kept 1 end] {
+    incr copy
+    set name "[$gate getName]_region$copy"
+    set twin [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_region$copy"]
+    [$twin findITerm GCLK] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $twin setLocation {*}[region_centre $members]
+    $twin setPlacementStatus PLACED
+    incr gate_copies
+  }
+  puts "clock gate [$gate getName]: [llength $sinks] registers, spread [expr {$spread / $dbu}] um, [llength $kept] regions"
+}
+puts "clock gate copies: $gate_copies"
+detailed_placement
+
+# The copies' enables now reach across the die. They get their buffers
+# before the tree is built, since the tree bends its skew towards setup
+# paths that it sees unbuffered, and did so by up to 15 ps against the
+# ingress slots.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # CLOCK TREE
