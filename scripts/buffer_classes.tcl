@@ -126,6 +126,51 @@ proc chain_sinks {inst} {
   return $sinks
 }
 
+# The registers, ports and partition pins behind a logic source, through
+# its whole fanin cone. A hold buffer placed after a gate otherwise counts
+# as internal even where the gate passes a port's data.
+proc chain_origins {source} {
+  if {[lindex $source 0] ne "logic"} {
+    return [list $source]
+  }
+  set origins {}
+  set seen {}
+  set pending [list [lindex $source 2]]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [$input getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend origins [list port [$bterm getName] ""]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set kind [end_kind $iterm]
+        if {$kind eq "logic"} {
+          lappend pending $driver
+        } else {
+          lappend origins [list $kind [end_name $iterm] $driver]
+        }
+      }
+    }
+  }
+  return [lsort -unique $origins]
+}
+
 proc end_kind {iterm} {
   set inst [$iterm getInst]
   if {[is_partition $inst]} {
@@ -184,6 +229,7 @@ proc chain_bus {ends} {
 array set hold_class {}
 array set hold_pair {}
 array set hold_port {}
+array set hold_internal {}
 set hold_total 0
 set slew_total 0
 set setup_total 0
@@ -194,13 +240,24 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match hold* $name]} {
     incr hold_total
-    set source [chain_source $inst]
+    set origins [chain_origins [chain_source $inst]]
     set sinks [chain_sinks $inst]
     set class internal
-    set scan [is_scan_end $source]
-    set partition [expr {[lindex $source 0] eq "partition"}]
-    set port [expr {[lindex $source 0] eq "port"}]
+    set scan 0
+    set partition 0
+    set port 0
     set domains {}
+    foreach origin $origins {
+      if {[is_scan_end $origin]} {
+        set scan 1
+      }
+      switch [lindex $origin 0] {
+        partition { set partition 1 }
+        port { set port 1 }
+        register { lappend domains [clock_domain [lindex $origin 2]] }
+      }
+    }
+    set source_domains [lsort -unique $domains]
     foreach sink $sinks {
       if {[is_scan_end $sink]} {
         set scan 1
@@ -217,19 +274,23 @@ foreach inst [$block getInsts] {
       set class partition
     } elseif {$port} {
       set class port
-    } elseif {[lindex $source 0] eq "register" &&
-              [llength [lsort -unique [concat $domains [clock_domain [lindex $source 2]]]]] > 1} {
+    } elseif {[llength $source_domains] > 0 && [llength [lsort -unique $domains]] > 1} {
       set class crossing
     }
     incr hold_class($class)
     if {$class eq "port"} {
-      foreach end [concat [list $source] $sinks] {
-        if {[lindex $end 0] eq "port"} {
-          incr hold_port([bus_name $end])
-        }
+      foreach end [lsort -unique [lmap end [concat $origins $sinks] {
+        expr {[lindex $end 0] eq "port" ? [bus_name $end] : [continue]}
+      }]] {
+        incr hold_port($end)
       }
     }
-    set pair "[lindex $source 0] -> [lsort -unique [lmap sink $sinks {lindex $sink 0}]]"
+    if {$class eq "internal"} {
+      foreach bus [lsort -unique [lmap sink $sinks {expr {[lindex $sink 0] eq "register" ? [bus_name $sink] : [continue]}}]] {
+        incr hold_internal($bus)
+      }
+    }
+    set pair "[lsort -unique [lmap origin $origins {lindex $origin 0}]] -> [lsort -unique [lmap sink $sinks {lindex $sink 0}]]"
     incr hold_pair($class,$pair)
   } elseif {[string match rebuffer* $name] && [is_buffer $inst]} {
     incr setup_total
@@ -292,6 +353,10 @@ foreach key [lsort [array names hold_pair]] {
 }
 puts "hold buffers on port paths by port"
 foreach pair [lsort -integer -decreasing -index 1 [lmap port [array names hold_port] {list $port $hold_port($port)}]] {
+  puts [format "  %-50s %6d" {*}$pair]
+}
+puts "internal hold buffers by register bus of their ends"
+foreach pair [lrange [lsort -integer -decreasing -index 1 [lmap bus [array names hold_internal] {list $bus $hold_internal($bus)}]] 0 19] {
   puts [format "  %-50s %6d" {*}$pair]
 }
 puts "setup buffers $setup_total"
