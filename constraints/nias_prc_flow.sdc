@@ -12,11 +12,11 @@ set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $core_period}] [get_p
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 # The partitions' registers sit earlier on the clock than the spine's, so
-# the block timed flat takes its ports' mean clock arrival about 13 ps (FF)
-# before the one that the top alone gives. The layout repairs the hold of
-# the core clock's data inputs against a reference 15 ps earlier, so that
-# they hold against either mean.
-set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports {re_valid re_data[*] re_tag[*] desc_valid desc_data[*] llr_ready}]
+# the block timed flat takes its ports' mean clock arrival 7.4 ps (FF)
+# before the one that the top alone gives (run t17c2). The layout repairs
+# the hold of the core clock's data inputs against a reference 10 ps
+# earlier, so that they hold against either mean.
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {re_valid re_data[*] re_tag[*] desc_valid desc_data[*] llr_ready}]
 
 # Scan enable changes only while both clocks run at the shift period, and
 # then stays put for a whole shift period before the next edge. The flow
