@@ -14,16 +14,15 @@ set dbu [$block getDefUnits]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # CLOCK GATE COPIES
-# The registers behind a descriptor queue slot's gate lie spread over the
-# spine, both channels and the margins, so the upper wires of its gated
-# branch run far along the spine, and routing stretched them: in run t16
-# four slots' branches arrived 10 to 30 ps late at FF and took most of the
-# internal hold cells. A gate whose registers spread that far gets a copy
-# for each region that they fill, placed among them. The tree then reaches
-# each copy late and short, and balances its branch with the rest at the
-# latency that it gives every other register, so the mean arrival stays.
-# The regions are cut by the partitions' edges and then into pieces of at
-# most region_length; a region with few registers joins the nearest one.
+# The registers behind one descriptor queue slot's gate lie spread over the
+# spine, both channels and the margins, and routing stretched the long upper
+# wires of such a gated branch: in run t16 four slot branches arrived 8 to
+# 31 ps late at FF and took most internal hold cells. A gate whose registers
+# spread that far gets a copy for each region that they fill, placed among
+# them, and the tree balances each short branch with the rest, so the mean
+# arrival stays where it is. Regions are cut by the partitions' edges and
+# then into pieces of at most region_length; one with few registers joins
+# the nearest.
 set gate_spread [expr {200.0 * $dbu}]
 set region_length [expr {60.0 * $dbu}]
 set region_registers 12
@@ -150,10 +149,10 @@ foreach gate [$block getInsts] {
 puts "clock gate copies: $gate_copies"
 detailed_placement
 
-# The copies' enables now reach across the die. They get their buffers
-# before the tree is built, since the tree bends its skew towards setup
-# paths that it sees unbuffered, and did so by up to 15 ps against the
-# ingress slots.
+# The copies' enables reach across the die, so they get their buffers
+# before the tree, which otherwise bends its skew towards setup paths that
+# it sees unbuffered. Without this it put u_seg_core.s1_data about 10 ps
+# behind the ingress slots that feed it (run t17c1).
 estimate_parasitics -placement
 repair_design
 detailed_placement
