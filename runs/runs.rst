@@ -43,4 +43,7 @@ t15    nias_prc     sign-off (partial)  r13     +14.0     0          +7.6       
 t11r   nias_prc     sign-off (timing)   r13     +98.3     0          +10.0      --        --     --
 b8     nias_engine  sign-off PASS       r14     +55.2     0          +10.6      --        0      55.8%
 t16    nias_prc     sign-off PASS       r14     +14.0     0          +7.6       467       0      --
+t17c1  nias_prc     routed, ECO         r16     +26.5     0          +10.6      93        0      --
+t17c2  nias_prc     sign-off (timing)   r16     +16.3     0          +10.2      88        0      --
+t17c3  nias_prc     sign-off (timing)   r16     +17.1     0          +10.1      57        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
