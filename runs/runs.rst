@@ -47,4 +47,7 @@ t16r   nias_prc     global route        r15     -190.8    -4,453     -11.1      
 t17a   nias_prc     routed, ECO         r15     +46.8     0          +10.4      3         4,160  --
 t17b   nias_prc     routed, ECO         r15     +19.4     0          +10.4      41        0      --
 t17    nias_prc     sign-off (partial)  r15     +22.5     0          +8.1       6         0      --
+t17c1  nias_prc     routed, ECO         r16     +26.5     0          +10.6      93        0      --
+t17c2  nias_prc     sign-off (timing)   r16     +16.3     0          +10.2      88        0      --
+t17c3  nias_prc     sign-off (timing)   r16     +17.1     0          +10.1      57        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
