@@ -43,7 +43,7 @@ define top_content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-demand top-congestion-image top-image top-cts top-route \
+.PHONY: top top-abstract top-floorplan top-place top-check top-check-fails top-demand top-units top-congestion-image top-image top-cts top-route \
   top-global top-final top-gds top-final-image top-eco top-signoff top-signoff-timing \
   top-eco-signoff-timing top-buffer-classes FORCE
 FORCE:
@@ -118,6 +118,15 @@ top-demand: $(TOP_DIR)/3_place.odb
 	  --tech-lef $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef --settings flow/top_settings.tcl \
 	  --out $(TOP_DIR)/spine_demand.tsv > $(TOP_DIR)/spine_demand.txt.new
 	mv $(TOP_DIR)/spine_demand.txt.new $(TOP_DIR)/spine_demand.txt
+
+# AREA BY UNIT
+# Each top unit's cell area in the spine, the channels and the margins of
+# the placed top, the spine's density, and a picture of the units.
+top-units: $(TOP_DIR)/3_place.odb
+	$(PYTHON) scripts/unit_area.py --def $(TOP_DIR)/3_place.def --partition-lef $(TOP_PARTITION_LEF) \
+	  $(addprefix --cells-lef ,$(TOP_CELL_LEFS)) --tech-lef $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef \
+	  --settings flow/top_settings.tcl --image $(TOP_DIR)/3_place_units.png > $(TOP_DIR)/units.txt.new
+	mv $(TOP_DIR)/units.txt.new $(TOP_DIR)/units.txt
 
 # PICTURE
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/top_image.tcl
