@@ -103,5 +103,6 @@ set place_density 0.60
 # segmenter (its output register), bus (the beat bus stages), merge (the
 # LLR merge stages). A box holds its cells at the stage density, below the
 # placement density, so that their pins do not crowd the spine's tracks.
-set stage_boxes {merge}
+# None is boxed: each box tried took the spine from another bus.
+set stage_boxes {}
 set stage_density 0.40
