@@ -99,8 +99,13 @@ the placed units of p0, p4 and p6: the output register in red, the bus
 stage in blue, the merge stages in green and the descriptor queues in
 grey.
 
-Runs p2 and later are on the spine grid with feed rows (commit 32420c9,
-merged). Overflow is the router's total before and after its repair on
+Runs p2 to p10 are on the first spine grid with feed rows (two rows,
+commit 32420c9, merged). Its routes keep 4,160 router markers on M3, at
+pdngen's vias from the rails to M3 (run t17a of the spine grid record),
+so p2 to p10 are compared with each other and with no clean layout. The
+spine grid now has four feed rows, and q0 is this branch on it.
+
+Overflow is the router's total before and after its repair on
 global routes, setup the flow's at SS on global routes, then sign-off's at
 SS and hold at FF on the ECO layout. Cells are the ECO layout's, or the
 placement's where the run stopped before routing; the density is the
@@ -126,6 +131,8 @@ p7     p2, the stages' long nets on M4 to M7      33, 8         -86.8       +43.
 p8     p2, bus stage alone, midway                17, 39        -261.2      -51.50    +1.39     36,959  0.280
 p9     p2, block bus routed first                 6, 6          -99.5       +22.39    +9.80     36,064  0.279
 p10    p2, LLR chain's long nets on M4 to M7      36, 3         -185.2      +36.27    +9.50     36,177  0.279
+q0     this branch on the spine grid with four    9, 6          -122.2      +22.49    +8.14     36,656  0.277
+       feed rows, no box and no bus named
 =====  =========================================  ============  ==========  ========  ========  ======  =======
 
 Sign-off's worst setup at SS by bus, in ps:
@@ -202,14 +209,40 @@ were judged on detailed routes:
   This trial used the router's own length option, which the flow scripts do
   not carry, and it is not in the scripts.
 
+On the grid with four feed rows
+-------------------------------
+
+q0 routes with no marker and gives the spine grid record's t17 figures
+(+22.5 ps at SS, 36,656 cells). Its 100 worst endpoints at SS:
+
+==============================================  ==========  =======
+Path (q0)                                       Worst (ps)  Of 100
+==============================================  ==========  =======
+descriptor intake to a queue slot's clock gate  +22.5       1
+beat bus into the bus stage                     +33.8       14
+merge stage 0, ``local_ready`` to ``out_data``  +42.5       14
+descriptor pins to intake                       +58.8       14
+block bus                                       +70.7       16
+queue read pointers to the segmenter's stage    +79.8       10
+descriptor intake's k0 divider                  +83.5       18
+others                                          +83.7       13
+==============================================  ==========  =======
+
+The worst is ``u_desc_intake.plans_ready[3]`` into the enable of
+``u_desc_queue.g_stream[1].g_slot[0].u_gate``. Of the wide-bus paths the
+beat bus into the bus stage comes first again, then the first merge
+stage's select register, whose 128 loads the placer spreads over 270 um of
+the spine.
+
 Open
 ----
 
 - No stage box and no leg option gained at sign-off. The placer's own
-  placement on the new grid (p2) stays the best at +46.6 ps, and the
-  branch keeps it: no stage is boxed and no bus named.
-- +50 ps at SS is not met. On p2 the descriptor pins limit setup, not the
-  legs. The worst, ``desc_data[2]`` to ``u_desc_intake.desc[2]``, carries
+  placement stays the best on the two-row grid (p2, +46.6 ps), and the
+  branch keeps it: no stage is boxed and no bus named. The options were
+  not run again on the four-row grid.
+- +50 ps at SS is not met: q0 gives +22.5 ps. On p2 the descriptor pins
+  limited setup, not the legs. The worst, ``desc_data[2]`` to ``u_desc_intake.desc[2]``, carries
   three hold buffers (``hold13783``, ``hold15860``, ``hold16573``, 175 ps),
   while the descriptor pins' paths keep at least 47 ps of hold at FF at
   sign-off. The next are the block bus (+71.0 ps) and the beat bus into
