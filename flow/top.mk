@@ -86,7 +86,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
 # PLACEMENT
-$(TOP_DIR)/place.sum: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/top_stages.tcl flow/top_scan_stitch.tcl FORCE
+$(TOP_DIR)/place.sum: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl FORCE
 	$(call top_content_sum,$(call top_outside,$(TOP_PARTITION_VIEWS)))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 	$(call layout,flow/top_place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))

@@ -9,17 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # GLOBAL PLACEMENT
-source [file join [file dirname [info script]] top_stages.tcl]
 global_placement -timing_driven -density $place_density
-
-# The boxes go before repair, so that they keep no buffer out.
-foreach region $stage_regions {
-  foreach inst [$region getRegionInsts] {
-    $region removeInst $inst
-  }
-  odb::dbRegion_destroy $region
-}
-
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 write_db $out/3_1_global.odb
 

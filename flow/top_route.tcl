@@ -39,67 +39,6 @@ foreach net [$block getNets] {
     lappend long_nets $net
   }
 }
-
-# Legs of a named bus are the long nets that its cells drive or take,
-# followed through their repeaters, and they may also take M4, which
-# stays clear along the spine between the feed rows. No bus gained by it
-# at sign-off, so none is named.
-set lower_legs {}
-set lower_leg_layers M4-M7
-
-proc bus_legs {patterns} {
-  global block
-  set found [dict create]
-  set queue {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend queue [$iterm getNet]
-          }
-        }
-      }
-    }
-  }
-  while {$queue ne {}} {
-    set queue [lassign $queue net]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] $net
-    if {[llength [$net getITerms]] > 40} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-            lappend queue [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set lower [bus_legs $lower_legs]
-set kept {}
-set lowered {}
-foreach net $long_nets {
-  if {[dict exists $lower [$net getName]]} {
-    lappend lowered [$net getName]
-  } else {
-    lappend kept $net
-  }
-}
-set long_nets $kept
-if {$lowered ne {}} {
-  puts "[llength $lowered] bus legs on $lower_leg_layers"
-  set_net_routing -layers $lower_leg_layers [get_nets $lowered]
-}
 puts "[llength $long_nets] nets longer than $long_net_span um on $long_net_layers"
 set_net_routing -layers $long_net_layers [get_nets [lmap net $long_nets {$net getName}]]
 

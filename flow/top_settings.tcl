@@ -98,11 +98,3 @@ set scan_exclude_patterns {*.stage1 *.stage1$*}
 
 # PLACEMENT
 set place_density 0.60
-
-# Wide-bus stages held to boxes in the spine for global placement:
-# segmenter (its output register), bus (the beat bus stages), merge (the
-# LLR merge stages). A box holds its cells at the stage density, below the
-# placement density, so that their pins do not crowd the spine's tracks.
-# None is boxed: each box tried took the spine from another bus.
-set stage_boxes {}
-set stage_density 0.40

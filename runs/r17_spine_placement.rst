@@ -86,9 +86,10 @@ most nets with, so each stage's area holds the logic that feeds it.
 Placement of the stages
 -----------------------
 
-``flow/top_stages.tcl`` holds the named cells of each wide-bus stage to a
+A placement script (``flow/top_stages.tcl`` at commit 47f5d25, taken out
+of the flow since no box gained) held the named cells of each wide-bus stage to a
 box in the spine during global placement only, sized for its cells at a
-stage density, and removes the boxes before repair. A box then keeps no
+stage density, and removed the boxes before repair. A box then keeps no
 repair buffer out: detailed placement and the repairs use that room like
 any other. With a box in place global placement keeps other cells out of
 it (74 of about 1,000 stayed in a test box), and a region left in place
@@ -201,7 +202,7 @@ the LLR chain between the merge stages. Two ways of giving them the spine
 were judged on detailed routes:
 
 - More layers (p7, p10), in the LONG NETS part of the route script
-  (``lower_legs``). It helped the bus it was given to and cost the others
+  (``lower_legs`` at commit f64a4eb, since taken out). It helped the bus it was given to and cost the others
   more.
 - Routing the block bus first (p9), with the router's length bound of 1.2
   times each net's span and the rest on M6 and M7 as before. The block bus
