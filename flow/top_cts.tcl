@@ -171,6 +171,26 @@ global_connect
 detailed_placement
 source [file join [file dirname [info script]] top_scan_order.tcl]
 
+# Later repair may take a port buffer out and leave the port on logic, as it
+# did to two descriptor inputs in run t17, so each port's own buffer is kept
+# from here on. The scan order above still moves the scan outputs' buffers.
+set kept_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept_port_buffers
+    }
+  }
+}
+puts "$kept_port_buffers port buffers kept"
+
 # TIMING REPAIR
 # Port budgets follow the tree once it is built, so the constraints are
 # read again before repair, at the slow and the fast corner together.
