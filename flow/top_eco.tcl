@@ -16,7 +16,9 @@ remove_fillers
 
 # REPAIR ON EXTRACTED WIRES
 # Each round routes its changed nets and is taken back if it loses.
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# Setup is repaired to 60 ps, so that sign-off's slack at SS stays above
+# 50 ps with room for the difference between this extraction and its own.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 routed_timing_repair -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
