@@ -19,3 +19,9 @@ proc wiring_faults {} {
 proc repair_for_limits_only {} {
   set_signoff_parts -noise_cures 0
 }
+
+# A layer range for some nets alone, which the global and the detailed
+# router both keep.
+proc route_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
