@@ -40,7 +40,7 @@ foreach net [$block getNets] {
   }
 }
 puts "[llength $long_nets] nets longer than $long_net_span um on $long_net_layers"
-set_net_routing -layers $long_net_layers [get_nets [lmap net $long_nets {$net getName}]]
+route_nets_on_layers $long_net_layers [get_nets [lmap net $long_nets {$net getName}]]
 
 set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 foreach {layer adjustment} $route_adjustments {
