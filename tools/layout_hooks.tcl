@@ -25,3 +25,8 @@ proc repair_for_limits_only {} {
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# The extraction rules that every later extraction of the session reads.
+proc use_extraction_rules {path} {
+  set_extraction_rules_file $path
+}
