@@ -5,7 +5,7 @@ read_db $::env(ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # FILL

@@ -5,7 +5,7 @@ read_db $::env(ROUTED)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 repair_for_limits_only
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
