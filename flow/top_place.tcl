@@ -4,6 +4,8 @@ set out $::env(OUT)
 read_db $out/2_floorplan.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+repair_for_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
