@@ -50,4 +50,15 @@ t17    nias_prc     sign-off (partial)  r15     +22.5     0          +8.1       
 t17c1  nias_prc     routed, ECO         r16     +26.5     0          +10.6      93        0      --
 t17c2  nias_prc     sign-off (timing)   r16     +16.3     0          +10.2      88        0      --
 t17c3  nias_prc     sign-off (timing)   r16     +17.1     0          +10.1      57        0      --
+p2     nias_prc     sign-off (timing)   r17     +46.6     0          +8.3       3         4,160  --
+p6     nias_prc     sign-off (timing)   r17     +12.6     0          -4.25      139       --     --
+p7     nias_prc     sign-off (timing)   r17     +43.8     0          +9.9       8         --     --
+p8     nias_prc     sign-off (timing)   r17     -51.5     --         +1.4       39        --     --
+p9     nias_prc     sign-off (timing)   r17     +22.4     0          +9.8       6         --     --
+p10    nias_prc     sign-off (timing)   r17     +36.3     0          +9.5       3         --     --
+t18a   nias_prc     sign-off (timing)   r18     +46.7     0          +10.1      42        0      --
+t18b   nias_prc     sign-off (timing)   r18     +58.3     0          +10.1      42        0      --
+t18c   nias_prc     sign-off (partial)  r18     +66.2     0          +10.3      37        0      --
+t18d   nias_prc     routed, ECO         r18     +66.2     0          +10.3      37        0      --
+t18    nias_prc     sign-off (timing)   r18     +62.4     0          +9.7       14        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
