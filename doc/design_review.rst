@@ -11,8 +11,10 @@ review of the design as frozen at commit 7dd83ce, and each fix was made after
 the freeze. L1 to L5 are the findings of a review of the layer-plan release
 (1.1), which keeps the top's wires to the partition's layer plan. That review
 read release 1.0's layouts (runs b7 and t11) and the plan against the track
-and timing budgets. Every fix below is in the specification, the interface
-document or the integration notes.
+and timing budgets. M1 to M6 are the findings of a review of the plan for the
+spine recovery release (1.2), read twice and separately against release 1.1's
+records (runs b8 and t16). Every fix below is in the specification, the
+interface document or the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +394,89 @@ document or the integration notes.
        nets and passes with 0 on t14 and t16, and ``make layer-check-fails`` (an M4
        wire, an M6 wire off the bands, an M5 wire off the pin's track in the
        strip, an unreadable line)
+   * - M1
+     - The 12 slot clock gates clock 3,108 of the top's 8,490 ``clk``
+       registers, and the port budgets, the port skew and the boundary check
+       refer to the mean arrival of those registers. A slot branch pulled in
+       by the 70 ps seen at FF moves the mean about 26 ps at FF (est.),
+       against a port skew of 16.8 to 18.2 ps, the boundary check's 27.4 ps,
+       hold at FF of +7.6 ps and the flow's input-hold reference, which was
+       sized for a gap of 5.7 ps.
+     - serious
+     - A gate whose registers spread over 200 um gets a copy for each region
+       of its registers, and the tree balances every copy with the other
+       registers, so no branch is pulled early and the mean stays. The
+       input-hold reference of the flow's constraints is 10 ps before the
+       top's mean, from the measured gap of 7.4 ps at FF.
+     - the top's and the flat mean at SS, TT and FF, the reference register,
+       port skew, the boundary check and hold at FF in both modes before and
+       after, on t16, t17c2, t17c3 (run record "Top repair cells") and the
+       release run t19 (run record "Release 1.2")
+   * - M2
+     - The integration notes leave the chip 0.965% (VDD) and 0.854% (VSS) of
+       the 3%. A top that takes its whole 2.0% share still passes, but leaves
+       the chip 0.413% on VSS. Fewer via stacks in the spine raise the rails'
+       own drop with the square of the feed spacing.
+     - serious
+     - Each rail of the top stays at or below t16's 1.475% (VDD) and 1.560%
+       (VSS). The stack pattern was chosen by the spine rails' own drop first
+       (one, two and four feed rows, one and five cuts from M5 to M6), and
+       four feed rows are the fewest that keep it at t16's.
+     - the pattern table of run record "Spine grid" (the spine's own drop by
+       pattern, sign-off's IR check on t16r, t17a and t17) and sign-off's IR
+       check on the release run t19, with the block total and the chip's
+       remainder in the integration notes
+   * - M3
+     - Nets over 80 um are held to M6 and M7, and M7 runs north to south, so
+       a leg along the spine has M6 alone. Removing every stack frees at most
+       145 M6 and 75 M4 tracks at a cut, against a block bus of 158 bits and
+       721 beat-bus nets across the west channel's cut, and a leg passes a
+       strap pair every 10.8 um, so it gets the fewest free tracks along its
+       run.
+     - serious
+     - The stacks stand on four feed rows only, so whole M6 and M4 heights
+       run clear, and ``make top-demand`` gives for each bus the tracks free
+       along its whole run (140 M6 and 212 M4 on t18). The nets named from
+       the 100 worst endpoints (the block bus to columns 0 and 1, the beat
+       bus into the bus stage, the LLR chain) were given M4 as well or routed
+       first, and neither gained at sign-off, so no net gets the freed tracks
+       by name and the router shares them.
+     - RUNS table of ``make top-demand`` (t16r, t17a, t17, t18), runs p7, p9
+       and p10 (run record "Wide-bus stages and long legs")
+   * - M4
+     - The top's cells cover 5,656 um2 and the spine between the halos holds
+       about 3,700 um2 at the placement density, so a plan that attracts every
+       unit into the spine repeats t13 and t13a.
+     - serious
+     - ``make top-units`` gives each unit's area in the spine, the channels
+       and the margins. Only the wide-bus stages were held, to boxes for
+       global placement alone that keep no repair buffer out. Each box that
+       shortened one bus took the spine from another, so no box is used and
+       the slots stay where the placer puts them.
+     - runs p1 to p8 with the spine's density after placement, the demand
+       tables and the unit pictures (run record "Wide-bus stages and long
+       legs")
+   * - M5
+     - A third off 11,240 repair cells leaves 7,493, while release 1.0 needed
+       9,987 with every layer open, and the port hold cells follow from the
+       zero minimum delays.
+     - serious
+     - An aim for each class at its traced cause: internal hold near none,
+       scan hold at most 1,304, slew at most 1,272, setup cells at most
+       5,645, port hold recorded, all below the setup aim. The scan order
+       follows the clock tree, the slot gates are copied, and the placement
+       repair no longer buffers against switching neighbours. t18 holds 108
+       internal, 83 scan, 628 port and 111 partition hold cells, 1,465 slew
+       cells and 5,627 setup cells, so only the slew aim is missed.
+     - ``make top-buffer-classes`` on t16, t17c1 to t17c3 and t18a to t18
+       (run records "Top repair cells" and "Spine recovery, integrated")
+   * - M6
+     - Setup on global routes against sign-off's slack check moved 50 ps
+       between t14 and t16 while sign-off moved 11 ps, inside the 36 ps gain
+       sought.
+     - serious
+     - Global routing screens overflow alone. Every candidate is judged on
+       detailed routes by sign-off's slack check, and both figures are
+       recorded.
+     - the tables of the run records "Wide-bus stages and long legs" and
+       "Spine recovery, integrated"
