@@ -295,3 +295,18 @@ power-corners:
 	  done; \
 	done | tee $(POWER_DIR)/power_corners.txt
 	@test "$$(grep -c 'POWER own_cells_mw' $(POWER_DIR)/power_corners.txt)" -eq 6
+
+# CLOCK INSERTION
+# Each clock's arrival at the top's registers, the partitions' registers and
+# the partitions' clock pins at every corner, read flat from the same
+# netlists and parasitics as flat timing, in the functional mode.
+.PHONY: clock-insertion
+clock-insertion: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@for corner in SS TT FF; do \
+	  $(call timing_session,scripts/clock_insertion.tcl,$(FLAT_DIR)/insertion_$$corner.log,\
+	    $(call flat_environment,func,$$corner,constraints/nias_prc_func.sdc,$(FLAT_DIR)/insertion_$$corner.txt)) \
+	    || { echo "clock insertion session failed at $$corner"; exit 1; }; \
+	  grep "^INSERTION" $(FLAT_DIR)/insertion_$$corner.log || { echo "no insertion figure at $$corner"; exit 1; }; \
+	done | tee $(FLAT_DIR)/insertion.txt
+	@test "$$(grep -c '^INSERTION' $(FLAT_DIR)/insertion.txt)" -eq 12
