@@ -759,6 +759,14 @@ engines). Chain k of engine e is bit 6e + k. The top's chains follow, the
 ``pclk`` chain last. The RTL ties the outputs low, and stitching after placement
 connects them. In shift mode both clocks run at 10 ns.
 
+The top's chains are stitched by place after global placement and ordered
+again once the clock tree is built. Each chain keeps its flops and walks
+them down the tree, branch by branch and the nearest branch first, so that a
+shift link between two flops parts from its neighbour's branch only near the
+leaves, where the skew between them is small. A buffer that takes a chain's
+last flop to its scan output moves with the tail only where it drives nothing
+else.
+
 ``scan_en`` changes only while both clocks run at the shift period, and at
 least 10 ns before the next edge of either clock. The layout's constraints give
 its tree that whole period to reach every flop (a maximum delay from the port),
@@ -1072,35 +1080,42 @@ from the placed top, the logical nets (repeaters collapsed) whose ends span a
 cut across the spine at the quarter points of each column and the middle of
 each channel, by bus, and beside them the track supply.
 
-===================  =======  =====  =====
-Cut                  x (um)   t11    t16
-===================  =======  =====  =====
-Column 0, middle     95.7     486    504
-Channel 0-1          191.2    1,063  1,339
-Column 1, middle     286.6    857    736
-Channel 1-2          382.1    962    1,235
-Column 2, middle     477.6    174    174
-===================  =======  =====  =====
+===================  =======  =====  =====  =====
+Cut                  x (um)   t11    t16    t18
+===================  =======  =====  =====  =====
+Column 0, middle     95.7     486    504    529
+Channel 0-1          191.2    1,063  1,339  1,274
+Column 1, middle     286.6    857    736    745
+Channel 1-2          382.1    962    1,235  1,206
+Column 2, middle     477.6    174    174    175
+===================  =======  =====  =====  =====
 
-The widest cut is the west channel's in both. In t11 it holds the beat bus
+The widest cut is the west channel's in each. In t11 it holds the beat bus
 (588), the descriptor queue heads (161), the LLR chain (150) and the
 descriptor intake (60). In t16, as in t14, with the descriptor pins over that channel,
 it holds the beat bus (721), the mirror's rows (244), the descriptor pins and
-intake (130) and the LLR chain (150).
+intake (130) and the LLR chain (150), and in t18 the beat bus (713), the
+mirror's rows (196), the LLR chain (150) and the descriptor pins and intake
+(140).
 
 Between the rows, inside the halo, the spine has 283 M2, 227 M4 and 171 M6
-tracks, and the supply table gives the same figures for runs t11, t14 and t16. A supply shape (rail, via stack, stack fill or strap landing) takes a
+tracks. A supply shape (rail, via stack, stack fill or strap landing) takes a
 track where it comes nearer to the track's wire than the layer's spacing. At
 a cut line 641 tracks stay free (243, 227 and 171). A wire through the cut
-also passes the M7 strap pairs within half their 10.8 um pitch, and there the
-via stacks from the rails to the straps and their fill take most M4 and M6
-heights, so 421 tracks stay free within 5.4 um of a cut (243, 152 and 26), and
-420 at the channel cuts. The bands add, in each row, 157 usable tracks within
-30 um of the spine and 300 within 60 um. Near the channel cuts, under the
-strap pairs, 22 to 24 of them remain within 30 um and 44 within 60 um. The
-channel cuts therefore carry more nets than the spine offers near them, and
-the rest cross over the bands of the partitions on either side, going down
-and up on M7.
+also passes the M7 strap pairs within half their 10.8 um pitch. Up to release
+1.1 (t11 to t16) a via stack joined every spine rail to each strap pair, and
+the stacks and their fill took most M4 and M6 heights there, so 421 tracks
+stayed free within 5.4 um of a cut (243, 152 and 26). With the stacks on four
+feed rows only (see Power), 596 stay free within 5.4 um of a cut (243, 212
+and 141, and one M6 track fewer at the channel cuts), and a wire that keeps
+one track along the whole spine has 243 M2, 212 M4 and 140 M6 tracks to
+choose from (run t18). ``make top-demand`` gives these fewest free tracks
+along each bus's run beside its widest demand. The bands add, in each row,
+157 usable tracks within 30 um of the spine and 300 within 60 um. Near the
+channel cuts, under the strap pairs, 22 to 24 of them remain within 30 um and
+44 within 60 um. The channel cuts still carry about twice as many nets as the
+spine offers near them, and the rest cross over the bands of the partitions
+on either side, going down and up on M7.
 
 Top signals use M2 to M7 and the clock M4 to M7. Before global routing, every
 net whose pins span more than 80 um in x is held to M6 and M7, the only layers
@@ -1145,9 +1160,17 @@ because the scan reorder after the clock tree moved a buffer that also drove
 functional logic, and t16 is t14's flow with the reorder fixed. t16's flow
 gives setup +10.8 ps and hold +5.3 ps after routing and its ECO. Sign-off's
 slack check gives setup +14.0 ps at SS (t11 +98.3 ps), hold +7.6 ps at FF
-(t11 +10.0 ps) and +25.7 ps at SS, and setup +4.11 ns in shift mode. No scripted pre-route of bus bits onto band tracks and
-no capacity adjustment of the spine's global-routing cells were tried, and the
-RTL is unchanged.
+(t11 +10.0 ps) and +25.7 ps at SS, and setup +4.11 ns in shift mode.
+
+For release 1.2 the spine's stacks moved to four feed rows (see Power), which
+took the global route's overflow after repair from 467 to 6 (t17). On that
+grid we judged, on detailed routes with sign-off's slack check, boxes that
+hold the wide-bus stages in the spine for global placement alone, M4 for the
+legs of the worst buses, and the block bus routed first (runs p1 to p10, run
+record "Wide-bus stages and long legs"). Each gained on one bus and lost more
+on another, so the placer's own placement and the 80 um rule stay. No
+scripted pre-route of bus bits onto band tracks and no capacity adjustment of
+the spine's global-routing cells were tried, and the RTL is unchanged.
 
 Power
 -----
@@ -1199,6 +1222,18 @@ timing model gives it (about 170 ps at the first routed partition), so that
 paths between the spine and an engine see little skew. Inside a partition the
 macros' clock pins join the register tree. ``pclk`` enters over the channel
 between columns 1 and 2 and has a small tree of its own in the APB unit.
+
+A top clock gate whose registers spread over more than 200 um (the 12
+descriptor queue slots' gates and the first merge stage's two) is copied
+before the tree is built, once for each region of its registers: the
+partitions' edges cut the die into regions, each cut again into pieces of at
+most 60 um, and a region with fewer than 12 registers joins the nearest. Each
+copy stands among its registers with its enable buffered, and the tree
+balances its short branch with every other top register, so the mean arrival
+that the port budgets refer to stays where it was (run record "Top repair
+cells"). A single gate's long gated branch had arrived up to 31 ps late at FF
+after routing. The copies are proved equal to the RTL by sign-off's
+equivalence check, which takes a clock gate as an enable.
 
 Estimates
 =========
