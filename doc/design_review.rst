@@ -410,7 +410,7 @@ interface document or the integration notes.
        top's mean, from the measured gap of 7.4 ps at FF.
      - the top's and the flat mean at SS, TT and FF, the reference register,
        port skew, the boundary check and hold at FF in both modes before and
-       after, on t16, t17c2, t17c3 (run record "Top repair cells") and the
+       after, on t16, t17c2, t17c3 (run record "Top repair cells by cause") and the
        release run t19 (run record "Release 1.2")
    * - M2
      - The integration notes leave the chip 0.965% (VDD) and 0.854% (VSS) of
@@ -469,7 +469,7 @@ interface document or the integration notes.
        internal, 83 scan, 628 port and 111 partition hold cells, 1,465 slew
        cells and 5,627 setup cells, so only the slew aim is missed.
      - ``make top-buffer-classes`` on t16, t17c1 to t17c3 and t18a to t18
-       (run records "Top repair cells" and "Spine recovery, integrated")
+       (run records "Top repair cells by cause" and "Spine recovery, integrated")
    * - M6
      - Setup on global routes against sign-off's slack check moved 50 ps
        between t14 and t16 while sign-off moved 11 ps, inside the 36 ps gain

@@ -1121,8 +1121,9 @@ Top signals use M2 to M7 and the clock M4 to M7. Before global routing, every
 net whose pins span more than 80 um in x is held to M6 and M7, the only layers
 on which a top wire can cross a partition and the two with the least
 resistance. No cell can sit over a partition, so a bus leg over a partition is
-one unbuffered net driven from the spine or a channel. On run t16 these legs
-meet slew and setup at SS in sign-off's electrical and slack checks. M8 and M9
+one unbuffered net driven from the spine or a channel. On runs t16 and t19
+these legs meet slew and setup at SS in sign-off's electrical and slack
+checks. M8 and M9
 carry power only.
 
 We judged each candidate at global route with the closed abstract, then took
@@ -1231,7 +1232,7 @@ most 60 um, and a region with fewer than 12 registers joins the nearest. Each
 copy stands among its registers with its enable buffered, and the tree
 balances its short branch with every other top register, so the mean arrival
 that the port budgets refer to stays where it was (run record "Top repair
-cells"). A single gate's long gated branch had arrived up to 31 ps late at FF
+cells by cause"). A single gate's long gated branch had arrived up to 31 ps late at FF
 after routing. The copies are proved equal to the RTL by sign-off's
 equivalence check, which takes a clock gate as an enable.
 
@@ -1299,32 +1300,39 @@ Known weaknesses
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
   affected.
-* About 3,000 of the top's 4,800 hold buffers end at the descriptor queue's
-  slot registers. Each slot's 259 registers are spread over the channels behind
-  one clock gate, whose branch arrives about 70 ps late at FF (run t7). Keeping
-  a slot's registers together, or a gate per region, is untried.
+* The slot registers of the descriptor queue stay spread over the spine, the
+  channels and the margins. Their clock gates are copied for each region of
+  their registers (see Clocking), which took the top's internal hold cells
+  from 806 (t16) to 108 (t18). Keeping a slot's registers together is
+  untried.
 * The beat and block buses of the spine have no planned repeaters, and in run
   t7 they kept about 460 slew and 1,500 setup buffers. A leg over a partition
-  cannot be buffered at all, because no cell sits over a partition. On run t16
-  the legs meet slew and setup at SS in sign-off's electrical and slack checks.
+  cannot be buffered at all, because no cell sits over a partition. On runs
+  t16 and t19 the legs meet slew and setup at SS in sign-off's electrical and
+  slack checks.
 * With the top's wires held to the layer plan, the top's setup slack at SS fell
-  from +98.3 ps (run t11) to +14.0 ps (run t16), and its hold slack at FF from
-  +10.0 to +7.6 ps, in sign-off's slack check. The worst path at SS runs on the
-  block bus from the segmenter to partition 0, a leg over the partitions.
-* The top's global route overflows in the spine of the middle column, under
-  the via stacks of the M7 straps, with a total congestion of 125 before repair
-  and 467 after it in run t16 (98 and 625 in run t14). Detailed routing clears it (no marker after routing, fill and the
-  ECO), so the flow goes on with the congestion that global routing leaves,
-  and global routing alone does not show whether a change routes.
-* The west channel's cut carries 1,339 logical nets in runs t14 and t16 against 420
+  from +98.3 ps (run t11) to +14.0 ps (run t16) in sign-off's slack check, and
+  the spine recovery brought it back to +62.4 ps (runs t18 and t19), where the
+  descriptor inputs and a ``re_valid`` path into an ingress slot's clock gate
+  are the worst. The block bus still crosses the partitions in unbuffered legs.
+* The top's global route still overflows a little: a total congestion of 13
+  before repair and 14 after it in run t18 (125 and 467 in run t16, 9 and 6 on
+  the feed rows alone in run t17). The figure moves by tens with any change
+  of the placement, and detailed routing clears it (no marker after routing,
+  fill and the ECO).
+* The top's slew repair cells (1,465 in run t18) stay above release 1.0's
+  1,272. The rest come from the repair at placement, whose estimates lead
+  the buses' wires round the closed abstract, and from the repair on global
+  routes of the bus stage's outputs.
+* The west channel's cut carries 1,274 logical nets in run t18 against 595
   spine tracks near it. The rest cross over the bands of the partitions on
   either side, where the M7 strap pairs leave 22 to 24 usable tracks a row
   within 30 um of the spine near the cut.
 * The top's layout repairs the hold of the core clock's data inputs against a
-  reference 15 ps before the top's mean clock arrival, because timed flat the
-  mean includes the partitions' registers (run t10). The two references differ
-  by the partitions' insertion, which the flat check judges and sign-off does
-  not.
+  reference 10 ps before the top's mean clock arrival, because timed flat the
+  mean includes the partitions' registers. The gap measured 5.9 ps at FF on
+  run t16 and 7.4 ps on run t17c3. The two references differ by the
+  partitions' insertion, which the flat check judges and sign-off does not.
 * The testbench's twelve runs take about 90 s together in Verilator, over the
   40 s that sign-off asks for; sign-off notes it and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each

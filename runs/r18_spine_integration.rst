@@ -2,7 +2,7 @@ Spine recovery, integrated
 ==========================
 
 The spine grid (run record "Spine grid"), the clock gate copies and the scan
-order by the clock tree (run record "Top repair cells") were joined on
+order by the clock tree (run record "Top repair cells by cause") were joined on
 release 1.1's synthesis and partition (b8) and built from the floorplan in
 runs t18a to t18. The placement work (run record "Wide-bus stages and long
 legs") gained nothing at sign-off and adds nothing to the flow. Each run is
@@ -83,7 +83,7 @@ Layer plan check, shapes       0           --          0           0
 =============================  ==========  ==========  ==========  ==========
 
 The hold cells are counted with the class script of run record "Top repair
-cells", which follows a hold buffer behind a gate to the gate's fanin; t16's
+cells by cause", which follows a hold buffer behind a gate to the gate's fanin; t16's
 figure by the old count is 881 port and 806 internal.
 
 t18d rebuilt t18c from the committed files in a fresh folder, from the
