@@ -29,16 +29,16 @@ nias_prc,bench_re_rate_stream2,0.9974
 nias_prc,bench_re_rate_stream3,0.9974
 nias_prc,bench_re_rate_stream4,0.9981
 nias_prc,bench_re_rate_stream5,0.4113
-nias_prc,cell_area_um2,5656.24
+nias_prc,cell_area_um2,5428.37
 nias_prc,core_area_um2,151709
 nias_prc,die_area_um2,152614
 nias_prc,excepted_endpoints,340
 nias_prc,exceptions,10
-nias_prc,hold_slack_ns,0.007581
+nias_prc,hold_slack_ns,0.009718
 nias_prc,max_delays_ns,11
 nias_prc,period_ns,1
-nias_prc,power_mw,343.951
-nias_prc,setup_slack_ns,0.013954
+nias_prc,power_mw,343.699
+nias_prc,setup_slack_ns,0.062437
 nias_prc,synth_cells,24800
-nias_prc,timed_endpoints,41944
-nias_prc,wire_length_um,792561
+nias_prc,timed_endpoints,42156
+nias_prc,wire_length_um,730912
