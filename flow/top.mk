@@ -238,6 +238,11 @@ top-eco: $(TOP_DIR)/stage_detailed_route.txt $(TOP_ECO_DIR)/stage_eco.txt
 top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
 	$(call layout,scripts/buffer_classes.tcl,$(TOP_DIR)/buffer_classes.txt,DB=$<)
 
+# The same classes with their power at TT, from the top's whole sign-off run.
+.PHONY: top-power-classes
+top-power-classes:
+	$(PYTHON) scripts/power_by_origin.py build/signoff/nias_prc/power/instances.tsv | tee $(TOP_DIR)/power_classes.txt
+
 # SIGN-OFF
 # A copy of the configuration that names a folder's layout and the
 # partition views in use.
