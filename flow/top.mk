@@ -241,7 +241,8 @@ top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
 # The same classes with their power at TT, from the top's whole sign-off run.
 .PHONY: top-power-classes
 top-power-classes:
-	$(PYTHON) scripts/power_by_origin.py build/signoff/nias_prc/power/instances.tsv | tee $(TOP_DIR)/power_classes.txt
+	$(PYTHON) scripts/power_by_origin.py build/signoff/nias_prc/power/instances.tsv > $(TOP_DIR)/power_classes.txt
+	cat $(TOP_DIR)/power_classes.txt
 
 # SIGN-OFF
 # A copy of the configuration that names a folder's layout and the
