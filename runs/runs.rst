@@ -61,4 +61,6 @@ t18b   nias_prc     sign-off (timing)   r18     +58.3     0          +10.1      
 t18c   nias_prc     sign-off (partial)  r18     +66.2     0          +10.3      37        0      --
 t18d   nias_prc     routed, ECO         r18     +66.2     0          +10.3      37        0      --
 t18    nias_prc     sign-off (timing)   r18     +62.4     0          +9.7       14        0      --
+b9     nias_engine  sign-off PASS       r19     +55.2     0          +10.6      --        0      55.8%
+t19    nias_prc     sign-off PASS       r19     +62.4     0          +9.7       14        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
