@@ -11,26 +11,31 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.1 is commit 04212b9. Both levels are signed off with SIGNOFF PASS
-in its build: ``nias_engine`` in run b8 (27 checks) and ``nias_prc`` in run t16
-(28 checks, with the partition's views and GDS of b8), and the project's own
+Release 1.2 is commit b4de38d. Both levels are signed off with SIGNOFF PASS
+in its build: ``nias_engine`` in run b9 (28 checks) and ``nias_prc`` in run t19
+(29 checks, with the partition's views and GDS of b9), and the project's own
 checks pass on these two layouts. The release bars (``signoff run
 --release``) passed at both levels on the same layouts, with 29 and 30
 checks. Every figure below names the run or session
 that made it, and estimates are marked (est.). The tables carry the figures of
 these two layouts and are renewed with each new layout.
 
-Release 1.1 keeps the top's wires to the partition's layer plan (see Layers).
-It changes the partition's abstract, the places of the north pins (see Pins)
-and the layers of the top's long nets. The partition's own layout, netlist and
-timing views stay those of b7, and only its abstract is new, so the
-partition's figures of b8 are those of b7. The plan was adopted on run t14.
+Release 1.2 changes the top alone. The spine's supply reaches its rails on
+four feed rows (see Power grid and bumps), the top's widely spread clock gates
+are copied for each region of their registers, and the top's repair cells
+fell from 11,240 to 8,022. The partition's layout, netlist, GDS, abstract and
+timing views are those of b8 byte for byte, so the partition's figures of b9
+are those of b8 and b7. The ports, pins, outline, bumps and feed points are
+unchanged. The ``clk`` port budgets' reference, the top's mean clock
+arrival, is about 20 ps earlier at SS than in release 1.1 (see Clocks), and
+the chip's registers at the other end of a ``clk`` port must be balanced to
+the new figure.
 
-Release 1.0 is commit 6386f98. Its closing build signed off ``nias_engine`` in
-run b7 and ``nias_prc`` in run t11, and the release bars
-(``signoff run --release``) passed at both levels on the same layouts. Where a
-figure of release 1.0 shows what release 1.1 changed, it is kept beside the
-new one and marked t11.
+Release 1.1 is commit 04212b9 (runs b8 and t16). It keeps the top's wires to
+the partition's layer plan (see Layers), with a closed partition abstract and
+the north pins over the two middle channels. Release 1.0 is commit 6386f98
+(runs b7 and t11). Where a figure of an earlier release shows what changed, it
+is kept beside the new one and marked with its run.
 
 Hand-off
 ========
@@ -104,10 +109,10 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails`` sees
 the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.1 holds 29 views from runs b8 and t16, and its
+The hand-off of release 1.2 holds 29 views from runs b9 and t19, and its
 read-back passed. Each of the three models was compared on 1,148 port slacks,
-none optimistic by more than 2 ps, the largest difference being 16.6 ps
-pessimistic at SS (13.1 ps at TT and 11.0 ps at FF). The abstract gave 688
+none optimistic by more than 2 ps, the largest difference being 18.4 ps
+pessimistic at SS (12.9 ps at TT and 18.5 ps at FF). The abstract gave 688
 pins with 333 supply straps on M8 and M9, every routed shape under one of its
 obstructions or pins.
 
@@ -121,14 +126,14 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t16
-Rows                       from 0.540 um inside the outline on every side  t16
-Partitions                 six of 179.280 x 120.960 um, two rows of        b7, b8, t16
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t19
+Rows                       from 0.540 um inside the outline on every side  t19
+Partitions                 six of 179.280 x 120.960 um, two rows of        b9, t19
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t16
+Spine                      12.000 um between the rows, y 127.008 to        t19
                            139.008 um
-Placed cells               37,098 at the top, 47,795 in each partition     t16, b7, b8
-                           (323,868 in all)
+Placed cells               33,804 at the top, 47,795 in each partition     t19, b9
+                           (320,574 in all)
 =========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -145,16 +150,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t16
-M6     west, east   0.064  y 0.016    y 0.028    t16
+M4     west, east   0.048  y 0.012    y 0.000    t19
+M6     west, east   0.064  y 0.016    y 0.028    t19
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t16
-M7     north        0.064  x 0.016    x 0.000    t16
+M5     north        0.048  x 0.012    x 0.036    t19
+M7     north        0.064  x 0.016    x 0.000    t19
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -166,7 +171,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t16).
+  edges and its M8 straps to 2.478 um of its west edge (run t19).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -188,7 +193,8 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t16's, from the DEF's pin placements. Each north group
+The rows below are run t19's, from the DEF's pin placements, and equal to
+run t16's. Each north group
 lies within the stretch of the edge that the pin plan allows it (see the
 specification, section Floorplan, Top).
 
@@ -219,11 +225,11 @@ five pins stood over the middle partition, at x 281.680 to 292.048 um.
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t16
-``pclk``       M7     381.520      t16
-``rst_n``      M7     193.744      t16
-``presetn``    M5     377.148      t16
-``scan_en``    M5     378.396      t16
+``clk``        M5     191.148      t19
+``pclk``       M7     381.520      t19
+``rst_n``      M7     193.744      t19
+``presetn``    M5     377.148      t19
+``scan_en``    M5     378.396      t19
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -237,9 +243,11 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t16 the reference registers
-chosen at SS are ``u_desc_queue.g_stream[0].g_slot[1].value[20]`` for ``clk``
-and ``u_apb_regs.noise_floor[4]`` for ``pclk``.
+delay. In the hand-off constraints of run t19 the reference registers
+chosen at SS are ``g_bus[1].u_stage.out_payload[116]`` for ``clk`` and
+``u_apb_regs.noise_floor[10]`` for ``pclk`` (in run t16 the slot register
+``u_desc_queue.g_stream[0].g_slot[1].value[20]`` and
+``u_apb_regs.noise_floor[4]``).
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
@@ -297,9 +305,10 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 91 mm, M3 119,    nothing
-          M4 112, M5 80, M6 188 and M7 202 mm in run
-          t16), M7 supply straps, pins on M4 to M7
+M2 to M7  signal and clock wiring (M2 83 mm, M3 104,    nothing
+          M4 111, M5 83, M6 190 and M7 160 mm in run
+          t19), M3 and M7 supply straps, pins on M4
+          to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
           pins                                          its straps
@@ -332,25 +341,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t16 the top's M6 wires use every band, most of them near the spine. The
+run t19 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     5,172     1,984  12    348       175
-1     3,281     1,440  13    217       120
-2     3,114     1,281  14    135       76
-3     2,605     1,114  15    73        45
-4     2,363     1,043  16    43        33
-5     1,927     875    17    24        24
-6     1,618     750    18    17        17
-7     1,369     655    19    26        23
-8     1,044     512    20    28        24
-9     988       451    21    41        38
-10    621       333    22    118       87
-11    531       263
+0     6,878     1,457  12    116       92
+1     2,986     1,056  13    82        64
+2     1,810     795    14    63        52
+3     1,485     697    15    66        58
+4     1,288     631    16    53        47
+5     1,063     541    17    32        31
+6     827       441    18    44        37
+7     737       377    19    45        42
+8     457       265    20    57        50
+9     423       229    21    70        60
+10    268       165    22    164       134
+11    193       118
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -360,9 +369,9 @@ shape there apart from the straps' landings, and fails on any. Release 1.0's
 top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
-the bands, and no supply shape beside 4,224 allowed landings. On run t16 it
-counts none. The shapes that it allows there are 3,627 M5 shapes of the pins'
-own wires in the strip and the 4,224 landings.
+the bands, and no supply shape beside 4,224 allowed landings. On runs t16 and
+t19 it counts none. The shapes that it allows there in t19 are 3,721 M5 shapes
+of the pins' own wires in the strip and the 4,224 landings.
 
 Power grid and bumps
 ====================
@@ -375,21 +384,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t16
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t19
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t16
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t19
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t16
-                       the channels, landing on the partitions' M6 supply
-                       pins
-Bumps                  91 on a 40 um grid centred on the die centre         t16
+M7 straps              0.544 um pairs over each partition column and in     t19
+                       the channels on a 10.8 um pitch, landing on the
+                       partitions' M6 supply pins
+Spine feed rows        the spine's rails meet the M7 straps through via     t19
+                       stacks on four rows of adjacent VDD and VSS rails
+                       only; a 0.378 um M3 strap under each M7 strap ties
+                       every other spine rail to them. In the channels
+                       every rail has its stack.
+Bumps                  91 on a 40 um grid centred on the die centre         t19
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t16
+Feed points in the IR  every 2 um along the three M9 straps of its net      t19
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -404,38 +418,47 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b7, b8)  Top (t16)           Block               Left to the chip
+Rail   Partition (b8, b9)  Top (t19)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.560% (3.92 mV)    1.475% (10.33 mV)   2.035% (14.24 mV)   0.965% (6.76 mV)
-VSS    0.587% (4.11 mV)    1.560% (10.92 mV)   2.146% (15.03 mV)   0.854% (5.97 mV)
+VDD    0.560% (3.92 mV)    1.474% (10.32 mV)   2.034% (14.24 mV)   0.966% (6.76 mV)
+VSS    0.587% (4.11 mV)    1.559% (10.92 mV)   2.146% (15.03 mV)   0.854% (5.97 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
-(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um).
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um). In the spine
+the worst drop at a cell is 0.972% (VDD) and 0.849% (VSS) in run t19, against
+1.157% and 1.028% in run t16. Release 1.1's top (t16) took 1.475% and 1.560%,
+so the chip keeps what release 1.1 left it.
+
+The drop is computed at the TT workload power. At FF the block draws 382.5 mW
+(see Power), 11% more. Scaled with the current, that would give about 1.64%
+(VDD) and 1.74% (VSS) at the top and 2.39% (VSS) for the block (est.), which
+the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b8 and t16) on the final netlists
-with extracted parasitics. Sign-off measures it at TT. We read SS from the same
-activity files, layouts and parasitics in an OpenROAD session of our own
-(scripts/corner_power.tcl), which gives sign-off's TT figures of both levels
-again within 0.1%. The SRAM macro has a TT model only, so its SS figure is the
-TT one (est.). Sign-off adds the specification's 3 mW for each SRAM macro to
+(test=workload, 17,191 ``clk`` cycles in runs b9 and t19) on the final netlists
+with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
+the same activity files, layouts and parasitics in an OpenROAD session of our
+own (``make power-corners``), which gives sign-off's TT figures of both levels
+again within 0.1%. The SRAM macro has a TT model only, so its SS and FF
+figures are the TT one (est.). Sign-off adds the specification's 3 mW for each SRAM macro to
 the macro's model, and the table shows that share apart.
 
-=======================================  ==============  ==============
-Item (mW)                                TT (sign-off)   SS (session)
-=======================================  ==============  ==============
-Partition cells, one copy                19.64           15.62
-Six SRAM macros, their model             17.00           17.00 (est.)
-Six SRAM macros, 3 mW each               18.00           18.00
-Partition, one copy                      54.64 (b7, b8)  50.62
-Top's own cells                          16.14 (t16)     13.32
-Block, six partitions and the top        344.0 (t16)     317.0
-Chip, two blocks                         687.9           634.1
-=======================================  ==============  ==============
+=======================================  ==============  ==============  ==============
+Item (mW)                                TT (sign-off)   SS (session)    FF (session)
+=======================================  ==============  ==============  ==============
+Partition cells, one copy                19.64           15.62           25.37
+Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
+Six SRAM macros, 3 mW each               18.00           18.00           18.00
+Partition, one copy                      54.64 (b8, b9)  50.62           60.37
+Top's own cells                          15.88 (t19)     12.99           20.26
+Top's own leakage                        0.045           0.330           0.029
+Block, six partitions and the top        343.7 (t19)     316.7           382.5
+Chip, two blocks                         687.4           633.4           765.0
+=======================================  ==============  ==============  ==============
 
 Clocks
 ======
@@ -463,23 +486,32 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(scripts/clock_insertion.tcl) on the layouts and parasitics of t16 and b8.
+(``make clock-insertion``) on the layouts and parasitics of t19 and b9.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,490)               369.1 / 417.7 / 489.9  274.2 / 312.8 / 375.7  219.8 / 254.3 / 311.3
-``clk``    partitions (63,438)       346.3 / 398.0 / 454.0  266.1 / 301.1 / 347.9  217.1 / 247.9 / 289.7
-``clk``    partition clock pins (6)  216.3 / 238.4 / 262.5  165.8 / 182.6 / 202.2  138.3 / 151.7 / 168.5
-``pclk``   top (591)                 87.7 / 97.5 / 108.1    63.3 / 70.5 / 78.2     50.0 / 55.9 / 62.0
+``clk``    top (8,490)               355.2 / 397.5 / 446.6  264.2 / 299.8 / 338.7  212.4 / 245.9 / 280.5
+``clk``    partitions (63,438)       329.1 / 383.5 / 437.6  249.8 / 290.8 / 339.5  201.5 / 240.3 / 285.9
+``clk``    partition clock pins (6)  197.5 / 224.1 / 247.8  148.5 / 172.3 / 194.7  122.2 / 144.0 / 165.3
+``pclk``   top (591)                 88.5 / 99.0 / 109.5    64.4 / 72.2 / 80.2     51.0 / 57.2 / 63.9
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The top's means agree
-with sign-off's clock arrival figures of each corner (run t16) to 0.1 ps. The
+with sign-off's clock arrival figures of each corner (run t19) to 0.3 ps. The
 partition's own tree adds 159.6 ps at SS, 118.5 ps at TT and 96.2 ps at FF to
 the arrival at its clock pin, and the partition's timing views carry it as a
 clock tree path.
+
+Against release 1.1 (t16: 417.7, 312.8 and 254.3 ps at the top's registers)
+the whole tree arrives 20 ps earlier at SS, 13 ps at TT and 8 ps at FF, at the
+top's registers and at the partitions' alike, because the top's tree has 865
+cells in place of 982. The top's slot and merge clock gates are copied for
+each region of their registers and balanced with the rest, so no group of
+registers was pulled early against the mean. The ``clk`` port budgets refer to
+the top's mean, and the chip's registers at the other end of those ports must
+be balanced to the new figures.
 
 Resets
 ======
@@ -539,9 +571,9 @@ Scan
 
 Every flop is a scan flop except the first stage of each synchronizer, and each
 chain stays in one clock domain. The chain files of the hand-off give every
-chain's flops in shift order. The top's chains are ordered by clock leaf after
-its clock tree is built, so their order, and possibly their lengths, can change
-with each top layout.
+chain's flops in shift order. The top's chains are ordered down the clock tree
+after it is built, so their order, and possibly their lengths, can change with
+each top layout.
 
 ================  ===================================================================
 Item              Value
@@ -550,8 +582,9 @@ Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
 Lengths           engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5) in
-                  runs b7 and b8, top chains 943 (bits 36 to 43), 944 (bit 44)
-                  and 587 (bit 45) in run t16, 72,477 scan flops in all
+                  runs b7 to b9, top chains 943 (bits 36 to 43), 944 (bit 44)
+                  and 587 (bit 45) in runs t16 and t19, 72,477 scan flops in
+                  all
 Inversion         the kit's scan flops have only an inverted output, so a chain
                   of odd length inverts its data (every chain except bits 6e + 5
                   and 44)
@@ -574,7 +607,7 @@ A test runs as follows:
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b8 and t16 it passes for all 72,477 flops.
+length. On the netlists of b9 and t19 it passes for all 72,477 flops.
 
 Sources of the figures
 ======================
@@ -584,48 +617,50 @@ scripts/integration_figures.py from the top's final DEF and the layout's bump
 file. The layer plan figures come from ``make layer-check`` on the top's routed
 layout with the partition's layout and abstract. The sign-off figures (status, cells, IR drop, TT
 power, clock arrival, DRC windows) are in each level's sign-off report. The
-clock table and the SS power come from scripts/clock_insertion.tcl and
-scripts/corner_power.tcl on the sign-off runs' netlists, parasitics and
+clock table and the SS and FF power come from ``make clock-insertion`` and
+``make power-corners`` on the sign-off runs' netlists, parasitics and
 activity, and the scan figures from the chain files of each layout and the
 project's scan check. The DRC window shares come from scripts/drc_windows.py
-on the top's sign-off run. All were read from the build of commit 04212b9,
-whose runs are b8 and t16. Figures marked b7 or t11 come from the closing build
+on the sign-off runs and further draws. All were read from the build of
+commit b4de38d, whose runs are b9 and t19. Figures marked t16 come from the
+build of commit 04212b9, and those marked b7 or t11 from the closing build
 of commit 6386f98.
 
 Known weaknesses
 ================
 
-* Held to the layer plan, the top has less timing margin. Sign-off's slack
-  check gives setup +14.0 ps at SS on run t16 against +98.3 ps on t11, and
-  hold +7.6 ps at FF against +10.0 ps.
+* Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
+  to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19, and
+  hold at FF to +9.7 ps (+10.0 ps on t11). The block bus still crosses the
+  partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Eleven draws of b8 read 150 of the partition's 234 windows
-  (64.1% of its die, 15 of the 17 along its pin edge). Eight draws of t16
-  read 926 of the top's 1,566 (59.1% of the die, 97.7% of the spine, 98.8% of
-  the channels, the whole strip in front of the pins of partitions 0 to 3
-  and 63.1 to 64.9% of it at partitions 4 and 5, and 49.5 to 65.9% of each
-  partition's band windows, where the top's wires cross it). No draw found a
-  rule beyond a stock block's. The rest of each layout was not read by a DRC
-  deck (run record "Release 1.1").
-* About 3,000 of the top's hold buffers (run t7) end at the slot registers of
-  the descriptor queue. The registers of one slot lie spread over the channels
-  behind one clock gate, so their clock arrives late against the descriptor
-  intake that feeds them. Keeping each slot's registers together, or a gate
-  for each region, has not been tried.
-* Port hold buffers pay for the zero minimum delay of ``re_data`` and
-  ``llr_data`` against port registers clocked earlier or later than the mean
-  (658 in run t7).
+  dense ones. The partition's GDS is b8's, whose eleven draws read 150 of its
+  234 windows (64.1% of its die, 15 of the 17 along its pin edge). At the top
+  @@DRCINT@@ No draw found a rule beyond a stock block's. The rest of each
+  layout was not read by a DRC deck (run records "Release 1.1" and
+  "Release 1.2").
+* The slot registers of the descriptor queue lie spread over the spine, the
+  channels and the margins. Their clock gates are copied for each region of
+  their registers, and 108 internal hold cells remain on run t19 (806 on
+  t16). Keeping each slot's registers together has not been tried.
+* Port hold buffers pay for the zero minimum delay of the data inputs and
+  outputs against port registers clocked earlier or later than the mean (628
+  on run t19).
 * Flat timing refers the ``clk`` port budgets to the mean arrival over every
   register of the flat netlist, the partitions' included, and sign-off to the
-  top's own registers. At FF the two lie 5.7 ps apart on run t16 (about 13 ps
-  on t9), so a port path has less hold in flat timing than sign-off shows. The layout repairs
-  the hold of the core's data inputs against a reference 15 ps before the
-  top's mean to cover it. Flat hold at FF is +8 ps on runs b8 and t16,
-  against +7.6 ps in sign-off.
+  top's own registers. At FF the flat mean lies 4.9 ps before the top's on run
+  t19 (5.9 ps on t16, 7.4 ps on t17c3), so a port path has less hold in flat
+  timing than sign-off shows. The layout repairs the hold of the core's data
+  inputs against a reference 10 ps before the top's mean to cover it. Flat hold
+  at FF is +10 ps on runs b9 and t19, against +9.7 ps in sign-off.
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
-* Power is measured at TT and SS only, and the SRAM has no SS model. The
-  highest power is likely at FF, which is not measured.
+* The SRAM has a typical model only, so its power at SS and FF is the typical
+  figure (est.). The block's highest power, 382.5 mW, is at FF, and the IR drop
+  is computed at the TT power (see Static IR drop).
+* The top's global route overflows by 14 after its repair on run t19, so a
+  change can be screened at global route only roughly, and detailed routing
+  is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8

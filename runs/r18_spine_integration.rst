@@ -64,8 +64,10 @@ Placement repair for limits    no          no          no          yes
 Cells, synthesis               24,252      24,606      24,442      24,323
 Cells, setup repair            5,645       5,555       5,743       5,627
 Cells, hold repair             3,302       2,031       1,463       930
-  scan, port, partition,       1,615, 963, 69, 1,278,  73, 787,    83, 628,
-  internal                     45, 679     168, 516    140, 463    111, 108
+  scan                         1,615       69          73          83
+  port                         963         1,278       787         628
+  partition                    45          168         140         111
+  internal                     679         516         463         108
 Cells, slew repair             2,293       2,285       2,332       1,465
 Cells, long wires              47          42          43          0
 Cells, clock tree              982         1,004       1,004       865

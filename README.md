@@ -10,91 +10,105 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing and its ECO: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t16)](runs/images/t16_top_final.png)
+![nias_prc after routing and its ECO: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t19)](runs/images/t19_top_final.png)
 
-Release 1.1 is commit 04212b9. From a clean checkout of it, `make signoff` rebuilt
-both levels to GDS and gave **SIGNOFF PASS** at both, `nias_engine` in run b8 (27
-checks) and `nias_prc` in run t16 (28 checks), and every own check passed, the layer
-plan check among them with no top shape off the plan. `make handoff` built the
-hand-off views from those layouts and read them back, and `signoff run --release`
-passed at each level (runs/r14_release_1_1.rst). The table gives the targets against
-the figures of that build.
+Release 1.2 is commit b4de38d. From a clean checkout of it, `make signoff` rebuilt
+both levels to GDS and gave **SIGNOFF PASS** at both, `nias_engine` in run b9 (28
+checks) and `nias_prc` in run t19 (29 checks), and every own check passed.
+`make handoff` built the hand-off views from those layouts and read them back, and
+`signoff run --release` passed at each level (runs/r19_release_1_2.rst). The table
+gives the targets against the figures of that build.
 
-Release 1.0 is commit 6386f98 (runs b7 and t11, runs/r12_closing_release.rst). Since
-then:
+Release 1.1 is commit 04212b9 (runs b8 and t16, runs/r14_release_1_1.rst), and
+release 1.0 commit 6386f98 (runs b7 and t11, runs/r12_closing_release.rst). Release
+1.2 recovers the top's margin in the spine. The partition is b8's layout, netlist,
+GDS, abstract and timing views byte for byte, and no RTL, testbench or sign-off
+constraint changed. Since release 1.1:
 
-- The partition's abstract is closed. It obstructs M1 to M5 over the whole outline
-  apart from each pin's own track in the pin strip, and M6 apart from the 23 reserved
-  bands. It is the contract between the two levels, and the hand-off's partition
-  abstract is the same file. The partition's layout, netlist, GDS and timing views are
-  b7's, byte for byte.
-- The top is routed within it. Its 244 north pins moved from over the middle north
-  partition to the two channels beside the die's centre, and nets whose pins lie more
-  than 80 um apart are held to M6 and M7 (runs/r13_layer_plan.rst).
-- `make layer-check`, part of `make checks`, counts every top shape inside a partition
-  off the layer plan. It fails on release 1.0's top with 94,950 shapes and passes on
-  t16 with none. `make top-demand` gives the spine's wires across each column cut by
-  bus, with the track supply beside them.
-- The scan reorder after the clock tree no longer moves a buffer that also drives
-  functional logic, which broke equivalence on a trial layout (t14).
-- Two record corrections: the partition's port skew (8.0 ps at SS, 10.1 ps at FF, the
-  largest corner) and the runs behind the throughput figures (below).
+- The spine's rails reach the M7 straps on four feed rows only, tied by an M3 strap
+  under each M7 strap, so whole M4 and M6 heights run clear along the spine (140 M6
+  and 212 M4 tracks along its whole length, against 25 and 152 near each strap pair
+  before). The top's IR drop stays at release 1.1's (runs/r15_spine_grid.rst). The
+  global route's overflow after repair fell from 467 to 14.
+- Each top clock gate whose registers spread over more than 200 um (the descriptor
+  queue slots' and the first merge stage's) is copied for each region of its
+  registers and balanced with the other registers; the top's scan chains are ordered
+  down the built clock tree (runs/r16_repair_cells.rst).
+- The placement's repair no longer buffers nets into the partitions against their
+  neighbours' switching, as the later stages already did; each port keeps its own
+  buffer through every repair; the ECO repairs setup to 60 ps
+  (runs/r18_spine_integration.rst).
+- Boxes for the wide-bus stages and other layers for the worst buses were judged
+  and not adopted (runs/r17_spine_placement.rst).
+- The top's setup slack at SS rose from +14.0 to +62.4 ps, and its cells fell from
+  37,098 to 33,804: hold cells from 3,302 to 930, slew cells from 2,293 to 1,465.
+- The top's clock tree arrives about 20 ps earlier at SS, at its own and the
+  partitions' registers alike, so the reference of the `clk` port budgets moved with
+  it (integration notes, Clocks).
+- New commands: `make power-corners` (power at SS, TT and FF from each level's
+  sign-off run), `make clock-insertion` (the clock table), `make top-power-classes`
+  (the top's cells and power by the step that placed them) and `make top-units` (area
+  of each top unit by region); `make top-demand` also gives the tracks free along
+  each bus's whole run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (27 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (28 checks), release PASS (30 checks) | b8, t16 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +14.0 ps (timed with the partition's views); flat across the hierarchy +16 ps | b8, t16 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +7.6 ps at FF, +25.7 ps at SS; flat +8 ps at FF | b8, t16 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload, all six streams: 0 stall cycles, 8,550 beats; streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979, since its 15 PRBs leave 4 REs in the last beat of each symbol, with no stream held back (the testbench's MEASURE lines, which sign-off does not record). test=smallblocks: streams 0 to 4 at 0.997 to 0.998 RE per cycle (sign-off's record), stream 5, the small-block stream, at 0.41 as designed | b8, t16 (test=workload, test=smallblocks) |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b9, t19 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +62.4 ps (timed with the partition's views); flat across the hierarchy +55 ps | b9, t19 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.6 ps at FF; top +9.7 ps at FF, +26.2 ps at SS, the same in shift mode; flat +10 ps at FF | b9, t19 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload, all six streams: 0 stall cycles, 8,550 beats; streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979, since its 15 PRBs leave 4 REs in the last beat of each symbol, with no stream held back (the testbench's MEASURE lines of release 1.1's runs, which sign-off does not record; the RTL and bench are unchanged). test=smallblocks: streams 0 to 4 at 0.997 to 0.998 RE per cycle (sign-off's record), stream 5, the small-block stream, at 0.41 as designed | b9, t19 (test=workload, test=smallblocks) |
 | Engines | 6 to 8 | 6, the count nearest the planned size | r01 |
-| Size | 206,000 placed cells planned | 6 x 47,795 + 37,098 = 323,868 placed cells; the plan is corrected to the measured size, nothing added or cut | b8, t16 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b8 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t16 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used by the partition; top signals on M2 to M7, inside a partition only on M7 and in the bands, all 23 of which carry top wires (5,172 segments in band 0 at the pin edge, 17 to 348 in bands 12 to 22); layer plan check 0 shapes off the plan | b8, t16 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.587%; top 1.475% (VDD), 1.560% (VSS), each partition at its own 54.6 mW; 2.146% in all; estimates on the SRAM's stated 3 mW | b8, t16 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.0% (partition), 2.1 to 11.0% (top) | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.70% (top), 98.95% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t16, b8 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations in sign-off and in the router's own reports, DRC with no rule beyond a stock block's on the windows read, LVS pass | b8, t16 |
+| Size | 206,000 placed cells planned | 6 x 47,795 + 33,804 = 320,574 placed cells; the plan is corrected to the measured size, nothing added or cut | b9, t19 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800); 53% at the floorplan, 55.8% after routing | b9 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t19 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | partition: 23 bands of 28 of every 84 M6 tracks, none used by the partition; top signals on M2 to M7, inside a partition only on M7 and in the bands, all 23 of which carry top wires (6,878 segments in band 0 at the pin edge, 32 to 164 in bands 12 to 22); layer plan check 0 shapes off the plan | b9, t19 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.587%; top 1.474% (VDD), 1.559% (VSS), each partition at its own 54.6 mW; 2.146% in all; estimates on the SRAM's stated 3 mW | b9, t19 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 1.7 to 2.0% (partition), 2.1 to 8.7% (top) | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.70% (top), 98.95% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t19, b9 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations in sign-off and in the router's own reports, DRC with no rule beyond a stock block's on the windows read, LVS pass | b9, t19 |
 
-The own checks (`make checks`, run by `make signoff` on the layouts of b8 and t16 with
+The own checks (`make checks`, run by `make signoff` on the layouts of b9 and t19 with
 sign-off's parasitics) pass: a scan shift through every chain of both levels (46
 chains, 72,477 flops at the top), with scan enable settled a shift period before each
 clock edge; flat timing across the hierarchy in both modes; the partition boundary
-(each partition's clock insertion within 27.4 ps of the top's mean at SS, against a
+(each partition's clock insertion within 26.8 ps of the top's mean at SS, against a
 limit of 50 ps, and its port registers, channels, M6 bands and a clear strip in front
 of every partition pin); the layer plan; and the IR shares.
 
 The RTL was frozen at commit 7dd83ce and changed after it for one review: the APB
 slave reads `penable` (commit 32b7359), and the LLR arbiter carries an assertion of
-its arbitration rule (commit 7cb5bf1). Release 1.1 changed no RTL, testbench or
-constraint. A later RTL change needs a reason from a report, a review or a failing
+its arbitration rule (commit 7cb5bf1). Releases 1.1 and 1.2 changed no RTL or
+testbench, and no sign-off constraint; release 1.2 moved the layout's own input-hold
+reference from 15 to 10 ps before the top's mean. A later RTL change needs a reason from a report, a review or a failing
 test.
 
 ## Closed and open
 
-Closed for release 1.1: the top's wires keep to the layer plan over the partitions
-(layer plan check 0 shapes, against 94,950 in release 1.0), routed against the
-closed abstract with no marker after routing and after the ECO; both levels signed
-off again from one clean build; the hand-off views built and read back.
-signoff/pending was empty at the release.
+Closed for release 1.2: the top's setup slack at SS is +62.4 ps in sign-off (aim
++50 ps) and +55 ps flat (aim +40 ps); internal hold cells fell from 806 to 108, scan
+hold cells from 1,615 to 83, setup cells stay below 5,645 (5,627); each rail of the
+top's IR drop stays at or below release 1.1's; both levels signed off again from one
+clean build, with the hand-off views built and read back. signoff/pending was empty
+at the release.
 
 Open, and written down with their figures:
 
+- The global route still overflows after its repair, 14 on t19 against 467 on t16 and
+  the aim of none (three attempts: two feed rows 3, but with the spine's drop above
+  release 1.1's; four feed rows 6; the integrated flows 42, 37 and 14). It moves by
+  tens with the placement, and detailed routing clears it in every run.
+- The top's slew cells are 1,465 against release 1.0's 1,272 (three attempts: 2,017,
+  1,897, 1,465). Most lie on the beat and block buses, whose wires the placement's
+  estimates still lead round the closed abstract.
+- The port hold cells (628) pay for the zero minimum input delay and a reference 10 ps
+  before the top's mean. On t19 the flat mean lies 4.9 ps before the top's, so the
+  reference could come closer; it was not derived again for this release.
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
-  On the release layouts eleven draws of the partition read 150 of its 234 windows
-  (64.1% of its die, 15 of the 17 along its pin edge), and eight draws of the top 926
-  of 1,566 (59.1% of its die, 97.7% of the spine, 98.8% of the channels, 63.1 to 100%
-  of the strip in front of each partition's pins, 49.5 to 65.9% of each partition's
-  band windows), with no rule beyond a stock block's (runs/r14_release_1_1.rst). The
-  rest of each die, 35.9% of the partition's and 40.9% of the top's, is unchecked by
-  DRC.
-- Held to the layer plan, the top keeps less timing margin: setup +14.0 ps at SS
-  against +98.3 ps in release 1.0, hold +7.6 ps at FF against +10.0 ps. The worst
-  path is a leg of the block bus over the partitions, where no repeater can stand.
-- The top's global route still overflows in the spine under the M7 strap pairs
-  (total congestion 467 after repair on t16), and only detailed routing shows that the
-  top routes. No unit plan was adopted for the spine: the two tried did not place or
-  route (runs/r13_layer_plan.rst).
+  The partition's GDS is release 1.1's, whose eleven draws read 64.1% of its die. At
+  the top @@DRCREADME@@ (runs/r19_release_1_2.rst). The rest of each die is unchecked
+  by DRC.
+- The block bus still crosses the partitions in unbuffered legs, and no unit plan was
+  adopted for the spine (runs/r17_spine_placement.rst).
 - The mutant survivors and the rest of the known weaknesses are listed in the
   specification's "Known weaknesses" section and in the integration notes.
 
@@ -133,8 +147,12 @@ signs a level off.
 | `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, layer plan, IR shares) and each one on a damaged input |
 | `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks; fails unless both levels give SIGNOFF PASS and every own check passes, and renews runs/signoff.csv |
 | `make release` | the release bars at each level, on the layouts of the last `make signoff`; `make release-engine` and `make release-top` run one level each |
-| `make layer-check`, `make top-demand`, `make top-buffer-classes`, `make top-congestion-image` | the layer plan check alone; the spine's demand and supply tables of the placed top; the top's cells by the step that placed them; the global router's overflow over the die |
+| `make layer-check`, `make top-demand`, `make top-units`, `make top-buffer-classes`, `make top-power-classes`, `make top-congestion-image` | the layer plan check alone; the spine's demand and supply tables of the placed top; each top unit's area by region; the top's cells by the step that placed them, and their power at TT; the global router's overflow over the die |
+| `make power-corners`, `make clock-insertion` | each level's power at SS, TT and FF, and each clock's insertion at every corner, from the last `make signoff` |
 | `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
-when the content of one of its inputs changes.
+when the content of one of its inputs changes. `make signoff handoff release
+power-corners clock-insertion top-buffer-classes top-power-classes` on a clean checkout
+gives every figure of a release record, apart from the further DRC draws, which
+`signoff run ... --only drc --seed N` makes.
