@@ -636,7 +636,11 @@ Known weaknesses
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
   dense ones. The partition's GDS is b8's, whose eleven draws read 150 of its
   234 windows (64.1% of its die, 15 of the 17 along its pin edge). At the top
-  @@DRCINT@@ No draw found a rule beyond a stock block's. The rest of each
+  eight draws of t19 read 827 of its 1,566 (52.8% of the die, 97.6% of the
+  spine, 99.2% of the channels, the whole strip in front of the pins of
+  partitions 0 to 3 and 71.1 and 56.9% of it at partitions 4 and 5, and 42.5
+  to 55.5% of each partition's band windows, where the top's wires cross it).
+  No draw found a rule beyond a stock block's. The rest of each
   layout was not read by a DRC deck (run records "Release 1.1" and
   "Release 1.2").
 * The slot registers of the descriptor queue lie spread over the spine, the

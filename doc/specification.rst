@@ -1337,5 +1337,6 @@ Known weaknesses
   40 s that sign-off asks for; sign-off notes it and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each
   draw, favouring the dense ones, so DRC has judged only the windows that the
-  draws together have read. On release 1.1's layouts that is 64.1% of the
-  partition's die and 59.1% of the top's (run record "Release 1.1").
+  draws together have read. On release 1.2's layouts that is 64.1% of the
+  partition's die (eleven draws of the same GDS in release 1.1) and 52.8% of
+  the top's (eight draws, run record "Release 1.2").

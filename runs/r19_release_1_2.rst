@@ -203,15 +203,26 @@ DRC
 ---
 
 The partition's GDS is b8's, so the eleven draws of release 1.1 (150 of its
-234 windows, 64.1% of its die) stand for b9. At the top @@DRC@@
+234 windows, 64.1% of its die) stand for b9. At the top
+the release build's draw, the release run's draw (the same 314 windows) and
+seeds 2 to 7 on t18, whose GDS has t19's checksum, read 827 of the 1,566
+windows (52.8% of the die): 97.6% of the spine (15 windows unread, all in
+the east column), 99.2% of the channels, the whole strip in front of the pins
+of partitions 0 to 3 and 71.1% and 56.9% of it at partitions 4 and 5, 75.3%
+of the die's north pins, 53.1% of the margins and 42.5 to 55.5% of each
+partition's band windows (runs/r19_drc_windows_excerpt.txt). Every draw
+passed with no rule beyond a stock block's. 47.2% of the die was not read
+by any draw and is unchecked by DRC. The draws of seeds 3 to 6 stopped once
+when the build disk filled, and were run again from the start.
 
 Not run
 -------
 
-Sign-off's mutants at the top ran as part of each whole run. Power at SS and
-FF comes from the project's own session on the release runs' activity, and
-the SRAM has a typical model only, so its figure at SS and FF is the typical
-one (est.). The flow's input-hold reference stays 10 ps before the top's
+Power at SS and FF comes from the project's own session on the release runs'
+activity, and the SRAM has a typical model only, so its figure at SS and FF
+is the typical one (est.). The IR drop is computed at the TT power alone. A
+copy of the segmenter's output register for the bus stage, an RTL change,
+was not tried. The flow's input-hold reference stays 10 ps before the top's
 mean, derived from t17c3's gap of 7.4 ps; on t19 the flat mean at FF (241.0 ps) lies
 4.9 ps before the top's (245.9 ps), inside the 10 ps, so the reference was
 not derived again for this release and still covers the gap.

@@ -105,8 +105,9 @@ Open, and written down with their figures:
   reference could come closer; it was not derived again for this release.
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
   The partition's GDS is release 1.1's, whose eleven draws read 64.1% of its die. At
-  the top @@DRCREADME@@ (runs/r19_release_1_2.rst). The rest of each die is unchecked
-  by DRC.
+  the top eight draws read 827 of 1,566 windows (52.8% of its die, 97.6% of the spine,
+  99.2% of the channels), with no rule beyond a stock block's
+  (runs/r19_release_1_2.rst). The rest of each die is unchecked by DRC.
 - The block bus still crosses the partitions in unbuffered legs, and no unit plan was
   adopted for the spine (runs/r17_spine_placement.rst).
 - The mutant survivors and the rest of the known weaknesses are listed in the
