@@ -1320,6 +1320,13 @@ Known weaknesses
   the feed rows alone in run t17). The figure moves by tens with any change
   of the placement, and detailed routing clears it (no marker after routing,
   fill and the ECO).
+* The router may drop a via on a partition pin's shape beyond the 0.24 um
+  strip. Run t17 had one, a clock via 0.62 um inside partition 2's ``clk`` pin,
+  which the layer plan check failed; runs t18 and t19 have none. Only that
+  check guards against it.
+* The top's clock gate copies are proved equal to the RTL by sign-off's
+  equivalence check, which takes a clock gate as an enable. The project's own
+  equivalence script ended undecided on a trial netlist with them.
 * The top's slew repair cells (1,465 in run t18) stay above release 1.0's
   1,272. The rest come from the repair at placement, whose estimates lead
   the buses' wires round the closed abstract, and from the repair on global
