@@ -20,7 +20,13 @@ module nias_engine (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [nias_pkg::ENGINE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [nias_pkg::ENGINE_SCAN_CHAINS-1:0] scan_out
+  output logic [nias_pkg::ENGINE_SCAN_CHAINS-1:0] scan_out,
+  // Spare ports for a later metal-only change across the boundary; each
+  // meets a spare cell beside its pin after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [nias_pkg::ENGINE_SPARE_PORTS-1:0] spare_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [nias_pkg::ENGINE_SPARE_PORTS-1:0] spare_out
 );
 
   import nias_pkg::*;
@@ -40,6 +46,7 @@ module nias_engine (
   logic              be_credit;
 
   assign scan_out = '0;
+  assign spare_out = '0;
 
   nias_slice u_slice (
     .clk          (clk),

@@ -4,6 +4,7 @@ package nias_pkg;
   // SIZES
   localparam int ENGINE_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS    = 10;
+  localparam int ENGINE_SPARE_PORTS = 4;
   localparam int BEAT_FIFO_DEPTH    = 3;
   localparam int DESC_QUEUE_DEPTH   = 2;
   localparam int BE_FIFO_DEPTH      = 32;

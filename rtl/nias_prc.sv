@@ -359,6 +359,11 @@ module nias_prc
     assign {tap_enter, tap_beat_info, tap_job_valid, tap_job_info, tap_take,
             tap_block, tap_data} = bus_payload[TAP];
 
+    // Spare outputs stay open until a metal-only change uses them
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [ENGINE_SPARE_PORTS-1:0] engine_spare_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     nias_engine u_engine (
       .clk         (clk),
       .rst_n       (column_rst_n[COLUMN]),
@@ -377,7 +382,9 @@ module nias_prc
       .llr_info    (engine_llr_info[e]),
       .scan_en     (scan_en),
       .scan_in     (scan_in[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
-      .scan_out    (scan_out[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS])
+      .scan_out    (scan_out[e * ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+      .spare_in    ('0),
+      .spare_out   (engine_spare_out)
     );
   end
 
