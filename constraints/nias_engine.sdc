@@ -61,3 +61,11 @@ set_input_delay {*}$outside -max $half_period [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SPARE PORTS
+# Tied on both sides until a metal-only change uses them; they carry the
+# budget of every other port, so such a change is timed as the rest.
+set_input_delay {*}$outside -max $half_period [get_ports {spare_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {spare_in[*]}]
+set_output_delay {*}$outside -max $half_period [get_ports {spare_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {spare_out[*]}]

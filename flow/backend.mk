@@ -19,7 +19,7 @@ define backend_report
 endef
 
 # CLOCK TREE
-$(ENGINE)/cts.sum: $(ENGINE)/3_place.odb $(BACKEND_COMMON) flow/engine_cts.tcl FORCE
+$(ENGINE)/cts.sum: $(ENGINE)/3_place.odb $(BACKEND_COMMON) flow/engine_cts.tcl flow/spare_rules.tcl FORCE
 	$(content_sum)
 $(ENGINE)/4_cts.odb: $(ENGINE)/cts.sum
 	$(call layout,flow/engine_cts.tcl,$(ENGINE)/4_cts.log,$(BACKEND_ENV))

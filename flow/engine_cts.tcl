@@ -38,8 +38,11 @@ puts "[llength $macro_clock_pins] macro clock pins taken off the tree"
 # gives a deeper, later tree.
 set_wire_rc -clock -layer M5
 set clock_buffers [list BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L]
+source [file join [file dirname [info script]] spare_rules.tcl]
+spare_keep $block 0
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -no_inverters -max_skew 25 -max_slew 50
+spare_keep $block 1
 
 # Each macro gets a strong buffer of its own beside its clock pin. One
 # buffer with a single light load is faster than a level of the register

@@ -26,13 +26,16 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
-# Setup repair changes only the cells of failing paths. Hold repair also
-# pads ends that meet hold by less than the tool's allowance for coupling,
-# since sign-off reads hold about 5 ps tighter than this extraction. The
-# routes of the touched nets are redone and every other wire stays.
+# Setup is repaired to 50 ps, so that sign-off's slack at SS stays above
+# 40 ps: re-placing one netlist moved it by 16 ps (runs b4 and b6). Hold
+# repair also pads ends that meet hold by less than the tool's allowance
+# for coupling, since sign-off reads hold about 5 ps tighter than this
+# extraction. The routes of the touched nets are redone and every other
+# wire stays.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 50}]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 0 -hold_margin 5 -few_cells
+repair_timing -setup_margin $eco_setup_margin -hold_margin 5 -few_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -10,7 +10,9 @@ set dbu [$block getDefUnits]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] engine_scan_stitch.tcl]
+spare_keep $block 1
 write_db $out/3_1_global.odb
 
 # REPAIR
@@ -20,6 +22,7 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+spare_fix $block
 check_placement -verbose
 estimate_parasitics -placement
 report_design_area

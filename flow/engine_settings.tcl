@@ -35,8 +35,8 @@ set macro_halo_y 2.16
 # LLR pins at its east end and the clock in the middle.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
-set west_pins {beat_valid beat_info[*] beat_data[*] job_valid job_info[*] block_valid block_data[*] beat_credit job_credit rst_n scan_en scan_in[*]}
-set east_pins {llr_valid llr_ready llr_data[*] llr_info[*] scan_out[*]}
+set west_pins {beat_valid beat_info[*] beat_data[*] job_valid job_info[*] block_valid block_data[*] beat_credit job_credit rst_n scan_en scan_in[*] spare_in[*]}
+set east_pins {llr_valid llr_ready llr_data[*] llr_info[*] scan_out[*] spare_out[*]}
 set clock_pins {clk}
 set pin_group_share 0.42
 
@@ -94,3 +94,13 @@ set scan_exclude_patterns {*.stage1}
 
 # PLACEMENT
 set place_density 0.62
+
+# SPARES
+# Groups on a square grid over the rows outside the macro halos, and more
+# wherever a cell is still farther than the reach from every group. The
+# reach is the Manhattan distance that a spare's added wire may cost.
+set spare_pitch 30.0
+set spare_reach 30.0
+set spare_keepout [list $macro_halo_x $macro_halo_y]
+set spare_clocks {clk}
+set spare_port_pins {spare_in spare_out}

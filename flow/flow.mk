@@ -59,7 +59,8 @@ $(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.sum
 	$(PYTHON) scripts/stage_report.py --stage floorplan --withdrawn $(LIBS_DIR)/withdrawn.txt $(ENGINE)/2_floorplan.def > $(ENGINE)/stage_floorplan.txt
 engine-floorplan: $(ENGINE)/2_floorplan.odb
 
-$(ENGINE)/place.sum: $(ENGINE)/2_floorplan.odb $(ENGINE_COMMON) flow/engine_place.tcl flow/engine_scan_stitch.tcl FORCE
+$(ENGINE)/place.sum: $(ENGINE)/2_floorplan.odb $(ENGINE_COMMON) flow/engine_place.tcl flow/engine_scan_stitch.tcl \
+  flow/spare_cells.tcl flow/spare_rules.tcl FORCE
 	$(content_sum)
 $(ENGINE)/3_place.odb: $(ENGINE)/place.sum
 	$(call layout,flow/engine_place.tcl,$(ENGINE)/3_place.log,$(ENGINE_ENV))

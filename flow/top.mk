@@ -86,7 +86,8 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sum
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
 # PLACEMENT
-$(TOP_DIR)/place.sum: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl FORCE
+$(TOP_DIR)/place.sum: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl \
+  flow/spare_cells.tcl flow/spare_rules.tcl FORCE
 	$(call top_content_sum,$(call top_outside,$(TOP_PARTITION_VIEWS)))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sum
 	$(call layout,flow/top_place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
@@ -145,7 +146,7 @@ TOP_BACKEND_COMMON := flow/top_settings.tcl flow/top_corners.tcl constraints/nia
   $(call top_local,$(TOP_PARTITION_VIEWS))
 
 # CLOCK TREE
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl flow/top_scan_order.tcl FORCE
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.odb $(TOP_BACKEND_COMMON) flow/top_cts.tcl flow/top_scan_order.tcl flow/spare_rules.tcl FORCE
 	$(call top_content_sum,$(call top_outside,$(TOP_PARTITION_VIEWS)))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sum
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/4_cts.log,$(TOP_BACKEND_ENV))

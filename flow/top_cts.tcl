@@ -12,6 +12,7 @@ set dbu [$block getDefUnits]
 # PORT BUFFERS
 # Every switching port meets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+source [file join [file dirname [info script]] spare_rules.tcl]
 
 # CLOCK GATE COPIES
 # The registers behind one descriptor queue slot's gate lie spread over the
@@ -74,7 +75,7 @@ set y_cuts [region_cuts [lsort -integer -unique $y_edges] $region_length]
 
 set gate_copies 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [spare_is $gate]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
@@ -165,11 +166,13 @@ detailed_placement
 # clocked with the partitions' registers rather than with their pins.
 set_wire_rc -clock -layer M5
 set clock_buffers [list BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L]
+spare_keep $block 0
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -no_inverters -max_skew 25 -max_slew 50
 global_connect
 detailed_placement
 source [file join [file dirname [info script]] top_scan_order.tcl]
+spare_keep $block 1
 
 # Later repair may take a port buffer out and leave the port on logic, as it
 # did to two descriptor inputs in run t17, so each port's own buffer is kept

@@ -12,7 +12,9 @@ set dbu [$block getDefUnits]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
+spare_keep $block 1
 write_db $out/3_1_global.odb
 
 # REPAIR
@@ -22,6 +24,7 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+spare_fix $block
 
 # TIMING REPAIR
 # Most top paths are wires along the spine and the channels, which the

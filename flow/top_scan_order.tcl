@@ -235,7 +235,7 @@ set scan_buffers_removed 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![scan_is_buffer $inst] || [[$inst getMaster] getType] ne "CORE"} {
+    if {![scan_is_buffer $inst] || [[$inst getMaster] getType] ne "CORE" || [spare_is $inst]} {
       continue
     }
     set output [$inst findITerm Y]

@@ -57,7 +57,8 @@ if {$chains < 2} {
 }
 
 # Flops by clock
-# The timer's names lack the database's escapes before brackets.
+# The timer's names lack the database's escapes before brackets. Spare
+# flops go by their role, since their gates are held shut in function.
 set apb_flops {}
 foreach cell [all_registers -clock $scan_apb_clock -cells] {
   dict set apb_flops [get_full_name $cell] 1
@@ -68,7 +69,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[dict exists $apb_flops [string map {\\ {}} [$inst getName]]]} {
+  if {[string match ${spare_prefix}g*_pff* [$inst getName]] || [dict exists $apb_flops [string map {\\ {}} [$inst getName]]]} {
     lappend apb_chain $inst
   } else {
     lappend core_flops $inst

@@ -98,3 +98,14 @@ set scan_exclude_patterns {*.stage1 *.stage1$*}
 
 # PLACEMENT
 set place_density 0.60
+
+# SPARES
+# Groups on a square grid over the spine, the channels and the margins, and
+# more wherever a cell is still farther than the reach from every group.
+# Groups within reach of a pclk register also hold pclk flops behind a gate
+# of their own, which shift in the pclk chain.
+set spare_pitch 30.0
+set spare_reach 30.0
+set spare_keepout [list $partition_halo_x $partition_halo_y]
+set spare_clocks {clk pclk}
+set spare_port_pins {spare_in spare_out}

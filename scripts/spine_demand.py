@@ -50,6 +50,7 @@ PARTITION_PIN_BUSES = {
     "llr_valid": "LLR chain", "llr_ready": "LLR chain", "llr_data": "LLR chain", "llr_info": "LLR chain",
     "clk": "clock", "rst_n": "resets",
     "scan_en": "scan", "scan_in": "scan", "scan_out": "scan",
+    "spare_in": "spare ports", "spare_out": "spare ports",
 }
 
 

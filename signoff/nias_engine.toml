@@ -43,3 +43,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs are driven low by a spare buffer until a metal-only change gives them a signal"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs meet a spare buffer with an open output until a metal-only change uses them"
