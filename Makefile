@@ -22,6 +22,8 @@ help:
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
+	@echo "make spare-plan   the spare group, its reach, power and totals per level from the Liberty tables"
+	@echo "make spare-plan-fails  the spare plan on a library without its buffer and on an unreadable table"
 
 ci:
 	bash scripts/ci.sh

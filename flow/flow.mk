@@ -28,6 +28,40 @@ $(LIBS_DIR)/SS.list: $(LIBS_DIR)/inputs.sum
 	$(PYTHON) scripts/libs.py --out $(LIBS_DIR)
 libs: $(LIBS_DIR)/SS.list
 
+# SPARE PLAN
+# Each level's counts come from its spare map once the flow has written one,
+# else from a grid over its routed DEF, else from the command line.
+SPARE_PLAN_DIR := build/spare_plan
+SPARE_PLAN_OPTIONS ?= $(foreach level,engine top,\
+  $(if $(wildcard build/$(level)/spare_map.tsv),--$(level)-map build/$(level)/spare_map.tsv) \
+  $(if $(wildcard build/$(level)/6_final.def),--$(level)-def build/$(level)/6_final.def))
+.PHONY: spare-plan spare-plan-fails
+spare-plan: $(LIBS_DIR)/SS.list
+	@mkdir -p $(SPARE_PLAN_DIR)
+	$(PYTHON) scripts/spare_plan.py --libs $(LIBS_DIR) $(SPARE_PLAN_OPTIONS) | tee $(SPARE_PLAN_DIR)/spare_plan.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# A copy of the libraries without the spare buffer, and one whose buffer
+# has a delay row short of a value; the plan must fail on each.
+spare-plan-fails: $(LIBS_DIR)/SS.list
+	@rm -rf $(SPARE_PLAN_DIR)/bad && mkdir -p $(SPARE_PLAN_DIR)/bad/missing $(SPARE_PLAN_DIR)/bad/table
+	@buffers=$$(grep -l 'cell (BUFx2_ASAP7_75t_R)' $$(cat $(LIBS_DIR)/SS.list)); \
+	sed 's/cell (BUFx2_ASAP7_75t_R)/cell (BUFx2_ASAP7_75t_X)/' $$buffers > $(SPARE_PLAN_DIR)/bad/missing/buffers.lib; \
+	awk '/cell \(BUFx2_ASAP7_75t_R\)/ { inside = 1 } inside && /cell_rise/ { armed = 1 } \
+	  armed && /^ *"[0-9]/ { sub(/, [0-9.]+"/, "\""); armed = 0; inside = 0 } { print }' $$buffers \
+	  > $(SPARE_PLAN_DIR)/bad/table/buffers.lib; \
+	for kind in missing table; do \
+	  cmp -s $$buffers $(SPARE_PLAN_DIR)/bad/$$kind/buffers.lib && { echo "no $$kind damage made"; exit 1; }; \
+	  cp $(LIBS_DIR)/TT.list $(SPARE_PLAN_DIR)/bad/$$kind/TT.list; \
+	  sed "s|^$$buffers\$$|$(abspath $(SPARE_PLAN_DIR))/bad/$$kind/buffers.lib|" $(LIBS_DIR)/SS.list \
+	    > $(SPARE_PLAN_DIR)/bad/$$kind/SS.list; \
+	  if $(PYTHON) scripts/spare_plan.py --libs $(SPARE_PLAN_DIR)/bad/$$kind > $(SPARE_PLAN_DIR)/bad/$$kind.txt; then \
+	    echo "the spare plan passed a library with a $$kind buffer"; exit 1; \
+	  fi; \
+	  tail -1 $(SPARE_PLAN_DIR)/bad/$$kind.txt; \
+	done; \
+	echo "the spare plan failed on the missing cell and on the unreadable table, as it must"
+
 # SYNTHESIS
 $(ENGINE)/synth.sum: $(ENGINE_RTL) tools/synth.tcl constraints/nias_engine_flow.sdc constraints/nias_engine.sdc $(LIBS_DIR)/SS.list FORCE
 	$(content_sum)
