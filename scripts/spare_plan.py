@@ -670,7 +670,7 @@ def report(args):
     leakage = {name: {master: leakage_nw(corner["cells"][master], name) for master in masters}
                for name, corner in corners.items()}
     for master in sorted({master for _, master in GROUP + PCLK_ADDITION}):
-        print(f"  {master:24} {leakage['TT'][master]:8.2f} {leakage['SS'][master]:8.2f}")
+        print(f"  {master:24} {leakage['TT'][master]:8.3f} {leakage['SS'][master]:8.3f}")
     for name, corner in corners.items():
         voltage = corner["voltage"]
         gate = corner["cells"][CLOCK_GATE]
