@@ -1236,6 +1236,294 @@ cells by cause"). A single gate's long gated branch had arrived up to 31 ps late
 after routing. The copies are proved equal to the RTL by sign-off's
 equivalence check, which takes a clock gate as an enable.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a logic change found after the base
+layers are released can be made in metal alone. The spares are placed after
+global placement, legalized and fixed, tied off, and left unused in the
+released layouts. Every spare instance name starts with ``spare_``, and every
+flow script that selects cells by master or name skips that prefix, so no
+repair, resizing, buffer removal, hold fixing, clock gate copy, scan swap or
+fill touches a spare.
+
+The figures below come from ``python3 scripts/spare_plan.py --engine-def
+build/engine/2_floorplan.def --top-def build/top/2_floorplan.def`` (``make
+spare-plan`` takes the routed DEFs and the spare maps once they exist). The
+script reads the yield-approved Liberty at TT and SS, the kit's cell LEFs and
+the platform's M2 and M3 resistance and capacitance, and states its
+assumptions in its output. The floorplans are release 1.2's, whose outlines
+are locked. Figures that only the built layout gives are collected in a table
+at the end of this section.
+
+Spare group
+-----------
+
+A group holds the cells that a small change needs, at the threshold voltage
+and drive that the level's own logic uses most. At the partition 94% of the
+cells are RVT (run b9), and the design's own clock gates are
+``ICGx1_ASAP7_75t_L``. Every cell is on the yield-approved list.
+
+================  ==========================  =====  =========
+Role              Cell                        Count  Area um2
+================  ==========================  =====  =========
+ff0, ff1          ``SDFHx1_ASAP7_75t_R``      2      0.3645
+icg               ``ICGx1_ASAP7_75t_L``       1      0.2624
+inv0, inv1        ``INVxp67_ASAP7_75t_R``     2      0.0437
+buf0              ``BUFx2_ASAP7_75t_R``       1      0.0729
+nand0, nand1      ``NAND2xp5_ASAP7_75t_R``    2      0.0583
+nor0, nor1        ``NOR2xp67_ASAP7_75t_R``    2      0.0875
+ao0               ``AO22x1_ASAP7_75t_R``      1      0.1312
+oa0               ``OA22x2_ASAP7_75t_R``      1      0.1458
+hb0               ``HB1xp67_ASAP7_75t_R``     1      0.0583
+tielo             ``TIELOx1_ASAP7_75t_L``     1      0.0437
+tiehi             ``TIEHIx1_ASAP7_75t_L``     1      0.0437
+Group                                         15     1.866
+pff0, pff1        ``SDFHx1_ASAP7_75t_R``      2      0.3645
+picg              ``ICGx1_ASAP7_75t_L``       1      0.2624
+``pclk`` cells                                3      0.991
+================  ==========================  =====  =========
+
+Only top groups within reach of a ``pclk`` register hold the last three.
+Group ``G`` names its cells ``spare_g<G>_<role>``, its tie-low net
+``spare_g<G>_lo`` and its gated clocks ``spare_g<G>_gclk`` and
+``spare_g<G>_pgclk``. The kit has no 2:1 mux, so AO22 or OA22 with an
+inverter of the select stands in for one. The hold delay cell lets a metal-only
+change repair hold at a spare flop's inputs or loads, where no new cell can be
+placed.
+
+The gate-to-flop ratio follows from the registers. A scan flop has no reset
+pin and only a QN output, and every design register resets through its D
+logic. A register with a synchronous reset and an enable therefore needs
+three gates beside its flop:
+
+* a 2:1 mux (AO22 or OA22) that selects the new value or holds QN, so that it
+  gives the complement of the next state,
+* an inverter of the enable for the mux,
+* a NOR2 that clears D while the reset is high.
+
+The two flops of a group take six of its nine logic gates (the AO22 and the
+OA22 as their muxes, both inverters and both NOR2s), and the two NAND2s and
+the buffer are left for the new function. The ratio is 4.5 gates a flop, the
+hold delay cell, ties and clock gate apart.
+
+Spare flops, their clock and scan
+---------------------------------
+
+The two spare flops of a group are clocked through the group's own spare
+clock gate:
+
+=======  ===========================================================
+Pin      Connection
+=======  ===========================================================
+icg/CLK  the region's clock tree, as a leaf
+icg/ENA  ``spare_g<G>_lo``, the group's tie-low net
+icg/SE   ``scan_en``
+ff/CLK   ``spare_g<G>_gclk``, the gate's output
+ff/D     ``spare_g<G>_lo``
+ff/SE    ``scan_en``
+ff/SI    the previous flop of its chain
+ff/QN    the next flop's SI, or the chain's scan output
+=======  ===========================================================
+
+In functional mode, and in capture with scan enable low, the gate is closed,
+so the spare flops see no clock edge and draw no clock power, and they hold
+what the last shift left in them. Their D is tied low in any case. In shift
+mode the gate's test enable opens their clock, and they shift in their chains
+like every other flop, so full scan still holds after an ECO has used one. An
+ECO turns a group on by moving the gate's ENA from the tie-low net to the
+enable that it needs. It never reclocks a spare.
+
+The chains change in four ways:
+
+* Each chain grows by the spare flops that the stitch gives it, about eight
+  in a partition chain (46 flops over six chains with the estimated groups)
+  and about 22 in a top ``clk`` chain (198 flops over nine chains).
+* Each ``SDFHx1`` inverts through its QN, so a chain's inversion follows the
+  parity of its length, which the spare flops can change. The scan shift check
+  reads each chain's length from the chain file.
+* The shift check clocks as many edges as its longest chain needs, so its edge
+  count grows with that chain.
+* The hand-off chain files list the spare flops in their places.
+
+The spare flops are left free for the tree builder, so that it balances them
+with the design's registers, and are kept by their own rule through every later
+step. They join the mean clock arrival that the port budgets refer to, so the
+hand-off's ``clk`` reference register stays a design register.
+
+At the top, ``clk`` and ``pclk`` registers share the channels and the
+margins at the APB pins. A group within reach of a ``pclk`` register also
+holds ``pff0`` and ``pff1`` behind ``picg``, whose clock is ``pclk``, and
+those flops are stitched into the ``pclk`` chain. A spare on ``clk`` reclocked
+to ``pclk`` would stay in a ``clk`` chain, and at FF the top's ``pclk``
+registers arrive at 51 to 64 ps against 212 to 281 ps for ``clk``, so that
+shift link would miss hold by over 100 ps. The constraints false-path hold
+between the two clocks and the scan shift check runs at zero delay, so neither
+would see it. Each domain therefore gets spare flops of its own.
+
+A spare flop is chosen for a change by its clock arrival at FF as well as by
+its wire delay at SS. Both trees are built to 25 ps of skew, and hold at FF is
+about +10 ps at either level, so a spare flop whose leaf arrives 10 ps away from
+the register that it stands in for can miss hold. The ECO stage times its
+result at SS and FF and repairs hold with the group's hold delay cell and
+buffer only.
+
+Reach and pitch
+---------------
+
+The reach is the largest distance from a register or gate to the nearest
+group. It follows from the delay that a spare's added wire may cost at SS on
+M2 and M3, the layers an ECO mostly uses. The table gives a spare buffer and a
+spare inverter driving L um of wire into one ``NAND2xp5`` input (0.46 fF),
+half of it on M2 and half on M3 with a V1 and a V2 at each end, with a 40 ps
+input transition and the worst of rise and fall. The wire's delay is its Elmore
+delay, and the far end's transition adds ln 9 times that to the driver's.
+
+=====  =============  =========  ==========  =============  =========  ==========
+L um   BUFx2 (ps)     Added      Far slew    INVxp67 (ps)   Added      Far slew
+=====  =============  =========  ==========  =============  =========  ==========
+0      36.9           0.0        11.0        20.2           0.0        23.0
+10     42.9           6.1        22.2        40.0           19.8       54.1
+20     49.2           12.4       33.7        57.6           37.4       87.9
+30     55.8           19.0       45.8        75.7           55.5       122.5
+40     63.0           26.2       58.6        94.5           74.4       158.2
+60     81.5           44.6       86.1        134.3          114.1      230.5
+=====  =============  =========  ==========  =============  =========  ==========
+
+We allow a spare's wire 20 ps at SS beyond the spare's own delay, half of the
+partition's setup aim of +40 ps, so a change through one spare keeps half of
+that margin. The buffer stays within it up to 31 um, the inverter up to 10 um.
+An inverter therefore drives only within its group, and a signal that must go
+farther passes ``buf0``. The reach is 30 um (Manhattan), and the groups stand on
+a square grid of pitch 30 um, whose farthest point lies 15 um away along each
+axis. Where a register or gate still lies more than 30 um from the nearest
+group, the flow adds a group beside it.
+
+The grid covers every area where cells may stand. In the partition that is the
+core outside the macro halos. The halos cover the macros' pin channels, so the
+groups stand below the macro row and in the gap between the estimate pair and
+the LLR pairs. At the top every region holds logic, so the grid covers the
+spine, the channels and the margins, where slot registers stand too. The
+script lays a grid of its own over each free rectangle, at most a pitch square
+per group, which gives the estimate below.
+
+Share at each level
+-------------------
+
+The port spares are described under Spare partition ports. The power is that
+of the spares alone: leakage of every cell, and the clock gate's CLK pin at
+1 GHz with its enable low (its internal energy at a 20 ps transition and its
+pin's own charge, which the tree's driver supplies). The same two flops on a
+running clock without a gate would draw 2.889 uW a group at TT and 2.328 uW at
+SS, against 1.508 uW and 1.263 uW gated. The gate's CLK pin (2.27 fF) is a
+larger load than the two flops' (0.48 fF each), so the gate halves the spare
+clock power rather than removing it.
+
+===============================  ====================  ====================
+Figure (est.)                    ``nias_engine``       ``nias_prc``
+===============================  ====================  ====================
+Groups on the grid               23                    99
+Groups with ``pclk`` flops       0                     to be filled
+Port cells                       9                     54 (9 a partition)
+Spare cells                      354                   1,539, and 3 a
+                                                       ``pclk`` group
+Spare area                       43.6 um2              188.5 um2
+Share of the die                 0.20% of 21,685.7     0.12% of 152,614 um2
+                                 um2
+Share of the free area           0.21% of the          0.97% of the 19,350
+                                 20,407 um2 core       um2 of rows between
+                                                       the partitions
+Utilization after routing        55.8% (b9) + 0.21,    spine density: to be
+                                 about 56.0%           filled
+Power at TT, gated               34.7 uW a copy        149.3 uW
+Power at SS, gated               29.1 uW a copy        125.1 uW
+===============================  ====================  ====================
+
+The top's drop scales with the block's current, so these figures raise it too.
+Scaled from release 1.2's figures at TT (54.64 mW a partition, 343.7 mW the
+block), the partition's drop moves from 0.560% to 0.5604% (VDD) and from
+0.587% to 0.5874% (VSS), the top's from 1.474% to 1.4755% and from 1.559% to
+1.5606%, and the chip keeps 0.964% (VDD) and 0.852% (VSS), above the 0.95% and
+0.84% that it must keep (est.). The top's VSS drop is then 0.0016 points above
+run t19's, so the IR bar for this release is the level's share with the chip's
+remainder kept, not t19's figure.
+
+Figures from the built layouts, to be filled from the release run:
+
+===========================================  ===============  ==============  =====
+Figure                                       ``nias_engine``  ``nias_prc``    Run
+===========================================  ===============  ==============  =====
+Groups below the macro row                   to be filled     --              --
+Groups between the estimate and LLR pairs    to be filled     --              --
+Groups in the spine                          --               to be filled    --
+Groups in the channels                       --               to be filled    --
+Groups in the margins                        --               to be filled    --
+Groups with ``pclk`` flops                   --               to be filled    --
+Spare flops in each chain                    to be filled     to be filled    --
+Largest distance to the nearest group        to be filled     to be filled    --
+Largest distance to the nearest spare flop   to be filled     to be filled    --
+Spare area, share of the level's cells       to be filled     to be filled    --
+Utilization, spine density after routing     to be filled     to be filled    --
+Spares' power at TT in sign-off              to be filled     to be filled    --
+IR drop VDD / VSS                            to be filled     to be filled    --
+===========================================  ===============  ==============  =====
+
+The distances are Manhattan, from each register to the nearest group and to
+the nearest spare flop of its own clock.
+
+Spare partition ports
+---------------------
+
+With no spare port, no change can cross between the spine and an engine,
+since every partition pin is in use. A status bit of an engine read at the
+spine is a typical late change. Each partition therefore has four spare
+inputs and four spare outputs on its spine edge, where the pin groups have
+room (the west group uses 63.2 of its 75.3 um).
+
+==================  ===  =====  ================================================
+Port                Dir  Width  Both levels
+==================  ===  =====  ================================================
+``spare_in``        in   4      unread in the partition; tied low at the top,
+                                through ``spare_e<E>_in<k>``, a buffer whose
+                                input is tied low; read in the partition by
+                                ``spare_port_in<k>``, a buffer whose output is
+                                open
+``spare_out``       out  4      tied low in the partition, through
+                                ``spare_port_out<k>``, a buffer whose input is
+                                tied low; read at the top by
+                                ``spare_e<E>_out<k>``, a buffer whose output is
+                                open
+==================  ===  =====  ================================================
+
+The ports are an RTL change for the ports alone. They change no function, and
+the locked testbench passes unchanged. The partition's abstract and timing
+views gain these eight pins and no other. A change that crosses the boundary
+connects a spare buffer's open side at both levels, with one metal-only ECO at
+each, shipped together.
+
+What a metal-only ECO may touch
+-------------------------------
+
+The base layers are the cells' own layers up to M1, with fill and placement.
+V1 and everything above it may change, since every pin is reached through V1.
+An ECO therefore keeps every cell and every fill cell where it is, at its
+size, and changes only V1 and the metal above. It follows these rules:
+
+* Only spare cells take a new function, and the ECO names them, their pins
+  and the nets that connect and disconnect in a short edit list.
+* Every net outside the edit list keeps its wiring, every clock net among
+  them, and the ECO reports the nets rerouted outside the list.
+* A cell that the change frees gets its inputs tied to its group's tie-low
+  net.
+* A spare flop keeps its clock gate and chain, and a group is turned on only
+  by the enable of its gate.
+* Hold is repaired with spares only.
+* Fill is never removed or reinserted.
+
+Its sign-off configuration has the same limits, a frozen table whose start is
+the released layout and which keeps the base layers, pins and outline with M1
+among its layers, and targets of its own.
+
 Estimates
 =========
 
@@ -1347,3 +1635,13 @@ Known weaknesses
   draws together have read. On release 1.2's layouts that is 64.1% of the
   partition's die (eleven draws of the same GDS in release 1.1) and 52.8% of
   the top's (eight draws, run record "Release 1.2").
+* A mutant that flips the tie of a partition's ``spare_out`` survives,
+  because nothing reads that output at the top. One that flips the top's tie of
+  a ``spare_in`` would survive likewise, since the partition leaves it
+  unread. With the testbench locked, neither is answered by a test.
+* A spare clock gate keeps its CLK pin on the running clock, so each group
+  draws about 1.5 uW at TT even with its flops gated off, half of what its two
+  flops would draw on a running clock. Scaled by current, the top's VSS drop
+  rises about 0.0016 points above run t19's (est.), and the chip keeps 0.852%.
+* A spare inverter stays within the wire budget only up to 10 um, so a spare
+  function that must reach farther spends the group's one buffer.
