@@ -13,8 +13,13 @@ the freeze. L1 to L5 are the findings of a review of the layer-plan release
 read release 1.0's layouts (runs b7 and t11) and the plan against the track
 and timing budgets. M1 to M6 are the findings of a review of the plan for the
 spine recovery release (1.2), read twice and separately against release 1.1's
-records (runs b8 and t16). Every fix below is in the specification, the
-interface document or the integration notes.
+records (runs b8 and t16). E1 to E8 are the findings of a review of the plan
+for the spare-cell release (1.3), read twice and separately against release
+1.2's records (runs b9 and t19) and the flow scripts, for the ways spares fail
+when an ECO needs them and the ways putting them in breaks closure. Their
+figures marked to be filled come from the release run and the trials. Every
+fix below is in the specification, the interface document or the integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -480,3 +485,110 @@ interface document or the integration notes.
        recorded.
      - the tables of the run records "Wide-bus stages and long legs" and
        "Spine recovery, integrated"
+   * - E1
+     - b4 and b6 had one netlist and differed only in the pin strip, and setup
+       at SS moved from +38.7 to +55.2 ps, hold at FF from +6.1 to +10.6 ps.
+       The partition's flow repairs setup to 10 ps at the tree, 5 ps on
+       global routes and 0 ps in its ECO, so a re-placement with spares can
+       land near +39 ps and miss a bar of release 1.2 less 10 ps (+45.2 ps)
+       for no fault of the spares.
+     - serious
+     - The bars are release 1.2's aims: setup at SS of +50 ps at the top and
+       +40 ps flat, +40 ps in the partition, whose flow repairs to a margin
+       aimed at its bar, and hold positive at FF in both modes at both levels
+       and flat.
+     - the release run's before-and-after table against b9 and t19 (setup and
+       hold by corner and mode, flat timing): to be filled
+   * - E2
+     - A spare ``SDFHx1`` on a running clock draws about 1 uW at TT (est.),
+       and the top's drop scales with the partitions' current, so 20 to 60
+       spare flops a partition take the top's VSS drop from 1.559% to 1.560%,
+       over a bar set at run t19's figure.
+     - serious
+     - The spare flops sit behind their group's own clock gate, with its
+       enable tied low and its test enable on ``scan_en``, so they draw no
+       clock power in functional mode and still shift. The spares' power is
+       computed before the build: a group draws 1.508 uW at TT gated against
+       2.889 uW with its flops on a running clock, since the gate's own CLK
+       pin stays on the tree. The bar is each level's share with the chip
+       keeping 0.95% (VDD) and 0.84% (VSS) or more.
+     - ``make spare-plan`` (top VSS 1.559% to 1.5606%, the chip keeping
+       0.852%, est.); sign-off's IR check on the release run and the
+       integration notes' IR table renewed: to be filled
+   * - E3
+     - Register names pair the netlist with the RTL in sign-off's equivalence
+       check. If a spare flop takes over a register and the old flop keeps
+       the name with its D tied, the RTL register is matched against a
+       constant. If the names are swapped, the frozen check's base layers see
+       two moved cells.
+     - serious
+     - A trial clones the register onto the spare flop (its D and part of its
+       loads, clocked through the group's gate with the enable of the
+       register's own gate), so no register is renamed or moved.
+     - each trial's full sign-off run in its own folder (equivalence, frozen
+       check's figures): to be filled
+   * - E4
+     - The router moves neighbours and clock trunks in an ECO, whatever their
+       wire type, and a pin without access can force more nets to be
+       rerouted. The top's west cut is where ``clk`` comes down from its pin
+       and its trunk starts along the spine, and top hold is +9.7 ps at FF.
+     - serious
+     - The ECO stage holds every net outside the edit list as special wiring
+       in a scratch session from the DEF, routes only the touched nets,
+       splices their wiring back, never touches fill and reports the nets
+       rerouted outside the list (aim none, no clock net). The trials stay
+       clear of the trunks' entries, and the own checks run on each trial.
+     - the trials' records: nets rerouted outside the edit list, layers
+       changed, clock means and port skew before and after, scan shift, flat
+       timing, boundary and layer plan checks: to be filled
+   * - E5
+     - The top's clock gate copy loops over every ICG and reads its output
+       net's loads, which a spare gate does not have, and the scan order's
+       idle-buffer sweep removes any buffer with an open output, as every
+       spare port buffer has.
+     - minor
+     - Every script that selects cells by master or name skips the
+       ``spare_`` prefix.
+     - a run in which each step after insertion leaves the spare map
+       unchanged, and the stage report's spares by kind and region at every
+       stage: to be filled
+   * - E6
+     - A status bit of an engine reported at the spine, a typical late
+       change, needs a path across the partition boundary, and every
+       partition pin is in use.
+     - serious
+     - Four spare inputs and four spare outputs a partition on the spine
+       edge, tied low on the driving side and each met by a spare buffer at
+       both levels. The RTL changes for the ports alone (commit 803682a) and
+       no function changes. A mutant that flips a spare output's tie
+       survives, since nothing reads it, and is listed among the
+       specification's weaknesses.
+     - the locked testbench unchanged on the RTL and the netlists of both
+       levels, the pin lists of the partition's abstract and timing views
+       (the eight ports and no other new pin): to be filled
+   * - E7
+     - The channels hold ``clk`` registers (the mirror, 557 um2) and ``pclk``
+       registers (the APB registers, 192 um2, and 180 um2 in the margins).
+       A spare ``clk`` flop reclocked to ``pclk`` for an APB change stays in a
+       ``clk`` chain, and at FF the ``pclk`` registers arrive at 51 to 64 ps
+       against 212 to 281 ps for ``clk``, so that shift link misses hold by
+       over 100 ps. The constraints false-path hold between the clocks and
+       the scan shift check runs at zero delay, so neither sees it.
+     - serious
+     - A top group within reach of a ``pclk`` register also holds two spare
+       flops behind a clock gate on ``pclk``, stitched into the ``pclk``
+       chain. The ECO stage never reclocks a spare.
+     - the spare map's clock and chain columns, and the scan shift check
+       through every chain with the spare flops in it: to be filled
+   * - E8
+     - Both trees are built to 25 ps of skew, the top's ``clk`` registers
+       spread over 68 ps at FF, and hold at FF is +9.7 ps at the top and
+       +10.6 ps in the partition. A spare flop whose leaf arrives 10 ps away
+       from the register that it stands in for misses hold at its inputs or
+       its loads, and a metal-only change cannot place a delay cell.
+     - serious
+     - The ECO picks a spare flop by its clock arrival at FF as well as by
+       its wire delay at SS, each group holds a hold delay cell
+       (``HB1xp67``), and the stage times its result at SS and FF and repairs
+       hold with spares only.
+     - the trials' timing before and after at SS and FF: to be filled

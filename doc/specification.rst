@@ -1252,8 +1252,8 @@ build/engine/2_floorplan.def --top-def build/top/2_floorplan.def`` (``make
 spare-plan`` takes the routed DEFs and the spare maps once they exist). The
 script reads the yield-approved Liberty at TT and SS, the kit's cell LEFs and
 the platform's M2 and M3 resistance and capacitance, and states its
-assumptions in its output. The floorplans are release 1.2's, whose outlines
-are locked. Figures that only the built layout gives are collected in a table
+assumptions in its output. The floorplans keep release 1.2's outlines,
+macros and partitions, which are locked. Figures that only the built layout gives are collected in a table
 at the end of this section.
 
 Spare group
@@ -1356,7 +1356,7 @@ margins at the APB pins. A group within reach of a ``pclk`` register also
 holds ``pff0`` and ``pff1`` behind ``picg``, whose clock is ``pclk``, and
 those flops are stitched into the ``pclk`` chain. A spare on ``clk`` reclocked
 to ``pclk`` would stay in a ``clk`` chain, and at FF the top's ``pclk``
-registers arrive at 51 to 64 ps against 212 to 281 ps for ``clk``, so that
+registers arrive at 51 to 64 ps against 212 to 281 ps for ``clk`` (run t19), so that
 shift link would miss hold by over 100 ps. The constraints false-path hold
 between the two clocks and the scan shift check runs at zero delay, so neither
 would see it. Each domain therefore gets spare flops of its own.
