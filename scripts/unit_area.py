@@ -46,6 +46,21 @@ def region_of(x, y, spine, columns):
     return "margins"
 
 
+# SPINE
+# The spine runs between the rows' halos; columns are the partitions' x spans.
+
+def partition_layout(design, library, settings):
+    units = design["units"]
+    partition = library["macros"][spine_demand.PARTITION_MASTER]["size"]
+    size = (round(partition[0] * units), round(partition[1] * units))
+    copies, columns = spine_demand.partition_copies(design, size)
+    halo_y = float(settings["partition_halo_y"]) * units
+    south_top = max(copy["box"][3] for copy in copies if copy["row"] == "south")
+    north_bottom = min(copy["box"][1] for copy in copies if copy["row"] == "north")
+    spine = (south_top + halo_y, north_bottom - halo_y)
+    return copies, columns, spine, size
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME")
     platform_lef = os.path.join(flow_home, "platforms", "asap7", "lef") if flow_home else None
@@ -70,13 +85,7 @@ def main():
     except (spine_demand.InputError, OSError) as error:
         sys.exit(f"unit_area: {error}")
     units = design["units"]
-    partition = library["macros"][spine_demand.PARTITION_MASTER]["size"]
-    size = (round(partition[0] * units), round(partition[1] * units))
-    copies, columns = spine_demand.partition_copies(design, size)
-    halo_y = float(settings["partition_halo_y"]) * units
-    south_top = max(copy["box"][3] for copy in copies if copy["row"] == "south")
-    north_bottom = min(copy["box"][1] for copy in copies if copy["row"] == "north")
-    spine = (south_top + halo_y, north_bottom - halo_y)
+    copies, columns, spine, size = partition_layout(design, library, settings)
     die = design["die"]
 
     # UNNAMED LOGIC
