@@ -38,10 +38,50 @@ def masters_of(path):
     return found
 
 
+# SPARES
+# Counted by kind and by the region that the map gives each one by name.
+
+def spare_report(path, masters):
+    import spare_map
+    try:
+        mapped = spare_map.read_map(path)
+    except (OSError, spare_map.MapError) as error:
+        print(f"  spares            not read: {error}")
+        return [f"spare map not read ({error})"]
+    present = {name: mapped[name] for name in mapped if name in masters}
+    order = spare_map.REGIONS["engine"] + spare_map.REGIONS["top"]
+    regions = sorted({row["region"] for row in mapped.values()},
+                     key=lambda region: (order.index(region) if region in order else len(order), region))
+    counts = collections.Counter((row["kind"], row["region"]) for row in present.values())
+    print(f"  spares            {len(present):>7}  of {len(mapped)} in {path}")
+    print(f"    {'kind':<14}" + "".join(f"{region:>11}" for region in regions))
+    for kind in spare_map.KINDS:
+        if any(row["kind"] == kind for row in mapped.values()):
+            print(f"    {kind:<14}" + "".join(f"{counts[(kind, region)]:>11}" for region in regions))
+    missing = sorted(set(mapped) - set(present))
+    resized = sorted(name for name, row in present.items() if masters[name] != row["master"])
+    unmapped = sorted(name for name in masters if spare_map.is_spare(name) and name not in mapped)
+    failures = []
+    for label, names in (("missing", missing), ("with another master", resized), ("not in the map", unmapped)):
+        if not names:
+            continue
+        print(f"  spares {label}: {len(names)}")
+        for name in names:
+            if name not in masters:
+                print(f"    {name} ({mapped[name]['master']})")
+            elif name not in mapped:
+                print(f"    {name} ({masters[name]})")
+            else:
+                print(f"    {name} ({mapped[name]['master']} in the map, {masters[name]} here)")
+        failures.append(f"{len(names)} spares {label}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--withdrawn", default="build/libs/withdrawn.txt")
     parser.add_argument("--stage", default="")
+    parser.add_argument("--spare-map", help="the level's spare map: each spare must be in the layout with its master")
     parser.add_argument("layout", help="netlist (.v) or DEF (.def)")
     args = parser.parse_args()
 
@@ -77,6 +117,8 @@ def main():
         print(f"    {master} {count}")
 
     failures = []
+    if args.spare_map:
+        failures += spare_report(args.spare_map, masters)
     if barred:
         failures.append(f"{sum(barred.values())} withdrawn instances")
     if slvt_pct > SLVT_CAP_PCT:
