@@ -22,6 +22,9 @@ help:
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
+	@echo "make spares       each level's spare map at every stage after placement, checked against the placement's"
+	@echo "make spare-map-fails  the spare map and the stage report on a damaged partition layout, which they must fail"
+	@echo "make top-spare-map-fails  the spare map on the top's chains with a pclk spare flop in a clk chain, which it must fail"
 
 ci:
 	bash scripts/ci.sh
@@ -35,6 +38,7 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module nias_engine $(ENGINE_RTL) tb/models/*.sv
 include flow/backend.mk
 include flow/checks.mk
+include flow/spares.mk
 
 # FULL BUILD AND SIGN-OFF
 # The partition is signed off first, since the top's levels check reads its
