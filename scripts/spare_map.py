@@ -385,7 +385,8 @@ def summary(level, stage, rows, regions, figures):
 
 # PICTURE
 # Each spare is drawn as a square marker, a 260th of the die's width, over
-# the design's cells in a light grey.
+# the design's cells in a light grey; the later layers cover the earlier,
+# so the flops go last.
 MARKS = (("spare flops", ("flop",), 0xd00000), ("spare clock gates", ("clock_gate",), 0xff8c00),
          ("spare gates and ties", ("inverter", "buffer", "nand2", "nor2", "ao22", "oa22", "hold_delay", "tie_low",
                                    "tie_high"), 0x0040ff),
@@ -402,7 +403,7 @@ def draw(design, library, rows, outlines, title, path):
     layout.dbu = 1.0 / units
     top = layout.create_cell("spares")
     colours = {"die": 0x000000, "outlines": 0xeeeeee, "cells": 0xcccccc, "text": 0x000000}
-    colours.update({label: colour for label, _, colour in MARKS})
+    colours.update({label: colour for label, _, colour in reversed(MARKS)})
     layers = {name: layout.layer(number + 1, 0, name) for number, name in enumerate(colours)}
     top.shapes(layers["die"]).insert(db.Box(*die))
     for box in outlines:
