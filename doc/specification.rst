@@ -1317,28 +1317,41 @@ clock gate:
 Pin      Connection
 =======  ===========================================================
 icg/CLK  the region's clock tree, as a leaf
-icg/ENA  ``spare_g<G>_lo``, the group's tie-low net
+icg/ENA  ``scan_en``, low in function
 icg/SE   ``scan_en``
 ff/CLK   ``spare_g<G>_gclk``, the gate's output
 ff/D     ``spare_g<G>_lo``
 ff/SE    ``scan_en``
 ff/SI    the previous flop of its chain
-ff/QN    the next flop's SI, or the chain's scan output
+ff/QN    the next spare flop's SI, or the buffer before the scan output
 =======  ===========================================================
+
+The gate's functional enable is held low by scan enable rather than by a tie
+cell. The timer ignores a clock gate's test enable once its enable is a
+constant, so with a tie cell the spare flops would be unclocked in shift mode
+too, and every scan link after them would be untimed at sign-off. Scan enable
+is low in function (the functional mode's case analysis), so the gate is
+closed there as a tied enable would hold it, and open in shift.
 
 In functional mode, and in capture with scan enable low, the gate is closed,
 so the spare flops see no clock edge and draw no clock power, and they hold
 what the last shift left in them. Their D is tied low in any case. In shift
-mode the gate's test enable opens their clock, and they shift in their chains
-like every other flop, so full scan still holds after an ECO has used one. An
-ECO turns a group on by moving the gate's ENA from the tie-low net to the
-enable that it needs. It never reclocks a spare.
+mode the gate opens their clock, and they shift in their chains like every
+other flop, so full scan still holds after an ECO has used one. An ECO turns
+a group on by moving the gate's ENA from ``scan_en`` to the enable that it
+needs. It never reclocks a spare.
 
-The chains change in four ways:
+The chains change in five ways:
 
-* Each chain grows by the spare flops that the stitch gives it, about eight
-  in a partition chain (46 flops over six chains with the estimated groups)
-  and about 22 in a top ``clk`` chain (198 flops over nine chains).
+* Each chain grows by the spare flops of its band (partition) or strip (top),
+  which the stitch puts at the chain's end, after the design's flops, and the
+  top's scan order after the tree keeps there. No design register's scan
+  input is then reached from a spare, through a hold buffer or otherwise, so
+  the equivalence check leaves the spares outside every cone that it
+  compares; a spare ahead of a design flop made sign-off's equivalence check
+  undecided on 16 spare flops of the first partition build with spares.
+* A chain that ends on a spare flop gets a buffer of its own before its scan
+  output, since repair leaves the nets of kept cells alone.
 * Each ``SDFHx1`` inverts through its QN, so a chain's inversion follows the
   parity of its length, which the spare flops can change. The scan shift check
   reads each chain's length from the chain file.

@@ -18,20 +18,48 @@ proc output_net {iterm} {
   return $net
 }
 
+# Spare flops join the chain of their band at its end, after the design's
+# flops, so that no design register's scan input is reached from a spare
+# through a hold buffer; equivalence then leaves the spares out of every
+# compared cone.
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[spare_is $inst]} {
+    lappend spare_flops $inst
+  } else {
     lappend scan_flops $inst
   }
 }
 set scan_flops [lsort -command by_y $scan_flops]
 set flop_count [llength $scan_flops]
+set band_tops {}
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  set next [lindex $scan_flops [expr {($chain + 1) * $flop_count / $scan_chains}]]
+  lappend band_tops [lindex [$next getLocation] 1]
+}
+set spares_of {}
+foreach inst $spare_flops {
+  set chain 0
+  foreach top $band_tops {
+    if {[lindex [$inst getLocation] 1] >= $top} {
+      incr chain
+    }
+  }
+  dict lappend spares_of $chain $inst
+}
 set chain_file [open $out/scan_chains.txt w]
 puts $chain_file "# chain flops scan_in scan_out; every flop inverts, so the chain inverts when its length is odd"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
   set members [lsort -command by_x [lrange $scan_flops $first $last]]
+  if {[dict exists $spares_of $chain]} {
+    lappend members {*}[lsort -command by_x [dict get $spares_of $chain]]
+  }
 
   set in_port [$block findBTerm "${scan_in_port}\[$chain\]"]
   set previous [$in_port getNet]
@@ -42,6 +70,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [output_net [$inst findITerm QN]]
+  }
+
+  # A chain that ends on a spare flop gets a buffer before its port, since
+  # repair leaves a kept cell's net alone.
+  if {[spare_is [lindex $members end]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer$chain"]
+    $buffer setLocation {*}[[lindex $members end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_buffer${chain}_out"]
+    [$buffer findITerm Y] connect $previous
   }
 
   # The RTL ties each scan output low; the tie cell goes once the chain's
@@ -75,4 +114,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 close $chain_file
-puts "scan stitch: $flop_count flops in $scan_chains chains"
+puts "scan stitch: $flop_count flops and [llength $spare_flops] spare flops in $scan_chains chains"

@@ -236,6 +236,11 @@ proc spare_tie_inputs {inst net} {
   }
 }
 
+# The gate's functional enable is held low in function by scan enable, as
+# its test enable is. A tie cell there would hold it low for the timer in
+# shift too, since the timer ignores a clock gate's test enable once the
+# enable is constant: the spare flops would be unclocked in every mode and
+# every scan link after them untimed.
 proc spare_clock_branch {group prefix gate_role flop_roles clock masters low x y} {
   global block spare_scan_net
   set clock_net [[$block findBTerm $clock] getNet]
@@ -243,7 +248,7 @@ proc spare_clock_branch {group prefix gate_role flop_roles clock masters low x y
   $gated setSigType CLOCK
   set gate [spare_create "spare_g${group}_$gate_role" [dict get $masters $gate_role] $x $y]
   [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm ENA] connect $low
+  [$gate findITerm ENA] connect $spare_scan_net
   [$gate findITerm SE] connect $spare_scan_net
   [$gate findITerm GCLK] connect $gated
   foreach role $flop_roles {

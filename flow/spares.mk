@@ -141,3 +141,7 @@ top-spare-map-fails: $(TOP_DIR)/spare_map_placement.tsv
 	grep '^SPARE MAP FAIL' $(TOP_DIR)/spares_bad/chains.txt; \
 	grep -q "^SPARE MAP FAIL: spare flop $$flop on pclk is stitched into chain [0-9]* of clk registers" $(TOP_DIR)/spares_bad/chains.txt
 	@echo "the spare map failed on a pclk spare flop in a clk chain, as it must"
+
+# Both levels' flows end with their spare maps and spare counts.
+engine-backend: engine-spares
+top-eco: top-spares

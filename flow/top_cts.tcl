@@ -10,9 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # PORT BUFFERS
-# Every switching port meets a buffer of its own beside its pin.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# Every switching port meets a buffer of its own beside its pin. A chain
+# may end on a spare flop, which must be free here to get its port buffer.
 source [file join [file dirname [info script]] spare_rules.tcl]
+spare_keep $block 0
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+spare_keep $block 1
 
 # CLOCK GATE COPIES
 # The registers behind one descriptor queue slot's gate lie spread over the

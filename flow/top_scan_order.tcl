@@ -6,8 +6,10 @@
 # its flops and ports, but walks them in the tree's own order: the flops of a
 # leaf net follow each other, and the leaves of one branch follow each other,
 # so that most links part only at the last buffers.
+# Repair also splits a link with an inverter pair, as on s1_tag[17]'s in the
+# first placement with spares, so a walk along a chain passes inverters too.
 proc scan_is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc scan_driver_net {net} {
@@ -167,9 +169,22 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
   }
 
   # Tree order, from the first flop on
-  set entries [lmap flop $flops {list [scan_clock_path [[$flop findITerm CLK] getNet]] $flop}]
+  # Spare flops stay at the chain's end, after the design's flops, so that
+  # no design register's scan input is reached from a spare through a hold
+  # buffer; equivalence then leaves the spares out of every compared cone.
+  set design_entries {}
+  set spare_entries {}
+  foreach flop $flops {
+    set entry [list [scan_clock_path [[$flop findITerm CLK] getNet]] $flop]
+    if {[spare_is $flop]} {
+      lappend spare_entries $entry
+    } else {
+      lappend design_entries $entry
+    }
+  }
   set scan_position [scan_location [lindex $flops 0]]
-  set ordered [scan_tree_order $entries 0]
+  set ordered [scan_tree_order $design_entries 0]
+  lappend ordered {*}[scan_tree_order $spare_entries 0]
   set leaves [llength [lsort -unique [lmap flop $ordered {[[$flop findITerm CLK] getNet] getName}]]]
   set links [scan_deep_links $ordered]
 

@@ -75,15 +75,29 @@ foreach inst [$block getInsts] {
     lappend core_flops $inst
   }
 }
+# Spare flops join the chain of their strip at its end, after the design's
+# flops (see the scan order after the tree).
+proc spares_last {flops} {
+  set design {}
+  set spares {}
+  foreach inst $flops {
+    if {[spare_is $inst]} {
+      lappend spares $inst
+    } else {
+      lappend design $inst
+    }
+  }
+  concat [serpentine $design] [serpentine $spares]
+}
 set core_flops [lsort -command by_x $core_flops]
 set core_chains [expr {$chains - 1}]
 set members_of {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $core_chains}]
   set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  lappend members_of [serpentine [lrange $core_flops $first $last]]
+  lappend members_of [spares_last [lrange $core_flops $first $last]]
 }
-lappend members_of [serpentine $apb_chain]
+lappend members_of [spares_last $apb_chain]
 
 set chain_file [open $out/scan_chains.txt w]
 puts $chain_file "# chain flops scan_in scan_out; every flop inverts, so the chain inverts when its length is odd"
@@ -99,6 +113,17 @@ foreach index $chain_ports members $members_of {
   foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [output_net [$inst findITerm QN]]
+  }
+
+  # A chain that ends on a spare flop gets a buffer before its port, since
+  # repair leaves a kept cell's net alone.
+  if {[spare_is [lindex $members end]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer$index"]
+    $buffer setLocation {*}[[lindex $members end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_buffer${index}_out"]
+    [$buffer findITerm Y] connect $previous
   }
 
   # The RTL ties each of these outputs low; the tie cell goes once the
