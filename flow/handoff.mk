@@ -37,11 +37,14 @@ $(ENGINE)/nias_engine.gds: $(ENGINE_LAYOUT)/6_final.gds
 $(ENGINE)/nias_engine.v: $(ENGINE_LAYOUT)/6_final.v
 $(ENGINE)/nias_engine_scan_chains.txt: $(ENGINE_LAYOUT)/scan_chains.txt
 $(ENGINE)/nias_engine.lef: $(ENGINE_VIEWS)/nias_engine.lef
+$(PRC)/nias_prc_spare_map.tsv: build/top/spare_map_eco.tsv
+$(ENGINE)/nias_engine_spare_map.tsv: $(ENGINE_LAYOUT)/spare_map_final.tsv
 $(foreach corner,$(CORNERS),$(eval $(PRC)/nias_prc_$(corner).spef: $(TOP_RUN)/parasitics/$(corner).spef))
 $(foreach corner,$(CORNERS),$(eval $(ENGINE)/nias_engine_$(corner).spef: $(ENGINE_RUN)/parasitics/$(corner).spef))
 $(foreach corner,$(CORNERS),$(eval $(ENGINE)/nias_engine_$(corner).lib: $(ENGINE_VIEWS)/nias_engine_$(corner).lib))
 
 COPIED := $(PRC)/nias_prc.gds $(PRC)/nias_prc.v $(PRC)/nias_prc_scan_chains.txt $(PRC)/nias_prc_feed_points.txt \
+  $(PRC)/nias_prc_spare_map.tsv $(ENGINE)/nias_engine_spare_map.tsv \
   $(ENGINE)/nias_engine.gds $(ENGINE)/nias_engine.v $(ENGINE)/nias_engine_scan_chains.txt $(ENGINE)/nias_engine.lef \
   $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).spef $(ENGINE)/nias_engine_$(corner).spef $(ENGINE)/nias_engine_$(corner).lib)
 $(COPIED):

@@ -368,7 +368,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         lappend spare_kept_nets $low
         [[spare_create "spare_e${partition}_tielo" $spare_tie_low $x $y] findITerm L] connect $low
       }
-      set net [odb::dbNet_create $block "spare_e${partition}_in$index"]
+      set net [odb::dbNet_create $block "spare_e${partition}_in${index}_net"]
       set buffer [spare_create "spare_e${partition}_in$index" $spare_port_buffer $x $y]
       [$buffer findITerm A] connect $low
       [$buffer findITerm Y] connect $net
@@ -376,7 +376,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     } else {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "spare_e${partition}_out$index"]
+        set net [odb::dbNet_create $block "spare_e${partition}_out${index}_net"]
         $iterm connect $net
       }
       set buffer [spare_create "spare_e${partition}_out$index" $spare_port_buffer $x $y]
