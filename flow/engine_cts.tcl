@@ -146,7 +146,10 @@ repair_design
 
 # Hold keeps 10 ps in hand, which flat timing at the top takes from paths
 # inside the partition; the macro inputs' own hold is in their Liberty.
-repair_timing -setup_margin 10 -hold_margin 10
+# Setup is repaired to 0 ps here: the ECO repairs it to 50 ps on extracted
+# wires with few cells, and a margin here took the tree's repair past
+# +50 ps for 0.4% more area on the first build with spares.
+repair_timing -setup_margin 0 -hold_margin 10
 
 detailed_placement
 check_placement -verbose

@@ -51,11 +51,28 @@ foreach inst $spare_flops {
   }
   dict lappend spares_of $chain $inst
 }
+
+# Each band then takes as many design flops as keep every chain's length,
+# spares included, within one of the others.
+set all_count [expr {$flop_count + [llength $spare_flops]}]
+set firsts {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend firsts $first
+  set spares [expr {[dict exists $spares_of $chain] ? [llength [dict get $spares_of $chain]] : 0}]
+  set length [expr {($chain + 1) * $all_count / $scan_chains - $chain * $all_count / $scan_chains}]
+  incr first [expr {$length - $spares}]
+}
+lappend firsts $flop_count
+if {$first != $flop_count} {
+  error "scan stitch: bands take $first of $flop_count design flops"
+}
+
 set chain_file [open $out/scan_chains.txt w]
 puts $chain_file "# chain flops scan_in scan_out; every flop inverts, so the chain inverts when its length is odd"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set first [lindex $firsts $chain]
+  set last [expr {[lindex $firsts [expr {$chain + 1}]] - 1}]
   set members [lsort -command by_x [lrange $scan_flops $first $last]]
   if {[dict exists $spares_of $chain]} {
     lappend members {*}[lsort -command by_x [dict get $spares_of $chain]]

@@ -96,9 +96,10 @@ set scan_exclude_patterns {*.stage1}
 set place_density 0.62
 
 # SPARES
-# Groups on a square grid over the rows outside the macro halos, and more
-# wherever a cell is still farther than the reach from every group. The
-# reach is the Manhattan distance that a spare's added wire may cost.
+# Groups on a checkerboard of the pitch over the rows outside the macro
+# halos, and more wherever a cell is still farther than the reach from
+# every group. The reach is the Manhattan distance that a spare's added
+# wire may cost, and no point lies farther than the pitch from a group.
 set spare_pitch 30.0
 set spare_reach 30.0
 set spare_keepout [list $macro_halo_x $macro_halo_y]

@@ -84,9 +84,15 @@ proc spare_free_point {x y radius} {
 }
 
 # GRID
+# Every other point of the pitch grid, alternating row by row: no point of
+# the plane lies farther than one pitch from a group in Manhattan distance,
+# as on the full grid, with half its groups.
 set spare_points {}
+set row 0
 for {set y [expr {[$core yMin] + $spare_pitch_dbu / 2}]} {$y < [$core yMax]} {incr y $spare_pitch_dbu} {
-  for {set x [expr {[$core xMin] + $spare_pitch_dbu / 2}]} {$x < [$core xMax]} {incr x $spare_pitch_dbu} {
+  set start [expr {[$core xMin] + $spare_pitch_dbu / 2 + ($row % 2) * $spare_pitch_dbu}]
+  incr row
+  for {set x $start} {$x < [$core xMax]} {incr x [expr {2 * $spare_pitch_dbu}]} {
     set point [spare_free_point $x $y [expr {$spare_pitch_dbu / 2}]]
     if {$point ne ""} {
       lappend spare_points $point

@@ -100,8 +100,9 @@ set scan_exclude_patterns {*.stage1 *.stage1$*}
 set place_density 0.60
 
 # SPARES
-# Groups on a square grid over the spine, the channels and the margins, and
-# more wherever a cell is still farther than the reach from every group.
+# Groups on a checkerboard of the pitch over the spine, the channels and
+# the margins, and more wherever a cell is still farther than the reach
+# from every group.
 # Groups within reach of a pclk register also hold pclk flops behind a gate
 # of their own, which shift in the pclk chain.
 set spare_pitch 30.0

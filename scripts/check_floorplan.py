@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 UTILIZATION_TOLERANCE = 0.03
+SPARE_PREFIX = "spare_"
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 M6_FIRST_TRACK = 0.016
 M6_PITCH = 0.064
@@ -174,17 +175,23 @@ def main():
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + float(settings["row_height"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Spare cells are reserve area, like fill, and count apart.
     used = 0.0
-    for item in components.values():
+    spare = 0.0
+    for name, item in components.items():
         if item["master"].startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[item["master"]]
-        used += width * height
+        if name.startswith(SPARE_PREFIX):
+            spare += width * height
+        else:
+            used += width * height
     target = float(settings["target_utilization"])
     utilization = used / core_area
     checker.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{100 * utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-                  f"(target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                  f"(target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}); spare cells "
+                  f"{spare:.1f} um2 more, {100 * (used + spare) / core_area:.1f}% with them")
     ratio = (core[2] - core[0]) / (core[3] - core[1])
     checker.check("aspect", abs(ratio - float(settings["aspect_ratio"])) <= 0.03,
                   f"core width over height {ratio:.3f} (target {settings['aspect_ratio']})")
