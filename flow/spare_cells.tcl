@@ -88,10 +88,10 @@ proc spare_free_point {x y radius} {
 # the plane lies farther than one pitch from a group in Manhattan distance,
 # as on the full grid, with half its groups.
 set spare_points {}
-set row 0
+set grid_row 0
 for {set y [expr {[$core yMin] + $spare_pitch_dbu / 2}]} {$y < [$core yMax]} {incr y $spare_pitch_dbu} {
-  set start [expr {[$core xMin] + $spare_pitch_dbu / 2 + ($row % 2) * $spare_pitch_dbu}]
-  incr row
+  set start [expr {[$core xMin] + $spare_pitch_dbu / 2 + ($grid_row % 2) * $spare_pitch_dbu}]
+  incr grid_row
   for {set x $start} {$x < [$core xMax]} {incr x [expr {2 * $spare_pitch_dbu}]} {
     set point [spare_free_point $x $y [expr {$spare_pitch_dbu / 2}]]
     if {$point ne ""} {
@@ -99,6 +99,41 @@ for {set y [expr {[$core yMin] + $spare_pitch_dbu / 2}]} {$y < [$core yMax]} {in
     }
   }
 }
+
+# Only points that serve a cell of the design stay: a group in an empty
+# stretch of the margins costs its gate a branch of the clock tree from
+# far away, which took the whole top tree 115 ps later in the first top
+# build with the checkerboard.
+set bin [expr {round(5.0 * $dbu)}]
+set occupied {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]] || [spare_is $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set occupied [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}] 1
+}
+set served {}
+set bins [expr {$spare_reach_dbu / $bin}]
+foreach point $spare_points {
+  lassign $point x y
+  set column [expr {$x / $bin}]
+  set row [expr {$y / $bin}]
+  set found 0
+  for {set dx -$bins} {$dx <= $bins && !$found} {incr dx} {
+    for {set dy [expr {abs($dx) - $bins}]} {$dy <= $bins - abs($dx)} {incr dy} {
+      if {[dict exists $occupied [expr {$column + $dx}],[expr {$row + $dy}]]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    lappend served $point
+  }
+}
+set spare_points $served
 set spare_grid_groups [llength $spare_points]
 
 # REACH
