@@ -1407,16 +1407,23 @@ We allow a spare's wire 20 ps at SS beyond the spare's own delay, half of the
 partition's setup aim of +40 ps, so a change through one spare keeps half of
 that margin. The buffer stays within it up to 31 um, the inverter up to 10 um.
 An inverter therefore drives only within its group, and a signal that must go
-farther passes ``buf0``. The reach is 30 um (Manhattan), and the groups stand on
-a square grid of pitch 30 um, whose farthest point lies 15 um away along each
-axis. Where a register or gate still lies more than 30 um from the nearest
-group, the flow adds a group beside it.
+farther passes ``buf0``. The reach is 30 um (Manhattan). The groups stand on a
+checkerboard of pitch 30 um, every other point of a 30 um grid, alternating row
+by row. Its farthest point lies 30 um from a group in Manhattan distance, as on
+the full grid, with half the groups; the first partition build with the full
+grid had 20 groups, the checkerboard 10. Where a register or gate still lies
+more than 30 um from the nearest group after global placement, the flow adds a
+group at the free point nearest to it.
 
 The grid covers every area where cells may stand. In the partition that is the
 core outside the macro halos. The halos cover the macros' pin channels, so the
 groups stand below the macro row and in the gap between the estimate pair and
-the LLR pairs. At the top every region holds logic, so the grid covers the
-spine, the channels and the margins, where slot registers stand too. The
+the LLR pairs. At the top the grid covers the spine, the channels and the
+margins, where slot registers stand too. A grid point with no cell of the
+design within the reach keeps no group: each group's clock gate is a sink of
+the tree, and groups in the empty stretches of the top's margins took the
+whole top tree 115 ps later (latency 332 to 529 ps at the tree stage against
+214 to 417 ps without them, on the first top build with the checkerboard). The
 script lays a grid of its own over each free rectangle, at most a pitch square
 per group, which gives the estimate below.
 
