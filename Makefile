@@ -35,6 +35,7 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module nias_engine $(ENGINE_RTL) tb/models/*.sv
 include flow/backend.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # FULL BUILD AND SIGN-OFF
 # The partition is signed off first, since the top's levels check reads its

@@ -1,0 +1,161 @@
+# METAL-ONLY ECO
+# make eco ECO=NAME implements eco/NAME/edits.txt on a level's released
+# routed layout and writes only under build/eco/NAME. A name that starts
+# with top_ changes the top, any other name the partition. The released
+# layout is read by content and never made a prerequisite, so that no rule
+# of the main flow runs here.
+ECO ?=
+ECO_DIR := build/eco/$(ECO)
+ECO_SOURCE := eco/$(ECO)
+ECO_LEVEL := $(if $(filter top_%,$(ECO)),top,engine)
+ECO_THREADS ?= $(THREADS)
+ECO_HOLD_ROUNDS ?= 3
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+ifeq ($(ECO_LEVEL),top)
+ECO_START ?= build/top/eco/6_final
+ECO_DESIGN := nias_prc
+ECO_EXTRA_LEFS := $(TOP_PARTITION_LEF)
+ECO_CORNER_ENV := PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SS=$(TOP_PARTITION_LIB) \
+  PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF) PARTITION_LIB_TT=$(TOP_PARTITION_LIB_TT) EXTRA_LEFS=
+else
+ECO_START ?= build/engine/6_final
+ECO_DESIGN := nias_engine
+ECO_EXTRA_LEFS :=
+ECO_CORNER_ENV :=
+endif
+ECO_ENV := SETTINGS=flow/$(ECO_LEVEL)_settings.tcl ECO_OUT=$(ECO_DIR) EXTRA_LEFS="$(ECO_EXTRA_LEFS)"
+ECO_TIMING_ENV := CORNERS_SCRIPT=flow/$(ECO_LEVEL)_corners.tcl LIBS_DIR=$(LIBS_DIR) CORNERS="SS FF" \
+  TOUCHED=$(ECO_DIR)/touched_nets.txt EXTRA_LEFS= $(ECO_CORNER_ENV)
+ECO_MODES := func shift
+ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_timing.tcl scripts/eco_splice.py
+
+.PHONY: eco eco-check eco-fails eco-pick eco-views eco-signoff
+
+eco-check:
+	@test -n "$(ECO)" || { echo "name the change: make eco ECO=NAME"; exit 1; }
+	@test -f $(ECO_SOURCE)/edits.txt || { echo "no $(ECO_SOURCE)/edits.txt"; exit 1; }
+	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "no released layout at $(ECO_START)"; exit 1; }
+
+# FUNCTIONAL CHANGE
+# A patch in eco/NAME is applied to a copy of the RTL, and the copy is
+# synthesized as the change's own netlist; without one the released
+# netlist stands.
+ECO_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+$(ECO_DIR)/inputs.sum: $(ECO_START).def $(ECO_SOURCE)/edits.txt $(ECO_PATCH) $(ECO_SCRIPTS) FORCE
+	$(content_sum)
+
+ifneq ($(ECO_PATCH),)
+$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_PATCH) $(ECO_DESIGN:%=designs/%.json)
+	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH)
+	$(PYTHON) -c "import json,sys; d=json.load(open('designs/$(ECO_DESIGN).json')); \
+	  fix=lambda p: '$(ECO_DIR)/src/'+p if p.startswith(('rtl/','tb/')) else p; \
+	  d['files']=[fix(p) for p in d['files']]; d['bench']['files']=[fix(p) for p in d['bench']['files']]; \
+	  json.dump(d, open('$(ECO_DIR)/design.json','w'), indent=2)"
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DIR)/design.json'))['files']))" > $(ECO_DIR)/files.f
+	$(call synthesize,$(ECO_DESIGN),$(ECO_DIR)/files.f,constraints/$(ECO_DESIGN)_flow.sdc,$(ECO_DIR)/synth,effort=medium $(if $(filter top,$(ECO_LEVEL)),blackbox=nias_engine))
+else
+$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_START).def
+	mkdir -p $(dir $@)
+	cp $(if $(filter top,$(ECO_LEVEL)),build/prc/synth/nias_prc.v,build/engine/synth/nias_engine.v) $@
+	cp designs/$(ECO_DESIGN).json $(ECO_DIR)/design.json
+endif
+
+# EDITS, ROUTING AND SPLICE
+# Each round applies the edit list, and the hold repairs that the last
+# round wrote, to the released layout afresh. Rounds end when no touched
+# path misses hold at either corner in either mode.
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/inputs.sum
+	@$(MAKE) --no-print-directory eco-check
+	rm -f $(ECO_DIR)/hold_edits.txt $(ECO_DIR)/6_final.def
+	mkdir -p $(ECO_DIR)/timing
+	@date +%s > $(ECO_DIR)/started.txt
+	@round=1; touch $(ECO_DIR)/hold_edits.txt; \
+	while :; do \
+	  echo "ECO round $$round"; \
+	  $(MAKE) --no-print-directory eco-round ECO=$(ECO) || exit 1; \
+	  before=$$(wc -l < $(ECO_DIR)/hold_edits.txt); \
+	  for mode in $(ECO_MODES); do \
+	    $(MAKE) --no-print-directory eco-timing ECO=$(ECO) ECO_MODE=$$mode ECO_WHICH=final ECO_HOLD=1 || exit 1; \
+	  done; \
+	  after=$$(wc -l < $(ECO_DIR)/hold_edits.txt); \
+	  [ $$after -eq $$before ] && break; \
+	  [ $$round -ge $(ECO_HOLD_ROUNDS) ] && { echo "hold still missed after $$round rounds"; exit 1; }; \
+	  round=$$((round + 1)); \
+	done
+	for mode in $(ECO_MODES); do \
+	  $(MAKE) --no-print-directory eco-timing ECO=$(ECO) ECO_MODE=$$mode ECO_WHICH=start || exit 1; \
+	done
+	@echo "seconds: $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started.txt) ))" | tee $(ECO_DIR)/time.txt
+
+.PHONY: eco-round eco-timing
+eco-round:
+	$(call layout,flow/eco_edit.tcl,$(ECO_DIR)/eco_edit.log,START_ODB=$(ECO_START).odb \
+	  EDITS="$(ECO_SOURCE)/edits.txt $(ECO_DIR)/hold_edits.txt" ECO_OUT=$(ECO_DIR))
+	$(call layout,flow/eco_route.tcl,$(ECO_DIR)/eco_route.log,$(ECO_ENV))
+	$(PYTHON) scripts/eco_splice.py --start $(ECO_START).def --patched $(ECO_DIR)/patched.def \
+	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --tech-lef $(ECO_TECH_LEF) \
+	  --out $(ECO_DIR)/6_final.def --report $(ECO_DIR)/wiring.txt
+	$(call layout,flow/eco_final.tcl,$(ECO_DIR)/eco_final.log,$(ECO_ENV))
+
+# TIMING
+# Both corners in each mode, for the released layout and the change.
+ECO_MODE ?= func
+ECO_WHICH ?= final
+eco-timing:
+	$(call layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(ECO_WHICH)_$(ECO_MODE).log,$(ECO_TIMING_ENV) \
+	  DEF=$(if $(filter start,$(ECO_WHICH)),$(ECO_START).def,$(ECO_DIR)/6_final.def) \
+	  MODE_SDC=constraints/$(ECO_DESIGN)_$(ECO_MODE).sdc REPORT=$(ECO_DIR)/timing/$(ECO_WHICH)_$(ECO_MODE).txt \
+	  $(if $(ECO_HOLD),HOLD_EDITS=$(ECO_DIR)/hold_edits.txt))
+
+# GDS
+ifeq ($(ECO_LEVEL),top)
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/top_merge_gds.py
+	$(call top_merge,$(ECO_DIR)/6_final.def,$@)
+else
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram.*' --out $@
+endif
+
+# PARTITION VIEWS
+# The same steps as the released partition's views, on the change's layout.
+# The view constraints carry no driving cell, as the released views' do.
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEW_SDC := $(ECO_VIEWS)/sdc/nias_engine_flow.sdc
+$(ECO_VIEW_SDC): constraints/nias_engine_flow.sdc constraints/nias_engine.sdc
+	mkdir -p $(dir $@)
+	sed '/^\s*set_driving_cell/d' constraints/nias_engine_flow.sdc > $@
+	sed '/^\s*set_driving_cell/d' constraints/nias_engine.sdc > $(dir $@)nias_engine.sdc
+	! grep -q set_driving_cell $(dir $@)*.sdc
+
+$(ECO_VIEWS)/nias_engine_SS.lib $(ECO_VIEWS)/nias_engine.lef &: $(ECO_DIR)/6_final.def $(ECO_VIEW_SDC) flow/engine_views.tcl \
+  flow/abstract_pins.py flow/abstract_cover.py
+	$(call layout,flow/engine_views.tcl,$(ECO_VIEWS)/views_SS.log,OUT=$(ECO_DIR) VIEW_SDC=$(ECO_VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=SS ABSTRACT=1)
+	$(KLAYOUT_PYTHON) flow/abstract_pins.py --merged $(ECO_VIEWS)/nias_engine_merged.lef --exact $(ECO_VIEWS)/nias_engine_exact.lef \
+	  --settings flow/engine_settings.tcl --out $(ECO_VIEWS)/nias_engine_pins.lef
+	$(PYTHON) flow/abstract_cover.py --abstract $(ECO_VIEWS)/nias_engine_pins.lef --bands $(ECO_VIEWS)/nias_engine_bands.txt \
+	  --settings flow/engine_settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(ECO_VIEWS)/nias_engine.lef
+$(ECO_VIEWS)/nias_engine_TT.lib: $(ECO_VIEWS)/nias_engine_SS.lib
+	$(call layout,flow/engine_views.tcl,$(ECO_VIEWS)/views_TT.log,OUT=$(ECO_DIR) VIEW_SDC=$(ECO_VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=TT)
+$(ECO_VIEWS)/nias_engine_FF.lib: $(ECO_VIEWS)/nias_engine_SS.lib
+	$(call layout,flow/engine_views.tcl,$(ECO_VIEWS)/views_FF.log,OUT=$(ECO_DIR) VIEW_SDC=$(ECO_VIEW_SDC) LIBS_DIR=$(LIBS_DIR) CORNERS=FF)
+
+ifeq ($(ECO_LEVEL),top)
+eco-views: $(ECO_DIR)/6_final.gds
+else
+eco-views: $(ECO_VIEWS)/nias_engine.lef $(ECO_VIEWS)/nias_engine_SS.lib $(ECO_VIEWS)/nias_engine_TT.lib \
+  $(ECO_VIEWS)/nias_engine_FF.lib
+endif
+
+eco: eco-check $(ECO_DIR)/synth/$(ECO_DESIGN).v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds eco-views
+	@cat $(ECO_DIR)/wiring.txt $(ECO_DIR)/checks.txt $(ECO_DIR)/time.txt
+
+# SIGN-OFF
+# Each change has its own configuration, signoff/eco_NAME.toml, and its own
+# output folder.
+eco-signoff: eco
+	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO) -j $(ECO_THREADS) | tee build/signoff/eco_$(ECO).log
+	tail -1 build/signoff/eco_$(ECO).log | grep -q '^SIGNOFF PASS'

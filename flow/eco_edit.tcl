@@ -1,0 +1,353 @@
+set out $::env(ECO_OUT)
+file mkdir $out
+
+read_db $::env(START_ODB)
+set block [ord::get_db_block]
+
+set problems {}
+proc refuse {where message} {
+  lappend ::problems "$where: $message"
+}
+
+# SPARE GROUPS
+# A group's tie-low net is the net on its tielo cell's output; a tie-high
+# net is made on the tiehi cell's output the first time an edit asks for one.
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g([0-9]+)_(tielo|tiehi)$} [$inst getName] -> group role]} {
+    dict set groups $group $role $inst
+  }
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc nearest_group {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  dict for {group cells} $::groups {
+    if {![dict exists $cells tielo]} {
+      continue
+    }
+    lassign [[dict get $cells tielo] getLocation] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc tie_net {inst level} {
+  set group [nearest_group $inst]
+  if {$group eq ""} {
+    return ""
+  }
+  set role [expr {$level eq "low" ? "tielo" : "tiehi"}]
+  if {![dict exists $::groups $group $role]} {
+    return ""
+  }
+  set iterm [output_iterm [dict get $::groups $group $role]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block spare_g${group}_hi]
+    connect_pin $iterm $net
+  }
+  return $net
+}
+
+# CONNECTION BOOKKEEPING
+# Every net whose pins change is routed again; its pins before the edits
+# are kept to find the cells that the edits free.
+set touched {}
+set loads_before {}
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc touch {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return
+  }
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK"} {
+    refuse "edit" "$name is a clock net; the stage routes no clock net again"
+  }
+  if {![dict exists $::touched $name]} {
+    dict set ::touched $name $net
+    dict set ::loads_before $name [net_loads $net]
+  }
+}
+proc connect_pin {iterm net} {
+  touch [$iterm getNet]
+  touch $net
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::log "[pin_name $iterm] -> [$net getName]"
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A clock pin is one that Liberty or LEF marks as such, or the clock input
+# of a flop or clock gate.
+proc is_clock_pin {iterm} {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] eq "CLOCK"} {
+    return 1
+  }
+  return [expr {[$mterm getName] eq "CLK"}]
+}
+
+# EDIT LIST
+set log {}
+set functions {}
+set tie_requests {}
+foreach path $::env(EDITS) {
+  set channel [open $path]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    set where "[file tail $path]:$number"
+    regsub {#.*$} $line {} line
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0} {
+      continue
+    }
+    set verb [lindex $words 0]
+    if {$verb eq "use"} {
+      if {[llength $words] < 3} {
+        refuse $where "use takes a spare and its function"
+        continue
+      }
+      dict set functions [lindex $words 1] [lrange $words 2 end]
+      continue
+    }
+    if {$verb eq "net"} {
+      set name [lindex $words 1]
+      if {[llength $words] != 2 || [$block findNet $name] ne "NULL"} {
+        refuse $where "net $name exists already or is missing"
+        continue
+      }
+      touch [odb::dbNet_create $block $name]
+      lappend log "new net $name"
+      continue
+    }
+    if {$verb ni {connect disconnect tie}} {
+      refuse $where "unknown edit '$verb'"
+      continue
+    }
+    set pin [lindex $words 1]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+      refuse $where "no instance for $pin"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      refuse $where "no signal pin $pin"
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
+      refuse $where "$pin is on a physical cell"
+      continue
+    }
+    set old [$iterm getNet]
+    switch $verb {
+      connect {
+        set net [$block findNet [lindex $words 2]]
+        if {[llength $words] != 3 || $net eq "NULL"} {
+          refuse $where "connect needs an existing or declared net"
+          continue
+        }
+        if {[$net isSpecial]} {
+          refuse $where "[$net getName] is a supply net"
+          continue
+        }
+        if {[is_clock_pin $iterm] && $net ne $old} {
+          refuse $where "$pin is a clock pin; the stage never moves a clock pin to another net"
+          continue
+        }
+        connect_pin $iterm $net
+      }
+      disconnect {
+        if {[is_clock_pin $iterm]} {
+          refuse $where "$pin is a clock pin; the stage never moves a clock pin to another net"
+          continue
+        }
+        if {$old ne "NULL"} {
+          touch $old
+          $iterm disconnect
+          lappend log "$pin disconnected from [$old getName]"
+        }
+        if {[$iterm isInputSignal]} {
+          lappend tie_requests [list $iterm low $where]
+        }
+      }
+      tie {
+        set level [lindex $words 2]
+        if {[llength $words] != 3 || $level ni {low high}} {
+          refuse $where "tie takes low or high"
+          continue
+        }
+        if {[is_clock_pin $iterm] || ![$iterm isInputSignal]} {
+          refuse $where "$pin is not a data input"
+          continue
+        }
+        lappend tie_requests [list $iterm $level $where]
+      }
+    }
+  }
+  close $channel
+}
+
+# FREED CELLS
+# A cell whose outputs all drove loads before the edits and drive none
+# after them is freed; its inputs are tied low, never left floating.
+set freed {}
+dict for {name net} $touched {
+  if {[dict get $loads_before $name] == 0 || [net_loads $net] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set still_used 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_loads [$output getNet]] > 0} {
+        set still_used 1
+      }
+    }
+    if {!$still_used && [$inst getName] ni $freed} {
+      lappend freed [$inst getName]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && ![is_clock_pin $input]} {
+          lappend tie_requests [list $input low "freed [$inst getName]"]
+        }
+      }
+    }
+  }
+}
+
+# TIES
+foreach request $tie_requests {
+  lassign $request iterm level where
+  set net [tie_net [$iterm getInst] $level]
+  if {$net eq ""} {
+    refuse $where "no spare group with a tie $level cell for [pin_name $iterm]"
+    continue
+  }
+  if {[$iterm getNet] ne $net} {
+    connect_pin $iterm $net
+  }
+}
+
+# CHECKS OF THE RESULT
+# Every input of an edited cell is connected, every touched net with loads
+# has one driver, and every spare that an edit uses has a stated function.
+set edited_insts {}
+foreach entry $log {
+  if {[regexp {^(\S+)/\S+ } $entry -> name]} {
+    dict set edited_insts $name 1
+  }
+}
+foreach name [dict keys $edited_insts] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      refuse "result" "[pin_name $iterm] is left floating"
+    }
+  }
+  if {[string match spare_* $name] && ![dict exists $functions $name]
+      && ![regexp {^spare_g[0-9]+_tie(lo|hi)$} $name]} {
+    refuse "result" "spare $name is edited but has no 'use' line"
+  }
+}
+set removed_nets {}
+dict for {name net} $touched {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers > 1} {
+    refuse "result" "net $name has $drivers drivers"
+  } elseif {$drivers == 0 && [net_loads $net] > 0} {
+    refuse "result" "net $name has loads and no driver"
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    lappend removed_nets $name
+  }
+}
+if {[llength $problems] > 0} {
+  foreach problem $problems {
+    puts "ECO refused: $problem"
+  }
+  error "the edit list was refused ([llength $problems] problems)"
+}
+
+# TOUCHED WIRES
+# Only the touched nets lose their wires and guides; fill and every other
+# net stay as released.
+set channel [open $out/touched_nets.txt w]
+dict for {name net} $touched {
+  if {$name in $removed_nets} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  puts $channel $name
+}
+close $channel
+
+set channel [open $out/edits_applied.txt w]
+puts $channel "# spares and their functions"
+dict for {spare function} $functions {
+  puts $channel "$spare: [join $function]"
+}
+puts $channel "# connections"
+foreach entry $log {
+  puts $channel $entry
+}
+puts $channel "# freed cells, inputs tied low"
+foreach name $freed {
+  puts $channel $name
+}
+puts $channel "# nets removed"
+foreach name $removed_nets {
+  puts $channel $name
+}
+close $channel
+puts "edits: [llength $log] connections, [dict size $touched] touched nets, [llength $freed] freed cells"
+
+write_def $out/patched.def
