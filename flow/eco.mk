@@ -28,7 +28,8 @@ ECO_ENV := SETTINGS=flow/$(ECO_LEVEL)_settings.tcl ECO_OUT=$(ECO_DIR) EXTRA_LEFS
 ECO_TIMING_ENV := CORNERS_SCRIPT=flow/$(ECO_LEVEL)_corners.tcl LIBS_DIR=$(LIBS_DIR) CORNERS="SS FF" \
   TOUCHED=$(ECO_DIR)/touched_nets.txt EXTRA_LEFS= $(ECO_CORNER_ENV)
 ECO_MODES := func shift
-ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_timing.tcl scripts/eco_splice.py
+ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_timing.tcl scripts/eco_splice.py \
+  scripts/eco_summary.py
 
 .PHONY: eco eco-check eco-fails eco-pick eco-views eco-signoff
 
@@ -110,6 +111,42 @@ eco-timing:
 	  MODE_SDC=constraints/$(ECO_DESIGN)_$(ECO_MODE).sdc REPORT=$(ECO_DIR)/timing/$(ECO_WHICH)_$(ECO_MODE).txt \
 	  $(if $(ECO_HOLD),HOLD_EDITS=$(ECO_DIR)/hold_edits.txt))
 
+# REFUSALS
+# The stage must refuse an edit that moves a clock pin (a spare flop's
+# where the layout has one), and the splice must fail when a net outside
+# the edit list differs from the released layout.
+eco-fails: $(ECO_DIR)/6_final.def
+	rm -rf $(ECO_DIR)/bad && mkdir -p $(ECO_DIR)/bad
+	flop=$$(awk '/^COMPONENTS/{c=1} c && $$2 ~ /^spare_g[0-9]+_ff[0-9]+$$/ {print $$2; exit}' $(ECO_START).def); \
+	[ -n "$$flop" ] || flop=$$(awk '/^COMPONENTS/{c=1} c && $$3 ~ /^SDFH/ {print $$2; exit}' $(ECO_START).def); \
+	printf 'connect %s/CLK %s\n' "$$flop" "$$(head -1 $(ECO_DIR)/touched_nets.txt)" > $(ECO_DIR)/bad/edits.txt
+	cat $(ECO_DIR)/bad/edits.txt
+	! env START_ODB=$(ECO_START).odb EDITS=$(ECO_DIR)/bad/edits.txt ECO_OUT=$(ECO_DIR)/bad \
+	  laypnr -threads $(THREADS) -exit -no_splash -log $(ECO_DIR)/bad/eco_edit.log flow/eco_edit.tcl > /dev/null
+	grep "ECO refused: .*clock pin" $(ECO_DIR)/bad/eco_edit.log
+	net=$$(awk '/^NETS /{getline; print $$2; exit}' $(ECO_DIR)/patched.def); \
+	! grep -qxF "$$net" $(ECO_DIR)/touched_nets.txt
+	awk '/^NETS /{nets=1} nets && !done && /\+ ROUTED/ {sub(/\( [0-9]+ /, "( 7 "); done=1} {print}' \
+	  $(ECO_DIR)/patched.def > $(ECO_DIR)/bad/patched.def
+	! $(PYTHON) scripts/eco_splice.py --start $(ECO_START).def --patched $(ECO_DIR)/bad/patched.def \
+	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --tech-lef $(ECO_TECH_LEF) \
+	  --out $(ECO_DIR)/bad/6_final.def --report $(ECO_DIR)/bad/wiring.txt
+	grep "rerouted outside the edit list: 1 " $(ECO_DIR)/bad/wiring.txt
+
+# SPARE FLOP PICK
+# make eco-pick ECO=NAME REGISTER=INSTANCE [LOADS="INST/PIN ..."] ranks the
+# unused spare flops for a clone of the register on the released layout.
+# The constraints leave scan enable free, so the spare gates pass the clock.
+REGISTER ?=
+LOADS ?=
+eco-pick:
+	@test -n "$(REGISTER)" || { echo "name the register: REGISTER=INSTANCE"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	$(call layout,flow/eco_pick.tcl,$(ECO_DIR)/pick.log,CORNERS_SCRIPT=flow/$(ECO_LEVEL)_corners.tcl LIBS_DIR=$(LIBS_DIR) \
+	  CORNERS=FF $(ECO_CORNER_ENV) DEF=$(ECO_START).def MODE_SDC=constraints/$(ECO_DESIGN)_flow.sdc \
+	  REGISTER='$(REGISTER)' LOADS='$(LOADS)' REPORT=$(ECO_DIR)/pick.txt)
+	@cat $(ECO_DIR)/pick.txt
+
 # GDS
 ifeq ($(ECO_LEVEL),top)
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/top_merge_gds.py
@@ -151,7 +188,7 @@ eco-views: $(ECO_VIEWS)/nias_engine.lef $(ECO_VIEWS)/nias_engine_SS.lib $(ECO_VI
 endif
 
 eco: eco-check $(ECO_DIR)/synth/$(ECO_DESIGN).v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds eco-views
-	@cat $(ECO_DIR)/wiring.txt $(ECO_DIR)/checks.txt $(ECO_DIR)/time.txt
+	$(PYTHON) scripts/eco_summary.py --eco $(ECO_DIR) --modes $(ECO_MODES)
 
 # SIGN-OFF
 # Each change has its own configuration, signoff/eco_NAME.toml, and its own
