@@ -68,7 +68,7 @@ proc tie_net {inst level} {
 # Every net whose pins change is routed again; its pins before the edits
 # are kept to find the cells that the edits free.
 set touched {}
-set loads_before {}
+set drivers {}
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -93,7 +93,13 @@ proc touch {net} {
   }
   if {![dict exists $::touched $name]} {
     dict set ::touched $name $net
-    dict set ::loads_before $name [net_loads $net]
+    if {[net_loads $net] > 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set ::drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
   }
 }
 proc connect_pin {iterm net} {
@@ -223,31 +229,31 @@ foreach path $::env(EDITS) {
 }
 
 # FREED CELLS
-# A cell whose outputs all drove loads before the edits and drive none
-# after them is freed; its inputs are tied low, never left floating.
+# A cell that drove loads on a touched net and drives none after the edits
+# is freed; its inputs are tied low, never left floating. A register is
+# never freed, since its name pairs it with the RTL.
 set freed {}
-dict for {name net} $touched {
-  if {[dict get $loads_before $name] == 0 || [net_loads $net] > 0} {
+dict for {name inst} $drivers {
+  if {[regexp {^spare_g[0-9]+_tie(lo|hi)$} $name]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+  set still_used 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_loads [$output getNet]] > 0} {
+      set still_used 1
     }
-    set inst [$iterm getInst]
-    set still_used 0
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_loads [$output getNet]] > 0} {
-        set still_used 1
-      }
-    }
-    if {!$still_used && [$inst getName] ni $freed} {
-      lappend freed [$inst getName]
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && ![is_clock_pin $input]} {
-          lappend tie_requests [list $input low "freed [$inst getName]"]
-        }
-      }
+  }
+  if {$still_used} {
+    continue
+  }
+  if {[[$inst getMaster] isSequential]} {
+    refuse "result" "register $name is left without loads; a clone takes part of its loads only"
+    continue
+  }
+  lappend freed $name
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && ![is_clock_pin $input]} {
+      lappend tie_requests [list $input low "freed $name"]
     }
   }
 }

@@ -187,17 +187,25 @@ def main():
     before = Counter()
     after = Counter()
     unrouted = []
+    shapes_by_net = {}
     for name in sorted(touched):
-        if name in start_nets:
-            before += routing_shapes(start_nets[name], via_map)
+        old = routing_shapes(start_nets[name], via_map) if name in start_nets else Counter()
+        new = Counter()
         if name in final_nets:
-            shapes = routing_shapes(final_nets[name], via_map)
+            new = routing_shapes(final_nets[name], via_map)
             pins = len(re.findall(r"\( \S+ \S+ \)", final_nets[name].split("+", 1)[0]))
-            if pins > 1 and not shapes:
+            if pins > 1 and not new:
                 unrouted.append(name)
-            after += shapes
-    layers = sorted({key[0] for key in (before - after) + (after - before)})
-    metal_one = sorted({key[1] for key in (before - after) + (after - before) if key[0] == "M1"})
+        shapes_by_net[name] = old + new
+        before += old
+        after += new
+    # A shape that only passes from one touched net to another leaves the
+    # masks as they were; the rest are the changes, by layer.
+    changed = (before - after) + (after - before)
+    layers = sorted({key[0] for key in changed})
+    pin_vias = sorted(name for name, shapes in shapes_by_net.items()
+                      if any(key[0] == "V1" and key in changed for key in shapes))
+    metal_one = sorted({key[1] for key in changed if key[0] == "M1"})
 
     with open(args.report, "w") as handle:
         handle.write(f"touched nets: {len(touched)}\n")
@@ -210,6 +218,7 @@ def main():
         handle.write(f"clock nets rerouted: {len(rerouted_clocks)} {' '.join(rerouted_clocks)}\n")
         handle.write(f"layers changed: {' '.join(layers) if layers else 'none'}\n")
         handle.write(f"M1 shapes changed: {' '.join(metal_one) if metal_one else 'none'}\n")
+        handle.write(f"nets whose V1 pin vias changed: {len(pin_vias)} {' '.join(pin_vias)}\n")
         for name, same in unchanged.items():
             handle.write(f"{name} unchanged: {'yes' if same else 'NO'}\n")
     with open(args.report) as handle:
