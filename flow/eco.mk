@@ -97,8 +97,8 @@ eco-round:
 	  EDITS="$(ECO_SOURCE)/edits.txt $(ECO_DIR)/hold_edits.txt" ECO_OUT=$(ECO_DIR))
 	$(call layout,flow/eco_route.tcl,$(ECO_DIR)/eco_route.log,$(ECO_ENV))
 	$(PYTHON) scripts/eco_splice.py --start $(ECO_START).def --patched $(ECO_DIR)/patched.def \
-	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --tech-lef $(ECO_TECH_LEF) \
-	  --out $(ECO_DIR)/6_final.def --report $(ECO_DIR)/wiring.txt
+	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --removed $(ECO_DIR)/removed_nets.txt \
+	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_DIR)/6_final.def --report $(ECO_DIR)/wiring.txt
 	$(call layout,flow/eco_final.tcl,$(ECO_DIR)/eco_final.log,$(ECO_ENV))
 
 # TIMING
@@ -129,8 +129,8 @@ eco-fails: $(ECO_DIR)/6_final.def
 	awk '/^NETS /{nets=1} nets && !done && /\+ ROUTED/ {sub(/\( [0-9]+ /, "( 7 "); done=1} {print}' \
 	  $(ECO_DIR)/patched.def > $(ECO_DIR)/bad/patched.def
 	! $(PYTHON) scripts/eco_splice.py --start $(ECO_START).def --patched $(ECO_DIR)/bad/patched.def \
-	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --tech-lef $(ECO_TECH_LEF) \
-	  --out $(ECO_DIR)/bad/6_final.def --report $(ECO_DIR)/bad/wiring.txt
+	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --removed $(ECO_DIR)/removed_nets.txt \
+	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_DIR)/bad/6_final.def --report $(ECO_DIR)/bad/wiring.txt
 	grep "rerouted outside the edit list: 1 " $(ECO_DIR)/bad/wiring.txt
 
 # SPARE FLOP PICK

@@ -102,17 +102,59 @@ proc touch {net} {
     }
   }
 }
+# Spares and the cells and nets that the flow keeps are dont_touch in the
+# database; an edit lifts that for its own connection and sets it again.
+proc lifted {iterm net script} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set nets {}
+  foreach other [list [$iterm getNet] $net] {
+    if {$other ne "NULL" && $other ne "" && [$other isDoNotTouch]} {
+      $other setDoNotTouch 0
+      lappend nets $other
+    }
+  }
+  uplevel 1 $script
+  foreach other $nets {
+    $other setDoNotTouch 1
+  }
+  $inst setDoNotTouch $kept
+}
+proc disconnect_pin {iterm} {
+  lifted $iterm "" {$iterm disconnect}
+}
 proc connect_pin {iterm net} {
   touch [$iterm getNet]
   touch $net
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
+  lifted $iterm $net {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
   }
-  $iterm connect $net
   lappend ::log "[pin_name $iterm] -> [$net getName]"
 }
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A net is named as such, or as @INST/PIN for the net on that pin when the
+# line is applied, so that a list needs no names that synthesis made up.
+proc net_named {word} {
+  if {![string match @* $word]} {
+    return [$::block findNet $word]
+  }
+  set slash [string last / $word]
+  set inst [$::block findInst [string range $word 1 [expr {$slash - 1}]]]
+  if {$slash < 2 || $inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
 }
 
 # A clock pin is one that Liberty or LEF marks as such, or the clock input
@@ -182,7 +224,7 @@ foreach path $::env(EDITS) {
     set old [$iterm getNet]
     switch $verb {
       connect {
-        set net [$block findNet [lindex $words 2]]
+        set net [net_named [lindex $words 2]]
         if {[llength $words] != 3 || $net eq "NULL"} {
           refuse $where "connect needs an existing or declared net"
           continue
@@ -204,7 +246,7 @@ foreach path $::env(EDITS) {
         }
         if {$old ne "NULL"} {
           touch $old
-          $iterm disconnect
+          disconnect_pin $iterm
           lappend log "$pin disconnected from [$old getName]"
         }
         if {[$iterm isInputSignal]} {
@@ -230,8 +272,9 @@ foreach path $::env(EDITS) {
 
 # FREED CELLS
 # A cell that drove loads on a touched net and drives none after the edits
-# is freed; its inputs are tied low, never left floating. A register is
-# never freed, since its name pairs it with the RTL.
+# is freed: its inputs are tied low, never left floating, and its output
+# is left open, as a spare's is. A register is never freed, since its name
+# pairs it with the RTL.
 set freed {}
 dict for {name inst} $drivers {
   if {[regexp {^spare_g[0-9]+_tie(lo|hi)$} $name]} {
@@ -251,9 +294,12 @@ dict for {name inst} $drivers {
     continue
   }
   lappend freed $name
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && ![is_clock_pin $input]} {
-      lappend tie_requests [list $input low "freed $name"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![is_clock_pin $iterm]} {
+      lappend tie_requests [list $iterm low "freed $name"]
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend log "[pin_name $iterm] disconnected from [[$iterm getNet] getName]"
+      disconnect_pin $iterm
     }
   }
 }
@@ -322,6 +368,9 @@ if {[llength $problems] > 0} {
 # TOUCHED WIRES
 # Only the touched nets lose their wires and guides; fill and every other
 # net stay as released.
+set channel [open $out/removed_nets.txt w]
+puts -nonewline $channel [join $removed_nets "\n"]
+close $channel
 set channel [open $out/touched_nets.txt w]
 dict for {name net} $touched {
   if {$name in $removed_nets} {

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--patched", required=True, help="the DEF after the edits, touched nets without wires")
     parser.add_argument("--routed", required=True, help="the scratch session's DEF after routing")
     parser.add_argument("--touched", required=True)
+    parser.add_argument("--removed", required=True, help="nets that the edits left without pins")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -125,6 +126,8 @@ def main():
 
     with open(args.touched) as handle:
         touched = set(handle.read().split())
+    with open(args.removed) as handle:
+        removed = set(handle.read().split())
 
     start_lines, start_sections = read_sections(args.start)
     patched_lines, patched_sections = read_sections(args.patched)
@@ -177,7 +180,8 @@ def main():
 
     rerouted = sorted(name for name in start_nets if name not in touched and name in final_nets
                       and start_nets[name] != final_nets[name])
-    lost = sorted(name for name in start_nets if name not in touched and name not in final_nets)
+    lost = sorted(name for name in start_nets if name not in touched | removed and name not in final_nets)
+    kept = sorted(name for name in removed if name in final_nets)
     added = sorted(name for name in final_nets if name not in start_nets)
     clock_nets = {name for name, text in start_nets.items() if "+ USE CLOCK" in text}
     touched_clocks = sorted(touched & clock_nets)
@@ -188,7 +192,7 @@ def main():
     after = Counter()
     unrouted = []
     shapes_by_net = {}
-    for name in sorted(touched):
+    for name in sorted(touched | removed):
         old = routing_shapes(start_nets[name], via_map) if name in start_nets else Counter()
         new = Counter()
         if name in final_nets:
@@ -210,10 +214,12 @@ def main():
     with open(args.report, "w") as handle:
         handle.write(f"touched nets: {len(touched)}\n")
         handle.write(f"nets added by the edits: {len(added)} {' '.join(added)}\n")
+        handle.write(f"nets removed by the edits: {len(removed)} {' '.join(sorted(removed))}\n")
         handle.write(f"touched nets without wiring: {len(unrouted)} {' '.join(unrouted)}\n")
         handle.write(f"nets compared outside the edit list: {len(start_nets) - len(touched & set(start_nets))}\n")
         handle.write(f"nets rerouted outside the edit list: {len(rerouted)} {' '.join(rerouted[:50])}\n")
         handle.write(f"nets lost outside the edit list: {len(lost)} {' '.join(lost[:50])}\n")
+        handle.write(f"removed nets still present: {len(kept)} {' '.join(kept)}\n")
         handle.write(f"clock nets among the touched nets: {len(touched_clocks)} {' '.join(touched_clocks)}\n")
         handle.write(f"clock nets rerouted: {len(rerouted_clocks)} {' '.join(rerouted_clocks)}\n")
         handle.write(f"layers changed: {' '.join(layers) if layers else 'none'}\n")
@@ -224,7 +230,7 @@ def main():
     with open(args.report) as handle:
         sys.stdout.write(handle.read())
 
-    if rerouted or lost or unrouted or touched_clocks or rerouted_clocks or not all(unchanged.values()):
+    if rerouted or lost or kept or unrouted or touched_clocks or rerouted_clocks or not all(unchanged.values()):
         sys.exit("the ECO changed more than its edit list, or left a touched net unrouted")
 
 
