@@ -10,16 +10,19 @@ ECO_SOURCE := eco/$(ECO)
 ECO_LEVEL := $(if $(filter top_%,$(ECO)),top,engine)
 ECO_THREADS ?= $(THREADS)
 ECO_HOLD_ROUNDS ?= 3
+ECO_HOLD_MARGIN ?= 0
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 ifeq ($(ECO_LEVEL),top)
 ECO_START ?= build/top/eco/6_final
+ECO_RELEASED_SYNTH ?= build/prc/synth/nias_prc.v
 ECO_DESIGN := nias_prc
 ECO_EXTRA_LEFS := $(TOP_PARTITION_LEF)
 ECO_CORNER_ENV := PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SS=$(TOP_PARTITION_LIB) \
   PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF) PARTITION_LIB_TT=$(TOP_PARTITION_LIB_TT) EXTRA_LEFS=
 else
 ECO_START ?= build/engine/6_final
+ECO_RELEASED_SYNTH ?= build/engine/synth/nias_engine.v
 ECO_DESIGN := nias_engine
 ECO_EXTRA_LEFS :=
 ECO_CORNER_ENV :=
@@ -31,7 +34,7 @@ ECO_MODES := func shift
 ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_timing.tcl scripts/eco_splice.py \
   scripts/eco_summary.py
 
-.PHONY: eco eco-check eco-fails eco-pick eco-views eco-signoff
+.PHONY: eco eco-check eco-fails eco-pick eco-views eco-signoff eco-scan-check
 
 eco-check:
 	@test -n "$(ECO)" || { echo "name the change: make eco ECO=NAME"; exit 1; }
@@ -60,7 +63,7 @@ $(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_PATCH) $(ECO_DESIGN:%=designs/%.json)
 else
 $(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_START).def
 	mkdir -p $(dir $@)
-	cp $(if $(filter top,$(ECO_LEVEL)),build/prc/synth/nias_prc.v,build/engine/synth/nias_engine.v) $@
+	cp $(ECO_RELEASED_SYNTH) $@
 	cp designs/$(ECO_DESIGN).json $(ECO_DIR)/design.json
 endif
 
@@ -109,7 +112,7 @@ eco-timing:
 	$(call layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(ECO_WHICH)_$(ECO_MODE).log,$(ECO_TIMING_ENV) \
 	  DEF=$(if $(filter start,$(ECO_WHICH)),$(ECO_START).def,$(ECO_DIR)/6_final.def) \
 	  MODE_SDC=constraints/$(ECO_DESIGN)_$(ECO_MODE).sdc REPORT=$(ECO_DIR)/timing/$(ECO_WHICH)_$(ECO_MODE).txt \
-	  $(if $(ECO_HOLD),HOLD_EDITS=$(ECO_DIR)/hold_edits.txt))
+	  $(if $(ECO_HOLD),HOLD_EDITS=$(ECO_DIR)/hold_edits.txt HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 
 # REFUSALS
 # The stage must refuse an edit that moves a clock pin (a spare flop's
@@ -189,6 +192,18 @@ endif
 
 eco: eco-check $(ECO_DIR)/synth/$(ECO_DESIGN).v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds eco-views
 	$(PYTHON) scripts/eco_summary.py --eco $(ECO_DIR) --modes $(ECO_MODES)
+
+# SCAN SHIFT
+# The own scan check on the change's netlist, with the released chains: a
+# metal-only change keeps every chain as it was.
+eco-scan-check: CHECKS_DIR := $(ECO_DIR)/checks
+ifeq ($(ECO_LEVEL),top)
+eco-scan-check: $(ECO_DIR)/6_final.def
+	$(call scan_run,scan_top,$(TOP_SCAN_BENCH:$(TOP_CHECK_NETLIST)=$(ECO_DIR)/6_final.v))
+else
+eco-scan-check: $(ECO_DIR)/6_final.def
+	$(call scan_run,scan_engine,$(ENGINE_SCAN_BENCH) --netlist $(ECO_DIR)/6_final.v)
+endif
 
 # SIGN-OFF
 # Each change has its own configuration, signoff/eco_NAME.toml, and its own

@@ -21,6 +21,17 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# The worst of the path ends, which come one for each path group.
+proc worst_end {ends} {
+  set worst ""
+  foreach end $ends {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
 proc slack_text {value} {
   if {$value eq "" || abs($value) > 1e29} {
     return "none"
@@ -33,8 +44,8 @@ set channel [open $report w]
 foreach corner $corners {
   set line "corner $corner"
   foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-    append line " $check [slack_text [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]]"
+    set end [worst_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]]
+    append line " $check [slack_text [expr {$end ne "" ? [get_property $end slack] : ""}]]"
   }
   puts $channel $line
 }
@@ -44,12 +55,11 @@ foreach corner $corners {
 foreach name $touched {
   foreach corner $corners {
     foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths -through [get_nets $name] -path_delay $delay -corner $corner -group_path_count 1]
-      if {[llength $ends] == 0} {
+      set end [worst_end [find_timing_paths -through [get_nets $name] -path_delay $delay -corner $corner -group_path_count 1]]
+      if {$end eq ""} {
         puts $channel "net $name corner $corner $check none"
         continue
       }
-      set end [lindex $ends 0]
       set endpoint [get_full_name [get_property $end endpoint]]
       set startpoint [get_full_name [get_property $end startpoint]]
       puts $channel "net $name corner $corner $check [slack_text [get_property $end slack]] from $startpoint to $endpoint"
@@ -60,7 +70,8 @@ close $channel
 
 # HOLD REPAIR WITH SPARES
 # A metal-only change cannot place a cell, so a touched path that misses
-# hold gets the nearest unused spare hold cell in front of its end pin,
+# hold, or meets it by less than the margin asked for (none by default),
+# gets the nearest unused spare hold cell in front of its end pin,
 # written as further edits of the list. A hold cell is unused while its
 # input is on its group's tie-low net.
 if {[info exists ::env(HOLD_EDITS)]} {
@@ -78,9 +89,10 @@ if {[info exists ::env(HOLD_EDITS)]} {
       lappend free_cells $inst
     }
   }
+  set margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0}]
   set failing {}
   foreach corner $corners {
-    foreach end [find_timing_paths -through [get_nets $touched] -path_delay min -corner $corner -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -through [get_nets $touched] -path_delay min -corner $corner -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
       set pin [get_property $end endpoint]
       set name [get_full_name $pin]
       if {[get_property $pin direction] eq "input" && [lsearch -exact $failing $name] < 0
