@@ -19,6 +19,11 @@ define layout
 	! grep -hE "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(2)
 endef
 
+# $(call layout_status,SCRIPT,LOG,ENVIRONMENT)
+# One shell command with the layout step's own exit status, for a step that
+# is expected to stop, such as an edit list that must be refused.
+layout_status = env $(3) laypnr -threads $(THREADS) -exit -no_splash -log $(2) $(1) > /dev/null
+
 # $(call prove,TOP,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR,EXTRA_OPTIONS)
 define prove
 	python3 tools/equiv.py --top $(1) --files $(2) --netlist $(3) --stages $(4) --work $(5) \
