@@ -124,8 +124,8 @@ eco-fails: $(ECO_DIR)/6_final.def
 	[ -n "$$flop" ] || flop=$$(awk '/^COMPONENTS/{c=1} c && $$3 ~ /^SDFH/ {print $$2; exit}' $(ECO_START).def); \
 	printf 'connect %s/CLK %s\n' "$$flop" "$$(head -1 $(ECO_DIR)/touched_nets.txt)" > $(ECO_DIR)/bad/edits.txt
 	cat $(ECO_DIR)/bad/edits.txt
-	! env START_ODB=$(ECO_START).odb EDITS=$(ECO_DIR)/bad/edits.txt ECO_OUT=$(ECO_DIR)/bad \
-	  laypnr -threads $(THREADS) -exit -no_splash -log $(ECO_DIR)/bad/eco_edit.log flow/eco_edit.tcl > /dev/null
+	! $(call layout_status,flow/eco_edit.tcl,$(ECO_DIR)/bad/eco_edit.log,START_ODB=$(ECO_START).odb \
+	  EDITS=$(ECO_DIR)/bad/edits.txt ECO_OUT=$(ECO_DIR)/bad)
 	grep "ECO refused: .*clock pin" $(ECO_DIR)/bad/eco_edit.log
 	net=$$(awk '/^NETS /{getline; print $$2; exit}' $(ECO_DIR)/patched.def); \
 	! grep -qxF "$$net" $(ECO_DIR)/touched_nets.txt

@@ -168,6 +168,8 @@ proc is_clock_pin {iterm} {
 }
 
 # EDIT LIST
+# One edit a line: net NAME, connect INST/PIN NET, disconnect INST/PIN,
+# tie INST/PIN low|high, and use SPARE FUNCTION for each spare it takes.
 set log {}
 set functions {}
 set tie_requests {}
