@@ -21,6 +21,7 @@ help:
 	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
+	@echo "make eco ECO=NAME  the metal-only change eco/NAME/edits.txt on the released layout, in build/eco/NAME"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 	@echo "make spare-plan   the spare group, its reach, power and totals per level from the Liberty tables"
 	@echo "make spare-plan-fails  the spare plan on a library without its buffer and on an unreadable table"
