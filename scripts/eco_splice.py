@@ -211,6 +211,22 @@ def main():
                       if any(key[0] == "V1" and key in changed for key in shapes))
     metal_one = sorted({key[1] for key in changed if key[0] == "M1"})
 
+    # Each touched net's new wiring, or a removed net's old one, as a box in
+    # microns, for the DRC windows
+    units = 1000.0
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+)", "\n".join(final_lines[:200]), re.M)
+    if match:
+        units = float(match.group(1))
+    with open(args.report.rsplit(".", 1)[0] + "_boxes.txt", "w") as handle:
+        for name in sorted(touched | removed):
+            text = final_nets.get(name, start_nets.get(name, ""))
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (\d+) (\d+)", text.split("+ ROUTED", 1)[-1])
+                      if "+ ROUTED" in text]
+            if points:
+                xs = [x for x, _ in points]
+                ys = [y for _, y in points]
+                handle.write(f"{name} {min(xs) / units:.3f} {min(ys) / units:.3f} {max(xs) / units:.3f} {max(ys) / units:.3f}\n")
+
     with open(args.report, "w") as handle:
         handle.write(f"touched nets: {len(touched)}\n")
         handle.write(f"nets added by the edits: {len(added)} {' '.join(added)}\n")
