@@ -207,7 +207,11 @@ endif
 
 # SIGN-OFF
 # Each change has its own configuration, signoff/eco_NAME.toml, and its own
-# output folder.
+# output folder. Its frozen check must excuse exactly the nets whose pin
+# vias (V1) the change moved, since sign-off counts their landing pads on M1.
 eco-signoff: eco
+	@want=$$(sed -n 's/^nets whose V1 pin vias changed: [0-9]* *//p' $(ECO_DIR)/wiring.txt | tr ' ' '\n' | grep . | sort | xargs); \
+	have=$$(sed -n 's/^except = \[\(.*\)\]/\1/p' signoff/eco_$(ECO).toml | tr -d '",' | tr ' ' '\n' | grep . | sort | xargs); \
+	[ "$$want" = "$$have" ] || { echo "signoff/eco_$(ECO).toml: [frozen] except must list the nets with new pin vias: $$want"; exit 1; }
 	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO) -j $(ECO_THREADS) | tee build/signoff/eco_$(ECO).log
 	tail -1 build/signoff/eco_$(ECO).log | grep -q '^SIGNOFF PASS'

@@ -1,8 +1,12 @@
 # CLONE OF A REGISTER
-# The spare flop nearest in clock arrival at FF among the nearest by wire
-# (make eco-pick) takes the register's D and one of its two loads; the
-# other load and the scan chain stay on the register. Its group's gate
-# takes the enable of the register's own gate, so both capture together.
+# Gated registers stand only in the slice along the south edge; this one
+# lies in its densest routing, about 50 um from the clock's root buffer.
+# Of the unused spare flops, spare_g0_ff0 adds the least wire (57 um) among
+# those whose clock arrives at FF within 5 ps of the register's (1.7 ps);
+# spare_g1_ff0 is nearer but 5.5 ps early (make eco-pick). The clone takes
+# the register's D and one of its two loads; the other load and the scan
+# chain stay on the register. Its group's gate takes the enable of the
+# register's own gate, so both capture together.
 use spare_g0_ff0 clone of u_slice.g_entry[0].value[116], driving its load _74819_/A2
 use spare_g0_icg clock gate of the clone, enabled as u_slice.g_entry[0].u_gate.u_icg
 connect spare_g0_icg/ENA @u_slice.g_entry[0].u_gate.u_icg/ENA
