@@ -84,9 +84,15 @@ proc spare_free_point {x y radius} {
 }
 
 # GRID
+# Every other point of the pitch grid, alternating row by row: no point of
+# the plane lies farther than one pitch from a group in Manhattan distance,
+# as on the full grid, with half its groups.
 set spare_points {}
+set row 0
 for {set y [expr {[$core yMin] + $spare_pitch_dbu / 2}]} {$y < [$core yMax]} {incr y $spare_pitch_dbu} {
-  for {set x [expr {[$core xMin] + $spare_pitch_dbu / 2}]} {$x < [$core xMax]} {incr x $spare_pitch_dbu} {
+  set start [expr {[$core xMin] + $spare_pitch_dbu / 2 + ($row % 2) * $spare_pitch_dbu}]
+  incr row
+  for {set x $start} {$x < [$core xMax]} {incr x [expr {2 * $spare_pitch_dbu}]} {
     set point [spare_free_point $x $y [expr {$spare_pitch_dbu / 2}]]
     if {$point ne ""} {
       lappend spare_points $point
@@ -236,6 +242,11 @@ proc spare_tie_inputs {inst net} {
   }
 }
 
+# The gate's functional enable is held low in function by scan enable, as
+# its test enable is. A tie cell there would hold it low for the timer in
+# shift too, since the timer ignores a clock gate's test enable once the
+# enable is constant: the spare flops would be unclocked in every mode and
+# every scan link after them untimed.
 proc spare_clock_branch {group prefix gate_role flop_roles clock masters low x y} {
   global block spare_scan_net
   set clock_net [[$block findBTerm $clock] getNet]
@@ -243,7 +254,7 @@ proc spare_clock_branch {group prefix gate_role flop_roles clock masters low x y
   $gated setSigType CLOCK
   set gate [spare_create "spare_g${group}_$gate_role" [dict get $masters $gate_role] $x $y]
   [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm ENA] connect $low
+  [$gate findITerm ENA] connect $spare_scan_net
   [$gate findITerm SE] connect $spare_scan_net
   [$gate findITerm GCLK] connect $gated
   foreach role $flop_roles {
@@ -363,7 +374,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         lappend spare_kept_nets $low
         [[spare_create "spare_e${partition}_tielo" $spare_tie_low $x $y] findITerm L] connect $low
       }
-      set net [odb::dbNet_create $block "spare_e${partition}_in$index"]
+      set net [odb::dbNet_create $block "spare_e${partition}_in${index}_net"]
       set buffer [spare_create "spare_e${partition}_in$index" $spare_port_buffer $x $y]
       [$buffer findITerm A] connect $low
       [$buffer findITerm Y] connect $net
@@ -371,7 +382,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     } else {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "spare_e${partition}_out$index"]
+        set net [odb::dbNet_create $block "spare_e${partition}_out${index}_net"]
         $iterm connect $net
       }
       set buffer [spare_create "spare_e${partition}_out$index" $spare_port_buffer $x $y]
