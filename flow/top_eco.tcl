@@ -10,6 +10,7 @@ set_wire_rc -clock -layer M5
 use_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Fillers leave the rows for the repair and come back after it.
 remove_fillers
@@ -23,6 +24,77 @@ set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOL
 routed_timing_repair -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -output_drc $out/6_eco_route_drc.rpt]
+
+# ROUTER VIOLATIONS
+# A violation that routing leaves is a crowded spot whose pins the router
+# cannot reach, as at two AOI221 cells in the spine of the first top build
+# without the empty-margin spares, where three rounds of routing again only
+# moved an M2 short between their nets. The cells within 1 um of it get a
+# site of padding on each side and are legalized again, and every signal
+# net of a cell that moved, or of the spot, is routed again; clock nets keep
+# their wires. At most three rounds.
+proc violation_cells {report} {
+  global block dbu
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set margin [expr {round(1.0 * $dbu)}]
+  set cells {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] ||
+          [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} {
+        continue
+      }
+      if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  detailed_route -check_only -output_drc $out/6_eco_check_drc.rpt
+  set crowded [violation_cells $out/6_eco_check_drc.rpt]
+  puts "router violations after the repair, round $round: [llength $crowded] cells near them"
+  if {[llength $crowded] == 0} {
+    break
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set_placement_padding -instances [lmap inst $crowded {$inst getName}] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [lmap inst $crowded {$inst getName}] -left 0 -right 0
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $crowded $inst] < 0 && (![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [lsearch -exact $rerouted $net] < 0} {
+        lappend rerouted $net
+      }
+    }
+  }
+  puts "round $round: [llength $rerouted] nets routed again"
+  global_route -start_incremental
+  foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/6_eco_reroute_drc.rpt -verbose 1
+}
 
 # FILL
 filler_placement [list FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*]
