@@ -14,12 +14,12 @@ gds = "build/eco/engine_trial/6_final.gds"
 start = "build/engine/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["_10176_", "_12661_", "eco_trial_or", "eco_trial_or_n", "net1103", "spare_g19_lo"]
+except = ["_10176_", "_12661_", "eco_trial_or", "eco_trial_or_n", "net1103", "net1760", "spare_g7_lo"]
 reason = "pin vias of the pins that the edit list connects or frees"
 
 # TARGETS
 # No cell is added, removed, resized or moved, and only the nets of the
-# edit list are routed again (ten touched, one removed).
+# edit list are routed again (eleven touched, one removed).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,7 +34,7 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 11
+max = 12
 
 # Every corner times the yield-approved cells only.
 [[corner]]
