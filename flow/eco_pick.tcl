@@ -95,17 +95,26 @@ foreach inst [$block getInsts] {
   } else {
     set gap [expr {abs($early - $register_early)}]
   }
-  # A flop whose scan input comes from another spare flop would leave that
-  # unused spare in front of a used register, where the equivalence proof
-  # can no longer set it aside; such a flop is listed but not picked.
+  # A flop whose scan input comes from another spare flop, through buffers
+  # or not, leaves that unused spare in front of a used register, where the
+  # equivalence proof no longer sets it aside (its next state is left
+  # undecided); the report names that spare.
   set behind ""
   set scan_net [[$inst findITerm SI] getNet]
-  if {$scan_net ne "NULL"} {
+  for {set step 0} {$step < 20 && $scan_net ne "NULL"} {incr step} {
+    set source ""
     foreach iterm [$scan_net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^spare_g[0-9]+_p?ff[0-9]+$} [[$iterm getInst] getName]]} {
-        set behind [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
       }
     }
+    if {$source eq "" || [[$source getMaster] isSequential]} {
+      if {$source ne "" && [regexp {^spare_g[0-9]+_p?ff[0-9]+$} [$source getName]]} {
+        set behind [$source getName]
+      }
+      break
+    }
+    set scan_net [[$source getFirstInput] getNet]
   }
   lappend rows [list [$inst getName] $length $delay $early $late $gap $behind]
 }
@@ -113,12 +122,8 @@ if {[llength $rows] == 0} {
   error "no unused spare flop"
 }
 
-set free [lmap row $rows {if {[lindex $row 6] eq ""} {set row} else {continue}}]
-if {[llength $free] == 0} {
-  error "every unused spare flop follows another spare in its chain"
-}
-set inside [lsort -real -index 2 [lmap row $free {if {[lindex $row 5] <= $gap_ps} {set row} else {continue}}]]
-set pick [expr {[llength $inside] ? [lindex $inside 0] : [lindex [lsort -real -index 5 $free] 0]}]
+set inside [lsort -real -index 2 [lmap row $rows {if {[lindex $row 5] <= $gap_ps} {set row} else {continue}}]]
+set pick [expr {[llength $inside] ? [lindex $inside 0] : [lindex [lsort -real -index 5 $rows] 0]}]
 
 set channel [open $report w]
 puts $channel "register $::env(REGISTER): clock at FF early [format %.1f $register_early] ps, late [format %.1f $register_late] ps"
@@ -127,6 +132,9 @@ puts $channel [format "%-22s %9s %12s %12s %11s %8s  %s" spare wire_um wire_ss_p
 foreach row [lrange [lsort -real -index 2 $rows] 0 19] {
   lassign $row name length delay early late gap behind
   puts $channel [format "%-22s %9.1f %12.1f %12.1f %11.1f %8.1f  %s" $name $length $delay $early $late $gap $behind]
+}
+if {[lindex $pick 6] ne ""} {
+  puts $channel "note: the pick's scan input comes from [lindex $pick 6], which equivalence will leave undecided"
 }
 puts $channel "pick: [lindex $pick 0] (wire [format %.1f [lindex $pick 1]] um, [format %.1f [lindex $pick 2]] ps at SS, [format %.1f [lindex $pick 5]] ps from the register's clock at FF)"
 close $channel

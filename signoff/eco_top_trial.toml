@@ -15,7 +15,7 @@ gds = "build/eco/top_trial/6_final.gds"
 start = "build/top/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10401", "net4505", "net7584", "spare_g18_lo"]
+except = ["_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10141", "net10401", "net4505", "net7584", "spare_g18_lo"]
 reason = "pin vias of the pins that the edit list connects or frees"
 
 # TARGETS
