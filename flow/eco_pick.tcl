@@ -95,7 +95,28 @@ foreach inst [$block getInsts] {
   } else {
     set gap [expr {abs($early - $register_early)}]
   }
-  lappend rows [list [$inst getName] $length $delay $early $late $gap]
+  # A flop whose scan input comes from another spare flop, through buffers
+  # or not, leaves that unused spare in front of a used register, where the
+  # equivalence proof no longer sets it aside (its next state is left
+  # undecided); the report names that spare.
+  set behind ""
+  set scan_net [[$inst findITerm SI] getNet]
+  for {set step 0} {$step < 20 && $scan_net ne "NULL"} {incr step} {
+    set source ""
+    foreach iterm [$scan_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || [[$source getMaster] isSequential]} {
+      if {$source ne "" && [regexp {^spare_g[0-9]+_p?ff[0-9]+$} [$source getName]]} {
+        set behind [$source getName]
+      }
+      break
+    }
+    set scan_net [[$source getFirstInput] getNet]
+  }
+  lappend rows [list [$inst getName] $length $delay $early $late $gap $behind]
 }
 if {[llength $rows] == 0} {
   error "no unused spare flop"
@@ -107,10 +128,13 @@ set pick [expr {[llength $inside] ? [lindex $inside 0] : [lindex [lsort -real -i
 set channel [open $report w]
 puts $channel "register $::env(REGISTER): clock at FF early [format %.1f $register_early] ps, late [format %.1f $register_late] ps"
 puts $channel "allowed arrival gap at FF: $gap_ps ps"
-puts $channel [format "%-22s %9s %12s %12s %11s %8s" spare wire_um wire_ss_ps clk_ff_early clk_ff_late gap_ps]
+puts $channel [format "%-22s %9s %12s %12s %11s %8s  %s" spare wire_um wire_ss_ps clk_ff_early clk_ff_late gap_ps scan_in_from_spare]
 foreach row [lrange [lsort -real -index 2 $rows] 0 19] {
-  lassign $row name length delay early late gap
-  puts $channel [format "%-22s %9.1f %12.1f %12.1f %11.1f %8.1f" $name $length $delay $early $late $gap]
+  lassign $row name length delay early late gap behind
+  puts $channel [format "%-22s %9.1f %12.1f %12.1f %11.1f %8.1f  %s" $name $length $delay $early $late $gap $behind]
+}
+if {[lindex $pick 6] ne ""} {
+  puts $channel "note: the pick's scan input comes from [lindex $pick 6], which equivalence will leave undecided"
 }
 puts $channel "pick: [lindex $pick 0] (wire [format %.1f [lindex $pick 1]] um, [format %.1f [lindex $pick 2]] ps at SS, [format %.1f [lindex $pick 5]] ps from the register's clock at FF)"
 close $channel
