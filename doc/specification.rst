@@ -1665,3 +1665,23 @@ Known weaknesses
   rises about 0.0016 points above run t19's (est.), and the chip keeps 0.852%.
 * A spare inverter stays within the wire budget only up to 10 um, so a spare
   function that must reach farther spends the group's one buffer.
+* A spare clock gate's functional enable is held low by scan enable, not by a
+  tie cell as the plan first had it. With a tie the timer takes the gate as
+  shut in every mode, so the spare flops were unclocked and the scan links
+  after them untimed (sign-off's constrained check failed on 19 endpoints of
+  the first partition build with spares). Functionally the gate is shut in the
+  same way, since scan enable is low in function, but a fault that holds
+  ``scan_en`` high would also clock the spares.
+* Each chain ends in its spare flops, so it doubles back once from its last
+  design flop to its first spare flop, a long link that repair buffers. A
+  spare flop that an ECO uses has an unused spare ahead of it in the chain,
+  except the first of each tail, and sign-off's equivalence check then leaves
+  that unused spare undecided; the ECO stage therefore moves a used spare to
+  the head of its tail.
+* The partition's utilization is 56.0% with its spares (55.9% without), at the
+  floorplan check's bound of 53% plus three points; the check counts the
+  spares apart. The repairs alone moved it between 55.8% and 56.2% from build
+  to build on one netlist.
+* The reach is met at global placement. Repair cells placed later may stand
+  farther from a group: on the top's release layout the farthest design cell
+  lies 37.5 um from its nearest group against the 30 um reach.

@@ -32,9 +32,13 @@ libs: $(LIBS_DIR)/SS.list
 # Each level's counts come from its spare map once the flow has written one,
 # else from a grid over its routed DEF, else from the command line.
 SPARE_PLAN_DIR := build/spare_plan
+SPARE_PLAN_MAP_engine := build/engine/spare_map_final.tsv
+SPARE_PLAN_MAP_top := build/top/spare_map_eco.tsv
+SPARE_PLAN_DEF_engine := build/engine/6_final.def
+SPARE_PLAN_DEF_top := build/top/eco/6_final.def
 SPARE_PLAN_OPTIONS ?= $(foreach level,engine top,\
-  $(if $(wildcard build/$(level)/spare_map.tsv),--$(level)-map build/$(level)/spare_map.tsv) \
-  $(if $(wildcard build/$(level)/6_final.def),--$(level)-def build/$(level)/6_final.def))
+  $(if $(wildcard $(SPARE_PLAN_MAP_$(level))),--$(level)-map $(SPARE_PLAN_MAP_$(level))) \
+  $(if $(wildcard $(SPARE_PLAN_DEF_$(level))),--$(level)-def $(SPARE_PLAN_DEF_$(level))))
 .PHONY: spare-plan spare-plan-fails
 spare-plan: $(LIBS_DIR)/SS.list
 	@mkdir -p $(SPARE_PLAN_DIR)

@@ -656,8 +656,8 @@ def report(args):
           f"and its far end stays within the {SLEW_LIMIT:.0f} ps transition limit")
     print("  reach within the budget: " + ", ".join(f"{driver.split('_')[0]} {length} um"
                                                    for driver, length in reach.items()))
-    print(f"  pitch: {pitch} um from the {REACH_DRIVER.split('_')[0]} reach, rounded down to 5 um; a square grid's "
-          f"farthest point lies half a pitch away on each axis, so the reach is {pitch} um Manhattan")
+    print(f"  pitch: {pitch} um from the {REACH_DRIVER.split('_')[0]} reach, rounded down to 5 um; on a checkerboard "
+          f"of that pitch no point lies farther than {pitch} um from a group in Manhattan distance")
     print()
 
     # POWER
@@ -794,8 +794,14 @@ def report(args):
 def level_lefs(level, def_path):
     extra = [os.path.join(KIT_LEF, "asap7_tech_1x_201209.lef"), os.path.join(KIT_LEF, "fakeram_256x64.lef")]
     if level == "top":
-        extra.append(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(def_path))), "engine", "views",
-                                  "nias_engine.lef"))
+        # the build folder that holds both levels: the top's DEF sits in top/ or top/eco/
+        folder = os.path.dirname(os.path.abspath(def_path))
+        for _ in range(3):
+            folder = os.path.dirname(folder)
+            candidate = os.path.join(folder, "engine", "views", "nias_engine.lef")
+            if os.path.exists(candidate):
+                break
+        extra.append(candidate)
     return extra
 
 
