@@ -17,7 +17,7 @@ records (runs b8 and t16). E1 to E8 are the findings of a review of the plan
 for the spare-cell release (1.3), read twice and separately against release
 1.2's records (runs b9 and t19) and the flow scripts, for the ways spares fail
 when an ECO needs them and the ways putting them in breaks closure. Their
-figures marked to be filled come from the release run and the trials. Every
+figures come from the release run (b12, t22) and the ECO trials. Every
 fix below is in the specification, the interface document or the integration
 notes.
 
@@ -497,8 +497,11 @@ notes.
        +40 ps flat, +40 ps in the partition, whose flow repairs to a margin
        aimed at its bar, and hold positive at FF in both modes at both levels
        and flat.
-     - the release run's before-and-after table against b9 and t19 (setup and
-       hold by corner and mode, flat timing): to be filled
+     - the release run's before-and-after table against b9 and t19 (run
+       record "Release 1.3"): setup at SS +54.9 ps in the partition, +82.3 ps
+       at the top and +55 ps flat; hold at FF +10.3, +10.5 and +10 ps in both
+       modes. The partition's setup repair moved from the tree (now 0 ps) to
+       its ECO (50 ps).
    * - E2
      - A spare ``SDFHx1`` on a running clock draws about 1 uW at TT (est.),
        and the top's drop scales with the partitions' current, so 20 to 60
@@ -506,15 +509,17 @@ notes.
        over a bar set at run t19's figure.
      - serious
      - The spare flops sit behind their group's own clock gate, with its
-       enable tied low and its test enable on ``scan_en``, so they draw no
+       enable and its test enable on ``scan_en`` (a tie cell on the enable
+       left the flops unclocked for the timer in shift too), so they draw no
        clock power in functional mode and still shift. The spares' power is
        computed before the build: a group draws 1.508 uW at TT gated against
        2.889 uW with its flops on a running clock, since the gate's own CLK
        pin stays on the tree. The bar is each level's share with the chip
        keeping 0.95% (VDD) and 0.84% (VSS) or more.
      - ``make spare-plan`` (top VSS 1.559% to 1.5606%, the chip keeping
-       0.852%, est.); sign-off's IR check on the release run and the
-       integration notes' IR table renewed: to be filled
+       0.852%, est.); sign-off's IR check on the release run: partition
+       0.442% / 0.443%, top 1.476% / 1.562% (VDD / VSS), the chip keeping
+       1.082% and 0.995%; the integration notes' IR table renewed
    * - E3
      - Register names pair the netlist with the RTL in sign-off's equivalence
        check. If a spare flop takes over a register and the old flop keeps
@@ -549,9 +554,12 @@ notes.
      - minor
      - Every script that selects cells by master or name skips the
        ``spare_`` prefix.
-     - a run in which each step after insertion leaves the spare map
-       unchanged, and the stage report's spares by kind and region at every
-       stage: to be filled
+     - the release build's spare maps: the same as at placement after the
+       tree and in the final layout (partition, 234 spares) and after the
+       tree, routing and the ECO (top, 876), and the stage reports' spares by kind and region at
+       every stage after placement (``make spares``); the top's inverter
+       walk in the scan order was also fixed (run record "Spare cells at both
+       levels")
    * - E6
      - A status bit of an engine reported at the spine, a typical late
        change, needs a path across the partition boundary, and every
@@ -563,9 +571,10 @@ notes.
        no function changes. A mutant that flips a spare output's tie
        survives, since nothing reads it, and is listed among the
        specification's weaknesses.
-     - the locked testbench unchanged on the RTL and the netlists of both
-       levels, the pin lists of the partition's abstract and timing views
-       (the eight ports and no other new pin): to be filled
+     - the locked testbench passes unchanged on the RTL and the netlists of
+       both levels (sign-off's bench and gatesim, b12 and t22); the
+       partition's abstract and its three timing views differ from release
+       1.2's in the eight spare pins alone
    * - E7
      - The channels hold ``clk`` registers (the mirror, 557 um2) and ``pclk``
        registers (the APB registers, 192 um2, and 180 um2 in the margins).
@@ -578,8 +587,10 @@ notes.
      - A top group within reach of a ``pclk`` register also holds two spare
        flops behind a clock gate on ``pclk``, stitched into the ``pclk``
        chain. The ECO stage never reclocks a spare.
-     - the spare map's clock and chain columns, and the scan shift check
-       through every chain with the spare flops in it: to be filled
+     - the spare map's clock and chain columns (the 8 ``pclk`` spare flops
+       in bit 45, the ``pclk`` chain; the map refuses a ``pclk`` spare in a
+       ``clk`` chain, ``make top-spare-map-fails``), and the scan shift check
+       through all 46 chains, 72,773 flops, spare flops included (t22)
    * - E8
      - Both trees are built to 25 ps of skew, the top's ``clk`` registers
        spread over 68 ps at FF, and hold at FF is +9.7 ps at the top and

@@ -11,25 +11,27 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.2 is commit b4de38d. Both levels are signed off with SIGNOFF PASS
-in its build: ``nias_engine`` in run b9 (28 checks) and ``nias_prc`` in run t19
-(29 checks, with the partition's views and GDS of b9), and the project's own
+Release 1.3 is commit 8f09624. Both levels are signed off with SIGNOFF PASS
+in its build: ``nias_engine`` in run b12 (28 checks) and ``nias_prc`` in run t22
+(29 checks, with the partition's views and GDS of b12), and the project's own
 checks pass on these two layouts. The release bars (``signoff run
 --release``) passed at both levels on the same layouts, with 29 and 30
-checks. Every figure below names the run or session
-that made it, and estimates are marked (est.). The tables carry the figures of
-these two layouts and are renewed with each new layout.
+checks. Every figure below names the run or session that made it, and
+estimates are marked (est.). The tables carry the figures of these two
+layouts and are renewed with each new layout.
 
-Release 1.2 changes the top alone. The spine's supply reaches its rails on
-four feed rows (see Power grid and bumps), the top's widely spread clock gates
-are copied for each region of their registers, and the top's repair cells
-fell from 11,240 to 8,022. The partition's layout, netlist, GDS, abstract and
-timing views are those of b8 byte for byte, so the partition's figures of b9
-are those of b8 and b7. The ports, pins, outline, bumps and feed points are
-unchanged. The ``clk`` port budgets' reference, the top's mean clock
-arrival, is about 20 ps earlier at SS than in release 1.1 (see Clocks), and
-the chip's registers at the other end of a ``clk`` port must be balanced to
-the new figure.
+Release 1.3 puts spare cells into both levels, for a later change in the metal
+layers alone (see Spare cells and metal-only changes), and gives each partition
+four spare inputs and four spare outputs, tied on both sides; the block's own
+ports are unchanged. Both levels were laid out again: the top's pins keep
+their edges and stretches but some moved between tracks and layers (see
+Pins), the scan chains are longer by the spare flops (see Scan), and the top's
+mean clock arrival, the ``clk`` port budgets' reference, is within 1 ps of
+release 1.2's (see Clocks). The outline, bumps and feed points are unchanged.
+
+Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
+spine's supply reaches its rails on four feed rows, and the top's widely spread
+clock gates are copied for each region of their registers.
 
 Release 1.1 is commit 04212b9 (runs b8 and t16). It keeps the top's wires to
 the partition's layer plan (see Layers), with a closed partition abstract and
@@ -84,6 +86,11 @@ match the checksum that its sign-off run recorded.
    * - ``*/*_scan_chains.txt``
      - both
      - The flops of every chain in shift order.
+   * - ``*/*_spare_map.tsv``
+     - both
+     - Every spare cell with its master, kind, group, place, region, clock,
+       clock gate and chain, as the layout holds it (see Spare cells and
+       metal-only changes).
    * - ``sdc/{nias_prc,nias_engine}_{func,shift}.sdc``
      - both
      - One file for each level and mode, written from a timing session on the
@@ -109,12 +116,12 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails`` sees
 the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.2 holds 29 views from runs b9 and t19, and its
-read-back passed. Each of the three models was compared on 1,148 port slacks,
-none optimistic by more than 2 ps, the largest difference being 18.4 ps
-pessimistic at SS (12.9 ps at TT and 18.5 ps at FF). The abstract gave 688
-pins with 333 supply straps on M8 and M9, every routed shape under one of its
-obstructions or pins.
+The hand-off of release 1.3 holds 31 views from runs b12 and t22, the two
+spare maps among them, and its read-back passed. Each of the three models was
+compared on 1,148 port slacks, none optimistic by more than 2 ps, the largest
+difference being 16.7 ps pessimistic at SS (12.8 ps at TT and 11.9 ps at FF).
+The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
+shape under one of its obstructions or pins.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -126,14 +133,14 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t19
-Rows                       from 0.540 um inside the outline on every side  t19
-Partitions                 six of 179.280 x 120.960 um, two rows of        b9, t19
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t22
+Rows                       from 0.540 um inside the outline on every side  t22
+Partitions                 six of 179.280 x 120.960 um, two rows of        b12, t22
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t19
+Spine                      12.000 um between the rows, y 127.008 to        t22
                            139.008 um
-Placed cells               33,804 at the top, 47,795 in each partition     t19, b9
-                           (320,574 in all)
+Placed cells               34,607 at the top, 48,353 in each partition     t22, b12
+                           (324,725 in all, 2,280 of them spare cells)
 =========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -150,16 +157,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t19
-M6     west, east   0.064  y 0.016    y 0.028    t19
+M4     west, east   0.048  y 0.012    y 0.000    t22
+M6     west, east   0.064  y 0.016    y 0.028    t22
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t19
-M7     north        0.064  x 0.016    x 0.000    t19
+M5     north        0.048  x 0.012    x 0.036    t22
+M7     north        0.064  x 0.016    x 0.000    t22
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -171,7 +178,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t19).
+  edges and its M8 straps to 2.478 um of its west edge (run t22).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -193,10 +200,15 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t19's, from the DEF's pin placements, and equal to
-run t16's. Each north group
-lies within the stretch of the edge that the pin plan allows it (see the
-specification, section Floorplan, Top).
+The rows below are run t22's, from the DEF's pin placements. Each group lies
+within the stretch of its edge that the pin plan allows it (see the
+specification, section Floorplan, Top). The west and north groups keep release
+1.2's stretches and the east group lies 0.692 um lower, and the pin placer put some
+pins on other tracks and layers than in run t19: two east pins moved from M6 to
+M4, three north pins from the west channel's M7 to its M5 and three from the
+east channel's M5 to its M7, and ``pclk``, ``rst_n`` and ``presetn`` moved (see
+the next table). A chip built against release 1.2's abstract must take the pins
+from this release's.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
@@ -204,12 +216,12 @@ Edge        Pins  Layers           Pin centres along    Ports
 ==========  ====  ===============  ===================  =========================================
 West        296   M4 168, M6 128   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 85, M6 61     y 128.720 to         ``llr_valid``, ``llr_ready``,
-                                   137.936              ``llr_data``, ``llr_tag``
-North,      114   M5 62, M7 52     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+East        146   M4 87, M6 59     y 128.028 to         ``llr_valid``, ``llr_ready``,
+                                   137.244              ``llr_data``, ``llr_tag``
+North,      114   M5 65, M7 49     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5 79, M7 51     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+North,      130   M5 76, M7 54     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
 east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
@@ -225,11 +237,11 @@ five pins stood over the middle partition, at x 281.680 to 292.048 um.
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t19
-``pclk``       M7     381.520      t19
-``rst_n``      M7     193.744      t19
-``presetn``    M5     377.148      t19
-``scan_en``    M5     378.396      t19
+``clk``        M5     191.148      t22
+``pclk``       M5     381.084      t22
+``rst_n``      M5     193.692      t22
+``presetn``    M5     386.556      t22
+``scan_en``    M5     378.204      t22
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -243,11 +255,11 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t19 the reference registers
-chosen at SS are ``g_bus[1].u_stage.out_payload[116]`` for ``clk`` and
-``u_apb_regs.noise_floor[10]`` for ``pclk`` (in run t16 the slot register
-``u_desc_queue.g_stream[0].g_slot[1].value[20]`` and
-``u_apb_regs.noise_floor[4]``).
+delay. In the hand-off constraints of run t22 the reference registers
+chosen at SS are the slot register ``u_desc_queue.g_stream[2].g_slot[0].value[42]``
+for ``clk`` and ``u_apb_regs.seed[0]`` for ``pclk`` (in run t19
+``g_bus[1].u_stage.out_payload[116]`` and ``u_apb_regs.noise_floor[10]``).
+Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
 Ports                                                     Dir   Clock        Budget
@@ -305,9 +317,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 83 mm, M3 104,    nothing
-          M4 111, M5 83, M6 190 and M7 160 mm in run
-          t19), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 91 mm, M3 110,    nothing
+          M4 117, M5 87, M6 183 and M7 151 mm in run
+          t22), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -341,25 +353,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t19 the top's M6 wires use every band, most of them near the spine. The
+run t22 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     6,878     1,457  12    116       92
-1     2,986     1,056  13    82        64
-2     1,810     795    14    63        52
-3     1,485     697    15    66        58
-4     1,288     631    16    53        47
-5     1,063     541    17    32        31
-6     827       441    18    44        37
-7     737       377    19    45        42
-8     457       265    20    57        50
-9     423       229    21    70        60
-10    268       165    22    164       134
-11    193       118
+0     4,912     1,555  12    82        48
+1     2,048     944    13    52        35
+2     1,766     812    14    24        20
+3     1,483     676    15    24        22
+4     1,265     585    16    12        11
+5     1,049     493    17    14        12
+6     799       392    18    17        16
+7     686       327    19    24        21
+8     414       229    20    45        37
+9     359       176    21    107       83
+10    249       126    22    159       119
+11    139       78
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -369,9 +381,9 @@ shape there apart from the straps' landings, and fails on any. Release 1.0's
 top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
-the bands, and no supply shape beside 4,224 allowed landings. On runs t16 and
-t19 it counts none. The shapes that it allows there in t19 are 3,721 M5 shapes
-of the pins' own wires in the strip and the 4,224 landings.
+the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
+t19 and t22 it counts none. The shapes that it allows there in t22 are 3,784 M5
+shapes of the pins' own wires in the strip and the 4,224 landings.
 
 Power grid and bumps
 ====================
@@ -384,26 +396,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t19
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t22
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t19
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t22
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t19
+M7 straps              0.544 um pairs over each partition column and in     t22
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t19
+Spine feed rows        the spine's rails meet the M7 straps through via     t22
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t19
+Bumps                  91 on a 40 um grid centred on the die centre         t22
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t19
+Feed points in the IR  every 2 um along the three M9 straps of its net      t22
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -418,28 +430,30 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b8, b9)  Top (t19)           Block               Left to the chip
+Rail   Partition (b12)     Top (t22)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.560% (3.92 mV)    1.474% (10.32 mV)   2.034% (14.24 mV)   0.966% (6.76 mV)
-VSS    0.587% (4.11 mV)    1.559% (10.92 mV)   2.146% (15.03 mV)   0.854% (5.97 mV)
+VDD    0.442% (3.09 mV)    1.476% (10.33 mV)   1.918% (13.42 mV)   1.082% (7.58 mV)
+VSS    0.443% (3.10 mV)    1.562% (10.93 mV)   2.005% (14.03 mV)   0.995% (6.97 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
 (95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um). In the spine
-the worst drop at a cell is 0.972% (VDD) and 0.849% (VSS) in run t19, against
-1.157% and 1.028% in run t16. Release 1.1's top (t16) took 1.475% and 1.560%,
-so the chip keeps what release 1.1 left it.
+the worst drop at a cell is 1.020% (VDD) and 0.929% (VSS) in run t22, against
+0.972% and 0.849% in run t19. The partition's worst drop fell from 0.587% (b9)
+to 0.443% (b12), so the chip keeps more than release 1.2 left it. The spares'
+power was computed before the build (specification, section Spare cells): a
+group draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 382.5 mW
+The drop is computed at the TT workload power. At FF the block draws 384.3 mW
 (see Power), 11% more. Scaled with the current, that would give about 1.64%
-(VDD) and 1.74% (VSS) at the top and 2.39% (VSS) for the block (est.), which
+(VDD) and 1.74% (VSS) at the top and 2.23% (VSS) for the block (est.), which
 the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b9 and t19) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b12 and t22) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -450,14 +464,14 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                19.64           15.62           25.37
+Partition cells, one copy                19.72           15.73           25.49
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      54.64 (b8, b9)  50.62           60.37
-Top's own cells                          15.88 (t19)     12.99           20.26
-Top's own leakage                        0.045           0.330           0.029
-Block, six partitions and the top        343.7 (t19)     316.7           382.5
-Chip, two blocks                         687.4           633.4           765.0
+Partition, one copy                      54.72 (b12)     50.73           60.49
+Top's own cells                          16.64 (t22)     13.57           21.34
+Top's own leakage                        0.043           0.322           0.027
+Block, six partitions and the top        344.9 (t22)     318.0           384.3
+Chip, two blocks                         689.9           636.0           768.6
 =======================================  ==============  ==============  ==============
 
 Clocks
@@ -486,32 +500,34 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t19 and b9.
+(``make clock-insertion``) on the layouts and parasitics of t22 and b12.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,490)               355.2 / 397.5 / 446.6  264.2 / 299.8 / 338.7  212.4 / 245.9 / 280.5
-``clk``    partitions (63,438)       329.1 / 383.5 / 437.6  249.8 / 290.8 / 339.5  201.5 / 240.3 / 285.9
-``clk``    partition clock pins (6)  197.5 / 224.1 / 247.8  148.5 / 172.3 / 194.7  122.2 / 144.0 / 165.3
-``pclk``   top (591)                 88.5 / 99.0 / 109.5    64.4 / 72.2 / 80.2     51.0 / 57.2 / 63.9
+``clk``    top (8,490)               353.1 / 397.0 / 439.7  264.8 / 298.9 / 331.5  215.4 / 244.9 / 274.6
+``clk``    partitions (63,438)       306.6 / 373.0 / 425.2  235.9 / 281.9 / 326.4  197.6 / 232.3 / 272.9
+``clk``    partition clock pins (6)  192.5 / 215.5 / 244.3  147.7 / 165.6 / 190.5  123.5 / 138.8 / 161.4
+``pclk``   top (591)                 89.2 / 99.0 / 109.6    65.4 / 72.6 / 80.8     51.9 / 58.0 / 64.9
 =========  ========================  =====================  =====================  =====================
 
-The partitions' sinks include their 36 SRAM clock pins. The top's means agree
-with sign-off's clock arrival figures of each corner (run t19) to 0.3 ps. The
-partition's own tree adds 159.6 ps at SS, 118.5 ps at TT and 96.2 ps at FF to
-the arrival at its clock pin, and the partition's timing views carry it as a
-clock tree path.
+The partitions' sinks include their 36 SRAM clock pins. The sinks are the
+registers clocked in function: the spare flops, whose gates are shut there,
+are not among them. The top's means agree with sign-off's clock arrival
+figures of each corner (run t22) to 0.1 ps. The partition's own tree adds
+157.5 ps at SS, 116.3 ps at TT and 93.5 ps at FF to the arrival at its clock
+pin, and the partition's timing views carry it as a clock tree path.
 
-Against release 1.1 (t16: 417.7, 312.8 and 254.3 ps at the top's registers)
-the whole tree arrives 20 ps earlier at SS, 13 ps at TT and 8 ps at FF, at the
-top's registers and at the partitions' alike, because the top's tree has 865
-cells in place of 982. The top's slot and merge clock gates are copied for
-each region of their registers and balanced with the rest, so no group of
-registers was pulled early against the mean. The ``clk`` port budgets refer to
-the top's mean, and the chip's registers at the other end of those ports must
-be balanced to the new figures.
+Against release 1.2 (t19: 397.5, 299.8 and 245.9 ps at the top's registers)
+the top's mean moved by at most 1 ps, so the ``clk`` port budgets keep their
+reference. The partitions' registers now arrive 24 ps before the top's at SS
+(14 ps on t19), since the partitions' clock pins are reached 8.6 ps earlier
+and their own trees are 2 ps shorter; the boundary check's worst insertion
+skew is -33.8 ps at SS against its limit of 50 ps. The top's tree has 725
+cells (865 on t19) with the 58 spare clock gates among its sinks; spare groups
+were left out where no cell of the design stands, since far-away gates had
+taken a trial tree 100 ps later (specification, section Spare cells).
 
 Resets
 ======
@@ -581,13 +597,17 @@ Item              Value
 Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
-Lengths           engine chains 1,761 flops (k = 0 to 4) and 1,762 (k = 5) in
-                  runs b7 to b9, top chains 943 (bits 36 to 43), 944 (bit 44)
-                  and 587 (bit 45) in runs t16 and t19, 72,477 scan flops in
-                  all
+Lengths           engine chains 1,766 flops (k = 0 to 4) and 1,767 (k = 5) in
+                  run b12, top chains 955 (bits 36 to 43), 956 (bit 44) and
+                  595 (bit 45) in run t22, 72,773 scan flops in all, spare
+                  flops included
+Spare flops       at the end of their chain, after the design's flops: 30 in
+                  each partition (6, 6, 0, 8, 0 and 10 in its chains 0 to 5),
+                  134 at the top (12, 20, 8, 8, 8, 20, 8, 12 and 12 in bits 36
+                  to 44, and the 8 ``pclk`` spares in bit 45); their gates
+                  open in shift like every other clock gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
-                  of odd length inverts its data (every chain except bits 6e + 5
-                  and 44)
+                  of odd length inverts its data (bits 6e + 5, 36 to 43 and 45)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -600,14 +620,61 @@ A test runs as follows:
 
 * Hold ``rst_n`` and ``presetn`` high and run both clocks at 10 ns.
 * Raise ``scan_en`` at least 10 ns before the next edge of either clock.
-* Shift 1,762 edges on both clocks (the longest chain). Every chain's data
+* Shift 1,767 edges on both clocks (the longest chain). Every chain's data
   come out on ``scan_out`` while the next pattern goes in.
 * Lower ``scan_en`` at least 10 ns before the capture edge. Capture is timed by
   the ``func`` mode.
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b9 and t19 it passes for all 72,477 flops.
+length. On the netlists of b12 and t22 it passes for all 72,773 flops.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells, unused in the released layouts, so that a
+logic change found after the base layers are released can be made in the
+metal layers alone. The base layers are the cells' own layers up to M1, with
+the fill and the placement; V1 and everything above may change, since every
+cell pin is reached through V1. A change in a partition ships with a top
+whose views and flat timing are judged again with the partition's new views.
+
+==========================  ======================  ======================  =====
+Item                        ``nias_engine``         ``nias_prc``            Run
+==========================  ======================  ======================  =====
+Groups                      15 (12 below the macro  54 (19 spine, 16
+                            row, 3 between the      channels, 19 margins),
+                            estimate and LLR        4 with ``pclk`` flops
+                            pairs)
+Spare cells                 234, 28.6 um2           876, 108.5 um2          b12,
+                                                                            t22
+Spare flops (``SDFHx1``)    30 on ``clk``           126 on ``clk``, 8 on
+                                                    ``pclk``
+Spare port buffers          8, one at each spare    48, one at each spare
+                            pin                     pin of each partition
+Layers an ECO may change    V1 to M6                V1 to M7
+==========================  ======================  ======================  =====
+
+A group holds two scan flops behind a clock gate of its own, two inverters, a
+buffer, two NAND2, two NOR2, an AO22, an OA22 (with an inverter, a 2:1 mux),
+a hold delay cell and a tie-low and a tie-high cell; every input is tied low.
+The spare flops' gate takes ``scan_en`` as its enable and test enable, so the
+flops have no clock in function and shift in their chains; a change turns a
+group on by moving the gate's enable to the one it needs, and never reclocks
+a spare. Groups near ``pclk`` registers at the top hold two more flops behind
+a gate on ``pclk``, in the ``pclk`` chain. Each partition has four spare
+inputs (``spare_in``) and four spare outputs (``spare_out``) on its spine
+edge, tied low on the driving side and met by a spare buffer on both sides.
+The hand-off's spare maps list every spare with its place, region, clock and
+chain.
+
+A change is an edit list run by ``make eco ECO=NAME`` on the level's released
+routed layout: it connects spare pins, ties the pins that it frees, routes only
+the touched nets with every other net held as it is, writes the GDS, netlist
+and views, and reports any other net whose wiring changed. Each change has
+its own sign-off configuration with the same limits, whose frozen check
+compares the base layers, pins and outline with the release. Both levels'
+trials are recorded in the run record "ECO trials"; they were not released.
 
 Sources of the figures
 ======================
@@ -621,53 +688,54 @@ clock table and the SS and FF power come from ``make clock-insertion`` and
 ``make power-corners`` on the sign-off runs' netlists, parasitics and
 activity, and the scan figures from the chain files of each layout and the
 project's scan check. The DRC window shares come from scripts/drc_windows.py
-on the sign-off runs and further draws. All were read from the build of
-commit b4de38d, whose runs are b9 and t19. Figures marked t16 come from the
-build of commit 04212b9, and those marked b7 or t11 from the closing build
-of commit 6386f98.
+on the sign-off runs and further draws, and the spare figures from the spare
+maps of each layout and ``make spare-plan``. All were read from the build of
+commit 8f09624, whose runs are b12 and t22. Figures marked t19 or b9 come from
+the build of commit b4de38d, t16 from that of commit 04212b9, and those marked
+b7 or t11 from the closing build of commit 6386f98.
 
 Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
   to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19, and
-  hold at FF to +9.7 ps (+10.0 ps on t11). The block bus still crosses the
-  partitions in unbuffered legs.
+  it is +82.3 ps on run t22, with hold at FF +10.5 ps (+10.0 ps on t11). The
+  block bus still crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. The partition's GDS is b8's, whose eleven draws read 150 of its
-  234 windows (64.1% of its die, 15 of the 17 along its pin edge). At the top
-  eight draws of t19 read 827 of its 1,566 (52.8% of the die, 97.6% of the
-  spine, 99.2% of the channels, the whole strip in front of the pins of
-  partitions 0 to 3 and 71.1 and 56.9% of it at partitions 4 and 5, and 42.5
-  to 55.5% of each partition's band windows, where the top's wires cross it).
-  No draw found a rule beyond a stock block's. The rest of each
-  layout was not read by a DRC deck (run records "Release 1.1" and
-  "Release 1.2").
+  dense ones. Both GDS changed in release 1.3, so the windows read start
+  again: DRC_UNION_TEXT No draw found a rule beyond a stock block's. The rest
+  of each layout was not read by a DRC deck (run record "Release 1.3").
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
-  their registers, and 108 internal hold cells remain on run t19 (806 on
-  t16). Keeping each slot's registers together has not been tried.
+  their registers, and 304 internal hold cells remain on run t22 (108 on t19,
+  806 on t16). Keeping each slot's registers together has not been tried.
 * Port hold buffers pay for the zero minimum delay of the data inputs and
-  outputs against port registers clocked earlier or later than the mean (628
-  on run t19).
+  outputs against port registers clocked earlier or later than the mean (653
+  on run t22, 628 on t19).
 * Flat timing refers the ``clk`` port budgets to the mean arrival over every
   register of the flat netlist, the partitions' included, and sign-off to the
-  top's own registers. At FF the flat mean lies 4.9 ps before the top's on run
-  t19 (5.9 ps on t16, 7.4 ps on t17c3), so a port path has less hold in flat
-  timing than sign-off shows. The layout repairs the hold of the core's data
-  inputs against a reference 10 ps before the top's mean to cover it. Flat hold
-  at FF is +10 ps on runs b9 and t19, against +9.7 ps in sign-off.
+  top's own registers. At FF the flat mean lies 11.1 ps before the top's on
+  run t22 (4.9 ps on t19, 7.4 ps on t17c3), so a port path has less hold in
+  flat timing than sign-off shows. The layout repairs the hold of the core's
+  data inputs against a reference 10 ps before the top's mean, which no longer
+  covers the whole gap; flat hold at FF is +10 ps on runs b12 and t22 all the
+  same, against +10.5 ps in sign-off. The reference was not derived again.
+* The spare cells take 2,280 cells and 280 um2 of the block, and their 58 and
+  6 x 15 clock gates load the trees: the top's clock power rose from 3.38 to
+  4.01 mW (t19 to t22). A change that uses a spare flop must move it to the
+  head of its chain's spare tail (see the specification's weaknesses).
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 382.5 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 384.3 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 14 after its repair on run t19, so a
+* The top's global route overflows by 21 after its repair on run t22 (14 on
+  t19), so a
   change can be screened at global route only roughly, and detailed routing
   is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare.
-* The engine chains are 1,761 and 1,762 flops long, because the chain count is
-  fixed by the partition's ports. A load takes about 17.6 us at 10 ns.
+* The engine chains are 1,766 and 1,767 flops long, because the chain count is
+  fixed by the partition's ports. A load takes about 17.7 us at 10 ns.

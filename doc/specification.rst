@@ -1424,8 +1424,8 @@ design within the reach keeps no group: each group's clock gate is a sink of
 the tree, and groups in the empty stretches of the top's margins took the
 whole top tree 115 ps later (latency 332 to 529 ps at the tree stage against
 214 to 417 ps without them, on the first top build with the checkerboard). The
-script lays a grid of its own over each free rectangle, at most a pitch square
-per group, which gives the estimate below.
+script lays a full grid of its own over each free rectangle, at most a pitch
+square per group, which gave the estimate below before the build.
 
 Share at each level
 -------------------
@@ -1443,7 +1443,7 @@ clock power rather than removing it.
 Figure (est.)                    ``nias_engine``       ``nias_prc``
 ===============================  ====================  ====================
 Groups on the grid               23                    99
-Groups with ``pclk`` flops       0                     to be filled
+Groups with ``pclk`` flops       0                     not estimated
 Port cells                       9                     54 (9 a partition)
 Spare cells                      354                   1,539, and 3 a
                                                        ``pclk`` group
@@ -1453,8 +1453,8 @@ Share of the die                 0.20% of 21,685.7     0.12% of 152,614 um2
 Share of the free area           0.21% of the          0.97% of the 19,350
                                  20,407 um2 core       um2 of rows between
                                                        the partitions
-Utilization after routing        55.8% (b9) + 0.21,    spine density: to be
-                                 about 56.0%           filled
+Utilization after routing        55.8% (b9) + 0.21,    not estimated
+                                 about 56.0%
 Power at TT, gated               34.7 uW a copy        149.3 uW
 Power at SS, gated               29.1 uW a copy        125.1 uW
 ===============================  ====================  ====================
@@ -1468,28 +1468,50 @@ block), the partition's drop moves from 0.560% to 0.5604% (VDD) and from
 run t19's, so the IR bar for this release is the level's share with the chip's
 remainder kept, not t19's figure.
 
-Figures from the built layouts, to be filled from the release run:
+The built layouts carry fewer spares than the estimate, which assumed a full
+grid: the checkerboard halves the groups, and points with no cell in reach keep
+none. With the spare maps of the release (``make spare-plan``), the spares draw
+22.6 uW a partition and 82.1 uW at the top at TT, 19.0 and 68.9 uW at SS. The
+measured drops are in the table below and in the integration notes; the chip
+keeps 1.082% (VDD) and 0.995% (VSS), more than release 1.2 left it, since the
+partition's worst drop fell with its new placement.
 
-===========================================  ===============  ==============  =====
+Figures from the built layouts of release 1.3, from each level's spare map and
+sign-off report and ``make spare-plan`` on them:
+
+===========================================  ===============  ==============  ========
 Figure                                       ``nias_engine``  ``nias_prc``    Run
-===========================================  ===============  ==============  =====
-Groups below the macro row                   to be filled     --              --
-Groups between the estimate and LLR pairs    to be filled     --              --
-Groups in the spine                          --               to be filled    --
-Groups in the channels                       --               to be filled    --
-Groups in the margins                        --               to be filled    --
-Groups with ``pclk`` flops                   --               to be filled    --
-Spare flops in each chain                    to be filled     to be filled    --
-Largest distance to the nearest group        to be filled     to be filled    --
-Largest distance to the nearest spare flop   to be filled     to be filled    --
-Spare area, share of the level's cells       to be filled     to be filled    --
-Utilization, spine density after routing     to be filled     to be filled    --
-Spares' power at TT in sign-off              to be filled     to be filled    --
-IR drop VDD / VSS                            to be filled     to be filled    --
-===========================================  ===============  ==============  =====
+===========================================  ===============  ==============  ========
+Groups on the checkerboard, for the reach    10, 5            29, 25          b12, t22
+Groups below the macro row                   12               --              b12
+Groups between the estimate and LLR pairs    3                --              b12
+Groups in the spine                          --               19              t22
+Groups in the channels                       --               16              t22
+Groups in the margins                        --               19              t22
+Groups with ``pclk`` flops                   --               4               t22
+Spare cells, port cells among them           234, 9           876, 54         b12, t22
+Spare flops in each chain                    6, 6, 0, 8, 0,   12, 20, 8, 8,   b12, t22
+                                             10 (chains 0     8, 20, 8, 12,
+                                             to 5)            12, 8 (bits 36
+                                                              to 45)
+Largest distance from a cell to a group      30.6 um          37.4 um         b12, t22
+Largest distance from a register to a        31.1 um          26.1 um
+spare flop of its clock                                       (``clk``),
+                                                              20.4 um
+                                                              (``pclk``)
+Spare area, share of the level's cells       28.6 um2, 0.40%  108.5 um2,      b12, t22
+                                                              1.98%
+Utilization after routing                    55.9%, 56.0%     30.2% of the    b12, t22
+                                             with the spares  rows between
+                                                              partitions
+                                                              (29.6% without)
+Spares' own power at TT in sign-off          5.6 uW a copy    23.4 uW         b12, t22
+IR drop VDD / VSS                            0.442 / 0.443%   1.476 / 1.562%  b12, t22
+===========================================  ===============  ==============  ========
 
-The distances are Manhattan, from each register to the nearest group and to
-the nearest spare flop of its own clock.
+The distances are Manhattan, from cell centres to a group's centre. The
+spares' own power leaves out the charge of the clock gates' CLK pins, which
+sign-off counts at the tree's drivers (about 1.1 uW a gate at TT).
 
 Spare partition ports
 ---------------------
@@ -1684,4 +1706,6 @@ Known weaknesses
   to build on one netlist.
 * The reach is met at global placement. Repair cells placed later may stand
   farther from a group: on the top's release layout the farthest design cell
-  lies 37.5 um from its nearest group against the 30 um reach.
+  lies 37.4 um from its nearest group against the 30 um reach (t22), while
+  every register lies within 26.1 um (``clk``) or 20.4 um (``pclk``) of a spare
+  flop of its own clock.

@@ -63,4 +63,10 @@ t18d   nias_prc     routed, ECO         r18     +66.2     0          +10.3      
 t18    nias_prc     sign-off (timing)   r18     +62.4     0          +9.7       14        0      --
 b9     nias_engine  sign-off PASS       r19     +55.2     0          +10.6      --        0      55.8%
 t19    nias_prc     sign-off PASS       r19     +62.4     0          +9.7       14        0      --
+b10    nias_engine  sign-off FAIL       r20     --        --         --         --        --     --
+b11    nias_engine  sign-off PASS       r20     +56.0     0          +10.2      --        0      56.4%
+b12    nias_engine  sign-off PASS       r22     +54.9     0          +10.3      --        0      56.0%
+t20    nias_prc     sign-off FAIL       r20     +61.2     0          +10.2      --        0      --
+t21    nias_prc     routed, ECO         r20     +59.1     --         +10.3      --        --     --
+t22    nias_prc     sign-off PASS       r22     +82.3     0          +10.5      21        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
