@@ -11,10 +11,12 @@ ECO_LEVEL := $(if $(filter top_%,$(ECO)),top,engine)
 ECO_THREADS ?= $(THREADS)
 ECO_HOLD_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 0
+ECO_SIGNOFF_FLAGS ?=
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 ifeq ($(ECO_LEVEL),top)
 ECO_START ?= build/top/eco/6_final
+ECO_CHAINS ?= $(TOP_CHAINS)
 ECO_RELEASED_SYNTH ?= build/prc/synth/nias_prc.v
 ECO_DESIGN := nias_prc
 ECO_EXTRA_LEFS := $(TOP_PARTITION_LEF)
@@ -22,6 +24,7 @@ ECO_CORNER_ENV := PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB_SS=$(TOP_PART
   PARTITION_LIB_FF=$(TOP_PARTITION_LIB_FF) PARTITION_LIB_TT=$(TOP_PARTITION_LIB_TT) EXTRA_LEFS=
 else
 ECO_START ?= build/engine/6_final
+ECO_CHAINS ?= $(ENGINE_CHAINS)
 ECO_RELEASED_SYNTH ?= build/engine/synth/nias_engine.v
 ECO_DESIGN := nias_engine
 ECO_EXTRA_LEFS :=
@@ -97,7 +100,7 @@ $(ECO_DIR)/6_final.def: $(ECO_DIR)/inputs.sum
 .PHONY: eco-round eco-timing
 eco-round:
 	$(call layout,flow/eco_edit.tcl,$(ECO_DIR)/eco_edit.log,START_ODB=$(ECO_START).odb \
-	  EDITS="$(ECO_SOURCE)/edits.txt $(ECO_DIR)/hold_edits.txt" ECO_OUT=$(ECO_DIR))
+	  EDITS="$(ECO_SOURCE)/edits.txt $(ECO_DIR)/hold_edits.txt" ECO_OUT=$(ECO_DIR) CHAINS=$(ECO_CHAINS))
 	$(call layout,flow/eco_route.tcl,$(ECO_DIR)/eco_route.log,$(ECO_ENV))
 	$(PYTHON) scripts/eco_splice.py --start $(ECO_START).def --patched $(ECO_DIR)/patched.def \
 	  --routed $(ECO_DIR)/routed_scratch.def --touched $(ECO_DIR)/touched_nets.txt --removed $(ECO_DIR)/removed_nets.txt \
@@ -125,7 +128,7 @@ eco-fails: $(ECO_DIR)/6_final.def
 	printf 'connect %s/CLK %s\n' "$$flop" "$$(head -1 $(ECO_DIR)/touched_nets.txt)" > $(ECO_DIR)/bad/edits.txt
 	cat $(ECO_DIR)/bad/edits.txt
 	! $(call layout_status,flow/eco_edit.tcl,$(ECO_DIR)/bad/eco_edit.log,START_ODB=$(ECO_START).odb \
-	  EDITS=$(ECO_DIR)/bad/edits.txt ECO_OUT=$(ECO_DIR)/bad)
+	  EDITS=$(ECO_DIR)/bad/edits.txt ECO_OUT=$(ECO_DIR)/bad CHAINS=$(ECO_CHAINS))
 	grep "ECO refused: .*clock pin" $(ECO_DIR)/bad/eco_edit.log
 	net=$$(awk '/^NETS /{getline; print $$2; exit}' $(ECO_DIR)/patched.def); \
 	! grep -qxF "$$net" $(ECO_DIR)/touched_nets.txt
@@ -194,15 +197,19 @@ eco: eco-check $(ECO_DIR)/synth/$(ECO_DESIGN).v $(ECO_DIR)/6_final.def $(ECO_DIR
 	$(PYTHON) scripts/eco_summary.py --eco $(ECO_DIR) --modes $(ECO_MODES)
 
 # SCAN SHIFT
-# The own scan check on the change's netlist, with the released chains: a
-# metal-only change keeps every chain as it was.
+# The own scan check on the change's netlist, with the change's chains: a
+# used spare flop has moved to the head of its chain's spare tail. Shifting
+# cannot see two flops swapped within a chain, so each listed flop's scan
+# input is first traced back to the flop listed before it.
 eco-scan-check: CHECKS_DIR := $(ECO_DIR)/checks
 ifeq ($(ECO_LEVEL),top)
 eco-scan-check: $(ECO_DIR)/6_final.def
-	$(call scan_run,scan_top,$(TOP_SCAN_BENCH:$(TOP_CHECK_NETLIST)=$(ECO_DIR)/6_final.v))
+	$(PYTHON) scripts/scan_order_check.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt
+	$(call scan_run,scan_top,$(subst $(TOP_CHAINS),$(ECO_DIR)/scan_chains.txt,$(TOP_SCAN_BENCH:$(TOP_CHECK_NETLIST)=$(ECO_DIR)/6_final.v)))
 else
 eco-scan-check: $(ECO_DIR)/6_final.def
-	$(call scan_run,scan_engine,$(ENGINE_SCAN_BENCH) --netlist $(ECO_DIR)/6_final.v)
+	$(PYTHON) scripts/scan_order_check.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt
+	$(call scan_run,scan_engine,$(subst $(ENGINE_CHAINS),$(ECO_DIR)/scan_chains.txt,$(ENGINE_SCAN_BENCH)) --netlist $(ECO_DIR)/6_final.v)
 endif
 
 # SIGN-OFF
@@ -213,5 +220,5 @@ eco-signoff: eco
 	@want=$$(sed -n 's/^nets whose V1 pin vias changed: [0-9]* *//p' $(ECO_DIR)/wiring.txt | tr ' ' '\n' | grep . | sort | xargs); \
 	have=$$(sed -n 's/^except = \[\(.*\)\]/\1/p' signoff/eco_$(ECO).toml | tr -d '",' | tr ' ' '\n' | grep . | sort | xargs); \
 	[ "$$want" = "$$have" ] || { echo "signoff/eco_$(ECO).toml: [frozen] except must list the nets with new pin vias: $$want"; exit 1; }
-	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO) -j $(ECO_THREADS) | tee build/signoff/eco_$(ECO).log
+	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO) -j $(ECO_THREADS) $(ECO_SIGNOFF_FLAGS) | tee build/signoff/eco_$(ECO).log
 	tail -1 build/signoff/eco_$(ECO).log | grep -q '^SIGNOFF PASS'

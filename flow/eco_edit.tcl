@@ -134,6 +134,7 @@ proc connect_pin {iterm net} {
     $iterm connect $net
   }
   lappend ::log "[pin_name $iterm] -> [$net getName]"
+  dict set ::edited_pins [pin_name $iterm] 1
 }
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -171,6 +172,7 @@ proc is_clock_pin {iterm} {
 # One edit a line: net NAME, connect INST/PIN NET, disconnect INST/PIN,
 # tie INST/PIN low|high, and use SPARE FUNCTION for each spare it takes.
 set log {}
+set edited_pins {}
 set functions {}
 set tie_requests {}
 foreach path $::env(EDITS) {
@@ -272,6 +274,121 @@ foreach path $::env(EDITS) {
   close $channel
 }
 
+# SCAN ORDER OF USED SPARE FLOPS
+# Spare flops end each chain, one after another. A used spare flop is
+# moved to the head of its chain's spare tail, behind the last design
+# flop: the equivalence proof cannot decide a used flop whose scan input
+# comes from an unused spare, which it sets aside. Its old neighbours are
+# joined, and it feeds the tail's old first spare. Only scan nets change.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc scan_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    set source [net_driver $net]
+    if {$source eq "" || [[$source getMaster] isSequential]} {
+      return $source
+    }
+    set net [[$source getFirstInput] getNet]
+  }
+  return ""
+}
+proc is_spare_flop {inst} {
+  expr {$inst ne "" && [regexp {^spare_g[0-9]+_p?ff[0-9]+$} [$inst getName]]}
+}
+
+# The last design flop's output may also feed logic, and the used flop's
+# output does, so each new scan wire starts at a free spare buffer of the
+# group beside its source, which keeps the long wire off those nets.
+proc scan_buffered {net near used name} {
+  set group [regsub {_p?ff[0-9]+$} [$near getName] {}]
+  set buffer [$::block findInst ${group}_buf0]
+  if {$buffer eq "NULL" || [dict exists $::functions ${group}_buf0]} {
+    return $net
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [output_iterm $buffer]
+  if {$input eq "NULL" || ![string match spare_g*_lo [$input getName]] || [$output getNet] ne "NULL"} {
+    return $net
+  }
+  set buffered [odb::dbNet_create $::block $name]
+  lappend ::log "new net $name"
+  connect_pin [$buffer findITerm A] $net
+  connect_pin $output $buffered
+  dict set ::functions ${group}_buf0 [list scan buffer of $used]
+  return $buffered
+}
+
+set restitched {}
+set moves {}
+foreach name [dict keys $functions] {
+  set used [$block findInst $name]
+  if {$used eq "NULL" || ![is_spare_flop $used]} {
+    continue
+  }
+  set head $used
+  set source [scan_source $head]
+  while {[is_spare_flop $source]} {
+    set head $source
+    set source [scan_source $head]
+  }
+  if {$source eq "" || $head eq $used} {
+    continue
+  }
+  set used_in [[$used findITerm SI] getNet]
+  set used_out [[$used findITerm QN] getNet]
+  set head_in [[$head findITerm SI] getNet]
+  set next {}
+  foreach iterm [$used_out getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $edited_pins [pin_name $iterm]]} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] == 0 || [llength [$used_out getBTerms]] > 0} {
+    refuse "scan" "$name: no scan load to join to its predecessor"
+    continue
+  }
+  foreach iterm $next {
+    connect_pin $iterm $used_in
+    dict set restitched [[$iterm getInst] getName] 1
+  }
+  connect_pin [$used findITerm SI] [scan_buffered $head_in $head $name ${name}_scan_in]
+  connect_pin [$head findITerm SI] [scan_buffered $used_out $used $name ${name}_scan_next]
+  dict set restitched [$head getName] 1
+  lappend moves [list $name [$head getName]]
+  lappend log "scan: $name moves ahead of [$head getName], behind [$source getName]"
+}
+
+# The chain file of the change follows the same moves.
+set chains {}
+set channel [open $::env(CHAINS)]
+foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+  lappend chains $line
+}
+close $channel
+foreach move $moves {
+  lassign $move name head
+  set keys [lmap line $chains {string map {\\ ""} [string trim $line]}]
+  set from [lsearch -exact $keys $name]
+  set to [lsearch -exact $keys $head]
+  if {$from < 0 || $to < 0} {
+    refuse "scan" "$name or $head is missing from $::env(CHAINS)"
+    continue
+  }
+  set line [lindex $chains $from]
+  set chains [lreplace $chains $from $from]
+  set chains [linsert $chains [expr {$to < $from ? $to : $to - 1}] $line]
+}
+set channel [open $out/scan_chains.txt w]
+puts $channel [join $chains "\n"]
+close $channel
+
 # FREED CELLS
 # A cell that drove loads on a touched net and drives none after the edits
 # is freed: its inputs are tied low, never left floating, and its output
@@ -334,7 +451,7 @@ foreach name [dict keys $edited_insts] {
       refuse "result" "[pin_name $iterm] is left floating"
     }
   }
-  if {[string match spare_* $name] && ![dict exists $functions $name]
+  if {[string match spare_* $name] && ![dict exists $functions $name] && ![dict exists $restitched $name]
       && ![regexp {^spare_g[0-9]+_tie(lo|hi)$} $name]} {
     refuse "result" "spare $name is edited but has no 'use' line"
   }
