@@ -60,6 +60,35 @@ foreach name [split [string trim [expr {[info exists ::env(LOADS)] ? $::env(LOAD
 }
 set load_centre [expr {[llength $loads] ? [centre $loads] : [$register getLocation]}]
 set driver_place [[$driver getInst] getLocation]
+# The register's own clock gate, up its clock net through the tree's
+# buffers, and the driver of its enable, which the clone's gate shares.
+set gate ""
+set clock_net [[$register findITerm CLK] getNet]
+for {set step 0} {$step < 30 && $clock_net ne "NULL"} {incr step} {
+  set source ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    break
+  }
+  if {[string match ICG* [[$source getMaster] getName]]} {
+    set gate $source
+    break
+  }
+  set clock_net [[$source getFirstInput] getNet]
+}
+set enable_place ""
+if {$gate ne ""} {
+  foreach iterm [[[$gate findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set enable_place [[$iterm getInst] getLocation]
+    }
+  }
+}
+
 set register_clock [get_pins $::env(REGISTER)/CLK]
 set register_early [get_property $register_clock arrival_min_rise]
 set register_late [get_property $register_clock arrival_max_rise]
@@ -84,6 +113,14 @@ foreach inst [$block getInsts] {
   set place [$inst getLocation]
   set length [expr {[distance_um $place $driver_place] + [distance_um $place $load_centre]}]
   set delay [wire_delay $length]
+
+  # A gated register's clone also draws the gate's enable to its group's gate.
+  set enable_length 0.0
+  set spare_gate [$block findInst [regsub {_(p?)ff[0-9]+$} [$inst getName] {_\1icg}]]
+  if {$enable_place ne "" && $spare_gate ne "NULL"} {
+    set enable_length [distance_um [$spare_gate getLocation] $enable_place]
+    set delay [expr {$delay + [wire_delay $enable_length]}]
+  }
   set clock [get_pins [$inst getName]/CLK]
   if {[lsort [lmap clock_object [get_property $clock clocks] {get_name $clock_object}]] ne $register_clocks} {
     continue
@@ -96,9 +133,8 @@ foreach inst [$block getInsts] {
     set gap [expr {abs($early - $register_early)}]
   }
   # A flop whose scan input comes from another spare flop, through buffers
-  # or not, leaves that unused spare in front of a used register, where the
-  # equivalence proof no longer sets it aside (its next state is left
-  # undecided); the report names that spare.
+  # or not, is moved by the stage to the head of its chain's spare tail;
+  # the report names the spare in front of it.
   set behind ""
   set scan_net [[$inst findITerm SI] getNet]
   for {set step 0} {$step < 20 && $scan_net ne "NULL"} {incr step} {
@@ -116,7 +152,7 @@ foreach inst [$block getInsts] {
     }
     set scan_net [[$source getFirstInput] getNet]
   }
-  lappend rows [list [$inst getName] $length $delay $early $late $gap $behind]
+  lappend rows [list [$inst getName] $length $delay $early $late $gap $behind $enable_length]
 }
 if {[llength $rows] == 0} {
   error "no unused spare flop"
@@ -128,13 +164,14 @@ set pick [expr {[llength $inside] ? [lindex $inside 0] : [lindex [lsort -real -i
 set channel [open $report w]
 puts $channel "register $::env(REGISTER): clock at FF early [format %.1f $register_early] ps, late [format %.1f $register_late] ps"
 puts $channel "allowed arrival gap at FF: $gap_ps ps"
-puts $channel [format "%-22s %9s %12s %12s %11s %8s  %s" spare wire_um wire_ss_ps clk_ff_early clk_ff_late gap_ps scan_in_from_spare]
+puts $channel "register's clock gate: [expr {$gate eq "" ? "none" : [$gate getName]}]"
+puts $channel [format "%-22s %9s %11s %12s %12s %11s %8s  %s" spare wire_um enable_um wire_ss_ps clk_ff_early clk_ff_late gap_ps scan_in_from_spare]
 foreach row [lrange [lsort -real -index 2 $rows] 0 19] {
-  lassign $row name length delay early late gap behind
-  puts $channel [format "%-22s %9.1f %12.1f %12.1f %11.1f %8.1f  %s" $name $length $delay $early $late $gap $behind]
+  lassign $row name length delay early late gap behind enable_length
+  puts $channel [format "%-22s %9.1f %11.1f %12.1f %12.1f %11.1f %8.1f  %s" $name $length $enable_length $delay $early $late $gap $behind]
 }
 if {[lindex $pick 6] ne ""} {
-  puts $channel "note: the pick's scan input comes from [lindex $pick 6], which equivalence will leave undecided"
+  puts $channel "note: the pick's scan input comes from [lindex $pick 6]; the stage moves the pick to the head of its chain's spare tail"
 }
 puts $channel "pick: [lindex $pick 0] (wire [format %.1f [lindex $pick 1]] um, [format %.1f [lindex $pick 2]] ps at SS, [format %.1f [lindex $pick 5]] ps from the register's clock at FF)"
 close $channel
