@@ -15,12 +15,13 @@ gds = "build/eco/top_trial/6_final.gds"
 start = "build/top/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10141", "net10401", "net4505", "net7584", "spare_g18_lo"]
+except = ["_04648_", "_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10224", "net10425", "net5873", "net7585", "net8519", "spare_g12_lo", "spare_g13_ff0_scan_in", "spare_g13_ff0_scan_next", "spare_g13_ff0_scan_out", "spare_g13_lo", "spare_g25_lo"]
 reason = "pin vias of the pins that the edit list connects or frees"
 
 # TARGETS
 # No cell is added, removed, resized or moved, and only the nets of the
-# edit list are routed again (eleven touched, one removed).
+# edit list and of the clone's new place in its chain are routed again
+# (sixteen touched, one removed).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,7 +36,7 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 17
 
 # Every corner times the yield-approved cells only.
 [[corner]]
