@@ -1536,7 +1536,9 @@ size, and changes only V1 and the metal above. It follows these rules:
 * A cell that the change frees gets its inputs tied to its group's tie-low
   net.
 * A spare flop keeps its clock gate and chain, and a group is turned on only
-  by the enable of its gate.
+  by the enable of its gate. A used spare flop moves to the head of its
+  chain's spare tail, each new scan link starting at a free spare buffer
+  beside its source, and the change carries its own chain file.
 * Hold is repaired with spares only.
 * Fill is never removed or reinserted.
 

@@ -151,7 +151,7 @@ signs a level off.
 | `make layer-check`, `make top-demand`, `make top-units`, `make top-buffer-classes`, `make top-power-classes`, `make top-congestion-image` | the layer plan check alone; the spine's demand and supply tables of the placed top; each top unit's area by region; the top's cells by the step that placed them, and their power at TT; the global router's overflow over the die |
 | `make power-corners`, `make clock-insertion` | each level's power at SS, TT and FF, and each clock's insertion at every corner, from the last `make signoff` |
 | `make eco ECO=NAME`, `make eco-signoff ECO=NAME` | a metal-only change: the edit list `eco/NAME/edits.txt` on the level's released layout (the top's for a name that starts with `top_`), with only the touched nets routed again, every other net compared with the release, timing at SS and FF before and after, hold repaired with spare hold cells, the GDS, netlist and views in `build/eco/NAME`; and its sign-off by `signoff/eco_NAME.toml` |
-| `make eco-pick ECO=NAME REGISTER=INSTANCE`, `make eco-fails ECO=NAME`, `make eco-scan-check ECO=NAME` | the spare flops for a clone of a register, by clock arrival at FF and added wire delay at SS; the stage refusing a moved clock pin and a net changed outside its list; the scan shift check on the change's netlist |
+| `make eco-pick ECO=NAME REGISTER=INSTANCE`, `make eco-fails ECO=NAME`, `make eco-scan-check ECO=NAME` | the spare flops for a clone of a register, by clock arrival at FF and added wire delay at SS; the stage refusing a moved clock pin and a net changed outside its list; the scan order and shift checks on the change's netlist and chain file |
 | `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
