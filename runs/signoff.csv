@@ -1,4 +1,25 @@
 name,figure,value
+eco_engine_trial,bench_cycles,17191
+eco_engine_trial,bench_ingress_beats,8550
+eco_engine_trial,bench_ingress_stall_cycles,0
+eco_engine_trial,bench_re_rate_stream0,0.9981
+eco_engine_trial,bench_re_rate_stream1,0.9974
+eco_engine_trial,bench_re_rate_stream2,0.9974
+eco_engine_trial,bench_re_rate_stream3,0.9974
+eco_engine_trial,bench_re_rate_stream4,0.9981
+eco_engine_trial,bench_re_rate_stream5,0.4113
+eco_engine_trial,cell_area_um2,7161.05
+eco_engine_trial,core_area_um2,20407.3
+eco_engine_trial,die_area_um2,21685.7
+eco_engine_trial,excepted_endpoints,0
+eco_engine_trial,exceptions,2
+eco_engine_trial,hold_slack_ns,0.010264
+eco_engine_trial,period_ns,1
+eco_engine_trial,power_mw,54.7165
+eco_engine_trial,setup_slack_ns,0.05487
+eco_engine_trial,synth_cells,42948
+eco_engine_trial,timed_endpoints,43354
+eco_engine_trial,wire_length_um,276418
 nias_engine,bench_cycles,17191
 nias_engine,bench_ingress_beats,8550
 nias_engine,bench_ingress_stall_cycles,0
