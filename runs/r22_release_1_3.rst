@@ -31,7 +31,7 @@ Sign-off
 The release runs::
 
   SIGNOFF PASS nias_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  RELEASE_TOP_LINE
+  SIGNOFF PASS nias_prc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` built 31 views, the two spare maps among them, and every
 readback passed::
