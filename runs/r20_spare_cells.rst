@@ -82,7 +82,11 @@ Top clock tree (t20 to t22)
 
 t20, the top on b11's views with the full grid (81 groups, 1,287 spare
 cells), gave setup +61.2 ps and hold +10.2 ps, and its tree stayed where
-t19's was (top mean at SS 394.0 ps against 397.5 ps). Its scan shift, flat
+t19's was (top mean at SS 394.0 ps against 397.5 ps). Sign-off failed its
+record check alone, on the figures that the spares move (cell area, wire
+length, excepted endpoints against release 1.2's record), which a closing run
+with ``--record`` renews. An earlier try of t20 stopped at sign-off's netlist
+reader on the net named like its spare buffer (above). Its scan shift, flat
 timing and IR share checks passed; the boundary check failed on b11's
 utilization, and the layer plan check on two M5 vias of the clock leaf net
 ``clknet_leaf_0_clk`` 0.62 and 0.68 um inside partitions 0 and 1, at their
