@@ -4,12 +4,13 @@ ECO trials on the release 1.3 layouts
 The metal-only ECO stage (``make eco``) ran one trial at each level on the
 release 1.3 layouts: the partition b12 (the release candidate's
 ``build/engine/6_final``) and the top t22 (``build/top/eco/6_final``). Run x1
-is the partition trial and x2 the top trial. Each has its own sign-off
-configuration (``signoff/eco_engine_trial.toml``, ``signoff/eco_top_trial.toml``)
-and was signed off in full in its own folder, one after the other, at four
-threads each. The trials keep function: a spare flop takes a clone of a
-gated design register (its D, one of its two loads and its gate's enable),
-and two spare gates rebuild a gate of the design. They are not released.
+is the partition trial, and x2 and x3 are top trials. Each has its own
+sign-off configuration (``signoff/eco_engine_trial.toml``,
+``signoff/eco_top_trial.toml``, ``signoff/eco_top_trial_reset.toml``) and was
+signed off in full in its own folder at four threads. The trials keep
+function: a spare flop takes a clone of a design register (its D, one of its
+loads and, for a gated register, its gate's enable), and two spare gates
+rebuild a gate of the design. They are not released.
 
 Scan order of a used spare flop
 -------------------------------
@@ -179,31 +180,105 @@ clone, also of a slot register, was not caught in its runs. A clone of a
 register that is written in reset, or a start state for clones, would
 settle it; x2 stays failed.
 
-The stage's timing of x2, before and after, with the release build's top
-sign-off on the same layout (its DEF and GDS have the checksums of t22's) for
-the clock figures before the change:
+Top trial with a reset register (x3)
+------------------------------------
 
-==================================  =============  =============
-Figure                              t22            x2
-==================================  =============  =============
-Setup at SS, func (stage)           +80.6 ps       +81.2 ps
-Setup at FF, func (stage)           +238.7 ps      +238.7 ps
-Hold at FF (stage)                  +11.0 ps       +11.0 ps
-Hold at SS (stage)                  +27.6 ps       +27.6 ps
-Setup at SS, func (sign-off)        +82.28 ps      not written
-Clock mean at SS, clk (sign-off)    397.09 ps      not written
-Clock mean at FF, clk (sign-off)    244.90 ps      not written
-Port skew, clk, func, SS            11.98 ps       not written
-Port skew, clk, shift, SS           15.72 ps       not written
-==================================  =============  =============
+x3 repeats the top trial with a register that resets through its D logic,
+so that the clone and its register hold the same state from the first reset
+on. No such register stands behind a clock gate at the top. The 4,522 gated
+registers of t22's netlist are all plain flops without reset, and the 1,216
+whose names carry ``$_SDFF`` or ``$_SDFFE`` hang on the clock tree directly.
+The clone's gate therefore takes no design enable. Its enable is tied high
+on its group's tie-high cell (the new net ``spare_g12_hi``), and the clone is
+clocked on every edge, as its register is.
+
+The register is ``u_cfg_core.u_banks.use_count[0]$_SDFFE_PP0P_``, a bank
+use counter bit 27 um from x2's slot register in the spine's densest routing
+and some 61 um east of where ``clk`` comes down the west channel. The pick
+(``make eco-pick ARRIVAL_GAP=15``, as for x2) ranks ``spare_g12_ff0`` first,
+at 4.2 um of D and load wire (5.5 ps at SS) and 7.7 ps early at FF. With the
+default 5 ps window it would take ``spare_g11_ff0`` at 117.8 um. The clone
+takes the register's D (``_22539_``) and one of its eight loads,
+``_38236_/B``. x2's AND is rebuilt as before by ``spare_g12_nand0`` and
+``spare_g12_inv1``, in the same group.
+
+The stage took 46 s for its round and 1 min 27 s with the GDS; no hold
+repair was needed. It touched 15 nets and removed one, compared 35,575 nets
+outside the list and found none rerouted, and touched no clock net. Layers
+changed: M2 to M7 and V1 to V6; no M1 shape changed. Of the touched paths the
+closest are the register's D at +35.3 ps of hold at FF (+53.0 before) and
+the clone's load at +35.3 ps. ``spare_g12_ff0`` moved ahead of
+``spare_g25_ff1``, behind ``u_desc_intake.step_decide$_SDFF_PP0_``, through
+``spare_g25_buf0`` and ``spare_g12_buf0``.
+
+The own scan checks pass on x3's netlist with its chain file, and the order
+check fails on three flops with the released one::
+
+  SCAN ORDER PASS: 9191 flops, 0 out of order
+  SCAN SHIFT PASS: 46 chains, 72773 flops
+  SCAN ORDER FAIL: 9191 flops, 3 out of order
+
+Sign-off of x3 (started at 03:07, four threads)::
+
+  PASS  frozen       5 of 5 items passed, 144 s
+  PASS  rtl          7 of 7 items passed, 1156 s
+  PASS  equiv        6 of 6 items passed, 1326 s
+  PASS  gatesim      24 of 24 items passed, 1546 s
+  PASS  mutants      2 of 2 items passed, 2841 s
+
+The run had not ended when this record was written (48 minutes after its
+start, with drc, goals and record still running). All 27 checks that had
+reported passed, so its verdict is not yet known. Its port skew figures come
+only with the run's report and are not in this record.
+
+The rtl check passes where x2's failed, with 46 of 30,156 compare points
+resting on 20,000 random cycles, as in x2's run. This agrees with the start
+state of x2's clone as the cause of its difference, without proving it,
+since x3 also clones another register with another load.
+
+The stage's timing of x2 and x3, before and after, with the release build's
+top sign-off on the same layout (its DEF and GDS have the checksums of
+t22's) for the clock figures before the change:
+
+==================================  =============  =============  =============
+Figure                              t22            x2             x3
+==================================  =============  =============  =============
+Verdict                             released       rtl failed     not ended
+Frozen check                        --             5 of 5         5 of 5
+Nets touched and removed            --             16 and 1       15 and 1
+Rerouted outside the edit list      --             0              0
+Layers changed                      --             M2-M7, V1-V6   M2-M7, V1-V6
+Stage time, round and whole         --             49 s, 1:26     46 s, 1:27
+Sign-off time                       --             not ended      over 48 min
+Setup at SS, func (stage)           +80.6 ps       +81.2 ps       +80.6 ps
+Setup at FF, func (stage)           +238.7 ps      +238.7 ps      +238.7 ps
+Hold at FF (stage)                  +11.0 ps       +11.0 ps       +11.0 ps
+Hold at SS (stage)                  +27.6 ps       +27.6 ps       +27.6 ps
+Setup at SS, func (sign-off)        +82.28 ps      not written    +82.30 ps
+Setup at FF, func (sign-off)        +242.05 ps     not written    +242.05 ps
+Hold at FF (sign-off)               +10.55 ps      not written    +10.55 ps
+Hold at SS (sign-off)               +27.48 ps      not written    +27.48 ps
+Clock mean at SS, clk (sign-off)    397.09 ps      not written    397.09 ps
+Clock mean at FF, clk (sign-off)    244.90 ps      not written    244.90 ps
+Port skew, clk, func, SS            11.98 ps       not written    not written
+Port skew, clk, shift, SS           15.72 ps       not written    not written
+==================================  =============  =============  =============
+
+The sign-off rows of t22 and x3 are the worst slacks of the slack check's
+func timing, and the clock means are the mean arrivals of its 8,490 and 8,492
+``clk`` sinks; t22's come from the release build's top sign-off. The two
+more sinks of x3 are ``spare_g12_ff0`` and ``spare_g12_ff1``, whose gate the
+change turns on.
 
 What failed or was not run
 --------------------------
 
-* The boundary and layer plan checks were not run on either trial.
+* The boundary and layer plan checks were not run on any trial.
 * No further DRC draws were run over the touched windows, and x2's own draw
   was not compared with its touched nets, since its run had not ended.
 * x2 fails sign-off's rtl check, and the cause given above is not confirmed.
+* x2's sign-off log ends after its gatesim check, at 1,769 s, with no
+  verdict line, and no process of that run was left when x3 started.
 * x2's sign-off figures after the change (clock means, port skew, wire
   length, power) are missing, since its run had not ended.
 * While x1's sign-off ran, ``make eco-scan-check`` rebuilt x1's DEF, netlist
@@ -212,3 +287,10 @@ What failed or was not run
   sign-off read was not rebuilt.
 * The pick's wire model does not tell what a shared enable net can carry;
   the top trial's spare was chosen by hand among its first three.
+* x3's clone has no design clock gate, since no register that resets through
+  its D logic has one at the top. Its gate is tied on, so x3 does not try a
+  shared enable net, as x2 did.
+* x3's sign-off had not ended at the time of this record, so its verdict,
+  its port skew and the goals check of its frozen figures are missing.
+* x3's pick used the 15 ps arrival window of x2. The default 5 ps window
+  would have put 118 um of wire on the clone.

@@ -1,5 +1,5 @@
 # CLONE OF A REGISTER
-# A bank use counter bit in the spine's densest routing, 27 um west of the
+# A bank use counter bit in the spine's densest routing, 27 um from the
 # top trial's slot register. It resets through its D logic, so the clone
 # and the register hold the same state from the first reset on, where a
 # clone of a register without reset may start apart from it and stay so
