@@ -15,7 +15,7 @@ gds = "build/eco/top_trial_reset/6_final.gds"
 start = "build/top/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["_07771_", "_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10224", "net7586", "net8519", "spare_g12_ff0_scan_in", "spare_g12_ff0_scan_next", "spare_g12_ff0_scan_out", "spare_g12_hi", "spare_g12_lo", "spare_g25_lo"]
+except = ["_07771_", "_22788_", "_23410_", "eco_trial_and", "eco_trial_and_n", "net10224", "net7586", "net8519", "spare_g12_ff0_scan_in", "spare_g12_ff0_scan_next", "spare_g12_ff0_scan_out", "spare_g12_on", "spare_g12_lo", "spare_g25_lo"]
 reason = "pin vias of the pins that the edit list connects or frees"
 
 # TARGETS

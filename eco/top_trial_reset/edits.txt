@@ -5,14 +5,16 @@
 # clone of a register without reset may start apart from it and stay so
 # until the register is next written. No register with a reset in its D
 # logic sits behind a clock gate at the top; this one is on the clock
-# tree directly, so the clone's gate is tied on. The pick
+# tree directly, so the clone's gate is held on by a spare inverter of the group's tie-low. The pick
 # (make eco-pick ARRIVAL_GAP=15) takes spare_g12_ff0 at 4.2 um of D and
 # load wire, 7.7 ps early at FF. The clone takes the register's D and one
 # of its eight loads.
 use spare_g12_ff0 clone of u_cfg_core.u_banks.use_count[0], driving its load _38236_/B
 use spare_g12_icg clock gate of the clone, always enabled as the register's clock is ungated
-use spare_g12_tiehi enable of the clone's clock gate
-tie spare_g12_icg/ENA high
+use spare_g12_inv0 enable of the clone's clock gate, high from the group's tie-low
+net spare_g12_on
+connect spare_g12_inv0/Y spare_g12_on
+connect spare_g12_icg/ENA spare_g12_on
 connect spare_g12_ff0/D @u_cfg_core.u_banks.use_count[0]$_SDFFE_PP0P_/D
 connect _38236_/B @spare_g12_ff0/QN
 
