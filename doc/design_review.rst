@@ -530,8 +530,14 @@ notes.
      - A trial clones the register onto the spare flop (its D and part of its
        loads, clocked through the group's gate with the enable of the
        register's own gate), so no register is renamed or moved.
-     - each trial's full sign-off run in its own folder (equivalence, frozen
-       check's figures): to be filled
+     - each trial's full sign-off run in its own folder (run record "ECO
+       trials"): the partition trial x1 signs off (equivalence on every
+       register, frozen check with no base-layer, pin or outline change and
+       no cell added, removed, resized or moved); the top trial x2 passed
+       equivalence and the frozen check but failed the rtl check's random
+       runs, most likely from its clone's start state, since the cloned
+       register has no reset; x3, a clone of a register that resets through
+       its D logic, passes the rtl check (verdict in the record)
    * - E4
      - The router moves neighbours and clock trunks in an ECO, whatever their
        wire type, and a pin without access can force more nets to be
@@ -543,9 +549,14 @@ notes.
        splices their wiring back, never touches fill and reports the nets
        rerouted outside the list (aim none, no clock net). The trials stay
        clear of the trunks' entries, and the own checks run on each trial.
-     - the trials' records: nets rerouted outside the edit list, layers
-       changed, clock means and port skew before and after, scan shift, flat
-       timing, boundary and layer plan checks: to be filled
+     - the trials' records: no net rerouted outside the edit list and no
+       clock net touched in x1, x2 or x3; layers M2 to M6 and V1 to V5 in the
+       partition, M2 to M7 and V1 to V6 at the top; x1's clock mean at SS
+       170.46 to 170.47 ps and port skew 8.23 to 8.22 ps, x3's clock mean
+       397.09 ps before and after; scan order and shift checks pass on each
+       trial's netlist and chain file; the top's flat timing with x1's views
+       unchanged (+55 ps setup at SS, +10 ps hold at FF). The boundary and
+       layer plan checks were not run on the trials.
    * - E5
      - The top's clock gate copy loops over every ICG and reads its output
        net's loads, which a spare gate does not have, and the scan order's
@@ -602,4 +613,8 @@ notes.
        its wire delay at SS, each group holds a hold delay cell
        (``HB1xp67``), and the stage times its result at SS and FF and repairs
        hold with spares only.
-     - the trials' timing before and after at SS and FF: to be filled
+     - the trials' timing before and after at SS and FF: x1 +54.87 ps setup
+       at SS and +10.26 ps hold at FF before and after; x3 +82.28 to
+       +82.30 ps and +10.55 ps. In x2 the picks nearest by wire failed setup
+       on the register's enable net (-252 and -59 ps), so the pick now
+       counts that wire; no trial needed hold repair.

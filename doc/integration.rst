@@ -703,8 +703,13 @@ Known weaknesses
   block bus still crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
   dense ones. Both GDS changed in release 1.3, so the windows read start
-  again: DRC_UNION_TEXT No draw found a rule beyond a stock block's. The rest
-  of each layout was not read by a DRC deck (run record "Release 1.3").
+  again. In the partition thirteen draws read 158 of its 234 windows (67.5% of
+  its die, 15 of the 17 along its pin edge). At the top five draws read 746 of
+  its 1,566 (47.6% of the die, 95.6% of the spine, 99.4% of the channels, the
+  strip in front of the pins 100% at partitions 2 and 3, 87.7 to 93.9% at 0
+  and 1 and 69.3 and 50.9% at 4 and 5, and 36.2 to 51.2% of each partition's
+  band windows). No draw found a rule beyond a stock block's. The rest of each
+  layout was not read by a DRC deck (run record "Release 1.3").
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,

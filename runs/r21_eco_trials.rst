@@ -157,11 +157,11 @@ Sign-off of x2 (started at 02:11, four threads)::
           fail random: 1 differences from the RTL in 64 random runs of 20000 cycles: u_seg_core.out_block[153] in cycle 892
   PASS  equiv        6 of 6 items passed, 1147 s
 
-The run had not ended when this record was written (55 minutes after its
-start, with drc, mutants, goals and record still running); 24 checks had
-passed and rtl had failed, so its verdict will be SIGNOFF FAIL. Its clocks
-check passed, but its figures come only with the run's report, so x2's clock
-means and port skew are not in this record.
+The run was stopped after its gatesim check (1,769 s), with drc, mutants,
+goals and record still running, to free the machine for x3; 24 checks had
+passed and rtl had failed, so its verdict would have been SIGNOFF FAIL. Its
+clocks check passed, but its figures come only with the run's report, so
+x2's clock means and port skew are not in this record.
 
 Equivalence proves every register of x2 against the synthesized netlist, the
 clone and its new scan neighbours among them, so the scan order fix holds at
@@ -243,13 +243,13 @@ t22's) for the clock figures before the change:
 ==================================  =============  =============  =============
 Figure                              t22            x2             x3
 ==================================  =============  =============  =============
-Verdict                             released       rtl failed     not ended
+Verdict                             released       rtl failed     see below
 Frozen check                        --             5 of 5         5 of 5
 Nets touched and removed            --             16 and 1       15 and 1
 Rerouted outside the edit list      --             0              0
 Layers changed                      --             M2-M7, V1-V6   M2-M7, V1-V6
 Stage time, round and whole         --             49 s, 1:26     46 s, 1:27
-Sign-off time                       --             not ended      over 48 min
+Sign-off time                       --             stopped        over 48 min
 Setup at SS, func (stage)           +80.6 ps       +81.2 ps       +80.6 ps
 Setup at FF, func (stage)           +238.7 ps      +238.7 ps      +238.7 ps
 Hold at FF (stage)                  +11.0 ps       +11.0 ps       +11.0 ps
@@ -270,17 +270,39 @@ func timing, and the clock means are the mean arrivals of its 8,490 and 8,492
 more sinks of x3 are ``spare_g12_ff0`` and ``spare_g12_ff1``, whose gate the
 change turns on.
 
+x3's whole run ended SIGNOFF FAIL on three checks, none of them its
+function::
+
+  FAIL  levels       0 of 1 items passed
+          fail nias_engine: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  goals        7 of 8 items passed
+          fail cells_added: 1 (at most 0)
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for eco_top_trial_reset: run once with --record, and commit it
+
+The trial's build folder held no sign-off run of the partition, which the
+top's levels check reads; the record check wants a first run with
+``--record``. The frozen check's base layers showed the same cells in the
+same places (0 changes), yet it counted one cell added: the group's tie-high
+cell, whose output was open in the release and which the edit list had used
+to hold the clone's gate on, joins the netlist only once it drives a net.
+The edit list now holds the gate on with the group's spare inverter of its
+tie-low, and x3 was run again in full with the partition's release run in
+the trial's build folder and ``--record`` (``build/signoff/eco_top_trial_reset``,
+six threads, started at 04:18). When this record was written its first 27
+checks had passed, rtl and equiv among them, and drc, mutants and the rest
+were still running; its verdict is not in this record.
+
 What failed or was not run
 --------------------------
 
 * The boundary and layer plan checks were not run on any trial.
 * No further DRC draws were run over the touched windows, and x2's own draw
-  was not compared with its touched nets, since its run had not ended.
+  was not compared with its touched nets, since its run was stopped.
 * x2 fails sign-off's rtl check, and the cause given above is not confirmed.
-* x2's sign-off log ends after its gatesim check, at 1,769 s, with no
-  verdict line, and no process of that run was left when x3 started.
-* x2's sign-off figures after the change (clock means, port skew, wire
-  length, power) are missing, since its run had not ended.
+* x2's sign-off run was stopped after its gatesim check, at 1,769 s, so its
+  log has no verdict line, and its figures after the change (clock means,
+  port skew, wire length, power) are missing.
 * While x1's sign-off ran, ``make eco-scan-check`` rebuilt x1's DEF, netlist
   and database, since the stage's scripts had changed. The rebuilt DEF is
   byte for byte the first round's DEF of the same edit list, and the GDS that

@@ -138,7 +138,22 @@ means, port skew and the reference registers are above.
 DRC
 ---
 
-DRC_PARAGRAPH
+Both GDS changed, so the union of DRC windows starts again. Sign-off's deck
+reads about a fifth of the 10 um windows in each draw, favouring the dense
+ones. Every draw passed, with no rule beyond a stock block's
+(runs/r22_drc_windows_excerpt.txt).
+
+In the partition the full run's draw and twelve more (seeds 2 to 13) read 158
+of its 234 windows, 67.5% of its die (release 1.2: 64.1%), and 15 of the 17
+along its pin edge; 32.5% of the die stays unread. At the top the release
+build's draw and four more (seeds 2, 3, 4 and 12) read 746 of 1,566 windows,
+47.6% of the die, short of release 1.2's 52.8%: the spine 95.6% (20 windows
+unread, most near partitions 4 and 5), the channels 99.4%, the strips in front
+of the partitions' pins 100% at partitions 2 and 3, 87.7 to 93.9% at 0 and 1,
+69.3 and 50.9% at 4 and 5, the die's north pins 80.3%, the margins 52.9% and
+the partitions' band windows 36.2 to 51.2%; 52.4% of the die stays unread.
+Each top draw took 75 to 95 minutes at two threads beside the other runs, and
+further draws were stopped when the release was recorded.
 
 What was not run
 ----------------

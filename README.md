@@ -98,9 +98,16 @@ Open, and written down with their figures:
   repair on t22, against 14 on t19 and the aim of none. It moves by tens with the
   placement, and detailed routing clears it in every run.
 - Sign-off's DRC reads a fifth of the windows in each draw, favouring the dense ones.
-  Both GDS changed, so the union of windows started again (runs/r22_release_1_3.rst
-  gives what the draws of this release read). The rest of each die is unchecked by
-  DRC.
+  Both GDS changed, so the union of windows started again. In the partition thirteen
+  draws read 67.5% of its die (release 1.2: 64.1%); at the top five draws read 746
+  of 1,566 windows, 47.6% of its die, short of release 1.2's 52.8% (95.6% of the
+  spine, 99.4% of the channels), with no rule beyond a stock block's
+  (runs/r22_release_1_3.rst). The rest of each die is unchecked by DRC.
+- The ECO trials (runs/r21_eco_trials.rst): the partition's signs off; the top's first
+  (x2, a clone of a slot register without reset) failed sign-off's rtl check in its
+  random runs, most likely from the clone's start state; the third (x3, a clone of a
+  register that resets through its D logic) passes rtl, equivalence and the frozen
+  check, and its whole run with `--record` had not ended when the release was recorded.
 - The spare clock gates' enable is held low by scan enable rather than by a tie cell,
   which the timer would take as shutting the gate in every mode; the partition's
   utilization is 56.0% with its spares, at the floorplan check's bound; and a spare
