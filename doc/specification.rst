@@ -1676,9 +1676,9 @@ Known weaknesses
   40 s that sign-off asks for; sign-off notes it and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each
   draw, favouring the dense ones, so DRC has judged only the windows that the
-  draws together have read. On release 1.2's layouts that is 64.1% of the
-  partition's die (eleven draws of the same GDS in release 1.1) and 52.8% of
-  the top's (eight draws, run record "Release 1.2").
+  draws together have read. On release 1.3's layouts that is 67.5% of the
+  partition's die (thirteen draws) and 47.6% of the top's (five draws, run
+  record "Release 1.3"), against 64.1% and 52.8% on release 1.2's.
 * A mutant that flips the tie of a partition's ``spare_out`` survives,
   because nothing reads that output at the top. One that flips the top's tie of
   a ``spare_in`` would survive likewise, since the partition leaves it
