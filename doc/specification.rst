@@ -1504,7 +1504,7 @@ Spare area, share of the level's cells       28.6 um2, 0.40%  108.5 um2,      b1
 Utilization after routing                    55.9%, 56.0%     30.2% of the    b12, t22
                                              with the spares  rows between
                                                               partitions
-                                                              (29.6% without)
+                                                              29.6% without
 Spares' own power at TT in sign-off          5.6 uW a copy    23.4 uW         b12, t22
 IR drop VDD / VSS                            0.442 / 0.443%   1.476 / 1.562%  b12, t22
 ===========================================  ===============  ==============  ========
