@@ -537,7 +537,7 @@ notes.
        equivalence and the frozen check but failed the rtl check's random
        runs, most likely from its clone's start state, since the cloned
        register has no reset; x3, a clone of a register that resets through
-       its D logic, passes the rtl check (verdict in the record)
+       its D logic, signs off (30 checks)
    * - E4
      - The router moves neighbours and clock trunks in an ECO, whatever their
        wire type, and a pin without access can force more nets to be

@@ -243,7 +243,7 @@ t22's) for the clock figures before the change:
 ==================================  =============  =============  =============
 Figure                              t22            x2             x3
 ==================================  =============  =============  =============
-Verdict                             released       rtl failed     see below
+Verdict                             released       rtl failed     PASS (2nd run)
 Frozen check                        --             5 of 5         5 of 5
 Nets touched and removed            --             16 and 1       15 and 1
 Rerouted outside the edit list      --             0              0
@@ -289,9 +289,15 @@ to hold the clone's gate on, joins the netlist only once it drives a net.
 The edit list now holds the gate on with the group's spare inverter of its
 tie-low, and x3 was run again in full with the partition's release run in
 the trial's build folder and ``--record`` (``build/signoff/eco_top_trial_reset``,
-six threads, started at 04:18). When this record was written its first 27
-checks had passed, rtl and equiv among them, and drc, mutants and the rest
-were still running; its verdict is not in this record.
+six threads, started at 04:18), which signed off in 49 minutes::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS eco_top_trial_reset: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its frozen check counts no cell added, removed, resized or moved and 16 nets
+rerouted; setup at SS is +82.30 ps, hold at FF +10.55 ps, the clock mean at SS
+397.09 ps and the ``clk`` port skew 15.70 ps (t22: +82.28, +10.55, 397.09 and
+15.72 ps in the release build's run).
 
 What failed or was not run
 --------------------------

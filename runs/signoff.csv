@@ -63,3 +63,25 @@ eco_engine_trial,setup_slack_ns,0.05487
 eco_engine_trial,synth_cells,42948
 eco_engine_trial,timed_endpoints,43354
 eco_engine_trial,wire_length_um,276418
+eco_top_trial_reset,bench_cycles,17191
+eco_top_trial_reset,bench_ingress_beats,8550
+eco_top_trial_reset,bench_ingress_stall_cycles,0
+eco_top_trial_reset,bench_re_rate_stream0,0.9981
+eco_top_trial_reset,bench_re_rate_stream1,0.9974
+eco_top_trial_reset,bench_re_rate_stream2,0.9974
+eco_top_trial_reset,bench_re_rate_stream3,0.9974
+eco_top_trial_reset,bench_re_rate_stream4,0.9981
+eco_top_trial_reset,bench_re_rate_stream5,0.4113
+eco_top_trial_reset,cell_area_um2,5600.89
+eco_top_trial_reset,core_area_um2,151709
+eco_top_trial_reset,die_area_um2,152614
+eco_top_trial_reset,excepted_endpoints,330
+eco_top_trial_reset,exceptions,10
+eco_top_trial_reset,hold_slack_ns,0.010546
+eco_top_trial_reset,max_delays_ns,11
+eco_top_trial_reset,period_ns,1
+eco_top_trial_reset,power_mw,344.945
+eco_top_trial_reset,setup_slack_ns,0.082299
+eco_top_trial_reset,synth_cells,24765
+eco_top_trial_reset,timed_endpoints,42279
+eco_top_trial_reset,wire_length_um,739458

@@ -106,8 +106,8 @@ Open, and written down with their figures:
 - The ECO trials (runs/r21_eco_trials.rst): the partition's signs off; the top's first
   (x2, a clone of a slot register without reset) failed sign-off's rtl check in its
   random runs, most likely from the clone's start state; the third (x3, a clone of a
-  register that resets through its D logic) passes rtl, equivalence and the frozen
-  check, and its whole run with `--record` had not ended when the release was recorded.
+  register that resets through its D logic) signs off (SIGNOFF PASS, 30 checks, no cell
+  added, removed, resized or moved, no net rerouted outside its edit list).
 - The spare clock gates' enable is held low by scan enable rather than by a tie cell,
   which the timer would take as shutting the gate in every mode; the partition's
   utilization is 56.0% with its spares, at the floorplan check's bound; and a spare
