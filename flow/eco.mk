@@ -3,12 +3,15 @@
 # routed layout and writes only under build/eco/NAME. A name that starts
 # with top_ changes the top, any other name the partition. The released
 # layout is read by content and never made a prerequisite, so that no rule
-# of the main flow runs here.
+# of the main flow runs here. A file eco/NAME/level holding "top" also names
+# a change of the top.
 ECO ?=
 ECO_DIR := build/eco/$(ECO)
 ECO_SOURCE := eco/$(ECO)
-ECO_LEVEL := $(if $(filter top_%,$(ECO)),top,engine)
+ECO_LEVEL := $(or $(strip $(shell cat $(ECO_SOURCE)/level 2>/dev/null)),$(if $(filter top_%,$(ECO)),top,engine))
 ECO_THREADS ?= $(THREADS)
+# A change may set its own stage settings, such as its hold margin in ps.
+-include $(ECO_SOURCE)/settings.mk
 ECO_HOLD_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 0
 ECO_SIGNOFF_FLAGS ?=

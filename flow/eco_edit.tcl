@@ -305,16 +305,29 @@ proc is_spare_flop {inst} {
 
 # The last design flop's output may also feed logic, and the used flop's
 # output does, so each new scan wire starts at a free spare buffer of the
-# group beside its source, which keeps the long wire off those nets.
+# group beside its source, which keeps the long wire off those nets. An
+# edit must leave that buffer free; within one group, where the second
+# wire is a short one, the buffer serves the first wire only.
 proc scan_buffered {net near used name} {
   set group [regsub {_p?ff[0-9]+$} [$near getName] {}]
   set buffer [$::block findInst ${group}_buf0]
-  if {$buffer eq "NULL" || [dict exists $::functions ${group}_buf0]} {
+  if {$buffer eq "NULL"} {
+    lappend ::scan_buffers "$name: no buffer in $group, unbuffered"
+    return $net
+  }
+  if {[dict exists $::functions ${group}_buf0]} {
+    set function [dict get $::functions ${group}_buf0]
+    if {[lrange $function 0 2] ne [list scan buffer of]} {
+      refuse "scan" "${group}_buf0 is taken by the edit list ([join $function]), but the scan move of $used needs it"
+    } else {
+      lappend ::scan_buffers "$name: ${group}_buf0 already buffers [lindex $function end], unbuffered within $group"
+    }
     return $net
   }
   set input [[$buffer findITerm A] getNet]
   set output [output_iterm $buffer]
   if {$input eq "NULL" || ![string match spare_g*_lo [$input getName]] || [$output getNet] ne "NULL"} {
+    refuse "scan" "${group}_buf0 is not free, but the scan move of $used needs it"
     return $net
   }
   set buffered [odb::dbNet_create $::block $name]
@@ -322,11 +335,13 @@ proc scan_buffered {net near used name} {
   connect_pin [$buffer findITerm A] $net
   connect_pin $output $buffered
   dict set ::functions ${group}_buf0 [list scan buffer of $used]
+  lappend ::scan_buffers "$name: ${group}_buf0"
   return $buffered
 }
 
 set restitched {}
 set moves {}
+set scan_buffers {}
 foreach name [dict keys $functions] {
   set used [$block findInst $name]
   if {$used eq "NULL" || ![is_spare_flop $used]} {
@@ -363,6 +378,10 @@ foreach name [dict keys $functions] {
   dict set restitched [$head getName] 1
   lappend moves [list $name [$head getName]]
   lappend log "scan: $name moves ahead of [$head getName], behind [$source getName]"
+  foreach entry $scan_buffers {
+    lappend log "scan buffer of $entry"
+  }
+  set scan_buffers {}
 }
 
 # The chain file of the change follows the same moves.

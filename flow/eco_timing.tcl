@@ -66,6 +66,32 @@ foreach name $touched {
     }
   }
 }
+
+# USED SPARE REGISTERS
+# A spare flop whose D is off its group's tie-low is in use. Its paths to D
+# and from its output are listed by themselves; "none" there would mean the
+# timer takes the flop as unclocked.
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g([0-9]+)_p?ff[0-9]+$} [$inst getName] -> group]
+      || [[[$inst findITerm D] getNet] getName] eq "spare_g${group}_lo"} {
+    continue
+  }
+  set name [$inst getName]
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      foreach {side option pin} {to -to D from -from CLK} {
+        set end [worst_end [find_timing_paths $option [get_pins $name/$pin] -path_delay $delay -corner $corner -group_path_count 1]]
+        if {$end eq ""} {
+          puts $channel "register $name corner $corner $check $side none"
+          continue
+        }
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set startpoint [get_full_name [get_property $end startpoint]]
+        puts $channel "register $name corner $corner $check $side [slack_text [get_property $end slack]] from $startpoint to $endpoint"
+      }
+    }
+  }
+}
 close $channel
 
 # HOLD REPAIR WITH SPARES
