@@ -22,6 +22,7 @@ help:
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make eco ECO=NAME  the metal-only change eco/NAME/edits.txt on the released layout, in build/eco/NAME"
+	@echo "make eco-checks ECO=NAME  the own checks and the scan order check on a changed top"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
 	@echo "make spare-plan   the spare group, its reach, power and totals per level from the Liberty tables"
 	@echo "make spare-plan-fails  the spare plan on a library without its buffer and on an unreadable table"
@@ -46,29 +47,35 @@ include flow/eco.mk
 
 # FULL BUILD AND SIGN-OFF
 # The partition is signed off first, since the top's levels check reads its
-# run. Every step runs even after a failure; the target fails unless each
-# level gives SIGNOFF PASS and the own checks pass on these two runs. Each
-# run renews its rows of runs/signoff.csv.
+# run. The released change of function (eco/held, ERROR_FLAGS bit 5) is then
+# applied to the rebuilt top and signed off beside the base top, and the own
+# checks run on the base top and on the changed one. Every step runs even
+# after a failure; the target fails unless every level gives SIGNOFF PASS and
+# the own checks pass. Each run renews its rows of runs/signoff.csv.
+RELEASE_ECO := held
 signoff:
 	@mkdir -p build/signoff
 	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no -- . ":(exclude)runs/signoff.csv" | grep -q . && echo "with local changes"; } \
 	  | paste -sd' ' > build/signoff/closing_commit.txt
 	@failed=""; \
-	for step in engine-backend engine-signoff top-eco top-signoff checks; do \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record \
-	    ENGINE_SIGNOFF_DIR=build/signoff/nias_engine TOP_SIGNOFF_DIR=build/signoff/nias_prc || failed="$$failed $$step"; \
+	for step in engine-backend engine-signoff top-eco; do \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory -k -j2 top-signoff eco-signoff ECO=$(RELEASE_ECO) SIGNOFF_RECORD=--record \
+	  ECO_SIGNOFF_FLAGS=--record || failed="$$failed top-signoff/eco-signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-checks ECO=$(RELEASE_ECO) || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "both levels SIGNOFF PASS, own checks pass"
+	echo "every level SIGNOFF PASS, the change SIGNOFF PASS, own checks pass"
 
 # RELEASE
-# The release bars at each level, each run in a folder of its own, on the
-# layouts that the last make signoff built. The partition goes first, since
-# the top's levels check reads its whole run; release-engine may also run as
-# soon as the partition's sign-off has passed.
+# The release bars on the layouts that the last make signoff built: the
+# partition, then the changed top, each run in a folder of its own. The
+# partition goes first, since the top's levels check reads its whole run.
+# release-top runs the bars on the base top of release 1.3 alone.
 RELEASE_THREADS ?= $(THREADS)
-.PHONY: release-engine release-top
-release: release-engine release-top
+.PHONY: release-engine release-top release-eco
+release: release-engine release-eco
 release-engine:
 	signoff run signoff/nias_engine.toml --release --out build/signoff/release_nias_engine -j $(RELEASE_THREADS) \
 	  | tee build/signoff/release_nias_engine.log
@@ -77,6 +84,10 @@ release-top:
 	signoff run signoff/nias_prc.toml --release --out build/signoff/release_nias_prc -j $(RELEASE_THREADS) \
 	  | tee build/signoff/release_nias_prc.log
 	tail -1 build/signoff/release_nias_prc.log | grep -q '^SIGNOFF PASS'
+release-eco:
+	signoff run signoff/eco_$(RELEASE_ECO).toml --release --out build/signoff/release_eco_$(RELEASE_ECO) \
+	  -j $(RELEASE_THREADS) | tee build/signoff/release_eco_$(RELEASE_ECO).log
+	tail -1 build/signoff/release_eco_$(RELEASE_ECO).log | grep -q '^SIGNOFF PASS'
 
 # HAND-OFF VIEWS
 # Made from the layouts that the last make signoff built and judged; see

@@ -215,6 +215,21 @@ eco-scan-check: $(ECO_DIR)/6_final.def
 	$(call scan_run,scan_engine,$(subst $(ENGINE_CHAINS),$(ECO_DIR)/scan_chains.txt,$(ENGINE_SCAN_BENCH)) --netlist $(ECO_DIR)/6_final.v)
 endif
 
+# OWN CHECKS ON A CHANGED TOP
+# The scan order check, then every own check of the base top on the changed
+# top's netlist, chains, layout and whole sign-off run, with the partition
+# of the release, in a folder of their own.
+ECO_CHECK_OVERRIDES = CHECKS_DIR=$(ECO_DIR)/checks TOP_CHECK_NETLIST=$(ECO_DIR)/6_final.v \
+  TOP_CHAINS=$(ECO_DIR)/scan_chains.txt TOP_SIGNOFF_DIR=build/signoff/eco_$(ECO) BOUNDARY_TOP_DEF=$(ECO_DIR)/6_final.def
+.PHONY: eco-checks
+eco-checks:
+	@test "$(ECO_LEVEL)" = top || { echo "eco-checks is for a change of the top"; exit 1; }
+	@test -f build/signoff/eco_$(ECO)/report.json || { echo "no whole sign-off run of the change in build/signoff/eco_$(ECO)"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/scan_order_check.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_OVERRIDES) || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Each change has its own configuration, signoff/eco_NAME.toml, and its own
 # output folder. Its frozen check must excuse exactly the nets whose pin
