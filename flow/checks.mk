@@ -310,3 +310,82 @@ clock-insertion: $(FLAT_INPUTS)
 	  grep "^INSERTION" $(FLAT_DIR)/insertion_$$corner.log || { echo "no insertion figure at $$corner"; exit 1; }; \
 	done | tee $(FLAT_DIR)/insertion.txt
 	@test "$$(grep -c '^INSERTION' $(FLAT_DIR)/insertion.txt)" -eq 12
+
+# HOLD CELLS
+# Every hold cell of the top's ECO layout by the step that placed it, its
+# region and the worst path through it, timed with the top's sign-off
+# parasitics in sign-off's functional mode and in the layout's own
+# constraints. The layout's files are only read here, never rebuilt.
+HOLD_DIR := build/hold
+HOLD_LAYOUT_DIR ?= $(TOP_DIR)
+HOLD_ENGINE_VIEWS ?= $(TOP_ENGINE_VIEWS)
+HOLD_SESSIONS := func:FF flow:FF func:SS
+# One ingress slot to segmenter path, reported with its clock paths
+HOLD_REPORT_PATHS := '{u_ingress.g_slot[0].data[221]$$_DFF_P_} {u_seg_core.s1_data[221]$$_DFF_P_}'
+HOLD_LAYOUT = --def $(HOLD_LAYOUT_DIR)/eco/6_final.def --partition-lef $(HOLD_ENGINE_VIEWS)/nias_engine.lef \
+  --settings flow/top_settings.tcl --spare-map $(HOLD_LAYOUT_DIR)/spare_map_eco.tsv \
+  --stage tree=$(HOLD_LAYOUT_DIR)/4_cts.def --stage routing=$(HOLD_LAYOUT_DIR)/5_route.v \
+  --stage eco=$(HOLD_LAYOUT_DIR)/eco/6_final.v
+
+# $(call hold_environment,MODE,CORNER,DATABASE,RESULT[,estimate])
+hold_environment = CORNER=$(2) LIBS_DIR=$(CHECK_LIBS_DIR) PARTITION_LIB=$(HOLD_ENGINE_VIEWS)/nias_engine_$(2).lib \
+  DB=$(3) SPEF=$(if $(filter estimate,$(5)),,$(TOP_SIGNOFF_DIR)/parasitics/$(2).spef) \
+  SDC=constraints/nias_prc_$(1).sdc RESULT=$(4) \
+  REPORT_PATHS=$(HOLD_REPORT_PATHS)
+
+.PHONY: top-hold-cells top-hold-cells-fails input-hold
+top-hold-cells:
+	@mkdir -p $(HOLD_DIR)
+	@for session in $(HOLD_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
+	  $(call timing_session,scripts/hold_paths.tcl,$(HOLD_DIR)/paths_$${mode}_$$corner.log,\
+	    $(call hold_environment,$$mode,$$corner,$(HOLD_LAYOUT_DIR)/eco/6_final.odb,$(HOLD_DIR)/paths_$${mode}_$$corner.tsv)) \
+	    || { echo "hold path session failed: $$mode $$corner"; exit 1; }; \
+	  grep "^hold paths:" $(HOLD_DIR)/paths_$${mode}_$$corner.log; \
+	done
+	set -o pipefail; $(PYTHON) scripts/hold_cells.py \
+	  $(foreach session,$(HOLD_SESSIONS),--paths "$(subst :, ,$(session))=$(HOLD_DIR)/paths_$(subst :,_,$(session)).tsv") \
+	  $(HOLD_LAYOUT) --out $(HOLD_DIR)/hold_cells.tsv | tee $(HOLD_DIR)/hold_cells.txt
+
+# The session must stop on the placed layout, which has no hold cell yet,
+# and the summary must fail on a session that lost one cell's row.
+top-hold-cells-fails:
+	@mkdir -p $(HOLD_DIR)/bad
+	@if $(call timing_session,scripts/hold_paths.tcl,$(HOLD_DIR)/bad/paths_placed.log,\
+	  $(call hold_environment,func,FF,$(HOLD_LAYOUT_DIR)/3_place.odb,$(HOLD_DIR)/bad/paths_placed.tsv)); then \
+	  echo "the hold path session passed a layout without hold cells"; exit 1; fi
+	@grep "no hold cell" $(HOLD_DIR)/bad/paths_placed.log
+	sed '2d' $(HOLD_DIR)/paths_func_FF.tsv > $(HOLD_DIR)/bad/paths_func_FF.tsv
+	@if $(PYTHON) scripts/hold_cells.py --paths "FF func=$(HOLD_DIR)/bad/paths_func_FF.tsv" $(HOLD_LAYOUT) \
+	  > $(HOLD_DIR)/bad/hold_cells.txt; then \
+	  echo "the hold cell summary passed a session without one of its cells"; exit 1; fi
+	@cat $(HOLD_DIR)/bad/hold_cells.txt
+	@grep -q "^HOLD CELLS FAIL: FF func paths do not match the layout's [0-9]* hold cells: 1 missing" \
+	  $(HOLD_DIR)/bad/hold_cells.txt \
+	  && echo "the hold path session and summary failed on a layout without hold cells and a lost row, as they must" \
+	  || { echo "the hold cell summary did not name the lost row"; exit 1; }
+
+# INPUT HOLD REFERENCE
+# The worst hold of each core clock data input group at FF and SS, timed
+# flat and with the top alone in sign-off's functional mode, and with the
+# top alone in the layout's own constraints, with sign-off's parasitics.
+# The count below 15 ps in the layout's constraints is the count below the
+# repair's 10 ps margin with the reference 5 ps earlier.
+INPUT_HOLD_MARGIN := 15
+# $(call input_hold_environment,LABEL,MODE,CORNER,PARTITION_NETLIST)
+input_hold_environment = LABEL=$(1) CORNER=$(3) SDC=constraints/nias_prc_$(2).sdc MARGIN=$(INPUT_HOLD_MARGIN) \
+  LIBS_DIR=$(CHECK_LIBS_DIR) TOP=nias_prc TOP_NETLIST=$(TOP_FLAT_NETLIST) TOP_SPEF=$(call top_flat_spef,$(3)) \
+  PARTITION=nias_engine PARTITION_NETLIST=$(4) PARTITION_SPEF=$(call engine_flat_spef,$(3)) \
+  PARTITION_LIB=$(HOLD_ENGINE_VIEWS)/nias_engine_$(3).lib
+
+input-hold:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in FF SS; do \
+	  for session in top:func: top:flow: flat:func:$(ENGINE_FLAT_NETLIST); do \
+	    label=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; netlist=$${rest#*:}; \
+	    $(call timing_session,scripts/input_hold.tcl,$(FLAT_DIR)/input_hold_$${label}_$${mode}_$$corner.log,\
+	      $(call input_hold_environment,$$label-$$mode,$$mode,$$corner,$$netlist)) \
+	      || { echo "input hold session failed: $$label $$mode $$corner"; exit 1; }; \
+	    grep "^INPUT HOLD" $(FLAT_DIR)/input_hold_$${label}_$${mode}_$$corner.log; \
+	  done; \
+	done | tee $(FLAT_DIR)/input_hold.txt
+	@test "$$(grep -c '^INPUT HOLD' $(FLAT_DIR)/input_hold.txt)" -eq 36

@@ -239,6 +239,38 @@ top-eco: $(TOP_DIR)/stage_detailed_route.txt $(TOP_ECO_DIR)/stage_eco.txt
 top-buffer-classes: $(TOP_ECO_DIR)/6_final.odb
 	$(call layout,scripts/buffer_classes.tcl,$(TOP_DIR)/buffer_classes.txt,DB=$<)
 
+# SPARE CLOCK GATE TRIAL
+# The tree stage and the global route with its repair on the top's own
+# placement, once as it stands and once with every spare clock gate taken
+# off the clock first, each counted by class. It judges what the spare
+# gates on the tree cost in hold cells and changes no layout of the flow.
+TOP_TRIAL_DIR := build/top_trial
+TOP_TRIAL_PLACEMENT ?= $(TOP_DIR)/3_place.odb
+# $(call top_trial_environment,TRIAL)
+top_trial_environment = OUT=$(TOP_TRIAL_DIR)/$(1) $(filter-out OUT=%,$(TOP_BACKEND_ENV))
+
+$(TOP_TRIAL_DIR)/as_built/3_place.odb: $(TOP_TRIAL_PLACEMENT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(TOP_TRIAL_DIR)/gates_off/3_place.odb: $(TOP_TRIAL_PLACEMENT) scripts/spare_gates_off.tcl
+	@mkdir -p $(dir $@)
+	$(call layout,scripts/spare_gates_off.tcl,$(dir $@)spare_gates_off.log,IN=$< OUT=$@)
+$(TOP_TRIAL_DIR)/%/buffer_classes.txt: $(TOP_TRIAL_DIR)/%/3_place.odb
+	$(call layout,flow/top_cts.tcl,$(dir $@)4_cts.log,$(call top_trial_environment,$*))
+	$(call layout,flow/top_route.tcl,$(dir $@)5_1_global.log,$(call top_trial_environment,$*) GLOBAL_ONLY=1)
+	$(call layout,scripts/buffer_classes.tcl,$@,DB=$(dir $@)5_1_grt.odb)
+	$(call timing_session,scripts/hold_paths.tcl,$(dir $@)hold_paths_cts.log,\
+	  $(call hold_environment,func,FF,$(dir $@)4_cts.odb,$(dir $@)hold_paths_cts.tsv,estimate))
+
+.PHONY: top-spare-gate-trial
+top-spare-gate-trial: $(TOP_TRIAL_DIR)/as_built/buffer_classes.txt $(TOP_TRIAL_DIR)/gates_off/buffer_classes.txt
+	@for trial in as_built gates_off; do \
+	  echo "$$trial"; grep -h "Inserted .* hold buffers\|worst slack" $(TOP_TRIAL_DIR)/$$trial/4_cts.log \
+	    $(TOP_TRIAL_DIR)/$$trial/5_1_global.log; \
+	  sed -n '/^hold buffers [0-9]/,/^hold buffers by source/p' $(TOP_TRIAL_DIR)/$$trial/buffer_classes.txt; \
+	  sed -n '/^internal hold buffers/,/^setup buffers/p' $(TOP_TRIAL_DIR)/$$trial/buffer_classes.txt | head -6; \
+	done | tee $(TOP_TRIAL_DIR)/summary.txt
+
 # The same classes with their power at TT, from the top's whole sign-off run.
 .PHONY: top-power-classes
 top-power-classes:

@@ -157,6 +157,7 @@ signs a level off.
 | `make spare-plan`, `make spares`, `make spare-map-fails`, `make top-spare-map-fails` | the spare group, its reach and power and each level's totals from the Liberty tables and the spare maps; each level's spare map and spare counts at every stage after placement, compared with the placement's; the map and the stage report on a damaged layout, and the map on a `pclk` spare in a `clk` chain, which they must fail |
 | `make eco ECO=NAME`, `make eco-signoff ECO=NAME` | a metal-only change: the edit list `eco/NAME/edits.txt` on the level's released layout (the top's for a name that starts with `top_`), with only the touched nets routed again, every other net compared with the release, timing at SS and FF before and after, hold repaired with spare hold cells, the GDS, netlist and views in `build/eco/NAME`; and its sign-off by `signoff/eco_NAME.toml` |
 | `make eco-pick ECO=NAME REGISTER=INSTANCE`, `make eco-fails ECO=NAME`, `make eco-scan-check ECO=NAME` | the spare flops for a clone of a register, by clock arrival at FF and added wire delay at SS; the stage refusing a moved clock pin and a net changed outside its list; the scan order and shift checks on the change's netlist and chain file |
+| `make top-hold-cells`, `make top-hold-cells-fails`, `make input-hold`, `make top-spare-gate-trial` | every hold cell of the top's ECO layout by the step that placed it, its region, class and the worst path through it, timed with sign-off's parasitics with and without the cells; the session on the placed layout and the summary on a session that lost a row, which they must fail; the worst hold of each core clock data input, timed flat and with the top alone; the tree stage and global route of the top's placement as it stands and with the spare clock gates off the clock, counted by class |
 | `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
