@@ -69,4 +69,6 @@ b12    nias_engine  sign-off PASS       r22     +54.9     0          +10.3      
 t20    nias_prc     sign-off FAIL       r20     +61.2     0          +10.2      --        0      --
 t21    nias_prc     routed, ECO         r20     +59.1     --         +10.3      --        --     --
 t22    nias_prc     sign-off PASS       r22     +82.3     0          +10.5      21        0      --
+t22r   nias_prc     global route        r23     +13.7     0          +9.1       21        --     --
+t22s   nias_prc     global route        r23     -51.6     -105.6     +10.6      20        --     --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
