@@ -713,7 +713,10 @@ Known weaknesses
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
-  806 on t16). Keeping each slot's registers together has not been tried.
+  806 on t16), 217 of them because the spare clock gates on the tree part the
+  branch of ``u_seg_core.s1_data`` from the ingress slots' near the root (run
+  record "Hold cells and the input-hold reference"). Keeping each slot's
+  registers together has not been tried.
 * Port hold buffers pay for the zero minimum delay of the data inputs and
   outputs against port registers clocked earlier or later than the mean (653
   on run t22, 628 on t19).
@@ -724,7 +727,8 @@ Known weaknesses
   flat timing than sign-off shows. The layout repairs the hold of the core's
   data inputs against a reference 10 ps before the top's mean, which no longer
   covers the whole gap; flat hold at FF is +10 ps on runs b12 and t22 all the
-  same, against +10.5 ps in sign-off. The reference was not derived again.
+  same, against +10.5 ps in sign-off, and the inputs keep +15.1 ps flat. Derived
+  again on t22, the reference is 15 ps, which the next re-layout should use.
 * The spare cells take 2,280 cells and 280 um2 of the block, and their 58 and
   6 x 15 clock gates load the trees: the top's clock power rose from 3.38 to
   4.01 mW (t19 to t22). A change that uses a spare flop must move it to the

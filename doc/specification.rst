@@ -1670,8 +1670,13 @@ Known weaknesses
 * The top's layout repairs the hold of the core clock's data inputs against a
   reference 10 ps before the top's mean clock arrival, because timed flat the
   mean includes the partitions' registers. The gap measured 5.9 ps at FF on
-  run t16 and 7.4 ps on run t17c3. The two references differ by the
-  partitions' insertion, which the flat check judges and sign-off does not.
+  run t16, 7.4 ps on run t17c3 and 4.9 ps on run t19. The two references
+  differ by the partitions' insertion, which the flat check judges and
+  sign-off does not. On run t22 the gap is 11.1 ps, beyond the reference, and
+  the inputs keep +15.1 ps of flat hold at FF only through the repair's
+  margin, so the next re-layout should repair them against 15 ps, the gap
+  rounded up to 5 ps as before (run record "Hold cells and the input-hold
+  reference").
 * The testbench's twelve runs take about 90 s together in Verilator, over the
   40 s that sign-off asks for; sign-off notes it and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each
@@ -1687,6 +1692,13 @@ Known weaknesses
   draws about 1.5 uW at TT even with its flops gated off, half of what its two
   flops would draw on a running clock. Scaled by current, the top's VSS drop
   rises about 0.0016 points above run t19's (est.), and the chip keeps 0.852%.
+* The spare clock gates hang on the top's tree beside design sinks, and the
+  tree builder bends some design branches out to them. On run t22 the branch
+  of ``u_seg_core.s1_data`` runs out to the west margin and parts from the
+  ingress slots' branch near the root, which costs 217 of the top's 304
+  internal hold cells (108 on t19); with the spare gates off the clock, t22's
+  placement takes 12. The port hold cells (653 on t22, 628 on t19) move with
+  each tree and have no cause of their own.
 * A spare inverter stays within the wire budget only up to 10 um, so a spare
   function that must reach farther spends the group's one buffer.
 * A spare clock gate's functional enable is held low by scan enable, not by a
