@@ -265,8 +265,7 @@ $(TOP_TRIAL_DIR)/%/buffer_classes.txt: $(TOP_TRIAL_DIR)/%/3_place.odb
 .PHONY: top-spare-gate-trial
 top-spare-gate-trial: $(TOP_TRIAL_DIR)/as_built/buffer_classes.txt $(TOP_TRIAL_DIR)/gates_off/buffer_classes.txt
 	@for trial in as_built gates_off; do \
-	  echo "$$trial"; grep -h "Inserted .* hold buffers\|worst slack" $(TOP_TRIAL_DIR)/$$trial/4_cts.log \
-	    $(TOP_TRIAL_DIR)/$$trial/5_1_global.log; \
+	  echo "$$trial"; \
 	  sed -n '/^hold buffers [0-9]/,/^hold buffers by source/p' $(TOP_TRIAL_DIR)/$$trial/buffer_classes.txt; \
 	  sed -n '/^internal hold buffers/,/^setup buffers/p' $(TOP_TRIAL_DIR)/$$trial/buffer_classes.txt | head -6; \
 	done | tee $(TOP_TRIAL_DIR)/summary.txt
