@@ -1697,8 +1697,9 @@ Known weaknesses
   of ``u_seg_core.s1_data`` runs out to the west margin and parts from the
   ingress slots' branch near the root, which costs 217 of the top's 304
   internal hold cells (108 on t19); with the spare gates off the clock, t22's
-  placement takes 12. The port hold cells (653 on t22, 628 on t19) move with
-  each tree and have no cause of their own.
+  placement takes 12 (run record "Hold cells and the input-hold reference").
+  The port hold cells (653 on t22, 628 on t19) move with each tree and have
+  no cause of their own.
 * A spare inverter stays within the wire budget only up to 10 um, so a spare
   function that must reach farther spends the group's one buffer.
 * A spare clock gate's functional enable is held low by scan enable, not by a
