@@ -5,13 +5,22 @@
 # with the merge region's reset (reset_n_column[2] through its slew buffer)
 # into spare_g17_ff0, whose clock arrives 4.1 ps before the output valid
 # register's at FF. The group's gate is held on by its inverter of the tie-low.
+#
+# The flat check times llr_ready from the flat mean clock, and the first
+# stage run left that path +3.7 ps at FF there (+23.0 ps at the top), so the
+# group's hold delay cell goes in front of the NOR2's load input; the reset
+# input keeps its own path.
 use spare_g17_ff0 held_event register, beside the last merge stage
 use spare_g17_nor0 held_event D: no load and not in reset
+use spare_g17_hb0 hold delay of the load input to held_event's NOR2
 use spare_g17_icg clock gate of held_event, always enabled
 use spare_g17_inv0 enable of held_event's clock gate, high from the group's tie-low
+net held_load_late
 net held_event_d
 net held_event_on
-connect spare_g17_nor0/A @_26754_/Y
+connect spare_g17_hb0/A @_26754_/Y
+connect spare_g17_hb0/Y held_load_late
+connect spare_g17_nor0/A held_load_late
 connect spare_g17_nor0/B @load_slew5852/Y
 connect spare_g17_nor0/Y held_event_d
 connect spare_g17_ff0/D held_event_d
