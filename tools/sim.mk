@@ -12,3 +12,10 @@ sim4:
 	poppy sim -f $(SIM_DIR)/sim4.f --top nias_prc_tb --seed 1 +test=segment +period_ns=1 > $(SIM_DIR)/sim4.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/sim4.log; exit 1; }
 	tail -1 $(SIM_DIR)/sim4.log | grep -x "BENCH PASS"
+
+# BENCH RUNS
+# $(call bench_runs,FILES,TOP,RUNS,DIR,JOBS) runs the testbench once for each
+# line of RUNS (a name, then its plusargs), JOBS at a time, into DIR/NAME.log.
+bench_runs = while read -r name plusargs; do \
+    echo "poppy sim -f $(1) --top $(2) --seed 1 $$plusargs > $(4)/$$name.log 2>&1"; \
+  done < $(3) | xargs -P $(5) -I{} bash -c {}
