@@ -45,30 +45,89 @@ eco-check:
 	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "no released layout at $(ECO_START)"; exit 1; }
 
 # FUNCTIONAL CHANGE
-# A patch in eco/NAME is applied to a copy of the RTL, and the copy is
-# synthesized as the change's own netlist; without one the released
-# netlist stands.
+# The patches in eco/NAME are applied to a copy of rtl, tb and tests/cases in
+# build/eco/NAME/src: rtl.patch to the RTL, bench.patch to the testbench and
+# its cases. The change's design description points into the copy and adds
+# the runs of eco/NAME/tests.txt, and the patched RTL is synthesized as the
+# change's own netlist. Without rtl.patch the released netlist stands.
 ECO_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+ECO_BENCH_PATCH := $(wildcard $(ECO_SOURCE)/bench.patch)
+ECO_TESTS := $(wildcard $(ECO_SOURCE)/tests.txt)
+ECO_CASE_GENERATOR := $(wildcard $(ECO_SOURCE)/gen_cases.py)
+ECO_SRC := $(ECO_DIR)/src
+ECO_LOCKED_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/*/*.hex)
 $(ECO_DIR)/inputs.sum: $(ECO_START).def $(ECO_SOURCE)/edits.txt $(ECO_PATCH) $(ECO_SCRIPTS) FORCE
 	$(content_sum)
 
+# The case files that bench.patch adds are generated; the generator beside the
+# patch must write the same files again.
+$(ECO_DIR)/design.json: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(ECO_TESTS) $(ECO_CASE_GENERATOR) $(ECO_LOCKED_SOURCES) \
+  designs/$(ECO_DESIGN).json scripts/eco_design.py
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	$(foreach patch,$(ECO_PATCH) $(ECO_BENCH_PATCH),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
+	$(if $(ECO_CASE_GENERATOR),$(PYTHON) $(ECO_CASE_GENERATOR) --check $(ECO_SRC)/tests/cases)
+	$(PYTHON) scripts/eco_design.py describe --design designs/$(ECO_DESIGN).json --src $(ECO_SRC) \
+	  $(if $(ECO_TESTS),--tests $(ECO_TESTS)) --out $@ --files $(ECO_DIR)/files.f
+
 ifneq ($(ECO_PATCH),)
-$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_PATCH) $(ECO_DESIGN:%=designs/%.json)
-	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb $(ECO_DIR)/src/
-	patch -p1 -d $(ECO_DIR)/src < $(ECO_PATCH)
-	$(PYTHON) -c "import json,sys; d=json.load(open('designs/$(ECO_DESIGN).json')); \
-	  fix=lambda p: '$(ECO_DIR)/src/'+p if p.startswith(('rtl/','tb/')) else p; \
-	  d['files']=[fix(p) for p in d['files']]; d['bench']['files']=[fix(p) for p in d['bench']['files']]; \
-	  json.dump(d, open('$(ECO_DIR)/design.json','w'), indent=2)"
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(ECO_DIR)/design.json'))['files']))" > $(ECO_DIR)/files.f
+$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_DIR)/design.json
 	$(call synthesize,$(ECO_DESIGN),$(ECO_DIR)/files.f,constraints/$(ECO_DESIGN)_flow.sdc,$(ECO_DIR)/synth,effort=medium $(if $(filter top,$(ECO_LEVEL)),blackbox=nias_engine))
 else
-$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_START).def
+$(ECO_DIR)/synth/$(ECO_DESIGN).v: $(ECO_START).def $(ECO_DIR)/design.json
 	mkdir -p $(dir $@)
 	cp $(ECO_RELEASED_SYNTH) $@
-	cp designs/$(ECO_DESIGN).json $(ECO_DIR)/design.json
 endif
+
+# CHANGE'S BENCH
+# make eco-bench runs every run of the change's design description in the
+# simulator on the patched RTL, ECO_THREADS at a time, and fails on any run
+# whose log does not end in BENCH PASS. make eco-mutants then runs the same
+# bench on each deliberate bug of eco/NAME/mutants, and fails unless every
+# one of them fails a run.
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_MUTANTS := $(basename $(notdir $(wildcard $(ECO_SOURCE)/mutants/*.patch)))
+.PHONY: eco-bench eco-mutants eco-mutant-run
+
+define eco_bench_runs
+	rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) scripts/eco_design.py bench --design $(ECO_DIR)/design.json --rtl $(1) --out $(2)
+	@started=$$(date +%s); \
+	$(call bench_runs,$(2)/files.f,$$(cat $(2)/top.txt),$(2)/runs.txt,$(2),$(ECO_THREADS)); \
+	echo "bench $(3): $$(( $$(date +%s) - started )) s, $(ECO_THREADS) runs at a time" | tee $(2)/time.txt
+	@cd $(2) && while read -r name plusargs; do \
+	  if tail -1 $$name.log | grep -qx "BENCH PASS"; then echo "PASS $$name"; \
+	  else echo "FAIL $$name: $$({ grep -m1 -h '^BENCH FAIL' $$name.log || tail -1 $$name.log; } | cut -c1-200)"; fi; \
+	done < runs.txt | tee summary.txt
+endef
+
+eco-bench: $(ECO_DIR)/design.json
+	$(call eco_bench_runs,$(ECO_SRC)/rtl,$(ECO_BENCH_DIR),on the patched RTL)
+	! grep -q '^FAIL' $(ECO_BENCH_DIR)/summary.txt
+
+eco-mutants: eco-bench
+	@test -n "$(ECO_MUTANTS)" || { echo "no mutants in $(ECO_SOURCE)/mutants"; exit 1; }
+	@failed=""; \
+	for mutant in $(ECO_MUTANTS); do \
+	  $(MAKE) --no-print-directory eco-mutant-run ECO=$(ECO) MUTANT=$$mutant > $(ECO_DIR)/mutants_$$mutant.log 2>&1; \
+	  caught=$$(grep '^FAIL' $(ECO_DIR)/mutants/$$mutant/bench/summary.txt | cut -d' ' -f2 | tr -d : | xargs); \
+	  if [ -n "$$caught" ]; then echo "CAUGHT $$mutant by $$caught"; else echo "SURVIVED $$mutant"; failed="$$failed $$mutant"; fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "mutants not caught:$$failed"; exit 1; }
+
+# The change's bench on the released RTL, which it must fail.
+.PHONY: eco-bench-fails
+eco-bench-fails: $(ECO_DIR)/design.json
+	$(call eco_bench_runs,rtl,$(ECO_DIR)/released/bench,on the released RTL)
+	grep -q '^FAIL' $(ECO_DIR)/released/bench/summary.txt
+
+# One mutant on its own: a copy of the patched RTL with the mutant's patch on it.
+eco-mutant-run:
+	rm -rf $(ECO_DIR)/mutants/$(MUTANT) && mkdir -p $(ECO_DIR)/mutants/$(MUTANT)
+	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/mutants/$(MUTANT)/
+	patch -p1 -s -d $(ECO_DIR)/mutants/$(MUTANT) < $(ECO_SOURCE)/mutants/$(MUTANT).patch
+	$(call eco_bench_runs,$(ECO_DIR)/mutants/$(MUTANT)/rtl,$(ECO_DIR)/mutants/$(MUTANT)/bench,with $(MUTANT))
 
 # EDITS, ROUTING AND SPLICE
 # Each round applies the edit list, and the hold repairs that the last

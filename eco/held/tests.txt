@@ -1,0 +1,1 @@
++test=errors,held
