@@ -299,7 +299,7 @@ Offset    Name            Access  Reset       Fields
 0x10C     CNT_ORPHAN      RO      0           [15:0], saturating
 0x110     CNT_ABORTED     RO      0           [15:0], saturating
 0x120     ERROR_FLAGS     W1C     0           [0] malformed, [1] mismatch, [2] empty,
-                                              [3] orphan, [4] aborted
+                                              [3] orphan, [4] aborted, [5] held
 0x124     CORE_STATUS     RO      -           [0] mirror complete, [1] commit waiting,
                                               [2] active pattern bank
 ========  ==============  ======  ==========  ========================================
@@ -314,12 +314,47 @@ Offset    Name            Access  Reset       Fields
   start of the access and its completion.
 * ERROR_FLAGS clears the bits written as 1. An event in the same cycle as the
   clearing write leaves its bit set.
+* ERROR_FLAGS[5] (``held``) is set by every rising ``clk`` edge at which
+  ``llr_valid`` is high and ``llr_ready`` low, so that firmware can tell a slow
+  LDPC decoder from a slow RE source. It has no counter, and 0x114 stays
+  unmapped. The bit exists only in the changed design of release 1.4, built by
+  a metal-only change on release 1.3's top. ``rtl/`` holds release 1.3's RTL,
+  and the change is a patch in ``eco/held``.
 * CORE_STATUS reads 0x5 once the reload after a core reset has finished and no
   commit waits, because the reload's commit makes bank 1 active.
 * SEED[s] exists for s = 0 to 7 and PATTERN[r] for r = 0 to 15, whatever
   NUM_ENGINES is.
 * The pattern of a row has bit l for symbol l. A descriptor uses the bank that
   was active when it was accepted, and the period of that bank.
+
+Held flag timing
+----------------
+
+One register stage lies between the LLR port and the flag. A beat held at
+edge N sets the flag at edge N+1, so ERROR_FLAGS[5] holds 1 from the second
+rising ``clk`` edge of the held beat on. This is the bit's only latency.
+
+A read returns the flag at some cycle between the start of the access and its
+completion, and a clearing write acts at some cycle of its access, as for the
+other core registers. When the crossing is idle (no resend runs and the
+previous transfer has ended), the cycles are exact. Let P0 be the rising
+``pclk`` edge at which the slave first sees ``psel`` and ``penable`` high. The
+APB side raises its request at P2, and E0 is the first rising ``clk`` edge
+after P2.
+
+=====================  ==========================================================
+Step                   Edge
+=====================  ==========================================================
+Read sampled           the flag as it stands after E2
+Clear takes effect     E3. A beat held at E2 or later leaves the flag set, and
+                       one held at E1 or earlier is cleared.
+Access completes       P6 (``pready`` seen high)
+=====================  ==========================================================
+
+A core register access that completes at P6 without ``pslverr`` found the
+crossing idle. Which ``clk`` edge is E0 depends on the phase of ``pclk``
+against ``clk``. The testbench places each ``pclk`` edge 0.13 ns ahead of a
+``clk`` edge, so E0 follows P2 by 0.13 ns.
 
 Configuration writes
 --------------------
@@ -366,6 +401,9 @@ Core reset
   LLR output stops at a beat boundary, and its remaining beats never appear.
 * The counters, error flags, sequence numbers, descriptor queues and pattern
   banks are cleared (both banks all valid, period 1, bank 0 active).
+* ERROR_FLAGS[5] is cleared with the other flags. A beat held before ``rst_n``
+  rises never sets it, and one held within 24 ``clk`` edges after the rise may
+  or may not. ``llr_valid`` stays low over that time.
 * After ``rst_n`` rises the core requests the reload. ``desc_ready``, ``re_ready``
   and ``re_stream_ready`` stay low until the mirror is complete, which
   CORE_STATUS[0] shows.
@@ -381,6 +419,8 @@ APB reset
 * ``desc_ready``, ``re_ready`` and every ``re_stream_ready`` bit are low from the
   resend's first message to its last. The LLR port keeps running, and code blocks
   in flight keep the values they took at acceptance.
+* ERROR_FLAGS[5] keeps its value, and beats held during the APB reset still set
+  it.
 
 Outcomes
 ========
@@ -502,3 +542,15 @@ accept either.
        counted.
    * - ERROR_FLAGS clearing write against a new event in the same cycle
      - The bit stays set.
+   * - ERROR_FLAGS[5] clearing write against a held beat
+     - A beat held at the clk edge before the one at which the clear takes
+       effect, or later, leaves the bit set. One held two edges before it or
+       earlier is cleared. See Held flag timing for the edges.
+   * - ERROR_FLAGS read against a held beat
+     - A beat held at the clk edge before the one that the read samples, or
+       earlier, reads as 1. A beat held within the access may or may not.
+   * - ERROR_FLAGS[5] and a core register access while the APB side sees a
+       core reset
+     - The access completes with pslverr = 1 and prdata = 0, so bit 5 reads 0.
+   * - ERROR_FLAGS[5] and a core reset with the LLR output held back
+     - Cleared. It sets again only once a beat is held after the reset.
