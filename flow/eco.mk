@@ -3,12 +3,15 @@
 # routed layout and writes only under build/eco/NAME. A name that starts
 # with top_ changes the top, any other name the partition. The released
 # layout is read by content and never made a prerequisite, so that no rule
-# of the main flow runs here.
+# of the main flow runs here. A file eco/NAME/level holding "top" also names
+# a change of the top.
 ECO ?=
 ECO_DIR := build/eco/$(ECO)
 ECO_SOURCE := eco/$(ECO)
-ECO_LEVEL := $(if $(filter top_%,$(ECO)),top,engine)
+ECO_LEVEL := $(or $(strip $(shell cat $(ECO_SOURCE)/level 2>/dev/null)),$(if $(filter top_%,$(ECO)),top,engine))
 ECO_THREADS ?= $(THREADS)
+# A change may set its own stage settings, such as its hold margin in ps.
+-include $(ECO_SOURCE)/settings.mk
 ECO_HOLD_ROUNDS ?= 3
 ECO_HOLD_MARGIN ?= 0
 ECO_SIGNOFF_FLAGS ?=
@@ -270,6 +273,21 @@ eco-scan-check: $(ECO_DIR)/6_final.def
 	$(PYTHON) scripts/scan_order_check.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt
 	$(call scan_run,scan_engine,$(subst $(ENGINE_CHAINS),$(ECO_DIR)/scan_chains.txt,$(ENGINE_SCAN_BENCH)) --netlist $(ECO_DIR)/6_final.v)
 endif
+
+# OWN CHECKS ON A CHANGED TOP
+# The scan order check, then every own check of the base top on the changed
+# top's netlist, chains, layout and whole sign-off run, with the partition
+# of the release, in a folder of their own.
+ECO_CHECK_OVERRIDES = CHECKS_DIR=$(ECO_DIR)/checks TOP_CHECK_NETLIST=$(ECO_DIR)/6_final.v \
+  TOP_CHAINS=$(ECO_DIR)/scan_chains.txt TOP_SIGNOFF_DIR=build/signoff/eco_$(ECO) BOUNDARY_TOP_DEF=$(ECO_DIR)/6_final.def
+.PHONY: eco-checks
+eco-checks:
+	@test "$(ECO_LEVEL)" = top || { echo "eco-checks is for a change of the top"; exit 1; }
+	@test -f build/signoff/eco_$(ECO)/report.json || { echo "no whole sign-off run of the change in build/signoff/eco_$(ECO)"; exit 1; }
+	@status=0; \
+	$(PYTHON) scripts/scan_order_check.py --netlist $(ECO_DIR)/6_final.v --chains $(ECO_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_OVERRIDES) || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Each change has its own configuration, signoff/eco_NAME.toml, and its own
