@@ -17,9 +17,13 @@ records (runs b8 and t16). E1 to E8 are the findings of a review of the plan
 for the spare-cell release (1.3), read twice and separately against release
 1.2's records (runs b9 and t19) and the flow scripts, for the ways spares fail
 when an ECO needs them and the ways putting them in breaks closure. Their
-figures come from the release run (b12, t22) and the ECO trials. Every
-fix below is in the specification, the interface document or the integration
-notes.
+figures come from the release run (b12, t22) and the ECO trials. F1 to F4
+are the findings of a review of the plan for the first change of function
+after the base layers (release 1.4, ERROR_FLAGS bit 5 built from the top's
+spares on release 1.3's layout), read for faults in ordinary operation, at
+resets, clears, scan and the register crossing, and against the timing, spare
+and frozen budgets. Every fix below is in the specification, the interface
+document or the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -618,3 +622,66 @@ notes.
        +82.30 ps and +10.55 ps. In x2 the picks nearest by wire failed setup
        on the register's enable net (-252 and -59 ps), so the pick now
        counts that wire; no trial needed hold repair.
+   * - F1
+     - The locked cases keep ``llr_ready`` random and read 0x120 expecting 0
+       under a full mask, and ``core_reset`` reads it after back-pressure, so
+       the base bench would fail on the changed design in at least 3 of 12
+       runs, and no case clears bit 5, so a clear-ignored mutant would
+       survive. A change that patches the RTL alone runs no new test.
+     - serious
+     - One change set patches copies of ``rtl/``, ``tb/`` and
+       ``tests/cases/`` (``eco/held``): a port monitor predicts bit 5 of every
+       0x120 read from ``llr_valid``, ``llr_ready``, the APB clears and the
+       resets, exactly where the stated latency and the crossing make it
+       certain, and the directed case ``held`` covers the bit's rules. The
+       change's design description runs it in sign-off's bench, gate
+       simulation, coverage and mutants.
+     - ``make eco-bench`` (12 of 12 runs pass on the patched RTL), ``make
+       eco-bench-fails`` (the change's bench fails on release 1.3's RTL, in
+       ``errors,held``, both random runs, ``core_reset`` and ``corners``),
+       ``make eco-mutants`` (clear ignored, caught by ``held`` alone; flag
+       stuck at 0 and event inverted caught), and the change's whole
+       sign-off (run t23)
+   * - F2
+     - The answer register loads read data only when a command is accepted
+       and then holds while ``x_ack`` is high. A term joined at its D pin
+       would change a held answer two ``pclk`` flops before the APB side
+       samples it.
+     - serious
+     - The read term joins the read data of bit 5 at the OR input of
+       ``_27791_``, ahead of the load and hold logic, and the RTL patch sets
+       ``read_data[5]`` in the read multiplexer.
+     - sign-off's equiv and rtl checks of the change against the patched RTL,
+       and the handshake assertion of ``nias_cfg_core`` in the bench (run
+       t23)
+   * - F3
+     - ``llr_ready`` has a minimum input delay of 0 at the top's mean clock,
+       and the flat check refers inputs to the flat mean, 11.1 ps earlier at
+       FF. A new register fed from the pin could pass the stage and sign-off
+       on hold and fail the flat check.
+     - serious
+     - The event is taken from the merge's own OR2 of the buffered
+       ``llr_ready``, its flop's clock arrives 4.1 ps before the output
+       valid register's at FF, the stage repairs hold at a 12 ps margin, and
+       the flat check runs on the result. The first stage run left that path
+       at +23.0 ps at the top and +3.7 ps flat, so a spare hold delay cell
+       was added in front of the NOR2, which took it to +35.6 ps at the top.
+     - the stage's timing of every touched path and used spare register at
+       SS and FF, and the flat check on the change: hold at FF +11 ps
+       (function) and +10 ps (shift), the worst of the whole design (runs
+       t23, and the stage runs of run record "Held flag change")
+   * - F4
+     - The stage's scan move takes the spare buffer of the used flop's group
+       and of the spare tail head's group. If the edit list has taken that
+       buffer, the scan wire hangs on the functional net, as in trial x2.
+     - serious
+     - The event wire is repeated by the buffers of groups 51, 36, 33 and
+       31. The buffers of groups 17 and 48 (used flops) and 52 (the flag's
+       tail head) stay free, the stage refuses an edit list that takes a
+       buffer that a scan move needs, and its log names each move's scan
+       buffer.
+     - the stage log (``spare_g17_ff0_scan_in`` on ``spare_g17_buf0``,
+       ``spare_g48_ff0_scan_in`` on ``spare_g52_buf0``,
+       ``spare_g48_ff0_scan_next`` on ``spare_g48_buf0``), the scan order
+       check and the scan shift check through every chain of the changed
+       top (run t23)

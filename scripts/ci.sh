@@ -58,6 +58,15 @@ step signoff_prc_early signoff run signoff/nias_prc.toml "${no_feed_points[@]}" 
 step signoff_prc_sources wait "$sources_pid"
 cat "$out/signoff_prc_sources.log"
 
+# THE RELEASED CHANGE
+# The change of release 1.4 (eco/held) patches copies of the RTL, bench and
+# cases; its bench runs every locked case and its own on the patched RTL,
+# and each of its three mutants must fail that bench.
+step held_design make build/eco/held/design.json ECO=held
+step signoff_held_sources signoff run signoff/eco_held.toml "${no_feed_points[@]}" --only design,bench -j 6 \
+  --out "$out/held_sources"
+step held_mutants make eco-mutants ECO=held ECO_THREADS=6
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
