@@ -225,3 +225,44 @@ eco-signoff: eco
 	[ "$$want" = "$$have" ] || { echo "signoff/eco_$(ECO).toml: [frozen] except must list the nets with new pin vias: $$want"; exit 1; }
 	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO) -j $(ECO_THREADS) $(ECO_SIGNOFF_FLAGS) | tee build/signoff/eco_$(ECO).log
 	tail -1 build/signoff/eco_$(ECO).log | grep -q '^SIGNOFF PASS'
+
+# SPARE MAP OF A CHANGE
+# make eco-spares ECO=NAME maps the spares of the change's layout, with each
+# spare that the change uses marked by its function from the applied edits,
+# and draws them. Every spare must stand as in release 1.3's final map of the
+# level, since a metal-only change moves, resizes and removes no cell. Both
+# layouts are read by content, so that no rule of the flow runs here.
+ECO_BASE_MAP ?= $(if $(filter top,$(ECO_LEVEL)),$(TOP_DIR)/spare_map_eco.tsv,$(ENGINE)/spare_map_final.tsv)
+ECO_SPARE_LEVEL = $(if $(filter top,$(ECO_LEVEL)),$(TOP_SPARE_LEVEL),$(ENGINE_SPARE_LEVEL))
+ECO_SPARE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/edits_applied.txt $(ECO_BASE_MAP)
+
+.PHONY: eco-spares eco-spares-fails eco-image
+eco-spares:
+	@test -n "$(ECO)" || { echo "name the change: make eco-spares ECO=NAME"; exit 1; }
+	@for file in $(ECO_SPARE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
+	$(call spare_map,$(ECO_SPARE_LEVEL) --chains $(ECO_DIR)/scan_chains.txt,$(ECO_DIR)/6_final.def,$(ECO),\
+	  $(ECO_DIR)/spare_map.tsv,$(ECO_BASE_MAP),--used $(ECO_DIR)/edits_applied.txt --image $(ECO_DIR)/spare_map.png)
+
+# The change's DEF with its first used spare moved by one site, and its
+# applied edits naming a spare that the layout lacks: the map must fail on
+# each.
+ECO_SPARE_BAD := $(ECO_DIR)/spares_bad
+eco-spares-fails:
+	@for file in $(ECO_SPARE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
+	@rm -rf $(ECO_SPARE_BAD) && mkdir -p $(ECO_SPARE_BAD)
+	used=$$(sed -n '/^# spares and their functions/,/^# connections/{s/^\(spare_[^:]*\):.*/\1/p}' $(ECO_DIR)/edits_applied.txt | head -1); \
+	test -n "$$used" || { echo "no used spare in $(ECO_DIR)/edits_applied.txt"; exit 1; }; \
+	awk -v used="$$used" '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	  on && $$1 == "-" && $$2 == used { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
+	  { print }' $(ECO_DIR)/6_final.def > $(ECO_SPARE_BAD)/6_final.def; \
+	if $(PYTHON) scripts/spare_map.py $(ECO_SPARE_LEVEL) --chains $(ECO_DIR)/scan_chains.txt --def $(ECO_SPARE_BAD)/6_final.def \
+	  --stage moved --used $(ECO_DIR)/edits_applied.txt --compare $(ECO_BASE_MAP) > $(ECO_SPARE_BAD)/moved.txt; then \
+	  echo "the change's spare map passed a moved spare"; exit 1; fi; \
+	grep "^  changed $$used: x_um " $(ECO_SPARE_BAD)/moved.txt
+	sed '/^# spares and their functions/a spare_g99999_nor0: a spare that the layout lacks' $(ECO_DIR)/edits_applied.txt \
+	  > $(ECO_SPARE_BAD)/edits_applied.txt
+	@if $(PYTHON) scripts/spare_map.py $(ECO_SPARE_LEVEL) --chains $(ECO_DIR)/scan_chains.txt --def $(ECO_DIR)/6_final.def \
+	  --used $(ECO_SPARE_BAD)/edits_applied.txt > $(ECO_SPARE_BAD)/unknown.txt; then \
+	  echo "the change's spare map passed a used spare that the layout lacks"; exit 1; fi; \
+	grep '^SPARE MAP FAIL: .*spare_g99999_nor0 is no spare of the layout' $(ECO_SPARE_BAD)/unknown.txt
+	@echo "the change's spare map failed on a moved used spare and on an unknown one, as it must"

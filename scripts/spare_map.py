@@ -14,6 +14,7 @@ import unit_area  # noqa: E402
 
 SPARE_PREFIX = "spare_"
 COLUMNS = ("name", "master", "kind", "group", "x_um", "y_um", "region", "clock", "clock_gate", "chain")
+USE_COLUMN = "use"
 KINDS = ("flop", "clock_gate", "inverter", "buffer", "nand2", "nor2", "ao22", "oa22", "hold_delay", "tie_low",
          "tie_high", "port_buffer")
 FUNCTION_KINDS = {"SDFH": "flop", "SDFL": "flop", "ICG": "clock_gate", "INV": "inverter", "BUF": "buffer",
@@ -254,24 +255,28 @@ def build_map(level, design, library, settings, chains_path):
     return rows, notes, tracer, outlines
 
 
-def write_map(rows, path):
+def write_map(rows, path, used=None):
+    columns = COLUMNS + ((USE_COLUMN,) if used is not None else ())
     with open(path, "w") as handle:
-        handle.write("\t".join(COLUMNS) + "\n")
+        handle.write("\t".join(columns) + "\n")
         for row in rows:
-            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+            values = [row[column] for column in COLUMNS]
+            if used is not None:
+                values.append(used.get(row["name"], "-"))
+            handle.write("\t".join(values) + "\n")
 
 
 def read_map(path):
     rows = {}
     with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if tuple(header) != COLUMNS:
-            raise MapError(f"{path}: header is not {' '.join(COLUMNS)}")
+        header = tuple(handle.readline().rstrip("\n").split("\t"))
+        if header not in (COLUMNS, COLUMNS + (USE_COLUMN,)):
+            raise MapError(f"{path}: header is not {' '.join(COLUMNS)}, with or without {USE_COLUMN}")
         for number, line in enumerate(handle, 2):
             words = line.rstrip("\n").split("\t")
-            if len(words) != len(COLUMNS):
-                raise MapError(f"{path}:{number}: {len(words)} fields, not {len(COLUMNS)}")
-            row = dict(zip(COLUMNS, words))
+            if len(words) != len(header):
+                raise MapError(f"{path}:{number}: {len(words)} fields, not {len(header)}")
+            row = dict(zip(header, words))
             if row["name"] in rows:
                 raise MapError(f"{path}:{number}: {row['name']} listed twice")
             rows[row["name"]] = row
@@ -294,6 +299,38 @@ def compare(rows, other_path):
         if changed:
             lines.append(f"  changed {name}: " + ", ".join(changed))
     return lines
+
+
+# USED SPARES
+# A change lists each spare it uses, with its function, in the first section
+# of its applied edits; every one must be a spare of this layout.
+USED_SECTION = "# spares and their functions"
+
+
+def read_used(path, rows):
+    used = {}
+    names = {row["name"] for row in rows}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if USED_SECTION not in lines:
+        raise MapError(f"{path}: no section '{USED_SECTION}'")
+    for number, line in enumerate(lines[lines.index(USED_SECTION) + 1:], lines.index(USED_SECTION) + 2):
+        if line.startswith("#"):
+            break
+        if not line.strip():
+            continue
+        name, _, use = line.partition(":")
+        name, use = name.strip(), " ".join(use.split())
+        if not use:
+            raise MapError(f"{path}:{number}: no function given for {name}")
+        if name in used:
+            raise MapError(f"{path}:{number}: {name} used twice")
+        if name not in names:
+            raise MapError(f"{path}:{number}: {name} is no spare of the layout")
+        used[name] = use
+    if not used:
+        raise MapError(f"{path}: the change uses no spare")
+    return used
 
 
 # REACH
@@ -387,13 +424,14 @@ def summary(level, stage, rows, regions, figures):
 # Each spare is drawn as a square marker, a 260th of the die's width, over
 # the design's cells in a light grey; the later layers cover the earlier,
 # so the flops go last.
+USED_MARK = ("used by the change", 0xff00ff)
 MARKS = (("spare flops", ("flop",), 0xd00000), ("spare clock gates", ("clock_gate",), 0xff8c00),
          ("spare gates and ties", ("inverter", "buffer", "nand2", "nor2", "ao22", "oa22", "hold_delay", "tie_low",
                                    "tie_high"), 0x0040ff),
          ("port spares", ("port_buffer",), 0x00a000))
 
 
-def draw(design, library, rows, outlines, title, path):
+def draw(design, library, rows, outlines, title, path, used=None):
     import klayout.db as db
     import klayout.lay as lay
     units = design["units"]
@@ -404,6 +442,10 @@ def draw(design, library, rows, outlines, title, path):
     top = layout.create_cell("spares")
     colours = {"die": 0x000000, "outlines": 0xeeeeee, "cells": 0xcccccc, "text": 0x000000}
     colours.update({label: colour for label, _, colour in reversed(MARKS)})
+    marks = [name for name, _, _ in MARKS]
+    if used:
+        colours[USED_MARK[0]] = USED_MARK[1]
+        marks.append(USED_MARK[0])
     layers = {name: layout.layer(number + 1, 0, name) for number, name in enumerate(colours)}
     top.shapes(layers["die"]).insert(db.Box(*die))
     for box in outlines:
@@ -420,6 +462,14 @@ def draw(design, library, rows, outlines, title, path):
         top.shapes(layers[kind_layer[row["kind"]]]).insert(
             db.Box(centre_x - mark // 2, centre_y - mark // 2, centre_x + mark // 2, centre_y + mark // 2))
 
+    # Used spares are framed at three times the size, so that their kind
+    # still shows.
+    for row in rows:
+        if used and row["name"] in used:
+            centre_x, centre_y = (round(value * units) for value in row["centre"])
+            top.shapes(layers[USED_MARK[0]]).insert(db.Box(centre_x - 3 * mark // 2, centre_y - 3 * mark // 2,
+                                                          centre_x + 3 * mark // 2, centre_y + 3 * mark // 2))
+
     # LEGEND
     # Below the die, a swatch and a label for each kind of marker, the
     # labels drawn as shapes so that they scale with the picture.
@@ -431,8 +481,8 @@ def draw(design, library, rows, outlines, title, path):
         shapes = glyphs.text(text, 1.0 / units, 0.8 * size / units).transformed(db.Trans(x, y))
         top.shapes(layers["text"]).insert(shapes)
 
-    for index, (name, _, _) in enumerate(MARKS):
-        left = die[0] + index * die_width // len(MARKS)
+    for index, name in enumerate(marks):
+        left = die[0] + index * die_width // len(marks)
         top.shapes(layers[name]).insert(db.Box(left, legend_y - size, left + size, legend_y))
         label(name, left + round(1.5 * size), legend_y - size)
     label(title, die[0], die[3] + size // 2)
@@ -446,7 +496,8 @@ def draw(design, library, rows, outlines, title, path):
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = colours[name]
         properties.frame_color = 0x909090 if name == "outlines" else colours[name]
-        properties.dither_pattern = 1 if name == "die" else 0
+        properties.dither_pattern = 1 if name in ("die", USED_MARK[0]) else 0
+        properties.width = 3 if name == USED_MARK[0] else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     box = db.DBox(die[0] / units, (legend_y - 2 * size) / units, die[2] / units, (die[3] + 2 * size) / units)
@@ -471,6 +522,7 @@ def main():
     parser.add_argument("--out", help="the map, one row a spare")
     parser.add_argument("--compare", help="a map that this one must equal")
     parser.add_argument("--image", help="a PNG of the spares over the layout")
+    parser.add_argument("--used", help="a change's applied edits: its spares are marked in the map and the picture")
     args = parser.parse_args()
 
     cells_lef = args.cells_lef or [os.path.join(platform_lef, name) for name in (
@@ -489,6 +541,7 @@ def main():
         if missing:
             raise MapError(f"masters in no LEF: {' '.join(missing[:5])}")
         rows, notes, tracer, outlines = build_map(args.level, design, library, settings, args.chains)
+        used = read_used(args.used, rows) if args.used else None
         figures = reach(rows, design, library, tracer)
         differences = compare(rows, args.compare) if args.compare else []
     except (spine_demand.InputError, MapError, OSError, KeyError) as error:
@@ -496,13 +549,19 @@ def main():
         return 1
 
     if args.out:
-        write_map(rows, args.out)
+        write_map(rows, args.out, used)
     for line in summary(args.level, args.stage, rows, REGIONS[args.level], figures):
         print(line)
+    if used:
+        print(f"spares used by the change: {len(used)}")
+        by_name = {row["name"]: row for row in rows}
+        for name, use in used.items():
+            row = by_name[name]
+            print(f"  {name:<18} {row['kind']:<11} {row['region']:<10} {row['x_um']:>9} {row['y_um']:>9}  {use}")
     for note in notes:
         print(f"NOTE {note}")
     if args.image:
-        draw(design, library, rows, outlines, f"{DESIGNS[args.level]} spares {args.stage}".strip(), args.image)
+        draw(design, library, rows, outlines, f"{DESIGNS[args.level]} spares {args.stage}".strip(), args.image, used)
     if args.compare:
         if differences:
             print(f"SPARE MAP DIFFERS from {args.compare}: {len(differences)} spares")
