@@ -236,7 +236,7 @@ ECO_BASE_MAP ?= $(if $(filter top,$(ECO_LEVEL)),$(TOP_DIR)/spare_map_eco.tsv,$(E
 ECO_SPARE_LEVEL = $(if $(filter top,$(ECO_LEVEL)),$(TOP_SPARE_LEVEL),$(ENGINE_SPARE_LEVEL))
 ECO_SPARE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/edits_applied.txt $(ECO_BASE_MAP)
 
-.PHONY: eco-spares eco-spares-fails eco-image
+.PHONY: eco-spares eco-spares-fails eco-image eco-image-fails
 eco-spares:
 	@test -n "$(ECO)" || { echo "name the change: make eco-spares ECO=NAME"; exit 1; }
 	@for file in $(ECO_SPARE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
@@ -266,3 +266,28 @@ eco-spares-fails:
 	  echo "the change's spare map passed a used spare that the layout lacks"; exit 1; fi; \
 	grep '^SPARE MAP FAIL: .*spare_g99999_nor0 is no spare of the layout' $(ECO_SPARE_BAD)/unknown.txt
 	@echo "the change's spare map failed on a moved used spare and on an unknown one, as it must"
+
+# PICTURE OF A CHANGE
+# make eco-image ECO=NAME draws the top with the touched nets' wiring and the
+# used spares (change.png), and a zoom on the region of their boxes
+# (change_zoom.png). Each touched net must have wiring and a box.
+ECO_IMAGE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/touched_nets.txt $(ECO_DIR)/wiring_boxes.txt $(ECO_DIR)/edits_applied.txt
+# $(call eco_image,TOUCHED,OUT_PREFIX)
+eco_image = $(KLAYOUT_PYTHON) scripts/eco_image.py --def $(ECO_DIR)/6_final.def --settings flow/top_settings.tcl \
+  --partition-lef $(TOP_PARTITION_LEF) --touched $(1) --boxes $(ECO_DIR)/wiring_boxes.txt \
+  --used $(ECO_DIR)/edits_applied.txt --name $(ECO) --whole $(2).png --zoom $(2)_zoom.png
+
+eco-image:
+	@test "$(ECO_LEVEL)" = top || { echo "make eco-image draws a change of the top, and $(ECO) changes the $(ECO_LEVEL)"; exit 1; }
+	@for file in $(ECO_IMAGE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
+	set -o pipefail; $(call eco_image,$(ECO_DIR)/touched_nets.txt,$(ECO_DIR)/change) | tee $(ECO_DIR)/change.txt
+
+# A touched net that the layout lacks must stop the picture.
+eco-image-fails:
+	@for file in $(ECO_IMAGE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
+	@mkdir -p $(ECO_DIR)/image_bad
+	{ cat $(ECO_DIR)/touched_nets.txt; echo held_no_such_net; } > $(ECO_DIR)/image_bad/touched_nets.txt
+	@if $(call eco_image,$(ECO_DIR)/image_bad/touched_nets.txt,$(ECO_DIR)/image_bad/change) > $(ECO_DIR)/image_bad/change.txt; then \
+	  echo "the change's picture passed a touched net without wiring"; exit 1; fi
+	grep '^ECO IMAGE FAIL: touched net held_no_such_net has no wiring' $(ECO_DIR)/image_bad/change.txt
+	@echo "the change's picture failed on a touched net without wiring, as it must"
