@@ -18,11 +18,15 @@ help:
 	@echo "make top           top level through placement"
 	@echo "make signoff      every level from the sources to GDS, sign-off of each level and the own checks"
 	@echo "make release      the release bars at each level, on the layouts of the last make signoff"
-	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report)"
+	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report),"
+	@echo "                  the top's from the change HANDOFF_ECO (held; empty for the base top)"
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make eco ECO=NAME  the metal-only change eco/NAME/edits.txt on the released layout, in build/eco/NAME"
 	@echo "make checks-fails  each own check on a damaged input, which it must fail"
+	@echo "make eco-spares ECO=NAME  the change's spare map with its used spares marked, checked against release 1.3's"
+	@echo "make eco-image ECO=NAME   pictures of the change's wiring and used spares, whole and zoomed"
+	@echo "make eco-spares-fails, eco-image-fails  the same on a damaged input, which they must fail"
 	@echo "make spare-plan   the spare group, its reach, power and totals per level from the Liberty tables"
 	@echo "make spare-plan-fails  the spare plan on a library without its buffer and on an unreadable table"
 	@echo "make spares       each level's spare map at every stage after placement, checked against the placement's"
@@ -81,6 +85,10 @@ release-top:
 # HAND-OFF VIEWS
 # Made from the layouts that the last make signoff built and judged; see
 # flow/handoff.mk. handoff-fails shows each readback failing on a damaged view.
+# The top's views come from the metal-only change HANDOFF_ECO, whose spare
+# map is made first; HANDOFF_ECO= hands off the base top.
+HANDOFF_ECO ?= held
 .PHONY: handoff-fails
 handoff handoff-fails:
-	$(MAKE) --no-print-directory -f flow/handoff.mk $@
+	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory eco-spares ECO=$(HANDOFF_ECO))
+	$(MAKE) --no-print-directory -f flow/handoff.mk $@ HANDOFF_ECO=$(HANDOFF_ECO)

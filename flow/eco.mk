@@ -275,7 +275,7 @@ ECO_IMAGE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/touched_nets.txt $(ECO_DIR
 # $(call eco_image,TOUCHED,OUT_PREFIX)
 eco_image = $(KLAYOUT_PYTHON) scripts/eco_image.py --def $(ECO_DIR)/6_final.def --settings flow/top_settings.tcl \
   --partition-lef $(TOP_PARTITION_LEF) --touched $(1) --boxes $(ECO_DIR)/wiring_boxes.txt \
-  --used $(ECO_DIR)/edits_applied.txt --name $(ECO) --whole $(2).png --zoom $(2)_zoom.png
+  --used $(ECO_DIR)/edits_applied.txt --name $(ECO) --run eco_$(ECO) --whole $(2).png --zoom $(2)_zoom.png
 
 eco-image:
 	@test "$(ECO_LEVEL)" = top || { echo "make eco-image draws a change of the top, and $(ECO) changes the $(ECO_LEVEL)"; exit 1; }

@@ -10,10 +10,24 @@ include tools/checks.mk
 HANDOFF := build/handoff
 WORK := build/handoff_work
 LIBS_DIR := build/libs
-TOP_LAYOUT := build/top/eco
 ENGINE_LAYOUT := build/engine
+ENGINE_RUN ?= build/signoff/nias_engine
+
+# A metal-only change of the top, when one is named, gives the top's layout,
+# sign-off run, chain file and spare map; the partition keeps release 1.3's
+# views. HANDOFF_ECO= hands off the base top.
+HANDOFF_ECO ?= held
+ifneq ($(HANDOFF_ECO),)
+TOP_LAYOUT := build/eco/$(HANDOFF_ECO)
+TOP_RUN := build/signoff/eco_$(HANDOFF_ECO)
+TOP_CHAIN_FILE := $(TOP_LAYOUT)/scan_chains.txt
+TOP_SPARE_MAP := $(TOP_LAYOUT)/spare_map.tsv
+else
+TOP_LAYOUT := build/top/eco
 TOP_RUN := build/signoff/nias_prc
-ENGINE_RUN := build/signoff/nias_engine
+TOP_CHAIN_FILE := build/top/scan_chains.txt
+TOP_SPARE_MAP := build/top/spare_map_eco.tsv
+endif
 ENGINE_VIEWS := build/engine/views
 CORNERS := SS TT FF
 MODES := func shift
@@ -31,13 +45,13 @@ FORCE:
 # stops the hand-off.
 $(PRC)/nias_prc.gds: $(TOP_LAYOUT)/6_final.gds
 $(PRC)/nias_prc.v: $(TOP_LAYOUT)/6_final.v
-$(PRC)/nias_prc_scan_chains.txt: build/top/scan_chains.txt
+$(PRC)/nias_prc_scan_chains.txt: $(TOP_CHAIN_FILE)
 $(PRC)/nias_prc_feed_points.txt: build/top/bumps.txt
 $(ENGINE)/nias_engine.gds: $(ENGINE_LAYOUT)/6_final.gds
 $(ENGINE)/nias_engine.v: $(ENGINE_LAYOUT)/6_final.v
 $(ENGINE)/nias_engine_scan_chains.txt: $(ENGINE_LAYOUT)/scan_chains.txt
 $(ENGINE)/nias_engine.lef: $(ENGINE_VIEWS)/nias_engine.lef
-$(PRC)/nias_prc_spare_map.tsv: build/top/spare_map_eco.tsv
+$(PRC)/nias_prc_spare_map.tsv: $(TOP_SPARE_MAP)
 $(ENGINE)/nias_engine_spare_map.tsv: $(ENGINE_LAYOUT)/spare_map_final.tsv
 $(foreach corner,$(CORNERS),$(eval $(PRC)/nias_prc_$(corner).spef: $(TOP_RUN)/parasitics/$(corner).spef))
 $(foreach corner,$(CORNERS),$(eval $(ENGINE)/nias_engine_$(corner).spef: $(ENGINE_RUN)/parasitics/$(corner).spef))
@@ -47,8 +61,16 @@ COPIED := $(PRC)/nias_prc.gds $(PRC)/nias_prc.v $(PRC)/nias_prc_scan_chains.txt 
   $(PRC)/nias_prc_spare_map.tsv $(ENGINE)/nias_engine_spare_map.tsv \
   $(ENGINE)/nias_engine.gds $(ENGINE)/nias_engine.v $(ENGINE)/nias_engine_scan_chains.txt $(ENGINE)/nias_engine.lef \
   $(foreach corner,$(CORNERS),$(PRC)/nias_prc_$(corner).spef $(ENGINE)/nias_engine_$(corner).spef $(ENGINE)/nias_engine_$(corner).lib)
-$(COPIED):
+$(filter-out $(PRC)/nias_prc_spare_map.tsv,$(COPIED)):
 	@test -s $< || { echo "$<: missing, so $(notdir $@) can't be handed off"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The top's spare map must be newer than its layout.
+$(PRC)/nias_prc_spare_map.tsv:
+	@test -s $< || { echo "$<: missing, so $(notdir $@) can't be handed off"; exit 1; }
+	@test $< -nt $(TOP_LAYOUT)/6_final.def \
+	  || { echo "$<: older than $(TOP_LAYOUT)/6_final.def$(if $(HANDOFF_ECO),; make eco-spares ECO=$(HANDOFF_ECO))"; exit 1; }
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -115,6 +137,18 @@ STAGE_REPORTS := build/engine/stage_synthesis.txt build/engine/stage_floorplan.t
   build/engine/stage_cts.txt build/engine/stage_detailed_route.txt build/engine/stage_eco.txt build/engine/stage_final.txt \
   build/prc/stage_synthesis.txt build/top/stage_floorplan.txt build/top/stage_placement.txt build/top/stage_cts.txt \
   build/top/stage_detailed_route.txt build/top/stage_final.txt build/top/eco/stage_eco.txt
+
+# The change's stage, from its DEF: no withdrawn cell, SLVT within its cap,
+# and every spare of the placement's map present with its master.
+ifneq ($(HANDOFF_ECO),)
+STAGE_REPORTS += $(WORK)/stage_eco_$(HANDOFF_ECO).txt
+$(WORK)/stage_eco_$(HANDOFF_ECO).txt: $(TOP_LAYOUT)/6_final.def build/top/spare_map_placement.tsv scripts/stage_report.py
+	@mkdir -p $(WORK)
+	$(PYTHON) scripts/stage_report.py --stage eco_$(HANDOFF_ECO) --withdrawn $(LIBS_DIR)/withdrawn.txt \
+	  --spare-map build/top/spare_map_placement.tsv $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+endif
+
 $(HANDOFF)/stage_report.txt: $(STAGE_REPORTS)
 	@mkdir -p $(HANDOFF)
 	for report in $^; do echo "# $$report"; cat $$report; echo; done > $@
@@ -193,6 +227,31 @@ handoff-fails: $(READBACK)/nias_prc_wrapper.v $(PRC)/nias_prc.lef $(PRC)/nias_pr
 	  || { echo "the abstract readback missed the moved pin or the missing obstruction"; exit 1; }
 	@echo "both readbacks failed on their damaged views, as they must"
 
+# The change's run must refuse release 1.3's top GDS as the file it judged,
+# and the change's stage report must fail on its first used spare given a
+# withdrawn master.
+ifneq ($(HANDOFF_ECO),)
+.PHONY: handoff-fails-change
+handoff-fails: handoff-fails-change
+handoff-fails-change: $(WORK)/stage_eco_$(HANDOFF_ECO).txt
+	@rm -rf $(WORK)/change_bad && mkdir -p $(WORK)/change_bad/root
+	@if $(PYTHON) scripts/handoff_manifest.py --out $(WORK)/change_bad/manifest.txt --root $(WORK)/change_bad/root \
+	  --run nias_prc=$(TOP_RUN) --judged nias_prc/nias_prc.gds=nias_prc:build/top/eco/6_final.gds \
+	  > $(WORK)/change_bad/manifest.log; then echo "the manifest passed release 1.3's GDS as judged by $(TOP_RUN)"; exit 1; fi
+	grep '^FAIL manifest build/top/eco/6_final.gds: ' $(WORK)/change_bad/manifest.log
+	spare=$$(sed -n '/^# spares and their functions/,/^# connections/{s/^\(spare_[^:]*\):.*/\1/p}' $(TOP_LAYOUT)/edits_applied.txt | head -1); \
+	master=$$(cut -f1 $(LIBS_DIR)/withdrawn.txt | head -1); \
+	test -n "$$spare" -a -n "$$master" || { echo "no used spare or no withdrawn master"; exit 1; }; \
+	awk -v spare="$$spare" -v master="$$master" '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	  on && $$1 == "-" && $$2 == spare { $$3 = master } { print }' $(TOP_LAYOUT)/6_final.def > $(WORK)/change_bad/6_final.def; \
+	if $(PYTHON) scripts/stage_report.py --stage damaged --withdrawn $(LIBS_DIR)/withdrawn.txt \
+	  --spare-map build/top/spare_map_placement.tsv $(WORK)/change_bad/6_final.def > $(WORK)/change_bad/stage.txt; then \
+	  echo "the change's stage report passed $$spare as $$master"; exit 1; fi; \
+	grep '^STAGE FAIL' $(WORK)/change_bad/stage.txt; \
+	grep -q "^    $$master 1$$" $(WORK)/change_bad/stage.txt && grep -q '1 spares with another master' $(WORK)/change_bad/stage.txt
+	@echo "the manifest and the change's stage report failed on their damaged inputs, as they must"
+endif
+
 # MANIFEST
 # Each view with its checksum, the commit that made it, the sign-off run
 # that judged its layout, and its corner or mode. A layout file that
@@ -207,6 +266,7 @@ $(HANDOFF)/manifest.txt: $(VIEWS) scripts/handoff_manifest.py FORCE
 	  --judged nias_engine/nias_engine.lef=nias_prc:$(ENGINE_VIEWS)/nias_engine.lef \
 	  $(foreach corner,$(CORNERS),--judged nias_engine/nias_engine_$(corner).lib=nias_prc:$(ENGINE_VIEWS)/nias_engine_$(corner).lib) \
 	  --layout nias_prc=$(TOP_LAYOUT)/6_final.def --layout nias_engine=$(ENGINE_LAYOUT)/6_final.def \
+	  $(if $(HANDOFF_ECO),--note "the top is the metal-only change $(HANDOFF_ECO) on build/top/eco and is judged by $(TOP_RUN)") \
 	  $(addprefix --copied ,$(patsubst $(HANDOFF)/%,%,$(COPIED)))
 
 handoff: $(VIEWS) handoff-readback $(HANDOFF)/manifest.txt

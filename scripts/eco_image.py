@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--boxes", required=True, help="each touched net's wiring box in um")
     parser.add_argument("--used", required=True, help="the change's applied edits")
     parser.add_argument("--name", required=True, help="the change's name, for the titles")
+    parser.add_argument("--run", help="the sign-off run of the change, for the titles")
     parser.add_argument("--whole", required=True, help="PNG of the whole die")
     parser.add_argument("--zoom", required=True, help="PNG of the touched nets' region")
     parser.add_argument("--margin", type=float, default=10.0, help="um around the touched nets in the zoom")
@@ -279,10 +280,9 @@ def main():
                 (x0, y0), (x1, y1) = shape[2:]
                 length[shape[0]] += (abs(x1 - x0) + abs(y1 - y0)) / units
                 regions[unit_area.region_of((x0 + x1) / 2, (y0 + y1) / 2, spine, columns)] += 1
-    draw(design, library, outlines, wiring, used_rows, design["die"], f"nias_prc change {args.name}", [],
-         args.whole)
-    draw(design, library, outlines, wiring, used_rows, zoom, f"nias_prc change {args.name}, touched region",
-         labels, args.zoom)
+    title = f"nias_prc change {args.name}" + (f", run {args.run}" if args.run else "")
+    draw(design, library, outlines, wiring, used_rows, design["die"], title, [], args.whole)
+    draw(design, library, outlines, wiring, used_rows, zoom, f"{title}, touched region", labels, args.zoom)
     print(f"eco image {args.name}: {len(touched)} touched nets, {len(used)} used spares")
     print("  wire length in um by layer: " + ", ".join(f"{layer} {value:.1f}" for layer, value in sorted(length.items())))
     print("  wire segments by region: " + ", ".join(f"{region} {count}" for region, count in regions.most_common()))

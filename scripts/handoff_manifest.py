@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--layout", action="append", default=[], help="LEVEL=layout DEF that the views come from")
     parser.add_argument("--copied", action="append", default=[], help="VIEW copied from the build")
     parser.add_argument("--layout-commit", default="build/signoff/closing_commit.txt")
+    parser.add_argument("--note", action="append", default=[], help="a line for the manifest's head")
     args = parser.parse_args()
 
     problems = []
@@ -103,6 +104,8 @@ def main():
             kind = KINDS.get(extension, "file")
             if "budgets" in name:
                 kind = "model constraints"
+            elif "spare_map" in name:
+                kind = "spare map"
             elif "scan_chains" in name:
                 kind = "scan chains"
             elif "feed_points" in name:
@@ -128,6 +131,8 @@ def main():
             rows.append((view, level, kind, condition, digest(path), made, judged_by))
 
     with open(args.out, "w") as writer:
+        for note in args.note:
+            writer.write(f"# {note}\n")
         writer.write("# view | level | kind | corner or mode | sha256 | made by | sign-off run\n")
         for row in rows:
             writer.write(" | ".join(row) + "\n")
