@@ -234,18 +234,20 @@ eco-signoff: eco
 # layouts are read by content, so that no rule of the flow runs here.
 ECO_BASE_MAP ?= $(if $(filter top,$(ECO_LEVEL)),$(TOP_DIR)/spare_map_eco.tsv,$(ENGINE)/spare_map_final.tsv)
 ECO_SPARE_LEVEL = $(if $(filter top,$(ECO_LEVEL)),$(TOP_SPARE_LEVEL),$(ENGINE_SPARE_LEVEL))
-ECO_SPARE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/edits_applied.txt $(ECO_BASE_MAP)
+ECO_SPARE_INPUTS := $(ECO_DIR)/6_final.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/edits_applied.txt $(ECO_BASE_MAP) \
+  $(ECO_START).def
 
 .PHONY: eco-spares eco-spares-fails eco-image eco-image-fails
 eco-spares:
 	@test -n "$(ECO)" || { echo "name the change: make eco-spares ECO=NAME"; exit 1; }
 	@for file in $(ECO_SPARE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
 	$(call spare_map,$(ECO_SPARE_LEVEL) --chains $(ECO_DIR)/scan_chains.txt,$(ECO_DIR)/6_final.def,$(ECO),\
-	  $(ECO_DIR)/spare_map.tsv,$(ECO_BASE_MAP),--used $(ECO_DIR)/edits_applied.txt --image $(ECO_DIR)/spare_map.png)
+	  $(ECO_DIR)/spare_map.tsv,$(ECO_BASE_MAP),--used $(ECO_DIR)/edits_applied.txt --released $(ECO_START).def \
+	  --image $(ECO_DIR)/spare_map.png)
 
-# The change's DEF with its first used spare moved by one site, and its
-# applied edits naming a spare that the layout lacks: the map must fail on
-# each.
+# The change's DEF with its first used spare moved by one site, its applied
+# edits naming a spare that the layout lacks, and naming an untouched spare:
+# the map must fail on each.
 ECO_SPARE_BAD := $(ECO_DIR)/spares_bad
 eco-spares-fails:
 	@for file in $(ECO_SPARE_INPUTS); do test -s $$file || { echo "$$file: missing"; exit 1; }; done
@@ -265,7 +267,15 @@ eco-spares-fails:
 	  --used $(ECO_SPARE_BAD)/edits_applied.txt > $(ECO_SPARE_BAD)/unknown.txt; then \
 	  echo "the change's spare map passed a used spare that the layout lacks"; exit 1; fi; \
 	grep '^SPARE MAP FAIL: .*spare_g99999_nor0 is no spare of the layout' $(ECO_SPARE_BAD)/unknown.txt
-	@echo "the change's spare map failed on a moved used spare and on an unknown one, as it must"
+	idle=$$(awk -F'\t' 'NR > 1 && $$11 == "-" && $$3 == "nor2" { print $$1; exit }' $(ECO_DIR)/spare_map.tsv); \
+	test -n "$$idle" || { echo "no unused spare NOR2 in $(ECO_DIR)/spare_map.tsv; make eco-spares ECO=$(ECO)"; exit 1; }; \
+	sed "/^# spares and their functions/a $$idle: a spare that the change leaves alone" $(ECO_DIR)/edits_applied.txt \
+	  > $(ECO_SPARE_BAD)/edits_idle.txt; \
+	if $(PYTHON) scripts/spare_map.py $(ECO_SPARE_LEVEL) --chains $(ECO_DIR)/scan_chains.txt --def $(ECO_DIR)/6_final.def \
+	  --used $(ECO_SPARE_BAD)/edits_idle.txt --released $(ECO_START).def > $(ECO_SPARE_BAD)/idle.txt; then \
+	  echo "the change's spare map passed $$idle as used"; exit 1; fi; \
+	grep "^SPARE MAP FAIL: used spares wired as in $(ECO_START).def: $$idle$$" $(ECO_SPARE_BAD)/idle.txt
+	@echo "the change's spare map failed on a moved used spare, an unknown one and an untouched one, as it must"
 
 # PICTURE OF A CHANGE
 # make eco-image ECO=NAME draws the top with the touched nets' wiring and the

@@ -333,6 +333,27 @@ def read_used(path, rows):
     return used
 
 
+# Each used spare must be wired otherwise than in the released layout, and
+# a spare rewired without being listed (a scan neighbour) is noted.
+def spare_pins(design):
+    pins = collections.defaultdict(dict)
+    for net_name, connections, _ in design["nets"]:
+        for instance, pin in connections:
+            if is_spare(instance):
+                pins[instance][pin] = net_name
+    return pins
+
+
+def rewired(design, base_path, library, used):
+    base = spine_demand.read_top(base_path, library)
+    now, before = spare_pins(design), spare_pins(base)
+    changed = {name for name in set(now) | set(before) if now.get(name) != before.get(name)}
+    unchanged = sorted(name for name in used if name not in changed)
+    if unchanged:
+        raise MapError(f"used spares wired as in {base_path}: {' '.join(unchanged)}")
+    return sorted(changed - set(used))
+
+
 # REACH
 # Every design cell's centre to the nearest group's centre (the mean of its
 # cells' centres) and to the nearest spare flop, of the register's own clock
@@ -523,6 +544,7 @@ def main():
     parser.add_argument("--compare", help="a map that this one must equal")
     parser.add_argument("--image", help="a PNG of the spares over the layout")
     parser.add_argument("--used", help="a change's applied edits: its spares are marked in the map and the picture")
+    parser.add_argument("--released", help="the released DEF, on which every used spare must have been wired otherwise")
     args = parser.parse_args()
 
     cells_lef = args.cells_lef or [os.path.join(platform_lef, name) for name in (
@@ -542,6 +564,9 @@ def main():
             raise MapError(f"masters in no LEF: {' '.join(missing[:5])}")
         rows, notes, tracer, outlines = build_map(args.level, design, library, settings, args.chains)
         used = read_used(args.used, rows) if args.used else None
+        if args.released and not used:
+            raise MapError("--released needs --used")
+        others = rewired(design, args.released, library, used) if args.released else []
         figures = reach(rows, design, library, tracer)
         differences = compare(rows, args.compare) if args.compare else []
     except (spine_demand.InputError, MapError, OSError, KeyError) as error:
@@ -558,6 +583,10 @@ def main():
         for name, use in used.items():
             row = by_name[name]
             print(f"  {name:<18} {row['kind']:<11} {row['region']:<10} {row['x_um']:>9} {row['y_um']:>9}  {use}")
+        if args.released:
+            print(f"every used spare is wired otherwise than in {args.released}")
+        for name in others:
+            print(f"NOTE {name} is wired otherwise than in {args.released} and not used")
     for note in notes:
         print(f"NOTE {note}")
     if args.image:
