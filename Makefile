@@ -97,8 +97,9 @@ release-eco:
 # Made from the layouts that the last make signoff built and judged; see
 # flow/handoff.mk. handoff-fails shows each readback failing on a damaged view.
 # The top's views come from the metal-only change HANDOFF_ECO, whose spare
-# map is made first; HANDOFF_ECO= hands off the base top.
-HANDOFF_ECO ?= held
+# map is made first; it is the released change unless named, and
+# HANDOFF_ECO= hands off the base top.
+HANDOFF_ECO ?= $(RELEASE_ECO)
 .PHONY: handoff-fails
 handoff handoff-fails:
 	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory eco-spares ECO=$(HANDOFF_ECO))
