@@ -46,6 +46,13 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
+From release 1.4 the top's views come from the metal-only change ``held`` on
+release 1.3's top layout: its GDS, netlist, chain file and spare map, the
+parasitics of its own sign-off run, and the models, abstract and constraints
+written from its routed database. The manifest names that run as the judge
+of the top's GDS and netlist. The partition's views stay those of release 1.3.
+``make handoff HANDOFF_ECO=`` builds the views of the base top instead.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 12 54
@@ -90,7 +97,8 @@ match the checksum that its sign-off run recorded.
      - both
      - Every spare cell with its master, kind, group, place, region, clock,
        clock gate and chain, as the layout holds it (see Spare cells and
-       metal-only changes).
+       metal-only changes). The top's map has a ``use`` column that gives the
+       function of each spare that the change uses.
    * - ``sdc/{nias_prc,nias_engine}_{func,shift}.sdc``
      - both
      - One file for each level and mode, written from a timing session on the
@@ -99,7 +107,7 @@ match the checksum that its sign-off run recorded.
    * - ``stage_report.txt``
      - both
      - Cell counts, threshold-voltage shares and withdrawn cells from synthesis
-       to the final layout.
+       to the final layout, and then the change's layout.
    * - ``manifest.txt``
      - both
      - Every view with its commit, sign-off run, corner or mode and checksum.
@@ -114,7 +122,17 @@ the same direction, use and shapes, every supply pin must hold the straps of
 its net on M8 and M9, and every routed shape must lie under an obstruction or
 a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails`` sees
-the model and abstract comparisons fail once on a damaged view.
+the model and abstract comparisons fail once on a damaged view. With a change
+it also sees the manifest refuse release 1.3's GDS as the file that the
+change's run judged, and the change's stage report fail on a used spare given
+a withdrawn master.
+
+The change's spare map (``make eco-spares ECO=held``) must equal release 1.3's
+final map in every spare's master, place, clock, gate and chain, since the
+change moves no cell. Each spare that the edits list as used must be wired
+otherwise than in release 1.3's layout. ``make eco-image ECO=held`` draws the
+touched nets' wiring by layer and the used spares, on the whole die and
+zoomed on the region that they cross.
 
 The hand-off of release 1.3 holds 31 views from runs b12 and t22, the two
 spare maps among them, and its read-back passed. Each of the three models was
