@@ -157,7 +157,8 @@ signs a level off.
 | `make spare-plan`, `make spares`, `make spare-map-fails`, `make top-spare-map-fails` | the spare group, its reach and power and each level's totals from the Liberty tables and the spare maps; each level's spare map and spare counts at every stage after placement, compared with the placement's; the map and the stage report on a damaged layout, and the map on a `pclk` spare in a `clk` chain, which they must fail |
 | `make eco ECO=NAME`, `make eco-signoff ECO=NAME` | a metal-only change: the edit list `eco/NAME/edits.txt` on the level's released layout (the top's for a name that starts with `top_`), with only the touched nets routed again, every other net compared with the release, timing at SS and FF before and after, hold repaired with spare hold cells, the GDS, netlist and views in `build/eco/NAME`; and its sign-off by `signoff/eco_NAME.toml` |
 | `make eco-pick ECO=NAME REGISTER=INSTANCE`, `make eco-fails ECO=NAME`, `make eco-scan-check ECO=NAME` | the spare flops for a clone of a register, by clock arrival at FF and added wire delay at SS; the stage refusing a moved clock pin and a net changed outside its list; the scan order and shift checks on the change's netlist and chain file |
-| `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, each read back; and each readback on a damaged view |
+| `make eco-spares ECO=NAME`, `make eco-image ECO=NAME`, `make eco-spares-fails ECO=NAME`, `make eco-image-fails ECO=NAME` | the change's spare map with each used spare's function, compared with the release's final map, and its picture; pictures of the touched wiring and used spares, whole and zoomed; each on a damaged input, which it must fail |
+| `make handoff`, `make handoff-fails` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, stage report, manifest) in build/handoff, the top's from the released change (`HANDOFF_ECO=` for the base top), each read back; and each readback on a damaged view |
 
 `build/` holds every result; it may be a link to a cache folder. Every stage reruns only
 when the content of one of its inputs changes. `make signoff handoff release
