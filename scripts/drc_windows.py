@@ -436,7 +436,15 @@ def main():
     parser.add_argument("--missing", action="store_true", help="list the windows of each required region not yet read")
     parser.add_argument("--list", metavar="PATH", help="write every draw's windows, one a line, to PATH")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--earlier", action="append", default=[], metavar="RUN",
+                        help="a draw of the level's earlier layout, whose windows count where the GDS did not change")
+    parser.add_argument("--earlier-def", metavar="PATH", help="the earlier layout's DEF, which those draws read")
+    parser.add_argument("--changed", metavar="PATH",
+                        help="windows where the two GDS differ (gds_xor_windows.py); each must be read by a draw "
+                             "of the DEF given")
     args = parser.parse_args()
+    if bool(args.earlier) != bool(args.earlier_def) or (args.earlier and not args.changed):
+        parser.error("--earlier needs --earlier-def and --changed")
 
     try:
         design, die, pins, components = read_def(args.def_path)
@@ -453,6 +461,15 @@ def main():
         die_area = area(die)
         def_hash = file_hash(args.def_path)
 
+        changed = set()
+        if args.changed:
+            with open(args.changed) as changed_file:
+                if next(changed_file).split()[:2] != ["column", "row"]:
+                    raise Unreadable(f"{args.changed}: not a window list")
+                for line in changed_file:
+                    words = line.split()
+                    changed.add((int(words[0]), int(words[1])))
+
         union = set()
         listing = []
         print(f"{'draw':40s} {'status':>6s} {'windows':>8s} {'area um2':>10s} {'die %':>6s} {'new':>5s}")
@@ -464,6 +481,22 @@ def main():
             cells_area = sum(area(grid.box(cell)) for cell in cells)
             print(f"{os.path.basename(os.path.normpath(run)):40s} {status:>6s} {len(cells):8d} {cells_area:10.0f} "
                   f"{100 * cells_area / die_area:6.2f} {new:5d}")
+        changed_read = changed & union
+
+        # An earlier draw reads the same layers only in windows that the change
+        # left as they were.
+        earlier_hash = file_hash(args.earlier_def) if args.earlier_def else None
+        for run in args.earlier:
+            earlier_grid, cells, status = read_draw(run, die, earlier_hash, args.jobs)
+            if (earlier_grid.columns, earlier_grid.rows) != (grid.columns, grid.rows):
+                raise Unreadable(f"{run}: another window grid than the layout's")
+            cells -= changed
+            new = len(cells - union)
+            union |= cells
+            listing += [(run, cell, grid.box(cell)) for cell in sorted(cells)]
+            cells_area = sum(area(grid.box(cell)) for cell in cells)
+            print(f"{os.path.basename(os.path.normpath(run)) + ' (earlier, unchanged)':40s} {status:>6s} {len(cells):8d} "
+                  f"{cells_area:10.0f} {100 * cells_area / die_area:6.2f} {new:5d}")
     except (Unreadable, OSError, json.JSONDecodeError) as error:
         print(f"drc_windows: {error}", file=sys.stderr)
         return 2
@@ -480,6 +513,14 @@ def main():
     print()
 
     failed = 0
+    if args.changed:
+        unread = sorted(changed - changed_read)
+        print(f"changed windows read by draws of this layout: {len(changed_read)} of {len(changed)}"
+              + ("" if not unread else "   NOT COVERED"))
+        if unread:
+            print("    not read: " + " ".join(f"{column},{row}" for column, row in unread))
+            failed += 1
+        print()
     for pattern in args.require:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in regions):
             print(f"drc_windows: no region matches {pattern}", file=sys.stderr)

@@ -16,7 +16,7 @@ gds = "build/eco/held/6_final.gds"
 start = "build/top/eco/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["_00636_", "_00767_", "_10869_", "_11860_", "_11905_", "_12745_", "held_clear", "held_event_d", "held_event_n1", "held_event_n2", "held_event_n3", "held_event_n4", "held_event_on", "held_flag_d", "held_flag_on", "held_keep_n", "held_load_late", "held_read", "held_read_data", "held_strobe_n", "net4692", "net5852", "net7581", "net7588", "spare_g17_ff0_scan_in", "spare_g17_ff0_scan_out", "spare_g17_lo", "spare_g20_lo", "spare_g31_lo", "spare_g33_lo", "spare_g36_lo", "spare_g48_ff0_scan_in", "spare_g48_ff0_scan_next", "spare_g48_lo", "spare_g51_lo", "spare_g52_ff0_scan_out", "spare_g52_lo"]
+except = ["_00636_", "_00767_", "_10869_", "_11860_", "_11905_", "_12745_", "held_clear", "held_event_d", "held_event_n1", "held_event_n2", "held_event_n3", "held_event_n4", "held_event_on", "held_flag_d", "held_flag_on", "held_keep_n", "held_load_late", "held_read", "held_read_data", "held_scan_in_late", "held_strobe_n", "net11825", "net4692", "net5852", "net7581", "net7588", "spare_g17_ff0_scan_in", "spare_g17_ff0_scan_out", "spare_g17_lo", "spare_g20_lo", "spare_g31_lo", "spare_g33_lo", "spare_g36_lo", "spare_g48_ff0_scan_in", "spare_g48_ff0_scan_next", "spare_g48_lo", "spare_g51_lo", "spare_g52_ff0_scan_out", "spare_g52_lo"]
 reason = "pin vias of the pins that the edit list connects or frees, and of the two scan moves"
 
 # TARGETS
@@ -36,8 +36,8 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-min = 40
-max = 40
+min = 43
+max = 43
 
 # Every corner times the yield-approved cells only.
 [[corner]]

@@ -101,3 +101,16 @@ connect spare_g48_ao0/B1 held_read
 connect spare_g48_ao0/B2 held_read
 connect spare_g48_ao0/Y held_read_data
 connect _27791_/A2 held_read_data
+
+# FLAT HOLD OF A SCAN INPUT
+# The new wires along the spine add coupling to the clock tree above the
+# slot registers, and the flat check then timed the shift path from
+# scan_in[44] into u_desc_queue.g_stream[3].g_slot[0].value[155] at +8.6 ps
+# at FF (+9.9 ps on the released top); no other flat hold path moved by more
+# than 0.01 ps. Group 15's hold delay cell, 16 um away, goes in front of
+# the register's scan input.
+use spare_g15_hb0 hold delay before u_desc_queue.g_stream[3].g_slot[0].value[155]$_DFF_P_/SI
+net held_scan_in_late
+connect spare_g15_hb0/A @u_desc_queue.g_stream[3].g_slot[0].value[155]$_DFF_P_/SI
+connect spare_g15_hb0/Y held_scan_in_late
+connect u_desc_queue.g_stream[3].g_slot[0].value[155]$_DFF_P_/SI held_scan_in_late
