@@ -29,9 +29,25 @@ def texts(cell, index):
                   for shape in cell.shapes(index).each() if shape.is_text())
 
 
+# Routing vias are instances of via cells, so they count as the top cell's
+# own wiring and not as placed cells.
+def is_via(name):
+    return name.startswith("VIA_")
+
+
 def instances(cell, layout):
     return sorted((layout.cell(inst.cell_index).name, str(inst.cplx_trans), inst.size())
-                  for inst in cell.each_inst())
+                  for inst in cell.each_inst() if not is_via(layout.cell(inst.cell_index).name))
+
+
+def wiring(cell, layout, index, top):
+    if not top:
+        return kdb.Region(cell.shapes(index))
+    shapes = cell.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells([other.cell_index() for other in layout.each_cell() if is_via(other.name)])
+    shapes.select_cells([cell.cell_index()])
+    return kdb.Region(shapes)
 
 
 # XOR
@@ -57,9 +73,9 @@ def compare(before, after, top_name):
             region_before = kdb.Region()
             region_after = kdb.Region()
             if layer in layers_before:
-                region_before = kdb.Region(cell_before.shapes(layers_before[layer]))
+                region_before = wiring(cell_before, before, layers_before[layer], name == top_name)
             if layer in layers_after:
-                region_after = kdb.Region(cell_after.shapes(layers_after[layer]))
+                region_after = wiring(cell_after, after, layers_after[layer], name == top_name)
             xor = region_before ^ region_after
             text_before = texts(cell_before, layers_before[layer]) if layer in layers_before else []
             text_after = texts(cell_after, layers_after[layer]) if layer in layers_after else []
