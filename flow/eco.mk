@@ -375,3 +375,27 @@ eco-image-fails:
 	  echo "the change's picture passed a touched net without wiring"; exit 1; fi
 	grep '^ECO IMAGE FAIL: touched net held_no_such_net has no wiring' $(ECO_DIR)/image_bad/change.txt
 	@echo "the change's picture failed on a touched net without wiring, as it must"
+
+# DRC WINDOWS OF A CHANGE
+# The GDS XOR must list a window for a wire added to the top cell and fail
+# on a cell moved below it; the window union must fail when a changed
+# window is read by no draw of the changed layout. Both run on the
+# partition's released GDS and draws, the smallest level.
+XOR_BAD := build/eco/xor_bad
+.PHONY: drc-xor-fails
+drc-xor-fails:
+	rm -rf $(XOR_BAD) && mkdir -p $(XOR_BAD)
+	$(KLAYOUT_PYTHON) -c "import klayout.db as k; l = k.Layout(); l.read('build/engine/6_final.gds'); \
+	  top = l.cell('nias_engine'); top.shapes(l.layer(19, 0)).insert(k.Box(40000, 40000, 44000, 40288)); \
+	  l.write('$(XOR_BAD)/wire.gds'); inst = next(i for i in top.each_inst() if not l.cell(i.cell_index).name.startswith('VIA_')); \
+	  inst.transform(k.Trans(0, 1080)); l.write('$(XOR_BAD)/moved.gds')"
+	$(KLAYOUT_PYTHON) scripts/gds_xor_windows.py --before build/engine/6_final.gds --after $(XOR_BAD)/wire.gds \
+	  --def build/engine/6_final.def --top nias_engine --out $(XOR_BAD)/wire.txt | tee $(XOR_BAD)/wire.log
+	grep -q "^GDS XOR: [1-9][0-9]* of " $(XOR_BAD)/wire.log
+	! $(KLAYOUT_PYTHON) scripts/gds_xor_windows.py --before build/engine/6_final.gds --after $(XOR_BAD)/moved.gds \
+	  --def build/engine/6_final.def --top nias_engine --out $(XOR_BAD)/moved.txt > $(XOR_BAD)/moved.log
+	grep "^GDS XOR FAIL: cell nias_engine: its instances differ" $(XOR_BAD)/moved.log
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/nias_engine --def build/engine/6_final.def \
+	  --changed $(XOR_BAD)/wire.txt > $(XOR_BAD)/union.log
+	grep -A1 "NOT COVERED" $(XOR_BAD)/union.log
+	@echo "the GDS XOR and the window union failed on a moved cell and an unread changed window, as they must"
