@@ -1568,6 +1568,137 @@ Its sign-off configuration has the same limits, a frozen table whose start is
 the released layout and which keeps the base layers, pins and outline with M1
 among its layers, and targets of its own.
 
+Held flag
+=========
+
+Release 1.4 adds bit 5 of ERROR_FLAGS, ``held``, which is set whenever the LDPC
+decoder holds back a beat of the LLR output. The interface document gives its
+behaviour at the registers, its latency and its outcomes against clears,
+reads and resets. It is the block's first change of function after the base
+layers were released, and it is made in metal alone on release 1.3's top. The
+partition keeps release 1.3's layout and views.
+
+``rtl/``, ``tb/`` and ``tests/cases/`` hold release 1.3's sources, so that the
+base layouts and their sign-off stay release 1.3's. The change lives in
+``eco/held``: ``rtl.patch`` holds the new registers, ``bench.patch`` the
+testbench's port monitor of the bit and the directed case ``held`` (its case
+files are written by ``eco/held/gen_cases.py``), ``edits.txt`` the netlist
+change on the top's spares, and ``signoff/eco_held.toml`` its sign-off. ``make
+eco ECO=held`` applies the patches to a copy of the sources, synthesizes the
+patched RTL for the equivalence check, and builds the layout from release
+1.3's routed top.
+
+Function
+--------
+
+The RTL of the bit has two registers, each built from one spare flop that
+stores the RTL register's value:
+
+* ``held_event`` in ``nias_prc`` takes ``llr_valid && !llr_ready`` at every
+  ``clk`` edge and resets through its D from the last merge stage's region
+  reset (``column_rst_n[NUM_COLUMNS-1]``).
+* ``u_cfg_core.u_status.held_flag`` takes ``(held_flag && !clear) ||
+  held_event``, where ``clear`` is the ERROR_FLAGS write strobe with
+  ``cmd_wdata[5]``. It resets through its D from the core reset, as bits 4:0.
+* ``read_data[5]`` is ``held_flag`` for ERROR_FLAGS, in the read multiplexer
+  ahead of the answer register, whose load and hold are unchanged.
+
+So one register stage lies between the port and the flag, and the flag holds
+1 from the second rising ``clk`` edge of a held beat on.
+
+Netlist change
+--------------
+
+The last merge stage already forms ``load = llr_ready || !llr_valid`` in the
+OR2 ``_26754_`` from the port buffer's output and the output valid register's
+QN, and that net enables the output register's clock gate. Its complement is
+the event, so the change takes the event there, at the merge's load of
+``llr_ready`` and not on the port net. The cells come from five spare groups:
+
+=============================  ==============  ===========  ==========================================
+Function                       Spare           Place (um)   Inputs
+=============================  ==============  ===========  ==========================================
+Hold delay of the load         g17 ``hb0``     555, 135     ``_26754_/Y``
+``held_event`` D               g17 ``nor0``    555, 136     delayed load, merge region reset
+``held_event``                 g17 ``ff0``     556, 135     group 17's gate, held on by ``inv0``
+Event wire repeaters           g51, g36, g33,  526 to 385,  ``held_event`` QN, west along the spine
+                               g31 ``buf0``    128 to 163   and north up the channel
+Clear                          g48 ``inv0``,   384, 225     ERROR_FLAGS write strobe, ``cmd_wdata[5]``
+                               ``nor0``                     QN
+Flag next value, inverted      g48 ``oa0``     385, 225     clear, flag QN, event QN
+``held_flag`` D                g48 ``nor1``    385, 226     core reset
+``held_flag``                  g48 ``ff0``     386, 226     group 48's gate, held on by ``inv1``
+Read term                      g20 ``nor0``    379, 195     ERROR_FLAGS select (active low), flag QN
+Read data bit 5                g48 ``ao0``     385, 226     ``_27790_/Y`` (both A pins), read term
+=============================  ==============  ===========  ==========================================
+
+The read data bit 5 then enters ``_27791_``, the OAI211 whose output the
+answer register loads or holds, at the input where the old read data entered.
+
+The places follow the placed layout. ``held_event``'s group stands 11 um
+from the OR2, and its flop's clock arrives 4.1 ps before the output valid
+register's at FF (``make eco-pick``), so the new register is no later than the
+existing ``llr_ready`` registers. The status registers stand in the channel
+between columns 1 and 2 at x 377 to 386 um and y 216 to 234 um, and group 48
+stands among them. The event wire runs about 290 um, west along the spine on
+M4 to M6 and north up the channel on M5, the densest cut of the top, repeated
+every 55 to 65 um by spare buffers. The buffers of groups 17 and 48, whose
+flops are used, and of group 52, whose flop heads the flag's spare tail, stay
+free for the scan moves.
+
+The stage moves each used spare flop to the head of its chain's spare tail.
+``spare_g17_ff0`` moves ahead of ``spare_g17_ff1`` behind
+``g_merge[2].u_merge.out_data[69]`` with group 17's buffer on its scan input,
+and ``spare_g48_ff0`` ahead of ``spare_g52_ff1`` behind
+``u_cfg_core.answer_data[5]`` with group 52's and group 48's buffers. The
+change's chain file is ``build/eco/held/scan_chains.txt``.
+
+Layers
+------
+
+Every cell, fill cell, pin, the outline and M1 stay as released. The change
+routes 43 nets again, 18 of them new, on M2 to M7 and vias V1 to V6. No net
+outside the edit list and no clock net changed. The 39 nets whose pin vias
+(V1) changed are listed under the frozen check's exceptions in
+``signoff/eco_held.toml``.
+
+Hold and the new paths
+----------------------
+
+The stage repairs hold with spare delay cells at a margin of 12 ps, and the
+flat check is run on its result. Two spare hold delay cells were needed
+beyond what the stage's own repair found:
+
+* The event register's path from ``llr_ready`` was left at +23.0 ps of hold
+  at FF at the top but +3.7 ps in the flat check, which times the port from
+  the flat mean clock. Group 17's hold delay cell stands in front of the
+  NOR2's load input, so the reset input keeps its own path.
+* The new wires along the spine add coupling to the clock tree above the
+  slot registers. In shift mode the flat check then timed the path from
+  ``scan_in[44]`` into ``u_desc_queue.g_stream[3].g_slot[0].value[155]`` at
+  +8.6 ps at FF, against +9.9 ps on release 1.3's top; no other flat hold
+  path moved by more than 0.01 ps. Group 15's hold delay cell stands in front
+  of that register's scan input.
+
+The new paths at the top, from the stage's timing of the final layout (SS for
+setup, FF for hold, functional mode):
+
+============================================================  ==========  =========
+Path                                                          Setup (ps)  Hold (ps)
+============================================================  ==========  =========
+``llr_ready`` to ``held_event``                               +189.1      +35.5
+``held_event`` to ``held_flag`` (event wire)                  +267.6      +233.3
+``cmd_wdata[5]`` and the write strobe to ``held_flag``        +411.0      +60.3
+``held_flag`` to itself                                                   +75.5
+``held_flag`` to ``u_cfg_core.answer_data[5]``                +385.4      +166.6
+``cmd_word`` through the read term to ``answer_data[5]``      +193.4      +130.8
+``scan_in[44]`` to the slot register's scan input (shift)                 +73.1
+============================================================  ==========  =========
+
+Both used spare flops are timed in every mode and corner (none is
+unclocked), and the whole design's slack is unchanged at the top (run
+record "Held flag change").
+
 Estimates
 =========
 

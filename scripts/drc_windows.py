@@ -425,7 +425,7 @@ def add_rest(regions, grid):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="sign-off run folders with a drc check of one level")
+    parser.add_argument("runs", nargs="*", help="sign-off run folders with a drc check of one level")
     parser.add_argument("--def", dest="def_path", required=True, help="the level's final DEF")
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the placed partitions")
     parser.add_argument("--partition-def", action="append", default=[], metavar="PATH",
@@ -442,9 +442,14 @@ def main():
     parser.add_argument("--changed", metavar="PATH",
                         help="windows where the two GDS differ (gds_xor_windows.py); each must be read by a draw "
                              "of the DEF given")
+    parser.add_argument("--previous", nargs="+", action="append", default=[], metavar="ITEM",
+                        help="DEF CHANGED RUN...: draws of a previous build of the same change, whose windows count "
+                             "where CHANGED (its GDS XOR against this one) lists no difference")
     args = parser.parse_args()
     if bool(args.earlier) != bool(args.earlier_def) or (args.earlier and not args.changed):
         parser.error("--earlier needs --earlier-def and --changed")
+    if any(len(items) < 3 for items in args.previous):
+        parser.error("--previous takes a DEF, a window list and at least one run")
 
     try:
         design, die, pins, components = read_def(args.def_path)
@@ -461,14 +466,17 @@ def main():
         die_area = area(die)
         def_hash = file_hash(args.def_path)
 
-        changed = set()
-        if args.changed:
-            with open(args.changed) as changed_file:
-                if next(changed_file).split()[:2] != ["column", "row"]:
-                    raise Unreadable(f"{args.changed}: not a window list")
-                for line in changed_file:
+        def read_windows(path):
+            windows = set()
+            with open(path) as window_file:
+                if next(window_file).split()[:2] != ["column", "row"]:
+                    raise Unreadable(f"{path}: not a window list")
+                for line in window_file:
                     words = line.split()
-                    changed.add((int(words[0]), int(words[1])))
+                    windows.add((int(words[0]), int(words[1])))
+            return windows
+
+        changed = read_windows(args.changed) if args.changed else set()
 
         union = set()
         listing = []
@@ -481,6 +489,22 @@ def main():
             cells_area = sum(area(grid.box(cell)) for cell in cells)
             print(f"{os.path.basename(os.path.normpath(run)):40s} {status:>6s} {len(cells):8d} {cells_area:10.0f} "
                   f"{100 * cells_area / die_area:6.2f} {new:5d}")
+        # A previous build of the change is this layout wherever their XOR
+        # finds no difference, so its draws read this layout there.
+        for items in args.previous:
+            previous_hash = file_hash(items[0])
+            different = read_windows(items[1])
+            for run in items[2:]:
+                previous_grid, cells, status = read_draw(run, die, previous_hash, args.jobs)
+                if (previous_grid.columns, previous_grid.rows) != (grid.columns, grid.rows):
+                    raise Unreadable(f"{run}: another window grid than the layout's")
+                cells -= different
+                new = len(cells - union)
+                union |= cells
+                listing += [(run, cell, grid.box(cell)) for cell in sorted(cells)]
+                cells_area = sum(area(grid.box(cell)) for cell in cells)
+                print(f"{os.path.basename(os.path.normpath(run)) + ' (previous, same)':40s} {status:>6s} {len(cells):8d} "
+                      f"{cells_area:10.0f} {100 * cells_area / die_area:6.2f} {new:5d}")
         changed_read = changed & union
 
         # An earlier draw reads the same layers only in windows that the change
