@@ -1687,7 +1687,7 @@ setup, FF for hold, functional mode):
 Path                                                          Setup (ps)  Hold (ps)
 ============================================================  ==========  =========
 ``llr_ready`` to ``held_event``                               +189.1      +35.5
-``held_event`` to ``held_flag`` (event wire)                  +267.6      +233.3
+``held_event`` to ``held_flag`` (event wire)                  +267.6      +235.8
 ``cmd_wdata[5]`` and the write strobe to ``held_flag``        +411.0      +60.3
 ``held_flag`` to itself                                                   +75.5
 ``held_flag`` to ``u_cfg_core.answer_data[5]``                +385.4      +166.6

@@ -71,4 +71,7 @@ t21    nias_prc     routed, ECO         r20     +59.1     --         +10.3      
 t22    nias_prc     sign-off PASS       r22     +82.3     0          +10.5      21        0      --
 t22r   nias_prc     global route        r23     +13.7     0          +9.1       21        --     --
 t22s   nias_prc     global route        r23     -51.6     -105.6     +10.6      20        --     --
+h1     nias_prc     routed, ECO         r24     +80.6     0          +3.7 flat  --        --     --
+h2     nias_prc     sign-off PASS       r24     +82.2     0          +10.5      --        0      --
+t23    nias_prc     sign-off PASS       r24     +81.9     0          +10.5      --        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====

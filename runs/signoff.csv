@@ -1,4 +1,69 @@
 name,figure,value
+eco_engine_trial,bench_cycles,17191
+eco_engine_trial,bench_ingress_beats,8550
+eco_engine_trial,bench_ingress_stall_cycles,0
+eco_engine_trial,bench_re_rate_stream0,0.9981
+eco_engine_trial,bench_re_rate_stream1,0.9974
+eco_engine_trial,bench_re_rate_stream2,0.9974
+eco_engine_trial,bench_re_rate_stream3,0.9974
+eco_engine_trial,bench_re_rate_stream4,0.9981
+eco_engine_trial,bench_re_rate_stream5,0.4113
+eco_engine_trial,cell_area_um2,7161.05
+eco_engine_trial,core_area_um2,20407.3
+eco_engine_trial,die_area_um2,21685.7
+eco_engine_trial,excepted_endpoints,0
+eco_engine_trial,exceptions,2
+eco_engine_trial,hold_slack_ns,0.010264
+eco_engine_trial,period_ns,1
+eco_engine_trial,power_mw,54.7165
+eco_engine_trial,setup_slack_ns,0.05487
+eco_engine_trial,synth_cells,42948
+eco_engine_trial,timed_endpoints,43354
+eco_engine_trial,wire_length_um,276418
+eco_held,bench_cycles,17191
+eco_held,bench_ingress_beats,8550
+eco_held,bench_ingress_stall_cycles,0
+eco_held,bench_re_rate_stream0,0.9981
+eco_held,bench_re_rate_stream1,0.9974
+eco_held,bench_re_rate_stream2,0.9974
+eco_held,bench_re_rate_stream3,0.9974
+eco_held,bench_re_rate_stream4,0.9981
+eco_held,bench_re_rate_stream5,0.4113
+eco_held,cell_area_um2,5600.89
+eco_held,core_area_um2,151709
+eco_held,die_area_um2,152614
+eco_held,excepted_endpoints,330
+eco_held,exceptions,10
+eco_held,hold_slack_ns,0.010546
+eco_held,max_delays_ns,11
+eco_held,period_ns,1
+eco_held,power_mw,344.95
+eco_held,setup_slack_ns,0.081859
+eco_held,synth_cells,24794
+eco_held,timed_endpoints,42283
+eco_held,wire_length_um,739743
+eco_top_trial_reset,bench_cycles,17191
+eco_top_trial_reset,bench_ingress_beats,8550
+eco_top_trial_reset,bench_ingress_stall_cycles,0
+eco_top_trial_reset,bench_re_rate_stream0,0.9981
+eco_top_trial_reset,bench_re_rate_stream1,0.9974
+eco_top_trial_reset,bench_re_rate_stream2,0.9974
+eco_top_trial_reset,bench_re_rate_stream3,0.9974
+eco_top_trial_reset,bench_re_rate_stream4,0.9981
+eco_top_trial_reset,bench_re_rate_stream5,0.4113
+eco_top_trial_reset,cell_area_um2,5600.89
+eco_top_trial_reset,core_area_um2,151709
+eco_top_trial_reset,die_area_um2,152614
+eco_top_trial_reset,excepted_endpoints,330
+eco_top_trial_reset,exceptions,10
+eco_top_trial_reset,hold_slack_ns,0.010546
+eco_top_trial_reset,max_delays_ns,11
+eco_top_trial_reset,period_ns,1
+eco_top_trial_reset,power_mw,344.945
+eco_top_trial_reset,setup_slack_ns,0.082299
+eco_top_trial_reset,synth_cells,24765
+eco_top_trial_reset,timed_endpoints,42279
+eco_top_trial_reset,wire_length_um,739458
 nias_engine,bench_cycles,17191
 nias_engine,bench_ingress_beats,8550
 nias_engine,bench_ingress_stall_cycles,0
@@ -42,46 +107,3 @@ nias_prc,setup_slack_ns,0.082281
 nias_prc,synth_cells,24765
 nias_prc,timed_endpoints,42276
 nias_prc,wire_length_um,739173
-eco_engine_trial,bench_cycles,17191
-eco_engine_trial,bench_ingress_beats,8550
-eco_engine_trial,bench_ingress_stall_cycles,0
-eco_engine_trial,bench_re_rate_stream0,0.9981
-eco_engine_trial,bench_re_rate_stream1,0.9974
-eco_engine_trial,bench_re_rate_stream2,0.9974
-eco_engine_trial,bench_re_rate_stream3,0.9974
-eco_engine_trial,bench_re_rate_stream4,0.9981
-eco_engine_trial,bench_re_rate_stream5,0.4113
-eco_engine_trial,cell_area_um2,7161.05
-eco_engine_trial,core_area_um2,20407.3
-eco_engine_trial,die_area_um2,21685.7
-eco_engine_trial,excepted_endpoints,0
-eco_engine_trial,exceptions,2
-eco_engine_trial,hold_slack_ns,0.010264
-eco_engine_trial,period_ns,1
-eco_engine_trial,power_mw,54.7165
-eco_engine_trial,setup_slack_ns,0.05487
-eco_engine_trial,synth_cells,42948
-eco_engine_trial,timed_endpoints,43354
-eco_engine_trial,wire_length_um,276418
-eco_top_trial_reset,bench_cycles,17191
-eco_top_trial_reset,bench_ingress_beats,8550
-eco_top_trial_reset,bench_ingress_stall_cycles,0
-eco_top_trial_reset,bench_re_rate_stream0,0.9981
-eco_top_trial_reset,bench_re_rate_stream1,0.9974
-eco_top_trial_reset,bench_re_rate_stream2,0.9974
-eco_top_trial_reset,bench_re_rate_stream3,0.9974
-eco_top_trial_reset,bench_re_rate_stream4,0.9981
-eco_top_trial_reset,bench_re_rate_stream5,0.4113
-eco_top_trial_reset,cell_area_um2,5600.89
-eco_top_trial_reset,core_area_um2,151709
-eco_top_trial_reset,die_area_um2,152614
-eco_top_trial_reset,excepted_endpoints,330
-eco_top_trial_reset,exceptions,10
-eco_top_trial_reset,hold_slack_ns,0.010546
-eco_top_trial_reset,max_delays_ns,11
-eco_top_trial_reset,period_ns,1
-eco_top_trial_reset,power_mw,344.945
-eco_top_trial_reset,setup_slack_ns,0.082299
-eco_top_trial_reset,synth_cells,24765
-eco_top_trial_reset,timed_endpoints,42279
-eco_top_trial_reset,wire_length_um,739458

@@ -1,0 +1,174 @@
+Held flag change and release 1.4
+================================
+
+Release 1.4 adds ERROR_FLAGS bit 5, ``held``, as a metal-only change of
+release 1.3's top (the specification's section "Held flag", the interface
+document's "Held flag timing"). The partition and the base top are rebuilt
+from the sources as in release 1.3; the change is applied to the rebuilt top.
+
+Release build
+-------------
+
+From a clean checkout of commit d33989b beside the locked limits and
+testbench, with an empty build folder, ``make signoff THREADS=8
+ECO_THREADS=5`` started at 09:44 and exited 0 at 12:25 (2 h 41 min, with the
+CI run and three further DRC draws beside it). It rebuilt the partition (run
+b13, the same layout as b12), the base top (t22 again) and applied the change
+(run t23). Its last lines::
+
+  SIGNOFF PASS nias_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS nias_prc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS eco_held: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SCAN ORDER PASS: 9191 flops, 0 out of order
+  SCAN SHIFT PASS: 46 chains, 72773 flops
+  FLAT TIMING PASS
+  BOUNDARY PASS
+  FIGURE layer_plan_shapes 0
+  IR SHARE PASS
+  CHECKS PASS
+  every level SIGNOFF PASS, the change SIGNOFF PASS, own checks pass
+
+The own checks after ``eco_held`` ran on the changed top (its netlist, chain
+file and sign-off parasitics) with the partition of the same build. The base
+top's sign-off gives t22's figures again to the last digit that its report
+writes (setup +82.28 ps at SS, hold +10.55 ps at FF). Release runs and the
+hand-off follow below.
+
+Stage runs of the change
+------------------------
+
+The change is ``eco/held/edits.txt`` on the routed top. Three stage runs led
+to it; each routed only its edit list's nets with no router violation.
+
+h1
+  The first edit list. The stage's own timing met every new path with the
+  12 ps margin, but the flat check, which times ``llr_ready`` from the flat
+  mean clock (11.1 ps before the top's at FF), left the event register's D
+  at +3.7 ps of hold at FF. Group 17's spare hold delay cell went in front of
+  the NOR2's load input.
+h2
+  Signed off (SIGNOFF PASS, 30 checks: setup +82.2 ps at SS, hold +10.55 ps at
+  FF). Flat hold in shift mode fell to +8.6 ps at FF on the path from
+  ``scan_in[44]`` into ``u_desc_queue.g_stream[3].g_slot[0].value[155]``
+  (+9.9 ps on t22): the new spine wires couple onto the clock trunk above the
+  slot registers. No other flat hold path moved by more than 0.01 ps. Group
+  15's hold delay cell went in front of that register's scan input.
+t23
+  The released change: 43 nets routed again, 18 of them new; 0 router
+  violations, 0 wiring faults, 0 antenna violations; 35,560 nets compared
+  outside the edit list, none rerouted or lost; no clock net touched; layers
+  M2 to M7 and V1 to V6, no M1 shape; 39 nets with changed V1 pin vias, all
+  under the frozen check's exceptions. The stage took 64 s.
+
+Sign-off of t23 (excerpt of ``build/signoff/eco_held``)::
+
+  PASS  frozen       5 of 5 items passed
+  PASS  equiv        6 of 6 items passed   (9083 registers, 187 outputs, 2658 macro inputs)
+  PASS  lvs          7 of 7 items passed, 1266 s
+  PASS  drc          3 of 3 items passed, 5996 s
+  goals: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 43 (43 to 43)
+  coverage lines 99.123 % (2034 of 2052), branches 98.711 % (766 of 776)
+  mutants all 28 of 30 (1 proved equivalent, 1 set aside), control 20 of 20
+  ir drop/VDD 1.4759 %, drop/VSS 1.5617 %
+  SIGNOFF PASS eco_held: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The bench ran every locked case and the directed case ``held`` (in the run
+``test=errors,held``) on the patched RTL, with the port monitor of bit 5. The
+three mutants of ``eco/held/mutants`` each failed that bench in CI's
+``held_mutants`` step (flag stuck at 0, clear ignored, event polarity
+inverted).
+
+Before and after
+----------------
+
+Sign-off figures of the base top (t22 in this build) and of the changed top
+(t23); flat figures from the own checks of the same build.
+
+=====================================  ===============  ===============
+Figure                                 t22              t23
+=====================================  ===============  ===============
+Verdict                                PASS, 29 checks  PASS, 30 checks
+Setup at SS, func                      +82.28 ps        +81.86 ps
+Setup at FF, func                      +242.05 ps       +242.09 ps
+Hold at FF, func and shift             +10.55 ps        +10.55 ps
+Hold at SS                             +27.48 ps        +27.48 ps
+Flat setup at SS, func                 +55 ps           +55 ps
+Flat hold at FF, func and shift        +10 ps           +10 ps
+Flat hold at SS                        +26 ps           +26 ps
+Clock latency, skew, port skew         397.1, 31.2,     397.2, 31.3,
+                                       15.7 ps          15.8 ps
+IR drop VDD / VSS                      1.476 / 1.562%   1.476 / 1.562%
+Power at TT                            344.94 mW        344.95 mW
+Clock power at TT                      4.012 mW         4.017 mW
+Coverage lines / branches              99.12 / 98.70%   99.12 / 98.71%
+Mutants (all / control)                28 of 30,        28 of 30,
+                                       20 of 20         20 of 20
+Placed cells                           34,607           34,607
+Synthesized cells                      24,765           24,794
+DRC violations on the draw             0                0
+=====================================  ===============  ===============
+
+The chip keeps 0.995% of the supply at VSS and 1.082% at VDD, as with t22.
+The mutants' survivors are the same two as on t22 (the LLR arbiter's third
+grant and the CORE_STATUS default read data), listed in the specification's
+weaknesses.
+
+The new paths at the top, from the stage's timing of t23 (setup at SS, hold
+at FF, functional mode unless named):
+
+============================================================  ==========  =========
+Path                                                          Setup (ps)  Hold (ps)
+============================================================  ==========  =========
+``llr_ready`` to ``held_event``                               +189.1      +35.5
+``held_event`` to ``held_flag`` (event wire)                  +267.6      +235.8
+``cmd_wdata[5]`` and the write strobe to ``held_flag``        +411.0      +60.3
+``held_flag`` to itself                                                   +75.5
+``held_flag`` to ``u_cfg_core.answer_data[5]``                +385.4      +166.6
+``cmd_word`` through the read term to ``answer_data[5]``      +193.4      +130.8
+``scan_in[44]`` to the slot register's scan input (shift)                 +73.1
+============================================================  ==========  =========
+
+Both used spare flops are clocked in every mode; the stage found none
+untimed. The whole design's stage slack is unchanged: +80.6 ps at SS and
++11.0 ps at FF before and after.
+
+DRC windows
+-----------
+
+An XOR of t22's GDS and t23's finds 62 changed 10 um windows of the top
+(``scripts/gds_xor_windows.py``). Sign-off draws a fifth of the windows,
+favouring the dense ones, and cannot be aimed at a window. The draws on the
+changed GDS, and what they read, are in ``r24_drc_windows_excerpt.txt``. The
+release 1.3 draws of t22, which covered the unchanged windows, were made on a
+machine that has since been replaced, and their folders are gone, so the union
+below counts only draws on t23's GDS.
+
+Hand-off and release runs
+-------------------------
+
+``make handoff`` on the same build wrote 31 views from the changed top and
+release 1.3's partition and read them back (``HANDOFF READBACK PASS``; the
+top's Liberty models within their limits against the top's own timing at
+SS, TT and FF, the abstract with 688 pins). ``make release-engine`` gave
+``SIGNOFF PASS nias_engine: 29 passed``. ``make release-eco`` (the release
+bars on ``eco_held.toml``) had not ended when this record was written, so the
+change's release verdict is not in it and stays open.
+
+The union of the draws on t23's GDS reads 661 of 1,566 windows, 42.2% of the
+top's die, short of release 1.2's 52.8%, and 56 of the 62 changed windows; 6
+changed windows (columns 40 and 41, rows 22 to 25, over partition 4's bands
+by the north channel, and columns 47 and 49, rows 12 and 13, in the spine)
+stay unread by any DRC draw. Draws with seeds 5 to 7 were still running at
+the record. Both bars stay open.
+
+Pictures
+--------
+
+.. image:: images/t23_held_change.png
+
+``make eco-image ECO=held`` on run t23: the top with the 43 touched nets'
+wiring and the used spares.
+
+.. image:: images/t23_held_change_zoom.png
+
+The same, zoomed on the change's cells and wires.
