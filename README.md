@@ -12,6 +12,19 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
 ![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t22)](runs/images/t22_top_final.png)
 
+Release 1.4 (change `held`, built from commit d33989b) adds ERROR_FLAGS bit 5, `held`, set
+whenever the LDPC decoder holds an LLR beat back, as a metal-only change of release
+1.3's top built from its spare cells (`eco/held`, the specification's section "Held
+flag"). From a clean checkout, `make signoff` rebuilt both levels, applied the change
+and gave **SIGNOFF PASS** for `nias_engine`, the base top and the changed top (run t23,
+30 checks: no cell added, removed, resized or moved, 43 nets routed again, setup
++81.9 ps at SS, hold +10.55 ps at FF, flat +55 ps and +10 ps), and every own check
+passed on the changed top; `make handoff` read its views back and the partition's
+release run passed. Open at the time of writing: the change's `signoff run --release`
+had not ended, and the DRC draws on the changed GDS read 42.2% of the top's die
+(bar: 52.8%) and 56 of the 62 windows that the change touched (runs/r24_release_1_4.rst).
+`make ci` also runs the change's bench and its three mutants.
+
 Release 1.3 is commit 8f09624. From a clean checkout of it, `make signoff` rebuilt
 both levels to GDS in 65 minutes and gave **SIGNOFF PASS** at both, `nias_engine` in
 run b12 (28 checks) and `nias_prc` in run t22 (29 checks), and every own check
