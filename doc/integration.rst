@@ -11,6 +11,17 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
+Release 1.4 adds one status bit, ERROR_FLAGS bit 5 ``held``, as a metal-only
+change of release 1.3's top built from its spare cells (see Spare cells and
+metal-only changes, and the interface document's register table). Every cell,
+fill cell, pin, the outline and M1 of the top stay as in release 1.3, and the
+partition keeps release 1.3's layout and views. The changed top is signed off
+with SIGNOFF PASS in run t23 (30 checks) in the build of commit e2cedbc, beside
+release 1.3's partition (b12) and base top (t22) rebuilt in the same build, and
+the own checks pass on it. The top's hand-off views of release 1.4 come from
+run t23; the figures below that the change does not touch stay those of run
+t22, and those that it moves are given with both runs.
+
 Release 1.3 is commit 8f09624. Both levels are signed off with SIGNOFF PASS
 in its build: ``nias_engine`` in run b12 (28 checks) and ``nias_prc`` in run t22
 (29 checks, with the partition's views and GDS of b12), and the project's own
@@ -694,6 +705,46 @@ its own sign-off configuration with the same limits, whose frozen check
 compares the base layers, pins and outline with the release. Both levels'
 trials are recorded in the run record "ECO trials"; they were not released.
 
+Release 1.4's change, ``held``
+------------------------------
+
+The change ``held`` (``eco/held``) adds ERROR_FLAGS bit 5 on release 1.3's top,
+from five spare groups (the specification's section "Held flag"). It uses two
+spare flops, ``spare_g17_ff0`` for ``held_event`` beside the last merge stage
+and ``spare_g48_ff0`` for ``held_flag`` among the status registers in the
+channel between columns 1 and 2, with the gates, inverters, buffers, NOR2,
+OA22, AO22 and hold delay cells of their own and three other groups. The block's
+ports, pins and port budgets do not change, and the partition's layout and
+views are release 1.3's.
+
+=====================================  ==========================  =====
+Item                                   Figure                      Run
+=====================================  ==========================  =====
+Cells added, removed, resized, moved   0, 0, 0, 0                  t23
+Nets routed again                      43, 18 of them new; no      t23
+                                       clock net, none outside
+                                       the edit list
+Layers changed                         M2 to M7, V1 to V6; M1 and  t23
+                                       every base layer as t22
+Spares used                            22 of the top's 876         t23
+Setup at SS, hold at FF (top)          +81.86 ps, +10.55 ps (t22:  t23,
+                                       +82.28, +10.55)             t22
+Flat setup at SS, hold at FF           +55 ps, +10 ps (t22: +55,   t23,
+                                       +10)                        t22
+Static IR drop at the top              1.476% (VDD), 1.562% (VSS), t23
+                                       as t22
+``held`` latency                       the flag holds 1 from the   t23
+                                       second rising ``clk`` edge
+                                       of a held beat on
+=====================================  ==========================  =====
+
+Both used flops move to the head of their chains' spare tails, so two scan
+chains change their order near their ends while keeping their lengths; the
+hand-off's chain file of the top is the change's. The hand-off's spare map
+of the top marks each used spare's function. The new paths' slacks are in
+the specification's section "Held flag"; the shortest is the event register's
+hold from ``llr_ready`` at FF, +35.5 ps at the top.
+
 Sources of the figures
 ======================
 
@@ -708,7 +759,9 @@ activity, and the scan figures from the chain files of each layout and the
 project's scan check. The DRC window shares come from scripts/drc_windows.py
 on the sign-off runs and further draws, and the spare figures from the spare
 maps of each layout and ``make spare-plan``. All were read from the build of
-commit 8f09624, whose runs are b12 and t22. Figures marked t19 or b9 come from
+commit 8f09624, whose runs are b12 and t22, and those of the change ``held``
+(marked t23) from the build of commit e2cedbc, which rebuilt b12 and t22 with
+the same figures and applied the change. Figures marked t19 or b9 come from
 the build of commit b4de38d, t16 from that of commit 04212b9, and those marked
 b7 or t11 from the closing build of commit 6386f98.
 
@@ -764,5 +817,16 @@ Known weaknesses
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare.
+* The change ``held``'s new wires run along the spine and up the channel
+  between columns 1 and 2 over the clock trunk of the slot registers, and
+  their coupling cost one shift-mode hold path 1.3 ps at FF in flat timing,
+  which took a second spare hold delay cell (the specification's section
+  "Held flag"). Its wiring reaches up to 0.83 um beyond the boxes that the
+  stage writes for its touched nets.
+* Sign-off's DRC draws on the changed GDS read 56 of the 62 10 um windows
+  that the change touched, and the union of those draws falls short of
+  release 1.2's share of the top's die (run record "Release 1.4"). The unread
+  changed windows lie over partition 4's bands by the north channel and in
+  the spine, where the change's wires run on M5 to M7.
 * The engine chains are 1,766 and 1,767 flops long, because the chain count is
   fixed by the partition's ports. A load takes about 17.7 us at 10 ns.

@@ -1850,6 +1850,36 @@ Known weaknesses
   floorplan check's bound of 53% plus three points; the check counts the
   spares apart. The repairs alone moved it between 55.8% and 56.2% from build
   to build on one netlist.
+* The held flag's new wires run along the spine on M4 to M6 and up the channel
+  between columns 1 and 2 on M5, over the clock trunk of the slot registers.
+  Their coupling moved one flat shift-mode hold path from +9.9 ps to +8.6 ps
+  at FF, below the flat check's reference, and a second spare hold delay cell
+  was spent on it (see Held flag). A later change along the same route meets
+  the same coupling.
+* The change's wiring reaches up to 0.83 um beyond the boxes that the splice
+  writes for its touched nets, so a DRC window chosen from those boxes alone
+  can miss a shape; the GDS XOR of the two layouts finds every changed
+  window.
+* Sign-off's DRC cannot be aimed at a window. The draws on the changed top's
+  GDS read 56 of the 62 windows that the change touched, and 6 (columns 40
+  and 41, rows 22 to 25, and columns 47 and 49, rows 12 and 13) stayed unread
+  by every draw made (run record "Release 1.4"). The draws of release 1.3's
+  GDS that read the unchanged windows were lost with the machine that made
+  them, so only draws on the changed GDS count toward the die's share.
+* Sign-off's bench takes twelve runs at most and release 1.3's description
+  has twelve, so the directed case ``held`` runs in the same simulation as
+  ``errors``, after a reset of both domains. A fault that only a fresh start
+  of the simulator shows would not be seen in it.
+* The bench's monitor of bit 5 counts the crossing of a read and a clear in
+  clock edges for the bench's clocks, whose ``pclk`` edges lie 0.13 ns ahead
+  of ``clk`` edges. The count is exact at a 1 ns ``clk``; for another ratio or
+  phase the windows of the monitor would have to be derived again.
+* Of the three mutants of the held logic, the ignored clear is caught only by
+  the directed case ``held``, since no other case writes bit 5. The mutants
+  are run by the change's own mutant runs; sign-off's random mutant draw on
+  the changed design may not pick the new logic.
+* The reference model of the case generator knows bits 4:0 of ERROR_FLAGS
+  only. Bit 5 is predicted by the bench's port monitor alone, from the ports.
 * The reach is met at global placement. Repair cells placed later may stand
   farther from a group: on the top's release layout the farthest design cell
   lies 37.4 um from its nearest group against the 30 um reach (t22), while
