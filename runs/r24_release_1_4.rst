@@ -34,6 +34,38 @@ top's sign-off gives t22's figures again to the last digit that its report
 writes (setup +82.28 ps at SS, hold +10.55 ps at FF). Release runs and the
 hand-off follow below.
 
+Second release build
+--------------------
+
+The machine that made the build above was replaced, and every build product
+with it. From a clean checkout of commit e2cedbc (whose build inputs are
+those of d33989b; the commits between change only records and the README)
+beside the locked limits and testbench, with an empty build folder, ``make
+signoff THREADS=8 ECO_THREADS=5`` started at 15:54 and exited 0 at 18:50
+(2 h 56 min, with ``make release-engine`` and two further DRC draws beside
+it). Its last lines were the same as above::
+
+  SIGNOFF PASS nias_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS nias_prc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS eco_held: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SCAN ORDER PASS: 9191 flops, 0 out of order
+  SCAN SHIFT PASS: 46 chains, 72773 flops
+  FLAT TIMING PASS
+  BOUNDARY PASS
+  FIGURE layer_plan_shapes 0
+  IR SHARE PASS
+  CHECKS PASS
+  every level SIGNOFF PASS, the change SIGNOFF PASS, own checks pass
+
+Each of the three runs wrote its rows of ``runs/signoff.csv`` with ``--record``,
+and the file came out equal to the committed one, so every recorded figure of
+b12, t22 and t23 was made again to its last digit. The change's stage gave
+the same summary (43 nets, 18 new, 35,560 nets compared and none rerouted, no
+clock net, M2 to M7 and V1 to V6, no M1 shape, 0 router violations; 79 s),
+and the flat check the same slacks (setup +55 ps at SS, hold +10 ps at FF in
+both modes, +26 ps at SS). The GDS XOR of t22 and t23 again finds 1,446
+differing shapes in 62 changed windows (11 min).
+
 Stage runs of the change
 ------------------------
 
@@ -146,13 +178,35 @@ below counts only draws on t23's GDS.
 Hand-off and release runs
 -------------------------
 
-``make handoff`` on the same build wrote 31 views from the changed top and
-release 1.3's partition and read them back (``HANDOFF READBACK PASS``; the
-top's Liberty models within their limits against the top's own timing at
-SS, TT and FF, the abstract with 688 pins). ``make release-engine`` gave
-``SIGNOFF PASS nias_engine: 29 passed``. ``make release-eco`` (the release
-bars on ``eco_held.toml``) had not ended when this record was written, so the
-change's release verdict is not in it and stays open.
+``make handoff`` on the first build wrote 31 views from the changed top and
+release 1.3's partition and read them back; on the second build it did the
+same (``make handoff THREADS=4``, 18:51 to 18:54)::
+
+  PASS model nias_prc_SS.lib: 1148 port slacks compared, 0 beyond +2.0 or -53.1 ps, largest difference -16.7 ps
+  PASS model nias_prc_TT.lib: 1148 port slacks compared, 0 beyond +2.0 or -39.1 ps, largest difference -12.8 ps
+  PASS model nias_prc_FF.lib: 1148 port slacks compared, 0 beyond +2.0 or -34.5 ps, largest difference -11.9 ps
+  PASS abstract nias_prc.lef: 688 pins, 333 supply straps on M8 M9, 589935 routed and block shapes under 14704 obstructions on 7 layers
+  HANDOFF READBACK PASS
+
+The release bars ran on the second build's layouts, each in a folder of its
+own. ``make release-engine RELEASE_THREADS=4`` (16:07 to 16:52, beside the
+build) gave::
+
+  SIGNOFF PASS nias_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``make release-eco RELEASE_THREADS=4`` (``signoff run
+signoff/eco_held.toml --release``, 18:22 to 20:19, beside further DRC draws)
+gave, with the partition's run of the same build under ``build/signoff``::
+
+  PASS  frozen       5 of 5 items passed, 283 s
+  PASS  drc          3 of 3 items passed, 6969 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS eco_held: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first build's ``make release-eco`` had not ended when the session that
+ran it closed, and its verdict was lost with that machine.
 
 The union of the draws on t23's GDS reads 661 of 1,566 windows, 42.2% of the
 top's die, short of release 1.2's 52.8%, and 56 of the 62 changed windows; 6
