@@ -823,10 +823,10 @@ Known weaknesses
   which took a second spare hold delay cell (the specification's section
   "Held flag"). Its wiring reaches up to 0.83 um beyond the boxes that the
   stage writes for its touched nets.
-* Sign-off's DRC draws on the changed GDS read 56 of the 62 10 um windows
-  that the change touched, and the union of those draws falls short of
-  release 1.2's share of the top's die (run record "Release 1.4"). The unread
-  changed windows lie over partition 4's bands by the north channel and in
-  the spine, where the change's wires run on M5 to M7.
+* Seven sign-off DRC draws on the changed GDS read 861 of the top's 1,566
+  10 um windows (55.0% of its die, 98.1% of the spine, all of the channels)
+  and 59 of the 62 windows that the change touched; three (40,23 and 41,22
+  over partition 4's bands beside the north channel, 47,12 in the spine) were
+  read by no draw, since a draw cannot be aimed (run record "Release 1.4").
 * The engine chains are 1,766 and 1,767 flops long, because the chain count is
   fixed by the partition's ports. A load takes about 17.7 us at 10 ns.

@@ -1860,12 +1860,13 @@ Known weaknesses
   writes for its touched nets, so a DRC window chosen from those boxes alone
   can miss a shape; the GDS XOR of the two layouts finds every changed
   window.
-* Sign-off's DRC cannot be aimed at a window. The draws on the changed top's
-  GDS read 56 of the 62 windows that the change touched, and 6 (columns 40
-  and 41, rows 22 to 25, and columns 47 and 49, rows 12 and 13) stayed unread
-  by every draw made (run record "Release 1.4"). The draws of release 1.3's
-  GDS that read the unchanged windows were lost with the machine that made
-  them, so only draws on the changed GDS count toward the die's share.
+* Sign-off's DRC cannot be aimed at a window. Seven draws on the changed
+  top's GDS read 55.0% of its die and 59 of the 62 windows that the change
+  touched; three (40,23 and 41,22 over partition 4's bands, 47,12 in the
+  spine) stayed unread by every draw (run record "Release 1.4"). The draws of
+  release 1.3's GDS that read the unchanged windows were lost with the
+  machine that made them, so only draws on the changed GDS count toward the
+  die's share.
 * Sign-off's bench takes twelve runs at most and release 1.3's description
   has twelve, so the directed case ``held`` runs in the same simulation as
   ``errors``, after a reset of both domains. A fault that only a fresh start

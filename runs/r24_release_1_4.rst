@@ -208,12 +208,25 @@ gave, with the partition's run of the same build under ``build/signoff``::
 The first build's ``make release-eco`` had not ended when the session that
 ran it closed, and its verdict was lost with that machine.
 
-The union of the draws on t23's GDS reads 661 of 1,566 windows, 42.2% of the
-top's die, short of release 1.2's 52.8%, and 56 of the 62 changed windows; 6
-changed windows (columns 40 and 41, rows 22 to 25, over partition 4's bands
-by the north channel, and columns 47 and 49, rows 12 and 13, in the spine)
-stay unread by any DRC draw. Draws with seeds 5 to 7 were still running at
-the record. Both bars stay open.
+On the first build the union of t23's own draw and seeds 2 to 4 read 661 of
+1,566 windows (42.2% of the die) and 56 of the 62 changed windows; its
+further draws were lost with the machine. On the second build, t23's own draw
+and seeds 2, 3, 4, 5, 10 and 13 (``signoff run signoff/eco_held.toml --only
+drc --seed N``, two to four cores each, 16:56 to 21:16, every draw passing)
+read 861 of the 1,566 windows, 55.0% of the top's die, above release 1.2's
+52.8%, with no rule beyond a stock block's. Each draw reads 314 windows; the
+last three added 71, 65 and 64 new ones. By region: the spine 98.1%, the
+channels 100%, the strips in front of the partition pins 100% at partitions 0
+to 3 and 75.4% and 69.3% at 4 and 5, the north die pins 85.2%, the margins
+60.3%, and each partition's band windows 44.5% to 58.6%
+(``r24_drc_windows_excerpt.txt``). The release run's draw on t23 passed as
+well.
+
+Of the 62 changed windows the draws read 59. Three stay unread by every draw:
+40,23 and 41,22, over partition 4's bands beside the north channel, and 47,12
+in the spine. Sign-off cannot be
+aimed at a window, and these are among the sparse ones that its draw
+disfavours; this part of the DRC bar stays open.
 
 Pictures
 --------

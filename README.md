@@ -12,18 +12,49 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
 ![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t22)](runs/images/t22_top_final.png)
 
-Release 1.4 (change `held`, built from commit d33989b) adds ERROR_FLAGS bit 5, `held`, set
-whenever the LDPC decoder holds an LLR beat back, as a metal-only change of release
-1.3's top built from its spare cells (`eco/held`, the specification's section "Held
-flag"). From a clean checkout, `make signoff` rebuilt both levels, applied the change
-and gave **SIGNOFF PASS** for `nias_engine`, the base top and the changed top (run t23,
-30 checks: no cell added, removed, resized or moved, 43 nets routed again, setup
-+81.9 ps at SS, hold +10.55 ps at FF, flat +55 ps and +10 ps), and every own check
-passed on the changed top; `make handoff` read its views back and the partition's
-release run passed. Open at the time of writing: the change's `signoff run --release`
-had not ended, and the DRC draws on the changed GDS read 42.2% of the top's die
-(bar: 52.8%) and 56 of the 62 windows that the change touched (runs/r24_release_1_4.rst).
-`make ci` also runs the change's bench and its three mutants.
+Release 1.4 is commit e2cedbc. It adds ERROR_FLAGS bit 5, `held`, set whenever the LDPC
+decoder holds an LLR beat back, as a metal-only change of release 1.3's top built from
+its spare cells (`eco/held`, the specification's section "Held flag", the interface
+document's register table). Every cell, fill cell, pin, the outline and M1 of release
+1.3's top stay, and the partition keeps release 1.3's layout and views; `rtl/`, `tb/`
+and `tests/cases/` stay release 1.3's, and the change patches copies of them. From a
+clean checkout, `make signoff` rebuilt both levels of release 1.3, applied the change
+and gave **SIGNOFF PASS** for `nias_engine` (run b12), the base top (t22) and the
+changed top (run t23, 30 checks), and every own check passed on the changed top;
+`make handoff` built the top's views from t23 and read them back, and `signoff run
+--release` passed on the partition (29 checks) and on the changed top (31 checks)
+(runs/r24_release_1_4.rst). `make ci` also runs the change's bench, with the directed
+case `held`, and its three mutants, each of which must fail it.
+
+Since release 1.3:
+
+- ERROR_FLAGS bit 5, `held`: sticky, write 1 to clear, cleared by a core reset and not
+  by an APB reset, set from the second rising `clk` edge of a held beat on; 0x114 stays
+  unmapped.
+- The change uses 22 of the top's 876 spare cells in five groups, two of them flops,
+  and routes 43 nets again, 18 of them new, on M2 to M7 and V1 to V6; no cell is added,
+  removed, resized or moved, and no clock net or net outside the edit list changes.
+- `make eco` takes a change of function: it patches copies of the RTL and testbench,
+  synthesizes the patched RTL for the equivalence check, moves each used spare flop to
+  the head of its chain's spare tail, and repairs hold with spare delay cells at a
+  12 ps margin. New commands: `make eco-bench`, `make eco-bench-fails`,
+  `make eco-mutants`, `make eco-checks`, `make drc-xor-fails`.
+- The hand-off's top views (GDS, netlist, parasitics, models, abstract, constraints,
+  chain file, spare map with the used spares marked) come from t23.
+
+| Release 1.4 target (the change's issue, the specification) | Limit | t23 | t22 |
+|---|---|---|---|
+| Sign-off of the changed top | SIGNOFF PASS, full and release | SIGNOFF PASS (30 checks); release: SIGNOFF PASS (31 checks) | PASS (29 checks) |
+| Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; the edit list's 43 | 0, 0, 0, 0; 43, no clock net, none outside the list | -- |
+| Top setup at SS | >= +80 ps | +81.86 ps | +82.28 ps |
+| Flat setup at SS | >= +53 ps | +55 ps | +55 ps |
+| Top hold at FF, func and shift | >= +10 ps | +10.55 ps, +10.55 ps | +10.55 ps |
+| Flat hold at FF | >= +9 ps | +10 ps | +10 ps |
+| IR drop at the top (VDD, VSS); the chip keeps | within 2.0%; >= 0.95%, >= 0.84% | 1.476%, 1.562%; 1.082%, 0.995% | 1.476%, 1.562% |
+| Coverage lines / branches | >= t22's | 99.12% / 98.71% | 99.12% / 98.70% |
+| Mutants (drawn; the change's own) | 26 of 30, 14 of 20; 3 of 3 | 28 of 30, 20 of 20; 3 of 3 | 28 of 30, 20 of 20 |
+| SLVT, withdrawn cells | as t22 | 6.9%, none | 6.9%, none |
+| DRC on the changed GDS | every changed window read; union >= 52.8% of the die | 7 draws, all pass: 55.0% of the die (861 of 1,566 windows); 59 of the 62 changed windows read, 3 unread | -- |
 
 Release 1.3 is commit 8f09624. From a clean checkout of it, `make signoff` rebuilt
 both levels to GDS in 65 minutes and gave **SIGNOFF PASS** at both, `nias_engine` in
@@ -96,6 +127,26 @@ needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
+Closed for release 1.4: the status bit `held` is built from the top's spare cells on
+release 1.3's base layers, proved against the patched RTL by sign-off's equivalence
+check, and signed off with no cell added, removed, resized or moved and no net
+rerouted outside its edit list. Setup, hold, IR drop, coverage and mutants stay within
+the change's bars against t22 (table above), every new path's slack is listed in the
+specification's section "Held flag", and the own checks pass on the changed top.
+
+Open for release 1.4, with their figures:
+
+- DRC: seven sign-off draws on the changed GDS read 55.0% of the top's die (bar 52.8%)
+  with no rule beyond a stock block's, and 59 of the 62 windows that the change
+  touched; three changed windows (40,23 and 41,22 over partition 4's bands, 47,12 in the
+  spine) were read by no draw, since a draw cannot be aimed. Release 1.3's draws of the
+  unchanged windows were lost with the machine that made them.
+- The items that release 1.3 left open below stand unchanged, since the base layers
+  stay; the input-hold reference of 15 ps derived again on t22 waits for the next
+  re-layout (runs/r23_hold_cells_and_reference.rst). The change's own weaknesses (its
+  wires' coupling onto the slot registers' clock trunk, the twelve-run bench limit,
+  the reference model without bit 5) are in the specification's "Known weaknesses".
+
 Closed for release 1.3: both levels carry spares and spare ports and are signed off
 again from one clean build with nothing given away. The top's setup slack at SS is
 +82.3 ps (aim +50 ps) and +55 ps flat (aim +40 ps), the partition's +54.9 ps (aim
@@ -157,7 +208,7 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off of the sources (lock, design, bench, mutants), the partition through placement with its floorplan check, stage report and equivalence proof, and early sign-off of both levels |
+| `make ci` | the test command: model checks, sign-off of the sources (lock, design, bench, mutants), the partition through placement with its floorplan check, stage report and equivalence proof, early sign-off of both levels, and the change `held`'s sources: its design description, its bench on the patched RTL with every case and the directed one, and its three mutants, each of which must fail that bench |
 | `make model-check` | the model's unit checks and regeneration of the cases |
 | `make sim4` | a short four-state simulation in which no control output is unknown after reset |
 | `make synth`, `make engine-place`, `make engine-backend`, `make top` | synthesis, partition placement, partition back end to GDS and views, top through placement |
