@@ -709,11 +709,12 @@ Release 1.4's change, ``held``
 ------------------------------
 
 The change ``held`` (``eco/held``) adds ERROR_FLAGS bit 5 on release 1.3's top,
-from five spare groups (the specification's section "Held flag"). It uses two
+from 22 spare cells in nine groups (the specification's section "Held
+flag"). It uses two
 spare flops, ``spare_g17_ff0`` for ``held_event`` beside the last merge stage
 and ``spare_g48_ff0`` for ``held_flag`` among the status registers in the
 channel between columns 1 and 2, with the gates, inverters, buffers, NOR2,
-OA22, AO22 and hold delay cells of their own and three other groups. The block's
+OA22, AO22 and hold delay cells of their own groups and of seven others. The block's
 ports, pins and port budgets do not change, and the partition's layout and
 views are release 1.3's.
 

@@ -1613,7 +1613,10 @@ The last merge stage already forms ``load = llr_ready || !llr_valid`` in the
 OR2 ``_26754_`` from the port buffer's output and the output valid register's
 QN, and that net enables the output register's clock gate. Its complement is
 the event, so the change takes the event there, at the merge's load of
-``llr_ready`` and not on the port net. The cells come from five spare groups:
+``llr_ready`` and not on the port net. The function's cells come from seven
+spare groups; with group 52's buffer for a scan move and group 15's hold
+delay cell (see Hold and the new paths) the change uses 22 spare cells in
+nine groups (the change's spare map):
 
 =============================  ==============  ===========  ==========================================
 Function                       Spare           Place (um)   Inputs

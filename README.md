@@ -31,7 +31,7 @@ Since release 1.3:
 - ERROR_FLAGS bit 5, `held`: sticky, write 1 to clear, cleared by a core reset and not
   by an APB reset, set from the second rising `clk` edge of a held beat on; 0x114 stays
   unmapped.
-- The change uses 22 of the top's 876 spare cells in five groups, two of them flops,
+- The change uses 22 of the top's 876 spare cells in nine groups, two of them flops,
   and routes 43 nets again, 18 of them new, on M2 to M7 and V1 to V6; no cell is added,
   removed, resized or moved, and no clock net or net outside the edit list changes.
 - `make eco` takes a change of function: it patches copies of the RTL and testbench,
