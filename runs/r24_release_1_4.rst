@@ -205,8 +205,8 @@ gave, with the partition's run of the same build under ``build/signoff``::
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF PASS eco_held: 31 passed; not applicable: antenna, rebuilt, faults
 
-The first build's ``make release-eco`` had not ended when the session that
-ran it closed, and its verdict was lost with that machine.
+The first build's ``make release-eco`` had not ended before the machine that
+ran it was replaced, and its verdict was lost with it.
 
 On the first build the union of t23's own draw and seeds 2 to 4 read 661 of
 1,566 windows (42.2% of the die) and 56 of the 62 changed windows; its

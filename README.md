@@ -42,7 +42,7 @@ Since release 1.3:
 - The hand-off's top views (GDS, netlist, parasitics, models, abstract, constraints,
   chain file, spare map with the used spares marked) come from t23.
 
-| Release 1.4 target (the change's issue, the specification) | Limit | t23 | t22 |
+| Release 1.4 target (the specification's section "Held flag") | Limit | t23 | t22 |
 |---|---|---|---|
 | Sign-off of the changed top | SIGNOFF PASS, full and release | SIGNOFF PASS (30 checks); release: SIGNOFF PASS (31 checks) | PASS (29 checks) |
 | Cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; the edit list's 43 | 0, 0, 0, 0; 43, no clock net, none outside the list | -- |
