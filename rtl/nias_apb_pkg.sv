@@ -33,5 +33,6 @@ package nias_apb_pkg;
   localparam int EVENT_ORPHAN    = 3;
   localparam int EVENT_ABORTED   = 4;
   localparam int EVENTS          = 5;
+  localparam int FLAG_HELD       = 5;  // ERROR_FLAGS bit without a counter
 
 endpackage

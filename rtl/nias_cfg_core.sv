@@ -29,7 +29,8 @@ module nias_cfg_core
   input  logic                    ev_mismatch,
   input  logic                    ev_empty,
   input  logic                    ev_orphan,
-  input  logic                    ev_aborted
+  input  logic                    ev_aborted,
+  input  logic                    held_event
 );
 
   // REQUEST SYNCHRONIZER
@@ -185,6 +186,7 @@ module nias_cfg_core
   logic [EVENTS-1:0]       events;
   logic [EVENTS-1:0][15:0] counts;
   logic [EVENTS-1:0]       flags;
+  logic                    held_flag;
 
   assign events[EVENT_MALFORMED] = ev_malformed;
   assign events[EVENT_MISMATCH]  = ev_mismatch;
@@ -198,8 +200,11 @@ module nias_cfg_core
     .events          (events),
     .flag_clear      (write_exec && cmd_word == WORD_ERROR_FLAGS),
     .flag_clear_mask (cmd_wdata[EVENTS-1:0]),
+    .held_event      (held_event),
+    .held_clear      (write_exec && cmd_word == WORD_ERROR_FLAGS && cmd_wdata[FLAG_HELD]),
     .counts          (counts),
-    .flags           (flags)
+    .flags           (flags),
+    .held_flag       (held_flag)
   );
 
   // READ DATA
@@ -211,7 +216,7 @@ module nias_cfg_core
       WORD_CNT_EMPTY:     read_data = counts[EVENT_EMPTY];
       WORD_CNT_ORPHAN:    read_data = counts[EVENT_ORPHAN];
       WORD_CNT_ABORTED:   read_data = counts[EVENT_ABORTED];
-      WORD_ERROR_FLAGS:   read_data[EVENTS-1:0] = flags;
+      WORD_ERROR_FLAGS:   read_data[FLAG_HELD:0] = {held_flag, flags};
       WORD_CORE_STATUS:   read_data[2:0] = {bank_active, commit_pending, mirror_complete};
       default:            read_data = '0;
     endcase

@@ -7,8 +7,11 @@ module nias_cfg_status
   input  logic [EVENTS-1:0]        events,
   input  logic                     flag_clear,       // write-1-to-clear strobe
   input  logic [EVENTS-1:0]        flag_clear_mask,
+  input  logic                     held_event,
+  input  logic                     held_clear,
   output logic [EVENTS-1:0][15:0]  counts,
-  output logic [EVENTS-1:0]        flags
+  output logic [EVENTS-1:0]        flags,
+  output logic                     held_flag
 );
 
   // COUNTERS
@@ -31,6 +34,17 @@ module nias_cfg_status
       flags <= (flags & ~flag_clear_mask) | events;
     end else begin
       flags <= flags | events;
+    end
+  end
+
+  // HELD FLAG
+  // The event comes registered from the LLR port, so the flag is set at the
+  // second clk edge of a held beat. An event in the cycle of a clear is kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_flag <= 1'b0;
+    end else begin
+      held_flag <= (held_flag && !held_clear) || held_event;
     end
   end
 

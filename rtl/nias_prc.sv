@@ -97,6 +97,7 @@ module nias_prc
   logic                   ev_empty;
   logic                   ev_orphan;
   logic                   ev_aborted;
+  logic                   held_event;
 
   nias_apb_regs u_apb_regs (
     .pclk         (pclk),
@@ -148,7 +149,8 @@ module nias_prc
     .ev_mismatch        (ev_mismatch),
     .ev_empty           (ev_empty),
     .ev_orphan          (ev_orphan),
-    .ev_aborted         (ev_aborted)
+    .ev_aborted         (ev_aborted),
+    .held_event         (held_event)
   );
 
   // DESCRIPTOR INTAKE AND QUEUES
@@ -452,5 +454,16 @@ module nias_prc
   assign llr_valid                = chain_valid[NUM_COLUMNS];
   assign llr_data                 = chain_data[NUM_COLUMNS];
   assign llr_tag                  = chain_tag[NUM_COLUMNS];
+
+  // HELD BEAT EVENT
+  // Registered in the reset region of the last merge stage, one stage ahead
+  // of the flag in the core.
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[NUM_COLUMNS - 1]) begin
+      held_event <= 1'b0;
+    end else begin
+      held_event <= llr_valid && !llr_ready;
+    end
+  end
 
 endmodule
