@@ -162,9 +162,9 @@ repair_design
 detailed_placement
 
 # CLOCK TREE
-# The clock pin sits at the north edge's centre, so the trunk runs down
-# the middle column to the spine and along it to the partitions' clock
-# pins. Their timing views give each partition's insertion delay, which
+# The clock pin sits on M5 at the north edge above the west channel, so
+# the trunk runs down that channel to the spine and along it to the
+# partitions' clock pins. Their timing views give each partition's insertion delay, which
 # the tree takes as the sink's own latency, so the top's registers are
 # clocked with the partitions' registers rather than with their pins.
 set_wire_rc -clock -layer M5

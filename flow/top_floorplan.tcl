@@ -17,8 +17,9 @@ proc snap_down {value grid} {
 }
 
 # PARTITIONS
-# Every instance of the partition master, in index order: the first half
-# (rounded up) forms the north row west to east, the rest the south row.
+# Every instance of the partition master, in index order. Engines 2c and
+# 2c+1 share column c, west to east, the even index in the north row and
+# the odd one in the south row.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
