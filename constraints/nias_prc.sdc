@@ -85,11 +85,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # RESETS
-# rst_n and presetn are asynchronous at the pins and feed only two-flop
-# synchronizers (rst_n in both domains), so each is bounded to one core
-# period and has no hold check.
+# rst_n and presetn are asynchronous at the pins. rst_n feeds only two-flop
+# synchronizers (in both domains). presetn feeds its synchronizer and also
+# resets the APB slave's registers directly and gates pready, so that no
+# access starts or completes while it is low; the synchronizer holds that
+# reset for two edges after the pin rises. Each reset path is bounded to one
+# core period and has no hold check.
 set reset_ports [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from $reset_ports $core_period
+# pready falls with presetn within the same core period; the bound adds the
+# APB output budget, which the path to the port also counts
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready] [expr {$core_period + $apb_budget}]
 # no hold across an asynchronous reset pin
 set_false_path -hold -from $reset_ports
 

@@ -3,6 +3,7 @@ module nias_apb_regs
   import nias_apb_pkg::*;
 (
   input  logic        pclk,
+  input  logic        presetn,
   input  logic        presetn_sync,
   input  logic        core_rst_n,
   input  logic [11:0] paddr,
@@ -22,6 +23,14 @@ module nias_apb_regs
   input  logic        x_err,
   input  logic        x_reload
 );
+
+  // APB RESET
+  // The pin resets the slave at the first pclk edge that sees it low, and the
+  // synchronizer holds the reset for two edges after the pin rises. The pin
+  // also gates pready, so that no access completes between the fall and the
+  // next edge.
+  logic apb_reset_n;
+  assign apb_reset_n = presetn & presetn_sync;
 
   // SYNCHRONIZERS
   logic core_rst_sync_n;
@@ -102,7 +111,7 @@ module nias_apb_regs
   logic              bus_start;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!apb_reset_n) begin
       noise_floor <= NOISE_FLOOR_RESET;
       llr_shift   <= LLR_SHIFT_RESET;
       period_m1   <= '0;
@@ -207,7 +216,9 @@ module nias_apb_regs
   // CROSSING TRANSFERS
   // Four-phase rule on this side: a transfer starts only when x_req is low and the
   // synchronized x_ack is low, so an acknowledge still owed to the previous transfer is
-  // never taken for the new one. The held data is loaded one pclk cycle before x_req
+  // never taken for the new one. An APB reset can drop x_req while the core still
+  // answers it, so x_req rises only after the synchronized x_ack has been low for two
+  // cycles, and the launch waits while that answer shows. The held data is loaded one pclk cycle before x_req
   // rises and stays until the transfer is over. It has no reset, so an APB reset that
   // drops x_req cannot change it under a core that is still capturing it.
   typedef enum logic [1:0] {
@@ -217,6 +228,7 @@ module nias_apb_regs
   } xfer_state_t;
 
   xfer_state_t xfer_state;
+  logic        ack_sync_last;
   logic        xfer_free;
   logic        xfer_done;
   logic        x_owner_bus;
@@ -233,7 +245,7 @@ module nias_apb_regs
   assign start_bus = xfer_free & ~seq_want & bus_wait & ~bus_issued & ~bus_abort;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!apb_reset_n) begin
       xfer_state  <= X_IDLE;
       x_req       <= 1'b0;
       x_owner_bus <= 1'b0;
@@ -246,8 +258,10 @@ module nias_apb_regs
           end
         end
         X_LAUNCH: begin
-          x_req      <= 1'b1;
-          xfer_state <= X_WAIT;
+          if (!ack_sync && !ack_sync_last) begin
+            x_req      <= 1'b1;
+            xfer_state <= X_WAIT;
+          end
         end
         X_WAIT: begin
           if (ack_sync) begin
@@ -264,11 +278,15 @@ module nias_apb_regs
   end
 
   always_ff @(posedge pclk) begin
-    if (presetn_sync && start_seq) begin
+    ack_sync_last <= ack_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_reset_n && start_seq) begin
       x_write <= 1'b1;
       x_word  <= seq_word;
       x_wdata <= seq_data;
-    end else if (presetn_sync && start_bus) begin
+    end else if (apb_reset_n && start_bus) begin
       x_write <= pwrite;
       x_word  <= word;
       x_wdata <= pwdata;
@@ -278,7 +296,7 @@ module nias_apb_regs
   assign x_addr = {3'b000, x_word, 2'b00};
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!apb_reset_n) begin
       resend_pending <= 1'b1;
       seq_active     <= 1'b0;
       seq_index      <= '0;
@@ -307,31 +325,34 @@ module nias_apb_regs
   // complete at once (the reload carries them) and core registers end with pslverr. A
   // transfer that is waiting when a core reset shows ends the same way at once; its
   // crossing transfer, if started, finishes in the background.
+  logic ready;
   logic needs_xfer;
   logic bus_done;
   logic core_read_done;
 
-  assign bus_start  = psel & penable & ~pready & ~bus_wait & ~seq_want;
+  assign bus_start  = psel & penable & ~ready & ~bus_wait & ~seq_want;
   assign needs_xfer = ~core_in_reset & (sel_core | (pwrite & (sel_config_reg | (sel_commit & pwdata[0]))));
   assign bus_abort  = bus_wait & (core_in_reset | reload_sync);
   assign bus_done   = bus_issued & xfer_done;
 
   assign core_read_done = bus_done & ~bus_abort & sel_core & ~pwrite;
 
+  assign pready = ready & apb_reset_n;
+
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!apb_reset_n) begin
       bus_wait   <= 1'b0;
       bus_issued <= 1'b0;
-      pready     <= 1'b0;
+      ready      <= 1'b0;
       pslverr    <= 1'b0;
       prdata     <= '0;
     end else begin
-      if (pready) begin
-        pready  <= 1'b0;
+      if (ready) begin
+        ready   <= 1'b0;
         pslverr <= 1'b0;
       end
       if (bus_start && !needs_xfer) begin
-        pready  <= 1'b1;
+        ready   <= 1'b1;
         pslverr <= ~sel_mapped | sel_core;
         prdata  <= pwrite ? '0 : local_rdata;
       end
@@ -344,7 +365,7 @@ module nias_apb_regs
       if (bus_abort || bus_done) begin
         bus_wait   <= 1'b0;
         bus_issued <= 1'b0;
-        pready     <= 1'b1;
+        ready      <= 1'b1;
         pslverr    <= sel_core & (bus_abort | (bus_done & x_err));
         prdata     <= core_read_done ? x_rdata : '0;
       end
@@ -353,16 +374,17 @@ module nias_apb_regs
 
   // CHECKS
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
-  // x_req rises only after the synchronized x_ack was low in the start and launch cycles.
-  // The launch-cycle part relies on clk being several times faster than pclk: an answer
-  // to a request that an APB reset dropped must be over before the next launch.
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
+  // x_req rises only after the synchronized x_ack was low in the two cycles before.
+  // pready is checked through the reset as well, since the pin gates it.
+  assert property (@(posedge pclk) disable iff (apb_reset_n !== 1'b1 || $realtime < 200ns)
     x_req && !$past(x_req) |-> !$past(ack_sync, 2) && !$past(ack_sync, 1));
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
+  assert property (@(posedge pclk) disable iff (apb_reset_n !== 1'b1 || $realtime < 200ns)
     xfer_state != X_IDLE && $past(xfer_state != X_IDLE) |-> $stable({x_write, x_word, x_wdata}));
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
+  assert property (@(posedge pclk) disable iff (apb_reset_n !== 1'b1 || $realtime < 200ns)
     seq_active |-> !pready);
-  assert property (@(posedge pclk) disable iff (presetn_sync !== 1'b1 || $realtime < 200ns)
+  assert property (@(posedge pclk) disable iff ($realtime < 200ns)
     pready |-> psel && penable);
+  assert property (@(posedge pclk) disable iff ($realtime < 200ns)
+    !presetn |-> !pready);
 
 endmodule

@@ -101,6 +101,7 @@ module nias_prc
 
   nias_apb_regs u_apb_regs (
     .pclk         (pclk),
+    .presetn      (presetn),
     .presetn_sync (presetn_sync),
     .core_rst_n   (rst_n),
     .paddr        (paddr),
