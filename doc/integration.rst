@@ -337,7 +337,8 @@ that breaks the second is legal but slow.
   malformed descriptor of a valid stream.
 * After a core reset the source drops every descriptor and beat it had not
   sent, and starts again with new descriptors. Old REs sent after the reset are
-  discarded and counted as orphans and mismatches.
+  discarded. Their start beats are orphans, and beats without a start flag that
+  reach an idle stream are mismatches.
 
 Layers
 ======
@@ -564,7 +565,7 @@ Resets
 ===========  ==========  ===========
 Port         Active      Minimum low
 ===========  ==========  ===========
-``rst_n``    low, async  8 ns
+``rst_n``    low, async  8 ns (9 ns with seven or eight engines)
 ``presetn``  low, async  10 ns
 ===========  ==========  ===========
 
@@ -573,9 +574,10 @@ also watches ``rst_n`` through one on ``pclk``. A pulse that covers a full
 period of its clock is always seen, and a shorter one is either a full reset or
 none.
 
-``rst_n`` must stay low for at least eight ``clk`` cycles (8 ns). The core's
-ports close up to the eighth rising edge of ``clk`` after ``rst_n`` falls, so
-after a shorter pulse a port can still be open when ``rst_n`` rises, and a
+``rst_n`` must stay low for at least 8 ``clk`` cycles (9 with seven or eight
+engines). A core port can still transfer at up to the eighth rising ``clk``
+edge after ``rst_n`` falls (the ninth with seven or eight engines) and is low
+from the next one, so after a shorter pulse a port can still be open when ``rst_n`` rises, and a
 transfer it accepts then is lost. ``presetn`` must stay low for at least one
 ``pclk`` period (10 ns), the shortest pulse that is always seen. These are the
 minimum times of the interface document.
@@ -595,8 +597,9 @@ Reset alone       Effect
 Core reset        Clears the spine, every engine, the configuration mirror and
 (``rst_n``)       the counters, and drops descriptors, beats and code blocks in
                   flight. ``re_ready``, ``re_stream_ready``, ``desc_ready`` and
-                  ``llr_valid`` are low by the eighth rising edge of ``clk``
-                  after ``rst_n`` falls. After it the core requests a reload of
+                  ``llr_valid`` can still transfer at up to the eighth rising
+                  ``clk`` edge after ``rst_n`` falls (the ninth with seven or
+                  eight engines) and are low from the next one. After it the core requests a reload of
                   the configuration from the APB side (29 crossing transfers of
                   a few ``pclk`` cycles each) and keeps the descriptor and RE
                   ports closed until it is complete. The APB registers keep

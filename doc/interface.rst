@@ -126,7 +126,8 @@ stream is only counted and flagged.
   stream already has 2 waiting descriptors.
 
 A descriptor of a full stream therefore holds back the descriptors of every other
-stream. A malformed descriptor with an invalid stream never waits. A descriptor
+stream. ``desc_ready`` opens within 8 ``clk`` cycles of the start beat that frees
+a place in the held descriptor's queue. A malformed descriptor with an invalid stream never waits. A descriptor
 leaves its stream's queue when its start beat arrives.
 
 Ingress
@@ -239,6 +240,11 @@ ends at its last beat, after which the stream is idle.
      - CNT_EMPTY
      - No code block.
 
+A beat raises each event at most once, so a start beat that ends a descriptor
+early and mismatches the next one adds 1 to CNT_MISMATCH. A counted event
+reaches its counter and flag within 16 ``clk`` cycles of the handshake that
+causes it.
+
 Every counted event also sets its bit in ERROR_FLAGS. An aborted, empty or
 malformed descriptor never appears on the LLR output, so its sequence number is
 skipped there. The other streams keep flowing through every error.
@@ -279,7 +285,10 @@ The slave starts a transfer in the first cycle of its access phase (``psel``
 and ``penable`` high), so every transfer has at least one wait state. A read of
 an APB register, and any access to an unmapped offset, completes after exactly
 one unless a resend runs. Configuration writes and core registers wait for the
-crossing. ``pready`` is never high outside an access phase.
+crossing. Let P0 be the rising ``pclk`` edge at which the slave first sees
+``psel`` and ``penable`` high. Over an idle crossing, a core register access or
+a configuration write completes at P6, whatever the phase of ``pclk``.
+``pready`` is never high outside an access phase.
 
 ========  ==============  ======  ==========  ========================================
 Offset    Name            Access  Reset       Fields
@@ -321,7 +330,9 @@ Offset    Name            Access  Reset       Fields
   a metal-only change on release 1.3's top. ``rtl/`` holds release 1.3's RTL,
   and the change is a patch in ``eco/held``.
 * CORE_STATUS reads 0x5 once the reload after a core reset has finished and no
-  commit waits, because the reload's commit makes bank 1 active.
+  commit waits, because the reload's commit makes bank 1 active. After a core
+  reset that overlaps an APB reset or its resend, power-up included, bit 2 may
+  read 0 or 1.
 * SEED[s] exists for s = 0 to 7 and PATTERN[r] for r = 0 to 15, whatever
   NUM_ENGINES is.
 * The pattern of a row has bit l for symbol l. A descriptor uses the bank that
@@ -337,10 +348,9 @@ rising ``clk`` edge of the held beat on. This is the bit's only latency.
 A read returns the flag at some cycle between the start of the access and its
 completion, and a clearing write acts at some cycle of its access, as for the
 other core registers. When the crossing is idle (no resend runs and the
-previous transfer has ended), the cycles are exact. Let P0 be the rising
-``pclk`` edge at which the slave first sees ``psel`` and ``penable`` high. The
-APB side raises its request at P2, and E0 is the first rising ``clk`` edge
-after P2.
+previous transfer has ended), the cycles are exact. With P0 as in APB
+registers, the APB side raises its request at P2, and E0 is the first rising
+``clk`` edge after P2.
 
 =====================  ==========================================================
 Step                   Edge
@@ -348,7 +358,7 @@ Step                   Edge
 Read sampled           the flag as it stands after E2
 Clear takes effect     E3. A beat held at E2 or later leaves the flag set, and
                        one held at E1 or earlier is cleared.
-Access completes       P6 (``pready`` seen high)
+Access completes       P6 (``pready`` seen high), whatever the phase of ``pclk``
 =====================  ==========================================================
 
 A core register access that completes at P6 without ``pslverr`` found the
@@ -367,7 +377,8 @@ the old one, and one accepted in between may use either.
 A commit copies the pending pattern into the inactive bank and makes that bank
 active once no accepted descriptor still uses the inactive bank. Until then
 CORE_STATUS[1] is 1. The COMMIT write itself completes as soon as the core has
-recorded it.
+recorded it. A commit into a bank that no descriptor uses has taken effect when
+its write completes.
 
 Resets
 ======
@@ -376,25 +387,31 @@ A reset pulse that covers a full period of its clock is always seen. A shorter
 pulse is either a full reset or none. No port accepts a transfer while the logic
 behind it is in reset, provided each reset stays low for its minimum time.
 
-===========  =================  ==============================================
-Reset        Minimum low time   Reason
-===========  =================  ==============================================
-``rst_n``    8 ``clk`` cycles   The ports close up to the eighth ``clk`` edge
-                                after ``rst_n`` falls. After a shorter pulse a
-                                port can still be open when ``rst_n`` rises,
-                                and a transfer it accepts then is lost.
-``presetn``  1 ``pclk`` period  The shortest pulse that is always seen.
-===========  =================  ==============================================
+===========  ====================  ==============================================
+Reset        Minimum low time      Reason
+===========  ====================  ==============================================
+``rst_n``    8 ``clk`` cycles (9   A port can still transfer at up to the eighth
+             with seven or eight   rising ``clk`` edge after ``rst_n`` falls (the
+             engines)              ninth with seven or eight engines) and is low
+                                   from the next one. After a shorter pulse a
+                                   port can still be open when ``rst_n`` rises,
+                                   and a transfer it accepts then is lost.
+``presetn``  1 ``pclk`` period     The shortest pulse that is always seen.
+===========  ====================  ==============================================
 
-The chip's reset source must meet both. A core reset shorter than eight cycles
-is still a full reset, with the outcomes below for the cycles after it.
+The chip's reset source must meet both. A core reset shorter than its minimum
+is still a full reset, with the outcomes below for the cycles after it. The
+reload after a core reset and the resend after an APB reset each take at most
+2,500 ``clk`` cycles with a 10 ns ``pclk``.
 
 Core reset
 ----------
 
 * ``re_ready``, every ``re_stream_ready`` bit, ``desc_ready`` and ``llr_valid``
-  are low from the eighth rising edge of ``clk`` after ``rst_n`` falls at the
-  latest. The reset passes a synchronizer and then register stages along the
+  can still transfer at up to the eighth rising ``clk`` edge after ``rst_n``
+  falls (the ninth with seven or eight engines) and are low from the next one.
+  ``rst_n`` must stay low for at least 8 ``clk`` cycles (9 with seven or eight
+  engines). The reset passes a synchronizer and then register stages along the
   spine, so the ports fall a few cycles apart. A transfer that takes place after
   ``rst_n`` falls is lost with the rest.
 * Descriptors, beats and code blocks in flight are dropped. A code block on the
@@ -452,7 +469,8 @@ accept either.
      - Merged with the waiting commit into one switch.
    * - Commit while the inactive bank is in use
      - Waits until every descriptor holding that bank is done. Descriptors
-       accepted meanwhile use the active bank, and CORE_STATUS[1] reads 1.
+       accepted meanwhile use the active bank, and CORE_STATUS[1] reads 1. A
+       malformed descriptor holds no pattern bank.
    * - Descriptor after a malformed one on the same stream
      - The malformed entry takes a queue place and a sequence number. Its start
        beat and the beats after it are discarded, and the next start beat takes
@@ -471,16 +489,16 @@ accept either.
        until the descriptor is in its queue.
    * - APB write to a configuration register while the APB side sees a core
        reset
-     - Completes at once with pslverr = 0. The reload carries the value.
+     - Completes at once, after exactly one wait state, with pslverr = 0. The reload carries the value.
    * - APB access to a core register while the APB side sees a core reset
-     - Completes at once with pslverr = 1 and prdata = 0, without effect.
+     - Completes at once, after exactly one wait state, with pslverr = 1 and prdata = 0, without effect.
    * - Core register access pending when a core reset starts
      - Completes with pslverr = 1 as soon as the APB side sees the core reset
        or the reload request, or normally if the core's answer arrived first
        (order free).
    * - Core register access in the first cycle after rst_n rises, after a
        core reset of at least two pclk periods
-     - Completes at once with pslverr = 1 and prdata = 0, without effect. The
+     - Completes at once, after exactly one wait state, with pslverr = 1 and prdata = 0, without effect. The
        APB side samples rst_n through two pclk flops, so it still sees the
        reset at the first two pclk edges after rst_n rises. If a resend was
        running when the reset came, the access first waits for that resend to
@@ -492,7 +510,7 @@ accept either.
        resend and then completes normally.
    * - Configuration register access in the first cycle after rst_n rises,
        after a core reset of at least two pclk periods
-     - Completes at once, pslverr = 0. A write updates the APB register, and
+     - Completes at once, after exactly one wait state, with pslverr = 0. A write updates the APB register, and
        the reload that follows carries the value to the core.
    * - Core reset too short for the APB side to see
      - A full core reset. The reload follows, and accesses that start once the
@@ -538,8 +556,8 @@ accept either.
      - ``llr_valid`` is low. The code blocks in flight at the reset never
        appear.
    * - Old REs sent after a core reset
-     - Start beats are orphans and other beats mismatches, all discarded and
-       counted.
+     - Start beats are orphans, and beats without a start flag that reach an
+       idle stream are mismatches; all are discarded.
    * - ERROR_FLAGS clearing write against a new event in the same cycle
      - The bit stays set.
    * - ERROR_FLAGS[5] clearing write against a held beat

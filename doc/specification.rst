@@ -277,8 +277,9 @@ two banks. A descriptor samples the active bank's index at acceptance and keeps
 that bank to its end. Per bank, a use counter counts the accepted descriptors
 (in the input register, queued or in the segmenter) that hold it. A descriptor is
 done with its bank when its last beat has been classified, when it is aborted,
-when it is discarded as malformed, or when a core reset drops it (the reset
-clears the counters).
+or when a core reset drops it (the reset clears the counters). A descriptor is
+done with its bank within 16 ``clk`` cycles of its last beat. A malformed
+descriptor holds no pattern bank.
 
 A commit copies the pending copy into the inactive bank once that bank's counter
 is zero, then makes it active. Until then ``CORE_STATUS[1]`` shows the commit
@@ -660,7 +661,8 @@ repetitions, when a code block spans 2,048 REs or more.
   edge and the wrap. A word costs a read and a write. Word addresses alternate
   between the two banks as a stream advances, so each bank sees about 0.75
   accesses per cycle against its limit of one.
-* Drain. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
+* Drain. A code block ends at most 200 cycles after the handshake of its last
+  beat. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
   block at a time with a handoff of at most two cycles, so with six engines a
   finished buffer is free at most 6 x 258 = 1,548 cycles after its code block
   ends (2,064 with eight).
@@ -718,10 +720,12 @@ APB reset    Returns the APB registers to their reset values and holds ``pready`
 ===========  ========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The core
-reset reaches every port register by the eighth ``clk`` edge after ``rst_n``
-falls, through the synchronizer, the stretch register and the spine stages.
-We therefore require ``rst_n`` to stay low for at least eight ``clk`` cycles,
-so that every port is closed before it rises. The ports are not closed straight
+reset reaches the port registers through the synchronizer, the stretch
+register and the spine stages, so a port can still transfer at up to the
+eighth rising ``clk`` edge after ``rst_n`` falls (the ninth with seven or eight
+engines) and is low from the next one. We therefore require ``rst_n`` to stay
+low for at least 8 ``clk`` cycles (9 with seven or eight engines), so that
+every port is closed before it rises. The ports are not closed straight
 from the pin, because that would put the asynchronous reset into the output
 paths of ``re_ready``, ``desc_ready`` and ``llr_valid``, which have budgets.
 ``presetn`` needs one ``pclk`` period, the shortest pulse that is always seen.
