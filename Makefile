@@ -19,7 +19,7 @@ help:
 	@echo "make signoff      every level from the sources to GDS, sign-off of each level and the own checks"
 	@echo "make release      the release bars at each level, on the layouts of the last make signoff"
 	@echo "make handoff      the hand-off views in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, stage report),"
-	@echo "                  the top's from the change HANDOFF_ECO (held; empty for the base top)"
+	@echo "                  the top's from a metal-only change HANDOFF_ECO=NAME if one is named"
 	@echo "make handoff-fails  each readback of the hand-off views on a damaged view, which it must fail"
 	@echo "make checks       own checks: scan shift, flat timing, partition boundary, layer plan, IR shares"
 	@echo "make eco ECO=NAME  the metal-only change eco/NAME/edits.txt on the released layout, in build/eco/NAME"
@@ -51,35 +51,29 @@ include flow/eco.mk
 
 # FULL BUILD AND SIGN-OFF
 # The partition is signed off first, since the top's levels check reads its
-# run. The released change of function (eco/held, ERROR_FLAGS bit 5) is then
-# applied to the rebuilt top and signed off beside the base top, and the own
-# checks run on the base top and on the changed one. Every step runs even
-# after a failure; the target fails unless every level gives SIGNOFF PASS and
-# the own checks pass. Each run renews its rows of runs/signoff.csv.
-RELEASE_ECO := held
+# run, then the top, then the own checks on both. Every step runs even after
+# a failure; the target fails unless every level gives SIGNOFF PASS and the
+# own checks pass. Each run renews its rows of runs/signoff.csv.
 signoff:
 	@mkdir -p build/signoff
 	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no -- . ":(exclude)runs/signoff.csv" | grep -q . && echo "with local changes"; } \
 	  | paste -sd' ' > build/signoff/closing_commit.txt
 	@failed=""; \
-	for step in engine-backend engine-signoff top-eco; do \
+	for step in engine-backend engine-signoff top-eco top-signoff; do \
 	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record || failed="$$failed $$step"; \
 	done; \
-	$(MAKE) --no-print-directory -k -j2 top-signoff eco-signoff ECO=$(RELEASE_ECO) SIGNOFF_RECORD=--record \
-	  ECO_SIGNOFF_FLAGS=--record || failed="$$failed top-signoff/eco-signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory eco-checks ECO=$(RELEASE_ECO) || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "every level SIGNOFF PASS, the change SIGNOFF PASS, own checks pass"
+	echo "every level SIGNOFF PASS, own checks pass"
 
 # RELEASE
 # The release bars on the layouts that the last make signoff built: the
-# partition, then the changed top, each run in a folder of its own. The
-# partition goes first, since the top's levels check reads its whole run.
-# release-top runs the bars on the base top of release 1.3 alone.
+# partition, then the top, each run in a folder of its own. The partition
+# goes first, since the top's levels check reads its whole run. release-eco
+# runs the bars on a metal-only change ECO=NAME built by make eco.
 RELEASE_THREADS ?= $(THREADS)
 .PHONY: release-engine release-top release-eco
-release: release-engine release-eco
+release: release-engine release-top
 release-engine:
 	signoff run signoff/nias_engine.toml --release --out build/signoff/release_nias_engine -j $(RELEASE_THREADS) \
 	  | tee build/signoff/release_nias_engine.log
@@ -89,17 +83,16 @@ release-top:
 	  | tee build/signoff/release_nias_prc.log
 	tail -1 build/signoff/release_nias_prc.log | grep -q '^SIGNOFF PASS'
 release-eco:
-	signoff run signoff/eco_$(RELEASE_ECO).toml --release --out build/signoff/release_eco_$(RELEASE_ECO) \
-	  -j $(RELEASE_THREADS) | tee build/signoff/release_eco_$(RELEASE_ECO).log
-	tail -1 build/signoff/release_eco_$(RELEASE_ECO).log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/eco_$(ECO).toml --release --out build/signoff/release_eco_$(ECO) \
+	  -j $(RELEASE_THREADS) | tee build/signoff/release_eco_$(ECO).log
+	tail -1 build/signoff/release_eco_$(ECO).log | grep -q '^SIGNOFF PASS'
 
 # HAND-OFF VIEWS
 # Made from the layouts that the last make signoff built and judged; see
 # flow/handoff.mk. handoff-fails shows each readback failing on a damaged view.
-# The top's views come from the metal-only change HANDOFF_ECO, whose spare
-# map is made first; it is the released change unless named, and
-# HANDOFF_ECO= hands off the base top.
-HANDOFF_ECO ?= $(RELEASE_ECO)
+# HANDOFF_ECO=NAME takes the top's views from a metal-only change built by
+# make eco, whose spare map is made first.
+HANDOFF_ECO ?=
 .PHONY: handoff-fails
 handoff handoff-fails:
 	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory eco-spares ECO=$(HANDOFF_ECO))

@@ -14,9 +14,8 @@ ENGINE_LAYOUT := build/engine
 ENGINE_RUN ?= build/signoff/nias_engine
 
 # A metal-only change of the top, when one is named, gives the top's layout,
-# sign-off run, chain file and spare map; the partition keeps release 1.3's
-# views. HANDOFF_ECO= hands off the base top.
-HANDOFF_ECO ?= held
+# sign-off run, chain file and spare map; the partition keeps its views.
+HANDOFF_ECO ?=
 ifneq ($(HANDOFF_ECO),)
 TOP_LAYOUT := build/eco/$(HANDOFF_ECO)
 TOP_RUN := build/signoff/eco_$(HANDOFF_ECO)

@@ -34,11 +34,12 @@ step model_cases python3 model/gen_cases.py --check
 step libraries make libs
 
 # SIGN-OFF ON THE SOURCES
-# The bench and its mutants take the longest, so they run beside the flow.
+# The bench, its coverage and its mutants take the longest, so they run
+# beside the flow.
 # The top's feed points come with its floorplan, which CI doesn't build;
 # none of the top's checks here reads them, so an empty file stands in.
 no_feed_points=(-D power_sources=/dev/null)
-signoff run signoff/nias_prc.toml "${no_feed_points[@]}" --only lock,design,bench,mutants -j 6 --out "$out/prc_sources" \
+signoff run signoff/nias_prc.toml "${no_feed_points[@]}" --only lock,design,bench,coverage,mutants -j 6 --out "$out/prc_sources" \
   > "$out/signoff_prc_sources.log" 2>&1 &
 sources_pid=$!
 step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,design --out "$out/engine_sources"
@@ -57,15 +58,6 @@ step signoff_prc_early signoff run signoff/nias_prc.toml "${no_feed_points[@]}" 
 
 step signoff_prc_sources wait "$sources_pid"
 cat "$out/signoff_prc_sources.log"
-
-# THE RELEASED CHANGE
-# The change of release 1.4 (eco/held) patches copies of the RTL, bench and
-# cases; its bench runs every locked case and its own on the patched RTL,
-# and each of its three mutants must fail that bench.
-step held_design make build/eco/held/design.json ECO=held
-step signoff_held_sources signoff run signoff/eco_held.toml "${no_feed_points[@]}" --only design,bench -j 6 \
-  --out "$out/held_sources"
-step held_mutants make eco-mutants ECO=held ECO_THREADS=6
 
 echo
 if [ "$failed" -gt 0 ]; then

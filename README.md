@@ -208,7 +208,7 @@ signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off of the sources (lock, design, bench, mutants), the partition through placement with its floorplan check, stage report and equivalence proof, early sign-off of both levels, and the change `held`'s sources: its design description, its bench on the patched RTL with every case and the directed one, and its three mutants, each of which must fail that bench |
+| `make ci` | the test command: model checks, sign-off of the top's sources (lock, design, bench, coverage, mutants), the partition through placement with its floorplan check, stage report and equivalence proof, and early sign-off of both levels |
 | `make model-check` | the model's unit checks and regeneration of the cases |
 | `make sim4` | a short four-state simulation in which no control output is unknown after reset |
 | `make synth`, `make engine-place`, `make engine-backend`, `make top` | synthesis, partition placement, partition back end to GDS and views, top through placement |
