@@ -247,7 +247,9 @@ returns read data and an error bit.
 * Neither side raises its request or acknowledge while its synchronized copy of
   the other side's signal says the previous phase is unfinished. This also holds
   right after a core reset, so a short core reset is never mistaken for a
-  completion.
+  completion. An APB reset can drop the request while the core still answers
+  it, so the APB side raises a request only after its synchronized acknowledge
+  has been low for two ``pclk`` cycles, and a launch waits while it is high.
 * A write to a configuration register completes on APB only when the core has
   acknowledged it, so the core uses the value from ``pready`` on. While the APB
   side sees the core in reset it completes the write at once, because the
@@ -729,8 +731,13 @@ every port is closed before it rises. The ports are not closed straight
 from the pin, because that would put the asynchronous reset into the output
 paths of ``re_ready``, ``desc_ready`` and ``llr_valid``, which have budgets.
 ``presetn`` needs one ``pclk`` period, the shortest pulse that is always seen.
-``pready`` is reset through the same synchronizer as every APB register, and
-after any reset that is seen an access waits behind the resend. In the first
+The APB slave takes the pin and its synchronized copy together as its reset,
+and ``pready`` is the ready register gated by that reset. So ``pready`` is low
+from the fall at any phase against ``pclk``, no access starts or completes
+while the pin is low, and the synchronizer holds the slave in reset for two
+``pclk`` edges after the pin rises, after which an access waits behind the
+resend. Only the APB slave takes the pin this way, and its outputs have the
+APB budget of 4.5 ns. In the first
 cycle after a core reset the descriptor and RE ports are still closed, because
 they open only with the complete mirror. The APB side sees ``rst_n`` through two
 ``pclk`` flops, so after a core reset of at least two ``pclk`` periods it still
@@ -1888,6 +1895,13 @@ Known weaknesses
   the changed design may not pick the new logic.
 * The reference model of the case generator knows bits 4:0 of ERROR_FLAGS
   only. Bit 5 is predicted by the bench's port monitor alone, from the ports.
+* The APB slave takes ``presetn`` straight from the pin beside its
+  synchronizer. A fall inside a ``pclk`` edge's sampling window can reset some
+  of the slave's registers at that edge and not others, and the synchronizer
+  resets them all one or two edges later. A pulse shorter than the interface's
+  minimum that falls in that window and that the synchronizer misses can leave
+  the slave partly reset. Sign-off's crossing check takes the pin's paths into
+  the slave on their stated reason alone.
 * The reach is met at global placement. Repair cells placed later may stand
   farther from a group: on the top's release layout the farthest design cell
   lies 37.4 um from its nearest group against the 30 um reach (t22), while
