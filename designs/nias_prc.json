@@ -87,7 +87,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment",
-      "+test=errors",
+      "+test=errors,held",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=pattern_commit",

@@ -35,6 +35,9 @@ END = 0x0A
 LLR_READY = 0x0B
 SOURCE = 0x0C
 MEASURE = 0x0D
+LLR_PULSE = 0x0E
+HELD_CHECK = 0x0F
+LLR_FIRST = 0x10
 
 QAM64 = 2
 DRAIN_LIMIT = 40000
@@ -1183,6 +1186,178 @@ def case_corners():
     return case
 
 
+# HELD FLAG
+# ERROR_FLAGS bit 5 has no counter, and 0x114 stays unmapped.
+UNMAPPED_COUNTER = 0x114
+HELD = 1 << 5
+
+# A clearing write that finds the crossing idle acts at the fourth clk edge after
+# the request edge, two pclk periods (20 clk cycles) after its access starts.
+CLEAR_EDGE = 24
+
+# A drain waits for every expect line up to the next core reset, so within a phase
+# the output gets this long to empty after the last beat has gone in.
+OUTPUT_SETTLE = 1500
+
+# Back-pressure stays on this long after small code blocks are listed, so that the
+# first of them has reached the output before ERROR_FLAGS is read.
+HOLD_WAIT = 800
+
+
+def flags_write(case, data):
+    """ERROR_FLAGS write in mid-traffic, past the model's hazard check.
+
+    The traffic around these accesses raises no error event, so bits 4:0 keep the
+    model's value.
+    """
+    case.model.flags &= ~data & 0x1F
+    case.add(APB_WRITE, REG_ERROR_FLAGS, data & 0xFFFFFFFF)
+
+
+def flags_read(case, held=None):
+    mask = 0xFFFFFFFF & ~HELD
+    case.add(APB_READ, REG_ERROR_FLAGS, case.model.flags | (mask << 32))
+    if held is not None:
+        case.add(HELD_CHECK, held)
+
+
+def flags_read_in_reset(case):
+    """Core register read that the APB side answers at once with pslverr."""
+    case.add(APB_READ, REG_ERROR_FLAGS, (0xFFFFFFFF << 32) | (1 << 64))
+    case.add(HELD_CHECK, 0)
+
+
+def long_blocks(case, streams, blocks):
+    """Code blocks of 100 to 150 beats from few REs.
+
+    One of them is always long enough to carry a held beat placed up to 50 cycles
+    after its first beat.
+    """
+    rng = case.rng
+    per_stream = []
+    for stream in streams:
+        items = []
+        for _ in range(blocks):
+            desc = Descriptor(stream=stream, row=0, start=rng.randint(0, 8), length=6, count=1,
+                              rv_seq=[rng.randint(0, 3) for _ in range(4)],
+                              modulation=rng.randint(0, 2), prb=4, ncb=rng.randint(1600, 2400),
+                              zc=48, filler=rng.randint(0, 64))
+            block_items, _ = case.prepare(desc, sigma=60.0)
+            items.extend(block_items)
+        per_stream.append(items)
+    return per_stream
+
+
+def held_beat_around_clear(case, offset):
+    """One held beat at clear edge + offset, then a read. It is kept from offset -1 on."""
+    case.add(LLR_FIRST)
+    case.add(LLR_PULSE, CLEAR_EDGE + offset)
+    flags_write(case, HELD)
+    flags_read(case, held=int(offset >= -1))
+
+
+def case_held():
+    case = Case("held", 112)
+    rng = case.rng
+    case.config(24, 9)
+    random_seeds(case)
+    case.source(1)
+    case.llr_ready(0)
+
+    # WORKLOAD WITHOUT BACK-PRESSURE
+    per_stream = []
+    for stream in range(NUM_ENGINES):
+        items, _ = case.prepare(large_block(rng, stream, 8, 1), sigma=30.0)
+        per_stream.append(items)
+    case.merge(per_stream)
+    case.sync(OUTPUT_SETTLE)
+    case.counters()
+    case.add(HELD_CHECK, 0)
+
+    # ONE HELD BEAT, CLEARS
+    case.merge(long_blocks(case, range(NUM_ENGINES), 4))
+    case.add(LLR_FIRST)
+    case.add(LLR_PULSE, 8)
+    case.apb_read(REG_ID)
+    flags_read(case, held=1)
+    flags_write(case, 0x1F)
+    flags_read(case, held=1)
+    flags_write(case, HELD)
+    flags_read(case, held=0)
+
+    # HELD BEAT AT EACH EDGE AROUND A CLEAR
+    for offset in range(-4, 4):
+        held_beat_around_clear(case, offset)
+    case.sync(OUTPUT_SETTLE)
+    case.counters()
+
+    # ERROR EVENTS BESIDE BIT 5
+    # An orphan start sets bit 3 and a held beat bit 5. Each clear takes only its own bit.
+    ghost = Descriptor(stream=5, start=0, length=4, count=1, prb=3)
+    case.list_items([(BEAT, beat) for beat in case.transmitter.junk_beats(ghost)])
+    case.sync()
+    case.merge(long_blocks(case, (1,), 1))
+    case.add(LLR_FIRST)
+    case.add(LLR_PULSE, 8)
+    case.apb_read(REG_ID)
+    case.sync(OUTPUT_SETTLE)
+    case.apb_read(REG_ERROR_FLAGS)
+    case.add(HELD_CHECK, 1)
+    case.apb_write(REG_ERROR_FLAGS, 0x08)
+    case.apb_read(REG_ERROR_FLAGS)
+    case.add(HELD_CHECK, 1)
+    case.apb_write(REG_ERROR_FLAGS, 0xFFFFFFFF)
+    case.apb_read(REG_ERROR_FLAGS)
+    case.add(HELD_CHECK, 0)
+    case.apb_read(UNMAPPED_COUNTER)
+    case.apb_write(UNMAPPED_COUNTER, 0xFFFFFFFF)
+
+    # APB RESET KEEPS THE FLAG
+    # Back-pressure sets the flag and the output then drains. The shortest APB reset
+    # follows, with a read in the first cycle after it.
+    case.llr_ready(2)
+    case.merge(background(case, (0, 3), 1, prb=4, length=6, count=1))
+    case.wait(HOLD_WAIT)
+    flags_read(case, held=1)
+    case.llr_ready(0)
+    case.sync(OUTPUT_SETTLE)
+    case.apb_reset(MIN_APB_RESET_PERIODS)
+    case.apb_read(REG_ERROR_FLAGS)
+    case.add(HELD_CHECK, 1)
+
+    # CORE RESET UNDER BACK-PRESSURE
+    # The output is held while traffic flows, and a core reset lands in mid-traffic. A read
+    # in the first cycle after it ends with pslverr, and one after the reload reads 0.
+    case.llr_ready(2)
+    case.merge(background(case, range(NUM_ENGINES), 2, prb=6, length=7, count=2))
+    case.wait(900)
+    flags_read(case, held=1)
+    case.core_reset(20)
+    flags_read_in_reset(case)
+    case.llr_ready(0)
+    case.wait(100)
+    case.apb_read(REG_ERROR_FLAGS)
+    case.add(HELD_CHECK, 0)
+
+    # The shortest core reset with a read in the first cycle after it, then traffic
+    # after the reload without back-pressure.
+    case.llr_ready(2)
+    case.merge(background(case, (2, 4), 1, prb=4, length=6, count=1))
+    case.wait(HOLD_WAIT)
+    flags_read(case, held=1)
+    case.core_reset(MIN_CORE_RESET_CYCLES)
+    case.apb_read(REG_ID)
+    case.llr_ready(0)
+    case.wait(100)
+    case.merge(background(case, (0, 5), 1, prb=4, length=6, count=1))
+    case.sync()
+    case.drain()
+    case.counters()
+    case.add(HELD_CHECK, 0)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "threshold": case_threshold,
@@ -1196,6 +1371,7 @@ CASES = {
     "smallblocks": case_smallblocks,
     "config_write": case_config_write,
     "corners": case_corners,
+    "held": case_held,
 }
 
 

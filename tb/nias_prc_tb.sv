@@ -53,6 +53,25 @@ module nias_prc_tb;
   localparam logic [7:0] EV_LLR_READY  = 8'h0B;
   localparam logic [7:0] EV_SOURCE     = 8'h0C;
   localparam logic [7:0] EV_MEASURE    = 8'h0D;
+  localparam logic [7:0] EV_LLR_PULSE  = 8'h0E;
+  localparam logic [7:0] EV_HELD_CHECK = 8'h0F;
+  localparam logic [7:0] EV_LLR_FIRST  = 8'h10;
+
+  // HELD FLAG TIMING
+  // ERROR_FLAGS bit 5 is set at the second clk edge of a held beat. A core register
+  // access that finds the crossing idle raises the request at the second pclk edge
+  // after its access phase starts and completes at the sixth. The core samples a read
+  // at the third clk edge after that request edge and clears at the fourth. The bench's
+  // pclk edges lie 0.13 ns ahead of clk edges, so the count is exact at a 1 ns clk. An
+  // event within HELD_RESET_TAIL clk edges after rst_n rises may or may not set the flag.
+  localparam logic [11:0] ERROR_FLAGS_ADDRESS = 12'h120;
+  localparam int HELD_BIT          = 5;
+  localparam int HELD_LATENCY      = 1;
+  localparam int HELD_LAUNCH_EDGES = 2;
+  localparam int HELD_DIRECT_EDGES = 6;
+  localparam int HELD_READ_EDGES   = 3;
+  localparam int HELD_CLEAR_EDGES  = 4;
+  localparam int HELD_RESET_TAIL   = 24;
 
   // DUT PORTS
   logic                  clk;
@@ -121,6 +140,9 @@ module nias_prc_tb;
   int           stim_count;
   int           expect_count;
   string        test_name;
+  string        test_list [$];
+  int           case_number;
+  string        case_root;
   string        case_path;
   int           seed;
   real          period_ns;
@@ -217,6 +239,46 @@ module nias_prc_tb;
   int wait_credit    [NUM_STREAMS];       // re_stream_ready low
   int wait_port      [NUM_STREAMS];       // another stream had the port
 
+  // HELD FLAG MONITOR
+  // Events are kept as runs of clk edges at which a beat was held. A clear (a write
+  // of bit 5, or a core reset) acts at some edge from clear_first to clear_last, and
+  // keeps every event whose flag edge (event edge + HELD_LATENCY) is at or after it.
+  int held_run_first [$];
+  int held_run_last  [$];
+  int clear_first    [$];
+  int clear_last     [$];
+  bit clear_must     [$];
+  int reset_clear;                        // index of the clear of the core reset in progress
+  real last_clk_time;
+  int held_pclk;
+  logic pin_psel;
+  logic pin_penable;
+  logic [11:0] pin_paddr;
+  logic pin_pwrite;
+  logic [31:0] pin_pwdata;
+  logic [31:0] pin_prdata;
+  logic pin_pready;
+  logic pin_pslverr;
+  bit access_open;
+  int access_start_pclk;
+  int access_start_cycle;
+  int access_launch_cycle;
+  bit access_phase_ok;
+  logic [11:0] access_address;
+  bit access_write;
+  logic [31:0] access_wdata;
+  int held_prediction;                    // last read of ERROR_FLAGS: 0, 1, or 2 for either
+  int held_reads;
+  int held_reads_exact;
+  int held_certain [0:2];
+  bit pulse_pending;
+  int pulse_offset;
+  bit pulse_armed;
+  int pulse_cycle;
+  int pulse_anchor;
+  bit first_beat_seen;
+  int first_wait_from;
+
   // APB MASTER HANDSHAKE
   event        apb_start;
   bit          apb_done;
@@ -244,7 +306,9 @@ module nias_prc_tb;
     ST_DRAIN,
     ST_END_SYNC,
     ST_END_DRAIN,
-    ST_END_QUIET
+    ST_END_QUIET,
+    ST_LLR_FIRST,
+    ST_CASE_RESET
   } state_t;
 
   state_t state;
@@ -294,6 +358,8 @@ module nias_prc_tb;
     if (chain_seen < chain_requested) begin
       report_error($sformatf("%0d APB accesses started back to back, %0d seen so at the pins", chain_requested, chain_seen));
     end
+    $display("ERROR_FLAGS bit 5: %0d reads, %0d at the exact crossing count; certain 0 %0d, certain 1 %0d, either %0d",
+             held_reads, held_reads_exact, held_certain[0], held_certain[1], held_certain[2]);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -575,6 +641,102 @@ module nias_prc_tb;
     end
   endfunction
 
+  // HELD FLAG MONITOR
+
+  function automatic void held_event_at(int event_edge);
+    int last;
+    last = held_run_last.size() - 1;
+    if (last >= 0 && held_run_last[last] == event_edge - 1) begin
+      held_run_last[last] = event_edge;
+    end else begin
+      held_run_first.push_back(event_edge);
+      held_run_last.push_back(event_edge);
+    end
+  endfunction
+
+  function automatic int add_clear(int first, int last, bit must);
+    clear_first.push_back(first);
+    clear_last.push_back(last);
+    clear_must.push_back(must);
+    return clear_first.size() - 1;
+  endfunction
+
+  // True when a held beat has its flag edge between first and last.
+  function automatic bit held_between(int first, int last);
+    for (int i = held_run_first.size() - 1; i >= 0; i--) begin
+      if (held_run_last[i] + HELD_LATENCY < first) begin
+        return 0;
+      end
+      if (held_run_first[i] + HELD_LATENCY <= last) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The flag as a read sees it at some edge from read_first to read_last: 0 or 1 when
+  // every placement of the clears in their windows gives that value, else 2.
+  function automatic int held_predict(int read_first, int read_last);
+    int latest_must;
+    int latest_any;
+    latest_must = -1;
+    latest_any = -1;
+    for (int i = 0; i < clear_first.size(); i++) begin
+      if (clear_must[i] && clear_last[i] <= read_first && clear_first[i] > latest_must) begin
+        latest_must = clear_first[i];
+      end
+      if (clear_first[i] <= read_last && clear_last[i] > latest_any) begin
+        latest_any = clear_last[i];
+      end
+    end
+    if (latest_any >= 0 && latest_any <= read_first && held_between(latest_any, read_first)) begin
+      return 1;
+    end
+    if (latest_must >= 0 && !held_between(latest_must, read_last)) begin
+      return 0;
+    end
+    return 2;
+  endfunction
+
+  task automatic held_access_done(logic [31:0] data, logic error);
+    bit exact;
+    int first;
+    int last;
+    int expected;
+    exact = !error && access_phase_ok && held_pclk - access_start_pclk == HELD_DIRECT_EDGES;
+    first = access_start_cycle + 1;
+    last = cycle;
+    if (access_write && access_wdata[HELD_BIT]) begin
+      if (exact) begin
+        first = access_launch_cycle + HELD_CLEAR_EDGES;
+        last = first;
+      end
+      void'(add_clear(first, last, !error));
+      if (pulse_anchor >= 0 && exact) begin
+        $display("ERROR_FLAGS clear at cycle %0d, held beat at clear edge %0d", first, pulse_anchor - first);
+      end
+    end
+    if (!access_write) begin
+      if (exact) begin
+        first = access_launch_cycle + HELD_READ_EDGES;
+        last = first;
+      end
+      expected = error ? 0 : held_predict(first, last);
+      held_prediction = expected;
+      held_reads++;
+      held_reads_exact += exact;
+      held_certain[expected]++;
+      if (expected != 2 && data[HELD_BIT] !== expected[0]) begin
+        report_error($sformatf("ERROR_FLAGS bit 5 read %b, expected %0d (flag seen from cycle %0d to %0d)",
+                               data[HELD_BIT], expected, first, last));
+      end
+      if (verbose) begin
+        $display("cycle %0d ERROR_FLAGS read %h, bit 5 expected %0d, window %0d to %0d", cycle, data, expected, first, last);
+      end
+    end
+    pulse_anchor = -1;
+  endtask
+
   // EDGE SAMPLING (values before the edge's updates)
 
   task automatic sample_clk_edge();
@@ -604,6 +766,27 @@ module nias_prc_tb;
       core_rise_edge = cycle;
     end
     quiet = core_fall_edge >= 0 && cycle >= core_fall_edge + RESET_QUIET_EDGES && cycle <= core_rise_edge + 2;
+
+    // A core reset clears the flag: every event up to the rise of rst_n is lost, and one
+    // in the tail after it may or may not be kept.
+    last_clk_time = $realtime;
+    if (core_low && core_fall_edge == cycle) begin
+      reset_clear = add_clear(cycle + 1, NO_EDGE, 1);
+    end
+    if (!core_low && core_rise_edge == cycle && reset_clear >= 0) begin
+      clear_first[reset_clear] = cycle + 1;
+      clear_last[reset_clear] = cycle + 1 + HELD_RESET_TAIL;
+      reset_clear = -1;
+    end
+    if (llr_valid === 1'b1 && llr_ready === 1'b0) begin
+      held_event_at(cycle);
+    end
+    if (pulse_armed && cycle == pulse_cycle) begin
+      pulse_armed = 0;
+      if (llr_valid !== 1'b1 || llr_ready !== 1'b0) begin
+        report_error($sformatf("held beat planned at cycle %0d: llr_valid %b llr_ready %b", cycle, llr_valid, llr_ready));
+      end
+    end
     zone = core_fall_edge >= 0 && cycle >= core_fall_edge && cycle <= core_rise_edge + 3;
 
     // control outputs known
@@ -715,6 +898,9 @@ module nias_prc_tb;
     end
     if (llr_fire) begin
       check_llr_beat(llr_data, llr_tag);
+      if (llr_tag[3]) begin
+        first_beat_seen = 1;
+      end
     end
 
     prev_desc_fire = desc_fire;
@@ -806,6 +992,9 @@ module nias_prc_tb;
       1: llr_ready = lfsr[7];
       default: llr_ready = 0;
     endcase
+    if (pulse_armed && cycle + 1 == pulse_cycle) begin
+      llr_ready = 0;
+    end
   endtask
 
   // EVENT INTERPRETER
@@ -836,6 +1025,9 @@ module nias_prc_tb;
     end else begin
       expected = entry[31:0];
       mask = entry[63:32];
+      if (apb_address == ERROR_FLAGS_ADDRESS) begin
+        mask[HELD_BIT] = 1'b0;
+      end
       expected_error = entry[64];
       if (((apb_rdata ^ expected) & mask) !== 32'h0 || apb_error !== expected_error) begin
         report_error($sformatf("APB read 0x%03h: prdata %h pslverr %b, expected %h mask %h pslverr %b",
@@ -926,6 +1118,23 @@ module nias_prc_tb;
               flags_trusted = 0;
               trust_from = cycle + SOURCE_SETTLE;
               event_index++;
+            end
+            EV_LLR_PULSE: begin
+              pulse_pending = 1;
+              pulse_offset = arg;
+              event_index++;
+            end
+            EV_HELD_CHECK: begin
+              if (held_prediction != arg) begin
+                report_error($sformatf("event %0d: ERROR_FLAGS bit 5 of the last read predicted %0d, the case needs %0d",
+                                       event_index, held_prediction, arg));
+              end
+              event_index++;
+            end
+            EV_LLR_FIRST: begin
+              first_beat_seen = 0;
+              first_wait_from = cycle;
+              state = ST_LLR_FIRST;
             end
             EV_MEASURE: begin
               measure_open = arg[0];
@@ -1025,6 +1234,17 @@ module nias_prc_tb;
           state = ST_END_QUIET;
         end
 
+        ST_LLR_FIRST: begin
+          if (!first_beat_seen) begin
+            if (cycle - first_wait_from > STALL_LIMIT) begin
+              abort_run($sformatf("event %0d: no code block started for %0d cycles", event_index, STALL_LIMIT));
+            end
+            return;
+          end
+          event_index++;
+          state = ST_RUN;
+        end
+
         ST_END_QUIET: begin
           if (cycle < wait_until) begin
             return;
@@ -1032,7 +1252,20 @@ module nias_prc_tb;
           if (llr_valid !== 1'b0) begin
             report_error($sformatf("END: LLR output pending beyond the expect lines (valid %b tag %h)", llr_valid, llr_tag));
           end
+          if (case_number + 1 < test_list.size()) begin
+            next_case();
+            return;
+          end
           finish_run();
+        end
+
+        ST_CASE_RESET: begin
+          if (cycle < INIT_RESET_CYCLES) begin
+            return;
+          end
+          presetn = 1;
+          rst_n = 1;
+          state = ST_RUN;
         end
 
         default: begin
@@ -1157,6 +1390,61 @@ module nias_prc_tb;
     end
   end
 
+  // Accesses as the slave sees them: the first pclk edge with psel and penable high
+  // starts one, and the edge with pready high completes it. The pins are taken between
+  // edges, where they are stable, and judged at the next edge.
+  always @(negedge pclk) begin
+    pin_psel = psel;
+    pin_penable = penable;
+    pin_paddr = paddr;
+    pin_pwrite = pwrite;
+    pin_pwdata = pwdata;
+    pin_prdata = prdata;
+    pin_pready = pready;
+    pin_pslverr = pslverr;
+  end
+
+  always @(posedge pclk) begin
+    held_pclk++;
+    if (presetn !== 1'b1 && access_open) begin
+      access_open = 0;
+      if (access_write && access_wdata[HELD_BIT]) begin
+        void'(add_clear(access_start_cycle + 1, cycle + 10 * int'($ceil(PCLK_PERIOD / period_ns)), 0));
+      end
+    end
+    if (presetn === 1'b1 && pin_psel === 1'b1 && pin_penable === 1'b1) begin
+      if (!access_open) begin
+        access_open = 1;
+        access_start_pclk = held_pclk;
+        access_start_cycle = cycle;
+        access_address = pin_paddr;
+        access_write = pin_pwrite;
+        access_wdata = pin_pwdata;
+        access_phase_ok = 0;
+        pulse_anchor = -1;
+        if (pulse_pending) begin
+          pulse_pending = 0;
+          if (pulse_offset < 2) begin
+            report_error($sformatf("held beat %0d cycles after an access start cannot be driven", pulse_offset));
+          end
+          pulse_armed = 1;
+          pulse_cycle = cycle + pulse_offset;
+          pulse_anchor = pulse_cycle;
+        end
+      end
+      if (held_pclk == access_start_pclk + HELD_LAUNCH_EDGES) begin
+        access_launch_cycle = cycle;
+        access_phase_ok = $realtime - last_clk_time > 0.1 * period_ns && $realtime - last_clk_time < 0.9 * period_ns;
+      end
+      if (pin_pready === 1'b1) begin
+        access_open = 0;
+        if (access_address == ERROR_FLAGS_ADDRESS) begin
+          held_access_done(pin_prdata, pin_pslverr);
+        end
+      end
+    end
+  end
+
   // Back-to-back accesses are counted between edges, where the pins are stable: an access
   // phase with pready high, then a setup phase in the next pclk cycle.
   always @(negedge pclk) begin
@@ -1193,34 +1481,11 @@ module nias_prc_tb;
     end
   end
 
-  // MAIN
+  // RUN STATE
 
-  initial begin
-    string stim_path;
-    string expect_path;
-    string meta_path;
-    string case_root;
-
-    // idle ports, both resets asserted
-    rst_n = 0;
-    presetn = 0;
-    re_valid = 0;
-    re_data = '0;
-    re_tag = '0;
-    desc_valid = 0;
-    desc_data = '0;
-    llr_ready = 1;
-    psel = 0;
-    penable = 0;
-    pwrite = 0;
-    paddr = '0;
-    pwdata = '0;
-    scan_en = 0;
-    scan_in = '0;
-
+  task automatic reset_run_state();
     cycle = 0;
     pclk_cycle = 0;
-    error_count = 0;
     finished = 0;
     desc_head = 0;
     desc_tail = 0;
@@ -1270,6 +1535,41 @@ module nias_prc_tb;
     access_cycles = 0;
     wait_states = 0;
     access_request = '0;
+    held_run_first.delete();
+    held_run_last.delete();
+    clear_first.delete();
+    clear_last.delete();
+    clear_must.delete();
+    reset_clear = -1;
+    last_clk_time = 0.0;
+    held_pclk = 0;
+    pin_psel = 0;
+    pin_penable = 0;
+    pin_paddr = '0;
+    pin_pwrite = 0;
+    pin_pwdata = '0;
+    pin_prdata = '0;
+    pin_pready = 0;
+    pin_pslverr = 0;
+    access_open = 0;
+    access_start_pclk = 0;
+    access_start_cycle = 0;
+    access_launch_cycle = 0;
+    access_phase_ok = 0;
+    access_address = '0;
+    access_write = 0;
+    access_wdata = '0;
+    held_prediction = 2;
+    held_reads = 0;
+    held_reads_exact = 0;
+    held_certain = '{0, 0, 0};
+    pulse_pending = 0;
+    pulse_offset = 0;
+    pulse_armed = 0;
+    pulse_cycle = 0;
+    pulse_anchor = -1;
+    first_beat_seen = 0;
+    first_wait_from = 0;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -1285,22 +1585,14 @@ module nias_prc_tb;
       wait_credit[s] = 0;
       wait_port[s] = 0;
     end
+  endtask
 
-    // plusargs
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
-      watchdog_cycles = 200000;
-    end
-    if (!$value$plusargs("cases=%s", case_root)) begin
-      case_root = "tests/cases";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    lfsr = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      abort_run("no +test= plusarg");
-    end
+  // CASE LOADING
+
+  task automatic load_case();
+    string stim_path;
+    string expect_path;
+    string meta_path;
     if (test_name == "random") begin
       if (!$test$plusargs("seed=")) begin
         abort_run("+test=random needs +seed=N");
@@ -1331,10 +1623,83 @@ module nias_prc_tb;
       abort_run($sformatf("case %s: fewer lines than meta.hex gives", case_path));
     end
     link_expect_lines();
+    $display("case %s: %0d events, %0d expect lines, clk %0.3f ns", case_path, stim_count, expect_count, period_ns);
+  endtask
+
+  // Each name after the first of a +test= list runs in the same simulation once the one
+  // before has ended, from a reset of both domains, since sign-off's bench takes twelve
+  // runs at most.
+  task automatic next_case();
+    $display("case %s: ended at cycle %0d", case_path, cycle);
+    rst_n = 0;
+    presetn = 0;
+    re_valid = 0;
+    desc_valid = 0;
+    llr_ready = 1;
+    reset_run_state();
+    case_number++;
+    test_name = test_list[case_number];
+    load_case();
+    state = ST_CASE_RESET;
+  endtask
+
+  // MAIN
+
+  initial begin
+    string tests;
+
+    // idle ports, both resets asserted
+    rst_n = 0;
+    presetn = 0;
+    re_valid = 0;
+    re_data = '0;
+    re_tag = '0;
+    desc_valid = 0;
+    desc_data = '0;
+    llr_ready = 1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+
+    error_count = 0;
+    reset_run_state();
+
+    // plusargs
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 200000;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    lfsr = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    if (!$value$plusargs("test=%s", tests)) begin
+      abort_run("no +test= plusarg");
+    end
+    test_list.delete();
+    test_name = "";
+    foreach (tests[i]) begin
+      if (tests[i] == ",") begin
+        test_list.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, tests[i]};
+      end
+    end
+    test_list.push_back(test_name);
+    case_number = 0;
+    test_name = test_list[0];
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
-    $display("case %s: %0d events, %0d expect lines, clk %0.3f ns", case_path, stim_count, expect_count, period_ns);
+    load_case();
 
     // initial reset of both domains, released between edges
     repeat (INIT_RESET_CYCLES) begin
