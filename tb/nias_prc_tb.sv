@@ -56,6 +56,8 @@ module nias_prc_tb;
   localparam logic [7:0] EV_LLR_PULSE  = 8'h0E;
   localparam logic [7:0] EV_HELD_CHECK = 8'h0F;
   localparam logic [7:0] EV_LLR_FIRST  = 8'h10;
+  localparam logic [7:0] EV_APB_PULSE  = 8'h11;
+  localparam logic [7:0] EV_SPAN       = 8'h12;
 
   // HELD FLAG TIMING
   // ERROR_FLAGS bit 5 is set at the second clk edge of a held beat. A core register
@@ -72,6 +74,11 @@ module nias_prc_tb;
   localparam int HELD_READ_EDGES   = 3;
   localparam int HELD_CLEAR_EDGES  = 4;
   localparam int HELD_RESET_TAIL   = 24;
+
+  // APB RESET PULSE
+  // The directed master changes its pins this long after a pclk edge.
+  localparam real PULSE_DRIVE_NS   = 1.0;
+  localparam real PIN_SAMPLE_LEAD_NS = 0.05;   // port rules judged this long before each pclk edge
 
   // DUT PORTS
   logic                  clk;
@@ -179,6 +186,7 @@ module nias_prc_tb;
   int stream_allowed [NUM_STREAMS];       // first edge at which the stream may be offered again
   int offered_beat;                       // -1 when re_valid is low
   int source_mode;                        // 0 list order, 1 flags and 8-cycle spacing, 2 flags only
+  bit [NUM_STREAMS-1:0] paced;            // streams with 8-cycle spacing under flags
   int round_robin;
 
   // LLR SINK AND CHECKER
@@ -279,6 +287,38 @@ module nias_prc_tb;
   bit first_beat_seen;
   int first_wait_from;
 
+  // APB RESET PULSE
+  // The access either stays up through the pulse until pready (held) or falls with
+  // presetn (dropped). The resend after the pulse is seen at the descriptor port,
+  // which it closes from its first message to its last.
+  event        preset_start;
+  bit          preset_done;
+  bit          preset_drop;
+  bit          preset_write;
+  logic [11:0] preset_address;
+  logic [31:0] preset_wdata;
+  real         preset_fall_ns;
+  real         preset_low_ns;
+  bit          preset_timed_out;
+  logic [31:0] preset_rdata;
+  logic        preset_error;
+  int          preset_done_cycle;
+  bit          resend_watch;
+  int          resend_rise_cycle;
+  int          resend_close_cycle;
+  int          resend_open_cycle;
+
+  // CODE BLOCK SPANS
+  // Acceptance edges of a stream's beats after EV_SPAN.
+  bit span_armed       [NUM_STREAMS];
+  int span_beats       [NUM_STREAMS];    // beats followed from the event on
+  int span_from        [NUM_STREAMS];    // first beat of the bound, once the FIFO is full
+  int span_block       [NUM_STREAMS];    // beats of each code block, for the printed spans
+  int span_bound       [NUM_STREAMS];
+  int span_count       [NUM_STREAMS];
+  int span_from_edge   [NUM_STREAMS];
+  int span_block_first [NUM_STREAMS];
+
   // APB MASTER HANDSHAKE
   event        apb_start;
   bit          apb_done;
@@ -308,7 +348,8 @@ module nias_prc_tb;
     ST_END_DRAIN,
     ST_END_QUIET,
     ST_LLR_FIRST,
-    ST_CASE_RESET
+    ST_CASE_RESET,
+    ST_APB_PULSE
   } state_t;
 
   state_t state;
@@ -531,7 +572,10 @@ module nias_prc_tb;
     if (stream_head[s] < 0) begin
       stream_tail[s] = -1;
     end
-    stream_allowed[s] = cycle + ((source_mode == 1) ? 8 : 1);
+    stream_allowed[s] = cycle + (paced[s] ? 8 : 1);
+    if (span_armed[s]) begin
+      span_beat(s);
+    end
     if (measure_open) begin
       prb = stream_prb[s];
       lanes = 8;
@@ -540,6 +584,36 @@ module nias_prc_tb;
         lanes = (lanes > 8) ? 8 : ((lanes < 0) ? 0 : lanes);
       end
       measure_res[s] += lanes;
+    end
+  endfunction
+
+  // CODE BLOCK SPANS
+  // The source offers the stream whenever it may. Once the stream's beat FIFO has
+  // filled, a beat is taken each time the engine frees an entry, so an engine that
+  // takes one RE per cycle takes a full beat every 8 cycles from then on. Other
+  // streams can delay a beat at the port by a few cycles, which the bound allows for.
+
+  function automatic void span_beat(int s);
+    if (span_count[s] % span_block[s] == 0) begin
+      span_block_first[s] = cycle;
+    end
+    if (span_count[s] % span_block[s] == span_block[s] - 1) begin
+      $display("SPAN stream %0d: code block %0d, %0d beats from cycle %0d, first to last %0d cycles",
+               s, span_count[s] / span_block[s], span_block[s], span_block_first[s], cycle - span_block_first[s]);
+    end
+    if (span_count[s] == span_from[s]) begin
+      span_from_edge[s] = cycle;
+    end
+    span_count[s]++;
+    if (span_count[s] < span_beats[s]) begin
+      return;
+    end
+    span_armed[s] = 0;
+    $display("SPAN stream %0d: beats %0d to %0d taken in %0d cycles, at most %0d",
+             s, span_from[s], span_beats[s] - 1, cycle - span_from_edge[s], span_bound[s]);
+    if (cycle - span_from_edge[s] > span_bound[s]) begin
+      report_error($sformatf("stream %0d: beats %0d to %0d took %0d cycles at the port, at most %0d for one RE per cycle",
+                             s, span_from[s], span_beats[s] - 1, cycle - span_from_edge[s], span_bound[s]));
     end
   endfunction
 
@@ -789,6 +863,15 @@ module nias_prc_tb;
     end
     zone = core_fall_edge >= 0 && cycle >= core_fall_edge && cycle <= core_rise_edge + 3;
 
+    // resend after a directed APB reset pulse
+    if (resend_watch && cycle > resend_rise_cycle) begin
+      if (resend_close_cycle < 0 && desc_ready === 1'b0) begin
+        resend_close_cycle = cycle;
+      end else if (resend_close_cycle >= 0 && resend_open_cycle < 0 && desc_ready === 1'b1) begin
+        resend_open_cycle = cycle;
+      end
+    end
+
     // control outputs known
     if (first_core_fall >= 0 && cycle >= first_core_fall + RESET_QUIET_EDGES) begin
       if ($isunknown({re_ready, desc_ready, llr_valid, re_stream_ready})) begin
@@ -1036,6 +1119,37 @@ module nias_prc_tb;
     end
   endtask
 
+  // A held access completes only after the resend, against the reset values.
+  task automatic check_pulse_result();
+    logic [327:0] entry;
+    logic [31:0]  expected;
+    logic [31:0]  mask;
+    string        access;
+    entry = stim[event_index];
+    access = preset_write ? "write" : "read";
+    if (preset_drop) begin
+      return;
+    end
+    if (preset_timed_out) begin
+      abort_run($sformatf("APB %s at 0x%03h held through presetn: no pready within %0d pclk cycles",
+                          access, preset_address, APB_LIMIT));
+    end
+    if (resend_open_cycle < 0 || preset_done_cycle < resend_open_cycle) begin
+      report_error($sformatf({"APB %s at 0x%03h held through presetn completed at cycle %0d, before the resend had ended ",
+                              "(presetn rose at %0d, desc_ready low from %0d to %0d)"},
+                             access, preset_address, preset_done_cycle,
+                             resend_rise_cycle, resend_close_cycle, resend_open_cycle));
+    end
+    expected = preset_write ? 32'h0 : entry[31:0];
+    mask = preset_write ? 32'h0 : entry[63:32];
+    if (((preset_rdata ^ expected) & mask) !== 32'h0 || preset_error !== entry[64]) begin
+      report_error($sformatf("APB %s at 0x%03h held through presetn: prdata %h pslverr %b, expected %h mask %h pslverr %b",
+                             access, preset_address, preset_rdata, preset_error,
+                             expected, mask, entry[64]));
+    end
+    resend_watch = 0;
+  endtask
+
   task automatic start_apb(bit write);
     logic [327:0] entry;
     entry = stim[event_index];
@@ -1114,7 +1228,10 @@ module nias_prc_tb;
               event_index++;
             end
             EV_SOURCE: begin
-              source_mode = arg;
+              // Mode 3 spaces the streams of arg[15:8] by 8 cycles and offers the others
+              // whenever their flags are high.
+              source_mode = arg[7:0];
+              paced = (source_mode == 1) ? '1 : (source_mode == 3) ? arg[8 +: NUM_STREAMS] : '0;
               flags_trusted = 0;
               trust_from = cycle + SOURCE_SETTLE;
               event_index++;
@@ -1129,6 +1246,34 @@ module nias_prc_tb;
                 report_error($sformatf("event %0d: ERROR_FLAGS bit 5 of the last read predicted %0d, the case needs %0d",
                                        event_index, held_prediction, arg));
               end
+              event_index++;
+            end
+            EV_APB_PULSE: begin
+              preset_address = arg[11:0];
+              preset_write = arg[12];
+              preset_drop = arg[13];
+              preset_wdata = stim[event_index][31:0];
+              preset_fall_ns = real'(stim[event_index][111:96]) / 1000.0;
+              preset_low_ns = real'(stim[event_index][127:112]) / 1000.0;
+              preset_done = 0;
+              if (!preset_drop && preset_fall_ns < PULSE_DRIVE_NS) begin
+                abort_run($sformatf("event %0d: presetn must fall after the setup phase is driven", event_index));
+              end
+              -> preset_start;
+              state = ST_APB_PULSE;
+              return;
+            end
+            EV_SPAN: begin
+              if (arg[2:0] >= NUM_STREAMS || arg[31:8] == 0 || stim[event_index][79:64] == 0 ||
+                  stim[event_index][47:32] >= arg[31:8]) begin
+                abort_run($sformatf("event %0d: bad span", event_index));
+              end
+              span_armed[arg[2:0]] = 1;
+              span_beats[arg[2:0]] = int'(arg[31:8]);
+              span_bound[arg[2:0]] = int'(stim[event_index][31:0]);
+              span_from[arg[2:0]] = int'(stim[event_index][47:32]);
+              span_block[arg[2:0]] = int'(stim[event_index][79:64]);
+              span_count[arg[2:0]] = 0;
               event_index++;
             end
             EV_LLR_FIRST: begin
@@ -1234,6 +1379,15 @@ module nias_prc_tb;
           state = ST_END_QUIET;
         end
 
+        ST_APB_PULSE: begin
+          if (!preset_done) begin
+            return;
+          end
+          check_pulse_result();
+          event_index++;
+          state = ST_RUN;
+        end
+
         ST_LLR_FIRST: begin
           if (!first_beat_seen) begin
             if (cycle - first_wait_from > STALL_LIMIT) begin
@@ -1251,6 +1405,11 @@ module nias_prc_tb;
           end
           if (llr_valid !== 1'b0) begin
             report_error($sformatf("END: LLR output pending beyond the expect lines (valid %b tag %h)", llr_valid, llr_tag));
+          end
+          for (int s = 0; s < NUM_STREAMS; s++) begin
+            if (span_armed[s]) begin
+              report_error($sformatf("END: stream %0d sent %0d of the %0d beats of its span", s, span_count[s], span_beats[s]));
+            end
           end
           if (case_number + 1 < test_list.size()) begin
             next_case();
@@ -1350,6 +1509,73 @@ module nias_prc_tb;
     end
   end
 
+  // APB RESET PULSE MASTER
+  // presetn falls preset_fall_ns after a pclk edge and stays low for preset_low_ns. A
+  // held access drives its setup phase just after that edge and keeps its access
+  // phase up until pready. A dropped access has its first access edge there, and
+  // psel and penable fall with presetn.
+
+  initial begin
+    realtime anchor;
+    int count;
+    forever begin
+      @(preset_start);
+      preset_timed_out = 0;
+      preset_rdata = '0;
+      preset_error = 0;
+      @(posedge pclk);
+      #(PULSE_DRIVE_NS);
+      psel = 1;
+      penable = 0;
+      pwrite = preset_write;
+      paddr = preset_address;
+      pwdata = preset_write ? preset_wdata : 32'h0;
+      anchor = $realtime - PULSE_DRIVE_NS;
+      if (preset_drop) begin
+        @(posedge pclk);
+        #(PULSE_DRIVE_NS);
+        penable = 1;
+        @(posedge pclk);
+        anchor = $realtime;
+      end
+      fork
+        begin
+          #(anchor + preset_fall_ns - $realtime);
+          presetn = 0;
+          if (preset_drop) begin
+            psel = 0;
+            penable = 0;
+            access_cycles = 0;
+          end
+          #(preset_low_ns);
+          presetn = 1;
+          apb_resend_pending = 1;
+          resend_watch = 1;
+          resend_rise_cycle = cycle;
+          resend_close_cycle = -1;
+          resend_open_cycle = -1;
+        end
+        if (!preset_drop) begin
+          @(posedge pclk);
+          #(PULSE_DRIVE_NS);
+          penable = 1;
+          count = 0;
+          do begin
+            @(posedge pclk);
+            count++;
+          end while (pready !== 1'b1 && count < APB_LIMIT);
+          preset_timed_out = pready !== 1'b1;
+          preset_rdata = prdata;
+          preset_error = pslverr;
+          preset_done_cycle = cycle;
+          psel <= 0;
+          penable <= 0;
+        end
+      join
+      preset_done = 1;
+    end
+  end
+
   // APB MONITOR
 
   always @(posedge pclk) begin
@@ -1445,6 +1671,26 @@ module nias_prc_tb;
     end
   end
 
+  // The pins just before each rising pclk edge, as the slave and the master see them
+  // there. presetn may fall at any phase of pclk, and a master on the same reset drops
+  // its access at the fall, so pready must be low at every edge with presetn low and
+  // at every edge outside an access phase.
+  initial begin
+    #(PCLK_OFFSET + PCLK_PERIOD / 2.0 - PIN_SAMPLE_LEAD_NS);
+    forever begin
+      if (!finished && first_apb_fall >= 0 && pclk_cycle + 1 >= first_apb_fall + RESET_QUIET_EDGES) begin
+        if (presetn === 1'b0 && pready !== 1'b0) begin
+          report_error($sformatf("pready %b at a pclk edge with presetn low", pready));
+        end
+        if (pready === 1'b1 && (psel !== 1'b1 || penable !== 1'b1)) begin
+          report_error($sformatf("pready high at a pclk edge outside an access phase: psel %b penable %b presetn %b",
+                                 psel, penable, presetn));
+        end
+      end
+      #(PCLK_PERIOD);
+    end
+  end
+
   // Back-to-back accesses are counted between edges, where the pins are stable: an access
   // phase with pready high, then a setup phase in the next pclk cycle.
   always @(negedge pclk) begin
@@ -1494,6 +1740,7 @@ module nias_prc_tb;
     beats_pending = 0;
     offered_beat = -1;
     source_mode = 0;
+    paced = '0;
     round_robin = 0;
     llr_mode = 0;
     cur_phase = 0;
@@ -1570,6 +1817,13 @@ module nias_prc_tb;
     pulse_anchor = -1;
     first_beat_seen = 0;
     first_wait_from = 0;
+    preset_done = 0;
+    preset_timed_out = 0;
+    preset_done_cycle = 0;
+    resend_watch = 0;
+    resend_rise_cycle = 0;
+    resend_close_cycle = -1;
+    resend_open_cycle = -1;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -1584,6 +1838,14 @@ module nias_prc_tb;
       wait_start[s] = 0;
       wait_credit[s] = 0;
       wait_port[s] = 0;
+      span_armed[s] = 0;
+      span_beats[s] = 1;
+      span_from[s] = 0;
+      span_block[s] = 1;
+      span_bound[s] = 0;
+      span_count[s] = 0;
+      span_from_edge[s] = 0;
+      span_block_first[s] = 0;
     end
   endtask
 
@@ -1630,6 +1892,7 @@ module nias_prc_tb;
   // before has ended, from a reset of both domains, since sign-off's bench takes twelve
   // runs at most.
   task automatic next_case();
+    print_measure();
     $display("case %s: ended at cycle %0d", case_path, cycle);
     rst_n = 0;
     presetn = 0;
