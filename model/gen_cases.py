@@ -38,6 +38,8 @@ MEASURE = 0x0D
 LLR_PULSE = 0x0E
 HELD_CHECK = 0x0F
 LLR_FIRST = 0x10
+APB_PULSE = 0x11
+SPAN = 0x12
 
 QAM64 = 2
 DRAIN_LIMIT = 40000
@@ -56,6 +58,9 @@ WARMUP_CYCLES = 400
 WINDOW_CYCLES = 11400
 SMALL_WINDOW_CYCLES = 12400
 MIN_WINDOW_BEATS = 8192
+
+# A span is bounded from its ninth beat on, after the engine's beat FIFO has filled.
+SPAN_FROM = 8
 
 
 def stream_beats(window):
@@ -113,6 +118,35 @@ class Case:
         self.model.apb_reset()
         self.add(APB_RESET, cycles)
 
+    def apb_pulse(self, address, data, fall_ns, low_ns, write=False, drop=False):
+        """An access against a presetn pulse that falls fall_ns after a pclk edge.
+
+        A held access has its setup phase driven just after that edge and stays up
+        until pready, so it completes after the resend, against the reset values. A
+        dropped access has its first access edge there and falls with presetn, and the
+        bench checks only the port.
+        """
+        self.model.apb_reset()
+        value, mask, error = data, 0, 0
+        if not drop and write:
+            error = self.model.apb_write(address, data)
+        elif not drop:
+            value, error = self.model.apb_read(address)
+            mask = 0xFFFFFFFF
+        timing = (round(fall_ns * 1000) << 96) | (round(low_ns * 1000) << 112)
+        self.add(APB_PULSE, address | (int(write) << 12) | (int(drop) << 13),
+                 (value & 0xFFFFFFFF) | (mask << 32) | (error << 64) | timing)
+
+    def span(self, stream, blocks, block_beats, tolerance):
+        """Bounds the port time of a stream's next blocks of full beats.
+
+        From its ninth beat on, once the beat FIFO is full, the stream must take a beat
+        every 8 cycles, give or take the port delays that other streams cause.
+        """
+        beats = blocks * block_beats
+        bound = 8 * (beats - 1 - SPAN_FROM) + tolerance
+        self.add(SPAN, stream | (beats << 8), bound | (SPAN_FROM << 32) | (block_beats << 64))
+
     def drain(self, cycles=DRAIN_LIMIT):
         self.add(DRAIN, cycles)
 
@@ -123,8 +157,9 @@ class Case:
     def llr_ready(self, mode):
         self.add(LLR_READY, mode)
 
-    def source(self, mode):
-        self.add(SOURCE, mode)
+    def source(self, mode, paced=()):
+        # mode 3 spaces the paced streams by 8 cycles and offers the others at once
+        self.add(SOURCE, mode | (sum(1 << stream for stream in paced) << 8))
 
     def measure(self, on, full_rate=()):
         """Opens or closes the measured window.
@@ -1358,6 +1393,140 @@ def case_held():
     return case
 
 
+# APB RESET PULSES
+# CONFIG before each pulse, and the values written by the pulsed accesses.
+PULSE_CONFIG = 0x000D6BCF
+PULSE_WRITE = 0x00071234
+
+# The directed pulse of a held access: presetn falls 7 ns after the edge that
+# precedes the setup phase and rises 7 ns after the first access edge.
+HELD_FALL_NS = 7.0
+HELD_LOW_NS = 20.0
+
+# Dropped accesses: presetn falls 0.1 to 4 ns after the first access edge and
+# stays low 10 to 40 ns, as (fall, low) pairs. Each pulse costs a resend of about
+# 2,000 clk cycles, so the pairs cover both ranges without every combination. The
+# write's crossing request is dropped while the core still acknowledges it, and a
+# pulse that ends before the second pclk edge after the fall brings the resend's
+# first launch closest to that acknowledge.
+DROPPED_READ_PULSES = ((0.1, 10.0), (2.0, 25.0), (4.0, 40.0))
+DROPPED_WRITE_PULSES = ((0.1, 10.0), (4.0, 12.0), (1.0, 18.5), (2.0, 30.0), (4.0, 40.0))
+
+
+def held_pulse(case, write):
+    """CONFIG read or write kept up by a master outside the APB reset."""
+    case.apb_write(REG_CONFIG, PULSE_CONFIG)
+    case.wait(20)
+    case.apb_pulse(REG_CONFIG, PULSE_WRITE if write else 0, HELD_FALL_NS, HELD_LOW_NS,
+                   write=write)
+    case.apb_read(REG_CONFIG)
+
+
+def dropped_pulse(case, address, fall_ns, low_ns, write):
+    """Access abandoned at the fall of presetn by a master on the same reset."""
+    case.apb_write(REG_CONFIG, PULSE_CONFIG)
+    case.apb_write(REG_SEED, 0x1234567)
+    case.wait(20)
+    case.apb_pulse(address, PULSE_WRITE, fall_ns, low_ns, write=write, drop=True)
+    case.apb_read(REG_CONFIG)
+    case.apb_read(REG_SEED)
+
+
+def case_apb_pulse():
+    case = Case("apb_pulse", 113)
+    case.source(1)
+    case.llr_ready(0)
+
+    # HELD THROUGH THE PULSE
+    held_pulse(case, write=False)
+    held_pulse(case, write=True)
+
+    # DROPPED AT THE FALL
+    # An ID read answers at the first access edge, and a CONFIG write has launched its
+    # crossing transfer when the synchronized reset drops the request.
+    for fall_ns, low_ns in DROPPED_READ_PULSES:
+        dropped_pulse(case, REG_ID, fall_ns, low_ns, write=False)
+    for fall_ns, low_ns in DROPPED_WRITE_PULSES:
+        dropped_pulse(case, REG_CONFIG, fall_ns, low_ns, write=True)
+
+    # The core holds the reset values after the last resend.
+    case.apb_read(REG_CORE_STATUS)
+    desc = Descriptor(stream=2, row=0, start=3, length=6, count=1, rv_seq=(0, 2, 3, 1),
+                      modulation=1, prb=4, ncb=900, zc=24, filler=12)
+    items, _ = case.prepare(desc, sigma=60.0)
+    case.list_items(items)
+    case.sync()
+    case.drain()
+    case.counters()
+    case.end()
+    return case
+
+
+# FULL RATE
+# Code blocks of 40 PRBs over 14 symbols: 840 full beats, one actual repetition of
+# 6,240 data REs, two identical descriptors in a row per stream.
+FULL_RATE_BEATS = 840
+
+# Beats of other streams can delay a stream's beat at the port by up to one cycle
+# each, without slowing its engine.
+PORT_TOLERANCE = NUM_ENGINES - 1
+
+
+def full_rate_block(stream, modulation, ncb, zc, filler, rv_seq=(0, 0, 0, 0)):
+    return Descriptor(stream=stream, row=0, start=0, length=14, count=1, rv_seq=rv_seq,
+                      modulation=modulation, prb=40, ncb=ncb, zc=zc, filler=filler)
+
+
+# Geometries that have cost their engine 20 to 28 cycles a block at 64QAM and 11 at
+# 16QAM, under a source that offers whenever the flag is high. Only the RV of the
+# first repetition counts, as each block has one.
+FULL_RATE_64QAM = ((3777, 80, 65, 0), (1532, 80, 0, 2), (1415, 80, 39, 3),
+                   (1913, 80, 463, 3))
+FULL_RATE_16QAM = ((857, 52, 177, 0), (1250, 80, 127, 1))
+
+
+def full_rate_blocks(streams, geometries):
+    return [full_rate_block(stream, modulation, ncb, zc, filler, (rv, 0, 0, 0))
+            for stream, (modulation, (ncb, zc, filler, rv)) in zip(streams, geometries)]
+
+
+def case_full_rate():
+    """Two identical descriptors in a row on every stream.
+
+    Streams 3, 1 and 4 get one beat in eight cycles, and their flags must never be low
+    when the source may offer. The other streams are offered whenever their flags are
+    high, so that their flags are low most of the time by design, and their port times
+    are bounded instead.
+    """
+    case = Case("full_rate", 114)
+    case.config(24, 10)
+    random_seeds(case)
+    case.llr_ready(0)
+    paced = (3, 1, 4)
+    geometries = ([(QAM64, FULL_RATE_64QAM[index]) for index in (0, 1, 3)]
+                  + [(1, FULL_RATE_16QAM[0]), (QAM64, FULL_RATE_64QAM[2]), (1, FULL_RATE_16QAM[1])])
+    blocks = full_rate_blocks(paced + (0, 2, 5), geometries)
+    case.source(3, paced)
+    per_stream = []
+    for desc in blocks:
+        items = []
+        for _ in range(2):
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
+        per_stream.append(items)
+        if desc.stream not in paced:
+            case.span(desc.stream, 2, FULL_RATE_BEATS, PORT_TOLERANCE)
+    case.measure(1, paced)
+    case.merge(per_stream)
+    case.sync(0)
+    case.measure(0)
+    case.sync()
+    case.drain()
+    case.apb_read(REG_ERROR_FLAGS)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "threshold": case_threshold,
@@ -1372,6 +1541,8 @@ CASES = {
     "config_write": case_config_write,
     "corners": case_corners,
     "held": case_held,
+    "apb_pulse": case_apb_pulse,
+    "full_rate": case_full_rate,
 }
 
 

@@ -194,6 +194,9 @@ def estimate_cycles(case):
         elif kind == 0x08:
             time += 10 * arg
             resend_until = time + RESEND_CYCLES
+        elif kind == 0x11:
+            time += 50
+            resend_until = time + RESEND_CYCLES
         elif kind == 0x09:
             run_until(quiet)
         elif kind == 0x0A:
