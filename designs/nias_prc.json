@@ -83,13 +83,13 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=threshold",
+      "+test=threshold,full_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment",
       "+test=errors,held",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_pulse",
       "+test=pattern_commit",
       "+test=smallblocks",
       "+test=config_write",
