@@ -307,6 +307,8 @@ module nias_prc_tb;
   int          resend_rise_cycle;
   int          resend_close_cycle;
   int          resend_open_cycle;
+  bit          resend_after_drop;        // the next access must wait for the resend
+  int          apb_done_cycle;
 
   // CODE BLOCK SPANS
   // Acceptance edges of a stream's beats after EV_SPAN.
@@ -1128,6 +1130,7 @@ module nias_prc_tb;
     entry = stim[event_index];
     access = preset_write ? "write" : "read";
     if (preset_drop) begin
+      resend_after_drop = 1;
       return;
     end
     if (preset_timed_out) begin
@@ -1135,8 +1138,7 @@ module nias_prc_tb;
                           access, preset_address, APB_LIMIT));
     end
     if (resend_open_cycle < 0 || preset_done_cycle < resend_open_cycle) begin
-      report_error($sformatf({"APB %s at 0x%03h held through presetn completed at cycle %0d, before the resend had ended ",
-                              "(presetn rose at %0d, desc_ready low from %0d to %0d)"},
+      report_error($sformatf("APB %s at 0x%03h held through presetn completed at cycle %0d, before the resend had ended (presetn rose at %0d, desc_ready low from %0d to %0d)",
                              access, preset_address, preset_done_cycle,
                              resend_rise_cycle, resend_close_cycle, resend_open_cycle));
     end
@@ -1301,6 +1303,15 @@ module nias_prc_tb;
           end
           apb_resend_pending = 0;
           check_apb_result();
+          if (resend_after_drop) begin
+            resend_after_drop = 0;
+            resend_watch = 0;
+            if (resend_open_cycle < 0 || apb_done_cycle < resend_open_cycle) begin
+              report_error($sformatf("APB access at 0x%03h after a dropped access completed at cycle %0d, before the resend had ended (presetn rose at %0d, desc_ready low from %0d to %0d)",
+                                     apb_address, apb_done_cycle, resend_rise_cycle, resend_close_cycle,
+                                     resend_open_cycle));
+            end
+          end
           event_index++;
           state = ST_RUN;
         end
@@ -1490,6 +1501,7 @@ module nias_prc_tb;
       apb_timed_out = pready !== 1'b1;
       apb_rdata = prdata;
       apb_error = pslverr;
+      apb_done_cycle = cycle;
 
       // setup phase of a chained access, or back to idle
       next = event_index + 1;
@@ -1824,6 +1836,8 @@ module nias_prc_tb;
     resend_rise_cycle = 0;
     resend_close_cycle = -1;
     resend_open_cycle = -1;
+    resend_after_drop = 0;
+    apb_done_cycle = 0;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
