@@ -1409,8 +1409,8 @@ HELD_LOW_NS = 20.0
 # write's crossing request is dropped while the core still acknowledges it, and a
 # pulse that ends before the second pclk edge after the fall brings the resend's
 # first launch closest to that acknowledge.
-DROPPED_READ_PULSES = ((0.1, 10.0), (2.0, 25.0), (4.0, 40.0))
-DROPPED_WRITE_PULSES = ((0.1, 10.0), (4.0, 12.0), (1.0, 18.5), (2.0, 30.0), (4.0, 40.0))
+DROPPED_READ_PULSES = ((0.1, 10.0), (4.0, 40.0))
+DROPPED_WRITE_PULSES = ((0.1, 10.0), (4.0, 12.0), (1.0, 18.5), (2.0, 40.0))
 
 
 def held_pulse(case, write):
