@@ -53,6 +53,32 @@ module nias_prc_tb;
   localparam logic [7:0] EV_LLR_READY  = 8'h0B;
   localparam logic [7:0] EV_SOURCE     = 8'h0C;
   localparam logic [7:0] EV_MEASURE    = 8'h0D;
+  localparam logic [7:0] EV_LLR_PULSE  = 8'h0E;
+  localparam logic [7:0] EV_HELD_CHECK = 8'h0F;
+  localparam logic [7:0] EV_LLR_FIRST  = 8'h10;
+  localparam logic [7:0] EV_APB_PULSE  = 8'h11;
+  localparam logic [7:0] EV_SPAN       = 8'h12;
+
+  // HELD FLAG TIMING
+  // ERROR_FLAGS bit 5 is set at the second clk edge of a held beat. A core register
+  // access that finds the crossing idle raises the request at the second pclk edge
+  // after its access phase starts and completes at the sixth. The core samples a read
+  // at the third clk edge after that request edge and clears at the fourth. The bench's
+  // pclk edges lie 0.13 ns ahead of clk edges, so the count is exact at a 1 ns clk. An
+  // event within HELD_RESET_TAIL clk edges after rst_n rises may or may not set the flag.
+  localparam logic [11:0] ERROR_FLAGS_ADDRESS = 12'h120;
+  localparam int HELD_BIT          = 5;
+  localparam int HELD_LATENCY      = 1;
+  localparam int HELD_LAUNCH_EDGES = 2;
+  localparam int HELD_DIRECT_EDGES = 6;
+  localparam int HELD_READ_EDGES   = 3;
+  localparam int HELD_CLEAR_EDGES  = 4;
+  localparam int HELD_RESET_TAIL   = 24;
+
+  // APB RESET PULSE
+  // The directed master changes its pins this long after a pclk edge.
+  localparam real PULSE_DRIVE_NS   = 1.0;
+  localparam real PIN_SAMPLE_LEAD_NS = 0.05;   // port rules judged this long before each pclk edge
 
   // DUT PORTS
   logic                  clk;
@@ -121,6 +147,9 @@ module nias_prc_tb;
   int           stim_count;
   int           expect_count;
   string        test_name;
+  string        test_list [$];
+  int           case_number;
+  string        case_root;
   string        case_path;
   int           seed;
   real          period_ns;
@@ -157,6 +186,7 @@ module nias_prc_tb;
   int stream_allowed [NUM_STREAMS];       // first edge at which the stream may be offered again
   int offered_beat;                       // -1 when re_valid is low
   int source_mode;                        // 0 list order, 1 flags and 8-cycle spacing, 2 flags only
+  bit [NUM_STREAMS-1:0] paced;            // streams with 8-cycle spacing under flags
   int round_robin;
 
   // LLR SINK AND CHECKER
@@ -217,6 +247,80 @@ module nias_prc_tb;
   int wait_credit    [NUM_STREAMS];       // re_stream_ready low
   int wait_port      [NUM_STREAMS];       // another stream had the port
 
+  // HELD FLAG MONITOR
+  // Events are kept as runs of clk edges at which a beat was held. A clear (a write
+  // of bit 5, or a core reset) acts at some edge from clear_first to clear_last, and
+  // keeps every event whose flag edge (event edge + HELD_LATENCY) is at or after it.
+  int held_run_first [$];
+  int held_run_last  [$];
+  int clear_first    [$];
+  int clear_last     [$];
+  bit clear_must     [$];
+  int reset_clear;                        // index of the clear of the core reset in progress
+  real last_clk_time;
+  int held_pclk;
+  logic pin_psel;
+  logic pin_penable;
+  logic [11:0] pin_paddr;
+  logic pin_pwrite;
+  logic [31:0] pin_pwdata;
+  logic [31:0] pin_prdata;
+  logic pin_pready;
+  logic pin_pslverr;
+  bit access_open;
+  int access_start_pclk;
+  int access_start_cycle;
+  int access_launch_cycle;
+  bit access_phase_ok;
+  logic [11:0] access_address;
+  bit access_write;
+  logic [31:0] access_wdata;
+  int held_prediction;                    // last read of ERROR_FLAGS: 0, 1, or 2 for either
+  int held_reads;
+  int held_reads_exact;
+  int held_certain [0:2];
+  bit pulse_pending;
+  int pulse_offset;
+  bit pulse_armed;
+  int pulse_cycle;
+  int pulse_anchor;
+  bit first_beat_seen;
+  int first_wait_from;
+
+  // APB RESET PULSE
+  // The access either stays up through the pulse until pready (held) or falls with
+  // presetn (dropped). The resend after the pulse is seen at the descriptor port,
+  // which it closes from its first message to its last.
+  event        preset_start;
+  bit          preset_done;
+  bit          preset_drop;
+  bit          preset_write;
+  logic [11:0] preset_address;
+  logic [31:0] preset_wdata;
+  real         preset_fall_ns;
+  real         preset_low_ns;
+  bit          preset_timed_out;
+  logic [31:0] preset_rdata;
+  logic        preset_error;
+  int          preset_done_cycle;
+  bit          resend_watch;
+  int          resend_rise_cycle;
+  int          resend_close_cycle;
+  int          resend_open_cycle;
+  bit          resend_after_drop;        // the next access must wait for the resend
+  int          apb_done_cycle;
+
+  // CODE BLOCK SPANS
+  // Acceptance edges of a stream's beats after EV_SPAN.
+  bit span_armed       [NUM_STREAMS];
+  int span_beats       [NUM_STREAMS];    // beats followed from the event on
+  int span_from        [NUM_STREAMS];    // first beat of the bound, once the FIFO is full
+  int span_block       [NUM_STREAMS];    // beats of each code block, for the printed spans
+  int span_bound       [NUM_STREAMS];
+  int span_count       [NUM_STREAMS];
+  int span_from_edge   [NUM_STREAMS];
+  int span_block_first [NUM_STREAMS];
+
   // APB MASTER HANDSHAKE
   event        apb_start;
   bit          apb_done;
@@ -244,7 +348,10 @@ module nias_prc_tb;
     ST_DRAIN,
     ST_END_SYNC,
     ST_END_DRAIN,
-    ST_END_QUIET
+    ST_END_QUIET,
+    ST_LLR_FIRST,
+    ST_CASE_RESET,
+    ST_APB_PULSE
   } state_t;
 
   state_t state;
@@ -294,6 +401,8 @@ module nias_prc_tb;
     if (chain_seen < chain_requested) begin
       report_error($sformatf("%0d APB accesses started back to back, %0d seen so at the pins", chain_requested, chain_seen));
     end
+    $display("ERROR_FLAGS bit 5: %0d reads, %0d at the exact crossing count; certain 0 %0d, certain 1 %0d, either %0d",
+             held_reads, held_reads_exact, held_certain[0], held_certain[1], held_certain[2]);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -465,7 +574,10 @@ module nias_prc_tb;
     if (stream_head[s] < 0) begin
       stream_tail[s] = -1;
     end
-    stream_allowed[s] = cycle + ((source_mode == 1) ? 8 : 1);
+    stream_allowed[s] = cycle + (paced[s] ? 8 : 1);
+    if (span_armed[s]) begin
+      span_beat(s);
+    end
     if (measure_open) begin
       prb = stream_prb[s];
       lanes = 8;
@@ -474,6 +586,36 @@ module nias_prc_tb;
         lanes = (lanes > 8) ? 8 : ((lanes < 0) ? 0 : lanes);
       end
       measure_res[s] += lanes;
+    end
+  endfunction
+
+  // CODE BLOCK SPANS
+  // The source offers the stream whenever it may. Once the stream's beat FIFO has
+  // filled, a beat is taken each time the engine frees an entry, so an engine that
+  // takes one RE per cycle takes a full beat every 8 cycles from then on. Other
+  // streams can delay a beat at the port by a few cycles, which the bound allows for.
+
+  function automatic void span_beat(int s);
+    if (span_count[s] % span_block[s] == 0) begin
+      span_block_first[s] = cycle;
+    end
+    if (span_count[s] % span_block[s] == span_block[s] - 1) begin
+      $display("SPAN stream %0d: code block %0d, %0d beats from cycle %0d, first to last %0d cycles",
+               s, span_count[s] / span_block[s], span_block[s], span_block_first[s], cycle - span_block_first[s]);
+    end
+    if (span_count[s] == span_from[s]) begin
+      span_from_edge[s] = cycle;
+    end
+    span_count[s]++;
+    if (span_count[s] < span_beats[s]) begin
+      return;
+    end
+    span_armed[s] = 0;
+    $display("SPAN stream %0d: beats %0d to %0d taken in %0d cycles, at most %0d",
+             s, span_from[s], span_beats[s] - 1, cycle - span_from_edge[s], span_bound[s]);
+    if (cycle - span_from_edge[s] > span_bound[s]) begin
+      report_error($sformatf("stream %0d: beats %0d to %0d took %0d cycles at the port, at most %0d for one RE per cycle",
+                             s, span_from[s], span_beats[s] - 1, cycle - span_from_edge[s], span_bound[s]));
     end
   endfunction
 
@@ -575,6 +717,102 @@ module nias_prc_tb;
     end
   endfunction
 
+  // HELD FLAG MONITOR
+
+  function automatic void held_event_at(int event_edge);
+    int last;
+    last = held_run_last.size() - 1;
+    if (last >= 0 && held_run_last[last] == event_edge - 1) begin
+      held_run_last[last] = event_edge;
+    end else begin
+      held_run_first.push_back(event_edge);
+      held_run_last.push_back(event_edge);
+    end
+  endfunction
+
+  function automatic int add_clear(int first, int last, bit must);
+    clear_first.push_back(first);
+    clear_last.push_back(last);
+    clear_must.push_back(must);
+    return clear_first.size() - 1;
+  endfunction
+
+  // True when a held beat has its flag edge between first and last.
+  function automatic bit held_between(int first, int last);
+    for (int i = held_run_first.size() - 1; i >= 0; i--) begin
+      if (held_run_last[i] + HELD_LATENCY < first) begin
+        return 0;
+      end
+      if (held_run_first[i] + HELD_LATENCY <= last) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The flag as a read sees it at some edge from read_first to read_last: 0 or 1 when
+  // every placement of the clears in their windows gives that value, else 2.
+  function automatic int held_predict(int read_first, int read_last);
+    int latest_must;
+    int latest_any;
+    latest_must = -1;
+    latest_any = -1;
+    for (int i = 0; i < clear_first.size(); i++) begin
+      if (clear_must[i] && clear_last[i] <= read_first && clear_first[i] > latest_must) begin
+        latest_must = clear_first[i];
+      end
+      if (clear_first[i] <= read_last && clear_last[i] > latest_any) begin
+        latest_any = clear_last[i];
+      end
+    end
+    if (latest_any >= 0 && latest_any <= read_first && held_between(latest_any, read_first)) begin
+      return 1;
+    end
+    if (latest_must >= 0 && !held_between(latest_must, read_last)) begin
+      return 0;
+    end
+    return 2;
+  endfunction
+
+  task automatic held_access_done(logic [31:0] data, logic error);
+    bit exact;
+    int first;
+    int last;
+    int expected;
+    exact = !error && access_phase_ok && held_pclk - access_start_pclk == HELD_DIRECT_EDGES;
+    first = access_start_cycle + 1;
+    last = cycle;
+    if (access_write && access_wdata[HELD_BIT]) begin
+      if (exact) begin
+        first = access_launch_cycle + HELD_CLEAR_EDGES;
+        last = first;
+      end
+      void'(add_clear(first, last, !error));
+      if (pulse_anchor >= 0 && exact) begin
+        $display("ERROR_FLAGS clear at cycle %0d, held beat at clear edge %0d", first, pulse_anchor - first);
+      end
+    end
+    if (!access_write) begin
+      if (exact) begin
+        first = access_launch_cycle + HELD_READ_EDGES;
+        last = first;
+      end
+      expected = error ? 0 : held_predict(first, last);
+      held_prediction = expected;
+      held_reads++;
+      held_reads_exact += exact;
+      held_certain[expected]++;
+      if (expected != 2 && data[HELD_BIT] !== expected[0]) begin
+        report_error($sformatf("ERROR_FLAGS bit 5 read %b, expected %0d (flag seen from cycle %0d to %0d)",
+                               data[HELD_BIT], expected, first, last));
+      end
+      if (verbose) begin
+        $display("cycle %0d ERROR_FLAGS read %h, bit 5 expected %0d, window %0d to %0d", cycle, data, expected, first, last);
+      end
+    end
+    pulse_anchor = -1;
+  endtask
+
   // EDGE SAMPLING (values before the edge's updates)
 
   task automatic sample_clk_edge();
@@ -604,7 +842,37 @@ module nias_prc_tb;
       core_rise_edge = cycle;
     end
     quiet = core_fall_edge >= 0 && cycle >= core_fall_edge + RESET_QUIET_EDGES && cycle <= core_rise_edge + 2;
+
+    // A core reset clears the flag: every event up to the rise of rst_n is lost, and one
+    // in the tail after it may or may not be kept.
+    last_clk_time = $realtime;
+    if (core_low && core_fall_edge == cycle) begin
+      reset_clear = add_clear(cycle + 1, NO_EDGE, 1);
+    end
+    if (!core_low && core_rise_edge == cycle && reset_clear >= 0) begin
+      clear_first[reset_clear] = cycle + 1;
+      clear_last[reset_clear] = cycle + 1 + HELD_RESET_TAIL;
+      reset_clear = -1;
+    end
+    if (llr_valid === 1'b1 && llr_ready === 1'b0) begin
+      held_event_at(cycle);
+    end
+    if (pulse_armed && cycle == pulse_cycle) begin
+      pulse_armed = 0;
+      if (llr_valid !== 1'b1 || llr_ready !== 1'b0) begin
+        report_error($sformatf("held beat planned at cycle %0d: llr_valid %b llr_ready %b", cycle, llr_valid, llr_ready));
+      end
+    end
     zone = core_fall_edge >= 0 && cycle >= core_fall_edge && cycle <= core_rise_edge + 3;
+
+    // resend after a directed APB reset pulse
+    if (resend_watch && cycle > resend_rise_cycle) begin
+      if (resend_close_cycle < 0 && desc_ready === 1'b0) begin
+        resend_close_cycle = cycle;
+      end else if (resend_close_cycle >= 0 && resend_open_cycle < 0 && desc_ready === 1'b1) begin
+        resend_open_cycle = cycle;
+      end
+    end
 
     // control outputs known
     if (first_core_fall >= 0 && cycle >= first_core_fall + RESET_QUIET_EDGES) begin
@@ -715,6 +983,9 @@ module nias_prc_tb;
     end
     if (llr_fire) begin
       check_llr_beat(llr_data, llr_tag);
+      if (llr_tag[3]) begin
+        first_beat_seen = 1;
+      end
     end
 
     prev_desc_fire = desc_fire;
@@ -806,6 +1077,9 @@ module nias_prc_tb;
       1: llr_ready = lfsr[7];
       default: llr_ready = 0;
     endcase
+    if (pulse_armed && cycle + 1 == pulse_cycle) begin
+      llr_ready = 0;
+    end
   endtask
 
   // EVENT INTERPRETER
@@ -836,12 +1110,46 @@ module nias_prc_tb;
     end else begin
       expected = entry[31:0];
       mask = entry[63:32];
+      if (apb_address == ERROR_FLAGS_ADDRESS) begin
+        mask[HELD_BIT] = 1'b0;
+      end
       expected_error = entry[64];
       if (((apb_rdata ^ expected) & mask) !== 32'h0 || apb_error !== expected_error) begin
         report_error($sformatf("APB read 0x%03h: prdata %h pslverr %b, expected %h mask %h pslverr %b",
                                apb_address, apb_rdata, apb_error, expected, mask, expected_error));
       end
     end
+  endtask
+
+  // A held access completes only after the resend, against the reset values.
+  task automatic check_pulse_result();
+    logic [327:0] entry;
+    logic [31:0]  expected;
+    logic [31:0]  mask;
+    string        access;
+    entry = stim[event_index];
+    access = preset_write ? "write" : "read";
+    if (preset_drop) begin
+      resend_after_drop = 1;
+      return;
+    end
+    if (preset_timed_out) begin
+      abort_run($sformatf("APB %s at 0x%03h held through presetn: no pready within %0d pclk cycles",
+                          access, preset_address, APB_LIMIT));
+    end
+    if (resend_open_cycle < 0 || preset_done_cycle < resend_open_cycle) begin
+      report_error($sformatf("APB %s at 0x%03h held through presetn completed at cycle %0d, before the resend had ended (presetn rose at %0d, desc_ready low from %0d to %0d)",
+                             access, preset_address, preset_done_cycle,
+                             resend_rise_cycle, resend_close_cycle, resend_open_cycle));
+    end
+    expected = preset_write ? 32'h0 : entry[31:0];
+    mask = preset_write ? 32'h0 : entry[63:32];
+    if (((preset_rdata ^ expected) & mask) !== 32'h0 || preset_error !== entry[64]) begin
+      report_error($sformatf("APB %s at 0x%03h held through presetn: prdata %h pslverr %b, expected %h mask %h pslverr %b",
+                             access, preset_address, preset_rdata, preset_error,
+                             expected, mask, entry[64]));
+    end
+    resend_watch = 0;
   endtask
 
   task automatic start_apb(bit write);
@@ -922,10 +1230,58 @@ module nias_prc_tb;
               event_index++;
             end
             EV_SOURCE: begin
-              source_mode = arg;
+              // Mode 3 spaces the streams of arg[15:8] by 8 cycles and offers the others
+              // whenever their flags are high.
+              source_mode = arg[7:0];
+              paced = (source_mode == 1) ? '1 : (source_mode == 3) ? arg[8 +: NUM_STREAMS] : '0;
               flags_trusted = 0;
               trust_from = cycle + SOURCE_SETTLE;
               event_index++;
+            end
+            EV_LLR_PULSE: begin
+              pulse_pending = 1;
+              pulse_offset = arg;
+              event_index++;
+            end
+            EV_HELD_CHECK: begin
+              if (held_prediction != arg) begin
+                report_error($sformatf("event %0d: ERROR_FLAGS bit 5 of the last read predicted %0d, the case needs %0d",
+                                       event_index, held_prediction, arg));
+              end
+              event_index++;
+            end
+            EV_APB_PULSE: begin
+              preset_address = arg[11:0];
+              preset_write = arg[12];
+              preset_drop = arg[13];
+              preset_wdata = stim[event_index][31:0];
+              preset_fall_ns = real'(stim[event_index][111:96]) / 1000.0;
+              preset_low_ns = real'(stim[event_index][127:112]) / 1000.0;
+              preset_done = 0;
+              if (!preset_drop && preset_fall_ns < PULSE_DRIVE_NS) begin
+                abort_run($sformatf("event %0d: presetn must fall after the setup phase is driven", event_index));
+              end
+              -> preset_start;
+              state = ST_APB_PULSE;
+              return;
+            end
+            EV_SPAN: begin
+              if (arg[2:0] >= NUM_STREAMS || arg[31:8] == 0 || stim[event_index][79:64] == 0 ||
+                  stim[event_index][47:32] >= arg[31:8]) begin
+                abort_run($sformatf("event %0d: bad span", event_index));
+              end
+              span_armed[arg[2:0]] = 1;
+              span_beats[arg[2:0]] = int'(arg[31:8]);
+              span_bound[arg[2:0]] = int'(stim[event_index][31:0]);
+              span_from[arg[2:0]] = int'(stim[event_index][47:32]);
+              span_block[arg[2:0]] = int'(stim[event_index][79:64]);
+              span_count[arg[2:0]] = 0;
+              event_index++;
+            end
+            EV_LLR_FIRST: begin
+              first_beat_seen = 0;
+              first_wait_from = cycle;
+              state = ST_LLR_FIRST;
             end
             EV_MEASURE: begin
               measure_open = arg[0];
@@ -947,6 +1303,15 @@ module nias_prc_tb;
           end
           apb_resend_pending = 0;
           check_apb_result();
+          if (resend_after_drop) begin
+            resend_after_drop = 0;
+            resend_watch = 0;
+            if (resend_open_cycle < 0 || apb_done_cycle < resend_open_cycle) begin
+              report_error($sformatf("APB access at 0x%03h after a dropped access completed at cycle %0d, before the resend had ended (presetn rose at %0d, desc_ready low from %0d to %0d)",
+                                     apb_address, apb_done_cycle, resend_rise_cycle, resend_close_cycle,
+                                     resend_open_cycle));
+            end
+          end
           event_index++;
           state = ST_RUN;
         end
@@ -1025,6 +1390,26 @@ module nias_prc_tb;
           state = ST_END_QUIET;
         end
 
+        ST_APB_PULSE: begin
+          if (!preset_done) begin
+            return;
+          end
+          check_pulse_result();
+          event_index++;
+          state = ST_RUN;
+        end
+
+        ST_LLR_FIRST: begin
+          if (!first_beat_seen) begin
+            if (cycle - first_wait_from > STALL_LIMIT) begin
+              abort_run($sformatf("event %0d: no code block started for %0d cycles", event_index, STALL_LIMIT));
+            end
+            return;
+          end
+          event_index++;
+          state = ST_RUN;
+        end
+
         ST_END_QUIET: begin
           if (cycle < wait_until) begin
             return;
@@ -1032,7 +1417,25 @@ module nias_prc_tb;
           if (llr_valid !== 1'b0) begin
             report_error($sformatf("END: LLR output pending beyond the expect lines (valid %b tag %h)", llr_valid, llr_tag));
           end
+          for (int s = 0; s < NUM_STREAMS; s++) begin
+            if (span_armed[s]) begin
+              report_error($sformatf("END: stream %0d sent %0d of the %0d beats of its span", s, span_count[s], span_beats[s]));
+            end
+          end
+          if (case_number + 1 < test_list.size()) begin
+            next_case();
+            return;
+          end
           finish_run();
+        end
+
+        ST_CASE_RESET: begin
+          if (cycle < INIT_RESET_CYCLES) begin
+            return;
+          end
+          presetn = 1;
+          rst_n = 1;
+          state = ST_RUN;
         end
 
         default: begin
@@ -1098,6 +1501,7 @@ module nias_prc_tb;
       apb_timed_out = pready !== 1'b1;
       apb_rdata = prdata;
       apb_error = pslverr;
+      apb_done_cycle = cycle;
 
       // setup phase of a chained access, or back to idle
       next = event_index + 1;
@@ -1114,6 +1518,73 @@ module nias_prc_tb;
         penable <= 0;
       end
       apb_done = 1;
+    end
+  end
+
+  // APB RESET PULSE MASTER
+  // presetn falls preset_fall_ns after a pclk edge and stays low for preset_low_ns. A
+  // held access drives its setup phase just after that edge and keeps its access
+  // phase up until pready. A dropped access has its first access edge there, and
+  // psel and penable fall with presetn.
+
+  initial begin
+    realtime anchor;
+    int count;
+    forever begin
+      @(preset_start);
+      preset_timed_out = 0;
+      preset_rdata = '0;
+      preset_error = 0;
+      @(posedge pclk);
+      #(PULSE_DRIVE_NS);
+      psel = 1;
+      penable = 0;
+      pwrite = preset_write;
+      paddr = preset_address;
+      pwdata = preset_write ? preset_wdata : 32'h0;
+      anchor = $realtime - PULSE_DRIVE_NS;
+      if (preset_drop) begin
+        @(posedge pclk);
+        #(PULSE_DRIVE_NS);
+        penable = 1;
+        @(posedge pclk);
+        anchor = $realtime;
+      end
+      fork
+        begin
+          #(anchor + preset_fall_ns - $realtime);
+          presetn = 0;
+          if (preset_drop) begin
+            psel = 0;
+            penable = 0;
+            access_cycles = 0;
+          end
+          #(preset_low_ns);
+          presetn = 1;
+          apb_resend_pending = 1;
+          resend_watch = 1;
+          resend_rise_cycle = cycle;
+          resend_close_cycle = -1;
+          resend_open_cycle = -1;
+        end
+        if (!preset_drop) begin
+          @(posedge pclk);
+          #(PULSE_DRIVE_NS);
+          penable = 1;
+          count = 0;
+          do begin
+            @(posedge pclk);
+            count++;
+          end while (pready !== 1'b1 && count < APB_LIMIT);
+          preset_timed_out = pready !== 1'b1;
+          preset_rdata = prdata;
+          preset_error = pslverr;
+          preset_done_cycle = cycle;
+          psel <= 0;
+          penable <= 0;
+        end
+      join
+      preset_done = 1;
     end
   end
 
@@ -1157,6 +1628,81 @@ module nias_prc_tb;
     end
   end
 
+  // Accesses as the slave sees them: the first pclk edge with psel and penable high
+  // starts one, and the edge with pready high completes it. The pins are taken between
+  // edges, where they are stable, and judged at the next edge.
+  always @(negedge pclk) begin
+    pin_psel = psel;
+    pin_penable = penable;
+    pin_paddr = paddr;
+    pin_pwrite = pwrite;
+    pin_pwdata = pwdata;
+    pin_prdata = prdata;
+    pin_pready = pready;
+    pin_pslverr = pslverr;
+  end
+
+  always @(posedge pclk) begin
+    held_pclk++;
+    if (presetn !== 1'b1 && access_open) begin
+      access_open = 0;
+      if (access_write && access_wdata[HELD_BIT]) begin
+        void'(add_clear(access_start_cycle + 1, cycle + 10 * int'($ceil(PCLK_PERIOD / period_ns)), 0));
+      end
+    end
+    if (presetn === 1'b1 && pin_psel === 1'b1 && pin_penable === 1'b1) begin
+      if (!access_open) begin
+        access_open = 1;
+        access_start_pclk = held_pclk;
+        access_start_cycle = cycle;
+        access_address = pin_paddr;
+        access_write = pin_pwrite;
+        access_wdata = pin_pwdata;
+        access_phase_ok = 0;
+        pulse_anchor = -1;
+        if (pulse_pending) begin
+          pulse_pending = 0;
+          if (pulse_offset < 2) begin
+            report_error($sformatf("held beat %0d cycles after an access start cannot be driven", pulse_offset));
+          end
+          pulse_armed = 1;
+          pulse_cycle = cycle + pulse_offset;
+          pulse_anchor = pulse_cycle;
+        end
+      end
+      if (held_pclk == access_start_pclk + HELD_LAUNCH_EDGES) begin
+        access_launch_cycle = cycle;
+        access_phase_ok = $realtime - last_clk_time > 0.1 * period_ns && $realtime - last_clk_time < 0.9 * period_ns;
+      end
+      if (pin_pready === 1'b1) begin
+        access_open = 0;
+        if (access_address == ERROR_FLAGS_ADDRESS) begin
+          held_access_done(pin_prdata, pin_pslverr);
+        end
+      end
+    end
+  end
+
+  // The pins just before each rising pclk edge, as the slave and the master see them
+  // there. presetn may fall at any phase of pclk, and a master on the same reset drops
+  // its access at the fall, so pready must be low at every edge with presetn low and
+  // at every edge outside an access phase.
+  initial begin
+    #(PCLK_OFFSET + PCLK_PERIOD / 2.0 - PIN_SAMPLE_LEAD_NS);
+    forever begin
+      if (!finished && first_apb_fall >= 0 && pclk_cycle + 1 >= first_apb_fall + RESET_QUIET_EDGES) begin
+        if (presetn === 1'b0 && pready !== 1'b0) begin
+          report_error($sformatf("pready %b at a pclk edge with presetn low", pready));
+        end
+        if (pready === 1'b1 && (psel !== 1'b1 || penable !== 1'b1)) begin
+          report_error($sformatf("pready high at a pclk edge outside an access phase: psel %b penable %b presetn %b",
+                                 psel, penable, presetn));
+        end
+      end
+      #(PCLK_PERIOD);
+    end
+  end
+
   // Back-to-back accesses are counted between edges, where the pins are stable: an access
   // phase with pready high, then a setup phase in the next pclk cycle.
   always @(negedge pclk) begin
@@ -1193,34 +1739,11 @@ module nias_prc_tb;
     end
   end
 
-  // MAIN
+  // RUN STATE
 
-  initial begin
-    string stim_path;
-    string expect_path;
-    string meta_path;
-    string case_root;
-
-    // idle ports, both resets asserted
-    rst_n = 0;
-    presetn = 0;
-    re_valid = 0;
-    re_data = '0;
-    re_tag = '0;
-    desc_valid = 0;
-    desc_data = '0;
-    llr_ready = 1;
-    psel = 0;
-    penable = 0;
-    pwrite = 0;
-    paddr = '0;
-    pwdata = '0;
-    scan_en = 0;
-    scan_in = '0;
-
+  task automatic reset_run_state();
     cycle = 0;
     pclk_cycle = 0;
-    error_count = 0;
     finished = 0;
     desc_head = 0;
     desc_tail = 0;
@@ -1229,6 +1752,7 @@ module nias_prc_tb;
     beats_pending = 0;
     offered_beat = -1;
     source_mode = 0;
+    paced = '0;
     round_robin = 0;
     llr_mode = 0;
     cur_phase = 0;
@@ -1270,6 +1794,50 @@ module nias_prc_tb;
     access_cycles = 0;
     wait_states = 0;
     access_request = '0;
+    held_run_first.delete();
+    held_run_last.delete();
+    clear_first.delete();
+    clear_last.delete();
+    clear_must.delete();
+    reset_clear = -1;
+    last_clk_time = 0.0;
+    held_pclk = 0;
+    pin_psel = 0;
+    pin_penable = 0;
+    pin_paddr = '0;
+    pin_pwrite = 0;
+    pin_pwdata = '0;
+    pin_prdata = '0;
+    pin_pready = 0;
+    pin_pslverr = 0;
+    access_open = 0;
+    access_start_pclk = 0;
+    access_start_cycle = 0;
+    access_launch_cycle = 0;
+    access_phase_ok = 0;
+    access_address = '0;
+    access_write = 0;
+    access_wdata = '0;
+    held_prediction = 2;
+    held_reads = 0;
+    held_reads_exact = 0;
+    held_certain = '{0, 0, 0};
+    pulse_pending = 0;
+    pulse_offset = 0;
+    pulse_armed = 0;
+    pulse_cycle = 0;
+    pulse_anchor = -1;
+    first_beat_seen = 0;
+    first_wait_from = 0;
+    preset_done = 0;
+    preset_timed_out = 0;
+    preset_done_cycle = 0;
+    resend_watch = 0;
+    resend_rise_cycle = 0;
+    resend_close_cycle = -1;
+    resend_open_cycle = -1;
+    resend_after_drop = 0;
+    apb_done_cycle = 0;
     state = ST_RUN;
     event_index = 0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -1284,23 +1852,23 @@ module nias_prc_tb;
       wait_start[s] = 0;
       wait_credit[s] = 0;
       wait_port[s] = 0;
+      span_armed[s] = 0;
+      span_beats[s] = 1;
+      span_from[s] = 0;
+      span_block[s] = 1;
+      span_bound[s] = 0;
+      span_count[s] = 0;
+      span_from_edge[s] = 0;
+      span_block_first[s] = 0;
     end
+  endtask
 
-    // plusargs
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
-      watchdog_cycles = 200000;
-    end
-    if (!$value$plusargs("cases=%s", case_root)) begin
-      case_root = "tests/cases";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    lfsr = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      abort_run("no +test= plusarg");
-    end
+  // CASE LOADING
+
+  task automatic load_case();
+    string stim_path;
+    string expect_path;
+    string meta_path;
     if (test_name == "random") begin
       if (!$test$plusargs("seed=")) begin
         abort_run("+test=random needs +seed=N");
@@ -1331,10 +1899,84 @@ module nias_prc_tb;
       abort_run($sformatf("case %s: fewer lines than meta.hex gives", case_path));
     end
     link_expect_lines();
+    $display("case %s: %0d events, %0d expect lines, clk %0.3f ns", case_path, stim_count, expect_count, period_ns);
+  endtask
+
+  // Each name after the first of a +test= list runs in the same simulation once the one
+  // before has ended, from a reset of both domains, since sign-off's bench takes twelve
+  // runs at most.
+  task automatic next_case();
+    print_measure();
+    $display("case %s: ended at cycle %0d", case_path, cycle);
+    rst_n = 0;
+    presetn = 0;
+    re_valid = 0;
+    desc_valid = 0;
+    llr_ready = 1;
+    reset_run_state();
+    case_number++;
+    test_name = test_list[case_number];
+    load_case();
+    state = ST_CASE_RESET;
+  endtask
+
+  // MAIN
+
+  initial begin
+    string tests;
+
+    // idle ports, both resets asserted
+    rst_n = 0;
+    presetn = 0;
+    re_valid = 0;
+    re_data = '0;
+    re_tag = '0;
+    desc_valid = 0;
+    desc_data = '0;
+    llr_ready = 1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+
+    error_count = 0;
+    reset_run_state();
+
+    // plusargs
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      watchdog_cycles = 200000;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    lfsr = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    if (!$value$plusargs("test=%s", tests)) begin
+      abort_run("no +test= plusarg");
+    end
+    test_list.delete();
+    test_name = "";
+    foreach (tests[i]) begin
+      if (tests[i] == ",") begin
+        test_list.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, tests[i]};
+      end
+    end
+    test_list.push_back(test_name);
+    case_number = 0;
+    test_name = test_list[0];
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
-    $display("case %s: %0d events, %0d expect lines, clk %0.3f ns", case_path, stim_count, expect_count, period_ns);
+    load_case();
 
     // initial reset of both domains, released between edges
     repeat (INIT_RESET_CYCLES) begin
