@@ -1422,6 +1422,16 @@ def held_pulse(case, write):
     case.apb_read(REG_CONFIG)
 
 
+def held_local_write(case, address, data):
+    """Held write that the slave answers without the crossing."""
+    case.apb_write(REG_CONFIG, PULSE_CONFIG)
+    case.apb_write(REG_SEED, 0x1234567)
+    case.wait(20)
+    case.apb_pulse(address, data, HELD_FALL_NS, HELD_LOW_NS, write=True)
+    case.apb_read(REG_CONFIG)
+    case.apb_read(REG_SEED)
+
+
 def dropped_pulse(case, address, fall_ns, low_ns, write):
     """Access abandoned at the fall of presetn by a master on the same reset."""
     case.apb_write(REG_CONFIG, PULSE_CONFIG)
@@ -1440,6 +1450,15 @@ def case_apb_pulse():
     # HELD THROUGH THE PULSE
     held_pulse(case, write=False)
     held_pulse(case, write=True)
+
+    # A CONFIG write waits for the crossing, so it can never finish before the resend.
+    # These three are answered at once, so a slave that lets the pulse pass without
+    # gating pready completes them at the edge after presetn rises.
+    held_local_write(case, REG_ID, PULSE_WRITE)
+    case.apb_read(REG_ID)
+    held_local_write(case, REG_COMMIT, 0)
+    case.apb_read(REG_CORE_STATUS)
+    held_local_write(case, UNMAPPED, PULSE_WRITE)
 
     # DROPPED AT THE FALL
     # An ID read answers at the first access edge, and a CONFIG write has launched its
