@@ -284,8 +284,8 @@ listed fields read 0 and ignore writes.
 The slave starts a transfer in the first cycle of its access phase (``psel``
 and ``penable`` high), so every transfer has at least one wait state. A read of
 an APB register, and any access to an unmapped offset, completes after exactly
-one unless a resend runs. Configuration writes and core registers wait for the
-crossing. Let P0 be the rising ``pclk`` edge at which the slave first sees
+one unless a resend runs, and so does a write to ID or a write of 0 to COMMIT.
+Configuration writes and core registers wait for the crossing. Let P0 be the rising ``pclk`` edge at which the slave first sees
 ``psel`` and ``penable`` high. Over an idle crossing, a core register access or
 a configuration write completes at P6, whatever the phase of ``pclk``.
 ``pready`` is never high outside an access phase.
@@ -432,7 +432,8 @@ APB reset
 * ``pready`` is low while ``presetn`` is low, and the registers return to their
   reset values.
 * After ``presetn`` rises the APB side sends every register with its reset value
-  and a commit to the core. Accesses wait until that resend has finished.
+  and a commit to the core. Accesses wait until that resend has finished, and
+  complete no earlier than ``desc_ready`` reopens after it.
 * ``desc_ready``, ``re_ready`` and every ``re_stream_ready`` bit are low from the
   resend's first message to its last. The LLR port keeps running, and code blocks
   in flight keep the values they took at acceptance.
@@ -520,7 +521,8 @@ accept either.
        first (order free).
    * - APB access while presetn is low
      - Not accepted (pready low).
-   * - APB access in the first cycle after presetn rises
+   * - APB access in the first cycle after presetn rises, or one held through
+       the reset with its setup phase inside it
      - Waits until the resend has finished, then completes normally against the
        reset values.
    * - APB write in progress when presetn falls
