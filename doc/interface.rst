@@ -326,9 +326,7 @@ Offset    Name            Access  Reset       Fields
 * ERROR_FLAGS[5] (``held``) is set by every rising ``clk`` edge at which
   ``llr_valid`` is high and ``llr_ready`` low, so that firmware can tell a slow
   LDPC decoder from a slow RE source. It has no counter, and 0x114 stays
-  unmapped. The bit exists only in the changed design of release 1.4, built by
-  a metal-only change on release 1.3's top. ``rtl/`` holds release 1.3's RTL,
-  and the change is a patch in ``eco/held``.
+  unmapped.
 * CORE_STATUS reads 0x5 once the reload after a core reset has finished and no
   commit waits, because the reload's commit makes bank 1 active. After a core
   reset that overlaps an APB reset or its resend, power-up included, bit 2 may

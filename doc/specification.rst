@@ -1582,136 +1582,27 @@ among its layers, and targets of its own.
 Held flag
 =========
 
-Release 1.4 adds bit 5 of ERROR_FLAGS, ``held``, which is set whenever the LDPC
-decoder holds back a beat of the LLR output. The interface document gives its
-behaviour at the registers, its latency and its outcomes against clears,
-reads and resets. It is the block's first change of function after the base
-layers were released, and it is made in metal alone on release 1.3's top. The
-partition keeps release 1.3's layout and views.
-
-``rtl/``, ``tb/`` and ``tests/cases/`` hold release 1.3's sources, so that the
-base layouts and their sign-off stay release 1.3's. The change lives in
-``eco/held``: ``rtl.patch`` holds the new registers, ``bench.patch`` the
-testbench's port monitor of the bit and the directed case ``held`` (its case
-files are written by ``eco/held/gen_cases.py``), ``edits.txt`` the netlist
-change on the top's spares, and ``signoff/eco_held.toml`` its sign-off. ``make
-eco ECO=held`` applies the patches to a copy of the sources, synthesizes the
-patched RTL for the equivalence check, and builds the layout from release
-1.3's routed top.
-
-Function
---------
-
-The RTL of the bit has two registers, each built from one spare flop that
-stores the RTL register's value:
+Bit 5 of ERROR_FLAGS, ``held``, is set whenever the LDPC decoder holds back a
+beat of the LLR output. The interface document gives its behaviour at the
+registers, its latency and its outcomes against clears, reads and resets.
 
 * ``held_event`` in ``nias_prc`` takes ``llr_valid && !llr_ready`` at every
-  ``clk`` edge and resets through its D from the last merge stage's region
-  reset (``column_rst_n[NUM_COLUMNS-1]``).
+  ``clk`` edge and resets with the last merge stage's region reset
+  (``column_rst_n[NUM_COLUMNS-1]``).
 * ``u_cfg_core.u_status.held_flag`` takes ``(held_flag && !clear) ||
   held_event``, where ``clear`` is the ERROR_FLAGS write strobe with
-  ``cmd_wdata[5]``. It resets through its D from the core reset, as bits 4:0.
+  ``cmd_wdata[5]``. It resets with the core reset, as bits 4:0.
 * ``read_data[5]`` is ``held_flag`` for ERROR_FLAGS, in the read multiplexer
-  ahead of the answer register, whose load and hold are unchanged.
+  ahead of the answer register.
 
 So one register stage lies between the port and the flag, and the flag holds
 1 from the second rising ``clk`` edge of a held beat on.
 
-Netlist change
---------------
-
-The last merge stage already forms ``load = llr_ready || !llr_valid`` in the
-OR2 ``_26754_`` from the port buffer's output and the output valid register's
-QN, and that net enables the output register's clock gate. Its complement is
-the event, so the change takes the event there, at the merge's load of
-``llr_ready`` and not on the port net. The function's cells come from seven
-spare groups; with group 52's buffer for a scan move and group 15's hold
-delay cell (see Hold and the new paths) the change uses 22 spare cells in
-nine groups (the change's spare map):
-
-=============================  ==============  ===========  ==========================================
-Function                       Spare           Place (um)   Inputs
-=============================  ==============  ===========  ==========================================
-Hold delay of the load         g17 ``hb0``     555, 135     ``_26754_/Y``
-``held_event`` D               g17 ``nor0``    555, 136     delayed load, merge region reset
-``held_event``                 g17 ``ff0``     556, 135     group 17's gate, held on by ``inv0``
-Event wire repeaters           g51, g36, g33,  526 to 385,  ``held_event`` QN, west along the spine
-                               g31 ``buf0``    128 to 163   and north up the channel
-Clear                          g48 ``inv0``,   384, 225     ERROR_FLAGS write strobe, ``cmd_wdata[5]``
-                               ``nor0``                     QN
-Flag next value, inverted      g48 ``oa0``     385, 225     clear, flag QN, event QN
-``held_flag`` D                g48 ``nor1``    385, 226     core reset
-``held_flag``                  g48 ``ff0``     386, 226     group 48's gate, held on by ``inv1``
-Read term                      g20 ``nor0``    379, 195     ERROR_FLAGS select (active low), flag QN
-Read data bit 5                g48 ``ao0``     385, 226     ``_27790_/Y`` (both A pins), read term
-=============================  ==============  ===========  ==========================================
-
-The read data bit 5 then enters ``_27791_``, the OAI211 whose output the
-answer register loads or holds, at the input where the old read data entered.
-
-The places follow the placed layout. ``held_event``'s group stands 11 um
-from the OR2, and its flop's clock arrives 4.1 ps before the output valid
-register's at FF (``make eco-pick``), so the new register is no later than the
-existing ``llr_ready`` registers. The status registers stand in the channel
-between columns 1 and 2 at x 377 to 386 um and y 216 to 234 um, and group 48
-stands among them. The event wire runs about 290 um, west along the spine on
-M4 to M6 and north up the channel on M5, the densest cut of the top, repeated
-every 55 to 65 um by spare buffers. The buffers of groups 17 and 48, whose
-flops are used, and of group 52, whose flop heads the flag's spare tail, stay
-free for the scan moves.
-
-The stage moves each used spare flop to the head of its chain's spare tail.
-``spare_g17_ff0`` moves ahead of ``spare_g17_ff1`` behind
-``g_merge[2].u_merge.out_data[69]`` with group 17's buffer on its scan input,
-and ``spare_g48_ff0`` ahead of ``spare_g52_ff1`` behind
-``u_cfg_core.answer_data[5]`` with group 52's and group 48's buffers. The
-change's chain file is ``build/eco/held/scan_chains.txt``.
-
-Layers
-------
-
-Every cell, fill cell, pin, the outline and M1 stay as released. The change
-routes 43 nets again, 18 of them new, on M2 to M7 and vias V1 to V6. No net
-outside the edit list and no clock net changed. The 39 nets whose pin vias
-(V1) changed are listed under the frozen check's exceptions in
-``signoff/eco_held.toml``.
-
-Hold and the new paths
-----------------------
-
-The stage repairs hold with spare delay cells at a margin of 12 ps, and the
-flat check is run on its result. Two spare hold delay cells were needed
-beyond what the stage's own repair found:
-
-* The event register's path from ``llr_ready`` was left at +23.0 ps of hold
-  at FF at the top but +3.7 ps in the flat check, which times the port from
-  the flat mean clock. Group 17's hold delay cell stands in front of the
-  NOR2's load input, so the reset input keeps its own path.
-* The new wires along the spine add coupling to the clock tree above the
-  slot registers. In shift mode the flat check then timed the path from
-  ``scan_in[44]`` into ``u_desc_queue.g_stream[3].g_slot[0].value[155]`` at
-  +8.6 ps at FF, against +9.9 ps on release 1.3's top; no other flat hold
-  path moved by more than 0.01 ps. Group 15's hold delay cell stands in front
-  of that register's scan input.
-
-The new paths at the top, from the stage's timing of the final layout (SS for
-setup, FF for hold, functional mode):
-
-============================================================  ==========  =========
-Path                                                          Setup (ps)  Hold (ps)
-============================================================  ==========  =========
-``llr_ready`` to ``held_event``                               +189.1      +35.5
-``held_event`` to ``held_flag`` (event wire)                  +267.6      +235.8
-``cmd_wdata[5]`` and the write strobe to ``held_flag``        +411.0      +60.3
-``held_flag`` to itself                                                   +75.5
-``held_flag`` to ``u_cfg_core.answer_data[5]``                +385.4      +166.6
-``cmd_word`` through the read term to ``answer_data[5]``      +193.4      +130.8
-``scan_in[44]`` to the slot register's scan input (shift)                 +73.1
-============================================================  ==========  =========
-
-Both used spare flops are timed in every mode and corner (none is
-unclocked), and the whole design's slack is unchanged at the top (run
-record "Held flag change").
+Release 1.4 built the bit as a metal-only change of release 1.3's top from its
+spare cells. That change's scripts, patches, mutants and sign-off
+configuration (``eco/held``, ``signoff/eco_held.toml``) stay in the tree and
+run at commit e2cedbc, and the run record "Release 1.4" gives its netlist
+change.
 
 Estimates
 =========
@@ -1864,35 +1755,19 @@ Known weaknesses
   floorplan check's bound of 53% plus three points; the check counts the
   spares apart. The repairs alone moved it between 55.8% and 56.2% from build
   to build on one netlist.
-* The held flag's new wires run along the spine on M4 to M6 and up the channel
-  between columns 1 and 2 on M5, over the clock trunk of the slot registers.
-  Their coupling moved one flat shift-mode hold path from +9.9 ps to +8.6 ps
-  at FF, below the flat check's reference, and a second spare hold delay cell
-  was spent on it (see Held flag). A later change along the same route meets
-  the same coupling.
-* The change's wiring reaches up to 0.83 um beyond the boxes that the splice
-  writes for its touched nets, so a DRC window chosen from those boxes alone
-  can miss a shape; the GDS XOR of the two layouts finds every changed
-  window.
-* Sign-off's DRC cannot be aimed at a window. Seven draws on the changed
-  top's GDS read 55.0% of its die and 59 of the 62 windows that the change
-  touched; three (40,23 and 41,22 over partition 4's bands, 47,12 in the
-  spine) stayed unread by every draw (run record "Release 1.4"). The draws of
-  release 1.3's GDS that read the unchanged windows were lost with the
-  machine that made them, so only draws on the changed GDS count toward the
-  die's share.
-* Sign-off's bench takes twelve runs at most and release 1.3's description
-  has twelve, so the directed case ``held`` runs in the same simulation as
-  ``errors``, after a reset of both domains. A fault that only a fresh start
-  of the simulator shows would not be seen in it.
+* Sign-off's bench takes twelve runs at most and the description has twelve,
+  so four directed cases run in the same simulation as an older case, after a
+  reset of both domains: ``held`` after ``errors``, ``apb_pulse`` after
+  ``apb_reset`` and ``full_rate`` after ``threshold``. A fault that only a
+  fresh start of the simulator shows would not be seen in them.
 * The bench's monitor of bit 5 counts the crossing of a read and a clear in
   clock edges for the bench's clocks, whose ``pclk`` edges lie 0.13 ns ahead
   of ``clk`` edges. The count is exact at a 1 ns ``clk``; for another ratio or
   phase the windows of the monitor would have to be derived again.
-* Of the three mutants of the held logic, the ignored clear is caught only by
-  the directed case ``held``, since no other case writes bit 5. The mutants
-  are run by the change's own mutant runs; sign-off's random mutant draw on
-  the changed design may not pick the new logic.
+* Of the three mutants of the held logic in ``eco/held``, the ignored clear is
+  caught only by the directed case ``held``, since no other case writes bit 5.
+  They run only with that change at commit e2cedbc; sign-off's random mutant
+  draw may not pick the held logic.
 * The reference model of the case generator knows bits 4:0 of ERROR_FLAGS
   only. Bit 5 is predicted by the bench's port monitor alone, from the ports.
 * The APB slave takes ``presetn`` straight from the pin beside its
