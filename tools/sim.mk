@@ -19,3 +19,7 @@ sim4:
 bench_runs = while read -r name plusargs; do \
     echo "poppy sim -f $(1) --top $(2) --seed 1 $$plusargs > $(4)/$$name.log 2>&1"; \
   done < $(3) | xargs -P $(5) -I{} bash -c {}
+
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS) runs one testbench with a fixed
+# seed and keeps its log.
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(4) > $(3) 2>&1
