@@ -5,6 +5,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/top.mk
 include tools/sim.mk
+include flow/back_stress.mk
 
 .PHONY: help ci model-check lint signoff handoff release
 
@@ -13,6 +14,7 @@ help:
 	@echo "make model-check   reference model unit checks and regeneration of the case files"
 	@echo "make lint          lint of both levels"
 	@echo "make sim4          short four-state simulation: no control output unknown after reset"
+	@echo "make back-stress   the back end's own testbench at one RE per cycle: stall cycles and combined contents"
 	@echo "make synth         synthesis of both levels"
 	@echo "make engine-place  partition through detailed placement"
 	@echo "make top           top level through placement"

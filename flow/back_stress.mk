@@ -1,0 +1,32 @@
+# BACK END STRESS
+# The back end's own testbench, built by Verilator and run by the simulator
+# with one fixed seed. A run passes when its last line is BACK STRESS PASS;
+# the lines that Verilator adds after the finish, each starting with "- ",
+# are left out.
+BACK_STRESS_DIR := build/back_stress
+BACK_STRESS_FILES := rtl/nias_pkg.sv rtl/nias_eng_b_setup.sv rtl/nias_eng_deinterleaver.sv \
+  rtl/nias_eng_aligner.sv rtl/nias_eng_b_bank.sv rtl/nias_eng_combiner.sv rtl/nias_eng_softbuf.sv \
+  rtl/nias_eng_drain.sv rtl/nias_eng_back.sv rtl/nias_sram_256x64.sv tb/models/fakeram_256x64.sv \
+  tb/nias_eng_back_tb.sv
+BACK_STRESS_ARGS ?= +seed=1
+BACK_STRESS_JOBS ?= 4
+
+.PHONY: back-stress back-stress-verilator back-stress-sim
+
+back-stress: back-stress-verilator back-stress-sim
+
+back-stress-verilator:
+	@mkdir -p $(BACK_STRESS_DIR)
+	verilator --binary --timing -j $(BACK_STRESS_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module nias_eng_back_tb --Mdir $(BACK_STRESS_DIR)/verilator $(BACK_STRESS_FILES) \
+	  > $(BACK_STRESS_DIR)/verilator_build.log 2>&1 || { tail -20 $(BACK_STRESS_DIR)/verilator_build.log; exit 1; }
+	$(BACK_STRESS_DIR)/verilator/Vnias_eng_back_tb $(BACK_STRESS_ARGS) > $(BACK_STRESS_DIR)/verilator.log 2>&1; \
+	  grep -E "^(SET|FIGURE|claim|checked|STALLED|MISMATCH|WATCHDOG)" $(BACK_STRESS_DIR)/verilator.log | head -60; \
+	  grep -v '^- ' $(BACK_STRESS_DIR)/verilator.log | tail -1 | grep -x "BACK STRESS PASS"
+
+back-stress-sim:
+	@mkdir -p $(BACK_STRESS_DIR)
+	printf '%s\n' $(BACK_STRESS_FILES) > $(BACK_STRESS_DIR)/files.f
+	$(call simulate,$(BACK_STRESS_DIR)/files.f,nias_eng_back_tb,$(BACK_STRESS_DIR)/sim.log,$(BACK_STRESS_ARGS)); \
+	  grep -E "^(SET|FIGURE|claim|checked|STALLED|MISMATCH|WATCHDOG)" $(BACK_STRESS_DIR)/sim.log | head -60; \
+	  tail -1 $(BACK_STRESS_DIR)/sim.log | grep -x "BACK STRESS PASS"
