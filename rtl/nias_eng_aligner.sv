@@ -14,12 +14,14 @@ module nias_eng_aligner (
   input  logic        advance,
   input  logic [7:0]  llr,
   input  logic        last,
-  output logic        emit,
-  output logic        slot_valid,
-  output logic [8:0]  slot_addr,
-  output logic [63:0] slot_data,
-  output logic [7:0]  slot_mask,
-  input  logic        slot_take
+  output logic             emit,
+  output logic             emit_bank,
+  output logic             blocked,
+  output logic [1:0]       slot_valid,      // one slot per bank
+  output logic [1:0][7:0]  slot_row,
+  output logic [1:0][63:0] slot_data,
+  output logic [1:0][7:0]  slot_mask,
+  input  logic [1:0]       slot_take
 );
 
   logic [11:0]     pos;
@@ -53,6 +55,11 @@ module nias_eng_aligner (
   assign lane_taken  = (pos_after[2:0] == pos[2:0]) || pack_mask[pos_after[2:0]];
   assign emit        = active && (last || leaves_word || lane_taken);
   assign step        = advance && active;
+
+  // A word goes to the slot of its bank, so a word that waits for a busy bank
+  // holds back only the next word of that bank.
+  assign emit_bank = pos[3];
+  assign blocked   = emit && (emit_bank ? (slot_valid[1] && !slot_take[1]) : (slot_valid[0] && !slot_take[0]));
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -94,25 +101,27 @@ module nias_eng_aligner (
     end
   end
 
-  // OUTPUT SLOT
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= 1'b0;
-      slot_addr  <= '0;
-      slot_data  <= '0;
-      slot_mask  <= '0;
-    end else if (step && emit) begin
-      slot_valid <= 1'b1;
-      slot_addr  <= pos[11:3];
-      slot_data  <= merged_data;
-      slot_mask  <= merged_mask;
-    end else if (slot_take) begin
-      slot_valid <= 1'b0;
+  // OUTPUT SLOTS
+  for (genvar b = 0; b < 2; b++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[b] <= 1'b0;
+        slot_row[b]   <= '0;
+        slot_data[b]  <= '0;
+        slot_mask[b]  <= '0;
+      end else if (step && emit && (emit_bank == 1'(b))) begin
+        slot_valid[b] <= 1'b1;
+        slot_row[b]   <= pos[11:4];
+        slot_data[b]  <= merged_data;
+        slot_mask[b]  <= merged_mask;
+      end else if (slot_take[b]) begin
+        slot_valid[b] <= 1'b0;
+      end
     end
   end
 
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    (step && emit) |-> (!slot_valid || slot_take));
+    (step && emit) |-> !blocked);
 
 endmodule

@@ -3,6 +3,8 @@ module nias_eng_b_bank (
   input  logic        clk,
   input  logic        rst_n,
   output logic        can_issue,
+  input  logic [7:0]  probe_row,
+  output logic        can_forward,
   input  logic        issue,
   input  logic [7:0]  issue_row,
   input  logic [63:0] issue_data,
@@ -20,6 +22,7 @@ module nias_eng_b_bank (
 
   // READ STAGE (data from the macro)
   logic            read_valid;
+  logic            read_unread;     // issued on a write cycle, old value forwarded
   logic [7:0]      read_row;
   logic [63:0]     read_data;
   logic [7:0]      read_mask;
@@ -49,7 +52,10 @@ module nias_eng_b_bank (
   logic [63:0]     post_data;
 
   // A read in cycle t writes in t+3, so a read is refused while a write is on the port.
-  assign can_issue = !write_valid;
+  // A word of the row in the read or add stage will take its old value from the
+  // write or post-write stage, so it may issue without a read on a write cycle.
+  assign can_issue   = !write_valid;
+  assign can_forward = (read_valid && (probe_row == read_row)) || (add_valid && (probe_row == add_row));
 
   assign mem_ce    = issue || write_valid;
   assign mem_we    = write_valid;
@@ -63,16 +69,18 @@ module nias_eng_b_bank (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_row   <= '0;
-      read_data  <= '0;
-      read_mask  <= '0;
+      read_valid  <= 1'b0;
+      read_unread <= 1'b0;
+      read_row    <= '0;
+      read_data   <= '0;
+      read_mask   <= '0;
     end else begin
-      read_valid <= issue;
+      read_valid  <= issue;
+      read_unread <= issue && write_valid;
       if (issue) begin
-        read_row  <= issue_row;
-        read_data <= issue_data;
-        read_mask <= issue_mask;
+        read_row    <= issue_row;
+        read_data   <= issue_data;
+        read_mask   <= issue_mask;
       end
     end
   end
@@ -156,7 +164,10 @@ module nias_eng_b_bank (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // WRITE-BACK AND FORWARDING CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    issue |-> !write_valid);
+    issue |-> (!write_valid || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    (read_valid && read_unread) |-> (forward_write || forward_post));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));

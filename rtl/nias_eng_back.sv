@@ -91,12 +91,20 @@ module nias_eng_back (
   logic             advance;
   logic             stall;
   logic             pipe_empty;
-  logic [5:0]       emit;
-  logic [5:0]       slot_valid;
-  logic [5:0][8:0]  slot_addr;
-  logic [5:0][63:0] slot_data;
-  logic [5:0][7:0]  slot_mask;
-  logic [5:0]       slot_take;
+  logic [5:0]            emit;
+  logic [5:0]            emit_bank;
+  logic [5:0]            blocked;
+  logic [5:0][1:0]       slot_valid;            // [stream][bank]
+  logic [5:0][1:0][7:0]  slot_row;
+  logic [5:0][1:0][63:0] slot_data;
+  logic [5:0][1:0][7:0]  slot_mask;
+  logic [5:0][1:0]       slot_take;
+  logic [1:0][5:0]       bank_push;             // [bank][stream]
+  logic [1:0][5:0]       bank_valid;
+  logic [1:0][5:0][7:0]  bank_row;
+  logic [1:0][5:0][63:0] bank_data;
+  logic [1:0][5:0][7:0]  bank_mask;
+  logic [1:0][5:0]       bank_take;
   logic             combiner_busy;
   logic [1:0]       comb_ce;
   logic [1:0]       comb_we;
@@ -335,7 +343,7 @@ module nias_eng_back (
     end
   end
 
-  assign stall   = |(emit & slot_valid & ~slot_take);
+  assign stall   = |blocked;
   assign advance = stream_valid && (state == S_RUN) && !stall;
 
   for (genvar i = 0; i < 6; i++) begin : g_aligner
@@ -355,24 +363,40 @@ module nias_eng_back (
       .llr             (stream_llr[i]),
       .last            (stream_last),
       .emit            (emit[i]),
+      .emit_bank       (emit_bank[i]),
+      .blocked         (blocked[i]),
       .slot_valid      (slot_valid[i]),
-      .slot_addr       (slot_addr[i]),
+      .slot_row        (slot_row[i]),
       .slot_data       (slot_data[i]),
       .slot_mask       (slot_mask[i]),
       .slot_take       (slot_take[i])
     );
   end
 
+  // The combiner takes the slots bank by bank.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 6; i++) begin
+        bank_push[b][i]  = advance && emit[i] && (emit_bank[i] == b[0]);
+        bank_valid[b][i] = slot_valid[i][b];
+        bank_row[b][i]   = slot_row[i][b];
+        bank_data[b][i]  = slot_data[i][b];
+        bank_mask[b][i]  = slot_mask[i][b];
+        slot_take[i][b]  = bank_take[b][i];
+      end
+    end
+  end
+
   // COMBINER
   nias_eng_combiner u_combiner (
     .clk          (clk),
     .rst_n        (reset_unit[9]),
-    .slot_push    ({6{advance}} & emit),
-    .slot_valid   (slot_valid),
-    .slot_addr    (slot_addr),
-    .slot_data    (slot_data),
-    .slot_mask    (slot_mask),
-    .slot_take    (slot_take),
+    .slot_push    (bank_push),
+    .slot_valid   (bank_valid),
+    .slot_row     (bank_row),
+    .slot_data    (bank_data),
+    .slot_mask    (bank_mask),
+    .slot_take    (bank_take),
     .mem_ce       (comb_ce),
     .mem_we       (comb_we),
     .mem_row      (comb_row),

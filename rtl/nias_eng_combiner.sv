@@ -1,61 +1,63 @@
-// Combiner: orders aligner words by age and issues them to the two bank pipelines.
+// Combiner: orders aligner words by age within each bank and issues them to the two bank pipelines.
 module nias_eng_combiner (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [5:0]       slot_push,
-  input  logic [5:0]       slot_valid,
-  input  logic [5:0][8:0]  slot_addr,
-  input  logic [5:0][63:0] slot_data,
-  input  logic [5:0][7:0]  slot_mask,
-  output logic [5:0]       slot_take,
-  output logic [1:0]       mem_ce,
-  output logic [1:0]       mem_we,
-  output logic [1:0][7:0]  mem_row,
-  output logic [1:0][63:0] mem_wdata,
-  input  logic [1:0][63:0] mem_rdata,
-  output logic [1:0]       flag_set,
-  output logic [1:0][7:0]  flag_row,
-  input  logic [1:0]       flag_written,
-  output logic             busy
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [1:0][5:0]       slot_push,      // [bank][stream]
+  input  logic [1:0][5:0]       slot_valid,
+  input  logic [1:0][5:0][7:0]  slot_row,
+  input  logic [1:0][5:0][63:0] slot_data,
+  input  logic [1:0][5:0][7:0]  slot_mask,
+  output logic [1:0][5:0]       slot_take,
+  output logic [1:0]            mem_ce,
+  output logic [1:0]            mem_we,
+  output logic [1:0][7:0]       mem_row,
+  output logic [1:0][63:0]      mem_wdata,
+  input  logic [1:0][63:0]      mem_rdata,
+  output logic [1:0]            flag_set,
+  output logic [1:0][7:0]       flag_row,
+  input  logic [1:0]            flag_written,
+  output logic                  busy
 );
 
-  logic [5:0][5:0] older;           // [i][k]: slot i holds the older word
-  logic [5:0]      arriving;
-  logic [1:0][5:0] candidate;
-  logic [1:0][5:0] pick;
-  logic [1:0]      can_issue;
-  logic [1:0]      issue;
-  logic [1:0][7:0]  issue_row;
-  logic [1:0][63:0] issue_data;
-  logic [1:0][7:0]  issue_mask;
-  logic [1:0]      bank_busy;
-  logic [1:0]       pick_valid;
-  logic [1:0][7:0]  pick_row;
-  logic [1:0][63:0] pick_data;
-  logic [1:0][7:0]  pick_mask;
-  logic [1:0]       hold_valid;
-  logic [1:0][7:0]  hold_row;
-  logic [1:0][63:0] hold_data;
-  logic [1:0][7:0]  hold_mask;
+  logic [1:0][5:0][5:0] older;       // [bank][i][k]: slot i of the bank holds the older word
+  logic [1:0][5:0]      pick;
+  logic [1:0]           can_issue;
+  logic [1:0]           issue;
+  logic [1:0][7:0]      issue_row;
+  logic [1:0][63:0]     issue_data;
+  logic [1:0][7:0]      issue_mask;
+  logic [1:0]           bank_busy;
+  logic [1:0]           issue_held;
+  logic [1:0]           issue_direct;
+  logic [1:0]           pick_valid;
+  logic [1:0][7:0]      pick_row;
+  logic [1:0][63:0]     pick_data;
+  logic [1:0][7:0]      pick_mask;
+  logic [1:0]           can_forward;
+  logic [1:0]           hold_valid;
+  logic [1:0][7:0]      hold_row;
+  logic [1:0][63:0]     hold_data;
+  logic [1:0][7:0]      hold_mask;
 
-  assign arriving = slot_push;
-
-  // AGE MATRIX
+  // AGE MATRICES
   // Saturation makes the adds into one word order dependent, so words of one bank
   // issue oldest first. Words emitted in one cycle are ordered by stream index.
+  // Words of different banks never share an address, so each bank keeps its own order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       older <= '0;
     end else begin
-      for (int i = 0; i < 6; i++) begin
-        for (int k = 0; k < 6; k++) begin
-          if (i != k) begin
-            if (arriving[i] && arriving[k]) begin
-              older[i][k] <= (i < k);
-            end else if (arriving[i]) begin
-              older[i][k] <= 1'b0;
-            end else if (arriving[k]) begin
-              older[i][k] <= 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 6; i++) begin
+          for (int k = 0; k < 6; k++) begin
+            if (i != k) begin
+              if (slot_push[b][i] && slot_push[b][k]) begin
+                older[b][i][k] <= (i < k);
+              end else if (slot_push[b][i]) begin
+                older[b][i][k] <= 1'b0;
+              end else if (slot_push[b][k]) begin
+                older[b][i][k] <= 1'b1;
+              end
             end
           end
         end
@@ -67,12 +69,9 @@ module nias_eng_combiner (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < 6; i++) begin
-        candidate[b][i] = slot_valid[i] && (slot_addr[i][0] == b[0]);
-      end
-      for (int i = 0; i < 6; i++) begin
-        pick[b][i] = candidate[b][i];
+        pick[b][i] = slot_valid[b][i];
         for (int k = 0; k < 6; k++) begin
-          if ((k != i) && candidate[b][k] && older[k][i]) begin
+          if ((k != i) && slot_valid[b][k] && older[b][k][i]) begin
             pick[b][i] = 1'b0;
           end
         end
@@ -83,8 +82,10 @@ module nias_eng_combiner (
   // ISSUE AND HOLD
   // A bank refuses reads on its write cycles. The oldest word of a blocked bank
   // moves into the bank's hold register so that its aligner slot frees early.
+  // A held word whose row is one or two issues ahead in the same bank takes its
+  // old value from forwarding, so it needs no read and issues on a write cycle
+  // too. This lets six streams that meet one word leave their slots in time.
   always_comb begin
-    slot_take = '0;
     for (int b = 0; b < 2; b++) begin
       pick_valid[b] = |pick[b];
       pick_row[b]   = '0;
@@ -92,18 +93,18 @@ module nias_eng_combiner (
       pick_mask[b]  = '0;
       for (int i = 0; i < 6; i++) begin
         if (pick[b][i]) begin
-          pick_row[b]  = pick_row[b] | slot_addr[i][8:1];
-          pick_data[b] = pick_data[b] | slot_data[i];
-          pick_mask[b] = pick_mask[b] | slot_mask[i];
+          pick_row[b]  = pick_row[b] | slot_row[b][i];
+          pick_data[b] = pick_data[b] | slot_data[b][i];
+          pick_mask[b] = pick_mask[b] | slot_mask[b][i];
         end
       end
-      issue[b]      = can_issue[b] && (hold_valid[b] || pick_valid[b]);
-      issue_row[b]  = hold_valid[b] ? hold_row[b] : pick_row[b];
-      issue_data[b] = hold_valid[b] ? hold_data[b] : pick_data[b];
-      issue_mask[b] = hold_valid[b] ? hold_mask[b] : pick_mask[b];
-      if (!hold_valid[b] || can_issue[b]) begin
-        slot_take = slot_take | pick[b];
-      end
+      issue_held[b]   = hold_valid[b] && (can_issue[b] || can_forward[b]);
+      issue_direct[b] = !hold_valid[b] && can_issue[b] && pick_valid[b];
+      issue[b]        = issue_held[b] || issue_direct[b];
+      issue_row[b]    = hold_valid[b] ? hold_row[b] : pick_row[b];
+      issue_data[b]   = hold_valid[b] ? hold_data[b] : pick_data[b];
+      issue_mask[b]   = hold_valid[b] ? hold_mask[b] : pick_mask[b];
+      slot_take[b]    = (!hold_valid[b] || issue_held[b]) ? pick[b] : '0;
     end
   end
 
@@ -115,7 +116,7 @@ module nias_eng_combiner (
       hold_mask  <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (hold_valid[b] ? can_issue[b] : !can_issue[b]) begin
+        if (hold_valid[b] ? issue_held[b] : !can_issue[b]) begin
           hold_valid[b] <= pick_valid[b];
           hold_row[b]   <= pick_row[b];
           hold_data[b]  <= pick_data[b];
@@ -131,6 +132,8 @@ module nias_eng_combiner (
       .clk          (clk),
       .rst_n        (rst_n),
       .can_issue    (can_issue[b]),
+      .probe_row    (hold_row[b]),
+      .can_forward  (can_forward[b]),
       .issue        (issue[b]),
       .issue_row    (issue_row[b]),
       .issue_data   (issue_data[b]),
@@ -153,6 +156,16 @@ module nias_eng_combiner (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
       $onehot0(pick[b]));
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+      (slot_push[b] & slot_valid[b] & ~slot_take[b]) == '0);
+
+    for (genvar i = 0; i < 6; i++) begin : g_pair
+      for (genvar k = i + 1; k < 6; k++) begin : g_other
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+          (slot_valid[b][i] && slot_valid[b][k]) |-> (older[b][i][k] != older[b][k][i]));
+      end
+    end
   end
 
 endmodule
