@@ -469,9 +469,10 @@ Unit             Work and pipeline
 De-interleaver   LLR i of each RE goes to bit stream i.
 Stream aligners  Six, one per bit stream. Each advances its own circular position,
                  skips the filler, wraps at Ncb and packs LLRs into words of eight
-                 with a lane mask.
-Combiner         In-order issue of aligner words, read at t, macro data at t+1, add
-                 at t+2, write at t+3, forwarding from every in-flight write.
+                 with a lane mask, with one output slot per bank.
+Combiner         Oldest-first issue per bank (a 6 x 6 age matrix and a hold register
+                 per bank), read at t, macro data at t+1, add at t+2, write at t+3,
+                 forwarding from every in-flight write.
 Soft buffer      Four macros, two buffers of 4,096 LLRs in ping-pong, 512 written
                  flags per buffer.
 Drain            Reads words 2j and 2j+1 of the finished buffer in one cycle, sends
@@ -487,7 +488,9 @@ sequence number. ``JOB_ABORT`` frees the buffer without output.
 Each aligner emits its open word when the next position leaves the word, when
 the next position's lane is already taken (a wrap inside one word), or when the
 piece ends. A word carries a 9-bit word address, eight LLRs and an 8-bit lane
-mask.
+mask, and goes into the aligner's slot for its bank (address bit 0). When an
+aligner must emit into a slot that is still full, all six aligners wait for that
+cycle. This is the only stall of the back end.
 
 Combine loop
 ------------
@@ -495,7 +498,14 @@ Combine loop
 A word is read in cycle t, its data return in t+1, the add is in t+2 and the
 write in t+3, so it is written back three cycles after its read (the limit is
 five). The scheduler reserves the write slot of a bank when it issues the read,
-so a single-port bank never sees a read and a write in one cycle.
+so a single-port bank never sees a read and a write in one cycle. A bank takes
+at most one word per cycle. On a write cycle the oldest word waits in the bank's
+hold register, so that its slot frees early.
+
+A held word whose row is in the bank's read or add stage takes its old value
+from the write or post-write stage, so it needs no read. The bank issues such a
+word on a write cycle too, and the port then carries only the write. Its own
+write still follows three cycles after the issue.
 
 Two streams, or one stream after a wrap, can hit the same word inside that
 window. The combiner compares each issued word with every write in flight and
@@ -655,11 +665,30 @@ repetitions, when a code block spans 2,048 REs or more.
 * Front end. One RE per cycle. Between pieces the estimate banks swap and the
   job queue holds the next record, so a piece starts in the cycle after the
   previous one ends.
-* Combine. At 64QAM six streams each complete a word every 8 REs, 0.75 words per
-  cycle, plus a few partial words per stream at the piece's ends, the filler
-  edge and the wrap. A word costs a read and a write. Word addresses alternate
-  between the two banks as a stream advances, so each bank sees about 0.75
-  accesses per cycle against its limit of one.
+* Combine. A word costs a read and a write, so a bank takes at most one word in
+  two cycles over time. A bit stream walks two runs of the circular buffer, 0 to
+  fs - 1 and 8 Zc to Ncb - 1, and both start on a word boundary because
+  fs + F = 8 Zc. Within a run a stream completes a word every 8 REs and its
+  words alternate banks, so at 64QAM the six streams send each bank 0.375 words
+  per cycle. The last word of a run is partial, and it can share its bank with
+  the first word of the next run, which follows 8 cycles later.
+* Combine bursts. When the streams' start offsets agree modulo 16 positions,
+  they complete words of one bank in the same cycles, and when nd is a multiple
+  of Nnf the six streams sit at one position and send six words of one row in
+  one cycle. A word that waits for its bank holds back only the stream's next
+  word of that bank, at least 8 cycles later. Six words of different rows that
+  reach an idle bank together leave their slots within 8 cycles: three issue in
+  the first three cycles, one moves into the hold register, and the last two
+  follow the writes. Six words of one row leave at one per cycle, because on a
+  write cycle the held word of that row takes a forwarded old value. The bank's
+  spare 0.125 words per cycle then takes up the extra word of each run end.
+* The back end therefore never stalls on a code block that spans 2,048 REs or
+  more when Nnf is at least 128 and each run is empty or at least 32 positions
+  long. Shorter buffers or runs can stall it for a few cycles per run end.
+  Below Nnf = 96 the two run ends of each pass can alone exceed the spare rate
+  at 64QAM (12 words in Nnf cycles). The back end's own testbench (make
+  back-stress) checks the bound and the combined contents on about 300 code
+  blocks, among them the reported geometries and the bursts above.
 * Drain. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
   block at a time with a handoff of at most two cycles, so with six engines a
   finished buffer is free at most 6 x 258 = 1,548 cycles after its code block
