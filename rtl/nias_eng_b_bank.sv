@@ -22,7 +22,6 @@ module nias_eng_b_bank (
 
   // READ STAGE (data from the macro)
   logic            read_valid;
-  logic            read_unread;     // issued on a write cycle, old value forwarded
   logic [7:0]      read_row;
   logic [63:0]     read_data;
   logic [7:0]      read_mask;
@@ -69,18 +68,16 @@ module nias_eng_b_bank (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid  <= 1'b0;
-      read_unread <= 1'b0;
-      read_row    <= '0;
-      read_data   <= '0;
-      read_mask   <= '0;
+      read_valid <= 1'b0;
+      read_row   <= '0;
+      read_data  <= '0;
+      read_mask  <= '0;
     end else begin
-      read_valid  <= issue;
-      read_unread <= issue && write_valid;
+      read_valid <= issue;
       if (issue) begin
-        read_row    <= issue_row;
-        read_data   <= issue_data;
-        read_mask   <= issue_mask;
+        read_row  <= issue_row;
+        read_data <= issue_data;
+        read_mask <= issue_mask;
       end
     end
   end
@@ -167,7 +164,7 @@ module nias_eng_b_bank (
     issue |-> (!write_valid || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    (read_valid && read_unread) |-> (forward_write || forward_post));
+    $past(issue && write_valid) |-> (forward_write || forward_post));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));
