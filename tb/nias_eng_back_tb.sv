@@ -497,6 +497,19 @@ module nias_eng_back_tb;
     end
   end
 
+  // Issues that a bank takes on one of its write cycles, with a forwarded old value.
+  int forwarded_issues;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      forwarded_issues <= 0;
+    end else begin
+      forwarded_issues <= forwarded_issues +
+                          ((dut.u_combiner.g_bank[0].u_bank.issue && dut.u_combiner.g_bank[0].u_bank.write_valid) ? 1 : 0) +
+                          ((dut.u_combiner.g_bank[1].u_bank.issue && dut.u_combiner.g_bank[1].u_bank.write_valid) ? 1 : 0);
+    end
+  end
+
   // OUTPUT CHECK
   int drain_block;
   int drain_beat;
@@ -625,8 +638,8 @@ module nias_eng_back_tb;
     $display("FIGURE back_stall_cycles_outside %0d", outside_stalls);
     $display("claim: %0d blocks with Nnf >= %0d, nd >= %0d and runs of 0 or >= %0d; outside: %0d blocks", claim_blocks,
              NNF_MIN, ND_MIN, RUN_MIN, outside_blocks);
-    $display("checked %0d of %0d blocks, %0d mismatches, %0d cycles", checked_blocks, block_total, mismatches,
-             cycle - start_cycle);
+    $display("checked %0d of %0d blocks, %0d mismatches, %0d cycles, %0d forwarded issues", checked_blocks, block_total,
+             mismatches, cycle - start_cycle, forwarded_issues);
     if ((checked_blocks != block_total) || (mismatches != 0) || (claim_stalls != 0)) begin
       $display("BACK STRESS FAIL");
       $error("back end stress failed");
