@@ -684,11 +684,15 @@ repetitions, when a code block spans 2,048 REs or more.
   spare 0.125 words per cycle then takes up the extra word of each run end.
 * The back end therefore never stalls on a code block that spans 2,048 REs or
   more when Nnf is at least 128 and each run is empty or at least 32 positions
-  long. Shorter buffers or runs can stall it for a few cycles per run end.
+  long, except on the last data RE of a piece. There every stream closes its
+  word at once and the back end can wait a cycle, which holds no RE back,
+  because the next piece's data follow its DMRS symbol. Shorter buffers or runs
+  can stall it for a few cycles per run end.
   Below Nnf = 96 the two run ends of each pass can alone exceed the spare rate
   at 64QAM (12 words in Nnf cycles). The back end's own testbench (make
-  back-stress) checks the bound and the combined contents on about 300 code
-  blocks, among them the reported geometries and the bursts above.
+  back-stress) checks the bound, that the source never waits for a credit, and
+  the combined contents on about 300 code blocks, among them the reported
+  geometries and the bursts above.
 * Drain. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
   block at a time with a handoff of at most two cycles, so with six engines a
   finished buffer is free at most 6 x 258 = 1,548 cycles after its code block
