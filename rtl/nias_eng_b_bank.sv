@@ -3,6 +3,8 @@ module nias_eng_b_bank (
   input  logic        clk,
   input  logic        rst_n,
   output logic        can_issue,
+  input  logic [7:0]  probe_row,
+  output logic        can_forward,
   input  logic        issue,
   input  logic [7:0]  issue_row,
   input  logic [63:0] issue_data,
@@ -49,7 +51,10 @@ module nias_eng_b_bank (
   logic [63:0]     post_data;
 
   // A read in cycle t writes in t+3, so a read is refused while a write is on the port.
-  assign can_issue = !write_valid;
+  // A word of the row in the read or add stage will take its old value from the
+  // write or post-write stage, so it may issue without a read on a write cycle.
+  assign can_issue   = !write_valid;
+  assign can_forward = (read_valid && (probe_row == read_row)) || (add_valid && (probe_row == add_row));
 
   assign mem_ce    = issue || write_valid;
   assign mem_we    = write_valid;
@@ -156,7 +161,10 @@ module nias_eng_b_bank (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // WRITE-BACK AND FORWARDING CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    issue |-> !write_valid);
+    issue |-> (!write_valid || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    $past(issue && write_valid) |-> (forward_write || forward_post));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));
