@@ -850,10 +850,11 @@ Partition
 ---------
 
 The partition is a landscape rectangle of 1.5:1 at 53% utilization, counting
-standard cells, taps and macros over the core area. The floorplan script sizes
-the core from the synthesized netlist, with every flop counted as its scan
-flop, so the real figure follows each synthesis. The first placement, of the
-engine without the slice, gave:
+standard cells, taps and macros over the core area, with every flop counted as
+its scan flop. The core was sized at 53% from the netlist at RTL freeze (run
+b4, below) and the die goal holds that outline, so the floorplan script keeps
+the frozen core and stops when a netlist fills it outside 53% plus or minus 3
+points. The first placement, of the engine without the slice, gave:
 
 ===================  ===================  ===========================================
 Item                 Size                 Basis

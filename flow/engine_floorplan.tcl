@@ -42,21 +42,20 @@ set macro_view [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$macro_view getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_view getHeight]) / $dbu}]
 set macro_row_width [expr {6 * $macro_width + 3 * $macro_channel}]
-set grid $floorplan_grid
-set core_width 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set rows [expr {$core_width > 0 ? $core_height / $row_height : 0}]
-  set taps [expr {$rows * ($core_width / (2.0 * $tap_distance) + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
-  set core_height [expr {$grid * round(sqrt($core_area / $aspect_ratio) / $grid)}]
-  set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
-  if {$core_width < $macro_row_width + 2 * $macro_channel} {
-    set core_width [expr {$site_width * ceil(($macro_row_width + 2 * $macro_channel) / $site_width)}]
-    set core_height [expr {$grid * ceil($core_width / $aspect_ratio / $grid)}]
-  }
+lassign $frozen_core core_width core_height
+if {$core_width < $macro_row_width + 2 * $macro_channel} {
+  error [format "the macro row needs %.3f um, the frozen core is %.3f um wide" \
+    [expr {$macro_row_width + 2 * $macro_channel}] $core_width]
 }
-puts [format "cells %.1f um2, macros %.1f um2, about %d taps; core %.3f x %.3f um" \
-  $cell_area $macro_area [expr {round($taps)}] $core_width $core_height]
+set rows [expr {$core_height / $row_height}]
+set taps [expr {$rows * ($core_width / (2.0 * $tap_distance) + 2)}]
+set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, about %d taps; core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area [expr {round($taps)}] $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "%.1f%% utilization in the frozen core, outside %.0f%% +- %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # FLOORPLAN
 set die_width [expr {$core_width + 2 * $core_margin}]

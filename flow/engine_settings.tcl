@@ -16,6 +16,12 @@ set site_width 0.054
 set target_utilization 0.53
 set aspect_ratio 1.5
 
+# The outline was sized at 53% at RTL freeze and the die goal holds it, so a
+# later netlist fills the same core (width, height in um) at the
+# utilization it has, within the floorplan check's tolerance.
+set frozen_core {174.960 116.640}
+set utilization_tolerance 0.03
+
 # Core margin and core height are multiples of both the row height and the
 # M4 pitch, so the macros' M4 pins and the rows keep to their grids.
 set floorplan_grid 2.16
