@@ -716,6 +716,16 @@ ingress_stall_cycles`` (cycles with ``re_valid`` high and ``re_ready`` low) and
 run test=threshold repeats it near the limit (16 PRBs with 11 data symbols, and
 19 PRBs with 9).
 
+The case full_rate, which follows threshold in its run, offers some streams
+one beat in eight cycles and the others whenever their flag is high, with
+geometries whose streams meet one bank at once (among them P 40, Zc 80, Ncb
+3,777, F 65 at 64QAM, and P 40, Zc 52, Ncb 857, F 177 at 16QAM). A stream paced
+at one beat in eight must find its flag high at every slot. A stream offered
+whenever its flag is high takes its beats from the eighth on at one full beat
+per 8 cycles, so from the eighth beat's handshake to its last one it spends at
+most 8 cycles per full beat between them, plus 5 cycles for beats of other
+streams on the bus.
+
 Clocks and resets
 =================
 

@@ -44,6 +44,9 @@ signoff run signoff/nias_prc.toml "${no_feed_points[@]}" --only lock,design,benc
 sources_pid=$!
 step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,design --out "$out/engine_sources"
 
+# BACK END AT ONE RE PER CYCLE
+step back_stress make back-stress
+
 # PARTITION THROUGH PLACEMENT
 step engine_place make engine-place
 step engine_floorplan_check make engine-check
