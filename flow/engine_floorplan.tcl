@@ -42,6 +42,7 @@ set macro_view [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$macro_view getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_view getHeight]) / $dbu}]
 set macro_row_width [expr {6 * $macro_width + 3 * $macro_channel}]
+set grid $floorplan_grid
 lassign $frozen_core core_width core_height
 if {$core_width < $macro_row_width + 2 * $macro_channel} {
   error [format "the macro row needs %.3f um, the frozen core is %.3f um wide" \
