@@ -11,34 +11,35 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.4 adds one status bit, ERROR_FLAGS bit 5 ``held``, as a metal-only
-change of release 1.3's top built from its spare cells (see Spare cells and
-metal-only changes, and the interface document's register table). Every cell,
-fill cell, pin, the outline and M1 of the top stay as in release 1.3, and the
-partition keeps release 1.3's layout and views. The changed top is signed off
-with SIGNOFF PASS in run t23 (30 checks) in the build of commit e2cedbc, beside
-release 1.3's partition (b12) and base top (t22) rebuilt in the same build, and
-the own checks pass on it. The top's hand-off views of release 1.4 come from
-run t23; the figures below that the change does not touch stay those of run
-t22, and those that it moves are given with both runs.
+Release 1.5 is commit e3f5f8d. Both levels were laid out again from changed
+RTL and are signed off with SIGNOFF PASS in its build: ``nias_engine`` in run
+b14 (28 checks) and ``nias_prc`` in run t24 (29 checks, with the partition's
+views and GDS of b14). The partition's release bars passed (29 checks). Of the
+project's own checks, every one passes except one item of the boundary check,
+the partition's utilization after routing (57.0% in the frozen outline, see
+Outline and placement). Every figure below names the run or session that made
+it, and estimates are marked (est.). The tables carry the figures of b14 and
+t24.
 
-Release 1.3 is commit 8f09624. Both levels are signed off with SIGNOFF PASS
-in its build: ``nias_engine`` in run b12 (28 checks) and ``nias_prc`` in run t22
-(29 checks, with the partition's views and GDS of b12), and the project's own
-checks pass on these two layouts. The release bars (``signoff run
---release``) passed at both levels on the same layouts, with 29 and 30
-checks. Every figure below names the run or session that made it, and
-estimates are marked (est.). The tables carry the figures of these two
-layouts and are renewed with each new layout.
+Release 1.5 changes three things that integration sees:
 
-Release 1.3 puts spare cells into both levels, for a later change in the metal
-layers alone (see Spare cells and metal-only changes), and gives each partition
-four spare inputs and four spare outputs, tied on both sides; the block's own
-ports are unchanged. Both levels were laid out again: the top's pins keep
-their edges and stretches but some moved between tracks and layers (see
-Pins), the scan chains are longer by the spare flops (see Scan), and the top's
-mean clock arrival, the ``clk`` port budgets' reference, is within 1 ps of
-release 1.2's (see Clocks). The outline, bumps and feed points are unchanged.
+* ``pready`` is low while ``presetn`` is low, at any phase of the reset
+  against ``pclk``, and no APB access starts or completes until the resend
+  after it has finished (the interface document, section APB reset).
+* An engine takes one RE per cycle at 64QAM when its bit streams meet one
+  soft-buffer bank, so a full-rate source is no longer held back on those
+  geometries (the specification's Throughput budget gives the bound).
+* ERROR_FLAGS bit 5 (``held``), which release 1.4 built as a metal-only change
+  (commit e2cedbc, run t23), is part of the RTL.
+
+The outline, bumps, feed points, pin edges and stretches are unchanged. Some
+pins moved between tracks and layers (see Pins), the scan chains are longer
+(see Scan), and the top's mean clock arrival, the ``clk`` port budgets'
+reference, is 21.7 ps earlier at SS than on t22 (see Clocks).
+
+Release 1.4 is commit e2cedbc (run t23 on release 1.3's layouts). Release 1.3
+is commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
+gave each partition four spare inputs and four spare outputs.
 
 Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
 spine's supply reaches its rails on four feed rows, and the top's widely spread
@@ -57,12 +58,9 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-From release 1.4 the top's views come from the metal-only change ``held`` on
-release 1.3's top layout: its GDS, netlist, chain file and spare map, the
-parasitics of its own sign-off run, and the models, abstract and constraints
-written from its routed database. The manifest names that run as the judge
-of the top's GDS and netlist. The partition's views stay those of release 1.3.
-``make handoff HANDOFF_ECO=`` builds the views of the base top instead.
+The views come from b14 and t24. ``make handoff HANDOFF_ECO=NAME`` takes the
+top's views from a metal-only change instead, whose GDS, netlist, chain file,
+spare map, parasitics and sign-off run then stand in for the top's.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +106,8 @@ of the top's GDS and netlist. The partition's views stay those of release 1.3.
      - both
      - Every spare cell with its master, kind, group, place, region, clock,
        clock gate and chain, as the layout holds it (see Spare cells and
-       metal-only changes). The top's map has a ``use`` column that gives the
-       function of each spare that the change uses.
+       metal-only changes). After a metal-only change the top's map has a
+       ``use`` column that gives the function of each spare that it uses.
    * - ``sdc/{nias_prc,nias_engine}_{func,shift}.sdc``
      - both
      - One file for each level and mode, written from a timing session on the
@@ -118,7 +116,7 @@ of the top's GDS and netlist. The partition's views stay those of release 1.3.
    * - ``stage_report.txt``
      - both
      - Cell counts, threshold-voltage shares and withdrawn cells from synthesis
-       to the final layout, and then the change's layout.
+       to the final layout.
    * - ``manifest.txt``
      - both
      - Every view with its commit, sign-off run, corner or mode and checksum.
@@ -132,23 +130,13 @@ give. The abstract is loaded over the routed database: every port must have
 the same direction, use and shapes, every supply pin must hold the straps of
 its net on M8 and M9, and every routed shape must lie under an obstruction or
 a pin of its layer. Each constraint file is read back on the layout it was
-written from and must give the same worst slacks. ``make handoff-fails`` sees
-the model and abstract comparisons fail once on a damaged view. With a change
-it also sees the manifest refuse release 1.3's GDS as the file that the
-change's run judged, and the change's stage report fail on a used spare given
-a withdrawn master.
+written from and must give the same worst slacks. ``make handoff-fails`` sees the model and abstract comparisons
+fail once on a damaged view.
 
-The change's spare map (``make eco-spares ECO=held``) must equal release 1.3's
-final map in every spare's master, place, clock, gate and chain, since the
-change moves no cell. Each spare that the edits list as used must be wired
-otherwise than in release 1.3's layout. ``make eco-image ECO=held`` draws the
-touched nets' wiring by layer and the used spares, on the whole die and
-zoomed on the region that they cross.
-
-The hand-off of release 1.3 holds 31 views from runs b12 and t22, the two
+The hand-off of release 1.5 holds 31 views from runs b14 and t24, the two
 spare maps among them, and its read-back passed. Each of the three models was
-compared on 1,148 port slacks, none optimistic by more than 2 ps, the largest
-difference being 16.7 ps pessimistic at SS (12.8 ps at TT and 11.9 ps at FF).
+compared on 1,146 port slacks, none optimistic by more than 2 ps, the largest
+difference being 27.6 ps pessimistic at SS (25.0 ps at TT and 21.7 ps at FF).
 The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
 shape under one of its obstructions or pins.
 
@@ -162,14 +150,17 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t22
-Rows                       from 0.540 um inside the outline on every side  t22
-Partitions                 six of 179.280 x 120.960 um, two rows of        b12, t22
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t24
+Rows                       from 0.540 um inside the outline on every side  t24
+Partitions                 six of 179.280 x 120.960 um, two rows of        b14, t24
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t22
+Spine                      12.000 um between the rows, y 127.008 to        t24
                            139.008 um
-Placed cells               34,607 at the top, 48,353 in each partition     t22, b12
-                           (324,725 in all, 2,280 of them spare cells)
+Placed cells               35,801 at the top, 49,223 in each partition     t24, b14
+                           (331,139 in all, 2,280 of them spare cells)
+Partition utilization      55.0% at the floorplan, 55.9% at placement,     b14
+                           57.0% after routing (57.2% with spares) in the
+                           core frozen at RTL freeze
 =========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -186,16 +177,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t22
-M6     west, east   0.064  y 0.016    y 0.028    t22
+M4     west, east   0.048  y 0.012    y 0.000    t24
+M6     west, east   0.064  y 0.016    y 0.028    t24
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t22
-M7     north        0.064  x 0.016    x 0.000    t22
+M5     north        0.048  x 0.012    x 0.036    t24
+M7     north        0.064  x 0.016    x 0.000    t24
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -207,7 +198,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t22).
+  edges and its M8 straps to 2.478 um of its west edge (run t24).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -229,25 +220,24 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t22's, from the DEF's pin placements. Each group lies
+The rows below are run t24's, from the DEF's pin placements. Each group lies
 within the stretch of its edge that the pin plan allows it (see the
-specification, section Floorplan, Top). The west and north groups keep release
-1.2's stretches and the east group lies 0.692 um lower, and the pin placer put some
-pins on other tracks and layers than in run t19: two east pins moved from M6 to
-M4, three north pins from the west channel's M7 to its M5 and three from the
-east channel's M5 to its M7, and ``pclk``, ``rst_n`` and ``presetn`` moved (see
-the next table). A chip built against release 1.2's abstract must take the pins
-from this release's.
+specification, section Floorplan, Top). The stretches are release 1.3's, but
+the pin placer put some pins on other tracks and layers than in run t22: on the
+west edge four pins moved from M6 to M4, on the east edge three from M4 to M6,
+in the west channel two north pins from M5 to M7, and ``pclk``, ``rst_n``,
+``presetn`` and ``scan_en`` moved (see the next table). A chip built against
+release 1.3's or 1.4's abstract must take the pins from this release's.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
                                    the edge (um)
 ==========  ====  ===============  ===================  =========================================
-West        296   M4 168, M6 128   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+West        296   M4 172, M6 124   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 87, M6 59     y 128.028 to         ``llr_valid``, ``llr_ready``,
-                                   137.244              ``llr_data``, ``llr_tag``
-North,      114   M5 65, M7 49     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+East        146   M4 84, M6 62     y 128.592 to         ``llr_valid``, ``llr_ready``,
+                                   137.532              ``llr_data``, ``llr_tag``
+North,      114   M5 63, M7 51     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
 North,      130   M5 76, M7 54     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
@@ -266,11 +256,11 @@ five pins stood over the middle partition, at x 281.680 to 292.048 um.
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t22
-``pclk``       M5     381.084      t22
-``rst_n``      M5     193.692      t22
-``presetn``    M5     386.556      t22
-``scan_en``    M5     378.204      t22
+``clk``        M5     191.148      t24
+``pclk``       M5     380.796      t24
+``rst_n``      M5     192.444      t24
+``presetn``    M5     379.548      t24
+``scan_en``    M5     377.244      t24
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -284,10 +274,10 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t22 the reference registers
-chosen at SS are the slot register ``u_desc_queue.g_stream[2].g_slot[0].value[42]``
-for ``clk`` and ``u_apb_regs.seed[0]`` for ``pclk`` (in run t19
-``g_bus[1].u_stage.out_payload[116]`` and ``u_apb_regs.noise_floor[10]``).
+delay. In the hand-off constraints of run t24 the reference registers
+chosen at SS are the slot register ``u_desc_queue.g_stream[2].g_slot[1].value[196]``
+for ``clk`` and ``u_apb_regs.ack_sync_last`` for ``pclk`` (in run t22
+``u_desc_queue.g_stream[2].g_slot[0].value[42]`` and ``u_apb_regs.seed[0]``).
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
@@ -347,9 +337,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 91 mm, M3 110,    nothing
-          M4 117, M5 87, M6 183 and M7 151 mm in run
-          t22), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 89 mm, M3 120,    nothing
+          M4 122, M5 85, M6 193 and M7 168 mm in run
+          t24), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -383,25 +373,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t22 the top's M6 wires use every band, most of them near the spine. The
+run t24 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     4,912     1,555  12    82        48
-1     2,048     944    13    52        35
-2     1,766     812    14    24        20
-3     1,483     676    15    24        22
-4     1,265     585    16    12        11
-5     1,049     493    17    14        12
-6     799       392    18    17        16
-7     686       327    19    24        21
-8     414       229    20    45        37
-9     359       176    21    107       83
-10    249       126    22    159       119
-11    139       78
+0     5,513     1,520  12    156       89
+1     2,139     1,036  13    86        50
+2     1,724     883    14    53        41
+3     1,385     730    15    32        28
+4     1,289     670    16    33        32
+5     1,063     578    17    40        39
+6     846       480    18    50        42
+7     686       381    19    57        47
+8     477       291    20    100       70
+9     413       225    21    116       94
+10    254       143    22    194       147
+11    188       97
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -412,8 +402,8 @@ top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
 the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
-t19 and t22 it counts none. The shapes that it allows there in t22 are 3,784 M5
-shapes of the pins' own wires in the strip and the 4,224 landings.
+t19, t22 and t24 it counts none. The shapes that it allows there in t24 are
+3,746 M5 shapes of the pins' own wires in the strip and the 4,224 landings.
 
 Power grid and bumps
 ====================
@@ -426,26 +416,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t22
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t24
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t22
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t24
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t22
+M7 straps              0.544 um pairs over each partition column and in     t24
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t22
+Spine feed rows        the spine's rails meet the M7 straps through via     t24
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t22
+Bumps                  91 on a 40 um grid centred on the die centre         t24
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t22
+Feed points in the IR  every 2 um along the three M9 straps of its net      t24
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -460,17 +450,18 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b12)     Top (t22)           Block               Left to the chip
+Rail   Partition (b14)     Top (t24)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.442% (3.09 mV)    1.476% (10.33 mV)   1.918% (13.42 mV)   1.082% (7.58 mV)
-VSS    0.443% (3.10 mV)    1.562% (10.93 mV)   2.005% (14.03 mV)   0.995% (6.97 mV)
+VDD    0.460% (3.22 mV)    1.498% (10.5 mV)    1.958% (13.7 mV)    1.042% (7.3 mV)
+VSS    0.463% (3.24 mV)    1.585% (11.1 mV)    2.049% (14.3 mV)    0.951% (6.7 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
-(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um). In the spine
-the worst drop at a cell is 1.020% (VDD) and 0.929% (VSS) in run t22, against
-0.972% and 0.849% in run t19. The partition's worst drop fell from 0.587% (b9)
-to 0.443% (b12), so the chip keeps more than release 1.2 left it. The spares'
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22.
+In the spine the worst drop at a cell was 1.020% (VDD) and 0.929% (VSS) in run
+t22; it was not read again on t24. The partition's worst drop rose from 0.443%
+(b12) to 0.463% (b14) with the back end's added cells, and the chip keeps
+0.951% of VSS, above the 0.84% that it must keep. The spares'
 power was computed before the build (specification, section Spare cells): a
 group draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
 
@@ -530,34 +521,33 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t22 and b12.
+(``make clock-insertion``) on the layouts and parasitics of t24 and b14.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,490)               353.1 / 397.0 / 439.7  264.8 / 298.9 / 331.5  215.4 / 244.9 / 274.6
-``clk``    partitions (63,438)       306.6 / 373.0 / 425.2  235.9 / 281.9 / 326.4  197.6 / 232.3 / 272.9
-``clk``    partition clock pins (6)  192.5 / 215.5 / 244.3  147.7 / 165.6 / 190.5  123.5 / 138.8 / 161.4
-``pclk``   top (591)                 89.2 / 99.0 / 109.6    65.4 / 72.6 / 80.8     51.9 / 58.0 / 64.9
+``clk``    top (8,492)               331.5 / 375.3 / 428.9  252.8 / 287.9 / 332.3  208.0 / 239.0 / 277.7
+``clk``    partitions (66,498)       295.8 / 358.2 / 416.3  232.7 / 274.3 / 321.8  195.9 / 228.4 / 270.5
+``clk``    partition clock pins (6)  177.8 / 204.7 / 232.9  142.1 / 161.5 / 186.6  121.1 / 137.5 / 160.8
+``pclk``   top (592)                 89.7 / 99.7 / 110.4    65.5 / 72.8 / 80.3     52.0 / 57.9 / 63.8
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The sinks are the
 registers clocked in function: the spare flops, whose gates are shut there,
 are not among them. The top's means agree with sign-off's clock arrival
-figures of each corner (run t22) to 0.1 ps. The partition's own tree adds
-157.5 ps at SS, 116.3 ps at TT and 93.5 ps at FF to the arrival at its clock
-pin, and the partition's timing views carry it as a clock tree path.
+figures of each corner (run t24) to 0.1 ps. The partitions' registers arrive
+on average 153.5 ps (SS), 112.8 ps (TT) and 90.9 ps (FF) after their clock
+pins, and the partition's timing views carry its tree as a clock tree path.
 
-Against release 1.2 (t19: 397.5, 299.8 and 245.9 ps at the top's registers)
-the top's mean moved by at most 1 ps, so the ``clk`` port budgets keep their
-reference. The partitions' registers now arrive 24 ps before the top's at SS
-(14 ps on t19), since the partitions' clock pins are reached 8.6 ps earlier
-and their own trees are 2 ps shorter; the boundary check's worst insertion
-skew is -33.8 ps at SS against its limit of 50 ps. The top's tree has 725
-cells (865 on t19) with the 58 spare clock gates among its sinks; spare groups
-were left out where no cell of the design stands, since far-away gates had
-taken a trial tree 100 ps later (specification, section Spare cells).
+Against release 1.3 (t22: 397.0, 298.9 and 244.9 ps at the top's registers)
+the top's mean is 21.7 ps earlier at SS, 11.0 ps at TT and 5.9 ps at FF. The
+``clk`` port budgets refer to that mean, so a chip balanced to release 1.3's
+arrival must balance its registers at the block's ports again. The partitions'
+registers arrive 17.1 ps before the top's at SS (24 ps on t22); the boundary
+check's worst insertion skew is -17.9 ps at FF and -16.3 ps at SS against its
+limit of 50 ps. The 58 spare clock gates are among the top's tree's sinks, as
+in release 1.3.
 
 Resets
 ======
@@ -629,17 +619,17 @@ Item              Value
 Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
-Lengths           engine chains 1,766 flops (k = 0 to 4) and 1,767 (k = 5) in
-                  run b12, top chains 955 (bits 36 to 43), 956 (bit 44) and
-                  595 (bit 45) in run t22, 72,773 scan flops in all, spare
-                  flops included
+Lengths           engine chains 1,851 flops (k = 0 to 4) and 1,852 (k = 5) in
+                  run b14, top chains 956 (bits 36, 37, 39, 41 and 43), 957
+                  (bits 38, 40, 42 and 44) and 598 (bit 45) in run t24,
+                  75,848 scan flops in all, spare flops included
 Spare flops       at the end of their chain, after the design's flops: 30 in
-                  each partition (6, 6, 0, 8, 0 and 10 in its chains 0 to 5),
-                  134 at the top (12, 20, 8, 8, 8, 20, 8, 12 and 12 in bits 36
-                  to 44, and the 8 ``pclk`` spares in bit 45); their gates
-                  open in shift like every other clock gate
+                  each partition and 134 at the top, the 8 ``pclk`` spares in
+                  bit 45; their gates open in shift like every other clock
+                  gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
-                  of odd length inverts its data (bits 6e + 5, 36 to 43 and 45)
+                  of odd length inverts its data (bits 6e + 0 to 6e + 4, and
+                  38, 40, 42 and 44)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -652,14 +642,14 @@ A test runs as follows:
 
 * Hold ``rst_n`` and ``presetn`` high and run both clocks at 10 ns.
 * Raise ``scan_en`` at least 10 ns before the next edge of either clock.
-* Shift 1,767 edges on both clocks (the longest chain). Every chain's data
+* Shift 1,852 edges on both clocks (the longest chain). Every chain's data
   come out on ``scan_out`` while the next pattern goes in.
 * Lower ``scan_en`` at least 10 ns before the capture edge. Capture is timed by
   the ``func`` mode.
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b12 and t22 it passes for all 72,773 flops.
+length. On the netlists of b14 and t24 it passes for all 75,848 flops.
 
 Spare cells and metal-only changes
 ==================================
@@ -678,8 +668,8 @@ Groups                      15 (12 below the macro  54 (19 spine, 16
                             row, 3 between the      channels, 19 margins),
                             estimate and LLR        4 with ``pclk`` flops
                             pairs)
-Spare cells                 234, 28.6 um2           876, 108.5 um2          b12,
-                                                                            t22
+Spare cells                 234, 28.6 um2           876, 108.5 um2          b14,
+                                                                            t24
 Spare flops (``SDFHx1``)    30 on ``clk``           126 on ``clk``, 8 on
                                                     ``pclk``
 Spare port buffers          8, one at each spare    48, one at each spare
@@ -707,84 +697,46 @@ and views, and reports any other net whose wiring changed. Each change has
 its own sign-off configuration with the same limits, whose frozen check
 compares the base layers, pins and outline with the release. Both levels'
 trials are recorded in the run record "ECO trials"; they were not released.
+The changes in ``eco/`` edit release 1.3's layouts and run at commit e2cedbc.
 
-Release 1.4's change, ``held``
-------------------------------
-
-The change ``held`` (``eco/held``) adds ERROR_FLAGS bit 5 on release 1.3's top,
-from 22 spare cells in nine groups (the specification's section "Held
-flag"). It uses two
-spare flops, ``spare_g17_ff0`` for ``held_event`` beside the last merge stage
-and ``spare_g48_ff0`` for ``held_flag`` among the status registers in the
-channel between columns 1 and 2, with the gates, inverters, buffers, NOR2,
-OA22, AO22 and hold delay cells of their own groups and of seven others. The block's
-ports, pins and port budgets do not change, and the partition's layout and
-views are release 1.3's.
-
-=====================================  ==========================  =====
-Item                                   Figure                      Run
-=====================================  ==========================  =====
-Cells added, removed, resized, moved   0, 0, 0, 0                  t23
-Nets routed again                      43, 18 of them new; no      t23
-                                       clock net, none outside
-                                       the edit list
-Layers changed                         M2 to M7, V1 to V6; M1 and  t23
-                                       every base layer as t22
-Spares used                            22 of the top's 876         t23
-Setup at SS, hold at FF (top)          +81.86 ps, +10.55 ps (t22:  t23,
-                                       +82.28, +10.55)             t22
-Flat setup at SS, hold at FF           +55 ps, +10 ps (t22: +55,   t23,
-                                       +10)                        t22
-Static IR drop at the top              1.476% (VDD), 1.562% (VSS), t23
-                                       as t22
-``held`` latency                       the flag holds 1 from the   t23
-                                       second rising ``clk`` edge
-                                       of a held beat on
-=====================================  ==========================  =====
-
-Both used flops move to the head of their chains' spare tails, so two scan
-chains change their order near their ends while keeping their lengths; the
-hand-off's chain file of the top is the change's. The hand-off's spare map
-of the top marks each used spare's function. The new paths' slacks are in
-the specification's section "Held flag"; the shortest is the event register's
-hold from ``llr_ready`` at FF, +35.5 ps at the top.
+Release 1.4's change ``held`` (``eco/held``) built ERROR_FLAGS bit 5 from 22
+of release 1.3's top spares (run t23, the run record "Release 1.4"). Release
+1.5 has the bit in its RTL, so t24 uses no spare.
 
 Sources of the figures
 ======================
 
-The layout figures (outline, pins, tracks, straps and bumps) are printed by
-scripts/integration_figures.py from the top's final DEF and the layout's bump
-file. The layer plan figures come from ``make layer-check`` on the top's routed
-layout with the partition's layout and abstract. The sign-off figures (status, cells, IR drop, TT
-power, clock arrival, DRC windows) are in each level's sign-off report. The
-clock table and the SS and FF power come from ``make clock-insertion`` and
+The layout figures (outline, pins, tracks, straps, bumps and M6 bands) are
+printed by scripts/integration_figures.py from the top's final DEF, the
+partition's final DEF and the layout's bump file. The layer plan figures come
+from ``make layer-check`` on the top's routed layout with the partition's
+layout and abstract. The sign-off figures (status, cells, IR drop, TT power,
+clock arrival, DRC windows, wire lengths) are in each level's sign-off report.
+The clock table and the SS and FF power come from ``make clock-insertion`` and
 ``make power-corners`` on the sign-off runs' netlists, parasitics and
-activity, and the scan figures from the chain files of each layout and the
-project's scan check. The DRC window shares come from scripts/drc_windows.py
-on the sign-off runs and further draws, and the spare figures from the spare
-maps of each layout and ``make spare-plan``. All were read from the build of
-commit 8f09624, whose runs are b12 and t22, and those of the change ``held``
-(marked t23) from the build of commit e2cedbc, which rebuilt b12 and t22 with
-the same figures and applied the change. Figures marked t19 or b9 come from
-the build of commit b4de38d, t16 from that of commit 04212b9, and those marked
-b7 or t11 from the closing build of commit 6386f98.
+activity, the scan figures from the chain files of each layout and the
+project's scan check, and the hand-off figures from ``make handoff``. All
+were read from the build of commit e3f5f8d, whose runs are b14 and t24.
+Figures marked t22 or b12 come from the build of commit 8f09624, t23 from that
+of e2cedbc, t19 or b9 from that of commit b4de38d, t16 from that of commit
+04212b9, and those marked b7 or t11 from the closing build of commit 6386f98.
 
 Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
   to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19, and
-  it is +82.3 ps on run t22, with hold at FF +10.5 ps (+10.0 ps on t11). The
-  block bus still crosses the partitions in unbuffered legs.
+  it was +82.3 ps on run t22 and is +60.3 ps on run t24, where a descriptor
+  input is the worst path, with hold at FF +10.0 ps. The block bus still
+  crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Both GDS changed in release 1.3, so the windows read start
-  again. In the partition thirteen draws read 158 of its 234 windows (67.5% of
-  its die, 15 of the 17 along its pin edge). At the top five draws read 746 of
-  its 1,566 (47.6% of the die, 95.6% of the spine, 99.4% of the channels, the
-  strip in front of the pins 100% at partitions 2 and 3, 87.7 to 93.9% at 0
-  and 1 and 69.3 and 50.9% at 4 and 5, and 36.2 to 51.2% of each partition's
-  band windows). No draw found a rule beyond a stock block's. The rest of each
-  layout was not read by a DRC deck (run record "Release 1.3").
+  dense ones. Both GDS changed in release 1.5, so the windows read start
+  again: one draw read 47 of the partition's 234 windows and 314 of the top's
+  1,566, with no rule beyond a stock block's. The rest of each layout was not
+  read by a DRC deck (run record "Release 1.5").
+* The partition's utilization after routing is 57.0% (57.2% with its spares),
+  over the boundary check's 53% plus 3 points, because its outline stays
+  frozen at RTL freeze while the back end's mend added 667 cells.
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
@@ -800,10 +752,10 @@ Known weaknesses
   top's own registers. At FF the flat mean lies 11.1 ps before the top's on
   run t22 (4.9 ps on t19, 7.4 ps on t17c3), so a port path has less hold in
   flat timing than sign-off shows. The layout repairs the hold of the core's
-  data inputs against a reference 10 ps before the top's mean, which no longer
-  covers the whole gap; flat hold at FF is +10 ps on runs b12 and t22 all the
-  same, against +10.5 ps in sign-off, and the inputs keep +15.1 ps flat. Derived
-  again on t22, the reference is 15 ps, which the next re-layout should use.
+  data inputs against a reference 10 ps before the top's mean, which did not
+  cover the whole gap on t22 (the reference derived there is 15 ps). Release
+  1.5 kept the 10 ps reference; flat hold at FF is +10 ps on runs b14 and t24,
+  against +10.0 ps in sign-off.
 * The spare cells take 2,280 cells and 280 um2 of the block, and their 58 and
   6 x 15 clock gates load the trees: the top's clock power rose from 3.38 to
   4.01 mW (t19 to t22). A change that uses a spare flop must move it to the
@@ -813,24 +765,20 @@ Known weaknesses
 * The SRAM has a typical model only, so its power at SS and FF is the typical
   figure (est.). The block's highest power, 384.3 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 21 after its repair on run t22 (14 on
-  t19), so a
-  change can be screened at global route only roughly, and detailed routing
-  is the judge.
+* The top's global route overflows by 101 after its repair on run t24 (21 on
+  t22, 14 on t19), in the channels at the north pins and at the spine's
+  junctions, so a change can be screened at global route only roughly, and
+  detailed routing is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare.
-* The change ``held``'s new wires run along the spine and up the channel
-  between columns 1 and 2 over the clock trunk of the slot registers, and
-  their coupling cost one shift-mode hold path 1.3 ps at FF in flat timing,
-  which took a second spare hold delay cell (the specification's section
-  "Held flag"). Its wiring reaches up to 0.83 um beyond the boxes that the
-  stage writes for its touched nets.
-* Seven sign-off DRC draws on the changed GDS read 861 of the top's 1,566
-  10 um windows (55.0% of its die, 98.1% of the spine, all of the channels)
-  and 59 of the 62 windows that the change touched; three (40,23 and 41,22
-  over partition 4's bands beside the north channel, 47,12 in the spine) were
-  read by no draw, since a draw cannot be aimed (run record "Release 1.4").
-* The engine chains are 1,766 and 1,767 flops long, because the chain count is
-  fixed by the partition's ports. A load takes about 17.7 us at 10 ns.
+* The engine chains are 1,851 and 1,852 flops long, because the chain count is
+  fixed by the partition's ports. A load takes about 18.5 us at 10 ns.
+* The APB slave takes ``presetn`` from the pin beside its synchronizer. A fall
+  inside a ``pclk`` edge's sampling window can reset some of its registers at
+  that edge and not others, until the synchronizer resets them all one or two
+  edges later, so ``presetn`` must meet its minimum low time.
+* An engine can still stall a few cycles per run end on a buffer of fewer than
+  128 positions or with a run of the buffer shorter than 32 positions (the
+  specification's Throughput budget), and then hold its source back.

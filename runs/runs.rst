@@ -74,4 +74,7 @@ t22s   nias_prc     global route        r23     -51.6     -105.6     +10.6      
 h1     nias_prc     routed, ECO         r24     +80.6     0          +3.7 flat  --        --     --
 h2     nias_prc     sign-off PASS       r24     +82.2     0          +10.5      --        0      --
 t23    nias_prc     sign-off PASS       r24     +81.9     0          +10.5      --        0      --
+t24a   nias_prc     sign-off FAIL       r25     +61.6     0          +9.7       13        0      --
+b14    nias_engine  sign-off PASS       r25     +60.6     0          +8.7       --        0      57.2%
+t24    nias_prc     sign-off PASS       r25     +60.3     0          +10.0      101       0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
