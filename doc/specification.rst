@@ -1689,10 +1689,9 @@ Known weaknesses
 * The descriptor intake handles one descriptor at a time, so ``desc_ready``
   opens at most once in 10 cycles, and a descriptor whose stream queue is full
   holds back the descriptors of every stream.
-* The engine's six scan chains hold about 1,770 flops each after the slice
-  moved into the partition, against about 1,000 planned, because the chain
-  count is fixed by the partition's ports. Shifting takes about 17.7 us at
-  10 ns.
+* The engine's six scan chains hold about 1,850 flops each (run b14), against
+  about 1,000 planned, because the chain count is fixed by the partition's
+  ports. Shifting takes about 18.5 us at 10 ns.
 * A core reset shorter than eight ``clk`` cycles, which the interface document
   does not allow, is still a full reset, but a descriptor or beat offered in
   the first cycles after it may be accepted and then lost. test=core_reset
@@ -1795,10 +1794,26 @@ Known weaknesses
   except the first of each tail, and sign-off's equivalence check then leaves
   that unused spare undecided; the ECO stage therefore moves a used spare to
   the head of its tail.
-* The partition's utilization is 56.0% with its spares (55.9% without), at the
-  floorplan check's bound of 53% plus three points; the check counts the
-  spares apart. The repairs alone moved it between 55.8% and 56.2% from build
+* The partition's outline is frozen at RTL freeze, so the back end's mend
+  (667 cells at synthesis) raised its utilization: 55.0% at the floorplan,
+  55.9% at placement and 57.0% after routing (57.2% with its spares, run b14),
+  over the boundary check's bound of 53% plus three points. Sized again at 53%
+  the partition's die would be 22,472 um2 and the top's about 157,500 um2,
+  over both die goals. Before the mend the routed figure already stood at the
+  bound (55.9% on b12), and the repairs alone moved it by 0.4 points from build
   to build on one netlist.
+* The back end is stall-free only inside the bound of the Throughput budget.
+  On a buffer of fewer than 128 positions, or with a run of the buffer shorter
+  than 32 positions, it can stall a few cycles at each run end and hold a
+  full-rate source back: the back end's testbench saw 150 stall cycles on
+  P 39, Zc 72, Ncb 577, F 379 at 64QAM (a run of one position), 670 on Zc 2,
+  Ncb 40, F 11, and 18 on Zc 24, Ncb 385, F 173 (a run of 19 positions). Below
+  Nnf = 96 the banks' spare rate at 64QAM cannot take the run ends' partial
+  words whatever the buffering. The top-level cases do not reach these
+  geometries.
+* The launch of a crossing request waits while a stale acknowledge shows, but
+  the testbench never reaches that wait (coverage lists its branch): with the
+  pin reset the core's answer to a dropped request ends before any relaunch.
 * Sign-off's bench takes twelve runs at most and the description has twelve,
   so four directed cases run in the same simulation as an older case, after a
   reset of both domains: ``held`` after ``errors``, ``apb_pulse`` after
