@@ -1809,8 +1809,8 @@ Known weaknesses
   P 39, Zc 72, Ncb 577, F 379 at 64QAM (a run of one position), 670 on Zc 2,
   Ncb 40, F 11, and 18 on Zc 24, Ncb 385, F 173 (a run of 19 positions). Below
   Nnf = 96 the banks' spare rate at 64QAM cannot take the run ends' partial
-  words whatever the buffering. The top-level cases do not reach these
-  geometries.
+  words whatever the buffering. No top-level case checks the rate on such a
+  geometry.
 * The launch of a crossing request waits while a stale acknowledge shows, but
   the testbench never reaches that wait (coverage lists its branch): with the
   pin reset the core's answer to a dropped request ends before any relaunch.
