@@ -20,7 +20,19 @@ module nias_eng_back_tb;
   localparam int SET_SAME    = 4;         // nd a multiple of Nnf, or one to 15 past it
   localparam int SET_LIKE    = 5;         // P 40, 13 data symbols, Zc 80, 64QAM, one piece
   localparam int SET_RANDOM  = 6;         // every field at random, one to four pieces
-  localparam int SET_COUNT   = 7;
+  localparam int SET_REVIEW  = 7;         // directed 64QAM geometries of the design review
+  localparam int SET_COUNT   = 8;
+
+  // REVIEW GEOMETRIES
+  // Zc, Ncb, F, RV, P, data symbols; runs ends of one position meeting one
+  // bank, and six rows of one bank at once.
+  localparam int REVIEW_COUNT = 4;
+  localparam int REVIEW [REVIEW_COUNT][6] = '{
+    '{6, 145, 15, 3, 23, 8},
+    '{8, 161, 31, 3, 23, 8},
+    '{80, 1025, 607, 0, 29, 6},
+    '{18, 472, 144, 2, 23, 12}
+  };
 
   localparam int ZC_COUNT = 33;
   localparam int ZC_TABLE [ZC_COUNT] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 20,
@@ -89,7 +101,7 @@ module nias_eng_back_tb;
     if (!$value$plusargs("random=%d", random_count)) begin
       random_count = 96;
     end
-    if (phase_count + same_count + like_count + random_count + 4 > MAX_BLOCKS) begin
+    if (phase_count + same_count + like_count + random_count + 4 + REVIEW_COUNT > MAX_BLOCKS) begin
       $fatal(1, "more than %0d code blocks asked for", MAX_BLOCKS);
     end
     void'($urandom(seed));
@@ -109,6 +121,9 @@ module nias_eng_back_tb;
     end
     for (int n = 0; n < random_count; n++) begin
       block_set[block_total++] = SET_RANDOM;
+    end
+    for (int n = 0; n < REVIEW_COUNT; n++) begin
+      block_set[block_total++] = SET_REVIEW;
     end
   end
 
@@ -190,6 +205,8 @@ module nias_eng_back_tb;
     return (index < fs) ? index : index + f;
   endfunction
 
+  int review_next = 0;
+
   task automatic choose_geometry(int set);
     int symbols;
     int nnf;
@@ -239,6 +256,16 @@ module nias_eng_back_tb;
         end while (((geo_nd[0] < ND_MIN) || (geo_ncb <= 8 * geo_zc) || (geo_ncb > 50 * geo_zc) ||
                     ((geo_nd[0] % nnf) > 15)) && (tries < 100000));
         geo_rv[0] = random_range(0, 3);
+      end
+      SET_REVIEW: begin
+        geo_modulation = 2;
+        geo_zc         = REVIEW[review_next][0];
+        geo_ncb        = REVIEW[review_next][1];
+        geo_f          = REVIEW[review_next][2];
+        geo_rv[0]      = REVIEW[review_next][3];
+        geo_prb        = REVIEW[review_next][4];
+        geo_nd[0]      = REVIEW[review_next][5] * 12 * geo_prb;
+        review_next    = review_next + 1;
       end
       SET_LIKE: begin
         geo_prb        = 40;
@@ -578,7 +605,7 @@ module nias_eng_back_tb;
   end
 
   initial begin
-    set_name = '{"issue ", "16qam ", "qpsk  ", "phase ", "same  ", "like  ", "random"};
+    set_name = '{"issue ", "16qam ", "qpsk  ", "phase ", "same  ", "like  ", "random", "review"};
     cycle = 0;
     rst_n = 1'b0;
     run = 1'b0;
