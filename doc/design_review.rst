@@ -22,7 +22,11 @@ are the findings of a review of the plan for the first change of function
 after the base layers (release 1.4, ERROR_FLAGS bit 5 built from the top's
 spares on release 1.3's layout), read for faults in ordinary operation, at
 resets, clears, scan and the register crossing, and against the timing, spare
-and frozen budgets. Every fix below is in the specification, the interface
+and frozen budgets. G1 to G7 are the findings of a review of release 1.5's
+two changes of the plan (one aligner slot per bank with a forwarded issue on
+a bank's write cycle, and the APB slave's reset from the pin), read against
+the requirements and the plan alone, with a cycle walk of the planned back end
+of the reviewer's own. Every fix below is in the specification, the interface
 document or the integration notes.
 
 .. list-table::
@@ -685,3 +689,65 @@ document or the integration notes.
        ``spare_g48_ff0_scan_next`` on ``spare_g48_buf0``), the scan order
        check and the scan shift check through every chain of the changed
        top (run t23)
+   * - G1
+     - The reviewer's cycle walk of the planned back end stalls inside the
+       stated bound: Zc 6, Ncb 145, F 15, RV 3, P 23 with 8 data symbols at
+       64QAM, where both run ends are one-position words next to another word
+       of bank 0, 17 to 34 stalls a piece; also Ncb 161, Zc 8, F 31 and Zc 80,
+       Ncb 1,025, F 607 (P 29, 6 symbols).
+     - serious
+     - Not reproduced in the RTL. The back end's testbench runs these
+       geometries (set ``review``) with no stall and no source cycle held.
+       The bound rests on the counting argument and measurement, not on a
+       proof, as the Throughput budget says.
+     - ``make back-stress``, set ``review``: 4 blocks, 0 stall cycles
+   * - G2
+     - The burst figures have no margin and rest on slot timing that the plan
+       did not state. With one more register stage between emit and issue,
+       Zc 18, Ncb 472, F 144, RV 2, P 23 with 12 symbols stalls 10 cycles a
+       piece.
+     - moderate
+     - The Back end section gives the timing: a word stands in its slot from
+       the cycle after its emit and can issue in that cycle, and a slot taken
+       in a cycle takes the next word in the same cycle.
+     - ``make back-stress``, set ``review``, which holds that geometry
+   * - G3
+     - The partition's utilization already stood at the floorplan check's
+       bound, so the added slots push it over in the frozen outline.
+     - moderate
+     - Open. The outline stays frozen by the die goal; the routed figure is
+       57.0% on b14 against 53% +- 3 and stands in ``signoff/pending``.
+     - the boundary check on b14 (fails on that item)
+   * - G4
+     - ``pready`` cannot be low at an edge that follows the fall by less than
+       the output budget and the path delay, so a write completing then is
+       seen complete and lost with the reset.
+     - serious
+     - The interface gives the 5.5 ns (1 ns inside, 4.5 ns budget) and the
+       outcome of such an access; the constraints bound the pin-to-``pready``
+       path to the core period plus the APB budget.
+     - sign-off's slack and exceptions checks on t24; the testbench's
+       ``apb_pulse`` (falls 7 ns after an edge)
+   * - G5
+     - A pulse of exactly one period whose fall and rise both lie in sampling
+       windows can be missed by the synchronizer while the pin resets part of
+       the slave.
+     - moderate
+     - The interface asks for a pulse that covers a ``pclk`` edge by the setup
+       and hold time; the specification lists the weakness.
+     - none; RTL simulation has no sampling window
+   * - G6
+     - Two outcome rows disagreed for a write that the master holds through
+       the reset.
+     - minor
+     - The row of a write in progress at the fall now says that a write held
+       through the reset is served after the resend.
+     - the testbench's ``apb_pulse`` (held CONFIG write)
+   * - G7
+     - A short ``rst_n`` pulse during the last messages of an APB-reset resend
+       could let the resend's end message open ``desc_ready`` with a partly
+       cleared mirror.
+     - moderate
+     - Open: not checked against the RTL, and listed in the specification's
+       Known weaknesses.
+     - none

@@ -397,6 +397,11 @@ Reset        Minimum low time      Reason
 ``presetn``  1 ``pclk`` period     The shortest pulse that is always seen.
 ===========  ====================  ==============================================
 
+A ``presetn`` pulse must cover a ``pclk`` edge by the flops' setup and hold
+time. A pulse of one period whose fall and rise both lie in the sampling
+windows of ``pclk`` edges can be missed by the synchronizer while part of the
+APB side takes the reset from the pin.
+
 The chip's reset source must meet both. A core reset shorter than its minimum
 is still a full reset, with the outcomes below for the cycles after it. The
 reload after a core reset and the resend after an APB reset each take at most
@@ -428,7 +433,9 @@ APB reset
 ---------
 
 * ``pready`` is low while ``presetn`` is low, and the registers return to their
-  reset values.
+  reset values. The pin reaches ``pready`` within 1 ns, so ``pready`` is low at
+  every ``pclk`` edge that comes at least 5.5 ns (1 ns and the APB output
+  budget) after the fall.
 * After ``presetn`` rises the APB side sends every register with its reset value
   and a commit to the core. Accesses wait until that resend has finished, and
   complete no earlier than ``desc_ready`` reopens after it.
@@ -523,9 +530,14 @@ accept either.
        the reset with its setup phase inside it
      - Waits until the resend has finished, then completes normally against the
        reset values.
-   * - APB write in progress when presetn falls
+   * - APB write in progress when presetn falls, and dropped by the master
      - Lost on the APB side. Order free whether it reached the core, and the
-       resend then writes the reset value.
+       resend then writes the reset value. A write that the master holds
+       through the reset is served after the resend, as in the row above.
+   * - APB access completing at a pclk edge less than 5.5 ns after presetn
+       falls
+     - The master may see it complete. A write's effect is order free, and
+       the resend then writes the reset value.
    * - Descriptor accepted while presetn is low, or within 10 clk cycles after
        it rises
      - Uses the values the core held before the APB reset (a write in progress

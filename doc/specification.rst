@@ -488,6 +488,11 @@ written flags in that cycle. If no buffer is free it waits, and the front end
 stalls through the credits. ``JOB_END`` hands the buffer to the drain with the
 sequence number. ``JOB_ABORT`` frees the buffer without output.
 
+A word that an aligner emits at data RE j stands in its bank's slot from the
+next cycle, when the combiner can already issue it or move it into the bank's
+hold register. A slot that the combiner takes in a cycle takes the aligner's
+next word of that bank in the same cycle.
+
 Each aligner emits its open word when the next position leaves the word, when
 the next position's lane is already taken (a wrap inside one word), or when the
 piece ends. A word carries a 9-bit word address, eight LLRs and an 8-bit lane
@@ -1833,8 +1838,19 @@ Known weaknesses
   synchronizer. A fall inside a ``pclk`` edge's sampling window can reset some
   of the slave's registers at that edge and not others, and the synchronizer
   resets them all one or two edges later. A pulse shorter than the interface's
-  minimum that falls in that window and that the synchronizer misses can leave
-  the slave partly reset. Sign-off's crossing check takes the pin's paths into
+  minimum, or one of exactly the minimum whose fall and rise both lie in
+  sampling windows, that the synchronizer misses can leave the slave partly
+  reset. The interface document asks for a pulse that covers a ``pclk`` edge by
+  the setup and hold time.
+* ``pready`` follows the pin within 1 ns, but an access that completes at a
+  ``pclk`` edge less than 5.5 ns after the fall can still be seen complete by
+  the master, since the APB output budget is 4.5 ns. The interface document
+  gives that outcome.
+* The design review of release 1.5 worked a short ``rst_n`` pulse during the
+  last messages of an APB-reset resend: the resend's end message could set
+  ``mirror complete`` before the APB side sees the reload request, and open
+  ``desc_ready`` with a partly cleared mirror. No test covers that case, and it
+  has not been checked against the RTL. Sign-off's crossing check takes the pin's paths into
   the slave on their stated reason alone.
 * The reach is met at global placement. Repair cells placed later may stand
   farther from a group: on the top's release layout the farthest design cell
