@@ -14,7 +14,8 @@ block.
 Release 1.5 is commit e3f5f8d. Both levels were laid out again from changed
 RTL and are signed off with SIGNOFF PASS in its build: ``nias_engine`` in run
 b14 (28 checks) and ``nias_prc`` in run t24 (29 checks, with the partition's
-views and GDS of b14). The partition's release bars passed (29 checks). Of the
+views and GDS of b14). The release bars passed at both levels (29 and 30
+checks). Of the
 project's own checks, every one passes except one item of the boundary check,
 the partition's utilization after routing (57.0% in the frozen outline, see
 Outline and placement). Every figure below names the run or session that made

@@ -103,9 +103,14 @@ against 153,400). The floorplan now keeps the frozen core: 55.0% at the
 floorplan, 55.9% at placement (the floorplan check passes), 57.0% after
 routing. The miss stands in ``signoff/pending``.
 
-``make release-engine`` gave SIGNOFF PASS (29 checks) on b14, and ``make
-handoff`` built 31 views from b14 and t24 and read them back (HANDOFF
-READBACK PASS). CI (``.ci/run`` on a clean clone of e3f5f8d with an empty
+``make release-engine`` gave SIGNOFF PASS (29 checks) on b14 and ``make
+release-top`` SIGNOFF PASS (30 checks) on t24, and ``make handoff`` built 31
+views from b14 and t24 and read them back (HANDOFF READBACK PASS).
+
+A second build from a clean checkout of e3f5f8d in an empty build folder
+(``make signoff THREADS=6``, beside the release runs) gave the same last lines,
+and the ``runs/signoff.csv`` that it wrote equals this build's, so every
+recorded figure of b14 and t24 was made again to its last digit. CI (``.ci/run`` on a clean clone of e3f5f8d with an empty
 HOME) passed 14 of 14 steps, in about 19 minutes.
 
 Before and after

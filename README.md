@@ -15,7 +15,8 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 Release 1.5 is commit e3f5f8d. From an empty build folder, `make signoff` laid out both
 levels in 49 minutes and gave **SIGNOFF PASS** for `nias_engine` (run b14, 28 checks) and
 `nias_prc` (run t24, 29 checks); `signoff run --release` passed on the partition (29
-checks), and `make handoff` built the 31 hand-off views from b14 and t24 and read them
+checks) and on the top (30 checks), a second build from a clean checkout wrote the same
+`runs/signoff.csv`, and `make handoff` built the 31 hand-off views from b14 and t24 and read them
 back. Every own check passes except one item of the boundary check: the partition's
 utilization after routing is 57.0% in its frozen outline, against 53% plus or minus 3
 points (listed in `signoff/pending`, see below). So `make signoff` still exits 1
@@ -47,7 +48,7 @@ Since release 1.4:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks) | b14, t24 |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b14, t24 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +60.6 ps; top +60.3 ps (timed with the partition's views); flat across the hierarchy +60 ps | b14, t24 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +8.7 ps at FF; top +10.0 ps at FF, +26.4 ps at SS, the same in shift mode; flat +10 ps at FF | b14, t24 |
 | Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate: every stream at 0.997, 0 stalls, none held back; the back end's own testbench: 0 stall cycles on 201 code blocks inside the bound, and stalls outside it (buffers under 128 positions, or a run under 32) | t24 (the testbench's MEASURE lines), `make back-stress` |
@@ -90,8 +91,10 @@ Open, with their figures:
   weaknesses give the cases.
 - The top's global route overflows 101 times (21 on t22); detailed routing clears it.
 - DRC: one draw at each level, 20% of each die's windows; the rest is unchecked by DRC.
-- The top's release run and the other known weaknesses are in runs/r25_release_1_5.rst,
-  the specification's "Known weaknesses" and the integration notes.
+- The design review of the changes (G1 to G7 in doc/design_review.rst) leaves a short core
+  reset during the last messages of an APB-reset resend unchecked. The other known
+  weaknesses are in runs/r25_release_1_5.rst, the specification's "Known weaknesses" and
+  the integration notes.
 
 Earlier releases: 1.4 is commit e2cedbc (the held change, runs t23 and
 runs/r24_release_1_4.rst), 1.3 commit 8f09624 (spare cells and spare ports, runs b12 and
