@@ -466,16 +466,16 @@ t22; it was not read again on t24. The partition's worst drop rose from 0.443%
 power was computed before the build (specification, section Spare cells): a
 group draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 384.3 mW
-(see Power), 11% more. Scaled with the current, that would give about 1.64%
-(VDD) and 1.74% (VSS) at the top and 2.23% (VSS) for the block (est.), which
+The drop is computed at the TT workload power. At FF the block draws 391.3 mW
+(see Power), 12% more. Scaled with the current, that would give about 1.67%
+(VDD) and 1.77% (VSS) at the top and 2.29% (VSS) for the block (est.), which
 the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b12 and t22) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b14 and t24) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -486,14 +486,13 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                19.72           15.73           25.49
+Partition cells, one copy                20.55           16.39           26.55
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      54.72 (b12)     50.73           60.49
-Top's own cells                          16.64 (t22)     13.57           21.34
-Top's own leakage                        0.043           0.322           0.027
-Block, six partitions and the top        344.9 (t22)     318.0           384.3
-Chip, two blocks                         689.9           636.0           768.6
+Partition, one copy                      55.55 (b14)     51.39           61.55
+Top's own cells                          17.20 (t24)     14.05           22.01
+Block, six partitions and the top        350.5 (t24)     322.4           391.3
+Chip, two blocks                         701.0           644.8           782.6
 =======================================  ==============  ==============  ==============
 
 Clocks
@@ -764,7 +763,7 @@ Known weaknesses
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 384.3 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 391.3 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
 * The top's global route overflows by 101 after its repair on run t24 (21 on
   t22, 14 on t19), in the channels at the north pins and at the spine's
