@@ -31,8 +31,9 @@ Since release 1.4:
   budget gives the bound (Nnf at least 128, each run of the buffer empty or at least 32
   positions, 2,048 data REs or more).
 - The APB slave takes `presetn` from the pin as well as through its synchronizer, so
-  `pready` is low while `presetn` is low and no access starts or completes before the
-  resend, at any phase of the reset against `pclk`. The crossing's request rises only
+  `pready` is low at every `pclk` edge from 5.5 ns after the fall (1 ns inside and the
+  4.5 ns APB budget) and no access starts or completes before the resend, at any phase
+  of the reset against `pclk`. The crossing's request rises only
   after the acknowledge has been seen low for two cycles.
 - ERROR_FLAGS bit 5, `held`, is in the RTL, the testbench's port monitor and the case
   `held`. Release 1.4 built it as a metal-only change; that change (`eco/held`,
