@@ -6,7 +6,8 @@
 BACK_STRESS_DIR := build/back_stress
 BACK_STRESS_FILES := rtl/nias_pkg.sv rtl/nias_eng_b_setup.sv rtl/nias_eng_deinterleaver.sv \
   rtl/nias_eng_aligner.sv rtl/nias_eng_b_bank.sv rtl/nias_eng_combiner.sv rtl/nias_eng_softbuf.sv \
-  rtl/nias_eng_drain.sv rtl/nias_eng_back.sv rtl/nias_sram_256x64.sv tb/models/fakeram_256x64.sv \
+  rtl/nias_eng_drain.sv rtl/nias_eng_back.sv rtl/nias_sram_256x64.sv rtl/nias_clock_gate.sv \
+  tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
   tb/nias_eng_back_tb.sv
 BACK_STRESS_ARGS ?= +seed=1
 BACK_STRESS_JOBS ?= 4

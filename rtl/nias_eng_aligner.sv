@@ -2,6 +2,7 @@
 module nias_eng_aligner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        active,
   input  logic        load,
   input  logic [11:0] start_pos,
@@ -35,6 +36,7 @@ module nias_eng_aligner (
   logic            leaves_word;
   logic            lane_taken;
   logic            step;
+  logic            pack_clk;
 
   // NEXT POSITION
   // A load sets both registers to the start, so that the prime step takes
@@ -85,9 +87,9 @@ module nias_eng_aligner (
   end
 
   // PACKING
+  // The data registers carry no reset, since a lane counts only under its mask bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pack_data <= '0;
       pack_mask <= '0;
     end else if (load) begin
       pack_mask <= '0;
@@ -95,29 +97,58 @@ module nias_eng_aligner (
       if (emit) begin
         pack_mask <= '0;
       end else begin
-        pack_data <= merged_data;
         pack_mask <= merged_mask;
       end
     end
   end
 
+  nias_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (step && !emit),
+    .test_enable (scan_en),
+    .gclk        (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_data <= merged_data;
+  end
+
   // OUTPUT SLOTS
   for (genvar b = 0; b < 2; b++) begin : g_slot
+    logic            slot_load;
+    logic            slot_clk;
+    logic [7:0]      row;
+    logic [7:0][7:0] data;
+    logic [7:0]      mask;
+
+    assign slot_load = step && emit && (emit_bank == 1'(b));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid[b] <= 1'b0;
-        slot_row[b]   <= '0;
-        slot_data[b]  <= '0;
-        slot_mask[b]  <= '0;
-      end else if (step && emit && (emit_bank == 1'(b))) begin
+      end else if (slot_load) begin
         slot_valid[b] <= 1'b1;
-        slot_row[b]   <= pos[11:4];
-        slot_data[b]  <= merged_data;
-        slot_mask[b]  <= merged_mask;
       end else if (slot_take[b]) begin
         slot_valid[b] <= 1'b0;
       end
     end
+
+    nias_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      row  <= pos[11:4];
+      data <= merged_data;
+      mask <= merged_mask;
+    end
+
+    assign slot_row[b]  = row;
+    assign slot_data[b] = data;
+    assign slot_mask[b] = mask;
   end
 
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.

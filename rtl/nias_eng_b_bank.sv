@@ -2,6 +2,7 @@
 module nias_eng_b_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        can_issue,
   input  logic [7:0]  probe_row,
   output logic        can_forward,
@@ -50,6 +51,12 @@ module nias_eng_b_bank (
   logic [7:0]      post_row;
   logic [63:0]     post_data;
 
+  // STAGE CLOCKS
+  logic            read_clk;
+  logic            add_clk;
+  logic            write_clk;
+  logic            post_clk;
+
   // A read in cycle t writes in t+3, so a read is refused while a write is on the port.
   // A word of the row in the read or add stage will take its old value from the
   // write or post-write stage, so it may issue without a read on a write cycle.
@@ -66,20 +73,33 @@ module nias_eng_b_bank (
 
   assign busy = read_valid || add_valid || write_valid;
 
+  // Only the valid flags are reset. A stage's data registers load on its
+  // gated clock and are read only behind their valid flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_row   <= '0;
-      read_data  <= '0;
-      read_mask  <= '0;
+      read_valid  <= 1'b0;
+      add_valid   <= 1'b0;
+      write_valid <= 1'b0;
+      post_valid  <= 1'b0;
     end else begin
-      read_valid <= issue;
-      if (issue) begin
-        read_row  <= issue_row;
-        read_data <= issue_data;
-        read_mask <= issue_mask;
-      end
+      read_valid  <= issue;
+      add_valid   <= read_valid;
+      write_valid <= add_valid;
+      post_valid  <= write_valid;
     end
+  end
+
+  nias_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_row  <= issue_row;
+    read_data <= issue_data;
+    read_mask <= issue_mask;
   end
 
   // FORWARD SELECT
@@ -90,28 +110,21 @@ module nias_eng_b_bank (
   assign forward_write = add_valid && (add_row == read_row);
   assign forward_post  = write_valid && (write_row == read_row);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      add_valid       <= 1'b0;
-      add_row         <= '0;
-      add_data        <= '0;
-      add_mask        <= '0;
-      add_memory      <= '0;
-      add_from_write  <= '0;
-      add_from_post   <= '0;
-      add_from_memory <= '0;
-    end else begin
-      add_valid <= read_valid;
-      if (read_valid) begin
-        add_row         <= read_row;
-        add_data        <= read_data;
-        add_mask        <= read_mask;
-        add_memory      <= mem_rdata;
-        add_from_write  <= {8{forward_write}};
-        add_from_post   <= {8{!forward_write && forward_post}};
-        add_from_memory <= {8{!forward_write && !forward_post && flag_written}};
-      end
-    end
+  nias_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gclk        (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_row         <= read_row;
+    add_data        <= read_data;
+    add_mask        <= read_mask;
+    add_memory      <= mem_rdata;
+    add_from_write  <= {8{forward_write}};
+    add_from_post   <= {8{!forward_write && forward_post}};
+    add_from_memory <= {8{!forward_write && !forward_post && flag_written}};
   end
 
   // SATURATING ADD
@@ -136,26 +149,28 @@ module nias_eng_b_bank (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_row   <= '0;
-      write_data  <= '0;
-      post_valid  <= 1'b0;
-      post_row    <= '0;
-      post_data   <= '0;
-    end else begin
-      write_valid <= add_valid;
-      if (add_valid) begin
-        write_row  <= add_row;
-        write_data <= add_sum;
-      end
-      post_valid <= write_valid;
-      if (write_valid) begin
-        post_row  <= write_row;
-        post_data <= write_data;
-      end
-    end
+  nias_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row  <= add_row;
+    write_data <= add_sum;
+  end
+
+  nias_clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gclk        (post_clk)
+  );
+
+  always_ff @(posedge post_clk) begin
+    post_row  <= write_row;
+    post_data <= write_data;
   end
 
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.

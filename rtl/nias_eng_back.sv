@@ -315,6 +315,7 @@ module nias_eng_back (
   nias_eng_deinterleaver u_deinterleaver (
     .clk        (clk),
     .rst_n      (reset_unit[2]),
+    .scan_en    (scan_en),
     .in_valid   (fe_llr_valid),
     .in_llr     (fe_llr),
     .pop_enable ((state == S_RUN) && (to_pop != '0)),
@@ -350,6 +351,7 @@ module nias_eng_back (
     nias_eng_aligner u_aligner (
       .clk             (clk),
       .rst_n           (reset_unit[3 + i]),
+      .scan_en         (scan_en),
       .active          (stream_active[i]),
       .load            (aligner_load[i]),
       .start_pos       (start_pos[i]),
@@ -391,6 +393,7 @@ module nias_eng_back (
   nias_eng_combiner u_combiner (
     .clk          (clk),
     .rst_n        (reset_unit[9]),
+    .scan_en      (scan_en),
     .slot_push    (bank_push),
     .slot_valid   (bank_valid),
     .slot_row     (bank_row),

@@ -2,6 +2,7 @@
 module nias_eng_combiner (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0][5:0]       slot_push,      // [bank][stream]
   input  logic [1:0][5:0]       slot_valid,
   input  logic [1:0][5:0][7:0]  slot_row,
@@ -108,22 +109,39 @@ module nias_eng_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= '0;
-      hold_row   <= '0;
-      hold_data  <= '0;
-      hold_mask  <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (hold_valid[b] ? issue_held[b] : !can_issue[b]) begin
-          hold_valid[b] <= pick_valid[b];
-          hold_row[b]   <= pick_row[b];
-          hold_data[b]  <= pick_data[b];
-          hold_mask[b]  <= pick_mask[b];
-        end
+  for (genvar b = 0; b < 2; b++) begin : g_hold
+    logic        hold_load;
+    logic        hold_clk;
+    logic [7:0]  row;
+    logic [63:0] data;
+    logic [7:0]  mask;
+
+    assign hold_load = hold_valid[b] ? issue_held[b] : !can_issue[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_valid[b] <= 1'b0;
+      end else if (hold_load) begin
+        hold_valid[b] <= pick_valid[b];
       end
     end
+
+    nias_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_load),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      row  <= pick_row[b];
+      data <= pick_data[b];
+      mask <= pick_mask[b];
+    end
+
+    assign hold_row[b]  = row;
+    assign hold_data[b] = data;
+    assign hold_mask[b] = mask;
   end
 
   // BANK PIPELINES
@@ -131,6 +149,7 @@ module nias_eng_combiner (
     nias_eng_b_bank u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .can_issue    (can_issue[b]),
       .probe_row    (hold_row[b]),
       .can_forward  (can_forward[b]),

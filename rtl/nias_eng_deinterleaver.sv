@@ -2,6 +2,7 @@
 module nias_eng_deinterleaver (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [47:0]          in_llr,
   input  logic                 pop_enable,
@@ -27,10 +28,22 @@ module nias_eng_deinterleaver (
   assign pop   = !empty && pop_enable && (!out_valid || advance);
 
   // FIFO STORAGE
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entries[write_ptr[PTR_W-1:0]] <= in_llr;
+  for (genvar e = 0; e < BE_FIFO_DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic [47:0] value;
+
+    nias_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && (write_ptr[PTR_W-1:0] == PTR_W'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= in_llr;
     end
+
+    assign entries[e] = value;
   end
 
   always_ff @(posedge clk) begin
