@@ -18,6 +18,36 @@ proc output_net {iterm} {
   return $net
 }
 
+# A chain walks the flops of one clock gate in a row, from the point of the
+# band where their mean lies, so that a scan link seldom joins two gated
+# branches: such a zero-logic link between branches that part at the root
+# needs hold cells for the on-chip variation of both.
+proc gate_order {flops} {
+  set items {}
+  set gated {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend gated [$net getName] $inst
+    } else {
+      lappend items [list [lindex [$inst getLocation] 0] [list $inst]]
+    }
+  }
+  dict for {name group} $gated {
+    set total 0
+    foreach inst $group {
+      incr total [lindex [$inst getLocation] 0]
+    }
+    lappend items [list [expr {$total / [llength $group]}] [lsort -command by_x $group]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $items] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  return $ordered
+}
+
 # Spare flops join the chain of their band at its end, after the design's
 # flops, so that no design register's scan input is reached from a spare
 # through a hold buffer; equivalence then leaves the spares out of every
@@ -73,7 +103,7 @@ puts $chain_file "# chain flops scan_in scan_out; every flop inverts, so the cha
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [lindex $firsts $chain]
   set last [expr {[lindex $firsts [expr {$chain + 1}]] - 1}]
-  set members [lsort -command by_x [lrange $scan_flops $first $last]]
+  set members [gate_order [lrange $scan_flops $first $last]]
   if {[dict exists $spares_of $chain]} {
     lappend members {*}[lsort -command by_x [dict get $spares_of $chain]]
   }
