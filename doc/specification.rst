@@ -818,6 +818,14 @@ engines). Chain k of engine e is bit 6e + k. The top's chains follow, the
 ``pclk`` chain last. The RTL ties the outputs low, and stitching after placement
 connects them. In shift mode both clocks run at 10 ns.
 
+A partition's chains are stitched by place after global placement, one
+horizontal band of flops a chain, west to east. The flops of one clock gate
+follow each other in their band's chain, entered where their mean lies, so
+that few shift links join two gated branches. Such a link has no logic, and
+two branches that part at the root see on-chip variation over their whole
+length: with the back end's 68 gates and a plain west-to-east order the
+partition took 3,812 hold cells, and 1,527 with this order (runs b15a and b15).
+
 The top's chains are stitched by place after global placement and ordered
 again once the clock tree is built. Each chain keeps its flops and walks
 them down the tree, branch by branch and the nearest branch first, so that a
@@ -837,8 +845,17 @@ Clock gates use the wrapper ``nias_clock_gate`` around the kit's integrated cloc
 gate, with ``scan_en`` on its test enable so that every gated flop shifts. We gate
 register groups that load together and hold otherwise: the entries of the
 engine's beat and job FIFOs, its code block register, the ingress FIFO slots,
-the descriptor queue slots and the configuration registers and mirror. Pipeline
-registers of the data path run free.
+the descriptor queue slots and the configuration registers and mirror. In the
+engine's back end the 32 entries of the de-interleaver's queue, each aligner's
+packing word and its two bank slots, the combiner's two hold registers and the
+data of each bank pipeline's read, add, write and post-write stages are gated
+too, 68 gates in all. Pipeline registers of the front end's data path run free.
+
+The back end's gated data registers have no reset. Each is read only behind a
+valid flag or a lane mask that resets, so a reset leaves stale or unknown data
+there that nothing reads. The gates replace a hold multiplexer in front of every
+such flop, which saved 2 points of the partition's utilization (see
+Partition).
 
 Libraries
 =========
@@ -882,6 +899,12 @@ Core, slice inside   174.96 x 116.64 um   run b4: 42,800 cells at synthesis,
                                           55.7% after routing
 Outline, slice       179.28 x 120.96 um   run b4, the abstract at the top
 ===================  ===================  ===========================================
+
+The back end's stall mend added 667 cells at synthesis and took the routed
+figure to 57.0% (run b14), over the bound. Clock gates on the back end's data
+registers (see Clocks and resets) then removed 4,839 cells at synthesis
+(43,615 to 38,776), and the partition now stands at 53.0% at the floorplan,
+53.8% at placement and 55.0% after routing, 55.2% with its spares (run b15).
 
 The height is a multiple of 2.16 um, which both the 0.27 um row and the M4 pitch
 divide, so that the macros' M4 pins and the rows keep to their grids. At the top
@@ -1353,8 +1376,8 @@ change repair hold at a spare flop's inputs or loads, where no new cell can be
 placed.
 
 The gate-to-flop ratio follows from the registers. A scan flop has no reset
-pin and only a QN output, and every design register resets through its D
-logic. A register with a synchronous reset and an enable therefore needs
+pin and only a QN output, and a design register with a reset clears through
+its D logic. A register with a synchronous reset and an enable therefore needs
 three gates beside its flop:
 
 * a 2:1 mux (AO22 or OA22) that selects the new value or holds QN, so that it
@@ -1799,14 +1822,13 @@ Known weaknesses
   except the first of each tail, and sign-off's equivalence check then leaves
   that unused spare undecided; the ECO stage therefore moves a used spare to
   the head of its tail.
-* The partition's outline is frozen at RTL freeze, so the back end's mend
-  (667 cells at synthesis) raised its utilization: 55.0% at the floorplan,
-  55.9% at placement and 57.0% after routing (57.2% with its spares, run b14),
-  over the boundary check's bound of 53% plus three points. Sized again at 53%
-  the partition's die would be 22,472 um2 and the top's about 157,500 um2,
-  over both die goals. Before the mend the routed figure already stood at the
-  bound (55.9% on b12), and the repairs alone moved it by 0.4 points from build
-  to build on one netlist.
+* The partition's routed utilization of 55.0% (run b15) lies one point inside
+  the bound of 53% plus three points, in an outline frozen at RTL freeze.
+  Repairs alone have moved the figure by up to 0.4 points between builds of
+  one netlist, and the first gated build, with the scan chains in plain
+  west-to-east order, took 55.7% (run b15a). A change that adds about
+  200 um2 of cells to the partition would need the outline, and with it both
+  die goals, sized again.
 * The back end is stall-free only inside the bound of the Throughput budget.
   On a buffer of fewer than 128 positions, or with a run of the buffer shorter
   than 32 positions, it can stall a few cycles at each run end and hold a
