@@ -75,7 +75,7 @@
       "+test=threshold",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=segment",
+      "+test=segment,noise_weight",
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",

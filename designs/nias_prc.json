@@ -86,7 +86,7 @@
       "+test=threshold,full_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=segment",
+      "+test=segment,noise_weight",
       "+test=errors,held",
       "+test=core_reset",
       "+test=apb_reset,apb_pulse",

@@ -1546,6 +1546,36 @@ def case_full_rate():
     return case
 
 
+def case_noise_weight():
+    """Short repetitions whose noise level lies between the floor and 128.
+
+    Below 128 the weight's mantissa takes every bit of the level, so a level one unit
+    off changes the LLRs. Each actual repetition makes its own estimate, and pieces of
+    two symbols give many estimates in a short case.
+    """
+    case = Case("noise_weight", 116)
+    rng = case.rng
+    case.config(1, 9)
+    random_seeds(case)
+    case.source(0)
+    case.llr_ready(0)
+    per_stream = []
+    for stream in range(NUM_ENGINES):
+        items = []
+        for _ in range(4):
+            desc = Descriptor(stream=stream, row=0, start=0, length=2, count=4,
+                              rv_seq=(0, 2, 3, 1), modulation=rng.randint(0, 2),
+                              prb=rng.choice((8, 15, 18)), ncb=2000, zc=40, filler=0)
+            block_items, _ = case.prepare(desc, sigma=rng.uniform(70.0, 130.0))
+            items.extend(block_items)
+        per_stream.append(items)
+    case.merge(per_stream)
+    case.sync()
+    case.drain()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "threshold": case_threshold,
@@ -1562,6 +1592,7 @@ CASES = {
     "held": case_held,
     "apb_pulse": case_apb_pulse,
     "full_rate": case_full_rate,
+    "noise_weight": case_noise_weight,
 }
 
 
