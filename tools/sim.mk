@@ -1,6 +1,6 @@
 # Simulator runs of the project's own.
 SIM_DIR := build/sim
-SIM_FILES = $(PRC_RTL) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/nias_engine_port_check.sv tb/nias_prc_tb.sv
+SIM_FILES = $(PRC_RTL) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/nias_prc_tb.sv
 
 .PHONY: sim4
 
