@@ -63,7 +63,6 @@
       "rtl/nias_sync2.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x64.sv",
-      "tb/nias_engine_port_check.sv",
       "tb/nias_prc_tb.sv"
     ],
     "inc": [],

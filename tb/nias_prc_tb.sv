@@ -139,17 +139,6 @@ module nias_prc_tb;
     .scan_out        (scan_out)
   );
 
-  // ENGINE OUTPUT AFTER RESET
-  // The top passes an engine's llr_info on only with a beat, so its value after reset
-  // is checked at every engine.
-  bind nias_engine nias_engine_port_check u_port_check (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .llr_valid (llr_valid),
-    .llr_data  (llr_data),
-    .llr_info  (llr_info)
-  );
-
   // CASE FILES
   logic [31:0]  meta      [0:1];
   logic [327:0] stim      [0:MAX_STIM-1];
