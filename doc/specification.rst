@@ -336,6 +336,9 @@ without one when the descriptor's last symbol is discarded. The code block
 fields come with every start beat that finds a descriptor, a malformed one
 included, so the slice always holds the fields of its current descriptor.
 
+After three rising ``clk`` edges with ``rst_n`` low, ``llr_data`` and
+``llr_info`` are zero, and they stay zero until ``llr_valid`` next rises.
+
 ``beat_info`` (``beat_info_t``):
 
 ====  =====  ===================================================================
@@ -1712,6 +1715,25 @@ Known weaknesses
   assertions. The CORE_STATUS
   default read data reaches only the answers to configuration writes, which
   nothing reads.
+* Two survivors of the partition's default mutant draw change nothing at the
+  top's ports, and the testbench cannot see them:
+
+  - A wrong reset value of ``llr_info`` (mutant 27) is never taken. The LLR
+    merge stage reads an engine's ``llr_info`` only in a cycle in which it
+    accepts a beat, and the drain loads a new ``llr_info`` at the edge that
+    raises ``llr_valid``. The value after reset given in the section
+    Partition boundary would show it at the engine's ports, but sign-off's
+    testbench may not reach inside the design, and sign-off runs no
+    testbench of the partition alone.
+  - The combiner's hold valid flag without its reset (mutant 95) clears
+    itself in reset. The combiner and its bank pipelines take the same reset.
+    At the first edge of that reset the bank's write stage is cleared, so
+    from the second edge the bank can issue. A held word then issues, and the
+    flag reloads from the aligner slots, which the first edge has emptied.
+    The flag is therefore low after the second edge, and the engine's reset
+    lasts at least 8 cycles. The held word's issue reaches only a read of a
+    soft-buffer macro, whose word is never used, because the bank's read
+    stage is held in reset.
 * The timing estimate of the case generator (gen_cases.py --cycles) does not
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
@@ -1822,8 +1844,9 @@ Known weaknesses
 * Sign-off's bench takes twelve runs at most and the description has twelve,
   so four directed cases run in the same simulation as an older case, after a
   reset of both domains: ``held`` after ``errors``, ``apb_pulse`` after
-  ``apb_reset`` and ``full_rate`` after ``threshold``. A fault that only a
-  fresh start of the simulator shows would not be seen in them.
+  ``apb_reset``, ``full_rate`` after ``threshold`` and ``noise_weight`` after
+  ``segment``. A fault that only a fresh start of the simulator shows would
+  not be seen in them.
 * The bench's monitor of bit 5 counts the crossing of a read and a clear in
   clock edges for the bench's clocks, whose ``pclk`` edges lie 0.13 ns ahead
   of ``clk`` edges. The count is exact at a 1 ns ``clk``; for another ratio or
