@@ -826,7 +826,7 @@ horizontal band of flops a chain, west to east. The flops of one clock gate
 follow each other in their band's chain, entered where their mean lies, so
 that few shift links join two gated branches. Such a link has no logic, and
 two branches that part at the root see on-chip variation over their whole
-length: with the back end's 68 gates and a plain west-to-east order the
+length: with the back end's 60 gates and a plain west-to-east order the
 partition took 3,812 hold cells, and 1,527 with this order (runs b15a and b15).
 
 The top's chains are stitched by place after global placement and ordered
@@ -852,11 +852,30 @@ the descriptor queue slots and the configuration registers and mirror. In the
 engine's back end the 32 entries of the de-interleaver's queue, each aligner's
 packing word and its two bank slots, the combiner's two hold registers and the
 data of each bank pipeline's read, add, write and post-write stages are gated
-too, 68 gates in all. Pipeline registers of the front end's data path run free.
+too, 60 gates, which with the slice's and the front end's make 68 in the
+partition. Pipeline registers of the front end's data path run free.
 
-The back end's gated data registers have no reset. Each is read only behind a
-valid flag or a lane mask that resets, so a reset leaves stale or unknown data
-there that nothing reads. The gates replace a hold multiplexer in front of every
+===========================  =====  ==========================================
+Group                        Gates  Enable
+===========================  =====  ==========================================
+De-interleaver queue entry   32     a push into that entry
+Aligner packing word         6      a step of the stream that does not emit
+Aligner bank slot            12     a step that emits into that bank's slot
+Combiner hold register       2      the hold register loads (a bank refuses
+                                    a read, or its held word issues)
+Bank stage data              8      the stage's valid input (issue, then the
+                                    read, add and write stage's valid flag)
+===========================  =====  ==========================================
+
+A step needs the back end to advance, which the stall holds back, so a slot
+that is full and not taken in that cycle never loads. An aligner emits ahead,
+when the next position will leave the word, so a step that emits never packs.
+
+The back end's gated data registers have no reset. The packing word is read
+only under its lane mask, which resets. Every other gated row, mask and data
+register loads in the same cycle as the valid flag beside it and is read only
+behind that flag, which resets, so a reset leaves stale or unknown data there
+that nothing reads. The gates replace a hold multiplexer in front of every
 such flop, which saved 2 points of the partition's utilization (see
 Partition).
 
@@ -1845,10 +1864,11 @@ Known weaknesses
   that unused spare undecided; the ECO stage therefore moves a used spare to
   the head of its tail.
 * The partition's routed utilization of 55.0% (run b15) lies one point inside
-  the bound of 53% plus three points, in an outline frozen at RTL freeze.
-  Repairs alone have moved the figure by up to 0.4 points between builds of
-  one netlist, and the first gated build, with the scan chains in plain
-  west-to-east order, took 55.7% (run b15a). A change that adds about
+  the bound of 53% plus three points, in an outline frozen at RTL freeze. The
+  boundary check counts the spare cells apart, like fill; with them the figure
+  is 55.2%. Repairs alone have moved the figure by up to 0.4 points between
+  builds of one netlist, and the first gated build, with the scan chains in
+  plain west-to-east order, took 55.7% (run b15a). A change that adds about
   200 um2 of cells to the partition would need the outline, and with it both
   die goals, sized again.
 * The back end is stall-free only inside the bound of the Throughput budget.
