@@ -26,8 +26,13 @@ and frozen budgets. G1 to G7 are the findings of a review of release 1.5's
 two changes of the plan (one aligner slot per bank with a forwarded issue on
 a bank's write cycle, and the APB slave's reset from the pin), read against
 the requirements and the plan alone, with a cycle walk of the planned back end
-of the reviewer's own. Every fix below is in the specification, the interface
-document or the integration notes.
+of the reviewer's own. H1 to H4 are the findings of a review of release
+1.6's clock gates in the engine's back end and the partition's scan order by
+clock gate, read against the requirements and the plan alone. The review
+found no fault of function; it worked each reset alone, the first add of a
+code block, the drain, the order of adds, scan shift and capture through the
+gates and four-state power-up through the plan and they held. Every fix below
+is in the specification, the interface document or the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -751,3 +756,39 @@ document or the integration notes.
      - Open: not checked against the RTL, and listed in the specification's
        Known weaknesses.
      - none
+   * - H1
+     - The plan gave 68 back-end gates, but its list of gated groups sums to
+       60 (32 queue entries, 6 packing words, 12 bank slots, 2 hold
+       registers, 8 bank stages).
+     - minor
+     - The 68 count the slice's and the front end's 8 gates too. The
+       specification now tables the 60 back-end gates by group.
+     - the gate count of run b15 (68 ``ICGx1`` outside the spare groups)
+   * - H2
+     - The stated margin of the routed utilization reads from 55.0%, while the
+       layout with its spares stands at 55.2%.
+     - minor
+     - The boundary check counts spares apart, as fill, so its figure is
+       55.0%; the Known weaknesses now give both figures and the 0.4 points
+       that repairs move between builds.
+     - the boundary check on b15
+   * - H3
+     - The plan said each ungated-reset register is read behind a valid flag
+       or a mask that resets, but the slot, hold and stage masks lose their
+       reset too.
+     - minor
+     - The specification now says that each such mask loads in the same
+       cycle as its valid flag and is read only behind it; only the packing
+       word's mask resets.
+     - test=core_reset and the four-state run (``make sim4``)
+   * - H4
+     - The plan gave no enable for the gates. A slot enable without the stall
+       term overwrites a full slot, and a packing enable that packs the LLR
+       at the step that emits puts the next word's first LLR in the wrong
+       lane.
+     - minor
+     - The specification tables each group's enable: a step (which the stall
+       holds back) that emits into the slot's bank, and a step that does not
+       emit, since an aligner emits ahead of the word's edge.
+     - ``make back-stress`` (combined contents against the model on 312
+       blocks) and the top's bench
