@@ -1739,7 +1739,7 @@ Known weaknesses
 * The descriptor intake handles one descriptor at a time, so ``desc_ready``
   opens at most once in 10 cycles, and a descriptor whose stream queue is full
   holds back the descriptors of every stream.
-* The engine's six scan chains hold about 1,850 flops each (run b14), against
+* The engine's six scan chains hold about 1,850 flops each (run b15), against
   about 1,000 planned, because the chain count is fixed by the partition's
   ports. Shifting takes about 18.5 us at 10 ns.
 * A core reset shorter than eight ``clk`` cycles, which the interface document

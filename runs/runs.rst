@@ -77,4 +77,7 @@ t23    nias_prc     sign-off PASS       r24     +81.9     0          +10.5      
 t24a   nias_prc     sign-off FAIL       r25     +61.6     0          +9.7       13        0      --
 b14    nias_engine  sign-off PASS       r25     +60.6     0          +8.7       --        0      57.2%
 t24    nias_prc     sign-off PASS       r25     +60.3     0          +10.0      101       0      --
+b15a   nias_engine  sign-off (trial)    r26     +60.2     0          +10.6      --        0      55.9%
+b15    nias_engine  sign-off PASS       r26     +55.2     0          +9.9       --        0      55.2%
+t25    nias_prc     sign-off PASS       r26     +84.3     0          +9.5       76        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====

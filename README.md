@@ -10,94 +10,87 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t24)](runs/images/t24_top_final.png)
+![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t25)](runs/images/t25_top_final.png)
 
-Release 1.5 is commit e3f5f8d. From an empty build folder, `make signoff` laid out both
-levels in 49 minutes and gave **SIGNOFF PASS** for `nias_engine` (run b14, 28 checks) and
-`nias_prc` (run t24, 29 checks); `signoff run --release` passed on the partition (29
-checks) and on the top (30 checks), a second build from a clean checkout wrote the same
-`runs/signoff.csv`, and `make handoff` built the 31 hand-off views from b14 and t24 and read them
-back. Every own check passes except one item of the boundary check: the partition's
-utilization after routing is 57.0% in its frozen outline, against 53% plus or minus 3
-points (listed in `signoff/pending`, see below). So `make signoff` still exits 1
-(runs/r25_release_1_5.rst).
+Release 1.6 is commit 701bc68. `make signoff` laid out both levels and gave **SIGNOFF
+PASS** for `nias_engine` (run b15, 28 checks) and `nias_prc` (run t25, 29 checks), and
+every own check passes, so `make signoff` exits 0 and `signoff/pending` is empty.
+`signoff run --release` passed on the partition (29 checks) and on the top (30 checks),
+and `make handoff` built the 31 hand-off views from b15 and t25 and read them back
+(runs/r26_release_1_6.rst).
 
-Since release 1.4:
+Since release 1.5:
 
-- The engine's back end takes one RE per cycle when its bit streams meet one soft-buffer
-  bank: each stream aligner has an output slot per bank, and a bank's held word of a row
-  already in flight issues on the bank's write cycle with a forwarded old value. The order
-  of adds and the three-cycle write-back are unchanged. The specification's Throughput
-  budget gives the bound (Nnf at least 128, each run of the buffer empty or at least 32
-  positions, 2,048 data REs or more).
-- The APB slave takes `presetn` from the pin as well as through its synchronizer, so
-  `pready` is low at every `pclk` edge from 5.5 ns after the fall (1 ns inside and the
-  4.5 ns APB budget) and no access starts or completes before the resend, at any phase
-  of the reset against `pclk`. The crossing's request rises only
-  after the acknowledge has been seen low for two cycles.
-- ERROR_FLAGS bit 5, `held`, is in the RTL, the testbench's port monitor and the case
-  `held`. Release 1.4 built it as a metal-only change; that change (`eco/held`,
-  `signoff/eco_held.toml`) and release 1.3's ECO trials stay in `eco/` and `signoff/`,
-  outside the build and CI, and run at commit e2cedbc, on release 1.3's layouts.
-- The partition's floorplan keeps the outline frozen at RTL freeze, which the die goal
-  holds, and stops if a netlist fills it outside 53% plus or minus 3 points.
-- New testbench cases, chained after older ones in the same runs: `apb_pulse` (presetn
-  pulses against held and dropped reads and writes) and `full_rate` (streams at full
-  rate on the geometries that stalled). `make back-stress` runs the back end's own
-  testbench at one RE per cycle; CI runs it, and CI's sign-off of the sources now
-  includes coverage.
+- The engine's back end gates the clocks of its data registers that load together and
+  hold otherwise: the de-interleaver's 32 queue entries, each aligner's packing word and
+  bank slots, the combiner's hold registers and the data of each bank stage (60 gates).
+  Those registers lose their reset and are read only behind a valid flag or lane mask.
+  Synthesis fell from 43,615 to 38,776 cells, the partition's power at TT from 55.6 to
+  51.1 mW, and its utilization after routing from 57.0% to 55.0%, inside the boundary
+  check's 53% plus or minus 3 points in the frozen outline.
+- The partition's scan stitch takes the flops of one clock gate in a row, so that few
+  shift links join two gated branches; the partition's hold cells fell from 3,812 on the
+  first gated build (b15a) to 1,527.
+- New testbench case `noise_weight` (after `segment`): noise levels just above a floor of
+  1, where every unit of the level moves the weight; it catches a lost carry in the
+  estimator's scaling that the other cases missed. The specification now gives the
+  partition's LLR outputs after reset.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b14, t24 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +60.6 ps; top +60.3 ps (timed with the partition's views); flat across the hierarchy +60 ps | b14, t24 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +8.7 ps at FF; top +10.0 ps at FF, +26.4 ps at SS, the same in shift mode; flat +10 ps at FF | b14, t24 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate: every stream at 0.997, 0 stalls, none held back; the back end's own testbench: 0 stall cycles on 201 code blocks inside the bound, and stalls outside it (buffers under 128 positions, or a run under 32) | t24 (the testbench's MEASURE lines), `make back-stress` |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b15, t25 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +84.3 ps (timed with the partition's views); flat across the hierarchy +55 ps | b15, t25 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.9 ps at FF; top +9.5 ps at FF, +26.4 ps at SS, the same in shift mode; flat +10 ps at FF | b15, t25 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate: every stream at 0.997, 0 stalls, none held back; the back end's own testbench: 0 stall cycles on the code blocks inside the bound, and stalls outside it (buffers under 128 positions, or a run under 32) | t25 (the testbench's MEASURE lines), `make back-stress` |
 | Engines | 6 to 8 | 6, the count nearest the planned size; 7 and 8 linted | r01 |
-| Size | 206,000 placed cells planned | 6 x 49,223 + 35,801 = 331,139 placed cells, of which 6 x 234 + 876 = 2,280 are spare cells; the plan is corrected to the measured size, nothing added or cut | b14, t24 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 55.0% at the floorplan, 55.9% at placement, 57.0% after routing (57.2% with spares), **open** | b14 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t24 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7 and in the bands; layer plan check 0 shapes off the plan | b14, t24 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.460% (VDD), 0.463% (VSS); top 1.498% (VDD), 1.585% (VSS); 2.049% in all; estimates on the SRAM's stated 3 mW | b14, t24 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 3.4% (partition), 6.6% (top) at the final layouts | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.13% / 98.59% (top), 98.96% / 98.19% (partition); mutants 28 of 30 and 20 of 20 at both levels | t24, b14 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read (47 of 234 in the partition, 314 of 1,566 at the top), LVS pass | b14, t24 |
+| Size | 206,000 placed cells planned | 6 x 43,705 + 35,555 = 297,785 placed cells, of which 6 x 234 + 909 = 2,313 are spare cells; the plan is corrected to the measured size, nothing added or cut (the back end's clock gates took 5,518 cells out of each partition without changing its function) | b15, t25 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 53.0% at the floorplan, 53.8% at placement, 55.0% after routing (55.2% with spares) | b15 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t25 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7 and in the bands; layer plan check 0 shapes off the plan | b15, t25 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.452% (VDD), 0.417% (VSS); top 1.379% (VDD), 1.459% (VSS); 1.910% in all; estimates on the SRAM's stated 3 mW | b15, t25 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 2.4% (partition), 7.3% (top) at the final layouts | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.56% (top), 98.94% / 98.13% (partition); mutants 28 of 30 and 20 of 20 (top), 29 of 30 and 19 of 20 (partition) | t25, b15 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read (47 of 234 in the partition, 314 of 1,566 at the top), LVS pass | b15, t25 |
 
-The own checks (`make checks`, run by `make signoff` on b14 and t24 with sign-off's
-parasitics): a scan shift through every chain of both levels (46 chains, 75,848 flops at
+The own checks (`make checks`, run by `make signoff` on b15 and t25 with sign-off's
+parasitics): a scan shift through every chain of both levels (46 chains, 75,842 flops at
 the top, spare flops included), flat timing across the hierarchy in both modes, the
-layer plan and the IR shares pass. The boundary check passes on each partition's clock
-insertion (within 17.9 ps of the top's mean, limit 50 ps), its port registers, channels,
-M6 bands and pin strip, and fails on the partition's utilization.
+layer plan and the IR shares pass. The boundary check passes on the partition's
+utilization (55.0%), each partition's clock insertion (within 34.1 ps of the top's mean,
+limit 50 ps), its port registers, channels, M6 bands and pin strip.
 
 The RTL was frozen at commit 7dd83ce. It changed after that for one review (the APB
 slave reads `penable`, commit 32b7359; the LLR arbiter's assertion, 7cb5bf1), for
-release 1.3's spare ports (803682a), and for release 1.5: the held flag (a20d9fc), the
-APB reset (f9b54b1) and the back end (646f5b2).
+release 1.3's spare ports (803682a), for release 1.5: the held flag (a20d9fc), the
+APB reset (f9b54b1) and the back end (646f5b2), and for release 1.6: the back end's
+clock gates (05bf3d0).
 
 ## Closed and open
 
-Closed for release 1.5: the back end no longer holds back a full-rate source on the
-geometries that stalled it, the APB port is closed while `presetn` is low, the held flag
-is part of the RTL, and both levels are signed off on the new layouts.
+Closed for release 1.6: the partition's utilization after routing is inside its bound in
+the frozen outline, so every level is signed off and every own check passes.
 
 Open, with their figures:
 
-- The partition's utilization after routing, 57.0% in the frozen core against 53% +- 3
-  points. Sized again at 53% the die would be 22,472 um2 and the top's about 157,500 um2,
-  over both die goals, so the outline stays; `make signoff` fails on this item alone.
+- The utilization's margin is one point (55.0% against 56%); repairs alone have moved
+  it by 0.4 points between builds of one netlist.
 - The back end's stall-free bound leaves out small buffers (Nnf under 128) and buffers
   with a run under 32 positions; there it can stall a few cycles per run end, and below
   Nnf = 96 the banks' rate alone falls short at 64QAM. The specification's Known
   weaknesses give the cases.
-- The top's global route overflows 101 times (21 on t22); detailed routing clears it.
+- The top's global route overflows 76 times (101 on t24); detailed routing clears it.
 - DRC: one draw at each level, 20% of each die's windows; the rest is unchecked by DRC.
-- The design review of the changes (G1 to G7 in doc/design_review.rst) leaves a short core
-  reset during the last messages of an APB-reset resend unchecked. The other known
-  weaknesses are in runs/r25_release_1_5.rst, the specification's "Known weaknesses" and
-  the integration notes.
+- Two of the partition's drawn mutants survive with no test that can see them at the
+  top's ports (a reset value of `llr_info` that the top never passes on, and the
+  combiner's hold flag, which clears itself in any reset of two cycles); both are
+  argued in the specification's Known weaknesses.
+- The design review of release 1.5 (G7 in doc/design_review.rst) leaves a short core
+  reset during the last messages of an APB-reset resend unchecked. The review of release
+  1.6 (H1 to H4) found documentation faults only. The other known weaknesses are in
+  runs/r26_release_1_6.rst, the specification's "Known weaknesses" and the integration
+  notes.
 
-Earlier releases: 1.4 is commit e2cedbc (the held change, runs t23 and
+Earlier releases: 1.5 is commit e3f5f8d (runs b14 and t24, runs/r25_release_1_5.rst), 1.4 commit e2cedbc (the held change, runs t23 and
 runs/r24_release_1_4.rst), 1.3 commit 8f09624 (spare cells and spare ports, runs b12 and
 t22, runs/r22_release_1_3.rst), 1.2 commit b4de38d (runs b9 and t19,
 runs/r19_release_1_2.rst), 1.1 commit 04212b9 (runs b8 and t16, runs/r14_release_1_1.rst)
