@@ -11,35 +11,44 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.5 is commit e3f5f8d. Both levels were laid out again from changed
-RTL and are signed off with SIGNOFF PASS in its build: ``nias_engine`` in run
-b14 (28 checks) and ``nias_prc`` in run t24 (29 checks, with the partition's
-views and GDS of b14). The release bars passed at both levels (29 and 30
-checks). Of the
-project's own checks, every one passes except one item of the boundary check,
-the partition's utilization after routing (57.0% in the frozen outline, see
-Outline and placement). Every figure below names the run or session that made
-it, and estimates are marked (est.). The tables carry the figures of b14 and
-t24.
+Release 1.6 is commit 701bc68. Both levels were laid out again and are signed
+off with SIGNOFF PASS in its build: ``nias_engine`` in run b15 (28 checks) and
+``nias_prc`` in run t25 (29 checks, with the partition's views and GDS of b15).
+The partition's release bars passed (29 checks). The top's release run had
+not finished when these notes were written, so its release bars are not
+reported here. Every one of the project's own checks passes, the partition's
+utilization after routing included (55.0% in the frozen outline, see Outline
+and placement). Every figure below names the run or session that made it, and
+estimates are marked (est.). The tables carry the figures of b15 and t25.
 
-Release 1.5 changes three things that integration sees:
+Release 1.6 changes nothing at the block's ports. Inside the partition the
+back end's data registers that load together are gated by 60 clock gates and
+no longer reset, and the partition's scan chains take the flops of one clock
+gate in a row (the specification, section Clocks and resets). The top's RTL
+is unchanged, but the top was laid out again with the partition's new views.
+Integration sees the following:
 
-* ``pready`` is low while ``presetn`` is low, at any phase of the reset
-  against ``pclk``, and no APB access starts or completes until the resend
-  after it has finished (the interface document, section APB reset).
-* An engine takes one RE per cycle at 64QAM when its bit streams meet one
-  soft-buffer bank, so a full-rate source is no longer held back on those
-  geometries (the specification's Throughput budget gives the bound).
-* ERROR_FLAGS bit 5 (``held``), which release 1.4 built as a metal-only change
-  (commit e2cedbc, run t23), is part of the RTL.
+* The top's mean clock arrival, the ``clk`` port budgets' reference, is
+  26.2 ps later at SS than on t24, and the hand-off constraints name other
+  reference registers (see Clocks and Port budgets).
+* Most pins moved to other tracks within their stretches, and many changed
+  layer, ``pclk`` and ``presetn`` among them (see Pins).
+* The top's chains have other lengths, and other chains invert (see Scan).
+* The block draws 323.0 mW at TT, 27.5 mW less than on t24, and its IR drop
+  is lower (see Power and Static IR drop).
 
-The outline, bumps, feed points, pin edges and stretches are unchanged. Some
-pins moved between tracks and layers (see Pins), the scan chains are longer
-(see Scan), and the top's mean clock arrival, the ``clk`` port budgets'
-reference, is 21.7 ps earlier at SS than on t22 (see Clocks).
+The outline, bumps, feed points, supply grid, pin edges and stretches are
+unchanged. The new testbench case ``noise_weight`` and the partition's LLR
+outputs after reset, which the specification now gives, do not change the
+block's ports.
 
-Release 1.4 is commit e2cedbc (run t23 on release 1.3's layouts). Release 1.3
-is commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
+Release 1.5 is commit e3f5f8d (runs b14 and t24). It holds ``pready`` low
+while ``presetn`` is low at any phase against ``pclk`` (the interface
+document, section APB reset), lets an engine take one RE per cycle at 64QAM
+when its bit streams meet one soft-buffer bank, and puts ERROR_FLAGS bit 5
+(``held``) into the RTL. Release 1.4 is commit e2cedbc (run t23 on release
+1.3's layouts), which built that bit as a metal-only change. Release 1.3 is
+commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
 gave each partition four spare inputs and four spare outputs.
 
 Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
@@ -59,7 +68,7 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-The views come from b14 and t24. ``make handoff HANDOFF_ECO=NAME`` takes the
+The views come from b15 and t25. ``make handoff HANDOFF_ECO=NAME`` takes the
 top's views from a metal-only change instead, whose GDS, netlist, chain file,
 spare map, parasitics and sign-off run then stand in for the top's.
 
@@ -131,15 +140,19 @@ give. The abstract is loaded over the routed database: every port must have
 the same direction, use and shapes, every supply pin must hold the straps of
 its net on M8 and M9, and every routed shape must lie under an obstruction or
 a pin of its layer. Each constraint file is read back on the layout it was
-written from and must give the same worst slacks. ``make handoff-fails`` sees the model and abstract comparisons
-fail once on a damaged view.
+written from and must give the same worst slacks. ``make handoff-fails``
+sees the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.5 holds 31 views from runs b14 and t24, the two
+The hand-off of release 1.6 holds 31 views from runs b15 and t25, the two
 spare maps among them, and its read-back passed. Each of the three models was
 compared on 1,146 port slacks, none optimistic by more than 2 ps, the largest
-difference being 27.6 ps pessimistic at SS (25.0 ps at TT and 21.7 ps at FF).
+difference being 24.1 ps pessimistic at SS (18.4 ps at TT and 14.1 ps at FF).
 The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
-shape under one of its obstructions or pins.
+shape under one of its obstructions or pins. The manifest gives the layouts
+and the partition's views as built at commit 701bc68, and the files that the
+hand-off writes itself (the top's models, abstract, budgets, the constraint
+files and the stage report) as written at 701bc68 with local changes in the
+working tree.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -707,19 +720,23 @@ Sources of the figures
 ======================
 
 The layout figures (outline, pins, tracks, straps, bumps and M6 bands) are
-printed by scripts/integration_figures.py from the top's final DEF, the
-partition's final DEF and the layout's bump file. The layer plan figures come
-from ``make layer-check`` on the top's routed layout with the partition's
-layout and abstract. The sign-off figures (status, cells, IR drop, TT power,
-clock arrival, DRC windows, wire lengths) are in each level's sign-off report.
-The clock table and the SS and FF power come from ``make clock-insertion`` and
-``make power-corners`` on the sign-off runs' netlists, parasitics and
-activity, the scan figures from the chain files of each layout and the
-project's scan check, and the hand-off figures from ``make handoff``. All
-were read from the build of commit e3f5f8d, whose runs are b14 and t24.
-Figures marked t22 or b12 come from the build of commit 8f09624, t23 from that
-of e2cedbc, t19 or b9 from that of commit b4de38d, t16 from that of commit
-04212b9, and those marked b7 or t11 from the closing build of commit 6386f98.
+printed by scripts/integration_figures.py from the top's final DEF (after its
+ECO stage, the layout that sign-off judges), the partition's final DEF and the
+layout's bump file. The pin moves compare the placements of t25's DEF with
+those of t24's. The layer plan figures come from ``make layer-check`` on the
+top's routed layout with the partition's layout and abstract, and the
+utilization and insertion skews from the project's boundary check. The
+sign-off figures (status, cells, IR drop, TT power, clock arrival, DRC
+windows, wire lengths) are in each level's sign-off report. The clock table
+and the SS and FF power come from ``make clock-insertion`` and ``make
+power-corners`` on the sign-off runs' netlists, parasitics and activity, the
+scan figures from the chain files of each layout and the project's scan
+check, and the hand-off figures from ``make handoff``. All were read from the
+build of commit 701bc68, whose runs are b15 and t25. Figures marked t24 or b14
+come from the build of commit e3f5f8d, t22 or b12 from that of commit
+8f09624, t23 from that of e2cedbc, t19 or b9 from that of commit b4de38d, t16
+from that of commit 04212b9, and those marked b7 or t11 from the closing build
+of commit 6386f98.
 
 Known weaknesses
 ================
