@@ -164,17 +164,18 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t24
-Rows                       from 0.540 um inside the outline on every side  t24
-Partitions                 six of 179.280 x 120.960 um, two rows of        b14, t24
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t25
+Rows                       from 0.540 um inside the outline on every side  t25
+Partitions                 six of 179.280 x 120.960 um, two rows of        b15, t25
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t24
+Spine                      12.000 um between the rows, y 127.008 to        t25
                            139.008 um
-Placed cells               35,801 at the top, 49,223 in each partition     t24, b14
-                           (331,139 in all, 2,280 of them spare cells)
-Partition utilization      55.0% at the floorplan, 55.9% at placement,     b14
-                           57.0% after routing (57.2% with spares) in the
-                           core frozen at RTL freeze
+Placed cells               35,556 at the top, 43,705 in each partition     t25, b15
+                           (297,786 in all, 2,313 of them spare cells)
+Partition utilization      53.1% at the floorplan, 53.8% at placement,     b15
+                           55.0% after routing (55.2% with spares) in the
+                           core frozen at RTL freeze, inside the boundary
+                           check's 53% plus or minus 3 points
 =========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -191,16 +192,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t24
-M6     west, east   0.064  y 0.016    y 0.028    t24
+M4     west, east   0.048  y 0.012    y 0.000    t25
+M6     west, east   0.064  y 0.016    y 0.028    t25
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t24
-M7     north        0.064  x 0.016    x 0.000    t24
+M5     north        0.048  x 0.012    x 0.036    t25
+M7     north        0.064  x 0.016    x 0.000    t25
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -212,7 +213,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t24).
+  edges and its M8 straps to 2.478 um of its west edge (run t25).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -234,27 +235,34 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t24's, from the DEF's pin placements. Each group lies
+The rows below are run t25's, from the DEF's pin placements. Each group lies
 within the stretch of its edge that the pin plan allows it (see the
 specification, section Floorplan, Top). The stretches are release 1.3's, but
-the pin placer put some pins on other tracks and layers than in run t22: on the
-west edge four pins moved from M6 to M4, on the east edge three from M4 to M6,
-in the west channel two north pins from M5 to M7, and ``pclk``, ``rst_n``,
-``presetn`` and ``scan_en`` moved (see the next table). A chip built against
-release 1.3's or 1.4's abstract must take the pins from this release's.
+the pin placer put 638 of the 686 signal pins on other tracks than in run t24,
+and 331 of them on the other layer of their edge:
+
+* on the west edge 74 from M4 to M6 and 73 from M6 to M4,
+* on the east edge 36 each way between M4 and M6,
+* in the west channel 23 from M5 to M7 and 28 from M7 to M5,
+* in the east channel 31 from M5 to M7 and 30 from M7 to M5.
+
+``clk`` kept its place, and ``pclk``, ``rst_n``, ``presetn`` and ``scan_en``
+moved (see the next table). The east pins now span y 128.604 to 138.064 um
+(128.592 to 137.532 um on t24). A chip built against the abstract of release
+1.5 or an earlier one must take the pins from this release's.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
                                    the edge (um)
 ==========  ====  ===============  ===================  =========================================
-West        296   M4 172, M6 124   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 84, M6 62     y 128.592 to         ``llr_valid``, ``llr_ready``,
-                                   137.532              ``llr_data``, ``llr_tag``
-North,      114   M5 63, M7 51     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+East        146   M4 84, M6 62     y 128.604 to         ``llr_valid``, ``llr_ready``,
+                                   138.064              ``llr_data``, ``llr_tag``
+North,      114   M5 68, M7 46     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5 76, M7 54     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+North,      130   M5 75, M7 55     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
 east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
@@ -264,17 +272,18 @@ South       0
 ==========  ====  ===============  ===================  =========================================
 
 The table gives the places of the clock, reset and scan enable pins. ``clk``
-is placed on M5 at the middle of the west channel. In release 1.0 (t11) these
-five pins stood over the middle partition, at x 281.680 to 292.048 um.
+is placed on M5 at the middle of the west channel. On t24 ``pclk`` and
+``presetn`` were on M5, at x 380.796 and 379.548 um. In release 1.0 (t11)
+these five pins stood over the middle partition, at x 281.680 to 292.048 um.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t24
-``pclk``       M5     380.796      t24
-``rst_n``      M5     192.444      t24
-``presetn``    M5     379.548      t24
-``scan_en``    M5     377.244      t24
+``clk``        M5     191.148      t25
+``pclk``       M7     381.264      t25
+``rst_n``      M5     193.500      t25
+``presetn``    M7     377.936      t25
+``scan_en``    M5     377.724      t25
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -288,10 +297,12 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t24 the reference registers
-chosen at SS are the slot register ``u_desc_queue.g_stream[2].g_slot[1].value[196]``
-for ``clk`` and ``u_apb_regs.ack_sync_last`` for ``pclk`` (in run t22
-``u_desc_queue.g_stream[2].g_slot[0].value[42]`` and ``u_apb_regs.seed[0]``).
+delay. In the hand-off constraints of run t25 the reference registers
+chosen at SS are the slot register
+``u_desc_queue.g_stream[3].g_slot[0].value[194]`` for ``clk`` and the pattern
+register ``u_apb_regs.pattern[197]`` for ``pclk`` (in run t24
+``u_desc_queue.g_stream[2].g_slot[1].value[196]`` and
+``u_apb_regs.ack_sync_last``).
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
