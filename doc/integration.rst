@@ -362,9 +362,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 89 mm, M3 120,    nothing
-          M4 122, M5 85, M6 193 and M7 168 mm in run
-          t24), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 90 mm, M3 118,    nothing
+          M4 116, M5 85, M6 186 and M7 156 mm in run
+          t25), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -376,7 +376,8 @@ Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
 tracks open for the top's buses, in 23 bands on a period of 5.376 um with
 band 0 at the pin edge. Its pins sit on the spine edge on every third M5 track
 (0.144 um), behind a strip 0.24 um deep that its own M4 and M5 routing keeps
-out of.
+out of. In b15, 541 of its 597 signal pins lie on other tracks than in b14,
+all of them still on that grid.
 
 The partition's abstract is the contract between the block's two levels, and
 the hand-off's partition abstract is the same file that the top is routed
@@ -398,25 +399,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t24 the top's M6 wires use every band, most of them near the spine. The
+run t25 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     5,513     1,520  12    156       89
-1     2,139     1,036  13    86        50
-2     1,724     883    14    53        41
-3     1,385     730    15    32        28
-4     1,289     670    16    33        32
-5     1,063     578    17    40        39
-6     846       480    18    50        42
-7     686       381    19    57        47
-8     477       291    20    100       70
-9     413       225    21    116       94
-10    254       143    22    194       147
-11    188       97
+0     5,387     1,671  12    143       74
+1     2,142     1,023  13    67        41
+2     1,847     867    14    51        37
+3     1,578     728    15    24        21
+4     1,444     667    16    21        19
+5     1,203     582    17    20        19
+6     897       457    18    13        13
+7     789       381    19    35        30
+8     518       269    20    43        41
+9     470       220    21    77        61
+10    343       170    22    109       93
+11    210       115
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -427,8 +428,9 @@ top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
 the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
-t19, t22 and t24 it counts none. The shapes that it allows there in t24 are
-3,746 M5 shapes of the pins' own wires in the strip and the 4,224 landings.
+t19, t22, t24 and t25 it counts none. The shapes that it allows there in t25
+are 3,761 M5 shapes of the pins' own wires in the strip and the 4,224
+landings.
 
 Power grid and bumps
 ====================
@@ -441,26 +443,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t24
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t25
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t24
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t25
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t24
+M7 straps              0.544 um pairs over each partition column and in     t25
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t24
+Spine feed rows        the spine's rails meet the M7 straps through via     t25
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t24
+Bumps                  91 on a 40 um grid centred on the die centre         t25
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t24
+Feed points in the IR  every 2 um along the three M9 straps of its net      t25
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -475,31 +477,34 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b14)     Top (t24)           Block               Left to the chip
+Rail   Partition (b15)     Top (t25)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.460% (3.22 mV)    1.498% (10.5 mV)    1.958% (13.7 mV)    1.042% (7.3 mV)
-VSS    0.463% (3.24 mV)    1.585% (11.1 mV)    2.049% (14.3 mV)    0.951% (6.7 mV)
+VDD    0.452% (3.16 mV)    1.379% (9.65 mV)    1.831% (12.8 mV)    1.169% (8.2 mV)
+VSS    0.417% (2.92 mV)    1.459% (10.2 mV)    1.875% (13.1 mV)    1.125% (7.9 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
-(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22.
-In the spine the worst drop at a cell was 1.020% (VDD) and 0.929% (VSS) in run
-t22; it was not read again on t24. The partition's worst drop rose from 0.443%
-(b12) to 0.463% (b14) with the back end's added cells, and the chip keeps
-0.951% of VSS, above the 0.84% that it must keep. The spares'
-power was computed before the build (specification, section Spare cells): a
-group draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22
+and t24. In the spine the worst drop at a cell was 1.020% (VDD) and 0.929%
+(VSS) in run t22; it was not read again on t24 or t25. The partition's worst
+drop rose from 0.443% (b12) to 0.463% (b14) with the back end's added cells
+and fell to 0.452% (b15, VDD) with the cells that the clock gates removed. The
+project's IR share check adds the worst rail of each level, 0.452% and
+1.459%, to 1.910% of the supply. The chip keeps 1.125% of VSS, above the
+0.84% that it must keep. The spares' power was computed before the build
+(specification, section Spare cells): a group draws about 1.5 uW at TT, almost
+all of it its clock gate's CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 391.3 mW
-(see Power), 12% more. Scaled with the current, that would give about 1.67%
-(VDD) and 1.77% (VSS) at the top and 2.29% (VSS) for the block (est.), which
+The drop is computed at the TT workload power. At FF the block draws 356.0 mW
+(see Power), 10% more. Scaled with the current, that would give about 1.52%
+(VDD) and 1.61% (VSS) at the top and 2.07% (VSS) for the block (est.), which
 the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b14 and t24) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b15 and t25) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -510,13 +515,13 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                20.55           16.39           26.55
+Partition cells, one copy                16.10           12.92           20.82
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      55.55 (b14)     51.39           61.55
-Top's own cells                          17.20 (t24)     14.05           22.01
-Block, six partitions and the top        350.5 (t24)     322.4           391.3
-Chip, two blocks                         701.0           644.8           782.6
+Partition, one copy                      51.10 (b15)     47.92           55.82
+Top's own cells                          16.45 (t25)     13.43           21.04
+Block, six partitions and the top        323.0 (t25)     300.9           356.0
+Chip, two blocks                         646.1           601.8           711.9
 =======================================  ==============  ==============  ==============
 
 Clocks
