@@ -550,33 +550,35 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t24 and b14.
+(``make clock-insertion``) on the layouts and parasitics of t25 and b15.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,492)               331.5 / 375.3 / 428.9  252.8 / 287.9 / 332.3  208.0 / 239.0 / 277.7
-``clk``    partitions (66,498)       295.8 / 358.2 / 416.3  232.7 / 274.3 / 321.8  195.9 / 228.4 / 270.5
-``clk``    partition clock pins (6)  177.8 / 204.7 / 232.9  142.1 / 161.5 / 186.6  121.1 / 137.5 / 160.8
-``pclk``   top (592)                 89.7 / 99.7 / 110.4    65.5 / 72.8 / 80.3     52.0 / 57.9 / 63.8
+``clk``    top (8,492)               354.8 / 401.5 / 456.1  267.6 / 302.2 / 347.6  215.0 / 247.1 / 287.7
+``clk``    partitions (66,498)       316.9 / 382.8 / 446.1  241.9 / 289.3 / 340.0  200.7 / 237.2 / 281.6
+``clk``    partition clock pins (6)  174.7 / 202.0 / 230.1  134.3 / 155.7 / 180.0  111.7 / 130.1 / 152.7
+``pclk``   top (592)                 91.7 / 102.3 / 112.5   65.8 / 74.0 / 81.7     51.7 / 58.5 / 65.0
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The sinks are the
 registers clocked in function: the spare flops, whose gates are shut there,
 are not among them. The top's means agree with sign-off's clock arrival
-figures of each corner (run t24) to 0.1 ps. The partitions' registers arrive
-on average 153.5 ps (SS), 112.8 ps (TT) and 90.9 ps (FF) after their clock
-pins, and the partition's timing views carry its tree as a clock tree path.
+figures of each corner (run t25) to 0.2 ps. The partitions' registers arrive
+on average 180.8 ps (SS), 133.6 ps (TT) and 107.1 ps (FF) after their clock
+pins (153.5, 112.8 and 90.9 ps on b14, before the back end's clock gates),
+and the partition's timing views carry its tree as a clock tree path.
 
-Against release 1.3 (t22: 397.0, 298.9 and 244.9 ps at the top's registers)
-the top's mean is 21.7 ps earlier at SS, 11.0 ps at TT and 5.9 ps at FF. The
-``clk`` port budgets refer to that mean, so a chip balanced to release 1.3's
-arrival must balance its registers at the block's ports again. The partitions'
-registers arrive 17.1 ps before the top's at SS (24 ps on t22); the boundary
-check's worst insertion skew is -17.9 ps at FF and -16.3 ps at SS against its
-limit of 50 ps. The 58 spare clock gates are among the top's tree's sinks, as
-in release 1.3.
+Against release 1.5 (t24: 375.3, 287.9 and 239.0 ps at the top's registers)
+the top's mean is 26.2 ps later at SS, 14.3 ps at TT and 8.1 ps at FF, since
+the top's registers are balanced to the partitions' longer tree. The ``clk``
+port budgets refer to that mean, so a chip balanced to release 1.5's arrival
+must balance its registers at the block's ports again. The partitions'
+registers arrive 18.7 ps before the top's at SS (17.1 ps on t24). The
+boundary check's worst insertion skew is -34.1 ps at SS and -21.1 ps at FF
+(``g_engine[1]``), against its limit of 50 ps. The top's 61 spare clock gates
+(56 on ``clk``, 5 on ``pclk``) are among its trees' sinks.
 
 Resets
 ======
@@ -640,7 +642,9 @@ Every flop is a scan flop except the first stage of each synchronizer, and each
 chain stays in one clock domain. The chain files of the hand-off give every
 chain's flops in shift order. The top's chains are ordered down the clock tree
 after it is built, so their order, and possibly their lengths, can change with
-each top layout.
+each top layout. From release 1.6 each partition chain takes the flops of one
+clock gate in a row, and the partition's chain lengths are those of release
+1.5.
 
 ================  ===================================================================
 Item              Value
@@ -649,16 +653,16 @@ Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
 Lengths           engine chains 1,851 flops (k = 0 to 4) and 1,852 (k = 5) in
-                  run b14, top chains 956 (bits 36, 37, 39, 41 and 43), 957
-                  (bits 38, 40, 42 and 44) and 598 (bit 45) in run t24,
-                  75,848 scan flops in all, spare flops included
+                  run b15, top chains 955 (bits 36 and 40), 956 (bits 37 to
+                  39 and 41 to 44) and 598 (bit 45) in run t25, 75,842 scan
+                  flops in all, spare flops included
 Spare flops       at the end of their chain, after the design's flops: 30 in
-                  each partition and 134 at the top, the 8 ``pclk`` spares in
-                  bit 45; their gates open in shift like every other clock
+                  each partition and 122 at the top, the 10 ``pclk`` spares
+                  in bit 45; their gates open in shift like every other clock
                   gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
                   of odd length inverts its data (bits 6e + 0 to 6e + 4, and
-                  38, 40, 42 and 44)
+                  36 and 40 on t25, where t24 inverted in 38, 40, 42 and 44)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -678,7 +682,7 @@ A test runs as follows:
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b14 and t24 it passes for all 75,848 flops.
+length. On the netlists of b15 and t25 it passes for all 75,842 flops.
 
 Spare cells and metal-only changes
 ==================================
@@ -693,14 +697,14 @@ whose views and flat timing are judged again with the partition's new views.
 ==========================  ======================  ======================  =====
 Item                        ``nias_engine``         ``nias_prc``            Run
 ==========================  ======================  ======================  =====
-Groups                      15 (12 below the macro  54 (19 spine, 16
-                            row, 3 between the      channels, 19 margins),
-                            estimate and LLR        4 with ``pclk`` flops
+Groups                      15 (12 below the macro  56 (19 spine, 16        b15,
+                            row, 3 between the      channels, 21 margins),  t25
+                            estimate and LLR        5 with ``pclk`` flops
                             pairs)
-Spare cells                 234, 28.6 um2           876, 108.5 um2          b14,
-                                                                            t24
-Spare flops (``SDFHx1``)    30 on ``clk``           126 on ``clk``, 8 on
-                                                    ``pclk``
+Spare cells                 234, 28.6 um2           909, 113.2 um2          b15,
+                                                                            t25
+Spare flops (``SDFHx1``)    30 on ``clk``           112 on ``clk``, 10 on   b15,
+                                                    ``pclk``                t25
 Spare port buffers          8, one at each spare    48, one at each spare
                             pin                     pin of each partition
 Layers an ECO may change    V1 to M6                V1 to M7
@@ -729,8 +733,8 @@ trials are recorded in the run record "ECO trials"; they were not released.
 The changes in ``eco/`` edit release 1.3's layouts and run at commit e2cedbc.
 
 Release 1.4's change ``held`` (``eco/held``) built ERROR_FLAGS bit 5 from 22
-of release 1.3's top spares (run t23, the run record "Release 1.4"). Release
-1.5 has the bit in its RTL, so t24 uses no spare.
+of release 1.3's top spares (run t23, the run record "Release 1.4"). Since
+release 1.5 the bit is in the RTL, and t25 uses no spare.
 
 Sources of the figures
 ======================
