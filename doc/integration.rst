@@ -762,18 +762,21 @@ Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
-  to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19, and
-  it was +82.3 ps on run t22 and is +60.3 ps on run t24, where a descriptor
-  input is the worst path, with hold at FF +10.0 ps. The block bus still
-  crosses the partitions in unbuffered legs.
+  to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19. It
+  was +82.3 ps on run t22 and +60.3 ps on run t24, and is +84.3 ps on run t25,
+  where a descriptor input is still the worst path, with hold at FF +9.5 ps.
+  The block bus still crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Both GDS changed in release 1.5, so the windows read start
-  again: one draw read 47 of the partition's 234 windows and 314 of the top's
-  1,566, with no rule beyond a stock block's. The rest of each layout was not
-  read by a DRC deck (run record "Release 1.5").
-* The partition's utilization after routing is 57.0% (57.2% with its spares),
-  over the boundary check's 53% plus 3 points, because its outline stays
-  frozen at RTL freeze while the back end's mend added 667 cells.
+  dense ones. Both GDS changed again in release 1.6, so the windows read
+  start again. One draw read 47 of the partition's 234 windows and 314 of the
+  top's 1,566, with no rule beyond a stock block's. The rest of each layout
+  was not read by a DRC deck (run record "Release 1.6").
+* The partition's utilization after routing, 55.0% on run b15 (55.2% with its
+  spares), lies one point inside the boundary check's 53% plus 3 points in an
+  outline frozen at RTL freeze, and repairs alone have moved it by up to 0.4
+  points between builds of one netlist. A later change that adds about
+  200 um2 of cells to the partition would need its outline, and with it the
+  block's, sized again.
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
@@ -791,20 +794,22 @@ Known weaknesses
   flat timing than sign-off shows. The layout repairs the hold of the core's
   data inputs against a reference 10 ps before the top's mean, which did not
   cover the whole gap on t22 (the reference derived there is 15 ps). Release
-  1.5 kept the 10 ps reference; flat hold at FF is +10 ps on runs b14 and t24,
-  against +10.0 ps in sign-off.
-* The spare cells take 2,280 cells and 280 um2 of the block, and their 58 and
-  6 x 15 clock gates load the trees: the top's clock power rose from 3.38 to
-  4.01 mW (t19 to t22). A change that uses a spare flop must move it to the
+  1.5 and 1.6 kept the 10 ps reference. On run t25 the flat mean lies 8.8 ps
+  before the top's at FF (9.4 ps on t24), and flat hold at FF is +10 ps on
+  runs b15 and t25, against +9.5 ps in sign-off.
+* The spare cells take 2,313 cells and 285 um2 of the block on runs b15 and
+  t25, and their clock gates (61 at the top and 15 in each partition) load
+  the trees. The top's clock power rose from 3.38 to 4.01 mW when they came
+  in (t19 to t22). A change that uses a spare flop must move it to the
   head of its chain's spare tail (see the specification's weaknesses).
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 391.3 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 356.0 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 101 after its repair on run t24 (21 on
-  t22, 14 on t19), in the channels at the north pins and at the spine's
-  junctions, so a change can be screened at global route only roughly, and
+* The top's global route overflows by 76 after its repair on run t25 (101 on
+  t24, 21 on t22, 14 on t19), mostly in the spine beside the two middle
+  channels, so a change can be screened at global route only roughly, and
   detailed routing is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
