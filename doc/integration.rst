@@ -487,9 +487,9 @@ The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
 (95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22
 and t24. In the spine the worst drop at a cell was 1.020% (VDD) and 0.929%
 (VSS) in run t22; it was not read again on t24 or t25. The partition's worst
-drop rose from 0.443% (b12) to 0.463% (b14) with the back end's added cells
-and fell to 0.452% (b15, VDD) with the cells that the clock gates removed. The
-project's IR share check adds the worst rail of each level, 0.452% and
+drop rose from 0.443% (b12) to 0.463% (b14) with the back end's added cells,
+and it is 0.452% (VDD) on b15, where a partition draws 51.1 mW at TT against
+55.6 mW on b14. The project's IR share check adds the worst rail of each level, 0.452% and
 1.459%, to 1.910% of the supply. The chip keeps 1.125% of VSS, above the
 0.84% that it must keep. The spares' power was computed before the build
 (specification, section Spare cells): a group draws about 1.5 uW at TT, almost
@@ -744,8 +744,10 @@ printed by scripts/integration_figures.py from the top's final DEF (after its
 ECO stage, the layout that sign-off judges), the partition's final DEF and the
 layout's bump file. The pin moves compare the placements of t25's DEF with
 those of t24's. The layer plan figures come from ``make layer-check`` on the
-top's routed layout with the partition's layout and abstract, and the
-utilization and insertion skews from the project's boundary check. The
+top's routed layout with the partition's layout and abstract, the routed
+utilization and the insertion skews from the project's boundary check, and
+the partition's utilization at the floorplan and at placement from the logs
+of those steps. The
 sign-off figures (status, cells, IR drop, TT power, clock arrival, DRC
 windows, wire lengths) are in each level's sign-off report. The clock table
 and the SS and FF power come from ``make clock-insertion`` and ``make
