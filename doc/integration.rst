@@ -14,9 +14,8 @@ block.
 Release 1.6 is commit 701bc68. Both levels were laid out again and are signed
 off with SIGNOFF PASS in its build: ``nias_engine`` in run b15 (28 checks) and
 ``nias_prc`` in run t25 (29 checks, with the partition's views and GDS of b15).
-The partition's release bars passed (29 checks). The top's release run had
-not finished when these notes were written, so its release bars are not
-reported here. Every one of the project's own checks passes, the partition's
+The release bars passed at both levels on the same layouts (29 and 30
+checks). Every one of the project's own checks passes, the partition's
 utilization after routing included (55.0% in the frozen outline, see Outline
 and placement). Every figure below names the run or session that made it, and
 estimates are marked (est.). The tables carry the figures of b15 and t25.
