@@ -11,35 +11,43 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.5 is commit e3f5f8d. Both levels were laid out again from changed
-RTL and are signed off with SIGNOFF PASS in its build: ``nias_engine`` in run
-b14 (28 checks) and ``nias_prc`` in run t24 (29 checks, with the partition's
-views and GDS of b14). The release bars passed at both levels (29 and 30
-checks). Of the
-project's own checks, every one passes except one item of the boundary check,
-the partition's utilization after routing (57.0% in the frozen outline, see
-Outline and placement). Every figure below names the run or session that made
-it, and estimates are marked (est.). The tables carry the figures of b14 and
-t24.
+Release 1.6 is commit 701bc68. Both levels were laid out again and are signed
+off with SIGNOFF PASS in its build: ``nias_engine`` in run b15 (28 checks) and
+``nias_prc`` in run t25 (29 checks, with the partition's views and GDS of b15).
+The release bars passed at both levels on the same layouts (29 and 30
+checks). Every one of the project's own checks passes, the partition's
+utilization after routing included (55.0% in the frozen outline, see Outline
+and placement). Every figure below names the run or session that made it, and
+estimates are marked (est.). The tables carry the figures of b15 and t25.
 
-Release 1.5 changes three things that integration sees:
+Release 1.6 changes nothing at the block's ports. Inside the partition the
+back end's data registers that load together are gated by 60 clock gates and
+no longer reset, and the partition's scan chains take the flops of one clock
+gate in a row (the specification, section Clocks and resets). The top's RTL
+is unchanged, but the top was laid out again with the partition's new views.
+Integration sees the following:
 
-* ``pready`` is low while ``presetn`` is low, at any phase of the reset
-  against ``pclk``, and no APB access starts or completes until the resend
-  after it has finished (the interface document, section APB reset).
-* An engine takes one RE per cycle at 64QAM when its bit streams meet one
-  soft-buffer bank, so a full-rate source is no longer held back on those
-  geometries (the specification's Throughput budget gives the bound).
-* ERROR_FLAGS bit 5 (``held``), which release 1.4 built as a metal-only change
-  (commit e2cedbc, run t23), is part of the RTL.
+* The top's mean clock arrival, the ``clk`` port budgets' reference, is
+  26.2 ps later at SS than on t24, and the hand-off constraints name other
+  reference registers (see Clocks and Port budgets).
+* Most pins moved to other tracks within their stretches, and many changed
+  layer, ``pclk`` and ``presetn`` among them (see Pins).
+* The top's chains have other lengths, and other chains invert (see Scan).
+* The block draws 323.0 mW at TT, 27.5 mW less than on t24, and its IR drop
+  is lower (see Power and Static IR drop).
 
-The outline, bumps, feed points, pin edges and stretches are unchanged. Some
-pins moved between tracks and layers (see Pins), the scan chains are longer
-(see Scan), and the top's mean clock arrival, the ``clk`` port budgets'
-reference, is 21.7 ps earlier at SS than on t22 (see Clocks).
+The outline, bumps, feed points, supply grid, pin edges and stretches are
+unchanged. The new testbench case ``noise_weight`` and the partition's LLR
+outputs after reset, which the specification now gives, do not change the
+block's ports.
 
-Release 1.4 is commit e2cedbc (run t23 on release 1.3's layouts). Release 1.3
-is commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
+Release 1.5 is commit e3f5f8d (runs b14 and t24). It holds ``pready`` low
+while ``presetn`` is low at any phase against ``pclk`` (the interface
+document, section APB reset), lets an engine take one RE per cycle at 64QAM
+when its bit streams meet one soft-buffer bank, and puts ERROR_FLAGS bit 5
+(``held``) into the RTL. Release 1.4 is commit e2cedbc (run t23 on release
+1.3's layouts), which built that bit as a metal-only change. Release 1.3 is
+commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
 gave each partition four spare inputs and four spare outputs.
 
 Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
@@ -59,7 +67,7 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-The views come from b14 and t24. ``make handoff HANDOFF_ECO=NAME`` takes the
+The views come from b15 and t25. ``make handoff HANDOFF_ECO=NAME`` takes the
 top's views from a metal-only change instead, whose GDS, netlist, chain file,
 spare map, parasitics and sign-off run then stand in for the top's.
 
@@ -131,15 +139,19 @@ give. The abstract is loaded over the routed database: every port must have
 the same direction, use and shapes, every supply pin must hold the straps of
 its net on M8 and M9, and every routed shape must lie under an obstruction or
 a pin of its layer. Each constraint file is read back on the layout it was
-written from and must give the same worst slacks. ``make handoff-fails`` sees the model and abstract comparisons
-fail once on a damaged view.
+written from and must give the same worst slacks. ``make handoff-fails``
+sees the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.5 holds 31 views from runs b14 and t24, the two
+The hand-off of release 1.6 holds 31 views from runs b15 and t25, the two
 spare maps among them, and its read-back passed. Each of the three models was
 compared on 1,146 port slacks, none optimistic by more than 2 ps, the largest
-difference being 27.6 ps pessimistic at SS (25.0 ps at TT and 21.7 ps at FF).
+difference being 24.1 ps pessimistic at SS (18.4 ps at TT and 14.1 ps at FF).
 The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
-shape under one of its obstructions or pins.
+shape under one of its obstructions or pins. The manifest gives the layouts
+and the partition's views as built at commit 701bc68, and the files that the
+hand-off writes itself (the top's models, abstract, budgets, the constraint
+files and the stage report) as written at 701bc68 with local changes in the
+working tree.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -151,17 +163,18 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t24
-Rows                       from 0.540 um inside the outline on every side  t24
-Partitions                 six of 179.280 x 120.960 um, two rows of        b14, t24
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t25
+Rows                       from 0.540 um inside the outline on every side  t25
+Partitions                 six of 179.280 x 120.960 um, two rows of        b15, t25
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t24
+Spine                      12.000 um between the rows, y 127.008 to        t25
                            139.008 um
-Placed cells               35,801 at the top, 49,223 in each partition     t24, b14
-                           (331,139 in all, 2,280 of them spare cells)
-Partition utilization      55.0% at the floorplan, 55.9% at placement,     b14
-                           57.0% after routing (57.2% with spares) in the
-                           core frozen at RTL freeze
+Placed cells               35,556 at the top, 43,705 in each partition     t25, b15
+                           (297,786 in all, 2,313 of them spare cells)
+Partition utilization      53.1% at the floorplan, 53.8% at placement,     b15
+                           55.0% after routing (55.2% with spares) in the
+                           core frozen at RTL freeze, inside the boundary
+                           check's 53% plus or minus 3 points
 =========================  ==============================================  ===========
 
 The block was signed off as placed in N. S, FN and FS keep every layer's
@@ -178,16 +191,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t24
-M6     west, east   0.064  y 0.016    y 0.028    t24
+M4     west, east   0.048  y 0.012    y 0.000    t25
+M6     west, east   0.064  y 0.016    y 0.028    t25
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t24
-M7     north        0.064  x 0.016    x 0.000    t24
+M5     north        0.048  x 0.012    x 0.036    t25
+M7     north        0.064  x 0.016    x 0.000    t25
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -199,7 +212,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t24).
+  edges and its M8 straps to 2.478 um of its west edge (run t25).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -221,27 +234,34 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t24's, from the DEF's pin placements. Each group lies
+The rows below are run t25's, from the DEF's pin placements. Each group lies
 within the stretch of its edge that the pin plan allows it (see the
 specification, section Floorplan, Top). The stretches are release 1.3's, but
-the pin placer put some pins on other tracks and layers than in run t22: on the
-west edge four pins moved from M6 to M4, on the east edge three from M4 to M6,
-in the west channel two north pins from M5 to M7, and ``pclk``, ``rst_n``,
-``presetn`` and ``scan_en`` moved (see the next table). A chip built against
-release 1.3's or 1.4's abstract must take the pins from this release's.
+the pin placer put 638 of the 686 signal pins on other tracks than in run t24,
+and 331 of them on the other layer of their edge:
+
+* on the west edge 74 from M4 to M6 and 73 from M6 to M4,
+* on the east edge 36 each way between M4 and M6,
+* in the west channel 23 from M5 to M7 and 28 from M7 to M5,
+* in the east channel 31 from M5 to M7 and 30 from M7 to M5.
+
+``clk`` kept its place, and ``pclk``, ``rst_n``, ``presetn`` and ``scan_en``
+moved (see the next table). The east pins now span y 128.604 to 138.064 um
+(128.592 to 137.532 um on t24). A chip built against the abstract of release
+1.5 or an earlier one must take the pins from this release's.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
                                    the edge (um)
 ==========  ====  ===============  ===================  =========================================
-West        296   M4 172, M6 124   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 84, M6 62     y 128.592 to         ``llr_valid``, ``llr_ready``,
-                                   137.532              ``llr_data``, ``llr_tag``
-North,      114   M5 63, M7 51     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+East        146   M4 84, M6 62     y 128.604 to         ``llr_valid``, ``llr_ready``,
+                                   138.064              ``llr_data``, ``llr_tag``
+North,      114   M5 68, M7 46     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5 76, M7 54     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+North,      130   M5 75, M7 55     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
 east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
@@ -251,17 +271,18 @@ South       0
 ==========  ====  ===============  ===================  =========================================
 
 The table gives the places of the clock, reset and scan enable pins. ``clk``
-is placed on M5 at the middle of the west channel. In release 1.0 (t11) these
-five pins stood over the middle partition, at x 281.680 to 292.048 um.
+is placed on M5 at the middle of the west channel. On t24 ``pclk`` and
+``presetn`` were on M5, at x 380.796 and 379.548 um. In release 1.0 (t11)
+these five pins stood over the middle partition, at x 281.680 to 292.048 um.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t24
-``pclk``       M5     380.796      t24
-``rst_n``      M5     192.444      t24
-``presetn``    M5     379.548      t24
-``scan_en``    M5     377.244      t24
+``clk``        M5     191.148      t25
+``pclk``       M7     381.264      t25
+``rst_n``      M5     193.500      t25
+``presetn``    M7     377.936      t25
+``scan_en``    M5     377.724      t25
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -275,10 +296,12 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t24 the reference registers
-chosen at SS are the slot register ``u_desc_queue.g_stream[2].g_slot[1].value[196]``
-for ``clk`` and ``u_apb_regs.ack_sync_last`` for ``pclk`` (in run t22
-``u_desc_queue.g_stream[2].g_slot[0].value[42]`` and ``u_apb_regs.seed[0]``).
+delay. In the hand-off constraints of run t25 the reference registers
+chosen at SS are the slot register
+``u_desc_queue.g_stream[3].g_slot[0].value[194]`` for ``clk`` and the pattern
+register ``u_apb_regs.pattern[197]`` for ``pclk`` (in run t24
+``u_desc_queue.g_stream[2].g_slot[1].value[196]`` and
+``u_apb_regs.ack_sync_last``).
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
@@ -338,9 +361,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 89 mm, M3 120,    nothing
-          M4 122, M5 85, M6 193 and M7 168 mm in run
-          t24), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 90 mm, M3 118,    nothing
+          M4 116, M5 85, M6 186 and M7 156 mm in run
+          t25), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -352,7 +375,8 @@ Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
 tracks open for the top's buses, in 23 bands on a period of 5.376 um with
 band 0 at the pin edge. Its pins sit on the spine edge on every third M5 track
 (0.144 um), behind a strip 0.24 um deep that its own M4 and M5 routing keeps
-out of.
+out of. In b15, 541 of its 597 signal pins lie on other tracks than in b14,
+all of them still on that grid.
 
 The partition's abstract is the contract between the block's two levels, and
 the hand-off's partition abstract is the same file that the top is routed
@@ -374,25 +398,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t24 the top's M6 wires use every band, most of them near the spine. The
+run t25 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     5,513     1,520  12    156       89
-1     2,139     1,036  13    86        50
-2     1,724     883    14    53        41
-3     1,385     730    15    32        28
-4     1,289     670    16    33        32
-5     1,063     578    17    40        39
-6     846       480    18    50        42
-7     686       381    19    57        47
-8     477       291    20    100       70
-9     413       225    21    116       94
-10    254       143    22    194       147
-11    188       97
+0     5,387     1,671  12    143       74
+1     2,142     1,023  13    67        41
+2     1,847     867    14    51        37
+3     1,578     728    15    24        21
+4     1,444     667    16    21        19
+5     1,203     582    17    20        19
+6     897       457    18    13        13
+7     789       381    19    35        30
+8     518       269    20    43        41
+9     470       220    21    77        61
+10    343       170    22    109       93
+11    210       115
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -403,8 +427,9 @@ top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
 the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
-t19, t22 and t24 it counts none. The shapes that it allows there in t24 are
-3,746 M5 shapes of the pins' own wires in the strip and the 4,224 landings.
+t19, t22, t24 and t25 it counts none. The shapes that it allows there in t25
+are 3,761 M5 shapes of the pins' own wires in the strip and the 4,224
+landings.
 
 Power grid and bumps
 ====================
@@ -417,26 +442,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t24
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t25
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t24
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t25
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t24
+M7 straps              0.544 um pairs over each partition column and in     t25
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t24
+Spine feed rows        the spine's rails meet the M7 straps through via     t25
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t24
+Bumps                  91 on a 40 um grid centred on the die centre         t25
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t24
+Feed points in the IR  every 2 um along the three M9 straps of its net      t25
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -451,31 +476,34 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b14)     Top (t24)           Block               Left to the chip
+Rail   Partition (b15)     Top (t25)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.460% (3.22 mV)    1.498% (10.5 mV)    1.958% (13.7 mV)    1.042% (7.3 mV)
-VSS    0.463% (3.24 mV)    1.585% (11.1 mV)    2.049% (14.3 mV)    0.951% (6.7 mV)
+VDD    0.452% (3.16 mV)    1.379% (9.65 mV)    1.831% (12.8 mV)    1.169% (8.2 mV)
+VSS    0.417% (2.92 mV)    1.459% (10.2 mV)    1.875% (13.1 mV)    1.125% (7.9 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
-(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22.
-In the spine the worst drop at a cell was 1.020% (VDD) and 0.929% (VSS) in run
-t22; it was not read again on t24. The partition's worst drop rose from 0.443%
-(b12) to 0.463% (b14) with the back end's added cells, and the chip keeps
-0.951% of VSS, above the 0.84% that it must keep. The spares'
-power was computed before the build (specification, section Spare cells): a
-group draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22
+and t24. In the spine the worst drop at a cell was 1.020% (VDD) and 0.929%
+(VSS) in run t22; it was not read again on t24 or t25. The partition's worst
+drop rose from 0.443% (b12) to 0.463% (b14) with the back end's added cells,
+and it is 0.452% (VDD) on b15, where a partition draws 51.1 mW at TT against
+55.6 mW on b14. The project's IR share check adds the worst rail of each level, 0.452% and
+1.459%, to 1.910% of the supply. The chip keeps 1.125% of VSS, above the
+0.84% that it must keep. The spares' power was computed before the build
+(specification, section Spare cells): a group draws about 1.5 uW at TT, almost
+all of it its clock gate's CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 391.3 mW
-(see Power), 12% more. Scaled with the current, that would give about 1.67%
-(VDD) and 1.77% (VSS) at the top and 2.29% (VSS) for the block (est.), which
+The drop is computed at the TT workload power. At FF the block draws 356.0 mW
+(see Power), 10% more. Scaled with the current, that would give about 1.52%
+(VDD) and 1.61% (VSS) at the top and 2.07% (VSS) for the block (est.), which
 the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b14 and t24) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b15 and t25) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -486,13 +514,13 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                20.55           16.39           26.55
+Partition cells, one copy                16.10           12.92           20.82
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      55.55 (b14)     51.39           61.55
-Top's own cells                          17.20 (t24)     14.05           22.01
-Block, six partitions and the top        350.5 (t24)     322.4           391.3
-Chip, two blocks                         701.0           644.8           782.6
+Partition, one copy                      51.10 (b15)     47.92           55.82
+Top's own cells                          16.45 (t25)     13.43           21.04
+Block, six partitions and the top        323.0 (t25)     300.9           356.0
+Chip, two blocks                         646.1           601.8           711.9
 =======================================  ==============  ==============  ==============
 
 Clocks
@@ -521,33 +549,35 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t24 and b14.
+(``make clock-insertion``) on the layouts and parasitics of t25 and b15.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,492)               331.5 / 375.3 / 428.9  252.8 / 287.9 / 332.3  208.0 / 239.0 / 277.7
-``clk``    partitions (66,498)       295.8 / 358.2 / 416.3  232.7 / 274.3 / 321.8  195.9 / 228.4 / 270.5
-``clk``    partition clock pins (6)  177.8 / 204.7 / 232.9  142.1 / 161.5 / 186.6  121.1 / 137.5 / 160.8
-``pclk``   top (592)                 89.7 / 99.7 / 110.4    65.5 / 72.8 / 80.3     52.0 / 57.9 / 63.8
+``clk``    top (8,492)               354.8 / 401.5 / 456.1  267.6 / 302.2 / 347.6  215.0 / 247.1 / 287.7
+``clk``    partitions (66,498)       316.9 / 382.8 / 446.1  241.9 / 289.3 / 340.0  200.7 / 237.2 / 281.6
+``clk``    partition clock pins (6)  174.7 / 202.0 / 230.1  134.3 / 155.7 / 180.0  111.7 / 130.1 / 152.7
+``pclk``   top (592)                 91.7 / 102.3 / 112.5   65.8 / 74.0 / 81.7     51.7 / 58.5 / 65.0
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The sinks are the
 registers clocked in function: the spare flops, whose gates are shut there,
 are not among them. The top's means agree with sign-off's clock arrival
-figures of each corner (run t24) to 0.1 ps. The partitions' registers arrive
-on average 153.5 ps (SS), 112.8 ps (TT) and 90.9 ps (FF) after their clock
-pins, and the partition's timing views carry its tree as a clock tree path.
+figures of each corner (run t25) to 0.2 ps. The partitions' registers arrive
+on average 180.8 ps (SS), 133.6 ps (TT) and 107.1 ps (FF) after their clock
+pins (153.5, 112.8 and 90.9 ps on b14, before the back end's clock gates),
+and the partition's timing views carry its tree as a clock tree path.
 
-Against release 1.3 (t22: 397.0, 298.9 and 244.9 ps at the top's registers)
-the top's mean is 21.7 ps earlier at SS, 11.0 ps at TT and 5.9 ps at FF. The
-``clk`` port budgets refer to that mean, so a chip balanced to release 1.3's
-arrival must balance its registers at the block's ports again. The partitions'
-registers arrive 17.1 ps before the top's at SS (24 ps on t22); the boundary
-check's worst insertion skew is -17.9 ps at FF and -16.3 ps at SS against its
-limit of 50 ps. The 58 spare clock gates are among the top's tree's sinks, as
-in release 1.3.
+Against release 1.5 (t24: 375.3, 287.9 and 239.0 ps at the top's registers)
+the top's mean is 26.2 ps later at SS, 14.3 ps at TT and 8.1 ps at FF, since
+the top's registers are balanced to the partitions' longer tree. The ``clk``
+port budgets refer to that mean, so a chip balanced to release 1.5's arrival
+must balance its registers at the block's ports again. The partitions'
+registers arrive 18.7 ps before the top's at SS (17.1 ps on t24). The
+boundary check's worst insertion skew is -34.1 ps at SS and -21.1 ps at FF
+(``g_engine[1]``), against its limit of 50 ps. The top's 61 spare clock gates
+(56 on ``clk``, 5 on ``pclk``) are among its trees' sinks.
 
 Resets
 ======
@@ -611,7 +641,9 @@ Every flop is a scan flop except the first stage of each synchronizer, and each
 chain stays in one clock domain. The chain files of the hand-off give every
 chain's flops in shift order. The top's chains are ordered down the clock tree
 after it is built, so their order, and possibly their lengths, can change with
-each top layout.
+each top layout. From release 1.6 each partition chain takes the flops of one
+clock gate in a row, and the partition's chain lengths are those of release
+1.5.
 
 ================  ===================================================================
 Item              Value
@@ -620,16 +652,16 @@ Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
 Lengths           engine chains 1,851 flops (k = 0 to 4) and 1,852 (k = 5) in
-                  run b14, top chains 956 (bits 36, 37, 39, 41 and 43), 957
-                  (bits 38, 40, 42 and 44) and 598 (bit 45) in run t24,
-                  75,848 scan flops in all, spare flops included
+                  run b15, top chains 955 (bits 36 and 40), 956 (bits 37 to
+                  39 and 41 to 44) and 598 (bit 45) in run t25, 75,842 scan
+                  flops in all, spare flops included
 Spare flops       at the end of their chain, after the design's flops: 30 in
-                  each partition and 134 at the top, the 8 ``pclk`` spares in
-                  bit 45; their gates open in shift like every other clock
+                  each partition and 122 at the top, the 10 ``pclk`` spares
+                  in bit 45; their gates open in shift like every other clock
                   gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
                   of odd length inverts its data (bits 6e + 0 to 6e + 4, and
-                  38, 40, 42 and 44)
+                  36 and 40 on t25, where t24 inverted in 38, 40, 42 and 44)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -649,7 +681,7 @@ A test runs as follows:
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b14 and t24 it passes for all 75,848 flops.
+length. On the netlists of b15 and t25 it passes for all 75,842 flops.
 
 Spare cells and metal-only changes
 ==================================
@@ -664,14 +696,14 @@ whose views and flat timing are judged again with the partition's new views.
 ==========================  ======================  ======================  =====
 Item                        ``nias_engine``         ``nias_prc``            Run
 ==========================  ======================  ======================  =====
-Groups                      15 (12 below the macro  54 (19 spine, 16
-                            row, 3 between the      channels, 19 margins),
-                            estimate and LLR        4 with ``pclk`` flops
+Groups                      15 (12 below the macro  56 (19 spine, 16        b15,
+                            row, 3 between the      channels, 21 margins),  t25
+                            estimate and LLR        5 with ``pclk`` flops
                             pairs)
-Spare cells                 234, 28.6 um2           876, 108.5 um2          b14,
-                                                                            t24
-Spare flops (``SDFHx1``)    30 on ``clk``           126 on ``clk``, 8 on
-                                                    ``pclk``
+Spare cells                 234, 28.6 um2           909, 113.2 um2          b15,
+                                                                            t25
+Spare flops (``SDFHx1``)    30 on ``clk``           112 on ``clk``, 10 on   b15,
+                                                    ``pclk``                t25
 Spare port buffers          8, one at each spare    48, one at each spare
                             pin                     pin of each partition
 Layers an ECO may change    V1 to M6                V1 to M7
@@ -700,43 +732,52 @@ trials are recorded in the run record "ECO trials"; they were not released.
 The changes in ``eco/`` edit release 1.3's layouts and run at commit e2cedbc.
 
 Release 1.4's change ``held`` (``eco/held``) built ERROR_FLAGS bit 5 from 22
-of release 1.3's top spares (run t23, the run record "Release 1.4"). Release
-1.5 has the bit in its RTL, so t24 uses no spare.
+of release 1.3's top spares (run t23, the run record "Release 1.4"). Since
+release 1.5 the bit is in the RTL, and t25 uses no spare.
 
 Sources of the figures
 ======================
 
 The layout figures (outline, pins, tracks, straps, bumps and M6 bands) are
-printed by scripts/integration_figures.py from the top's final DEF, the
-partition's final DEF and the layout's bump file. The layer plan figures come
-from ``make layer-check`` on the top's routed layout with the partition's
-layout and abstract. The sign-off figures (status, cells, IR drop, TT power,
-clock arrival, DRC windows, wire lengths) are in each level's sign-off report.
-The clock table and the SS and FF power come from ``make clock-insertion`` and
-``make power-corners`` on the sign-off runs' netlists, parasitics and
-activity, the scan figures from the chain files of each layout and the
-project's scan check, and the hand-off figures from ``make handoff``. All
-were read from the build of commit e3f5f8d, whose runs are b14 and t24.
-Figures marked t22 or b12 come from the build of commit 8f09624, t23 from that
-of e2cedbc, t19 or b9 from that of commit b4de38d, t16 from that of commit
-04212b9, and those marked b7 or t11 from the closing build of commit 6386f98.
+printed by scripts/integration_figures.py from the top's final DEF (after its
+ECO stage, the layout that sign-off judges), the partition's final DEF and the
+layout's bump file. The pin moves compare the placements of t25's DEF with
+those of t24's. The layer plan figures come from ``make layer-check`` on the
+top's routed layout with the partition's layout and abstract, the routed
+utilization and the insertion skews from the project's boundary check, and
+the partition's utilization at the floorplan and at placement from the logs
+of those steps. The
+sign-off figures (status, cells, IR drop, TT power, clock arrival, DRC
+windows, wire lengths) are in each level's sign-off report. The clock table
+and the SS and FF power come from ``make clock-insertion`` and ``make
+power-corners`` on the sign-off runs' netlists, parasitics and activity, the
+scan figures from the chain files of each layout and the project's scan
+check, and the hand-off figures from ``make handoff``. All were read from the
+build of commit 701bc68, whose runs are b15 and t25. Figures marked t24 or b14
+come from the build of commit e3f5f8d, t22 or b12 from that of commit
+8f09624, t23 from that of e2cedbc, t19 or b9 from that of commit b4de38d, t16
+from that of commit 04212b9, and those marked b7 or t11 from the closing build
+of commit 6386f98.
 
 Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
-  to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19, and
-  it was +82.3 ps on run t22 and is +60.3 ps on run t24, where a descriptor
-  input is the worst path, with hold at FF +10.0 ps. The block bus still
-  crosses the partitions in unbuffered legs.
+  to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19. It
+  was +82.3 ps on run t22 and +60.3 ps on run t24, and is +84.3 ps on run t25,
+  where a descriptor input is still the worst path, with hold at FF +9.5 ps.
+  The block bus still crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Both GDS changed in release 1.5, so the windows read start
-  again: one draw read 47 of the partition's 234 windows and 314 of the top's
-  1,566, with no rule beyond a stock block's. The rest of each layout was not
-  read by a DRC deck (run record "Release 1.5").
-* The partition's utilization after routing is 57.0% (57.2% with its spares),
-  over the boundary check's 53% plus 3 points, because its outline stays
-  frozen at RTL freeze while the back end's mend added 667 cells.
+  dense ones. Both GDS changed again in release 1.6, so the windows read
+  start again. One draw read 47 of the partition's 234 windows and 314 of the
+  top's 1,566, with no rule beyond a stock block's. The rest of each layout
+  was not read by a DRC deck (run record "Release 1.6").
+* The partition's utilization after routing, 55.0% on run b15 (55.2% with its
+  spares), lies one point inside the boundary check's 53% plus 3 points in an
+  outline frozen at RTL freeze, and repairs alone have moved it by up to 0.4
+  points between builds of one netlist. A later change that adds about
+  200 um2 of cells to the partition would need its outline, and with it the
+  block's, sized again.
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
@@ -754,20 +795,22 @@ Known weaknesses
   flat timing than sign-off shows. The layout repairs the hold of the core's
   data inputs against a reference 10 ps before the top's mean, which did not
   cover the whole gap on t22 (the reference derived there is 15 ps). Release
-  1.5 kept the 10 ps reference; flat hold at FF is +10 ps on runs b14 and t24,
-  against +10.0 ps in sign-off.
-* The spare cells take 2,280 cells and 280 um2 of the block, and their 58 and
-  6 x 15 clock gates load the trees: the top's clock power rose from 3.38 to
-  4.01 mW (t19 to t22). A change that uses a spare flop must move it to the
+  1.5 and 1.6 kept the 10 ps reference. On run t25 the flat mean lies 8.8 ps
+  before the top's at FF (9.4 ps on t24), and flat hold at FF is +10 ps on
+  runs b15 and t25, against +9.5 ps in sign-off.
+* The spare cells take 2,313 cells and 285 um2 of the block on runs b15 and
+  t25, and their clock gates (61 at the top and 15 in each partition) load
+  the trees. The top's clock power rose from 3.38 to 4.01 mW when they came
+  in (t19 to t22). A change that uses a spare flop must move it to the
   head of its chain's spare tail (see the specification's weaknesses).
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 391.3 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 356.0 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 101 after its repair on run t24 (21 on
-  t22, 14 on t19), in the channels at the north pins and at the spine's
-  junctions, so a change can be screened at global route only roughly, and
+* The top's global route overflows by 76 after its repair on run t25 (101 on
+  t24, 21 on t22, 14 on t19), mostly in the spine beside the two middle
+  channels, so a change can be screened at global route only roughly, and
   detailed routing is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
