@@ -169,9 +169,9 @@ Partitions                 six of 179.280 x 120.960 um, two rows of        b15, 
                            three, the south row mirrored about x
 Spine                      12.000 um between the rows, y 127.008 to        t25
                            139.008 um
-Placed cells               35,556 at the top, 43,705 in each partition     t25, b15
-                           (297,786 in all, 2,313 of them spare cells)
-Partition utilization      53.1% at the floorplan, 53.8% at placement,     b15
+Placed cells               35,555 at the top, 43,705 in each partition     t25, b15
+                           (297,785 in all, 2,313 of them spare cells)
+Partition utilization      53.0% at the floorplan, 53.8% at placement,     b15
                            55.0% after routing (55.2% with spares) in the
                            core frozen at RTL freeze, inside the boundary
                            check's 53% plus or minus 3 points
