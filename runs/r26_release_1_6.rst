@@ -70,6 +70,11 @@ The release bars passed on the same layouts (``make release``): SIGNOFF PASS
 for ``nias_engine`` (29 checks) and ``nias_prc`` (30 checks). ``make handoff``
 built 31 views from b15 and t25 and read them back (HANDOFF READBACK PASS).
 
+A second ``make signoff`` from a clean checkout of 701bc68, in an empty build
+folder, gave SIGNOFF PASS at both levels with every own check passing and wrote
+the same ``runs/signoff.csv``. CI on a clean clone of the landed tree with an
+empty HOME passed 14 of 14 steps.
+
 b15a was signed off as well (SIGNOFF PASS but for the record check, since
 it was not a recording run): setup +60.2 ps, hold +10.6 ps, 51.1 mW.
 

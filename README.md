@@ -16,7 +16,8 @@ Release 1.6 is commit 701bc68. `make signoff` laid out both levels and gave **SI
 PASS** for `nias_engine` (run b15, 28 checks) and `nias_prc` (run t25, 29 checks), and
 every own check passes, so `make signoff` exits 0 and `signoff/pending` is empty.
 `signoff run --release` passed on the partition (29 checks) and on the top (30 checks),
-and `make handoff` built the 31 hand-off views from b15 and t25 and read them back
+`make handoff` built the 31 hand-off views from b15 and t25 and read them back, and a
+second build from a clean checkout wrote the same `runs/signoff.csv`
 (runs/r26_release_1_6.rst).
 
 Since release 1.5:
