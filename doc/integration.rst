@@ -586,21 +586,22 @@ Resets
 Port         Active      Minimum low
 ===========  ==========  ===========
 ``rst_n``    low, async  8 ns (9 ns with seven or eight engines)
-``presetn``  low, async  10 ns
+``presetn``  low, async  10 ns plus the flops' setup and hold time
 ===========  ==========  ===========
 
 Each reset passes a two-flop synchronizer in its own domain, and the APB side
-also watches ``rst_n`` through one on ``pclk``. A pulse that covers a full
-period of its clock is always seen, and a shorter one is either a full reset or
-none.
+also watches ``rst_n`` through one on ``pclk``. A ``rst_n`` pulse that covers a
+full period of ``clk`` is always seen, and a shorter one is either a full reset
+or none.
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles (9 with seven or eight
 engines). A core port can still transfer at up to the eighth rising ``clk``
 edge after ``rst_n`` falls (the ninth with seven or eight engines) and is low
 from the next one, so after a shorter pulse a port can still be open when ``rst_n`` rises, and a
 transfer it accepts then is lost. ``presetn`` must stay low for at least one
-``pclk`` period (10 ns), the shortest pulse that is always seen. These are the
-minimum times of the interface document.
+``pclk`` period (10 ns) plus the flops' setup and hold time, so that it covers a
+rising ``pclk`` edge with that margin; a shorter pulse can reset part of the APB
+side alone. These are the minimum times of the interface document.
 
 The interface asks no longer ``rst_n`` pulse for the APB side. A core reset
 of at least two ``pclk`` periods (20 ns) is still seen there at the first two
@@ -609,7 +610,7 @@ then ends at once with ``pslverr``. A shorter core reset may pass unseen by
 the APB side. It is still a full core reset, and APB accesses that start once
 the reload request is seen wait behind the reload.
 
-Either reset may be asserted and released at any time, alone or with the other.
+Either reset may be asserted and released at any time, each for at least its minimum low time.
 
 ================  ===============================================================
 Reset alone       Effect
@@ -820,8 +821,9 @@ Known weaknesses
   fixed by the partition's ports. A load takes about 18.5 us at 10 ns.
 * The APB slave takes ``presetn`` from the pin beside its synchronizer. A fall
   inside a ``pclk`` edge's sampling window can reset some of its registers at
-  that edge and not others, until the synchronizer resets them all one or two
-  edges later, so ``presetn`` must meet its minimum low time.
+  that edge and not others; for a pulse of the minimum low time the
+  synchronizer resets them all one or two edges later, and a shorter pulse can
+  leave the slave partly reset, so ``presetn`` must meet its minimum low time.
 * An engine can still stall a few cycles per run end on a buffer of fewer than
   128 positions or with a run of the buffer shorter than 32 positions (the
   specification's Throughput budget), and then hold its source back.

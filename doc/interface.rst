@@ -381,26 +381,25 @@ its write completes.
 Resets
 ======
 
-A reset pulse that covers a full period of its clock is always seen. A shorter
-pulse is either a full reset or none. No port accepts a transfer while the logic
-behind it is in reset, provided each reset stays low for its minimum time.
+A ``rst_n`` pulse that covers a full period of ``clk`` is always seen, and a
+shorter one is either a full reset or none. No port accepts a transfer while
+the logic behind it is in reset, provided each reset stays low for its minimum
+time.
 
-===========  ====================  ==============================================
-Reset        Minimum low time      Reason
-===========  ====================  ==============================================
-``rst_n``    8 ``clk`` cycles (9   A port can still transfer at up to the eighth
-             with seven or eight   rising ``clk`` edge after ``rst_n`` falls (the
-             engines)              ninth with seven or eight engines) and is low
-                                   from the next one. After a shorter pulse a
-                                   port can still be open when ``rst_n`` rises,
-                                   and a transfer it accepts then is lost.
-``presetn``  1 ``pclk`` period     The shortest pulse that is always seen.
-===========  ====================  ==============================================
-
-A ``presetn`` pulse must cover a ``pclk`` edge by the flops' setup and hold
-time. A pulse of one period whose fall and rise both lie in the sampling
-windows of ``pclk`` edges can be missed by the synchronizer while part of the
-APB side takes the reset from the pin.
+===========  ========================  ==========================================
+Reset        Minimum low time          Reason
+===========  ========================  ==========================================
+``rst_n``    8 ``clk`` cycles (9 with  A port can still transfer at up to the
+             seven or eight engines)   eighth rising ``clk`` edge after ``rst_n``
+                                       falls (the ninth with seven or eight
+                                       engines) and is low from the next one.
+                                       After a shorter pulse a port can still be
+                                       open when ``rst_n`` rises, and a transfer
+                                       it accepts then is lost.
+``presetn``  1 ``pclk`` period plus    The pulse must cover a rising ``pclk``
+             the flops' setup and      edge with that margin. A shorter pulse can
+             hold time                 reset part of the APB side alone.
+===========  ========================  ==========================================
 
 The chip's reset source must meet both. A core reset shorter than its minimum
 is still a full reset, with the outcomes below for the cycles after it. The

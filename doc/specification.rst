@@ -750,8 +750,8 @@ Each reset pin (``rst_n``, ``presetn``, active low) is asynchronous and passes a
 has a synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
 The core reset reaches each engine's ``rst_n`` through one register stage per
 partition column along the spine. The engine treats its ``rst_n`` as
-synchronous. A reset pulse that covers a full period of its clock is always
-seen. A shorter one is either a full reset or none.
+synchronous. A ``rst_n`` pulse that covers a full period of ``clk`` is always
+seen, and a shorter one is either a full reset or none.
 
 ===========  ========================================================================
 Reset alone  Effect
@@ -781,7 +781,9 @@ low for at least 8 ``clk`` cycles (9 with seven or eight engines), so that
 every port is closed before it rises. The ports are not closed straight
 from the pin, because that would put the asynchronous reset into the output
 paths of ``re_ready``, ``desc_ready`` and ``llr_valid``, which have budgets.
-``presetn`` needs one ``pclk`` period, the shortest pulse that is always seen.
+``presetn`` needs one ``pclk`` period plus the flops' setup and hold time, so
+that the pulse covers a rising ``pclk`` edge with that margin; a shorter pulse
+can reset part of the APB side alone.
 The APB slave takes the pin and its synchronized copy together as its reset,
 and ``pready`` is the ready register gated by that reset. So ``pready`` is low
 from the fall at any phase against ``pclk``, no access starts or completes
@@ -1901,12 +1903,11 @@ Known weaknesses
   only. Bit 5 is predicted by the bench's port monitor alone, from the ports.
 * The APB slave takes ``presetn`` straight from the pin beside its
   synchronizer. A fall inside a ``pclk`` edge's sampling window can reset some
-  of the slave's registers at that edge and not others, and the synchronizer
-  resets them all one or two edges later. A pulse shorter than the interface's
-  minimum, or one of exactly the minimum whose fall and rise both lie in
-  sampling windows, that the synchronizer misses can leave the slave partly
-  reset. The interface document asks for a pulse that covers a ``pclk`` edge by
-  the setup and hold time.
+  of the slave's registers at that edge and not others; for a pulse of the
+  minimum low time the synchronizer then resets them all one or two edges
+  later. A shorter pulse that the synchronizer misses can leave the slave
+  partly reset, for example ``xfer_state`` back at idle with ``x_req`` still
+  high, which keeps ``x_ack`` high so that no crossing transfer starts again.
 * ``pready`` follows the pin within 1 ns, but an access that completes at a
   ``pclk`` edge less than 5.5 ns after the fall can still be seen complete by
   the master, since the APB output budget is 4.5 ns. The interface document

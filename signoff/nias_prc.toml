@@ -51,7 +51,7 @@ scheme = "other"
 from = ["presetn"]
 to = ["u_apb_regs.*"]
 modes = ["func"]
-reason = "the APB slave takes the raw pin as a synchronous reset beside its synchronizer's output and gates pready with it, so that no access starts or completes while presetn is low; a fall near a pclk edge can leave some registers unreset for that edge, and the synchronizer resets them all one or two edges later; the testbench's APB reset cases check the port"
+reason = "the APB slave takes the raw pin as a synchronous reset beside its synchronizer's output and gates pready with it, so that no access starts or completes while presetn is low; a fall near a pclk edge can leave some registers unreset for that edge, and for a pulse of the interface's minimum low time (one pclk period plus the flops' setup and hold time) the synchronizer resets them all one or two edges later; the testbench's APB reset cases check the port"
 
 [[crossing]]
 scheme = "reset"
