@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=threshold",
+      "+test=small_buffer",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment,noise_weight",

@@ -84,6 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=threshold,full_rate",
+      "+test=small_buffer",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment,noise_weight",

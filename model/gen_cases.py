@@ -1576,6 +1576,50 @@ def case_noise_weight():
     return case
 
 
+# SMALL BUFFERS
+# Code blocks like those of full_rate (40 PRBs over 14 symbols at 64QAM, one actual
+# repetition of 6,240 data REs, two identical descriptors in a row per stream) on soft
+# buffers with few positions or with short runs, whose run ends bring the six bit
+# streams' words to one bank often. (Ncb, Zc, F, RV of the first repetition); Nnf is
+# Ncb - F, and the runs are 0 to 8 Zc - F - 1 and 8 Zc to Ncb - 1.
+SMALL_BUFFER_GEOMETRIES = (
+    (577, 72, 379, 0),   # Nnf 198: runs of 197 positions and of one
+    (40, 2, 11, 0),      # Nnf 29: runs of 5 and 24
+    (385, 24, 173, 0),   # Nnf 212: a run of 19
+    (130, 14, 93, 3),    # Nnf 37: runs of 19 and 18
+    (193, 24, 120, 1),   # Nnf 73: runs of 72 and of one
+    (150, 16, 100, 0),   # Nnf 50: runs of 28 and 22
+)
+
+
+def case_small_buffer():
+    """Two identical descriptors in a row on every stream, each stream paced at one
+    beat in eight cycles, whose flag must never be low when the source may offer."""
+    case = Case("small_buffer", 117)
+    case.config(24, 10)
+    random_seeds(case)
+    case.llr_ready(0)
+    streams = (3, 1, 4, 0, 2, 5)
+    blocks = full_rate_blocks(streams, [(QAM64, geometry) for geometry in SMALL_BUFFER_GEOMETRIES])
+    case.source(3, streams)
+    per_stream = []
+    for desc in blocks:
+        items = []
+        for _ in range(2):
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
+        per_stream.append(items)
+    case.measure(1, streams)
+    case.merge(per_stream)
+    case.sync(0)
+    case.measure(0)
+    case.sync()
+    case.drain()
+    case.apb_read(REG_ERROR_FLAGS)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "threshold": case_threshold,
@@ -1593,6 +1637,7 @@ CASES = {
     "apb_pulse": case_apb_pulse,
     "full_rate": case_full_rate,
     "noise_weight": case_noise_weight,
+    "small_buffer": case_small_buffer,
 }
 
 

@@ -22,7 +22,8 @@ module nias_eng_aligner (
   output logic [1:0][7:0]  slot_row,
   output logic [1:0][63:0] slot_data,
   output logic [1:0][7:0]  slot_mask,
-  input  logic [1:0]       slot_take
+  input  logic [1:0]       slot_take,       // the slot's word leaves in this cycle
+  input  logic [1:0]       slot_reuse       // it leaves as its bank's oldest word
 );
 
   logic [11:0]     pos;
@@ -59,9 +60,11 @@ module nias_eng_aligner (
   assign step        = advance && active;
 
   // A word goes to the slot of its bank, so a word that waits for a busy bank
-  // holds back only the next word of that bank.
+  // holds back only the next word of that bank. A slot whose word leaves as its
+  // bank's oldest takes the next word in the same cycle; one whose word leaves
+  // as the second word of an issue is free from the cycle of that word's add.
   assign emit_bank = pos[3];
-  assign blocked   = emit && (emit_bank ? (slot_valid[1] && !slot_take[1]) : (slot_valid[0] && !slot_take[0]));
+  assign blocked   = emit && (emit_bank ? (slot_valid[1] && !slot_reuse[1]) : (slot_valid[0] && !slot_reuse[0]));
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -154,5 +157,8 @@ module nias_eng_aligner (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     (step && emit) |-> !blocked);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    (slot_reuse & ~slot_take) == '0);
 
 endmodule

@@ -4,12 +4,16 @@ module nias_eng_b_bank (
   input  logic        rst_n,
   input  logic        scan_en,
   output logic        can_issue,
-  input  logic [7:0]  probe_row,
-  output logic        can_forward,
+  output logic        read_valid,
+  output logic [7:0]  read_row,
+  output logic        add_valid,
+  output logic [7:0]  add_row,
   input  logic        issue,
   input  logic [7:0]  issue_row,
   input  logic [63:0] issue_data,
   input  logic [7:0]  issue_mask,
+  input  logic [63:0] add_data2,        // a second word of the row in the add stage, added after the first
+  input  logic [7:0]  add_mask2,        // zero when the issue carried one word
   output logic        mem_ce,
   output logic        mem_we,
   output logic [7:0]  mem_row,
@@ -22,16 +26,14 @@ module nias_eng_b_bank (
 );
 
   // READ STAGE (data from the macro)
-  logic            read_valid;
-  logic [7:0]      read_row;
   logic [63:0]     read_data;
   logic [7:0]      read_mask;
 
   // ADD STAGE
-  logic            add_valid;
-  logic [7:0]      add_row;
   logic [7:0][7:0] add_data;
   logic [7:0]      add_mask;
+  logic            add_forwarded;
+  logic [7:0][7:0] add_first;
   logic [7:0][7:0] add_memory;
   logic [7:0]      add_from_write;   // one copy per lane
   logic [7:0]      add_from_post;
@@ -43,6 +45,8 @@ module nias_eng_b_bank (
 
   // WRITE STAGE
   logic            write_valid;
+  logic            write_skip;
+  logic            write_port;
   logic [7:0]      write_row;
   logic [63:0]     write_data;
 
@@ -59,13 +63,17 @@ module nias_eng_b_bank (
 
   // A read in cycle t writes in t+3, so a read is refused while a write is on the port.
   // A word of the row in the read or add stage will take its old value from the
-  // write or post-write stage, so it may issue without a read on a write cycle.
-  assign can_issue   = !write_valid;
-  assign can_forward = (read_valid && (probe_row == read_row)) || (add_valid && (probe_row == add_row));
+  // write or post-write stage, so it may issue without a read on a write cycle
+  // (the combiner compares the rows of those two stages).
+  // A word that read its old value from the macro skips its write when the next
+  // word of its row is one stage behind: that word adds to the forwarded sum and
+  // writes it one cycle later, four cycles after the first word's read.
+  assign write_port = write_valid && !write_skip;
+  assign can_issue  = !write_port;
 
-  assign mem_ce    = issue || write_valid;
-  assign mem_we    = write_valid;
-  assign mem_row   = write_valid ? write_row : issue_row;
+  assign mem_ce    = issue || write_port;
+  assign mem_we    = write_port;
+  assign mem_row   = write_port ? write_row : issue_row;
   assign mem_wdata = write_data;
 
   assign flag_set  = read_valid;
@@ -80,11 +88,13 @@ module nias_eng_b_bank (
       read_valid  <= 1'b0;
       add_valid   <= 1'b0;
       write_valid <= 1'b0;
+      write_skip  <= 1'b0;
       post_valid  <= 1'b0;
     end else begin
       read_valid  <= issue;
       add_valid   <= read_valid;
       write_valid <= add_valid;
+      write_skip  <= add_valid && !add_forwarded && read_valid && (read_row == add_row);
       post_valid  <= write_valid;
     end
   end
@@ -121,19 +131,23 @@ module nias_eng_b_bank (
     add_row         <= read_row;
     add_data        <= read_data;
     add_mask        <= read_mask;
+    add_forwarded   <= forward_write || forward_post;
     add_memory      <= mem_rdata;
     add_from_write  <= {8{forward_write}};
     add_from_post   <= {8{!forward_write && forward_post}};
     add_from_memory <= {8{!forward_write && !forward_post && flag_written}};
   end
 
-  // SATURATING ADD
+  // SATURATING ADDS
+  // The first word adds to the old value and the second word to that sum, in the
+  // order of the combine loop.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      add_old[lane] = ({8{add_from_write[lane]}} & write_data[8*lane+:8]) |
-                      ({8{add_from_post[lane]}} & post_data[8*lane+:8]) |
-                      ({8{add_from_memory[lane]}} & add_memory[lane]);
-      add_sum[lane] = add_mask[lane] ? saturate(add_old[lane], add_data[lane]) : add_old[lane];
+      add_old[lane]   = ({8{add_from_write[lane]}} & write_data[8*lane+:8]) |
+                        ({8{add_from_post[lane]}} & post_data[8*lane+:8]) |
+                        ({8{add_from_memory[lane]}} & add_memory[lane]);
+      add_first[lane] = add_mask[lane] ? saturate(add_old[lane], add_data[lane]) : add_old[lane];
+      add_sum[lane]   = add_mask2[lane] ? saturate(add_first[lane], add_data2[8*lane+:8]) : add_first[lane];
     end
   end
 
@@ -176,10 +190,18 @@ module nias_eng_b_bank (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // WRITE-BACK AND FORWARDING CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    issue |-> (!write_valid || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
+    issue |-> (!write_port || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    $past(issue && write_valid) |-> (forward_write || forward_post));
+    $past(issue && write_port) |-> (forward_write || forward_post));
+
+  // A skipped write leaves its sum to the next word of the row, which takes it
+  // forwarded and is written in the next cycle.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    (write_valid && write_skip) |-> (add_valid && (add_row == write_row) && (add_from_write == '1)));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+    (write_valid && write_skip) |=> (write_port && (write_row == $past(write_row))));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
     $past(issue, 3) |-> (write_valid && (write_row == $past(issue_row, 3))));

@@ -99,12 +99,15 @@ module nias_eng_back (
   logic [5:0][1:0][63:0] slot_data;
   logic [5:0][1:0][7:0]  slot_mask;
   logic [5:0][1:0]       slot_take;
+  logic [5:0][1:0]       slot_reuse;
   logic [1:0][5:0]       bank_push;             // [bank][stream]
   logic [1:0][5:0]       bank_valid;
   logic [1:0][5:0][7:0]  bank_row;
   logic [1:0][5:0][63:0] bank_data;
   logic [1:0][5:0][7:0]  bank_mask;
   logic [1:0][5:0]       bank_take;
+  logic [1:0][5:0]       bank_reuse;
+  logic [1:0][5:0]       bank_need;             // the stream emits a word of the bank in this cycle
   logic             combiner_busy;
   logic [1:0]       comb_ce;
   logic [1:0]       comb_we;
@@ -371,7 +374,8 @@ module nias_eng_back (
       .slot_row        (slot_row[i]),
       .slot_data       (slot_data[i]),
       .slot_mask       (slot_mask[i]),
-      .slot_take       (slot_take[i])
+      .slot_take       (slot_take[i]),
+      .slot_reuse      (slot_reuse[i])
     );
   end
 
@@ -385,6 +389,8 @@ module nias_eng_back (
         bank_data[b][i]  = slot_data[i][b];
         bank_mask[b][i]  = slot_mask[i][b];
         slot_take[i][b]  = bank_take[b][i];
+        slot_reuse[i][b] = bank_reuse[b][i];
+        bank_need[b][i]  = emit[i] && (emit_bank[i] == b[0]);
       end
     end
   end
@@ -400,6 +406,8 @@ module nias_eng_back (
     .slot_data    (bank_data),
     .slot_mask    (bank_mask),
     .slot_take    (bank_take),
+    .slot_reuse   (bank_reuse),
+    .slot_need    (bank_need),
     .mem_ce       (comb_ce),
     .mem_we       (comb_we),
     .mem_row      (comb_row),

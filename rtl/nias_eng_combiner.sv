@@ -1,4 +1,4 @@
-// Combiner: orders aligner words by age within each bank and issues them to the two bank pipelines.
+// Combiner: orders aligner words by age within each bank and issues them, two of one row at a time, to the two bank pipelines.
 module nias_eng_combiner (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -8,7 +8,9 @@ module nias_eng_combiner (
   input  logic [1:0][5:0][7:0]  slot_row,
   input  logic [1:0][5:0][63:0] slot_data,
   input  logic [1:0][5:0][7:0]  slot_mask,
+  input  logic [1:0][5:0]       slot_need,      // the slot's stream emits a word of this bank now
   output logic [1:0][5:0]       slot_take,
+  output logic [1:0][5:0]       slot_reuse,
   output logic [1:0]            mem_ce,
   output logic [1:0]            mem_we,
   output logic [1:0][7:0]       mem_row,
@@ -21,7 +23,26 @@ module nias_eng_combiner (
 );
 
   logic [1:0][5:0][5:0] older;       // [bank][i][k]: slot i of the bank holds the older word
+  logic [1:0][5:0][5:0] same_row;    // [bank][i][k]: slots i and k hold words of one row
+  logic [1:0][5:0]      avail;       // waiting words, not yet issued as a second word
+  logic [1:0][5:0]      hold_match;
+  logic [1:0][5:0]      pick_candidate;
+  logic [1:0][5:0]      urgent;
+  logic [1:0][5:0]      urgent_pick;
+  logic [1:0][5:0]      oldest_pick;
   logic [1:0][5:0]      pick;
+  logic [1:0][5:0]      second_candidate;
+  logic [1:0][5:0]      second;
+  logic [1:0][5:0]      second_read;  // second words in the read stage
+  logic [1:0][5:0]      second_add;   // second words in the add stage
+  logic [1:0][63:0]     add_data2;
+  logic [1:0][7:0]      add_mask2;
+  logic [1:0]           read_valid;
+  logic [1:0][7:0]      read_row;
+  logic [1:0]           add_valid;
+  logic [1:0][7:0]      add_row;
+  logic [1:0]           forward_hold;
+  logic [1:0]           forward_pick;
   logic [1:0]           can_issue;
   logic [1:0]           issue;
   logic [1:0][7:0]      issue_row;
@@ -29,12 +50,12 @@ module nias_eng_combiner (
   logic [1:0][7:0]      issue_mask;
   logic [1:0]           bank_busy;
   logic [1:0]           issue_held;
+  logic [1:0][5:0]      reuse;
   logic [1:0]           issue_direct;
   logic [1:0]           pick_valid;
   logic [1:0][7:0]      pick_row;
   logic [1:0][63:0]     pick_data;
   logic [1:0][7:0]      pick_mask;
-  logic [1:0]           can_forward;
   logic [1:0]           hold_valid;
   logic [1:0][7:0]      hold_row;
   logic [1:0][63:0]     hold_data;
@@ -67,25 +88,44 @@ module nias_eng_combiner (
   end
 
   // OLDEST WORD PER BANK
+  // While a word is held, the words of its row wait for it. A stream that
+  // emits a word of the bank while its slot is full would stall every stream,
+  // so its slot goes first if its word is the oldest of its row; otherwise the
+  // oldest word goes.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < 6; i++) begin
-        pick[b][i] = slot_valid[b][i];
+        avail[b][i]      = slot_valid[b][i] && !second_read[b][i];
+        hold_match[b][i] = hold_valid[b] && (slot_row[b][i] == hold_row[b]);
         for (int k = 0; k < 6; k++) begin
-          if ((k != i) && slot_valid[b][k] && older[b][k][i]) begin
-            pick[b][i] = 1'b0;
+          same_row[b][i][k] = (i != k) && (slot_row[b][i] == slot_row[b][k]);
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        pick_candidate[b][i] = avail[b][i] && !hold_match[b][i];
+        urgent[b][i]         = pick_candidate[b][i] && slot_need[b][i];
+        for (int k = 0; k < 6; k++) begin
+          if (avail[b][k] && older[b][k][i] && same_row[b][i][k]) begin
+            urgent[b][i] = 1'b0;
           end
         end
       end
+      for (int i = 0; i < 6; i++) begin
+        oldest_pick[b][i] = pick_candidate[b][i];
+        urgent_pick[b][i] = urgent[b][i];
+        for (int k = 0; k < 6; k++) begin
+          if ((k != i) && pick_candidate[b][k] && older[b][k][i]) begin
+            oldest_pick[b][i] = 1'b0;
+          end
+          if ((k != i) && urgent[b][k] && older[b][k][i]) begin
+            urgent_pick[b][i] = 1'b0;
+          end
+        end
+      end
+      pick[b] = (|urgent[b]) ? urgent_pick[b] : oldest_pick[b];
     end
   end
 
-  // ISSUE AND HOLD
-  // A bank refuses reads on its write cycles. The oldest word of a blocked bank
-  // moves into the bank's hold register so that its aligner slot frees early.
-  // A held word whose row is one or two issues ahead in the same bank takes its
-  // old value from forwarding, so it needs no read and issues on a write cycle
-  // too. This lets six streams that meet one word leave their slots in time.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       pick_valid[b] = |pick[b];
@@ -99,13 +139,81 @@ module nias_eng_combiner (
           pick_mask[b] = pick_mask[b] | slot_mask[b][i];
         end
       end
-      issue_held[b]   = hold_valid[b] && (can_issue[b] || can_forward[b]);
-      issue_direct[b] = !hold_valid[b] && can_issue[b] && pick_valid[b];
+    end
+  end
+
+  // ISSUE AND HOLD
+  // A bank refuses reads on its write cycles. The picked word of a blocked bank
+  // moves into the bank's hold register so that its slot frees early. A word
+  // whose row is in the bank's read or add stage takes its old value from
+  // forwarding, so it needs no read and issues on a write cycle too.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      forward_hold[b] = (read_valid[b] && (hold_row[b] == read_row[b])) ||
+                        (add_valid[b] && (hold_row[b] == add_row[b]));
+      forward_pick[b] = (read_valid[b] && (pick_row[b] == read_row[b])) ||
+                        (add_valid[b] && (pick_row[b] == add_row[b]));
+      issue_held[b]   = hold_valid[b] && (can_issue[b] || forward_hold[b]);
+      issue_direct[b] = !hold_valid[b] && pick_valid[b] && (can_issue[b] || forward_pick[b]);
       issue[b]        = issue_held[b] || issue_direct[b];
       issue_row[b]    = hold_valid[b] ? hold_row[b] : pick_row[b];
       issue_data[b]   = hold_valid[b] ? hold_data[b] : pick_data[b];
       issue_mask[b]   = hold_valid[b] ? hold_mask[b] : pick_mask[b];
-      slot_take[b]    = (!hold_valid[b] || issue_held[b]) ? pick[b] : '0;
+      reuse[b]        = (!hold_valid[b] || issue_held[b]) ? pick[b] : '0;
+      slot_take[b]    = reuse[b] | second_read[b];
+      slot_reuse[b]   = reuse[b];
+    end
+  end
+
+  // SECOND WORD
+  // An issue takes with it the oldest other waiting word of its row, which adds
+  // after the first. The second word stays in its slot until its add, two
+  // cycles after the issue: the slot leaves the candidates in the cycle after
+  // the issue and is free for its aligner from the cycle of the add, whose
+  // data it still holds.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 6; k++) begin
+        second_candidate[b][k] = avail[b][k] && !pick[b][k] && (hold_valid[b] ? hold_match[b][k] : 1'b0);
+        for (int i = 0; i < 6; i++) begin
+          if (!hold_valid[b] && pick[b][i] && same_row[b][i][k] && avail[b][k]) begin
+            second_candidate[b][k] = 1'b1;
+          end
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        second[b][k] = second_candidate[b][k];
+        for (int i = 0; i < 6; i++) begin
+          if ((i != k) && second_candidate[b][i] && older[b][i][k]) begin
+            second[b][k] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_read <= '0;
+      second_add  <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        second_read[b] <= issue[b] ? second[b] : '0;
+      end
+      second_add <= second_read;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      add_data2[b] = '0;
+      add_mask2[b] = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (second_add[b][i]) begin
+          add_data2[b] = add_data2[b] | slot_data[b][i];
+          add_mask2[b] = add_mask2[b] | slot_mask[b][i];
+        end
+      end
     end
   end
 
@@ -116,7 +224,7 @@ module nias_eng_combiner (
     logic [63:0] data;
     logic [7:0]  mask;
 
-    assign hold_load = hold_valid[b] ? issue_held[b] : !can_issue[b];
+    assign hold_load = hold_valid[b] ? issue_held[b] : (pick_valid[b] && !issue_direct[b]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -151,12 +259,16 @@ module nias_eng_combiner (
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .can_issue    (can_issue[b]),
-      .probe_row    (hold_row[b]),
-      .can_forward  (can_forward[b]),
+      .read_valid   (read_valid[b]),
+      .read_row     (read_row[b]),
+      .add_valid    (add_valid[b]),
+      .add_row      (add_row[b]),
       .issue        (issue[b]),
       .issue_row    (issue_row[b]),
       .issue_data   (issue_data[b]),
       .issue_mask   (issue_mask[b]),
+      .add_data2    (add_data2[b]),
+      .add_mask2    (add_mask2[b]),
       .mem_ce       (mem_ce[b]),
       .mem_we       (mem_we[b]),
       .mem_row      (mem_row[b]),
@@ -174,10 +286,30 @@ module nias_eng_combiner (
   for (genvar b = 0; b < 2; b++) begin : g_check
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-      $onehot0(pick[b]));
+      $onehot0(pick[b]) && $onehot0(second[b]));
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-      (slot_push[b] & slot_valid[b] & ~slot_take[b]) == '0);
+      (slot_push[b] & slot_valid[b] & ~slot_reuse[b]) == '0);
+
+    // Words of one row leave in age order: the picked word and the second word
+    // are each the oldest waiting word of their row, the second is younger than
+    // the word it goes with, and no word of the held row is picked.
+    for (genvar i = 0; i < 6; i++) begin : g_order
+      logic [5:0] older_same;    // waiting words of slot i's row that are older
+
+      for (genvar k = 0; k < 6; k++) begin : g_other
+        assign older_same[k] = avail[b][k] && older[b][k][i] && same_row[b][i][k];
+      end
+
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+        pick[b][i] |-> ((older_same == '0) && !hold_match[b][i]));
+
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+        (issue_direct[b] && second[b][i]) |-> ((older_same & ~pick[b]) == '0) && ((older_same & pick[b]) != '0));
+
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
+        (issue_held[b] && second[b][i]) |-> ((older_same == '0) && (slot_row[b][i] == hold_row[b])));
+    end
 
     for (genvar i = 0; i < 6; i++) begin : g_pair
       for (genvar k = i + 1; k < 6; k++) begin : g_other

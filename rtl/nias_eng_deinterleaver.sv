@@ -20,11 +20,13 @@ module nias_eng_deinterleaver (
   localparam int PTR_W = $clog2(BE_FIFO_DEPTH);
 
   logic [47:0]      entries [BE_FIFO_DEPTH];
-  logic [PTR_W:0]   write_ptr;
-  logic [PTR_W:0]   read_ptr;
+  logic [PTR_W-1:0] write_index;
+  logic [PTR_W-1:0] read_index;
+  logic             write_lap;              // toggles at each wrap, so that full and empty differ
+  logic             read_lap;
   logic             empty;
 
-  assign empty = (write_ptr == read_ptr);
+  assign empty = (write_index == read_index) && (write_lap == read_lap);
   assign pop   = !empty && pop_enable && (!out_valid || advance);
 
   // FIFO STORAGE
@@ -34,7 +36,7 @@ module nias_eng_deinterleaver (
 
     nias_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && (write_ptr[PTR_W-1:0] == PTR_W'(e))),
+      .enable      (in_valid && (write_index == PTR_W'(e))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -48,15 +50,27 @@ module nias_eng_deinterleaver (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      credit    <= 1'b0;
+      write_index <= '0;
+      write_lap   <= 1'b0;
+      read_index  <= '0;
+      read_lap    <= 1'b0;
+      credit      <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_ptr <= write_ptr + 1'b1;
+        if (write_index == PTR_W'(BE_FIFO_DEPTH - 1)) begin
+          write_index <= '0;
+          write_lap   <= !write_lap;
+        end else begin
+          write_index <= write_index + 1'b1;
+        end
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        if (read_index == PTR_W'(BE_FIFO_DEPTH - 1)) begin
+          read_index <= '0;
+          read_lap   <= !read_lap;
+        end else begin
+          read_index <= read_index + 1'b1;
+        end
       end
       credit <= pop;
     end
@@ -71,7 +85,7 @@ module nias_eng_deinterleaver (
     end else if (pop) begin
       out_valid <= 1'b1;
       out_last  <= pop_last;
-      out_llr   <= entries[read_ptr[PTR_W-1:0]];
+      out_llr   <= entries[read_index];
     end else if (advance) begin
       out_valid <= 1'b0;
     end
@@ -80,6 +94,6 @@ module nias_eng_deinterleaver (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // The front spends a credit per entry, so a push never meets a full queue.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    in_valid |-> (write_ptr - read_ptr) < (PTR_W + 1)'(BE_FIFO_DEPTH));
+    in_valid |-> !((write_index == read_index) && (write_lap != read_lap)));
 
 endmodule

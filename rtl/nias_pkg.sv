@@ -7,7 +7,7 @@ package nias_pkg;
   localparam int ENGINE_SPARE_PORTS = 4;
   localparam int BEAT_FIFO_DEPTH    = 3;
   localparam int DESC_QUEUE_DEPTH   = 2;
-  localparam int BE_FIFO_DEPTH      = 32;
+  localparam int BE_FIFO_DEPTH      = 28;
   localparam int SEQ_W              = 11;
 
   // DESCRIPTOR

@@ -7,8 +7,8 @@ module nias_eng_back_tb;
   localparam int MAX_ND        = 6240;
   localparam int MAX_PIECES    = 4;
   localparam int MAX_BLOCKS    = 512;
-  localparam int NNF_MIN       = 128;     // stall-free claim: Nnf, nd and the shortest non-empty run
-  localparam int ND_MIN        = 2048;
+  localparam int NNF_MIN       = 128;     // stall-free claim: Nnf, nd and the shortest non-empty run,
+  localparam int ND_MIN        = 2048;    // and every block of the edge set
   localparam int RUN_MIN       = 32;
 
   // SETS
@@ -21,7 +21,25 @@ module nias_eng_back_tb;
   localparam int SET_LIKE    = 5;         // P 40, 13 data symbols, Zc 80, 64QAM, one piece
   localparam int SET_RANDOM  = 6;         // every field at random, one to four pieces
   localparam int SET_REVIEW  = 7;         // directed 64QAM geometries of the design review
-  localparam int SET_COUNT   = 8;
+  localparam int SET_SMALL   = 8;         // buffers of under 128 positions, nd >= 2048
+  localparam int SET_SHORT   = 9;         // a run of 1 to 31 positions, nd >= 2048
+  localparam int SET_EDGE    = 10;        // directed small buffers and short runs at 64QAM, P 39 or 40
+  localparam int SET_COUNT   = 11;
+
+  // EDGE GEOMETRIES
+  // Zc, Ncb, F, RV, P, data symbols: a run of one position beside a run of
+  // 197 (twice), a buffer of 29 positions, a run of 19, and the small buffers
+  // of the top testbench's case small_buffer (Nnf 37, 73 and 50).
+  localparam int EDGE_COUNT = 7;
+  localparam int EDGE [EDGE_COUNT][6] = '{
+    '{72, 577, 379, 0, 40, 13},
+    '{72, 577, 379, 0, 39, 13},
+    '{2, 40, 11, 0, 40, 13},
+    '{24, 385, 173, 0, 40, 13},
+    '{14, 130, 93, 3, 40, 13},
+    '{24, 193, 120, 1, 40, 13},
+    '{16, 150, 100, 0, 40, 13}
+  };
 
   // REVIEW GEOMETRIES
   // Zc, Ncb, F, RV, P, data symbols; runs ends of one position meeting one
@@ -82,6 +100,8 @@ module nias_eng_back_tb;
   int random_count;
   int phase_count;
   int same_count;
+  int small_count;
+  int short_count;
   int block_total;
   int block_set [MAX_BLOCKS];
 
@@ -101,7 +121,14 @@ module nias_eng_back_tb;
     if (!$value$plusargs("random=%d", random_count)) begin
       random_count = 96;
     end
-    if (phase_count + same_count + like_count + random_count + 4 + REVIEW_COUNT > MAX_BLOCKS) begin
+    if (!$value$plusargs("small=%d", small_count)) begin
+      small_count = 64;
+    end
+    if (!$value$plusargs("short=%d", short_count)) begin
+      short_count = 48;
+    end
+    if (phase_count + same_count + like_count + random_count + 4 + REVIEW_COUNT + small_count + short_count +
+        EDGE_COUNT > MAX_BLOCKS) begin
       $fatal(1, "more than %0d code blocks asked for", MAX_BLOCKS);
     end
     void'($urandom(seed));
@@ -124,6 +151,15 @@ module nias_eng_back_tb;
     end
     for (int n = 0; n < REVIEW_COUNT; n++) begin
       block_set[block_total++] = SET_REVIEW;
+    end
+    for (int n = 0; n < EDGE_COUNT; n++) begin
+      block_set[block_total++] = SET_EDGE;
+    end
+    for (int n = 0; n < small_count; n++) begin
+      block_set[block_total++] = SET_SMALL;
+    end
+    for (int n = 0; n < short_count; n++) begin
+      block_set[block_total++] = SET_SHORT;
     end
   end
 
@@ -206,6 +242,7 @@ module nias_eng_back_tb;
   endfunction
 
   int review_next = 0;
+  int edge_next = 0;
 
   task automatic choose_geometry(int set);
     int symbols;
@@ -266,6 +303,45 @@ module nias_eng_back_tb;
         geo_prb        = REVIEW[review_next][4];
         geo_nd[0]      = REVIEW[review_next][5] * 12 * geo_prb;
         review_next    = review_next + 1;
+      end
+      SET_EDGE: begin
+        geo_modulation = 2;
+        geo_zc         = EDGE[edge_next][0];
+        geo_ncb        = EDGE[edge_next][1];
+        geo_f          = EDGE[edge_next][2];
+        geo_rv[0]      = EDGE[edge_next][3];
+        geo_prb        = EDGE[edge_next][4];
+        geo_nd[0]      = EDGE[edge_next][5] * 12 * geo_prb;
+        edge_next      = edge_next + 1;
+      end
+      SET_SMALL, SET_SHORT: begin
+        // Mostly 64QAM; one or two pieces whose data REs reach 2,048 each.
+        geo_modulation = (random_range(0, 3) == 0) ? random_range(0, 1) : 2;
+        geo_pieces     = random_range(1, 2);
+        tries = 0;
+        do begin
+          geo_prb = random_range(14, 40);
+          geo_zc  = ZC_TABLE[random_range(0, ZC_COUNT - 1)];
+          geo_f   = random_range(0, 8 * geo_zc);
+          if (set == SET_SMALL) begin
+            nnf = (random_range(0, 3) == 0) ? random_range(1, 15) : random_range(16, 127);
+          end else if (random_range(0, 1) == 0) begin
+            nnf = (8 * geo_zc - geo_f) + random_range(1, 31);
+          end else begin
+            geo_f = 8 * geo_zc - random_range(1, 31);
+            nnf   = random_range(8 * geo_zc - geo_f + 1, 50 * geo_zc - geo_f);
+          end
+          geo_ncb = nnf + geo_f;
+          tries++;
+        end while (((geo_ncb <= 8 * geo_zc) || (geo_ncb > 50 * geo_zc) || (geo_f < 0) || (nnf < 1) ||
+                    (13 * 12 * geo_prb < ND_MIN)) && (tries < 100000));
+        for (int p = 0; p < geo_pieces; p++) begin
+          do begin
+            symbols = random_range(1, 13);
+          end while (symbols * 12 * geo_prb < ND_MIN);
+          geo_nd[p] = symbols * 12 * geo_prb;
+          geo_rv[p] = random_range(0, 3);
+        end
       end
       SET_LIKE: begin
         geo_prb        = 40;
@@ -539,8 +615,8 @@ module nias_eng_back_tb;
       forwarded_issues <= 0;
     end else begin
       forwarded_issues <= forwarded_issues +
-                          ((dut.u_combiner.g_bank[0].u_bank.issue && dut.u_combiner.g_bank[0].u_bank.write_valid) ? 1 : 0) +
-                          ((dut.u_combiner.g_bank[1].u_bank.issue && dut.u_combiner.g_bank[1].u_bank.write_valid) ? 1 : 0);
+                          ((dut.u_combiner.g_bank[0].u_bank.issue && dut.u_combiner.g_bank[0].u_bank.write_port) ? 1 : 0) +
+                          ((dut.u_combiner.g_bank[1].u_bank.issue && dut.u_combiner.g_bank[1].u_bank.write_port) ? 1 : 0);
     end
   end
 
@@ -605,7 +681,8 @@ module nias_eng_back_tb;
   end
 
   initial begin
-    set_name = '{"issue ", "16qam ", "qpsk  ", "phase ", "same  ", "like  ", "random", "review"};
+    set_name = '{"issue ", "16qam ", "qpsk  ", "phase ", "same  ", "like  ", "random", "review", "small ", "short ",
+                 "edge  "};
     cycle = 0;
     rst_n = 1'b0;
     run = 1'b0;
@@ -662,8 +739,9 @@ module nias_eng_back_tb;
       end
       run_first  = 8 * block_zc[b] - block_f[b];
       run_second = block_ncb[b] - 8 * block_zc[b];
-      if ((nnf >= NNF_MIN) && (block_nd_min[b] >= ND_MIN) && ((run_first == 0) || (run_first >= RUN_MIN)) &&
-          (run_second >= RUN_MIN)) begin
+      if ((block_set[b] == SET_EDGE) ||
+          ((nnf >= NNF_MIN) && (block_nd_min[b] >= ND_MIN) && ((run_first == 0) || (run_first >= RUN_MIN)) &&
+           (run_second >= RUN_MIN))) begin
         claim_blocks++;
         claim_stalls += block_stalls[b];
         claim_end    += block_end_stalls[b];
@@ -681,8 +759,8 @@ module nias_eng_back_tb;
     $display("FIGURE back_end_stall_cycles %0d", claim_end);
     $display("FIGURE back_held_cycles %0d", claim_held);
     $display("FIGURE back_stall_cycles_outside %0d", outside_stalls);
-    $display("claim: %0d blocks with Nnf >= %0d, nd >= %0d and runs of 0 or >= %0d; outside: %0d blocks", claim_blocks,
-             NNF_MIN, ND_MIN, RUN_MIN, outside_blocks);
+    $display("claim: %0d blocks of the edge set or with Nnf >= %0d, nd >= %0d and runs of 0 or >= %0d; outside: %0d blocks",
+             claim_blocks, NNF_MIN, ND_MIN, RUN_MIN, outside_blocks);
     $display("checked %0d of %0d blocks, %0d mismatches, %0d cycles, %0d forwarded issues", checked_blocks, block_total,
              mismatches, cycle - start_cycle, forwarded_issues);
     if ((checked_blocks != block_total) || (mismatches != 0) || (claim_stalls != 0) || (claim_held != 0)) begin
