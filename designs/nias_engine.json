@@ -73,14 +73,13 @@
     "plusargs": [
       "+test=workload",
       "+test=threshold",
-      "+test=small_buffer",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment,noise_weight",
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=pattern_commit",
+      "+test=pattern_commit,small_buffer",
       "+test=smallblocks",
       "+test=config_write",
       "+test=corners"

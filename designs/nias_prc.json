@@ -84,14 +84,13 @@
     "plusargs": [
       "+test=workload",
       "+test=threshold,full_rate",
-      "+test=small_buffer",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=segment,noise_weight",
       "+test=errors,held",
       "+test=core_reset",
       "+test=apb_reset,apb_pulse",
-      "+test=pattern_commit",
+      "+test=pattern_commit,small_buffer",
       "+test=smallblocks",
       "+test=config_write",
       "+test=corners"
