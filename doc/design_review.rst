@@ -32,7 +32,14 @@ clock gate, read against the requirements and the plan alone. The review
 found no fault of function; it worked each reset alone, the first add of a
 code block, the drain, the order of adds, scan shift and capture through the
 gates and four-state power-up through the plan and they held. Every fix below
-is in the specification, the interface document or the integration notes.
+is in the specification, the interface document or the integration notes. J1 to J6
+are the findings of a review of release 1.7's back end (two words of one row
+per issue, a full slot picked first, skipped writes and a queue of 28
+entries), read against the requirements and the plan alone, with a cycle model
+of the bank rules of the reviewer's own. The review found the write-back
+window, forwarding after a skipped write, the burst figures, the credit loop
+and the gate count right. Its faults are all in the text, and the RTL already
+behaves as the fixed text says.
 
 .. list-table::
    :header-rows: 1
@@ -792,3 +799,51 @@ is in the specification, the interface document or the integration notes.
        emit, since an aligner emits ahead of the word's edge.
      - ``make back-stress`` (combined contents against the model on 312
        blocks) and the top's bench
+   * - J1
+     - The plan set no point at which the combiner is empty at a code block's
+       end. An aborted block's last words, issuing up to 8 cycles after its
+       last RE, would set the flags of the next block's buffer and write into
+       it, and a drain that starts at once would read words before their last
+       write.
+     - serious (text)
+     - The back end already acts on ``JOB_END``, ``JOB_ABORT`` and a first
+       ``JOB_REP`` that finds a block open only when every slot, hold register
+       and bank stage up to the write is empty. The specification now says so.
+     - the back end's assertion that no bank reaches its macros without an
+       active buffer, in every bench run (test=errors, test=random,
+       test=core_reset abort and end blocks), and ``make back-stress``
+       (431 blocks, combined contents)
+   * - J2
+     - Read as overriding the held-row rule, the priority pick could move a
+       word into the hold register in the cycle it goes as the held word's
+       second word, which adds it twice.
+     - moderate (text)
+     - The held-row rule applies to both picks, and the picked word is never
+       the second word. The specification now says so.
+     - the combiner's order assertions and ``make back-stress``
+   * - J3
+     - The text did not say that a second word stays out of the candidates
+       until its add.
+     - minor
+     - Now stated: from its issue to its add it is not a waiting word.
+     - ``make back-stress`` and test=small_buffer
+   * - J4
+     - "A word whose row is in flight needs no read" is wrong for a row in
+       the write or post-write stage.
+     - minor
+     - Now "in the read or add stage".
+     - none (text)
+   * - J5
+     - The Combine loop still gave three cycles from read to write-back and
+       used "that window" without defining it.
+     - minor
+     - The window is now defined once: a read at t is written back at t+3, or
+       at t+4 after a skipped write, against the limit of five.
+     - the bank's write-back assertions in every bench run
+   * - J6
+     - The order rule and the aligner text used the index j in two meanings
+       (the RE that cannot join a word, and the RE of its last LLR).
+     - minor
+     - The rule now orders by the RE of the word's last LLR; the order is
+       unchanged.
+     - test=segment (order-sensitive blocks) and ``make back-stress``

@@ -600,7 +600,7 @@ edge after ``rst_n`` falls (the ninth with seven or eight engines) and is low
 from the next one, so after a shorter pulse a port can still be open when ``rst_n`` rises, and a
 transfer it accepts then is lost. ``presetn`` must stay low for at least one
 ``pclk`` period (10 ns) plus the flops' setup and hold time, so that it covers a
-rising ``pclk`` edge with that margin; a shorter pulse can reset part of the APB
+rising ``pclk`` edge with that margin. A shorter pulse can reset part of the APB
 side alone. These are the minimum times of the interface document.
 
 The interface asks no longer ``rst_n`` pulse for the APB side. A core reset
@@ -821,8 +821,8 @@ Known weaknesses
   fixed by the partition's ports. A load takes about 18.5 us at 10 ns.
 * The APB slave takes ``presetn`` from the pin beside its synchronizer. A fall
   inside a ``pclk`` edge's sampling window can reset some of its registers at
-  that edge and not others; for a pulse of the minimum low time the
-  synchronizer resets them all one or two edges later, and a shorter pulse can
+  that edge and not others. For a pulse of the minimum low time the
+  synchronizer resets them all one or two edges later, but a shorter pulse can
   leave the slave partly reset, so ``presetn`` must meet its minimum low time.
 * An engine can still stall a few cycles per run end on a buffer of fewer than
   128 positions or with a run of the buffer shorter than 32 positions (the

@@ -432,8 +432,12 @@ Descrambler        Gold sequence, Qm bits per RE, restarted at each piece.
 =================  =================================================================
 
 DMRS REs never stall. A data RE is admitted only while the back end has a credit.
-The back end has ``BE_FIFO_DEPTH`` = 32 entries of one RE's six LLRs and returns
-a credit for each entry it pops.
+The back end has ``BE_FIFO_DEPTH`` = 28 entries of one RE's six LLRs and returns
+a credit for each entry it pops. A credit goes round a loop of about 25 cycles
+(admission, the front end's pipeline, the push, the pop, the credit flop and the
+front end's count), so 28 entries keep one RE per cycle with three to spare: in
+the top testbench 24 entries hold the source back in test=workload and
+test=full_rate, and 25 do not.
 
 The descrambler must have its sequence ready on the first data RE, which may come
 12 cycles after the piece starts. The state of x2 at n = 1600 is a linear function
@@ -476,9 +480,11 @@ De-interleaver   LLR i of each RE goes to bit stream i.
 Stream aligners  Six, one per bit stream. Each advances its own circular position,
                  skips the filler, wraps at Ncb and packs LLRs into words of eight
                  with a lane mask, with one output slot per bank.
-Combiner         Oldest-first issue per bank (a 6 x 6 age matrix and a hold register
-                 per bank), read at t, macro data at t+1, add at t+2, write at t+3,
-                 forwarding from every in-flight write.
+Combiner         Issue per bank in age order within each row (a 6 x 6 age matrix
+                 and a hold register per bank), up to two words of one row per
+                 issue, read at t, macro data at t+1, add at t+2, write at t+3,
+                 forwarding from every in-flight write, a write skipped when the
+                 next word of its row follows one stage behind.
 Soft buffer      Four macros, two buffers of 4,096 LLRs in ping-pong, 512 written
                  flags per buffer.
 Drain            Reads words 2j and 2j+1 of the finished buffer in one cycle, sends
@@ -489,12 +495,21 @@ Drain            Reads words 2j and 2j+1 of the finished buffer in one cycle, se
 A code block takes a free buffer at its first ``JOB_REP`` and clears the buffer's
 written flags in that cycle. If no buffer is free it waits, and the front end
 stalls through the credits. ``JOB_END`` hands the buffer to the drain with the
-sequence number. ``JOB_ABORT`` frees the buffer without output.
+sequence number. ``JOB_ABORT`` frees the buffer without output. The back end
+acts on a ``JOB_END``, a ``JOB_ABORT`` or a first ``JOB_REP`` that finds a code
+block open only once the stream register, every aligner slot (a second word's
+included), both hold registers and every bank stage up to the write are empty,
+so the block's last write lands before its buffer goes to the drain or is
+freed. An assertion checks that no bank reaches its macros without an active
+buffer.
 
 A word that an aligner emits at data RE j stands in its bank's slot from the
 next cycle, when the combiner can already issue it or move it into the bank's
-hold register. A slot that the combiner takes in a cycle takes the aligner's
-next word of that bank in the same cycle.
+hold register. A slot whose word the combiner picks in a cycle takes the
+aligner's next word of that bank in the same cycle. A slot whose word goes as
+the second word of an issue keeps it until the word's add, two cycles later:
+it leaves the candidates in the cycle after the issue and takes a new word
+from the cycle of the add on.
 
 Each aligner emits its open word when the next position leaves the word, when
 the next position's lane is already taken (a wrap inside one word), or when the
@@ -506,17 +521,43 @@ cycle. This is the only stall of the back end.
 Combine loop
 ------------
 
-A word is read in cycle t, its data return in t+1, the add is in t+2 and the
-write in t+3, so it is written back three cycles after its read (the limit is
-five). The scheduler reserves the write slot of a bank when it issues the read,
-so a single-port bank never sees a read and a write in one cycle. A bank takes
-at most one word per cycle. On a write cycle the oldest word waits in the bank's
-hold register, so that its slot frees early.
+A word issued in cycle t is read in t, its data return in t+1, the add is in
+t+2 and the write in t+3. Every issue reserves the bank's write slot three
+cycles on, with or without a read, so a single-port bank never sees a read and
+a write in one cycle. A word read at t is written back at t+3, or at t+4 when
+its write is skipped (below), against a limit of five cycles. This is the
+write-back window. A bank takes one issue per cycle. On a write cycle the picked
+word waits in the bank's hold register, so that its slot frees early.
 
-A held word whose row is in the bank's read or add stage takes its old value
-from the write or post-write stage, so it needs no read. The bank issues such a
-word on a write cycle too, and the port then carries only the write. Its own
-write still follows three cycles after the issue.
+Each bank picks one word per cycle from its six slots:
+
+* while a word is held, no word of the held word's row is picked, by either
+  rule below;
+* a stream that emits a word of the bank in this cycle while its slot of the
+  bank is full would stall every stream, so its slot is picked first, provided
+  its word is the oldest waiting word of its row (among several such slots, the
+  one with the oldest word);
+* otherwise the oldest waiting word is picked.
+
+A word that waits as a second word (from its issue to its add) is not a
+waiting word for these rules.
+
+An issue (the held word, or else the picked word) takes with it the oldest
+other waiting word of its row, if there is one, as its second word. The picked
+word of that cycle is never the second word. The add stage adds the first word
+to the old value and the second word to that sum, each lane under its own mask,
+so one read and one write serve both.
+
+A word whose row is in the bank's read or add stage takes its old value from
+the write or post-write stage, so it needs no read. The bank issues such a word
+on a write cycle too, and the port then carries only the write. Its own write
+still follows three cycles after the issue.
+
+A word whose old value came from the macro (not forwarded) skips its write
+when the next word of its row is in the read stage as it adds. That word takes
+the sum forwarded from the write stage and writes it one cycle later, four
+cycles after the first word's read. A forwarded word never skips, so the
+window never exceeds four cycles. A skipped write frees the port for a read.
 
 Two streams, or one stream after a wrap, can hit the same word inside that
 window. The combiner compares each issued word with every write in flight and
@@ -531,15 +572,16 @@ when E exceeds Nnf, so the order of adds into one position is part of the
 design's behaviour. The combiner applies words in this order:
 
 * every word of a piece before any word of the next piece,
-* within a piece, by the data RE index j at which the aligner emits the word,
-  then by stream index. A word that the LLR of data RE j cannot join (its
-  position lies in another word, or its lane is taken) is emitted at j, before
-  that LLR opens the next word. The words still open at the end of the piece
-  are emitted at j = nd in stream order.
+* within a piece, by the data RE index j of the word's last LLR, then by
+  stream index. The aligner emits a word with its last LLR, at the data RE
+  after which the next position leaves the word or finds its lane taken, and
+  the words still open at the end of the piece have j = nd - 1.
 
-The combiner keeps this order within each bank. Words of different addresses
-never interact, so the order between banks does not matter. The order depends
-only on the job records, not on stalls.
+The combiner keeps this order within each row: a word is picked, held or taken
+as a second word only when it is the oldest waiting word of its row, and a
+second word is younger than the word it goes with and adds after it. Words of
+different addresses never interact, so the order between rows and between banks
+does not matter. The order depends only on the job records, not on stalls.
 
 The reference model packs each bit stream into words as the aligners do and
 applies the words of a piece in this order. The order matters only where one
@@ -676,34 +718,39 @@ repetitions, when a code block spans 2,048 REs or more.
 * Front end. One RE per cycle. Between pieces the estimate banks swap and the
   job queue holds the next record, so a piece starts in the cycle after the
   previous one ends.
-* Combine. A word costs a read and a write, so a bank takes at most one word in
-  two cycles over time. A bit stream walks two runs of the circular buffer, 0 to
-  fs - 1 and 8 Zc to Ncb - 1, and both start on a word boundary because
-  fs + F = 8 Zc. Within a run a stream completes a word every 8 REs and its
-  words alternate banks, so at 64QAM the six streams send each bank 0.375 words
-  per cycle. The last word of a run is partial, and it can share its bank with
-  the first word of the next run, which follows 8 cycles later.
+* Combine. A single word costs a read and a write, so a bank takes one word in
+  two cycles over time from words of different rows. Two words of one row cost
+  no more than one when they go in one issue, a word whose row is in the read or
+  add stage needs no read, and a skipped write frees the port too. A bit stream
+  walks two runs of the circular buffer, 0 to fs - 1 and 8 Zc to Ncb - 1, and
+  both start on a word boundary because fs + F = 8 Zc. Within a run a stream completes a word
+  every 8 REs and its words alternate banks, so at 64QAM the six streams send
+  each bank 0.375 words per cycle. The last word of a run is partial, and it can
+  share its bank with the first word of the next run, which follows 1 to 8
+  cycles later.
 * Combine bursts. When the streams' start offsets agree modulo 16 positions,
   they complete words of one bank in the same cycles, and when nd is a multiple
   of Nnf the six streams sit at one position and send six words of one row in
   one cycle. A word that waits for its bank holds back only the stream's next
-  word of that bank, at least 8 cycles later. Six words of different rows that
-  reach an idle bank together leave their slots within 8 cycles: three issue in
-  the first three cycles, one moves into the hold register, and the last two
-  follow the writes. Six words of one row leave at one per cycle, because on a
-  write cycle the held word of that row takes a forwarded old value. The bank's
-  spare 0.125 words per cycle then takes up the extra word of each run end.
-* The back end therefore never stalls on a code block that spans 2,048 REs or
-  more when Nnf is at least 128 and each run is empty or at least 32 positions
-  long, except on the last data RE of a piece. There every stream closes its
-  word at once and the back end can wait a cycle, which holds no RE back,
-  because the next piece's data follow its DMRS symbol. Shorter buffers or runs
-  can stall it for a few cycles per run end.
-  Below Nnf = 96 the two run ends of each pass can alone exceed the spare rate
-  at 64QAM (12 words in Nnf cycles). The back end's own testbench (make
-  back-stress) checks the bound, that the source never waits for a credit, and
-  the combined contents on about 300 code blocks, among them the reported
-  geometries and the bursts above.
+  word of that bank, and the slot of a stream that needs its slot again is
+  picked first. Six words of different rows that reach an idle bank together
+  leave their slots within 8 cycles: three issue in the first three cycles, one
+  moves into the hold register, and the last two follow the writes. Six words
+  of one row leave in three issues of two words.
+* The back end never stalls on a code block that spans 2,048 REs or more when
+  Nnf is at least 128 and each run is empty or at least 32 positions long,
+  except on the last data RE of a piece. There every stream closes its word at
+  once and the back end can wait a cycle, which holds no RE back, because the
+  next piece's data follow its DMRS symbol. Below that bound it is stall-free on
+  the directed geometries of the back end's testbench and of test=small_buffer
+  (among them Zc 72, Ncb 577, F 379, a run of one position, and Zc 2, Ncb 40,
+  F 11, Nnf 29), but not on every geometry: on random small buffers and short
+  runs it still stalls on some code blocks, most of them with Nnf under 30 (see
+  Known weaknesses). The rule at the head of this section covers every
+  geometry, so this is an open item. The back end's own testbench (make back-stress) checks the bound and
+  the directed geometries, that the source never waits for a credit there, and
+  the combined contents on about 430 code blocks, and prints the stalls of its
+  random small and short sets.
 * Drain. A code block ends at most 200 cycles after the handshake of its last
   beat. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
   block at a time with a handoff of at most two cycles, so with six engines a
@@ -733,6 +780,12 @@ whenever its flag is high takes its beats from the eighth on at one full beat
 per 8 cycles, so from the eighth beat's handshake to its last one it spends at
 most 8 cycles per full beat between them, plus 5 cycles for beats of other
 streams on the bus.
+
+The case small_buffer, which follows pattern_commit in its run, offers every
+stream one beat in eight cycles, two identical code blocks each at 64QAM, on
+six small buffers or short runs (Nnf 198 with a run of one position, 29, 212
+with a run of 19, 37, 73 with a run of one position, and 50). Every stream must
+find its flag high at every slot.
 
 Clocks and resets
 =================
@@ -782,7 +835,7 @@ every port is closed before it rises. The ports are not closed straight
 from the pin, because that would put the asynchronous reset into the output
 paths of ``re_ready``, ``desc_ready`` and ``llr_valid``, which have budgets.
 ``presetn`` needs one ``pclk`` period plus the flops' setup and hold time, so
-that the pulse covers a rising ``pclk`` edge with that margin; a shorter pulse
+that the pulse covers a rising ``pclk`` edge with that margin. A shorter pulse
 can reset part of the APB side alone.
 The APB slave takes the pin and its synchronized copy together as its reset,
 and ``pready`` is the ready register gated by that reset. So ``pready`` is low
@@ -828,8 +881,9 @@ horizontal band of flops a chain, west to east. The flops of one clock gate
 follow each other in their band's chain, entered where their mean lies, so
 that few shift links join two gated branches. Such a link has no logic, and
 two branches that part at the root see on-chip variation over their whole
-length: with the back end's 60 gates and a plain west-to-east order the
-partition took 3,812 hold cells, and 1,527 with this order (runs b15a and b15).
+length: with the back end's gates (60 in those runs) and a plain west-to-east
+order the partition took 3,812 hold cells, and 1,527 with this order (runs b15a
+and b15).
 
 The top's chains are stitched by place after global placement and ordered
 again once the clock tree is built. Each chain keeps its flops and walks
@@ -851,16 +905,16 @@ gate, with ``scan_en`` on its test enable so that every gated flop shifts. We ga
 register groups that load together and hold otherwise: the entries of the
 engine's beat and job FIFOs, its code block register, the ingress FIFO slots,
 the descriptor queue slots and the configuration registers and mirror. In the
-engine's back end the 32 entries of the de-interleaver's queue, each aligner's
+engine's back end the 28 entries of the de-interleaver's queue, each aligner's
 packing word and its two bank slots, the combiner's two hold registers and the
 data of each bank pipeline's read, add, write and post-write stages are gated
-too, 60 gates, which with the slice's and the front end's make 68 in the
+too, 56 gates, which with the slice's and the front end's make 64 in the
 partition. Pipeline registers of the front end's data path run free.
 
 ===========================  =====  ==========================================
 Group                        Gates  Enable
 ===========================  =====  ==========================================
-De-interleaver queue entry   32     a push into that entry
+De-interleaver queue entry   28     a push into that entry
 Aligner packing word         6      a step of the stream that does not emit
 Aligner bank slot            12     a step that emits into that bank's slot
 Combiner hold register       2      the hold register loads (a bank refuses
@@ -1865,31 +1919,40 @@ Known weaknesses
   except the first of each tail, and sign-off's equivalence check then leaves
   that unused spare undecided; the ECO stage therefore moves a used spare to
   the head of its tail.
-* The partition's routed utilization of 55.0% (run b15) lies one point inside
+* The partition's routed utilization of 55.7% (run b16) lies 0.3 points inside
   the bound of 53% plus three points, in an outline frozen at RTL freeze. The
   boundary check counts the spare cells apart, like fill; with them the figure
-  is 55.2%. Repairs alone have moved the figure by up to 0.4 points between
-  builds of one netlist, and the first gated build, with the scan chains in
-  plain west-to-east order, took 55.7% (run b15a). A change that adds about
-  200 um2 of cells to the partition would need the outline, and with it both
-  die goals, sized again.
-* The back end is stall-free only inside the bound of the Throughput budget.
-  On a buffer of fewer than 128 positions, or with a run of the buffer shorter
-  than 32 positions, it can stall a few cycles at each run end and hold a
-  full-rate source back: the back end's testbench saw 150 stall cycles on
-  P 39, Zc 72, Ncb 577, F 379 at 64QAM (a run of one position), 670 on Zc 2,
-  Ncb 40, F 11, and 18 on Zc 24, Ncb 385, F 173 (a run of 19 positions). Below
-  Nnf = 96 the banks' spare rate at 64QAM cannot take the run ends' partial
-  words whatever the buffering. No top-level case checks the rate on such a
-  geometry.
+  is 55.9%. Repairs alone have moved the figure by up to 0.4 points between
+  builds of one netlist. The back end's mend for small buffers took 168 um2 of
+  synthesized cells after the de-interleaver's queue gave back four entries; a
+  back end with two shared output entries per stream instead of one slot per
+  bank, which stalled on about a quarter as many of the random small buffers,
+  routed at 56.2% (trial run b16a) and was left out. Any further area needs the outline, and
+  with it both die goals, sized again.
+* The back end is not stall-free on every geometry that the throughput rule
+  covers. Inside the bound of the Throughput budget (Nnf at least 128, runs
+  empty or at least 32 positions) and on its directed geometries it does not
+  stall. On the back end testbench's random sets of buffers under 128
+  positions and of runs under 32 positions, all with nd of 2,048 or more, it
+  stalled on 3 of 64 and 1 of 48 code blocks (seed 1, 1,160 stall cycles) and
+  on 16 and 22 of 300 and on 2 and 7 of 150 with seeds 2 and 3 (7,307 and
+  24,471 stall cycles); release 1.6 stalled on 6, 37 and 50 of the small and
+  3, 14 and 18 of the short ones (8,989, 36,360 and 74,925 stall cycles).
+  Most stalled blocks have Nnf under 30, where six bit streams bring more
+  words of one or two rows than two words per issue can take; the others have
+  a run of a few positions beside a long one, whose run-end words meet one
+  bank faster than its slots free. A stalled engine holds its full-rate
+  source back. Meeting the rule everywhere needs more than two words per
+  issue and deeper buffering in each bank, which the frozen outline cannot
+  hold.
 * The launch of a crossing request waits while a stale acknowledge shows, but
   the testbench never reaches that wait (coverage lists its branch): with the
   pin reset the core's answer to a dropped request ends before any relaunch.
 * Sign-off's bench takes twelve runs at most and the description has twelve,
-  so four directed cases run in the same simulation as an older case, after a
+  so five directed cases run in the same simulation as an older case, after a
   reset of both domains: ``held`` after ``errors``, ``apb_pulse`` after
-  ``apb_reset``, ``full_rate`` after ``threshold`` and ``noise_weight`` after
-  ``segment``. A fault that only a fresh start of the simulator shows would
+  ``apb_reset``, ``full_rate`` after ``threshold``, ``noise_weight`` after
+  ``segment`` and ``small_buffer`` after ``pattern_commit``. A fault that only a fresh start of the simulator shows would
   not be seen in them.
 * The bench's monitor of bit 5 counts the crossing of a read and a clear in
   clock edges for the bench's clocks, whose ``pclk`` edges lie 0.13 ns ahead
@@ -1903,7 +1966,7 @@ Known weaknesses
   only. Bit 5 is predicted by the bench's port monitor alone, from the ports.
 * The APB slave takes ``presetn`` straight from the pin beside its
   synchronizer. A fall inside a ``pclk`` edge's sampling window can reset some
-  of the slave's registers at that edge and not others; for a pulse of the
+  of the slave's registers at that edge and not others. For a pulse of the
   minimum low time the synchronizer then resets them all one or two edges
   later. A shorter pulse that the synchronizer misses can leave the slave
   partly reset, for example ``xfer_state`` back at idle with ``x_req`` still
