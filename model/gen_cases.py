@@ -1591,23 +1591,32 @@ SMALL_BUFFER_GEOMETRIES = (
     (150, 16, 100, 0),   # Nnf 50: runs of 28 and 22
 )
 
+# A third and fourth block on the last stream: Nnf 6, two runs of 3 positions,
+# where most words of one bank issue without a hold.
+SMALL_BUFFER_EXTRA = (27, 3, 21, 0)
+
 
 def case_small_buffer():
-    """Two identical descriptors in a row on every stream, each stream paced at one
-    beat in eight cycles, whose flag must never be low when the source may offer."""
+    """Two identical descriptors in a row on every stream, and two more on the last,
+    each stream paced at one beat in eight cycles, whose flag must never be low when
+    the source may offer."""
     case = Case("small_buffer", 117)
     case.config(24, 10)
     random_seeds(case)
     case.llr_ready(0)
     streams = (3, 1, 4, 0, 2, 5)
-    blocks = full_rate_blocks(streams, [(QAM64, geometry) for geometry in SMALL_BUFFER_GEOMETRIES])
+    geometries = [[geometry] for geometry in SMALL_BUFFER_GEOMETRIES]
+    geometries[-1].append(SMALL_BUFFER_EXTRA)
     case.source(3, streams)
     per_stream = []
-    for desc in blocks:
+    for stream, stream_geometries in zip(streams, geometries):
         items = []
-        for _ in range(2):
-            block_items, _ = case.prepare(desc, sigma=30.0)
-            items.extend(block_items)
+        blocks = full_rate_blocks([stream] * len(stream_geometries),
+                                  [(QAM64, geometry) for geometry in stream_geometries])
+        for desc in blocks:
+            for _ in range(2):
+                block_items, _ = case.prepare(desc, sigma=30.0)
+                items.extend(block_items)
         per_stream.append(items)
     case.measure(1, streams)
     case.merge(per_stream)

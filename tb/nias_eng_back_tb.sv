@@ -29,8 +29,8 @@ module nias_eng_back_tb;
   // EDGE GEOMETRIES
   // Zc, Ncb, F, RV, P, data symbols: a run of one position beside a run of
   // 197 (twice), a buffer of 29 positions, a run of 19, and the small buffers
-  // of the top testbench's case small_buffer (Nnf 37, 73 and 50).
-  localparam int EDGE_COUNT = 7;
+  // of the top testbench's case small_buffer (Nnf 37, 73, 50 and 6).
+  localparam int EDGE_COUNT = 8;
   localparam int EDGE [EDGE_COUNT][6] = '{
     '{72, 577, 379, 0, 40, 13},
     '{72, 577, 379, 0, 39, 13},
@@ -38,7 +38,8 @@ module nias_eng_back_tb;
     '{24, 385, 173, 0, 40, 13},
     '{14, 130, 93, 3, 40, 13},
     '{24, 193, 120, 1, 40, 13},
-    '{16, 150, 100, 0, 40, 13}
+    '{16, 150, 100, 0, 40, 13},
+    '{3, 27, 21, 0, 40, 13}
   };
 
   // REVIEW GEOMETRIES
