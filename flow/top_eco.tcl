@@ -96,6 +96,91 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $out/6_eco_reroute_drc.rpt -verbose 1
 }
 
+# PIN ACCESS WITHIN THE STRIP
+# The router may land on a partition pin deeper than the pin strip, on the
+# pin's own metal behind it, as on a leaf clock net of run t26 (0.555 um into
+# a partition on M5). Such nets are routed again with M4 and M5 blocked inside
+# every partition beyond its strip; the blockages go again after routing.
+proc deep_pin_access_nets {strip layers} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_south [expr {[$inst getOrient] eq "R0"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $nets $net] >= 0} {
+        continue
+      }
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin [$net getWire]
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        set on_strip_layer 0
+        foreach name $shape_layers {
+          if {$name in $layers} {
+            set on_strip_layer 1
+          }
+        }
+        if {!$on_strip_layer || [$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax] ||
+            [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} {
+          continue
+        }
+        set depth [expr {$pins_south ? [$shape yMax] - [$box yMin] : [$box yMax] - [$shape yMin]}]
+        if {$depth > $strip} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The partition's strip depth, from its settings.
+set partition_pin_strip_depth 0.240
+set partition_pin_layers {M4 M5}
+set strip [expr {round($partition_pin_strip_depth * $dbu)}]
+set deep_nets [deep_pin_access_nets $strip $partition_pin_layers]
+puts "nets into a partition beyond its pin strip: [llength $deep_nets] ([lmap net $deep_nets {$net getName}])"
+if {[llength $deep_nets] > 0} {
+  set tech [[ord::get_db] getTech]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set area [list [$box xMin] [expr {[$box yMin] + $strip}] [$box xMax] [$box yMax]]
+    } else {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]]
+    }
+    foreach name $partition_pin_layers {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $name] {*}$area]
+    }
+  }
+  global_route -start_incremental
+  foreach net $deep_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/6_eco_pin_access_drc.rpt -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  puts "nets into a partition beyond its pin strip after routing them again: [llength [deep_pin_access_nets $strip $partition_pin_layers]]"
+}
+
 # FILL
 filler_placement [list FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*]
 global_connect
