@@ -1591,32 +1591,51 @@ SMALL_BUFFER_GEOMETRIES = (
     (150, 16, 100, 0),   # Nnf 50: runs of 28 and 22
 )
 
-# A third and fourth block on the last stream: Nnf 6, two runs of 3 positions,
-# where most words of one bank issue without a hold.
+# Two more blocks on streams 2 and 5: Nnf 6, two runs of 3 positions, where most
+# words of one bank issue without a hold and the slots hold several words of one
+# row. Their data REs carry noise alone, so that every position saturates with
+# both signs and the values depend on the order of adds.
 SMALL_BUFFER_EXTRA = (27, 3, 21, 0)
+SMALL_BUFFER_EXTRA_STREAMS = (2, 5)
+
+# Then, on stream 2, two geometries whose run ends of one position meet one bank
+# (P 23, 8 data symbols), with the same noise: (Ncb, Zc, F, RV).
+SMALL_BUFFER_ORDER = ((145, 6, 15, 3), (161, 8, 31, 3))
+SMALL_BUFFER_ORDER_STREAM = 2
 
 
 def case_small_buffer():
-    """Two identical descriptors in a row on every stream, and two more on the last,
-    each stream paced at one beat in eight cycles, whose flag must never be low when
-    the source may offer."""
+    """Two identical descriptors in a row on every stream, two more on streams 2 and 5
+    and two order-sensitive ones after them on stream 2, each stream paced at one beat
+    in eight cycles, whose flag must never be low when the source may offer."""
     case = Case("small_buffer", 117)
     case.config(24, 10)
     random_seeds(case)
     case.llr_ready(0)
     streams = (3, 1, 4, 0, 2, 5)
-    geometries = [[geometry] for geometry in SMALL_BUFFER_GEOMETRIES]
-    geometries[-1].append(SMALL_BUFFER_EXTRA)
     case.source(3, streams)
     per_stream = []
-    for stream, stream_geometries in zip(streams, geometries):
+    ordered = []
+    for stream, geometry in zip(streams, SMALL_BUFFER_GEOMETRIES):
         items = []
-        blocks = full_rate_blocks([stream] * len(stream_geometries),
-                                  [(QAM64, geometry) for geometry in stream_geometries])
-        for desc in blocks:
+        desc = full_rate_block(stream, QAM64, *geometry[:3], (geometry[3], 0, 0, 0))
+        for _ in range(2):
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
+        if stream in SMALL_BUFFER_EXTRA_STREAMS:
+            ncb, zc, filler, rv = SMALL_BUFFER_EXTRA
+            desc = full_rate_block(stream, QAM64, ncb, zc, filler, (rv, 0, 0, 0))
             for _ in range(2):
-                block_items, _ = case.prepare(desc, sigma=30.0)
+                block_items, record = case.prepare(desc, sigma=0.0, any_order=True, data_sigma=3000.0)
                 items.extend(block_items)
+                ordered.append(record)
+        if stream == SMALL_BUFFER_ORDER_STREAM:
+            for ncb, zc, filler, rv in SMALL_BUFFER_ORDER:
+                desc = Descriptor(stream=stream, row=0, start=0, length=9, count=1, rv_seq=(rv, 0, 0, 0),
+                                  modulation=QAM64, prb=23, ncb=ncb, zc=zc, filler=filler)
+                block_items, record = case.prepare(desc, sigma=0.0, any_order=True, data_sigma=3000.0)
+                items.extend(block_items)
+                ordered.append(record)
         per_stream.append(items)
     case.measure(1, streams)
     case.merge(per_stream)
@@ -1626,6 +1645,7 @@ def case_small_buffer():
     case.drain()
     case.apb_read(REG_ERROR_FLAGS)
     case.end()
+    check_order(case, ordered)
     return case
 
 
