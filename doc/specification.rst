@@ -594,7 +594,9 @@ flight, and noise on the data REs alone makes the repetitions saturate with
 opposite signs. The generator
 requires each of these blocks to give other values under the rate-matched bit
 order and under the stream order reversed, so a combiner that breaks either
-part of the rule fails the run.
+part of the rule fails the run. test=small_buffer carries six such blocks on
+small buffers, where the slots hold several words of one row and the bank's
+pick rules decide their order.
 
 Engine arithmetic
 =================
@@ -784,8 +786,11 @@ streams on the bus.
 The case small_buffer, which follows pattern_commit in its run, offers every
 stream one beat in eight cycles, two identical code blocks each at 64QAM, on
 six small buffers or short runs (Nnf 198 with a run of one position, 29, 212
-with a run of 19, 37, 73 with a run of one position, and 50). Every stream must
-find its flag high at every slot.
+with a run of 19, 37, 73 with a run of one position, and 50). Streams 2 and 5
+then take two more with Nnf 6, and stream 2 two at P 23 with runs of one
+position that meet one bank (Zc 6, Ncb 145, F 15 and Zc 8, Ncb 161, F 31).
+These last blocks carry noise alone on their data REs, so their values depend
+on the order of adds. Every stream must find its flag high at every slot.
 
 Clocks and resets
 =================
@@ -1816,7 +1821,7 @@ Known weaknesses
 * Two survivors of the partition's default mutant draw change nothing at the
   top's ports, and the testbench cannot see them:
 
-  - A wrong reset value of ``llr_info`` (mutant 27) is never taken. The LLR
+  - A wrong reset value of ``llr_info`` (mutant 26) is never taken. The LLR
     merge stage reads an engine's ``llr_info`` only in a cycle in which it
     accepts a beat, and the drain loads a new ``llr_info`` at the edge that
     raises ``llr_valid``. The value after reset given in the section
@@ -1881,8 +1886,9 @@ Known weaknesses
   margin, so the next re-layout should repair them against 15 ps, the gap
   rounded up to 5 ps as before (run record "Hold cells and the input-hold
   reference").
-* The testbench's twelve runs take about 90 s together in Verilator, over the
-  40 s that sign-off asks for; sign-off notes it and runs them.
+* The testbench's twelve runs take about 70 s together in the partition's
+  sign-off (run b16), over the 40 s that sign-off asks for. Sign-off notes it
+  and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each
   draw, favouring the dense ones, so DRC has judged only the windows that the
   draws together have read. On release 1.3's layouts that is 67.5% of the
@@ -1927,17 +1933,18 @@ Known weaknesses
   synthesized cells after the de-interleaver's queue gave back four entries; a
   back end with two shared output entries per stream instead of one slot per
   bank, which stalled on about a quarter as many of the random small buffers,
-  routed at 56.2% (trial run b16a) and was left out. Any further area needs the outline, and
+  routed at 56.2% even with a queue of 26 entries (trial run b16a) and was left out. Any further area needs the outline, and
   with it both die goals, sized again.
 * The back end is not stall-free on every geometry that the throughput rule
   covers. Inside the bound of the Throughput budget (Nnf at least 128, runs
   empty or at least 32 positions) and on its directed geometries it does not
   stall. On the back end testbench's random sets of buffers under 128
   positions and of runs under 32 positions, all with nd of 2,048 or more, it
-  stalled on 3 of 64 and 1 of 48 code blocks (seed 1, 1,160 stall cycles) and
-  on 16 and 22 of 300 and on 2 and 7 of 150 with seeds 2 and 3 (7,307 and
-  24,471 stall cycles); release 1.6 stalled on 6, 37 and 50 of the small and
-  3, 14 and 18 of the short ones (8,989, 36,360 and 74,925 stall cycles).
+  stalled on 3 of 64 and 1 of 48 code blocks with seed 1 (3,684 stall cycles),
+  and on 25 and 22 of 300 small and 7 and 4 of 150 short ones with seeds 2 and
+  3 (40,982 and 33,895 stall cycles). On the same sets release 1.6 stalled on
+  9, 52 and 43 small and 4, 12 and 10 short blocks (16,126, 109,466 and 64,982
+  stall cycles), and on 4 of the 8 directed geometries.
   Most stalled blocks have Nnf under 30, where six bit streams bring more
   words of one or two rows than two words per issue can take; the others have
   a run of a few positions beside a long one, whose run-end words meet one

@@ -80,4 +80,7 @@ t24    nias_prc     sign-off PASS       r25     +60.3     0          +10.0      
 b15a   nias_engine  sign-off (trial)    r26     +60.2     0          +10.6      --        0      55.9%
 b15    nias_engine  sign-off PASS       r26     +55.2     0          +9.9       --        0      55.2%
 t25    nias_prc     sign-off PASS       r26     +84.3     0          +9.5       76        0      --
+b16a   nias_engine  routed (trial)      r27     +52.1     0          +9.8       --        0      56.4%
+b16    nias_engine  sign-off PASS       r27     +55.3     0          +6.3       --        0      55.9%
+t26    nias_prc     sign-off PASS       r27     +67.6     0          +9.3       15        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
