@@ -11,14 +11,33 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.6 is commit 701bc68. Both levels were laid out again and are signed
-off with SIGNOFF PASS in its build: ``nias_engine`` in run b15 (28 checks) and
-``nias_prc`` in run t25 (29 checks, with the partition's views and GDS of b15).
-The release bars passed at both levels on the same layouts (29 and 30
-checks). Every one of the project's own checks passes, the partition's
-utilization after routing included (55.0% in the frozen outline, see Outline
-and placement). Every figure below names the run or session that made it, and
-estimates are marked (est.). The tables carry the figures of b15 and t25.
+Release 1.7 is commit be9a57d. Both levels were laid out again and are signed
+off with SIGNOFF PASS in its build: ``nias_engine`` in run b16 (28 checks) and
+``nias_prc`` in run t26 (29 checks, with the partition's views and GDS of b16).
+The partition's release bars passed on b16 (29 checks). Every one of the
+project's own checks passes, the partition's utilization after routing included
+(55.7% in the frozen outline). Release 1.7 changes the partition's back end (the
+specification, sections Back end and Combine loop) and nothing at the block's
+ports, outline, bumps, feed points, supply grid, pin edges or stretches. The
+tables below still carry the figures of b15 and t25 unless they name another
+run. The figures of b16 and t26 that change for integration are these:
+
+* Timing at SS: partition setup slack +55.3 ps, top +67.6 ps, flat +54 ps. Hold
+  at FF: partition +6.3 ps, top +9.3 ps, flat +9 ps.
+* Power at TT: partition 50.9 mW, top 322.2 mW.
+* Static IR drop: partition 0.857% (VDD) and 0.47% (VSS), top 1.37% (VDD) and
+  1.453% (VSS), 2.310% in all (est.).
+* Each partition's clock insertion lies within 29.2 ps of the top's mean (limit
+  50 ps).
+* Scan: 46 chains hold 74,852 flops at the top, spare flops included, and each
+  partition 10,942 flops on its six chains.
+* The minimum low time of ``presetn`` is one ``pclk`` period plus the flops'
+  setup and hold time (see Resets).
+
+Release 1.6 is commit 701bc68 (runs b15 and t25). Both levels were laid out
+again and signed off with SIGNOFF PASS in its build, and the release bars
+passed at both levels on the same layouts (29 and 30 checks). Every figure
+below names the run or session that made it, and estimates are marked (est.).
 
 Release 1.6 changes nothing at the block's ports. Inside the partition the
 back end's data registers that load together are gated by 60 clock gates and
@@ -824,6 +843,8 @@ Known weaknesses
   that edge and not others. For a pulse of the minimum low time the
   synchronizer resets them all one or two edges later, but a shorter pulse can
   leave the slave partly reset, so ``presetn`` must meet its minimum low time.
-* An engine can still stall a few cycles per run end on a buffer of fewer than
-  128 positions or with a run of the buffer shorter than 32 positions (the
-  specification's Throughput budget), and then hold its source back.
+* An engine does not stall on a buffer of at least 128 positions whose runs are
+  empty or at least 32 positions long, nor on the directed small buffers and
+  short runs of the testbenches. It still stalls on some other small buffers
+  (most with Nnf under 30) and short runs, and then holds its source back (the
+  specification's Throughput budget and Known weaknesses).
