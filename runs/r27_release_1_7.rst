@@ -124,7 +124,9 @@ own check passed::
 
 The partition's release bars passed on b16 (SIGNOFF PASS, 29 checks).
 ``make handoff`` built 31 views from b16 and t26 and read them back
-(HANDOFF READBACK PASS). RELEASE_TOP_SENTENCE
+(HANDOFF READBACK PASS). The top's release bars (``make release-top``) were
+started on t26 and had passed every check that had ended (through gatesim)
+when the release landed; their verdict is not recorded here.
 
 Mutant survivors: partition 26 (``llr_info``'s reset value) and 95 (the hold
 flag's reset), as in release 1.6 under other numbers; top 22 and 29, as
@@ -170,4 +172,5 @@ Not done
   commit be9a57d's tree and stopped in the top's sign-off to free the
   machine for the release runs.
 - DRC ran one draw of windows at each level, as before.
-- CI was not run on a clean clone before landing.
+- CI's steps (``scripts/ci.sh``) on a clean clone of commit 2b2fd7c with an
+  empty HOME passed 14 of 14.

@@ -10,76 +10,89 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t25)](runs/images/t25_top_final.png)
+![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t26)](runs/images/t26_top_final.png)
 
-Release 1.6 is commit 701bc68. `make signoff` laid out both levels and gave **SIGNOFF
-PASS** for `nias_engine` (run b15, 28 checks) and `nias_prc` (run t25, 29 checks), and
+Release 1.7 is commit be9a57d. `make signoff` laid out both levels and gave **SIGNOFF
+PASS** for `nias_engine` (run b16, 28 checks) and `nias_prc` (run t26, 29 checks), and
 every own check passes, so `make signoff` exits 0 and `signoff/pending` is empty.
-`signoff run --release` passed on the partition (29 checks) and on the top (30 checks),
-`make handoff` built the 31 hand-off views from b15 and t25 and read them back, and a
-second build from a clean checkout wrote the same `runs/signoff.csv`
-(runs/r26_release_1_6.rst).
+`signoff run --release` passed on the partition (29 checks); the top's release run had
+not ended when this release landed. `make handoff` built the 31 hand-off views from b16
+and t26 and read them back (runs/r27_release_1_7.rst).
 
-Since release 1.5:
+Since release 1.6:
 
-- The engine's back end gates the clocks of its data registers that load together and
-  hold otherwise: the de-interleaver's 32 queue entries, each aligner's packing word and
-  bank slots, the combiner's hold registers and the data of each bank stage (60 gates).
-  Those registers lose their reset and are read only behind a valid flag or lane mask.
-  Synthesis fell from 43,615 to 38,776 cells, the partition's power at TT from 55.6 to
-  51.1 mW, and its utilization after routing from 57.0% to 55.0%, inside the boundary
-  check's 53% plus or minus 3 points in the frozen outline.
-- The partition's scan stitch takes the flops of one clock gate in a row, so that few
-  shift links join two gated branches; the partition's hold cells fell from 3,812 on the
-  first gated build (b15a) to 1,527.
-- New testbench case `noise_weight` (after `segment`): noise levels just above a floor of
-  1, where every unit of the level moves the weight; it catches a lost carry in the
-  estimator's scaling that the other cases missed. The specification now gives the
-  partition's LLR outputs after reset.
+- The engine's back end issues with each word the oldest other waiting word of its row,
+  and the bank adds the two in order with one read and one write; the second word waits
+  in its slot until its add. A stream that must emit into its full slot gets that slot
+  picked first when its word is the oldest of its row. A word whose old value came from
+  the macro skips its write when the next word of its row follows one stage behind
+  (written back four cycles after the read, against the limit of five), and a word whose
+  row is in the read or add stage issues on a write cycle. The de-interleaver's queue went from 32 to 28
+  entries to pay for the area: synthesis 10,034 um2 (was 9,866), utilization after
+  routing 55.7% (was 55.0%).
+- The geometries that held a source back (Zc 72, Ncb 577, F 379 and Zc 2, Ncb 40, F 11
+  at 64QAM) no longer do, and on the back end testbench's random small buffers and short
+  runs the stall cycles fell to between a quarter and a half. The throughput rule is
+  still not met on every geometry (see Closed and open).
+- New testbench case `small_buffer` (after `pattern_commit`): six paced streams on small
+  buffers and short runs, with order-sensitive blocks; it fails on release 1.6's RTL. The
+  back end's own testbench gains a directed edge set and random small and short sets.
+- The top's ECO stage routes again any net that lands on a partition pin beyond its pin
+  strip. The shortest `presetn` pulse is now one `pclk` period plus the flops' setup and
+  hold time in the interface document, the specification and the integration notes.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b15, t25 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.2 ps; top +84.3 ps (timed with the partition's views); flat across the hierarchy +55 ps | b15, t25 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +9.9 ps at FF; top +9.5 ps at FF, +26.4 ps at SS, the same in shift mode; flat +10 ps at FF | b15, t25 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate: every stream at 0.997, 0 stalls, none held back; the back end's own testbench: 0 stall cycles on the code blocks inside the bound, and stalls outside it (buffers under 128 positions, or a run under 32) | t25 (the testbench's MEASURE lines), `make back-stress` |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release run not ended at landing | b16, t26 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.3 ps; top +67.6 ps (timed with the partition's views); flat across the hierarchy +54 ps | b16, t26 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.3 ps at FF; top +9.3 ps at FF, +27.4 ps at SS, the same in shift mode; flat +9 ps at FF | b16, t26 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits); the back end's own testbench: 0 stall cycles inside Nnf >= 128 with runs empty or >= 32 and on 8 directed small buffers and short runs, but stalls on some random small buffers and short runs (3 of 64 and 1 of 48 code blocks, seed 1): **not met everywhere** | t26 (the testbench's MEASURE lines), `make back-stress` |
 | Engines | 6 to 8 | 6, the count nearest the planned size; 7 and 8 linted | r01 |
-| Size | 206,000 placed cells planned | 6 x 43,705 + 35,555 = 297,785 placed cells, of which 6 x 234 + 909 = 2,313 are spare cells; the plan is corrected to the measured size, nothing added or cut (the back end's clock gates took 5,518 cells out of each partition without changing its function) | b15, t25 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 53.0% at the floorplan, 53.8% at placement, 55.0% after routing (55.2% with spares) | b15 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t25 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7 and in the bands; layer plan check 0 shapes off the plan | b15, t25 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.452% (VDD), 0.417% (VSS); top 1.379% (VDD), 1.459% (VSS); 1.910% in all; estimates on the SRAM's stated 3 mW | b15, t25 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 2.4% (partition), 7.3% (top) at the final layouts | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.12% / 98.56% (top), 98.94% / 98.13% (partition); mutants 28 of 30 and 20 of 20 (top), 29 of 30 and 19 of 20 (partition) | t25, b15 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read (47 of 234 in the partition, 314 of 1,566 at the top), LVS pass | b15, t25 |
+| Size | 206,000 placed cells planned | 6 x 46,502 + 35,633 = 314,645 placed cells, spare cells included; the plan is corrected to the measured size, nothing added or cut | b16, t26 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 53.8% at the floorplan, 54.7% at placement, 55.7% after routing (55.9% with spares) | b16 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t26 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7, in the bands and in the pin strip; layer plan check 0 shapes off the plan | b16, t26 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.857% (VDD), 0.47% (VSS); top 1.37% (VDD), 1.453% (VSS); 2.310% in all; estimates on the SRAM's stated 3 mW | b16, t26 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 4.4% (partition), 7.7% (top) at the final layouts | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.14% / 98.60% (top), 98.99% / 98.22% (partition); mutants 28 of 30 and 20 of 20 (top), 29 of 30 and 19 of 20 (partition) | t26, b16 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read, LVS pass | b16, t26 |
 
-The own checks (`make checks`, run by `make signoff` on b15 and t25 with sign-off's
-parasitics): a scan shift through every chain of both levels (46 chains, 75,842 flops at
+The own checks (`make checks`, run by `make signoff` on b16 and t26 with sign-off's
+parasitics): a scan shift through every chain of both levels (46 chains, 74,852 flops at
 the top, spare flops included), flat timing across the hierarchy in both modes, the
 layer plan and the IR shares pass. The boundary check passes on the partition's
-utilization (55.0%), each partition's clock insertion (within 34.1 ps of the top's mean,
+utilization (55.7%), each partition's clock insertion (within 29.2 ps of the top's mean,
 limit 50 ps), its port registers, channels, M6 bands and pin strip.
 
 The RTL was frozen at commit 7dd83ce. It changed after that for one review (the APB
 slave reads `penable`, commit 32b7359; the LLR arbiter's assertion, 7cb5bf1), for
 release 1.3's spare ports (803682a), for release 1.5: the held flag (a20d9fc), the
-APB reset (f9b54b1) and the back end (646f5b2), and for release 1.6: the back end's
-clock gates (05bf3d0).
+APB reset (f9b54b1) and the back end (646f5b2), for release 1.6: the back end's
+clock gates (05bf3d0), and for release 1.7: the back end's issue of two words of one row
+and the queue of 28 entries (e50ca48).
 
 ## Closed and open
 
-Closed for release 1.6: the partition's utilization after routing is inside its bound in
-the frozen outline, so every level is signed off and every own check passes.
+Closed for release 1.7: the reported geometries take one RE per cycle, and the shortest
+`presetn` pulse is stated the same way in every document.
 
 Open, with their figures:
 
-- The utilization's margin is one point (55.0% against 56%); repairs alone have moved
+- The throughput rule (one RE per cycle at every geometry whose code block spans 2,048
+  REs or more) is not met everywhere. The back end is stall-free for Nnf of at least 128
+  with runs empty or at least 32 positions and on its directed geometries, but on its
+  testbench's random small buffers and short runs it still stalls on 3 of 64 and 1 of 48
+  code blocks (seed 1), and on 22 to 25 of 300 and 4 to 7 of 150 (seeds 2 and 3), most
+  with Nnf under 30. A stalled engine holds its source back. Meeting the rule everywhere
+  needs more than two words per issue and deeper buffering per bank than the frozen
+  outline holds: a back end with two shared entries per stream stalled on far fewer
+  blocks but routed at 56.2% (trial b16a), outside the utilization bound.
+- The utilization's margin is 0.3 points (55.7% against 56%); repairs alone have moved
   it by 0.4 points between builds of one netlist.
-- The back end's stall-free bound leaves out small buffers (Nnf under 128) and buffers
-  with a run under 32 positions; there it can stall a few cycles per run end, and below
-  Nnf = 96 the banks' rate alone falls short at 64QAM. The specification's Known
-  weaknesses give the cases.
-- The top's global route overflows 76 times (101 on t24); detailed routing clears it.
+- The partition's worst static IR drop rose to 0.857% (VDD, share 1.0%) at two macro
+  clock buffers in the row sliver at the north edge between the first two macros.
+- The testbench's runs take about 70 s together in sign-off, over the 40 s it asks for.
+- The top's global route overflows 15 times (76 on t25); detailed routing clears it.
 - DRC: one draw at each level, 20% of each die's windows; the rest is unchecked by DRC.
 - Two of the partition's drawn mutants survive with no test that can see them at the
   top's ports (a reset value of `llr_info` that the top never passes on, and the
@@ -87,11 +100,11 @@ Open, with their figures:
   argued in the specification's Known weaknesses.
 - The design review of release 1.5 (G7 in doc/design_review.rst) leaves a short core
   reset during the last messages of an APB-reset resend unchecked. The review of release
-  1.6 (H1 to H4) found documentation faults only. The other known weaknesses are in
-  runs/r26_release_1_6.rst, the specification's "Known weaknesses" and the integration
-  notes.
+  1.7 (J1 to J6) found text faults only, fixed in the specification. The other known
+  weaknesses are in runs/r27_release_1_7.rst, the specification's "Known weaknesses" and
+  the integration notes.
 
-Earlier releases: 1.5 is commit e3f5f8d (runs b14 and t24, runs/r25_release_1_5.rst), 1.4 commit e2cedbc (the held change, runs t23 and
+Earlier releases: 1.6 is commit 701bc68 (runs b15 and t25, runs/r26_release_1_6.rst), 1.5 is commit e3f5f8d (runs b14 and t24, runs/r25_release_1_5.rst), 1.4 commit e2cedbc (the held change, runs t23 and
 runs/r24_release_1_4.rst), 1.3 commit 8f09624 (spare cells and spare ports, runs b12 and
 t22, runs/r22_release_1_3.rst), 1.2 commit b4de38d (runs b9 and t19,
 runs/r19_release_1_2.rst), 1.1 commit 04212b9 (runs b8 and t16, runs/r14_release_1_1.rst)
