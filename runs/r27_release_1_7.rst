@@ -172,5 +172,5 @@ Not done
   commit be9a57d's tree and stopped in the top's sign-off to free the
   machine for the release runs.
 - DRC ran one draw of windows at each level, as before.
-- CI's steps (``scripts/ci.sh``) on a clean clone of commit 2b2fd7c with an
+- CI's steps (``scripts/ci.sh``) on a clean clone of commit be9a57d with an
   empty HOME passed 14 of 14.
