@@ -14,60 +14,53 @@ block.
 Release 1.7 is commit be9a57d. Both levels were laid out again and are signed
 off with SIGNOFF PASS in its build: ``nias_engine`` in run b16 (28 checks) and
 ``nias_prc`` in run t26 (29 checks, with the partition's views and GDS of b16).
-The partition's release bars passed on b16 (29 checks). Every one of the
-project's own checks passes, the partition's utilization after routing included
-(55.7% in the frozen outline). Release 1.7 changes the partition's back end (the
-specification, sections Back end and Combine loop) and nothing at the block's
-ports, outline, bumps, feed points, supply grid, pin edges or stretches. The
-tables below still carry the figures of b15 and t25 unless they name another
-run. The figures of b16 and t26 that change for integration are these:
+The release bars passed at both levels on the same layouts (29 and 30
+checks). Every one of the project's own checks passes, the partition's
+utilization after routing included (55.7% in the frozen outline, see Outline
+and placement). Every figure below names the run or session that made it, and
+estimates are marked (est.). The tables carry the figures of b16 and t26.
 
-* Timing at SS: partition setup slack +55.3 ps, top +67.6 ps, flat +54 ps. Hold
-  at FF: partition +6.3 ps, top +9.3 ps, flat +9 ps.
-* Power at TT: partition 50.9 mW, top 322.2 mW.
-* Static IR drop: partition 0.857% (VDD) and 0.47% (VSS), top 1.37% (VDD) and
-  1.453% (VSS), 2.310% in all (est.).
-* Each partition's clock insertion lies within 29.2 ps of the top's mean (limit
-  50 ps).
-* Scan: 46 chains hold 74,852 flops at the top, spare flops included, and each
-  partition 10,942 flops on its six chains.
-* The minimum low time of ``presetn`` is one ``pclk`` period plus the flops'
-  setup and hold time (see Resets).
-
-Release 1.6 is commit 701bc68 (runs b15 and t25). Both levels were laid out
-again and signed off with SIGNOFF PASS in its build, and the release bars
-passed at both levels on the same layouts (29 and 30 checks). Every figure
-below names the run or session that made it, and estimates are marked (est.).
-
-Release 1.6 changes nothing at the block's ports. Inside the partition the
-back end's data registers that load together are gated by 60 clock gates and
-no longer reset, and the partition's scan chains take the flops of one clock
-gate in a row (the specification, section Clocks and resets). The top's RTL
-is unchanged, but the top was laid out again with the partition's new views.
-Integration sees the following:
+Release 1.7 changes nothing at the block's ports. Inside the partition the
+back end issues up to two words of one soft-buffer row at a time, picks first
+the full slot of a stream that is emitting a word, skips a write when the next
+word of its row follows one stage behind, and keeps 28 entries in the
+de-interleaver's queue instead of 32 (the specification, sections Back end and
+Combine loop). An engine therefore holds its source back on fewer small
+buffers and short runs (see Known weaknesses). The top's RTL is unchanged, but
+the top was laid out again with the partition's new views. Integration sees
+the following:
 
 * The top's mean clock arrival, the ``clk`` port budgets' reference, is
-  26.2 ps later at SS than on t24, and the hand-off constraints name other
-  reference registers (see Clocks and Port budgets).
-* Most pins moved to other tracks within their stretches, and many changed
-  layer, ``pclk`` and ``presetn`` among them (see Pins).
-* The top's chains have other lengths, and other chains invert (see Scan).
-* The block draws 323.0 mW at TT, 27.5 mW less than on t24, and its IR drop
-  is lower (see Power and Static IR drop).
+  57.5 ps later at SS than on t25, and the hand-off constraints name other
+  reference registers (see Clocks and Port budgets). Timed flat, the mean at
+  FF lies 13.6 ps before the top's (see Known weaknesses).
+* ``pclk``, ``rst_n``, ``presetn`` and ``scan_en`` moved, ``pclk`` and
+  ``presetn`` from M7 to M5, and other pins changed track or layer (see
+  Pins).
+* The partition's chains hold 1,823 and 1,824 flops, other partition chains
+  invert, and no chain of the top inverts (see Scan).
+* The partition's worst drop is 0.857% of VDD, against 0.452% on b15 at about
+  the same power, so the block takes 2.230% of VDD and leaves 0.770% to the
+  chip (see Static IR drop). The block draws 322.2 mW at TT, 0.8 mW less than
+  on t25 (see Power).
+* ``presetn`` must stay low for one ``pclk`` period plus the flops' setup and
+  hold time (see Resets).
 
 The outline, bumps, feed points, supply grid, pin edges and stretches are
-unchanged. The new testbench case ``noise_weight`` and the partition's LLR
-outputs after reset, which the specification now gives, do not change the
-block's ports.
+unchanged. The new testbench case ``small_buffer`` does not change the block's
+ports.
 
-Release 1.5 is commit e3f5f8d (runs b14 and t24). It holds ``pready`` low
-while ``presetn`` is low at any phase against ``pclk`` (the interface
-document, section APB reset), lets an engine take one RE per cycle at 64QAM
-when its bit streams meet one soft-buffer bank, and puts ERROR_FLAGS bit 5
-(``held``) into the RTL. Release 1.4 is commit e2cedbc (run t23 on release
-1.3's layouts), which built that bit as a metal-only change. Release 1.3 is
-commit 8f09624 (runs b12 and t22); it put spare cells into both levels and
-gave each partition four spare inputs and four spare outputs.
+Release 1.6 is commit 701bc68 (runs b15 and t25). It gates the clocks of the
+back end's data registers that load together, which then need no reset, and
+orders the partition's scan chains by clock gate. Release 1.5 is commit
+e3f5f8d (runs b14 and t24). It holds ``pready`` low while ``presetn`` is low at
+any phase against ``pclk`` (the interface document, section APB reset), lets
+an engine take one RE per cycle at 64QAM when its bit streams meet one
+soft-buffer bank, and puts ERROR_FLAGS bit 5 (``held``) into the RTL. Release
+1.4 is commit e2cedbc (run t23 on release 1.3's layouts), which built that bit
+as a metal-only change. Release 1.3 is commit 8f09624 (runs b12 and t22); it
+put spare cells into both levels and gave each partition four spare inputs and
+four spare outputs.
 
 Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
 spine's supply reaches its rails on four feed rows, and the top's widely spread
@@ -86,7 +79,7 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-The views come from b15 and t25. ``make handoff HANDOFF_ECO=NAME`` takes the
+The views come from b16 and t26. ``make handoff HANDOFF_ECO=NAME`` takes the
 top's views from a metal-only change instead, whose GDS, netlist, chain file,
 spare map, parasitics and sign-off run then stand in for the top's.
 
@@ -161,16 +154,13 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails``
 sees the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.6 holds 31 views from runs b15 and t25, the two
+The hand-off of release 1.7 holds 31 views from runs b16 and t26, the two
 spare maps among them, and its read-back passed. Each of the three models was
 compared on 1,146 port slacks, none optimistic by more than 2 ps, the largest
-difference being 24.1 ps pessimistic at SS (18.4 ps at TT and 14.1 ps at FF).
+difference being 39.2 ps pessimistic at SS (29.5 ps at TT and 23.4 ps at FF).
 The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
-shape under one of its obstructions or pins. The manifest gives the layouts
-and the partition's views as built at commit 701bc68, and the files that the
-hand-off writes itself (the top's models, abstract, budgets, the constraint
-files and the stage report) as written at 701bc68 with local changes in the
-working tree.
+shape under one of its obstructions or pins. The manifest gives every view as
+built or written at commit be9a57d with local changes in the working tree.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -182,16 +172,16 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t25
-Rows                       from 0.540 um inside the outline on every side  t25
-Partitions                 six of 179.280 x 120.960 um, two rows of        b15, t25
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t26
+Rows                       from 0.540 um inside the outline on every side  t26
+Partitions                 six of 179.280 x 120.960 um, two rows of        b16, t26
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t25
+Spine                      12.000 um between the rows, y 127.008 to        t26
                            139.008 um
-Placed cells               35,555 at the top, 43,705 in each partition     t25, b15
-                           (297,785 in all, 2,313 of them spare cells)
-Partition utilization      53.0% at the floorplan, 53.8% at placement,     b15
-                           55.0% after routing (55.2% with spares) in the
+Placed cells               35,633 at the top, 46,502 in each partition     t26, b16
+                           (314,645 in all, 2,325 of them spare cells)
+Partition utilization      53.8% at the floorplan, 54.7% at placement,     b16
+                           55.7% after routing (55.9% with spares) in the
                            core frozen at RTL freeze, inside the boundary
                            check's 53% plus or minus 3 points
 =========================  ==============================================  ===========
@@ -210,16 +200,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t25
-M6     west, east   0.064  y 0.016    y 0.028    t25
+M4     west, east   0.048  y 0.012    y 0.000    t26
+M6     west, east   0.064  y 0.016    y 0.028    t26
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t25
-M7     north        0.064  x 0.016    x 0.000    t25
+M5     north        0.048  x 0.012    x 0.036    t26
+M7     north        0.064  x 0.016    x 0.000    t26
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -231,7 +221,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t25).
+  edges and its M8 straps to 2.478 um of its west edge (run t26).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -253,21 +243,15 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t25's, from the DEF's pin placements. Each group lies
+The rows below are run t26's, from the DEF's pin placements. Each group lies
 within the stretch of its edge that the pin plan allows it (see the
 specification, section Floorplan, Top). The stretches are release 1.3's, but
-the pin placer put 638 of the 686 signal pins on other tracks than in run t24,
-and 331 of them on the other layer of their edge:
-
-* on the west edge 74 from M4 to M6 and 73 from M6 to M4,
-* on the east edge 36 each way between M4 and M6,
-* in the west channel 23 from M5 to M7 and 28 from M7 to M5,
-* in the east channel 31 from M5 to M7 and 30 from M7 to M5.
-
-``clk`` kept its place, and ``pclk``, ``rst_n``, ``presetn`` and ``scan_en``
-moved (see the next table). The east pins now span y 128.604 to 138.064 um
-(128.592 to 137.532 um on t24). A chip built against the abstract of release
-1.5 or an earlier one must take the pins from this release's.
+the pin placer places every pin again with each top layout. Against run t25
+the split between the two layers changed on the east edge and in both
+channels, the east pins start at y 128.796 um instead of 128.604 um, and
+``pclk``, ``rst_n``, ``presetn`` and ``scan_en`` moved (see the next table),
+while ``clk`` kept its place. A chip built against the abstract of release 1.6
+or an earlier one must take the pins from this release's.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
@@ -275,12 +259,12 @@ Edge        Pins  Layers           Pin centres along    Ports
 ==========  ====  ===============  ===================  =========================================
 West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 84, M6 62     y 128.604 to         ``llr_valid``, ``llr_ready``,
+East        146   M4 85, M6 61     y 128.796 to         ``llr_valid``, ``llr_ready``,
                                    138.064              ``llr_data``, ``llr_tag``
-North,      114   M5 68, M7 46     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
+North,      114   M5 63, M7 51     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5 75, M7 55     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+North,      130   M5 79, M7 51     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
 east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
@@ -290,18 +274,18 @@ South       0
 ==========  ====  ===============  ===================  =========================================
 
 The table gives the places of the clock, reset and scan enable pins. ``clk``
-is placed on M5 at the middle of the west channel. On t24 ``pclk`` and
-``presetn`` were on M5, at x 380.796 and 379.548 um. In release 1.0 (t11)
+is placed on M5 at the middle of the west channel. On t25 ``pclk`` and
+``presetn`` were on M7, at x 381.264 and 377.936 um. In release 1.0 (t11)
 these five pins stood over the middle partition, at x 281.680 to 292.048 um.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t25
-``pclk``       M7     381.264      t25
-``rst_n``      M5     193.500      t25
-``presetn``    M7     377.936      t25
-``scan_en``    M5     377.724      t25
+``clk``        M5     191.148      t26
+``pclk``       M5     380.796      t26
+``rst_n``      M5     193.692      t26
+``presetn``    M5     379.164      t26
+``scan_en``    M5     377.244      t26
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -315,12 +299,12 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t25 the reference registers
+delay. In the hand-off constraints of run t26 the reference registers
 chosen at SS are the slot register
-``u_desc_queue.g_stream[3].g_slot[0].value[194]`` for ``clk`` and the pattern
-register ``u_apb_regs.pattern[197]`` for ``pclk`` (in run t24
-``u_desc_queue.g_stream[2].g_slot[1].value[196]`` and
-``u_apb_regs.ack_sync_last``).
+``u_desc_queue.g_stream[3].g_slot[1].value[239]`` for ``clk`` and the pattern
+register ``u_apb_regs.pattern[125]`` for ``pclk`` (in run t25
+``u_desc_queue.g_stream[3].g_slot[0].value[194]`` and
+``u_apb_regs.pattern[197]``).
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
@@ -380,9 +364,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 90 mm, M3 118,    nothing
-          M4 116, M5 85, M6 186 and M7 156 mm in run
-          t25), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 90 mm, M3 123,    nothing
+          M4 124, M5 89, M6 191 and M7 167 mm in run
+          t26), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -394,8 +378,7 @@ Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
 tracks open for the top's buses, in 23 bands on a period of 5.376 um with
 band 0 at the pin edge. Its pins sit on the spine edge on every third M5 track
 (0.144 um), behind a strip 0.24 um deep that its own M4 and M5 routing keeps
-out of. In b15, 541 of its 597 signal pins lie on other tracks than in b14,
-all of them still on that grid.
+out of. In b16 all 597 signal pins lie on that grid.
 
 The partition's abstract is the contract between the block's two levels, and
 the hand-off's partition abstract is the same file that the top is routed
@@ -417,25 +400,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t25 the top's M6 wires use every band, most of them near the spine. The
+run t26 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     5,387     1,671  12    143       74
-1     2,142     1,023  13    67        41
-2     1,847     867    14    51        37
-3     1,578     728    15    24        21
-4     1,444     667    16    21        19
-5     1,203     582    17    20        19
-6     897       457    18    13        13
-7     789       381    19    35        30
-8     518       269    20    43        41
-9     470       220    21    77        61
-10    343       170    22    109       93
-11    210       115
+0     5,375     1,666  12    162       112
+1     2,350     1,134  13    100       76
+2     1,932     989    14    75        63
+3     1,593     807    15    41        39
+4     1,392     701    16    40        37
+5     1,236     610    17    28        28
+6     909       484    18    36        34
+7     785       395    19    65        55
+8     523       303    20    96        78
+9     460       257    21    155       116
+10    326       196    22    229       152
+11    254       160
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -446,8 +429,8 @@ top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
 the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
-t19, t22, t24 and t25 it counts none. The shapes that it allows there in t25
-are 3,761 M5 shapes of the pins' own wires in the strip and the 4,224
+t19, t22, t24, t25 and t26 it counts none. The shapes that it allows there in
+t26 are 3,758 M5 shapes of the pins' own wires in the strip and the 4,224
 landings.
 
 Power grid and bumps
@@ -461,26 +444,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t25
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t26
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t25
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t26
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t25
+M7 straps              0.544 um pairs over each partition column and in     t26
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t25
+Spine feed rows        the spine's rails meet the M7 straps through via     t26
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t25
+Bumps                  91 on a 40 um grid centred on the die centre         t26
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t25
+Feed points in the IR  every 2 um along the three M9 straps of its net      t26
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -495,34 +478,35 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b15)     Top (t25)           Block               Left to the chip
+Rail   Partition (b16)     Top (t26)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.452% (3.16 mV)    1.379% (9.65 mV)    1.831% (12.8 mV)    1.169% (8.2 mV)
-VSS    0.417% (2.92 mV)    1.459% (10.2 mV)    1.875% (13.1 mV)    1.125% (7.9 mV)
+VDD    0.857% (6.00 mV)    1.374% (9.62 mV)    2.230% (15.6 mV)    0.770% (5.4 mV)
+VSS    0.474% (3.31 mV)    1.453% (10.2 mV)    1.927% (13.5 mV)    1.073% (7.5 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
-(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um), as on t22
-and t24. In the spine the worst drop at a cell was 1.020% (VDD) and 0.929%
-(VSS) in run t22; it was not read again on t24 or t25. The partition's worst
-drop rose from 0.443% (b12) to 0.463% (b14) with the back end's added cells,
-and it is 0.452% (VDD) on b15, where a partition draws 51.1 mW at TT against
-55.6 mW on b14. The project's IR share check adds the worst rail of each level, 0.452% and
-1.459%, to 1.910% of the supply. The chip keeps 1.125% of VSS, above the
-0.84% that it must keep. The spares' power was computed before the build
-(specification, section Spare cells): a group draws about 1.5 uW at TT, almost
-all of it its clock gate's CLK pin.
+(95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um). In the
+spine the worst drop at a cell was 1.020% (VDD) and 0.929% (VSS) in run t22,
+and it has not been read since. On b16 the partition's worst point on both
+rails is the clock buffer ``clkbuf_macro_4`` (48.222, 118.530 um in the
+partition), and a partition draws 50.9 mW at TT. The project's IR share check
+adds the worst rail of each level, 0.857% and 1.453%, to 2.310% of the supply.
+The chip keeps 0.770% of VDD and 1.073% of VSS. Each level is within its
+share, but the chip's VDD remainder is below the 0.95% that the specification
+gives it in section Spare cells, while the VSS remainder stays above its
+0.84%. The spares' power was computed before the build (same section): a group
+draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 356.0 mW
-(see Power), 10% more. Scaled with the current, that would give about 1.52%
-(VDD) and 1.61% (VSS) at the top and 2.07% (VSS) for the block (est.), which
+The drop is computed at the TT workload power. At FF the block draws 354.9 mW
+(see Power), 10% more. Scaled with the current, that would give about 1.51%
+(VDD) and 1.60% (VSS) at the top and 2.46% (VDD) for the block (est.), which
 the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b15 and t25) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b16 and t26) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -533,13 +517,13 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                16.10           12.92           20.82
+Partition cells, one copy                15.93           12.84           20.61
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      51.10 (b15)     47.92           55.82
-Top's own cells                          16.45 (t25)     13.43           21.04
-Block, six partitions and the top        323.0 (t25)     300.9           356.0
-Chip, two blocks                         646.1           601.8           711.9
+Partition, one copy                      50.92 (b16)     47.84           55.61
+Top's own cells                          16.68 (t26)     13.63           21.27
+Block, six partitions and the top        322.2 (t26)     300.7           354.9
+Chip, two blocks                         644.4           601.3           709.8
 =======================================  ==============  ==============  ==============
 
 Clocks
@@ -568,35 +552,35 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t25 and b15.
+(``make clock-insertion``) on the layouts and parasitics of t26 and b16.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,492)               354.8 / 401.5 / 456.1  267.6 / 302.2 / 347.6  215.0 / 247.1 / 287.7
-``clk``    partitions (66,498)       316.9 / 382.8 / 446.1  241.9 / 289.3 / 340.0  200.7 / 237.2 / 281.6
-``clk``    partition clock pins (6)  174.7 / 202.0 / 230.1  134.3 / 155.7 / 180.0  111.7 / 130.1 / 152.7
-``pclk``   top (592)                 91.7 / 102.3 / 112.5   65.8 / 74.0 / 81.7     51.7 / 58.5 / 65.0
+``clk``    top (8,492)               413.5 / 459.0 / 506.9  308.6 / 341.2 / 376.8  246.0 / 276.1 / 307.7
+``clk``    partitions (65,508)       375.8 / 436.2 / 496.8  280.6 / 322.7 / 367.8  228.1 / 260.7 / 299.1
+``clk``    partition clock pins (6)  243.0 / 265.7 / 289.5  180.5 / 198.4 / 217.5  146.4 / 161.4 / 177.5
+``pclk``   top (592)                 88.1 / 97.8 / 107.9    64.7 / 71.9 / 79.2     51.4 / 57.4 / 63.1
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The sinks are the
 registers clocked in function: the spare flops, whose gates are shut there,
 are not among them. The top's means agree with sign-off's clock arrival
-figures of each corner (run t25) to 0.2 ps. The partitions' registers arrive
-on average 180.8 ps (SS), 133.6 ps (TT) and 107.1 ps (FF) after their clock
-pins (153.5, 112.8 and 90.9 ps on b14, before the back end's clock gates),
-and the partition's timing views carry its tree as a clock tree path.
+figures of each corner (run t26) to 0.3 ps. The partitions' registers arrive
+on average 170.5 ps (SS), 124.3 ps (TT) and 99.3 ps (FF) after their clock
+pins, and the partition's timing views carry its tree as a clock tree path.
 
-Against release 1.5 (t24: 375.3, 287.9 and 239.0 ps at the top's registers)
-the top's mean is 26.2 ps later at SS, 14.3 ps at TT and 8.1 ps at FF, since
-the top's registers are balanced to the partitions' longer tree. The ``clk``
-port budgets refer to that mean, so a chip balanced to release 1.5's arrival
-must balance its registers at the block's ports again. The partitions'
-registers arrive 18.7 ps before the top's at SS (17.1 ps on t24). The
-boundary check's worst insertion skew is -34.1 ps at SS and -21.1 ps at FF
-(``g_engine[1]``), against its limit of 50 ps. The top's 61 spare clock gates
-(56 on ``clk``, 5 on ``pclk``) are among its trees' sinks.
+Against release 1.6 (t25: 401.5, 302.2 and 247.1 ps at the top's registers)
+the top's mean is 57.5 ps later at SS, 39.0 ps at TT and 29.0 ps at FF. The
+partitions' clock pins are reached 63.7 ps later at SS than on t25 (202.0 ps),
+and the top's registers are balanced to the partitions' registers. The
+``clk`` port budgets refer to the top's mean, so a chip balanced to release
+1.6's arrival must balance its registers at the block's ports again. The
+partitions' registers arrive 22.8 ps before the top's at SS (18.7 ps on t25).
+The boundary check's worst insertion skew is -29.2 ps at SS and -20.8 ps at
+FF (``g_engine[1]``), against its limit of 50 ps. The top's 61 spare clock
+gates (57 on ``clk``, 4 on ``pclk``) are among its trees' sinks.
 
 Resets
 ======
@@ -661,9 +645,8 @@ Every flop is a scan flop except the first stage of each synchronizer, and each
 chain stays in one clock domain. The chain files of the hand-off give every
 chain's flops in shift order. The top's chains are ordered down the clock tree
 after it is built, so their order, and possibly their lengths, can change with
-each top layout. From release 1.6 each partition chain takes the flops of one
-clock gate in a row, and the partition's chain lengths are those of release
-1.5.
+each top layout. Each partition chain takes the flops of one clock gate in a
+row.
 
 ================  ===================================================================
 Item              Value
@@ -671,17 +654,17 @@ Item              Value
 Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
-Lengths           engine chains 1,851 flops (k = 0 to 4) and 1,852 (k = 5) in
-                  run b15, top chains 955 (bits 36 and 40), 956 (bits 37 to
-                  39 and 41 to 44) and 598 (bit 45) in run t25, 75,842 scan
-                  flops in all, spare flops included
+Lengths           engine chains 1,823 flops (k = 0 and 3) and 1,824 (k = 1, 2,
+                  4 and 5) in run b16, top chains 956 (bits 36 to 44) and 596
+                  (bit 45) in run t26, 74,852 scan flops in all, spare flops
+                  included
 Spare flops       at the end of their chain, after the design's flops: 30 in
-                  each partition and 122 at the top, the 10 ``pclk`` spares
+                  each partition and 122 at the top, the 8 ``pclk`` spares
                   in bit 45; their gates open in shift like every other clock
                   gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
-                  of odd length inverts its data (bits 6e + 0 to 6e + 4, and
-                  36 and 40 on t25, where t24 inverted in 38, 40, 42 and 44)
+                  of odd length inverts its data (bits 6e + 0 and 6e + 3 on
+                  b16, and no chain of the top on t26)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -694,14 +677,14 @@ A test runs as follows:
 
 * Hold ``rst_n`` and ``presetn`` high and run both clocks at 10 ns.
 * Raise ``scan_en`` at least 10 ns before the next edge of either clock.
-* Shift 1,852 edges on both clocks (the longest chain). Every chain's data
+* Shift 1,824 edges on both clocks (the longest chain). Every chain's data
   come out on ``scan_out`` while the next pattern goes in.
 * Lower ``scan_en`` at least 10 ns before the capture edge. Capture is timed by
   the ``func`` mode.
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b15 and t25 it passes for all 75,842 flops.
+length. On the netlists of b16 and t26 it passes for all 74,852 flops.
 
 Spare cells and metal-only changes
 ==================================
@@ -716,14 +699,14 @@ whose views and flat timing are judged again with the partition's new views.
 ==========================  ======================  ======================  =====
 Item                        ``nias_engine``         ``nias_prc``            Run
 ==========================  ======================  ======================  =====
-Groups                      15 (12 below the macro  56 (19 spine, 16        b15,
-                            row, 3 between the      channels, 21 margins),  t25
-                            estimate and LLR        5 with ``pclk`` flops
+Groups                      15 (12 below the macro  57 (19 spine, 16        b16,
+                            row, 3 between the      channels, 22 margins),  t26
+                            estimate and LLR        4 with ``pclk`` flops
                             pairs)
-Spare cells                 234, 28.6 um2           909, 113.2 um2          b15,
-                                                                            t25
-Spare flops (``SDFHx1``)    30 on ``clk``           112 on ``clk``, 10 on   b15,
-                                                    ``pclk``                t25
+Spare cells                 234, 28.6 um2           921, 114.1 um2          b16,
+                                                                            t26
+Spare flops (``SDFHx1``)    30 on ``clk``           114 on ``clk``, 8 on    b16,
+                                                    ``pclk``                t26
 Spare port buffers          8, one at each spare    48, one at each spare
                             pin                     pin of each partition
 Layers an ECO may change    V1 to M6                V1 to M7
@@ -753,7 +736,7 @@ The changes in ``eco/`` edit release 1.3's layouts and run at commit e2cedbc.
 
 Release 1.4's change ``held`` (``eco/held``) built ERROR_FLAGS bit 5 from 22
 of release 1.3's top spares (run t23, the run record "Release 1.4"). Since
-release 1.5 the bit is in the RTL, and t25 uses no spare.
+release 1.5 the bit is in the RTL, and t26 uses no spare.
 
 Sources of the figures
 ======================
@@ -761,43 +744,46 @@ Sources of the figures
 The layout figures (outline, pins, tracks, straps, bumps and M6 bands) are
 printed by scripts/integration_figures.py from the top's final DEF (after its
 ECO stage, the layout that sign-off judges), the partition's final DEF and the
-layout's bump file. The pin moves compare the placements of t25's DEF with
-those of t24's. The layer plan figures come from ``make layer-check`` on the
-top's routed layout with the partition's layout and abstract, the routed
-utilization and the insertion skews from the project's boundary check, and
-the partition's utilization at the floorplan and at placement from the logs
-of those steps. The
-sign-off figures (status, cells, IR drop, TT power, clock arrival, DRC
-windows, wire lengths) are in each level's sign-off report. The clock table
-and the SS and FF power come from ``make clock-insertion`` and ``make
+layout's bump file. The pins' split over the north channels and the
+partition's pin grid were read from the same DEFs. The layer plan figures come
+from ``make layer-check`` on the top's routed layout with the partition's
+layout and abstract, the routed utilization and the insertion skews from the
+project's boundary check, and the partition's utilization at the floorplan and
+at placement from the boundary check's utilization count
+(scripts/check_floorplan.py) on the floorplan and placement DEFs. The sign-off
+figures (status, cells, IR drop and its worst points, TT power, clock arrival,
+DRC windows, wire lengths) are in each level's sign-off report. The clock
+table and the SS and FF power come from ``make clock-insertion`` and ``make
 power-corners`` on the sign-off runs' netlists, parasitics and activity, the
-scan figures from the chain files of each layout and the project's scan
-check, and the hand-off figures from ``make handoff``. All were read from the
-build of commit 701bc68, whose runs are b15 and t25. Figures marked t24 or b14
-come from the build of commit e3f5f8d, t22 or b12 from that of commit
-8f09624, t23 from that of e2cedbc, t19 or b9 from that of commit b4de38d, t16
-from that of commit 04212b9, and those marked b7 or t11 from the closing build
-of commit 6386f98.
+scan figures from the chain files of each layout and the project's scan check,
+the global route's overflow from the top's routing log, and the hand-off
+figures and reference registers from ``make handoff``. All were read from the
+build of release 1.7, whose runs are b16 and t26. Figures marked t25 or b15
+come from the build of commit 701bc68, t24 or b14 from that of commit
+e3f5f8d, t22 or b12 from that of commit 8f09624, t23 from that of e2cedbc, t19
+or b9 from that of commit b4de38d, t16 from that of commit 04212b9, and those
+marked b7 or t11 from the closing build of commit 6386f98.
 
 Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
   to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19. It
-  was +82.3 ps on run t22 and +60.3 ps on run t24, and is +84.3 ps on run t25,
-  where a descriptor input is still the worst path, with hold at FF +9.5 ps.
-  The block bus still crosses the partitions in unbuffered legs.
+  was +82.3 ps on run t22, +60.3 ps on run t24 and +84.3 ps on run t25, and is
+  +67.6 ps on run t26, where a descriptor input (``desc_data[3]``) is still the
+  worst path, with hold at FF +9.3 ps. The block bus still crosses the
+  partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Both GDS changed again in release 1.6, so the windows read
+  dense ones. Both GDS changed again in release 1.7, so the windows read
   start again. One draw read 47 of the partition's 234 windows and 314 of the
   top's 1,566, with no rule beyond a stock block's. The rest of each layout
-  was not read by a DRC deck (run record "Release 1.6").
-* The partition's utilization after routing, 55.0% on run b15 (55.2% with its
-  spares), lies one point inside the boundary check's 53% plus 3 points in an
-  outline frozen at RTL freeze, and repairs alone have moved it by up to 0.4
-  points between builds of one netlist. A later change that adds about
-  200 um2 of cells to the partition would need its outline, and with it the
-  block's, sized again.
+  was not read by a DRC deck (run record "Release 1.7").
+* The partition's utilization after routing, 55.7% on run b16 (55.9% with its
+  spares), lies 0.3 points inside the boundary check's 53% plus 3 points in an
+  outline frozen at RTL freeze. Repairs alone have moved it by up to 0.4
+  points between builds of one netlist, more than that margin. A later change
+  that adds about 60 um2 of cells to the partition would need its outline, and
+  with it the block's, sized again.
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
@@ -814,37 +800,37 @@ Known weaknesses
   run t22 (4.9 ps on t19, 7.4 ps on t17c3), so a port path has less hold in
   flat timing than sign-off shows. The layout repairs the hold of the core's
   data inputs against a reference 10 ps before the top's mean, which did not
-  cover the whole gap on t22 (the reference derived there is 15 ps). Release
-  1.5 and 1.6 kept the 10 ps reference. On run t25 the flat mean lies 8.8 ps
-  before the top's at FF (9.4 ps on t24), and flat hold at FF is +10 ps on
-  runs b15 and t25, against +9.5 ps in sign-off.
-* The spare cells take 2,313 cells and 285 um2 of the block on runs b15 and
-  t25, and their clock gates (61 at the top and 15 in each partition) load
+  cover the whole gap on t22 (the reference derived there is 15 ps). Releases
+  1.5 to 1.7 kept the 10 ps reference. On run t26 the flat mean lies 13.6 ps
+  before the top's at FF (8.8 ps on t25), again beyond the reference, and flat
+  hold at FF is +9 ps on runs b16 and t26, against +9.3 ps in sign-off.
+* The spare cells take 2,325 cells and 286 um2 of the block on runs b16 and
+  t26, and their clock gates (61 at the top and 15 in each partition) load
   the trees. The top's clock power rose from 3.38 to 4.01 mW when they came
   in (t19 to t22). A change that uses a spare flop must move it to the
   head of its chain's spare tail (see the specification's weaknesses).
 * The IR shares of the specification add up to the whole 3%. The chip's grid
   and package keep to the rest only as long as the measured figures above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 356.0 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 354.9 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 76 after its repair on run t25 (101 on
-  t24, 21 on t22, 14 on t19), mostly in the spine beside the two middle
-  channels, so a change can be screened at global route only roughly, and
-  detailed routing is the judge.
+* The top's global route overflows by 15 after its repair on run t26 (76 on
+  t25, 101 on t24), 12 of them in the spine, most near the west channel, and
+  3 in that channel, so a change can be screened at global route only
+  roughly, and detailed routing is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare.
-* The engine chains are 1,851 and 1,852 flops long, because the chain count is
-  fixed by the partition's ports. A load takes about 18.5 us at 10 ns.
+* The engine chains are 1,823 and 1,824 flops long, because the chain count is
+  fixed by the partition's ports. A load takes about 18.2 us at 10 ns.
 * The APB slave takes ``presetn`` from the pin beside its synchronizer. A fall
   inside a ``pclk`` edge's sampling window can reset some of its registers at
   that edge and not others. For a pulse of the minimum low time the
   synchronizer resets them all one or two edges later, but a shorter pulse can
   leave the slave partly reset, so ``presetn`` must meet its minimum low time.
-* An engine does not stall on a buffer of at least 128 positions whose runs are
-  empty or at least 32 positions long, nor on the directed small buffers and
-  short runs of the testbenches. It still stalls on some other small buffers
-  (most with Nnf under 30) and short runs, and then holds its source back (the
-  specification's Throughput budget and Known weaknesses).
+* An engine still stalls on some small buffers, most of them with Nnf under
+  30, and on some short runs of the buffer, and then holds its source back.
+  Inside the bound of the specification's Throughput budget (Nnf of at least
+  128, each run empty or at least 32 positions long) and on its directed
+  geometries it does not stall (see the specification's Known weaknesses).

@@ -124,9 +124,8 @@ own check passed::
 
 The partition's release bars passed on b16 (SIGNOFF PASS, 29 checks).
 ``make handoff`` built 31 views from b16 and t26 and read them back
-(HANDOFF READBACK PASS). The top's release bars (``make release-top``) were
-started on t26 and had passed every check that had ended (through gatesim)
-when the release landed; their verdict is not recorded here.
+(HANDOFF READBACK PASS). The top's release bars passed on t26 (SIGNOFF PASS, 30
+checks).
 
 Mutant survivors: partition 26 (``llr_info``'s reset value) and 95 (the hold
 flag's reset), as in release 1.6 under other numbers; top 22 and 29, as
@@ -168,9 +167,10 @@ Not done
 
 - The throughput rule is not met on every geometry (see Tests); the mend
   that would meet more of it does not fit the frozen outline.
-- No second build from a clean checkout this release: one was started on
-  commit be9a57d's tree and stopped in the top's sign-off to free the
-  machine for the release runs.
+- No valid second build from a clean checkout this release: one ran on
+  commit be9a57d's tree, and its partition gave SIGNOFF PASS, but processes
+  of its top sign-off were stopped by hand to free the machine, and that
+  sign-off failed in the checks whose timing sessions were stopped.
 - DRC ran one draw of windows at each level, as before.
 - CI's steps (``scripts/ci.sh``) on a clean clone of commit be9a57d with an
   empty HOME passed 14 of 14.

@@ -15,8 +15,7 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 Release 1.7 is commit be9a57d. `make signoff` laid out both levels and gave **SIGNOFF
 PASS** for `nias_engine` (run b16, 28 checks) and `nias_prc` (run t26, 29 checks), and
 every own check passes, so `make signoff` exits 0 and `signoff/pending` is empty.
-`signoff run --release` passed on the partition (29 checks); the top's release run had
-not ended when this release landed. `make handoff` built the 31 hand-off views from b16
+`signoff run --release` passed on the partition (29 checks) and on the top (30 checks). `make handoff` built the 31 hand-off views from b16
 and t26 and read them back (runs/r27_release_1_7.rst).
 
 Since release 1.6:
@@ -43,7 +42,7 @@ Since release 1.6:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release run not ended at landing | b16, t26 |
+| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b16, t26 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.3 ps; top +67.6 ps (timed with the partition's views); flat across the hierarchy +54 ps | b16, t26 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.3 ps at FF; top +9.3 ps at FF, +27.4 ps at SS, the same in shift mode; flat +9 ps at FF | b16, t26 |
 | Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits); the back end's own testbench: 0 stall cycles inside Nnf >= 128 with runs empty or >= 32 and on 8 directed small buffers and short runs, but stalls on some random small buffers and short runs (3 of 64 and 1 of 48 code blocks, seed 1): **not met everywhere** | t26 (the testbench's MEASURE lines), `make back-stress` |
@@ -92,6 +91,9 @@ Open, with their figures:
 - The partition's worst static IR drop rose to 0.857% (VDD, share 1.0%) at two macro
   clock buffers in the row sliver at the north edge between the first two macros.
 - The testbench's runs take about 70 s together in sign-off, over the 40 s it asks for.
+- The block now takes 2.230% of VDD (0.857% partition, 1.37% top), which leaves the chip
+  0.770% of its 3%, below the 0.95% that the specification gives the chip's VDD remainder
+  (integration notes, Static IR drop).
 - The top's global route overflows 15 times (76 on t25); detailed routing clears it.
 - DRC: one draw at each level, 20% of each die's windows; the rest is unchecked by DRC.
 - Two of the partition's drawn mutants survive with no test that can see them at the
