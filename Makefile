@@ -15,6 +15,7 @@ help:
 	@echo "make lint          lint of both levels"
 	@echo "make sim4          short four-state simulation: no control output unknown after reset"
 	@echo "make back-stress   the back end's own testbench at one RE per cycle: stall cycles and combined contents"
+	@echo "make throughput    the back end's testbench in the simulator, judged on every code block of 2,048 REs or more"
 	@echo "make synth         synthesis of both levels"
 	@echo "make engine-place  partition through detailed placement"
 	@echo "make top           top level through placement"
@@ -53,9 +54,11 @@ include flow/eco.mk
 
 # FULL BUILD AND SIGN-OFF
 # The partition is signed off first, since the top's levels check reads its
-# run, then the top, then the own checks on both. Every step runs even after
-# a failure; the target fails unless every level gives SIGNOFF PASS and the
-# own checks pass. Each run renews its rows of runs/signoff.csv.
+# run, then the top, then the own checks on both and the back end's
+# throughput. Every step runs even after a failure; the target fails unless
+# every level gives SIGNOFF PASS and the own checks pass or stand open in
+# signoff/pending, and it then names what is open. Each run renews its rows
+# of runs/signoff.csv.
 signoff:
 	@mkdir -p build/signoff
 	@{ git rev-parse --short=12 HEAD; git status --porcelain --untracked-files=no -- . ":(exclude)runs/signoff.csv" | grep -q . && echo "with local changes"; } \
@@ -65,8 +68,14 @@ signoff:
 	  $(MAKE) --no-print-directory $$step SIGNOFF_RECORD=--record || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory throughput > build/signoff/throughput.log 2>&1 || failed="$$failed throughput"; \
+	cat build/signoff/throughput.log; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
-	echo "every level SIGNOFF PASS, own checks pass"
+	if grep -q '^THROUGHPUT CHECK OPEN' build/signoff/throughput.log; then \
+	  echo "every level SIGNOFF PASS, own checks pass; open in signoff/pending: back_end_throughput"; \
+	else \
+	  echo "every level SIGNOFF PASS, own checks pass"; \
+	fi
 
 # RELEASE
 # The release bars on the layouts that the last make signoff built: the

@@ -46,6 +46,7 @@ step signoff_engine_sources signoff run signoff/nias_engine.toml --only lock,des
 
 # BACK END AT ONE RE PER CYCLE
 step back_stress make back-stress
+step throughput make throughput-check
 
 # PARTITION THROUGH PLACEMENT
 step engine_place make engine-place

@@ -24,7 +24,8 @@ module nias_eng_back_tb;
   localparam int SET_SMALL   = 8;         // buffers of under 128 positions, nd >= 2048
   localparam int SET_SHORT   = 9;         // a run of 1 to 31 positions, nd >= 2048
   localparam int SET_EDGE    = 10;        // directed small buffers and short runs at 64QAM, P 39 or 40
-  localparam int SET_COUNT   = 11;
+  localparam int SET_HARD    = 11;        // directed geometries outside the bound, at 64QAM
+  localparam int SET_COUNT   = 12;
 
   // EDGE GEOMETRIES
   // Zc, Ncb, F, RV, P, data symbols: a run of one position beside a run of
@@ -40,6 +41,26 @@ module nias_eng_back_tb;
     '{24, 193, 120, 1, 40, 13},
     '{16, 150, 100, 0, 40, 13},
     '{3, 27, 21, 0, 40, 13}
+  };
+
+  // HARD GEOMETRIES
+  // Zc, Ncb, F, RV, P, data symbols: buffers of one to five positions, where
+  // six streams bring more words of one bank than two words per issue can
+  // take, then small buffers and short runs on which the back end stalls.
+  localparam int HARD_COUNT = 12;
+  localparam int HARD [HARD_COUNT][6] = '{
+    '{2, 17, 16, 0, 40, 13},
+    '{2, 18, 16, 0, 40, 13},
+    '{2, 17, 15, 0, 40, 13},
+    '{2, 19, 16, 0, 40, 13},
+    '{2, 20, 16, 0, 40, 13},
+    '{18, 147, 142, 3, 40, 13},
+    '{20, 162, 156, 3, 20, 13},
+    '{30, 243, 231, 2, 16, 13},
+    '{44, 353, 332, 0, 32, 13},
+    '{52, 419, 376, 3, 32, 13},
+    '{14, 113, 38, 2, 20, 13},
+    '{40, 322, 151, 3, 40, 13}
   };
 
   // REVIEW GEOMETRIES
@@ -103,6 +124,7 @@ module nias_eng_back_tb;
   int same_count;
   int small_count;
   int short_count;
+  int hard_count;
   int block_total;
   int block_set [MAX_BLOCKS];
 
@@ -128,8 +150,14 @@ module nias_eng_back_tb;
     if (!$value$plusargs("short=%d", short_count)) begin
       short_count = 48;
     end
+    if (!$value$plusargs("hard=%d", hard_count)) begin
+      hard_count = HARD_COUNT;
+    end
+    if (hard_count > HARD_COUNT) begin
+      $fatal(1, "only %0d hard geometries", HARD_COUNT);
+    end
     if (phase_count + same_count + like_count + random_count + 4 + REVIEW_COUNT + small_count + short_count +
-        EDGE_COUNT > MAX_BLOCKS) begin
+        EDGE_COUNT + hard_count > MAX_BLOCKS) begin
       $fatal(1, "more than %0d code blocks asked for", MAX_BLOCKS);
     end
     void'($urandom(seed));
@@ -161,6 +189,9 @@ module nias_eng_back_tb;
     end
     for (int n = 0; n < short_count; n++) begin
       block_set[block_total++] = SET_SHORT;
+    end
+    for (int n = 0; n < hard_count; n++) begin
+      block_set[block_total++] = SET_HARD;
     end
   end
 
@@ -244,6 +275,7 @@ module nias_eng_back_tb;
 
   int review_next = 0;
   int edge_next = 0;
+  int hard_next = 0;
 
   task automatic choose_geometry(int set);
     int symbols;
@@ -314,6 +346,16 @@ module nias_eng_back_tb;
         geo_prb        = EDGE[edge_next][4];
         geo_nd[0]      = EDGE[edge_next][5] * 12 * geo_prb;
         edge_next      = edge_next + 1;
+      end
+      SET_HARD: begin
+        geo_modulation = 2;
+        geo_zc         = HARD[hard_next][0];
+        geo_ncb        = HARD[hard_next][1];
+        geo_f          = HARD[hard_next][2];
+        geo_rv[0]      = HARD[hard_next][3];
+        geo_prb        = HARD[hard_next][4];
+        geo_nd[0]      = HARD[hard_next][5] * 12 * geo_prb;
+        hard_next      = hard_next + 1;
       end
       SET_SMALL, SET_SHORT: begin
         // Mostly 64QAM; one or two pieces whose data REs reach 2,048 each.
@@ -670,6 +712,9 @@ module nias_eng_back_tb;
   int claim_held;
   int outside_blocks;
   int outside_stalls;
+  int spanning_blocks;
+  int spanning_missed;
+  int spanning_held;
   int nnf;
   int run_first;
   int run_second;
@@ -683,7 +728,7 @@ module nias_eng_back_tb;
 
   initial begin
     set_name = '{"issue ", "16qam ", "qpsk  ", "phase ", "same  ", "like  ", "random", "review", "small ", "short ",
-                 "edge  "};
+                 "edge  ", "hard  "};
     cycle = 0;
     rst_n = 1'b0;
     run = 1'b0;
@@ -722,6 +767,9 @@ module nias_eng_back_tb;
     claim_held     = 0;
     outside_blocks = 0;
     outside_stalls = 0;
+    spanning_blocks = 0;
+    spanning_missed = 0;
+    spanning_held   = 0;
     for (int b = 0; b < block_total; b++) begin
       nnf = block_ncb[b] - block_f[b];
       set_blocks[block_set[b]]++;
@@ -751,6 +799,15 @@ module nias_eng_back_tb;
         outside_blocks++;
         outside_stalls += block_stalls[b];
       end
+
+      // Every code block whose pieces each span 2,048 REs or more must never hold the source back.
+      if (block_nd_min[b] >= ND_MIN) begin
+        spanning_blocks++;
+        spanning_held += block_held[b];
+        if (block_held[b] > 0) begin
+          spanning_missed++;
+        end
+      end
     end
     for (int s = 0; s < SET_COUNT; s++) begin
       $display("SET %s blocks %0d stalled %0d stall_cycles %0d worst %0d held %0d",
@@ -760,6 +817,15 @@ module nias_eng_back_tb;
     $display("FIGURE back_end_stall_cycles %0d", claim_end);
     $display("FIGURE back_held_cycles %0d", claim_held);
     $display("FIGURE back_stall_cycles_outside %0d", outside_stalls);
+    $display("FIGURE back_held_blocks_spanning %0d", spanning_missed);
+    $display("FIGURE back_held_cycles_spanning %0d", spanning_held);
+    if (spanning_missed == 0) begin
+      $display("THROUGHPUT MET: %0d code blocks spanning %0d REs or more, none held the source back",
+               spanning_blocks, ND_MIN);
+    end else begin
+      $display("THROUGHPUT MISS: %0d of %0d code blocks spanning %0d REs or more held the source back for %0d cycles",
+               spanning_missed, spanning_blocks, ND_MIN, spanning_held);
+    end
     $display("claim: %0d blocks of the edge set or with Nnf >= %0d, nd >= %0d and runs of 0 or >= %0d; outside: %0d blocks",
              claim_blocks, NNF_MIN, ND_MIN, RUN_MIN, outside_blocks);
     $display("checked %0d of %0d blocks, %0d mismatches, %0d cycles, %0d forwarded issues", checked_blocks, block_total,
