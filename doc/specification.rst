@@ -746,13 +746,22 @@ repetitions, when a code block spans 2,048 REs or more.
   next piece's data follow its DMRS symbol. Below that bound it is stall-free on
   the directed geometries of the back end's testbench and of test=small_buffer
   (among them Zc 72, Ncb 577, F 379, a run of one position, and Zc 2, Ncb 40,
-  F 11, Nnf 29), but not on every geometry: on random small buffers and short
-  runs it still stalls on some code blocks, most of them with Nnf under 30 (see
-  Known weaknesses). The rule at the head of this section covers every
-  geometry, so this is an open item. The back end's own testbench (make back-stress) checks the bound and
-  the directed geometries, that the source never waits for a credit there, and
-  the combined contents on about 430 code blocks, and prints the stalls of its
-  random small and short sets.
+  F 11, Nnf 29), but not on every geometry, so the rule at the head of this
+  section is not met. It stands open in signoff/pending (see Known
+  weaknesses).
+* Below six positions the rule cannot be met by a bank that applies at most two
+  words per issue. With Nnf = 1 (for example Zc 2, Ncb 17, F 16) every stream
+  adds into the one position in every cycle, so at 64QAM the bank must apply
+  six saturating adds to one position per cycle, in stream order, and the next
+  cycle's six adds need their result. Buffers of 2 to 5 positions bring one
+  bank 1.5 to 6 words per cycle, often six in one cycle. Small buffers and
+  short runs above that needed about four output entries per stream instead
+  of one slot per bank in a cycle model of the back end (run record
+  "Throughput left open").
+* ``make throughput`` runs the back end's testbench in the simulator and judges
+  every code block whose pieces each span 2,048 REs or more: none may hold the
+  source back. The testbench also checks the bound above (no stall inside it)
+  and the combined contents of every code block.
 * Drain. A code block ends at most 200 cycles after the handshake of its last
   beat. 4,096 LLRs at 16 per cycle take 256 cycles. The merge grants one code
   block at a time with a handoff of at most two cycles, so with six engines a
@@ -1935,23 +1944,21 @@ Known weaknesses
   bank, which stalled on about a quarter as many of the random small buffers,
   routed at 56.2% even with a queue of 26 entries (trial run b16a) and was left out. Any further area needs the outline, and
   with it both die goals, sized again.
-* The back end is not stall-free on every geometry that the throughput rule
-  covers. Inside the bound of the Throughput budget (Nnf at least 128, runs
-  empty or at least 32 positions) and on its directed geometries it does not
-  stall. On the back end testbench's random sets of buffers under 128
-  positions and of runs under 32 positions, all with nd of 2,048 or more, it
-  stalled on 3 of 64 and 1 of 48 code blocks with seed 1 (3,684 stall cycles),
-  and on 25 and 22 of 300 small and 7 and 4 of 150 short ones with seeds 2 and
-  3 (40,982 and 33,895 stall cycles). On the same sets release 1.6 stalled on
-  9, 52 and 43 small and 4, 12 and 10 short blocks (16,126, 109,466 and 64,982
-  stall cycles), and on 4 of the 8 directed geometries.
-  Most stalled blocks have Nnf under 30, where six bit streams bring more
-  words of one or two rows than two words per issue can take; the others have
-  a run of a few positions beside a long one, whose run-end words meet one
-  bank faster than its slots free. A stalled engine holds its full-rate
-  source back. Meeting the rule everywhere needs more than two words per
-  issue and deeper buffering in each bank, which the frozen outline cannot
-  hold.
+* The throughput rule is not met on every geometry, and stands open in
+  signoff/pending as back_end_throughput. In ``make throughput`` (seed 1) 15 of
+  369 code blocks of 2,048 REs or more held the source back, for 98,562
+  cycles: the back end testbench's 12 hard geometries (seven with Nnf 1 to 6
+  at 3,079 to 31,043 cycles each, the worst at Nnf 1 and at Nnf 2 split over
+  two words of one bank, and five small buffers and short runs at 66 to
+  1,174), 2 of its 64 random small buffers and 1 of its 48 random short runs.
+  Inside the bound of the Throughput budget and on the directed edge
+  geometries no block stalls. Buffers of under six positions need more than
+  two words per issue, up to six saturating adds to one position per cycle,
+  and the rest more output entries per stream. A trial synthesis put a bank
+  loop of six adds at about 630 um2 over the present two for both banks, and
+  four entries per stream add about 970 flops, together some five points of
+  utilization against the 0.3 points left in the frozen outline (run record
+  "Throughput left open"). A stalled engine holds its full-rate source back.
 * The launch of a crossing request waits while a stale acknowledge shows, but
   the testbench never reaches that wait (coverage lists its branch): with the
   pin reset the core's answer to a dropped request ends before any relaunch.
