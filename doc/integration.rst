@@ -15,9 +15,10 @@ Release 1.7 is commit be9a57d. Both levels were laid out again and are signed
 off with SIGNOFF PASS in its build: ``nias_engine`` in run b16 (28 checks) and
 ``nias_prc`` in run t26 (29 checks, with the partition's views and GDS of b16).
 The release bars passed at both levels on the same layouts (29 and 30
-checks). Every one of the project's own checks passes, the partition's
+checks). Every one of the project's own layout checks passes, the partition's
 utilization after routing included (55.7% in the frozen outline, see Outline
-and placement). Every figure below names the run or session that made it, and
+and placement). The throughput rule is not met on every geometry and stands
+open (see Known weaknesses), so the block is not signed off on that rule. Every figure below names the run or session that made it, and
 estimates are marked (est.). The tables carry the figures of b16 and t26.
 
 Release 1.7 changes nothing at the block's ports. Inside the partition the
@@ -829,8 +830,13 @@ Known weaknesses
   that edge and not others. For a pulse of the minimum low time the
   synchronizer resets them all one or two edges later, but a shorter pulse can
   leave the slave partly reset, so ``presetn`` must meet its minimum low time.
-* An engine still stalls on some small buffers, most of them with Nnf under
-  30, and on some short runs of the buffer, and then holds its source back.
-  Inside the bound of the specification's Throughput budget (Nnf of at least
-  128, each run empty or at least 32 positions long) and on its directed
-  geometries it does not stall (see the specification's Known weaknesses).
+* The throughput rule is not met on every geometry, so the block is not
+  signed off on it, and it stands open in the project's pending list. An
+  engine holds its source back on buffers of under six positions (up to
+  31,043 held cycles in a code block at Nnf 1) and on some small buffers
+  and short runs of the buffer (15 of 369 code blocks of 2,048 REs or more
+  in the back end's testbench, seed 1). Inside the bound of the
+  specification's Throughput budget (Nnf of at least 128, each run empty or
+  at least 32 positions long) and on its directed geometries it does not
+  stall (see the specification's Known weaknesses). A scheduler that needs
+  the full rate must keep Nnf and the runs inside that bound.

@@ -12,11 +12,20 @@ target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
 ![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t26)](runs/images/t26_top_final.png)
 
+**Nias-PRC is not signed off.** The throughput rule (one RE per cycle per engine at every
+geometry whose code block spans 2,048 REs or more) is not met on buffers of under six
+positions and on some small buffers and short runs, and it stands open in
+`signoff/pending` as `back_end_throughput` after three mends that missed it
+(runs/r28_throughput_left_open.rst). Everything else is signed off on release 1.7.
+
 Release 1.7 is commit be9a57d. `make signoff` laid out both levels and gave **SIGNOFF
 PASS** for `nias_engine` (run b16, 28 checks) and `nias_prc` (run t26, 29 checks), and
-every own check passes, so `make signoff` exits 0 and `signoff/pending` is empty.
-`signoff run --release` passed on the partition (29 checks) and on the top (30 checks). `make handoff` built the 31 hand-off views from b16
-and t26 and read them back (runs/r27_release_1_7.rst).
+every own layout check passes. `signoff run --release` passed on the partition (29
+checks) and on the top (30 checks). `make handoff` built the 31 hand-off views from b16
+and t26 and read them back (runs/r27_release_1_7.rst). Since then the back end's
+testbench judges the throughput rule on every code block of 2,048 REs or more, `make
+throughput` runs it, and `make signoff` ends open on it; the RTL and the layouts are
+release 1.7's.
 
 Since release 1.6:
 
@@ -42,10 +51,10 @@ Since release 1.6:
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks) | b16, t26 |
+| Sign-off | SIGNOFF PASS at every level, own checks pass | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks); own layout checks pass; the throughput check is open | b16, t26 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.3 ps; top +67.6 ps (timed with the partition's views); flat across the hierarchy +54 ps | b16, t26 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.3 ps at FF; top +9.3 ps at FF, +27.4 ps at SS, the same in shift mode; flat +9 ps at FF | b16, t26 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits); the back end's own testbench: 0 stall cycles inside Nnf >= 128 with runs empty or >= 32 and on 8 directed small buffers and short runs, but stalls on some random small buffers and short runs (3 of 64 and 1 of 48 code blocks, seed 1): **not met everywhere** | t26 (the testbench's MEASURE lines), `make back-stress` |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats; no source held back at any geometry | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits); the back end's own testbench: 0 stall cycles inside Nnf >= 128 with runs empty or >= 32 and on 8 directed small buffers and short runs, but 15 of 369 code blocks of 2,048 REs or more held the source back (98,562 cycles), among them all 7 buffers of 1 to 6 positions: **not met**, open in `signoff/pending` | t26 (the testbench's MEASURE lines), `make throughput` (seed 1) |
 | Engines | 6 to 8 | 6, the count nearest the planned size; 7 and 8 linted | r01 |
 | Size | 206,000 placed cells planned | 6 x 46,502 + 35,633 = 314,645 placed cells, spare cells included; the plan is corrected to the measured size, nothing added or cut | b16, t26 |
 | Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 53.8% at the floorplan, 54.7% at placement, 55.7% after routing (55.9% with spares) | b16 |
@@ -78,14 +87,15 @@ Closed for release 1.7: the reported geometries take one RE per cycle, and the s
 Open, with their figures:
 
 - The throughput rule (one RE per cycle at every geometry whose code block spans 2,048
-  REs or more) is not met everywhere. The back end is stall-free for Nnf of at least 128
-  with runs empty or at least 32 positions and on its directed geometries, but on its
-  testbench's random small buffers and short runs it still stalls on 3 of 64 and 1 of 48
-  code blocks (seed 1), and on 22 to 25 of 300 and 4 to 7 of 150 (seeds 2 and 3), most
-  with Nnf under 30. A stalled engine holds its source back. Meeting the rule everywhere
-  needs more than two words per issue and deeper buffering per bank than the frozen
-  outline holds: a back end with two shared entries per stream stalled on far fewer
-  blocks but routed at 56.2% (trial b16a), outside the utilization bound.
+  REs or more) is not met, and stands open in `signoff/pending`. The back end is
+  stall-free for Nnf of at least 128 with runs empty or at least 32 positions and on its
+  directed geometries, but `make throughput` (seed 1) finds 15 of 369 code blocks that
+  held the source back: all 7 buffers of 1 to 6 positions (up to 31,043 cycles at Nnf
+  1), 5 directed and 3 random small buffers and short runs. A bank applies at most two
+  words per issue, and a buffer of one position needs six saturating adds to one
+  position per cycle. The full mend (six adds in the bank loop, about four output
+  entries per stream) needs about five points of utilization, against 0.3 left in the
+  frozen outline; three mends have missed the rule (runs/r28_throughput_left_open.rst).
 - The utilization's margin is 0.3 points (55.7% against 56%); repairs alone have moved
   it by 0.4 points between builds of one netlist.
 - The partition's worst static IR drop rose to 0.857% (VDD, share 1.0%) at two macro
@@ -141,12 +151,13 @@ signs a level off.
 |---|---|
 | `make ci` | the test command: model checks, the back end's own testbench, sign-off of the top's sources (lock, design, bench, coverage, mutants), the partition through placement with its floorplan check, stage report and equivalence proof, and early sign-off of both levels |
 | `make back-stress` | the back end's own testbench at one RE per cycle in Verilator and the simulator: stall cycles inside and outside the stated bound, source cycles held back, and the combined contents against the Combine loop's order |
+| `make throughput` | the back end's testbench in the simulator, judged on every code block of 2,048 REs or more: no source held back, or open while `back_end_throughput` stands in `signoff/pending` |
 | `make model-check` | the model's unit checks and regeneration of the cases |
 | `make sim4` | a short four-state simulation in which no control output is unknown after reset |
 | `make synth`, `make engine-place`, `make engine-backend`, `make top` | synthesis, partition placement, partition back end to GDS and views, top through placement |
 | `make top-eco` | the top from placement through clock tree, routing, fill and its ECO to GDS |
 | `make checks`, `make checks-fails` | the own checks (scan shift through every chain, flat timing, boundary, layer plan, IR shares) and each one on a damaged input |
-| `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, and the own checks; fails unless both levels give SIGNOFF PASS and every own check passes, and renews runs/signoff.csv |
+| `make signoff` | every level from the sources to GDS, the whole sign-off of the partition and then the top, the own checks and `make throughput`; fails unless both levels give SIGNOFF PASS and every own check passes or stands open in `signoff/pending`, names what is open, and renews runs/signoff.csv |
 | `make release` | the release bars at each level, on the layouts of the last `make signoff`; `make release-engine` and `make release-top` run one level each |
 | `make layer-check`, `make top-demand`, `make top-units`, `make top-buffer-classes`, `make top-power-classes`, `make top-congestion-image` | the layer plan check alone; the spine's demand and supply tables of the placed top; each top unit's area by region; the top's cells by the step that placed them, and their power at TT; the global router's overflow over the die |
 | `make power-corners`, `make clock-insertion` | each level's power at SS, TT and FF, and each clock's insertion at every corner, from the last `make signoff` |
