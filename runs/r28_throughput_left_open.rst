@@ -133,11 +133,33 @@ a run with the sets outside the bound left out (``+small=0 +short=0
 fail on that run with the row in, since the row must then go. ``make
 signoff`` and CI run it.
 
+Clean rebuild of release 1.7
+----------------------------
+
+``make signoff THREADS=8`` on a clean clone of commit b606fcc (release 1.7's
+RTL, constraints and flow) with an empty build folder rebuilt both levels to
+GDS and exited 0. The runs b16r and t26r are b16 and t26 again: the
+partition's final DEF, the top's final DEF and the top's ECO DEF match
+release 1.7's byte for byte, and runs/signoff.csv did not change.
+
+::
+
+    SIGNOFF PASS nias_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nias_prc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS ir share sum: 2.310% of the supply, limit 3.0%
+    CHECKS PASS
+    every level SIGNOFF PASS, own checks pass
+
+``make throughput`` in the same folder on commit b01d22f gave the figures
+above again (THROUGHPUT CHECK OPEN). CI (``make ci``) on a clean clone of
+b01d22f passed 15 of 15 steps, the throughput step among them.
+
 Not done
 --------
 
 * No RTL or layout change. The layouts, sign-off figures and hand-off views
-  are release 1.7's.
+  are release 1.7's; the release bars and the hand-off were not run again on
+  the rebuild.
 * The throughput rule is judged in the back end's testbench, whose front end
   is a model of the credit loop; the top testbench has no case below six
   positions.

@@ -83,4 +83,6 @@ t25    nias_prc     sign-off PASS       r26     +84.3     0          +9.5       
 b16a   nias_engine  routed (trial)      r27     +52.1     0          +9.8       --        0      56.4%
 b16    nias_engine  sign-off PASS       r27     +55.3     0          +6.3       --        0      55.9%
 t26    nias_prc     sign-off PASS       r27     +67.6     0          +9.3       15        0      --
+b16r   nias_engine  sign-off PASS       r28     +55.3     0          +6.3       --        0      55.9%
+t26r   nias_prc     sign-off PASS       r28     +67.6     0          +9.3       15        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====
