@@ -22,10 +22,12 @@ Release 1.7 is commit be9a57d. `make signoff` laid out both levels and gave **SI
 PASS** for `nias_engine` (run b16, 28 checks) and `nias_prc` (run t26, 29 checks), and
 every own layout check passes. `signoff run --release` passed on the partition (29
 checks) and on the top (30 checks). `make handoff` built the 31 hand-off views from b16
-and t26 and read them back (runs/r27_release_1_7.rst). Since then the back end's
-testbench judges the throughput rule on every code block of 2,048 REs or more, `make
-throughput` runs it, and `make signoff` ends open on it; the RTL and the layouts are
-release 1.7's.
+and t26 and read them back (runs/r27_release_1_7.rst). From a clean checkout of
+release 1.7's sources `make signoff` rebuilt both layouts byte for byte and gave SIGNOFF
+PASS at both levels again (runs b16r and t26r). Since then the back end's testbench
+judges the throughput rule on every code block of 2,048 REs or more, `make throughput`
+runs it, and `make signoff` ends open on it; the RTL and the layouts are release 1.7's
+(runs/r28_throughput_left_open.rst).
 
 Since release 1.6:
 
