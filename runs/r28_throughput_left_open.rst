@@ -154,6 +154,17 @@ release 1.7's byte for byte, and runs/signoff.csv did not change.
 above again (THROUGHPUT CHECK OPEN). CI (``make ci``) on a clean clone of
 b01d22f passed 15 of 15 steps, the throughput step among them.
 
+A second ``make signoff THREADS=8`` on a clean clone of commit 58adfe0,
+which runs ``make throughput`` as its last step, built the same layouts
+again (same DEFs) and ended::
+
+    SIGNOFF PASS nias_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nias_prc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    CHECKS PASS
+    THROUGHPUT MISS: 15 of 369 code blocks spanning 2048 REs or more held the source back for 98562 cycles
+    THROUGHPUT CHECK OPEN: back_end_throughput stands in signoff/pending
+    every level SIGNOFF PASS, own checks pass; open in signoff/pending: back_end_throughput
+
 Not done
 --------
 

@@ -26,8 +26,9 @@ and t26 and read them back (runs/r27_release_1_7.rst). From a clean checkout of
 release 1.7's sources `make signoff` rebuilt both layouts byte for byte and gave SIGNOFF
 PASS at both levels again (runs b16r and t26r). Since then the back end's testbench
 judges the throughput rule on every code block of 2,048 REs or more, `make throughput`
-runs it, and `make signoff` ends open on it; the RTL and the layouts are release 1.7's
-(runs/r28_throughput_left_open.rst).
+runs it, and `make signoff` on a clean checkout of commit 58adfe0 ended "every level
+SIGNOFF PASS, own checks pass; open in signoff/pending: back_end_throughput"; the RTL
+and the layouts are release 1.7's (runs/r28_throughput_left_open.rst).
 
 Since release 1.6:
 
