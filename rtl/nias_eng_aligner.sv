@@ -6,12 +6,15 @@ module nias_eng_aligner (
   input  logic        active,
   input  logic        load,
   input  logic [11:0] start_pos,
+  input  logic        start_flip,
   input  logic        prime,
   input  logic [11:0] ncb_m1,
   input  logic [11:0] filler_start_m1,
   input  logic        filler_on,
   input  logic [11:0] filler_end,
   input  logic [11:0] wrap_pos,
+  input  logic        run1_flip,        // words past the filler take the other bank
+  input  logic        wrap_flip,
   input  logic        advance,
   input  logic [7:0]  llr,
   input  logic        last,
@@ -20,8 +23,7 @@ module nias_eng_aligner (
   output logic             blocked,
   output logic [1:0]       slot_valid,      // one slot per bank
   output logic [1:0][7:0]  slot_row,
-  output logic [1:0][63:0] slot_data,
-  output logic [1:0][7:0]  slot_mask,
+  output logic [1:0][63:0] slot_data,       // lanes outside the word read 0
   input  logic [1:0]       slot_take,       // the slot's word leaves in this cycle
   input  logic [1:0]       slot_reuse       // it leaves as its bank's oldest word
 );
@@ -29,6 +31,9 @@ module nias_eng_aligner (
   logic [11:0]     pos;
   logic [11:0]     pos_after;
   logic [11:0]     pos_following;
+  logic            flip;
+  logic            flip_after;
+  logic            flip_following;
   logic [7:0][7:0] pack_data;
   logic [7:0]      pack_mask;
   logic [7:0][7:0] merged_data;
@@ -44,11 +49,14 @@ module nias_eng_aligner (
   // the same successor logic as a normal step.
   always_comb begin
     if (pos_after == ncb_m1) begin
-      pos_following = wrap_pos;
+      pos_following  = wrap_pos;
+      flip_following = wrap_flip;
     end else if (filler_on && (pos_after == filler_start_m1)) begin
-      pos_following = filler_end;
+      pos_following  = filler_end;
+      flip_following = run1_flip;
     end else begin
-      pos_following = pos_after + 12'd1;
+      pos_following  = pos_after + 12'd1;
+      flip_following = flip_after;
     end
   end
 
@@ -63,12 +71,15 @@ module nias_eng_aligner (
   // holds back only the next word of that bank. A slot whose word leaves as its
   // bank's oldest takes the next word in the same cycle; one whose word leaves
   // as the second word of an issue is free from the cycle of that word's add.
-  assign emit_bank = pos[3];
+  // Past the filler the banks may swap, so that the first word there never
+  // shares a bank with the last word before it.
+  assign emit_bank = pos[3] ^ flip;
   assign blocked   = emit && (emit_bank ? (slot_valid[1] && !slot_reuse[1]) : (slot_valid[0] && !slot_reuse[0]));
 
+  // A lane that the word does not reach carries 0, which adds nothing.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      merged_data[lane] = lane_select[lane] ? llr : pack_data[lane];
+      merged_data[lane] = ({8{lane_select[lane]}} & llr) | ({8{pack_mask[lane]}} & pack_data[lane]);
     end
     merged_mask = pack_mask | lane_select;
   end
@@ -76,16 +87,23 @@ module nias_eng_aligner (
   // POSITION
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pos       <= '0;
-      pos_after <= '0;
+      pos        <= '0;
+      pos_after  <= '0;
+      flip       <= 1'b0;
+      flip_after <= 1'b0;
     end else if (load) begin
-      pos       <= start_pos;
-      pos_after <= start_pos;
+      pos        <= start_pos;
+      pos_after  <= start_pos;
+      flip       <= start_flip;
+      flip_after <= start_flip;
     end else if (prime) begin
-      pos_after <= pos_following;
+      pos_after  <= pos_following;
+      flip_after <= flip_following;
     end else if (step) begin
-      pos       <= pos_after;
-      pos_after <= pos_following;
+      pos        <= pos_after;
+      pos_after  <= pos_following;
+      flip       <= flip_after;
+      flip_after <= flip_following;
     end
   end
 
@@ -122,7 +140,6 @@ module nias_eng_aligner (
     logic            slot_clk;
     logic [7:0]      row;
     logic [7:0][7:0] data;
-    logic [7:0]      mask;
 
     assign slot_load = step && emit && (emit_bank == 1'(b));
 
@@ -146,12 +163,10 @@ module nias_eng_aligner (
     always_ff @(posedge slot_clk) begin
       row  <= pos[11:4];
       data <= merged_data;
-      mask <= merged_mask;
     end
 
     assign slot_row[b]  = row;
     assign slot_data[b] = data;
-    assign slot_mask[b] = mask;
   end
 
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.

@@ -8,12 +8,12 @@ module nias_eng_b_bank (
   output logic [7:0]  read_row,
   output logic        add_valid,
   output logic [7:0]  add_row,
+  output logic        write_valid,
+  output logic [7:0]  write_row,
   input  logic        issue,
   input  logic [7:0]  issue_row,
   input  logic [63:0] issue_data,
-  input  logic [7:0]  issue_mask,
-  input  logic [63:0] add_data2,        // a second word of the row in the add stage, added after the first
-  input  logic [7:0]  add_mask2,        // zero when the issue carried one word
+  input  logic [63:0] add_data2,        // a second word of the row in the add stage, added after the first, or 0
   output logic        mem_ce,
   output logic        mem_we,
   output logic [7:0]  mem_row,
@@ -27,11 +27,9 @@ module nias_eng_b_bank (
 
   // READ STAGE (data from the macro)
   logic [63:0]     read_data;
-  logic [7:0]      read_mask;
 
   // ADD STAGE
   logic [7:0][7:0] add_data;
-  logic [7:0]      add_mask;
   logic            add_forwarded;
   logic [7:0][7:0] add_first;
   logic [7:0][7:0] add_memory;
@@ -40,14 +38,13 @@ module nias_eng_b_bank (
   logic [7:0]      add_from_memory;
   logic            forward_write;
   logic            forward_post;
+  logic            capture_post;     // a word of the row left the write stage as this one read
   logic [7:0][7:0] add_old;
   logic [7:0][7:0] add_sum;
 
   // WRITE STAGE
-  logic            write_valid;
   logic            write_skip;
   logic            write_port;
-  logic [7:0]      write_row;
   logic [63:0]     write_data;
 
   // POST-WRITE STAGE
@@ -109,7 +106,6 @@ module nias_eng_b_bank (
   always_ff @(posedge read_clk) begin
     read_row  <= issue_row;
     read_data <= issue_data;
-    read_mask <= issue_mask;
   end
 
   // FORWARD SELECT
@@ -119,6 +115,7 @@ module nias_eng_b_bank (
   // add stage sees a flat select of low fan-out in the write-back loop.
   assign forward_write = add_valid && (add_row == read_row);
   assign forward_post  = write_valid && (write_row == read_row);
+  assign capture_post  = post_valid && (post_row == read_row);
 
   nias_clock_gate u_add_gate (
     .clk         (clk),
@@ -130,9 +127,8 @@ module nias_eng_b_bank (
   always_ff @(posedge add_clk) begin
     add_row         <= read_row;
     add_data        <= read_data;
-    add_mask        <= read_mask;
     add_forwarded   <= forward_write || forward_post;
-    add_memory      <= mem_rdata;
+    add_memory      <= capture_post ? post_data : mem_rdata;
     add_from_write  <= {8{forward_write}};
     add_from_post   <= {8{!forward_write && forward_post}};
     add_from_memory <= {8{!forward_write && !forward_post && flag_written}};
@@ -140,14 +136,14 @@ module nias_eng_b_bank (
 
   // SATURATING ADDS
   // The first word adds to the old value and the second word to that sum, in the
-  // order of the combine loop.
+  // order of the combine loop. A lane that a word does not reach carries 0.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       add_old[lane]   = ({8{add_from_write[lane]}} & write_data[8*lane+:8]) |
                         ({8{add_from_post[lane]}} & post_data[8*lane+:8]) |
                         ({8{add_from_memory[lane]}} & add_memory[lane]);
-      add_first[lane] = add_mask[lane] ? saturate(add_old[lane], add_data[lane]) : add_old[lane];
-      add_sum[lane]   = add_mask2[lane] ? saturate(add_first[lane], add_data2[8*lane+:8]) : add_first[lane];
+      add_first[lane] = saturate(add_old[lane], add_data[lane]);
+      add_sum[lane]   = saturate(add_first[lane], add_data2[8*lane+:8]);
     end
   end
 
@@ -190,10 +186,11 @@ module nias_eng_b_bank (
   // Checks wait 200 ns, so that a random power-up state before the first reset cannot fire them.
   // WRITE-BACK AND FORWARDING CHECKS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    issue |-> (!write_port || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row))));
+    issue |-> (!write_port || (read_valid && (issue_row == read_row)) || (add_valid && (issue_row == add_row)) ||
+               (write_valid && (issue_row == write_row))));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 200ns)
-    $past(issue && write_port) |-> (forward_write || forward_post));
+    $past(issue && write_port) |-> (forward_write || forward_post || capture_post));
 
   // A skipped write leaves its sum to the next word of the row, which takes it
   // forwarded and is written in the next cycle.

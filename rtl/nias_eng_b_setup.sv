@@ -9,7 +9,9 @@ module nias_eng_b_setup (
   input  logic [11:0]     filler_start,
   input  logic [9:0]      filler_count,
   output logic            done,
-  output logic [5:0][11:0] start_pos
+  output logic [5:0][11:0] start_pos,
+  output logic [5:0]      start_run1,       // the start lies past the filler
+  output logic [2:0]      period            // streams this far apart start at one position, 0 if none do
 );
 
   typedef enum logic [1:0] {
@@ -31,6 +33,7 @@ module nias_eng_b_setup (
   logic [11:0] filler_end_rank;
   logic [15:0] dividend;
   logic [11:0] rank_k0;
+  logic [11:0] first_index;
 
   // JOB FIELDS
   // The fields are held from the start cycle on, so that the job select in
@@ -84,8 +87,11 @@ module nias_eng_b_setup (
       remainder <= '0;
       index     <= '0;
       sum       <= '0;
-      done      <= 1'b0;
-      start_pos <= '0;
+      done        <= 1'b0;
+      start_pos   <= '0;
+      start_run1  <= '0;
+      period      <= '0;
+      first_index <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -119,12 +125,21 @@ module nias_eng_b_setup (
           end
         end
 
-        // index of stream i+1 is index of stream i plus data_res, modulo nnf
+        // Index of stream i+1 is index of stream i plus data_res, modulo nnf.
+        // Stream t starts where stream 0 does exactly when t times data_res is
+        // a multiple of nnf, and then so does every stream t apart.
         WALK: begin
           if (!phase) begin
-            start_pos[stream] <= (index < held_filler_start) ? index : index + 12'(held_filler_count);
-            sum               <= {1'b0, index} + {1'b0, remainder};
-            phase             <= 1'b1;
+            start_pos[stream]  <= (index < held_filler_start) ? index : index + 12'(held_filler_count);
+            start_run1[stream] <= (index >= held_filler_start);
+            if (stream == 3'd0) begin
+              first_index <= index;
+              period      <= '0;
+            end else if ((period == '0) && (index == first_index)) begin
+              period <= stream;
+            end
+            sum                <= {1'b0, index} + {1'b0, remainder};
+            phase              <= 1'b1;
             if (stream == 3'd5) begin
               state <= IDLE;
               done  <= 1'b1;

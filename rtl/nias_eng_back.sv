@@ -56,6 +56,8 @@ module nias_eng_back (
   // BUFFER BOOKKEEPING
   buffer_state_t [1:0]          buffer_state;
   logic [1:0][8:0]              buffer_beats;
+  logic [1:0]                   buffer_swap;       // banks swapped in the rows past the filler
+  logic [1:0][6:0]              buffer_zc;
   logic [1:0][SEQ_W-1:0]        buffer_seq;
   logic                         older_full;
   logic                         active_valid;
@@ -79,11 +81,18 @@ module nias_eng_back (
   logic             filler_on;
   logic [11:0]      filler_end;
   logic [11:0]      wrap_pos;
+  logic             run1_flip;
+  logic             wrap_flip;
+  logic             merge_allowed;
 
   // DATA PATH
   logic             setup_start;
   logic             setup_done;
   logic [5:0][11:0] start_pos;
+  logic [5:0]       start_run1;
+  logic [2:0]       period;
+  logic [5:0]       stream_idle;
+  logic [5:0][7:0]  merged_llr;
   logic             pop;
   logic             stream_valid;
   logic             stream_last;
@@ -97,14 +106,12 @@ module nias_eng_back (
   logic [5:0][1:0]       slot_valid;            // [stream][bank]
   logic [5:0][1:0][7:0]  slot_row;
   logic [5:0][1:0][63:0] slot_data;
-  logic [5:0][1:0][7:0]  slot_mask;
   logic [5:0][1:0]       slot_take;
   logic [5:0][1:0]       slot_reuse;
   logic [1:0][5:0]       bank_push;             // [bank][stream]
   logic [1:0][5:0]       bank_valid;
   logic [1:0][5:0][7:0]  bank_row;
   logic [1:0][5:0][63:0] bank_data;
-  logic [1:0][5:0][7:0]  bank_mask;
   logic [1:0][5:0]       bank_take;
   logic [1:0][5:0]       bank_reuse;
   logic [1:0][5:0]       bank_need;             // the stream emits a word of the bank in this cycle
@@ -220,6 +227,69 @@ module nias_eng_back (
     end
   end
 
+  // BANK SWAP PAST THE FILLER
+  // Word w sits in bank w[0], and past the filler the banks may swap. A stream
+  // walks the words of both runs in a circle, and its slot of a bank is free
+  // for the next word of that bank only once the last one has left. With an
+  // even count of words the swap makes the banks alternate all round. With an
+  // odd count one pair of neighbours must share a bank, at the filler or at
+  // the wrap, and the swap puts it where the slot has more data REs to empty
+  // in, counting the short words at the run ends. A row keeps its two words
+  // in different banks, since the filler takes whole words between.
+  logic [11:0] filler_end_next;
+  logic [11:0] run1_length;
+  logic [3:0]  run0_first;          // data REs a stream spends in the first and last word of each run
+  logic [3:0]  run0_last;
+  logic [3:0]  run1_first;
+  logic [3:0]  run1_last;
+  logic        run0_odd;            // an odd count of words in the run
+  logic        run1_odd;
+  logic        alternate_swap;      // the swap that alternates the banks at the filler
+  logic [4:0]  reach_at_wrap;       // the shorter emptying time, neighbours sharing at the wrap
+  logic [4:0]  reach_at_filler;     // and at the filler
+  logic [4:0]  reach_both;          // the shorter one, the banks alternating all round
+  logic [4:0]  reach_least;         // the shortest emptying time with the swap chosen
+  logic        run1_swap;
+  logic        merge_small;
+
+  assign filler_end_next = job.filler_start + 12'(job.filler_count);
+  assign run1_length     = job.ncb - filler_end_next;
+  assign run0_first      = (job.filler_start[11:3] != '0) ? 4'd8 : {1'b0, job.filler_start[2:0]};
+  assign run0_last       = (job.filler_start[2:0] == '0) ? 4'd8 : {1'b0, job.filler_start[2:0]};
+  assign run1_first      = (run1_length[11:3] != '0) ? 4'd8 : {1'b0, run1_length[2:0]};
+  assign run1_last       = (run1_length[2:0] == '0) ? 4'd8 : {1'b0, run1_length[2:0]};
+  assign run0_odd        = job.filler_start[3] ^ (job.filler_start[2:0] != '0);
+  assign run1_odd        = run1_length[3] ^ (run1_length[2:0] != '0);
+  assign alternate_swap  = run0_odd ^ filler_end_next[3];
+
+  always_comb begin
+    reach_at_wrap   = 5'(run0_last) + 5'(run1_first);
+    reach_at_filler = 5'(run1_last) + 5'(run0_first);
+    reach_both      = (reach_at_wrap < reach_at_filler) ? reach_at_wrap : reach_at_filler;
+    if (5'(run0_first) < reach_at_wrap) begin
+      reach_at_wrap = 5'(run0_first);
+    end
+    if (5'(run1_first) < reach_at_filler) begin
+      reach_at_filler = 5'(run1_first);
+    end
+  end
+
+  assign run1_swap = (job.filler_count != '0) &&
+                     (alternate_swap ^ ((run0_odd ^ run1_odd) && (reach_at_filler > reach_at_wrap)));
+
+  // A slot emptied in under five data REs at a run end, or a buffer of up
+  // to 64 positions, merges streams that start together (STREAM MERGE).
+  always_comb begin
+    if (run0_odd ^ run1_odd) begin
+      reach_least = (reach_at_filler > reach_at_wrap) ? reach_at_filler : reach_at_wrap;
+    end else begin
+      reach_least = reach_both;
+    end
+  end
+
+  assign merge_small = ((job.ncb - 12'(job.filler_count)) <= 12'd64) ||
+                       ((job.filler_count != '0) && (job.filler_start != '0) && (reach_least < 5'd5));
+
   // BUFFER STATES
   always_comb begin
     if ((buffer_state[0] == B_FULL) && (buffer_state[1] == B_FULL)) begin
@@ -236,6 +306,8 @@ module nias_eng_back (
     if (!reset_control) begin
       buffer_state <= {B_FREE, B_FREE};
       buffer_beats <= '0;
+      buffer_swap  <= '0;
+      buffer_zc    <= '0;
       buffer_seq   <= '0;
       older_full   <= 1'b0;
       active_valid <= 1'b0;
@@ -256,6 +328,8 @@ module nias_eng_back (
       end
       if ((state == S_SETUP) && active_valid) begin
         buffer_beats[active_buf] <= 9'((13'(job.ncb) + 13'd15) >> 4);
+        buffer_swap[active_buf]  <= run1_swap;
+        buffer_zc[active_buf]    <= filler_end_next[9:3];
       end
       if (hand_over && active_valid) begin
         active_valid <= 1'b0;
@@ -287,6 +361,9 @@ module nias_eng_back (
       filler_on       <= 1'b0;
       filler_end      <= '0;
       wrap_pos        <= '0;
+      run1_flip       <= 1'b0;
+      wrap_flip       <= 1'b0;
+      merge_allowed   <= 1'b0;
     end else if (state == S_SETUP) begin
       case (job.modulation)
         MOD_QPSK:  stream_active <= 6'b000011;
@@ -296,8 +373,11 @@ module nias_eng_back (
       ncb_m1          <= job.ncb - 12'd1;
       filler_start_m1 <= job.filler_start - 12'd1;
       filler_on       <= (job.filler_count != '0);
-      filler_end      <= job.filler_start + 12'(job.filler_count);
+      filler_end      <= filler_end_next;
       wrap_pos        <= (job.filler_start == '0) ? 12'(job.filler_count) : 12'd0;
+      run1_flip       <= run1_swap;
+      wrap_flip       <= run1_swap && (job.filler_start == '0);
+      merge_allowed   <= merge_small;
     end
   end
 
@@ -311,7 +391,9 @@ module nias_eng_back (
     .filler_start (setup_start && (state == S_IDLE) ? job_in.filler_start : job.filler_start),
     .filler_count (setup_start && (state == S_IDLE) ? job_in.filler_count : job.filler_count),
     .done         (setup_done),
-    .start_pos    (start_pos)
+    .start_pos    (start_pos),
+    .start_run1   (start_run1),
+    .period       (period)
   );
 
   // DE-INTERLEAVER
@@ -347,6 +429,68 @@ module nias_eng_back (
     end
   end
 
+  // STREAM MERGE
+  // Streams period apart start at one position and then meet one position at
+  // every data RE, so their words reach a bank at once, all in one row. On a
+  // small buffer, or where a run end gives a slot under five data REs to empty
+  // in, the bank cannot clear them in time. There the lowest stream of each
+  // such set packs the saturated sum of their LLRs, and the others stay idle.
+  logic       merge;
+  logic [5:1] merge_first;           // stream k joins stream 0
+  logic [5:3] merge_second;          // stream k joins stream 1
+  logic       merge_third;           // stream 5 joins stream 2
+
+  assign merge = merge_allowed && (period != '0);
+
+  always_comb begin
+    for (int k = 1; k < 6; k++) begin
+      merge_first[k] = merge && ((k % int'(period)) == 0);
+    end
+    for (int k = 3; k < 6; k++) begin
+      merge_second[k] = merge && (period > 3'd1) && (((k - 1) % int'(period)) == 0);
+    end
+    merge_third = merge && (period == 3'd3);
+    for (int i = 0; i < 6; i++) begin
+      stream_idle[i] = merge && (i >= int'(period));
+    end
+  end
+
+  always_comb begin
+    logic signed [10:0] total;
+    total = 11'(signed'(stream_llr[0]));
+    for (int k = 1; k < 6; k++) begin
+      if (merge_first[k]) begin
+        total = total + 11'(signed'(stream_llr[k]));
+      end
+    end
+    merged_llr[0] = saturate_llr(total);
+    total = 11'(signed'(stream_llr[1]));
+    for (int k = 3; k < 6; k++) begin
+      if (merge_second[k]) begin
+        total = total + 11'(signed'(stream_llr[k]));
+      end
+    end
+    merged_llr[1] = saturate_llr(total);
+    total = 11'(signed'(stream_llr[2]));
+    if (merge_third) begin
+      total = total + 11'(signed'(stream_llr[5]));
+    end
+    merged_llr[2] = saturate_llr(total);
+    merged_llr[3] = stream_llr[3];
+    merged_llr[4] = stream_llr[4];
+    merged_llr[5] = stream_llr[5];
+  end
+
+  function automatic logic [7:0] saturate_llr(input logic signed [10:0] total);
+    if (total > 11'sd127) begin
+      return 8'sd127;
+    end else if (total < -11'sd127) begin
+      return -8'sd127;
+    end else begin
+      return total[7:0];
+    end
+  endfunction
+
   assign stall   = |blocked;
   assign advance = stream_valid && (state == S_RUN) && !stall;
 
@@ -355,17 +499,20 @@ module nias_eng_back (
       .clk             (clk),
       .rst_n           (reset_unit[3 + i]),
       .scan_en         (scan_en),
-      .active          (stream_active[i]),
+      .active          (stream_active[i] && !stream_idle[i]),
       .load            (aligner_load[i]),
       .start_pos       (start_pos[i]),
+      .start_flip      (start_run1[i] && run1_flip),
       .prime           (aligner_prime[i]),
       .ncb_m1          (ncb_m1),
       .filler_start_m1 (filler_start_m1),
       .filler_on       (filler_on),
       .filler_end      (filler_end),
       .wrap_pos        (wrap_pos),
+      .run1_flip       (run1_flip),
+      .wrap_flip       (wrap_flip),
       .advance         (advance),
-      .llr             (stream_llr[i]),
+      .llr             (merged_llr[i]),
       .last            (stream_last),
       .emit            (emit[i]),
       .emit_bank       (emit_bank[i]),
@@ -373,7 +520,6 @@ module nias_eng_back (
       .slot_valid      (slot_valid[i]),
       .slot_row        (slot_row[i]),
       .slot_data       (slot_data[i]),
-      .slot_mask       (slot_mask[i]),
       .slot_take       (slot_take[i]),
       .slot_reuse      (slot_reuse[i])
     );
@@ -387,7 +533,6 @@ module nias_eng_back (
         bank_valid[b][i] = slot_valid[i][b];
         bank_row[b][i]   = slot_row[i][b];
         bank_data[b][i]  = slot_data[i][b];
-        bank_mask[b][i]  = slot_mask[i][b];
         slot_take[i][b]  = bank_take[b][i];
         slot_reuse[i][b] = bank_reuse[b][i];
         bank_need[b][i]  = emit[i] && (emit_bank[i] == b[0]);
@@ -404,7 +549,6 @@ module nias_eng_back (
     .slot_valid   (bank_valid),
     .slot_row     (bank_row),
     .slot_data    (bank_data),
-    .slot_mask    (bank_mask),
     .slot_take    (bank_take),
     .slot_reuse   (bank_reuse),
     .slot_need    (bank_need),
@@ -452,6 +596,8 @@ module nias_eng_back (
     .start     (drain_start),
     .beats     (buffer_beats[drain_pick]),
     .seq       (buffer_seq[drain_pick]),
+    .swap      (buffer_swap[drain_pick]),
+    .zc        (buffer_zc[drain_pick]),
     .busy      (drain_busy),
     .done      (drain_done),
     .mem_ce    (drain_ce),

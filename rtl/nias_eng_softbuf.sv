@@ -22,7 +22,7 @@ module nias_eng_softbuf (
   output logic [1:0]       drain_flags
 );
 
-  logic [1:0][511:0]      written;
+  logic [1:0][499:0]      written;       // 250 rows of two words hold Ncb up to 4,000
   logic [3:0]             macro_ce;
   logic [3:0]             macro_we;
   logic [3:0][7:0]        macro_row;
@@ -69,10 +69,15 @@ module nias_eng_softbuf (
   end
 
   // WRITTEN FLAGS
+  // Rows from 250 on are never addressed.
+  function automatic logic [8:0] word_index(input logic [7:0] row, input logic bank);
+    return {row, bank};
+  endfunction
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      flag_written[bank] = written[active_buf][{flag_row[bank], bank[0]}];
-      drain_flags[bank]  = written[drain_buf][{drain_row, bank[0]}];
+      flag_written[bank] = written[active_buf][word_index(flag_row[bank], bank[0])];
+      drain_flags[bank]  = written[drain_buf][word_index(drain_row, bank[0])];
     end
   end
 
@@ -85,7 +90,7 @@ module nias_eng_softbuf (
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (flag_set[bank]) begin
-          written[active_buf][{flag_row[bank], bank[0]}] <= 1'b1;
+          written[active_buf][word_index(flag_row[bank], bank[0])] <= 1'b1;
         end
       end
     end

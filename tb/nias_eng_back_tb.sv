@@ -415,17 +415,57 @@ module nias_eng_back_tb;
     end
   endtask
 
+  // MERGE RULE
+  // Streams that start together are merged on a buffer of up to 64 positions,
+  // or where the shortest time a stream's slot has to empty at a run end,
+  // counted in data REs with the banks swapped past the filler as the
+  // specification chooses, is under five.
+  function automatic bit merge_rule(int ncb, int f, int zc);
+    int fs;
+    int run1;
+    int r0_first;
+    int r0_last;
+    int r1_first;
+    int r1_last;
+    int at_wrap;
+    int at_filler;
+    int least;
+    fs   = 8 * zc - f;
+    run1 = ncb - 8 * zc;
+    if (ncb - f <= 64) begin
+      return 1'b1;
+    end
+    if ((f == 0) || (fs == 0)) begin
+      return 1'b0;
+    end
+    r0_first  = (fs < 8) ? fs : 8;
+    r0_last   = ((fs - 1) % 8) + 1;
+    r1_first  = (run1 < 8) ? run1 : 8;
+    r1_last   = ((run1 - 1) % 8) + 1;
+    if ((((fs + 7) / 8 + (run1 + 7) / 8) % 2) == 0) begin
+      least = (r0_last + r1_first < r1_last + r0_first) ? r0_last + r1_first : r1_last + r0_first;
+    end else begin
+      at_wrap   = (r0_first < r0_last + r1_first) ? r0_first : r0_last + r1_first;
+      at_filler = (r1_first < r1_last + r0_first) ? r1_first : r1_last + r0_first;
+      least     = (at_filler > at_wrap) ? at_filler : at_wrap;
+    end
+    return least < 5;
+  endfunction
+
   // REFERENCE COMBINE
   // Each stream packs its LLRs into words as the aligners do. A word is
   // applied at the data RE of its last LLR, and the words of one data RE in
-  // stream order.
+  // stream order. Under the merge rule the lowest of the streams that start at
+  // one position packs the saturated sum of their LLRs of each data RE alone.
   task automatic make_block(int seq);
     logic [7:0] model_buffer [4096];
     logic [7:0] lanes [6][8];
     logic [7:0] mask [6];
     int         word [6];
+    int         lead [6];
     int         pos;
     int         next;
+    int         total;
     logic [7:0] value;
     for (int n = 0; n < 4096; n++) begin
       model_buffer[n] = '0;
@@ -439,12 +479,30 @@ module nias_eng_back_tb;
       end
       for (int i = 0; i < geo_qm; i++) begin
         mask[i] = '0;
+        lead[i] = i;
+        for (int k = i - 1; k >= 0; k--) begin
+          if (merge_rule(geo_ncb, geo_f, geo_zc) &&
+              (position_of(k * geo_nd[p], geo_k0[p], geo_ncb, geo_f) ==
+               position_of(i * geo_nd[p], geo_k0[p], geo_ncb, geo_f))) begin
+            lead[i] = k;
+          end
+        end
       end
       for (int j = 0; j < geo_nd[p]; j++) begin
         for (int i = 0; i < geo_qm; i++) begin
+          if (lead[i] != i) begin
+            continue;
+          end
+          total = 0;
+          for (int k = i; k < geo_qm; k++) begin
+            if (lead[k] == i) begin
+              total += int'($signed(geo_llr[p][j][8*k+:8]));
+            end
+          end
+          value = (total > 127) ? 8'sd127 : ((total < -127) ? -8'sd127 : 8'(total));
           pos = position_of(i * geo_nd[p] + j, geo_k0[p], geo_ncb, geo_f);
           word[i] = pos / 8;
-          lanes[i][pos % 8] = geo_llr[p][j][8*i+:8];
+          lanes[i][pos % 8] = value;
           mask[i][pos % 8] = 1'b1;
           next = (j + 1 < geo_nd[p]) ? position_of(i * geo_nd[p] + j + 1, geo_k0[p], geo_ncb, geo_f) : -1;
           if ((next < 0) || ((next / 8) != word[i]) || mask[i][next % 8]) begin
