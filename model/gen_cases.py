@@ -487,7 +487,9 @@ def check_order(case, records):
             if changed == 0:
                 raise CaseError("combine order: Ncb %d gives the same values in %s" % (
                     record.desc.ncb, order))
-        if block.revisits == 0:
+        # A block whose streams merge packs one stream's words, and the merge
+        # itself is then the order it tests.
+        if block.revisits == 0 and "streams apart" not in block.order_changes:
             raise CaseError("combine order: Ncb %d never reads a word twice in the window" %
                             record.desc.ncb)
 
@@ -1604,10 +1606,18 @@ SMALL_BUFFER_ORDER = ((145, 6, 15, 3), (161, 8, 31, 3))
 SMALL_BUFFER_ORDER_STREAM = 2
 
 
+# Then, on stream 3, two descriptors in a row on each of two buffers of under six
+# positions: Nnf 1 (position 16 alone) and Nnf 5 (positions 0, 1 and 144 to 146),
+# every RV of the sequence as given: (Ncb, Zc, F, RV).
+SMALL_BUFFER_TINY = ((17, 2, 16, 0), (147, 18, 142, 3))
+SMALL_BUFFER_TINY_STREAM = 3
+
+
 def case_small_buffer():
-    """Two identical descriptors in a row on every stream, two more on streams 2 and 5
-    and two order-sensitive ones after them on stream 2, each stream paced at one beat
-    in eight cycles, whose flag must never be low when the source may offer."""
+    """Two identical descriptors in a row on every stream, two more on streams 2 and 5,
+    two order-sensitive ones after them on stream 2 and four on buffers of under six
+    positions on stream 3, each stream paced at one beat in eight cycles, whose flag
+    must never be low when the source may offer."""
     case = Case("small_buffer", 117)
     case.config(24, 10)
     random_seeds(case)
@@ -1629,6 +1639,12 @@ def case_small_buffer():
                 block_items, record = case.prepare(desc, sigma=0.0, any_order=True, data_sigma=3000.0)
                 items.extend(block_items)
                 ordered.append(record)
+        if stream == SMALL_BUFFER_TINY_STREAM:
+            for ncb, zc, filler, rv in SMALL_BUFFER_TINY:
+                desc = full_rate_block(stream, QAM64, ncb, zc, filler, (rv,) * 4)
+                for _ in range(2):
+                    block_items, _ = case.prepare(desc, sigma=30.0)
+                    items.extend(block_items)
         if stream == SMALL_BUFFER_ORDER_STREAM:
             for ncb, zc, filler, rv in SMALL_BUFFER_ORDER:
                 desc = Descriptor(stream=stream, row=0, start=0, length=9, count=1, rv_seq=(rv, 0, 0, 0),

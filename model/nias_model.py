@@ -10,6 +10,8 @@ SYMBOLS_PER_SLOT = 14
 LANES_PER_BEAT = 8
 LLRS_PER_OUTPUT_BEAT = 16
 LLR_LIMIT = 127
+MERGE_BUFFER = 64          # positions outside the filler
+MERGE_REACH = 5            # data REs a slot has to empty at a run end
 SEQ_MODULO = 2048
 COUNTER_MAX = 0xFFFF
 DESC_QUEUE_DEPTH = 2
@@ -350,16 +352,64 @@ def repetition_llrs(job, dmrs, data):
     return llrs
 
 
-def combine_words(positions, llrs, streams):
-    """Soft-buffer words of one piece in the combiner's order.
+def merges_streams(ncb, zc, filler):
+    """Whether streams that start at one position are merged.
 
-    Each bit stream packs its LLRs into words of eight as the aligner does. A word is
-    closed by the first LLR that cannot join it, or by the end of the piece, and the
-    words are ordered by the data RE index of their last LLR, then by stream.
+    They are on a buffer of up to 64 positions outside the filler, and where the
+    shortest time a stream's slot has to empty at a run end is under five data REs,
+    with the banks swapped past the filler as the combiner chooses.
+    """
+    if ncb - filler <= MERGE_BUFFER:
+        return True
+    start = filler_start(zc, filler)
+    run1 = ncb - 8 * zc
+    if filler == 0 or start == 0:
+        return False
+    first0, last0 = min(start, 8), (start - 1) % 8 + 1
+    first1, last1 = min(run1, 8), (run1 - 1) % 8 + 1
+    if ((start + 7) // 8 + (run1 + 7) // 8) % 2 == 0:
+        least = min(last0 + first1, last1 + first0)
+    else:
+        least = max(min(first0, last0 + first1), min(first1, last1 + first0))
+    return least < MERGE_REACH
+
+
+def merged_llrs(positions, llrs, streams, merge):
+    """LLRs as the aligners pack them, and the streams that pack.
+
+    Under merge, streams that start at one position meet one position at every data
+    RE. The lowest of them packs the saturated sum of their LLRs of each data RE, and
+    the others pack nothing.
     """
     data_res = len(llrs) // streams
-    words = []
+    lead = list(range(streams))
+    if merge:
+        for stream in range(streams):
+            for other in range(stream):
+                if positions[other * data_res] == positions[stream * data_res]:
+                    lead[stream] = other
+                    break
+    values = list(llrs)
     for stream in range(streams):
+        if lead[stream] != stream:
+            continue
+        members = [other for other in range(streams) if lead[other] == stream]
+        for j in range(data_res):
+            values[stream * data_res + j] = saturate(sum(llrs[other * data_res + j] for other in members))
+    return values, [stream for stream in range(streams) if lead[stream] == stream]
+
+
+def combine_words(positions, llrs, streams, merge=False):
+    """Soft-buffer words of one piece in the combiner's order.
+
+    Each packing bit stream packs its LLRs into words of eight as the aligner does. A
+    word is closed by the first LLR that cannot join it, or by the end of the piece,
+    and the words are ordered by the data RE index of their last LLR, then by stream.
+    """
+    data_res = len(llrs) // streams
+    values, packing = merged_llrs(positions, llrs, streams, merge)
+    words = []
+    for stream in packing:
         address = None
         lanes = {}
         last = 0
@@ -372,7 +422,7 @@ def combine_words(positions, llrs, streams):
             if address is None:
                 address = position // 8
                 lanes = {}
-            lanes[position % 8] = llrs[e]
+            lanes[position % 8] = values[e]
             last = j
         if address is not None:
             words.append((last, stream, address, lanes))
@@ -400,18 +450,26 @@ class CodeBlock:
         positions = circular_positions(job.k0, job.ncb, job.zc, job.filler, len(llrs))
         soft = self.soft
         before = soft[:]
-        words = combine_words(positions, llrs, job.bits)
+        merge = merges_streams(job.ncb, job.zc, job.filler)
+        words = combine_words(positions, llrs, job.bits, merge)
         apply_words(soft, words)
 
-        # Other orders, to show which cases depend on the combiner's
+        # Other orders, to show which cases depend on the combiner's. Where
+        # streams merge, their words reversed or kept apart must differ too.
         bit_order = before[:]
         for position, value in zip(positions, llrs):
             bit_order[position] = saturate(bit_order[position] + value)
+        apart = combine_words(positions, llrs, job.bits)
         reversed_streams = before[:]
-        apply_words(reversed_streams, sorted(words, key=lambda word: (word[0], -word[1])))
+        apply_words(reversed_streams, sorted(apart, key=lambda word: (word[0], -word[1])))
         self.order_changes["bit order"] += sum(a != b for a, b in zip(soft, bit_order))
         self.order_changes["streams reversed"] += sum(
             a != b for a, b in zip(soft, reversed_streams))
+        if len(apart) != len(words):
+            streams_apart = before[:]
+            apply_words(streams_apart, apart)
+            self.order_changes["streams apart"] = self.order_changes.get("streams apart", 0) + sum(
+                a != b for a, b in zip(soft, streams_apart))
 
         # Words of one address closed by the same data RE issue within a few cycles
         seen = set()

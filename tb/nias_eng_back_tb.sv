@@ -44,10 +44,12 @@ module nias_eng_back_tb;
   };
 
   // HARD GEOMETRIES
-  // Zc, Ncb, F, RV, P, data symbols: buffers of one to five positions, where
-  // six streams bring more words of one bank than two words per issue can
-  // take, then small buffers and short runs on which the back end stalls.
-  localparam int HARD_COUNT = 12;
+  // Zc, Ncb, F, RV, P, data symbols, outside the bound of the specification's
+  // Throughput budget: buffers of one to six positions, small buffers and
+  // short runs, then the geometries that held the source back in runs of
+  // other seeds, most with a run end that leaves a stream's slot two to five
+  // data REs to empty in while the bank serves cold rows of other streams.
+  localparam int HARD_COUNT = 19;
   localparam int HARD [HARD_COUNT][6] = '{
     '{2, 17, 16, 0, 40, 13},
     '{2, 18, 16, 0, 40, 13},
@@ -60,7 +62,14 @@ module nias_eng_back_tb;
     '{44, 353, 332, 0, 32, 13},
     '{52, 419, 376, 3, 32, 13},
     '{14, 113, 38, 2, 20, 13},
-    '{40, 322, 151, 3, 40, 13}
+    '{40, 322, 151, 3, 40, 13},
+    '{10, 81, 7, 3, 27, 9},
+    '{20, 219, 158, 3, 25, 9},
+    '{4, 33, 4, 2, 19, 13},
+    '{16, 170, 127, 2, 17, 11},
+    '{16, 170, 127, 0, 17, 13},
+    '{5, 145, 38, 2, 19, 12},
+    '{80, 642, 503, 0, 40, 13}
   };
 
   // REVIEW GEOMETRIES
@@ -215,6 +224,7 @@ module nias_eng_back_tb;
   int          block_zc [MAX_BLOCKS];
   int          block_prb [MAX_BLOCKS];
   int          block_nd_min [MAX_BLOCKS];
+  string       block_pieces [MAX_BLOCKS];   // RV and data REs of each piece
   int          block_stalls [MAX_BLOCKS];
   int          block_end_stalls [MAX_BLOCKS];
   int          block_held [MAX_BLOCKS];
@@ -601,6 +611,10 @@ module nias_eng_back_tb;
             block_zc[admit_block]     = geo_zc;
             block_prb[admit_block]    = geo_prb;
             block_nd_min[admit_block] = geo_nd[0];
+            block_pieces[admit_block] = "";
+            for (int p = 0; p < geo_pieces; p++) begin
+              block_pieces[admit_block] = {block_pieces[admit_block], $sformatf(" RV %0d nd %0d;", geo_rv[p], geo_nd[p])};
+            end
             for (int p = 1; p < geo_pieces; p++) begin
               if (geo_nd[p] < block_nd_min[admit_block]) begin
                 block_nd_min[admit_block] = geo_nd[p];
@@ -837,9 +851,9 @@ module nias_eng_back_tb;
         set_stalled[block_set[b]]++;
       end
       if ((block_stalls[b] > 0) || (block_end_stalls[b] > 0)) begin
-        $display("STALLED block %0d %s: Qm %0d P %0d Zc %0d Ncb %0d F %0d Nnf %0d nd %0d, %0d stall cycles, %0d at a piece end, %0d held",
+        $display("STALLED block %0d %s: Qm %0d P %0d Zc %0d Ncb %0d F %0d Nnf %0d nd %0d, %0d stall cycles, %0d at a piece end, %0d held;%s",
                  b, set_name[block_set[b]], block_qm[b], block_prb[b], block_zc[b], block_ncb[b], block_f[b], nnf,
-                 block_nd_min[b], block_stalls[b], block_end_stalls[b], block_held[b]);
+                 block_nd_min[b], block_stalls[b], block_end_stalls[b], block_held[b], block_pieces[b]);
       end
       if (block_stalls[b] > set_worst[block_set[b]]) begin
         set_worst[block_set[b]] = block_stalls[b];
