@@ -442,16 +442,24 @@ module nias_eng_back (
 
   assign merge = merge_allowed && (period != '0);
 
-  always_comb begin
-    for (int k = 1; k < 6; k++) begin
-      merge_first[k] = merge && ((k % int'(period)) == 0);
-    end
-    for (int k = 3; k < 6; k++) begin
-      merge_second[k] = merge && (period > 3'd1) && (((k - 1) % int'(period)) == 0);
-    end
-    merge_third = merge && (period == 3'd3);
-    for (int i = 0; i < 6; i++) begin
-      stream_idle[i] = merge && (i >= int'(period));
+  // The sets are fixed for a piece, so they are registered at its start.
+  always_ff @(posedge clk) begin
+    if (!reset_control) begin
+      merge_first  <= '0;
+      merge_second <= '0;
+      merge_third  <= 1'b0;
+      stream_idle  <= '0;
+    end else if (state == S_LOAD) begin
+      for (int k = 1; k < 6; k++) begin
+        merge_first[k] <= merge && ((k % int'(period)) == 0);
+      end
+      for (int k = 3; k < 6; k++) begin
+        merge_second[k] <= merge && (period > 3'd1) && (((k - 1) % int'(period)) == 0);
+      end
+      merge_third <= merge && (period == 3'd3);
+      for (int i = 0; i < 6; i++) begin
+        stream_idle[i] <= merge && (i >= int'(period));
+      end
     end
   end
 

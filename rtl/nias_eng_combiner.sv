@@ -121,7 +121,7 @@ module nias_eng_combiner (
       for (int i = 0; i < 6; i++) begin
         avail[b][i]      = slot_valid[b][i] && !second_read[b][i];
         front_match[b][i] = hold_valid[b] && (slot_row[b][i] == hold_row[b]);
-        hold_match[b][i]  = front_match[b][i] || (later_valid[b] && (slot_row[b][i] == later_row[b]));
+        hold_match[b][i]  = front_match[b][i];
         for (int k = 0; k < 6; k++) begin
           same_row[b][i][k] = (i != k) && (slot_row[b][i] == slot_row[b][k]);
         end
@@ -177,8 +177,7 @@ module nias_eng_combiner (
                         (add_valid[b] && (hold_row[b] == add_row[b])) ||
                         (write_valid[b] && (hold_row[b] == write_row[b]));
       forward_pick[b] = (read_valid[b] && (pick_row[b] == read_row[b])) ||
-                        (add_valid[b] && (pick_row[b] == add_row[b])) ||
-                        (write_valid[b] && (pick_row[b] == write_row[b]));
+                        (add_valid[b] && (pick_row[b] == add_row[b]));
       issue_held[b]   = hold_valid[b] && (can_issue[b] || forward_hold[b]);
       issue_direct[b] = !hold_valid[b] && pick_valid[b] && (can_issue[b] || forward_pick[b]);
       issue[b]        = issue_held[b] || issue_direct[b];

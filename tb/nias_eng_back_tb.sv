@@ -48,8 +48,9 @@ module nias_eng_back_tb;
   // Throughput budget: buffers of one to six positions, small buffers and
   // short runs, then the geometries that held the source back in runs of
   // other seeds, most with a run end that leaves a stream's slot two to five
-  // data REs to empty in while the bank serves cold rows of other streams.
-  localparam int HARD_COUNT = 19;
+  // data REs to empty in while the bank serves cold rows of other streams, and
+  // a buffer of ten positions in three words.
+  localparam int HARD_COUNT = 21;
   localparam int HARD [HARD_COUNT][6] = '{
     '{2, 17, 16, 0, 40, 13},
     '{2, 18, 16, 0, 40, 13},
@@ -69,7 +70,9 @@ module nias_eng_back_tb;
     '{16, 170, 127, 2, 17, 11},
     '{16, 170, 127, 0, 17, 13},
     '{5, 145, 38, 2, 19, 12},
-    '{80, 642, 503, 0, 40, 13}
+    '{80, 642, 503, 0, 40, 13},
+    '{18, 145, 135, 0, 26, 8},
+    '{18, 145, 135, 3, 26, 11}
   };
 
   // REVIEW GEOMETRIES
