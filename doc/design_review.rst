@@ -39,7 +39,13 @@ entries), read against the requirements and the plan alone, with a cycle model
 of the bank rules of the reviewer's own. The review found the write-back
 window, forwarding after a skipped write, the burst figures, the credit loop
 and the gate count right. Its faults are all in the text, and the RTL already
-behaves as the fixed text says.
+behaves as the fixed text says. K1 to K6 are the findings of a review of release 1.8's back end (merged
+streams, the bank swap past the filler, a hold queue of two entries, forwarding
+from the write stage, zero-filled lanes and a drain without a skid register),
+read against the requirements and the plan alone. It worked the write-back
+window with write-stage forwarding and a skipped write, the order of adds with
+the hold queue, the merge on QPSK and 16QAM, the bank swap on every geometry up
+to Zc 20 and a sample above, and the budget's figures, and found them right.
 
 .. list-table::
    :header-rows: 1
@@ -847,3 +853,63 @@ behaves as the fixed text says.
      - The rule now orders by the RE of the word's last LLR; the order is
        unchanged.
      - test=segment (order-sensitive blocks) and ``make back-stress``
+   * - K1
+     - Ncb 4,000, beat 249 read at cycle c and ``llr_ready`` low from c+1 for
+       30 cycles. If the drained buffer were freed at that read, the next code
+       block would clear its flags and read row 0 at c+2 while the beat still
+       waits on the macro outputs.
+     - serious (text)
+     - The drain frees the buffer only once its last beat has moved into the
+       output register, and takes the written flags with each read. The
+       specification now says so.
+     - the bench runs with ``llr_ready`` low at random (test=random,
+       test=core_reset, test=config_write, test=corners) and the drain's
+       assertion that a waiting beat stays stable
+   * - K2
+     - The kit's behavioural model of the macro drives its read data unknown at
+       every clock edge with the chip enable low, so a beat that waits a cycle
+       would leave as unknown.
+     - moderate
+     - None. The drain relies on the macro holding its read data while its chip
+       enable is low, which the specification states for the macro and the
+       project's model does. A skid register costs about 50 um2, which the
+       frozen outline does not hold. The integration notes name the
+       requirement for any macro that replaces it.
+     - the same bench runs, on the project's model only
+   * - K3
+     - Zc 9, Ncb 88, F 3 (fs 69): words 8 and 9 share row 4. The text said the
+       filler always takes whole words and that the larger emptying time
+       wins, which leaves a tie open; sharing at the filler would put word 9
+       into bank 0 beside word 8.
+     - moderate (text)
+     - The swap shares at the filler only where its figure is strictly larger,
+       and with r0f = 8 it never is, so such a row alternates. The
+       specification now gives the rule per word and the argument.
+     - the argument in the specification, a scratch sweep of the swap rule
+       over all 13.1 million legal (Zc, Ncb, F), kept outside the repository,
+       with no collision, and ``make back-stress`` (combined contents on 453
+       code blocks)
+   * - K4
+     - Zc 9, Ncb 73, F 8: the text said "positions from 8 Zc on" for the
+       combiner and "such a row" for the drain.
+     - minor
+     - One rule per word (w >= Zc) for the combiner, and 2r + 1 >= Zc for the
+       drain's rows. The RTL already followed it.
+     - ``make back-stress``
+   * - K5
+     - Zc 8, F 64, Ncb 129 (fs 0, T 5): the section Stream merge did not
+       exclude fs = 0 where Combine did, so streams 0 and 5 would merge by one
+       text and not by the other.
+     - minor
+     - The rule is stated once, under Combine, and fs = 0 never merges above 64
+       positions. The RTL already followed it.
+     - the back end testbench's reference, which follows the rule
+   * - K6
+     - The Known weaknesses still gave release 1.7's stalls on buffers of one
+       to six positions, and the burst bullet said the sixth word follows the
+       first write.
+     - minor
+     - Both now give release 1.8's figures; the sixth word leaves after the
+       third write.
+     - none (text)
+

@@ -459,8 +459,9 @@ accept either.
      - Outcome
    * - Two streams' words, or one stream's words after a wrap, in one soft-
        buffer word within the write-back window
-     - Forwarded. Every add counts, in the order given by the specification's
-       combine loop, and the LLRs equal the arithmetic without any hazard.
+     - Forwarded. Every add counts, in the order and grouping given by the
+       specification's sections Combine and Combine loop, and the LLRs equal the
+       arithmetic without any hazard.
    * - Configuration write against a descriptor being accepted
      - A descriptor accepted after the write's pready sees the value. One
        accepted before the access phase began does not. In between the order is

@@ -476,20 +476,22 @@ Back end
 ===============  ==================================================================
 Unit             Work and pipeline
 ===============  ==================================================================
-De-interleaver   LLR i of each RE goes to bit stream i.
+De-interleaver   LLR i of each RE goes to bit stream i. Streams that start at one
+                 position of a small buffer are merged (see Stream merge).
 Stream aligners  Six, one per bit stream. Each advances its own circular position,
-                 skips the filler, wraps at Ncb and packs LLRs into words of eight
-                 with a lane mask, with one output slot per bank.
-Combiner         Issue per bank in age order within each row (a 6 x 6 age matrix
-                 and a hold register per bank), up to two words of one row per
-                 issue, read at t, macro data at t+1, add at t+2, write at t+3,
-                 forwarding from every in-flight write, a write skipped when the
-                 next word of its row follows one stage behind.
-Soft buffer      Four macros, two buffers of 4,096 LLRs in ping-pong, 512 written
-                 flags per buffer.
+                 skips the filler, wraps at Ncb and packs LLRs into words of eight,
+                 lanes it does not reach at 0, with one output slot per bank.
+Combiner         Issue per bank in age order within each row (an age matrix and
+                 a hold queue of two entries per bank), up to two words of one
+                 row per issue, read at t, macro data at t+1, add at t+2, write
+                 at t+3, forwarding from every in-flight write, a write skipped
+                 when the next word of its row follows one stage behind.
+Soft buffer      Four macros, two buffers of 4,096 LLRs in ping-pong, 500 written
+                 flags per buffer, banks swapped past the filler where it helps.
 Drain            Reads words 2j and 2j+1 of the finished buffer in one cycle, sends
-                 zeros for a word whose flag is clear, skid register for
-                 ``llr_ready``.
+                 zeros for a word whose flag is clear; a beat that waits for
+                 ``llr_ready`` stays on the macro outputs, and the buffer is
+                 freed once its last beat has left them.
 ===============  ==================================================================
 
 A code block takes a free buffer at its first ``JOB_REP`` and clears the buffer's
@@ -498,14 +500,17 @@ stalls through the credits. ``JOB_END`` hands the buffer to the drain with the
 sequence number. ``JOB_ABORT`` frees the buffer without output. The back end
 acts on a ``JOB_END``, a ``JOB_ABORT`` or a first ``JOB_REP`` that finds a code
 block open only once the stream register, every aligner slot (a second word's
-included), both hold registers and every bank stage up to the write are empty,
+included), both hold queues and every bank stage up to the write are empty,
 so the block's last write lands before its buffer goes to the drain or is
 freed. An assertion checks that no bank reaches its macros without an active
-buffer.
+buffer. The drain takes each word's written flag with its read, and frees the
+buffer only once its last beat has moved from the macro outputs into the
+output register, so a block that takes the buffer next never overwrites a
+beat that waits for ``llr_ready``.
 
 A word that an aligner emits at data RE j stands in its bank's slot from the
 next cycle, when the combiner can already issue it or move it into the bank's
-hold register. A slot whose word the combiner picks in a cycle takes the
+hold queue. A slot whose word the combiner picks in a cycle takes the
 aligner's next word of that bank in the same cycle. A slot whose word goes as
 the second word of an issue keeps it until the word's add, two cycles later:
 it leaves the candidates in the cycle after the issue and takes a new word
@@ -513,10 +518,56 @@ from the cycle of the add on.
 
 Each aligner emits its open word when the next position leaves the word, when
 the next position's lane is already taken (a wrap inside one word), or when the
-piece ends. A word carries a 9-bit word address, eight LLRs and an 8-bit lane
-mask, and goes into the aligner's slot for its bank (address bit 0). When an
-aligner must emit into a slot that is still full, all six aligners wait for that
-cycle. This is the only stall of the back end.
+piece ends. A word carries an 8-bit row and eight LLRs, 0 in every lane that the
+piece did not reach in it, since adding 0 leaves a lane as it was. It goes into
+the aligner's slot for its bank (see Bank swap). When an aligner must emit into
+a slot that is still full, all six aligners wait for that cycle. This is the
+only stall of the back end.
+
+Stream merge
+------------
+
+Stream i starts at rank (rank(k0) + i nd) mod Nnf, so streams t apart start at
+one position exactly when t nd is a multiple of Nnf, and then meet one position
+at every data RE of the piece. Their words then reach one bank in the same
+cycle, all in one row. The period T is the smallest such t up to 5, or none.
+Streams that start together are merged on a buffer of up to 64 positions
+outside the filler, or where a run end leaves a stream's slot under five data
+REs to empty in (the rule is stated once under Combine). There the bank could
+not clear the words before the streams need their slots again. The lowest stream of each set (i
+below T) takes the sum of its members' LLRs of each data RE (i, i + T, ...),
+saturated to -127 to 127, and the other streams' aligners stay idle for the
+piece. The segmenter and the front end see no difference.
+
+Bank swap
+---------
+
+Word w of the buffer sits in bank w[0] at row w[8:1], except that past the
+filler (positions from 8 Zc on) the two banks of a row may swap. A bit stream
+walks the words of both runs in a circle, spending one data RE in each position,
+and its slot of a bank takes the next word of that bank only once the last one
+has left. With an even count of words in the two runs, the swap is chosen so
+that the banks alternate all round. With an odd count, one pair of neighbours
+must share a bank, either at the filler or at the wrap from Ncb - 1 to 0. The
+emptying time of a slot there is the number of data REs between the two words'
+emits: the length of the second word where neighbours share a bank, and the
+lengths of the two words after it where they alternate. With r0f and r0l the
+data REs a stream spends in the first and last word of the run before the
+filler and r1f and r1l those of the run after it, sharing at the wrap gives
+min(r0f, r0l + r1f) and sharing at the filler min(r1f, r1l + r0f). The swap
+shares at the filler only where that figure is the larger, so a tie shares at
+the wrap, and the smaller where alternating all round, min(r0l + r1f, r1l +
+r0f), is the emptying time of an even count. Without filler (F = 0) or without
+the first run (fs = 0) the banks do not swap.
+
+A word w past the filler (w >= Zc) takes bank w[0] xor swap. A row never holds
+two words of one bank. Where the filler takes whole words, the words before and
+after it lie in different rows. Where it takes under eight positions and Zc is
+odd, word Zc - 1 holds both the end of the first run and the filler and shares
+a row with word Zc, but then r0f is 8, sharing at the filler gives r1f, which
+is never larger than min(8, r0l + r1f), and the banks alternate there. The
+drain takes the two words of row r from swapped banks when the swap is on and
+2r + 1 >= Zc.
 
 Combine loop
 ------------
@@ -527,31 +578,43 @@ cycles on, with or without a read, so a single-port bank never sees a read and
 a write in one cycle. A word read at t is written back at t+3, or at t+4 when
 its write is skipped (below), against a limit of five cycles. This is the
 write-back window. A bank takes one issue per cycle. On a write cycle the picked
-word waits in the bank's hold register, so that its slot frees early.
+word joins the bank's hold queue of two entries, so that its slot frees early.
+Held words issue in the order they joined, and a picked word issues directly
+only while the queue is empty.
 
 Each bank picks one word per cycle from its six slots:
 
-* while a word is held, no word of the held word's row is picked, by either
-  rule below;
 * a stream that emits a word of the bank in this cycle while its slot of the
   bank is full would stall every stream, so its slot is picked first, provided
   its word is the oldest waiting word of its row (among several such slots, the
-  one with the oldest word);
-* otherwise the oldest waiting word is picked.
+  one with the oldest word), and it joins the queue behind any held word of its
+  row;
+* otherwise the oldest waiting word is picked whose row is not the head's row
+  of the hold queue, since the words of that row wait to go with it. A word of
+  the second entry's row may join the queue behind it.
+
+A pick needs room: a free queue entry, or the head of the queue issuing in that
+cycle.
 
 A word that waits as a second word (from its issue to its add) is not a
 waiting word for these rules.
 
-An issue (the held word, or else the picked word) takes with it the oldest
-other waiting word of its row, if there is one, as its second word. The picked
-word of that cycle is never the second word. The add stage adds the first word
-to the old value and the second word to that sum, each lane under its own mask,
-so one read and one write serve both.
+An issue (the head of the queue, or else the picked word) takes with it the
+oldest other waiting word of its row, if there is one, as its second word. The
+picked word of that cycle is never the second word, and a held word takes none
+while a word of its row waits in the queue behind it or is picked in that
+cycle, because that word is older. The add stage adds the first word to the old
+value and the second word to that sum, so one read and one write serve both.
 
 A word whose row is in the bank's read or add stage takes its old value from
-the write or post-write stage, so it needs no read. The bank issues such a word
-on a write cycle too, and the port then carries only the write. Its own write
-still follows three cycles after the issue.
+the write or post-write stage, so it needs no read. A word whose row is in the
+write stage needs none either when it is the head of the hold queue: the
+macro would return the word that is being written over, so the read stage takes
+the old value from the post-write stage one cycle later. A picked word whose row
+is in the write stage joins the queue instead of issuing at once. The bank
+issues a word that needs no read on a write cycle too, and the port then
+carries only the write. Its own write still follows three cycles after the
+issue.
 
 A word whose old value came from the macro (not forwarded) skips its write
 when the next word of its row is in the read stage as it adds. That word takes
@@ -561,11 +624,11 @@ window never exceeds four cycles. A skipped write frees the port for a read.
 
 Two streams, or one stream after a wrap, can hit the same word inside that
 window. The combiner compares each issued word with every write in flight and
-takes the youngest matching one as its old value, lane masks included, because
-each write carries the whole merged word. The written flag is set at issue, so a
+takes the youngest matching one as its old value, because each write carries
+the whole merged word. The written flag is set at issue, so a
 second access in the window never takes the macro's stale data. The first add of
 a code block into a word takes 0 as the old value of all eight lanes and writes
-the whole word, so lanes outside the mask read 0 later.
+the whole word, so lanes that no word reached read 0 later.
 
 Saturating addition is not associative, and positions repeat within a piece
 when E exceeds Nnf, so the order of adds into one position is part of the
@@ -577,14 +640,19 @@ design's behaviour. The combiner applies words in this order:
   after which the next position leaves the word or finds its lane taken, and
   the words still open at the end of the piece have j = nd - 1.
 
+Where streams merge (see Stream merge), the saturated sum of the merged LLRs of
+one data RE is one add, and the words are those of the lowest stream of the
+set, ordered by its index.
+
 The combiner keeps this order within each row: a word is picked, held or taken
-as a second word only when it is the oldest waiting word of its row, and a
-second word is younger than the word it goes with and adds after it. Words of
+as a second word only when it is the oldest waiting word of its row, held words
+issue in the order they were picked, and a second word is younger than the word
+it goes with and adds after it. Words of
 different addresses never interact, so the order between rows and between banks
 does not matter. The order depends only on the job records, not on stalls.
 
-The reference model packs each bit stream into words as the aligners do and
-applies the words of a piece in this order. The order matters only where one
+The reference model merges streams and packs each bit stream into words as the
+aligners do, and applies the words of a piece in this order. The order matters only where one
 position takes adds of opposite sign that saturate. Most test cases avoid such
 positions, so their results hold for any order. test=segment carries four code
 blocks on streams 4 and 5 (Zc = 10, Ncb - F of 83 or 84, nd = 168 in the first
@@ -596,7 +664,9 @@ requires each of these blocks to give other values under the rate-matched bit
 order and under the stream order reversed, so a combiner that breaks either
 part of the rule fails the run. test=small_buffer carries six such blocks on
 small buffers, where the slots hold several words of one row and the bank's
-pick rules decide their order.
+pick rules decide their order. Two of them (Nnf 6, nd a multiple of it) merge
+every stream, and the generator requires them to give other values with the
+streams kept apart too, so a combiner that does not merge fails.
 
 Engine arithmetic
 =================
@@ -671,6 +741,16 @@ soft[pos] = sat(soft[pos] + L) to -127 to 127, applied in the order given under
 Combine loop, starting from 0 in every position of a code block. When E = nd Qm
 exceeds Nnf, positions repeat within a piece and every add counts.
 
+Where streams merge (see Stream merge), the LLRs of one data RE that meet one
+position are first summed exactly and saturated, L = sat(L(i) + L(i+T) + ...),
+and that L is one add. The rule is decided per piece from Zc, Ncb, F and nd:
+
+* the period T is the smallest t from 1 to 5 with t nd a multiple of Nnf, and
+  without one no stream merges;
+* streams merge when Nnf <= 64, or when F > 0, fs > 0 and the emptying time of
+  the section Bank swap is under 5, with r0f = min(8, fs), r0l = ((fs - 1) mod
+  8) + 1, r1f = min(8, Ncb - 8 Zc) and r1l = ((Ncb - 8 Zc - 1) mod 8) + 1.
+
 Output
 ------
 
@@ -686,19 +766,21 @@ signal pins on one 42.0 um edge on M4) behind the wrapper ``nias_sram_256x64``.
 Read data are valid the cycle after the chip enable. The wrapper holds the chip
 enable low while ``scan_en`` is high. Simulation uses the project's own model of
 the macro, which overwrites a word on a write and holds its output while the
-chip enable is low. The installed behavioural model ORs a write into the old
-word, which would corrupt every combine.
+chip enable is low. The drain relies on that hold for a beat that waits. The
+installed behavioural model ORs a write into the old word, which would corrupt
+every combine.
 
 ===================  ======  ============================================================
 Memory (per engine)  Macros  Words and content
 ===================  ======  ============================================================
 Soft buffer 0        2       Banks 0 and 1. Word address bit 0 selects the bank, bits
-                             8:1 the row. A word holds 8 LLRs, position 8w+n in bits
+                             8:1 the row; past the filler the banks of a row may swap
+                             (see Bank swap). A word holds 8 LLRs, position 8w+n in bits
                              8n+7:8n. At most 250 rows used (Ncb up to 4,000).
 Soft buffer 1        2       Banks 2 and 3, organized as buffer 0.
 Estimate banks       2       Ping-pong. Word w (up to 240 used) holds h[2w] in bits
                              31:0 and h[2w+1] in bits 63:32, I in the upper half of each.
-Written flags        flops   512 per buffer, cleared in one cycle.
+Written flags        flops   500 per buffer (250 rows), cleared in one cycle.
 ===================  ======  ============================================================
 
 A soft buffer holds 4,096 LLRs. With base graph 2 and Zc up to 80 the circular
@@ -722,42 +804,43 @@ repetitions, when a code block spans 2,048 REs or more.
   previous one ends.
 * Combine. A single word costs a read and a write, so a bank takes one word in
   two cycles over time from words of different rows. Two words of one row cost
-  no more than one when they go in one issue, a word whose row is in the read or
-  add stage needs no read, and a skipped write frees the port too. A bit stream
-  walks two runs of the circular buffer, 0 to fs - 1 and 8 Zc to Ncb - 1, and
-  both start on a word boundary because fs + F = 8 Zc. Within a run a stream completes a word
-  every 8 REs and its words alternate banks, so at 64QAM the six streams send
-  each bank 0.375 words per cycle. The last word of a run is partial, and it can
-  share its bank with the first word of the next run, which follows 1 to 8
-  cycles later.
+  no more than one when they go in one issue, a word whose row is in the read,
+  add or write stage needs no read, and a skipped write frees the port too. A
+  bit stream walks two runs of the circular buffer, 0 to fs - 1 and 8 Zc to
+  Ncb - 1, and both start on a word boundary because fs + F = 8 Zc. Within a
+  run a stream completes a word every 8 REs and its words alternate banks, so
+  at 64QAM the six streams send each bank 0.375 words per cycle. The last word
+  of a run is partial, and with the bank swap a stream's slot has the emptying
+  time of the section Bank swap, at least two data REs, at a run end.
 * Combine bursts. When the streams' start offsets agree modulo 16 positions,
   they complete words of one bank in the same cycles, and when nd is a multiple
   of Nnf the six streams sit at one position and send six words of one row in
   one cycle. A word that waits for its bank holds back only the stream's next
   word of that bank, and the slot of a stream that needs its slot again is
   picked first. Six words of different rows that reach an idle bank together
-  leave their slots within 8 cycles: three issue in the first three cycles, one
-  moves into the hold register, and the last two follow the writes. Six words
-  of one row leave in three issues of two words.
+  leave their slots within 7 cycles: three issue in the first three cycles, two
+  join the hold queue during the writes, and the sixth leaves when the queue's
+  head issues after the third write. Six words of
+  one row leave in three issues of two words, and where that is too slow
+  (buffers of up to 64 positions, emptying times under five) the streams merge.
+* Small buffers. With streams merged, a buffer of one word takes at most one
+  word per cycle from the streams that remain, which wrap at different data REs,
+  and every issue after the first takes its old value forwarded. A buffer of one
+  word per run keeps one row in each bank, with the bank swap, at most one word
+  per cycle each.
 * The back end never stalls on a code block that spans 2,048 REs or more when
   Nnf is at least 128 and each run is empty or at least 32 positions long,
   except on the last data RE of a piece. There every stream closes its word at
   once and the back end can wait a cycle, which holds no RE back, because the
   next piece's data follow its DMRS symbol. Below that bound it is stall-free on
-  the directed geometries of the back end's testbench and of test=small_buffer
-  (among them Zc 72, Ncb 577, F 379, a run of one position, and Zc 2, Ncb 40,
-  F 11, Nnf 29), but not on every geometry, so the rule at the head of this
-  section is not met. It stands open in signoff/pending (see Known
-  weaknesses).
-* Below six positions the rule cannot be met by a bank that applies at most two
-  words per issue. With Nnf = 1 (for example Zc 2, Ncb 17, F 16) every stream
-  adds into the one position in every cycle, so at 64QAM the bank must apply
-  six saturating adds to one position per cycle, in stream order, and the next
-  cycle's six adds need their result. Buffers of 2 to 5 positions bring one
-  bank 1.5 to 6 words per cycle, often six in one cycle. Small buffers and
-  short runs above that needed about four output entries per stream instead
-  of one slot per bank in a cycle model of the back end (run record
-  "Throughput left open").
+  every buffer of one to six positions and on the back end testbench's directed
+  small buffers and short runs, but not on every geometry, so the rule at the
+  head of this section is not met. Where a run end leaves a stream's slot two to
+  five data REs to empty in, and the bank meanwhile serves cold rows of other
+  streams whose offsets agree modulo 16, a stream can still find its slot full,
+  and so can a buffer of ten positions in three words (six directed geometries
+  of the testbench, among them Zc 80, Ncb 642, F 503 and Zc 18, Ncb 145, F
+  135). It stands open in signoff/pending (see Known weaknesses).
 * ``make throughput`` runs the back end's testbench in the simulator and judges
   every code block whose pieces each span 2,048 REs or more: none may hold the
   source back. The testbench also checks the bound above (no stall inside it)
@@ -799,7 +882,9 @@ with a run of 19, 37, 73 with a run of one position, and 50). Streams 2 and 5
 then take two more with Nnf 6, and stream 2 two at P 23 with runs of one
 position that meet one bank (Zc 6, Ncb 145, F 15 and Zc 8, Ncb 161, F 31).
 These last blocks carry noise alone on their data REs, so their values depend
-on the order of adds. Every stream must find its flag high at every slot.
+on the order of adds. Stream 3 then takes two code blocks with Nnf 1 (Zc 2, Ncb
+17, F 16) and two with Nnf 5 (Zc 18, Ncb 147, F 142, RV 3). Every stream must
+find its flag high at every slot.
 
 Clocks and resets
 =================
@@ -920,10 +1005,10 @@ register groups that load together and hold otherwise: the entries of the
 engine's beat and job FIFOs, its code block register, the ingress FIFO slots,
 the descriptor queue slots and the configuration registers and mirror. In the
 engine's back end the 28 entries of the de-interleaver's queue, each aligner's
-packing word and its two bank slots, the combiner's two hold registers and the
-data of each bank pipeline's read, add, write and post-write stages are gated
-too, 56 gates, which with the slice's and the front end's make 64 in the
-partition. Pipeline registers of the front end's data path run free.
+packing word and its two bank slots, the four entries of the combiner's hold
+queues and the data of each bank pipeline's read, add, write and post-write
+stages are gated too, 58 gates, which with the slice's and the front end's make
+66 in the partition. Pipeline registers of the front end's data path run free.
 
 ===========================  =====  ==========================================
 Group                        Gates  Enable
@@ -931,8 +1016,8 @@ Group                        Gates  Enable
 De-interleaver queue entry   28     a push into that entry
 Aligner packing word         6      a step of the stream that does not emit
 Aligner bank slot            12     a step that emits into that bank's slot
-Combiner hold register       2      the hold register loads (a bank refuses
-                                    a read, or its held word issues)
+Combiner hold queue entry    4      the entry takes a picked word, or the
+                                    word behind it when the head issues
 Bank stage data              8      the stage's valid input (issue, then the
                                     read, add and write stage's valid flag)
 ===========================  =====  ==========================================
@@ -942,7 +1027,7 @@ that is full and not taken in that cycle never loads. An aligner emits ahead,
 when the next position will leave the word, so a step that emits never packs.
 
 The back end's gated data registers have no reset. The packing word is read
-only under its lane mask, which resets. Every other gated row, mask and data
+only under its lane mask, which resets. Every other gated row and data
 register loads in the same cycle as the valid flag beside it and is read only
 behind that flag, which resets, so a reset leaves stale or unknown data there
 that nothing reads. The gates replace a hold multiplexer in front of every
@@ -1945,20 +2030,26 @@ Known weaknesses
   routed at 56.2% even with a queue of 26 entries (trial run b16a) and was left out. Any further area needs the outline, and
   with it both die goals, sized again.
 * The throughput rule is not met on every geometry, and stands open in
-  signoff/pending as back_end_throughput. In ``make throughput`` (seed 1) 15 of
-  369 code blocks of 2,048 REs or more held the source back, for 98,562
-  cycles: the back end testbench's 12 hard geometries (seven with Nnf 1 to 6
-  at 3,079 to 31,043 cycles each, the worst at Nnf 1 and at Nnf 2 split over
-  two words of one bank, and five small buffers and short runs at 66 to
-  1,174), 2 of its 64 random small buffers and 1 of its 48 random short runs.
-  Inside the bound of the Throughput budget and on the directed edge
-  geometries no block stalls. Buffers of under six positions need more than
-  two words per issue, up to six saturating adds to one position per cycle,
-  and the rest more output entries per stream. A trial synthesis put a bank
-  loop of six adds at about 630 um2 over the present two for both banks, and
-  four entries per stream add about 970 flops, together some five points of
-  utilization against the 0.3 points left in the frozen outline (run record
-  "Throughput left open"). A stalled engine holds its full-rate source back.
+  signoff/pending as back_end_throughput. In ``make throughput`` (seed 1) 6 of
+  378 code blocks of 2,048 REs or more held the source back, for 594 cycles,
+  all of them in the back end testbench's hard set, where they came from runs
+  of seeds 4, 6, 8, 9 and 13: five with a run end that leaves a stream's slot
+  two to five data REs to empty in (Zc 20, Ncb 219, F 158; Zc 16, Ncb 170, F
+  127; Zc 5, Ncb 145, F 38; Zc 80, Ncb 642, F 503) and a buffer of ten
+  positions in three words (Zc 18, Ncb 145, F 135), 38 to 174 cycles each. In
+  each the bank serves cold rows of other streams, whose offsets agree modulo
+  16, at one word in two cycles while its hold queue is full. Buffers of one
+  to six positions and the other directed small buffers and short runs do not
+  stall. A third hold queue entry cleared two of the geometries in a trial and
+  made the three-word buffer worse, and more entries per stream need area that
+  the frozen outline does not hold. A stalled engine holds its full-rate source
+  back.
+* The drain leaves a beat that waits for ``llr_ready`` on the soft-buffer
+  macros' outputs, which relies on the macro holding its read data while its
+  chip enable is low (see Memories). The kit's behavioural model of the macro
+  drives its outputs unknown then, and the testbench runs on the project's
+  model only. A replacement macro must hold its read data, or the drain needs
+  its skid register again (about 50 um2).
 * The launch of a crossing request waits while a stale acknowledge shows, but
   the testbench never reaches that wait (coverage lists its branch): with the
   pin reset the core's answer to a dropped request ends before any relaunch.
