@@ -1612,12 +1612,18 @@ SMALL_BUFFER_ORDER_STREAM = 2
 SMALL_BUFFER_TINY = ((17, 2, 16, 0), (147, 18, 142, 3))
 SMALL_BUFFER_TINY_STREAM = 3
 
+# Last, on stream 0, two code blocks of P 18 and 10 data symbols on Zc 3, Ncb 42,
+# F 23 (Nnf 19, runs of one position and of 18), RV 2, where the banks keep up
+# only while most words issue in the cycle they are picked.
+SMALL_BUFFER_DIRECT = (42, 3, 23, 2)
+SMALL_BUFFER_DIRECT_STREAM = 0
+
 
 def case_small_buffer():
     """Two identical descriptors in a row on every stream, two more on streams 2 and 5,
-    two order-sensitive ones after them on stream 2 and four on buffers of under six
-    positions on stream 3, each stream paced at one beat in eight cycles, whose flag
-    must never be low when the source may offer."""
+    two order-sensitive ones after them on stream 2, four on buffers of under six
+    positions on stream 3 and two more on stream 0, each stream paced at one beat in
+    eight cycles, whose flag must never be low when the source may offer."""
     case = Case("small_buffer", 117)
     case.config(24, 10)
     random_seeds(case)
@@ -1639,6 +1645,13 @@ def case_small_buffer():
                 block_items, record = case.prepare(desc, sigma=0.0, any_order=True, data_sigma=3000.0)
                 items.extend(block_items)
                 ordered.append(record)
+        if stream == SMALL_BUFFER_DIRECT_STREAM:
+            ncb, zc, filler, rv = SMALL_BUFFER_DIRECT
+            desc = Descriptor(stream=stream, row=0, start=0, length=11, count=1, rv_seq=(rv,) * 4,
+                              modulation=QAM64, prb=18, ncb=ncb, zc=zc, filler=filler)
+            for _ in range(2):
+                block_items, _ = case.prepare(desc, sigma=30.0)
+                items.extend(block_items)
         if stream == SMALL_BUFFER_TINY_STREAM:
             for ncb, zc, filler, rv in SMALL_BUFFER_TINY:
                 desc = full_rate_block(stream, QAM64, ncb, zc, filler, (rv,) * 4)
