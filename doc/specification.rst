@@ -883,10 +883,14 @@ then take two more with Nnf 6, and stream 2 two at P 23 with runs of one
 position that meet one bank (Zc 6, Ncb 145, F 15 and Zc 8, Ncb 161, F 31).
 These last blocks carry noise alone on their data REs, so their values depend
 on the order of adds. Stream 3 then takes two code blocks with Nnf 1 (Zc 2, Ncb
-17, F 16) and two with Nnf 5 (Zc 18, Ncb 147, F 142, RV 3), and stream 0 two
+17, F 16) and two with Nnf 5 (Zc 18, Ncb 147, F 142, RV 3). Stream 0 takes two
 of P 18 with 10 data symbols on Zc 3, Ncb 42, F 23 (Nnf 19, RV 2), where the
-banks keep up only while most words issue in the cycle they are picked. Every
-stream must find its flag high at every slot.
+banks keep up only while most words issue in the cycle they are picked, and one
+of P 17 with 11 data symbols on Zc 16, Ncb 170, F 127 (RV 2), which keeps up only
+while a held word takes the next word of its row with it. Stream 4 takes one on
+a buffer without a first run (Zc 5, Ncb 120, F 40), whose banks swap and whose
+streams wrap past the filler. Every stream must find its flag high at every
+slot.
 
 Clocks and resets
 =================

@@ -1618,12 +1618,22 @@ SMALL_BUFFER_TINY_STREAM = 3
 SMALL_BUFFER_DIRECT = (42, 3, 23, 2)
 SMALL_BUFFER_DIRECT_STREAM = 0
 
+# Then, on stream 0, one of P 17 with 11 data symbols on Zc 16, Ncb 170, F 127, RV 2
+# (runs of one position and of 42), which keeps up only while a held word takes
+# the next waiting word of its row with it; and on stream 4 one on a buffer
+# without a first run (Zc 5, Ncb 120, F 40), whose banks swap past the filler and
+# whose streams wrap there.
+SMALL_BUFFER_PAIR = (170, 16, 127, 2)
+SMALL_BUFFER_WRAP = (120, 5, 40, 0)
+SMALL_BUFFER_WRAP_STREAM = 4
+
 
 def case_small_buffer():
     """Two identical descriptors in a row on every stream, two more on streams 2 and 5,
     two order-sensitive ones after them on stream 2, four on buffers of under six
-    positions on stream 3 and two more on stream 0, each stream paced at one beat in
-    eight cycles, whose flag must never be low when the source may offer."""
+    positions on stream 3, three more on stream 0 and one more on stream 4, each
+    stream paced at one beat in eight cycles, whose flag must never be low when the
+    source may offer."""
     case = Case("small_buffer", 117)
     case.config(24, 10)
     random_seeds(case)
@@ -1652,6 +1662,15 @@ def case_small_buffer():
             for _ in range(2):
                 block_items, _ = case.prepare(desc, sigma=30.0)
                 items.extend(block_items)
+            ncb, zc, filler, rv = SMALL_BUFFER_PAIR
+            desc = Descriptor(stream=stream, row=0, start=0, length=12, count=1, rv_seq=(rv,) * 4,
+                              modulation=QAM64, prb=17, ncb=ncb, zc=zc, filler=filler)
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
+        if stream == SMALL_BUFFER_WRAP_STREAM:
+            desc = full_rate_block(stream, QAM64, *SMALL_BUFFER_WRAP[:3], (SMALL_BUFFER_WRAP[3],) * 4)
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
         if stream == SMALL_BUFFER_TINY_STREAM:
             for ncb, zc, filler, rv in SMALL_BUFFER_TINY:
                 desc = full_rate_block(stream, QAM64, ncb, zc, filler, (rv,) * 4)
