@@ -85,4 +85,7 @@ b16    nias_engine  sign-off PASS       r27     +55.3     0          +6.3       
 t26    nias_prc     sign-off PASS       r27     +67.6     0          +9.3       15        0      --
 b16r   nias_engine  sign-off PASS       r28     +55.3     0          +6.3       --        0      55.9%
 t26r   nias_prc     sign-off PASS       r28     +67.6     0          +9.3       15        0      --
+b17a   nias_engine  routed (trial)      r29     +46.3     0          +10.6      --        --     56.4%
+b17    nias_engine  sign-off PASS       r29     +56.1     0          +10.7      --        0      56.0%
+t27    nias_prc     sign-off PASS       r29     +49.1     0          +10.3      21        0      --
 =====  ===========  ==================  ======  ========  =========  =========  ========  =====  =====

@@ -69,41 +69,41 @@ nias_engine,bench_ingress_beats,8550
 nias_engine,bench_ingress_stall_cycles,0
 nias_engine,bench_re_rate_stream0,0.9974
 nias_engine,bench_re_rate_stream1,0.9974
-nias_engine,bench_re_rate_stream2,0.9968
-nias_engine,bench_re_rate_stream3,0.9968
-nias_engine,bench_re_rate_stream4,0.9974
-nias_engine,bench_re_rate_stream5,0.42
-nias_engine,cell_area_um2,7133.45
+nias_engine,bench_re_rate_stream2,0.9974
+nias_engine,bench_re_rate_stream3,0.9974
+nias_engine,bench_re_rate_stream4,0.9981
+nias_engine,bench_re_rate_stream5,0.4161
+nias_engine,cell_area_um2,7157.45
 nias_engine,core_area_um2,20407.3
 nias_engine,die_area_um2,21685.7
 nias_engine,excepted_endpoints,0
 nias_engine,exceptions,2
-nias_engine,hold_slack_ns,0.006293
+nias_engine,hold_slack_ns,0.010736
 nias_engine,period_ns,1
-nias_engine,power_mw,50.9211
-nias_engine,setup_slack_ns,0.055339
-nias_engine,synth_cells,41301
-nias_engine,timed_endpoints,44840
-nias_engine,wire_length_um,279303
+nias_engine,power_mw,51.2013
+nias_engine,setup_slack_ns,0.056072
+nias_engine,synth_cells,41467
+nias_engine,timed_endpoints,44432
+nias_engine,wire_length_um,278608
 nias_prc,bench_cycles,17191
 nias_prc,bench_ingress_beats,8550
 nias_prc,bench_ingress_stall_cycles,0
 nias_prc,bench_re_rate_stream0,0.9974
 nias_prc,bench_re_rate_stream1,0.9974
-nias_prc,bench_re_rate_stream2,0.9968
-nias_prc,bench_re_rate_stream3,0.9968
-nias_prc,bench_re_rate_stream4,0.9974
-nias_prc,bench_re_rate_stream5,0.42
-nias_prc,cell_area_um2,5674.36
+nias_prc,bench_re_rate_stream2,0.9974
+nias_prc,bench_re_rate_stream3,0.9974
+nias_prc,bench_re_rate_stream4,0.9981
+nias_prc,bench_re_rate_stream5,0.4161
+nias_prc,cell_area_um2,5645
 nias_prc,core_area_um2,151709
 nias_prc,die_area_um2,152614
 nias_prc,excepted_endpoints,2668
 nias_prc,exceptions,11
-nias_prc,hold_slack_ns,0.009316
+nias_prc,hold_slack_ns,0.010341
 nias_prc,max_delays_ns,31
 nias_prc,period_ns,1
-nias_prc,power_mw,322.204
-nias_prc,setup_slack_ns,0.067632
+nias_prc,power_mw,323.81
+nias_prc,setup_slack_ns,0.049089
 nias_prc,synth_cells,24943
-nias_prc,timed_endpoints,42294
-nias_prc,wire_length_um,784750
+nias_prc,timed_endpoints,42298
+nias_prc,wire_length_um,744527
