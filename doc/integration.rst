@@ -11,57 +11,73 @@ floorplan and clocking in the Nias-PRC specification. These notes give what
 chip integration needs to place, connect, clock, reset, test and power the
 block.
 
-Release 1.7 is commit be9a57d. Both levels were laid out again and are signed
-off with SIGNOFF PASS in its build: ``nias_engine`` in run b16 (28 checks) and
-``nias_prc`` in run t26 (29 checks, with the partition's views and GDS of b16).
-The release bars passed at both levels on the same layouts (29 and 30
-checks). Every one of the project's own layout checks passes, the partition's
-utilization after routing included (55.7% in the frozen outline, see Outline
-and placement). The throughput rule is not met on every geometry and stands
-open (see Known weaknesses), so the block is not signed off on that rule. Every figure below names the run or session that made it, and
-estimates are marked (est.). The tables carry the figures of b16 and t26.
+Release 1.8 lays out both levels again, ``nias_engine`` in run b17 and
+``nias_prc`` in run t27 with the partition's views and GDS of b17. Both are
+signed off with SIGNOFF PASS in that build, the partition with 27 checks and
+the top with 29. The partition's run could not compare the locked files,
+because the build's checkout had no lock folder beside it, and a run of that
+check alone passed. Every one of the project's own layout checks passes. The
+throughput rule is still not met on every geometry and stands open (see Known
+weaknesses), so the block is not signed off on that rule. Every figure below
+names the run or session that made it, and estimates are marked (est.). The
+tables carry the figures of b17 and t27.
 
-Release 1.7 changes nothing at the block's ports. Inside the partition the
-back end issues up to two words of one soft-buffer row at a time, picks first
-the full slot of a stream that is emitting a word, skips a write when the next
-word of its row follows one stage behind, and keeps 28 entries in the
-de-interleaver's queue instead of 32 (the specification, sections Back end and
-Combine loop). An engine therefore holds its source back on fewer small
-buffers and short runs (see Known weaknesses). The top's RTL is unchanged, but
-the top was laid out again with the partition's new views. Integration sees
-the following:
+Release 1.8 changes nothing at the block's ports, and the top's RTL is
+unchanged. Inside the partition the back end changed as follows (the
+specification, sections Back end, Stream merge, Bank swap and Combine loop):
 
+* Streams that start at one position are merged on a buffer of up to 64
+  positions, or where a run end leaves a stream's slot under five data REs
+  to empty in. The lowest stream of each set packs the saturated sum of
+  their LLRs, and the others stay idle.
+* Past the filler the two banks of a row may swap.
+* Each bank has a hold queue of two entries, whose head issues without a
+  read when its row is in the write stage.
+* Lanes outside a word carry 0 instead of a mask, and each buffer has 500
+  written flags.
+* A beat that waits for ``llr_ready`` stays on the SRAM macros' outputs
+  instead of in a skid register.
+
+An engine no longer holds its source back on buffers of one to six
+positions, but still does on a few geometries (see Known weaknesses).
+Integration sees the following:
+
+* The SRAM macro must hold its read data while its chip enable is low, as
+  the project's model of it does and the kit's behavioural model does not.
+  A replacement macro must do the same (see Known weaknesses).
 * The top's mean clock arrival, the ``clk`` port budgets' reference, is
-  57.5 ps later at SS than on t25, and the hand-off constraints name other
-  reference registers (see Clocks and Port budgets). Timed flat, the mean at
-  FF lies 13.6 ps before the top's (see Known weaknesses).
-* ``pclk``, ``rst_n``, ``presetn`` and ``scan_en`` moved, ``pclk`` and
-  ``presetn`` from M7 to M5, and other pins changed track or layer (see
-  Pins).
-* The partition's chains hold 1,823 and 1,824 flops, other partition chains
-  invert, and no chain of the top inverts (see Scan).
-* The partition's worst drop is 0.857% of VDD, against 0.452% on b15 at about
-  the same power, so the block takes 2.230% of VDD and leaves 0.770% to the
-  chip (see Static IR drop). The block draws 322.2 mW at TT, 0.8 mW less than
-  on t25 (see Power).
-* ``presetn`` must stay low for one ``pclk`` period plus the flops' setup and
-  hold time (see Resets).
+  61.2 ps earlier at SS than on t26 (see Clocks). Timed flat, the mean at FF
+  lies 2.1 ps before the top's (see Known weaknesses).
+* ``rst_n`` moved from M5 to M7, the east pins lie 0.768 um further south,
+  and the layer split changed on the west edge and over the east channel
+  (see Pins).
+* The partition's chains hold 1,806 and 1,807 flops, and chains 1, 3 and 5
+  of each engine invert. The top's chains hold 955 and 956 flops, and six of
+  them invert (see Scan).
+* The partition's worst drop is 0.433% of VDD, against 0.857% on b16, so the
+  block takes 1.815% of VDD and 1.839% of VSS and leaves the chip more than
+  its share on both rails (see Static IR drop). The block draws 323.8 mW at
+  TT, 1.6 mW more than on t26 (see Power).
+* The top holds 876 spare cells in 54 groups, against 921 in 57 on t26 (see
+  Spare cells and metal-only changes).
+* No hand-off has been built for release 1.8 yet (see Hand-off).
 
 The outline, bumps, feed points, supply grid, pin edges and stretches are
-unchanged. The new testbench case ``small_buffer`` does not change the block's
-ports.
+unchanged.
 
-Release 1.6 is commit 701bc68 (runs b15 and t25). It gates the clocks of the
-back end's data registers that load together, which then need no reset, and
-orders the partition's scan chains by clock gate. Release 1.5 is commit
-e3f5f8d (runs b14 and t24). It holds ``pready`` low while ``presetn`` is low at
-any phase against ``pclk`` (the interface document, section APB reset), lets
-an engine take one RE per cycle at 64QAM when its bit streams meet one
-soft-buffer bank, and puts ERROR_FLAGS bit 5 (``held``) into the RTL. Release
-1.4 is commit e2cedbc (run t23 on release 1.3's layouts), which built that bit
-as a metal-only change. Release 1.3 is commit 8f09624 (runs b12 and t22); it
-put spare cells into both levels and gave each partition four spare inputs and
-four spare outputs.
+Release 1.7 is commit be9a57d (runs b16 and t26). Its back end issues up to two
+words of one soft-buffer row at a time and skips a write when the next word of
+its row follows one stage behind. Release 1.6 is commit 701bc68 (runs b15 and
+t25). It gates the clocks of the back end's data registers that load together,
+which then need no reset, and orders the partition's scan chains by clock gate.
+Release 1.5 is commit e3f5f8d (runs b14 and t24). It holds ``pready`` low while
+``presetn`` is low at any phase against ``pclk`` (the interface document,
+section APB reset), lets an engine take one RE per cycle at 64QAM when its bit
+streams meet one soft-buffer bank, and puts ERROR_FLAGS bit 5 (``held``) into
+the RTL. Release 1.4 is commit e2cedbc (run t23 on release 1.3's layouts),
+which built that bit as a metal-only change. Release 1.3 is commit 8f09624
+(runs b12 and t22); it put spare cells into both levels and gave each partition
+four spare inputs and four spare outputs.
 
 Release 1.2 is commit b4de38d (runs b9 and t19). It changed the top alone: the
 spine's supply reaches its rails on four feed rows, and the top's widely spread
@@ -80,9 +96,12 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-The views come from b16 and t26. ``make handoff HANDOFF_ECO=NAME`` takes the
-top's views from a metal-only change instead, whose GDS, netlist, chain file,
-spare map, parasitics and sign-off run then stand in for the top's.
+No hand-off has been built for release 1.8 yet. The last one is release
+1.7's, whose views come from runs b16 and t26 and so carry neither the
+partition of release 1.8 nor the pins, timing, chains and spare cells of t27.
+``make handoff HANDOFF_ECO=NAME`` takes the top's views from a metal-only
+change instead, whose GDS, netlist, chain file, spare map, parasitics and
+sign-off run then stand in for the top's.
 
 .. list-table::
    :header-rows: 1
@@ -173,16 +192,16 @@ Outline and placement
 =========================  ==============================================  ===========
 Item                       Value                                           Run
 =========================  ==============================================  ===========
-Outline                    573.264 x 266.220 um (0.1526 mm2)               t26
-Rows                       from 0.540 um inside the outline on every side  t26
-Partitions                 six of 179.280 x 120.960 um, two rows of        b16, t26
+Outline                    573.264 x 266.220 um (0.1526 mm2)               t27
+Rows                       from 0.540 um inside the outline on every side  t27
+Partitions                 six of 179.280 x 120.960 um, two rows of        b17, t27
                            three, the south row mirrored about x
-Spine                      12.000 um between the rows, y 127.008 to        t26
+Spine                      12.000 um between the rows, y 127.008 to        t27
                            139.008 um
-Placed cells               35,633 at the top, 46,502 in each partition     t26, b16
-                           (314,645 in all, 2,325 of them spare cells)
-Partition utilization      53.8% at the floorplan, 54.7% at placement,     b16
-                           55.7% after routing (55.9% with spares) in the
+Placed cells               35,724 at the top, 46,643 in each partition     t27, b17
+                           (315,582 in all, 2,280 of them spare cells)
+Partition utilization      53.7% at the floorplan, 54.6% at placement,     b17
+                           55.8% after routing (56.0% with spares) in the
                            core frozen at RTL freeze, inside the boundary
                            check's 53% plus or minus 3 points
 =========================  ==============================================  ===========
@@ -201,16 +220,16 @@ corner. A mirrored copy counts the same tracks from the opposite edge.
 Layer  Pins         Pitch  N, FN      FS, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M4     west, east   0.048  y 0.012    y 0.000    t26
-M6     west, east   0.064  y 0.016    y 0.028    t26
+M4     west, east   0.048  y 0.012    y 0.000    t27
+M6     west, east   0.064  y 0.016    y 0.028    t27
 =====  ===========  =====  =========  =========  =========
 
 =====  ===========  =====  =========  =========  =========
 Layer  Pins         Pitch  N, FS      FN, S      Run
                     (um)   offset     offset
 =====  ===========  =====  =========  =========  =========
-M5     north        0.048  x 0.012    x 0.036    t26
-M7     north        0.064  x 0.016    x 0.000    t26
+M5     north        0.048  x 0.012    x 0.036    t27
+M7     north        0.064  x 0.016    x 0.000    t27
 =====  ===========  =====  =========  =========  =========
 
 Halo and keep-outs
@@ -222,7 +241,7 @@ Halo and keep-outs
   signals, rails and straps, and M8 and M9 its supply mesh over the whole area.
 * Chip metal on M8 and M9 keeps 1.0 um from the outline, the layers' spacing for
   wide metal. The block's M9 straps come to 0.531 um of its north and south
-  edges and its M8 straps to 2.478 um of its west edge (run t26).
+  edges and its M8 straps to 2.478 um of its west edge (run t27).
 * Over the block the chip places exactly the bumps of the map below, and no
   others.
 
@@ -244,28 +263,29 @@ channel between the first and second partition columns (x 185.328 to
 release 1.0 (t11) they stood over the middle north partition, at x 277.308 to
 295.932 um, and crossed it on M5 and M7.
 
-The rows below are run t26's, from the DEF's pin placements. Each group lies
+The rows below are run t27's, from the DEF's pin placements. Each group lies
 within the stretch of its edge that the pin plan allows it (see the
 specification, section Floorplan, Top). The stretches are release 1.3's, but
-the pin placer places every pin again with each top layout. Against run t25
-the split between the two layers changed on the east edge and in both
-channels, the east pins start at y 128.796 um instead of 128.604 um, and
-``pclk``, ``rst_n``, ``presetn`` and ``scan_en`` moved (see the next table),
-while ``clk`` kept its place. A chip built against the abstract of release 1.6
-or an earlier one must take the pins from this release's.
+the pin placer places every pin again with each top layout. Against run t26
+the west edge has 167 pins on M4 and 129 on M6 instead of 171 and 125, the
+east pins lie at y 128.028 to 137.296 um instead of 128.796 to 138.064 um,
+the east channel has 77 pins on M5 and 53 on M7 instead of 79 and 51, and
+``rst_n`` moved (see the next table). A chip built against the abstract of
+release 1.7 or an earlier one must take the pins from release 1.8's abstract
+once it is handed off.
 
 ==========  ====  ===============  ===================  =========================================
 Edge        Pins  Layers           Pin centres along    Ports
                                    the edge (um)
 ==========  ====  ===============  ===================  =========================================
-West        296   M4 171, M6 125   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
+West        296   M4 167, M6 129   y 121.680 to         ``re_valid``, ``re_ready``, ``re_data``,
                                    144.348              ``re_tag``, ``re_stream_ready``
-East        146   M4 85, M6 61     y 128.796 to         ``llr_valid``, ``llr_ready``,
-                                   138.064              ``llr_data``, ``llr_tag``
+East        146   M4 85, M6 61     y 128.028 to         ``llr_valid``, ``llr_ready``,
+                                   137.296              ``llr_data``, ``llr_tag``
 North,      114   M5 63, M7 51     x 186.832 to         ``clk``, ``rst_n``, ``desc_valid``,
 west                               195.536              ``desc_ready``, ``desc_data``,
 channel                                                 ``scan_in[22:0]``, ``scan_out[22:0]``
-North,      130   M5 79, M7 51     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
+North,      130   M5 77, M7 53     x 377.148 to         ``pclk``, ``presetn``, ``paddr``,
 east                               387.036              ``psel``, ``penable``, ``pwrite``,
 channel                                                 ``pwdata``, ``prdata``, ``pready``,
                                                         ``pslverr``, ``scan_en``,
@@ -275,18 +295,18 @@ South       0
 ==========  ====  ===============  ===================  =========================================
 
 The table gives the places of the clock, reset and scan enable pins. ``clk``
-is placed on M5 at the middle of the west channel. On t25 ``pclk`` and
-``presetn`` were on M7, at x 381.264 and 377.936 um. In release 1.0 (t11)
-these five pins stood over the middle partition, at x 281.680 to 292.048 um.
+is placed on M5 at the middle of the west channel. On t26 ``rst_n`` was on M5
+at x 193.692 um. In release 1.0 (t11) these five pins stood over the middle
+partition, at x 281.680 to 292.048 um.
 
 =============  =====  ===========  ====
 Pin            Layer  x (um)       Run
 =============  =====  ===========  ====
-``clk``        M5     191.148      t26
-``pclk``       M5     380.796      t26
-``rst_n``      M5     193.692      t26
-``presetn``    M5     379.164      t26
-``scan_en``    M5     377.244      t26
+``clk``        M5     191.148      t27
+``pclk``       M5     380.796      t27
+``rst_n``      M7     193.488      t27
+``presetn``    M5     379.164      t27
+``scan_en``    M5     377.244      t27
 =============  =====  ===========  ====
 
 The supply pins are VDD and VSS on the M9 straps (see Power grid and bumps). The
@@ -300,12 +320,10 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. In the hand-off constraints of run t26 the reference registers
-chosen at SS are the slot register
-``u_desc_queue.g_stream[3].g_slot[1].value[239]`` for ``clk`` and the pattern
-register ``u_apb_regs.pattern[125]`` for ``pclk`` (in run t25
-``u_desc_queue.g_stream[3].g_slot[0].value[194]`` and
-``u_apb_regs.pattern[197]``).
+delay. The hand-off constraints of release 1.7 (run t26) chose at SS the
+slot register ``u_desc_queue.g_stream[3].g_slot[1].value[239]`` for ``clk``
+and the pattern register ``u_apb_regs.pattern[125]`` for ``pclk``. Those of
+t27 are chosen when release 1.8 is handed off.
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
@@ -365,9 +383,9 @@ Layers
 Layer     In the block                                  Left to the chip over it
 ========  ============================================  ==============================
 M1, M2    standard-cell rails                           nothing
-M2 to M7  signal and clock wiring (M2 90 mm, M3 123,    nothing
-          M4 124, M5 89, M6 191 and M7 167 mm in run
-          t26), M3 and M7 supply straps, pins on M4
+M2 to M7  signal and clock wiring (M2 93 mm, M3 113,    nothing
+          M4 116, M5 86, M6 183 and M7 155 mm in run
+          t27), M3 and M7 supply straps, pins on M4
           to M7
 M8        horizontal supply mesh                        nothing
 M9        vertical supply mesh, the block's supply      the chip's bump pads land on
@@ -379,7 +397,7 @@ Inside, each partition routes on M1 to M6 only and leaves 28 of every 84 M6
 tracks open for the top's buses, in 23 bands on a period of 5.376 um with
 band 0 at the pin edge. Its pins sit on the spine edge on every third M5 track
 (0.144 um), behind a strip 0.24 um deep that its own M4 and M5 routing keeps
-out of. In b16 all 597 signal pins lie on that grid.
+out of. In b17 all 597 signal pins lie on that grid.
 
 The partition's abstract is the contract between the block's two levels, and
 the hand-off's partition abstract is the same file that the top is routed
@@ -401,25 +419,25 @@ such as a metal-only ECO, therefore meets no top wire.
 
 The top may use all 23 bands of every partition. A band offers 26 usable
 tracks beside the M6 cover, which is a wide shape, and band 0 offers 27. In
-run t26 the top's M6 wires use every band, most of them near the spine. The
+run t27 the top's M6 wires use every band, most of them near the spine. The
 table counts the top's M6 segments in each band over all six partitions, and
 the nets they belong to.
 
 ====  ========  =====  ====  ========  ====
 Band  Segments  Nets   Band  Segments  Nets
 ====  ========  =====  ====  ========  ====
-0     5,375     1,666  12    162       112
-1     2,350     1,134  13    100       76
-2     1,932     989    14    75        63
-3     1,593     807    15    41        39
-4     1,392     701    16    40        37
-5     1,236     610    17    28        28
-6     909       484    18    36        34
-7     785       395    19    65        55
-8     523       303    20    96        78
-9     460       257    21    155       116
-10    326       196    22    229       152
-11    254       160
+0     4,424     1,613  12    89        52
+1     2,045     1,036  13    26        22
+2     1,835     920    14    19        17
+3     1,503     779    15    16        14
+4     1,372     685    16    20        19
+5     1,137     591    17    15        15
+6     898       460    18    20        19
+7     763       387    19    41        37
+8     514       292    20    62        50
+9     379       199    21    93        69
+10    247       129    22    148       114
+11    148       80
 ====  ========  =====  ====  ========  ====
 
 The layer plan check (``make layer-check``) counts every top signal segment,
@@ -430,9 +448,9 @@ top (t11) was routed against the writer's merged abstract, whose gaps the
 top's router took, and the check counts 94,950 shapes of 4,228 nets in it:
 9,441 on M2, 19,188 on M3, 19,555 on M4, 28,412 on M5 and 18,354 on M6 outside
 the bands, and no supply shape beside 4,224 allowed landings. On runs t16,
-t19, t22, t24, t25 and t26 it counts none. The shapes that it allows there in
-t26 are 3,758 M5 shapes of the pins' own wires in the strip and the 4,224
-landings.
+t19, t22, t24, t25, t26 and t27 it counts none. The shapes that it allows
+there in t27 are 3,793 M5 shapes of the pins' own wires in the strip and the
+4,224 landings.
 
 Power grid and bumps
 ====================
@@ -445,26 +463,26 @@ covers three straps of its net and feeds them along its whole height.
 =====================  ===================================================  ====
 Item                   Value                                                Run
 =====================  ===================================================  ====
-M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t26
+M9 straps              vertical, 1.5 um wide, from y 0.531 to 265.689 um,   t27
                        VDD at x = 5.382 + 5k um (114), VSS at
                        x = 7.882 + 5k um (113). They are the block's
                        supply pins.
-M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t26
+M8 straps              horizontal, 1.5 um wide, VDD at y = 1.860 + 5k um    t27
                        (53), VSS at y = 4.360 + 5k um (53)
-M7 straps              0.544 um pairs over each partition column and in     t26
+M7 straps              0.544 um pairs over each partition column and in     t27
                        the channels on a 10.8 um pitch, landing on the
                        partitions' M6 supply pins
-Spine feed rows        the spine's rails meet the M7 straps through via     t26
+Spine feed rows        the spine's rails meet the M7 straps through via     t27
                        stacks on four rows of adjacent VDD and VSS rails
                        only; a 0.378 um M3 strap under each M7 strap ties
                        every other spine rail to them. In the channels
                        every rail has its stack.
-Bumps                  91 on a 40 um grid centred on the die centre         t26
+Bumps                  91 on a 40 um grid centred on the die centre         t27
                        (286.632, 133.110 um), at x = 46.632 + 40i and
                        y = 13.110 + 40j (i = 0 to 12, j = 0 to 6), VDD
                        where i + j is odd, so the centre bump is VDD
                        (45 VDD, 46 VSS), 16 um pads
-Feed points in the IR  every 2 um along the three M9 straps of its net      t26
+Feed points in the IR  every 2 um along the three M9 straps of its net      t27
 analysis               under each pad (1,080 VDD and 1,104 VSS points)
 =====================  ===================================================  ====
 
@@ -479,35 +497,36 @@ takes of the 3%, at the TT workload power with 3 mW added for each SRAM macro.
 The chip's grid and package from the supply to the bumps must keep to the rest.
 
 =====  ==================  ==================  ==================  ==================
-Rail   Partition (b16)     Top (t26)           Block               Left to the chip
+Rail   Partition (b17)     Top (t27)           Block               Left to the chip
 =====  ==================  ==================  ==================  ==================
-VDD    0.857% (6.00 mV)    1.374% (9.62 mV)    2.230% (15.6 mV)    0.770% (5.4 mV)
-VSS    0.474% (3.31 mV)    1.453% (10.2 mV)    1.927% (13.5 mV)    1.073% (7.5 mV)
+VDD    0.433% (3.03 mV)    1.382% (9.67 mV)    1.815% (12.7 mV)    1.185% (8.3 mV)
+VSS    0.377% (2.64 mV)    1.462% (10.2 mV)    1.839% (12.9 mV)    1.161% (8.1 mV)
 =====  ==================  ==================  ==================  ==================
 
 The top's worst points lie at partition supply pins: VDD at ``g_engine[0]``
 (95.688, 198.688 um), VSS at ``g_engine[5]`` (477.576, 66.944 um). In the
 spine the worst drop at a cell was 1.020% (VDD) and 0.929% (VSS) in run t22,
-and it has not been read since. On b16 the partition's worst point on both
-rails is the clock buffer ``clkbuf_macro_4`` (48.222, 118.530 um in the
-partition), and a partition draws 50.9 mW at TT. The project's IR share check
-adds the worst rail of each level, 0.857% and 1.453%, to 2.310% of the supply.
-The chip keeps 0.770% of VDD and 1.073% of VSS. Each level is within its
-share, but the chip's VDD remainder is below the 0.95% that the specification
-gives it in section Spare cells, while the VSS remainder stays above its
-0.84%. The spares' power was computed before the build (same section): a group
-draws about 1.5 uW at TT, almost all of it its clock gate's CLK pin.
+and it has not been read since. On b17 the partition's worst point on both
+rails is the clock buffer ``clkbuf_macro_4`` (48.222, 117.45 um in the
+partition for VDD and 48.222, 117.72 um for VSS), and a partition draws
+51.2 mW at TT. The project's IR share check adds the worst rail of each level,
+0.433% and 1.462%, to 1.895% of the supply. The chip keeps 1.185% of VDD and
+1.161% of VSS. Each level is within its share, and both remainders lie above
+the 0.95% (VDD) and 0.84% (VSS) that the specification gives the chip in
+section Spare cells. The spares' power was computed before the build (same
+section): a group draws about 1.5 uW at TT, almost all of it its clock gate's
+CLK pin.
 
-The drop is computed at the TT workload power. At FF the block draws 354.9 mW
-(see Power), 10% more. Scaled with the current, that would give about 1.51%
-(VDD) and 1.60% (VSS) at the top and 2.46% (VDD) for the block (est.), which
-the FF corner's higher supply voltage lowers again as a share.
+The drop is computed at the TT workload power. At FF the block draws 356.9 mW
+(see Power), 10% more. Scaled with the current, that would give about 1.52%
+(VDD) and 1.61% (VSS) at the top and 2.00% (VDD) and 2.03% (VSS) for the block
+(est.), which the FF corner's higher supply voltage lowers again as a share.
 
 Power
 =====
 
 Power comes from the activity of the testbench's sustained workload
-(test=workload, 17,191 ``clk`` cycles in runs b16 and t26) on the final netlists
+(test=workload, 17,191 ``clk`` cycles in runs b17 and t27) on the final netlists
 with extracted parasitics. Sign-off measures it at TT. We read SS and FF from
 the same activity files, layouts and parasitics in an OpenROAD session of our
 own (``make power-corners``), which gives sign-off's TT figures of both levels
@@ -518,13 +537,13 @@ the macro's model, and the table shows that share apart.
 =======================================  ==============  ==============  ==============
 Item (mW)                                TT (sign-off)   SS (session)    FF (session)
 =======================================  ==============  ==============  ==============
-Partition cells, one copy                15.93           12.84           20.61
+Partition cells, one copy                16.20           13.06           20.94
 Six SRAM macros, their model             17.00           17.00 (est.)    17.00 (est.)
 Six SRAM macros, 3 mW each               18.00           18.00           18.00
-Partition, one copy                      50.92 (b16)     47.84           55.61
-Top's own cells                          16.68 (t26)     13.63           21.27
-Block, six partitions and the top        322.2 (t26)     300.7           354.9
-Chip, two blocks                         644.4           601.3           709.8
+Partition, one copy                      51.20 (b17)     48.06           55.95
+Top's own cells                          16.60 (t27)     13.55           21.19
+Block, six partitions and the top        323.8 (t27)     301.9           356.9
+Chip, two blocks                         647.6           603.8           713.7
 =======================================  ==============  ==============  ==============
 
 Clocks
@@ -553,35 +572,35 @@ pin, read flat (the top's netlist with each partition copy's own), with each
 corner's extracted parasitics and the constraints' 5% on-chip variation. The
 minimum is the earliest arrival, the maximum the latest and the mean that of
 the points midway between. They come from an OpenSTA session of our own
-(``make clock-insertion``) on the layouts and parasitics of t26 and b16.
+(``make clock-insertion``) on the layouts and parasitics of t27 and b17.
 
 =========  ========================  =====================  =====================  =====================
 Clock      Sinks                     SS (ps)                TT (ps)                FF (ps)
                                      min / mean / max       min / mean / max       min / mean / max
 =========  ========================  =====================  =====================  =====================
-``clk``    top (8,492)               413.5 / 459.0 / 506.9  308.6 / 341.2 / 376.8  246.0 / 276.1 / 307.7
-``clk``    partitions (65,508)       375.8 / 436.2 / 496.8  280.6 / 322.7 / 367.8  228.1 / 260.7 / 299.1
-``clk``    partition clock pins (6)  243.0 / 265.7 / 289.5  180.5 / 198.4 / 217.5  146.4 / 161.4 / 177.5
-``pclk``   top (592)                 88.1 / 97.8 / 107.9    64.7 / 71.9 / 79.2     51.4 / 57.4 / 63.1
+``clk``    top (8,492)               355.0 / 397.8 / 448.4  266.5 / 299.2 / 337.4  216.5 / 244.5 / 277.1
+``clk``    partitions (64,890)       327.4 / 389.4 / 442.1  252.2 / 294.8 / 334.4  208.0 / 242.1 / 276.3
+``clk``    partition clock pins (6)  187.6 / 213.7 / 235.1  145.1 / 165.8 / 183.5  121.6 / 139.2 / 155.3
+``pclk``   top (592)                 86.9 / 96.5 / 107.4    63.7 / 70.8 / 79.0     50.6 / 56.6 / 63.4
 =========  ========================  =====================  =====================  =====================
 
 The partitions' sinks include their 36 SRAM clock pins. The sinks are the
 registers clocked in function: the spare flops, whose gates are shut there,
 are not among them. The top's means agree with sign-off's clock arrival
-figures of each corner (run t26) to 0.3 ps. The partitions' registers arrive
-on average 170.5 ps (SS), 124.3 ps (TT) and 99.3 ps (FF) after their clock
+figures of each corner (run t27) to 0.2 ps. The partitions' registers arrive
+on average 175.7 ps (SS), 129.0 ps (TT) and 102.9 ps (FF) after their clock
 pins, and the partition's timing views carry its tree as a clock tree path.
 
-Against release 1.6 (t25: 401.5, 302.2 and 247.1 ps at the top's registers)
-the top's mean is 57.5 ps later at SS, 39.0 ps at TT and 29.0 ps at FF. The
-partitions' clock pins are reached 63.7 ps later at SS than on t25 (202.0 ps),
-and the top's registers are balanced to the partitions' registers. The
-``clk`` port budgets refer to the top's mean, so a chip balanced to release
-1.6's arrival must balance its registers at the block's ports again. The
-partitions' registers arrive 22.8 ps before the top's at SS (18.7 ps on t25).
-The boundary check's worst insertion skew is -29.2 ps at SS and -20.8 ps at
-FF (``g_engine[1]``), against its limit of 50 ps. The top's 61 spare clock
-gates (57 on ``clk``, 4 on ``pclk``) are among its trees' sinks.
+Against release 1.7 (t26: 459.0, 341.2 and 276.1 ps at the top's registers)
+the top's mean is 61.2 ps earlier at SS, 42.0 ps at TT and 31.6 ps at FF. The
+partitions' clock pins are reached 52.0 ps earlier at SS than on t26
+(265.7 ps), and the top's registers are balanced to the partitions' registers.
+The ``clk`` port budgets refer to the top's mean, so a chip balanced to
+release 1.7's arrival must balance its registers at the block's ports again.
+The partitions' registers arrive 8.4 ps before the top's at SS (22.8 ps on
+t26). The boundary check's worst insertion skew is -21.6 ps at SS and
+-11.7 ps at FF (``g_engine[0]``), against its limit of 50 ps. The top's 58
+spare clock gates (54 on ``clk``, 4 on ``pclk``) are among its trees' sinks.
 
 Resets
 ======
@@ -655,17 +674,17 @@ Item              Value
 Ports             ``scan_en``, ``scan_in[45:0]``, ``scan_out[45:0]``
 Chains            46: bit 6e + k is chain k of engine e (36 chains), bits 36 to 44
                   are the top's chains on ``clk``, bit 45 its chain on ``pclk``
-Lengths           engine chains 1,823 flops (k = 0 and 3) and 1,824 (k = 1, 2,
-                  4 and 5) in run b16, top chains 956 (bits 36 to 44) and 596
-                  (bit 45) in run t26, 74,852 scan flops in all, spare flops
-                  included
+Lengths           engine chains 1,806 flops (k = 0, 2 and 4) and 1,807 (k = 1,
+                  3 and 5) in run b17, top chains 955 (bits 36, 37, 39, 40, 42
+                  and 43), 956 (bits 38, 41 and 44) and 596 (bit 45) in run
+                  t27, 74,228 scan flops in all, spare flops included
 Spare flops       at the end of their chain, after the design's flops: 30 in
-                  each partition and 122 at the top, the 8 ``pclk`` spares
+                  each partition and 116 at the top, the 8 ``pclk`` spares
                   in bit 45; their gates open in shift like every other clock
                   gate
 Inversion         the kit's scan flops have only an inverted output, so a chain
-                  of odd length inverts its data (bits 6e + 0 and 6e + 3 on
-                  b16, and no chain of the top on t26)
+                  of odd length inverts its data (bits 6e + 1, 6e + 3 and
+                  6e + 5 on b17, and bits 36, 37, 39, 40, 42 and 43 on t27)
 Modes             ``func`` with ``scan_en`` low, ``shift`` with ``scan_en`` high
                   and both clocks at 10 ns
 Scan enable       changes only while both clocks run at 10 ns, and at least
@@ -678,14 +697,14 @@ A test runs as follows:
 
 * Hold ``rst_n`` and ``presetn`` high and run both clocks at 10 ns.
 * Raise ``scan_en`` at least 10 ns before the next edge of either clock.
-* Shift 1,824 edges on both clocks (the longest chain). Every chain's data
+* Shift 1,807 edges on both clocks (the longest chain). Every chain's data
   come out on ``scan_out`` while the next pattern goes in.
 * Lower ``scan_en`` at least 10 ns before the capture edge. Capture is timed by
   the ``func`` mode.
 
 The project's scan check shifts a pattern through all 46 chains of the stitched
 netlists with these rules and sees each come out after exactly its chain's
-length. On the netlists of b16 and t26 it passes for all 74,852 flops.
+length. On the netlists of b17 and t27 it passes for all 74,228 flops.
 
 Spare cells and metal-only changes
 ==================================
@@ -700,14 +719,14 @@ whose views and flat timing are judged again with the partition's new views.
 ==========================  ======================  ======================  =====
 Item                        ``nias_engine``         ``nias_prc``            Run
 ==========================  ======================  ======================  =====
-Groups                      15 (12 below the macro  57 (19 spine, 16        b16,
-                            row, 3 between the      channels, 22 margins),  t26
+Groups                      15 (12 below the macro  54 (19 spine, 16        b17,
+                            row, 3 between the      channels, 19 margins),  t27
                             estimate and LLR        4 with ``pclk`` flops
                             pairs)
-Spare cells                 234, 28.6 um2           921, 114.1 um2          b16,
-                                                                            t26
-Spare flops (``SDFHx1``)    30 on ``clk``           114 on ``clk``, 8 on    b16,
-                                                    ``pclk``                t26
+Spare cells                 234, 28.6 um2           876, 108.5 um2          b17,
+                                                                            t27
+Spare flops (``SDFHx1``)    30 on ``clk``           108 on ``clk``, 8 on    b17,
+                                                    ``pclk``                t27
 Spare port buffers          8, one at each spare    48, one at each spare
                             pin                     pin of each partition
 Layers an ECO may change    V1 to M6                V1 to M7
@@ -724,7 +743,8 @@ a gate on ``pclk``, in the ``pclk`` chain. Each partition has four spare
 inputs (``spare_in``) and four spare outputs (``spare_out``) on its spine
 edge, tied low on the driving side and met by a spare buffer on both sides.
 The hand-off's spare maps list every spare with its place, region, clock and
-chain.
+chain. The top places a group only where a design cell lies within its reach
+at placement, so the count follows each top layout (57 groups on t26).
 
 A change is an edit list run by ``make eco ECO=NAME`` on the level's released
 routed layout: it connects spare pins, ties the pins that it frees, routes only
@@ -737,7 +757,7 @@ The changes in ``eco/`` edit release 1.3's layouts and run at commit e2cedbc.
 
 Release 1.4's change ``held`` (``eco/held``) built ERROR_FLAGS bit 5 from 22
 of release 1.3's top spares (run t23, the run record "Release 1.4"). Since
-release 1.5 the bit is in the RTL, and t26 uses no spare.
+release 1.5 the bit is in the RTL, and t27 uses no spare.
 
 Sources of the figures
 ======================
@@ -759,32 +779,34 @@ power-corners`` on the sign-off runs' netlists, parasitics and activity, the
 scan figures from the chain files of each layout and the project's scan check,
 the global route's overflow from the top's routing log, and the hand-off
 figures and reference registers from ``make handoff``. All were read from the
-build of release 1.7, whose runs are b16 and t26. Figures marked t25 or b15
-come from the build of commit 701bc68, t24 or b14 from that of commit
-e3f5f8d, t22 or b12 from that of commit 8f09624, t23 from that of e2cedbc, t19
-or b9 from that of commit b4de38d, t16 from that of commit 04212b9, and those
-marked b7 or t11 from the closing build of commit 6386f98.
+build of release 1.8, whose runs are b17 and t27, except the hand-off figures
+and reference registers, which come from the hand-off of release 1.7. Figures
+marked t26 or b16 come from the build of commit be9a57d, t25 or b15 from that
+of commit 701bc68, t24 or b14 from that of commit e3f5f8d, t22 or b12 from
+that of commit 8f09624, t23 from that of e2cedbc, t19 or b9 from that of commit
+b4de38d, t16 from that of commit 04212b9, and those marked b7 or t11 from the
+closing build of commit 6386f98.
 
 Known weaknesses
 ================
 
 * Held to the layer plan, the top's setup slack at SS fell from +98.3 ps (t11)
   to +14.0 ps (t16). The spine recovery brought it to +62.4 ps on run t19. It
-  was +82.3 ps on run t22, +60.3 ps on run t24 and +84.3 ps on run t25, and is
-  +67.6 ps on run t26, where a descriptor input (``desc_data[3]``) is still the
-  worst path, with hold at FF +9.3 ps. The block bus still crosses the
-  partitions in unbuffered legs.
+  was +82.3 ps on run t22, +60.3 ps on t24, +84.3 ps on t25 and +67.6 ps on
+  t26, and is +49.1 ps on run t27, where a descriptor input
+  (``desc_data[41]``) is still the worst path, with hold at FF +10.3 ps. The
+  block bus still crosses the partitions in unbuffered legs.
 * Each sign-off DRC draw reads a fifth of the 10 um windows, favouring the
-  dense ones. Both GDS changed again in release 1.7, so the windows read
+  dense ones. Both GDS changed again in release 1.8, so the windows read
   start again. One draw read 47 of the partition's 234 windows and 314 of the
-  top's 1,566, with no rule beyond a stock block's. The rest of each layout
-  was not read by a DRC deck (run record "Release 1.7").
-* The partition's utilization after routing, 55.7% on run b16 (55.9% with its
-  spares), lies 0.3 points inside the boundary check's 53% plus 3 points in an
-  outline frozen at RTL freeze. Repairs alone have moved it by up to 0.4
-  points between builds of one netlist, more than that margin. A later change
-  that adds about 60 um2 of cells to the partition would need its outline, and
-  with it the block's, sized again.
+  top's 1,566 (runs b17 and t27), with no rule beyond a stock block's. The
+  rest of each layout was not read by a DRC deck.
+* The partition's utilization after routing, 55.8% on run b17 (56.0% with its
+  spares), lies 0.2 points inside the boundary check's 53% plus 3 points
+  (0.15 points before rounding) in an outline frozen at RTL freeze. Repairs
+  alone have moved it by up to 0.4 points between builds of one netlist, more
+  than that margin. A later change that adds about 30 um2 of cells to the
+  partition would need its outline, and with it the block's, sized again.
 * The slot registers of the descriptor queue lie spread over the spine, the
   channels and the margins. Their clock gates are copied for each region of
   their registers, and 304 internal hold cells remain on run t22 (108 on t19,
@@ -802,41 +824,54 @@ Known weaknesses
   flat timing than sign-off shows. The layout repairs the hold of the core's
   data inputs against a reference 10 ps before the top's mean, which did not
   cover the whole gap on t22 (the reference derived there is 15 ps). Releases
-  1.5 to 1.7 kept the 10 ps reference. On run t26 the flat mean lies 13.6 ps
-  before the top's at FF (8.8 ps on t25), again beyond the reference, and flat
-  hold at FF is +9 ps on runs b16 and t26, against +9.3 ps in sign-off.
-* The spare cells take 2,325 cells and 286 um2 of the block on runs b16 and
-  t26, and their clock gates (61 at the top and 15 in each partition) load
+  1.5 to 1.8 kept the 10 ps reference. On run t27 the flat mean lies 2.1 ps
+  before the top's at FF (13.6 ps on t26), inside the reference, and flat hold
+  at FF is +10 ps on runs b17 and t27, against +10.3 ps in sign-off. The gap
+  moves with each top layout.
+* The spare cells take 2,280 cells and 280 um2 of the block on runs b17 and
+  t27, and their clock gates (58 at the top and 15 in each partition) load
   the trees. The top's clock power rose from 3.38 to 4.01 mW when they came
   in (t19 to t22). A change that uses a spare flop must move it to the
   head of its chain's spare tail (see the specification's weaknesses).
 * The IR shares of the specification add up to the whole 3%. The chip's grid
-  and package keep to the rest only as long as the measured figures above hold.
+  and package keep to the rest, 1.185% of VDD and 1.161% of VSS on runs b17
+  and t27 (3% less both levels' drop), only as long as the measured figures
+  above hold.
 * The SRAM has a typical model only, so its power at SS and FF is the typical
-  figure (est.). The block's highest power, 354.9 mW, is at FF, and the IR drop
+  figure (est.). The block's highest power, 356.9 mW, is at FF, and the IR drop
   is computed at the TT power (see Static IR drop).
-* The top's global route overflows by 15 after its repair on run t26 (76 on
-  t25, 101 on t24), 12 of them in the spine, most near the west channel, and
-  3 in that channel, so a change can be screened at global route only
-  roughly, and detailed routing is the judge.
+* The top's global route overflows by 21 after its repair on run t27 (15 on
+  t26, 76 on t25), 20 of them in the spine or at its edge, most just east of
+  the west channel and beside the east channel, and one in the north margin,
+  so a change can be screened at global route only roughly, and detailed
+  routing is the judge.
 * A descriptor or beat offered in the first cycles after a core reset shorter
   than eight ``clk`` cycles may be accepted and then lost.
 * The start beat of a descriptor accepted in cycle c may be accepted from c+8
   on, with no cycle to spare.
-* The engine chains are 1,823 and 1,824 flops long, because the chain count is
-  fixed by the partition's ports. A load takes about 18.2 us at 10 ns.
+* The engine chains are 1,806 and 1,807 flops long, because the chain count is
+  fixed by the partition's ports. A load takes about 18.1 us at 10 ns.
 * The APB slave takes ``presetn`` from the pin beside its synchronizer. A fall
   inside a ``pclk`` edge's sampling window can reset some of its registers at
   that edge and not others. For a pulse of the minimum low time the
   synchronizer resets them all one or two edges later, but a shorter pulse can
   leave the slave partly reset, so ``presetn`` must meet its minimum low time.
-* The throughput rule is not met on every geometry, so the block is not
-  signed off on it, and it stands open in the project's pending list. An
-  engine holds its source back on buffers of under six positions (up to
-  31,043 held cycles in a code block at Nnf 1) and on some small buffers
-  and short runs of the buffer (15 of 369 code blocks of 2,048 REs or more
-  in the back end's testbench, seed 1). Inside the bound of the
-  specification's Throughput budget (Nnf of at least 128, each run empty or
-  at least 32 positions long) and on its directed geometries it does not
-  stall (see the specification's Known weaknesses). A scheduler that needs
-  the full rate must keep Nnf and the runs inside that bound.
+* The throughput rule is not met on every geometry, so the block is not signed
+  off on it, and it stands open in the project's pending list. In
+  ``make throughput`` (seed 1) 6 of 378 code blocks of 2,048 REs or more hold the
+  source back, for 594 cycles in all, all of them in the back end testbench's
+  directed hard set. In four of them a run end leaves a stream's slot two to
+  five data REs to empty in, and two lie on a buffer of ten positions in three
+  words. Buffers of one to six positions do not stall. Inside the bound of the
+  specification's Throughput budget (Nnf of at least 128, each run empty or at
+  least 32 positions long) and on its directed small buffers and short runs an
+  engine does not stall (see the specification's Known weaknesses). A scheduler
+  that needs the full rate must keep Nnf and the runs inside that bound.
+* The drain leaves a beat that waits for ``llr_ready`` on the soft-buffer
+  macros' outputs, so the SRAM macro must hold its read data while its chip
+  enable is low (the specification, section Memories). The project's model
+  of the macro holds them, and the testbench and sign-off simulate with it.
+  The kit's behavioural model drives them unknown then. A replacement macro
+  must hold its read data, or the drain needs its skid register again. That
+  register takes about 50 um2, more than the partition's utilization margin
+  above, so it would need the outline sized again.

@@ -534,10 +534,10 @@ cycle, all in one row. The period T is the smallest such t up to 5, or none.
 Streams that start together are merged on a buffer of up to 64 positions
 outside the filler, or where a run end leaves a stream's slot under five data
 REs to empty in (the rule is stated once under Combine). There the bank could
-not clear the words before the streams need their slots again. The lowest stream of each set (i
-below T) takes the sum of its members' LLRs of each data RE (i, i + T, ...),
-saturated to -127 to 127, and the other streams' aligners stay idle for the
-piece. The segmenter and the front end see no difference.
+not clear the words before the streams need their slots again. The lowest
+stream of each set (i below T) takes the sum of its members' LLRs of each data
+RE (i, i + T, ...), saturated to -127 to 127, and the other streams' aligners
+stay idle for the piece. The segmenter and the front end see no difference.
 
 Bank swap
 ---------
@@ -557,8 +557,10 @@ filler and r1f and r1l those of the run after it, sharing at the wrap gives
 min(r0f, r0l + r1f) and sharing at the filler min(r1f, r1l + r0f). The swap
 shares at the filler only where that figure is the larger, so a tie shares at
 the wrap, and the smaller where alternating all round, min(r0l + r1f, r1l +
-r0f), is the emptying time of an even count. Without filler (F = 0) or without
-the first run (fs = 0) the banks do not swap.
+r0f), is the emptying time of an even count. Without filler (F = 0) the banks
+do not swap. Without the first run (fs = 0) every word lies past the filler,
+the swap alternates the banks from word Zc on, and the wrap returns to 8 Zc
+with the swap still on.
 
 A word w past the filler (w >= Zc) takes bank w[0] xor swap. A row never holds
 two words of one bank. Where the filler takes whole words, the words before and
@@ -838,9 +840,9 @@ repetitions, when a code block spans 2,048 REs or more.
   head of this section is not met. Where a run end leaves a stream's slot two to
   five data REs to empty in, and the bank meanwhile serves cold rows of other
   streams whose offsets agree modulo 16, a stream can still find its slot full,
-  and so can a buffer of ten positions in three words (six directed geometries
-  of the testbench, among them Zc 80, Ncb 642, F 503 and Zc 18, Ncb 145, F
-  135). It stands open in signoff/pending (see Known weaknesses).
+  and so can a buffer of ten positions in three words (six directed code
+  blocks of the testbench on five geometries, among them Zc 80, Ncb 642, F 503
+  and Zc 18, Ncb 145, F 135). It stands open in signoff/pending (see Known weaknesses).
 * ``make throughput`` runs the back end's testbench in the simulator and judges
   every code block whose pieces each span 2,048 REs or more: none may hold the
   source back. The testbench also checks the bound above (no stall inside it)
@@ -1908,35 +1910,35 @@ Known weaknesses
   the first cycles after it may be accepted and then lost. test=core_reset
   keeps two such 3-cycle resets for the credit counters (C1-4) and offers its
   traffic ten cycles after them.
-* The bench's default mutant draw catches 28 of 30 at the top. The checks in
-  the macro and clock-gate models catch an estimate RAM's chip enable stuck on
-  and an inverted clock at a slice clock gate. The two survivors change nothing
-  seen at the ports. The LLR arbiter's third grant can change only the order of
+* The bench's default mutant draw catches 27 of 30 at the top (run t27). The
+  checks in the macro and clock-gate models catch an estimate RAM's chip enable
+  stuck on and an inverted clock at a slice clock gate. Two survivors change
+  nothing seen at the ports. The LLR arbiter's third grant can change only the order of
   code blocks between streams, which the interface leaves free, and the
   arbiter's assertion that catches it in RTL simulation (test=corners) is
   absent from the mutant runs, which simulate the design without its
   assertions. The CORE_STATUS
   default read data reaches only the answers to configuration writes, which
-  nothing reads.
-* Two survivors of the partition's default mutant draw change nothing at the
-  top's ports, and the testbench cannot see them:
+  nothing reads. Two more survivors of t27 (engine 0's combiner without its
+  held row's match, engine 4's aligners without the bank swap after a wrap)
+  are caught by the blocks that test=small_buffer gained after that run. The
+  last one, engine 3's bank taking an empty write stage as a forward source,
+  differs from the design only where a code block's first access to a row
+  follows the previous block's last write of that row with no other word of
+  the row between, and no case makes that happen.
+* A survivor of the partition's default mutant draw changes nothing at the
+  top's ports, and the testbench cannot see it:
 
-  - A wrong reset value of ``llr_info`` (mutant 26) is never taken. The LLR
+  - A wrong reset value of ``llr_info`` (mutant 8 of run b17) is never taken. The LLR
     merge stage reads an engine's ``llr_info`` only in a cycle in which it
     accepts a beat, and the drain loads a new ``llr_info`` at the edge that
     raises ``llr_valid``. The value after reset given in the section
     Partition boundary would show it at the engine's ports, but sign-off's
     testbench may not reach inside the design, and sign-off runs no
     testbench of the partition alone.
-  - The combiner's hold valid flag without its reset (mutant 95) clears
-    itself in reset. The combiner and its bank pipelines take the same reset.
-    At the first edge of that reset the bank's write stage is cleared, so
-    from the second edge the bank can issue. A held word then issues, and the
-    flag reloads from the aligner slots, which the first edge has emptied.
-    The flag is therefore low after the second edge, and the engine's reset
-    lasts at least 8 cycles. The held word's issue reaches only a read of a
-    soft-buffer macro, whose word is never used, because the bank's read
-    stage is held in reset.
+
+  The other survivor of b17, every bank's direct issue held off, is caught by
+  the blocks on stream 0 that test=small_buffer gained after that run.
 * The timing estimate of the case generator (gen_cases.py --cycles) does not
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
@@ -1986,8 +1988,9 @@ Known weaknesses
   margin, so the next re-layout should repair them against 15 ps, the gap
   rounded up to 5 ps as before (run record "Hold cells and the input-hold
   reference").
-* The testbench's twelve runs take about 70 s together in the partition's
-  sign-off (run b16), over the 40 s that sign-off asks for. Sign-off notes it
+* The testbench's twelve runs take about 122 s together in the partition's
+  sign-off (run b17) and 173 s in the top's (t27), over the 40 s that sign-off
+  asks for. Sign-off notes it
   and runs them.
 * Sign-off's DRC still reads a sample of the die's windows, a fifth in each
   draw, favouring the dense ones, so DRC has judged only the windows that the
@@ -2025,24 +2028,22 @@ Known weaknesses
   except the first of each tail, and sign-off's equivalence check then leaves
   that unused spare undecided; the ECO stage therefore moves a used spare to
   the head of its tail.
-* The partition's routed utilization of 55.7% (run b16) lies 0.3 points inside
+* The partition's routed utilization of 55.8% (run b17) lies 0.2 points inside
   the bound of 53% plus three points, in an outline frozen at RTL freeze. The
-  boundary check counts the spare cells apart, like fill; with them the figure
-  is 55.9%. Repairs alone have moved the figure by up to 0.4 points between
-  builds of one netlist. The back end's mend for small buffers took 168 um2 of
-  synthesized cells after the de-interleaver's queue gave back four entries; a
-  back end with two shared output entries per stream instead of one slot per
-  bank, which stalled on about a quarter as many of the random small buffers,
-  routed at 56.2% even with a queue of 26 entries (trial run b16a) and was left out. Any further area needs the outline, and
-  with it both die goals, sized again.
+  boundary check counts the spare cells apart, like fill, and with them the
+  figure is 56.0%. The layout's repairs and clock tree move the figure by up to
+  half a point between netlists of one synthesized area: release 1.8's first
+  build routed at 56.2% (trial b17a) from the same 54.7% at placement as
+  release 1.7's 55.7%. Any further area needs the outline, and with it both die
+  goals, sized again.
 * The throughput rule is not met on every geometry, and stands open in
   signoff/pending as back_end_throughput. In ``make throughput`` (seed 1) 6 of
   378 code blocks of 2,048 REs or more held the source back, for 594 cycles,
   all of them in the back end testbench's hard set, where they came from runs
-  of seeds 4, 6, 8, 9 and 13: five with a run end that leaves a stream's slot
-  two to five data REs to empty in (Zc 20, Ncb 219, F 158; Zc 16, Ncb 170, F
-  127; Zc 5, Ncb 145, F 38; Zc 80, Ncb 642, F 503) and a buffer of ten
-  positions in three words (Zc 18, Ncb 145, F 135), 38 to 174 cycles each. In
+  of seeds 4, 6, 8, 9 and 13: four with a run end that leaves a stream's slot
+  two to five data REs to empty in (Zc 20, Ncb 219, F 158, Zc 16, Ncb 170, F
+  127, Zc 5, Ncb 145, F 38 and Zc 80, Ncb 642, F 503) and two on a buffer of
+  ten positions in three words (Zc 18, Ncb 145, F 135), 38 to 174 cycles each. In
   each the bank serves cold rows of other streams, whose offsets agree modulo
   16, at one word in two cycles while its hold queue is full. Buffers of one
   to six positions and the other directed small buffers and short runs do not
