@@ -889,7 +889,9 @@ on the order of adds. Stream 3 then takes two code blocks with Nnf 1 (Zc 2, Ncb
 of P 18 with 10 data symbols on Zc 3, Ncb 42, F 23 (Nnf 19, RV 2), where the
 banks keep up only while most words issue in the cycle they are picked, and one
 of P 17 with 11 data symbols on Zc 16, Ncb 170, F 127 (RV 2), which keeps up only
-while a held word takes the next word of its row with it. Stream 4 takes one on
+while a held word takes the next word of its row with it, and one of P 32 with
+7 data symbols on Zc 2, Ncb 21, F 16 (Nnf 5 in one word, RV 1), where a bank that
+holds none of the buffer's words still serves the other. Stream 4 takes one on
 a buffer without a first run (Zc 5, Ncb 120, F 40), whose banks swap and whose
 streams wrap past the filler. Every stream must find its flag high at every
 slot.

@@ -1624,6 +1624,7 @@ SMALL_BUFFER_DIRECT_STREAM = 0
 # without a first run (Zc 5, Ncb 120, F 40), whose banks swap past the filler and
 # whose streams wrap there.
 SMALL_BUFFER_PAIR = (170, 16, 127, 2)
+SMALL_BUFFER_FIVE = (21, 2, 16, 1)    # P 32, 7 data symbols: Nnf 5 in one word, streams 0 and 5 merged
 SMALL_BUFFER_WRAP = (120, 5, 40, 0)
 SMALL_BUFFER_WRAP_STREAM = 4
 
@@ -1665,6 +1666,11 @@ def case_small_buffer():
             ncb, zc, filler, rv = SMALL_BUFFER_PAIR
             desc = Descriptor(stream=stream, row=0, start=0, length=12, count=1, rv_seq=(rv,) * 4,
                               modulation=QAM64, prb=17, ncb=ncb, zc=zc, filler=filler)
+            block_items, _ = case.prepare(desc, sigma=30.0)
+            items.extend(block_items)
+            ncb, zc, filler, rv = SMALL_BUFFER_FIVE
+            desc = Descriptor(stream=stream, row=0, start=0, length=8, count=1, rv_seq=(rv,) * 4,
+                              modulation=QAM64, prb=32, ncb=ncb, zc=zc, filler=filler)
             block_items, _ = case.prepare(desc, sigma=30.0)
             items.extend(block_items)
         if stream == SMALL_BUFFER_WRAP_STREAM:
