@@ -60,7 +60,8 @@ Integration sees the following:
   TT, 1.6 mW more than on t26 (see Power).
 * The top holds 876 spare cells in 54 groups, against 921 in 57 on t26 (see
   Spare cells and metal-only changes).
-* No hand-off has been built for release 1.8 yet (see Hand-off).
+* The hand-off views are release 1.8's, from b17 and t27, and the budget
+  constraints name other reference registers (see Hand-off and Port budgets).
 
 The outline, bumps, feed points, supply grid, pin edges and stretches are
 unchanged.
@@ -96,12 +97,7 @@ Hand-off
 levels. It never rebuilds a layout, and every layout file behind a view must
 match the checksum that its sign-off run recorded.
 
-No hand-off has been built for release 1.8 yet. The last one is release
-1.7's, whose views come from runs b16 and t26 and so carry neither the
-partition of release 1.8 nor the pins, timing, chains and spare cells of t27.
-``make handoff HANDOFF_ECO=NAME`` takes the top's views from a metal-only
-change instead, whose GDS, netlist, chain file, spare map, parasitics and
-sign-off run then stand in for the top's.
+The views of release 1.8 come from runs b17 and t27.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +170,14 @@ a pin of its layer. Each constraint file is read back on the layout it was
 written from and must give the same worst slacks. ``make handoff-fails``
 sees the model and abstract comparisons fail once on a damaged view.
 
-The hand-off of release 1.7 holds 31 views from runs b16 and t26, the two
+The hand-off of release 1.8 holds 31 views from runs b17 and t27, the two
 spare maps among them, and its read-back passed. Each of the three models was
 compared on 1,146 port slacks, none optimistic by more than 2 ps, the largest
-difference being 39.2 ps pessimistic at SS (29.5 ps at TT and 23.4 ps at FF).
+difference being 48.0 ps pessimistic at SS (23.4 ps at TT and 15.3 ps at FF).
 The abstract gave 688 pins with 333 supply straps on M8 and M9, every routed
-shape under one of its obstructions or pins. The manifest gives every view as
-built or written at commit be9a57d with local changes in the working tree.
+shape under one of its obstructions or pins. The manifest gives each layout
+view as built at commit 165c852 and the views written by the hand-off at
+commit a2972e0, whose RTL and flow are the same.
 
 We time the block flat, with the top's netlist and parasitics and each
 partition copy's own. The top's timing models stand in for the block where the
@@ -320,10 +317,9 @@ period taken outside the block. Reverse signals take the budget of their
 interface. The constraints refer the budgets of the ``clk`` ports to the mean
 clock arrival at the block's registers (the top's mean in the clock table), so
 the chip's registers at the other end must be balanced to that insertion
-delay. The hand-off constraints of release 1.7 (run t26) chose at SS the
-slot register ``u_desc_queue.g_stream[3].g_slot[1].value[239]`` for ``clk``
-and the pattern register ``u_apb_regs.pattern[125]`` for ``pclk``. Those of
-t27 are chosen when release 1.8 is handed off.
+delay. The hand-off constraints of release 1.8 (run t27) chose at SS the
+descriptor intake register ``u_desc_intake.block[63]`` for ``clk`` and the
+configuration register ``u_apb_regs.llr_shift[4]`` for ``pclk``.
 Spare flops have no clock in function, so none can be a reference register.
 
 ========================================================  ====  ===========  ======
@@ -779,8 +775,7 @@ power-corners`` on the sign-off runs' netlists, parasitics and activity, the
 scan figures from the chain files of each layout and the project's scan check,
 the global route's overflow from the top's routing log, and the hand-off
 figures and reference registers from ``make handoff``. All were read from the
-build of release 1.8, whose runs are b17 and t27, except the hand-off figures
-and reference registers, which come from the hand-off of release 1.7. Figures
+build of release 1.8, whose runs are b17 and t27. Figures
 marked t26 or b16 come from the build of commit be9a57d, t25 or b15 from that
 of commit 701bc68, t24 or b14 from that of commit e3f5f8d, t22 or b12 from
 that of commit 8f09624, t23 from that of e2cedbc, t19 or b9 from that of commit

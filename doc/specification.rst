@@ -1921,13 +1921,15 @@ Known weaknesses
   absent from the mutant runs, which simulate the design without its
   assertions. The CORE_STATUS
   default read data reaches only the answers to configuration writes, which
-  nothing reads. Two more survivors of t27 (engine 0's combiner without its
-  held row's match, engine 4's aligners without the bank swap after a wrap)
-  are caught by the blocks that test=small_buffer gained after that run. The
-  last one, engine 3's bank taking an empty write stage as a forward source,
-  differs from the design only where a code block's first access to a row
-  follows the previous block's last write of that row with no other word of
-  the row between, and no case makes that happen.
+  nothing reads. Of three more survivors of t27, engine 4's aligners without
+  the bank swap after a wrap is caught by a block that test=small_buffer gained
+  after that run. Engine 0's combiner with stream 0's slot of bank 0 never
+  matched to the held row changes only how soon that slot's words leave, in
+  queue order, and no case makes it hold the source back. Engine 3's bank taking
+  an empty write stage as a forward source differs from the design only where a
+  code block's first access to a row follows the previous block's last write of
+  that row with no other word of the row between, and no case makes that
+  happen.
 * A survivor of the partition's default mutant draw changes nothing at the
   top's ports, and the testbench cannot see it:
 
@@ -1939,8 +1941,9 @@ Known weaknesses
     testbench may not reach inside the design, and sign-off runs no
     testbench of the partition alone.
 
-  The other survivor of b17, every bank's direct issue held off, is caught by
-  the blocks on stream 0 that test=small_buffer gained after that run.
+  The other survivor of b17, one bank's direct issue held off, is caught by
+  the blocks on stream 0 that test=small_buffer gained after that run and after
+  the partition's release run, with either bank's issue held off.
 * The timing estimate of the case generator (gen_cases.py --cycles) does not
   settle on the corners case: beats queued under the first source mode are
   served only while that mode lasts. The cases and their check are not
