@@ -10,116 +10,121 @@ shared logic (descriptor intake, segmenter, ingress bus, LLR merge, APB register
 between two rows of `nias_engine` partitions, each with six 256x64 SRAM macros. The
 target is ASAP7 with the yield-approved cell list at 1.0 GHz.
 
-![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t26)](runs/images/t26_top_final.png)
+![nias_prc after routing: six partitions in two rows, the spine between them, the north pins over the two middle channels (run t27)](runs/images/t27_top_final.png)
 
 **Nias-PRC is not signed off.** The throughput rule (one RE per cycle per engine at every
-geometry whose code block spans 2,048 REs or more) is not met on buffers of under six
-positions and on some small buffers and short runs, and it stands open in
-`signoff/pending` as `back_end_throughput` after three mends that missed it
-(runs/r28_throughput_left_open.rst). Everything else is signed off on release 1.7.
+geometry whose code block spans 2,048 REs or more) is still not met on six directed code
+blocks (five geometries) of the back end's testbench, and it stands open in `signoff/pending` as
+`back_end_throughput` after four mends (runs/r29_release_1_8.rst). Everything else is
+signed off on release 1.8.
 
-Release 1.7 is commit be9a57d. `make signoff` laid out both levels and gave **SIGNOFF
-PASS** for `nias_engine` (run b16, 28 checks) and `nias_prc` (run t26, 29 checks), and
-every own layout check passes. `signoff run --release` passed on the partition (29
-checks) and on the top (30 checks). `make handoff` built the 31 hand-off views from b16
-and t26 and read them back (runs/r27_release_1_7.rst). From a clean checkout of
-release 1.7's sources `make signoff` rebuilt both layouts byte for byte and gave SIGNOFF
-PASS at both levels again (runs b16r and t26r). Since then the back end's testbench
-judges the throughput rule on every code block of 2,048 REs or more, `make throughput`
-runs it, and `make signoff` on a clean checkout of commit 58adfe0 ended "every level
-SIGNOFF PASS, own checks pass; open in signoff/pending: back_end_throughput"; the RTL
-and the layouts are release 1.7's (runs/r28_throughput_left_open.rst).
+Release 1.8 is commit 13df96a, whose RTL and flow are those of commit 165c852; later
+commits change tests and documents only. `make signoff` on a clean checkout of commit
+165c852 laid out both levels and gave **SIGNOFF PASS** for
+`nias_engine` (run b17, 27 checks) and `nias_prc` (run t27, 29 checks), every own
+check passed, and it ended open on `back_end_throughput`. On the same layouts `signoff run
+--release` passed on the partition (29 checks) and on the top (30 checks), and `make
+handoff` built the 31 hand-off views from b17 and t27 and read them back
+(runs/r29_release_1_8.rst). CI (`make ci`) passed its 15 steps on a clean clone of commit
+753ecd2, which holds release 1.8's tests.
 
-Since release 1.6:
+Since release 1.7:
 
-- The engine's back end issues with each word the oldest other waiting word of its row,
-  and the bank adds the two in order with one read and one write; the second word waits
-  in its slot until its add. A stream that must emit into its full slot gets that slot
-  picked first when its word is the oldest of its row. A word whose old value came from
-  the macro skips its write when the next word of its row follows one stage behind
-  (written back four cycles after the read, against the limit of five), and a word whose
-  row is in the read or add stage issues on a write cycle. The de-interleaver's queue went from 32 to 28
-  entries to pay for the area: synthesis 10,034 um2 (was 9,866), utilization after
-  routing 55.7% (was 55.0%).
-- The geometries that held a source back (Zc 72, Ncb 577, F 379 and Zc 2, Ncb 40, F 11
-  at 64QAM) no longer do, and on the back end testbench's random small buffers and short
-  runs the stall cycles fell to between a quarter and a half. The throughput rule is
-  still not met on every geometry (see Closed and open).
-- New testbench case `small_buffer` (after `pattern_commit`): six paced streams on small
-  buffers and short runs, with order-sensitive blocks; it fails on release 1.6's RTL. The
-  back end's own testbench gains a directed edge set and random small and short sets.
-- The top's ECO stage routes again any net that lands on a partition pin beyond its pin
-  strip. The shortest `presetn` pulse is now one `pclk` period plus the flops' setup and
-  hold time in the interface document, the specification and the integration notes.
+- Streams that start at one position meet one position at every data RE. On a buffer of
+  up to 64 positions, or where a run end leaves a stream's slot under five data REs to
+  empty in, the lowest of them now packs the saturated sum of their LLRs and the others
+  stay idle (the specification's Combine states the rule). Buffers of one to six
+  positions no longer hold the source back (up to one RE in six cycles before).
+- Past the filler the two banks of a row swap where that lets a stream's words alternate
+  banks, or where the pair that must share a bank has more data REs to empty in. Each
+  bank has a hold queue of two entries, and its head issues without a read when its row
+  is in the write stage.
+- To pay for it, lanes outside a word carry 0 instead of a mask, the drain keeps a beat
+  that waits for `llr_ready` on the macro outputs instead of a skid register (the macro
+  must hold its read data while its chip enable is low), the age matrices keep one half,
+  and the written flags cover the 250 rows in use. Synthesis 10,034.8 um2 (release 1.7:
+  10,034.4), utilization after routing 55.8% (55.7%).
+- `make throughput` (seed 1) finds 6 of 378 code blocks of 2,048 REs or more holding the
+  source back for 594 cycles, all in the testbench's directed hard set (release 1.7: 15
+  of 369, 98,562 cycles). The case `small_buffer` gains two code blocks each of Nnf 1 and
+  Nnf 5 on stream 3, which fail release 1.7's RTL, and blocks on streams 0 and 4 that
+  catch three mutants that survived this release's sign-off runs.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, own checks pass | `nias_engine`: SIGNOFF PASS (28 checks), release PASS (29 checks); `nias_prc`: SIGNOFF PASS (29 checks), release PASS (30 checks); own layout checks pass; the throughput check is open | b16, t26 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +55.3 ps; top +67.6 ps (timed with the partition's views); flat across the hierarchy +54 ps | b16, t26 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +6.3 ps at FF; top +9.3 ps at FF, +27.4 ps at SS, the same in shift mode; flat +9 ps at FF | b16, t26 |
-| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats; no source held back at any geometry | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits); the back end's own testbench: 0 stall cycles inside Nnf >= 128 with runs empty or >= 32 and on 8 directed small buffers and short runs, but 15 of 369 code blocks of 2,048 REs or more held the source back (98,562 cycles), among them all 7 buffers of 1 to 6 positions: **not met**, open in `signoff/pending` | t26 (the testbench's MEASURE lines), `make throughput` (seed 1) |
+| Sign-off | SIGNOFF PASS at every level, own checks pass | `nias_engine`: SIGNOFF PASS (27 checks, the lock compared in a run of its own); `nias_prc`: SIGNOFF PASS (29 checks); own layout checks pass; the throughput check is open | b17, t27 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | partition setup slack +56.1 ps; top +49.1 ps (timed with the partition's views); flat across the hierarchy +56 ps | b17, t27 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | partition +10.7 ps at FF; top +10.3 ps at FF; flat +10 ps at FF | b17, t27 |
+| Throughput: one RE per cycle per engine, no bubbles at 2,048 REs or more | 0 stall cycles, >= 8,192 beats; no source held back at any geometry | test=workload: 0 stall cycles, 8,550 beats, streams 0 to 2, 4 and 5 at 1.000 RE per cycle and stream 3 at 0.979 (its 15 PRBs leave 4 REs in the last beat of each symbol); full_rate and small_buffer: no paced stream held back (0 credit waits), Nnf 1 and Nnf 5 included; the back end's own testbench: 6 of 378 code blocks of 2,048 REs or more held the source back (594 cycles), all six directed: **not met**, open in `signoff/pending` | b17, t27 (the testbench's MEASURE lines), `make throughput` (seed 1) |
 | Engines | 6 to 8 | 6, the count nearest the planned size; 7 and 8 linted | r01 |
-| Size | 206,000 placed cells planned | 6 x 46,502 + 35,633 = 314,645 placed cells, spare cells included; the plan is corrected to the measured size, nothing added or cut | b16, t26 |
-| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 53.8% at the floorplan, 54.7% at placement, 55.7% after routing (55.9% with spares) | b16 |
-| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t26 |
-| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7, in the bands and in the pin strip; layer plan check 0 shapes off the plan | b16, t26 |
-| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.857% (VDD), 0.47% (VSS); top 1.37% (VDD), 1.453% (VSS); 2.310% in all; estimates on the SRAM's stated 3 mW | b16, t26 |
-| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 4.4% (partition), 7.7% (top) at the final layouts | stage report |
-| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.14% / 98.60% (top), 98.99% / 98.22% (partition); mutants 28 of 30 and 20 of 20 (top), 29 of 30 and 19 of 20 (partition) | t26, b16 |
-| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read, LVS pass | b16, t26 |
+| Size | 206,000 placed cells planned | 6 x 46,643 + 35,724 = 315,582 placed cells, spare cells included; the plan is corrected to the measured size, nothing added or cut | b17, t27 |
+| Partition outline | 1.5:1 at 53% | 174.96 x 116.64 um core (1.5:1), die 21,685.7 um2 (goal 21,800), frozen at RTL freeze; 54.6% at placement, 55.8% after routing (56.0% with spares) | b17 |
+| Top channels | <= 12 um | spine 12.000 um, gaps 11.664 um, margins 6 um; die 152,614 um2 (goal 153,400) | t27 |
+| Layers | partition M1-M6, one M6 track in three reserved; top to M7; M8, M9 power | top signals on M2 to M7, inside a partition only on M7, in the bands and in the pin strip; layer plan check 0 shapes off the plan | b17, t27 |
+| Static IR drop | 3%: 1.0% partition, 2.0% top | partition 0.433% (VDD), 0.377% (VSS); top 1.382% (VDD), 1.462% (VSS); 1.895% in all; estimates on the SRAM's stated 3 mW | b17, t27 |
+| Cells | no withdrawn cell, SLVT <= 32% | none withdrawn at any stage; SLVT 5.0% (partition), 7.2% (top) at the final layouts | stage report |
+| Testbench | coverage 90% of lines and branches; mutants 26 of 30 and 14 of 20 | coverage 99.32% / 98.78% (top), 99.27% / 98.55% (partition); mutants 27 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (partition) | t27, b17 |
+| Routing and decks | no marker; LVS clean | both levels: 0 routing violations, DRC with no rule beyond a stock block's on the windows read, LVS pass | b17, t27 |
 
-The own checks (`make checks`, run by `make signoff` on b16 and t26 with sign-off's
-parasitics): a scan shift through every chain of both levels (46 chains, 74,852 flops at
+The own checks (`make checks`, run by `make signoff` on b17 and t27 with sign-off's
+parasitics): a scan shift through every chain of both levels (46 chains, 74,228 flops at
 the top, spare flops included), flat timing across the hierarchy in both modes, the
 layer plan and the IR shares pass. The boundary check passes on the partition's
-utilization (55.7%), each partition's clock insertion (within 29.2 ps of the top's mean,
+utilization (55.8%), each partition's clock insertion (within 21.6 ps of the top's mean,
 limit 50 ps), its port registers, channels, M6 bands and pin strip.
 
 The RTL was frozen at commit 7dd83ce. It changed after that for one review (the APB
 slave reads `penable`, commit 32b7359; the LLR arbiter's assertion, 7cb5bf1), for
 release 1.3's spare ports (803682a), for release 1.5: the held flag (a20d9fc), the
 APB reset (f9b54b1) and the back end (646f5b2), for release 1.6: the back end's
-clock gates (05bf3d0), and for release 1.7: the back end's issue of two words of one row
-and the queue of 28 entries (e50ca48).
+clock gates (05bf3d0), for release 1.7: the back end's issue of two words of one row
+and the queue of 28 entries (e50ca48), and for release 1.8: the back end's merged
+streams, bank swap, hold queue and drain (4fcb346, 165c852).
 
 ## Closed and open
 
-Closed for release 1.7: the reported geometries take one RE per cycle, and the shortest
-`presetn` pulse is stated the same way in every document.
+Closed for release 1.8: buffers of one to six positions take one RE per cycle at 64QAM,
+among them Nnf 1 (Zc 2, Ncb 17, F 16) and Nnf 5 (Zc 18, Ncb 147, F 142), also in the top's
+testbench; the partition's worst static IR drop fell to 0.433% (VDD), so the chip keeps
+1.185% of VDD, above the 0.95% that the specification gives its remainder.
 
 Open, with their figures:
 
 - The throughput rule (one RE per cycle at every geometry whose code block spans 2,048
-  REs or more) is not met, and stands open in `signoff/pending`. The back end is
-  stall-free for Nnf of at least 128 with runs empty or at least 32 positions and on its
-  directed geometries, but `make throughput` (seed 1) finds 15 of 369 code blocks that
-  held the source back: all 7 buffers of 1 to 6 positions (up to 31,043 cycles at Nnf
-  1), 5 directed and 3 random small buffers and short runs. A bank applies at most two
-  words per issue, and a buffer of one position needs six saturating adds to one
-  position per cycle. The full mend (six adds in the bank loop, about four output
-  entries per stream) needs about five points of utilization, against 0.3 left in the
-  frozen outline; three mends have missed the rule (runs/r28_throughput_left_open.rst).
-- The utilization's margin is 0.3 points (55.7% against 56%); repairs alone have moved
-  it by 0.4 points between builds of one netlist.
-- The partition's worst static IR drop rose to 0.857% (VDD, share 1.0%) at two macro
-  clock buffers in the row sliver at the north edge between the first two macros.
-- The testbench's runs take about 70 s together in sign-off, over the 40 s it asks for.
-- The block now takes 2.230% of VDD (0.857% partition, 1.37% top), which leaves the chip
-  0.770% of its 3%, below the 0.95% that the specification gives the chip's VDD remainder
-  (integration notes, Static IR drop).
-- The top's global route overflows 15 times (76 on t25); detailed routing clears it.
+  REs or more) is not met, and stands open in `signoff/pending`. `make throughput`
+  (seed 1) finds 6 of 378 code blocks that held the source back for 594 cycles, all in
+  the back end testbench's directed hard set: four where a run end leaves a stream's
+  slot two to five data REs to empty in while the bank serves cold rows of other
+  streams, and two on a buffer of ten positions in three words. More entries per stream need
+  area that the frozen outline does not hold; four mends have missed the rule
+  (runs/r29_release_1_8.rst).
+- The utilization's margin is 0.2 points (55.8% against 56%, 0.15 before rounding).
+- The top's setup slack at SS is +49.1 ps, 0.9 ps under release 1.2's aim of +50 ps
+  (design review E1); sign-off passes.
+- The drain relies on the SRAM macro holding its read data while its chip enable is
+  low, which the project's model of the macro does and the kit's behavioural model does
+  not (specification, Known weaknesses).
+- The testbench's runs take about 173 s together in the top's sign-off, over the 40 s
+  it asks for.
+- The top's global route overflows 21 times (15 on t26); detailed routing clears it.
 - DRC: one draw at each level, 20% of each die's windows; the rest is unchecked by DRC.
-- Two of the partition's drawn mutants survive with no test that can see them at the
-  top's ports (a reset value of `llr_info` that the top never passes on, and the
-  combiner's hold flag, which clears itself in any reset of two cycles); both are
-  argued in the specification's Known weaknesses.
+- Mutant survivors without a test: partition 8 (a reset value of `llr_info` that the
+  top never passes on), top 22 and 29 (argued in the specification's Known weaknesses),
+  top 1 (stream 0's slot of bank 0 in engine 0 never matched to the held row, which
+  changes only how soon its words leave) and top 104 (a bank that takes an empty write
+  stage as a forward source, which differs only where a code block's first access to a
+  row follows the previous block's last write of that row). small_buffer catches the
+  survivors 97 and 101 of this release's sign-off runs with blocks added after them (CI
+  on commit b66c8dd: 101 caught).
 - The design review of release 1.5 (G7 in doc/design_review.rst) leaves a short core
   reset during the last messages of an APB-reset resend unchecked. The review of release
-  1.7 (J1 to J6) found text faults only, fixed in the specification. The other known
-  weaknesses are in runs/r27_release_1_7.rst, the specification's "Known weaknesses" and
-  the integration notes.
+  1.8 (K1 to K6) found the drain's reliance on the macro's hold (kept for area) and
+  text faults, fixed in the specification. The other known weaknesses are in
+  runs/r29_release_1_8.rst, the specification's "Known weaknesses" and the integration
+  notes.
 
-Earlier releases: 1.6 is commit 701bc68 (runs b15 and t25, runs/r26_release_1_6.rst), 1.5 is commit e3f5f8d (runs b14 and t24, runs/r25_release_1_5.rst), 1.4 commit e2cedbc (the held change, runs t23 and
+Earlier releases: 1.7 is commit be9a57d (runs b16 and t26, runs/r27_release_1_7.rst),
+1.6 is commit 701bc68 (runs b15 and t25, runs/r26_release_1_6.rst), 1.5 is commit e3f5f8d (runs b14 and t24, runs/r25_release_1_5.rst), 1.4 commit e2cedbc (the held change, runs t23 and
 runs/r24_release_1_4.rst), 1.3 commit 8f09624 (spare cells and spare ports, runs b12 and
 t22, runs/r22_release_1_3.rst), 1.2 commit b4de38d (runs b9 and t19,
 runs/r19_release_1_2.rst), 1.1 commit 04212b9 (runs b8 and t16, runs/r14_release_1_1.rst)
