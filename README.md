@@ -18,7 +18,7 @@ blocks (five geometries) of the back end's testbench, and it stands open in `sig
 `back_end_throughput` after four mends (runs/r29_release_1_8.rst). Everything else is
 signed off on release 1.8.
 
-Release 1.8 is commit 13df96a, whose RTL and flow are those of commit 165c852; later
+Release 1.8 is commit aceaf29, whose RTL and flow are those of commit 165c852; later
 commits change tests and documents only. `make signoff` on a clean checkout of commit
 165c852 laid out both levels and gave **SIGNOFF PASS** for
 `nias_engine` (run b17, 27 checks) and `nias_prc` (run t27, 29 checks), every own
